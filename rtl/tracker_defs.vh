@@ -87,6 +87,7 @@
 `define DEC_ACKED      4'd4   // ACK of an outstanding or rewound slot
 `define DEC_EARLY_ACK  4'd5   // ACK into an older or free slot
 `define DEC_DUP_ACK    4'd6   // ACK of an acked slot or a newer epoch
+`define DEC_IGNORED    4'd15  // operation code not built, no write
 
 `define LINES          24
 `define HANDLES        12288

@@ -1,1 +1,113 @@
-# rules for this area
+# SOURCES AND DEVICE
+FLOW_OUT ?= $(BUILD)/flow
+RTL      ?= $(sort $(wildcard rtl/*.v))
+RTL_INCLUDES := $(wildcard rtl/*.vh)
+LPF      := constraints/tracker.lpf
+DEVICE   := --85k --package CABGA554 --speed 8
+
+.PHONY: pins pins-check pnr-seeds flow-force
+
+# Each stage keys on a digest of its inputs and its command. The digest file is
+# rewritten only when that content changes, so make's date check sees content.
+define digest
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+flow-force:
+
+# PIN PLAN
+pins:
+	python3 flow/pinplan.py
+
+pins-check:
+	@mkdir -p $(FLOW_OUT)/pins
+	python3 flow/pinplan.py --lpf $(FLOW_OUT)/pins/tracker.lpf --rst $(FLOW_OUT)/pins/pins.rst
+	diff -u $(LPF) $(FLOW_OUT)/pins/tracker.lpf
+	diff -u doc/pins.rst $(FLOW_OUT)/pins/pins.rst
+
+# SYNTHESIS
+SYNTH_DIR    := $(FLOW_OUT)/synth
+SYNTH_JSON   := $(SYNTH_DIR)/tracker_top.json
+SYNTH_SCRIPT  = read_verilog -Irtl $(RTL); synth_ecp5 -nowidelut -top tracker_top -json $(SYNTH_JSON); tee -q -o $(SYNTH_DIR)/utilization.txt stat
+
+synth: $(SYNTH_JSON)
+
+$(SYNTH_DIR)/inputs.sha: flow-force
+	$(call digest,$(RTL) $(RTL_INCLUDES),$(SYNTH_SCRIPT))
+
+$(SYNTH_JSON): $(SYNTH_DIR)/inputs.sha
+	yosys -q -l $(SYNTH_DIR)/synth.log -p '$(SYNTH_SCRIPT)'
+	@grep -A40 "=== tracker_top ===" $(SYNTH_DIR)/utilization.txt | grep -E "cells|LUT4|TRELLIS_FF|DP16KD|CCU2C|EHXPLLL" || true
+
+# PACKING
+# The clock check runs before the packed netlist is kept, so a pack whose edge
+# clocks break the plan never counts as done.
+PACK_DIR := $(FLOW_OUT)/pack
+
+pack: pins-check $(PACK_DIR)/packed.json
+
+$(PACK_DIR)/inputs.sha: $(SYNTH_JSON) flow-force
+	$(call digest,$(SYNTH_JSON) $(LPF) flow/clock_check.py,$(DEVICE))
+
+$(PACK_DIR)/packed.json: $(PACK_DIR)/inputs.sha
+	nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only --write $@.new -q -l $(PACK_DIR)/pack.log
+	python3 flow/clock_check.py $@.new $(PACK_DIR)/pack.log > $(PACK_DIR)/clocks.txt
+	@cat $(PACK_DIR)/clocks.txt
+	@grep -A30 "Device utilisation" $(PACK_DIR)/pack.log | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|CLKDIVF|ECLKSYNCB|TRELLIS_IO"
+	mv $@.new $@
+
+# PLACE AND ROUTE
+# The committed seed is PNR_SEED. The other seeds run side by side with
+# make -k -j4 pnr-seeds, each in its own folder. Clock pairs are left to
+# --ignore-rel-clk because every crossing is asynchronous and bounded by its
+# own check, and --timing-allow-fail is never used, so a miss fails the run.
+PNR_SEED    := 1
+OTHER_SEEDS := 2 3 4
+PNR_FLAGS   := $(DEVICE) --placer static --ignore-rel-clk
+CLOCKS      := core_clk=80 rx_clk[0]=125 rx_clk[1]=125 rx_clk[2]=125 rx_clk[3]=125 \
+               tx_clk_left=125 tx_clk_right=125 sram_clk=125
+EXPECT      := $(foreach clock,$(CLOCKS),--expect '$(clock)')
+
+pnr: $(FLOW_OUT)/pnr-seed$(PNR_SEED)/done
+
+pnr-seeds: $(foreach seed,$(PNR_SEED) $(OTHER_SEEDS),$(FLOW_OUT)/pnr-seed$(seed)/done)
+	@grep -H RESULT $(foreach seed,$(PNR_SEED) $(OTHER_SEEDS),$(FLOW_OUT)/pnr-seed$(seed)/summary.txt)
+
+.PRECIOUS: $(FLOW_OUT)/pnr-seed%/inputs.sha $(FLOW_OUT)/pnr-seed%/done
+
+$(FLOW_OUT)/pnr-seed%/inputs.sha: $(SYNTH_JSON) flow-force
+	$(call digest,$(SYNTH_JSON) $(LPF) flow/report.py flow/clock_check.py,$(PNR_FLAGS) --seed $* $(CLOCKS))
+
+$(FLOW_OUT)/pnr-seed%/done: $(FLOW_OUT)/pnr-seed%/inputs.sha
+	@rm -f $@ $(@D)/report.json $(@D)/routed.json
+	nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(SYNTH_JSON) --lpf $(LPF) -q -l $(@D)/pnr.log \
+	    --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/tracker_top.config; \
+	status=$$?; \
+	python3 flow/report.py $(@D)/report.json $(@D)/pnr.log $(EXPECT) > $(@D)/summary.txt; \
+	result=$$?; \
+	cat $(@D)/summary.txt; \
+	test ! -s $(@D)/routed.json || python3 flow/placement_png.py $(@D)/routed.json $(@D)/placement.png --title "seed $*"; \
+	test $$status -eq 0 -a $$result -eq 0
+	python3 flow/clock_check.py $(@D)/routed.json $(@D)/pnr.log > $(@D)/clocks.txt
+	ecppack --compress $(@D)/tracker_top.config $(@D)/tracker_top.bit
+	touch $@
+
+# OUT-OF-CONTEXT UNITS
+OOC_MHZ ?= 107
+
+ifeq ($(UNIT),)
+ooc:
+	@echo "usage: make ooc UNIT=<module> [OOC_MHZ=107]"; exit 1
+else
+ooc: $(FLOW_OUT)/ooc/$(UNIT)/done
+
+$(FLOW_OUT)/ooc/$(UNIT)/inputs.sha: flow-force
+	$(call digest,$(RTL) $(RTL_INCLUDES) flow/ooc.sh flow/timing_summary.py,$(UNIT) $(OOC_MHZ))
+
+$(FLOW_OUT)/ooc/$(UNIT)/done: $(FLOW_OUT)/ooc/$(UNIT)/inputs.sha
+	@rm -f $@
+	flow/ooc.sh $(UNIT) $(@D) $(OOC_MHZ) $(RTL)
+	touch $@
+endif

@@ -39,6 +39,12 @@ struct SteerRecord {
     bool replay = false;                 // a parked event replayed after its fill
 };
 
+struct AllocRecord {                     // steering's line allocation, in allocation order
+    uint64_t edge = 0;
+    unsigned line = 0;
+    unsigned conn = 0;
+};
+
 struct CommitRecord {
     uint64_t edge = 0;
     unsigned bank = 0;
@@ -126,6 +132,7 @@ public:
     void on_lost_event(unsigned link, uint64_t event);   // corrupted by the testbench or lost in a reset
 
     // COMMIT MONITOR, fed in edge order; records of one edge may come in any order
+    void on_alloc(const AllocRecord& record);            // allocation records make line choice exact
     void on_steer(const SteerRecord& record);
     void on_commit(const CommitRecord& record);
     void on_scan_read(const ScanReadRecord& record);

@@ -44,7 +44,7 @@ struct LineState {
     bool reserved = false;    // evicted for a waiting connection
     unsigned conn = 0;
     std::vector<Published> published;
-    size_t used_index = 0;
+    size_t used_index[4] = {0, 0, 0, 0};   // per link: each lane's edge copy only moves forward
     uint64_t last_use = 0;
     unsigned reads = 0;
     uint32_t snapshot_first = 0;
@@ -153,6 +153,8 @@ struct TrackerModel::Impl {
 
     bool batch_open = false;
     uint64_t batch_edge = 0;
+    std::vector<AllocRecord> batch_allocs;
+    bool alloc_records = false;          // set by the first allocation record
     std::vector<SteerRecord> batch_steers;
     std::vector<CommitRecord> batch_commits;
     std::vector<ScanReadRecord> batch_reads;
@@ -440,16 +442,17 @@ struct TrackerModel::Impl {
 
     bool check_edge_used(const SteerRecord& rec, LineState& line)
     {
-        for (size_t i = line.used_index; i < line.published.size(); i++) {
+        size_t& used_index = line.used_index[rec.link & 3];
+        for (size_t i = used_index; i < line.published.size(); i++) {
             if (line.published[i].edge > rec.edge) break;
             if (line.published[i].value == rec.edge_used) {
-                line.used_index = i;
+                used_index = i;
                 return true;
             }
         }
         error(rec.edge, int(line.conn), "link %u used edge %u, not published for line %u after edge %u",
               rec.link, rec.edge_used, unsigned(&line - lines),
-              line.published.empty() ? 0u : line.published[line.used_index].value);
+              line.published.empty() ? 0u : line.published[used_index].value);
         return false;
     }
 
@@ -534,6 +537,29 @@ struct TrackerModel::Impl {
         refresh_trail(conn);
     }
 
+    // Steering allocates at its resolve stage and reports the event later from a lane queue, so
+    // allocations of different lanes reach the steering records out of order. With allocation
+    // records the lowest-free-line rule is checked in allocation order instead.
+    void process_alloc(const AllocRecord& rec)
+    {
+        ConnState& c = conn_state(rec.conn);
+        if (c.line >= 0) {
+            error(rec.edge, int(rec.conn), "line %u allocated to a connection that holds line %d", rec.line, c.line);
+            return;
+        }
+        unsigned expected = kLines;
+        for (unsigned i = 0; i < kLines; i++)
+            if (!lines[i].valid && !lines[i].reserved) {
+                expected = i;
+                break;
+            }
+        if (rec.line != expected) {
+            error(rec.edge, int(rec.conn), "allocated line %u, expected line %u", rec.line, expected);
+            if (expected == kLines) return;
+        }
+        allocate(rec.edge, rec.line < kLines && !lines[rec.line].valid ? rec.line : expected, rec.conn);
+    }
+
     void process_steer(const SteerRecord& rec, const std::vector<unsigned>& allowed_lines)
     {
         Event ev = decode_event(rec.event);
@@ -585,6 +611,12 @@ struct TrackerModel::Impl {
         }
 
         // miss
+        if (alloc_records && c.parked == 0 && !allowed_lines.empty()) {
+            error(rec.edge, int(ev.conn), "link %u %s with line %u free and no allocation", rec.link,
+                  outcome_name(rec.outcome), allowed_lines.front());
+            if (rec.outcome == OUT_PARKED) park(rec, ev, pin_time);
+            return;
+        }
         if (c.parked > 0 || allowed_lines.empty()) {
             if (rec.outcome != OUT_PARKED)
                 error(rec.edge, int(ev.conn), "link %u miss with no free line was %s, expected parked", rec.link,
@@ -905,11 +937,13 @@ struct TrackerModel::Impl {
         batch_open = false;
         std::stable_sort(batch_commits.begin(), batch_commits.end(),
                          [](const CommitRecord& a, const CommitRecord& b) { return a.bank < b.bank; });
+        for (const AllocRecord& rec : batch_allocs) process_alloc(rec);
         for (const CommitRecord& rec : batch_commits) process_commit(rec);
         for (const ScanReadRecord& rec : batch_reads) process_read(rec);
         for (const SweepRecord& rec : batch_sweeps) process_sweep(rec);
         if (!batch_steers.empty()) process_steers(batch_steers);
         for (const RouteRecord& rec : batch_routes) process_route(rec);
+        batch_allocs.clear();
         batch_commits.clear();
         batch_reads.clear();
         batch_sweeps.clear();
@@ -998,6 +1032,13 @@ void TrackerModel::on_lost_event(unsigned link, uint64_t event)
     }
     m.error(m.now, int(decode_event(event).conn),
             "link %u event %016" PRIx64 " declared lost, but none is waiting for steering", link, event);
+}
+
+void TrackerModel::on_alloc(const AllocRecord& record)
+{
+    impl_->open_batch(record.edge);
+    impl_->alloc_records = true;
+    impl_->batch_allocs.push_back(record);
 }
 
 void TrackerModel::on_steer(const SteerRecord& record)

@@ -1,0 +1,358 @@
+#include "trace_reader.h"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <fstream>
+#include <random>
+#include <sstream>
+
+#include "frames.h"
+
+namespace tb {
+
+namespace {
+
+bool parse_number(const std::string& text, double* value)
+{
+    if (text.empty()) return false;
+    char* end = nullptr;
+    *value = strtod(text.c_str(), &end);
+    return end && *end == '\0' && std::isfinite(*value);
+}
+
+bool parse_unsigned(const std::string& text, uint64_t* value)
+{
+    if (text.empty() || text[0] == '-') return false;
+    char* end = nullptr;
+    *value = strtoull(text.c_str(), &end, 0);
+    return end && *end == '\0';
+}
+
+bool parse_ns(const std::string& text, uint64_t* fs)
+{
+    double ns;
+    if (!parse_number(text, &ns) || ns < 0) return false;
+    *fs = uint64_t(llround(ns * double(kFsPerNs)));
+    return true;
+}
+
+bool parse_range(const std::string& text, double* low, double* high)
+{
+    size_t dash = text.find('-', 1);
+    if (dash == std::string::npos) {
+        if (!parse_number(text, low)) return false;
+        *high = *low;
+        return true;
+    }
+    return parse_number(text.substr(0, dash), low) && parse_number(text.substr(dash + 1), high) && *low <= *high;
+}
+
+// GENERATED TRAFFIC
+// gen spray: packets of the listed connections sprayed over the paths of the listed planes.
+// Every packet is a send on the plane of its path and an ACK on a plane of its own after
+// the ACK delay. Each group of planes is a random permutation, so the links carry equal load.
+struct SprayParams {
+    uint64_t start = 0, stop = 0;
+    unsigned conn_low = 0, conn_high = 0;
+    double rate = 0;                 // M events/s over all links
+    double delay_low = 300, delay_high = 2000;   // ns
+    std::vector<unsigned> planes = {0, 1, 2, 3};
+    bool have_psn = false;
+    uint32_t psn = 0;
+    double dup = 0, early = 0, resend = 0;
+    uint64_t seed = 1;
+};
+
+// A connection continues from its last generated PSN in a later block unless psn= is given.
+struct GenConn {
+    uint32_t next_psn = 0;
+    uint32_t first_psn = 0;
+    std::vector<uint64_t> ack_running;   // latest ACK time up to each PSN from first_psn
+};
+
+bool expand_spray(const SprayParams& p, int line, Trace* trace, std::map<unsigned, GenConn>* state,
+                  std::string* error)
+{
+    std::mt19937_64 random(p.seed);
+    std::uniform_real_distribution<double> unit(0.0, 1.0);
+    auto uniform = [&](double low, double high) { return low + (high - low) * unit(random); };
+
+    unsigned conns = p.conn_high - p.conn_low + 1;
+    for (unsigned conn = p.conn_low; conn <= p.conn_high; conn++) {
+        GenConn& g = (*state)[conn];
+        if (p.have_psn) {
+            g.next_psn = p.psn;
+            g.first_psn = p.psn;
+            g.ack_running.clear();
+        }
+    }
+
+    double per_packet = 2.0 + p.dup + p.resend;
+    double interval_ns = 1000.0 * per_packet / p.rate;
+    std::vector<unsigned> send_order, ack_order;
+    size_t send_pick = 0, ack_pick = 0;
+    auto next_plane = [&](std::vector<unsigned>& order, size_t& pick) {
+        if (pick == order.size()) {
+            order = p.planes;
+            std::shuffle(order.begin(), order.end(), random);
+            pick = 0;
+        }
+        return order[pick++];
+    };
+
+    uint64_t packets = 0;
+    for (double t_ns = double(p.start) / kFsPerNs; t_ns < double(p.stop) / kFsPerNs; t_ns += interval_ns) {
+        unsigned c = conns == 1 ? 0 : unsigned(random() % conns);
+        unsigned conn = p.conn_low + c;
+        GenConn& g = (*state)[conn];
+        uint32_t psn = g.next_psn++;
+        uint64_t offset = psn - g.first_psn;
+        unsigned send_plane = next_plane(send_order, send_pick);
+        unsigned path = send_plane * 16 + unsigned(random() % 16);
+        uint64_t send_time = uint64_t(llround(t_ns * kFsPerNs));
+
+        // The sender may not run a window ahead of the last edge it could have heard of.
+        if (offset >= 2048) {
+            uint64_t limit = g.ack_running[offset - 2048] + 5000 * kFsPerNs;
+            if (send_time < limit) {
+                char text[200];
+                snprintf(text, sizeof text, "line %d: gen spray sends conn %u PSN %u before the window allows", line,
+                         conn, psn);
+                *error = text;
+                return false;
+            }
+        }
+
+        double delay = uniform(p.delay_low, p.delay_high);
+        bool early = unit(random) < p.early;
+        uint64_t ack_time = early ? send_time - std::min<uint64_t>(send_time, uint64_t(uniform(50, 400) * kFsPerNs))
+                                  : send_time + uint64_t(delay * kFsPerNs);
+        unsigned ack_plane = next_plane(ack_order, ack_pick);
+
+        trace->events.push_back(TraceEvent{send_time, send_plane, make_event(1, conn, psn, path), false, false, 0});
+        trace->events.push_back(TraceEvent{ack_time, ack_plane, make_event(3, conn, psn, path), false, false, 0});
+        if (unit(random) < p.resend) {
+            unsigned plane = p.planes[random() % p.planes.size()];
+            unsigned resend_path = plane * 16 + unsigned(random() % 16);
+            uint64_t resend_time = send_time + uint64_t(uniform(0.2, 1.5) * delay * kFsPerNs);
+            trace->events.push_back(
+                TraceEvent{resend_time, plane, make_event(2, conn, psn, resend_path), false, false, 0});
+        }
+        if (unit(random) < p.dup) {
+            unsigned plane = p.planes[random() % p.planes.size()];
+            uint64_t dup_time = ack_time + uint64_t(uniform(20, 3000) * kFsPerNs);
+            trace->events.push_back(TraceEvent{dup_time, plane, make_event(3, conn, psn, path), false, false, 0});
+        }
+
+        uint64_t running = g.ack_running.empty() ? ack_time : std::max(g.ack_running.back(), ack_time);
+        g.ack_running.push_back(running);
+        packets++;
+    }
+
+    char text[300];
+    snprintf(text, sizeof text,
+             "gen spray line %d: %llu packets, conns %u-%u, %.1f M events/s, ACK delay %.0f-%.0f ns, dup %.2f, "
+             "early %.2f, resend %.2f",
+             line, (unsigned long long)packets, p.conn_low, p.conn_high, p.rate, p.delay_low, p.delay_high, p.dup,
+             p.early, p.resend);
+    trace->blocks.emplace_back(text);
+    return true;
+}
+
+bool parse_spray(const std::vector<std::string>& words, int line, Trace* trace, std::map<unsigned, GenConn>* state,
+                 std::string* error)
+{
+    SprayParams p;
+    bool have_stop = false, have_conns = false, have_rate = false;
+    for (size_t i = 2; i < words.size(); i++) {
+        size_t eq = words[i].find('=');
+        if (eq == std::string::npos) {
+            *error = "line " + std::to_string(line) + ": gen parameter without '=': " + words[i];
+            return false;
+        }
+        std::string key = words[i].substr(0, eq), value = words[i].substr(eq + 1);
+        double low, high;
+        uint64_t number;
+        bool ok = true;
+        if (key == "start") {
+            ok = parse_ns(value, &p.start);
+        } else if (key == "end") {
+            ok = parse_ns(value, &p.stop);
+            have_stop = true;
+        } else if (key == "conns") {
+            ok = parse_range(value, &low, &high) && low >= 0 && high < 1024 && low == floor(low) &&
+                 high == floor(high);
+            p.conn_low = unsigned(low);
+            p.conn_high = unsigned(high);
+            have_conns = true;
+        } else if (key == "rate") {
+            ok = parse_number(value, &p.rate) && p.rate > 0 && p.rate <= 125;
+            have_rate = true;
+        } else if (key == "ackdelay") {
+            ok = parse_range(value, &p.delay_low, &p.delay_high) && p.delay_low >= 0;
+        } else if (key == "planes") {
+            p.planes.clear();
+            for (char ch : value) {
+                if (ch < '0' || ch > '3') ok = false;
+                else p.planes.push_back(unsigned(ch - '0'));
+            }
+            ok = ok && !p.planes.empty();
+        } else if (key == "psn") {
+            ok = parse_unsigned(value, &number) && number < (1u << 24);
+            p.psn = uint32_t(number);
+            p.have_psn = true;
+        } else if (key == "dup") {
+            ok = parse_number(value, &p.dup) && p.dup >= 0 && p.dup <= 1;
+        } else if (key == "early") {
+            ok = parse_number(value, &p.early) && p.early >= 0 && p.early <= 1;
+        } else if (key == "resend") {
+            ok = parse_number(value, &p.resend) && p.resend >= 0 && p.resend <= 1;
+        } else if (key == "seed") {
+            ok = parse_unsigned(value, &p.seed);
+        } else {
+            *error = "line " + std::to_string(line) + ": unknown gen spray parameter " + key;
+            return false;
+        }
+        if (!ok) {
+            *error = "line " + std::to_string(line) + ": bad value for " + key + ": " + value;
+            return false;
+        }
+    }
+    if (!have_stop || !have_conns || !have_rate) {
+        *error = "line " + std::to_string(line) + ": gen spray needs end, conns and rate";
+        return false;
+    }
+    return expand_spray(p, line, trace, state, error);
+}
+
+}  // namespace
+
+bool read_trace(const std::string& path, Trace* trace, std::string* error)
+{
+    std::ifstream in(path);
+    if (!in) {
+        *error = "cannot open " + path;
+        return false;
+    }
+    trace->path = path;
+    bool have_end = false;
+    std::map<unsigned, GenConn> gen_state;
+    std::string text;
+    int line = 0;
+    while (std::getline(in, text)) {
+        line++;
+        if (line == 1) trace->first_line = text;
+        size_t hash = text.find('#');
+        if (hash != std::string::npos) text.resize(hash);
+        std::istringstream stream(text);
+        std::vector<std::string> words;
+        std::string word;
+        while (stream >> word) words.push_back(word);
+        if (words.empty()) continue;
+
+        auto fail = [&](const std::string& why) {
+            *error = path + ":" + std::to_string(line) + ": " + why;
+            return false;
+        };
+
+        if (words[0] == "at") {
+            uint64_t time, link;
+            if (words.size() < 4 || !parse_ns(words[1], &time) || !parse_unsigned(words[2], &link) || link > 3)
+                return fail("expected: at <ns> <link> <what> ...");
+            const std::string& what = words[3];
+            if (what == "send" || what == "resend" || what == "ack") {
+                uint64_t conn, psn, path_number;
+                if (words.size() < 7 || !parse_unsigned(words[4], &conn) || conn > 1023 ||
+                    !parse_unsigned(words[5], &psn) || psn > 0xFFFFFF || !parse_unsigned(words[6], &path_number) ||
+                    path_number > 63)
+                    return fail("expected: at <ns> <link> " + what + " <conn> <psn> <path> [badcrc] [first]");
+                TraceEvent ev;
+                ev.time = time;
+                ev.link = unsigned(link);
+                unsigned type = what == "send" ? 1 : what == "resend" ? 2 : 3;
+                ev.word = make_event(type, unsigned(conn), uint32_t(psn), unsigned(path_number));
+                ev.line = line;
+                for (size_t i = 7; i < words.size(); i++) {
+                    if (words[i] == "badcrc") ev.bad_crc = true;
+                    else if (words[i] == "first") ev.first = true;
+                    else return fail("unknown event flag " + words[i]);
+                }
+                if (type != 3 && (path_number >> 4) != link)
+                    return fail("a send goes out on its own plane, so its path must be on link " +
+                                std::to_string(link));
+                trace->events.push_back(ev);
+            } else if (what == "clockstop" || what == "garble" || what == "xoffhold" || what == "retrain") {
+                uint64_t duration;
+                if (words.size() != 5 || !parse_ns(words[4], &duration) || duration == 0)
+                    return fail("expected: at <ns> <link> " + what + " <duration_ns>");
+                TraceWindow w;
+                w.kind = what == "clockstop" ? WIN_CLOCKSTOP
+                         : what == "garble"  ? WIN_GARBLE
+                         : what == "xoffhold" ? WIN_XOFFHOLD
+                                              : WIN_RETRAIN;
+                w.link = unsigned(link);
+                w.start = time;
+                w.duration = duration;
+                w.line = line;
+                trace->windows.push_back(w);
+            } else {
+                return fail("unknown directive at ... " + what);
+            }
+        } else if (words[0] == "gen") {
+            if (words.size() < 2) return fail("expected: gen <name> key=value ...");
+            if (words[1] != "spray") return fail("unknown generator " + words[1]);
+            if (!parse_spray(words, line, trace, &gen_state, error)) {
+                *error = path + ":" + error->substr(5);
+                return false;
+            }
+        } else if (words[0] == "end") {
+            if (words.size() != 2 || !parse_ns(words[1], &trace->end)) return fail("expected: end <ns>");
+            if (have_end) return fail("second end directive");
+            have_end = true;
+        } else if (words[0] == "set") {
+            if (words.size() < 2) return fail("expected: set key=value ...");
+            for (size_t i = 1; i < words.size(); i++) {
+                size_t eq = words[i].find('=');
+                if (eq == std::string::npos || eq == 0) return fail("expected key=value, got " + words[i]);
+                trace->settings[words[i].substr(0, eq)] = words[i].substr(eq + 1);
+            }
+        } else if (words[0] == "expect") {
+            if (words.size() == 4 && words[1] == "hole") {
+                uint64_t conn, psn;
+                if (!parse_unsigned(words[2], &conn) || conn > 1023 || !parse_unsigned(words[3], &psn) ||
+                    psn > 0xFFFFFF)
+                    return fail("expected: expect hole <conn> <psn>");
+                trace->holes.emplace_back(unsigned(conn), uint32_t(psn));
+            } else if ((words.size() == 2 || words.size() == 3) && words[1] == "parked") {
+                uint64_t count = 0;
+                if (words.size() == 3 && (!parse_unsigned(words[2], &count) || count > 512))
+                    return fail("expected: expect parked [<count>]");
+                trace->parked = words.size() == 3 ? long(count) : kParkedSent;
+            } else if (words.size() == 2 && words[1] == "missxoff") {
+                trace->miss_xoff = true;
+            } else if (words.size() == 2 && words[1] == "overload") {
+                trace->overload = true;
+            } else {
+                return fail("unknown expect directive");
+            }
+        } else {
+            return fail("unknown directive " + words[0]);
+        }
+    }
+    if (!have_end) {
+        *error = path + ": no end directive";
+        return false;
+    }
+    for (const TraceEvent& ev : trace->events) {
+        if (ev.time > trace->end) {
+            *error = path + ": an event at " + std::to_string(ev.time / kFsPerNs) + " ns is after the end";
+            return false;
+        }
+    }
+    std::stable_sort(trace->events.begin(), trace->events.end(),
+                     [](const TraceEvent& a, const TraceEvent& b) { return a.time < b.time; });
+    return true;
+}
+
+}  // namespace tb

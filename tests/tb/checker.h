@@ -1,0 +1,194 @@
+#pragma once
+
+#include <cstdint>
+#include <cstdio>
+#include <deque>
+#include <string>
+#include <unordered_map>
+#include <unordered_set>
+#include <vector>
+
+#include "link_model.h"
+#include "trace_reader.h"
+#include "tracker_model.h"
+
+namespace tb {
+
+// Core-domain signals as they stood during the cycle that ends at one rising edge of core_clk.
+struct CoreSample {
+    bool core_rst = true;
+    unsigned link_up = 0, link_lost = 0, fifo_xoff = 0, peer_xoff = 0, send_training = 0, bank_ready = 0;
+    bool miss_xoff = false;
+    unsigned miss_count = 0;
+    unsigned ev_valid = 0, ev_ready = 0;
+    uint64_t ev_data[4] = {};
+    unsigned steer_take = 0;
+    unsigned steer_outcome[4] = {};
+    uint32_t steer_edge[4] = {};
+    unsigned steer_line[4] = {};
+    bool alloc_valid = false;
+    unsigned alloc_line = 0, alloc_conn = 0;
+    bool edge_valid = false;
+    unsigned edge_line = 0;
+    uint32_t edge_psn = 0;
+    unsigned bank_valid = 0;
+    uint32_t bank_op[9] = {};
+    unsigned decision[4] = {};
+    uint32_t old_data[4] = {}, new_data[4] = {};
+    unsigned ecc[4] = {};
+    unsigned ack_valid = 0, ack_line[4] = {}, ack_link[4] = {};
+    unsigned release_valid = 0, release_ring[4] = {}, release_handle[4] = {};
+    bool scan_read = false;
+    unsigned scan_read_line = 0;
+    bool sweep = false;
+    unsigned sweep_line = 0, sweep_link = 0;
+    uint32_t sweep_old = 0, sweep_new = 0;
+    bool upd_valid = false, upd_ready = false;
+    unsigned upd_conn = 0, upd_link = 0;
+    uint32_t upd_psn = 0;
+    bool route = false;
+    unsigned route_link = 0;
+    uint64_t route_payload = 0;
+};
+
+struct CheckerOptions {
+    uint64_t latency_limit = 1500000000;     // fs
+    bool verbose = false;
+    unsigned errors_printed = 20;
+};
+
+class Checker : public EngineListener {
+public:
+    Checker(tracker::TrackerModel* model, const Trace* trace, const CheckerOptions& options);
+
+    void attach(unsigned link, Engine* engine) { engines_[link] = engine; }
+    void set_origin(uint64_t origin);
+    bool started() const { return origin_ != kNever; }
+
+    // ENGINES
+    void on_event_sent(unsigned link, const WireEvent& event) override;
+    void on_outbound(const WireFrame& frame) override;
+    void on_error(const std::string& text) override { fail("%s", text.c_str()); }
+
+    // MONITOR
+    void on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s);
+    void on_rx_frame(unsigned link, bool valid, bool good, bool event);
+    void on_tx_frame(unsigned link, uint64_t frame);
+
+    // END OF RUN
+    void finish(uint64_t now, const CoreSample& last);
+    bool ok() const { return failures_ == 0; }
+    void fail(const char* format, ...) __attribute__((format(printf, 2, 3)));
+    void report(FILE* out, uint64_t now) const;
+    void set_clocks(const std::string& text) { clocks_ = text; }
+    void set_run(double simulated_us, double wall_s, uint64_t seed)
+    {
+        char text[120];
+        snprintf(text, sizeof text, "%.3f us simulated in %.1f s, seed %llu", simulated_us, wall_s,
+                 (unsigned long long)seed);
+        run_ = text;
+    }
+
+private:
+    struct Sent {
+        uint64_t word = 0;
+        unsigned link = 0;
+        uint64_t t_first = 0, t_last = 0;
+        bool bad_crc = false;
+        bool first = false;
+        int line = 0;
+        uint64_t taken_at = 0;
+        int state = 0;                    // 0 on the wire, 1 taken by steering, 2 lost
+        std::string cause;
+    };
+    struct Dispatched {
+        size_t sent = 0;
+        tracker::BankOp op;
+        uint64_t edge = 0;
+    };
+    struct ConnTrack {
+        std::unordered_set<uint32_t> acked;
+        std::vector<uint64_t> ack_time;   // pin time of the ACK that first acked each PSN
+        std::vector<size_t> ack_event;
+        std::vector<uint64_t> enable;     // time at which the edge could first pass each PSN
+        std::vector<size_t> enable_event;
+        uint32_t frontier = 0;            // first PSN not acked
+        uint32_t delivered = 0;           // highest edge seen at the pins
+        uint32_t highest_acked = 0;
+        bool any_ack = false;
+        bool cached = false;
+        uint32_t last_pin_edge[4] = {};
+    };
+    struct Latency {
+        uint64_t value = 0;
+        unsigned conn = 0;
+        uint32_t psn = 0;
+        size_t ack = ~size_t(0);
+        unsigned link = 0;
+        uint64_t update_end = 0;
+    };
+
+    ConnTrack& track(unsigned conn) { return conns_[conn & 0x3FF]; }
+    void take_event(unsigned link, uint64_t word);
+    void lose(size_t index, const std::string& cause);
+    void commit(unsigned bank, const tracker::BankOp& op, unsigned decision);
+    void check_commit_outputs(const CoreSample& s, unsigned bank, const tracker::CommitRecord& rec);
+    void advance_frontier(unsigned conn);
+    void pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end);
+    std::string describe(size_t index) const;
+
+    tracker::TrackerModel* model_;
+    const Trace* trace_;
+    CheckerOptions options_;
+    Engine* engines_[4] = {};
+    uint64_t origin_ = kNever;
+    uint64_t failures_ = 0;
+    uint64_t edge_ = 0;
+    uint64_t now_ = 0;
+
+    std::vector<Sent> sent_;
+    std::deque<size_t> wire_[4];          // sent, not yet taken or lost, in send order
+    std::deque<size_t> steer_queue_[4];   // taken at the FIFO, waiting for the steering record
+    std::deque<Dispatched> dispatched_[4];
+    std::deque<std::pair<uint64_t, unsigned>> route_queue_;
+    std::deque<uint64_t> pin_queue_[4];   // routed payloads owed at the pins of each link
+    std::vector<ConnTrack> conns_ = std::vector<ConnTrack>(1024);
+    int line_conn_[24];
+    struct Published {
+        uint32_t value;
+        uint64_t edge;
+    };
+    std::vector<Published> published_[24];   // edge values broadcast to steering, per line
+    size_t used_[4][24] = {};                 // index of the last value each link used
+    unsigned last_link_up_ = 0;
+    unsigned link_up_history_[4] = {};    // link_up at this edge and the three before
+    bool last_miss_xoff_ = false;
+    unsigned last_fifo_xoff_ = 0, last_training_ = 0;
+    uint64_t out_training_at_origin_[4] = {};
+    uint64_t miss_xoff_at_ = kNever;
+    bool miss_expect_[2] = {};
+
+    // COUNTS
+    uint64_t sent_count_ = 0, taken_count_ = 0, lost_count_ = 0, bad_crc_sent_ = 0;
+    uint64_t outcome_count_[4] = {};
+    uint64_t commits_ = 0, decisions_[9] = {};
+    uint64_t sweeps_ = 0, routes_ = 0, pin_updates_ = 0, pin_requests_ = 0;
+    uint64_t rx_frames_[4] = {}, rx_good_[4] = {}, rx_event_[4] = {}, bad_crc_link_[4] = {};
+    unsigned tx_training_[4] = {};
+    bool tx_trained_[4] = {};
+    uint64_t taken_in_traffic_ = 0;
+    uint64_t first_take_ = kNever, last_take_ = 0;
+    std::vector<uint64_t> take_bins_;     // events taken per microsecond of traffic
+    std::vector<std::pair<unsigned, uint32_t>> holes_seen_;
+    long parked_expected_ = -1;
+    size_t stalled_ = 0;
+    std::string clocks_, run_;
+    Latency worst_, worst_held_;
+    std::string worst_held_reason_;
+    std::vector<uint64_t> latency_windows_;
+    uint64_t latency_samples_ = 0, held_samples_ = 0;
+    uint64_t xoff_at_origin_[4] = {};
+    std::unordered_map<std::string, uint64_t> lost_causes_;
+};
+
+}  // namespace tb

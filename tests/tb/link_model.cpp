@@ -1,0 +1,310 @@
+#include "link_model.h"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+
+namespace tb {
+
+namespace {
+constexpr uint64_t kOutUi = 2000000;          // fs, our outbound bit time
+constexpr uint64_t kPeerXoffLimit = 1000000000; // fs, our payload frames stop this long after the engine's XOFF
+constexpr uint64_t kQuietClose = 5000000000;  // fs, a disturbance with no relink closes this long after it ends
+
+const char* window_name(WindowKind kind)
+{
+    switch (kind) {
+    case WIN_CLOCKSTOP: return "clockstop";
+    case WIN_GARBLE: return "garble";
+    case WIN_XOFFHOLD: return "xoffhold";
+    default: return "retrain";
+    }
+}
+}  // namespace
+
+Engine::Engine(unsigned link, const EngineConfig& config, EngineListener* listener)
+    : link_(link), config_(config), listener_(listener), random_(config.seed)
+{
+    ui_ = uint64_t(llround(2000000.0 / (1.0 + config.ppm * 1e-6)));
+    min_skew_ = *std::min_element(config.skew, config.skew + kInLanes);
+    max_skew_ = *std::max_element(config.skew, config.skew + kInLanes);
+    base_time_ = config.start;
+    next_edge_ = config.start;
+}
+
+void Engine::add_window(const TraceWindow& window)
+{
+    windows_.push_back(window);
+    if (window.kind == WIN_CLOCKSTOP || window.kind == WIN_GARBLE) {
+        Disturbance d;
+        d.kind = window.kind;
+        d.start = origin_ + window.start;
+        d.end = d.start + window.duration;
+
+        // Frames still in the receive pipeline when the forwarded clock stops are never clocked
+        // through, so the loss window opens four frames before the stop.
+        if (window.kind == WIN_CLOCKSTOP) d.start -= std::min(d.start, 4 * 16 * ui_);
+        d.line = window.line;
+        disturbances_.push_back(d);
+    }
+}
+
+bool Engine::window_active(WindowKind kind, uint64_t now) const
+{
+    if (origin_ == kNever) return false;
+    for (const TraceWindow& w : windows_) {
+        if (w.kind == kind && now >= origin_ + w.start && now < origin_ + w.start + w.duration) return true;
+    }
+    return false;
+}
+
+// INBOUND LANES
+void Engine::fire(uint64_t now)
+{
+    clock_level_ = (m_ % 2) == 0;
+    bool garbled = window_active(WIN_GARBLE, now);
+
+    int64_t n_max = int64_t(m_) - min_skew_ - kLead;
+    while (n_max >= 0 && (frame_base_ + frames_q_.size()) * 16 <= uint64_t(n_max)) make_frame(now);
+
+    unsigned bits = 0;
+    for (unsigned lane = 0; lane < kInLanes; lane++) {
+        int64_t n = int64_t(m_) - config_.skew[lane] - kLead;
+        bool bit = false;
+        if (garbled) {
+            bit = random_() & 1;
+        } else if (n >= 0) {
+            uint64_t f = uint64_t(n) / 16;
+            bit = in_lane_bit(frames_q_[f - frame_base_], lane, unsigned(n % 16));
+        }
+        bits |= unsigned(bit) << lane;
+    }
+    lane_bits_ = bits;
+
+    int64_t n_min = int64_t(m_) - max_skew_ - kLead;
+    while (n_min >= 32 && (frame_base_ + 1) * 16 < uint64_t(n_min) - 16) {
+        frames_q_.pop_front();
+        frame_base_++;
+    }
+
+    m_++;
+    uint64_t t = edge_time(m_);
+    if (origin_ != kNever) {
+        for (const TraceWindow& w : windows_) {
+            uint64_t stop = origin_ + w.start, resume = stop + w.duration;
+            if (w.kind == WIN_CLOCKSTOP && t >= stop && t < resume) {
+                base_m_ = m_;
+                base_time_ = resume;
+                t = resume;
+            }
+        }
+    }
+    next_edge_ = t;
+}
+
+void Engine::note_training(uint64_t now, uint64_t t_first, bool training)
+{
+    if (training) {
+        if (!was_training_) {
+            last_training_start_ = now;
+            training_open_ = blocked_.size();
+            blocked_.emplace_back(now, kNever);
+        }
+        for (Disturbance& d : disturbances_)
+            if (d.close == kNever && d.start <= now) d.saw_training = true;
+        return;
+    }
+    if (was_training_) {
+        relinks_++;
+        if (training_open_ < blocked_.size()) blocked_[training_open_].second = now;
+        training_open_ = ~size_t(0);
+        for (Disturbance& d : disturbances_)
+            if (d.close == kNever && d.saw_training) d.close = t_first;
+    }
+    for (Disturbance& d : disturbances_)
+        if (d.close == kNever && !d.saw_training && now > d.end + kQuietClose) d.close = d.end + 2 * 16 * ui_;
+}
+
+void Engine::make_frame(uint64_t now)
+{
+    uint64_t f = frame_base_ + frames_q_.size();
+    uint64_t m_first = 16 * f + uint64_t(min_skew_ + kLead);
+    uint64_t m_last = 16 * f + 15 + uint64_t(max_skew_ + kLead);
+    uint64_t phase = uint64_t(config_.phase * double(ui_));
+    uint64_t t_first = edge_time(m_first) - ui_ + phase;
+    uint64_t t_last = edge_time(m_last) + phase;
+
+    // While the engine has asked for retraining, our training frames are the answer to it, so
+    // the engine keeps sending data frames with the retrain bit until its receiver has locked.
+    bool retrain_window = window_active(WIN_RETRAIN, now);
+    if (retrain_window && !asked_retrain_) {
+        asked_retrain_ = true;
+        rx_aligned_ = false;
+        candidate_ = kNever;
+        retrain_open_ = blocked_.size();
+        blocked_.emplace_back(t_first, kNever);
+    }
+    bool training = !asked_retrain_ && (!rx_aligned_ || last_from_us_training_);
+    note_training(now, t_first, training);
+    bool first_after_relink = was_training_ && !training;
+    was_training_ = training;
+    data_mode_ = !training;
+    if (training) {
+        frames_q_.push_back(in_training_frame());
+        return;
+    }
+
+    bool xoff = window_active(WIN_XOFFHOLD, now);
+    bool retrain = asked_retrain_ && (retrain_window || !rx_aligned_);
+    if (xoff && !hold_sent_) {
+        hold_sent_ = true;
+        hold_run_start_ = t_last;
+        hold_run_stop_ = kNever;
+        hold_open_ = blocked_.size();
+        blocked_.emplace_back(t_first, kNever);
+    } else if (!xoff && hold_sent_) {
+        hold_sent_ = false;
+        hold_run_stop_ = t_last;
+        if (hold_open_ < blocked_.size()) blocked_[hold_open_].second = t_last;
+        hold_open_ = ~size_t(0);
+    }
+
+    // An event marked first waits for the first data frame after a retraining that began at
+    // or after its time, so it lands in the first frame slot of the link that came back.
+    bool ready = !queue_.empty() && origin_ != kNever && origin_ + queue_.front()->time <= now;
+    if (ready && queue_.front()->first)
+        ready = first_after_relink && relinks_ >= 2 && last_training_start_ >= origin_ + queue_.front()->time;
+    bool held = our_xoff_ && now >= our_xoff_since_ + config_.reaction;
+    if (ready && held) held_frames_++;
+    if (ready && !held) {
+        const TraceEvent* ev = queue_.front();
+        queue_.pop_front();
+        frames_q_.push_back(in_data_frame(ev->word, xoff, retrain, ev->bad_crc));
+        last_event_start_ = t_first;
+        WireEvent wire;
+        wire.source = ev;
+        wire.t_first = t_first;
+        wire.t_last = t_last;
+        listener_->on_event_sent(link_, wire);
+    } else {
+        frames_q_.push_back(in_data_frame(0, xoff, retrain, false));
+    }
+}
+
+bool Engine::excused(uint64_t t_first, uint64_t t_last, std::string* cause) const
+{
+    for (const Disturbance& d : disturbances_) {
+        if (t_last >= d.start && t_first <= d.close) {
+            *cause = std::string(window_name(d.kind)) + " of trace line " + std::to_string(d.line);
+            return true;
+        }
+    }
+    return false;
+}
+
+bool Engine::blocked_between(uint64_t from, uint64_t to) const
+{
+    for (const auto& b : blocked_)
+        if (b.first <= to && b.second >= from) return true;
+    return false;
+}
+
+// The receive FIFO is drained before a link reset, so nothing sent before the link came
+// back can be taken after it.
+bool Engine::sent_before_relink(uint64_t t_first, uint64_t now) const
+{
+    for (const Disturbance& d : disturbances_)
+        if (d.saw_training && d.close != kNever && d.close <= now && t_first < d.close) return true;
+    return false;
+}
+
+uint64_t Engine::xoff_time(uint64_t now) const
+{
+    return xoff_total_ + (our_xoff_ ? now - xoff_on_at_ : 0);
+}
+
+// OUTBOUND LANES
+void Engine::receive(uint64_t now, bool lane0, bool lane1)
+{
+    window0_ = (window0_ >> 1) | (uint32_t(lane0) << 23);
+    window1_ = (window1_ >> 1) | (uint32_t(lane1) << 23);
+    bit_time_[bits_ % 24] = now;
+    bits_++;
+
+    if (!rx_aligned_) {
+        if (window0_ == kOutTrainLane && window1_ == kOutTrainLane) {
+            candidate_count_ = (candidate_ != kNever && bits_ - candidate_ == 24) ? candidate_count_ + 1 : 1;
+            candidate_ = bits_;
+            if (candidate_count_ >= 2) {
+                rx_aligned_ = true;
+                align_at_ = bits_;
+                bad_run_ = 0;
+                last_from_us_training_ = true;
+            }
+        }
+        return;
+    }
+    if ((bits_ - align_at_) % 24 != 0) return;
+
+    WireFrame wire;
+    wire.link = link_;
+    wire.t_first = bit_time_[bits_ % 24];
+    wire.t_end = now + kOutUi;
+    wire.frame = decode_out_frame(window0_, window1_);
+
+    if (wire.frame.training) {
+        out_training_++;
+        bad_run_ = 0;
+        last_from_us_training_ = true;
+        return;
+    }
+    if (!wire.frame.good) {
+        out_bad_++;
+        bad_run_++;
+        if (out_bad_ <= 5) {
+            char text[160];
+            snprintf(text, sizeof text, "link %u: outbound frame at %.3f ns fails its sync or CRC (%06x %06x)", link_,
+                     double(wire.t_first) / 1e6, window0_, window1_);
+            listener_->on_error(text);
+        }
+        if (bad_run_ >= 4) {
+            rx_aligned_ = false;
+            candidate_ = kNever;
+        }
+        return;
+    }
+    bad_run_ = 0;
+    last_from_us_training_ = wire.frame.retrain;
+    if (asked_retrain_ && !window_active(WIN_RETRAIN, now)) {
+        asked_retrain_ = false;
+        if (retrain_open_ < blocked_.size()) blocked_[retrain_open_].second = wire.t_end;
+        retrain_open_ = ~size_t(0);
+    }
+
+    if (wire.frame.xoff && !our_xoff_) {
+        our_xoff_ = true;
+        our_xoff_since_ = wire.t_end;
+        xoff_on_at_ = wire.t_first;
+    } else if (!wire.frame.xoff && our_xoff_) {
+        our_xoff_ = false;
+        xoff_total_ += wire.t_first - xoff_on_at_;
+    }
+
+    if (payload_type(wire.frame.payload) != 0) {
+        if (hold_run_start_ != kNever && wire.t_first >= hold_run_start_ &&
+            (hold_run_stop_ == kNever || wire.t_first <= hold_run_stop_)) {
+            uint64_t reaction = wire.t_first - hold_run_start_;
+            worst_peer_reaction_ = std::max(worst_peer_reaction_, reaction);
+            if (reaction > kPeerXoffLimit) {
+                char text[160];
+                snprintf(text, sizeof text,
+                         "link %u: payload frame at %.3f ns, %.1f ns after the engine asked for XOFF", link_,
+                         double(wire.t_first) / 1e6, double(reaction) / 1e6);
+                listener_->on_error(text);
+            }
+        }
+    }
+    listener_->on_outbound(wire);
+}
+
+}  // namespace tb

@@ -1,0 +1,160 @@
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "frames.h"
+#include "trace_reader.h"
+
+namespace tb {
+
+constexpr uint64_t kNever = ~uint64_t(0);
+
+struct EngineConfig {
+    int ppm = 0;                     // forwarded clock against the nominal 250 MHz
+    int skew[kInLanes] = {};         // lane skew in bit times
+    double phase = 0.5;              // data transition after the clock edge, in bit times
+    uint64_t start = 0;              // first forwarded clock edge, fs
+    uint64_t reaction = 0;           // time from the end of our XOFF frame to the last event frame start, fs
+    uint64_t seed = 1;
+};
+
+// A sent event as the link model put it on the wire.
+struct WireEvent {
+    const TraceEvent* source = nullptr;
+    uint64_t t_first = 0;            // first bit of its frame at the pins
+    uint64_t t_last = 0;             // end of the last bit
+};
+
+// Our outbound frame as the engine decoded it.
+struct WireFrame {
+    unsigned link = 0;
+    OutFrame frame;
+    uint64_t t_first = 0;
+    uint64_t t_end = 0;
+};
+
+class EngineListener {
+public:
+    virtual ~EngineListener() = default;
+    virtual void on_event_sent(unsigned link, const WireEvent& event) = 0;
+    virtual void on_outbound(const WireFrame& frame) = 0;
+    virtual void on_error(const std::string& text) = 0;
+};
+
+// One disturbance of the inbound link. Events in frames that overlap it may be lost.
+struct Disturbance {
+    WindowKind kind = WIN_GARBLE;
+    uint64_t start = 0, end = 0;
+    uint64_t close = kNever;         // end of the loss window, set when the link is back
+    bool saw_training = false;
+    int line = 0;
+};
+
+class Engine {
+public:
+    Engine(unsigned link, const EngineConfig& config, EngineListener* listener);
+
+    // INBOUND LANES (the engine's transmitter)
+    uint64_t next_time() const { return next_edge_; }
+    void fire(uint64_t now);
+    bool clock_pin() const { return clock_level_; }
+    unsigned lane_pins() const { return lane_bits_; }   // bit l is lane l
+
+    // OUTBOUND LANES (the engine's receiver)
+    void receive(uint64_t now, bool lane0, bool lane1);
+
+    // TRACE
+    void set_origin(uint64_t origin) { origin_ = origin; }
+    void queue(const TraceEvent* event) { queue_.push_back(event); }
+    void add_window(const TraceWindow& window);
+
+    // STATUS
+    bool data_mode() const { return data_mode_; }
+    size_t queued() const { return queue_.size(); }
+    std::vector<uint64_t> queued_words() const
+    {
+        std::vector<uint64_t> words;
+        for (const TraceEvent* ev : queue_) words.push_back(ev->word);
+        return words;
+    }
+    uint64_t held_frames() const { return held_frames_; }
+    uint64_t relinks() const { return relinks_; }
+    uint64_t xoff_time(uint64_t now) const;
+    uint64_t out_training() const { return out_training_; }
+    uint64_t worst_peer_reaction() const { return worst_peer_reaction_; }
+    const std::vector<Disturbance>& disturbances() const { return disturbances_; }
+    bool excused(uint64_t t_first, uint64_t t_last, std::string* cause) const;
+    bool sent_before_relink(uint64_t t_first, uint64_t now) const;
+    bool our_xoff() const { return our_xoff_; }
+    uint64_t our_xoff_since() const { return our_xoff_since_; }
+    uint64_t last_event_start() const { return last_event_start_; }
+
+    // Whether our updates on this link may have waited between the two times, because the engine
+    // held us in XOFF or the plane retrained.
+    bool blocked_between(uint64_t from, uint64_t to) const;
+
+private:
+    uint64_t edge_time(uint64_t m) const { return base_time_ + (m - base_m_) * ui_; }
+    void make_frame(uint64_t now);
+    bool window_active(WindowKind kind, uint64_t now) const;
+    void note_training(uint64_t now, uint64_t t_first, bool training);
+
+    unsigned link_;
+    EngineConfig config_;
+    EngineListener* listener_;
+    std::mt19937_64 random_;
+    uint64_t ui_;
+    int min_skew_ = 0, max_skew_ = 0;
+    static constexpr int kLead = 8;
+
+    // transmitter
+    uint64_t m_ = 0;                 // index of the next edge
+    uint64_t base_m_ = 0, base_time_ = 0;
+    uint64_t next_edge_ = 0;
+    bool clock_level_ = false;
+    unsigned lane_bits_ = 0;
+    std::deque<u128> frames_q_;
+    uint64_t frame_base_ = 0;        // frame number of frames_q_.front()
+    uint64_t held_frames_ = 0;
+    bool data_mode_ = false;
+    bool was_training_ = true;
+    uint64_t relinks_ = 0;
+    uint64_t last_training_start_ = 0;
+    uint64_t last_event_start_ = 0;
+    std::vector<std::pair<uint64_t, uint64_t>> blocked_;
+    size_t training_open_ = ~size_t(0), hold_open_ = ~size_t(0);
+    std::deque<const TraceEvent*> queue_;
+    uint64_t origin_ = kNever;
+    std::vector<TraceWindow> windows_;
+    std::vector<Disturbance> disturbances_;
+
+    // receiver
+    uint32_t window0_ = 0, window1_ = 0;
+    uint64_t bits_ = 0;
+    uint64_t bit_time_[24] = {};
+    bool rx_aligned_ = false;
+    uint64_t align_at_ = 0;          // bit count at a frame end
+    uint64_t candidate_ = kNever;
+    unsigned candidate_count_ = 0;
+    unsigned bad_run_ = 0;
+    bool last_from_us_training_ = true;
+    bool our_xoff_ = false;
+    uint64_t our_xoff_since_ = 0;
+    uint64_t xoff_total_ = 0, xoff_on_at_ = 0;
+    uint64_t out_bad_ = 0, out_training_ = 0;
+
+    // the engine's retrain requests: its receiver drops lock and asks us for training frames
+    bool asked_retrain_ = false;
+    size_t retrain_open_ = ~size_t(0);
+
+    // the engine's own XOFF requests toward us
+    bool hold_sent_ = false;
+    uint64_t hold_run_start_ = kNever, hold_run_stop_ = kNever;
+    uint64_t worst_peer_reaction_ = 0;
+};
+
+}  // namespace tb

@@ -11,9 +11,10 @@ include flow/flow.mk
 include tests/tests.mk
 include model/model.mk
 include formal/formal.mk
+include tests/mutations/mutations.mk
 
 clean:
 	rm -rf $(BUILD)/*
 
-# CI: lint, unit tests, model tests, short top-level testbench, synthesis and packing.
-ci: lint unit model-test test synth pack
+# CI: lint, unit tests, model tests, short top-level testbench, planted bugs, synthesis and packing.
+ci: lint model-test test mutants synth pack

@@ -1,12 +1,16 @@
 # Post-route check of every clock crossing, run inside nextpnr-ecp5 with --post-route.
-# Every synchronizer first stage (flop name containing CROSSING_PATTERN) must be fed straight from a
-# flop of another clock, and that routed connection must stay within CROSSING_BOUND_NS.
+# A synchronizer's first stage is the flop that drives a net named like CROSSING_PATTERN and takes
+# its data from another clock. That data must come straight from a flop, over a route within
+# CROSSING_BOUND_NS. Reset synchronizers, whose data input is a constant, are listed but carry no
+# data. The verdict is written to CROSSING_REPORT and judged by the flow, so a fault never stops
+# nextpnr from writing its own reports.
 import os
 import re
 
-pattern = re.compile(os.environ.get("CROSSING_PATTERN", r"_sync_meta"))
+pattern = re.compile(os.environ.get("CROSSING_PATTERN", r"sync_meta"))
 bound_ns = float(os.environ["CROSSING_BOUND_NS"])
 report_path = os.environ["CROSSING_REPORT"]
+minimum = int(os.environ.get("CROSSING_MIN", "1"))
 
 
 def port_map(cell):
@@ -16,50 +20,57 @@ def port_map(cell):
     return ports
 
 
-rows = []
-faults = []
-for name, cell in ctx.cells:
-    if cell.type != "TRELLIS_FF" or not pattern.search(name):
-        continue
-    ports = port_map(cell)
-    data_net = None
-    for port_name in ("M", "DI"):
-        if port_name in ports and ports[port_name].net is not None:
-            data_net = ports[port_name].net
-            break
-    sink_clock = ports["CLK"].net.name if ports["CLK"].net else "none"
-    if data_net is None or data_net.driver.cell is None:
-        faults.append(f"{name}: synchronizer input has no driver")
-        continue
+def clock_of(cell):
+    port = port_map(cell).get("CLK")
+    return port.net.name if port is not None and port.net is not None else "none"
 
-    source = data_net.driver.cell
-    source_ports = port_map(source)
-    if source.type != "TRELLIS_FF":
-        faults.append(f"{name}: fed by {source.type} {source.name}, not by a flop")
+
+rows = []
+resets = []
+faults = []
+for net_name, net in ctx.nets:
+    if not pattern.search(net_name) or net.driver.cell is None:
         continue
-    source_clock = source_ports["CLK"].net.name if source_ports["CLK"].net else "none"
+    stage = net.driver.cell
+    if stage.type != "TRELLIS_FF" or net.driver.port != "Q":
+        continue
+    ports = port_map(stage)
+    data_port = next((name for name in ("M", "DI") if name in ports and ports[name].net is not None), None)
+    if data_port is None:
+        faults.append(f"{stage.name}: synchronizer stage has no data input")
+        continue
+    data_net = ports[data_port].net
+    source = data_net.driver.cell
+    if source is None or source.type in ("GND", "VCC") or data_net.name.startswith("$PACKER_"):
+        resets.append(f"reset synchronizer {stage.name} on {clock_of(stage)}")
+        continue
+    if source.type == "TRELLIS_FF" and clock_of(source) == clock_of(stage):
+        continue    # a later stage of the same synchronizer
+    if source.type != "TRELLIS_FF":
+        faults.append(f"{stage.name}: fed by {source.type} {source.name}, not by a flop")
+        continue
 
     for user in data_net.users:
-        if user.cell.name != name:
+        if user.cell.name != stage.name or user.port != data_port:
             continue
         delay_ns = ctx.getDelayNS(ctx.getNetinfoRouteDelay(data_net, user))
         verdict = "ok" if delay_ns <= bound_ns else "OVER"
-        rows.append(f"{delay_ns:6.3f} ns  {verdict:4s}  {source_clock} -> {sink_clock}  {source.name} -> {name}")
-        if source_clock == sink_clock:
-            faults.append(f"{name}: source and sink share clock {sink_clock}")
+        rows.append(f"{delay_ns:6.3f} ns  {verdict:4s}  {clock_of(source)} -> {clock_of(stage)}  "
+                    f"{source.name} -> {stage.name}")
         if delay_ns > bound_ns:
-            faults.append(f"{name}: {delay_ns:.3f} ns over the {bound_ns} ns bound")
+            faults.append(f"{stage.name}: {delay_ns:.3f} ns over the {bound_ns} ns bound")
 
-if not rows:
-    faults.append(f"no synchronizer matched {pattern.pattern}")
+if len(rows) < minimum:
+    faults.append(f"{len(rows)} crossings found, the crossing list has at least {minimum}")
 
 rows.sort(reverse=True)
 with open(report_path, "w") as handle:
-    handle.write(f"crossings: {len(rows)}, bound {bound_ns} ns, faults: {len(faults)}\n")
+    handle.write(f"crossings: {len(rows)}, reset synchronizers: {len(resets)}, bound {bound_ns} ns, "
+                 f"faults: {len(faults)}\n")
     for fault in faults:
         handle.write(f"FAULT {fault}\n")
     for row in rows:
         handle.write(row + "\n")
-
-if faults:
-    raise RuntimeError(f"crossing check: {len(faults)} faults, see {report_path}")
+    for reset in sorted(resets):
+        handle.write(reset + "\n")
+    handle.write("RESULT " + ("fail" if faults else "pass") + "\n")

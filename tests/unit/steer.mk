@@ -8,10 +8,12 @@ SCHEDULER_TB := $(STEER_UNIT)/scheduler/scheduler_tb
 .PHONY: unit-steer unit-steer-plant
 
 $(STEERING_TB): tests/unit/steer/steering_tb.sv rtl/steering.v rtl/steer_fifo.v rtl/tracker_defs.vh
+	@mkdir -p $(@D)
 	$(STEER_VERILATOR) --top-module steering_tb -Mdir $(@D) -o $(@F) \
 	    tests/unit/steer/steering_tb.sv rtl/steering.v rtl/steer_fifo.v > $(@D).log
 
 $(SCHEDULER_TB): tests/unit/steer/scheduler_tb.sv rtl/scheduler.v rtl/steer_fifo.v rtl/tracker_defs.vh
+	@mkdir -p $(@D)
 	$(STEER_VERILATOR) --top-module scheduler_tb -Mdir $(@D) -o $(@F) \
 	    tests/unit/steer/scheduler_tb.sv rtl/scheduler.v rtl/steer_fifo.v > $(@D).log
 

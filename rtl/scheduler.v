@@ -30,10 +30,10 @@ module scheduler (
 
     output reg          mon_route,
     output reg  [1:0]   mon_route_link,
-    output reg  [35:0]  mon_route_payload
+    output wire [35:0]  mon_route_payload
 );
 
-    localparam QUEUE_DEPTH = 4;
+    localparam [2:0] QUEUE_DEPTH = 3'd5;
 
     // Preferred link if up, else the next up link in the order k+1, k+2, k+3.
     function [1:0] route_link;
@@ -96,30 +96,73 @@ module scheduler (
     assign upd_route = upd_head_valid & any_live & upd_room[upd_target];
     assign req_route = req_head_valid & any_live & req_room[req_target] & ~upd_route;
 
+    // ROUTE STAGE
+    // The link queues sit next to their transmit links at the die edges, so each queue is written
+    // from this register one cycle after the decision and never from the decision itself.
+    reg  [3:0]   route_upd;
+    reg  [3:0]   route_req;
+    reg  [35:0]  route_payload;
+
     always @(posedge clk) begin
         if (rst) begin
-            mon_route         <= 1'b0;
-            mon_route_link    <= 2'd0;
-            mon_route_payload <= 36'd0;
+            route_upd      <= 4'd0;
+            route_req      <= 4'd0;
+            route_payload  <= 36'd0;
+            mon_route      <= 1'b0;
+            mon_route_link <= 2'd0;
         end else begin
+            route_upd <= {4{upd_route}} & (4'd1 << upd_target);
+            route_req <= {4{req_route}} & (4'd1 << req_target);
             mon_route <= upd_route | req_route;
             if (upd_route) begin
-                mon_route_link    <= upd_target;
-                mon_route_payload <= upd_payload;
+                route_payload  <= upd_payload;
+                mon_route_link <= upd_target;
             end else if (req_route) begin
-                mon_route_link    <= req_target;
-                mon_route_payload <= req_payload;
+                route_payload  <= req_payload;
+                mon_route_link <= req_target;
             end
         end
     end
+
+    assign mon_route_payload = route_payload;
 
     // LINK QUEUES
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : link
+            // Each queue's fill is counted here from its writes and pops. The flag demands two free
+            // entries because the route stage may still hold a write that the count has not seen.
+            reg  [2:0]  upd_used;
+            reg  [2:0]  req_used;
+            reg         upd_space;
+            reg         req_space;
+            wire        upd_pop       = tx_upd_valid[k] & tx_upd_ready[k];
+            wire        req_pop       = tx_req_valid[k] & tx_req_ready[k];
+            wire [2:0]  upd_used_next = upd_used + {2'd0, route_upd[k]} - {2'd0, upd_pop};
+            wire [2:0]  req_used_next = req_used + {2'd0, route_req[k]} - {2'd0, req_pop};
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    upd_used  <= 3'd0;
+                    req_used  <= 3'd0;
+                    upd_space <= 1'b0;
+                    req_space <= 1'b0;
+                end else begin
+                    upd_used  <= upd_used_next;
+                    req_used  <= req_used_next;
+                    upd_space <= upd_used_next < QUEUE_DEPTH - 3'd1;
+                    req_space <= req_used_next < QUEUE_DEPTH - 3'd1;
+                end
+            end
+
+            assign upd_room[k] = upd_space;
+            assign req_room[k] = req_space;
+
+            // The flag above already guarantees room, so the ready flags of the queues stay open.
+            /* verilator lint_off PINCONNECTEMPTY */
             steer_fifo #(.WIDTH(36), .DEPTH(QUEUE_DEPTH)) u_upd (
                 .clk(clk), .rst(rst),
-                .in_valid(upd_route && upd_target == k), .in_data(upd_payload), .in_ready(upd_room[k]),
+                .in_valid(route_upd[k]), .in_data(route_payload), .in_ready(),
                 .out_valid(tx_upd_valid[k]), .out_data(tx_upd_payload[36*k +: 36]),
                 .out_ready(tx_upd_ready[k])
             );
@@ -129,9 +172,10 @@ module scheduler (
 
             steer_fifo #(.WIDTH(36), .DEPTH(QUEUE_DEPTH)) u_req (
                 .clk(clk), .rst(rst),
-                .in_valid(req_route && req_target == k), .in_data(req_payload), .in_ready(req_room[k]),
+                .in_valid(route_req[k]), .in_data(route_payload), .in_ready(),
                 .out_valid(request_valid), .out_data(request_payload), .out_ready(tx_req_ready[k])
             );
+            /* verilator lint_on PINCONNECTEMPTY */
 
             // REQUEST CHECK
             // The request will be checked against its handle here, just before the transmit link

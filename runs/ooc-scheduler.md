@@ -1,20 +1,21 @@
 # Scheduler, out of context at 107 MHz
 
-The scheduler meets 107 MHz alone on the LFE5U-85F, speed grade 8, with 135.9 MHz on seed 1. The unit is
+The scheduler meets 107 MHz alone on the LFE5U-85F, speed grade 8, with 154.8 MHz on seed 1. The unit is
 `rtl/scheduler.v` with the queues of `rtl/steer_fifo.v`. It takes window updates and retransmit requests
-through two-entry input queues, routes at most one item per cycle with updates first, and keeps a four-entry
-update queue and a four-entry request queue per transmit link. The run was made from the repository root with
-yosys 0.69 (`synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--out-of-context --placer static --seed 1`, no
-allow-fail option):
+through two-entry input queues and routes at most one item per cycle, updates first, on registered link
+status and registered room flags. The route is held for one cycle in a route register, which writes a
+five-entry update queue or a five-entry request queue of the chosen transmit link. The run was made from the
+repository root with yosys 0.69 (`synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--out-of-context
+--placer static --seed 1`, no allow-fail option):
 
 ```
-flow/ooc.sh scheduler build/steer/scheduler 107 rtl/scheduler.v rtl/steer_fifo.v
+flow/ooc.sh scheduler build/closure/scheduler 107 rtl/scheduler.v rtl/steer_fifo.v
 ```
 
 ```
-clk: 135.9 MHz against 107.0 MHz, met
-TRELLIS_COMB: 1114 of 83640
-TRELLIS_FF: 599 of 83640
+clk: 154.8 MHz against 107.0 MHz, met
+TRELLIS_COMB: 1150 of 83640
+TRELLIS_FF: 639 of 83640
 DP16KD: 0 of 208
 TRELLIS_RAMW: 72 of 10455
 ```
@@ -25,36 +26,45 @@ TRELLIS_RAMW: 72 of 10455
 |---|---|---|---|---|---|
 | 1 | first version | 134.6 | 1,092 | 599 | 72 |
 | 2 | queue head cleared while empty | 135.9 | 1,114 | 599 | 72 |
+| 3 | route register, room counted per link queue | 154.8 | 1,150 | 639 | 72 |
 
-Both runs met the target. The second run only picks up the queue changes made for steering, which shares the
+Every run met the target. The second run only picks up the queue changes made for steering, which shares the
 queue module.
+
+Run 3 answers the full design, where the same path crossed the die. There the link queues are placed next to
+their transmit links on the left and right edges, and the decision, which used each queue's own ready flag,
+wrote the far queue's LUT RAM in the same cycle (8 LUT levels, up to 10.7 ns of routing). The decision now
+reads a room flag per link queue that the scheduler keeps from the queue's writes and pops. The flag asks for
+two free entries, because the route register may hold a write that the count has not yet seen, and the queues
+grew from four to five entries so that four can still be filled. Routes reach a transmit link one cycle later
+than before. The route monitor keeps its timing.
 
 ## Worst path
 
-The worst path is 7.36 ns in eight LUT levels. It starts at the registered link status, chooses the target
-link of the request at the head, checks that link's queue for room, blocks the request when an update routes
-in the same cycle, and ends in the data input of a link queue's head.
+The worst path is 6.46 ns in seven LUT levels and stays inside the decision. It starts at the registered link
+status, chooses the target link of the update at the head, reads that link's room flag, blocks the request
+when the update routes, and ends at the enable of the request input queue's store.
 
 ```
-clk-to-q 0.395 link_live_TRELLIS_FF_Q_3
-routing  0.899 u_req_in.out_valid_LUT4_A_B_LUT4_Z_2_D_LUT4_D_Z_LUT4_Z_2
-routing  0.720 link[2].u_req.in_ready_LUT4_B_Z_LUT4_Z
-routing  0.610 link[0].u_req.to_store_LUT4_Z_D_LUT4_Z
-routing  0.809 link[0].u_req.store.0.0_DO_2_LUT4_A_Z_LUT4_Z_8
+clk-to-q 0.40 link_live_TRELLIS_FF_Q_1
+routing  0.65 link_live[1]
+routing  0.85 link[1].upd_space_LUT4_B_D[3]
+routing  0.59 req_route_LUT4_Z_D[0]
+routing  0.71 u_req_in.to_store
 ```
 
-The request check will sit at the request queue outputs, after this path, and adds its own stage there.
+No path from the decision ends in a link queue. The queue writes start at the route register.
 
 ## Utilization
 
 | cell | count |
 |---|---|
-| LUT4 | 680 |
+| LUT4 | 716 |
 | TRELLIS_DPR16X4 | 72 |
-| TRELLIS_FF | 599 |
+| TRELLIS_FF | 639 |
 | DP16KD | 0 |
 
-The eight link queues hold their three entries behind the head in LUT RAM (9 DPR16X4 each).
+The eight link queues hold their four entries behind the head in LUT RAM (9 DPR16X4 each).
 
 ## Not covered by this run
 

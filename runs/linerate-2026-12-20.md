@@ -3,8 +3,11 @@
 We ran the main path at line rate on all four links for 400 us: one connection carrying the whole aggregate
 for 200 us, then 24 connections sharing it for another 200 us. The design took every event at the offered
 97.7 M events/s, never sent XOFF, and put every window update on the pins within 0.91 us of the ACK that let
-the edge pass. The run is still listed as failing, because the reference model reports between 28 and 30
-errors of one kind, explained below. No other check failed.
+the edge pass. All three seeds pass, and the reference model reports no errors.
+
+The run is on commit 3c85360. The work tree held an uncommitted change to `rtl/scheduler.v` at the time, so the
+RTL was taken from the commit itself (`git archive HEAD rtl`) and built on its own. `tests/` and `model/` were
+as committed.
 
 ## Setup
 
@@ -16,54 +19,64 @@ block, so every slot epoch is used. The link models run at -100, -30, +40 and +1
 lane skews, bit phases and XOFF reactions of the link models. The traffic is the same in all three runs.
 
 ```
-make test-linerate
-build/tb/obj/tb_sim --trace tests/cases/linerate.trace --seed 2 --errors 1000
-build/tb/obj/tb_sim --trace tests/cases/linerate.trace --seed 3 --errors 1000
+make test-linerate TB_RTL_DIR=<rtl/ of 3c85360>
+tb_sim --trace tests/cases/linerate.trace --seed 2 --errors 1000
+tb_sim --trace tests/cases/linerate.trace --seed 3 --errors 1000
 ```
 
 From the report of seed 1:
 
 ```
-clocks           core_clk 80.0000 MHz, tx_clk_left 125.0000 MHz, tx_clk_right 125.0000 MHz, rx_clk 124.9875 124.9963 125.0050 125.0125 MHz
 events           sent 39084 (bad CRC 0), taken 39084, lost 0
 commits          39084: DEC_NEW 19542 DEC_RESENT 0 DEC_LATE_SEND 0 DEC_STALE_SEND 0 DEC_ACKED 19542 DEC_EARLY_ACK 0 DEC_DUP_ACK 0
+scan and pins    sweeps 10404, routes 5939, updates 5939, requests 0
+event rate       97.04 M events/s taken by steering from 0.225 us to 402.963 us
 per 10 us        96.20 to 99.00 M events/s taken, first and last intervals left out
 link 0           frames 13252, bad 0, XOFF 0.0 ns (0.00 %), held frames 0, relinks 0, our training frames 0, peer XOFF reaction 0.0 ns
 ACK to update    908.1 ns over 5939 edge moves: conn 1 past PSN 1142, ack conn 1 PSN 1142 path 33 on link 2 at 26217.9 ns, update on link 0
 worst per 100 us 908.1 893.5 866.4 897.1 776.4 ns, by the time of the ACK
+model            steered 39084, commits 39084, sweeps 10404, transmitted 5939, worst latency 908.1 ns
+result           PASS (0 failures)
 run              451.967 us simulated in 2.5 s, seed 1
 ```
 
 ## Results
 
-| seed | events taken per 10 us (M/s) | XOFF, any link | worst ACK to update, one connection | worst ACK to update, 24 connections | model errors |
-|---|---|---|---|---|---|
-| 1 | 96.2 to 99.0 | 0 ns | 908.1 ns (conn 1, PSN 1142, ACK on link 2, update on link 0) | 897.1 ns | 29 |
-| 2 | 96.2 to 99.0 | 0 ns | 910.1 ns (conn 1, PSN 1142, ACK on link 2, update on link 0) | 883.3 ns | 30 |
-| 3 | 96.3 to 99.1 | 0 ns | 906.4 ns (conn 1, PSN 1142, ACK on link 2, update on link 0) | 875.4 ns | 28 |
+| seed | taken, mean (M/s) | taken per 10 us (M/s) | XOFF, any link | worst ACK to update, one connection | worst ACK to update, 24 connections | edge moves | model errors |
+|---|---|---|---|---|---|---|---|
+| 1 | 97.04 | 96.2 to 99.0 | 0 ns | 908.1 ns | 897.1 ns | 5,939 | 0 |
+| 2 | 97.04 | 96.2 to 99.0 | 0 ns | 910.1 ns | 883.3 ns | 5,925 | 0 |
+| 3 | 97.04 | 96.3 to 99.1 | 0 ns | 906.4 ns | 875.4 ns | 5,894 | 0 |
 
-The rate per 10 us follows the offered traffic, whose ACK delays are random, and no frame waited for XOFF, so
-the figure is the offered rate and not a limit of the design. Two shorter runs of one connection for 60 us at
-110 and 120 M events/s (a trace of one line, `gen spray conns=1 rate=120 end=60000 ackdelay=300-3000 seed=31`)
-needed no XOFF either and failed only on the same model errors, so the limit lies above 120 M events/s. The
-latency is measured from the first bit of the inbound frame that carries the ACK to the last bit of the
-outbound frame with the first update that passes it. The bound is 1.5 us, so the worst case leaves 0.59 us.
+The worst case in every seed is connection 1 passing PSN 1142, acknowledged on link 2 and updated on link 0.
+The rate follows the offered traffic, whose ACK delays are random, and no frame waited for XOFF, so the figure
+is the offered rate and not a limit of the design. The latency runs from the first bit of the inbound frame
+that carries the ACK to the last bit of the outbound frame with the first update that passes it. The bound is
+1.5 us, so the worst case leaves 0.59 us.
 
-## What failed
+## Cause and fix of the earlier failure
 
-Every model error reads like `link 1 used edge 971, not published for line 0 after edge 978`. The model
-requires that the edge copies used by steering never go back in time across all four links together. Each
-steering lane reads the line's edge copy when its event passes the window check and reports it when the event
-leaves the lane's issue queue, so an event of one link can leave after an event of another link that read a
-newer copy. The specification leaves the age of the edge copy free, and each link on its own never goes back.
-The model should keep its check per link. Until it does, this run and `one_conn_aggregate` in CI fail.
+The previous run of this trace failed on 28 to 30 model errors per seed, all of the form `link 1 used edge
+971, not published for line 0 after edge 978`. The model required the edge copies used by steering to move
+forward across all four links together, while each steering lane reports the copy it read when its event
+leaves the lane's issue queue, so one link can report an older copy after another link reported a newer one.
+The specification leaves the age of the copy free as long as each link never goes back. The model now checks
+the copy per link and takes line choices from the allocation records, and the same RTL passes.
+
+| seed | model errors before | result before | model errors after | result after |
+|---|---|---|---|---|
+| 1 | 29 | FAIL | 0 | PASS |
+| 2 | 30 | FAIL | 0 | PASS |
+| 3 | 28 | FAIL | 0 | PASS |
+
+The latency and rate figures are identical to those of the earlier run.
 
 ## What was checked
 
 - Every event sent reached steering once and in order per link, and every dispatched event committed exactly
   once, in order for its link and slot, with the ack and release outputs its decision calls for.
 - Each connection took the lowest free line, and each steering lane used an edge the scan had broadcast, never
-  older than the one it used before.
+  older than the one that lane used before.
 - Every steering outcome, commit, scan read, sweep and route was compared with the reference model, and every
   update at the pins with the model's stream for its connection and link.
 - No sweep and no update passed an unacknowledged PSN, every routed update reached the pins of its link, and
@@ -71,4 +84,5 @@ The model should keep its check per link. Until it does, this run and `one_conn_
 - The clock frequencies match the clock table of the specification.
 
 Not checked here: retransmit requests and the lost-link rewind, whose units are not built, duplicate, early
-and retransmitted sends at line rate (the CI traces cover them at lower rates), and grade 7.
+and retransmitted sends at line rate (the CI traces cover them at lower rates), grade 7, and the uncommitted
+scheduler change, which was not part of this run.

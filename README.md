@@ -1,0 +1,113 @@
+# cebalrai-rtx: spray retransmission tracker
+
+FPGA image of the spray retransmission tracker of an AI-fabric NIC, for the Lattice ECP5 LFE5U-85F,
+speed grade 8 (grade 7 later), package CABGA554, built with the open flow (Yosys synth_ecp5,
+nextpnr-ecp5, ecppack) and verified with Verilator, Icarus and rumur.
+
+The tracker keeps a 2,048-slot table for every packet of 1,024 connections sprayed over 64 paths on
+four planes. The four packet engines report each send and each per-packet ACK as a 64-bit event over
+their own inbound links, 96 M events/s in all. The tracker advances each connection's trailing edge,
+sends cumulative window updates back, and will rewind what silent paths and lost links hold. The 24
+busiest connections are cached on chip in four slot-table banks interleaved by PSN.
+
+The design is described in `doc/specification.rst`, everything seen at the pins and registers in
+`doc/interface.rst` (pin table in `doc/pins.rst`), and the review findings with the test that covers
+each in `doc/design_review.rst`.
+
+## Build and test
+
+The CI command, run by `.ci/run` on a clean checkout:
+
+```
+make ci
+```
+
+It lints the RTL, runs the reference model's unit tests, the unit testbenches and the nine short
+top-level traces against the model, the planted-bug check, and then synthesizes the whole design and
+packs it for the LFE5U-85F CABGA554. Other targets:
+
+| target | what it does |
+|---|---|
+| `make test` | unit testbenches and the top-level CI traces |
+| `make test-linerate` | 400 us at line rate on all four links |
+| `make test-coverage` | RTL line coverage of the CI traces |
+| `make model` | both Murphi models, each within five minutes (outside CI) |
+| `make model-bugs` | each Murphi model with a planted protocol bug, which must fail |
+| `make synth`, `make pack` | synthesis and packing of `tracker_top` |
+| `make pnr` | full place and route on the committed seed, with the crossing check and bitstream |
+| `make -k -j4 pnr-seeds` | the committed seed and three others side by side |
+| `make ooc UNIT=<module>` | one unit out of context at 107 MHz |
+| `make release` | every result from committed files: all of the above |
+
+`build/` holds every output and is never committed.
+
+## Status
+
+Figures come from the run records in `runs/`, each naming the commit it ran on. "Met" means met in
+the run named; "open" means not met or not yet built.
+
+| target (specification) | figure | status | run |
+|---|---|---|---|
+| 96 M events/s sustained, all four links (line rate 97.7 M/s) | 96.1 to 99.1 M events/s per 10 us, no XOFF, 400 us | met in simulation | `runs/linerate-2026-12-20.md` |
+| ACK at the pins to window update at the pins, cached connection | worst 0.91 us against 1.5 us at line rate; last of 24 long sweeps 512 ns after the first ACK (unit test) | met in simulation | `runs/linerate-2026-12-20.md`, `make unit-bank-scan` at 7f23235 |
+| core_clk 80 MHz, grade 8 | 112.13 MHz on the committed seed, 105.99 to 108.90 on seeds 2 to 4 | met on all four seeds | `runs/pnr-full-853e41b.md` |
+| rx_clk and tx_clk 125 MHz, grade 8 | at least 136.5 MHz on every seed | met on all four seeds | `runs/pnr-full-853e41b.md` |
+| hold | no violation on any seed | met | `runs/pnr-full-853e41b.md` |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link clocks) | 124.2 to 154.8 MHz core units; links 197 to 247 MHz | met | `runs/ooc-*.md` |
+| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`, `make pins-check` |
+| every clock crossing listed, synchronized and bounded on the routed design | 204 crossings within 7 ns on every seed | met | `runs/pnr-full-853e41b.md` |
+| bitstream packs | ecppack on every seed | met | `runs/pnr-full-853e41b.md` |
+| RTL line coverage of the testbench, 90 % | 96.6 % | met | `make test-coverage` at c72cfe0 |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested | 11 traces pass with the model comparison | met for the main path | `make test-tb`, CI |
+| protocol model-checked before the bank and cache RTL | two Murphi models, depth-bounded, no error; planted bugs caught | met within the depth bound | `runs/murphi-models.md` |
+| CI plants bugs and catches each | 5 drawn rows, 5 caught | met | `tests/mutations/table.tsv`, CI |
+| no multipliers | no MULT18X18D in synthesis | met | `make synth` |
+| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 23,417 LUT4 and 112 DP16KD for the main path | main path only | `runs/pnr-full-853e41b.md` |
+| lost link declared down and its paths rewound within 1 ms | detection in 0.82 to 0.85 us; rewind not built | open | `make unit-links` |
+| relock without disturbing the other links | receive-link reset in mid-traffic, first event after it committed | met for the receive side | `tests/cases/rx_reset_mid_traffic.trace` |
+| beyond 24 connections: backpressure, never drop | parked with XOFF, nothing dropped; no eviction yet | open | `tests/cases/conn_25_parked.trace` |
+| per-path timeouts, retransmit requests, lost-link rewind | not built | open | |
+| connection cache and SRAM controller | not built | open | |
+| host register port, counters, IRQ | not built | open | |
+| per-path health counters, SRAM scrub, event trace | not built | open | |
+| four-state run with no unknown control output after reset | not yet run | open | |
+| smoke test on the synthesized netlist | not yet run | open | |
+| grade 7 with every rate and bound unchanged | not attempted | open | |
+
+## Known issues
+
+Each item is open, with its reason. Nothing here is waived.
+
+1. Not built: the path timeout managers (handle rings, timeouts, whole-path silence, trailing-slot
+   backstop, request repeat, edge refresh, lost-link rewind), the connection cache and SRAM controller
+   (eviction, fill, replay; the SRAM pins are held idle), the host register port (QSPI held idle,
+   counters, IRQ), per-path health counters with path disable, the SRAM scrub and the event trace.
+   Their rules are in the specification and the reference model, with unit tests in `model/tests`.
+2. A lost send record leaves a hole that nothing recovers until the trailing-slot backstop exists.
+   `crc_errors` and `rx_reset_mid_traffic` list the connection that stops (40 and 81) and pass on
+   that account.
+3. Connections beyond 24 are parked and never applied, because nothing evicts a line. Once the miss
+   buffer reaches its high-water mark every link is held in XOFF for good.
+4. An update routed to a link that goes down waits in that link's queue until it relocks instead of
+   moving to a live link.
+5. The Murphi models are explored to a fixed depth (24 and 40 steps) within five minutes, not
+   completely, and check no progress property. What each leaves out is in `runs/murphi-models.md`.
+6. Steering stamps a handle when it dispatches a send. The message model showed that with the timeout
+   managers a send must take its handle when steering accepts it, even if it is parked, or full rings
+   can deadlock against parked events. This changes with the timeout managers.
+7. Two points are open in the request rules: an early rewind that takes its new handle from the ring it
+   has just freed can block the waiting send again, and an ACK that commits between the request check
+   and the pins cannot stop the request.
+8. Our outbound retrain bit is 0 in every data frame, because training is sent as training frames.
+   Recovery of a plane relies on the engine retraining toward us while it receives our training frames.
+9. The receive deskew resolves a lane spread below 8 bit times. A stopped receive clock that restarts
+   within the few cycles between the drain and the write-side reset can lose one event.
+10. A reset of tx_clk or core_clk alone flushes both transmit queues. Only receive-link resets can be
+    made alone today; core and transmit domains are reset together by RESET_N, and no test resets them
+    in mid-traffic.
+11. nextpnr does not analyse the clock-network skew between each ODDRX2F's SCLK and ECLK, nor the I/O
+    timing at the pins; the link budgets in the specification are derived with assumed figures. The
+    crossing check bounds the route into every synchronizer but not the RAM data paths separately.
+12. The line-rate run and every trace run in Verilator against behavioural cell models whose DDR
+    sampling is ideal.
+13. Grade 7 is not attempted.

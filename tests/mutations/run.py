@@ -1,6 +1,7 @@
 """Apply every live row of table.tsv to its own copy of the project and require its check to fail."""
 import concurrent.futures
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -10,6 +11,10 @@ ROOT = Path(__file__).resolve().parents[2]
 TABLE = Path(__file__).with_name("table.tsv")
 WORK = Path(os.environ.get("BUILD", ROOT / "build")).resolve() / "mutants"
 TIMEOUT = 1200
+
+# A catch needs a verdict from a check: a failing trace or a difference from the pin plan. Any other
+# failure (a crash, a missing tool) leaves the row undecided.
+VERDICT = re.compile(r"^\S+\s+FAIL\s|^diff -u constraints/", re.MULTILINE)
 
 
 def copy_project(target):
@@ -50,6 +55,8 @@ def run_row(row):
         return ident, "survived", f"{check} passed with {operator} at {name}:{line}"
     if "MUTANT-DOES-NOT-BUILD" in result.stdout + result.stderr:
         return ident, "does-not-build", f"see {log}"
+    if not VERDICT.search(result.stdout + result.stderr):
+        return ident, "undecided", f"{check} failed without a check's verdict, see {log}"
     return ident, "caught", f"{check} failed, see {log}"
 
 

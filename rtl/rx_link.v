@@ -95,6 +95,7 @@ module rx_link #(
             reg  [7:0]  delayed;
             reg  [3:0]  aligned;
             reg  [15:0] lane_word;
+            reg         lane_is_training;
 
             always @(posedge rx_clk) begin
                 history <= {data_in[4*l +: 4], history[19:4]};
@@ -162,10 +163,14 @@ module rx_link #(
                 endcase
 
                 lane_word <= {aligned, lane_word[15:4]};
+
+                // Compared on the word being loaded, so the register equals
+                // lane_word == RX_TRAIN_LANE and the compare leaves the frame path.
+                lane_is_training <= {aligned, lane_word[15:4]} == `RX_TRAIN_LANE;
             end
 
             assign word[16*l +: 16]  = lane_word;
-            assign lane_training[l]  = lane_word == `RX_TRAIN_LANE;
+            assign lane_training[l]  = lane_is_training;
         end
     endgenerate
 

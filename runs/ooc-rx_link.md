@@ -52,6 +52,13 @@ The CRC terms still came out as 8 LUT levels, because the unrolled loop gives AB
 | 3 | deskew by occupancy window, pointer successors registered | 139.3 MHz | 171.8 MHz | 929 |
 | 4 | CRC terms as masked XOR trees | 217.8 MHz | 195.7 MHz | 873 |
 | 5 | lane delay kept at three bits, to be lint clean | 223.9 MHz | 197.0 MHz | 913 |
+| 6 | training compare registered with the lane word | 229.8 MHz | 197.0 MHz | 917 |
+
+Run 6 followed the full design. There every receive clock was limited by the path from a lane word
+through its training-pattern compare and the five-lane AND into the frame registers (19 steps,
+118.7 MHz on rx_clk[1] in an exploratory grade-7 run, `runs/pnr-grade7-853e41b.md`). The compare is now
+made on the word being loaded and registered beside it, so the register equals the old compare in
+every cycle and the frame path starts from a flop.
 
 ## Not checked
 

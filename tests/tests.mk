@@ -11,7 +11,7 @@ TB_JOBS      ?= 8
 VERILATOR    ?= verilator
 
 TB_CASES     := spray_64paths early_dup_ack resend crc_errors xoff_stall rx_reset_mid_traffic \
-                one_conn_aggregate lines_24 conn_25_parked
+                one_conn_aggregate lines_24 conn_25_parked long_sweep_24
 TB_TRACES    := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_CASES))) \
                 $(sort $(wildcard tests/cases/murphi_*.trace))
 TB_LINERATE  := tests/cases/linerate.trace
@@ -79,3 +79,61 @@ test-random: $(TB_SIM)
 
 test-linerate: $(TB_SIM)
 	python3 tests/tb/run_cases.py --sim $(TB_SIM) --out $(TB_BUILD)/linerate --timeout 3000 $(TB_LINERATE)
+
+# FOUR-STATE START-UP
+# Icarus runs tracker_top from RESET_N through the bank clear and link training, with the
+# event-driven PLL model in place of the scheduler-driven one, and fails on any unknown value.
+FOURSTATE_BUILD := $(BUILD)/fourstate
+FOURSTATE_CELLS := tests/cells/icarus/EHXPLLL.v $(filter-out tests/cells/EHXPLLL.v,$(TB_CELLS))
+
+.PHONY: test-fourstate test-netlist
+
+test-fourstate:
+	@mkdir -p $(FOURSTATE_BUILD)
+	iverilog -g2012 -o $(FOURSTATE_BUILD)/fourstate.vvp -I$(TB_RTL_DIR) -s fourstate_tb tests/tb/fourstate_tb.v \
+	    $(FOURSTATE_CELLS) $(TB_RTL)
+	vvp -n $(FOURSTATE_BUILD)/fourstate.vvp +limit_us=300 > $(FOURSTATE_BUILD)/fourstate.log 2>&1; \
+	    status=$$?; cat $(FOURSTATE_BUILD)/fourstate.log; test $$status -eq 0
+	@grep -q '^PASS' $(FOURSTATE_BUILD)/fourstate.log && ! grep -q '^FAIL' $(FOURSTATE_BUILD)/fourstate.log
+
+# NETLIST SMOKE TEST
+# The synthesized netlist runs one CI trace in Verilator with pin-level checks only, then its
+# start-up in Icarus for unknown values at the pins. Yosys ships DP16KD only as a blackbox, so
+# the project's model is read first in Verilator, which keeps the first of two modules of one
+# name, and takes another name in Icarus, which refuses the second.
+NETLIST_BUILD  := $(BUILD)/netlist
+NETLIST_V      := $(NETLIST_BUILD)/tracker_top_netlist.v
+NETLIST_ICARUS := $(NETLIST_BUILD)/tracker_top_icarus.v
+NETLIST_SIM    := $(NETLIST_BUILD)/obj/netlist_sim
+NETLIST_TRACE  ?= tests/cases/spray_64paths.trace
+ECP5_CELLS     := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_sim.v
+NETLIST_CELLS  := tests/cells/netlist/DP16KD.v $(ECP5_CELLS) $(TB_CELLS)
+NETLIST_CXX    := tests/tb/netlist/netlist_main.cpp tests/tb/link_model.cpp tests/tb/frames.cpp \
+                  tests/cases/trace_reader.cpp
+
+$(NETLIST_V): $(SYNTH_JSON)
+	@mkdir -p $(@D)
+	yosys -q -p 'read_json $(SYNTH_JSON); write_verilog -noattr $@'
+	@! grep -E '\.INITVAL_[0-9A-F]{2}\(' $@ | grep -qvE "320'h0+\)" || (echo "FAIL: a DP16KD has contents"; exit 1)
+
+$(NETLIST_ICARUS): $(SYNTH_JSON)
+	@mkdir -p $(@D)
+	yosys -q -p 'read_json $(SYNTH_JSON); chtype -map DP16KD DP16KD_MODEL; write_verilog -noattr $@'
+
+$(NETLIST_SIM): $(NETLIST_V) tests/tb/netlist/netlist_top.sv $(NETLIST_CXX) $(TB_CELLS) tests/cells/netlist/DP16KD.v
+	@test -f $(ECP5_CELLS) || (echo "FAIL: no ECP5 cell models at $(ECP5_CELLS)"; exit 1)
+	@mkdir -p $(@D)
+	$(VERILATOR) --cc --exe --build -j $(TB_JOBS) --Mdir $(@D) -o netlist_sim --top-module tb_netlist \
+	    --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP --x-assign fast --x-initial fast \
+	    -I$(dir $(ECP5_CELLS)) -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/tests/tb -I$(CURDIR)/tests/cases" \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" tests/tb/netlist/netlist_top.sv $(NETLIST_CELLS) $(NETLIST_V) \
+	    $(addprefix $(CURDIR)/,$(NETLIST_CXX)) > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; exit 1)
+
+test-netlist: $(NETLIST_SIM) $(NETLIST_ICARUS)
+	$(NETLIST_SIM) --trace $(NETLIST_TRACE) --report $(NETLIST_BUILD)/netlist.report
+	iverilog -g2012 -DNETLIST -DNO_INCLUDES -DDP16KD_NAME=DP16KD_MODEL -o $(NETLIST_BUILD)/fourstate.vvp \
+	    -I$(dir $(ECP5_CELLS)) -s fourstate_tb tests/tb/fourstate_tb.v $(FOURSTATE_CELLS) \
+	    tests/cells/netlist/DP16KD.v $(ECP5_CELLS) $(NETLIST_ICARUS)
+	vvp -n $(NETLIST_BUILD)/fourstate.vvp +limit_us=45 > $(NETLIST_BUILD)/fourstate.log 2>&1; \
+	    status=$$?; cat $(NETLIST_BUILD)/fourstate.log; test $$status -eq 0
+	@grep -q '^PASS' $(NETLIST_BUILD)/fourstate.log && ! grep -q '^FAIL' $(NETLIST_BUILD)/fourstate.log

@@ -249,8 +249,28 @@ def linerate():
     return t
 
 
+def long_sweep_24():
+    t = Trace("long_sweep_24", "24 full windows acknowledged but for the trailing slot, then the 24 trailing ACKs")
+    conns = range(201, 225)
+    t.comment("PSN 0 of every connection stays unacknowledged until the end")
+    for i, conn in enumerate(conns):
+        t.send(10 * i, conn, 0, path_of(conn))
+    t.comment("PSNs 1 to 2047 of each connection, sent and acknowledged. One block per connection at 5 M events/s")
+    t.comment("gives 2,047 packets 400 ns apart, and the 24 blocks load every link to 96 % of its frame rate")
+    for i, conn in enumerate(conns):
+        start = 300 + 16 * i
+        t.raw(f"gen spray conns={conn} psn=1 rate=5 start={start} end={start + 400 * 2047 - 200} seed={40 + i}")
+    t.comment("the trailing ACKs, 20.5 ns apart (48.8 M ACKs/s) over the four links, each ending a 2,048-PSN sweep")
+    last = 830000
+    for i, conn in enumerate(conns):
+        t.ack(last + 20.5 * i, i % 4, conn, 0, path_of(conn))
+    t.raw(f"set list_from={last} list_count=24 list_step=2048")
+    t.raw(f"end {last + 500}")
+    return t
+
+
 CASES = [spray_64paths, early_dup_ack, resend, crc_errors, xoff_stall, rx_reset_mid_traffic, one_conn_aggregate,
-         lines_24, conn_25_parked, linerate]
+         lines_24, conn_25_parked, linerate, long_sweep_24]
 
 
 # RANDOM REGRESSION

@@ -3,6 +3,7 @@
 #include <algorithm>
 #include <cinttypes>
 #include <cstdarg>
+#include <cstdlib>
 
 namespace tb {
 
@@ -36,6 +37,24 @@ Checker::Checker(TrackerModel* model, const Trace* trace, const CheckerOptions& 
     : model_(model), trace_(trace), options_(options)
 {
     for (int& conn : line_conn_) conn = -1;
+
+    // listing settings
+    auto number = [&](const char* key, double* value) {
+        auto it = trace_->settings.find(key);
+        if (it == trace_->settings.end()) return false;
+        char* end = nullptr;
+        *value = strtod(it->second.c_str(), &end);
+        if (!end || *end || *value < 0) {
+            fail("bad value for set %s: %s", key, it->second.c_str());
+            return false;
+        }
+        return true;
+    };
+    double value;
+    if (number("list_from", &value)) list_from_ = uint64_t(value * double(kFsPerNs));
+    if (number("list_count", &value)) list_count_ = long(value);
+    if (number("list_step", &value)) list_step_ = uint32_t(value);
+    if ((list_count_ >= 0 || list_step_) && list_from_ == kNever) fail("list_count and list_step need list_from");
 }
 
 void Checker::fail(const char* format, ...)
@@ -537,6 +556,12 @@ void Checker::pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_
         fail("conn %u: update to %u on link %u ends %.1f ns after the ACK that let the edge pass %u (%s)", conn, psn,
              link, ns(latency), first, ack < sent_.size() ? describe(ack).c_str() : "unknown");
     }
+    if (list_from_ != kNever && enable >= origin_ + list_from_) {
+        listed_.push_back(Listed{conn, first, psn, ack, link, latency, held});
+        if (list_step_ && ((psn - first) & 0xFFFFFF) != list_step_)
+            fail("conn %u: update on link %u moves the edge from %u to %u, a step of %u, %u expected", conn, link,
+                 first, psn, (psn - first) & 0xFFFFFF, list_step_);
+    }
     c.delivered = psn;
 }
 
@@ -649,6 +674,10 @@ void Checker::finish(uint64_t now, const CoreSample& last)
                  bad, bad_crc_link_[k]);
     }
 
+    if (list_count_ >= 0 && long(listed_.size()) != list_count_)
+        fail("%zu edge moves from ACKs at or after %.0f ns, %ld expected", listed_.size(), ns(list_from_),
+             list_count_);
+
     // reference model
     if (!model_->finish()) {
         const std::vector<std::string>& errors = model_->errors();
@@ -722,6 +751,21 @@ void Checker::report(FILE* out, uint64_t now) const
         fprintf(out, "worst per 100 us");
         for (uint64_t value : latency_windows_) fprintf(out, " %.1f", ns(value));
         fprintf(out, " ns, by the time of the ACK\n");
+    }
+    if (list_from_ != kNever) {
+        std::vector<uint64_t> sorted;
+        for (const Listed& l : listed_) sorted.push_back(l.latency);
+        std::sort(sorted.begin(), sorted.end());
+        size_t n = sorted.size();
+        double median = n == 0 ? 0.0 : n % 2 ? ns(sorted[n / 2]) : (ns(sorted[n / 2 - 1]) + ns(sorted[n / 2])) / 2;
+        fprintf(out, "listed           %zu edge moves from ACKs at or after %.0f ns: worst %.1f ns, median %.1f ns\n", n,
+                ns(list_from_), n ? ns(sorted.back()) : 0.0, median);
+        for (const Listed& l : listed_) {
+            const Sent* a = l.ack < sent_.size() ? &sent_[l.ack] : nullptr;
+            fprintf(out, "                 conn %u %u -> %u, ACK on link %d at %.1f ns, update on link %u, %.1f ns%s\n",
+                    l.conn, l.from, l.to, a ? int(a->link) : -1, a ? ns(a->t_first - origin_) : 0.0, l.link,
+                    ns(l.latency), l.held ? " (held)" : "");
+        }
     }
     const ModelStats& m = model_->stats();
     fprintf(out, "model            steered %" PRIu64 ", commits %" PRIu64 ", sweeps %" PRIu64 ", transmitted %" PRIu64

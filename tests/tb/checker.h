@@ -119,6 +119,14 @@ private:
         bool cached = false;
         uint32_t last_pin_edge[4] = {};
     };
+    struct Listed {                       // one edge move of the listed ACKs
+        unsigned conn = 0;
+        uint32_t from = 0, to = 0;
+        size_t ack = ~size_t(0);
+        unsigned link = 0;
+        uint64_t latency = 0;
+        bool held = false;
+    };
     struct Latency {
         uint64_t value = 0;
         unsigned conn = 0;
@@ -189,6 +197,12 @@ private:
     uint64_t latency_samples_ = 0, held_samples_ = 0;
     uint64_t xoff_at_origin_[4] = {};
     std::unordered_map<std::string, uint64_t> lost_causes_;
+
+    // LISTED EDGE MOVES
+    uint64_t list_from_ = kNever;         // fs after the origin
+    long list_count_ = -1;
+    uint32_t list_step_ = 0;
+    std::vector<Listed> listed_;
 };
 
 }  // namespace tb

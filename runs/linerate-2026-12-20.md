@@ -2,12 +2,12 @@
 
 We ran the main path at line rate on all four links for 400 us: one connection carrying the whole aggregate
 for 200 us, then 24 connections sharing it for another 200 us. The design took every event at the offered
-97.7 M events/s, never sent XOFF, and put every window update on the pins within 0.91 us of the ACK that let
+97.7 M events/s, never sent XOFF, and put every window update on the pins within 0.93 us of the ACK that let
 the edge pass. All three seeds pass, and the reference model reports no errors.
 
-The run is on commit 3c85360. The work tree held an uncommitted change to `rtl/scheduler.v` at the time, so the
-RTL was taken from the commit itself (`git archive HEAD rtl`) and built on its own. `tests/` and `model/` were
-as committed.
+The run is on commit 0fee3df, which has the scheduler with its route register, with uncommitted changes to
+`tests/` (the long-sweep trace, the listing settings of the checker and the four-state and netlist targets).
+None of them changes the trace or a check that this run uses, and `rtl/` and `model/` were as committed.
 
 ## Setup
 
@@ -19,9 +19,9 @@ block, so every slot epoch is used. The link models run at -100, -30, +40 and +1
 lane skews, bit phases and XOFF reactions of the link models. The traffic is the same in all three runs.
 
 ```
-make test-linerate TB_RTL_DIR=<rtl/ of 3c85360>
-tb_sim --trace tests/cases/linerate.trace --seed 2 --errors 1000
-tb_sim --trace tests/cases/linerate.trace --seed 3 --errors 1000
+make test-linerate
+build/tb/obj/tb_sim --trace tests/cases/linerate.trace --seed 2 --errors 1000
+build/tb/obj/tb_sim --trace tests/cases/linerate.trace --seed 3 --errors 1000
 ```
 
 From the report of seed 1:
@@ -33,26 +33,28 @@ scan and pins    sweeps 10404, routes 5939, updates 5939, requests 0
 event rate       97.04 M events/s taken by steering from 0.225 us to 402.963 us
 per 10 us        96.20 to 99.00 M events/s taken, first and last intervals left out
 link 0           frames 13252, bad 0, XOFF 0.0 ns (0.00 %), held frames 0, relinks 0, our training frames 0, peer XOFF reaction 0.0 ns
-ACK to update    908.1 ns over 5939 edge moves: conn 1 past PSN 1142, ack conn 1 PSN 1142 path 33 on link 2 at 26217.9 ns, update on link 0
-worst per 100 us 908.1 893.5 866.4 897.1 776.4 ns, by the time of the ACK
+ACK to update    920.6 ns over 5939 edge moves: conn 16 past PSN 255, ack conn 16 PSN 255 path 8 on link 0 at 332589.4 ns, update on link 1
+worst per 100 us 908.1 893.5 866.4 920.6 776.4 ns, by the time of the ACK
 model            steered 39084, commits 39084, sweeps 10404, transmitted 5939, worst latency 908.1 ns
 result           PASS (0 failures)
-run              451.967 us simulated in 2.5 s, seed 1
+run              451.967 us simulated in 1.6 s, seed 1
 ```
 
 ## Results
 
 | seed | taken, mean (M/s) | taken per 10 us (M/s) | XOFF, any link | worst ACK to update, one connection | worst ACK to update, 24 connections | edge moves | model errors |
 |---|---|---|---|---|---|---|---|
-| 1 | 97.04 | 96.2 to 99.0 | 0 ns | 908.1 ns | 897.1 ns | 5,939 | 0 |
-| 2 | 97.04 | 96.2 to 99.0 | 0 ns | 910.1 ns | 883.3 ns | 5,925 | 0 |
+| 1 | 97.04 | 96.2 to 99.0 | 0 ns | 908.1 ns | 920.6 ns | 5,939 | 0 |
+| 2 | 97.04 | 96.2 to 99.0 | 0 ns | 910.1 ns | 922.5 ns | 5,925 | 0 |
 | 3 | 97.04 | 96.3 to 99.1 | 0 ns | 906.4 ns | 875.4 ns | 5,894 | 0 |
 
-The worst case in every seed is connection 1 passing PSN 1142, acknowledged on link 2 and updated on link 0.
 The rate follows the offered traffic, whose ACK delays are random, and no frame waited for XOFF, so the figure
 is the offered rate and not a limit of the design. The latency runs from the first bit of the inbound frame
 that carries the ACK to the last bit of the outbound frame with the first update that passes it. The bound is
-1.5 us, so the worst case leaves 0.59 us.
+1.5 us, so the worst case (922.5 ns, connection 16 past PSN 255, ACK on link 0, update on link 1) leaves
+0.58 us. The model's own figure (908.1 ns for seed 1) is lower because it times each update from the latest
+ACK among the PSNs that update passes, while the testbench times it from the ACK that first allowed the edge
+to pass each PSN, which is the stricter measure.
 
 ## Cause and fix of the earlier failure
 
@@ -61,15 +63,19 @@ The previous run of this trace failed on 28 to 30 model errors per seed, all of 
 forward across all four links together, while each steering lane reports the copy it read when its event
 leaves the lane's issue queue, so one link can report an older copy after another link reported a newer one.
 The specification leaves the age of the copy free as long as each link never goes back. The model now checks
-the copy per link and takes line choices from the allocation records, and the same RTL passes.
+the copy per link and takes line choices from the allocation records.
 
-| seed | model errors before | result before | model errors after | result after |
-|---|---|---|---|---|
-| 1 | 29 | FAIL | 0 | PASS |
-| 2 | 30 | FAIL | 0 | PASS |
-| 3 | 28 | FAIL | 0 | PASS |
+We ran the fixed model on the earlier RTL (commit 3c85360, taken with `git archive`) as well as on 0fee3df, to
+separate the model fix from the scheduler change. The extra route register of the scheduler adds up to about
+25 ns to the worst update of the 24-connection half and nothing to the one-connection half.
 
-The latency and rate figures are identical to those of the earlier run.
+| seed | 3c85360, earlier model | 3c85360, fixed model | 0fee3df, fixed model |
+|---|---|---|---|
+| 1 | FAIL, 29 model errors | PASS, 908.1 / 897.1 ns | PASS, 908.1 / 920.6 ns |
+| 2 | FAIL, 30 model errors | PASS, 910.1 / 883.3 ns | PASS, 910.1 / 922.5 ns |
+| 3 | FAIL, 28 model errors | PASS, 906.4 / 875.4 ns | PASS, 906.4 / 875.4 ns |
+
+The latencies are the worst ACK to update of the one-connection and the 24-connection half.
 
 ## What was checked
 
@@ -84,5 +90,4 @@ The latency and rate figures are identical to those of the earlier run.
 - The clock frequencies match the clock table of the specification.
 
 Not checked here: retransmit requests and the lost-link rewind, whose units are not built, duplicate, early
-and retransmitted sends at line rate (the CI traces cover them at lower rates), grade 7, and the uncommitted
-scheduler change, which was not part of this run.
+and retransmitted sends at line rate (the CI traces cover them at lower rates), and grade 7.

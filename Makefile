@@ -16,13 +16,14 @@ include tests/mutations/mutations.mk
 clean:
 	rm -rf $(BUILD)/*
 
-# CI: lint, unit tests, model tests, short top-level testbench, planted bugs, synthesis and packing.
-ci: lint model-test test mutants synth pack
+# CI: lint, unit tests, model tests, short top-level testbench, four-state start-up, planted bugs,
+# synthesis and packing.
+ci: lint model-test test test-fourstate mutants synth pack
 
 # RELEASE: every result from committed files, outside CI.
 OOC_CORE_UNITS := slot_bank window_scan steering scheduler
 
-release: ci test-linerate test-coverage model model-bugs
+release: ci test-linerate test-coverage test-netlist model model-bugs
 	$(MAKE) -k -j4 pnr-seeds
 	for unit in $(OOC_CORE_UNITS); do $(MAKE) ooc UNIT=$$unit || exit 1; done
 	flow/ooc_multi.sh rx_link $(BUILD)/flow/ooc/rx_link "rx_clk=167 core_clk=107" rtl/rx_link.v rtl/async_fifo.v rtl/cdc_sync.v

@@ -20,7 +20,7 @@ class Trace:
     def event(self, ns, link, what, conn, psn, path, *flags):
         if what != "ack":
             assert path >> 4 == link, (what, link, path)
-        self.lines.append(" ".join(["at", f"{ns:g}", str(link), what, str(conn), str(psn), str(path), *flags]))
+        self.lines.append(" ".join(["at", f"{ns:.10g}", str(link), what, str(conn), str(psn), str(path), *flags]))
 
     def send(self, ns, conn, psn, path, *flags):
         self.event(ns, path >> 4, "send", conn, psn, path, *flags)
@@ -32,7 +32,7 @@ class Trace:
         self.event(ns, link, "ack", conn, psn, path, *flags)
 
     def window(self, ns, link, kind, duration):
-        self.lines.append(f"at {ns:g} {link} {kind} {duration:g}")
+        self.lines.append(f"at {ns:.10g} {link} {kind} {duration:.10g}")
 
     def write(self, directory):
         path = directory / f"{self.name}.trace"

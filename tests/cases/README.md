@@ -53,6 +53,9 @@ A `--set key=value` on the testbench command line overrides the trace.
 | `reaction` | random 600 to 1000 | ns from the end of our XOFF frame to the last event frame the engine starts |
 | `ppm0` .. `ppm3` | -100, -30, +40, +100 | forwarded clock offset of each link |
 | `pll_lock` | 2000 | ns from the PLL outputs starting to LOCK |
+| `list_from` | none | ns; every edge move whose ACK starts at or after this time is listed with its latency, and the report gives their worst and median |
+| `list_count` | none | exactly this many edge moves must be listed |
+| `list_step` | none | every listed update must move its connection's edge by exactly this many PSNs |
 
 ## Generated traffic
 

@@ -3,7 +3,7 @@
 // cdc_sync.v holds the three synchronizer modules together
 lint_off -rule DECLFILENAME -file "*cdc_sync.v"
 
-// LINK is part of the contracted port list and is kept for a later per-link setting
+// LINK is part of the fixed port list and is kept for a later per-link setting
 lint_off -rule UNUSEDPARAM -file "*rx_link.v" -match "*'LINK'*"
 lint_off -rule UNUSEDPARAM -file "*tx_link.v" -match "*'LINK'*"
 

@@ -18,7 +18,7 @@ flow/ooc.sh slot_bank build/bankscan/slot_bank 107 rtl/slot_bank.v rtl/secded.v
 
 The synthesis log maps each of the 24 slot arrays `g_row[r].g_col[c].mem` to one DP16KD in 2K x 9 mode (`mapping memory ... via $__DP16KD_`). The two bitmap copies each map to one block in 512 x 36 mode (`via $__PDPW16KD_`). The row read mux is a single `$pmux` of 36 bits with six selects. After mapping it is three LUT levels.
 
-The bitmap takes two blocks where the design contract counts one. A DP16KD is 36 bits wide only as a simple dual-port RAM, with one write port and one read port. The scan may read a 32-bit word on every cycle, and the bank needs its own read for the read-modify-write, so one block cannot serve both. Both copies take every write. The four banks therefore use 104 blocks instead of 100.
+The bitmap takes two blocks where the specification first counted one. A DP16KD is 36 bits wide only as a simple dual-port RAM, with one write port and one read port. The scan may read a 32-bit word on every cycle, and the bank needs its own read for the read-modify-write, so one block cannot serve both. Both copies take every write. The four banks therefore use 104 blocks instead of 100.
 
 ## Worst path
 

@@ -1,7 +1,7 @@
 # Full place and route, all main-path units, RTL at 4e15106
 
 We placed and routed `tracker_top` with every unit of the main path on the committed seed and three
-others side by side (`make -k -j4 pnr-seeds FLOW_OUT=build/lead/flow`, grade 8, `--placer static`,
+others side by side (`make -k -j4 pnr-seeds FLOW_OUT=build/pnr-4e15106`, grade 8, `--placer static`,
 `--ignore-rel-clk`, no allow-fail option). The RTL is that of commit 4e15106; the flow is that of
 commit 3c85360, except that seed 3 ran the crossing check of the commit before, which counted second
 synchronizer stages as faults (fixed in 3c85360, where the same routing gives 204 crossings and no fault).

@@ -2,7 +2,7 @@
 
 Grade 7 is the later target on the same board and pinout, with every rate and the latency bound
 unchanged. We ran the committed seed once on grade 7 to see where the design stands
-(`make pnr DEVICE="--85k --package CABGA554 --speed 7" FLOW_OUT=build/lead/g7`, the same flow and
+(`make pnr DEVICE="--85k --package CABGA554 --speed 7" FLOW_OUT=build/pnr-grade7-853e41b`, the same flow and
 options as the grade-8 runs). It is not a retargeting: no unit was changed for it.
 
 | clock | target MHz | achieved MHz | slack ns | status |

@@ -2214,16 +2214,5 @@ the pins or at a free point are repeated in the interface document.
 Known issues and parts not built
 ================================
 
-* The path timeout managers, the cache and SRAM controller and the host port do not exist. No
-  retransmit request is ever made, parked events are never applied, and no register is readable.
-* A 25th active connection's events are parked and stay parked. When the miss buffer reaches its
-  high-water mark, every link stays in XOFF.
-* Steering allocates handles by a wrapping counter with no check for a full ring, and the released
-  handles go nowhere.
-* An update already routed to a link that goes down waits in that link's queue until it relocks.
-* A stopped rx_clk that restarts between the drain's empty check and the write-side reset can lose
-  one event.
-* The full design grew by 249 LUT4 with the scheduler change, and the growth has not been traced.
-* The I/O budgets are not checked against a routed design. The crossing check does not bound the
-  LUT-RAM read path of the transmit queues.
-* Decisions 6 and 7 of the model checking are open.
+The project keeps a single list of missed targets, failing tests and parts not yet built, each with
+its reason, under "Known issues" in the README.

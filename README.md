@@ -92,9 +92,10 @@ Each item is open, with its reason. Nothing here is waived.
    moving to a live link.
 5. The Murphi models are explored to a fixed depth (24 and 40 steps) within five minutes, not
    completely, and check no progress property. What each leaves out is in `runs/murphi-models.md`.
-6. Steering stamps a handle when it dispatches a send. The message model showed that with the timeout
-   managers a send must take its handle when steering accepts it, even if it is parked, or full rings
-   can deadlock against parked events. This changes with the timeout managers.
+6. Until the timeout managers exist, steering allocates handles from a wrapping counter per ring with
+   no check for a full ring, the released handles go nowhere, and a send takes its handle when
+   steering dispatches it. The message model showed that a send must take its handle when steering
+   accepts it, even if it is parked, or full rings can deadlock against parked events.
 7. Two points are open in the request rules: an early rewind that takes its new handle from the ring it
    has just freed can block the waiting send again, and an ACK that commits between the request check
    and the pins cannot stop the request.
@@ -107,7 +108,8 @@ Each item is open, with its reason. Nothing here is waived.
     in mid-traffic.
 11. nextpnr does not analyse the clock-network skew between each ODDRX2F's SCLK and ECLK, nor the I/O
     timing at the pins; the link budgets in the specification are derived with assumed figures. The
-    crossing check bounds the route into every synchronizer but not the RAM data paths separately.
+    crossing check bounds the route into every synchronizer but not the RAM data paths separately,
+    such as the LUT-RAM read of the transmit queues in tx_clk.
 12. The line-rate run and every trace run in Verilator against behavioural cell models whose DDR
     sampling is ideal.
 13. Grade 7 is not attempted.

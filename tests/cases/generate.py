@@ -269,8 +269,58 @@ def long_sweep_24():
     return t
 
 
+def reset_n_mid_traffic():
+    t = Trace("reset_n_mid_traffic", "RESET_N in mid-traffic on all four links, connections restarted at PSN 0")
+    t.comment("every event of the first block is timed before the reset, so the engines can tell the blocks apart")
+    t.raw("gen spray conns=90-97 rate=60 end=5500 ackdelay=100-500 seed=50")
+    t.comment("every domain resets and the tables are lost, so the engines drop what they still hold and restart")
+    t.raw("at 6000 resetn 2000")
+    t.comment("conn 98: one send in the first frame slot of each link after it comes back, held until the banks clear")
+    for link in range(4):
+        t.send(6000, 98, link, 16 * link + 3, "first")
+    t.comment("light traffic while the banks clear, then full traffic once the receive FIFOs have drained")
+    t.raw("gen spray conns=90-97 psn=0 start=8000 end=30000 rate=20 seed=51")
+    t.raw("gen spray conns=90-97 start=38000 end=56000 rate=60 seed=55")
+    for link in range(4):
+        t.ack(40000, (link + 1) % 4, 98, link, 16 * link + 3)
+    t.raw("end 58000")
+    return t
+
+
+def core_pll_unlock():
+    t = Trace("core_pll_unlock", "the core PLL loses lock in mid-traffic, so core_clk's domain resets alone")
+    t.raw("gen spray conns=110-117 rate=60 end=5500 ackdelay=100-500 seed=52")
+    t.comment("core_clk keeps running and the transmit links send training frames until the receive links are up")
+    t.raw("at 6000 pllunlock core 3000")
+    t.comment("conn 118: one send in the first frame slot of each link after it comes back")
+    for link in range(4):
+        t.send(6000, 118, link, 16 * link + 9, "first")
+    t.raw("gen spray conns=110-117 psn=0 start=9000 end=30000 rate=20 seed=53")
+    t.raw("gen spray conns=110-117 start=38000 end=56000 rate=60 seed=56")
+    for link in range(4):
+        t.ack(40000, (link + 2) % 4, 118, link, 16 * link + 9)
+    t.raw("end 58000")
+    return t
+
+
+def tx_pll_unlock():
+    t = Trace("tx_pll_unlock", "the left transmit PLL loses lock in mid-traffic, resetting tx_clk_left and sram_clk")
+    t.raw("gen spray conns=130-137 rate=60 end=20000 seed=54")
+    t.comment("the engine of link 0 holds our updates in XOFF, so its transmit queue is full when the reset flushes it")
+    t.window(4500, 0, "xoffhold", 1500)
+    t.comment("links 0 and 1 stop sending and their queues are flushed, links 2 and 3 run on")
+    t.raw("at 6000 pllunlock left 3000")
+    t.comment("conns 140 to 147: eight ACKs on link 0 just before the reset, so eight updates are routed to link 0")
+    t.comment("while its transmit side is in reset, more than its scheduler queue holds")
+    for i, conn in enumerate(range(140, 148)):
+        t.send(2000, conn, 0, 16 * (i % 4) + i)
+        t.ack(5850, 0, conn, 0, 16 * (i % 4) + i)
+    t.raw("end 24000")
+    return t
+
+
 CASES = [spray_64paths, early_dup_ack, resend, crc_errors, xoff_stall, rx_reset_mid_traffic, one_conn_aggregate,
-         lines_24, conn_25_parked, linerate, long_sweep_24]
+         lines_24, conn_25_parked, linerate, long_sweep_24, reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock]
 
 
 # RANDOM REGRESSION

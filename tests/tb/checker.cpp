@@ -4,6 +4,7 @@
 #include <cinttypes>
 #include <cstdarg>
 #include <cstdlib>
+#include <cstring>
 
 namespace tb {
 
@@ -30,6 +31,13 @@ const char* type_name(unsigned type)
 double ns(uint64_t fs) { return double(fs) / 1e6; }
 
 constexpr uint64_t kFifoWait = 500 * kFsPerNs;
+
+// A frame chosen just before the core reset may still leave. The choice is 24 ns ahead of the frame
+// and the training level needs two tx_clk cycles, so two frame times cover it.
+constexpr uint64_t kChoiceGrace = 96 * kFsPerNs;
+
+// Banks clear 2,048 words after the core reset and then raise in_ready (about 2,050 cycles).
+constexpr uint64_t kClearMin = 2048, kClearMax = 2100;
 
 }  // namespace
 
@@ -74,6 +82,7 @@ void Checker::set_origin(uint64_t origin)
     origin_ = origin;
     for (unsigned k = 0; k < 4; k++) {
         xoff_at_origin_[k] = engines_[k]->xoff_time(origin);
+        relinks_at_origin_[k] = engines_[k]->relinks();
         out_training_at_origin_[k] = engines_[k]->out_training();
     }
 }
@@ -100,7 +109,9 @@ void Checker::on_event_sent(unsigned link, const WireEvent& event)
     s.bad_crc = event.source->bad_crc;
     s.first = event.source->first;
     s.line = event.source->line;
+    s.epoch = epoch_;
     sent_.push_back(s);
+    if (s.first) first_events_.push_back(sent_.size() - 1);
     wire_[link].push_back(sent_.size() - 1);
     sent_count_++;
     if (s.bad_crc) {
@@ -117,7 +128,7 @@ void Checker::lose(size_t index, const std::string& cause)
     s.cause = cause;
     lost_count_++;
     lost_causes_[cause]++;
-    model_->on_lost_event(s.link, s.word);
+    if (s.epoch == epoch_) model_->on_lost_event(s.link, s.word);
     if (options_.verbose) fprintf(stderr, "lost: %s (%s)\n", describe(index).c_str(), cause.c_str());
 }
 
@@ -173,6 +184,10 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
 {
     edge_ = edge;
     now_ = now;
+    if (s.core_rst && prev_core_rst_) check_quiet(s);
+    if (started())
+        for (unsigned k = 0; k < 4; k++)
+            if ((last_link_up_ & ~s.link_up) >> k & 1) link_up_fell_[k] = true;
 
     for (unsigned i = 3; i > 0; i--) link_up_history_[i] = link_up_history_[i - 1];
     link_up_history_[0] = s.link_up;
@@ -359,11 +374,224 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
             }
         }
         model_->on_route(rec);
-        pin_queue_[s.route_link & 3].push_back(s.route_payload);
+        pin_queue_[s.route_link & 3].push_back(Owed{s.route_payload, false, false});
     }
+    check_queues(s);
 
     if (any) model_->flush();
     if ((edge & 63) == 0) model_->advance(edge);
+
+    // core reset and release
+    if (s.core_rst && !prev_core_rst_ && started()) begin_core_reset(edge, now);
+    if (!core_resets_.empty()) {
+        CoreReset& r = core_resets_.back();
+        if (!s.core_rst && r.release_at == kNever) {
+            r.release_at = now;
+            r.release_edge = edge;
+        }
+        if (r.release_at != kNever && !r.ready_edge && s.bank_ready == 0xF) {
+            r.ready_edge = edge;
+            r.ready_at = now;
+        }
+        if (r.ready_at != kNever && r.drained_at == kNever && s.ev_valid == 0) r.drained_at = now;
+    }
+    prev_core_rst_ = s.core_rst;
+}
+
+// Every unit of the core resets with core_rst, most of them synchronously, so the check starts at
+// the second edge of the reset. Each signal is reported once per reset.
+void Checker::check_quiet(const CoreSample& s)
+{
+    struct Level {
+        const char* name;
+        unsigned value;
+    };
+    const Level levels[] = {
+        {"ev_valid", s.ev_valid},           {"ev_ready", s.ev_ready},
+        {"bank_valid", s.steer_bank_valid}, {"in_ready", s.bank_ready},
+        {"alloc_valid", s.alloc_valid},     {"edge_valid", s.edge_valid},
+        {"scan upd_valid", s.upd_valid},    {"scheduler upd_ready", s.upd_ready},
+        {"scheduler req_ready", s.req_ready}, {"transmit upd_valid", s.tx_upd_valid},
+        {"transmit upd_ready", s.tx_upd_ready}, {"transmit req_valid", s.tx_req_valid},
+        {"transmit req_ready", s.tx_req_ready}, {"ack_valid", s.ack_valid},
+        {"release_valid", s.release_valid}, {"link_up", s.link_up},
+        {"link_lost", s.link_lost},         {"peer_xoff", s.peer_xoff},
+        {"peer_retrain", s.peer_retrain},   {"fifo_xoff", s.fifo_xoff},
+        {"miss_xoff", s.miss_xoff},         {"steering take", s.steer_take},
+        {"bank commit", s.bank_valid},      {"scan read", s.scan_read},
+        {"sweep", s.sweep},                 {"route", s.route},
+    };
+    std::unordered_set<std::string>& seen = core_resets_.empty() ? power_up_high_ : core_resets_.back().high;
+    for (const Level& level : levels) {
+        if (!level.value || !seen.insert(level.name).second) continue;
+        fail("%s is high (%x) while the core is in reset", level.name, level.value);
+    }
+}
+
+// TRANSMIT QUEUES
+void Checker::check_queues(const CoreSample& s)
+{
+    for (unsigned k = 0; k < 4; k++) {
+        bool reset = (s.tx_queue_rst >> k) & 1;
+        bool was = (prev_queue_rst_ >> k) & 1;
+        bool write = ((s.tx_upd_valid & s.tx_upd_ready) >> k) & 1;
+
+        // The transmit link's update queue takes the routed payloads of its link in order.
+        if (write) {
+            auto it = std::find_if(pin_queue_[k].begin(), pin_queue_[k].end(), [](const Owed& o) { return !o.written; });
+            if (it == pin_queue_[k].end()) {
+                fail("link %u: update %09" PRIx64 " written to the transmit queue, none routed", k,
+                     s.tx_upd_payload[k]);
+            } else {
+                if (it->payload != s.tx_upd_payload[k])
+                    fail("link %u: update %09" PRIx64 " written to the transmit queue, %09" PRIx64 " was routed first",
+                         k, s.tx_upd_payload[k], it->payload);
+                it->written = true;
+            }
+        }
+
+        // A queue reset flushes whatever the queue holds, and the first write after it must be taken at once.
+        if (started() && reset && !was) {
+            QueueReset q;
+            q.link = k;
+            q.assert_edge = edge_;
+            queue_resets_.push_back(q);
+            open_queue_reset_[k] = queue_resets_.size() - 1;
+        }
+        if (reset) {
+            for (Owed& owed : pin_queue_[k]) {
+                if (owed.flushable || !owed.written) continue;
+                owed.flushable = true;
+                owed.reset_at = now_;
+            }
+        }
+        if (!reset && was && open_queue_reset_[k] < queue_resets_.size()) {
+            QueueReset& q = queue_resets_[open_queue_reset_[k]];
+            q.release_edge = edge_;
+            if (!((s.tx_upd_ready >> k) & 1))
+                fail("link %u: the transmit link's upd_ready is low in the first cycle after its queue reset", k);
+            if (write) {
+                q.first_write = true;
+                q.first_payload = s.tx_upd_payload[k];
+            }
+        }
+    }
+
+    // No transmit queue of a side takes a transfer while that side's transmit reset is asserted.
+    for (unsigned side = 0; side < 2; side++) {
+        bool reset = side ? s.tx_rst_right : s.tx_rst_left;
+        unsigned mask = side ? 0xC : 0x3;
+        unsigned ready = (s.tx_upd_ready | s.tx_req_ready) & mask;
+        if (reset && ready && !tx_ready_reported_[side]) {
+            tx_ready_reported_[side] = true;
+            fail("%s transmit reset asserted, and the transmit queues still show ready (upd %x, req %x)",
+                 side ? "right" : "left", s.tx_upd_ready & mask, s.tx_req_ready & mask);
+        }
+    }
+    prev_queue_rst_ = s.tx_queue_rst;
+}
+
+void Checker::flush_owed(unsigned link, const Owed& owed, const char* reason)
+{
+    flushed_.push_back(Flushed{link, owed.payload, owed.reset_at, reason, false, epoch_});
+
+    // The model still owes the payload at the pins, so it is told that it left, which keeps its
+    // per-link stream in step. The report lists it as an expected loss.
+    if (strcmp(reason, "core reset") != 0) model_->on_transmit(TransmitRecord{now_, link, owed.payload});
+}
+
+// CORE RESET
+// The tables are lost, so the work in flight is accounted as lost, the reference model is retired
+// and a fresh one follows the restarted connections.
+void Checker::begin_core_reset(uint64_t edge, uint64_t now)
+{
+    CoreReset r;
+    r.assert_at = now;
+
+    model_->flush();
+    if (!model_->ok()) {
+        const std::vector<std::string>& errors = model_->errors();
+        for (size_t i = 0; i < errors.size() && i < options_.errors_printed; i++)
+            fprintf(stderr, "MODEL: %s\n", errors[i].c_str());
+        fail("the reference model reported %zu errors before the core reset", errors.size());
+        retired_errors_ += errors.size();
+    }
+    const ModelStats& m = model_->stats();
+    retired_stats_.steered += m.steered;
+    retired_stats_.commits += m.commits;
+    retired_stats_.sweeps += m.sweeps;
+    retired_stats_.transmitted += m.transmitted;
+    retired_stats_.max_update_latency = std::max(retired_stats_.max_update_latency, m.max_update_latency);
+    epoch_++;
+
+    for (unsigned k = 0; k < 4; k++) {
+        for (size_t index : wire_[k]) {
+            lose(index, "core reset");
+            r.wire++;
+        }
+        wire_[k].clear();
+        for (size_t index : steer_queue_[k]) {
+            lose(index, "core reset");
+            taken_count_--;
+            r.steering++;
+        }
+        steer_queue_[k].clear();
+        r.uncommitted += dispatched_[k].size();
+        dispatched_[k].clear();
+        for (const Owed& owed : stale_[k]) flush_owed(k, owed, "core reset");
+        if (!core_resets_.empty()) core_resets_.back().flushed += stale_[k].size();
+        stale_[k] = pin_queue_[k];
+        for (Owed& owed : stale_[k]) owed.reset_at = now;
+        pin_queue_[k].clear();
+        reset_seen_[k] = true;
+    }
+    r.unrouted = route_queue_.size();
+    route_queue_.clear();
+
+    model_ = factory_ ? factory_() : nullptr;
+    if (!model_) {
+        fprintf(stderr, "FAIL: no reference model after the core reset\n");
+        exit(2);
+    }
+    for (unsigned k = 0; k < 4; k++) model_->set_link_up(edge, k, (last_link_up_ >> k) & 1);
+    conns_.assign(1024, ConnTrack());
+    for (int& conn : line_conn_) conn = -1;
+    for (auto& values : published_) values.clear();
+    memset(used_, 0, sizeof used_);
+    miss_expect_[0] = miss_expect_[1] = false;
+    core_resets_.push_back(r);
+}
+
+// An update of the connection beyond this PSN was flushed by a transmit queue reset, or still waits
+// for a link that has carried no payload since its transmit queue was reset. Routing follows the
+// receive link's status, so updates keep going to a link whose transmit side is in reset.
+bool Checker::flush_covers(unsigned conn, uint32_t psn) const
+{
+    auto covers = [&](uint64_t payload) {
+        return payload_type(payload) == PL_UPDATE && payload_conn(payload) == conn && payload_psn(payload) > psn;
+    };
+    for (const Flushed& f : flushed_)
+        if (f.epoch == epoch_ && strcmp(f.reason, "core reset") != 0 && covers(f.payload)) return true;
+    for (unsigned k = 0; k < 4; k++) {
+        size_t open = open_queue_reset_[k];
+        bool recovering = open < queue_resets_.size() && !queue_resets_[open].at_pins;
+        for (const Owed& owed : pin_queue_[k])
+            if ((owed.flushable || recovering) && covers(owed.payload)) return true;
+    }
+    return false;
+}
+
+// The checks of a transmit reset alone need a trace whose only other disturbance is the engine's XOFF.
+bool Checker::tx_only_reset(unsigned side) const
+{
+    bool found = false;
+    for (const PinEvent& pin : pins_) {
+        if (pin.kind == PIN_RESET_N || pin.kind == PIN_UNLOCK_CORE) return false;
+        if (pin.kind == (side ? PIN_UNLOCK_RIGHT : PIN_UNLOCK_LEFT)) found = true;
+    }
+    for (const TraceWindow& w : trace_->windows)
+        if (w.kind != WIN_XOFFHOLD) return false;
+    return found;
 }
 
 void Checker::commit(unsigned bank, const BankOp& op, unsigned decision)
@@ -392,6 +620,7 @@ void Checker::commit(unsigned bank, const BankOp& op, unsigned decision)
     }
     size_t index = queue[found].sent;
     queue.erase(queue.begin() + long(found));
+    sent_[index].committed_at = now_;
 
     if (decision == DEC_ACKED || decision == DEC_EARLY_ACK) {
         ConnTrack& c = track(op.conn);
@@ -459,6 +688,30 @@ void Checker::on_rx_frame(unsigned link, bool valid, bool good, bool event)
     rx_event_[link] += event;
 }
 
+// Lanes and forwarded clock of a side stay low while its transmit reset is asserted, and the count of
+// training frames starts again at each reset.
+void Checker::on_tx_pins(uint64_t now, bool rst_left, bool rst_right, unsigned clock_pins, unsigned lanes)
+{
+    for (unsigned side = 0; side < 2; side++) {
+        bool reset = side ? rst_right : rst_left;
+        if (reset && !tx_rst_level_[side]) {
+            tx_resets_[side] += started();
+            for (unsigned k = 2 * side; k < 2 * side + 2; k++) {
+                tx_trained_[k] = false;
+                tx_training_[k] = 0;
+            }
+        }
+        tx_rst_level_[side] = reset;
+        unsigned high = (clock_pins & (3u << (2 * side))) | (lanes & (0xFu << (4 * side)));
+        if (reset && high && !tx_pins_reported_[side]) {
+            tx_pins_reported_[side] = true;
+            now_ = std::max(now_, now);
+            fail("%s transmit reset asserted, and its outbound pins are not held low (clocks %x, lanes %02x)",
+                 side ? "right" : "left", clock_pins, lanes);
+        }
+    }
+}
+
 void Checker::on_tx_frame(unsigned link, uint64_t frame)
 {
     if (tx_trained_[link]) return;
@@ -477,17 +730,56 @@ void Checker::on_outbound(const WireFrame& wire)
 {
     uint64_t payload = wire.frame.payload;
     unsigned type = payload_type(payload);
+    for (const CoreReset& r : core_resets_) {
+        if (wire.t_first >= r.assert_at + kChoiceGrace && wire.t_first < r.release_at) {
+            now_ = std::max(now_, wire.t_end);
+            fail("link %u: %s frame at the pins %.1f ns after the core reset was asserted, training frames expected",
+                 wire.link, type == PL_IDLE ? "an idle" : "a payload", ns(wire.t_first - r.assert_at));
+            break;
+        }
+    }
     if (type == PL_IDLE) return;
     now_ = std::max(now_, wire.t_end);
 
-    std::deque<uint64_t>& queue = pin_queue_[wire.link];
+    // A frame chosen just before a core reset still leaves, and belongs to the retired tables.
+    std::deque<Owed>& stale = stale_[wire.link];
+    if (!stale.empty() && stale.front().payload == payload) {
+        stale.pop_front();
+        core_resets_.back().left++;
+        return;
+    }
+    for (const Owed& owed : stale) {
+        flush_owed(wire.link, owed, "core reset");
+        core_resets_.back().flushed++;
+    }
+    stale.clear();
+
+    // Payloads that were in the transmit queue when it was reset may never leave.
+    std::deque<Owed>& queue = pin_queue_[wire.link];
+    while (!queue.empty() && queue.front().payload != payload && queue.front().flushable) {
+        flush_owed(wire.link, queue.front(), "transmit queue reset");
+        queue.pop_front();
+    }
     if (queue.empty()) {
         fail("link %u: payload %09" PRIx64 " at the pins, none routed to this link", wire.link, payload);
     } else {
-        if (queue.front() != payload)
+        if (queue.front().payload != payload)
             fail("link %u: payload %09" PRIx64 " at the pins, %09" PRIx64 " was routed first", wire.link, payload,
-                 queue.front());
+                 queue.front().payload);
         queue.pop_front();
+    }
+
+    // first payload after a queue reset
+    size_t open = open_queue_reset_[wire.link];
+    if (open < queue_resets_.size() && queue_resets_[open].release_edge && !queue_resets_[open].at_pins) {
+        QueueReset& q = queue_resets_[open];
+        q.at_pins = true;
+        q.pins_at = wire.t_first;
+        q.pins_payload = payload;
+        if (q.first_write && payload != q.first_payload)
+            fail("link %u: update %09" PRIx64 " was written in the first cycle after the queue reset, but %09" PRIx64
+                 " is the first payload at the pins after it",
+                 wire.link, q.first_payload, payload);
     }
     model_->on_transmit(TransmitRecord{wire.t_end, wire.link, payload});
 
@@ -530,12 +822,18 @@ void Checker::pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_
     std::string reason;
     if (engines_[link]->blocked_between(enable, t_end) || engines_[ack_link]->blocked_between(enable, t_end)) {
         reason = "peer XOFF or retraining";
+    } else if (!core_resets_.empty() && ack < sent_.size() && sent_[ack].t_first < core_resets_.back().drained_at) {
+        reason = "ACK queued behind the events that waited for the banks to clear after the core reset";
+    } else if (flush_covers(conn, first)) {
+        reason = "an earlier update flushed by a transmit reset or waiting behind it";
     } else if (trace_->overload && fifo_wait > kFifoWait) {
         char text[80];
         snprintf(text, sizeof text, "ACK waited %.0f ns for steering", ns(fifo_wait));
         reason = text;
     }
     bool held = !reason.empty();
+    if (!held && !core_resets_.empty() && ack < sent_.size() && sent_[ack].t_first >= core_resets_.back().drained_at)
+        core_resets_.back().checked++;
     Latency& worst = held ? worst_held_ : worst_;
     (held ? held_samples_ : latency_samples_)++;
     if (!held && enable >= origin_) {
@@ -590,9 +888,19 @@ void Checker::finish(uint64_t now, const CoreSample& last)
         for (const Dispatched& d : dispatched_[k])
             fail("link %u: %s was dispatched at edge %" PRIu64 " and never committed", k, describe(d.sent).c_str(),
                  d.edge);
-        if (!pin_queue_[k].empty())
-            fail("link %u: %zu routed payloads never reached the pins, first %09" PRIx64, k, pin_queue_[k].size(),
-                 pin_queue_[k].front());
+        for (const Owed& o : stale_[k]) {
+            flush_owed(k, o, "core reset");
+            core_resets_.back().flushed++;
+        }
+        stale_[k].clear();
+        size_t owed = 0;
+        uint64_t first_owed = 0;
+        for (const Owed& o : pin_queue_[k]) {
+            if (o.flushable) flush_owed(k, o, "transmit queue reset");
+            else if (owed++ == 0) first_owed = o.payload;
+        }
+        pin_queue_[k].clear();
+        if (owed) fail("link %u: %zu routed payloads never reached the pins, first %09" PRIx64, k, owed, first_owed);
         if (engines_[k]->queued() && !trace_->miss_xoff)
             fail("link %u: %zu trace events were never sent", k, engines_[k]->queued());
     }
@@ -607,11 +915,21 @@ void Checker::finish(uint64_t now, const CoreSample& last)
     // A hole is accounted for when an event of that PSN was lost on the way in.
     std::unordered_set<uint64_t> lost_psns;
     for (const Sent& s : sent_)
-        if (s.state == 2) lost_psns.insert((uint64_t(event_conn(s.word)) << 24) | event_psn(s.word));
+        if (s.state == 2 && s.epoch == epoch_) lost_psns.insert((uint64_t(event_conn(s.word)) << 24) | event_psn(s.word));
     for (unsigned conn = 0; conn < 1024; conn++) {
         ConnTrack& c = conns_[conn];
         if (!c.any_ack) continue;
-        if (c.delivered < c.frontier)
+        bool short_by_flush = false;
+        if (c.delivered < c.frontier) {
+            for (Flushed& f : flushed_) {
+                if (f.epoch == epoch_ && strcmp(f.reason, "core reset") != 0 && payload_type(f.payload) == PL_UPDATE &&
+                    payload_conn(f.payload) == conn && payload_psn(f.payload) > c.delivered) {
+                    f.short_edge = true;
+                    short_by_flush = true;
+                }
+            }
+        }
+        if (c.delivered < c.frontier && !short_by_flush)
             fail("conn %u: every PSN below %u is acknowledged, the last update at the pins is %u", conn, c.frontier,
                  c.delivered);
         if (stalled.count(conn)) continue;
@@ -623,7 +941,7 @@ void Checker::finish(uint64_t now, const CoreSample& last)
         if (hole && !expected && !lost)
             fail("conn %u: the edge stops at unacknowledged PSN %u below acknowledged PSN %u", conn, c.frontier,
                  c.highest_acked);
-        if (model_->connection_edge(conn) != c.delivered && c.cached)
+        if (model_->connection_edge(conn) != c.delivered && c.cached && !short_by_flush)
             fail("conn %u: model edge %u, last update at the pins %u", conn, model_->connection_edge(conn),
                  c.delivered);
     }
@@ -667,11 +985,77 @@ void Checker::finish(uint64_t now, const CoreSample& last)
 
     // frame accounting at the receive links
     for (unsigned k = 0; k < 4; k++) {
-        if (!engines_[k]->disturbances().empty()) continue;
+        if (!engines_[k]->disturbances().empty() || reset_seen_[k]) continue;
         uint64_t bad = rx_frames_[k] - rx_good_[k];
         if (bad != bad_crc_link_[k])
             fail("link %u: the receive link counted %" PRIu64 " bad frames, %" PRIu64 " were sent with a bad CRC", k,
                  bad, bad_crc_link_[k]);
+    }
+
+    // first frame slot after a link came back
+    for (size_t index : first_events_) {
+        const Sent& f = sent_[index];
+        if (f.state != 1)
+            fail("%s, the first event after its link came back, was %s", describe(index).c_str(),
+                 f.state == 2 ? "lost" : "never taken");
+        else if (!f.committed_at)
+            fail("%s, the first event after its link came back, never committed", describe(index).c_str());
+    }
+
+    // resets at the pins
+    size_t core_expected = 0;
+    for (const PinEvent& pin : pins_) core_expected += pin.kind == PIN_RESET_N || pin.kind == PIN_UNLOCK_CORE;
+    if (core_resets_.size() != core_expected)
+        fail("%zu core resets seen, the trace makes %zu", core_resets_.size(), core_expected);
+    for (const CoreReset& r : core_resets_) {
+        uint64_t cycles = r.ready_edge ? r.ready_edge - r.release_edge : 0;
+        if (r.release_at == kNever)
+            fail("the core reset asserted at %.3f us was never released", double(r.assert_at - origin_) / 1e9);
+        else if (!r.checked)
+            fail("no edge move after the core reset at %.3f us was held to the latency bound",
+                 double(r.assert_at - origin_) / 1e9);
+        if (r.release_at != kNever && (cycles < kClearMin || cycles > kClearMax))
+            fail("the banks raised in_ready %" PRIu64 " cycles after the core reset ended, %" PRIu64 " to %" PRIu64
+                 " expected",
+                 cycles, kClearMin, kClearMax);
+    }
+    if (core_expected) {
+        if (first_events_.empty()) fail("the trace resets the core but sends no event marked first after it");
+        for (unsigned k = 0; k < 4; k++)
+            if (engines_[k]->relinks() == relinks_at_origin_[k])
+                fail("link %u: the engine never retrained after the core reset", k);
+    }
+    for (unsigned side = 0; side < 2; side++) {
+        if (!tx_only_reset(side)) continue;
+        if (!tx_resets_[side]) fail("the %s transmit reset was never seen", side ? "right" : "left");
+        for (unsigned k = 0; k < 4; k++)
+            if (link_up_fell_[k])
+                fail("link %u: the receive link went down during a transmit reset, which must not affect it", k);
+        bool first_write = false;
+        for (unsigned k = 0; k < 4; k++) {
+            const Engine* e = engines_[k];
+            uint64_t relinks = e->relinks() - relinks_at_origin_[k];
+            uint64_t training = e->out_training() - out_training_at_origin_[k];
+            if (k / 2 != side) {
+                if ((relinks || training) && !tx_only_reset(1 - side))
+                    fail("link %u on the other side was disturbed: %" PRIu64 " relinks, %" PRIu64 " training frames", k,
+                         relinks, training);
+                continue;
+            }
+            if (!relinks) fail("link %u: the engine never retrained after the transmit reset", k);
+            size_t resets = 0;
+            for (const QueueReset& q : queue_resets_) {
+                if (q.link != k) continue;
+                resets++;
+                first_write = first_write || q.first_write;
+                if (!q.at_pins) fail("link %u: no update reached the pins after the transmit queue reset", k);
+            }
+            if (!resets) fail("link %u: its transmit queue was never reset", k);
+        }
+        if (!first_write)
+            fail("no update waited for the %s transmit queues when their reset ended, so the first-cycle access "
+                 "was not exercised",
+                 side ? "right" : "left");
     }
 
     if (list_count_ >= 0 && long(listed_.size()) != list_count_)
@@ -724,6 +1108,50 @@ void Checker::report(FILE* out, uint64_t now) const
         fprintf(out,
                 "hole             conn %u stops at PSN %u after a lost event, and the backstop timer is not built\n",
                 hole.first, hole.second);
+    auto us = [&](uint64_t t) { return origin_ == kNever || t < origin_ ? 0.0 : double(t - origin_) / 1e9; };
+    for (const PinEvent& pin : pins_)
+        fprintf(out, "board            %s at %.0f ns for %.0f ns (trace line %d)\n", pin_event_name(pin.kind),
+                ns(pin.start), ns(pin.duration), pin.line);
+    for (const CoreReset& r : core_resets_) {
+        fprintf(out,
+                "core reset       seen at %.3f us, released at %.3f us, in_ready %" PRIu64
+                " cycles later, receive FIFOs drained at %.3f us and %" PRIu64 " edge moves checked after it; lost %" PRIu64 " events on the wire and %" PRIu64 " in steering, %" PRIu64
+                " dispatched and not committed, %" PRIu64 " updates not routed, %" PRIu64 " payloads flushed and %" PRIu64
+                " chosen before it sent\n",
+                us(r.assert_at), r.release_at == kNever ? 0.0 : us(r.release_at),
+                r.ready_edge ? r.ready_edge - r.release_edge : 0, r.drained_at == kNever ? 0.0 : us(r.drained_at), r.checked, r.wire, r.steering, r.uncommitted, r.unrouted,
+                r.flushed, r.left);
+    }
+    for (const QueueReset& q : queue_resets_) {
+        fprintf(out, "queue reset      link %u, edges %" PRIu64 " to %" PRIu64, q.link, q.assert_edge, q.release_edge);
+        if (q.first_write)
+            fprintf(out, ", update conn %u PSN %u written in the first cycle after it", payload_conn(q.first_payload),
+                    payload_psn(q.first_payload));
+        if (q.at_pins)
+            fprintf(out, ", first payload at the pins at %.3f us: %s conn %u PSN %u", us(q.pins_at),
+                    payload_type(q.pins_payload) == PL_UPDATE ? "update" : "request", payload_conn(q.pins_payload),
+                    payload_psn(q.pins_payload));
+        fprintf(out, "\n");
+    }
+    for (const Flushed& f : flushed_) {
+        bool tx = strcmp(f.reason, "core reset") != 0;
+        fprintf(out, "flushed          link %u %s conn %u PSN %u at %.3f us by the %s%s%s\n", f.link,
+                payload_type(f.payload) == PL_UPDATE ? "update" : "request", payload_conn(f.payload),
+                payload_psn(f.payload), us(f.at), f.reason,
+                tx ? ", an expected loss because the edge refresh is not built" : "",
+                f.short_edge ? ", and the edge at the pins stays below it" : "");
+    }
+    for (size_t index : first_events_) {
+        const Sent& f = sent_[index];
+        fprintf(out, "first slot       %s, taken at %.3f us, committed at %.3f us\n", describe(index).c_str(),
+                f.taken_at ? us(f.taken_at) : 0.0, f.committed_at ? us(f.committed_at) : 0.0);
+    }
+    for (unsigned k = 0; k < 4; k++) {
+        const Engine* e = engines_[k];
+        if (e->discarded() || e->clock_losses())
+            fprintf(out, "engine %u         %" PRIu64 " queued events dropped at the tracker reset, our clock lost %" PRIu64
+                    " times\n", k, e->discarded(), e->clock_losses());
+    }
     for (unsigned k = 0; k < 4; k++) {
         const Engine* e = engines_[k];
         uint64_t span = origin_ == kNever || now < origin_ ? 0 : now - origin_;
@@ -769,7 +1197,10 @@ void Checker::report(FILE* out, uint64_t now) const
     }
     const ModelStats& m = model_->stats();
     fprintf(out, "model            steered %" PRIu64 ", commits %" PRIu64 ", sweeps %" PRIu64 ", transmitted %" PRIu64
-            ", worst latency %.1f ns\n", m.steered, m.commits, m.sweeps, m.transmitted, ns(m.max_update_latency));
+            ", worst latency %.1f ns%s\n", m.steered + retired_stats_.steered, m.commits + retired_stats_.commits,
+            m.sweeps + retired_stats_.sweeps, m.transmitted + retired_stats_.transmitted,
+            ns(std::max(m.max_update_latency, retired_stats_.max_update_latency)),
+            epoch_ ? (", " + std::to_string(epoch_ + 1) + " models").c_str() : "");
     fprintf(out, "result           %s (%" PRIu64 " failures)\n", ok() ? "PASS" : "FAIL", failures_);
     if (!run_.empty()) fprintf(out, "run              %s\n", run_.c_str());
 }

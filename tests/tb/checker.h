@@ -3,12 +3,14 @@
 #include <cstdint>
 #include <cstdio>
 #include <deque>
+#include <functional>
 #include <string>
 #include <unordered_map>
 #include <unordered_set>
 #include <vector>
 
 #include "link_model.h"
+#include "pin_events.h"
 #include "trace_reader.h"
 #include "tracker_model.h"
 
@@ -17,7 +19,9 @@ namespace tb {
 // Core-domain signals as they stood during the cycle that ends at one rising edge of core_clk.
 struct CoreSample {
     bool core_rst = true;
+    bool tx_rst_left = true, tx_rst_right = true;
     unsigned link_up = 0, link_lost = 0, fifo_xoff = 0, peer_xoff = 0, send_training = 0, bank_ready = 0;
+    unsigned peer_retrain = 0;
     bool miss_xoff = false;
     unsigned miss_count = 0;
     unsigned ev_valid = 0, ev_ready = 0;
@@ -26,6 +30,7 @@ struct CoreSample {
     unsigned steer_outcome[4] = {};
     uint32_t steer_edge[4] = {};
     unsigned steer_line[4] = {};
+    unsigned steer_bank_valid = 0;
     bool alloc_valid = false;
     unsigned alloc_line = 0, alloc_conn = 0;
     bool edge_valid = false;
@@ -49,7 +54,13 @@ struct CoreSample {
     bool route = false;
     unsigned route_link = 0;
     uint64_t route_payload = 0;
+    bool req_ready = false;
+    unsigned tx_upd_valid = 0, tx_upd_ready = 0, tx_req_valid = 0, tx_req_ready = 0, tx_queue_rst = 0;
+    uint64_t tx_upd_payload[4] = {};
 };
+
+// A core reset retires the reference model, and the checker asks for a fresh one.
+using ModelFactory = std::function<tracker::TrackerModel*()>;
 
 struct CheckerOptions {
     uint64_t latency_limit = 1500000000;     // fs
@@ -62,6 +73,8 @@ public:
     Checker(tracker::TrackerModel* model, const Trace* trace, const CheckerOptions& options);
 
     void attach(unsigned link, Engine* engine) { engines_[link] = engine; }
+    void set_model_factory(ModelFactory factory) { factory_ = std::move(factory); }
+    void add_pin_event(const PinEvent& pin) { pins_.push_back(pin); }
     void set_origin(uint64_t origin);
     bool started() const { return origin_ != kNever; }
 
@@ -74,6 +87,8 @@ public:
     void on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s);
     void on_rx_frame(unsigned link, bool valid, bool good, bool event);
     void on_tx_frame(unsigned link, uint64_t frame);
+    void on_tx_reset(unsigned side);
+    void on_tx_pins(uint64_t now, bool rst_left, bool rst_right, unsigned clock_pins, unsigned lanes);
 
     // END OF RUN
     void finish(uint64_t now, const CoreSample& last);
@@ -100,6 +115,39 @@ private:
         uint64_t taken_at = 0;
         int state = 0;                    // 0 on the wire, 1 taken by steering, 2 lost
         std::string cause;
+        unsigned epoch = 0;               // core resets before it was sent
+        uint64_t committed_at = 0;
+    };
+    struct Owed {                         // a routed payload owed at the pins of its link
+        uint64_t payload = 0;
+        bool written = false;             // taken by the transmit link's queue
+        bool flushable = false;           // in that queue when it was reset
+        uint64_t reset_at = 0;            // time of that reset
+    };
+    struct Flushed {
+        unsigned link = 0;
+        uint64_t payload = 0;
+        uint64_t at = 0;
+        const char* reason = "";
+        bool short_edge = false;          // the edge at the pins stops below the connection's edge
+        unsigned epoch = 0;
+    };
+    struct CoreReset {
+        uint64_t assert_at = 0, release_at = kNever;
+        uint64_t release_edge = 0, ready_edge = 0, ready_at = kNever;
+        uint64_t drained_at = kNever;     // every receive FIFO empty after the banks cleared
+        uint64_t checked = 0;             // edge moves after that, held to the latency bound
+        uint64_t wire = 0, steering = 0, uncommitted = 0, unrouted = 0, flushed = 0, left = 0;
+        std::unordered_set<std::string> high;   // signals reported high during this reset
+    };
+    struct QueueReset {
+        unsigned link = 0;
+        uint64_t assert_edge = 0, release_edge = 0;
+        bool first_write = false;         // an update was written in the first cycle after the reset
+        uint64_t first_payload = 0;
+        uint64_t pins_at = 0;             // the first payload frame at the pins after the reset
+        uint64_t pins_payload = 0;
+        bool at_pins = false;
     };
     struct Dispatched {
         size_t sent = 0;
@@ -138,6 +186,12 @@ private:
 
     ConnTrack& track(unsigned conn) { return conns_[conn & 0x3FF]; }
     void take_event(unsigned link, uint64_t word);
+    void begin_core_reset(uint64_t edge, uint64_t now);
+    void check_quiet(const CoreSample& s);
+    void check_queues(const CoreSample& s);
+    void flush_owed(unsigned link, const Owed& owed, const char* reason);
+    bool tx_only_reset(unsigned side) const;
+    bool flush_covers(unsigned conn, uint32_t psn) const;
     void lose(size_t index, const std::string& cause);
     void commit(unsigned bank, const tracker::BankOp& op, unsigned decision);
     void check_commit_outputs(const CoreSample& s, unsigned bank, const tracker::CommitRecord& rec);
@@ -159,7 +213,7 @@ private:
     std::deque<size_t> steer_queue_[4];   // taken at the FIFO, waiting for the steering record
     std::deque<Dispatched> dispatched_[4];
     std::deque<std::pair<uint64_t, unsigned>> route_queue_;
-    std::deque<uint64_t> pin_queue_[4];   // routed payloads owed at the pins of each link
+    std::deque<Owed> pin_queue_[4];       // routed payloads owed at the pins of each link
     std::vector<ConnTrack> conns_ = std::vector<ConnTrack>(1024);
     int line_conn_[24];
     struct Published {
@@ -197,6 +251,29 @@ private:
     uint64_t latency_samples_ = 0, held_samples_ = 0;
     uint64_t xoff_at_origin_[4] = {};
     std::unordered_map<std::string, uint64_t> lost_causes_;
+
+    // RESETS
+    ModelFactory factory_;
+    std::vector<PinEvent> pins_;
+    unsigned epoch_ = 0;
+    bool prev_core_rst_ = true;
+    std::vector<CoreReset> core_resets_;
+    bool reset_seen_[4] = {};             // the receive side of the link was reset by the core
+    uint64_t retired_errors_ = 0;
+    tracker::ModelStats retired_stats_;
+    std::vector<Flushed> flushed_;
+    std::deque<Owed> stale_[4];           // owed at the pins when the core reset, may still leave
+    std::vector<QueueReset> queue_resets_;
+    size_t open_queue_reset_[4] = {~size_t(0), ~size_t(0), ~size_t(0), ~size_t(0)};
+    unsigned prev_queue_rst_ = 0xF;
+    unsigned tx_resets_[2] = {};
+    bool tx_rst_level_[2] = {true, true};
+    bool tx_pins_reported_[2] = {};
+    bool link_up_fell_[4] = {};
+    bool tx_ready_reported_[2] = {};
+    std::unordered_set<std::string> power_up_high_;
+    uint64_t relinks_at_origin_[4] = {};
+    std::vector<size_t> first_events_;
 
     // LISTED EDGE MOVES
     uint64_t list_from_ = kNever;         // fs after the origin

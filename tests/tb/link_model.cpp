@@ -10,6 +10,7 @@ namespace {
 constexpr uint64_t kOutUi = 2000000;          // fs, our outbound bit time
 constexpr uint64_t kPeerXoffLimit = 1000000000; // fs, our payload frames stop this long after the engine's XOFF
 constexpr uint64_t kQuietClose = 5000000000;  // fs, a disturbance with no relink closes this long after it ends
+constexpr uint64_t kOutClockLoss = 100000000; // fs, our forwarded clock silent this long drops the receiver's lock
 
 const char* window_name(WindowKind kind)
 {
@@ -134,6 +135,15 @@ void Engine::make_frame(uint64_t now)
     uint64_t t_first = edge_time(m_first) - ui_ + phase;
     uint64_t t_last = edge_time(m_last) + phase;
 
+    // A receiver whose forwarded clock has stopped, as in our transmit reset, has lost its lock
+    // and hunts again, so the engine trains toward us until it sees our data frames.
+    if (rx_aligned_ && last_out_edge_ && now > last_out_edge_ + kOutClockLoss) {
+        rx_aligned_ = false;
+        candidate_ = kNever;
+        clock_losses_++;
+    }
+    if (restart_next_ < restarts_.size() && now >= restarts_[restart_next_]) apply_restart();
+
     // While the engine has asked for retraining, our training frames are the answer to it, so
     // the engine keeps sending data frames with the retrain bit until its receiver has locked.
     bool retrain_window = window_active(WIN_RETRAIN, now);
@@ -174,6 +184,8 @@ void Engine::make_frame(uint64_t now)
     bool ready = !queue_.empty() && origin_ != kNever && origin_ + queue_.front()->time <= now;
     if (ready && queue_.front()->first)
         ready = first_after_relink && relinks_ >= 2 && last_training_start_ >= origin_ + queue_.front()->time;
+    if (restart_hold_ && relinks_ > restart_relinks_) restart_hold_ = false;
+    if (restart_hold_) ready = false;
     bool held = our_xoff_ && now >= our_xoff_since_ + config_.reaction;
     if (ready && held) held_frames_++;
     if (ready && !held) {
@@ -189,6 +201,19 @@ void Engine::make_frame(uint64_t now)
     } else {
         frames_q_.push_back(in_data_frame(0, xoff, retrain, false));
     }
+}
+
+// The engines learn of a tracker reset out of band and restart every connection at PSN 0. Events
+// timed before the reset are dropped, and the rest wait until the link has trained again.
+void Engine::apply_restart()
+{
+    uint64_t at = restarts_[restart_next_++];
+    while (!queue_.empty() && origin_ + queue_.front()->time < at) {
+        queue_.pop_front();
+        discarded_++;
+    }
+    restart_hold_ = true;
+    restart_relinks_ = relinks_;
 }
 
 bool Engine::excused(uint64_t t_first, uint64_t t_last, std::string* cause) const
@@ -230,6 +255,12 @@ void Engine::receive(uint64_t now, bool lane0, bool lane1)
     window1_ = (window1_ >> 1) | (uint32_t(lane1) << 23);
     bit_time_[bits_ % 24] = now;
     bits_++;
+    if (rx_aligned_ && last_out_edge_ && now > last_out_edge_ + kOutClockLoss) {
+        rx_aligned_ = false;
+        candidate_ = kNever;
+        clock_losses_++;
+    }
+    last_out_edge_ = now;
 
     if (!rx_aligned_) {
         if (window0_ == kOutTrainLane && window1_ == kOutTrainLane) {

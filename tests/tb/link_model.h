@@ -71,6 +71,7 @@ public:
     void set_origin(uint64_t origin) { origin_ = origin; }
     void queue(const TraceEvent* event) { queue_.push_back(event); }
     void add_window(const TraceWindow& window);
+    void add_restart(uint64_t at) { restarts_.push_back(at); }
 
     // STATUS
     bool data_mode() const { return data_mode_; }
@@ -92,6 +93,8 @@ public:
     bool our_xoff() const { return our_xoff_; }
     uint64_t our_xoff_since() const { return our_xoff_since_; }
     uint64_t last_event_start() const { return last_event_start_; }
+    uint64_t discarded() const { return discarded_; }
+    uint64_t clock_losses() const { return clock_losses_; }
 
     // Whether our updates on this link may have waited between the two times, because the engine
     // held us in XOFF or the plane retrained.
@@ -102,6 +105,7 @@ private:
     void make_frame(uint64_t now);
     bool window_active(WindowKind kind, uint64_t now) const;
     void note_training(uint64_t now, uint64_t t_first, bool training);
+    void apply_restart();
 
     unsigned link_;
     EngineConfig config_;
@@ -132,10 +136,19 @@ private:
     std::vector<TraceWindow> windows_;
     std::vector<Disturbance> disturbances_;
 
+    // restarts after a tracker reset: old events are dropped, new ones wait for the relink
+    std::vector<uint64_t> restarts_;
+    size_t restart_next_ = 0;
+    bool restart_hold_ = false;
+    uint64_t restart_relinks_ = 0;
+    uint64_t discarded_ = 0;
+
     // receiver
     uint32_t window0_ = 0, window1_ = 0;
     uint64_t bits_ = 0;
     uint64_t bit_time_[24] = {};
+    uint64_t last_out_edge_ = 0;
+    uint64_t clock_losses_ = 0;
     bool rx_aligned_ = false;
     uint64_t align_at_ = 0;          // bit count at a frame end
     uint64_t candidate_ = kNever;

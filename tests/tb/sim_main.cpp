@@ -1,9 +1,11 @@
+#include <algorithm>
 #include <chrono>
 #include <cinttypes>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <deque>
 #include <memory>
 #include <random>
 #include <string>
@@ -19,6 +21,7 @@
 
 #include "checker.h"
 #include "link_model.h"
+#include "pin_events.h"
 #include "trace_reader.h"
 #include "tracker_model.h"
 
@@ -40,6 +43,9 @@ struct Pll {
     uint64_t count[4] = {}, next[4] = {};
     unsigned level = 0;
     bool locked = false;
+    bool lock_pending = false;        // LOCK rises at lock_at
+    bool unlocked = false;            // LOCK held low by the trace
+    std::deque<std::pair<uint64_t, bool>> unlock_changes;
 
     uint64_t edge_at(unsigned output, uint64_t k) const
     {
@@ -49,7 +55,8 @@ struct Pll {
     uint64_t next_time() const
     {
         if (!running) return kNever;
-        uint64_t t = locked ? kNever : lock_at;
+        uint64_t t = lock_pending ? lock_at : kNever;
+        if (!unlock_changes.empty()) t = std::min(t, unlock_changes.front().first);
         for (unsigned o = 0; o < 4; o++)
             if ((enabled >> o) & 1) t = std::min(t, next[o]);
         return t;
@@ -68,7 +75,12 @@ void fire_pll(Pll& pll, uint64_t t)
         pll.count[o]++;
         pll.next[o] = pll.edge_at(o, pll.count[o]);
     }
-    if (!pll.locked && t >= pll.lock_at) pll.locked = true;
+    while (!pll.unlock_changes.empty() && pll.unlock_changes.front().first <= t) {
+        pll.unlocked = pll.unlock_changes.front().second;
+        pll.unlock_changes.pop_front();
+    }
+    if (pll.lock_pending && t >= pll.lock_at) pll.lock_pending = false;
+    pll.locked = !pll.lock_pending && !pll.unlocked;
     svSetScope(pll.scope);
     svBitVecVal level = pll.level;
     tb_pll_drive(&level, pll.locked);
@@ -111,6 +123,7 @@ extern "C" void tb_pll_start(int id, long long period_ps, int clki_div, int clkf
     }
     pll.level = 0;
     pll.locked = false;
+    pll.lock_pending = true;
 }
 
 extern "C" void tb_pll_stop(int id)
@@ -140,6 +153,17 @@ uint64_t wide_bits(const uint32_t* words, unsigned lsb, unsigned width)
 void capture(const Vtb_top& top, CoreSample& s)
 {
     s.core_rst = top.core_rst;
+    s.tx_rst_left = top.tx_rst_left;
+    s.tx_rst_right = top.tx_rst_right;
+    s.peer_retrain = top.peer_retrain;
+    s.steer_bank_valid = top.steer_bank_valid;
+    s.req_ready = top.req_ready;
+    s.tx_upd_valid = top.tx_upd_valid;
+    s.tx_upd_ready = top.tx_upd_ready;
+    s.tx_req_valid = top.tx_req_valid;
+    s.tx_req_ready = top.tx_req_ready;
+    s.tx_queue_rst = top.tx_queue_rst;
+    for (unsigned k = 0; k < 4; k++) s.tx_upd_payload[k] = wide_bits(top.tx_upd_payload.data(), 36 * k, 36);
     s.link_up = top.link_up;
     s.link_lost = top.link_lost;
     s.fifo_xoff = top.fifo_xoff;
@@ -280,8 +304,9 @@ int main(int argc, char** argv)
 
     // TRACE
     Trace trace;
+    std::vector<PinEvent> pins;
     std::string error;
-    if (!read_trace(options.trace, &trace, &error)) {
+    if (!read_trace_with_pins(options.trace, &trace, &pins, &error)) {
         fprintf(stderr, "FAIL: %s\n", error.c_str());
         return 2;
     }
@@ -302,14 +327,21 @@ int main(int argc, char** argv)
     // The model's own latency check has no notion of held updates, so it is left to the checker
     // whenever a trace disturbs a link.
     tracker::ModelConfig model_config;
-    model_config.update_latency_limit = trace.windows.empty() ? 1500ull * kFsPerNs : 0;
+    model_config.update_latency_limit = trace.windows.empty() && pins.empty() ? 1500ull * kFsPerNs : 0;
     model_config.errors_printed = options.errors;
-    tracker::TrackerModel model(model_config);
+    std::vector<std::unique_ptr<tracker::TrackerModel>> models;
+    models.emplace_back(new tracker::TrackerModel(model_config));
+    tracker::TrackerModel& model = *models.front();
     CheckerOptions checker_options;
     checker_options.latency_limit = uint64_t(setting(trace, "latency", 1500) * kFsPerNs);
     checker_options.verbose = options.verbose;
     checker_options.errors_printed = options.errors;
     Checker checker(&model, &trace, checker_options);
+    checker.set_model_factory([&]() {
+        models.emplace_back(new tracker::TrackerModel(model_config));
+        return models.back().get();
+    });
+    for (const PinEvent& pin : pins) checker.add_pin_event(pin);
 
     // ENGINES
     std::mt19937_64 random(seed);
@@ -363,6 +395,7 @@ int main(int argc, char** argv)
     const uint64_t reset_release = 1000ull * kFsPerNs;
     uint64_t next_ref = ref_half;
     bool reset_done = false;
+    std::deque<std::pair<uint64_t, bool>> reset_changes;   // RESET_N levels from the trace
 
     CoreSample before, last;
     bool prev_core = false;
@@ -384,6 +417,7 @@ int main(int argc, char** argv)
         // next time step
         uint64_t t = next_ref;
         if (!reset_done) t = std::min(t, reset_release);
+        if (!reset_changes.empty()) t = std::min(t, reset_changes.front().first);
         for (const Pll& pll : plls) t = std::min(t, pll.next_time());
         for (auto& e : engines) t = std::min(t, e->next_time());
         if (t >= stop) break;
@@ -399,6 +433,10 @@ int main(int argc, char** argv)
         if (!reset_done && t == reset_release) {
             top->reset_n = 1;
             reset_done = true;
+        }
+        while (!reset_changes.empty() && reset_changes.front().first == t) {
+            top->reset_n = reset_changes.front().second;
+            reset_changes.pop_front();
         }
         for (Pll& pll : plls) {
             if (pll.next_time() == t) {
@@ -455,6 +493,34 @@ int main(int argc, char** argv)
                     for (const TraceEvent& ev : trace.events) engines[ev.link]->queue(&ev);
                     for (const TraceWindow& w : trace.windows) engines[w.link]->add_window(w);
                     checker.set_origin(origin);
+
+                    // board directives: RESET_N and PLL lock, and the engines' restart after a core reset
+                    for (const PinEvent& pin : pins) {
+                        uint64_t from = origin + pin.start, to = from + pin.duration;
+                        if (pin.kind == PIN_RESET_N) {
+                            reset_changes.emplace_back(from, false);
+                            reset_changes.emplace_back(to, true);
+                        } else {
+                            const char* name = pin.kind == PIN_UNLOCK_CORE ? "u_core_pll"
+                                               : pin.kind == PIN_UNLOCK_LEFT ? "u_left_pll"
+                                                                             : "u_right_pll";
+                            Pll* found = nullptr;
+                            for (Pll& pll : plls)
+                                if (pll.name.size() >= strlen(name) &&
+                                    pll.name.compare(pll.name.size() - strlen(name), strlen(name), name) == 0)
+                                    found = &pll;
+                            if (!found || !found->running) {
+                                fprintf(stderr, "FAIL: no running PLL %s for trace line %d\n", name, pin.line);
+                                return 2;
+                            }
+                            found->unlock_changes.emplace_back(from, true);
+                            found->unlock_changes.emplace_back(to, false);
+                        }
+                        if (pin.kind == PIN_RESET_N || pin.kind == PIN_UNLOCK_CORE)
+                            for (auto& e : engines) e->add_restart(from);
+                    }
+                    std::sort(reset_changes.begin(), reset_changes.end());
+                    for (Pll& pll : plls) std::sort(pll.unlock_changes.begin(), pll.unlock_changes.end());
                     stop = origin + trace.end + drain;
                     fprintf(stderr, "start-up done at %.3f us, traffic from %.3f us to %.3f us\n", double(t) / 1e9,
                             double(origin) / 1e9, double(origin + trace.end) / 1e9);
@@ -481,6 +547,7 @@ int main(int argc, char** argv)
         prev_rx = rx_now;
 
         // outbound pins
+        checker.on_tx_pins(t, top->tx_rst_left, top->tx_rst_right, top->tx_clk_p, top->tx_lane_p);
         unsigned tx_pins = top->tx_clk_p;
         unsigned changed = tx_pins ^ prev_tx_clk_pins;
         if (changed) {

@@ -14,10 +14,13 @@ module tb_top (
     output wire [3:0]   rx_clk,
     output wire         tx_clk_left,
     output wire         tx_clk_right,
+    output wire         tx_rst_left,
+    output wire         tx_rst_right,
     output wire [3:0]   link_up,
     output wire [3:0]   link_lost,
     output wire [3:0]   fifo_xoff,
     output wire [3:0]   peer_xoff,
+    output wire [3:0]   peer_retrain,
     output wire         miss_xoff,
     output wire [3:0]   send_training,
     output wire [3:0]   bank_ready,
@@ -36,6 +39,7 @@ module tb_top (
     output wire [7:0]   mon_steer_outcome,
     output wire [95:0]  mon_steer_edge,
     output wire [19:0]  mon_steer_line,
+    output wire [3:0]   steer_bank_valid,
     output wire         alloc_valid,
     output wire [4:0]   alloc_line,
     output wire [9:0]   alloc_conn,
@@ -73,10 +77,17 @@ module tb_top (
     output wire         mon_route,
     output wire [1:0]   mon_route_link,
     output wire [35:0]  mon_route_payload,
+    output wire         req_ready,
 
     // TRANSMIT LINKS
     output wire [3:0]   mon_tx_frame_valid,
-    output wire [191:0] mon_tx_frame
+    output wire [191:0] mon_tx_frame,
+    output wire [3:0]   tx_upd_valid,
+    output wire [3:0]   tx_upd_ready,
+    output wire [143:0] tx_upd_payload,
+    output wire [3:0]   tx_req_valid,
+    output wire [3:0]   tx_req_ready,
+    output wire [3:0]   tx_queue_rst
 );
 
     wire [35:0] sram_dq;
@@ -98,10 +109,13 @@ module tb_top (
     assign rx_clk             = u_top.u_core.rx_clk;
     assign tx_clk_left        = u_top.u_core.tx_clk_left;
     assign tx_clk_right       = u_top.u_core.tx_clk_right;
+    assign tx_rst_left        = u_top.u_core.tx_rst_left;
+    assign tx_rst_right       = u_top.u_core.tx_rst_right;
     assign link_up            = u_top.u_core.link_up;
     assign link_lost          = u_top.u_core.link_lost;
     assign fifo_xoff          = u_top.u_core.fifo_xoff;
     assign peer_xoff          = u_top.u_core.peer_xoff;
+    assign peer_retrain       = u_top.u_core.peer_retrain;
     assign miss_xoff          = u_top.u_core.miss_xoff;
     assign send_training      = u_top.u_core.send_training;
     assign bank_ready         = u_top.u_core.bank_ready;
@@ -118,6 +132,7 @@ module tb_top (
     assign mon_steer_outcome  = u_top.u_core.mon_steer_outcome;
     assign mon_steer_edge     = u_top.u_core.mon_steer_edge;
     assign mon_steer_line     = u_top.u_core.mon_steer_line;
+    assign steer_bank_valid   = u_top.u_core.bank_valid;
     assign alloc_valid        = u_top.u_core.alloc_valid;
     assign alloc_line         = u_top.u_core.alloc_line;
     assign alloc_conn         = u_top.u_core.alloc_conn;
@@ -153,8 +168,16 @@ module tb_top (
     assign mon_route          = u_top.u_core.mon_route;
     assign mon_route_link     = u_top.u_core.mon_route_link;
     assign mon_route_payload  = u_top.u_core.mon_route_payload;
+    assign req_ready          = u_top.u_core.req_ready;
 
     assign mon_tx_frame_valid = u_top.u_core.mon_tx_frame_valid;
     assign mon_tx_frame       = u_top.u_core.mon_tx_frame;
+    assign tx_upd_valid       = u_top.u_core.tx_upd_valid;
+    assign tx_upd_ready       = u_top.u_core.tx_upd_ready;
+    assign tx_upd_payload     = u_top.u_core.tx_upd_payload;
+    assign tx_req_valid       = u_top.u_core.tx_req_valid;
+    assign tx_req_ready       = u_top.u_core.tx_req_ready;
+    assign tx_queue_rst       = {u_top.u_core.u_tx3.queue_rst_core, u_top.u_core.u_tx2.queue_rst_core,
+                                 u_top.u_core.u_tx1.queue_rst_core, u_top.u_core.u_tx0.queue_rst_core};
 
 endmodule

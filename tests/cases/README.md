@@ -25,6 +25,8 @@ model has seen our transmit link leave training, plus 100 ns.
 | `at <ns> <link> garble <ns>` | the lanes carry random bits for the duration |
 | `at <ns> <link> xoffhold <ns>` | the engine sets the xoff bit in its frames for the duration |
 | `at <ns> <link> retrain <ns>` | the engine sets the retrain bit in its frames for the duration |
+| `at <ns> resetn <ns>` | RESET_N is held low for the duration |
+| `at <ns> pllunlock core\|left\|right <ns>` | LOCK of that PLL is held low for the duration, and its outputs keep running |
 | `gen spray key=value ...` | generated traffic, see below |
 | `set key=value ...` | testbench settings for this trace, see below |
 | `expect hole <conn> <psn>` | the edge of the connection must end at this PSN |
@@ -38,8 +40,15 @@ An ACK may use any link. Events queued before `end` are still sent during the dr
 
 - `badcrc` corrupts the CRC of the frame that carries the event. The event must never reach steering.
 - `first` holds the event, and everything behind it on that link, until the first data frame after the link has
-  retrained at or after `<ns>`. The event must then arrive. It tests an access in the first frame slot after a
-  receive link reset.
+  retrained at or after `<ns>`. The event must then arrive and commit. It tests an access in the first frame slot
+  after a link comes back.
+
+The `resetn` and `pllunlock` directives are read by the testbench itself (`tests/tb/pin_events.cpp`), which
+hands the rest of the trace to the shared reader. `resetn` and `pllunlock core` reset core_clk's domain, and the
+engines then restart every connection at PSN 0: each drops the events it still holds that are timed before the
+reset, and sends the rest once its link has trained again. A trace must therefore time every event of the
+connections' old run before the reset and start them again at `psn=0` after it. `pllunlock left` resets
+tx_clk_left's domain and sram_clk, `pllunlock right` tx_clk_right's.
 
 ## Settings
 
@@ -107,3 +116,30 @@ run-time limit.
 - miss_xoff is on from 256 parked events and off below 128, allowing two core cycles of lag.
 - Our payload frames stop within 1.0 us of the engine's XOFF, and each transmit link sends at least 64 training
   frames after its reset.
+- Every update that the scheduler hands a transmit link is the next one routed to that link.
+
+## Resets at the pins
+
+The checks below run in every trace, and the ones that need a reset in every trace that makes one.
+
+- While core_rst is asserted, from its second core edge on, every valid, ready and status output of the core
+  units and the transmit queues is low (the list of the specification's clocks and resets section, and every
+  monitor strobe). The first edge is left out because most core units reset synchronously.
+- A core reset retires the reference model and its errors count. Events still on the wire, in the receive FIFOs
+  or in steering are lost, dispatched events are never committed, and routed payloads are flushed, except a frame
+  already chosen, which may still leave. A fresh model follows from the next edge.
+- Only training frames leave while the core is in reset, from 96 ns after the assertion (a frame chosen before
+  it may still leave). The banks raise in_ready 2,048 to 2,100 cycles after the release, and every engine
+  retrains.
+- ACKs that reach the pins before every receive FIFO has drained after the bank clear are listed as held, and at
+  least one edge move after that must be held to the latency bound.
+- While a transmit reset is asserted, the lanes and forwarded clocks of its side are low and its transmit queues
+  are not ready. In the first cycle after a queue reset ends, upd_ready is high, and an update written in it is
+  the first payload at the pins after the training frames.
+- Payloads in a transmit queue when it is reset may never leave. Each is listed in the report as flushed, an
+  expected loss because the edge refresh is not built, and the model is told that it left. A connection whose
+  edge at the pins then stays short is listed, not failed. Any other payload that does not arrive fails.
+- In a trace whose resets are transmit resets alone (engine XOFF is the only other disturbance), no receive
+  link goes down, the links of the other side never retrain and see no training frames, the links of the reset
+  side retrain and carry an update again, and at least one update must have waited for the first cycle after
+  the queue reset.

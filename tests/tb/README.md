@@ -27,8 +27,9 @@ microsecond, and 450 us at line rate simulate in under 3 s, which a coroutine pe
 
 The EHXPLLL output period is the measured CLKI period times CLKI_DIV / (CLKFB_DIV x the feedback output divider)
 times the output divider, and each output starts (CPHASE + FPHASE / 8) VCO periods after the measurement ends.
-LOCK rises 2 us later (`set pll_lock`), far sooner than the device, to keep runs short. The dynamic phase and
-enable inputs are not modelled and a lost CLKI is not detected. CLKDIVF supports DIV "2.0" only. IDDRX2F and
+LOCK rises 2 us later (`set pll_lock`), far sooner than the device, to keep runs short. The trace directive
+`pllunlock` holds LOCK low for a time while the outputs keep running, and `resetn` drives RESET_N. The dynamic
+phase and enable inputs are not modelled and a lost CLKI is not detected. CLKDIVF supports DIV "2.0" only. IDDRX2F and
 ODDRX2F fail the run if ALIGNWD is used.
 
 ## Link models
@@ -37,7 +38,14 @@ Each link model has its own forwarded clock offset (-100, -30, +40 and +100 ppm 
 -4 to +4 bit times on each of its five lanes and a random bit phase. It sends training frames until it has locked
 onto our transmit lanes and sees data frames from us, then data or idle frames. It decodes our frames at the
 pins, checks their CRC, obeys our XOFF after a random reaction of 0.6 to 1.0 us (from the end of our frame), and
-retrains whenever we send training frames or it asked for them.
+retrains whenever we send training frames or it asked for them. When our forwarded clock has been silent for
+100 ns, as in our transmit reset, the engine's receiver drops its lock and the engine trains toward us until it
+sees our data frames again.
+
+The interface document gives no message by which an engine learns that our core was reset. The testbench tells
+the engines out of band at the start of every `resetn` and `pllunlock core`, which is the system behaviour the
+specification assumes. Each engine then drops the events it still holds that are timed before the reset and
+sends nothing more until its link has trained again.
 
 ## Monitor
 

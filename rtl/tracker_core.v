@@ -215,13 +215,18 @@ module tracker_core (
     wire [1:0]   mon_route_link;
     wire [35:0]  mon_route_payload;
 
+    // A plane takes updates only while its receive link is up and its transmit queues are out of
+    // reset, so a transmit reset sends them to the other links instead of holding the scheduler.
+    wire [3:0]   tx_queue_ready;
+    wire [3:0]   route_live = link_up & tx_queue_ready;
+
     scheduler u_scheduler (
         .clk(core_clk), .rst(core_rst),
         .upd_valid(upd_valid), .upd_conn(upd_conn), .upd_psn(upd_psn), .upd_link(upd_link),
         .upd_ready(upd_ready),
         .req_valid(req_valid), .req_conn(req_conn), .req_psn(req_psn), .req_link(req_link),
         .req_ready(req_ready),
-        .link_up(link_up),
+        .link_up(route_live),
         .tx_upd_valid(tx_upd_valid), .tx_upd_payload(tx_upd_payload), .tx_upd_ready(tx_upd_ready),
         .tx_req_valid(tx_req_valid), .tx_req_payload(tx_req_payload), .tx_req_ready(tx_req_ready),
         .mon_route(mon_route), .mon_route_link(mon_route_link), .mon_route_payload(mon_route_payload)
@@ -242,6 +247,7 @@ module tracker_core (
         .req_valid(tx_req_valid[0]), .req_payload(tx_req_payload[35:0]), .req_ready(tx_req_ready[0]),
         .xoff_to_peer(xoff_to_peer[0]), .peer_xoff(peer_xoff[0]), .send_training(send_training[0]),
         .tx_clk(tx_clk_left), .tx_rst(tx_rst_left), .tx_data(tx_data[7:0]),
+        .queue_ready(tx_queue_ready[0]),
         .mon_frame_valid(mon_tx_frame_valid[0]), .mon_frame(mon_tx_frame[47:0])
     );
 
@@ -251,6 +257,7 @@ module tracker_core (
         .req_valid(tx_req_valid[1]), .req_payload(tx_req_payload[71:36]), .req_ready(tx_req_ready[1]),
         .xoff_to_peer(xoff_to_peer[1]), .peer_xoff(peer_xoff[1]), .send_training(send_training[1]),
         .tx_clk(tx_clk_left), .tx_rst(tx_rst_left), .tx_data(tx_data[15:8]),
+        .queue_ready(tx_queue_ready[1]),
         .mon_frame_valid(mon_tx_frame_valid[1]), .mon_frame(mon_tx_frame[95:48])
     );
 
@@ -260,6 +267,7 @@ module tracker_core (
         .req_valid(tx_req_valid[2]), .req_payload(tx_req_payload[107:72]), .req_ready(tx_req_ready[2]),
         .xoff_to_peer(xoff_to_peer[2]), .peer_xoff(peer_xoff[2]), .send_training(send_training[2]),
         .tx_clk(tx_clk_right), .tx_rst(tx_rst_right), .tx_data(tx_data[23:16]),
+        .queue_ready(tx_queue_ready[2]),
         .mon_frame_valid(mon_tx_frame_valid[2]), .mon_frame(mon_tx_frame[143:96])
     );
 
@@ -269,6 +277,7 @@ module tracker_core (
         .req_valid(tx_req_valid[3]), .req_payload(tx_req_payload[143:108]), .req_ready(tx_req_ready[3]),
         .xoff_to_peer(xoff_to_peer[3]), .peer_xoff(peer_xoff[3]), .send_training(send_training[3]),
         .tx_clk(tx_clk_right), .tx_rst(tx_rst_right), .tx_data(tx_data[31:24]),
+        .queue_ready(tx_queue_ready[3]),
         .mon_frame_valid(mon_tx_frame_valid[3]), .mon_frame(mon_tx_frame[191:144])
     );
 

@@ -23,6 +23,7 @@ module tx_link #(
     input  wire        tx_clk,
     input  wire        tx_rst,
     output reg  [7:0]  tx_data,
+    output wire        queue_ready,     // core domain, both queues out of reset
 
     output reg         mon_frame_valid,
     output reg  [47:0] mon_frame
@@ -43,6 +44,15 @@ module tx_link #(
     wire queue_rst_tx;
 
     cdc_reset u_core_reset (.clk(core_clk), .rst_in(core_rst | tx_rst), .rst_out(queue_rst_core));
+
+    // The queue reset is asserted asynchronously by tx_rst, so its status is synchronized before
+    // the scheduler routes by it.
+    wire queue_reset_seen;
+
+    cdc_sync #(.RESET_VALUE(1)) u_ready_sync (.clk(core_clk), .rst(core_rst), .d(queue_rst_core),
+                                              .q(queue_reset_seen));
+
+    assign queue_ready = ~queue_reset_seen;
     cdc_reset u_tx_reset   (.clk(tx_clk),   .rst_in(tx_rst | core_rst), .rst_out(queue_rst_tx));
 
     // QUEUES

@@ -191,6 +191,8 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
 
     for (unsigned i = 3; i > 0; i--) link_up_history_[i] = link_up_history_[i - 1];
     link_up_history_[0] = s.link_up;
+    for (unsigned i = 3; i > 0; i--) route_live_history_[i] = route_live_history_[i - 1];
+    route_live_history_[0] = s.route_live;
     if (s.link_up != last_link_up_) {
         for (unsigned k = 0; k < 4; k++)
             if (((s.link_up ^ last_link_up_) >> k) & 1) model_->set_link_up(edge, k, (s.link_up >> k) & 1);
@@ -348,8 +350,8 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
         rec.edge = edge;
         rec.chosen = s.route_link;
         rec.payload = s.route_payload;
-        // The scheduler registers link_up, so the status it used may be a few edges old.
-        rec.link_up = s.link_up;
+        // The scheduler registers its routing status, so the one it used may be a few edges old.
+        rec.link_up = s.route_live;
         if (route_queue_.empty()) {
             fail("scheduler routed payload %09" PRIx64 " that the scan never handed over", s.route_payload);
             rec.preferred = s.route_link;
@@ -361,7 +363,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
             route_queue_.pop_front();
         }
         for (unsigned i = 0; i < 4; i++) {
-            unsigned up = link_up_history_[i];
+            unsigned up = route_live_history_[i];
             unsigned chosen = rec.preferred;
             for (unsigned step = 0; step < 4; step++)
                 if ((up >> ((rec.preferred + step) & 3)) & 1) {

@@ -20,7 +20,7 @@ namespace tb {
 struct CoreSample {
     bool core_rst = true;
     bool tx_rst_left = true, tx_rst_right = true;
-    unsigned link_up = 0, link_lost = 0, fifo_xoff = 0, peer_xoff = 0, send_training = 0, bank_ready = 0;
+    unsigned link_up = 0, route_live = 0, link_lost = 0, fifo_xoff = 0, peer_xoff = 0, send_training = 0, bank_ready = 0;
     unsigned peer_retrain = 0;
     bool miss_xoff = false;
     unsigned miss_count = 0;
@@ -224,6 +224,7 @@ private:
     size_t used_[4][24] = {};                 // index of the last value each link used
     unsigned last_link_up_ = 0;
     unsigned link_up_history_[4] = {};    // link_up at this edge and the three before
+    unsigned route_live_history_[4] = {}; // the scheduler's routing status, likewise
     bool last_miss_xoff_ = false;
     unsigned last_fifo_xoff_ = 0, last_training_ = 0;
     uint64_t out_training_at_origin_[4] = {};

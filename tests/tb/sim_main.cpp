@@ -165,6 +165,7 @@ void capture(const Vtb_top& top, CoreSample& s)
     s.tx_queue_rst = top.tx_queue_rst;
     for (unsigned k = 0; k < 4; k++) s.tx_upd_payload[k] = wide_bits(top.tx_upd_payload.data(), 36 * k, 36);
     s.link_up = top.link_up;
+    s.route_live = top.route_live;
     s.link_lost = top.link_lost;
     s.fifo_xoff = top.fifo_xoff;
     s.peer_xoff = top.peer_xoff;

@@ -36,9 +36,13 @@ def run_row(row):
     copy_project(copy)
     path = copy / name
     lines = path.read_text().splitlines(keepends=True)
-    number = int(line)
-    if number > len(lines) or lines[number - 1].strip() != original:
-        return ident, "line-gone", f"{name}:{line} no longer reads '{original}'"
+
+    # Edits elsewhere in the file move a line without changing it, so the row follows its text to
+    # the nearest place it still stands.
+    places = [index + 1 for index, text in enumerate(lines) if text.strip() == original]
+    if not places:
+        return ident, "line-gone", f"{name} no longer has the line '{original}'"
+    number = min(places, key=lambda place: abs(place - int(line)))
     indent = lines[number - 1][: len(lines[number - 1]) - len(lines[number - 1].lstrip())]
     lines[number - 1] = indent + mutant + "\n"
     path.write_text("".join(lines))

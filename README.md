@@ -22,15 +22,19 @@ The CI command, run by `.ci/run` on a clean checkout:
 make ci
 ```
 
-It lints the RTL, runs the reference model's unit tests, the unit testbenches and the nine short
-top-level traces against the model, the planted-bug check, and then synthesizes the whole design and
-packs it for the LFE5U-85F CABGA554. Other targets:
+It lints the RTL, runs the reference model's unit tests, the unit testbenches, the short top-level
+traces against the model, the four-state start-up in Icarus and the planted-bug check, and then
+synthesizes the whole design and packs it for the LFE5U-85F CABGA554. It takes about 12 minutes on
+this machine. Other targets:
 
 | target | what it does |
 |---|---|
 | `make test` | unit testbenches and the top-level CI traces |
 | `make test-linerate` | 400 us at line rate on all four links |
 | `make test-coverage` | RTL line coverage of the CI traces |
+| `make test-fourstate` | start-up in Icarus, failing on any unknown output or core handshake |
+| `make test-netlist` | a CI trace on the synthesized netlist, pin-level checks only |
+| `make mutants` | the planted-bug check alone (`tests/mutations/table.tsv`) |
 | `make model` | both Murphi models, each within five minutes (outside CI) |
 | `make model-bugs` | each Murphi model with a planted protocol bug, which must fail |
 | `make synth`, `make pack` | synthesis and packing of `tracker_top` |
@@ -49,30 +53,30 @@ the run named; "open" means not met or not yet built.
 | target (specification) | figure | status | run |
 |---|---|---|---|
 | 96 M events/s sustained, all four links (line rate 97.7 M/s) | 96.1 to 99.1 M events/s per 10 us, no XOFF, 400 us | met in simulation | `runs/linerate-2026-12-20.md` |
-| ACK at the pins to window update at the pins, cached connection | worst 0.91 us against 1.5 us at line rate; last of 24 long sweeps 512 ns after the first ACK (unit test) | met in simulation | `runs/linerate-2026-12-20.md`, `make unit-bank-scan` at 7f23235 |
-| core_clk 80 MHz, grade 8 | 112.13 MHz on the committed seed, 105.99 to 108.90 on seeds 2 to 4 | met on all four seeds | `runs/pnr-full-853e41b.md` |
-| rx_clk and tx_clk 125 MHz, grade 8 | at least 136.5 MHz on every seed | met on all four seeds | `runs/pnr-full-853e41b.md` |
-| hold | no violation on any seed | met | `runs/pnr-full-853e41b.md` |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link clocks) | 124.2 to 154.8 MHz core units; links 197 to 247 MHz | met | `runs/ooc-*.md` |
+| ACK at the pins to window update at the pins, cached connection | worst 0.92 us against 1.5 us at line rate; worst 787 ns for 24 long sweeps at the pins | met in simulation | `runs/linerate-2026-12-20.md`, `runs/verification-348dc89.md` |
+| core_clk 80 MHz, grade 8 | 113.51 MHz on the committed seed, 111.94 to 118.33 on seeds 2 to 4 | met on all four seeds | `runs/pnr-full-b936376.md` |
+| rx_clk and tx_clk 125 MHz, grade 8 | at least 142.7 MHz on every seed | met on all four seeds | `runs/pnr-full-b936376.md` |
+| hold | no violation on any seed | met | `runs/pnr-full-b936376.md` |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link clocks) | 124.2 to 154.8 MHz core units; links 197.0 to 247.2 MHz | met | `runs/ooc-*.md` |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`, `make pins-check` |
-| every clock crossing listed, synchronized and bounded on the routed design | 204 crossings within 7 ns on every seed | met | `runs/pnr-full-853e41b.md` |
-| bitstream packs | ecppack on every seed | met | `runs/pnr-full-853e41b.md` |
-| RTL line coverage of the testbench, 90 % | 96.6 % | met | `make test-coverage` at c72cfe0 |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested | 11 traces pass with the model comparison | met for the main path | `make test-tb`, CI |
+| every clock crossing listed, synchronized and bounded on the routed design | 204 crossings within 7 ns on every seed | met | `runs/pnr-full-b936376.md` |
+| bitstream packs | ecppack on every seed | met | `runs/pnr-full-b936376.md` |
+| RTL line coverage of the testbench, 90 % | 95.2 % of line coverage points | met | `runs/verification-348dc89.md` |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested | 15 traces pass with the model comparison | met for the main path | `runs/verification-348dc89.md` |
 | protocol model-checked before the bank and cache RTL | two Murphi models, depth-bounded, no error; planted bugs caught | met within the depth bound | `runs/murphi-models.md` |
 | CI plants bugs and catches each | 5 drawn rows, 5 caught | met | `tests/mutations/table.tsv`, CI |
 | no multipliers | no MULT18X18D in synthesis | met | `make synth` |
-| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 23,417 LUT4 and 112 DP16KD for the main path | main path only | `runs/pnr-full-853e41b.md` |
+| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 23,305 LUT4 and 112 DP16KD for the main path; 190 DP16KD planned for the whole design | main path only | `runs/pnr-full-b936376.md` |
 | lost link declared down and its paths rewound within 1 ms | detection in 0.82 to 0.85 us; rewind not built | open | `make unit-links` |
-| relock without disturbing the other links | receive-link reset in mid-traffic, first event after it committed | met for the receive side | `tests/cases/rx_reset_mid_traffic.trace` |
+| relock without disturbing the other links | receive-link reset, RESET_N, core PLL and left transmit PLL unlock in mid-traffic; the first event after each committed, the other links within 1.5 us | met on seed 1; `tx_pll_unlock` misses its own coverage check on seed 4 | `runs/verification-348dc89.md` |
 | beyond 24 connections: backpressure, never drop | parked with XOFF, nothing dropped; no eviction yet | open | `tests/cases/conn_25_parked.trace` |
 | per-path timeouts, retransmit requests, lost-link rewind | not built | open | |
 | connection cache and SRAM controller | not built | open | |
 | host register port, counters, IRQ | not built | open | |
 | per-path health counters, SRAM scrub, event trace | not built | open | |
-| four-state run with no unknown control output after reset | not yet run | open | |
-| smoke test on the synthesized netlist | not yet run | open | |
-| grade 7 with every rate and bound unchanged | not attempted | open | |
+| four-state run with no unknown control output after reset | no unknown output or core handshake at 32.9 us | met | `runs/verification-348dc89.md` |
+| smoke test on the synthesized netlist | spray_64paths at the pins: links train, final edge right for 10 of 10 connections, no CRC error; Icarus start-up of the netlist with no unknown output | met | `runs/verification-348dc89.md` |
+| grade 7 with every rate and bound unchanged | committed seed meets every clock (core_clk 96.44 MHz); other seeds and the retargeting not done | open | `runs/pnr-grade7-b936376.md` |
 
 ## Known issues
 
@@ -103,13 +107,18 @@ Each item is open, with its reason. Nothing here is waived.
    Recovery of a plane relies on the engine retraining toward us while it receives our training frames.
 9. The receive deskew resolves a lane spread below 8 bit times. A stopped receive clock that restarts
    within the few cycles between the drain and the write-side reset can lose one event.
-10. A reset of tx_clk or core_clk alone flushes both transmit queues. Only receive-link resets can be
-    made alone today; core and transmit domains are reset together by RESET_N, and no test resets them
-    in mid-traffic.
+10. A reset of tx_clk or core_clk alone flushes both transmit queues of the links it touches, and the
+    updates in them are lost until the edge refresh exists. `tx_pll_unlock` lists them. On seed 4 of
+    1 to 7 that trace fails its own coverage check, because no update was waiting for link 0 when its
+    queue reset ended, so the write in the first cycle after it was not exercised. CI runs seed 1.
 11. nextpnr does not analyse the clock-network skew between each ODDRX2F's SCLK and ECLK, nor the I/O
     timing at the pins; the link budgets in the specification are derived with assumed figures. The
     crossing check bounds the route into every synchronizer but not the RAM data paths separately,
     such as the LUT-RAM read of the transmit queues in tx_clk.
 12. The line-rate run and every trace run in Verilator against behavioural cell models whose DDR
     sampling is ideal.
-13. Grade 7 is not attempted.
+13. An engine that holds our transmit link in XOFF keeps that link live for routing, so its full
+    queue can hold the scheduler's input queue and delay updates for the other links. This was
+    found by reasoning, not by a run; routing by the peer XOFF level as well would avoid it.
+14. Grade 7 has one placed-and-routed seed, which meets every clock; the other seeds and the
+    retargeting proper (rates, the latency bound, unit growth within a tenth) are not done.

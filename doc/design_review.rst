@@ -107,7 +107,7 @@ does not exist yet is marked "not yet built", and where the rule is already in t
      - Serious
      - Rewinds are paced to what the outbound links drain, 25.9 M/s in all, and events have
        priority in the banks. The bank then runs at 89 %.
-     - Link side: ``rx_reset_mid_traffic`` passes at 0fee3df. Walk and pacing: not yet built (path
+     - Link side: ``rx_reset_mid_traffic`` passes at 0fee3df. The resets of the other domains in mid-traffic are in ``reset_n_mid_traffic``, ``core_pll_unlock`` and ``tx_pll_unlock`` (pass at 590f4d4 on seed 1). Walk and pacing: not yet built (path
        timeout manager). Model test ``lost_link_walk_order_and_completion`` passes at 0fee3df.
    * - DR-10
      - ACKs of PSN 0 and 1 arrive 12 ns apart on planes 0 and 1, their updates leave on links 0 and
@@ -206,7 +206,10 @@ does not exist yet is marked "not yet built", and where the rule is already in t
      - Long-sweep case of ``tests/unit/scan/`` passes at 0fee3df: every sweep took one read, and
        the last update left the scan 512 ns after the first trailing ACK was offered. The
        top-level 1.5 us check passes at 0fee3df in ``lines_24`` and ``one_conn_aggregate``, and at
-       line rate the worst is 0.91 us (``runs/linerate-2026-12-20.md``, b2e7f5f).
+       line rate the worst is 0.92 us (``runs/linerate-2026-12-20.md``). The top-level trace
+       ``long_sweep_24`` gives the case itself at the pins: 24 connections each waiting only for
+       its trailing slot, 24 ACKs within 0.5 us, every update a whole window ahead and at the pins
+       within 787 ns (passes at 590f4d4).
        ``formal/pipeline.m``: no error to 40 edges, and the same-edge merge removed is caught
        (``runs/murphi-models.md``, db51a39).
    * - R2-3

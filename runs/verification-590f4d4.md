@@ -1,0 +1,43 @@
+# Verification at 590f4d4
+
+This record collects the checks run on commit 590f4d4 (RTL of fa3997b). The CI command ran on a fresh
+clone with an empty HOME (`.ci/run`, which calls `make ci`) and passed in 13 min 18 s. Line coverage and
+the netlist smoke test ran on the same commit in the working tree, outside CI.
+
+| check | command | result |
+|---|---|---|
+| lint | `make lint` (verilator -Wall, waivers in `tests/lint_waivers.vlt`) | clean |
+| reference model unit tests | `make model-test` | 41 of 41 pass |
+| receive and transmit link unit tests | `make unit-links` | rx and tx pass on seeds 1 to 3 |
+| steering and scheduler unit tests | `make unit-steer` | 7 steering cases and the scheduler pass |
+| bank and scan unit tests | `make unit-bank-scan` | both pass; the long sweep's last update leaves 41 cycles (512 ns) after the first trailing ACK |
+| top-level traces against the model | `make test-tb` | 15 of 15 pass (seed 1) |
+| four-state start-up in Icarus | `make test-fourstate` | no unknown output or core handshake at 32.9 us |
+| planted bugs | `make mutants` | 5 of 5 rows caught (4 by failing traces, 1 by the pin-plan check) |
+| synthesis and packing | `make synth pack` | 23,439 TRELLIS_COMB, 16,529 FF, 112 DP16KD; edge-clock check passes |
+| RTL line coverage of the CI traces | `make test-coverage` | 95.2 % of line coverage points (1,000 of 1,050), target 90 % |
+| netlist smoke test | `make test-netlist` | see below |
+
+Steering's unit test measures the sustained rate: one connection on random lanes with banks at one
+operation per two cycles moves 1.902 events per cycle (152 M/s at 80 MHz) and 24 connections 1.838
+(147 M/s), against the 1.22 per cycle that line rate needs.
+
+```
+PASS rate_striped: 120000 taken (120000 dispatched, 0 behind, 0 errors, 0 parked), 1 lines, 0 errors
+RATE one connection, random lanes, banks at one op per two cycles: 40087 events in 21077 cycles, 1.902 events per cycle
+long sweep: last update taken 41 cycles (512 ns) after the first trailing ACK was offered
+15 of 15 cases passed; reports in build/tb/runs
+M005 caught: mutant-check failed
+```
+
+The long-sweep trace at the pins gives every one of its 24 updates within 787.2 ns of its ACK (median
+721.8 ns), each moving the edge by a whole window.
+
+## Not covered
+
+The lowest coverage is in `tx_link.v` (76.3 %), whose request path has no source until the timeout
+managers exist. The netlist smoke test checks the pins only: it cannot compare with the model, because
+the commit monitor has no signals in a netlist. `tx_pll_unlock` passes on seed 1, which CI runs, and
+fails its own coverage check on seed 4 of seeds 1 to 7 (see the known issues in the README). Only the
+receive-link, RESET_N, core PLL and left transmit PLL resets are exercised; the right transmit PLL
+and sram_clk are not.

@@ -5,6 +5,7 @@ TB_SIM       := $(TB_OBJ)/tb_sim
 TB_RTL_DIR   ?= rtl
 TB_RTL       := $(wildcard $(TB_RTL_DIR)/*.v)
 TB_CELLS     := $(wildcard tests/cells/*.v)
+TB_CELL_INCLUDES := $(wildcard tests/cells/*.vh)
 TB_CXX       := $(wildcard tests/tb/*.cpp) tests/cases/trace_reader.cpp
 TB_HEADERS   := $(wildcard tests/tb/*.h) tests/cases/trace_reader.h $(wildcard model/include/*.h)
 TB_JOBS      ?= 8
@@ -32,7 +33,7 @@ tb-sim: $(TB_SIM)
 
 # The model library is defined in a fragment included after this one.
 .SECONDEXPANSION:
-$(TB_SIM): tests/tb/tb_top.sv $(TB_RTL) $(TB_CELLS) $(TB_CXX) $(TB_HEADERS) $$(MODEL_LIB)
+$(TB_SIM): tests/tb/tb_top.sv $(TB_RTL) $(TB_CELLS) $(TB_CELL_INCLUDES) $(TB_CXX) $(TB_HEADERS) $$(MODEL_LIB)
 	@mkdir -p $(TB_OBJ)
 	$(VERILATOR) --cc --exe --build -j $(TB_JOBS) --Mdir $(TB_OBJ) -o tb_sim --top-module tb_top $(TB_TRACE) \
 	    --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -I$(TB_RTL_DIR) --x-assign fast --x-initial fast \
@@ -121,7 +122,7 @@ $(NETLIST_ICARUS): $(SYNTH_JSON)
 	@mkdir -p $(@D)
 	yosys -q -p 'read_json $(SYNTH_JSON); chtype -map DP16KD DP16KD_MODEL; write_verilog -noattr $@'
 
-$(NETLIST_SIM): $(NETLIST_V) tests/tb/netlist/netlist_top.sv $(NETLIST_CXX) $(TB_CELLS) tests/cells/netlist/DP16KD.v
+$(NETLIST_SIM): $(NETLIST_V) tests/tb/netlist/netlist_top.sv $(NETLIST_CXX) $(TB_CELLS) $(TB_CELL_INCLUDES) tests/cells/netlist/DP16KD.v
 	@test -f $(ECP5_CELLS) || (echo "FAIL: no ECP5 cell models at $(ECP5_CELLS)"; exit 1)
 	@mkdir -p $(@D)
 	$(VERILATOR) --cc --exe --build -j $(TB_JOBS) --Mdir $(@D) -o netlist_sim --top-module tb_netlist \

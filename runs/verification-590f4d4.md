@@ -16,7 +16,7 @@ the netlist smoke test ran on the same commit in the working tree, outside CI.
 | planted bugs | `make mutants` | 5 of 5 rows caught (4 by failing traces, 1 by the pin-plan check) |
 | synthesis and packing | `make synth pack` | 23,439 TRELLIS_COMB, 16,529 FF, 112 DP16KD; edge-clock check passes |
 | RTL line coverage of the CI traces | `make test-coverage` | 95.2 % of line coverage points (1,000 of 1,050), target 90 % |
-| netlist smoke test | `make test-netlist` | see below |
+| netlist smoke test | `make test-netlist` | spray_64paths on the synthesized netlist: links train, 178 updates at the pins, final edge right for 10 of 10 connections, no CRC error; Icarus start-up of the netlist with no unknown output at 45 us |
 
 Steering's unit test measures the sustained rate: one connection on random lanes with banks at one
 operation per two cycles moves 1.902 events per cycle (152 M/s at 80 MHz) and 24 connections 1.838

@@ -258,8 +258,9 @@ Window updates and requests
 * A window update is sent when the trailing edge of a cached connection moves. Its preferred link is
   the one on which the last ACK of that connection arrived before the edge was found. If that link
   is not live, the first live link in the order k+1, k+2, k+3 (mod 4) carries it. A link is live
-  while its receive link is up and its transmit queues are out of reset, so a transmit reset sends
-  updates to the other links. With no link live it waits. One sweep sends one update, however far the edge moves.
+  while its receive link is up, its transmit queues are out of reset and its engine does not hold it
+  in XOFF, so a transmit reset or an engine's XOFF sends updates to the other links. With no link
+  live it waits. One sweep sends one update, however far the edge moves.
 * The link is chosen when the scheduler routes the update. An update routed to a link that goes down
   before the update leaves waits in that link's queue until the link is up again. It is not moved to
   another link (a known issue of this build).

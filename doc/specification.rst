@@ -634,11 +634,13 @@ Scheduler
 The scheduler routes window updates from the scan, and later retransmit requests from the timeout
 managers, to the transmit links. It keeps two queues per link. An update or request goes to its
 preferred link k if that link is live, else to the first live link in the order k+1, k+2, k+3
-(mod 4). A link is live while its receive link is up and its transmit queues are out of reset
-(``route_live`` in ``tracker_core``, the queue status synchronized in the transmit link). With no link
-live it waits. Routing by the receive status alone let a transmit reset of links 0 and 1 hold the
-input queue behind a full link queue and delay the updates of links 2 and 3 past 1.5 us
-(``tx_pll_unlock``).
+(mod 4). A link is live while its receive link is up, its transmit queues are out of reset and its
+engine does not hold it in XOFF (``route_live`` in ``tracker_core``, the queue status synchronized in
+the transmit link, the XOFF level in the receive link). With no link live it waits. Routing by the
+receive status alone let a full link queue hold the scheduler's input queue and delay the updates of
+the other links past 1.5 us: a transmit reset of links 0 and 1 held links 2 and 3 for 3.2 us
+(``tx_pll_unlock``), and an engine holding link 0 in XOFF held links 1 to 3 for 3.1 us
+(``xoff_one_link``).
 
 * Updates and requests enter through two-entry input queues. One item is routed per cycle, updates
   first.

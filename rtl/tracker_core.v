@@ -215,10 +215,11 @@ module tracker_core (
     wire [1:0]   mon_route_link;
     wire [35:0]  mon_route_payload;
 
-    // A plane takes updates only while its receive link is up and its transmit queues are out of
-    // reset, so a transmit reset sends them to the other links instead of holding the scheduler.
+    // A plane takes updates only while its receive link is up, its transmit queues are out of reset
+    // and its engine does not hold it in XOFF. Otherwise its full queue would hold the scheduler's
+    // input queue, and the updates of the other planes with it.
     wire [3:0]   tx_queue_ready;
-    wire [3:0]   route_live = link_up & tx_queue_ready;
+    wire [3:0]   route_live = link_up & tx_queue_ready & ~peer_xoff;
 
     scheduler u_scheduler (
         .clk(core_clk), .rst(core_rst),

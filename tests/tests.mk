@@ -12,7 +12,7 @@ TB_JOBS      ?= 8
 VERILATOR    ?= verilator
 
 TB_CASES     := spray_64paths early_dup_ack resend crc_errors xoff_stall rx_reset_mid_traffic \
-                one_conn_aggregate lines_24 conn_25_parked long_sweep_24 reset_n_mid_traffic \
+                one_conn_aggregate lines_24 conn_25_parked long_sweep_24 xoff_one_link reset_n_mid_traffic \
                 core_pll_unlock tx_pll_unlock
 TB_TRACES    := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_CASES))) \
                 $(sort $(wildcard tests/cases/murphi_*.trace))

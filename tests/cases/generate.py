@@ -172,6 +172,21 @@ def xoff_stall():
     return t
 
 
+def xoff_one_link():
+    t = Trace("xoff_one_link", "one engine holds our transmit link in XOFF while many updates prefer that link")
+    t.raw("gen spray conns=200-203 rate=40 end=12000 seed=77")
+    t.comment("engine 0 holds our link 0 for 5 us")
+    t.window(3000, 0, "xoffhold", 5000)
+    t.comment("conns 300 to 319: three packets each, every ACK on link 0 and each one moving its edge, so 60")
+    t.comment("updates prefer link 0 while it is held, more than its queues hold; the other links must not wait")
+    for i, conn in enumerate(range(300, 320)):
+        for psn in range(3):
+            t.send(1000 + 10 * i, conn, psn, 16 * (1 + psn % 3) + i % 16)
+            t.ack(4000 + 40 * (3 * i + psn), 0, conn, psn, 16 * (1 + psn % 3) + i % 16)
+    t.raw("end 16000")
+    return t
+
+
 def rx_reset_mid_traffic():
     t = Trace("rx_reset_mid_traffic", "receive link resets in mid-traffic, an event in the first frame after each")
     t.raw("expect overload")
@@ -320,7 +335,8 @@ def tx_pll_unlock():
 
 
 CASES = [spray_64paths, early_dup_ack, resend, crc_errors, xoff_stall, rx_reset_mid_traffic, one_conn_aggregate,
-         lines_24, conn_25_parked, linerate, long_sweep_24, reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock]
+         lines_24, conn_25_parked, linerate, long_sweep_24, reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock,
+         xoff_one_link]
 
 
 # RANDOM REGRESSION

@@ -62,7 +62,7 @@ the run named; "open" means not met or not yet built.
 | every clock crossing listed, synchronized and bounded on the routed design | 204 crossings within 7 ns on every seed | met | `runs/pnr-full-fa3997b.md` |
 | bitstream packs | ecppack on every seed | met | `runs/pnr-full-fa3997b.md` |
 | RTL line coverage of the testbench, 90 % | 95.2 % of line coverage points | met | `runs/verification-590f4d4.md` |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested | 15 traces pass with the model comparison | met for the main path | `runs/verification-590f4d4.md` |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested | 16 traces pass with the model comparison | met for the main path | `runs/verification-590f4d4.md`; `xoff_one_link` added at the final head |
 | protocol model-checked before the bank and cache RTL | two Murphi models, depth-bounded, no error; planted bugs caught | met within the depth bound | `runs/murphi-models.md` |
 | CI plants bugs and catches each | 5 drawn rows, 5 caught | met | `tests/mutations/table.tsv`, CI |
 | no multipliers | no MULT18X18D in synthesis | met | `make synth` |
@@ -117,8 +117,5 @@ Each item is open, with its reason. Nothing here is waived.
     such as the LUT-RAM read of the transmit queues in tx_clk.
 12. The line-rate run and every trace run in Verilator against behavioural cell models whose DDR
     sampling is ideal.
-13. An engine that holds our transmit link in XOFF keeps that link live for routing, so its full
-    queue can hold the scheduler's input queue and delay updates for the other links. This was
-    found by reasoning, not by a run; routing by the peer XOFF level as well would avoid it.
-14. Grade 7 has one placed-and-routed seed, which meets every clock; the other seeds and the
+13. Grade 7 has one placed-and-routed seed, which meets every clock; the other seeds and the
     retargeting proper (rates, the latency bound, unit growth within a tenth) are not done.

@@ -77,10 +77,10 @@ separate the model fix from the scheduler change. The extra route register of th
 
 The latencies are the worst ACK to update of the one-connection and the 24-connection half.
 
-The run was repeated on commit 590f4d4, whose RTL adds the registered training compare of the receive
-link (b936376) and routing by transmit queue status (fa3997b). Every seed passes with no model error and
-gives the same figures as 0fee3df: 920.6, 922.5 and 906.4 ns worst, 96.2 to 99.1 M events/s per 10 us,
-no XOFF.
+The run was repeated on commits 590f4d4 and e4f8b33, whose RTL adds the registered training compare of
+the receive link (b936376), routing by transmit queue status (fa3997b) and by the engine's XOFF
+(e4f8b33). On both every seed passes with no model error and gives the same figures as 0fee3df:
+920.6, 922.5 and 906.4 ns worst, 96.2 to 99.1 M events/s per 10 us, no XOFF.
 
 ## What was checked
 

@@ -52,7 +52,7 @@ the run named; "open" means not met or not yet built.
 
 | target (specification) | figure | status | run |
 |---|---|---|---|
-| 96 M events/s sustained, all four links (line rate 97.7 M/s) | 96.1 to 99.1 M events/s per 10 us, no XOFF, 400 us | met in simulation | `runs/linerate-2026-12-20.md` |
+| 96 M events/s sustained, all four links (line rate 97.7 M/s) | 96.2 to 99.1 M events/s per 10 us, no XOFF, 400 us | met in simulation | `runs/linerate-2026-12-20.md` |
 | ACK at the pins to window update at the pins, cached connection | worst 0.92 us against 1.5 us at line rate; worst 787 ns for 24 long sweeps at the pins | met in simulation | `runs/linerate-2026-12-20.md`, `runs/verification-590f4d4.md` |
 | core_clk 80 MHz, grade 8 | 116.12 MHz on the committed seed, 108.92 to 111.98 on seeds 2 to 4 | met on all four seeds | `runs/pnr-full-fa3997b.md` |
 | rx_clk and tx_clk 125 MHz, grade 8 | at least 182.8 MHz on every seed | met on all four seeds | `runs/pnr-full-fa3997b.md` |

@@ -53,7 +53,7 @@ the run named; "open" means not met or not yet built.
 | target (specification) | figure | status | run |
 |---|---|---|---|
 | 96 M events/s sustained, all four links (line rate 97.7 M/s) | 96.2 to 99.1 M events/s per 10 us, no XOFF, 400 us | met in simulation | `runs/linerate-2026-12-20.md` |
-| ACK at the pins to window update at the pins, cached connection | worst 0.92 us against 1.5 us at line rate; worst 787 ns for 24 long sweeps at the pins | met in simulation | `runs/linerate-2026-12-20.md`, `runs/verification-590f4d4.md` |
+| ACK at the pins to window update at the pins, cached connection | worst 0.92 us against 1.5 us at line rate; worst 787 ns for 24 long sweeps at the pins | met in simulation | `runs/linerate-2026-12-20.md`, `runs/verification-8b138ef.md` |
 | core_clk 80 MHz, grade 8 | 116.25 MHz on the committed seed, 110.53 to 116.36 on seeds 2 to 4 | met on all four seeds | `runs/pnr-full-e4f8b33.md` |
 | rx_clk and tx_clk 125 MHz, grade 8 | at least 154.7 MHz on every seed | met on all four seeds | `runs/pnr-full-e4f8b33.md` |
 | hold | no violation on any seed | met | `runs/pnr-full-e4f8b33.md` |
@@ -61,21 +61,21 @@ the run named; "open" means not met or not yet built.
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`, `make pins-check` |
 | every clock crossing listed, synchronized and bounded on the routed design | 204 crossings within 7 ns on every seed | met | `runs/pnr-full-e4f8b33.md` |
 | bitstream packs | ecppack on every seed | met | `runs/pnr-full-e4f8b33.md` |
-| RTL line coverage of the testbench, 90 % | 95.2 % of line coverage points | met | `runs/verification-590f4d4.md` |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested | 16 traces pass with the model comparison | met for the main path | `runs/verification-590f4d4.md`; `xoff_one_link` added at the final head |
+| RTL line coverage of the testbench, 90 % | 95.2 % of line coverage points | met | `runs/verification-8b138ef.md` |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested | 16 traces pass with the model comparison | met for the main path | `runs/verification-8b138ef.md` |
 | protocol model-checked before the bank and cache RTL | two Murphi models, depth-bounded, no error; planted bugs caught | met within the depth bound | `runs/murphi-models.md` |
 | CI plants bugs and catches each | 5 drawn rows, 5 caught | met | `tests/mutations/table.tsv`, CI |
 | no multipliers | no MULT18X18D in synthesis | met | `make synth` |
 | LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 23,343 LUT4 and 112 DP16KD for the main path; 190 DP16KD planned for the whole design | main path only | `runs/pnr-full-e4f8b33.md` |
 | lost link declared down and its paths rewound within 1 ms | detection in 0.82 to 0.85 us; rewind not built | open | `make unit-links` |
-| relock without disturbing the other links | receive-link reset, RESET_N, core PLL and left transmit PLL unlock in mid-traffic; the first event after each committed, the other links within 1.5 us | met on seed 1; `tx_pll_unlock` misses its own coverage check on seed 4 | `runs/verification-590f4d4.md` |
+| relock without disturbing the other links | receive-link reset, RESET_N, core PLL and left transmit PLL unlock in mid-traffic; the first event after each committed, the other links within 1.5 us | met on seed 1; `tx_pll_unlock` misses its own coverage check on seed 4 | `runs/verification-8b138ef.md` |
 | beyond 24 connections: backpressure, never drop | parked with XOFF, nothing dropped; no eviction yet | open | `tests/cases/conn_25_parked.trace` |
 | per-path timeouts, retransmit requests, lost-link rewind | not built | open | |
 | connection cache and SRAM controller | not built | open | |
 | host register port, counters, IRQ | not built | open | |
 | per-path health counters, SRAM scrub, event trace | not built | open | |
-| four-state run with no unknown control output after reset | no unknown output or core handshake at 32.9 us | met | `runs/verification-590f4d4.md` |
-| smoke test on the synthesized netlist | spray_64paths at the pins: links train, final edge right for 10 of 10 connections, no CRC error; Icarus start-up of the netlist with no unknown output | met | `runs/verification-590f4d4.md` |
+| four-state run with no unknown control output after reset | no unknown output or core handshake at 32.9 us | met | `runs/verification-8b138ef.md` |
+| smoke test on the synthesized netlist | spray_64paths at the pins: links train, final edge right for 10 of 10 connections, no CRC error; Icarus start-up of the netlist with no unknown output | met | `runs/verification-8b138ef.md` |
 | grade 7 with every rate and bound unchanged | committed seed meets every clock at b936376 (core_clk 96.44 MHz); other seeds, the final RTL and the retargeting not done | open | `runs/pnr-grade7-b936376.md` |
 
 ## Known issues

@@ -31,6 +31,7 @@ this machine. Other targets:
 |---|---|
 | `make test` | unit testbenches and the top-level CI traces |
 | `make test-linerate` | 400 us at line rate on all four links |
+| `make test-random` | 24 generated random traces against the model |
 | `make test-coverage` | RTL line coverage of the CI traces |
 | `make test-fourstate` | start-up in Icarus, failing on any unknown output or core handshake |
 | `make test-netlist` | a CI trace on the synthesized netlist, pin-level checks only |

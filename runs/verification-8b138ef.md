@@ -14,6 +14,7 @@ the routing status in `tracker_core`.
 | steering and scheduler unit tests | `make unit-steer` | 7 steering cases and the scheduler pass |
 | bank and scan unit tests | `make unit-bank-scan` | both pass; the long sweep's last update leaves 41 cycles (512 ns) after the first trailing ACK |
 | top-level traces against the model | `make test-tb` | 16 of 16 pass (seed 1) |
+| random regression, 24 generated traces (generator seed 1) | `make test-random` | 24 of 24 pass |
 | four-state start-up in Icarus | `make test-fourstate` | no unknown output or core handshake at 32.9 us |
 | planted bugs | `make mutants` | 5 of 5 rows caught (4 by failing traces, 1 by the pin-plan check) |
 | synthesis and packing | `make synth pack` | 23,343 TRELLIS_COMB, 16,529 FF, 112 DP16KD; edge-clock check passes |

@@ -1,26 +1,43 @@
 #!/usr/bin/env bash
-# Usage: flow/ooc.sh <top module> <output folder> <MHz> <verilog files...>
+# Usage: flow/ooc.sh <top module> <output folder> <MHz | "clock=MHz ..."> <verilog files...>
 set -euo pipefail
-top=$1; out=$2; freq=$3; shift 3
+top=$1; out=$2; target=$3; shift 3
 mkdir -p "$out"
-rm -f "$out/report.json"
+rm -f "$out/report.json" "$out/routed.json"
 
 yosys -q -l "$out/synth.log" -p "read_verilog -Irtl $*; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -o $out/utilization.txt stat"
+
+# A single figure goes to --freq for every clock. A list gives each clock its own target through
+# a pre-pack script, and the summary checks each against it.
+clock_options=(--freq "$target")
+lowest=$target
+if [[ $target == *=* ]]; then
+    : > "$out/clocks.py"
+    lowest=
+    for pair in $target; do
+        echo "ctx.addClock(\"${pair%%=*}\", ${pair#*=})" >> "$out/clocks.py"
+        if [ -z "$lowest" ] || [ "${pair#*=}" -lt "$lowest" ]; then lowest=${pair#*=}; fi
+    done
+    clock_options=(--pre-pack "$out/clocks.py")
+fi
 
 # No --timing-allow-fail: a miss makes nextpnr fail, and the report it still
 # writes is summarised before the run is failed.
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-    --json "$out/$top.json" --freq "$freq" --report "$out/report.json" --seed 1 \
-    -l "$out/pnr.log" > /dev/null 2>&1 || status=$?
+    --json "$out/$top.json" "${clock_options[@]}" --report "$out/report.json" --seed 1 \
+    --write "$out/routed.json" -l "$out/pnr.log" > /dev/null 2>&1 || status=$?
 if [ ! -s "$out/report.json" ]; then
     echo "nextpnr failed before its timing report, see $out/pnr.log"
     exit 1
 fi
 
-python3 flow/timing_summary.py "$out/report.json" "$freq" || status=1
+python3 flow/timing_summary.py "$out/report.json" "$lowest" || status=1
 if grep -q "Hold/min time violations" "$out/pnr.log"; then
     grep "Hold/min time violations" "$out/pnr.log" | tail -1
     status=1
+fi
+if [ -s "$out/routed.json" ]; then
+    python3 flow/placement_png.py "$out/routed.json" "$out/placement.png" --title "$top"
 fi
 exit $status

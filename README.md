@@ -58,19 +58,19 @@ the run named; "open" means not met or not yet built.
 | core_clk 80 MHz, grade 8 | 116.25 MHz on the committed seed, 110.53 to 116.36 on seeds 2 to 4 | met on all four seeds | `runs/pnr-full-e4f8b33.md` |
 | rx_clk and tx_clk 125 MHz, grade 8 | at least 154.7 MHz on every seed | met on all four seeds | `runs/pnr-full-e4f8b33.md` |
 | hold | no violation on any seed | met | `runs/pnr-full-e4f8b33.md` |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link clocks) | 124.2 to 154.8 MHz core units; links 197.0 to 247.2 MHz | met | `runs/ooc-*.md` |
-| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`, `make pins-check` |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link clocks) | 124.2 to 154.8 MHz core units; links 197.0 to 249.8 MHz | met | `runs/ooc-*.md`, rerun at e4f8b33 with placement pictures |
+| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`; `make pins-check` in CI at 8b138ef (`runs/verification-8b138ef.md`) |
 | every clock crossing listed, synchronized and bounded on the routed design | 204 crossings within 7 ns on every seed | met | `runs/pnr-full-e4f8b33.md` |
 | bitstream packs | ecppack on every seed | met | `runs/pnr-full-e4f8b33.md` |
 | RTL line coverage of the testbench, 90 % | 95.2 % of line coverage points | met | `runs/verification-8b138ef.md` |
 | streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested | 16 traces pass with the model comparison | met for the main path | `runs/verification-8b138ef.md` |
 | protocol model-checked before the bank and cache RTL | two Murphi models, depth-bounded, no error; planted bugs caught | met within the depth bound | `runs/murphi-models.md` |
-| CI plants bugs and catches each | 5 drawn rows, 5 caught | met | `tests/mutations/table.tsv`, CI |
-| no multipliers | no MULT18X18D in synthesis | met | `make synth` |
+| CI plants bugs and catches each | 5 drawn rows, 5 caught | met | `tests/mutations/table.tsv`; CI at 8b138ef (`runs/verification-8b138ef.md`) |
+| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at 8b138ef (`runs/verification-8b138ef.md`) |
 | LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 23,343 LUT4 and 112 DP16KD for the main path; 190 DP16KD planned for the whole design | main path only | `runs/pnr-full-e4f8b33.md` |
-| lost link declared down and its paths rewound within 1 ms | detection in 0.82 to 0.85 us; rewind not built | open | `make unit-links` |
+| lost link declared down and its paths rewound within 1 ms | detection in 0.82 to 0.86 us after a clock stop; rewind not built | open | `make unit-links` in CI at 8b138ef (`runs/verification-8b138ef.md`) |
 | relock without disturbing the other links | receive-link reset, RESET_N, core PLL and left transmit PLL unlock in mid-traffic; the first event after each committed, the other links within 1.5 us | met on seed 1; `tx_pll_unlock` misses its own coverage check on seed 4 | `runs/verification-8b138ef.md` |
-| beyond 24 connections: backpressure, never drop | parked with XOFF, nothing dropped; no eviction yet | open | `tests/cases/conn_25_parked.trace` |
+| beyond 24 connections: backpressure, never drop | parked with XOFF, nothing dropped; no eviction yet | open | `conn_25_parked` at 8b138ef (`runs/verification-8b138ef.md`) |
 | per-path timeouts, retransmit requests, lost-link rewind | not built | open | |
 | connection cache and SRAM controller | not built | open | |
 | host register port, counters, IRQ | not built | open | |

@@ -2,11 +2,13 @@
 
 The receive link was placed and routed alone with core_clk constrained to 107 MHz and rx_clk to 167 MHz, a third above their nominal 80 MHz and 125 MHz. The final run meets both clocks.
 
+Runs 1 to 5 are the RTL of commit 4e15106, run 6 that of b936376, unchanged since.
+
 ```
-flow/ooc_multi.sh rx_link build/links/ooc-rx "rx_clk=167 core_clk=107" rtl/rx_link.v rtl/async_fifo.v rtl/cdc_sync.v
+flow/ooc.sh rx_link build/links/ooc-rx "rx_clk=167 core_clk=107" rtl/rx_link.v rtl/async_fifo.v rtl/cdc_sync.v
 ```
 
-The script is a copy of flow/ooc.sh that passes one `ctx.addClock` per clock through a pre-pack Python script, because `--freq` sets the same target for every clock. It keeps seed 1, `--placer static` and `--timing-allow-fail`, so a miss still produces figures, and the summary step exits non-zero on a miss.
+Runs 1 to 6 used a copy of flow/ooc.sh that passed one `ctx.addClock` per clock through a pre-pack Python script, because `--freq` sets the same target for every clock, and kept `--timing-allow-fail`, so a miss still produced figures while the summary step failed the run. flow/ooc.sh now does the same without the allow-fail option (rerun at the end).
 
 ## Result
 
@@ -66,3 +68,9 @@ every cycle and the frame path starts from a flop.
 - The run is out of context, so input and output timing at the IDDRX2F and the route from the I/O ring are not included.
 - Only seed 1 was run.
 - nextpnr treats rx_clk and core_clk as related. The cross-domain figures above are therefore raw routed delays, to be bounded by the project's crossing check on the full design.
+
+## Rerun at e4f8b33
+
+The unit was run again on the RTL of commit e4f8b33 with `flow/ooc.sh`, which now takes either one
+target or a list of clock targets and never uses an allow-fail option. It gives the same 229.8 MHz on rx_clk and 197.0 MHz on core_clk and
+the same utilization. Placement picture: `ooc-rx_link.png`.

@@ -8,6 +8,8 @@ five-entry update queue or a five-entry request queue of the chosen transmit lin
 repository root with yosys 0.69 (`synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--out-of-context
 --placer static --seed 1`, no allow-fail option):
 
+Runs 1 and 2 are the RTL of commit 4f4de3e, run 3 that of 853e41b, unchanged since.
+
 ```
 flow/ooc.sh scheduler build/closure/scheduler 107 rtl/scheduler.v rtl/steer_fifo.v
 ```
@@ -71,3 +73,9 @@ The eight link queues hold their four entries behind the head in LUT RAM (9 DPR1
 - Only seed 1 was run. The nextpnr log lists no hold violation, which the script checks.
 - The request inputs are tied off at the top level, so the request path of this run will be trimmed there.
   Out of context it is kept because its ports are live.
+
+## Rerun at e4f8b33
+
+The unit was run again on the RTL of commit e4f8b33 with `flow/ooc.sh`, which now takes either one
+target or a list of clock targets and never uses an allow-fail option. It gives the same 154.8 MHz and
+the same utilization. Placement picture: `ooc-scheduler.png`.

@@ -2,6 +2,8 @@
 
 The slot-table bank was placed and routed alone at 107 MHz (LFE5U-85F, speed grade 8, CABGA554, seed 1, static placer). It met the target on the first complete run, and the final RTL gives the same figures.
 
+The RTL is that of commit 7f23235, unchanged since.
+
 ```
 flow/ooc.sh slot_bank build/bankscan/slot_bank 107 rtl/slot_bank.v rtl/secded.v
 ```
@@ -54,3 +56,9 @@ The op taken at a-2 writes at a+4, and its data sits in the write port registers
 - Only seed 1 was run.
 - The scan port and the op input are ports in this run, so routes from steering and to the scan are not timed.
 - The run that started before the flow script was last changed stopped with a shell parse error and is not counted.
+
+## Rerun at e4f8b33
+
+The unit was run again on the RTL of commit e4f8b33 with `flow/ooc.sh`, which now takes either one
+target or a list of clock targets and never uses an allow-fail option. It gives the same 129.5 MHz and
+the same utilization. Placement picture: `ooc-slot_bank.png`.

@@ -5,6 +5,8 @@ Steering meets 107 MHz alone on the LFE5U-85F, speed grade 8, with 124.2 MHz on 
 with yosys 0.69 (`synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--out-of-context --placer static
 --seed 1`, no allow-fail option):
 
+The RTL is that of commit 4f4de3e, unchanged since.
+
 ```
 flow/ooc.sh steering build/steer/steering 107 rtl/steering.v rtl/steer_fifo.v
 ```
@@ -83,3 +85,9 @@ multiplexers in front of the bank queues.
 - Ports are not timed out of context. `ev_ready`, `bank_valid`, `bank_op`, the allocation broadcast and
   `miss_xoff` come straight from registers. The `mon_*` outputs are combinational from the issue heads and the
   arbiters.
+
+## Rerun at e4f8b33
+
+The unit was run again on the RTL of commit e4f8b33 with `flow/ooc.sh`, which now takes either one
+target or a list of clock targets and never uses an allow-fail option. It gives the same 124.2 MHz and
+the same utilization. Placement picture: `ooc-steering.png`.

@@ -2,8 +2,10 @@
 
 The transmit link was placed and routed alone with core_clk constrained to 107 MHz and tx_clk to 167 MHz. The final run meets both clocks.
 
+The runs below are the RTL of commit 4e15106; the rerun at the end is that of e4f8b33, which adds the queue-status synchronizer and its output (fa3997b).
+
 ```
-flow/ooc_multi.sh tx_link build/links/ooc-tx "tx_clk=167 core_clk=107" rtl/tx_link.v rtl/async_fifo.v rtl/cdc_sync.v
+flow/ooc.sh tx_link build/links/ooc-tx "tx_clk=167 core_clk=107" rtl/tx_link.v rtl/async_fifo.v rtl/cdc_sync.v
 ```
 
 ## Result
@@ -53,3 +55,15 @@ The third run left 0.5 ns of margin on the CRC-8 of the frame body, which synthe
 - The ODDRX2F cells and their ECLK are outside this run. The frame logic runs on tx_clk only.
 - The LUT RAM data path (written in core_clk, read asynchronously into a tx_clk register) is not reported as a crossing by nextpnr. Its delay must stay below the pointer synchronizer latency, which the routed crossing check has to bound.
 - Only seed 1 was run.
+
+## Rerun at e4f8b33
+
+With the queue-status synchronizer of fa3997b, run with `flow/ooc.sh` (one script for one or several
+clock targets, no allow-fail option):
+
+| clock | target | 4e15106 | e4f8b33 |
+|---|---|---|---|
+| tx_clk | 167 MHz | 225.4 MHz | 221.7 MHz |
+| core_clk | 107 MHz | 247.2 MHz | 249.8 MHz |
+
+TRELLIS_COMB 387, TRELLIS_FF 473, 18 TRELLIS_RAMW, no DP16KD. Placement picture: `ooc-tx_link.png`.

@@ -2,6 +2,8 @@
 
 The window-advance scan was placed and routed alone at 107 MHz (LFE5U-85F, speed grade 8, CABGA554, seed 1, static placer). The first complete run missed at 89.0 MHz. Two RTL changes brought it to 138.7 MHz and cut its logic below the unit's 5,000-LUT estimate.
 
+The RTL is that of commit 7f23235, unchanged since.
+
 ```
 flow/ooc.sh window_scan build/bankscan/window_scan 107 rtl/window_scan.v
 ```
@@ -39,3 +41,9 @@ The worst path in run 4 is still the pick: from `line_pending` through the grant
 - Only seed 1 was run.
 - The 3,200 input pins from the banks (flags and scan data) are ports in this run, so the routes from four bank regions into the scan are not timed. They will be timed in the full design.
 - The runs that started before the flow script was last changed stopped with a shell parse error and are not counted above.
+
+## Rerun at e4f8b33
+
+The unit was run again on the RTL of commit e4f8b33 with `flow/ooc.sh`, which now takes either one
+target or a list of clock targets and never uses an allow-fail option. It gives the same 138.7 MHz and
+the same utilization. Placement picture: `ooc-window_scan.png`.

@@ -10,14 +10,14 @@ the routing status in `tracker_core`.
 |---|---|---|
 | lint | `make lint` (verilator -Wall, waivers in `tests/lint_waivers.vlt`) | clean |
 | reference model unit tests | `make model-test` | 41 of 41 pass |
-| receive and transmit link unit tests | `make unit-links` | rx and tx pass on seeds 1 to 3 |
+| receive and transmit link unit tests | `make unit-links` | rx and tx pass on seeds 1 to 3; loss declared 821 to 862 ns after a clock stop |
 | steering and scheduler unit tests | `make unit-steer` | 7 steering cases and the scheduler pass |
 | bank and scan unit tests | `make unit-bank-scan` | both pass; the long sweep's last update leaves 41 cycles (512 ns) after the first trailing ACK |
 | top-level traces against the model | `make test-tb` | 16 of 16 pass (seed 1) |
 | random regression, 24 generated traces (generator seed 1) | `make test-random` | 24 of 24 pass |
 | four-state start-up in Icarus | `make test-fourstate` | no unknown output or core handshake at 32.9 us |
 | planted bugs | `make mutants` | 5 of 5 rows caught (4 by failing traces, 1 by the pin-plan check) |
-| synthesis and packing | `make synth pack` | 23,343 TRELLIS_COMB, 16,529 FF, 112 DP16KD; edge-clock check passes |
+| synthesis and packing | `make synth pack` | 23,343 TRELLIS_COMB, 16,529 FF, 112 DP16KD, no MULT18X18D; edge-clock check passes |
 | RTL line coverage of the CI traces | `make test-coverage` | 95.2 % of line coverage points (1,000 of 1,050), target 90 % |
 | netlist smoke test (590f4d4) | `make test-netlist` | spray_64paths on the synthesized netlist: links train, 178 updates at the pins, final edge right for 10 of 10 connections, no CRC error; Icarus start-up of the netlist with no unknown output at 45 us |
 

@@ -9,8 +9,12 @@ module slot_bank #(
     input  wire         rst,
 
     input  wire         in_valid,
-    input  wire [65:0]  in_op,
+    input  wire [83:0]  in_op,
     output wire         in_ready,
+
+    input  wire         aux_valid,
+    input  wire [83:0]  aux_op,
+    output wire         aux_ready,
 
     input  wire         scan_rd,
     input  wire [8:0]   scan_addr,
@@ -27,16 +31,33 @@ module slot_bank #(
     output wire [1:0]   release_ring,
     output wire [13:0]  release_handle,
 
+    output wire         orphan_valid,
+    output wire [1:0]   orphan_ring,
+    output wire [13:0]  orphan_handle,
+
+    output wire         req_valid,
+    output wire [9:0]   req_conn,
+    output wire [23:0]  req_psn,
+    output wire [1:0]   req_ring,
+    output wire [13:0]  req_handle,
+    output wire [1:0]   req_link,
+
+    output wire         ret_valid,
+    output wire [4:0]   ret_line,
+    output wire [10:0]  ret_psn,
+    output wire [28:0]  ret_data,
+    output wire         ret_bad,
+
     output wire         mon_valid,
-    output wire [65:0]  mon_op,
+    output wire [83:0]  mon_op,
     output wire [3:0]   mon_decision,
     output wire [28:0]  mon_old,
     output wire [28:0]  mon_new,
     output wire [1:0]   mon_ecc
 );
 
-    // Rewind, check, fill, evict and clear are not built yet. Such an op, an op whose PSN belongs to
-    // another bank and an op for a line above 23 are committed as DEC_IGNORED and change nothing.
+    // An op whose PSN belongs to another bank or whose line is above 23 is committed as DEC_IGNORED
+    // and changes nothing.
 
 `ifdef SLOT_BANK_INJECT
     // Simulation only: the testbench XORs inject_mask into the stored word at inject_addr.
@@ -58,9 +79,10 @@ module slot_bank #(
     // INPUT
     // Ops are taken on alternate edges only. Slot and bitmap reads then always fall on the opposite
     // edge parity to writes, and each op reaches the decision stage two cycles after the one before.
+    // The aux port gets an accept edge only when in_valid is low on it.
     reg        ready;
     reg        valid0;
-    reg [65:0] op0;
+    reg [83:0] op0;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -68,13 +90,14 @@ module slot_bank #(
             valid0 <= 1'b0;
         end else begin
             ready  <= ~clearing & ~ready;
-            valid0 <= in_valid & ready;
+            valid0 <= (in_valid | aux_valid) & ready;
         end
-        if (in_valid & ready)
-            op0 <= in_op;
+        if (ready)
+            op0 <= in_valid ? in_op : aux_op;
     end
 
-    assign in_ready = ready;
+    assign in_ready  = ready;
+    assign aux_ready = ready & ~in_valid;
 
     wire [13:0] slot_addr0 = {op0[`OP_LINE], op0[18:10]};   // line, PSN[10:2]
     wire [8:0]  word_addr0 = {op0[`OP_LINE], op0[18:15]};   // line, PSN[10:7]
@@ -141,7 +164,7 @@ module slot_bank #(
 
     // STAGE 1: RAM READ
     reg        valid1;
-    reg [65:0] op1;
+    reg [83:0] op1;
     reg [2:0]  row1;
 
     always @(posedge clk) begin
@@ -166,7 +189,7 @@ module slot_bank #(
 
     // STAGE 2: SECDED DECODE
     reg        valid2;
-    reg [65:0] op2;
+    reg [83:0] op2;
     reg [35:0] raw2;
     reg [31:0] bits2;
     wire [35:0] word4;
@@ -192,10 +215,25 @@ module slot_bank #(
 
     wire [13:0] slot_addr2 = {op2[`OP_LINE], op2[18:10]};   // line, PSN[10:2]
     wire [8:0]  word_addr2 = {op2[`OP_LINE], op2[18:15]};   // line, PSN[10:7]
-    wire [2:0]  code2      = op2[`OP_CODE];
     wire [1:0]  residue2   = op2[9:8];          // PSN[1:0]
-    wire        built2     = (code2 == `OPC_SEND || code2 == `OPC_RESEND || code2 == `OPC_ACK)
-                             && residue2 == BANK[1:0] && op2[`OP_LINE] < 5'd24;
+    wire        own2       = residue2 == BANK[1:0] && op2[`OP_LINE] < 5'd24;
+
+    // Bitmap bit of the written word: epoch bit 0 XOR acked. Apart from fill, evict and clear, every
+    // op that writes leaves its own PSN[12:11] as the slot's epoch (a resend, ACK or rewind acts on
+    // the same epoch only), so the bit follows from the op alone and is taken off the decision path.
+    wire [1:0]  fill_state2 = op2[51:50];       // fill data state
+    wire        fill_epoch2 = op2[75];          // fill data epoch bit 0
+    reg         bit_value2;
+
+    always @* begin
+        case (op2[`OP_CODE])
+            `OPC_ACK:               bit_value2 = ~op2[19];     // PSN[11]
+            `OPC_FILL:              bit_value2 = op2[`OP_WHOLE] ? op2[19] :
+                                                 fill_epoch2 ^ (fill_state2 == `ST_ACKED);
+            `OPC_EVICT, `OPC_CLEAR: bit_value2 = 1'b0;
+            default:                bit_value2 = op2[19];
+        endcase
+    end
 
     // FORWARDING
     // The slot RAM is read at the edge after the op is taken, and the decision comes two edges later.
@@ -216,7 +254,7 @@ module slot_bank #(
 
     reg        valid4;              // decision stage output, declared ahead for the hit tests
     reg        write4;
-    reg [65:0] op4;
+    reg [83:0] op4;
 
     wire [13:0] slot_addr4 = {op4[`OP_LINE], op4[18:10]};   // line, PSN[10:2]
     wire [8:0]  word_addr4 = {op4[`OP_LINE], op4[18:15]};   // line, PSN[10:7]
@@ -228,8 +266,9 @@ module slot_bank #(
 
     // STAGE 3: DECISION
     reg        valid3;
-    reg [65:0] op3;
-    reg        built3;
+    reg [83:0] op3;
+    reg        own3;
+    reg        bit_value3;
     reg [28:0] read3;
     reg [1:0]  status3;
     reg [31:0] bits3;
@@ -238,8 +277,9 @@ module slot_bank #(
     always @(posedge clk) begin
         valid3     <= valid2 & ~rst;
         op3        <= op2;
-        built3     <= built2;
-        read3      <= status2 == 2'd2 ? 29'd0 : corrected2;
+        own3       <= own2;
+        bit_value3 <= bit_value2;
+        read3      <= corrected2;
         status3    <= status2;
         bits3      <= bits2;
         slot_near3 <= slot_hit_near;
@@ -249,110 +289,100 @@ module slot_bank #(
     end
 
     // A forwarded word comes from registers and reports clean. An uncorrectable word is taken as a
-    // free slot of epoch 0, and the monitor shows that zero word as the old data.
-    wire [28:0] old3 = slot_near3 ? slot_wdata[28:0] :
-                       slot_far3  ? far2_data :
-                                    read3;
+    // free slot of epoch 0, and the monitor and the returned word show that zero word as the old
+    // data. The zero is applied here rather than ahead of read3, because the decode has no time left
+    // for it and the select takes it without another logic level.
+    wire [28:0] old3 = slot_near3        ? slot_wdata[28:0] :
+                       slot_far3         ? far2_data :
+                       status3 == 2'd2   ? 29'd0 :
+                                           read3;
     wire [31:0] old_bits3 = word_near3 ? bitmap_wdata :
                             word_far3  ? far2_bits :
                                          bits3;
-    wire [1:0]  ecc3 = !built3 || slot_near3 || slot_far3 ? 2'd0 : status3;
+    wire [1:0]  ecc3 = !own3 || slot_near3 || slot_far3 ? 2'd0 : status3;
 
-    wire [1:0]  event_epoch = op3[20:19];     // PSN[12:11]
-    wire [4:0]  bit3        = op3[14:10];     // PSN[6:2]
-    wire [1:0]  slot_epoch  = old3[`SLOT_EPOCH];
-    wire [1:0]  state3      = old3[`SLOT_STATE];
-    wire [1:0]  distance    = slot_epoch - event_epoch;
-    wire        slot_free   = state3 == `ST_FREE;
-    wire        slot_older  = slot_free | distance[1];
-    wire        slot_same   = ~slot_free & distance == 2'd0;
-    wire        slot_acked  = state3 == `ST_ACKED;
-    wire        is_ack      = op3[`OP_CODE] == `OPC_ACK;
-    wire [2:0]  retries     = old3[`SLOT_RETRIES];
+    wire [3:0]  decided3;
+    wire        wrote3;
+    wire [28:0] written3;
+    wire        freed3;
+    wire [1:0]  freed_ring3;
+    wire [13:0] freed_handle3;
+    wire        request3;
+    wire        orphan3;
+    wire        acked3;
+    wire        returned3;
 
-    reg  [3:0]  decision3;
-    reg         write3;
-    reg  [28:0] new3;
+    slot_decide u_decide (
+        .op(op3),
+        .data(old3),
+        .slot_uncorrectable(1'b0),         // old3 is already zero
+        .decision(decided3),
+        .write(wrote3),
+        .new_data(written3),
+        .release_valid(freed3),
+        .release_ring(freed_ring3),
+        .release_handle(freed_handle3),
+        .request_valid(request3),
+        .orphan_valid(orphan3),
+        .ack(acked3),
+        .returned_valid(returned3)
+    );
 
-    always @* begin
-        decision3 = `DEC_IGNORED;
-        write3    = 1'b0;
-        new3      = old3;
-        if (built3 && !is_ack) begin
-            if (slot_older) begin
-                decision3            = `DEC_NEW;
-                write3               = 1'b1;
-                new3[`SLOT_STATE]    = `ST_OUTSTANDING;
-                new3[`SLOT_PATH]     = op3[`OP_PATH];
-                new3[`SLOT_HANDLE]   = op3[`OP_HANDLE];
-                new3[`SLOT_RETRIES]  = 3'd0;
-                new3[`SLOT_EPOCH]    = event_epoch;
-                new3[`SLOT_RING]     = op3[`OP_RING];
-            end else if (slot_same && !slot_acked) begin
-                decision3            = `DEC_RESENT;
-                write3               = 1'b1;
-                new3[`SLOT_STATE]    = `ST_OUTSTANDING;
-                new3[`SLOT_PATH]     = op3[`OP_PATH];
-                new3[`SLOT_HANDLE]   = op3[`OP_HANDLE];
-                new3[`SLOT_RETRIES]  = retries == 3'd7 ? 3'd7 : retries + 3'd1;
-                new3[`SLOT_RING]     = op3[`OP_RING];
-            end else if (slot_same) begin
-                decision3            = `DEC_LATE_SEND;
-            end else begin
-                decision3            = `DEC_STALE_SEND;
-            end
-        end else if (built3) begin
-            if (slot_older) begin
-                decision3            = `DEC_EARLY_ACK;
-                write3               = 1'b1;
-                new3[`SLOT_STATE]    = `ST_ACKED;
-                new3[`SLOT_PATH]     = op3[`OP_PATH];
-                new3[`SLOT_HANDLE]   = 14'd0;
-                new3[`SLOT_RETRIES]  = 3'd0;
-                new3[`SLOT_EPOCH]    = event_epoch;
-                new3[`SLOT_RING]     = 2'd0;
-            end else if (slot_same && !slot_acked) begin
-                decision3            = `DEC_ACKED;
-                write3               = 1'b1;
-                new3[`SLOT_STATE]    = `ST_ACKED;
-            end else begin
-                decision3            = `DEC_DUP_ACK;
-            end
-        end
-    end
+    wire [3:0]  decision3 = own3 ? decided3 : `DEC_IGNORED;
+    wire        write3    = own3 & wrote3;
+    wire [28:0] new3      = own3 ? written3 : old3;
 
-    // Bitmap bit: epoch bit 0 (slot bit 25) XOR acked
-    wire        new_bit3 = new3[25] ^ (new3[`SLOT_STATE] == `ST_ACKED);
-    wire [31:0] new_bits3 = (old_bits3 & ~(32'd1 << bit3)) | ({31'd0, new_bit3} << bit3);
+    // Bitmap word, used only when the op writes
+    wire [4:0]  bit3      = op3[14:10];     // PSN[6:2]
+    wire [31:0] new_bits3 = (old_bits3 & ~(32'd1 << bit3)) | ({31'd0, bit_value3} << bit3);
 
     // STAGE 4: ENCODE
     reg [3:0]  decision4;
     reg [28:0] old4;
     reg [1:0]  ecc4;
     reg [31:0] bits4;
+    reg        ack4;
+    reg        release4;
+    reg [1:0]  release_ring4;
+    reg [13:0] release_handle4;
+    reg        request4;
+    reg        orphan4;
+    reg        returned4;
 
     always @(posedge clk) begin
-        valid4    <= valid3 & ~rst;
-        op4       <= op3;
-        write4    <= write3;
-        decision4 <= decision3;
-        old4      <= old3;
-        new4      <= new3;
-        ecc4      <= ecc3;
-        bits4     <= new_bits3;
+        valid4          <= valid3 & ~rst;
+        op4             <= op3;
+        write4          <= write3;
+        decision4       <= decision3;
+        old4            <= old3;
+        new4            <= new3;
+        ecc4            <= ecc3;
+        bits4           <= new_bits3;
+        ack4            <= own3 & acked3;
+        release4        <= own3 & freed3;
+        release_ring4   <= freed_ring3;
+        release_handle4 <= freed_handle3;
+        request4        <= own3 & request3;
+        orphan4         <= own3 & orphan3;
+        returned4       <= own3 & returned3;
     end
 
     wire commit4 = valid4 & write4;
 
     // STAGE 5: WRITE AND COMMIT
     reg         valid5;
-    reg [65:0]  op5;
+    reg [83:0]  op5;
     reg [3:0]   decision5;
     reg [28:0]  old5;
     reg [28:0]  new5;
     reg [1:0]   ecc5;
     reg         ack5;
     reg         release5;
+    reg [1:0]   release_ring5;
+    reg [13:0]  release_handle5;
+    reg         request5;
+    reg         orphan5;
+    reg         returned5;
     reg         word_all_ones;
     reg         word_all_zeros;
 
@@ -388,14 +418,19 @@ module slot_bank #(
         end
         near_slot <= slot_addr4;
 
-        valid5    <= valid4 & ~rst;
-        op5       <= op4;
-        decision5 <= decision4;
-        old5      <= old4;
-        new5      <= new4;
-        ecc5      <= ecc4;
-        ack5      <= decision4 == `DEC_ACKED || decision4 == `DEC_EARLY_ACK;
-        release5  <= decision4 == `DEC_ACKED || decision4 == `DEC_RESENT;
+        valid5          <= valid4 & ~rst;
+        op5             <= op4;
+        decision5       <= decision4;
+        old5            <= old4;
+        new5            <= new4;
+        ecc5            <= ecc4;
+        ack5            <= ack4;
+        release5        <= release4;
+        release_ring5   <= release_ring4;
+        release_handle5 <= release_handle4;
+        request5        <= request4;
+        orphan5         <= orphan4;
+        returned5       <= returned4;
     end
 
     // WRITE HISTORY
@@ -451,8 +486,26 @@ module slot_bank #(
     assign ack_link       = op5[`OP_LINK];
 
     assign release_valid  = valid5 & release5;
-    assign release_ring   = old5[`SLOT_RING];
-    assign release_handle = old5[`SLOT_HANDLE];
+    assign release_ring   = release_ring5;
+    assign release_handle = release_handle5;
+
+    assign orphan_valid   = valid5 & orphan5;
+    assign orphan_ring    = op5[`OP_OLD_RING];
+    assign orphan_handle  = op5[`OP_OLD_HANDLE];
+
+    // A request carries the new handle the commit placed in the slot.
+    assign req_valid      = valid5 & request5;
+    assign req_conn       = op5[`OP_CONN];
+    assign req_psn        = op5[`OP_PSN];
+    assign req_ring       = op5[`OP_RING];
+    assign req_handle     = op5[`OP_HANDLE];
+    assign req_link       = op5[`OP_LINK];
+
+    assign ret_valid      = valid5 & returned5;
+    assign ret_line       = op5[`OP_LINE];
+    assign ret_psn        = op5[18:8];      // PSN[10:0]
+    assign ret_data       = old5;
+    assign ret_bad        = ecc5 == 2'd2;
 
     assign mon_valid      = valid5;
     assign mon_op         = op5;

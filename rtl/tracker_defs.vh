@@ -59,25 +59,32 @@
 `define ST_REWOUND     2'd2
 `define ST_ACKED       2'd3
 
-// BANK OPERATION (66 bits, steering and later the cache and timeout units to a bank)
+// BANK OPERATION (84 bits, from steering, the rewind lane and the cache controller to a bank)
 `define OP_CODE        2:0
 `define OP_LINE        7:3
 `define OP_PSN         31:8
 `define OP_PATH        37:32
 `define OP_LINK        39:38
 `define OP_CONN        49:40
-`define OP_HANDLE      63:50
-`define OP_RING        65:64
-`define OP_W           66
+`define OP_HANDLE      63:50      // new handle
+`define OP_RING        65:64      // ring of the new handle
+`define OP_OLD_HANDLE  79:66      // rewind: handle the slot must still hold
+`define OP_OLD_RING    81:80
+`define OP_WHOLE       82         // rewind: act only where the slot path equals OP_PATH; fill: rebuild
+`define OP_REPLAY      83         // replayed from the miss buffer
+`define OP_FILL_DATA   78:50      // fill: new slot data, overlays handle, ring and old handle
+`define OP_W           84
 
 `define OPC_SEND       3'd0
 `define OPC_RESEND     3'd1
 `define OPC_ACK        3'd2
 `define OPC_REWIND     3'd3
-`define OPC_CHECK      3'd4
+`define OPC_CHECK      3'd4       // trailing-slot backstop
 `define OPC_FILL       3'd5
 `define OPC_EVICT      3'd6
 `define OPC_CLEAR      3'd7
+
+`define NO_HANDLE      14'h3FFF
 
 // BANK DECISIONS (commit monitor and counters)
 `define DEC_NEW        4'd0   // send into an older or free slot
@@ -87,7 +94,14 @@
 `define DEC_ACKED      4'd4   // ACK of an outstanding or rewound slot
 `define DEC_EARLY_ACK  4'd5   // ACK into an older or free slot
 `define DEC_DUP_ACK    4'd6   // ACK of an acked slot or a newer epoch
-`define DEC_IGNORED    4'd15  // operation code not built, no write
+`define DEC_REWOUND    4'd7   // rewind acted, request sent
+`define DEC_REWIND_SKIP 4'd8  // rewind found another handle or path, new handle freed
+`define DEC_FILLED     4'd9   // fill wrote the new word, old word returned
+`define DEC_EVICTED    4'd10  // evict freed the slot, old word returned
+`define DEC_CLEARED    4'd11  // clear freed the slot
+`define DEC_BACKSTOP   4'd12  // check found no live handle, slot rewound, request sent
+`define DEC_CHECK_LIVE 4'd13  // check found a live handle or an acked slot, new handle freed
+`define DEC_IGNORED    4'd15  // PSN of another bank or line above 23, no write
 
 `define LINES          24
 `define HANDLES        12288

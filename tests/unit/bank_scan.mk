@@ -7,7 +7,7 @@ unit-bank-scan: unit-slot-bank unit-window-scan
 unit-slot-bank:
 	@mkdir -p $(BANK_SCAN_OUT)
 	iverilog -g2005 -DSLOT_BANK_INJECT -Irtl -o $(BANK_SCAN_OUT)/tb_slot_bank \
-	    tests/unit/bank/tb_slot_bank.v rtl/slot_bank.v rtl/secded.v
+	    tests/unit/bank/tb_slot_bank.v rtl/slot_bank.v rtl/slot_decide.v rtl/secded.v
 	vvp -n $(BANK_SCAN_OUT)/tb_slot_bank > $(BANK_SCAN_OUT)/tb_slot_bank.log 2>&1; \
 	    status=$$?; cat $(BANK_SCAN_OUT)/tb_slot_bank.log; \
 	    test $$status -eq 0 && grep -q '^PASS tb_slot_bank' $(BANK_SCAN_OUT)/tb_slot_bank.log
@@ -15,7 +15,7 @@ unit-slot-bank:
 unit-window-scan:
 	@mkdir -p $(BANK_SCAN_OUT)
 	iverilog -g2005 -Irtl -o $(BANK_SCAN_OUT)/tb_window_scan \
-	    tests/unit/scan/tb_window_scan.v rtl/window_scan.v rtl/slot_bank.v rtl/secded.v
+	    tests/unit/scan/tb_window_scan.v rtl/window_scan.v rtl/slot_bank.v rtl/slot_decide.v rtl/secded.v
 	vvp -n $(BANK_SCAN_OUT)/tb_window_scan > $(BANK_SCAN_OUT)/tb_window_scan.log 2>&1; \
 	    status=$$?; cat $(BANK_SCAN_OUT)/tb_window_scan.log; \
 	    test $$status -eq 0 && grep -q '^PASS tb_window_scan' $(BANK_SCAN_OUT)/tb_window_scan.log

@@ -7,9 +7,9 @@ import sys
 
 BENCHES = {
     "bank": (["-DSLOT_BANK_INJECT"], "tests/unit/bank/tb_slot_bank.v",
-             ["slot_bank.v", "secded.v"], "PASS tb_slot_bank"),
+             ["slot_bank.v", "slot_decide.v", "secded.v"], "PASS tb_slot_bank"),
     "scan": ([], "tests/unit/scan/tb_window_scan.v",
-             ["window_scan.v", "slot_bank.v", "secded.v"], "PASS tb_window_scan"),
+             ["window_scan.v", "slot_bank.v", "slot_decide.v", "secded.v"], "PASS tb_window_scan"),
 }
 
 

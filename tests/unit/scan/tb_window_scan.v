@@ -9,7 +9,7 @@ module tb_window_scan;
 
     // BANKS AND SCAN
     reg  [3:0]    bank_valid = 4'd0;
-    reg  [263:0]  bank_op = 264'd0;
+    reg  [335:0]  bank_op = 336'd0;
     wire [3:0]    bank_ready;
     wire          scan_rd;
     wire [8:0]    scan_addr;
@@ -19,7 +19,7 @@ module tb_window_scan;
     wire [19:0]   ack_line;
     wire [7:0]    ack_link;
     wire [3:0]    mon_bank_valid;
-    wire [263:0]  mon_bank_op;
+    wire [335:0]  mon_bank_op;
     wire [15:0]   mon_bank_decision;
 
     genvar b;
@@ -27,12 +27,15 @@ module tb_window_scan;
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             slot_bank #(.BANK(b)) u_bank (
                 .clk(clk), .rst(rst),
-                .in_valid(bank_valid[b]), .in_op(bank_op[66*b +: 66]), .in_ready(bank_ready[b]),
+                .in_valid(bank_valid[b]), .in_op(bank_op[84*b +: 84]), .in_ready(bank_ready[b]),
+                .aux_valid(1'b0), .aux_op(84'd0), .aux_ready(),
                 .scan_rd(scan_rd), .scan_addr(scan_addr), .scan_data(scan_data[32*b +: 32]),
                 .word_ones(word_ones[384*b +: 384]), .word_zeros(word_zeros[384*b +: 384]),
                 .ack_valid(ack_valid[b]), .ack_line(ack_line[5*b +: 5]), .ack_link(ack_link[2*b +: 2]),
                 .release_valid(), .release_ring(), .release_handle(),
-                .mon_valid(mon_bank_valid[b]), .mon_op(mon_bank_op[66*b +: 66]),
+                .req_valid(), .req_conn(), .req_psn(), .req_ring(), .req_handle(), .req_link(),
+                .ret_valid(), .ret_line(), .ret_psn(), .ret_data(), .ret_bad(),
+                .mon_valid(mon_bank_valid[b]), .mon_op(mon_bank_op[84*b +: 84]),
                 .mon_decision(mon_bank_decision[4*b +: 4]),
                 .mon_old(), .mon_new(), .mon_ecc()
             );
@@ -42,6 +45,11 @@ module tb_window_scan;
     reg          alloc_valid = 1'b0;
     reg  [4:0]   alloc_line = 5'd0;
     reg  [9:0]   alloc_conn = 10'd0;
+    reg  [23:0]  alloc_edge = 24'd0;
+    reg          alloc_pending = 1'b0;
+    reg          evict_valid = 1'b0;
+    reg  [4:0]   evict_line = 5'd0;
+    wire         evict_done;
     wire         edge_valid;
     wire [4:0]   edge_line;
     wire [23:0]  edge_psn;
@@ -60,6 +68,8 @@ module tb_window_scan;
     window_scan dut (
         .clk(clk), .rst(rst),
         .alloc_valid(alloc_valid), .alloc_line(alloc_line), .alloc_conn(alloc_conn),
+        .alloc_edge(alloc_edge), .alloc_pending(alloc_pending),
+        .evict_valid(evict_valid), .evict_line(evict_line), .evict_done(evict_done),
         .ack_valid(ack_valid), .ack_line(ack_line), .ack_link(ack_link),
         .scan_rd(scan_rd), .scan_addr(scan_addr), .scan_data(scan_data),
         .word_ones(word_ones), .word_zeros(word_zeros),
@@ -97,6 +107,8 @@ module tb_window_scan;
     integer sweep_edge [0:23];             // edge of the latest sweep that moved the edge
     integer update_edge [0:23];            // edge of the latest update handshake
     integer i, line, bank;
+    reg     evicted [0:23];
+    integer evicted_at [0:23];
 
     // expected updates, in order
     reg [35:0] expect_update [0:4095];
@@ -111,7 +123,7 @@ module tb_window_scan;
 
     // BANK DRIVERS
     localparam QUEUE = 8192;
-    reg [65:0] queue_op [0:4*QUEUE-1];
+    reg [83:0] queue_op [0:4*QUEUE-1];
     integer    queue_head [0:3];
     integer    queue_tail [0:3];
 
@@ -120,9 +132,9 @@ module tb_window_scan;
         input [4:0]  which;
         input [23:0] psn;
         input [1:0]  link;
-        reg   [65:0] op;
+        reg   [83:0] op;
         begin
-            op = 66'd0;
+            op = 84'd0;
             op[`OP_CODE]   = code;
             op[`OP_LINE]   = which;
             op[`OP_PSN]    = psn;
@@ -142,13 +154,13 @@ module tb_window_scan;
         for (lane = 0; lane < 4; lane = lane + 1)
             if (queue_head[lane] != queue_tail[lane]) begin
                 bank_valid[lane] <= 1'b1;
-                bank_op[66*lane +: 66] <= queue_op[QUEUE * lane + queue_head[lane] % QUEUE];
+                bank_op[84*lane +: 84] <= queue_op[QUEUE * lane + queue_head[lane] % QUEUE];
             end else
                 bank_valid[lane] <= 1'b0;
 
     // CHECKS AT EVERY EDGE
     reg [23:0] expect_new;
-    reg [65:0] op;
+    reg [83:0] op;
     reg [23:0] psn;
     reg [3:0]  decision;
     reg [1:0]  expect_link;
@@ -166,7 +178,7 @@ module tb_window_scan;
         // ACK commits at this edge
         for (port = 0; port < 4; port = port + 1)
             if (!rst && mon_bank_valid[port]) begin
-                op       = mon_bank_op[66*port +: 66];
+                op       = mon_bank_op[84*port +: 84];
                 psn      = op[`OP_PSN];
                 decision = mon_bank_decision[4*port +: 4];
                 if (decision == `DEC_ACKED || decision == `DEC_EARLY_ACK) begin
@@ -197,6 +209,8 @@ module tb_window_scan;
             merges = merges + 1;
 
         if (mon_read) begin
+            if (evicted[mon_read_line] && cycle > evicted_at[mon_read_line])
+                fail("an evicted line was read");
             last_read[mon_read_line] = cycle;
             reads_in_sweep[mon_read_line] = reads_in_sweep[mon_read_line] + 1;
             group_reads = group_reads + (dut.t0_mode == 2'd1);
@@ -282,7 +296,7 @@ module tb_window_scan;
                 @(posedge clk);
                 if (queue_head[0] == queue_tail[0] && queue_head[1] == queue_tail[1]
                     && queue_head[2] == queue_tail[2] && queue_head[3] == queue_tail[3]
-                    && !mon_read && !upd_valid && dut.line_pending == 24'd0 && dut.line_busy == 24'd0)
+                    && !mon_read && !upd_valid && (dut.line_pending & dut.line_valid) == 24'd0 && dut.line_busy == 24'd0)
                     quiet = quiet + 1;
                 else
                     quiet = 0;
@@ -318,11 +332,23 @@ module tb_window_scan;
     endtask
 
     reg [23:0] target;
+    reg [23:0] target_edge [0:23];
+    integer    line_delay = 10;
+    integer    release_at = -1;
+    integer    evictions_held = 0;
+
+    always @(posedge clk)
+        if (release_at >= 0 && cycle >= release_at) begin
+            upd_ready  <= 1'b1;
+            release_at = -1;
+        end
 
     initial begin
         for (i = 0; i < 24 * SPAN; i = i + 1)
             acked_at[i] = NEVER;
         for (line = 0; line < 24; line = line + 1) begin
+            evicted[line] = 1'b0;
+            evicted_at[line] = 0;
             last_read[line] = 0;
             reads_in_sweep[line] = 0;
             link_model[line] = 2'd0;
@@ -480,6 +506,87 @@ module tb_window_scan;
         @(negedge clk) upd_ready = 1'b1;
         wait_quiet;
         check_caught_up;
+
+        // EVICTION AND FILL
+        // ACKs of lines 7 to 12 (one of them on the trailing slot) commit, and each line is asked
+        // to leave while their sweeps may still be pending or in flight. evict_done must come only
+        // after the line's edge has caught up with them, and no read of the line may follow it.
+        // After more ACKs that the evicted lines must not sweep, each is allocated again with its
+        // edge and pending set, as after a fill of the same table, and its first sweep catches up.
+        // The scheduler stalls while the other lines move their edges, so the update FIFO fills and
+        // the sweeps of lines 7 to 12 stay pending; their evictions must wait for them.
+        @(negedge clk) upd_ready = 1'b0;
+        for (line = 0; line < 24; line = line + 1)
+            if (line < 7 || line > 12)
+                issue(`OPC_ACK, line, edge_model[line], $urandom);
+        k = cycle;
+        while (dut.reserved != 16 && cycle - k < 2000)
+            @(posedge clk);
+        for (line = 7; line < 13; line = line + 1) begin
+            issue(`OPC_ACK, line, edge_model[line] + 1 + (line % 3), $urandom);
+            issue(`OPC_ACK, line, edge_model[line], $urandom);
+        end
+        while (queue_head[0] != queue_tail[0] || queue_head[1] != queue_tail[1]
+               || queue_head[2] != queue_tail[2] || queue_head[3] != queue_tail[3])
+            @(posedge clk);
+        repeat (line_delay) @(negedge clk);
+        release_at = cycle + 200;
+        for (line = 7; line < 13; line = line + 1) begin
+            @(negedge clk) begin
+                evict_valid = 1'b1;
+                evict_line  = line;
+            end
+            k = cycle;
+            @(negedge clk) evict_valid = 1'b0;
+            while (!evict_done) @(posedge clk);
+            if (cycle - k > 20)
+                evictions_held = evictions_held + 1;
+            // at evict_done the line's edge must already be past every ACK committed so far
+            found = 1'b0;
+            expect_new = edge_model[line] + 24'd2048;
+            for (p = 0; p < 2048; p = p + 1)
+                if (!found && acked_at[SPAN * line + edge_model[line] + p] == NEVER) begin
+                    found = 1'b1;
+                    expect_new = edge_model[line] + p;
+                end
+            if (expect_new != edge_model[line])
+                fail("evict_done before the line's committed ACKs were swept");
+            evicted[line] = 1'b1;
+            evicted_at[line] = cycle;
+            if (dut.line_pending[line] || dut.line_busy[line] || dut.line_valid[line])
+                fail("evict_done while the line was still pending, sweeping or valid");
+        end
+        if (evictions_held == 0)
+            fail("no eviction had to wait for a pending sweep");
+        wait_quiet;
+        check_caught_up;
+        for (line = 7; line < 13; line = line + 1)
+            target_edge[line] = edge_model[line];
+        for (line = 7; line < 13; line = line + 1)
+            for (k = 0; k < 40; k = k + 1)
+                issue(`OPC_ACK, line, target_edge[line] + k, $urandom);
+        wait_quiet;
+        for (line = 7; line < 13; line = line + 1)
+            if (dut.line_valid[line] || edge_model[line] != target_edge[line])
+                fail("evicted line still valid or sweeping");
+        for (line = 7; line < 13; line = line + 1) begin
+            @(negedge clk);
+            alloc_valid   = 1'b1;
+            alloc_line    = line;
+            alloc_conn    = conn_of(line);
+            alloc_edge    = edge_model[line];
+            alloc_pending = 1'b1;
+            evicted[line] = 1'b0;
+        end
+        @(negedge clk) begin
+            alloc_valid   = 1'b0;
+            alloc_pending = 1'b0;
+        end
+        wait_quiet;
+        check_caught_up;
+        for (line = 7; line < 13; line = line + 1)
+            if (edge_model[line] == target_edge[line])
+                fail("a filled line with pending set did not sweep");
 
         $display("%0d sweeps, %0d moved the edge, %0d reads merged with a bank write on their edge",
                  sweeps, moves, merges);

@@ -1,64 +1,63 @@
 # Out-of-context run: slot_bank
 
-The slot-table bank was placed and routed alone at 107 MHz (LFE5U-85F, speed grade 8, CABGA554, seed 1, static placer). It met the target on the first complete run, and the final RTL gives the same figures.
+The slot-table bank, now with the rewind, check, fill, evict and clear operations, the aux input and the request and returned-word outputs, was placed and routed alone at 107 MHz (LFE5U-85F, speed grade 8, CABGA554, seed 1, static placer). Every run met the target. The first three lost most of the margin that the send and ACK bank had, and the last two give most of it back.
 
-The RTL is that of commit 7f23235, unchanged since.
+The RTL is the working tree on top of commit 136815d, with `rtl/slot_decide.v` added and not yet committed.
 
 ```
-flow/ooc.sh slot_bank build/bankscan/slot_bank 107 rtl/slot_bank.v rtl/secded.v
+make ooc UNIT=slot_bank
+flow/ooc.sh slot_bank <build>/flow/ooc/slot_bank 107 rtl/*.v
 ```
 
 ## Results
 
-| figure | value |
-|---|---|
-| Fmax (routed) | 129.5 MHz against 107 MHz |
-| TRELLIS_COMB | 2,119 (2,077 LUT4, 14 CCU2C) |
-| TRELLIS_FF | 1,893 |
-| DP16KD | 26 |
-| hold | no violation reported |
+| figure | 7f23235 (send, resend, ACK) | this RTL |
+|---|---|---|
+| Fmax (routed) | 129.5 MHz | 126.0 MHz |
+| TRELLIS_COMB | 2,119 | 2,343 |
+| LUT4, CCU2C after synthesis | 2,077, 14 | 2,301, 14 |
+| TRELLIS_FF | 1,893 | 2,040 |
+| DP16KD | 26 | 26 |
+| hold | no violation reported | no violation reported |
 
-The synthesis log maps each of the 24 slot arrays `g_row[r].g_col[c].mem` to one DP16KD in 2K x 9 mode (`mapping memory ... via $__DP16KD_`). The two bitmap copies each map to one block in 512 x 36 mode (`via $__PDPW16KD_`). The row read mux is a single `$pmux` of 36 bits with six selects. After mapping it is three LUT levels.
+The synthesis log still maps each of the 24 slot arrays to one DP16KD (`via $__DP16KD_`) and each bitmap copy to one block (`via $__PDPW16KD_`). The 147 new flip-flops are mostly the wider operation (84 bits instead of 66) in the stage registers, plus the release ring and handle, which are now chosen in the decision stage and carried to the commit.
 
-The bitmap takes two blocks where the specification first counted one. A DP16KD is 36 bits wide only as a simple dual-port RAM, with one write port and one read port. The scan may read a 32-bit word on every cycle, and the bank needs its own read for the read-modify-write, so one block cannot serve both. Both copies take every write. The four banks therefore use 104 blocks instead of 100.
+## Runs
+
+| run | change | Fmax | worst path |
+|---|---|---|---|
+| 1 | decision moved into `slot_decide` | 113.3 MHz | read3, old-word select, decision, release handle select, compare with 14'h3FFF, release4 (10 LUT levels) |
+| 2 | 14'h3FFF compared on both handles before the select | 116.2 MHz | raw2, SECDED decode, status, synchronous reset of read3 |
+| 3 | zero of an uncorrectable word moved into the old-word select | 114.5 MHz | status3, old-word select, decision, new word, bitmap bit, bits4 |
+| 4 | bitmap bit taken from the operation | 130.9 MHz | raw2, SECDED decode, status3 |
+| 5 | lint clean-up, same logic | 126.0 MHz | slot_far3, old-word select, decision, new word, new4 |
+
+A release of handle 14'h3FFF is suppressed. In run 1 the compare sat behind the select between the slot's handle and the operation's own handle, and that select waits for the decision. Both handles are now compared in parallel with the decision, and the select only picks the result.
+
+In run 2 the decode drove the synchronous reset of read3, which zeroed an uncorrectable word before the decision stage. The zero is now applied in the old-word select of the decision stage. That select already takes two LUT levels for the two forwarding paths, and the extra input fits in the first level.
+
+In run 3 the bitmap bit was computed from the new slot word, after the whole decision. Apart from fill, evict and clear, every operation that writes leaves its own PSN[12:11] as the slot's epoch, because a resend, ACK or rewind acts only on the same epoch. The bit therefore follows from the operation alone: PSN[11] for sends, rewinds and checks, its inverse for ACKs, 0 for evict and clear, and the fill data's own bit for a fill. It is computed in the decode stage and registered. The testbench model still derives the bit from the written word. A copy of the RTL with the evict and clear bit set to PSN[11], and one with the rebuilt fill's bit inverted, each failed the bank testbench on the summary flags.
 
 ## Worst path
 
 ```
-Info: clk-to-q  4.26  4.26 Source g_row[4].g_col[2].mem.0.0.DOB4
-Info:  routing  1.73  5.99 Net g_row[4].g_col[2].mem.0.0_DOB4[0] (73,22) -> (73,47)
-Info:    logic  0.18  6.66 Source g_row[5].g_col[2].mem.0.0_DOB4_LUT4_B_Z_LUT4_Z.F
-Info:    logic  0.18  7.60 Source raw2_TRELLIS_FF_Q_15_DI_LUT4_Z.F
-Info:    setup  0.00  7.72 Source raw2_TRELLIS_FF_Q_15.DI
-Info: 4.80 ns logic, 2.92 ns routing
+Info:   clk-to-q  0.40  0.40 Source slot_far3_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.47 Source old3_LUT4_Z_18_D_LUT4_Z_2.F
+Info:      logic  0.18  6.35 Source new3_LUT4_Z_5_D_LUT4_Z_D_LUT4_C.F
+Info:      logic  0.18  7.82 Source new3_LUT4_Z_6.F
+Info:      setup  0.00  7.94 Source new4_TRELLIS_FF_Q_8.DI
+Info: 1.84 ns logic, 6.10 ns routing
+Info: Max frequency for clock 'clk': 126.01 MHz (PASS at 107.00 MHz)
 ```
 
-The path runs from a slot RAM output through the row mux into the raw word register. The block's clock-to-output time is more than half of it. The RAM output is therefore registered before the SECDED decode, which has a stage of its own. Every other path has at least 1.6 ns of slack, including the decision stage and the write-port fan-out to the 26 blocks.
+Run 5 changed only how two fields are named, so that the unit lints clean under `-Wall`, and placement gave 4.9 MHz less than run 4. The worst path is now the decision loop itself: the far forwarding select, the old-word select, the decision and the new slot word, eight LUT levels with 6.1 ns of routing. It has 1.4 ns of slack at 107 MHz. nextpnr prints only the worst path, so the slack left in the decode stage in run 5 is not known.
 
 ## Decision loop
 
-An op is taken at edge a, and ops are taken on alternate edges only. The stages are:
-
-| edge | stage |
-|---|---|
-| a | op registered |
-| a+1 | slot RAM and own bitmap copy read |
-| a+2 | raw word registered |
-| a+3 | decoded word and forwarding hits registered |
-| a+4 | decision, new slot data and new bitmap word registered |
-| a+5 | encoded word in the write port registers, commit outputs valid |
-| a+6 | RAMs and summary flags written (commit edge) |
-
-The op taken at a-2 writes at a+4, and its data sits in the write port registers while the op taken at a decides. The op taken at a-4 writes at a+2, after the read at a+1, and is taken from two places down a write history register. The loop from one decision to the next therefore passes through two registers (decision, then write port) and spans two cycles by construction. No multicycle constraint is used. The unit testbench asserts the property that this relies on: ops are never taken on adjacent edges, and no RAM read shares an edge with a write.
+The stage timing has not changed. An operation from either input is taken at edge a, operations are taken on alternate edges only, and the commit edge is w = a+6. The release, request and returned-word outputs are valid in the cycle that ends at w, together with the monitor and `ack_valid`. The loop from one decision to the next still passes through the decision and write-port registers. An aux operation is forwarded like any other, because both inputs share the stage registers after edge a.
 
 ## Not checked
 
 - Only seed 1 was run.
-- The scan port and the op input are ports in this run, so routes from steering and to the scan are not timed.
-- The run that started before the flow script was last changed stopped with a shell parse error and is not counted.
-
-## Rerun at e4f8b33
-
-The unit was run again on the RTL of commit e4f8b33 with `flow/ooc.sh`, which now takes either one
-target or a list of clock targets and never uses an allow-fail option. It gives the same 129.5 MHz and
-the same utilization. Placement picture: `ooc-slot_bank.png`.
+- The op inputs, the scan port and the commit outputs are ports in this run, so routes from steering and the cache controller and to the scan, the rings and the scheduler are not timed. `aux_ready` depends on `in_valid` through one gate, and that path is timed only to the port.
+- The bank has not been placed inside the whole design in this form. `tracker_core` still connects it with the 66-bit operation.

@@ -22,6 +22,9 @@ module rx_link #(
     input  wire        reset_request,
     output reg         link_lost,
 
+    input  wire        mark_req,
+    output reg         mark_done,
+
     output reg         mon_frame_valid,
     output reg         mon_frame_good,
     output reg         mon_frame_event
@@ -554,6 +557,33 @@ module rx_link #(
             silent_count <= 7'd0;
         else if (!clock_dead)
             silent_count <= silent_count + 7'd1;
+    end
+
+    // MARK
+    // The read side sees neither its two output stages nor the pointer that is still crossing, so
+    // a mark owes the RAM level plus three reads. It also ends when the FIFO is idle, so a mark of
+    // a quiet link does not wait for more events.
+    reg  [9:0] mark_left;
+    reg        mark_busy;
+    wire       mark_pop = ev_valid & ev_ready;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            mark_left <= 10'd0;
+            mark_busy <= 1'b0;
+            mark_done <= 1'b0;
+        end else if (mark_req) begin
+            mark_left <= fifo_level + 10'd3;
+            mark_busy <= 1'b1;
+            mark_done <= 1'b0;
+        end else if (mark_busy) begin
+            if (fifo_idle || mark_left == 10'd0 || (mark_left == 10'd1 && mark_pop)) begin
+                mark_busy <= 1'b0;
+                mark_done <= 1'b1;
+            end
+            if (mark_pop && mark_left != 10'd0)
+                mark_left <= mark_left - 10'd1;
+        end
     end
 
     // CORE OUTPUTS

@@ -22,6 +22,9 @@ module steer_fifo #(
     localparam [31:0] STORE_LAST = STORE - 1;
     localparam [PW-1:0] LAST    = STORE_LAST[PW-1:0];
 
+    // The store stays in LUT RAM even when deep, because consumers decode the head in the cycle it
+    // appears, and a block RAM's clock-to-out would take half of that cycle.
+    (* ram_style = "distributed" *)
     reg  [WIDTH-1:0] store [0:STORE-1];
     reg  [PW-1:0]    write_ptr;
     reg  [PW-1:0]    read_ptr;
@@ -59,8 +62,11 @@ module steer_fifo #(
     end
 
     // STORE
+    // Every push writes the store, also one that goes straight to the head, so that the RAM's
+    // write enable does not wait for the consumer's take. A bypassed entry leaves the write
+    // pointer where it was, so its copy is overwritten by the next push.
     always @(posedge clk) begin
-        if (to_store)
+        if (push)
             store[write_ptr] <= in_data;
     end
 

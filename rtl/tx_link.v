@@ -24,9 +24,12 @@ module tx_link #(
     input  wire        tx_rst,
     output reg  [7:0]  tx_data,
     output wire        queue_ready,     // core domain, both queues out of reset
+    output reg  [4:0]  req_level,       // core domain, requests written and not yet seen taken
 
     output reg         mon_frame_valid,
-    output reg  [47:0] mon_frame
+    output reg  [47:0] mon_frame,
+    output reg         mon_req_discard,     // tx_clk
+    output reg  [35:0] mon_req_discard_payload
 );
 
     localparam TRAIN_AFTER_RESET = 7'd64;
@@ -62,6 +65,7 @@ module tx_link #(
     wire [35:0] req_head;
     reg         take_update;
     reg         take_request;
+    wire        pop_request;
 
     async_fifo #(.WIDTH(36), .ADDR(4), .BLOCK(0)) u_update_fifo (
         .wr_clk(core_clk), .wr_rst(queue_rst_core),
@@ -75,7 +79,7 @@ module tx_link #(
         .wr_clk(core_clk), .wr_rst(queue_rst_core),
         .wr_valid(req_valid), .wr_data(req_payload), .wr_ready(req_ready),
         .rd_clk(tx_clk), .rd_rst(queue_rst_tx),
-        .rd_valid(req_queued), .rd_data(req_head), .rd_ready(take_request),
+        .rd_valid(req_queued), .rd_data(req_head), .rd_ready(pop_request),
         .rd_level(), .rd_idle()
     );
 
@@ -120,6 +124,74 @@ module tx_link #(
                 take_update = 1'b1;
             else if (req_queued)
                 take_request = 1'b1;
+        end
+    end
+
+    // REQUEST DISCARD
+    // While the peer holds us in XOFF or we train, queued requests are taken and dropped, one per
+    // cycle. A request checked before the pause may name a packet acknowledged since, and its
+    // handle stays live, so the timeout walk asks again.
+    wire        drop_request = req_queued & (peer_xoff_tx | training_tx);
+    reg  [31:0] count_discarded;
+
+    assign pop_request = take_request | drop_request;
+
+    always @(posedge tx_clk or posedge tx_rst) begin
+        if (tx_rst) begin
+            mon_req_discard <= 1'b0;
+            count_discarded <= 32'd0;
+        end else begin
+            mon_req_discard <= drop_request;
+            if (drop_request)
+                count_discarded <= count_discarded + 32'd1;
+        end
+    end
+
+    always @(posedge tx_clk) begin
+        if (drop_request)
+            mon_req_discard_payload <= req_head;
+    end
+
+    // REQUEST LEVEL IN CORE_CLK
+    // The queue's own read pointer runs up to two entries ahead of the requests actually taken,
+    // because of its output stages, so the takes are counted here and crossed in Gray code. Both
+    // counters are cleared by the queue resets, together with the queue.
+    reg  [4:0]  taken_count;
+    reg  [4:0]  taken_gray;
+    wire [4:0]  taken_gray_core;
+    reg  [4:0]  taken_core;
+    reg  [4:0]  written_count;
+    integer     n;
+
+    always @(posedge tx_clk or posedge queue_rst_tx) begin
+        if (queue_rst_tx) begin
+            taken_count <= 5'd0;
+            taken_gray  <= 5'd0;
+        end else if (pop_request) begin
+            taken_count <= taken_count + 5'd1;
+            taken_gray  <= (taken_count + 5'd1) ^ ((taken_count + 5'd1) >> 1);
+        end
+    end
+
+    cdc_sync #(.WIDTH(5)) u_taken_sync (
+        .clk(core_clk), .rst(queue_rst_core), .d(taken_gray), .q(taken_gray_core)
+    );
+
+    always @(*) begin
+        taken_core[4] = taken_gray_core[4];
+        for (n = 3; n >= 0; n = n - 1)
+            taken_core[n] = taken_core[n + 1] ^ taken_gray_core[n];
+    end
+
+    wire [4:0]  written_next = written_count + {4'd0, req_valid & req_ready};
+
+    always @(posedge core_clk) begin
+        if (queue_rst_core) begin
+            written_count <= 5'd0;
+            req_level     <= 5'd0;
+        end else begin
+            written_count <= written_next;
+            req_level     <= written_next - taken_core;
         end
     end
 

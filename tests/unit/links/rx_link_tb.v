@@ -48,6 +48,7 @@ module rx_link_tb;
     reg  [19:0] rx_data  = 20'd0;
     reg         ev_ready = 1'b0;
     reg         reset_request = 1'b0;
+    reg         mark_req = 1'b0;
     wire        ev_valid;
     wire [63:0] ev_data;
     wire        link_up;
@@ -55,6 +56,7 @@ module rx_link_tb;
     wire        peer_retrain;
     wire        fifo_xoff;
     wire        link_lost;
+    wire        mark_done;
     wire        mon_frame_valid;
     wire        mon_frame_good;
     wire        mon_frame_event;
@@ -64,6 +66,7 @@ module rx_link_tb;
         .ev_valid(ev_valid), .ev_data(ev_data), .ev_ready(ev_ready),
         .link_up(link_up), .peer_xoff(peer_xoff), .peer_retrain(peer_retrain), .fifo_xoff(fifo_xoff),
         .reset_request(reset_request), .link_lost(link_lost),
+        .mark_req(mark_req), .mark_done(mark_done),
         .mon_frame_valid(mon_frame_valid), .mon_frame_good(mon_frame_good), .mon_frame_event(mon_frame_event)
     );
 
@@ -313,7 +316,8 @@ module rx_link_tb;
         if (ev_valid && dut.rd_reset)
             fail("RESETPORT", "ev_valid high while the read side is in reset");
         if (!core_rst && (^ev_valid === 1'bx || ^link_up === 1'bx || ^fifo_xoff === 1'bx ||
-                          ^link_lost === 1'bx || ^peer_xoff === 1'bx || ^peer_retrain === 1'bx))
+                          ^link_lost === 1'bx || ^peer_xoff === 1'bx || ^peer_retrain === 1'bx ||
+                          ^mark_done === 1'bx))
             fail("UNKNOWN", "control output unknown after reset");
     end
 
@@ -467,6 +471,62 @@ module rx_link_tb;
         end
         if (lost_pulses != 0)
             fail("LOSS16", "link lost during ordinary traffic");
+
+        // MARK
+        // A mark is done only after every event written before it has been read, and it is done
+        // at once on a quiet link.
+        first_failures = failures;
+        if (mark_done !== 1'b0)
+            fail("MARK", "mark_done high before any mark");
+        ready_mode = 0;
+        events_to_send = 40;
+        wait_sent(100000);
+        #1000000;
+        must = written_total;
+        @(posedge core_clk) mark_req <= 1'b1;
+        @(posedge core_clk) mark_req <= 1'b0;
+        wait_core(50);
+        if (mark_done)
+            fail("MARK", "mark done while marked events were unread");
+        ready_mode = 2;
+        t0 = $time;
+        while (!mark_done && $time - t0 < 2000000)
+            @(posedge core_clk);
+        if (!mark_done)
+            fail("MARK", "mark not done after its events were read");
+        else if (delivered_total < must) begin
+            $display("INFO mark done with %0d of %0d marked events read", delivered_total, must);
+            fail("MARK", "mark done before its events were read");
+        end
+        wait_drained(100000);
+        @(posedge core_clk) mark_req <= 1'b1;
+        @(posedge core_clk) mark_req <= 1'b0;
+        wait_core(10);
+        if (!mark_done)
+            fail("MARK", "mark of a quiet link not done within 10 cycles");
+
+        // under traffic, everything written 400 ns before the mark counts as marked
+        events_to_send = 300;
+        #2000000;
+        must = written_total;
+        #400000;
+        @(posedge core_clk) mark_req <= 1'b1;
+        @(posedge core_clk) mark_req <= 1'b0;
+        @(posedge core_clk);
+        if (mark_done)
+            fail("MARK", "mark_done did not fall at a new mark");
+        t0 = $time;
+        while (!mark_done && $time - t0 < 20000000)
+            @(posedge core_clk);
+        if (!mark_done)
+            fail("MARK", "mark under traffic not done within 20 us");
+        else if (delivered_total < must)
+            fail("MARK", "mark under traffic done before its events were read");
+        wait_sent(100000);
+        wait_drained(100000);
+        check_all_written;
+        if (failures == first_failures)
+            pass("MARK");
 
         // PEER FLAGS
         first_failures = failures;

@@ -45,8 +45,12 @@ module tx_link_tb;
     wire        upd_ready;
     wire        req_ready;
     wire [7:0]  tx_data;
+    wire        queue_ready;
+    wire [4:0]  req_level;
     wire        mon_frame_valid;
     wire [47:0] mon_frame;
+    wire        mon_req_discard;
+    wire [35:0] mon_req_discard_payload;
 
     tx_link #(.LINK(0)) dut (
         .core_clk(core_clk), .core_rst(core_rst),
@@ -54,7 +58,9 @@ module tx_link_tb;
         .req_valid(req_valid), .req_payload(req_payload), .req_ready(req_ready),
         .xoff_to_peer(xoff_to_peer), .peer_xoff(peer_xoff), .send_training(send_training),
         .tx_clk(tx_clk), .tx_rst(tx_rst), .tx_data(tx_data),
-        .mon_frame_valid(mon_frame_valid), .mon_frame(mon_frame)
+        .queue_ready(queue_ready), .req_level(req_level),
+        .mon_frame_valid(mon_frame_valid), .mon_frame(mon_frame),
+        .mon_req_discard(mon_req_discard), .mon_req_discard_payload(mon_req_discard_payload)
     );
 
     task fail;
@@ -99,6 +105,7 @@ module tx_link_tb;
     time       upd_time [0:QMAX-1];
     reg        upd_droppable [0:QMAX-1];
     reg        req_droppable [0:QMAX-1];
+    reg        req_discarded [0:QMAX-1];
     integer    upd_count = 0;
     integer    req_count = 0;
     integer    serial = 0;
@@ -130,6 +137,7 @@ module tx_link_tb;
         if (req_valid && req_ready) begin
             req_log[req_count % QMAX]       = req_payload;
             req_droppable[req_count % QMAX] = 1'b0;
+            req_discarded[req_count % QMAX] = 1'b0;
             req_count = req_count + 1;
         end
 
@@ -234,7 +242,8 @@ module tx_link_tb;
                     end
                     upd_seen = upd_seen + 1;
                 end else if (kind == `PL_REQUEST) begin
-                    while (req_next < req_count && req_droppable[req_next % QMAX] &&
+                    while (req_next < req_count &&
+                           (req_droppable[req_next % QMAX] || req_discarded[req_next % QMAX]) &&
                            req_log[req_next % QMAX] != frame[`TXF_PAYLOAD])
                         req_next = req_next + 1;
                     if (req_next >= req_count || req_log[req_next % QMAX] != frame[`TXF_PAYLOAD])
@@ -281,6 +290,76 @@ module tx_link_tb;
         end
     end
 
+    // REQUEST DISCARDS
+    // A discard must name the next request in queue order that has not been taken for a frame.
+    // Up to two taken requests may still be in the frame pipeline, not yet seen on the wire.
+    // Discards happen only while peer_xoff or send_training is high, allowing 200 ns for the
+    // levels to cross.
+    integer     discarded = 0;
+    integer     d, skipped;
+
+    always @(posedge tx_clk) begin
+        if (!tx_rst && mon_req_discard) begin
+            discarded = discarded + 1;
+            d = req_next;
+            skipped = 0;
+            while (d < req_count && req_log[d % QMAX] != mon_req_discard_payload &&
+                   (req_droppable[d % QMAX] || req_discarded[d % QMAX] || skipped < 2)) begin
+                if (!req_droppable[d % QMAX] && !req_discarded[d % QMAX])
+                    skipped = skipped + 1;
+                d = d + 1;
+            end
+            if (d >= req_count || req_log[d % QMAX] != mon_req_discard_payload) begin
+                fail("DISCARD", "discarded request is not the next request queued");
+            end else begin
+                req_discarded[d % QMAX] = 1'b1;
+                while (req_next < req_count && req_discarded[req_next % QMAX])
+                    req_next = req_next + 1;
+            end
+            if (!peer_xoff && !send_training && !core_rst && $time - peer_xoff_change > 200000 &&
+                $time - training_change > 200000 && $time - core_reset_change > 300000)
+                fail("DISCARD", "request discarded with peer_xoff and send_training low");
+        end
+    end
+
+    // REQUEST LEVEL
+    // req_level may lag a take by the crossing, so it may exceed the queue's true content but never
+    // fall below it, and it must equal it once the queue has been quiet for 100 ns.
+    integer     level_written = 0;       // since the last core-side queue reset
+    integer     level_taken = 0;         // since the last tx-side queue reset
+    time        level_reset = 0;
+    time        level_activity = 0;
+    integer     level_checks = 0;
+
+    always @(posedge tx_clk) begin
+        if (dut.queue_rst_tx) begin
+            level_taken = 0;
+            level_reset = $time;
+        end else if (dut.u_request_fifo.rd_valid && dut.u_request_fifo.rd_ready) begin
+            level_taken = level_taken + 1;
+            level_activity = $time;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (dut.queue_rst_core) begin
+            level_written = 0;
+            level_reset = $time;
+        end else begin
+            if ($time - level_reset > 1000000) begin
+                level_checks = level_checks + 1;
+                if (req_level < level_written - level_taken)
+                    fail("LEVEL", "req_level below the requests queued");
+                if ($time - level_activity > 100000 && req_level != level_written - level_taken)
+                    fail("LEVEL", "req_level differs from the requests queued on a quiet queue");
+            end
+            if (req_valid && req_ready) begin
+                level_written = level_written + 1;
+                level_activity = $time;
+            end
+        end
+    end
+
     // TEST STEPS
     task wait_ns;
         input integer ns;
@@ -311,7 +390,7 @@ module tx_link_tb;
                 if (!upd_droppable[i % QMAX])
                     fail(check, "queued update never sent");
             for (i = req_next; i < req_count; i = i + 1)
-                if (!req_droppable[i % QMAX])
+                if (!req_droppable[i % QMAX] && !req_discarded[i % QMAX])
                     fail(check, "queued request never sent");
         end
     endtask
@@ -334,7 +413,7 @@ module tx_link_tb;
         end
     endtask
 
-    integer i, first_failures;
+    integer i, j, first_failures;
 
     initial begin
         failures = 0;
@@ -395,38 +474,60 @@ module tx_link_tb;
             pass("XBIT");
         end
 
-        // UPDATES FIRST FROM FULL QUEUES
+        // UPDATES HELD AND REQUESTS DISCARDED UNDER PEER XOFF, THEN UPDATES FIRST
         first_failures = failures;
         peer_xoff = 1'b1;
         wait_ns(200);
+        i = discarded;
         upd_rate = 100;
         req_rate = 100;
         wait_ns(1000);
         upd_rate = 0;
         req_rate = 0;
         wait_ns(1000);
-        if (upd_next != upd_count - 18 || req_next != req_count - 18)
-            fail("PEERXOFF", "queues did not hold 18 entries each under peer_xoff");
+        if (upd_next != upd_count - 18)
+            fail("PEERXOFF", "update queue did not hold 18 entries under peer_xoff");
+        if (req_next != req_count)
+            fail("DISCARD", "requests still queued under peer_xoff");
+        $display("INFO %0d requests discarded under peer_xoff", discarded - i);
+        if (discarded - i < 40)
+            fail("DISCARD", "too few requests discarded under peer_xoff to judge");
+        if (failures == first_failures)
+            pass("DISCARD");
         i = req_seen;
+        j = upd_count;
         peer_xoff = 1'b0;
-        while (upd_next < upd_count) begin
+        req_rate = 100;
+        while (upd_next < j) begin
             @(posedge tx_clk);
             if (req_seen != i)
                 fail("PRIO", "request sent before the queued updates");
         end
+        req_rate = 0;
         wait_ns(2000);
         check_drained("PRIO");
+        if (req_seen - i < 5)
+            fail("PRIO", "too few requests after the release to judge");
         if (failures == first_failures)
             pass("PEERXOFF");
 
         // TRAINING ON REQUEST
         first_failures = failures;
         upd_rate = 10;
-        req_rate = 10;
+        req_rate = 30;
         wait_ns(2000);
+        i = discarded;
         send_training = 1'b1;
         wait_ns(3000);
+        req_rate = 0;
+        wait_ns(500);
+        if (req_next != req_count)
+            fail("DISCARD", "requests still queued while training");
+        if (discarded - i < 10)
+            fail("DISCARD", "too few requests discarded while training to judge");
+        $display("INFO %0d requests discarded while training", discarded - i);
         send_training = 1'b0;
+        req_rate = 30;
         wait_ns(2000);
         if (failures == first_failures)
             pass("TRAINING");
@@ -473,6 +574,11 @@ module tx_link_tb;
         check_drained("RESETTX");
         if (failures == first_failures)
             pass("RESETTX");
+
+        if (level_checks < 1000)
+            fail("LEVEL", "too few level checks");
+        else if (failures == 0)
+            pass("LEVEL");
 
         if (failures == 0)
             $display("DONE tx_link_tb seed %0d: all checks passed", seed_given);

@@ -49,20 +49,66 @@ EOF
 plant lane_order rtl/steer_fifo.v \
     "filled ? store[read_ptr]" "filled ? store[LAST - read_ptr]" steering stress
 plant lost_op rtl/steering.v \
-    "grant = room ? round_robin(request, turn) : 4'd0;" "grant = round_robin(request, turn);" steering one_conn
+    "grant    = room ? round_robin(request, turn) : 4'd0;" "grant    = round_robin(request, turn);" steering one_conn
 plant slow_lane rtl/steering.v \
     "(res_hit | res_idle | res_park) & check_free;" "(res_hit | res_idle | res_park) & ~check_valid;" steering rate_striped
 plant second_line rtl/steering.v \
-    "res_valid & ~res_hit & ~res_idle & ~res_park & ~res_fix;" "res_valid & ~res_hit & ~res_idle & ~res_park;" steering same_cycle
+    "~res_park & ~res_fix & ~res_picked;" "~res_park & ~res_picked;" steering same_cycle
 plant xoff_early rtl/steering.v \
     "localparam XOFF_ON      = 256;" "localparam XOFF_ON      = 255;" steering parked
 plant window_edge rtl/steering.v \
     "~|check_distance[23:11];" "~|check_distance[23:12];" steering window
 plant drop_count rtl/steering.v \
     "count_behind + {29'd0, ones4(behind_take)};" "count_behind + {29'd0, ones4(error_take)};" steering window
-plant handle_wrap rtl/steering.v \
-    "(handle_next == \`HANDLES - 1)" "(handle_next == \`HANDLES)" steering rate_striped
+plant no_room rtl/steering.v \
+    "res_move  = res_ready & (~res_send | room_send[k]);" "res_move  = res_ready;" steering takes
+plant hand_back rtl/steering.v \
+    "release_valid <= drop_take & issue_send;" "release_valid <= 4'd0;" steering takes
+plant ring_shared rtl/steering.v \
+    "~(lane_send_held[rres_order[2*i +: 2]] & room_send[rres_order[2*i +: 2]]);" "1'b1;" steering rewind
+plant send_reserve rtl/steering.v \
+    "res_move  = res_ready & (~res_send | room_send[k]);" "res_move  = res_ready & (~res_send | room_rewind[k]);" steering room
+plant reserve_held rtl/steering.v \
+    "~(lane_send_held[rres_order[2*i +: 2]] & room_send[rres_order[2*i +: 2]]);" "~lane_send_held[rres_order[2*i +: 2]];" steering room
+plant direct_blind rtl/steering.v \
+    "rres_entries = rres_wait | rres_seen | rres_recent;" "rres_entries = rres_seen | rres_recent;" steering direct
+plant direct_recent rtl/steering.v \
+    "rres_entries = rres_wait | rres_seen | rres_recent;" "rres_entries = rres_wait;" steering mixed
+plant direct_unripe rtl/steering.v \
+    "rchk_free & (rres_age[1] | ~rres_miss);" "rchk_free;" steering direct
+plant park_no_cap rtl/steering.v \
+    "~|park_request & parked_room;" "~|park_request;" steering cap
+plant credit_ring rtl/steering.v \
+    "assign park_credit_link  = rchk_op[\`OP_LINK];" "assign park_credit_link  = rchk_op[\`OP_RING];" steering direct
+plant rewind_first rtl/steering.v \
+    "room & rchk_valid & rchk_bank[b] & ~|request;" "room & rchk_valid & rchk_bank[b];" steering rewind
+plant insert_clean rtl/steering.v \
+    "line_blocked[n] <= insert_pend;" "line_blocked[n] <= 1'b0;" steering map
+plant busy_early rtl/steering.v \
+    "assign line_busy = line_valid | remove_lanes | remove_banks;" "assign line_busy = line_valid | remove_lanes;" steering map
+plant buffer_order rtl/steering.v \
+    "word_op <= miss_store[miss_read[8:0]];" "word_op <= miss_store[{miss_read[8:1], ~miss_read[0]}];" steering mbuf
 plant route_order rtl/scheduler.v \
     "candidate = preferred + step[1:0];" "candidate = preferred - step[1:0];" scheduler all
+plant check_plain rtl/scheduler.v \
+    "chk_live[answer_ring] & chk_rewind[answer_ring] &" "chk_live[answer_ring] &" scheduler check
+plant check_slot rtl/scheduler.v \
+    "chk_slot[11*answer_ring +: 11] == answer_record[R_PSN +: 11]" "chk_slot[11*answer_ring +: 10] == answer_record[R_PSN +: 10]" scheduler check
+plant three_queued rtl/scheduler.v \
+    "~write_valid & level < 5'd2;" "~write_valid & level < 5'd3;" scheduler limit
+plant move_none rtl/scheduler.v \
+    "wire        move_take_upd = ~link_live[k] & move_free & upd_queued;" "wire        move_take_upd = 1'b0;" scheduler move
+plant move_checked rtl/scheduler.v \
+    "req_queued & ~checking[k];" "req_queued;" scheduler move
+plant merge_turn rtl/scheduler.v \
+    "assign source_queued[q] = queued;" "assign source_queued[q] = queued && q != 3;" scheduler merge
+plant merge_depth rtl/scheduler.v \
+    "entry[write[4:0]] <= pulse_record[q];" "entry[{1'b0, write[3:0]}] <= pulse_record[q];" scheduler merge
+plant kept_dead rtl/scheduler.v \
+    "verdict_valid & (~verdict_keep | link_live[verdict_link]);" "verdict_valid;" scheduler move
+plant merge_bound rtl/scheduler.v \
+    "{8'd0, merge_valid} > 9'd32) begin" "{8'd0, merge_valid} > 9'd29) begin" scheduler merge
+plant credit_link rtl/scheduler.v \
+    "req_done_link   <= verdict_record[R_LINK +: 2];" "req_done_link   <= verdict_link;" scheduler patterns
 
 exit $missed

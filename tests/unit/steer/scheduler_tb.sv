@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module scheduler_tb;
+module scheduler_tb #(
+    parameter LATENCY = 2
+);
 
     // DUT
     logic         clk = 1'b0;
@@ -10,30 +12,65 @@ module scheduler_tb;
     logic [23:0]  upd_psn = '0;
     logic [1:0]   upd_link = '0;
     wire          upd_ready;
-    logic         req_valid = 1'b0;
-    logic [9:0]   req_conn = '0;
-    logic [23:0]  req_psn = '0;
-    logic [1:0]   req_link = '0;
-    wire          req_ready;
+    logic         ref_valid = 1'b0;
+    logic [9:0]   ref_conn = '0;
+    logic [23:0]  ref_psn = '0;
+    logic [1:0]   ref_link = '0;
+    wire          ref_ready;
+    logic [4:0]   req_valid = '0;
+    logic [49:0]  req_conn = '0;
+    logic [119:0] req_psn = '0;
+    logic [9:0]   req_ring = '0;
+    logic [69:0]  req_handle = '0;
+    logic [9:0]   req_link = '0;
+    wire          req_done_valid;
+    wire  [1:0]   req_done_link;
     logic [3:0]   link_up = 4'b0000;
+    wire  [3:0]   chk_valid;
+    wire  [55:0]  chk_handle;
+    logic [3:0]   chk_ready = '0;
+    logic [3:0]   chk_done = '0;
+    logic [3:0]   chk_live = '0;
+    logic [3:0]   chk_rewind = '0;
+    logic [39:0]  chk_conn = '0;
+    logic [43:0]  chk_slot = '0;
     wire  [3:0]   tx_upd_valid;
     wire  [143:0] tx_upd_payload;
     logic [3:0]   tx_upd_ready = '0;
     wire  [3:0]   tx_req_valid;
     wire  [143:0] tx_req_payload;
     logic [3:0]   tx_req_ready = '0;
+    logic [19:0]  tx_req_level = '0;
     wire          mon_route;
     wire  [1:0]   mon_route_link;
     wire  [35:0]  mon_route_payload;
+    wire  [1:0]   mon_route_ring;
+    wire  [13:0]  mon_route_handle;
+    wire          mon_route_moved;
+    wire  [1:0]   mon_route_from;
+    wire          mon_check;
+    wire  [1:0]   mon_check_link;
+    wire          mon_check_keep;
+    wire  [35:0]  mon_check_payload;
+    wire  [1:0]   mon_check_ring;
+    wire  [13:0]  mon_check_handle;
 
-    scheduler dut (.*);
+    scheduler #(.CHECK_LATENCY(LATENCY)) dut (.*);
 
     always #6.25 clk = ~clk;
 
     // SETTINGS
+    typedef enum int {KEEP, DEAD, PLAIN, OTHER_CONN, OTHER_SLOT} category_t;
+
     int           errors = 0;
     int           cycle = 0;
-    int           ready_percent = 100;
+    int           ready_percent = 100;       // transmit queue ready flags
+    int           pop_percent = 30;          // transmit request queue takes per cycle
+    int           check_ready_percent = 80;
+    int           keep_percent = 100;        // otherwise a random discard category
+    bit [3:0]     hold_link = '0;            // transmit link sends nothing
+    bit           all_sources_now = 1'b0;    // five pulses in the next cycle
+    int           only_source = -1;          // pulse from this source alone
 
     task automatic fail(string text);
         errors++;
@@ -42,13 +79,40 @@ module scheduler_tb;
     endtask
 
     // REFERENCE STATE
-    // Items are {kind, preferred link, PSN, connection}, kind 1 update and 2 request.
-    logic [37:0]  offer [2][$];          // still to offer, per kind
-    logic [37:0]  accepted [2][$];       // accepted, not yet routed
-    logic [35:0]  link_expect [8][$];    // per kind and link, routed payloads in order
-    logic [3:0]   link_history [int];    // link_up sampled at each edge
+    // Update items are {preferred link, PSN, connection}. Requests are the 52-bit record
+    // {origin link, handle, ring, PSN, connection}. Queue entries are {origin link, handle, ring,
+    // payload}. Every PSN is a fresh serial, so a payload names its item.
+    logic [35:0]  offer [2][$];             // updates and refreshes still to offer
+    logic [35:0]  accepted [2][$];
+    logic [51:0]  plan [$];                  // requests still to pulse
+    logic [54:0]  pulsed [$];                // {source, request} pulsed, not yet routed
+    logic [53:0]  link_expect [2][4][$];     // per kind and link, routed and still queued
+    logic [53:0]  move_pending [2][4][$];    // per kind, taken off a link, not yet routed again
+    logic [53:0]  move_seen [4];
+    logic [35:0]  tx_expect [4][$];          // kept requests per link
+    logic [3:0]   link_history [int];
+    logic [51:0]  record [int];              // by {ring, handle}
+    category_t    category [int];
+    bit           answered [int];            // expected verdict of the last answer
+    logic [63:0]  answers [$];               // {due cycle, ring, handle}
+    int           serial = 0;
+    int           handle_next [4];
+    int           in_flight = 0;
+    int           bank_busy [5];
     int           routed [4];
     int           detours = 0;
+    int           moved = 0;
+    int           outcome [5][2];
+    int           occupancy [4];
+    int           writes [4];
+    int           pops [4];
+    int           pop_history [4][$];
+    int           at_limit = 0;
+    int           start_cycle [int];         // by PSN, edge at which the scheduler took the item
+    int           request_fastest = 1 << 30;
+    int           update_fastest = 1 << 30;
+    bit           hold_check [4];
+    logic [13:0]  held_handle [4];
 
     function automatic int rule(int preferred, logic [3:0] up);
         for (int step = 0; step < 4; step++)
@@ -57,34 +121,176 @@ module scheduler_tb;
         return -1;
     endfunction
 
-    task automatic add_item(int kind, int conn, int psn, int preferred);
-        logic [37:0] item;
-        item = {kind[1:0], preferred[1:0], psn[23:0], conn[9:0]};
-        offer[kind - 1].push_back(item);
+    function automatic int key(logic [1:0] ring, logic [13:0] handle);
+        return {ring, handle};
+    endfunction
+
+    task automatic add_update(int source, int conn, int preferred);
+        logic [23:0] psn = serial[23:0];
+        serial++;
+        offer[source].push_back({preferred[1:0], psn, conn[9:0]});
     endtask
 
-    // DRIVERS
-    task automatic drive();
+    task automatic add_request(int conn, int preferred, category_t kind);
+        logic [23:0] psn = serial[23:0];
+        logic [1:0]  ring = 2'($urandom_range(3));
+        logic [13:0] handle = handle_next[ring][13:0];
+        logic [51:0] item = {preferred[1:0], handle, ring, psn, conn[9:0]};
+        serial++;
+        handle_next[ring] = (handle_next[ring] + 1) % 12288;
+        record[key(ring, handle)]   = item;
+        category[key(ring, handle)] = kind;
+        plan.push_back(item);
+    endtask
+
+    function automatic category_t random_category();
+        if ($urandom_range(99) < keep_percent)
+            return KEEP;
+        return category_t'($urandom_range(4, 1));
+    endfunction
+
+    // UPDATE DRIVERS
+    task automatic drive_updates();
         if (upd_valid && upd_ready) begin
+            start_cycle[offer[0][0][33:10]] = cycle;
             accepted[0].push_back(offer[0].pop_front());
             upd_valid <= 1'b0;
         end
-        if (req_valid && req_ready) begin
+        if (ref_valid && ref_ready) begin
             accepted[1].push_back(offer[1].pop_front());
-            req_valid <= 1'b0;
+            ref_valid <= 1'b0;
         end
         if (!(upd_valid && !upd_ready)) begin
             upd_valid <= offer[0].size() != 0;
             if (offer[0].size() != 0)
-                {upd_link, upd_psn, upd_conn} <= offer[0][0][35:0];
+                {upd_link, upd_psn, upd_conn} <= offer[0][0];
         end
-        if (!(req_valid && !req_ready)) begin
-            req_valid <= offer[1].size() != 0;
+        if (!(ref_valid && !ref_ready)) begin
+            ref_valid <= offer[1].size() != 0;
             if (offer[1].size() != 0)
-                {req_link, req_psn, req_conn} <= offer[1][0][35:0];
+                {ref_link, ref_psn, ref_conn} <= offer[1][0];
         end
+        for (int k = 0; k < 4; k++)
+            tx_upd_ready[k] <= !rst && !hold_link[k] && $urandom_range(99) < ready_percent;
+    endtask
+
+    // REQUEST PULSES
+    // A bank pulses at most every other cycle and the SRAM path in any cycle. The rewind credits
+    // keep at most 32 requests between the pulse and the credit return.
+    task automatic drive_requests();
+        logic [4:0] pulse = '0;
+        for (int s = 0; s < 5; s++) begin
+            bit go = plan.size() != 0 && in_flight < 32 && !rst;
+            if (all_sources_now)
+                go = go && plan.size() >= 5 - s;
+            else
+                go = go && bank_busy[s] == 0 && (only_source < 0 ? $urandom_range(99) < 40 : s == only_source);
+            if (go) begin
+                logic [51:0] item = plan.pop_front();
+                pulse[s] = 1'b1;
+                req_conn[10*s +: 10]   <= item[9:0];
+                req_psn[24*s +: 24]    <= item[33:10];
+                req_ring[2*s +: 2]     <= item[35:34];
+                req_handle[14*s +: 14] <= item[49:36];
+                req_link[2*s +: 2]     <= item[51:50];
+                pulsed.push_back({3'(s), item});
+                start_cycle[item[33:10]] = cycle + 1;
+                in_flight++;
+                bank_busy[s] = s < 4 ? 2 : 1;
+            end
+            if (bank_busy[s] != 0)
+                bank_busy[s]--;
+        end
+        all_sources_now = 1'b0;
+        req_valid <= pulse;
+    endtask
+
+    // TIMEOUT MANAGERS
+    // An accepted check is answered CHECK_LATENCY edges after the accepting edge, from the
+    // category given to the handle when its request was made.
+    task automatic drive_managers();
+        logic [3:0] done = '0;
+        for (int r = 0; r < 4; r++) begin
+            if (hold_check[r] && !chk_valid[r])
+                fail($sformatf("check to manager %0d withdrawn before it was taken", r));
+            else if (hold_check[r] && chk_handle[14*r +: 14] !== held_handle[r])
+                fail($sformatf("check to manager %0d changed its handle while waiting", r));
+            hold_check[r]  = chk_valid[r] && !chk_ready[r];
+            held_handle[r] = chk_handle[14*r +: 14];
+            if (chk_valid[r] && chk_ready[r])
+                answers.push_back({32'(cycle + LATENCY - 1), 16'd0, 2'(r), chk_handle[14*r +: 14]});
+        end
+        for (int n = 0; n < answers.size(); n++) begin
+            if (answers[n][63:32] == 32'(cycle)) begin
+                logic [1:0]  ring = answers[n][15:14];
+                logic [13:0] handle = answers[n][13:0];
+                int          id = key(ring, handle);
+                logic [51:0] item;
+                logic [9:0]  conn;
+                logic [10:0] slot;
+                bit          live = 1'b1;
+                bit          rewind = 1'b1;
+                if (!record.exists(id)) begin
+                    fail($sformatf("check of unknown handle %0d in ring %0d", handle, ring));
+                    continue;
+                end
+                if (done[ring])
+                    fail("two answers due from one manager in one cycle");
+                item = record[id];
+                conn = item[9:0];
+                slot = item[20:10];
+                case (category[id])
+                    DEAD:       live = 1'b0;
+                    PLAIN:      rewind = 1'b0;
+                    OTHER_CONN: conn = conn ^ (10'd1 << $urandom_range(9));
+                    OTHER_SLOT: slot = slot ^ (11'd1 << $urandom_range(10));
+                    default: ;
+                endcase
+                done[ring] = 1'b1;
+                chk_live[ring]          <= live;
+                chk_rewind[ring]        <= rewind;
+                chk_conn[10*ring +: 10] <= conn;
+                chk_slot[11*ring +: 11] <= slot;
+                answered[id] = category[id] == KEEP;
+            end
+        end
+        while (answers.size() != 0 && answers[0][63:32] <= 32'(cycle))
+            void'(answers.pop_front());
+        chk_done <= done;
+        for (int r = 0; r < 4; r++)
+            chk_ready[r] <= !rst && $urandom_range(99) < check_ready_percent;
+    endtask
+
+    // TRANSMIT REQUEST QUEUES
+    // Each queue takes a write when ready and is emptied at pop_percent per cycle. The level seen
+    // by the scheduler lags the takes by three cycles, as across the crossing.
+    task automatic drive_transmit();
         for (int k = 0; k < 4; k++) begin
-            tx_upd_ready[k] <= !rst && $urandom_range(99) < ready_percent;
+            int level;
+            if (tx_req_valid[k] && tx_req_ready[k]) begin
+                if (tx_expect[k].size() == 0)
+                    fail($sformatf("link %0d wrote a request that was never kept for it", k));
+                else if (tx_req_payload[36*k +: 36] !== tx_expect[k].pop_front())
+                    fail($sformatf("link %0d wrote a request out of order", k));
+                else if (cycle - start_cycle[tx_req_payload[36*k + 12 +: 24]] < request_fastest)
+                    request_fastest = cycle - start_cycle[tx_req_payload[36*k + 12 +: 24]];
+                occupancy[k]++;
+                writes[k]++;
+            end
+            if (occupancy[k] + (tx_req_valid[k] && !tx_req_ready[k]) > 2)
+                fail($sformatf("link %0d holds %0d checked requests", k,
+                               occupancy[k] + (tx_req_valid[k] && !tx_req_ready[k])));
+            if (occupancy[k] == 2)
+                at_limit++;
+            if (occupancy[k] != 0 && !hold_link[k] && $urandom_range(99) < pop_percent) begin
+                occupancy[k]--;
+                pops[k]++;
+            end
+            pop_history[k].push_back(pops[k]);
+            if (pop_history[k].size() > 3)
+                void'(pop_history[k].pop_front());
+            level = writes[k] - pop_history[k][0];
+            tx_req_level[5*k +: 5] <= 5'(level);
             tx_req_ready[k] <= !rst && $urandom_range(99) < ready_percent;
         end
     endtask
@@ -92,57 +298,153 @@ module scheduler_tb;
     // ROUTE MONITOR
     // A route reported at edge n was decided on the link_up sampled at edge n - 2.
     task automatic watch_routes();
-        if (mon_route) begin
-            int kind = mon_route_payload[1:0];
-            logic [37:0] item;
-            logic [3:0]  up;
-            int want;
-            if (kind != 1 && kind != 2) begin
-                fail($sformatf("route of payload type %0d", kind));
+        logic [3:0]  up;
+        logic [53:0] entry;
+        int          kind;
+        int          want;
+        if (!mon_route)
+            return;
+        kind = mon_route_payload[1:0];
+        if (kind != 1 && kind != 2) begin
+            fail($sformatf("route of payload type %0d", kind));
+            return;
+        end
+        up = link_history.exists(cycle - 2) ? link_history[cycle - 2] : 4'b0000;
+        entry = {dut.route_tag, mon_route_payload};
+        if (mon_route_moved) begin
+            if (move_pending[kind - 1][mon_route_from].size() == 0) begin
+                fail($sformatf("move from link %0d that was never taken off it", mon_route_from));
                 return;
             end
-            if (accepted[kind - 1].size() == 0) begin
-                fail("route with nothing accepted");
+            if (move_pending[kind - 1][mon_route_from].pop_front() !== entry)
+                fail($sformatf("moved item from link %0d out of order", mon_route_from));
+            want = rule(mon_route_from + 1, up);
+            moved++;
+        end else if (kind == 1) begin
+            logic [35:0] item;
+            int          source = -1;
+            for (int q = 0; q < 2; q++)
+                if (accepted[q].size() != 0 && accepted[q][0][33:0] == mon_route_payload[35:2])
+                    source = q;
+            if (source < 0) begin
+                fail($sformatf("routed update %h is not the next update or refresh", mon_route_payload));
                 return;
             end
-            item = accepted[kind - 1].pop_front();
-            if (mon_route_payload[35:2] !== {item[33:10], item[9:0]})
-                fail($sformatf("routed payload %h, expected PSN %0d connection %0d", mon_route_payload,
-                               item[33:10], item[9:0]));
-            up = link_history.exists(cycle - 2) ? link_history[cycle - 2] : 4'b0000;
+            item = accepted[source].pop_front();
             want = rule(item[35:34], up);
-            if (want != mon_route_link)
-                fail($sformatf("kind %0d preferring link %0d with links up %b went to link %0d, expected %0d",
-                               kind, item[35:34], up, mon_route_link, want));
-            if (mon_route_link != item[35:34])
-                detours++;
-            link_expect[4 * (kind - 1) + mon_route_link].push_back(mon_route_payload);
-            routed[mon_route_link]++;
+        end else begin
+            // Requests of one source are routed in the order of their pulses.
+            logic [51:0] item;
+            int          found = -1;
+            foreach (pulsed[n])
+                if (found < 0 && pulsed[n][49:34] == {mon_route_handle, mon_route_ring})
+                    found = n;
+            if (found < 0) begin
+                fail($sformatf("routed request ring %0d handle %0d was never pulsed", mon_route_ring,
+                               mon_route_handle));
+                return;
+            end
+            for (int n = 0; n < found; n++)
+                if (pulsed[n][54:52] == pulsed[found][54:52])
+                    fail($sformatf("request of source %0d routed ahead of an earlier one", pulsed[n][54:52]));
+            item = pulsed[found][51:0];
+            pulsed.delete(found);
+            if (mon_route_payload[35:2] !== item[33:0] || {dut.route_tag[17:16]} !== item[51:50])
+                fail($sformatf("routed request %h from link %0d, pulsed as PSN %0d from link %0d",
+                               mon_route_payload, dut.route_tag[17:16], item[33:10], item[51:50]));
+            want = rule(item[51:50], up);
+        end
+        if (want != mon_route_link)
+            fail($sformatf("%s of kind %0d with links up %b went to link %0d, expected %0d",
+                           mon_route_moved ? "move" : "route", kind, up, mon_route_link, want));
+        if (!mon_route_moved && kind == 2 && mon_route_link != entry[53:52])
+            detours++;
+        link_expect[kind - 1][mon_route_link].push_back(entry);
+        routed[mon_route_link]++;
+    endtask
+
+    // An item taken into a link's move register leaves that link's queue in order.
+    task automatic watch_moves();
+        for (int k = 0; k < 4; k++) begin
+            if (dut.move_valid[k] && dut.move_item[k] !== move_seen[k]) begin
+                logic [53:0] item = dut.move_item[k];
+                int          kind = item[1:0] == 2'd2;
+                move_seen[k] = item;
+                if (link_expect[kind][k].size() == 0)
+                    fail($sformatf("link %0d moved an item it never held", k));
+                else if (link_expect[kind][k].pop_front() !== item)
+                    fail($sformatf("link %0d moved an item out of order", k));
+                move_pending[kind][k].push_back(item);
+            end
+            // A granted move register is cleared or reloaded at this edge, so the same item seen
+            // again later is a new move.
+            if (dut.move_grant[k])
+                move_seen[k] = 'x;
         end
     endtask
 
-    task automatic watch_links();
+    // CHECK MONITOR
+    task automatic watch_checks();
+        logic [53:0] head;
+        int          id;
+        if (req_done_valid !== mon_check)
+            fail("credit return and check record differ");
+        if (!mon_check)
+            return;
+        id = key(mon_check_ring, mon_check_handle);
+        if (link_expect[1][mon_check_link].size() == 0) begin
+            fail($sformatf("check on link %0d with no request queued", mon_check_link));
+            return;
+        end
+        head = link_expect[1][mon_check_link].pop_front();
+        if (head[51:0] !== {mon_check_handle, mon_check_ring, mon_check_payload})
+            fail($sformatf("check on link %0d is not its head request", mon_check_link));
+        if (!answered.exists(id))
+            fail($sformatf("verdict for handle %0d of ring %0d that was never answered",
+                           mon_check_handle, mon_check_ring));
+        else if (mon_check_keep !== answered[id])
+            fail($sformatf("handle %0d of ring %0d with category %s %s", mon_check_handle,
+                           mon_check_ring, category[id].name(), mon_check_keep ? "kept" : "discarded"));
+        if (record.exists(id)) begin
+            if (req_done_link !== record[id][51:50])
+                fail($sformatf("credit returned to link %0d, request came from link %0d", req_done_link,
+                               record[id][51:50]));
+            outcome[category[id]][mon_check_keep]++;
+        end
+        answered.delete(id);
+        in_flight--;
+        if (mon_check_keep)
+            tx_expect[mon_check_link].push_back(mon_check_payload);
+    endtask
+
+    task automatic watch_updates();
         for (int k = 0; k < 4; k++) begin
             if (tx_upd_valid[k] && tx_upd_ready[k]) begin
-                if (link_expect[k].size() == 0)
+                if (link_expect[0][k].size() == 0)
                     fail($sformatf("link %0d sent an update that was never routed there", k));
-                else if (tx_upd_payload[36*k +: 36] !== link_expect[k].pop_front())
+                else if (tx_upd_payload[36*k +: 36] !== link_expect[0][k].pop_front()[35:0])
                     fail($sformatf("link %0d update out of order", k));
+                else if (start_cycle.exists(tx_upd_payload[36*k + 12 +: 24]) &&
+                         cycle - start_cycle[tx_upd_payload[36*k + 12 +: 24]] < update_fastest)
+                    update_fastest = cycle - start_cycle[tx_upd_payload[36*k + 12 +: 24]];
             end
-            if (tx_req_valid[k] && tx_req_ready[k]) begin
-                if (link_expect[4 + k].size() == 0)
-                    fail($sformatf("link %0d sent a request that was never routed there", k));
-                else if (tx_req_payload[36*k +: 36] !== link_expect[4 + k].pop_front())
-                    fail($sformatf("link %0d request out of order", k));
-            end
+            if (tx_upd_valid[k] && link_history.exists(cycle - 1) && !link_history[cycle - 1][k])
+                fail($sformatf("link %0d offered an update while not live", k));
         end
     endtask
 
     always @(posedge clk) begin
         link_history[cycle] = link_up;
-        watch_routes();
-        watch_links();
-        drive();
+        if (!rst) begin
+            watch_routes();
+            watch_moves();
+            watch_checks();
+            watch_updates();
+        end
+        drive_updates();
+        drive_requests();
+        drive_managers();
+        drive_transmit();
         cycle <= cycle + 1;
     end
 
@@ -155,8 +457,11 @@ module scheduler_tb;
     function automatic bit idle();
         if (offer[0].size() + offer[1].size() + accepted[0].size() + accepted[1].size() != 0)
             return 1'b0;
-        for (int q = 0; q < 8; q++)
-            if (link_expect[q].size() != 0)
+        if (plan.size() + pulsed.size() != 0 || in_flight != 0)
+            return 1'b0;
+        for (int k = 0; k < 4; k++)
+            if (link_expect[0][k].size() + link_expect[1][k].size() + move_pending[0][k].size() +
+                move_pending[1][k].size() + tx_expect[k].size() != 0)
                 return 1'b0;
         return 1'b1;
     endfunction
@@ -168,14 +473,17 @@ module scheduler_tb;
             waited++;
         end
         if (waited >= limit)
-            fail("items still queued at the end of the drain");
+            fail($sformatf("items still queued at the end of the drain: %0d to pulse, %0d pulsed, %0d in flight",
+                           plan.size(), pulsed.size(), in_flight));
     endtask
 
     task automatic burst(int count, bit with_requests);
         for (int n = 0; n < count; n++) begin
-            add_item(1, $urandom_range(1023), $urandom_range(24'hFFFFFF), $urandom_range(3));
-            if (with_requests)
-                add_item(2, $urandom_range(1023), $urandom_range(24'hFFFFFF), $urandom_range(3));
+            add_update(0, $urandom_range(1023), $urandom_range(3));
+            if (with_requests) begin
+                add_update(1, $urandom_range(1023), $urandom_range(3));
+                add_request($urandom_range(1023), $urandom_range(3), random_category());
+            end
         end
     endtask
 
@@ -186,7 +494,7 @@ module scheduler_tb;
             set_links(patterns[p]);
             repeat (4) @(posedge clk);
             burst(60, 1'b1);
-            drain(2000);
+            drain(4000);
         end
     endtask
 
@@ -199,34 +507,144 @@ module scheduler_tb;
         if (routed[0] + routed[1] + routed[2] + routed[3] != routed_before)
             fail("routed with no link up");
         set_links(4'b0100);
-        drain(2000);
-        if (routed[2] < 20)
+        drain(4000);
+        if (routed[2] < 30)
             fail("waiting items did not leave on link 2 once it came up");
+    endtask
+
+    // Five sources pulse in one cycle, six cycles running, 30 requests in all.
+    task automatic merge_five();
+        int routed_before = routed[0] + routed[1] + routed[2] + routed[3];
+        set_links(4'b1111);
+        repeat (4) @(posedge clk);
+        for (int n = 0; n < 30; n++)
+            add_request($urandom_range(1023), $urandom_range(3), KEEP);
+        for (int n = 0; n < 6; n++) begin
+            @(negedge clk);
+            all_sources_now = 1'b1;
+            @(posedge clk);
+        end
+        drain(4000);
+        if (routed[0] + routed[1] + routed[2] + routed[3] - routed_before != 30)
+            fail("five simultaneous pulses were not all routed");
+
+        // All 32 requests in flight from one source, held while no link is live.
+        set_links(4'b0000);
+        only_source = 3;
+        for (int n = 0; n < 32; n++)
+            add_request($urandom_range(1023), $urandom_range(3), KEEP);
+        repeat (100) @(posedge clk);
+        if (in_flight != 32)
+            fail($sformatf("%0d requests in flight from one source, 32 intended", in_flight));
+        only_source = -1;
+        set_links(4'b1111);
+        drain(4000);
+    endtask
+
+    task automatic check_rule();
+        int start [5][2] = outcome;
+        set_links(4'b1111);
+        keep_percent = 20;
+        for (int n = 0; n < 400; n++)
+            add_request($urandom_range(1023), $urandom_range(3), random_category());
+        drain(20000);
+        keep_percent = 100;
+        for (int c = 0; c < 5; c++) begin
+            int seen = outcome[c][0] + outcome[c][1] - start[c][0] - start[c][1];
+            category_t kind = category_t'(c);
+            if (seen < 20)
+                fail($sformatf("only %0d checks of category %s", seen, kind.name()));
+        end
+    endtask
+
+    task automatic two_limit();
+        int limit_before = at_limit;
+        set_links(4'b1111);
+        pop_percent = 3;
+        for (int n = 0; n < 200; n++)
+            add_request($urandom_range(1023), $urandom_range(3), KEEP);
+        drain(40000);
+        pop_percent = 30;
+        if (at_limit - limit_before < 100)
+            fail("the transmit request queues never held two requests");
+    endtask
+
+    // Link 1 holds updates and requests, its first request waiting in the check, then it stops
+    // being live. Its queues must move to link 2, or to link 3 while link 2 is down too, except
+    // the request in the check, which moves only if the check keeps it.
+    task automatic move_off(logic [3:0] after, category_t first);
+        int moved_before = moved;
+        set_links(4'b1111);
+        repeat (4) @(posedge clk);
+        hold_link[1] = 1'b1;
+        check_ready_percent = 0;
+        for (int n = 0; n < 12; n++) begin
+            add_update(0, n, 1);
+            add_request(n, 1, n == 0 ? first : random_category());
+        end
+        repeat (200) @(posedge clk);
+        set_links(after);
+        repeat (100) @(posedge clk);
+        check_ready_percent = 80;
+        repeat (300) @(posedge clk);
+        if (moved - moved_before < 7)
+            fail($sformatf("only %0d items moved off link 1", moved - moved_before));
+        hold_link[1] = 1'b0;
+        drain(8000);
+        set_links(4'b1111);
     endtask
 
     task automatic toggling();
         ready_percent = 60;
+        keep_percent = 60;
         burst(1500, 1'b1);
-        while (!idle() && cycle < 200000) begin
+        while (!idle() && cycle < 400000) begin
             set_links(4'($urandom_range(15)));
             repeat ($urandom_range(30)) @(posedge clk);
         end
         set_links(4'b1111);
-        drain(5000);
+        drain(10000);
+        ready_percent = 100;
+        keep_percent = 100;
     endtask
 
+    string name;
+
     initial begin
+        if (!$value$plusargs("case=%s", name))
+            name = "all";
         repeat (4) @(posedge clk);
         @(negedge clk);
         rst = 1'b0;
         @(posedge clk);
-        if (upd_ready !== 1'b0 || req_ready !== 1'b0)
+        if (upd_ready !== 1'b0 || ref_ready !== 1'b0)
             fail("ready high in the first cycle after reset");
-        fixed_patterns();
-        none_up();
-        toggling();
-        $display("%s scheduler: routed %0d %0d %0d %0d per link, %0d away from the preferred link, %0d errors",
-                 errors == 0 ? "PASS" : "FAIL", routed[0], routed[1], routed[2], routed[3], detours, errors);
+        if (name == "all" || name == "patterns") begin
+            fixed_patterns();
+            none_up();
+        end
+        if (name == "all" || name == "merge")
+            merge_five();
+        if (name == "all" || name == "check")
+            check_rule();
+        if (name == "all" || name == "limit")
+            two_limit();
+        if (name == "all" || name == "move") begin
+            move_off(4'b1101, DEAD);
+            move_off(4'b1001, KEEP);
+        end
+        if (name == "all" || name == "toggling")
+            toggling();
+        $display("INFO checks kept/discarded: keep %0d/%0d dead %0d/%0d plain %0d/%0d other conn %0d/%0d other slot %0d/%0d",
+                 outcome[KEEP][1], outcome[KEEP][0], outcome[DEAD][1], outcome[DEAD][0],
+                 outcome[PLAIN][1], outcome[PLAIN][0], outcome[OTHER_CONN][1], outcome[OTHER_CONN][0],
+                 outcome[OTHER_SLOT][1], outcome[OTHER_SLOT][0]);
+        $display("INFO %0d moved, %0d cycles with two checked requests queued on a link", moved, at_limit);
+        $display("INFO fastest update %0d cycles from input to transmit queue write, fastest request %0d cycles from pulse",
+                 update_fastest, request_fastest);
+        $display("%s scheduler %s latency %0d: routed %0d %0d %0d %0d per link, %0d requests away from their link, %0d errors",
+                 errors == 0 ? "PASS" : "FAIL", name, LATENCY, routed[0], routed[1], routed[2], routed[3],
+                 detours, errors);
         if (errors != 0)
             $fatal(1, "scheduler failed");
         $finish;

@@ -1,81 +1,114 @@
 # Scheduler, out of context at 107 MHz
 
-The scheduler meets 107 MHz alone on the LFE5U-85F, speed grade 8, with 154.8 MHz on seed 1. The unit is
-`rtl/scheduler.v` with the queues of `rtl/steer_fifo.v`. It takes window updates and retransmit requests
-through two-entry input queues and routes at most one item per cycle, updates first, on registered link
-status and registered room flags. The route is held for one cycle in a route register, which writes a
-five-entry update queue or a five-entry request queue of the chosen transmit link. The run was made from the
-repository root with yosys 0.69 (`synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--out-of-context
---placer static --seed 1`, no allow-fail option):
-
-Runs 1 and 2 are the RTL of commit 4f4de3e, run 3 that of 853e41b, unchanged since.
+The scheduler with the request path meets 107 MHz alone on the LFE5U-85F, speed grade 8, with 116.1 MHz
+on seed 1. The unit is `rtl/scheduler.v` with the queues of `rtl/steer_fifo.v`, as changed on top of
+136815d and not yet committed. It now merges five request pulse sources, keeps a refresh input beside
+the scan updates, moves the queues of a link that stops being live, and checks each request against its
+timeout manager before the transmit link takes it. The run was made from the repository root with yosys
+0.69 (`synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--out-of-context --placer static --seed 1`, no
+allow-fail option):
 
 ```
-flow/ooc.sh scheduler build/closure/scheduler 107 rtl/scheduler.v rtl/steer_fifo.v
+flow/ooc.sh scheduler <build>/ooc/scheduler 107 rtl/scheduler.v rtl/steer_fifo.v
 ```
 
 ```
-clk: 154.8 MHz against 107.0 MHz, met
-TRELLIS_COMB: 1150 of 83640
-TRELLIS_FF: 639 of 83640
+clk: 116.1 MHz against 107.0 MHz, met
+TRELLIS_COMB: 3973 of 83640
+TRELLIS_FF: 2045 of 83640
 DP16KD: 0 of 208
-TRELLIS_RAMW: 72 of 10455
+TRELLIS_RAMW: 222 of 10455
 ```
 
-## Runs
+## Before and after
 
-| run | change | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
-|---|---|---|---|---|---|
-| 1 | first version | 134.6 | 1,092 | 599 | 72 |
-| 2 | queue head cleared while empty | 135.9 | 1,114 | 599 | 72 |
-| 3 | route register, room counted per link queue | 154.8 | 1,150 | 639 | 72 |
+| | 136815d | request path |
+|---|---|---|
+| Fmax (MHz) | 154.8 | 116.1 |
+| LUT4 (synthesis) | 716 | 2,539 |
+| TRELLIS_COMB (placed) | 1,150 | 3,973 |
+| TRELLIS_FF | 639 | 2,045 |
+| TRELLIS_DPR16X4 | 72 | 222 |
+| DP16KD | 0 | 0 |
 
-Every run met the target. The second run only picks up the queue changes made for steering, which shares the
-queue module.
+The 136815d figures were rerun from a copy of that RTL with the same script and match the e4f8b33 rerun.
 
-Run 3 answers the full design, where the same path crossed the die. There the link queues are placed next to
-their transmit links on the left and right edges, and the decision, which used each queue's own ready flag,
-wrote the far queue's LUT RAM in the same cycle (8 LUT levels, up to 10.7 ns of routing). The decision now
-reads a room flag per link queue that the scheduler keeps from the queue's writes and pops. The flag asks for
-two free entries, because the route register may hold a write that the count has not yet seen, and the queues
-grew from four to five entries so that four can still be filled. Routes reach a transmit link one cycle later
-than before. The route monitor keeps its timing.
+## Closure history
+
+| run | change | Fmax (MHz) | LUT4 |
+|---|---|---|---|
+| 1 | first version: one 32-entry merge queue over eight LUT RAM banks, seven candidates in the route decision | 102.8 | 3,687 |
+| 2 | moved items, refreshes and requests pass through two side queues, so the decision chooses among three heads | 125.0 | 3,979 |
+| 3 | one 32-entry LUT RAM FIFO per source instead of the banked queue | 80.5 | 2,472 |
+| 4 | round robin over the sources in 4-bit arithmetic | 100.8 | 2,528 |
+| 5 | FIFO pointers with registered successors and a registered queued flag | 107.3 | 2,425 |
+| 6 | pointer successors advanced from themselves, not from the next pointer | 116.1 | 2,539 |
+
+Runs 3 to 6 also include a change to `rtl/steer_fifo.v` made for steering between runs 2 and 3 (the
+store is written on every push), so runs 2 and 3 differ in more than the merge.
+
+Run 1 missed on the route decision. With seven candidates (scan update, four move registers, refresh,
+merged request), each with its own target link and room flag, the path ran from the registered link
+status through the target choice, the room flags and the priority chain into the route payload register,
+ten LUT levels and 7.5 ns of routing. We moved every candidate other than the scan update into two
+two-entry side queues, one for updates (moved updates and refreshes) and one for requests (moved and new
+requests). The decision again chooses among registered heads, so scan updates keep their old path and
+the other items take one more cycle.
+
+Run 2 met, but synthesis placed 3,979 LUT4 against the estimate of 2,200. An experiment that tied the
+banked queue's write data to one source removed 1,557 of them: the five-way write multiplexer in front of
+each of the eight banks cost more than the rest of the queue. The merge now writes one 32-entry FIFO per
+source without any multiplexer. Each FIFO has 32 entries because the rewind credits allow all 32
+requests in flight to come from one source. The heads are read round robin into one register.
+
+Runs 3 to 5 closed the new round robin. In run 3 the index (turn + offset) mod 5 was built in 32-bit
+arithmetic on carry chains. In run 4 the path ran from each FIFO's count through its zero test, the round
+robin and the pop back into the count's adder. Runs 5 and 6 keep the write and read pointers with their
+successors in registers and register the queued flag, so the pop only selects between prepared values.
 
 ## Worst path
 
-The worst path is 6.46 ns in seven LUT levels and stays inside the decision. It starts at the registered link
-status, chooses the target link of the update at the head, reads that link's room flag, blocks the request
-when the update routes, and ends at the enable of the request input queue's store.
+The worst path is 8.61 ns in eight LUT levels, inside the merge round robin. It starts at the register of
+the source served last, chooses the next source with a request, pops its FIFO and ends at that FIFO's
+queued flag.
 
 ```
-clk-to-q 0.40 link_live_TRELLIS_FF_Q_1
-routing  0.65 link_live[1]
-routing  0.85 link[1].upd_space_LUT4_B_D[3]
-routing  0.59 req_route_LUT4_Z_D[0]
-routing  0.71 u_req_in.to_store
+clk-to-q 0.40 merge_turn_TRELLIS_FF_Q
+routing  1.16 merge_refill_LUT4_Z_D_LUT4_Z_1_C_LUT4_Z_D[0]
+routing  1.12 merge_pick[2]
+routing  0.64 source[0].read_next[2]
+setup    0.00 source[0].queued_TRELLIS_FF_Q.DI
+2.19 ns logic, 6.41 ns routing
 ```
 
-No path from the decision ends in a link queue. The queue writes start at the route register.
+No path from the decision ends in a link queue, and the queue writes still start at the route register.
+The check issue register drives `chk_valid` and `chk_handle` directly, and the answer from a manager goes
+through the keep comparison into the verdict register.
 
 ## Utilization
 
 | cell | count |
 |---|---|
-| LUT4 | 716 |
-| TRELLIS_DPR16X4 | 72 |
-| TRELLIS_FF | 639 |
+| LUT4 | 2,539 |
+| TRELLIS_DPR16X4 | 222 |
+| TRELLIS_FF | 2,045 |
+| CCU2C | 45 |
 | DP16KD | 0 |
 
-The eight link queues hold their four entries behind the head in LUT RAM (9 DPR16X4 each).
+The LUT RAM holds the five source FIFOs (26 DPR16X4 each for 32 x 52 bits), the four update link queues
+(9 each) and the four request link queues (14 each, 54 bits with ring, handle and origin link). The unit
+stays above the specification's estimate of 2,200 LUTs by about 340.
 
 ## Not covered by this run
 
 - Only seed 1 was run. The nextpnr log lists no hold violation, which the script checks.
-- The request inputs are tied off at the top level, so the request path of this run will be trimmed there.
-  Out of context it is kept because its ports are live.
-
-## Rerun at e4f8b33
-
-The unit was run again on the RTL of commit e4f8b33 with `flow/ooc.sh`, which now takes either one
-target or a list of clock targets and never uses an allow-fail option. It gives the same 154.8 MHz and
-the same utilization. Placement picture: `ooc-scheduler.png`.
+- Out of context every unit sits together. The run does not show the routes between the centre and the
+  link queues at the die edges: the check issue reads the head of every link's request queue, and a
+  link's request queue is popped by the registered verdict. Both start at registers, but the first has
+  a four-way multiplexer on the far side, and only a full place and route can show its routing.
+- `tx_upd_valid[k]` is now the queue head gated by the registered link status, so the central status
+  register reaches each transmit update queue's write enable through one LUT. A copy of the register
+  beside each link would remove that route, but synthesis merges identical registers (a `keep`
+  attribute did not prevent it), so it was not kept.
+- The SYNTHESIS-guarded assertions (merge overflow, missing or unexpected check answers) are not part of
+  the netlist.

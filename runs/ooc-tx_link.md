@@ -67,3 +67,32 @@ clock targets, no allow-fail option):
 | core_clk | 107 MHz | 247.2 MHz | 249.8 MHz |
 
 TRELLIS_COMB 387, TRELLIS_FF 473, 18 TRELLIS_RAMW, no DP16KD. Placement picture: `ooc-tx_link.png`.
+
+## Request discard and request level
+
+The transmit link now drops queued requests while `peer_xoff` or `send_training` is high as seen in
+tx_clk, one per cycle, and reports each drop on `mon_req_discard`. It also counts the requests it takes
+(sent or dropped) in a Gray-coded counter, synchronizes that into core_clk and offers `req_level`, the
+requests written and not yet seen taken, to the scheduler's two-request rule. The queue's own read pointer
+would not do, because it runs up to two entries ahead of the takes through the FIFO's output stages. The
+run is the RTL as changed on top of 136815d, not yet committed, with the same command as above.
+
+| | 136815d | discard and level |
+|---|---|---|
+| tx_clk (target 167 MHz) | 221.7 MHz | 207.3 MHz |
+| core_clk (target 107 MHz) | 249.8 MHz | 238.0 MHz |
+| LUT4 (synthesis) | 225 | 239 |
+| CCU2C | 16 | 25 |
+| TRELLIS_FF | 473 | 539 |
+| TRELLIS_COMB (placed) | 387 | 431 |
+| TRELLIS_DPR16X4 | 18 | 18 |
+| Max delay core_clk to tx_clk, tx_clk to core_clk | 0.96, 0.95 ns | 1.14, 1.01 ns |
+
+The 136815d column was rerun from a copy of that RTL and matches the e4f8b33 rerun. Both clocks meet
+without a change for timing. The tx_clk worst path is still the synchronized training level into a
+queue's read enable (4.82 ns, five LUT levels), which now also feeds the drop. The core_clk worst path is
+the new level, from the write side's reset through the write count's adder and the subtraction into
+`req_level` (4.20 ns).
+
+The level adds five synchronizer bits per link, 28 data crossings per transmit link instead of 23. The
+routed crossing check of the full design was not run for this change.

@@ -9,6 +9,12 @@ module window_scan (
     input  wire          alloc_valid,
     input  wire [4:0]    alloc_line,
     input  wire [9:0]    alloc_conn,
+    input  wire [23:0]   alloc_edge,
+    input  wire          alloc_pending,
+
+    input  wire          evict_valid,
+    input  wire [4:0]    evict_line,
+    output reg           evict_done,
 
     input  wire [3:0]    ack_valid,
     input  wire [19:0]   ack_line,
@@ -116,6 +122,30 @@ module window_scan (
 
     integer line;
 
+    // EVICTION
+    // A line asked to leave stays valid until it has no pending ACK and no sweep in flight, so every
+    // commit of the old connection has reached the edge. It then turns invalid and evict_done pulses.
+    // A line without pending cannot be picked in the same cycle, so the pick is not consulted.
+    reg       evict_wait;
+    reg [4:0] evict_target;
+    wire      evict_fire = evict_wait && !line_pending[evict_target] && !line_busy[evict_target]
+                           && !ack_hit[evict_target];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            evict_wait <= 1'b0;
+            evict_done <= 1'b0;
+        end else begin
+            evict_done <= evict_fire;
+            if (evict_valid)
+                evict_wait <= 1'b1;
+            else if (evict_fire)
+                evict_wait <= 1'b0;
+        end
+        if (evict_valid)
+            evict_target <= evict_line;
+    end
+
     // The first read of a sweep clears pending. An ACK committed on that same edge is covered by the
     // read, because the bank merges its own write on the read edge.
     always @(posedge clk) begin
@@ -126,11 +156,13 @@ module window_scan (
                 line_busy[line]    <= 1'b0;
             end else if (alloc_valid && alloc_line == line[4:0]) begin
                 line_valid[line]          <= 1'b1;
-                line_pending[line]        <= 1'b0;
+                line_pending[line]        <= alloc_pending;
                 line_busy[line]           <= 1'b0;
                 line_conn[10*line +: 10]  <= alloc_conn;
-                line_edge[24*line +: 24]  <= 24'd0;
+                line_edge[24*line +: 24]  <= alloc_edge;
             end else begin
+                if (evict_fire && evict_target == line[4:0])
+                    line_valid[line] <= 1'b0;
                 line_pending[line] <= (line_pending[line] | ack_hit[line])
                                       & ~(t0_valid && t0_mode == MODE_FIRST && t0_line == line[4:0]);
                 line_busy[line]    <= (line_busy[line] | (pick_fire && grant[line]))

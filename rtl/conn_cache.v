@@ -1,0 +1,2047 @@
+// Core side of the connection cache: connection contexts, evict and fill, miss-buffer drain and SRAM path.
+
+`include "tracker_defs.vh"
+
+module conn_cache (
+    input  wire          clk,
+    input  wire          rst,
+    output reg           ready,
+
+    input  wire          tick,
+    input  wire          age_tick,
+    input  wire [7:0]    trail_timeout,
+    input  wire [7:0]    edge_refresh,
+    input  wire [7:0]    park_age,
+    input  wire [7:0]    evict_idle,
+    input  wire          timeouts_enable,
+
+    // steering
+    input  wire          alloc_valid,
+    input  wire [4:0]    alloc_line,
+    input  wire [9:0]    alloc_conn,
+    input  wire [3:0]    take_valid,
+    input  wire [7:0]    take_outcome,
+    input  wire [19:0]   take_line,
+    input  wire [23:0]   line_busy,
+    output reg           map_remove_valid,
+    output reg  [4:0]    map_remove_line,
+    output reg           map_insert_valid,
+    output reg  [4:0]    map_insert_line,
+    output reg  [9:0]    map_insert_conn,
+    output reg  [23:0]   map_insert_edge,
+    input  wire          mb_valid,
+    input  wire [83:0]   mb_op,
+    output wire          mb_ready,
+    input  wire          drw_valid,
+    input  wire [83:0]   drw_op,
+    output wire          drw_ready,
+    output reg  [9:0]    mb_done_index,
+    output reg           park_xoff,
+
+    // window scan
+    input  wire          edge_valid,
+    input  wire [4:0]    edge_line,
+    input  wire [23:0]   edge_psn,
+    input  wire          upd_valid,
+    input  wire          upd_ready,
+    input  wire [9:0]    upd_conn,
+    input  wire [1:0]    upd_link,
+    output wire          scan_alloc_valid,
+    output wire [4:0]    scan_alloc_line,
+    output wire [9:0]    scan_alloc_conn,
+    output wire [23:0]   scan_alloc_edge,
+    output wire          scan_alloc_pending,
+    output reg           scan_evict_valid,
+    output reg  [4:0]    scan_evict_line,
+    input  wire          scan_evict_done,
+
+    // banks
+    input  wire [3:0]    mon_valid,
+    input  wire [335:0]  mon_op,
+    input  wire [15:0]   mon_decision,
+    input  wire [7:0]    mon_ecc,
+    output wire [3:0]    aux_valid,
+    output wire [335:0]  aux_op,
+    input  wire [3:0]    aux_ready,
+    input  wire [3:0]    ret_valid,
+    input  wire [19:0]   ret_line,
+    input  wire [43:0]   ret_psn,
+    input  wire [115:0]  ret_data,
+    input  wire [3:0]    ret_bad,
+
+    // rewind arbiter
+    input  wire [9:0]    ctx_rd_conn,
+    output reg  [23:0]   ctx_rd_edge,
+    output reg           bs_valid,
+    output reg  [83:0]   bs_op,
+    input  wire          bs_ready,
+    input  wire [3:0]    replay_ok,
+    output reg           replay_take_valid,
+    output reg  [1:0]    replay_take_link,
+
+    // scheduler
+    output wire          ref_valid,
+    output wire [9:0]    ref_conn,
+    output wire [23:0]   ref_psn,
+    output wire [1:0]    ref_link,
+    input  wire          ref_ready,
+    input  wire [3:0]    link_live,
+    input  wire [3:0]    link_dead,
+
+    // SRAM path, like a bank
+    output reg           rel_valid,
+    output reg  [1:0]    rel_ring,
+    output reg  [13:0]   rel_handle,
+    output reg           orphan_valid,
+    output reg  [1:0]    orphan_ring,
+    output reg  [13:0]   orphan_handle,
+    output reg           req_valid,
+    output reg  [9:0]    req_conn,
+    output reg  [23:0]   req_psn,
+    output reg  [1:0]    req_ring,
+    output reg  [13:0]   req_handle,
+    output reg  [1:0]    req_link,
+
+    // SRAM controller
+    output reg           cmd_valid,
+    output reg           cmd_write,
+    output reg  [20:0]   cmd_addr,
+    output reg  [35:0]   cmd_data,
+    output reg  [3:0]    cmd_tag,
+    output reg           cmd2_valid,
+    output reg           cmd2_write,
+    output reg  [20:0]   cmd2_addr,
+    output reg  [35:0]   cmd2_data,
+    output reg  [3:0]    cmd2_tag,
+    input  wire          cmd_ready,
+    input  wire          rd_valid,
+    input  wire [35:0]   rd_data,
+    input  wire [3:0]    rd_tag,
+
+    // counters
+    output reg  [31:0]   cnt_fill_corrected,
+    output reg  [31:0]   cnt_fill_uncorrectable,
+    output reg  [31:0]   cnt_evict_corrected,
+    output reg  [31:0]   cnt_evict_uncorrectable,
+    output reg  [31:0]   cnt_rmw_corrected,
+    output reg  [31:0]   cnt_rmw_uncorrectable,
+    output reg  [31:0]   cnt_evictions,
+    output reg  [31:0]   cnt_behind,
+    output reg  [31:0]   cnt_beyond,
+
+    // monitors
+    output reg           mon_sp_valid,
+    output reg  [83:0]   mon_sp_op,
+    output reg  [3:0]    mon_sp_decision,
+    output reg  [28:0]   mon_sp_old,
+    output reg  [28:0]   mon_sp_new,
+    output reg  [1:0]    mon_sp_ecc,
+    output reg  [1:0]    mon_sp_window,
+    output wire          mon_replay,
+    output reg           mon_evict_start,
+    output reg           mon_evict_end,
+    output reg  [4:0]    mon_evict_line,
+    output reg  [9:0]    mon_evict_old,
+    output reg  [9:0]    mon_evict_new,
+    output reg           mon_demand,
+    output reg  [9:0]    mon_demand_conn,
+    output reg           mon_zero,
+    output reg  [9:0]    mon_zero_conn
+);
+
+    localparam LINES = `LINES;
+
+    // Signals used ahead of the section that drives them.
+    reg         seq_rd_new;                // sequencer reads the incoming connection
+    reg  [6:0]  fill_credit;               // words between read and aux load
+    reg  [4:0]  evict_credit_even;         // fills between aux load and write-back, per slot parity
+    reg  [4:0]  evict_credit_odd;
+    wire        ref_seq_take;
+    wire        insert_fire;
+    wire        remove_fire;
+    wire        drain_holds;
+    wire        drain_take;
+    wire        take_direct;
+    wire [9:0]  take_conn;
+    reg         demand_ready;              // demand head valid and its map lookup current
+
+    // (a - b) mod 2^24 in [1, 2^23): a is later than b
+    function later;
+        input [23:0] a;
+        input [23:0] b;
+        reg   [23:0] d;
+        begin
+            d     = a - b;
+            later = d != 24'd0 && !d[23];
+        end
+    endfunction
+
+    // the link the scheduler picks for a preferred link
+    function [1:0] routed;
+        input [1:0] pref;
+        input [3:0] live;
+        begin
+            if (live[pref])
+                routed = pref;
+            else if (live[pref + 2'd1])
+                routed = pref + 2'd1;
+            else if (live[pref + 2'd2])
+                routed = pref + 2'd2;
+            else if (live[pref + 2'd3])
+                routed = pref + 2'd3;
+            else
+                routed = pref;
+        end
+    endfunction
+
+    function [4:0] encode24;
+        input [23:0] onehot;
+        integer i;
+        begin
+            encode24 = 5'd0;
+            for (i = 0; i < 24; i = i + 1)
+                encode24 = encode24 | ({5{onehot[i]}} & i[4:0]);
+        end
+    endfunction
+
+    // CLEAR AFTER RESET
+    // Every context RAM is written with its reset value, one connection per cycle.
+    reg  [10:0] clear_count;
+    wire        clearing = ~clear_count[10];
+    reg         clear_done;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            clear_count <= 11'd0;
+            clear_done  <= 1'b0;
+            ready       <= 1'b0;
+        end else begin
+            if (clearing)
+                clear_count <= clear_count + 11'd1;
+            clear_done <= ~clearing;
+            ready      <= clear_done;
+        end
+    end
+
+    // TICK COUNTERS
+    reg [11:0] tick_now;
+    reg [11:0] age_now;
+
+    always @(posedge clk)
+        if (rst) begin
+            tick_now <= 12'd0;
+            age_now  <= 12'd0;
+        end else begin
+            tick_now <= tick_now + {11'd0, tick};
+            age_now  <= age_now + {11'd0, age_tick};
+        end
+
+    // ============================================================================================
+    // LINE MAP
+    // ============================================================================================
+    reg [LINES-1:0]    line_valid;         // connection cached on the line
+    reg [10*LINES-1:0] line_conn;
+    reg [8*LINES-1:0]  line_idle;          // ticks since the last event, saturating
+
+    // Sequencer outputs used by the map, declared ahead.
+    reg [4:0]  seq_line;
+    reg [9:0]  seq_old;                    // connection leaving the line
+    reg [9:0]  seq_new;                    // connection filled in
+    reg [23:0] seq_new_edge;
+    reg [23:0] seq_new_high;
+    reg        seq_block;                  // eviction or fill in progress
+    reg        seq_block_held;             // one cycle longer, so the drain's map lookup catches up
+
+    // LRU TOUCHES
+    reg [LINES-1:0] touched;
+    reg [LINES-1:0] replay_touch;
+    integer lane;
+
+    always @* begin
+        touched = replay_touch;
+        for (lane = 0; lane < 4; lane = lane + 1)
+            if (take_valid[lane] && take_outcome[2*lane +: 2] == 2'd0)
+                touched = touched | (24'd1 << take_line[5*lane +: 5]);
+    end
+
+    // HIGHEST PSN SENT FROM THE BANK COMMITS
+    // Each bank's commits keep their own per-line highest in LUT RAM: read in one cycle, compared in
+    // the next and written in the third. The compare takes the pending write and the write just
+    // made when they hit its line, because its read could not see them.
+    // The line's highest is the latest of the four, which only the walker and the eviction need.
+    // An allocation or a fill sets all four copies.
+    reg  [3:0]  evict_corrected;
+    reg  [4:0]  high_read_line;            // second read port: walker or sequencer
+    wire [95:0] high_read;                 // bank b in [24b+23:24b]
+    wire        high_set;
+    wire [4:0]  high_set_line;
+    wire [23:0] high_set_value;
+    integer sb, ll, ml, ab, rb, wb, et;
+
+    genvar gb;
+    generate
+        for (gb = 0; gb < 4; gb = gb + 1) begin : g_high
+            reg        sent_valid;
+            reg [4:0]  sent_line;
+            reg [23:0] sent_psn;
+            reg        check_valid;
+            reg [4:0]  check_line;
+            reg [23:0] check_psn;
+            reg [23:0] check_current;
+            reg        write_valid;
+            reg [4:0]  write_line;
+            reg [23:0] write_psn;
+            reg        done_valid;
+            reg [4:0]  done_line;
+            reg [23:0] done_psn;
+            reg [23:0] high_mem [0:LINES-1];
+
+            wire [23:0] current = write_valid && write_line == check_line ? write_psn
+                                : done_valid && done_line == check_line   ? done_psn
+                                :                                           check_current;
+
+            always @(posedge clk) begin
+                sent_valid    <= ~rst && mon_valid[gb] && mon_decision[4*gb +: 4] <= `DEC_STALE_SEND
+                                 && (mon_op[84*gb +: 3] == `OPC_SEND || mon_op[84*gb +: 3] == `OPC_RESEND);
+                sent_line     <= mon_op[84*gb + 3 +: 5];
+                sent_psn      <= mon_op[84*gb + 8 +: 24];
+                check_valid   <= ~rst & sent_valid;
+                check_line    <= sent_line;
+                check_psn     <= sent_psn;
+                check_current <= high_mem[sent_line];
+                write_valid   <= ~rst && check_valid && later(check_psn, current);
+                write_line    <= check_line;
+                write_psn     <= check_psn;
+                done_valid    <= ~rst & write_valid & ~high_set;
+                done_line     <= write_line;
+                done_psn      <= write_psn;
+                if (high_set)
+                    high_mem[high_set_line] <= high_set_value;
+                else if (write_valid)
+                    high_mem[write_line] <= write_psn;
+            end
+
+            assign high_read[24*gb +: 24] = high_mem[high_read_line];
+        end
+    endgenerate
+
+    always @(posedge clk)
+        for (sb = 0; sb < 4; sb = sb + 1)
+            evict_corrected[sb] <= ~rst && mon_valid[sb] && mon_decision[4*sb +: 4] == `DEC_FILLED
+                                   && mon_ecc[2*sb +: 2] == 2'd1;
+
+    assign high_set       = alloc_valid | insert_fire;
+    assign high_set_line  = alloc_valid ? alloc_line : seq_line;
+    assign high_set_value = alloc_valid ? 24'hffffff : seq_new_high;
+
+    // LINE STATE
+    always @(posedge clk) begin
+        for (ll = 0; ll < LINES; ll = ll + 1) begin
+            if (rst) begin
+                line_valid[ll]        <= 1'b0;
+                line_idle[8*ll +: 8]  <= 8'd0;
+            end else if (alloc_valid && alloc_line == ll[4:0]) begin
+                line_valid[ll]          <= 1'b1;
+                line_conn[10*ll +: 10]  <= alloc_conn;
+                line_idle[8*ll +: 8]    <= 8'd0;
+            end else if (insert_fire && seq_line == ll[4:0]) begin
+                line_valid[ll]          <= 1'b1;
+                line_conn[10*ll +: 10]  <= seq_new;
+                line_idle[8*ll +: 8]    <= 8'd0;
+            end else begin
+                if (remove_fire && seq_line == ll[4:0])
+                    line_valid[ll] <= 1'b0;
+                if (touched[ll])
+                    line_idle[8*ll +: 8] <= 8'd0;
+                else if (tick && line_idle[8*ll +: 8] != 8'hff)
+                    line_idle[8*ll +: 8] <= line_idle[8*ll +: 8] + 8'd1;
+            end
+        end
+    end
+
+    // MAP LOOKUPS (registered), for the drain head, the walker and the demand head
+    reg  [9:0]  drain_conn;
+    reg  [9:0]  walk_conn;
+    reg  [9:0]  demand_conn;
+    reg  [LINES-1:0] drain_match;
+    reg  [LINES-1:0] walk_match;
+    reg  [LINES-1:0] demand_match;
+
+    always @(posedge clk)
+        for (ml = 0; ml < LINES; ml = ml + 1) begin
+            drain_match[ml]  <= line_valid[ml] && line_conn[10*ml +: 10] == drain_conn;
+            walk_match[ml]   <= line_valid[ml] && line_conn[10*ml +: 10] == walk_conn;
+            demand_match[ml] <= line_valid[ml] && line_conn[10*ml +: 10] == demand_conn;
+        end
+
+    wire       walk_cached   = |walk_match;
+    wire [4:0] walk_line     = encode24(walk_match);
+    wire       demand_cached = |demand_match;
+
+    // ============================================================================================
+    // CONTEXT RAMS
+    // ============================================================================================
+    // edge_mem {edge}, written by the scan's edge broadcast and at the end of an eviction
+    // high_mem {table_valid, highest sent}, written by the drain and at the end of an eviction
+    // upd_mem  {pass, parity, sent, link, tick} of the last update sent, written by the update
+    // handshake and the walker. An update handed over while no link is live is routed later by the
+    // scheduler to a link we cannot name, so it is stored as not sent and a link loss never resends
+    // it. An update handed over to a link whose loss is still being resent carries that loss's
+    // parity, so the pass leaves it alone but the link's next loss does not.
+    // walk_mem {edge[11:0], age tick}, the walker's own record of when the edge last moved
+    reg [23:0] edge_mem [0:1023];
+    reg [24:0] high_mem [0:1023];
+    reg [16:0] upd_mem  [0:1023];
+    reg [23:0] walk_mem [0:1023];
+
+    // Write requests, declared ahead.
+    reg        seq_edge_req;
+    reg [23:0] seq_edge_data;
+    reg        seq_high_req;
+    reg [24:0] seq_high_data;
+    reg        drain_high_req;
+    reg [9:0]  drain_high_conn;
+    reg [24:0] drain_high_data;
+    reg        walk_upd_req;
+    reg [16:0] walk_upd_data;
+    reg        walk_mem_we;
+    reg [23:0] walk_mem_data;
+
+    // links whose loss is being resent, and the parity of each link's losses
+    reg  [3:0]  dead_mask;
+    reg  [3:0]  dead_parity;
+
+    function [1:0] pass_tag;
+        input [1:0] link;
+        pass_tag = {dead_mask[link], dead_parity[link]};
+    endfunction
+
+    // EDGE BROADCAST AND UPDATE HANDSHAKE
+    reg        bc_valid;
+    reg [9:0]  bc_conn;
+    reg [23:0] bc_edge;
+    reg        uh_valid;
+    reg [9:0]  uh_conn;
+    reg [16:0] uh_data;
+
+    always @(posedge clk) begin
+        bc_valid <= ~rst & edge_valid;
+        bc_conn  <= line_conn[10*edge_line +: 10];
+        bc_edge  <= edge_psn;
+        uh_valid <= ~rst & upd_valid & upd_ready;
+        uh_conn  <= upd_conn;
+        uh_data  <= {pass_tag(routed(upd_link, link_live)), |link_live, routed(upd_link, link_live), tick_now};
+    end
+
+    // WRITE PORTS
+    wire        seq_edge_grant   = ~clearing & ~bc_valid & seq_edge_req;
+    wire        seq_high_grant   = ~clearing & ~drain_high_req & seq_high_req;
+    wire        walk_upd_grant   = ~clearing & ~uh_valid & walk_upd_req;
+
+    wire        edge_we   = clearing | bc_valid | seq_edge_req;
+    wire [9:0]  edge_wa   = clearing ? clear_count[9:0] : bc_valid ? bc_conn : seq_old;
+    wire [23:0] edge_wd   = clearing ? 24'd0 : bc_valid ? bc_edge : seq_edge_data;
+    // The drain writes first: its entries that read the context before the write take the value
+    // from drain_last, which holds only the most recent write.
+    wire        high_we   = clearing | seq_high_req | drain_high_req;
+    wire [9:0]  high_wa   = clearing ? clear_count[9:0] : drain_high_req ? drain_high_conn : seq_old;
+    wire [24:0] high_wd   = clearing ? {1'b0, 24'hffffff} : drain_high_req ? drain_high_data : seq_high_data;
+    wire        upd_we    = clearing | uh_valid | walk_upd_req;
+    wire [9:0]  upd_wa    = clearing ? clear_count[9:0] : uh_valid ? uh_conn : walk_conn;
+    wire [16:0] upd_wd    = clearing ? 17'd0 : uh_valid ? uh_data : walk_upd_data;
+    wire        walk_we   = clearing | walk_mem_we;
+    wire [9:0]  walk_wa   = clearing ? clear_count[9:0] : walk_conn;
+    wire [23:0] walk_wd   = clearing ? 24'd0 : walk_mem_data;
+
+    always @(posedge clk) begin
+        if (edge_we) edge_mem[edge_wa] <= edge_wd;
+        if (high_we) high_mem[high_wa] <= high_wd;
+        if (upd_we)  upd_mem[upd_wa]   <= upd_wd;
+        if (walk_we) walk_mem[walk_wa] <= walk_wd;
+    end
+
+    // REWIND ARBITER READ PORT
+    // A read on the edge of a write to the same connection returns the written edge.
+    reg [23:0] arb_q;
+    reg        arb_collide;
+    reg [23:0] arb_written;
+
+    always @(posedge clk)
+        arb_q <= edge_mem[ctx_rd_conn];
+
+    always @(posedge clk) begin
+        arb_collide <= edge_we && edge_wa == ctx_rd_conn;
+        arb_written <= edge_wd;
+        ctx_rd_edge <= ~ready ? 24'd0 : arb_collide ? arb_written : arb_q;
+    end
+
+    // INTERNAL READ PORT
+    // Shared by the sequencer, the drain and the walker in that priority. The drain reads in the
+    // cycle it takes an entry, at most every other cycle, so the walker always gets a turn. Data is
+    // valid two cycles after the grant, marked by int_owner2.
+    reg        seq_rd_req;
+    reg        walk_rd_req;
+    wire       seq_rd_grant   = seq_rd_req;
+    wire       drain_rd_grant = drain_take;
+    wire       walk_rd_grant  = walk_rd_req & ~seq_rd_req & ~drain_take;
+    wire [9:0] int_addr       = seq_rd_req ? (seq_rd_new ? seq_new : seq_old)
+                                : drain_take ? take_conn : walk_conn;
+
+    reg [23:0] edge_q;
+    reg [24:0] high_q;
+    reg [16:0] upd_q;
+    reg [23:0] walk_q;
+    reg [2:0]  collide;
+    reg [23:0] edge_written;
+    reg [24:0] high_written;
+    reg [16:0] upd_written;
+    reg [2:0]  int_owner1;                 // {walker, drain, sequencer}
+    reg [2:0]  int_owner2;
+    reg [23:0] int_edge;
+    reg [24:0] int_high;
+    reg [16:0] int_upd;
+    reg [23:0] int_walk;
+
+    always @(posedge clk) begin
+        edge_q <= edge_mem[int_addr];
+        high_q <= high_mem[int_addr];
+        upd_q  <= upd_mem[int_addr];
+        walk_q <= walk_mem[walk_conn];
+    end
+
+    // The write collision is compared for each reader and chosen by the grant, so that the
+    // drain's take decision only selects the result.
+    wire [9:0] seq_rd_conn    = seq_rd_new ? seq_new : seq_old;
+    wire [9:0] direct_conn    = drw_op[`OP_CONN];
+    wire [9:0] head_conn      = mb_op[`OP_CONN];
+    wire [2:0] collide_seq    = {upd_we && upd_wa == seq_rd_conn, high_we && high_wa == seq_rd_conn,
+                                 edge_we && edge_wa == seq_rd_conn};
+    wire [2:0] collide_direct = {upd_we && upd_wa == direct_conn, high_we && high_wa == direct_conn,
+                                 edge_we && edge_wa == direct_conn};
+    wire [2:0] collide_head   = {upd_we && upd_wa == head_conn, high_we && high_wa == head_conn,
+                                 edge_we && edge_wa == head_conn};
+    wire [2:0] collide_walk   = {upd_we && upd_wa == walk_conn, high_we && high_wa == walk_conn,
+                                 edge_we && edge_wa == walk_conn};
+
+    always @(posedge clk) begin
+        collide      <= seq_rd_req ? collide_seq
+                        : drain_take ? (take_direct ? collide_direct : collide_head) : collide_walk;
+        edge_written <= edge_wd;
+        high_written <= high_wd;
+        upd_written  <= upd_wd;
+        int_edge     <= collide[0] ? edge_written : edge_q;
+        int_high     <= collide[1] ? high_written : high_q;
+        int_upd      <= collide[2] ? upd_written : upd_q;
+        int_walk     <= walk_q;
+        if (rst) begin
+            int_owner1 <= 3'd0;
+            int_owner2 <= 3'd0;
+        end else begin
+            int_owner1 <= {walk_rd_grant, drain_rd_grant, seq_rd_grant};
+            int_owner2 <= int_owner1;
+        end
+    end
+
+    // ============================================================================================
+    // BANK AUX PORTS
+    // ============================================================================================
+    // One register per bank, loaded by the fill (first) or the drain's replay. At most two fills
+    // wait in the registers, always two neighbouring slots: the next fill is loaded only when no
+    // fill older than the last one loaded still waits. So at most one old word of each slot parity
+    // comes back in a cycle. One replay waits at a time, which keeps replays in drain order. A
+    // replay stays out of a bank a fill is offered to, so that its load does not wait on the fill's.
+    reg [3:0]   aux_full;
+    reg [3:0]   aux_fill;                  // the register holds a fill
+    reg [335:0] aux_reg;
+    reg [15:0]  aux_seq;                   // drain sequence number of a replay
+
+    reg         fill_offer;
+    reg [1:0]   fill_bank;
+    reg [83:0]  fill_op;
+    wire        replay_offer;
+    wire [1:0]  replay_bank;
+    wire [83:0] replay_op;
+    wire [3:0]  replay_seq;
+
+    wire [3:0] aux_take        = aux_full & aux_ready;
+    wire [3:0] fill_held       = aux_full & aux_fill;
+    wire       replay_taken    = |(aux_take & ~aux_fill);
+    wire       replay_in_aux   = |(aux_full & ~aux_fill);
+    wire       evict_room      = fill_bank[0] ? !evict_credit_odd[4] : !evict_credit_even[4];
+    reg  [1:0] fill_newest;                // bank of the fill loaded last
+    wire       fill_older      = fill_held[fill_newest - 2'd1] && !aux_take[fill_newest - 2'd1];
+    wire       fill_load       = fill_offer && !fill_older && evict_room
+                                 && (!aux_full[fill_bank] || aux_take[fill_bank]);
+    wire       replay_load     = replay_offer && (!replay_in_aux || replay_taken)
+                                 && !(fill_offer && fill_bank == replay_bank)
+                                 && (!aux_full[replay_bank] || aux_take[replay_bank]);
+
+    // A replay never loads the bank the fill is offered to, so the offer alone picks the data.
+    wire [3:0] fill_aim  = {4{fill_offer}} & (4'd1 << fill_bank);
+    wire [3:0] aux_load  = ({4{fill_load}} & (4'd1 << fill_bank)) | ({4{replay_load}} & (4'd1 << replay_bank));
+
+    always @(posedge clk) begin
+        if (rst)
+            fill_newest <= 2'd0;
+        else if (fill_load)
+            fill_newest <= fill_bank;
+        for (ab = 0; ab < 4; ab = ab + 1) begin
+            if (rst)
+                aux_full[ab] <= 1'b0;
+            else if (aux_load[ab])
+                aux_full[ab] <= 1'b1;
+            else if (aux_take[ab])
+                aux_full[ab] <= 1'b0;
+            if (aux_load[ab]) begin
+                aux_fill[ab]         <= fill_aim[ab];
+                aux_reg[84*ab +: 84] <= fill_aim[ab] ? fill_op : replay_op;
+                aux_seq[4*ab +: 4]   <= replay_seq;
+            end
+        end
+    end
+
+    assign aux_valid = aux_full;
+    assign aux_op    = aux_reg;
+
+    reg  [3:0] replay_done_seq;
+
+    always @* begin
+        replay_done_seq = 4'd0;
+        for (rb = 0; rb < 4; rb = rb + 1)
+            if (aux_take[rb] && !aux_fill[rb])
+                replay_done_seq = aux_seq[4*rb +: 4];
+    end
+
+    always @(posedge clk) begin
+        replay_touch <= 24'd0;
+        for (rb = 0; rb < 4; rb = rb + 1)
+            if (aux_take[rb] && !aux_fill[rb])
+                replay_touch <= 24'd1 << aux_reg[84*rb + 3 +: 5];
+    end
+
+    assign mon_replay = replay_taken;
+
+    // ============================================================================================
+    // SRAM READ-MODIFY-WRITE
+    // ============================================================================================
+    // Eight entries, enough to cover the SRAM latency at one entry every three cycles. An entry is
+    // taken only when no entry holds its address, and it is freed when its write has been passed
+    // to the command register (or at its commit if it writes nothing), so the SRAM sees every
+    // read after the write before it. The ops wait in LUT RAM, the addresses in registers.
+    reg [7:0]   entry_valid;
+    reg [7:0]   entry_read;                // read command still to send
+    reg [20:0]  entry_addr [0:7];          // {connection, PSN[10:0]}
+    reg [111:0] entry_mem  [0:7];          // {sequence, edge, op}
+    wire        rmw_offer;
+    wire [83:0] rmw_op;
+    wire [23:0] rmw_edge;
+    wire [3:0]  rmw_seq;
+
+    wire [20:0] rmw_addr = {rmw_op[`OP_CONN], rmw_op[18:8]};
+    wire [7:0]  entry_clash;               // entries on the offered address, from the issue stage
+    reg  [2:0]  entry_free;
+    reg         entry_any_free;
+    integer     e;
+
+    always @* begin
+        entry_any_free = 1'b0;
+        entry_free     = 3'd0;
+        for (e = 7; e >= 0; e = e - 1)
+            if (!entry_valid[e]) begin
+                entry_any_free = 1'b1;
+                entry_free     = e[2:0];
+            end
+    end
+
+    wire rmw_accept = rmw_offer && entry_any_free && entry_clash == 8'd0;
+
+    always @(posedge clk)
+        if (rmw_accept)
+            entry_mem[entry_free] <= {rmw_seq, rmw_edge, rmw_op};
+
+    // Command grants, declared ahead.
+    wire       cmd_load;
+    reg        grant_write;
+    reg        grant_read;
+    reg [2:0]  grant_read_entry;
+    reg        grant_evict_even;
+    reg        grant_evict_odd;
+    reg        grant_fill;
+    reg        grant_zero;
+
+    // RETURN PIPELINE
+    reg        r1_valid;
+    reg [2:0]  r1_entry;
+    reg [35:0] r1_word;
+
+    // A read that no entry waits for (one sent before a core reset) is ignored.
+    always @(posedge clk) begin
+        r1_valid <= ~rst & rd_valid & ~rd_tag[3] & entry_valid[rd_tag[2:0]];
+        r1_entry <= rd_tag[2:0];
+        r1_word  <= rd_data;
+    end
+
+    wire [28:0] r1_data;
+    wire [1:0]  r1_status;
+
+    secded u_rmw_decode (
+        .encode_data(29'd0), .encode_word(),
+        .decode_word(r1_word), .decode_data(r1_data), .decode_status(r1_status)
+    );
+
+    reg        r2_valid;
+    reg [2:0]  r2_entry;
+    reg [28:0] r2_data;
+    reg [1:0]  r2_status;
+    reg [83:0] r2_op;
+    reg [23:0] r2_edge;
+    reg [3:0]  r2_seq;
+
+    wire [111:0] r1_entry_word = entry_mem[r1_entry];
+
+    always @(posedge clk) begin
+        r2_valid  <= ~rst & r1_valid;
+        r2_entry  <= r1_entry;
+        r2_data   <= r1_status == 2'd2 ? 29'd0 : r1_data;
+        r2_status <= r1_status;
+        r2_op     <= r1_entry_word[83:0];
+        r2_edge   <= r1_entry_word[107:84];
+        r2_seq    <= r1_entry_word[111:108];
+    end
+
+    // An uncorrectable word is zeroed ahead of the decision, which then reads it as a free slot of
+    // epoch 0, as the bank does. It keeps the zeroing out of the decision's path.
+    wire [3:0]  decide_decision;
+    wire        decide_write;
+    wire [28:0] decide_new;
+    wire        decide_release;
+    wire [1:0]  decide_release_ring;
+    wire [13:0] decide_release_handle;
+    wire        decide_request;
+    wire        decide_orphan;
+    wire        decide_ack;
+
+    slot_decide u_decide (
+        .op(r2_op), .data(r2_data), .slot_uncorrectable(1'b0),
+        .decision(decide_decision), .write(decide_write), .new_data(decide_new),
+        .release_valid(decide_release), .release_ring(decide_release_ring),
+        .release_handle(decide_release_handle), .request_valid(decide_request),
+        .orphan_valid(decide_orphan), .ack(decide_ack), .returned_valid()
+    );
+
+    reg        r3_valid;
+    reg [2:0]  r3_entry;
+    reg [83:0] r3_op;
+    reg [23:0] r3_edge;
+    reg [3:0]  r3_seq;
+    reg [3:0]  r3_decision;
+    reg        r3_write;
+    reg [28:0] r3_old;
+    reg [28:0] r3_new;
+    reg [1:0]  r3_status;
+    reg        r3_release;
+    reg [1:0]  r3_release_ring;
+    reg [13:0] r3_release_handle;
+    reg        r3_request;
+    reg        r3_orphan;
+    reg        r3_ack;
+
+    always @(posedge clk) begin
+        r3_valid          <= ~rst & r2_valid;
+        r3_entry          <= r2_entry;
+        r3_op             <= r2_op;
+        r3_edge           <= r2_edge;
+        r3_seq            <= r2_seq;
+        r3_decision       <= decide_decision;
+        r3_write          <= decide_write;
+        r3_old            <= r2_data;
+        r3_new            <= decide_new;
+        r3_status         <= r2_status;
+        r3_release        <= decide_release;
+        r3_release_ring   <= decide_release_ring;
+        r3_release_handle <= decide_release_handle;
+        r3_request        <= decide_request;
+        r3_orphan         <= decide_orphan;
+        r3_ack            <= decide_ack;
+    end
+
+    wire [35:0] r3_word;
+
+    secded u_rmw_encode (
+        .encode_data(r3_new), .encode_word(r3_word),
+        .decode_word(36'd0), .decode_data(), .decode_status()
+    );
+
+    // WRITE QUEUE, eight entries, at most one per RMW entry
+    reg [2:0]  wq_entry [0:7];
+    reg [35:0] wq_word  [0:7];
+    reg [20:0] wq_addr  [0:7];
+    reg [2:0]  wq_head;
+    reg [2:0]  wq_tail;
+    reg [3:0]  wq_count;
+    wire       wq_push = r3_valid & r3_write;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            wq_head  <= 3'd0;
+            wq_tail  <= 3'd0;
+            wq_count <= 4'd0;
+        end else begin
+            if (wq_push)
+                wq_tail <= wq_tail + 3'd1;
+            if (grant_write)
+                wq_head <= wq_head + 3'd1;
+            wq_count <= wq_count + {3'd0, wq_push} - {3'd0, grant_write};
+        end
+        if (wq_push) begin
+            wq_entry[wq_tail] <= r3_entry;
+            wq_word[wq_tail]  <= r3_word;
+            wq_addr[wq_tail]  <= {r3_op[`OP_CONN], r3_op[18:8]};
+        end
+    end
+
+    // ENTRY TABLE
+    always @(posedge clk) begin
+        for (et = 0; et < 8; et = et + 1) begin
+            if (rst) begin
+                entry_valid[et] <= 1'b0;
+                entry_read[et]  <= 1'b0;
+            end else begin
+                if (rmw_accept && entry_free == et[2:0]) begin
+                    entry_valid[et] <= 1'b1;
+                    entry_read[et]  <= 1'b1;
+                end
+                if (grant_read && grant_read_entry == et[2:0])
+                    entry_read[et] <= 1'b0;
+                if ((r3_valid && !r3_write && r3_entry == et[2:0])
+                    || (grant_write && wq_entry[wq_head] == et[2:0]))
+                    entry_valid[et] <= 1'b0;
+            end
+            if (rmw_accept && entry_free == et[2:0])
+                entry_addr[et] <= rmw_addr;
+        end
+    end
+
+    // COMMIT OUTPUTS
+    // A window drop of the drain commits here too, in a cycle without an RMW commit.
+    reg        drop_fire;
+    reg [83:0] drop_op;
+    reg [1:0]  drop_window;
+    reg [3:0]  drop_seq;
+    wire       drop_handle = drop_op[2:0] != `OPC_ACK && drop_op[`OP_HANDLE] != `NO_HANDLE;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            mon_sp_valid <= 1'b0;
+            rel_valid    <= 1'b0;
+            req_valid    <= 1'b0;
+        end else if (r3_valid) begin
+            mon_sp_valid <= 1'b1;
+            rel_valid    <= r3_release;
+            req_valid    <= r3_request;
+        end else begin
+            mon_sp_valid <= drop_fire;
+            rel_valid    <= drop_fire & drop_handle;
+            req_valid    <= 1'b0;
+        end
+        if (r3_valid) begin
+            mon_sp_op       <= r3_op;
+            mon_sp_decision <= r3_decision;
+            mon_sp_old      <= r3_old;
+            mon_sp_new      <= r3_write ? r3_new : r3_old;
+            mon_sp_ecc      <= r3_status;
+            mon_sp_window   <= 2'd0;
+            rel_ring        <= r3_release_ring;
+            rel_handle      <= r3_release_handle;
+        end else begin
+            mon_sp_op       <= drop_op;
+            mon_sp_decision <= `DEC_IGNORED;
+            mon_sp_old      <= 29'd0;
+            mon_sp_new      <= 29'd0;
+            mon_sp_ecc      <= 2'd0;
+            mon_sp_window   <= drop_window;
+            rel_ring        <= drop_op[`OP_RING];
+            rel_handle      <= drop_op[`OP_HANDLE];
+        end
+        orphan_valid  <= ~rst & r3_valid & r3_orphan;
+        orphan_ring   <= r3_op[`OP_OLD_RING];
+        orphan_handle <= r3_op[`OP_OLD_HANDLE];
+        req_conn   <= r3_op[`OP_CONN];
+        req_psn    <= r3_op[`OP_PSN];
+        req_ring   <= r3_op[`OP_RING];
+        req_handle <= r3_op[`OP_HANDLE];
+        req_link   <= r3_op[`OP_LINK];
+    end
+
+    // FILL DEMAND
+    // An ACK applied in the SRAM to a connection's trailing slot means only a fill can move its edge.
+    wire demand_push = r3_valid && r3_ack && r3_op[`OP_PSN] == r3_edge;
+
+    always @(posedge clk) begin
+        mon_demand      <= ~rst & demand_push;
+        mon_demand_conn <= r3_op[`OP_CONN];
+    end
+
+    // ============================================================================================
+    // DEMAND FIFO AND PARK XOFF
+    // ============================================================================================
+    reg [17:0] demand_mem [0:1023];        // {tick, connection}
+    reg [10:0] demand_wr;
+    reg [10:0] demand_rd;
+    reg [17:0] demand_q;
+    reg        demand_fetch;
+    reg        demand_valid;
+    reg [7:0]  demand_age;
+    wire       demand_pop;
+
+    always @(posedge clk) begin
+        if (demand_push)
+            demand_mem[demand_wr[9:0]] <= {tick_now[7:0], r3_op[`OP_CONN]};
+        demand_q <= demand_mem[demand_rd[9:0]];
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            demand_wr    <= 11'd0;
+            demand_rd    <= 11'd0;
+            demand_fetch <= 1'b0;
+            demand_valid <= 1'b0;
+        end else begin
+            if (demand_push)
+                demand_wr <= demand_wr + 11'd1;
+            demand_fetch <= 1'b0;
+            if (demand_pop) begin
+                demand_valid <= 1'b0;
+                demand_rd    <= demand_rd + 11'd1;
+            end else if (!demand_valid && !demand_fetch && demand_rd != demand_wr) begin
+                demand_fetch <= 1'b1;
+            end else if (demand_fetch) begin
+                demand_valid <= 1'b1;
+                demand_conn  <= demand_q[9:0];
+                demand_age   <= tick_now[7:0] - demand_q[17:10];
+            end
+            if (demand_valid && tick && demand_age != 8'hff)
+                demand_age <= demand_age + 8'd1;
+        end
+        demand_ready <= ~rst & demand_valid & ~demand_pop;
+    end
+
+    // ============================================================================================
+    // EVICT AND FILL SEQUENCER
+    // ============================================================================================
+    localparam [3:0] S_IDLE   = 4'd0,
+                     S_PICK   = 4'd1,
+                     S_REMOVE = 4'd2,
+                     S_QUIET  = 4'd3,
+                     S_READ   = 4'd4,
+                     S_MOVE   = 4'd5,
+                     S_STORE  = 4'd6,
+                     S_INSERT = 4'd7,
+                     S_HIGH   = 4'd8,
+                     S_LATEST = 4'd9,
+                     S_ADDRESS = 4'd10,
+                     S_PAIR   = 4'd11,
+                     S_SCAN   = 4'd12;
+
+    reg  [3:0]  seq_state;
+    reg  [4:0]  pick_index;
+    reg         pick_found;
+    reg  [7:0]  pick_idle;
+    reg  [5:0]  quiet_count;
+    reg  [1:0]  seq_reads;                 // reads granted
+    reg  [1:0]  seq_answers;               // reads returned
+    reg  [23:0] old_edge;
+    reg  [1:0]  old_link;
+    reg         new_valid;                 // table of the incoming connection holds real words
+    reg  [11:0] read_count;                // fill reads sent (or zero words made)
+    reg  [11:0] return_count;              // old words written back
+    reg  [11:0] pop_count;                 // fill words taken into the decode stage
+    reg  [95:0] high_capture;
+    reg  [47:0] high_pair;
+    reg  [11:0] lead_even;                 // offset from the old edge of the first unacked word
+    reg  [11:0] lead_odd;
+    reg         ref_seq_offer;
+    reg  [23:0] ref_seq_psn;
+
+    reg  [7:0] entry_holds;
+    integer    eh;
+
+    always @*
+        for (eh = 0; eh < 8; eh = eh + 1)
+            entry_holds[eh] = entry_valid[eh]
+                              && (entry_addr[eh][20:11] == seq_new || entry_addr[eh][20:11] == seq_old);
+
+    wire seq_quiet = !line_busy[seq_line]
+                     && !(replay_in_aux && ((aux_full[0] && !aux_fill[0] && aux_reg[3 +: 5] == seq_line)
+                                         || (aux_full[1] && !aux_fill[1] && aux_reg[84 + 3 +: 5] == seq_line)
+                                         || (aux_full[2] && !aux_fill[2] && aux_reg[168 + 3 +: 5] == seq_line)
+                                         || (aux_full[3] && !aux_fill[3] && aux_reg[252 + 3 +: 5] == seq_line)))
+                     && !drain_holds
+                     && entry_holds == 8'd0;
+
+    // The line at pick_index is registered first and compared in the next cycle.
+    reg  [7:0] pick_candidate;
+    reg        pick_candidate_valid;
+
+    always @(posedge clk) begin
+        pick_candidate       <= pick_index < LINES ? line_idle[8*pick_index +: 8] : 8'd0;
+        pick_candidate_valid <= pick_index < LINES && line_valid[pick_index];
+    end
+
+    wire       pick_ok = pick_index != 5'd0 && pick_candidate_valid && pick_candidate > evict_idle
+                         && (!pick_found || pick_candidate > pick_idle);
+
+    wire       move_done;
+
+    assign demand_pop  = (seq_state == S_IDLE && demand_ready && ready && demand_cached)
+                         || remove_fire;
+    assign remove_fire = seq_state == S_REMOVE;
+    assign insert_fire = seq_state == S_INSERT && !alloc_valid;
+
+    always @(posedge clk) begin
+        map_remove_valid <= 1'b0;
+        map_insert_valid <= 1'b0;
+        scan_evict_valid <= 1'b0;
+        mon_evict_start  <= 1'b0;
+        mon_evict_end    <= 1'b0;
+        seq_block_held   <= seq_block;
+
+        if (rst) begin
+            seq_state     <= S_IDLE;
+            seq_block     <= 1'b0;
+            seq_rd_req    <= 1'b0;
+            seq_edge_req  <= 1'b0;
+            seq_high_req  <= 1'b0;
+            ref_seq_offer <= 1'b0;
+            park_xoff     <= 1'b0;
+        end else begin
+            if (demand_ready && !demand_cached && demand_age >= park_age
+                && (seq_state == S_IDLE || seq_state == S_PICK))
+                park_xoff <= 1'b1;
+
+            case (seq_state)
+                S_IDLE:
+                    if (demand_ready && ready) begin
+                        seq_state  <= demand_cached ? S_IDLE : S_PICK;
+                        seq_new    <= demand_conn;
+                        pick_index <= 5'd0;
+                        pick_found <= 1'b0;
+                    end
+
+                S_PICK: begin
+                    if (pick_ok) begin
+                        pick_found <= 1'b1;
+                        pick_idle  <= pick_candidate;
+                        seq_line   <= pick_index - 5'd1;
+                    end
+                    if (pick_index == LINES)
+                        seq_state <= (pick_ok || pick_found) ? S_REMOVE : S_IDLE;
+                    else
+                        pick_index <= pick_index + 5'd1;
+                end
+
+                S_REMOVE: begin
+                    seq_old          <= line_conn[10*seq_line +: 10];
+                    seq_block        <= 1'b1;
+                    map_remove_valid <= 1'b1;
+                    map_remove_line  <= seq_line;
+                    mon_evict_start  <= 1'b1;
+                    mon_evict_line   <= seq_line;
+                    mon_evict_old    <= line_conn[10*seq_line +: 10];
+                    mon_evict_new    <= seq_new;
+                    park_xoff        <= 1'b0;
+                    quiet_count      <= 6'd0;
+                    seq_state        <= S_QUIET;
+                end
+
+                // Everything for the line must have left steering and the bank pipelines, and the
+                // drain and the SRAM path must hold nothing of either connection. The scan then
+                // sweeps what is pending of the line before it lets the line go.
+                S_QUIET: begin
+                    quiet_count <= seq_quiet ? quiet_count + 6'd1 : 6'd0;
+                    if (quiet_count == 6'd16) begin
+                        seq_state        <= S_SCAN;
+                        scan_evict_valid <= 1'b1;
+                        scan_evict_line  <= seq_line;
+                    end
+                end
+
+                S_SCAN:
+                    if (scan_evict_done) begin
+                        seq_state   <= S_READ;
+                        seq_rd_req  <= 1'b1;
+                        seq_rd_new  <= 1'b0;
+                        seq_reads   <= 2'd0;
+                        seq_answers <= 2'd0;
+                    end
+
+                S_READ: begin
+                    if (seq_rd_req) begin
+                        seq_reads  <= seq_reads + 2'd1;
+                        seq_rd_new <= 1'b1;
+                        if (seq_reads == 2'd1)
+                            seq_rd_req <= 1'b0;
+                    end
+                    if (int_owner2[0]) begin
+                        seq_answers <= seq_answers + 2'd1;
+                        if (seq_answers == 2'd0) begin
+                            old_edge <= int_edge;
+                            old_link <= int_upd[13:12];
+                        end else begin
+                            seq_new_edge <= int_edge;
+                            seq_new_high <= int_high[23:0];
+                            new_valid    <= int_high[24];
+                            seq_state    <= S_MOVE;
+                        end
+                    end
+                end
+
+                S_MOVE:
+                    if (move_done) begin
+                        seq_state     <= S_ADDRESS;
+                        seq_edge_data <= old_edge + {12'd0, lead_even < lead_odd ? lead_even : lead_odd};
+                    end
+
+                // the latest of the four banks' highest PSNs
+                S_ADDRESS:
+                    seq_state <= S_HIGH;
+
+                S_HIGH: begin
+                    high_capture <= high_read;
+                    seq_state    <= S_PAIR;
+                end
+
+                S_PAIR: begin
+                    high_pair[23:0]  <= later(high_capture[47:24], high_capture[23:0]) ? high_capture[47:24]
+                                                                                       : high_capture[23:0];
+                    high_pair[47:24] <= later(high_capture[95:72], high_capture[71:48]) ? high_capture[95:72]
+                                                                                        : high_capture[71:48];
+                    seq_state        <= S_LATEST;
+                end
+
+                S_LATEST: begin
+                    seq_high_data <= {1'b1, later(high_pair[47:24], high_pair[23:0]) ? high_pair[47:24]
+                                                                                    : high_pair[23:0]};
+                    seq_edge_req  <= 1'b1;
+                    seq_high_req  <= 1'b1;
+                    seq_state     <= S_STORE;
+                end
+
+                S_STORE: begin
+                    if (seq_edge_grant)
+                        seq_edge_req <= 1'b0;
+                    if (seq_high_grant)
+                        seq_high_req <= 1'b0;
+                    if (!seq_edge_req && !seq_high_req && !ref_seq_offer)
+                        seq_state <= S_INSERT;
+                end
+
+                S_INSERT:
+                    if (insert_fire) begin
+                        seq_block        <= 1'b0;
+                        map_insert_valid <= 1'b1;
+                        map_insert_line  <= seq_line;
+                        map_insert_conn  <= seq_new;
+                        map_insert_edge  <= seq_new_edge;
+                        mon_evict_end    <= 1'b1;
+                        ref_seq_offer    <= seq_edge_data != old_edge;
+                        ref_seq_psn      <= seq_edge_data;
+                        seq_state        <= S_IDLE;
+                    end
+
+                default:
+                    seq_state <= S_IDLE;
+            endcase
+
+            if (ref_seq_offer && ref_seq_take)
+                ref_seq_offer <= 1'b0;
+        end
+    end
+
+    // Steering's own allocation passes straight through, and a fill waits for a cycle without one.
+    assign scan_alloc_valid   = alloc_valid | insert_fire;
+    assign scan_alloc_line    = alloc_valid ? alloc_line : seq_line;
+    assign scan_alloc_conn    = alloc_valid ? alloc_conn : seq_new;
+    assign scan_alloc_edge    = alloc_valid ? 24'd0 : seq_new_edge;
+    assign scan_alloc_pending = ~alloc_valid;
+
+    always @(posedge clk)
+        if (rst)
+            cnt_evictions <= 32'd0;
+        else if (seq_state == S_REMOVE)
+            cnt_evictions <= cnt_evictions + 32'd1;
+
+    // SLOT MOVER
+    // Slot s runs from the old edge's position up. Reads and write-backs go to the SRAM in pairs.
+    localparam [6:0] FILL_LIMIT = 7'd62;   // words read but not loaded, less one pair
+
+    wire        moving     = seq_state == S_MOVE;
+    wire [10:0] read_slot  = old_edge[10:0] + read_count[10:0];
+    reg         fill_room;                 // fill_credit <= FILL_LIMIT, registered
+    wire        fill_read_want = moving && new_valid && !read_count[11] && fill_room;
+    wire        zero_make  = moving && !new_valid && !read_count[11] && fill_room;
+
+    // fill words: SRAM data, or zero words when the table holds nothing yet
+    reg  [36:0] fill_fifo [0:63];          // {zero, word}
+    reg  [5:0]  fill_head;
+    reg  [5:0]  fill_tail;
+    reg  [6:0]  fill_count;
+    wire        fill_push = (rd_valid && rd_tag[3]) || zero_make;
+    wire [36:0] fill_front = fill_fifo[fill_head];
+
+    // The word is decoded from the f1 register on its way into the FILL op.
+    reg         f1_valid;
+    reg  [35:0] f1_word;
+    reg         f1_zero;
+    reg  [10:0] f1_slot;
+    wire        f1_advance;
+    wire        fill_pop = fill_count != 7'd0 && (!f1_valid || f1_advance);
+
+    wire [28:0] f1_data;
+    wire [1:0]  f1_decoded;
+    wire [1:0]  f1_status = f1_zero ? 2'd0 : f1_decoded;
+
+    secded u_fill_decode (
+        .encode_data(29'd0), .encode_word(),
+        .decode_word(f1_word), .decode_data(f1_data), .decode_status(f1_decoded)
+    );
+
+    always @(posedge clk) begin
+        if (rst || !moving) begin
+            fill_head  <= 6'd0;
+            fill_tail  <= 6'd0;
+            fill_count <= 7'd0;
+        end else begin
+            if (fill_push)
+                fill_tail <= fill_tail + 6'd1;
+            if (fill_pop)
+                fill_head <= fill_head + 6'd1;
+            fill_count <= fill_count + {6'd0, fill_push} - {6'd0, fill_pop};
+        end
+        if (fill_push)
+            fill_fifo[fill_tail] <= {zero_make, zero_make ? 36'd0 : rd_data};
+    end
+
+    // The FILL op of slot s carries the incoming connection's window PSN of that slot.
+    wire [10:0] f1_offset = f1_slot - seq_new_edge[10:0];
+    wire [23:0] f1_psn    = seq_new_edge + {13'd0, f1_offset};
+    assign f1_advance = !fill_offer || fill_load;
+
+    always @(posedge clk) begin
+        if (rst || !moving) begin
+            f1_valid   <= 1'b0;
+            fill_offer <= 1'b0;
+        end else begin
+            if (fill_pop)
+                f1_valid <= 1'b1;
+            else if (f1_advance)
+                f1_valid <= 1'b0;
+            if (f1_advance)
+                fill_offer <= f1_valid;
+        end
+        if (fill_pop) begin
+            f1_word <= fill_front[35:0];
+            f1_zero <= fill_front[36];
+            f1_slot <= old_edge[10:0] + pop_count[10:0];
+        end
+        if (f1_valid && f1_advance) begin
+            fill_bank                <= f1_slot[1:0];
+            fill_op                  <= 84'd0;
+            fill_op[`OP_CODE]        <= `OPC_FILL;
+            fill_op[`OP_LINE]        <= seq_line;
+            fill_op[`OP_PSN]         <= f1_psn;
+            fill_op[`OP_CONN]        <= seq_new;
+            fill_op[`OP_FILL_DATA]   <= f1_status == 2'd2 ? 29'd0 : f1_data;
+            fill_op[`OP_WHOLE]       <= f1_status == 2'd2;
+        end
+    end
+
+    // counted one cycle after the word moves into the FILL op
+    reg       fill_counted;
+    reg [1:0] fill_counted_status;
+
+    always @(posedge clk) begin
+        fill_counted        <= ~rst & f1_valid & f1_advance;
+        fill_counted_status <= f1_status;
+        if (rst) begin
+            cnt_fill_corrected     <= 32'd0;
+            cnt_fill_uncorrectable <= 32'd0;
+        end else if (fill_counted) begin
+            cnt_fill_corrected     <= cnt_fill_corrected + {31'd0, fill_counted_status == 2'd1};
+            cnt_fill_uncorrectable <= cnt_fill_uncorrectable + {31'd0, fill_counted_status == 2'd2};
+        end
+    end
+
+    // RETURNED OLD WORDS
+    // Even slots come back from banks 0 and 2, odd slots from banks 1 and 3, at most one of each
+    // per cycle. Each parity has its own encoder and write-back FIFO.
+    wire        even_valid = ret_valid[0] | ret_valid[2];
+    wire        odd_valid  = ret_valid[1] | ret_valid[3];
+    wire [1:0]  even_pick  = ret_valid[0] ? 2'd0 : 2'd2;
+    wire [1:0]  odd_pick   = ret_valid[1] ? 2'd1 : 2'd3;
+
+    reg  [1:0]  e1_valid;                  // {odd, even}
+    reg  [21:0] e1_slot;
+    reg  [57:0] e1_data;
+    reg  [1:0]  e1_bad;
+
+    always @(posedge clk) begin
+        e1_valid <= {2{~rst & moving}} & {odd_valid, even_valid};
+        e1_slot  <= {ret_psn[11*odd_pick +: 11], ret_psn[11*even_pick +: 11]};
+        e1_data  <= {ret_data[29*odd_pick +: 29], ret_data[29*even_pick +: 29]};
+        e1_bad   <= {ret_bad[odd_pick], ret_bad[even_pick]};
+    end
+
+    // offset stage
+    reg  [1:0]  e2_valid;
+    reg  [21:0] e2_slot;
+    reg  [57:0] e2_data;
+    reg  [1:0]  e2_bad;
+    reg  [21:0] e2_offset;
+    reg  [3:0]  e2_upper;                  // PSN bits 12:11 of each word
+
+    // An uncorrectable old word is stored rebuilt as rewound without a handle, as a fill would
+    // rebuild it, so it never reads as acknowledged.
+    wire [1:0]  e2_acked;
+    wire [71:0] e2_code;
+
+    genvar gp;
+    generate
+        for (gp = 0; gp < 2; gp = gp + 1) begin : g_parity
+            wire [10:0] slot   = e1_slot[11*gp +: 11];
+            wire [10:0] offset = slot - old_edge[10:0];
+            wire [23:0] psn    = old_edge + {13'd0, offset};
+
+            always @(posedge clk) begin
+                e2_offset[11*gp +: 11] <= offset;
+                e2_upper[2*gp +: 2]    <= psn[12:11];
+            end
+
+            wire [1:0]  upper  = e2_upper[2*gp +: 2];
+            wire [28:0] data   = e2_data[29*gp +: 29];
+            wire [28:0] word   = e2_bad[gp] ? {2'd0, upper, 3'd0, `NO_HANDLE, 6'd0, `ST_REWOUND} : data;
+
+            assign e2_acked[gp] = (word[25] ^ (word[1:0] == `ST_ACKED)) ^ upper[0];
+
+            secded u_evict_encode (
+                .encode_data(word), .encode_word(e2_code[36*gp +: 36]),
+                .decode_word(36'd0), .decode_data(), .decode_status()
+            );
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        e2_valid <= {2{~rst & moving}} & e1_valid;
+        e2_slot  <= e1_slot;
+        e2_data  <= e1_data;
+        e2_bad   <= e1_bad;
+    end
+
+    reg  [46:0] evict_even_fifo [0:15];    // {slot, word}
+    reg  [46:0] evict_odd_fifo  [0:15];
+    reg  [3:0]  even_head;
+    reg  [3:0]  even_tail;
+    reg  [4:0]  even_count;
+    reg  [3:0]  odd_head;
+    reg  [3:0]  odd_tail;
+    reg  [4:0]  odd_count;
+    wire [46:0] even_front = evict_even_fifo[even_head];
+    wire [46:0] odd_front  = evict_odd_fifo[odd_head];
+
+    always @(posedge clk) begin
+        if (rst || !moving) begin
+            even_head  <= 4'd0;
+            even_tail  <= 4'd0;
+            even_count <= 5'd0;
+            odd_head   <= 4'd0;
+            odd_tail   <= 4'd0;
+            odd_count  <= 5'd0;
+        end else begin
+            if (e2_valid[0])
+                even_tail <= even_tail + 4'd1;
+            if (grant_evict_even)
+                even_head <= even_head + 4'd1;
+            even_count <= even_count + {4'd0, e2_valid[0]} - {4'd0, grant_evict_even};
+            if (e2_valid[1])
+                odd_tail <= odd_tail + 4'd1;
+            if (grant_evict_odd)
+                odd_head <= odd_head + 4'd1;
+            odd_count <= odd_count + {4'd0, e2_valid[1]} - {4'd0, grant_evict_odd};
+        end
+        if (e2_valid[0])
+            evict_even_fifo[even_tail] <= {e2_slot[10:0], e2_code[35:0]};
+        if (e2_valid[1])
+            evict_odd_fifo[odd_tail] <= {e2_slot[21:11], e2_code[71:36]};
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cnt_evict_uncorrectable <= 32'd0;
+            cnt_evict_corrected     <= 32'd0;
+        end else begin
+            cnt_evict_uncorrectable <= cnt_evict_uncorrectable + {31'd0, e2_valid[0] & e2_bad[0]}
+                                       + {31'd0, e2_valid[1] & e2_bad[1]};
+            cnt_evict_corrected     <= cnt_evict_corrected + {29'd0, 3'd0 + evict_corrected[0]
+                                       + evict_corrected[1] + evict_corrected[2] + evict_corrected[3]};
+        end
+    end
+
+    // mover counters
+    wire [1:0] read_step  = grant_fill ? 2'd2 : {1'b0, zero_make};
+    wire [1:0] write_step = {1'b0, grant_evict_even} + {1'b0, grant_evict_odd};
+    wire       load_even  = fill_load & ~fill_bank[0];
+    wire       load_odd   = fill_load & fill_bank[0];
+
+    wire [6:0] fill_credit_next = fill_credit + {5'd0, read_step} - {6'd0, fill_load};
+
+    always @(posedge clk) begin
+        if (moving) begin
+            read_count   <= read_count + {10'd0, read_step};
+            return_count <= return_count + {10'd0, write_step};
+            if (fill_pop)
+                pop_count <= pop_count + 12'd1;
+            fill_credit       <= fill_credit_next;
+            fill_room         <= fill_credit_next <= FILL_LIMIT;
+            evict_credit_even <= evict_credit_even + {4'd0, load_even} - {4'd0, grant_evict_even};
+            evict_credit_odd  <= evict_credit_odd + {4'd0, load_odd} - {4'd0, grant_evict_odd};
+            if (e2_valid[0] && !e2_acked[0] && {1'b0, e2_offset[10:0]} < lead_even)
+                lead_even <= {1'b0, e2_offset[10:0]};
+            if (e2_valid[1] && !e2_acked[1] && {1'b0, e2_offset[21:11]} < lead_odd)
+                lead_odd <= {1'b0, e2_offset[21:11]};
+        end else begin
+            fill_credit       <= 7'd0;
+            fill_room         <= 1'b1;
+            evict_credit_even <= 5'd0;
+            evict_credit_odd  <= 5'd0;
+            read_count        <= 12'd0;
+            pop_count         <= 12'd0;
+            return_count      <= 12'd0;
+            lead_even         <= 12'd2048;
+            lead_odd          <= 12'd2048;
+        end
+    end
+
+    assign move_done = return_count[11];
+
+    // ============================================================================================
+    // DRAIN ENGINE
+    // ============================================================================================
+    // An entry passes three registers: A while its context is read, B for the decision and C to be
+    // handed to a bank's aux register, to an RMW entry or to a window drop. A register takes an
+    // entry only when it is empty, or (A) when its entry moves on, so a new entry is taken at most
+    // every other cycle. The miss-buffer head and the direct port are popped when taken.
+    localparam [1:0] C_REPLAY = 2'd0,
+                     C_RMW    = 2'd1,
+                     C_DROP   = 2'd2,
+                     C_ZERO   = 2'd3;
+
+    // FINISH ORDER
+    // Every taken entry gets the next sequence number. Entries finish out of order (aux taken, SRAM
+    // commit or drop), and mb_done_index counts miss-buffer entries finished in order.
+    reg  [15:0] finished;
+    reg  [15:0] fin_direct;
+    reg  [3:0]  fin_head;
+    reg  [3:0]  fin_tail;
+    reg  [4:0]  fin_count;
+    wire        fin_retire = fin_count != 5'd0 && finished[fin_head];
+
+    // A rewind on the direct port goes ahead of the miss buffer unless its connection is being
+    // evicted or filled. The miss-buffer head waits in the same case.
+    // The blocked tests are registered, and an op is taken only after one cycle at the port, so
+    // that the test belongs to it. The ports hold an op while it waits, and a take leaves at least
+    // one cycle before the next. A take one cycle after the block rises is held by the quiet wait.
+    wire        seq_holds      = seq_block | seq_block_held;
+    reg         direct_blocked;
+    reg         head_blocked;
+    reg         direct_stable;
+    reg         head_stable;
+
+    always @(posedge clk) begin
+        direct_blocked <= seq_holds && (drw_op[`OP_CONN] == seq_old || drw_op[`OP_CONN] == seq_new);
+        head_blocked   <= seq_holds && (mb_op[`OP_CONN] == seq_old || mb_op[`OP_CONN] == seq_new);
+        direct_stable  <= ~rst & drw_valid & ~drw_ready;
+        head_stable    <= ~rst & mb_valid & ~mb_ready;
+    end
+
+    assign      take_direct    = drw_valid && direct_stable && !direct_blocked;
+    wire        take_head      = mb_valid && head_stable && !head_blocked;
+    wire [83:0] take_op        = take_direct ? drw_op : mb_op;
+    assign      take_conn      = take_op[`OP_CONN];
+
+    // stage A
+    reg         a_valid;
+    reg  [83:0] a_op;
+    reg         a_direct;
+    reg  [3:0]  a_seq;
+    reg         a_have;                    // context captured in A
+    reg  [23:0] a_edge;
+    reg  [24:0] a_high;
+    reg  [LINES-1:0] a_match;
+    wire        a_arrive = a_valid && int_owner2[1];
+
+    // stage B
+    reg         b_valid;
+    reg  [83:0] b_op;
+    reg         b_direct;
+    reg  [3:0]  b_seq;
+    reg  [23:0] b_edge;
+    reg  [24:0] b_high;
+    reg  [LINES-1:0] b_match;
+    reg         b_cached;
+    reg         b_behind;
+    reg         b_beyond;
+    reg         b_forward;                 // drain_last holds this connection
+    reg         b_later_last;              // PSN beyond drain_last_high
+    reg         b_later_read;              // PSN beyond the context read in A
+
+    // stage C
+    reg         c_valid;
+    reg  [1:0]  c_kind;
+    reg  [83:0] c_op;
+    reg  [23:0] c_edge;
+    reg  [3:0]  c_seq;
+    reg  [1:0]  c_window;
+    reg  [10:0] zero_count;
+    reg  [7:0]  c_clash;
+
+    // the latest highest-sent record the drain wrote
+    reg         drain_last_valid;
+    reg  [9:0]  drain_last_conn;
+    reg  [24:0] drain_last_high;
+
+    wire        a_move  = a_valid && (a_have || int_owner2[1]) && !b_valid;
+
+    // The window test and the compares with the highest sent are made as the entry moves into B.
+    // drain_last cannot change then, because B is empty.
+    wire [9:0]  a_conn       = a_op[`OP_CONN];
+    wire [23:0] a_psn        = a_op[`OP_PSN];
+    wire [23:0] a_edge_now   = a_have ? a_edge : int_edge;
+    wire [24:0] a_high_now   = a_have ? a_high : int_high;
+    wire [LINES-1:0] a_match_now = a_have ? a_match : drain_match;
+    wire [23:0] a_dist       = a_psn - a_edge_now;
+    wire        last_cleared = seq_high_grant && seq_old == drain_last_conn;
+    assign drain_take   = ready && (!a_valid || a_move) && !seq_rd_req && !fin_count[4]
+                          && (take_direct || take_head);
+
+    assign mb_ready  = drain_take && !take_direct;
+    assign drw_ready = drain_take && take_direct;
+
+    // DECISION (stage B)
+    // A connection leaving its line keeps replaying into the line until the eviction has taken it
+    // out of the drain, so its entries never reach its stale SRAM table.
+    wire [9:0]  b_conn     = b_op[`OP_CONN];
+    wire [2:0]  b_code     = b_op[2:0];
+    wire [23:0] b_psn      = b_op[`OP_PSN];
+    wire [24:0] b_context  = b_forward ? drain_last_high : b_high;
+    wire        b_drop     = b_behind | b_beyond;
+    wire        b_leaving  = seq_block && b_conn == seq_old;
+    wire        b_bank     = b_cached | b_leaving;
+    wire [4:0]  b_line     = b_cached ? encode24(b_match) : seq_line;
+    wire        b_send     = b_code == `OPC_SEND || b_code == `OPC_RESEND;
+    wire        b_later    = b_send && (b_forward ? b_later_last : b_later_read);
+    wire        b_high_write = !b_drop && !b_bank && (!b_context[24] || b_later);
+    wire        b_credit   = !b_direct && !b_drop && (b_code == `OPC_REWIND || b_code == `OPC_CHECK);
+    wire        b_advance  = b_valid && !c_valid && (!b_credit || replay_ok[b_op[`OP_LINK]]);
+
+    // ISSUE (stage C)
+    wire        c_drop_ok;
+    wire        zero_last  = grant_zero && zero_count == 11'd2046;
+    wire        c_advance  = c_valid && (c_kind == C_REPLAY ? replay_load
+                                         : c_kind == C_RMW  ? rmw_accept
+                                         : c_kind == C_DROP ? c_drop_ok : 1'b0);
+
+    assign replay_offer = c_valid && c_kind == C_REPLAY;
+    assign replay_bank  = c_op[9:8];
+    assign replay_op    = c_op;
+    assign replay_seq   = c_seq;
+    assign rmw_offer    = c_valid && c_kind == C_RMW;
+    assign rmw_op       = c_op;
+    assign rmw_edge     = c_edge;
+    assign rmw_seq      = c_seq;
+
+    // A drop commits after the SRAM operations of its connection and in a cycle without an RMW
+    // commit (r2_valid now is r3_valid then).
+    reg  [7:0]  entry_same;
+    integer     es;
+
+    always @*
+        for (es = 0; es < 8; es = es + 1)
+            entry_same[es] = entry_valid[es] && entry_addr[es][20:11] == c_op[`OP_CONN];
+
+    assign c_drop_ok = entry_same == 8'd0 && !r2_valid;
+
+    // The address test against the RMW entries is made as the op enters the issue stage. No entry
+    // is taken while the stage is empty, and entries only leave while it waits.
+    reg  [7:0]  b_clash;
+    integer     bc;
+
+    always @*
+        for (bc = 0; bc < 8; bc = bc + 1)
+            b_clash[bc] = entry_valid[bc] && entry_addr[bc] == {b_conn, b_psn[10:0]};
+
+    assign entry_clash = c_clash & entry_valid;
+
+    function holds;
+        input        valid;
+        input [83:0] op;
+        holds = valid && (op[`OP_CONN] == seq_old || op[`OP_CONN] == seq_new);
+    endfunction
+
+    assign drain_holds = holds(a_valid, a_op) || holds(b_valid, b_op) || holds(c_valid, c_op);
+
+    always @(posedge clk) begin
+        drop_fire         <= 1'b0;
+        mon_zero          <= 1'b0;
+        drain_high_req    <= 1'b0;
+        replay_take_valid <= 1'b0;
+
+        if (rst) begin
+            a_valid          <= 1'b0;
+            b_valid          <= 1'b0;
+            c_valid          <= 1'b0;
+            drain_last_valid <= 1'b0;
+        end else begin
+            if (drain_take)
+                a_valid <= 1'b1;
+            else if (a_move)
+                a_valid <= 1'b0;
+
+            if (a_move)
+                b_valid <= 1'b1;
+            else if (b_advance)
+                b_valid <= 1'b0;
+
+            if (b_advance)
+                c_valid <= 1'b1;
+            else if (c_advance)
+                c_valid <= 1'b0;
+
+            if (b_advance && b_high_write) begin
+                drain_last_valid <= 1'b1;
+                drain_last_conn  <= b_conn;
+            end else if (last_cleared) begin
+                drain_last_valid <= 1'b0;
+            end
+
+            if (a_move)
+                b_forward <= drain_last_valid && !last_cleared && drain_last_conn == a_conn;
+            else if (last_cleared)
+                b_forward <= 1'b0;
+
+            if (c_valid && c_kind == C_DROP && c_drop_ok)
+                drop_fire <= 1'b1;
+
+            if (b_advance) begin
+                drain_high_req    <= b_high_write;
+                replay_take_valid <= b_credit;
+                mon_zero          <= !b_drop && !b_bank && !b_context[24];
+            end
+        end
+
+        // stage A
+        if (drain_take) begin
+            a_op       <= take_op;
+            a_direct   <= take_direct;
+            a_seq      <= fin_tail;
+            a_have     <= 1'b0;
+            drain_conn <= take_conn;
+        end else if (a_arrive && !a_have) begin
+            a_have  <= 1'b1;
+            a_edge  <= int_edge;
+            a_high  <= int_high;
+            a_match <= drain_match;
+        end
+
+        // stage B
+        if (a_move) begin
+            b_op     <= a_op;
+            b_direct <= a_direct;
+            b_seq    <= a_seq;
+            b_edge   <= a_edge_now;
+            b_high   <= a_high_now;
+            b_match  <= a_match_now;
+            b_cached <= |a_match_now;
+            b_behind <= a_dist[23];
+            b_beyond <= !a_dist[23] && a_dist[22:11] != 12'd0;
+            b_later_last <= later(a_psn, drain_last_high[23:0]);
+            b_later_read <= later(a_psn, a_high_now[23:0]);
+        end
+
+        // stage C
+        if (b_advance) begin
+            c_kind   <= b_drop ? C_DROP : b_bank ? C_REPLAY : !b_context[24] ? C_ZERO : C_RMW;
+            c_op     <= b_op;
+            if (b_bank && !b_drop) begin
+                c_op[`OP_LINE]   <= b_line;
+                c_op[`OP_REPLAY] <= ~b_direct;
+            end
+            c_edge   <= b_edge;
+            c_seq    <= b_seq;
+            c_clash  <= b_clash;
+            c_window <= b_behind ? 2'd1 : 2'd2;
+            zero_count <= 11'd0;
+        end else if (grant_zero) begin
+            zero_count <= zero_count + 11'd2;
+            if (zero_last)
+                c_kind <= C_RMW;
+        end
+
+        if (b_advance && b_high_write)
+            drain_last_high <= {1'b1, b_later ? b_psn : b_context[23:0]};
+
+        if (b_advance) begin
+            drain_high_conn   <= b_conn;
+            drain_high_data   <= {1'b1, b_later ? b_psn : b_context[23:0]};
+            replay_take_link  <= b_op[`OP_LINK];
+            mon_zero_conn     <= b_conn;
+        end
+
+        if (c_valid && c_kind == C_DROP && c_drop_ok) begin
+            drop_op     <= c_op;
+            drop_window <= c_window;
+            drop_seq    <= c_seq;
+        end
+    end
+
+    // finish order
+    always @(posedge clk) begin
+        if (rst) begin
+            fin_head      <= 4'd0;
+            fin_tail      <= 4'd0;
+            fin_count     <= 5'd0;
+            mb_done_index <= 10'd0;
+        end else begin
+            if (drain_take) begin
+                finished[fin_tail]   <= 1'b0;
+                fin_direct[fin_tail] <= take_direct;
+                fin_tail             <= fin_tail + 4'd1;
+            end
+            if (replay_taken)
+                finished[replay_done_seq] <= 1'b1;
+            if (r3_valid)
+                finished[r3_seq] <= 1'b1;
+            if (drop_fire)
+                finished[drop_seq] <= 1'b1;
+            if (fin_retire) begin
+                fin_head      <= fin_head + 4'd1;
+                mb_done_index <= mb_done_index + {9'd0, ~fin_direct[fin_head]};
+            end
+            fin_count <= fin_count + {4'd0, drain_take} - {4'd0, fin_retire};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cnt_behind <= 32'd0;
+            cnt_beyond <= 32'd0;
+        end else if (drop_fire) begin
+            cnt_behind <= cnt_behind + {31'd0, drop_window == 2'd1};
+            cnt_beyond <= cnt_beyond + {31'd0, drop_window == 2'd2};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cnt_rmw_corrected     <= 32'd0;
+            cnt_rmw_uncorrectable <= 32'd0;
+        end else if (r3_valid) begin
+            cnt_rmw_corrected     <= cnt_rmw_corrected + {31'd0, r3_status == 2'd1};
+            cnt_rmw_uncorrectable <= cnt_rmw_uncorrectable + {31'd0, r3_status == 2'd2};
+        end
+    end
+
+    // ============================================================================================
+    // SRAM COMMAND PORT
+    // ============================================================================================
+    // A transfer carries up to two commands, the second only beside a first. RMW traffic goes
+    // first: the oldest write with a read beside it. Then the slot mover, which sends pairs of
+    // reads or pairs of write-backs in groups of up to four transfers, because the SRAM controller
+    // reaches its rate only with reads and writes grouped. Zeroing writes pairs last.
+    localparam [1:0] GROUP_LAST = 2'd3;
+
+    reg  [7:0] read_pending;
+    reg  [2:0] read_first;
+    reg        mover_phase;                // 0 reads, 1 write-backs
+    reg  [1:0] mover_group;                // transfers of the phase so far, minus one
+
+    // Reads leave in the order the entries were taken, so that commits of a connection keep the
+    // drain order.
+    reg  [2:0] read_order [0:7];
+    reg  [2:0] read_head;
+    reg  [2:0] read_tail;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_head <= 3'd0;
+            read_tail <= 3'd0;
+        end else begin
+            if (rmw_accept)
+                read_tail <= read_tail + 3'd1;
+            if (grant_read)
+                read_head <= read_head + 3'd1;
+        end
+        if (rmw_accept)
+            read_order[read_tail] <= entry_free;
+    end
+
+    always @* begin
+        read_pending = entry_valid & entry_read;
+        read_first   = read_order[read_head];
+    end
+
+    assign cmd_load = ready && (!cmd_valid || cmd_ready);
+
+    wire evict_any = even_count != 5'd0 || odd_count != 5'd0;
+
+    always @* begin
+        grant_write      = 1'b0;
+        grant_read       = 1'b0;
+        grant_read_entry = read_first;
+        grant_evict_even = 1'b0;
+        grant_evict_odd  = 1'b0;
+        grant_fill       = 1'b0;
+        grant_zero       = 1'b0;
+        if (cmd_load) begin
+            if (wq_count != 4'd0) begin
+                grant_write = 1'b1;
+                grant_read  = read_pending != 8'd0;
+            end else if (read_pending != 8'd0)
+                grant_read = 1'b1;
+            else if (fill_read_want && (!mover_phase || !evict_any))
+                grant_fill = 1'b1;
+            else if (evict_any) begin
+                grant_evict_even = even_count != 5'd0;
+                grant_evict_odd  = odd_count != 5'd0;
+            end else if (c_valid && c_kind == C_ZERO)
+                grant_zero = 1'b1;
+        end
+    end
+
+    wire grant_evict = grant_evict_even | grant_evict_odd;
+
+    always @(posedge clk) begin
+        if (rst || !moving) begin
+            mover_phase <= 1'b0;
+            mover_group <= 2'd0;
+        end else if (grant_fill || grant_evict) begin
+            if (mover_phase != grant_evict) begin
+                mover_phase <= grant_evict;
+                mover_group <= 2'd1;
+            end else if (mover_group == GROUP_LAST) begin
+                mover_phase <= ~mover_phase;
+                mover_group <= 2'd0;
+            end else
+                mover_group <= mover_group + 2'd1;
+        end
+    end
+
+    wire [46:0] evict_first = grant_evict_even ? even_front : odd_front;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cmd_valid  <= 1'b0;
+            cmd2_valid <= 1'b0;
+        end else if (cmd_load) begin
+            cmd_valid  <= grant_write | grant_read | grant_evict | grant_fill | grant_zero;
+            cmd2_valid <= (grant_write & grant_read) | (grant_evict_even & grant_evict_odd)
+                          | grant_fill | grant_zero;
+        end
+        if (cmd_load) begin
+            cmd_write <= ~(grant_read & ~grant_write) & ~grant_fill;
+            cmd_tag   <= grant_fill ? 4'b1000 : {1'b0, grant_read_entry};
+            cmd_data  <= grant_write ? wq_word[wq_head] : grant_evict ? evict_first[35:0] : 36'd0;
+            cmd_addr  <= grant_write ? wq_addr[wq_head]
+                       : grant_read  ? entry_addr[read_first]
+                       : grant_evict ? {seq_old, evict_first[46:36]}
+                       : grant_fill  ? {seq_new, read_slot}
+                       :               {c_op[`OP_CONN], zero_count};
+            cmd2_write <= ~grant_write & ~grant_fill;
+            cmd2_tag   <= grant_fill ? 4'b1000 : {1'b0, grant_read_entry};
+            cmd2_data  <= grant_evict ? odd_front[35:0] : 36'd0;
+            cmd2_addr  <= grant_write ? entry_addr[read_first]
+                        : grant_evict ? {seq_old, odd_front[46:36]}
+                        : grant_fill  ? {seq_new, read_slot + 11'd1}
+                        :               {c_op[`OP_CONN], zero_count | 11'd1};
+        end
+    end
+
+    // ============================================================================================
+    // WALKER
+    // ============================================================================================
+    // One connection at a time: read its context, then refresh its edge, resend it after a link
+    // loss, or send a backstop check of its trailing slot.
+    localparam [2:0] W_REQ   = 3'd0,
+                     W_WAIT1 = 3'd1,
+                     W_EVAL  = 3'd2,
+                     W_ACT   = 3'd3;
+
+    reg  [2:0]  walk_state;
+    reg  [43:0] dead_left;                 // walker steps left for each link, 11 bits each
+    reg         walk_backstop;
+    reg         walk_refresh;
+    reg  [23:0] walk_edge;
+    reg  [1:0]  walk_link;
+    reg         walk_ref_offer;
+    wire        ref_walk_take;
+
+    reg  [95:0] walk_high;                 // the four banks' highest PSNs of the walker's line
+
+    // An update handed over after the walker read the connection makes its refresh unneeded.
+    wire        walk_superseded = uh_valid && uh_conn == walk_conn;
+    reg         walk_fresh;                // an update was handed over since the read
+
+    always @(posedge clk)
+        high_read_line <= seq_state == S_ADDRESS ? seq_line : walk_line;
+
+    wire [23:0] gap_sram    = int_high[23:0] - int_edge;
+    wire [23:0] gap0        = walk_high[23:0] - int_edge;
+    wire [23:0] gap1        = walk_high[47:24] - int_edge;
+    wire [23:0] gap2        = walk_high[71:48] - int_edge;
+    wire [23:0] gap3        = walk_high[95:72] - int_edge;
+    wire        eval_sent   = walk_cached ? !(gap0[23] && gap1[23] && gap2[23] && gap3[23]) : !gap_sram[23];
+    wire        eval_moved  = int_walk[23:12] != int_edge[11:0];
+    wire [11:0] eval_stall  = age_now - int_walk[11:0];
+    wire        eval_expired = !eval_moved && eval_stall >= {4'd0, trail_timeout};
+    wire        eval_backstop = timeouts_enable && eval_expired && eval_sent;
+    wire [11:0] eval_since  = tick_now - int_upd[11:0];
+    wire        eval_refresh = (timeouts_enable && eval_since >= {4'd0, edge_refresh})
+                               || (int_upd[14] && dead_mask[int_upd[13:12]]
+                                   && !(int_upd[16] && int_upd[15] == dead_parity[int_upd[13:12]]));
+
+    always @(posedge clk) begin
+        walk_mem_we <= 1'b0;
+        if (rst) begin
+            walk_state     <= W_REQ;
+            walk_conn      <= 10'd0;
+            walk_rd_req    <= 1'b0;
+            walk_upd_req   <= 1'b0;
+            walk_ref_offer <= 1'b0;
+            bs_valid       <= 1'b0;
+            dead_mask      <= 4'd0;
+            dead_parity    <= 4'd0;
+        end else begin
+            if (bs_valid && bs_ready)
+                bs_valid <= 1'b0;
+            if (walk_ref_offer && ref_walk_take)
+                walk_ref_offer <= 1'b0;
+            if (walk_upd_grant)
+                walk_upd_req <= 1'b0;
+            if (walk_state == W_REQ)
+                walk_fresh <= 1'b0;
+            else if (walk_superseded)
+                walk_fresh <= 1'b1;
+
+            case (walk_state)
+                W_REQ:
+                    if (ready) begin
+                        walk_rd_req <= 1'b1;
+                        if (walk_rd_grant) begin
+                            walk_rd_req <= 1'b0;
+                            walk_state  <= W_WAIT1;
+                        end
+                    end
+                // The sequencer takes the second high read port in S_HIGH, so the walker reads
+                // its connection again.
+                W_WAIT1: begin
+                    walk_high  <= high_read;
+                    walk_state <= seq_state == S_HIGH ? W_REQ : W_EVAL;
+                end
+
+                // The stall record is moved forward after a check, and held at the timeout while
+                // nothing is outstanding, so that the 12-bit age never wraps.
+                W_EVAL: begin
+                    walk_mem_we   <= 1'b1;
+                    walk_mem_data <= {int_edge[11:0],
+                                      eval_moved || eval_backstop ? age_now
+                                      : eval_expired ? age_now - {4'd0, trail_timeout}
+                                      : int_walk[11:0]};
+                    walk_backstop <= eval_backstop;
+                    walk_refresh  <= eval_refresh && !walk_fresh && !walk_superseded;
+                    walk_edge     <= int_edge;
+                    walk_link     <= int_upd[13:12];
+                    walk_state    <= W_ACT;
+                end
+
+                W_ACT:
+                    if (!bs_valid && !walk_ref_offer && !walk_upd_req) begin
+                        if (walk_backstop) begin
+                            bs_valid            <= 1'b1;
+                            bs_op               <= 84'd0;
+                            bs_op[`OP_CODE]     <= `OPC_CHECK;
+                            bs_op[`OP_PSN]      <= walk_edge;
+                            bs_op[`OP_LINK]     <= walk_link;
+                            bs_op[`OP_CONN]     <= walk_conn;
+                            walk_backstop       <= 1'b0;
+                        end
+                        if (walk_refresh && !walk_fresh && !walk_superseded) begin
+                            walk_ref_offer <= 1'b1;
+                            walk_upd_req   <= 1'b1;
+                            walk_upd_data  <= {pass_tag(routed(walk_link, link_live)), 1'b1, routed(walk_link, link_live),
+                                               tick_now};
+                        end
+                        walk_refresh <= 1'b0;
+                        if (!walk_backstop && !walk_refresh) begin
+                            walk_conn  <= walk_conn + 10'd1;
+                            walk_state <= W_REQ;
+                        end
+                    end
+
+                default:
+                    walk_state <= W_REQ;
+            endcase
+
+            // A link that stops being live has every connection whose last update it carried sent
+            // again, over the next whole pass. The pass takes one step more than the ring of
+            // connections, because the connection under evaluation at the loss was judged before it.
+            for (wb = 0; wb < 4; wb = wb + 1) begin
+                if (link_dead[wb]) begin
+                    dead_mask[wb]           <= 1'b1;
+                    dead_parity[wb]         <= ~dead_parity[wb];
+                    dead_left[11*wb +: 11]  <= 11'd1025;
+                end else if (dead_mask[wb] && walk_state == W_ACT && !bs_valid && !walk_ref_offer
+                             && !walk_upd_req && !walk_backstop && !walk_refresh) begin
+                    dead_left[11*wb +: 11] <= dead_left[11*wb +: 11] - 11'd1;
+                    if (dead_left[11*wb +: 11] == 11'd1)
+                        dead_mask[wb] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // REFRESH QUEUE
+    // The sequencer's edge after an eviction goes first, then the walker.
+    reg  [35:0] ref_fifo [0:3];            // {link, connection, edge}
+    reg  [1:0]  ref_head;
+    reg  [1:0]  ref_tail;
+    reg  [2:0]  ref_count;
+    wire        ref_room     = ref_count < 3'd4;
+    assign      ref_seq_take = ref_seq_offer && ref_room;
+    assign      ref_walk_take = walk_ref_offer && ref_room && !ref_seq_offer;
+    wire        ref_push     = ref_seq_take | ref_walk_take;
+    wire        ref_pop      = ref_valid & ref_ready;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ref_head  <= 2'd0;
+            ref_tail  <= 2'd0;
+            ref_count <= 3'd0;
+        end else begin
+            if (ref_push)
+                ref_tail <= ref_tail + 2'd1;
+            if (ref_pop)
+                ref_head <= ref_head + 2'd1;
+            ref_count <= ref_count + {2'd0, ref_push} - {2'd0, ref_pop};
+        end
+        if (ref_push)
+            ref_fifo[ref_tail] <= ref_seq_take ? {old_link, seq_old, ref_seq_psn}
+                                               : {walk_link, walk_conn, walk_edge};
+    end
+
+    wire [35:0] ref_front = ref_fifo[ref_head];
+
+    assign ref_valid = ref_count != 3'd0;
+    assign ref_psn   = ref_front[23:0];
+    assign ref_conn  = ref_front[33:24];
+    assign ref_link  = ref_front[35:34];
+
+endmodule

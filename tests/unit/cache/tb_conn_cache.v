@@ -1,0 +1,1301 @@
+`timescale 1ns / 1ps
+`include "tracker_defs.vh"
+
+// Bank stand-in: aux port on alternate cycles with random stalls, commit six cycles after the take.
+module tb_bank_stub #(
+    parameter BANK = 0
+) (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        aux_valid,
+    input  wire [83:0] aux_op,
+    output reg         aux_ready,
+    output reg         mon_valid,
+    output reg  [83:0] mon_op,
+    output reg  [3:0]  mon_decision,
+    output reg  [1:0]  mon_ecc,
+    output reg         ret_valid,
+    output reg  [4:0]  ret_line,
+    output reg  [10:0] ret_psn,
+    output reg  [28:0] ret_data,
+    output reg         ret_bad
+);
+
+    reg [28:0] slot [0:12287];             // {line, PSN[10:2]}
+    reg        bad  [0:12287];             // old word reads as uncorrectable
+    reg [83:0] pipe [0:5];
+    reg [5:0]  pipe_valid;
+    reg        phase;
+    integer    i;
+
+    initial begin
+        for (i = 0; i < 12288; i = i + 1) begin
+            slot[i] = 29'd0;
+            bad[i]  = 1'b0;
+        end
+    end
+
+    wire [83:0] commit_op   = pipe[5];
+    wire [13:0] commit_addr = {commit_op[7:3], commit_op[18:10]};
+    wire [3:0]  decision;
+    wire        write;
+    wire [28:0] new_data;
+
+    slot_decide u_decide (
+        .op(commit_op), .data(slot[commit_addr]), .slot_uncorrectable(bad[commit_addr]),
+        .decision(decision), .write(write), .new_data(new_data),
+        .release_valid(), .release_ring(), .release_handle(), .request_valid(),
+        .ack(), .returned_valid()
+    );
+
+    always @(posedge clk) begin
+        if (rst) begin
+            phase      <= 1'b0;
+            aux_ready  <= 1'b0;
+            pipe_valid <= 6'd0;
+            mon_valid  <= 1'b0;
+            ret_valid  <= 1'b0;
+        end else begin
+            phase     <= ~phase;
+            aux_ready <= ~phase && (tb_conn_cache.ideal || $urandom % 4 != 0);
+            pipe_valid <= {pipe_valid[4:0], aux_valid & aux_ready};
+            pipe[0] <= aux_op;
+            for (i = 1; i < 6; i = i + 1)
+                pipe[i] <= pipe[i-1];
+            mon_valid <= pipe_valid[5];
+            ret_valid <= 1'b0;
+            if (pipe_valid[5]) begin
+                if (commit_op[9:8] != BANK)
+                    $display("ERROR bank %0d got an op of bank %0d", BANK, commit_op[9:8]);
+                mon_op       <= commit_op;
+                mon_decision <= decision;
+                mon_ecc      <= bad[commit_addr] ? 2'd2 : 2'd0;
+                ret_valid    <= commit_op[2:0] == `OPC_FILL;
+                ret_line     <= commit_op[7:3];
+                ret_psn      <= commit_op[18:8];
+                ret_data     <= bad[commit_addr] ? 29'd0 : slot[commit_addr];
+                ret_bad      <= bad[commit_addr];
+                if (write) begin
+                    slot[commit_addr] <= new_data;
+                    bad[commit_addr]  <= 1'b0;
+                end
+            end
+        end
+    end
+
+endmodule
+
+module tb_conn_cache;
+
+    reg clk = 1'b0;
+    reg rst = 1'b1;
+    always #6.25 clk = ~clk;
+
+    localparam TICK_CYCLES = 40;
+    localparam SRAM_LATENCY = 14;
+
+    integer cycle = 0;
+    integer errors = 0;
+
+    // +ideal: the SRAM takes a command in every cycle and no event competes for the banks
+    reg ideal;
+    initial ideal = $test$plusargs("ideal");
+
+    task fail;
+        input [8*96-1:0] what;
+        begin
+            errors = errors + 1;
+            if (errors <= 30)
+                $display("ERROR cycle %0d: %0s", cycle, what);
+        end
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // DUT WIRING
+    // ---------------------------------------------------------------------------------------------
+    wire        ready;
+    reg         tick = 1'b0;
+    reg  [7:0]  trail_timeout = 8'd6;
+    reg  [7:0]  edge_refresh  = 8'd250;
+    reg  [7:0]  park_age      = 8'd5;
+    reg  [7:0]  evict_idle    = 8'd3;
+
+    reg         alloc_valid = 1'b0;
+    reg  [4:0]  alloc_line = 5'd0;
+    reg  [9:0]  alloc_conn = 10'd0;
+    reg  [3:0]  take_valid = 4'd0;
+    reg  [7:0]  take_outcome = 8'd0;
+    reg  [19:0] take_line = 20'd0;
+    reg  [23:0] line_busy = 24'd0;
+    wire        map_remove_valid, map_insert_valid;
+    wire [4:0]  map_remove_line, map_insert_line;
+    wire [9:0]  map_insert_conn;
+    wire [23:0] map_insert_edge;
+    wire        mb_valid;
+    wire [83:0] mb_op;
+    wire        mb_ready;
+    wire        park_xoff;
+
+    reg         edge_valid = 1'b0;
+    reg  [4:0]  edge_line = 5'd0;
+    reg  [23:0] edge_psn = 24'd0;
+    wire        scan_alloc_valid, scan_alloc_pending, scan_evict_valid;
+    reg         scan_evict_done = 1'b0;
+    reg         drw_valid = 1'b0;
+    reg  [83:0] drw_op = 84'd0;
+    wire        drw_ready;
+    wire        orphan_valid;
+    wire [1:0]  orphan_ring;
+    wire [13:0] orphan_handle;
+    wire [4:0]  scan_alloc_line, scan_evict_line;
+    wire [9:0]  scan_alloc_conn;
+    wire [23:0] scan_alloc_edge;
+
+    wire [3:0]   mon_valid;
+    wire [335:0] mon_op;
+    wire [15:0]  mon_decision;
+    wire [7:0]   mon_ecc;
+    wire [3:0]   aux_valid;
+    wire [335:0] aux_op;
+    wire [3:0]   aux_ready;
+    wire [3:0]   ret_valid;
+    wire [19:0]  ret_line;
+    wire [43:0]  ret_psn;
+    wire [115:0] ret_data;
+    wire [3:0]   ret_bad;
+
+    reg  [9:0]  ctx_rd_conn = 10'd0;
+    wire [23:0] ctx_rd_edge;
+    wire        bs_valid;
+    wire [83:0] bs_op;
+    reg         bs_ready = 1'b1;
+
+    wire        ref_valid;
+    wire [9:0]  ref_conn;
+    wire [23:0] ref_psn;
+    wire [1:0]  ref_link;
+    reg         ref_ready = 1'b1;
+    reg  [3:0]  link_live = 4'hf;
+    reg         upd_valid = 1'b0;
+    reg  [9:0]  upd_conn  = 10'd0;
+    reg  [1:0]  upd_link  = 2'd0;
+    reg         resent_unrouted = 1'b0;
+    reg         resent_routed   = 1'b0;
+    reg         resent_tagged   = 1'b0;
+    reg  [3:0]  link_dead = 4'd0;
+
+    wire        rel_valid, req_valid;
+    wire [1:0]  rel_ring, req_ring, req_link;
+    wire [13:0] rel_handle, req_handle;
+    wire [9:0]  req_conn;
+    wire [23:0] req_psn;
+
+    wire        cmd_valid, cmd_write, cmd2_valid, cmd2_write;
+    wire [20:0] cmd_addr, cmd2_addr;
+    wire [35:0] cmd_data, cmd2_data;
+    wire [3:0]  cmd_tag, cmd2_tag;
+    wire [9:0]  mb_done_index;
+    reg  [3:0]  replay_ok = 4'hf;
+    wire        replay_take_valid;
+    wire [1:0]  replay_take_link;
+    reg         timeouts_enable = 1'b1;
+    reg         cmd_ready = 1'b0;
+    reg         rd_valid = 1'b0;
+    reg  [35:0] rd_data = 36'd0;
+    reg  [3:0]  rd_tag = 4'd0;
+
+    wire [31:0] cnt_fill_corrected, cnt_fill_uncorrectable, cnt_evict_corrected, cnt_evict_uncorrectable;
+    wire [31:0] cnt_rmw_corrected, cnt_rmw_uncorrectable, cnt_evictions, cnt_behind, cnt_beyond;
+
+    wire        mon_sp_valid;
+    wire [83:0] mon_sp_op;
+    wire [3:0]  mon_sp_decision;
+    wire [28:0] mon_sp_old, mon_sp_new;
+    wire [1:0]  mon_sp_ecc, mon_sp_window;
+    wire        mon_replay, mon_evict_start, mon_evict_end, mon_demand, mon_zero;
+    wire [4:0]  mon_evict_line;
+    wire [9:0]  mon_evict_old, mon_evict_new, mon_demand_conn, mon_zero_conn;
+
+    conn_cache dut (
+        .clk(clk), .rst(rst), .ready(ready),
+        .tick(tick), .age_tick(tick), .trail_timeout(trail_timeout), .edge_refresh(edge_refresh),
+        .park_age(park_age), .evict_idle(evict_idle), .timeouts_enable(timeouts_enable),
+        .alloc_valid(alloc_valid), .alloc_line(alloc_line), .alloc_conn(alloc_conn),
+        .take_valid(take_valid), .take_outcome(take_outcome), .take_line(take_line),
+        .line_busy(line_busy),
+        .map_remove_valid(map_remove_valid), .map_remove_line(map_remove_line),
+        .map_insert_valid(map_insert_valid), .map_insert_line(map_insert_line),
+        .map_insert_conn(map_insert_conn), .map_insert_edge(map_insert_edge),
+        .mb_valid(mb_valid), .mb_op(mb_op), .mb_ready(mb_ready),
+        .drw_valid(drw_valid), .drw_op(drw_op), .drw_ready(drw_ready),
+        .mb_done_index(mb_done_index), .park_xoff(park_xoff),
+        .edge_valid(edge_valid), .edge_line(edge_line), .edge_psn(edge_psn),
+        .upd_valid(upd_valid), .upd_ready(upd_valid), .upd_conn(upd_conn), .upd_link(upd_link),
+        .scan_alloc_valid(scan_alloc_valid), .scan_alloc_line(scan_alloc_line),
+        .scan_alloc_conn(scan_alloc_conn), .scan_alloc_edge(scan_alloc_edge),
+        .scan_alloc_pending(scan_alloc_pending),
+        .scan_evict_valid(scan_evict_valid), .scan_evict_line(scan_evict_line),
+        .scan_evict_done(scan_evict_done),
+        .mon_valid(mon_valid), .mon_op(mon_op), .mon_decision(mon_decision), .mon_ecc(mon_ecc),
+        .aux_valid(aux_valid), .aux_op(aux_op), .aux_ready(aux_ready),
+        .ret_valid(ret_valid), .ret_line(ret_line), .ret_psn(ret_psn), .ret_data(ret_data),
+        .ret_bad(ret_bad),
+        .ctx_rd_conn(ctx_rd_conn), .ctx_rd_edge(ctx_rd_edge),
+        .bs_valid(bs_valid), .bs_op(bs_op), .bs_ready(bs_ready),
+        .replay_ok(replay_ok), .replay_take_valid(replay_take_valid), .replay_take_link(replay_take_link),
+        .ref_valid(ref_valid), .ref_conn(ref_conn), .ref_psn(ref_psn), .ref_link(ref_link),
+        .ref_ready(ref_ready), .link_live(link_live), .link_dead(link_dead),
+        .rel_valid(rel_valid), .rel_ring(rel_ring), .rel_handle(rel_handle),
+        .orphan_valid(orphan_valid), .orphan_ring(orphan_ring), .orphan_handle(orphan_handle),
+        .req_valid(req_valid), .req_conn(req_conn), .req_psn(req_psn), .req_ring(req_ring),
+        .req_handle(req_handle), .req_link(req_link),
+        .cmd_valid(cmd_valid), .cmd_write(cmd_write), .cmd_addr(cmd_addr), .cmd_data(cmd_data),
+        .cmd_tag(cmd_tag), .cmd2_valid(cmd2_valid), .cmd2_write(cmd2_write), .cmd2_addr(cmd2_addr),
+        .cmd2_data(cmd2_data), .cmd2_tag(cmd2_tag), .cmd_ready(cmd_ready),
+        .rd_valid(rd_valid), .rd_data(rd_data), .rd_tag(rd_tag),
+        .cnt_fill_corrected(cnt_fill_corrected), .cnt_fill_uncorrectable(cnt_fill_uncorrectable),
+        .cnt_evict_corrected(cnt_evict_corrected), .cnt_evict_uncorrectable(cnt_evict_uncorrectable),
+        .cnt_rmw_corrected(cnt_rmw_corrected), .cnt_rmw_uncorrectable(cnt_rmw_uncorrectable),
+        .cnt_evictions(cnt_evictions), .cnt_behind(cnt_behind), .cnt_beyond(cnt_beyond),
+        .mon_sp_valid(mon_sp_valid), .mon_sp_op(mon_sp_op), .mon_sp_decision(mon_sp_decision),
+        .mon_sp_old(mon_sp_old), .mon_sp_new(mon_sp_new), .mon_sp_ecc(mon_sp_ecc),
+        .mon_sp_window(mon_sp_window), .mon_replay(mon_replay),
+        .mon_evict_start(mon_evict_start), .mon_evict_end(mon_evict_end),
+        .mon_evict_line(mon_evict_line), .mon_evict_old(mon_evict_old), .mon_evict_new(mon_evict_new),
+        .mon_demand(mon_demand), .mon_demand_conn(mon_demand_conn),
+        .mon_zero(mon_zero), .mon_zero_conn(mon_zero_conn)
+    );
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_bank
+            tb_bank_stub #(.BANK(g)) u_bank (
+                .clk(clk), .rst(rst),
+                .aux_valid(aux_valid[g]), .aux_op(aux_op[84*g +: 84]), .aux_ready(aux_ready[g]),
+                .mon_valid(mon_valid[g]), .mon_op(mon_op[84*g +: 84]),
+                .mon_decision(mon_decision[4*g +: 4]), .mon_ecc(mon_ecc[2*g +: 2]),
+                .ret_valid(ret_valid[g]), .ret_line(ret_line[5*g +: 5]), .ret_psn(ret_psn[11*g +: 11]),
+                .ret_data(ret_data[29*g +: 29]), .ret_bad(ret_bad[g])
+            );
+        end
+    endgenerate
+
+    // SECDED, written out again from the code's definition
+    reg [5:0] position_table [0:28];       // Hamming position of data bit i
+    integer   position_bit, position_next;
+
+    initial begin
+        position_bit = 0;
+        for (position_next = 3; position_next < 36; position_next = position_next + 1)
+            if (position_next != 4 && position_next != 8 && position_next != 16 && position_next != 32) begin
+                position_table[position_bit] = position_next;
+                position_bit = position_bit + 1;
+            end
+    end
+
+    function [5:0] position;
+        input integer i;
+        position = position_table[i];
+    endfunction
+
+    function [35:0] encode;
+        input [28:0] data;
+        reg   [5:0]  check;
+        integer      i, k;
+        begin
+            check = 6'd0;
+            for (i = 0; i < 29; i = i + 1)
+                for (k = 0; k < 6; k = k + 1)
+                    if (position(i) & (6'd1 << k))
+                        check[k] = check[k] ^ data[i];
+            encode = {^{check, data}, check, data};
+        end
+    endfunction
+
+    reg [28:0] dec_out;
+    reg [1:0]  dec_status;
+
+    task decode;
+        input [35:0] code;
+        reg   [5:0]  syndrome;
+        integer      i, k;
+        begin
+            syndrome = code[34:29];
+            for (i = 0; i < 29; i = i + 1)
+                for (k = 0; k < 6; k = k + 1)
+                    if (position(i) & (6'd1 << k))
+                        syndrome[k] = syndrome[k] ^ code[i];
+            dec_out = code[28:0];
+            if (!(^code) && syndrome == 6'd0)
+                dec_status = 2'd0;
+            else if ((^code) && syndrome <= 6'd35) begin
+                dec_status = 2'd1;
+                for (i = 0; i < 29; i = i + 1)
+                    if (position(i) == syndrome)
+                        dec_out[i] = ~dec_out[i];
+            end else
+                dec_status = 2'd2;
+        end
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // SRAM MODEL
+    // ---------------------------------------------------------------------------------------------
+    // In-order command queue. A command is executed SRAM_LATENCY cycles after it was taken, up to two
+    // a cycle with at most one read, which is returned in that cycle.
+    reg  [35:0] sram [0:2097151];
+    reg  [61:0] sram_queue [0:255];        // {write, tag, addr, data}
+    integer     sram_taken [0:255];
+    integer     sram_head = 0, sram_tail = 0;
+    integer     sram_reads = 0, sram_writes = 0;
+    reg  [61:0] command;
+    integer     executed, read_done, transfers_paired = 0;
+
+    always @(negedge clk)
+        cmd_ready <= !rst && (ideal || $urandom % 8 != 0) && (sram_tail - sram_head < 64);
+
+    always @(posedge clk) begin
+        rd_valid <= 1'b0;
+        if (!rst && cmd_valid && cmd_ready) begin
+            sram_queue[sram_tail % 256] = {cmd_write, cmd_tag, cmd_addr, cmd_data};
+            sram_taken[sram_tail % 256] = cycle;
+            sram_tail = sram_tail + 1;
+            if (cmd2_valid) begin
+                sram_queue[sram_tail % 256] = {cmd2_write, cmd2_tag, cmd2_addr, cmd2_data};
+                sram_taken[sram_tail % 256] = cycle;
+                sram_tail = sram_tail + 1;
+                transfers_paired = transfers_paired + 1;
+            end
+            if (!ready)
+                fail("SRAM command before the clear ended");
+        end
+        if (!rst && cmd2_valid && !cmd_valid)
+            fail("cmd2_valid without cmd_valid");
+        executed = 0;
+        read_done = 0;
+        while (executed < 2 && sram_head != sram_tail && cycle - sram_taken[sram_head % 256] >= SRAM_LATENCY
+               && !(read_done && !sram_queue[sram_head % 256][61])) begin
+            command = sram_queue[sram_head % 256];
+            sram_head = sram_head + 1;
+            executed = executed + 1;
+            if (command[61]) begin
+                sram[command[56:36]] = command[35:0];
+                sram_writes = sram_writes + 1;
+            end else begin
+                rd_valid <= 1'b1;
+                rd_data  <= sram[command[56:36]];
+                rd_tag   <= command[60:57];
+                sram_reads = sram_reads + 1;
+                read_done = 1;
+            end
+        end
+    end
+
+    // ---------------------------------------------------------------------------------------------
+    // MISS BUFFER
+    // ---------------------------------------------------------------------------------------------
+    reg [83:0] mb_queue [0:1023];
+    integer    mb_head = 0, mb_tail = 0;
+
+    assign mb_valid = mb_head != mb_tail;
+    assign mb_op    = mb_queue[mb_head % 1024];
+
+    always @(posedge clk)
+        if (mb_ready) begin
+            if (!mb_valid)
+                fail("mb_ready without an entry");
+            mb_head = mb_head + 1;
+        end
+
+    task park;
+        input [2:0]  code;
+        input [9:0]  conn;
+        input [23:0] psn;
+        input [13:0] handle;
+        reg   [83:0] op;
+        begin
+            op = 84'd0;
+            op[`OP_CODE]   = code;
+            op[`OP_PSN]    = psn;
+            op[`OP_PATH]   = {psn[1:0], psn[5:2]};
+            op[`OP_LINK]   = psn[1:0];
+            op[`OP_CONN]   = conn;
+            op[`OP_HANDLE] = code == `OPC_ACK ? 14'd0 : handle;
+            op[`OP_RING]   = code == `OPC_ACK ? 2'd0 : psn[1:0];
+            mb_queue[mb_tail % 1024] = op;
+            mb_tail = mb_tail + 1;
+        end
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // REFERENCE AND CHECKS
+    // ---------------------------------------------------------------------------------------------
+    // line_of / conn_of: the map as the testbench sees it; expected edges per connection; the words
+    // the SRAM should hold for connections in the SRAM (golden), taken from the commit monitor.
+    integer    line_of [0:1023];
+    reg [23:0] sent_model [0:1023];        // highest PSN sent through the banks
+    integer    evictions_checked = 0;
+
+    function later_psn;
+        input [23:0] a;
+        input [23:0] b;
+        reg   [23:0] d;
+        begin
+            d = a - b;
+            later_psn = d != 24'd0 && !d[23];
+        end
+    endfunction
+
+    reg [9:0]  conn_of [0:23];
+    reg [23:0] edge_model [0:1023];
+    integer    edge_changed [0:1023];
+    reg [28:0] golden [0:4095];            // SRAM words of the test connections 500 to 501
+    reg        golden_known [0:4095];
+    integer    i, k, n, b, c;
+
+    // Drained entries, matched per connection in arrival order. Replays are seen when the bank takes
+    // them and SRAM commits later, so only the order within a connection is fixed.
+    reg [83:0] expect_op [0:1023];
+    integer    expect_mb [0:1023];         // miss-buffer index, -1 for the direct port
+    reg        mb_finished [0:1023];
+    integer    done_model = 0, done_lag_max = 0;
+    reg        expect_done [0:1023];
+    integer    expect_head = 0, expect_tail = 0, j;
+    reg        matched;
+
+    task match_entry;
+        input [83:0] seen;
+        input        replayed;
+        begin
+            matched = 1'b0;
+            for (j = expect_head; j < expect_tail && !matched; j = j + 1)
+                if (!expect_done[j % 1024] && expect_op[j % 1024][`OP_CONN] == seen[`OP_CONN]) begin
+                    matched = 1'b1;
+                    expect_done[j % 1024] = 1'b1;
+                    if (expect_mb[j % 1024] >= 0)
+                        mb_finished[expect_mb[j % 1024] % 1024] = 1'b1;
+                    if (replayed ? {seen[82:8], seen[2:0]} !== {expect_op[j % 1024][82:8], expect_op[j % 1024][2:0]}
+                                 : seen !== expect_op[j % 1024])
+                        fail("drained entry out of order within its connection, or changed");
+                end
+            if (!matched)
+                fail("drained entry that was never parked");
+            while (expect_head < expect_tail && expect_done[expect_head % 1024])
+                expect_head = expect_head + 1;
+        end
+    endtask
+    integer    replays = 0, sram_commits = 0, drops = 0, releases = 0, requests = 0;
+    integer    fills_seen = 0, fill_whole = 0, fills_before_quiet = 0;
+    integer    backstops = 0, backstop_cycle = -1, refs = 0;
+    reg [83:0] last_bs;
+    reg [9:0]  ref_conn_seen [0:63];
+    reg [23:0] ref_psn_seen [0:63];
+    integer    evict_start_cycle = -1, evict_end_cycle = -1, busy_release_cycle = -1;
+    integer    xoff_rise = -1, xoff_fall = -1, demand_cycle = -1;
+    integer    fill_psn_next, fill_ahead;
+    reg        fill_taken [0:2047];
+    initial for (fill_ahead = 0; fill_ahead < 2048; fill_ahead = fill_ahead + 1) fill_taken[fill_ahead] = 1'b0;
+    reg        scan_alloc_ok;
+    reg        insert_ok;
+    reg [83:0] op;
+    reg [10:0] slot;
+    integer    addr;
+
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+        if (!rst) begin
+            // drained entries leave in arrival order, either as a replay or an SRAM commit
+            if (mon_replay) begin
+                replays = replays + 1;
+                for (b = 0; b < 4; b = b + 1)
+                    if (aux_valid[b] && aux_ready[b] && aux_op[84*b +: 3] != `OPC_FILL) begin
+                        op = aux_op[84*b +: 84];
+                        match_entry(op, 1'b1);
+                        if (op[`OP_LINE] !== line_of[op[`OP_CONN]])
+                            fail("replay on the wrong line");
+                    end
+            end
+            if (mon_sp_valid) begin
+                if (mon_sp_window != 2'd0)
+                    drops = drops + 1;
+                else
+                    sram_commits = sram_commits + 1;
+                match_entry(mon_sp_op, 1'b0);
+                if (mon_sp_window == 2'd0) begin
+                    addr = 2048 * (mon_sp_op[`OP_CONN] - 500) + mon_sp_op[18:8];
+                    if (mon_sp_op[`OP_CONN] >= 500 && mon_sp_op[`OP_CONN] <= 501) begin
+                        if (golden_known[addr] && mon_sp_ecc != 2'd2 && mon_sp_old !== golden[addr])
+                            fail("SRAM read-modify-write read a stale word");
+                        golden[addr] = mon_sp_new;
+                        golden_known[addr] = 1'b1;
+                    end
+                end
+            end
+            if (rel_valid)
+                releases = releases + 1;
+            if (req_valid)
+                requests = requests + 1;
+
+            // fills
+            for (b = 0; b < 4; b = b + 1)
+                if (aux_valid[b] && aux_ready[b] && aux_op[84*b +: 3] == `OPC_FILL) begin
+                    op = aux_op[84*b +: 84];
+                    fills_seen = fills_seen + 1;
+                    if (op[`OP_WHOLE])
+                        fill_whole = fill_whole + 1;
+                    // at most two neighbouring fills wait in the aux registers
+                    fill_ahead = (op[`OP_PSN] - fill_psn_next) % 2048;
+                    if (fill_ahead > 1 || fill_taken[op[`OP_PSN] % 2048])
+                        fail("fills not in slot order");
+                    fill_taken[op[`OP_PSN] % 2048] = 1'b1;
+                    while (fill_taken[fill_psn_next]) begin
+                        fill_taken[fill_psn_next] = 1'b0;
+                        fill_psn_next = (fill_psn_next + 1) % 2048;
+                    end
+                    if (busy_release_cycle < 0 || cycle < busy_release_cycle + 8)
+                        fills_before_quiet = fills_before_quiet + 1;
+                end
+
+            if (mon_evict_start) begin
+                evict_start_cycle = cycle;
+                fill_psn_next = edge_model[mon_evict_old] % 2048;
+            end
+            for (b = 0; b < 4; b = b + 1)
+                if (mon_valid[b] && mon_decision[4*b +: 4] <= `DEC_STALE_SEND
+                    && (mon_op[84*b +: 3] == `OPC_SEND || mon_op[84*b +: 3] == `OPC_RESEND)
+                    && later_psn(mon_op[84*b + 8 +: 24], sent_model[mon_op[84*b + 40 +: 10]]))
+                    sent_model[mon_op[84*b + 40 +: 10]] = mon_op[84*b + 8 +: 24];
+            if (mon_evict_end) begin
+                evict_end_cycle = cycle;
+                evictions_checked = evictions_checked + 1;
+                $display("eviction of line %0d: connection %0d out (edge %0d, highest sent %0h), %0d in",
+                         mon_evict_line, mon_evict_old, dut.seq_edge_data, sent_model[mon_evict_old], mon_evict_new);
+                if (dut.high_mem[mon_evict_old] !== {1'b1, sent_model[mon_evict_old]})
+                    fail("evicted connection's highest PSN sent not kept");
+                line_of[mon_evict_old] = -1;
+                line_of[mon_evict_new] = mon_evict_line;
+                conn_of[mon_evict_line] = mon_evict_new;
+                edge_model[mon_evict_old] = dut.seq_edge_data;
+                edge_changed[mon_evict_old] = cycle;
+            end
+            if (map_insert_valid)
+                insert_ok = map_insert_line == mon_evict_line && map_insert_conn == mon_evict_new;
+            if (scan_alloc_valid && scan_alloc_pending)
+                scan_alloc_ok = scan_alloc_line == mon_evict_line && scan_alloc_conn == mon_evict_new
+                                && scan_alloc_edge == edge_model[mon_evict_new];
+            if (mon_demand && demand_cycle < 0)
+                demand_cycle = cycle;
+
+            if (park_xoff && xoff_rise < 0) xoff_rise = cycle;
+            if (!park_xoff && xoff_rise >= 0 && xoff_fall < 0) xoff_fall = cycle;
+
+            if (bs_valid && bs_ready) begin
+                backstops = backstops + 1;
+                last_bs = bs_op;
+                if (bs_op[`OP_CONN] == 10'd102 && backstop_cycle < 0)
+                    backstop_cycle = cycle;
+                if (bs_op[`OP_CODE] != `OPC_CHECK || bs_op[`OP_PSN] !== edge_model[bs_op[`OP_CONN]])
+                    fail("backstop is not a CHECK of the edge");
+                if (bs_op[`OP_CONN] == 10'd110)
+                    fail("backstop for a connection that sent nothing");
+            end
+            if (ref_valid && ref_ready) begin
+                if (ref_conn == 10'd7)
+                    resent_unrouted = 1'b1;
+                if (ref_conn == 10'd8)
+                    resent_routed = 1'b1;
+                if (ref_conn == 10'd9)
+                    resent_tagged = 1'b1;
+                if (refs < 64) begin
+                    ref_conn_seen[refs] = ref_conn;
+                    ref_psn_seen[refs]  = ref_psn;
+                end
+                refs = refs + 1;
+            end
+
+            if (dut.seq_state != 0)
+                edge_changed[dut.seq_old] = cycle;
+            if (edge_valid) begin
+                edge_model[conn_of[edge_line]] = edge_psn;
+                edge_changed[conn_of[edge_line]] = cycle;
+            end
+        end
+    end
+
+    // MB_DONE_INDEX: miss-buffer entries finished in buffer order; the port may lag, never lead
+    integer tb_takes = 0, tb_take_rewinds = 0;
+    initial for (j = 0; j < 1024; j = j + 1) mb_finished[j] = 1'b0;
+
+    always @(negedge clk) begin
+        while (mb_finished[done_model % 1024]) begin
+            mb_finished[done_model % 1024] = 1'b0;
+            done_model = done_model + 1;
+        end
+        if (!rst) begin
+            if (((done_model - mb_done_index) & 1023) >= 512)
+                fail("mb_done_index ahead of the entries finished in order");
+            else if (((done_model - mb_done_index) & 1023) > done_lag_max)
+                done_lag_max = (done_model - mb_done_index) & 1023;
+        end
+    end
+
+    always @(posedge clk)
+        if (replay_take_valid) begin
+            tb_takes = tb_takes + 1;
+            if (!replay_ok[replay_take_link])
+                fail("replay credit taken on a link without replay_ok");
+        end
+
+    // scan: the line leaves 60 cycles after it is asked to; no fill may come before
+    reg line_busy_seen_low = 1'b1;
+    always @(posedge clk)
+        line_busy_seen_low <= line_busy == 24'd0;
+
+    integer scan_evict_at = -1;
+    integer scan_done_cycle = -1;
+
+    always @(posedge clk) begin
+        scan_evict_done <= 1'b0;
+        if (scan_evict_valid) begin
+            scan_evict_at = cycle;
+            scan_done_cycle = -1;
+            if (evict_start_cycle < 0 || !line_busy_seen_low)
+                fail("scan evict before the line left steering");
+        end
+        if (scan_evict_at >= 0 && cycle == scan_evict_at + 60) begin
+            scan_evict_done <= 1'b1;
+            scan_done_cycle = cycle;
+        end
+        for (b = 0; b < 4; b = b + 1)
+            if (aux_valid[b] && aux_ready[b] && aux_op[84*b +: 3] == `OPC_FILL && scan_done_cycle < 0)
+                fail("fill before the scan let the line go");
+    end
+
+    // context read port: latency 2
+    reg [9:0] ctx_conn_d1, ctx_conn_d2;
+    integer   ctx_checks = 0;
+
+    always @(posedge clk) begin
+        ctx_conn_d1 <= ctx_rd_conn;
+        ctx_conn_d2 <= ctx_conn_d1;
+        if (ready && cycle > 4 && cycle - edge_changed[ctx_conn_d2] > 6) begin
+            ctx_checks = ctx_checks + 1;
+            if (ctx_rd_edge !== edge_model[ctx_conn_d2])
+                fail("context read port returned a wrong edge");
+        end
+    end
+
+    always @(negedge clk)
+        ctx_rd_conn <= 10'd100 + ($urandom % 8);
+
+    // ticks
+    integer tick_count = 0;
+
+    always @(posedge clk) begin
+        tick_count <= tick_count == TICK_CYCLES - 1 ? 0 : tick_count + 1;
+        tick       <= !rst && tick_count == 0;
+    end
+
+    // ---------------------------------------------------------------------------------------------
+    // STIMULUS HELPERS
+    // ---------------------------------------------------------------------------------------------
+    reg [28:0] word;
+    reg [28:0] line_before [0:2047];       // words of the evicted line before the eviction
+    reg [28:0] fill_source [0:2047];       // words of the incoming table
+    reg        touching = 1'b0;
+    reg [23:0] touch_mask = 24'hffffff;
+
+    // steering dispatches: every line in touch_mask gets an event every few cycles on one of the
+    // four lanes
+    integer touch_line, touch_lane;
+    always @(negedge clk)
+        for (touch_lane = 0; touch_lane < 4; touch_lane = touch_lane + 1) begin
+            touch_line = $urandom % 24;
+            take_valid[touch_lane]             <= touching && touch_mask[touch_line];
+            take_outcome[2*touch_lane +: 2]    <= 2'd0;
+            take_line[5*touch_lane +: 5]       <= touch_line[4:0];
+        end
+
+    task slot_put;                         // bank stub slot of a line and PSN
+        input [4:0]  which;
+        input [10:0] psn;
+        input [28:0] data;
+        input        bad_word;
+        begin
+            case (psn[1:0])
+                2'd0: begin g_bank[0].u_bank.slot[{which, psn[10:2]}] = data; g_bank[0].u_bank.bad[{which, psn[10:2]}] = bad_word; end
+                2'd1: begin g_bank[1].u_bank.slot[{which, psn[10:2]}] = data; g_bank[1].u_bank.bad[{which, psn[10:2]}] = bad_word; end
+                2'd2: begin g_bank[2].u_bank.slot[{which, psn[10:2]}] = data; g_bank[2].u_bank.bad[{which, psn[10:2]}] = bad_word; end
+                default: begin g_bank[3].u_bank.slot[{which, psn[10:2]}] = data; g_bank[3].u_bank.bad[{which, psn[10:2]}] = bad_word; end
+            endcase
+        end
+    endtask
+
+    function [28:0] slot_get;
+        input [4:0]  which;
+        input [10:0] psn;
+        begin
+            case (psn[1:0])
+                2'd0: slot_get = g_bank[0].u_bank.slot[{which, psn[10:2]}];
+                2'd1: slot_get = g_bank[1].u_bank.slot[{which, psn[10:2]}];
+                2'd2: slot_get = g_bank[2].u_bank.slot[{which, psn[10:2]}];
+                default: slot_get = g_bank[3].u_bank.slot[{which, psn[10:2]}];
+            endcase
+        end
+    endfunction
+
+    // a slot word: state, path, handle, retries, epoch, ring
+    function [28:0] make_word;
+        input [1:0]  state;
+        input [13:0] handle;
+        input [1:0]  epoch;
+        input [1:0]  ring;
+        begin
+            make_word = {ring, epoch, 3'd1, handle, 6'd9, state};
+        end
+    endfunction
+
+    task wait_drained;
+        integer quiet;
+        begin
+            quiet = 0;
+            while (quiet < 60) begin
+                @(posedge clk);
+                if (mb_head == mb_tail && !dut.a_valid && !dut.b_valid && !dut.c_valid && dut.entry_valid == 8'd0
+                    && sram_head == sram_tail && aux_valid == 4'd0)
+                    quiet = quiet + 1;
+                else
+                    quiet = 0;
+            end
+        end
+    endtask
+
+    task expect_entry;
+        input [83:0] entry;
+        begin
+            expect_op[expect_tail % 1024] = entry;
+            expect_done[expect_tail % 1024] = 1'b0;
+            expect_mb[expect_tail % 1024] = -1;
+            expect_tail = expect_tail + 1;
+        end
+    endtask
+
+    task park_expect;
+        input [2:0]  code;
+        input [9:0]  conn;
+        input [23:0] psn;
+        input [13:0] handle;
+        begin
+            park(code, conn, psn, handle);
+            expect_entry(mb_queue[(mb_tail - 1) % 1024]);
+            expect_mb[(expect_tail - 1) % 1024] = mb_tail - 1;
+        end
+    endtask
+
+    integer clear_cycles, start_cycle, move_cycles, t0;
+    real    rate_drain, rate_direct;
+    integer slot_move_start = -1, slot_move_cycles = 0;
+
+    // slot moves of an eviction: first cycle of the move to its last write-back command
+    always @(posedge clk) begin
+        if (dut.seq_state == 5 && slot_move_start < 0)
+            slot_move_start = cycle;
+        if (dut.seq_state != 5 && slot_move_start >= 0) begin
+            if (cycle - slot_move_start > slot_move_cycles)
+                slot_move_cycles = cycle - slot_move_start;
+            $display("slot moves: %0d cycles for 4,096 SRAM words (%0d two-command transfers since reset)",
+                     cycle - slot_move_start, transfers_paired);
+            slot_move_start = -1;
+        end
+    end
+    integer zero_ok, fill_ok, evict_ok;
+    integer old_edge_c;
+    reg [23:0] psn_pick;
+
+    // ---------------------------------------------------------------------------------------------
+    // SEQUENCE
+    // ---------------------------------------------------------------------------------------------
+    initial begin
+        for (i = 0; i < 2097152; i = i + 1)
+            sram[i] = 36'd0;
+        for (i = 0; i < 1024; i = i + 1) begin
+            line_of[i] = -1;
+            edge_model[i] = 24'd0;
+            edge_changed[i] = -100;
+            sent_model[i] = 24'hffffff;
+        end
+        for (i = 0; i < 4096; i = i + 1)
+            golden_known[i] = 1'b0;
+
+        repeat (4) @(posedge clk);
+        @(negedge clk) rst = 1'b0;
+        start_cycle = cycle;
+        while (!ready) begin
+            @(posedge clk);
+            if (mb_ready || cmd_valid || aux_valid != 4'd0 || bs_valid || ref_valid)
+                fail("a port moved before the context clear ended");
+        end
+        clear_cycles = cycle - start_cycle;
+        $display("context clear: ready %0d cycles after reset", clear_cycles);
+
+        // LINES 0 TO 23 FOR CONNECTIONS 100 TO 123
+        for (k = 0; k < 24; k = k + 1) begin
+            @(negedge clk);
+            alloc_valid = 1'b1;
+            alloc_line  = k;
+            alloc_conn  = 100 + k;
+            line_of[100 + k] = k;
+            conn_of[k] = 100 + k;
+        end
+        @(negedge clk) alloc_valid = 1'b0;
+
+        // line 5 (connection 105) at edge 3000
+        @(negedge clk);
+        edge_valid = 1'b1; edge_line = 5'd5; edge_psn = 24'd3000;
+        @(negedge clk) edge_valid = 1'b0;
+        repeat (10) @(posedge clk);
+
+        // DRAIN: cached and uncached entries mixed, with lazy zeroing of connection 500
+        // Connection 500's table holds stale words that the zeroing must clear.
+        for (i = 0; i < 2048; i = i + 1)
+            sram[{10'd500, i[10:0]}] = encode(make_word(`ST_OUTSTANDING, 14'd55, 2'd1, 2'd2));
+        for (n = 0; n < 120; n = n + 1) begin
+            c = $urandom % 3;
+            psn_pick = 1 + $urandom % 63;
+            case (c)
+                0: park_expect(`OPC_SEND, 10'd101, psn_pick, 14'd1000 + n);
+                1: park_expect($urandom % 2 ? `OPC_SEND : `OPC_ACK, 10'd500, psn_pick, 14'd2000 + n);
+                default: park_expect($urandom % 2 ? `OPC_ACK : `OPC_RESEND, 10'd501, psn_pick + 64, 14'd3000 + n);
+            endcase
+        end
+        // behind the edge (connection 105 at 3000) and beyond (connection 500 at 0)
+        park_expect(`OPC_SEND, 10'd105, 24'd100, 14'd77);
+        park_expect(`OPC_SEND, 10'd500, 24'd5000, 14'd78);
+        wait_drained;
+        zero_ok = 1;
+        for (i = 0; i < 2048; i = i + 1) begin
+            decode(sram[{10'd500, i[10:0]}]);
+            if (golden_known[i] ? dec_out !== golden[i] : sram[{10'd500, i[10:0]}] !== 36'd0)
+                zero_ok = 0;
+        end
+        if (!zero_ok)
+            fail("connection 500's table not zeroed or not matching its commits");
+        for (i = 0; i < 2048; i = i + 1) begin
+            decode(sram[{10'd501, i[10:0]}]);
+            if (golden_known[2048 + i] && dec_out !== golden[2048 + i])
+                fail("connection 501's table does not match its commits");
+        end
+        if (cnt_behind != 1 || cnt_beyond != 1)
+            fail("window drops not counted");
+        $display("drain: %0d replays, %0d SRAM commits, %0d drops, %0d releases, %0d SRAM reads, %0d writes",
+                 replays, sram_commits, drops, releases, sram_reads, sram_writes);
+        if (expect_head != expect_tail)
+            fail("entries left undrained");
+
+        // EVICTION AND FILL
+        // Connection 600's table: random words, a single-bit error at 200 and a double-bit error at
+        // 100. Its trailing slot (PSN 0) is outstanding, so the ACK parked for it raises the demand.
+        park_expect(`OPC_SEND, 10'd600, 24'd7, 14'd500);     // zeroes the table, marks it valid
+        wait_drained;
+        for (i = 0; i < 2048; i = i + 1) begin
+            word = make_word($urandom % 4, $urandom % 12288, i[11] ? 2'd3 : 2'd0, $urandom % 4);
+            if (i == 0)
+                word = make_word(`ST_OUTSTANDING, 14'd900, 2'd0, 2'd1);
+            fill_source[i] = word;
+            sram[{10'd600, i[10:0]}] = encode(word);
+        end
+        fill_source[0] = make_word(`ST_ACKED, 14'd900, 2'd0, 2'd1);      // after the parked ACK
+        sram[{10'd600, 11'd200}] = sram[{10'd600, 11'd200}] ^ 36'h000000400;
+        sram[{10'd600, 11'd100}] = sram[{10'd600, 11'd100}] ^ 36'h000030000;
+        // Two sends of connection 105 go through its bank, so its highest PSN sent is 3777.
+        park_expect(`OPC_SEND, 10'd105, 24'd3777, 14'd501);
+        park_expect(`OPC_RESEND, 10'd105, 24'd3500, 14'd502);
+        wait_drained;
+        // Line 5's words: positions 3000 to 3009 acked in their epoch, 3010 outstanding, a bad
+        // word at 3300.
+        for (i = 0; i < 2048; i = i + 1) begin
+            psn_pick = 3000 + i;
+            word = make_word(i < 10 ? `ST_ACKED : `ST_OUTSTANDING, $urandom % 12288, psn_pick[12:11], 2'd0);
+            line_before[psn_pick[10:0]] = word;
+            slot_put(5'd5, psn_pick[10:0], word, i == 300);
+        end
+
+        // Every line but 5 stays busy; line 5 is held busy in steering for a while after removal.
+        touch_mask = 24'hffffdf;
+        touching = 1'b1;
+        repeat (300) @(posedge clk);
+        fill_psn_next = 0;
+        park_expect(`OPC_ACK, 10'd600, 24'd0, 14'd0);
+        t0 = cycle;
+        while (!map_remove_valid && cycle - t0 < 20000)
+            @(negedge clk);
+        if (!map_remove_valid || map_remove_line != 5'd5)
+            fail("line 5 not chosen for eviction");
+        line_busy[5] = 1'b1;
+        repeat (50) @(negedge clk);
+        line_busy[5] = 1'b0;
+        busy_release_cycle = cycle;
+        t0 = cycle;
+        while (evict_end_cycle < 0 && cycle - t0 < 40000)
+            @(posedge clk);
+        move_cycles = evict_end_cycle - evict_start_cycle;
+        $display("evict and fill of line 5: %0d cycles from map_remove to map_insert, %0d from the end of line_busy",
+                 move_cycles, evict_end_cycle - busy_release_cycle);
+        repeat (10) @(posedge clk);
+        if (fills_seen != 2048 || fills_before_quiet != 0)
+            fail("fill count wrong or fills before the line was quiet");
+        if (fill_whole != 1)
+            fail("uncorrectable word not rebuilt with OP_WHOLE");
+        if (!insert_ok || !scan_alloc_ok)
+            fail("map insert or scan allocation wrong");
+        fill_ok = 1;
+        for (i = 0; i < 2048; i = i + 1) begin
+            word = slot_get(5'd5, i[10:0]);
+            if (i == 100) begin
+                if (word !== {2'd0, 2'd0, 3'd0, `NO_HANDLE, 6'd0, `ST_REWOUND})
+                    fill_ok = 0;
+            end else if (word !== fill_source[i])
+                fill_ok = 0;
+        end
+        if (!fill_ok)
+            fail("filled line does not hold the incoming table");
+        evict_ok = 1;
+        for (i = 0; i < 2048; i = i + 1) begin
+            decode(sram[{10'd105, i[10:0]}]);
+            psn_pick = 3000 + ((i - 3000) & 2047);
+            if (i == (3300 & 2047)) begin
+                if (dec_out !== {2'd0, psn_pick[12:11], 3'd0, `NO_HANDLE, 6'd0, `ST_REWOUND})
+                    evict_ok = 0;
+            end else if (dec_status != 2'd0 || dec_out !== line_before[i])
+                evict_ok = 0;
+        end
+        if (!evict_ok)
+            fail("evicted words in the SRAM differ from the line");
+        if (edge_model[105] != 24'd3010)
+            fail("edge of the evicted connection not advanced over its acked slots");
+        if (cnt_fill_corrected != 1 || cnt_fill_uncorrectable != 1 || cnt_evict_uncorrectable != 1
+            || cnt_evictions != 1)
+            fail("SECDED or eviction counters wrong");
+        repeat (20) @(posedge clk);
+        if (refs == 0 || ref_conn_seen[refs - 1] != 10'd105 || ref_psn_seen[refs - 1] != 24'd3010)
+            fail("edge found at eviction not sent");
+
+        // entries of the filled connection now replay into line 5
+        park_expect(`OPC_ACK, 10'd600, 24'd5, 14'd0);
+        park_expect(`OPC_SEND, 10'd105, 24'd3011, 14'd503);
+        wait_drained;
+        if (expect_head != expect_tail)
+            fail("entries left after the fill");
+
+        // PARK_AGE: a demand for connection 601 while every line stays busy
+        park_expect(`OPC_SEND, 10'd601, 24'd0, 14'd600);
+        wait_drained;
+        touch_mask = 24'hffffff;
+        demand_cycle = -1;
+        xoff_rise = -1;
+        xoff_fall = -1;
+        evict_start_cycle = -1;
+        fill_psn_next = 0;
+        fills_seen = 0;
+        fill_whole = 0;
+        park_expect(`OPC_ACK, 10'd601, 24'd0, 14'd0);
+        t0 = cycle;
+        while (xoff_rise < 0 && cycle - t0 < 30 * TICK_CYCLES)
+            @(posedge clk);
+        if (xoff_rise < 0)
+            fail("park_xoff not raised");
+        else if (xoff_rise - demand_cycle < (park_age - 1) * TICK_CYCLES || xoff_rise - demand_cycle > (park_age + 2) * TICK_CYCLES)
+            fail("park_xoff not raised at PARK_AGE");
+        repeat (3 * TICK_CYCLES) @(posedge clk);
+        if (!park_xoff || evict_start_cycle >= 0)
+            fail("eviction while every line was busy");
+        touching = 1'b0;                  // the engines stop, lines go idle
+        t0 = cycle;
+        while (evict_start_cycle < 0 && cycle - t0 < 30 * TICK_CYCLES)
+            @(posedge clk);
+        if (xoff_fall != evict_start_cycle)
+            fail("park_xoff not released when the eviction started");
+        $display("park_xoff: raised %0d cycles after the demand (PARK_AGE %0d ticks of %0d), released at the eviction start",
+                 xoff_rise - demand_cycle, park_age, TICK_CYCLES);
+        while (!mon_evict_end) @(posedge clk);
+        wait_drained;
+
+        // BACKSTOP: connection 102 sends PSN 40 with its edge at 0, and nothing moves the edge
+        backstop_cycle = -1;
+        park_expect(`OPC_SEND, 10'd102, 24'd0, 14'd700);
+        wait_drained;
+        t0 = cycle;
+        while (backstop_cycle < 0 && cycle - t0 < 3 * 256 * TICK_CYCLES)
+            @(posedge clk);
+        if (backstop_cycle < 0)
+            fail("no backstop check for a stalled trailing slot");
+        $display("backstop: CHECK of connection 102 at its edge %0d, %0d cycles after the send",
+                 last_bs[`OP_PSN], backstop_cycle - t0);
+
+        // SRAM WORD ERRORS IN READ-MODIFY-WRITES: one bit flipped at PSN 20 of connection 501, two
+        // at PSN 21
+        park_expect(`OPC_SEND, 10'd501, 24'd20, 14'd1100);
+        park_expect(`OPC_SEND, 10'd501, 24'd21, 14'd1101);
+        wait_drained;
+        sram[{10'd501, 11'd20}] = sram[{10'd501, 11'd20}] ^ 36'h000000010;
+        sram[{10'd501, 11'd21}] = sram[{10'd501, 11'd21}] ^ 36'h000300000;
+        golden_known[2048 + 21] = 1'b0;
+        park_expect(`OPC_ACK, 10'd501, 24'd20, 14'd0);
+        park_expect(`OPC_ACK, 10'd501, 24'd21, 14'd0);
+        wait_drained;
+        if (cnt_rmw_corrected != 1 || cnt_rmw_uncorrectable != 1)
+            fail("SRAM read-modify-write SECDED counts wrong");
+        decode(sram[{10'd501, 11'd21}]);
+        if (dec_status != 2'd0 || dec_out !== {2'd0, 2'd0, 3'd0, 14'd0, 6'b010101, `ST_ACKED})
+            fail("uncorrectable word not decided as a free slot and written back");
+        $display("SRAM read-modify-write: %0d corrected, %0d uncorrectable", cnt_rmw_corrected, cnt_rmw_uncorrectable);
+
+        // REWIND IN THE SRAM: the slot of connection 500 at PSN 9 holds a live handle after a send
+        park_expect(`OPC_SEND, 10'd500, 24'd9, 14'd1234);
+        wait_drained;
+        requests = 0;
+        releases = 0;
+        begin : rewind_case
+            reg [83:0] rewind;
+            rewind = 84'd0;
+            rewind[`OP_CODE]       = `OPC_REWIND;
+            rewind[`OP_PSN]        = 24'd9;
+            rewind[`OP_PATH]       = 6'd0;
+            rewind[`OP_LINK]       = 2'd2;
+            rewind[`OP_CONN]       = 10'd500;
+            rewind[`OP_HANDLE]     = 14'd4321;
+            rewind[`OP_RING]       = 2'd3;
+            rewind[`OP_OLD_HANDLE] = golden[9][`SLOT_HANDLE];
+            rewind[`OP_OLD_RING]   = golden[9][`SLOT_RING];
+            mb_queue[mb_tail % 1024] = rewind;
+            mb_tail = mb_tail + 1;
+            expect_entry(rewind);
+            expect_mb[(expect_tail - 1) % 1024] = mb_tail - 1;
+            t0 = cycle;
+            while (!req_valid && cycle - t0 < 2000)
+                @(posedge clk);
+            if (!req_valid || req_conn != 10'd500 || req_psn != 24'd9 || req_ring != 2'd3
+                || req_handle != 14'd4321 || req_link != 2'd2 || mon_sp_decision != `DEC_REWOUND
+                || !rel_valid || rel_handle != 14'd1234)
+                fail("SRAM-path rewind did not act, request and release the old handle");
+        end
+        wait_drained;
+
+        // DIRECT REWIND PORT: a rewind of connection 500 whose old handle the slot no longer holds
+        // skips, hands its new handle back and reports the old one as a possible orphan. A rewind of
+        // cached connection 103 goes to its bank, not marked as a replay.
+        begin : direct_case
+            reg [83:0] rewind;
+            rewind = 84'd0;
+            rewind[`OP_CODE]       = `OPC_REWIND;
+            rewind[`OP_PSN]        = 24'd9;
+            rewind[`OP_LINK]       = 2'd1;
+            rewind[`OP_CONN]       = 10'd500;
+            rewind[`OP_HANDLE]     = 14'd4400;
+            rewind[`OP_RING]       = 2'd1;
+            rewind[`OP_OLD_HANDLE] = 14'd1234;     // replaced by the rewind above
+            rewind[`OP_OLD_RING]   = 2'd1;
+            expect_entry(rewind);
+            @(negedge clk) begin
+                drw_valid = 1'b1;
+                drw_op    = rewind;
+            end
+            t0 = cycle;
+            while (!drw_ready && cycle - t0 < 200) @(posedge clk);
+            @(negedge clk) drw_valid = 1'b0;
+            t0 = cycle;
+            while (!orphan_valid && cycle - t0 < 2000) @(posedge clk);
+            if (!orphan_valid || orphan_handle != 14'd1234 || orphan_ring != 2'd1
+                || mon_sp_decision != `DEC_REWIND_SKIP || !rel_valid || rel_handle != 14'd4400)
+                fail("skipped rewind did not hand back its handle and report the orphan");
+            wait_drained;
+            rewind[`OP_CONN]       = 10'd103;
+            rewind[`OP_PSN]        = 24'd2;
+            expect_entry(rewind);
+            @(negedge clk) begin
+                drw_valid = 1'b1;
+                drw_op    = rewind;
+            end
+            t0 = cycle;
+            while (!drw_ready && cycle - t0 < 200) @(posedge clk);
+            @(negedge clk) drw_valid = 1'b0;
+            while (!aux_valid[2] && cycle - t0 < 200) @(posedge clk);
+            if (!aux_valid[2] || aux_op[84*2 + `OP_REPLAY] || aux_op[84*2 + 3 +: 5] != line_of[103])
+                fail("direct rewind of a cached connection not sent to its bank as it came");
+            wait_drained;
+        end
+
+        // REPLAY CREDIT: a parked rewind of cached connection 103 waits for replay_ok of its link
+        @(negedge clk) replay_ok = 4'b1101;
+        t0 = tb_takes;
+        k = replays;
+        begin : credit_case
+            reg [83:0] rewind;
+            rewind = 84'd0;
+            rewind[`OP_CODE]   = `OPC_REWIND;
+            rewind[`OP_PSN]    = 24'd6;
+            rewind[`OP_LINK]   = 2'd1;
+            rewind[`OP_CONN]   = 10'd103;
+            rewind[`OP_HANDLE] = 14'd4500;
+            rewind[`OP_REPLAY] = 1'b1;
+            mb_queue[mb_tail % 1024] = rewind;
+            mb_tail = mb_tail + 1;
+            expect_entry(rewind);
+            expect_mb[(expect_tail - 1) % 1024] = mb_tail - 1;
+        end
+        park_expect(`OPC_SEND, 10'd104, 24'd7, 14'd4501);
+        repeat (200) @(posedge clk);
+        if (replays != k || tb_takes != t0)
+            fail("parked rewind replayed or credit taken without replay_ok");
+        @(negedge clk) replay_ok = 4'hf;
+        wait_drained;
+        if (replays != k + 2 || tb_takes != t0 + 1)
+            fail("parked rewind not replayed with one credit taken");
+        $display("replay credit: rewind held 200 cycles without replay_ok, %0d credit taken on link 1", tb_takes - t0);
+
+        // DRAIN RATE: 256 uncached entries of connections 500 and 501 in the window
+        k = sram_commits;
+        for (n = 0; n < 256; n = n + 1)
+            park_expect(n % 3 == 2 ? `OPC_ACK : `OPC_SEND, n % 2 ? 10'd501 : 10'd500, 24'd300 + n, 14'd5000 + n);
+        t0 = cycle;
+        while (sram_commits - k < 256 && cycle - t0 < 20000) @(posedge clk);
+        rate_drain = 256.0 * 80.0 / (cycle - t0);
+        $display("drain rate: 256 uncached entries in %0d cycles, %0.2f M/s", cycle - t0, rate_drain);
+        if (ideal && rate_drain < 25.88)
+            fail("drain rate below 25.88 M/s with the SRAM free");
+        wait_drained;
+
+        // DIRECT REWIND RATE: 256 rewinds of connection 500 on the direct port, each skips
+        k = sram_commits;
+        t0 = cycle;
+        for (n = 0; n < 256; n = n + 1) begin : direct_stream
+            reg [83:0] rewind;
+            rewind = 84'd0;
+            rewind[`OP_CODE]       = `OPC_REWIND;
+            rewind[`OP_PSN]        = 24'd600 + n;
+            rewind[`OP_LINK]       = n % 4;
+            rewind[`OP_CONN]       = 10'd500;
+            rewind[`OP_HANDLE]     = 14'd6000 + n;
+            rewind[`OP_RING]       = n % 4;
+            rewind[`OP_OLD_HANDLE] = 14'd3;
+            expect_entry(rewind);
+            @(negedge clk) begin
+                drw_valid = 1'b1;
+                drw_op    = rewind;
+            end
+            @(posedge clk);
+            while (!drw_ready) @(posedge clk);
+        end
+        @(negedge clk) drw_valid = 1'b0;
+        while (sram_commits - k < 256 && cycle - t0 < 20000) @(posedge clk);
+        rate_direct = 256.0 * 80.0 / (cycle - t0);
+        $display("direct rewind rate: 256 rewinds in %0d cycles, %0.2f M/s", cycle - t0, rate_direct);
+        if (ideal && rate_direct < 25.88)
+            fail("direct rewind rate below 25.88 M/s with the SRAM free");
+        wait_drained;
+        repeat (10) @(posedge clk);
+        if (mb_done_index != done_model % 1024)
+            fail("mb_done_index short of the entries finished");
+        $display("mb_done_index: %0d entries, at most %0d behind the finished entries", done_model, done_lag_max);
+        if (ideal && slot_move_cycles > 3744)
+            fail("slot moves of a line took more than 3,744 cycles");
+
+        // R3-5: link 0 stops being live; every connection whose last update went to it is sent again
+        @(negedge clk) begin
+            link_live = 4'b1110;
+            link_dead = 4'b0001;
+        end
+        @(negedge clk) link_dead = 4'b0000;
+        t0 = refs;
+        k = cycle;
+        while (refs - t0 < 1024 && cycle - k < 20000)
+            @(posedge clk);
+        $display("link 0 lost: %0d edges resent in %0d cycles", refs - t0, cycle - k);
+        if (refs - t0 < 1024)
+            fail("edges of a lost link not resent within one walker pass");
+        repeat (100) @(posedge clk);
+        if (dut.dead_mask != 4'd0)
+            fail("lost link still marked after the pass");
+        for (k = 0; k < 1024; k = k + 1)
+            if (dut.upd_mem[k][13:12] != 2'd1)
+                t0 = -1;
+        if (t0 < 0)
+            fail("a resent edge is not recorded on the live link");
+
+        // An update handed over while no link is live has no known link, so a later loss of
+        // link 1 resends connection 8 (handed over on link 1) but not connection 7.
+        @(negedge clk) begin
+            link_live = 4'b0000;
+            upd_valid = 1'b1;
+            upd_conn  = 10'd7;
+            upd_link  = 2'd1;
+        end
+        @(negedge clk) begin
+            link_live = 4'b1110;
+            upd_conn  = 10'd8;
+        end
+        @(negedge clk) upd_valid = 1'b0;
+        repeat (4) @(posedge clk);
+        resent_unrouted = 1'b0;
+        resent_routed   = 1'b0;
+        @(negedge clk) begin
+            link_live = 4'b1100;
+            link_dead = 4'b0010;
+        end
+        @(negedge clk) link_dead = 4'b0000;
+        k = cycle;
+        while (dut.dead_mask != 4'd0 && cycle - k < 20000)
+            @(posedge clk);
+        repeat (100) @(posedge clk);
+        $display("link 1 lost: connection 8 resent %0d, connection 7 resent %0d", resent_routed, resent_unrouted);
+        if (!resent_routed)
+            fail("an update handed over on the lost link was not resent");
+        if (resent_unrouted)
+            fail("an update handed over with no live link was resent for a link loss");
+
+        // Link 2 is lost and back at once. An update handed over to it during the resend pass is
+        // left alone by that pass, and sent again at the next loss of link 2.
+        @(negedge clk) link_dead = 4'b0100;
+        @(negedge clk) begin
+            link_dead = 4'b0000;
+            upd_valid = 1'b1;
+            upd_conn  = 10'd9;
+            upd_link  = 2'd2;
+        end
+        @(negedge clk) upd_valid = 1'b0;
+        repeat (4) @(posedge clk);
+        resent_tagged = 1'b0;
+        k = cycle;
+        while (dut.dead_mask != 4'd0 && cycle - k < 20000)
+            @(posedge clk);
+        repeat (100) @(posedge clk);
+        if (resent_tagged)
+            fail("an update handed over during the loss pass of its link was resent by that pass");
+        @(negedge clk) link_dead = 4'b0100;
+        @(negedge clk) link_dead = 4'b0000;
+        k = cycle;
+        while (dut.dead_mask != 4'd0 && cycle - k < 20000)
+            @(posedge clk);
+        repeat (100) @(posedge clk);
+        $display("link 2 lost twice: connection 9 left by the first pass, resent %0d by the second", resent_tagged);
+        if (!resent_tagged)
+            fail("an update handed over during a loss pass was not resent at the next loss");
+
+        $display("%0d context reads checked, %0d backstops, %0d refresh-port updates, %0d evictions",
+                 ctx_checks, backstops, refs, evictions_checked);
+        if (errors != 0) begin
+            $display("FAIL tb_conn_cache: %0d errors", errors);
+            $fatal(1, "FAIL");
+        end
+        $display("PASS tb_conn_cache");
+        $finish;
+    end
+
+    initial begin
+        #40_000_000;
+        $display("ERROR time-out");
+        $display("FAIL tb_conn_cache: time-out");
+        $fatal(1, "FAIL");
+    end
+
+endmodule

@@ -47,3 +47,35 @@ The worst path in run 4 is still the pick: from `line_pending` through the grant
 The unit was run again on the RTL of commit e4f8b33 with `flow/ooc.sh`, which now takes either one
 target or a list of clock targets and never uses an allow-fail option. It gives the same 138.7 MHz and
 the same utilization. Placement picture: `ooc-window_scan.png`.
+
+## Rerun with the eviction inputs
+
+The scan gained an eviction handshake and an allocation that carries `alloc_edge` and
+`alloc_pending`, so that a filled line starts at its context edge and sweeps once. `evict_valid` asks
+for a line to leave. The line stays valid until it has no pending bit and no sweep in flight, then
+turns invalid, and `evict_done` pulses. The sweep pipeline itself is unchanged. The runs used the
+working tree on 136815d before these changes were committed.
+
+```
+flow/ooc.sh window_scan <build>/ooc/window_scan 107 rtl/window_scan.v
+```
+
+| run | RTL | Fmax | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|---|---|
+| 4 | 7f23235, e4f8b33 | 138.7 MHz | 4,222 | 2,297 | 9 |
+| 5 | eviction without handshake | 148.8 MHz | 4,861 | 2,297 | 9 |
+| 6 | handshake, eviction beside every line update | 111.9 MHz | 5,070 | 2,304 | 9 |
+| 7 | handshake, eviction clears only the valid bit | 131.3 MHz | 4,926 | 2,304 | 9 |
+
+Most of the added cells are the allocation edge: each of the 24 line edges now takes a third source
+(the allocation's edge besides the sweep result and its own value), where an allocation used to
+clear it.
+
+Run 6 put the completion of an eviction into the same priority chain as the line's pending, busy and
+edge updates, and also tested the round-robin grant of the evicted line. Its worst path ran from the
+eviction's line number through the 24-way selection of pending, busy and the ACK hits into the clock
+enables of every line's edge (8.94 ns). A line without pending cannot be picked, so the grant is not
+needed, and the completion now only clears the valid bit. In run 7 the worst path is again the
+round-robin pick through the grant carry chain into `pick_line`, 7.62 ns (2.23 ns logic, 5.38 ns
+routing) against 9.35 ns. The netlist has 4,744 LUT4 and 51 CCU2C. No hold violation was reported.
+Only seed 1 was run.

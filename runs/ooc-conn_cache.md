@@ -1,0 +1,245 @@
+# Out-of-context run: conn_cache
+
+The core side of the connection cache controller was placed and routed alone at 107 MHz (LFE5U-85F,
+speed grade 8, CABGA554, seed 1, static placer), with `slot_decide` and `secded` as its only
+submodules. The first complete run reached 64.2 MHz. The final RTL meets 107 MHz on seeds 1, 2
+and 3 (110.0, 112.7 and 110.7 MHz). Most of the work went into the tracking of the highest PSN sent
+per cached line, the rest into the fill path and the choice of the line to evict.
+
+The RTL is the working tree on 136815d, not yet committed.
+
+```
+flow/ooc.sh conn_cache <build>/ooc/conn_cache 107 rtl/conn_cache.v rtl/slot_decide.v rtl/secded.v
+```
+
+## Cause and fix
+
+The first version kept the highest PSN sent of each of the 24 lines in flip-flops and merged the four
+banks' send commits into them: a stage that dropped the older of two sends to one line, a read of the
+line's value per bank, and a compare and write with forwarding of the write before. Every access was
+a 24-way multiplexer of 24 bits (about 490 LUT4 each in this flow, six of them), and the compare fed
+the write enables of all 576 flip-flops. The worst path ran from the bank's line number through the
+forwarding compare and the 24-bit subtraction into the line registers:
+
+```
+Info: clk-to-q  0.40  0.40 Source m3_line_TRELLIS_FF_Q_19.Q
+Info:    logic  0.18  9.41 Source m3_valid_LUT4_C_Z_LUT4_Z.F
+Info:  routing  1.95 11.36 Net m3_valid_LUT4_C_Z[3] (116,65) -> (90,53)
+Info:    setup  0.00 15.57 Source line_high_TRELLIS_FF_Q_145.DI
+Info: 3.42 ns logic, 12.15 ns routing
+```
+
+The highest PSN is now kept per bank in LUT RAM (24 x 24 for each bank), written only by that bank's
+own send commits, so each copy has one writer and needs no merge. A bank commits at most every other
+cycle. The line's highest, which only the walker's backstop test and the eviction need, is the latest
+of the four copies. The backstop test asks only whether any copy is at or beyond the edge, and the
+eviction takes the latest in two registered compare steps. This removed about 6,100 cells.
+
+The next run failed on the read, compare and write of one bank's copy in a single cycle (99.0 MHz).
+The copy is now read in one cycle and compared in the next. After that the walker's read of the
+four copies failed (95.7 MHz): the walker's line number went through the read-port multiplexer, the
+LUT RAM and the eviction's compare in one cycle. The read address is now a register and the
+eviction compares one cycle after it captures the four values. The fourth run failed on the
+compare feeding the LUT RAM write address (102.8 MHz), so the write now takes a third cycle, with
+the pending write and the previous one forwarded into the compare.
+
+The remaining misses were in the fill path. The fill FIFO is LUT RAM, and its output went through the
+SECDED decode into the fill counters' adders (103.5 MHz). The counters now count from registers one
+cycle later. Run 6 met timing with the SRAM path's slot decision as the worst path (9.22 ns), and
+zeroing an uncorrectable word one stage ahead of the decision took a LUT level out of it. Run 7 then
+missed on the fill FIFO read and decode into the decode-stage registers (9.47 ns), which had shifted
+with the placement. The FIFO word is now registered before the decode, and the decode feeds the
+FILL op register.
+
+Run 8 met timing on seeds 1 and 2, but seed 3 missed at 103.5 MHz on the choice of the line to evict:
+the 24-way multiplexer of the idle counts fed the comparison and the enables of the chosen line in
+one cycle (9.66 ns). The idle count is now registered and compared in the next cycle, which makes
+the scan over the 24 lines one cycle longer. Runs 10 and 11 also carry the later
+additions (the scan eviction handshake, the direct rewind port, the orphan outputs and the wait for
+the SRAM path on both connections).
+
+## Results
+
+| run | RTL | Fmax | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|---|---|
+| 1 | first version, highest PSN per line in flip-flops | 64.2 MHz, missed | 14,183 | 5,123 | 46 | 10 |
+| 2 | highest PSN per bank in LUT RAM | 99.0 MHz, missed | 7,937 | 4,237 | 142 | 10 |
+| 3 | read and compare in separate cycles | 95.7 MHz, missed | 8,063 | 4,573 | 142 | 10 |
+| 4 | registered read address for the walker and the eviction | 102.8 MHz, missed | 8,048 | 4,676 | 142 | 10 |
+| 5 | write in a third cycle | 103.5 MHz, missed | 8,189 | 4,796 | 142 | 10 |
+| 6 | fill counters from registers | 108.5 MHz | 8,196 | 4,798 | 142 | 10 |
+| 7 | uncorrectable word zeroed before the decision | 105.6 MHz, missed | 8,187 | 4,798 | 142 | 10 |
+| 8 | fill word registered before its decode | 114.0 MHz (seed 2 114.9, seed 3 103.5 missed) | 8,150 | 4,802 | 142 | 10 |
+| 9 | an SRAM return that no entry waits for is ignored | 111.6 MHz | 8,157 | 4,802 | 142 | 10 |
+| 10 | pick registered, eviction handshake, direct rewind port, orphans | 110.0 MHz (seed 2 112.7, seed 3 110.7) | 8,322 | 4,838 | 142 | 10 |
+| 11 | final, one constant changed from run 10 | 110.0 MHz (seed 2 112.7, seed 3 110.7) | 8,322 | 4,838 | 142 | 10 |
+
+The final netlist has 5,842 LUT4, 633 CCU2C, 4,838 flip-flops, 142 TRELLIS_DPR16X4 (the four
+banks' highest-PSN copies and the fill, write-back and refresh FIFOs) and 10 DP16KD. No hold
+violation was reported. The worst path of run 11 on seed 1 runs from the incoming connection's
+number through the drain's test for a blocked direct rewind into the clock enables of the replay
+op, 9.09 ns (1.65 ns logic, 7.44 ns routing) against 9.35 ns:
+
+```
+Info: clk-to-q  0.40  0.40 Source seq_new_TRELLIS_FF_Q_6.Q
+Info:    logic  0.18  7.34 Source mb_valid_LUT4_A_1_Z_LUT4_D_Z_LUT4_Z_2_B_LUT4_D_Z_LUT4_D.F
+Info:    setup  0.00  9.09 Source replay_op_TRELLIS_FF_Q_5.CE
+Info: 1.65 ns logic, 7.44 ns routing
+```
+
+Seeds 2 and 3 were placed and routed from the same netlist with the same nextpnr options. Their
+worst paths are the fill word's decode into the counting stage (8.87 ns) and the address test of
+the offered RMW op into the entry table (9.03 ns). All three are mostly routing, so the margin of
+about 0.3 ns is thin, and a change anywhere in the unit can move the worst path.
+
+The unit is well above the specification's estimate of 3,500 LUTs for the cache and SRAM controller
+together: 8,150 logic cells for the core side alone. The largest parts are the four 84-bit aux
+registers and the RMW entry table, the three 24-way map lookups, the nine 32-bit counters and the
+five SECDED coders.
+
+## Block RAMs
+
+| RAM | Size | Blocks | Readers |
+|---|---|---|---|
+| Edge | 1,024 x 24 | 4 (two copies) | rewind arbiter port; internal port |
+| Highest sent and table valid | 1,024 x 25 | 2 | internal port |
+| Last update tick and link | 1,024 x 14 | 1 | internal port (walker) |
+| Walker record (edge bits, stall tick) | 1,024 x 24 | 2 | walker |
+| Fill demand FIFO | 1,024 x 18 | 1 | sequencer |
+
+The specification's estimate for the cache and SRAM controller together is six blocks. The edge is
+kept twice because the rewind arbiter reads it in any cycle with a fixed latency, and the walker
+keeps its own record so that it never writes a RAM that another unit writes.
+
+## Not checked
+
+- The flow script runs seed 1. Seeds 2 and 3 were run by hand from the same netlist (final RTL, and run 8).
+- The ports are unconstrained in this run, so the paths from the banks' commit monitors, the aux
+  ready inputs and the SRAM command port into the unit are timed only from their registers.
+
+## Two-lane command port and pipelined drain
+
+The unit was changed for the specification's evict-and-fill time and the drain rate, and run again
+out of context with the same command on seed 1. The drain now passes each entry through three
+registers (context read, decision, issue) and pops the miss buffer when it takes an entry. It has
+eight read-modify-write entries instead of four, two fills may wait in the aux registers, and the
+slot mover sends reads and write-backs in pairs on the second command lane. This run misses 107 MHz.
+
+| run | RTL | Fmax | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|---|---|
+| 11 | before (as above) | 110.0 MHz | 8,322 | 4,838 | 142 | 10 |
+| 12 | two lanes, pipelined drain, first version | 95.7 MHz, missed | 9,295 | 4,914 | 193 | 10 |
+| 13 | fills kept to two neighbouring slots | 103.0 MHz, missed | 9,280 | 4,925 | 194 | 10 |
+| 14 | a replay no longer waits on the fill load decision | 97.2 MHz, missed | 9,287 | 4,925 | 194 | 10 |
+| 15 | RMW address test made as the op enters the issue stage | 95.7 MHz, missed | 9,423 | 4,933 | 194 | 10 |
+
+Run 12 failed on the aux register load: the fill's load decision fed the replay's, which fed the
+drain's issue stage. Run 14 takes the fill offer instead of the fill load into the replay decision,
+which removed that path. Its worst path is now the address test of the offered RMW op against the
+eight entries, through the choice of the free entry into the clock enables of the entry addresses,
+10.29 ns (2.02 ns logic, 8.27 ns routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source entry_addr[0]_TRELLIS_FF_Q_20.Q
+Info:      logic  0.18  2.08 Source rmw_accept_LUT4_Z_A_LUT4_D_Z_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_3.F
+Info:      setup  0.00  10.29 Source entry_addr[1]_TRELLIS_FF_Q_15.CE
+```
+
+Run 13, on a different placement, failed on the eviction's old-word encode (old edge, slot offset
+and SECDED encode in one cycle). Run 15 makes the address test when the op enters the issue stage
+and keeps the result in a register, which entries only leave while the op waits. Its worst path is
+the drain's decision stage, 10.45 ns (2.70 ns logic, 7.75 ns routing): the connection compare with
+the last highest-sent record, the 24-bit comparison of the send's PSN with that value and the
+window test, into the clock enables of the record and the kind of the issue stage.
+
+```
+Info:   clk-to-q  0.40  0.40 Source b_op_TRELLIS_FF_Q_7.Q
+Info:      logic  0.18  2.07 Source drain_last_valid_LUT4_C.F
+Info:      setup  0.00  10.45 Source drain_last_conn_TRELLIS_FF_Q_2.CE
+```
+
+The decision needs its forwarding compare and its window test made one cycle earlier, as the entry
+moves into stage B, and the eviction's encode needs a stage behind the offset. Neither has been
+made or run, so the unit does not meet 107 MHz.
+
+The block RAMs are unchanged (10 DP16KD). The RMW entries' ops, the 32-word fill FIFO and the two
+write-back FIFOs added 52 TRELLIS_RAMW.
+
+Not checked: seeds 2 and 3 were not run for runs 12 to 14.
+
+## Decision stage and old-word encode moved
+
+Runs 16 to 22 bring the unit back to 107 MHz with the same command on seed 1. The drain's window
+test and both compares of the send's PSN with the highest sent (against the last record the drain
+wrote and against the context read in A) are now made as the entry moves from A into B, where the
+last record cannot change because B is empty. The decision stage only selects between registered
+results. The forwarding flag is cleared in B when the sequencer writes that connection's highest
+sent. The last record's PSN is now written only with a highest-sent write. Before, every decision
+overwrote it while the recorded connection stayed, so a later entry of that connection could take
+the highest sent of another one.
+
+The eviction's old word now passes a register behind the offset subtraction, and the SECDED encode
+and the acknowledged-word test for the new edge run one cycle later. The write-back FIFOs still
+bound the words in flight through the credits, so the extra stage costs one cycle per eviction.
+
+Run 16 then failed on the drain's take decision feeding the read-port address and the write
+collision compare (9.55 ns). The collision is now compared for each of the four readers in
+parallel and chosen by the grant. Run 17 failed on the aux register load, where the fill's load
+decision selected the register data (9.63 ns). The fill offer alone now selects the data, which is
+exact because a replay never loads the bank the fill is offered to.
+
+The fill FIFO was deepened from 32 to 64 words (limit 62 words read but not loaded), because in
+the top-level testbench about 31 reads were always in flight while a line moved. It did not
+shorten the move there, which is held by full write-back FIFOs (see below).
+
+| run | RTL | Fmax | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|---|---|
+| 15 | before (as above) | 95.7 MHz, missed | 9,423 | 4,933 | 194 | 10 |
+| 16 | decision compares in A to B, encode stage | 104.7 MHz, missed | 9,494 | 5,072 | 194 | 10 |
+| 17 | collision compared per reader | 103.8 MHz, missed | 9,556 | 5,073 | 194 | 10 |
+| 18 | fill FIFO 64 words | 108.7 MHz | 9,787 | 5,077 | 214 | 10 |
+| 19 | aux data picked by the fill offer | 108.0 MHz | 9,731 | 5,080 | 214 | 10 |
+| 20 | lost-link record tagged per loss | 107.4 MHz (seed 2 106.4 missed, seed 3 111.4) | 9,834 | 5,095 | 214 | 10 |
+| 21 | port blocked tests registered | 113.6 MHz (seed 2 106.3 missed, seed 3 108.4) | 9,835 | 5,099 | 214 | 10 |
+| 22 | final, fill credit limit registered | 114.0 MHz (seed 2 108.7, seed 3 114.1) | 9,790 | 5,100 | 214 | 10 |
+
+Run 20 adds a pass tag to the last-update record: an update handed over to a link whose loss is
+still being resent carries that loss's parity, so the pass does not send it again, and an update
+handed over while no link is live is stored as not sent. The walker also drops a refresh when an
+update of its connection was handed over after its read. Run 20 met 107 MHz on seed 1 by 0.04 ns,
+reached 111.4 MHz on seed 3 and missed on seed 2 (106.4 MHz) on the drain's take decision: the
+blocked test of the port's connection against the evicted and filled ones, into the internal read
+address and the read-during-write bypass that yosys builds for the edge RAM (9.40 ns).
+
+Run 21 registers the blocked tests of the miss-buffer head and the direct port, and an op is taken only once it has been at its port for a cycle, so that the test
+belongs to it. Both ports hold an op while it waits, and the drain never takes in two consecutive
+cycles, so the drain rate is unchanged. An op taken in the cycle after a block rises is held by
+the sequencer's quiet wait like one taken just before. Seed 2 of run 21 then missed (106.3 MHz)
+on the fill credit's compare with its limit, through the SRAM command grants into the write-back
+credits. Run 22, the final RTL, registers that compare from the credit's next value.
+
+Its worst path on seed 1 is the write-back FIFO count into the SRAM command address, 8.77 ns
+(2.19 ns logic, 6.58 ns routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source even_count_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  8.77 Source cmd_addr_TRELLIS_FF_Q_1.DI
+Info: 2.19 ns logic, 6.58 ns routing
+```
+
+The final netlist has 6,668 LUT4, 708 CCU2C, 5,100 flip-flops, 214 TRELLIS_DPR16X4 and 10 DP16KD.
+No hold violation was reported. The unit testbench passes in both modes (slot moves 3,046 and
+3,078 cycles, 2,822 with the SRAM free; drain 27.45 M/s and 28.33 M/s with the SRAM free; direct
+rewinds 28.56 and 30.98 M/s). Two new checks follow the lost-link pass. The first hands over one
+update with no link live and one on link 1, then drops link 1 and expects only the second to be
+sent again. The second drops link 2 and hands over an update to it during the pass, which that
+pass must leave alone and the next loss of link 2 must send again. Plants of the three changes
+(sent bit forced, tag ignored, parity kept) are each caught.
+
+Seeds 2 and 3 were placed and routed by hand from the run 22 netlist with the same options and
+reach 108.7 and 114.1 MHz, without hold violations.
+
+Not checked: the ports are unconstrained, so the registered blocked tests move the port paths
+only as far as the unit's own registers show. In the top-level testbench the slot move of one line
+takes about 4,000 cycles, because the write-back FIFOs stay full while the SRAM command port
+accepts a transfer every other cycle.

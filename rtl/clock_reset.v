@@ -15,6 +15,7 @@ module clock_reset (
     output wire tx_rst_right,
 
     output wire sram_clk,         // 125 MHz
+    output wire sram_dq_clk,      // 125 MHz, 6.5 ns after sram_clk, SRAM data I/O registers
     output wire sram_rst
 );
 
@@ -43,6 +44,8 @@ module clock_reset (
     // LEFT TRANSMIT PLL
     // VCO 500 MHz. CPHASE = DIV - 1 is the zero-phase setting of each output
     // divider, so tx_clk_left rises with every other edge of tx_eclk_left.
+    // sram_dq_clk is 3.25 VCO periods (CPHASE 3 more, FPHASE 2) behind sram_clk, the
+    // read capture point of the SRAM budget.
     wire left_lock;
     wire left_feedback;
 
@@ -50,17 +53,18 @@ module clock_reset (
     EHXPLLL #(
         .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
         .DPHASE_SOURCE("DISABLED"), .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
-        .OUTDIVIDER_MUXC("DIVC"),
+        .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
         .CLKI_DIV(1), .CLKFB_DIV(10), .FEEDBK_PATH("INT_OP"),
         .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0),
         .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(3), .CLKOS_FPHASE(0),
-        .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(4), .CLKOS2_CPHASE(3), .CLKOS2_FPHASE(0)
+        .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(4), .CLKOS2_CPHASE(3), .CLKOS2_FPHASE(0),
+        .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(4), .CLKOS3_CPHASE(6), .CLKOS3_FPHASE(2)
     ) u_left_pll (
         .CLKI(ref_clk), .CLKFB(left_feedback), .RST(1'b0), .STDBY(1'b0),
         .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
         .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-        .CLKOP(tx_eclk_left), .CLKOS(tx_clk_left), .CLKOS2(sram_clk), .CLKOS3(), .LOCK(left_lock),
-        .INTLOCK(), .REFCLK(), .CLKINTFB(left_feedback)
+        .CLKOP(tx_eclk_left), .CLKOS(tx_clk_left), .CLKOS2(sram_clk), .CLKOS3(sram_dq_clk),
+        .LOCK(left_lock), .INTLOCK(), .REFCLK(), .CLKINTFB(left_feedback)
     );
 
     // RIGHT TRANSMIT PLL

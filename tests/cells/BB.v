@@ -1,0 +1,13 @@
+// Behavioural bidirectional buffer, driving B while T is low.
+
+module BB (
+    input  wire I,
+    input  wire T,
+    output wire O,
+    inout  wire B
+);
+
+    assign B = T ? 1'bz : I;
+    assign O = B;
+
+endmodule

@@ -69,10 +69,11 @@ PNR_FLAGS   := $(DEVICE) --placer static --ignore-rel-clk
 # Routed delay into every synchronizer's first flop. 8 ns is the tightest bound of the crossing
 # list, and 1 ns of it is left for clock-to-out and setup.
 CROSSING_BOUND_NS := 7.0
-# Data crossings of the crossing list: 28 per receive link and 23 per transmit link.
-CROSSING_MIN      := 204
+# Data crossings of the crossing list: 28 per receive link, 28 per transmit link, 27 for the SRAM
+# controller and 3 for the host port.
+CROSSING_MIN      := 254
 CLOCKS      := core_clk=80 rx_clk[0]=125 rx_clk[1]=125 rx_clk[2]=125 rx_clk[3]=125 \
-               tx_clk_left=125 tx_clk_right=125 sram_clk=125
+               tx_clk_left=125 tx_clk_right=125 sram_clk=125 qspi_sck=50
 EXPECT      := $(foreach clock,$(CLOCKS),--expect '$(clock)')
 
 pnr: $(FLOW_OUT)/pnr-seed$(PNR_SEED)/done
@@ -83,21 +84,24 @@ pnr-seeds: $(foreach seed,$(PNR_SEED) $(OTHER_SEEDS),$(FLOW_OUT)/pnr-seed$(seed)
 .PRECIOUS: $(FLOW_OUT)/pnr-seed%/inputs.sha $(FLOW_OUT)/pnr-seed%/done
 
 $(FLOW_OUT)/pnr-seed%/inputs.sha: $(SYNTH_JSON) flow-force
-	$(call digest,$(SYNTH_JSON) $(LPF) flow/report.py flow/clock_check.py flow/crossings.py,$(PNR_FLAGS) --seed $* $(CLOCKS) $(CROSSING_BOUND_NS) $(CROSSING_MIN))
+	$(call digest,$(SYNTH_JSON) $(LPF) flow/report.py flow/clock_check.py flow/crossings.py flow/phase_paths.py flow/post_route.py,$(PNR_FLAGS) --seed $* $(CLOCKS) $(CROSSING_BOUND_NS) $(CROSSING_MIN))
 
 $(FLOW_OUT)/pnr-seed%/done: $(FLOW_OUT)/pnr-seed%/inputs.sha
 	@rm -f $@ $(@D)/report.json $(@D)/routed.json
 	CROSSING_BOUND_NS=$(CROSSING_BOUND_NS) CROSSING_MIN=$(CROSSING_MIN) CROSSING_REPORT=$(@D)/crossings.txt \
+	PHASE_REPORT=$(@D)/phase_paths.txt \
 	nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(SYNTH_JSON) --lpf $(LPF) -q -l $(@D)/pnr.log \
 	    --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/tracker_top.config \
-	    --post-route flow/crossings.py; \
+	    --post-route flow/post_route.py; \
 	status=$$?; \
 	python3 flow/report.py $(@D)/report.json $(@D)/pnr.log $(EXPECT) > $(@D)/summary.txt; \
 	result=$$?; \
 	cat $(@D)/summary.txt; \
 	test ! -s $(@D)/routed.json || python3 flow/placement_png.py $(@D)/routed.json $(@D)/placement.png --title "seed $*"; \
 	head -1 $(@D)/crossings.txt; \
-	test $$status -eq 0 -a $$result -eq 0 && grep -q '^RESULT pass' $(@D)/crossings.txt
+	head -1 $(@D)/phase_paths.txt; \
+	test $$status -eq 0 -a $$result -eq 0 && grep -q '^RESULT pass' $(@D)/crossings.txt \
+	    && grep -q '^RESULT pass' $(@D)/phase_paths.txt
 	python3 flow/clock_check.py $(@D)/routed.json $(@D)/pnr.log > $(@D)/clocks.txt
 	ecppack --compress $(@D)/tracker_top.config $(@D)/tracker_top.bit
 	touch $@

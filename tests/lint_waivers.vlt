@@ -11,16 +11,20 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/tx_link.v" -match "*'rd_level'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/tx_link.v" -match "*'rd_idle'*"
 
 // UNITS NOT BUILT
-// The host port, the path timeout managers and the counters that take link_lost come later.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_top.v" -match "*'qspi_sck'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_top.v" -match "*'qspi_cs_n'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_core.v" -match "*'req_ready'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_core.v" -match "*'release_*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_core.v" -match "*'link_lost'*"
+// The register port of later units (scrub, event trace, path health) and the control bits they take
+// have no reader in this build.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_core.v" -match "*'ext_*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_core.v" -match "*'control_upper'*"
 
 // MONITOR WIRES
 // The testbench reads every mon_* wire of the core through a hierarchical reference.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_core.v" -match "*'mon_*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_top.v" -match "*'sram_mon_restart'*"
+
+// POWER-UP VALUES
+// The QSPI target's only reset is a CS_N edge, so its output enable and sticky flag also carry
+// the value they power up with, to be released before the first transaction.
+lint_off -rule PROCASSINIT -file "*rtl/qspi_target.v"
 
 // LINK NUMBER
 // LINK is part of the fixed port list of both link units, and neither needs it yet.
@@ -35,3 +39,25 @@ lint_off -rule SYNCASYNCNET -file "*rtl/cdc_sync.v"
 // SYNCHRONIZER LIBRARY
 // cdc_sync.v holds the level, pulse and reset synchronizers together.
 lint_off -rule DECLFILENAME -file "*rtl/cdc_sync.v"
+
+// SHARED DECODE MODULES
+// The cache controller instantiates secded and slot_decide for one direction or one answer each
+// and leaves the other outputs open.
+lint_off -rule PINCONNECTEMPTY -file "*rtl/conn_cache.v"
+
+// PARTIAL BUSES
+// The cache controller reads only the fields it needs of the bank monitors and of the returned
+// words, and only the sign bit of its wrapping distances.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/conn_cache.v" -match "*'mon_op'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/conn_cache.v" -match "*'ret_line'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/conn_cache.v" -match "*'int_owner2'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/conn_cache.v" -match "*'psn'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/conn_cache.v" -match "*'op'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/conn_cache.v" -match "*'a_dist'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/conn_cache.v" -match "*'gap*"
+
+// RING RAM COLUMNS
+// The ring's read position selects the row only through its low bits per block, and the third
+// 2K x 9 column leaves one bit of the 27 unused.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/timeout_manager.v" -match "*'read_pos'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/timeout_manager.v" -match "*'entry2'*"

@@ -1,12 +1,12 @@
 -- SIZES
 const
   BANKS:  2;
-  BITS:   2;     -- slots of one bank in a bitmap word
+  BITS:   1;     -- slots of one bank in a bitmap word
   GROUPS: 2;
-  GROUP:  4;     -- BANKS * BITS PSNs per group
-  WINDOW: 8;     -- GROUP * GROUPS
+  GROUP:  2;     -- BANKS * BITS PSNs per group
+  WINDOW: 4;     -- GROUP * GROUPS
   EPOCHS: 4;
-  PSNS:   32;    -- WINDOW * EPOCHS, epoch = the two PSN bits above the slot index
+  PSNS:   16;    -- WINDOW * EPOCHS, epoch = the two PSN bits above the slot index
 
 type
   bank_t:  0..BANKS-1;
@@ -158,7 +158,7 @@ end;
 
 -- WINDOW SHIFT
 -- Moving every PSN back by two windows and every epoch back by two maps a state onto an
--- equivalent one with the same bitmap, so the edge is kept below 16.
+-- equivalent one with the same bitmap, so the edge is kept below 8.
 procedure shift_stage(var s: stage_t);
 begin
   if s.valid then
@@ -364,15 +364,15 @@ begin
 end;
 
 -- EVEN EDGE
--- One new operation per even edge at most: 0 idle, 1 the next send, 2..9 an ACK of any PSN from
+-- One new operation per even edge at most: 0 idle, 1 the next send, 2 and up an ACK of any PSN from
 -- the edge up to the next send, which covers early and duplicate ACKs.
-function input_psn(n: 1..9): psn_t;
+function input_psn(n: 1..WINDOW + 1): psn_t;
 begin
   if n = 1 then return next_send; endif;
   return plus(steer_edge, n - 2);
 end;
 
-function input_ok(n: 0..9): boolean;
+function input_ok(n: 0..WINDOW + 1): boolean;
 begin
   if n = 0 then return true; endif;
   if n = 1 then return ahead(next_send, steer_edge) < WINDOW | ahead(next_send, steer_edge) >= PSNS / 2; endif;
@@ -380,7 +380,7 @@ begin
          ahead(input_psn(n), steer_edge) < WINDOW;
 end;
 
-ruleset n: 0..9 do
+ruleset n: 0..WINDOW + 1 do
   rule "even edge"
     !odd & input_ok(n)
   ==>

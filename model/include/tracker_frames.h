@@ -16,6 +16,8 @@ constexpr uint32_t kPsnMask = 0xFFFFFF;
 constexpr uint32_t kSlotDataMask = 0x1FFFFFFF;  // 29 data bits
 constexpr uint16_t kRxTrainLane = 0x0F35;
 constexpr uint32_t kTxTrainLane = 0x0F3359;
+constexpr unsigned kNoHandle = 0x3FFF;          // never released, never matches a ring entry
+constexpr unsigned kOpBits = 84;
 
 // FIELD CODES
 enum EventType : unsigned { EV_IDLE = 0, EV_SEND = 1, EV_RESEND = 2, EV_ACK = 3 };
@@ -27,13 +29,13 @@ enum OpCode : unsigned {
     OPC_CHECK = 4, OPC_FILL = 5, OPC_EVICT = 6, OPC_CLEAR = 7
 };
 
-// Codes 0..6 are the ones in the shared definitions. The rewind codes are the model's
-// own until the bank builds rewinds.
 enum Decision : unsigned {
     DEC_NEW = 0, DEC_RESENT = 1, DEC_LATE_SEND = 2, DEC_STALE_SEND = 3,
     DEC_ACKED = 4, DEC_EARLY_ACK = 5, DEC_DUP_ACK = 6,
-    DEC_REWOUND = 7, DEC_REWIND_SKIP = 8
+    DEC_REWOUND = 7, DEC_REWIND_SKIP = 8, DEC_FILLED = 9, DEC_EVICTED = 10, DEC_CLEARED = 11,
+    DEC_BACKSTOP = 12, DEC_CHECK_LIVE = 13, DEC_IGNORED = 15
 };
+constexpr unsigned kDecisions = 16;
 
 enum Outcome : unsigned { OUT_DISPATCHED = 0, OUT_BEHIND = 1, OUT_PROTOCOL = 2, OUT_PARKED = 3 };
 
@@ -131,7 +133,9 @@ struct Slot {
 uint32_t pack_slot(const Slot& slot);
 Slot unpack_slot(uint32_t data);
 
-// BANK OPERATION (66 bits)
+// BANK OPERATION (84 bits)
+// A FILL carries its slot word in bits 78:50, over handle, ring and the low 13 bits of the old
+// handle; fill_data() and set_fill_data() give that view.
 struct BankOp {
     unsigned code = OPC_SEND;
     unsigned line = 0;
@@ -141,10 +145,16 @@ struct BankOp {
     unsigned conn = 0;
     unsigned handle = 0;
     unsigned ring = 0;
+    unsigned old_handle = 0;
+    unsigned old_ring = 0;
+    bool whole = false;      // whole-path rewind, or an uncorrectable word to rebuild (FILL)
+    bool replay = false;     // replayed from the miss buffer
+    uint32_t fill_data() const;
+    void set_fill_data(uint32_t data);
     bool operator==(const BankOp& other) const;
 };
 
-void encode_op(const BankOp& op, uint64_t* low, uint32_t* high);   // high holds bits 65:64
+void encode_op(const BankOp& op, uint64_t* low, uint32_t* high);   // high holds bits 83:64
 BankOp decode_op(uint64_t low, uint32_t high);
 BankOp decode_op_words(const uint32_t words[3]);                    // Verilator wide layout, word 0 = bits 31:0
 
@@ -171,13 +181,23 @@ struct SlotResult {
     unsigned decision = DEC_NEW;
     bool write = false;
     Slot next;
-    bool release = false;          // the old handle leaves the slot
+    bool release = false;          // a handle is done: the slot's old one, or the op's own (hand-back)
     unsigned release_ring = 0;
     unsigned release_handle = 0;
     bool ack = false;              // ack_valid toward the scan
+    bool request = false;          // retransmit request (conn, OP_PSN, new ring and handle, OP_LINK)
+    bool returned = false;         // old word returned (FILL, EVICT)
     bool anomaly = false;          // slot two epochs ahead of the event
 };
 
-SlotResult decide(const Slot& old_slot, const BankOp& op);
+// The slot is read corrected; an uncorrectable word is decided as a free slot of epoch 0, except
+// that a FILL's own data is trusted. Bank and line are not looked at (see decide_in_bank).
+SlotResult decide(const Slot& old_slot, const BankOp& op, bool uncorrectable = false);
+SlotResult decide_in_bank(unsigned bank, const Slot& old_slot, const BankOp& op, bool uncorrectable = false);
+Slot rebuilt_slot(uint32_t window_psn);   // uncorrectable word: rewound, no handle, epoch of the PSN
+inline uint32_t window_psn(uint32_t edge, unsigned slot)
+{
+    return (edge + ((slot - edge) & (kWindow - 1))) & kPsnMask;
+}
 
 }  // namespace tracker

@@ -10,6 +10,12 @@
 
 namespace tracker {
 
+enum RouteSource : unsigned { ROUTE_SCAN = 0, ROUTE_REFRESH = 1 };   // scan updates and bank requests, or the cache controller's input
+enum WalkKind : unsigned { WALK_SILENCE = 1, WALK_LOST = 2 };
+enum RewindReason : unsigned { RW_TIMEOUT = 0, RW_PATH_SILENCE = 1, RW_LOST_LINK = 2, RW_EARLY = 3 };
+enum DrainAction : unsigned { DRAIN_REPLAY = 0, DRAIN_SRAM = 1, DRAIN_BEHIND = 2, DRAIN_PROTOCOL = 3 };
+enum LaneTarget : unsigned { LANE_BANK = 0, LANE_PARKED = 1, LANE_DIRECT = 2 };   // direct: the cache controller's rewind port
+
 // Edges count rising edges of core_clk. Times (event sent, transmit) are in one time base
 // chosen by the testbench, for example ps.
 
@@ -18,14 +24,20 @@ struct ModelConfig {
     unsigned errors_printed = 10;
     uint64_t update_latency_limit = 0;   // ACK at the pins to update at the pins, 0 = unchecked
 
-    // later units, off until the RTL builds them
-    bool timeout_units = false;          // handle rings with room checks and early rewinds
-    unsigned timeout_ticks = 8;          // handle age that times out, in coarse ticks
-    unsigned timeout_slack_ticks = 1;    // a live handle older than timeout + slack is overdue
-    uint64_t refresh_edges = 0;          // edge refresh allowed after this long without an update
-    uint64_t idle_evict_edges = 0;       // a line is evictable after this long without an event
-    uint64_t parked_age_limit = 0;       // 0 = parked-event age unchecked
-    uint64_t parked_slack_edges = 0;     // allowance for XOFF and fill after the age limit
+    // Timeout, request, cache and SRAM half. Off: the built main path, where steering stamps
+    // dispatched sends from a wrapping counter per link.
+    bool timeout_units = false;
+    bool release_records = false;        // the managers' applied releases are fed (on_release)
+    unsigned handle_timeout = 25;        // ticks; the setting names are the registers'
+    unsigned path_silence = 50;
+    unsigned trail_timeout = 50;
+    unsigned edge_refresh = 250;
+    unsigned park_age = 25;
+    unsigned evict_idle = 11;
+    unsigned timeout_slack_ticks = 2;    // a due timeout, walk or backstop later than this is an error
+    unsigned credits = 8;                // requests in flight per carrying link
+    uint64_t record_lag_edges = 16;      // a registered status or a read may be this stale
+    uint64_t rx_entry_time = 0;          // pins to receive FIFO, for the drain before a lost-link walk
 };
 
 // COMMIT MONITOR RECORDS
@@ -36,7 +48,7 @@ struct SteerRecord {
     unsigned outcome = OUT_DISPATCHED;
     uint32_t edge_used = 0;
     unsigned line = 0;
-    bool replay = false;                 // a parked event replayed after its fill
+    bool replay = false;                 // built main path only: a parked event replayed after its fill
 };
 
 struct AllocRecord {                     // steering's line allocation, in allocation order
@@ -47,7 +59,7 @@ struct AllocRecord {                     // steering's line allocation, in alloc
 
 struct CommitRecord {
     uint64_t edge = 0;
-    unsigned bank = 0;
+    unsigned bank = 0;                   // 4 = the cache controller's SRAM path
     BankOp op;
     unsigned decision = DEC_NEW;
     uint32_t old_data = 0;
@@ -74,6 +86,10 @@ struct RouteRecord {
     unsigned chosen = 0;
     uint64_t payload = 0;
     unsigned link_up = 0xF;              // bit k set when link k is up
+    unsigned ring = 0;                   // requests: the new ring and handle
+    unsigned handle = 0;
+    unsigned source = ROUTE_SCAN;
+    int moved_from = -1;                 // an unsent payload moved off a link that went down
 };
 
 struct TransmitRecord {
@@ -82,25 +98,84 @@ struct TransmitRecord {
     uint64_t payload = 0;
 };
 
-// LATER UNITS
-enum RewindReason : unsigned {
-    RW_TIMEOUT = 0,        // ring tail aged out (a rewound slot aged out is a repeated request)
-    RW_PATH_SILENCE = 1,   // whole-path silence walk, acts only where the slot path matches
-    RW_LOST_LINK = 2,      // walk of a lost plane's ring
-    RW_EARLY = 3           // oldest handle of a full ring, made room for a send (model only)
+// TIMEOUT, REQUEST, CACHE AND SRAM RECORDS
+struct TickRecord {
+    uint64_t edge = 0;
+    bool age = true;                     // age_tick with it (no link held in XOFF)
 };
 
-struct RewindResult {
-    bool legal = false;
-    bool acted = false;          // the slot held this handle (and the path matched for a silence walk)
-    bool waiting = false;        // released, but every ring was full, so no handle or request yet
+struct TakeRecord {                      // a ring's take port
+    uint64_t edge = 0;
+    unsigned ring = 0;
+    unsigned handle = 0;
     unsigned conn = 0;
-    uint32_t psn = 0;
-    unsigned new_ring = 0;
-    unsigned new_handle = 0;
-    unsigned request_link = 0;
-    uint64_t request = 0;        // payload of the retransmit request
+    unsigned slot = 0;                   // PSN[10:0]
+    unsigned path = 0;                   // path in plane, 4 bits
+    bool rewind = false;
+    unsigned lane = 0;                   // 0..3 event lanes, 4 the rewind lane
 };
+
+struct ReleaseRecord {                   // a done bit set by a manager
+    uint64_t edge = 0;
+    unsigned ring = 0;
+    unsigned handle = 0;
+};
+
+struct CandidateRecord {                 // cand_valid and cand_ready
+    uint64_t edge = 0;
+    unsigned ring = 0;
+    unsigned handle = 0;
+    unsigned conn = 0;
+    unsigned slot = 0;
+    unsigned path = 0;                   // {plane, path in plane}
+    bool whole = false;
+    unsigned reason = 0;
+};
+
+struct WalkRecord {                      // a silence walk queued, or lost_walk
+    uint64_t edge = 0;
+    unsigned ring = 0;
+    unsigned kind = WALK_SILENCE;
+    unsigned path = 0;                   // silence: the path, 6 bits
+    unsigned head = 0;                   // head recorded at the start
+    uint64_t mark_time = 0;              // lost: pin time at which the receive FIFOs were marked
+};
+
+struct RewindLaneRecord {                // steering took a REWIND or CHECK, new ring and handle filled in
+    uint64_t edge = 0;
+    BankOp op;
+    unsigned target = LANE_BANK;
+};
+
+struct DrainRecord {                     // the drain engine took the miss buffer's head
+    uint64_t edge = 0;
+    BankOp op;
+    unsigned action = DRAIN_REPLAY;
+};
+
+struct MapRecord {
+    uint64_t edge = 0;
+    bool insert = false;                 // insert, else remove
+    unsigned line = 0;
+    unsigned conn = 0;
+    uint32_t edge_psn = 0;
+};
+
+struct CheckRecord {                     // request check result in the scheduler
+    uint64_t edge = 0;
+    uint64_t payload = 0;
+    unsigned ring = 0;
+    unsigned handle = 0;
+    unsigned link = 0;                   // transmit link about to take it
+    bool kept = false;
+};
+
+struct DiscardRecord {                   // a request popped without being sent (XOFF, training, link down)
+    uint64_t time = 0;
+    unsigned link = 0;
+    uint64_t payload = 0;
+};
+
 
 struct RingStatus {
     unsigned live = 0;
@@ -113,11 +188,18 @@ struct RingStatus {
 
 struct ModelStats {
     uint64_t events_sent = 0, events_lost = 0, steered = 0, dispatched = 0, behind = 0, protocol = 0, parked = 0;
-    uint64_t commits = 0, decisions[9] = {}, anomalies = 0, ecc_corrected = 0, ecc_uncorrectable = 0;
+    uint64_t commits = 0, decisions[kDecisions] = {}, anomalies = 0, ecc_corrected = 0, ecc_uncorrectable = 0;
     uint64_t scan_reads = 0, sweeps = 0, updates = 0, routes = 0, transmitted = 0;
     uint64_t rewinds = 0, early_rewinds = 0, requests = 0, requests_discarded = 0, evictions = 0, fills = 0;
     uint64_t handle_reuses = 0;          // live handle taken again by the plain allocation counter
     uint64_t max_update_latency = 0;
+    uint64_t acked_after_check = 0;   // kept with an ACK committed at or after the accept edge
+    uint64_t takes = 0, hand_backs = 0, candidates[4] = {}, rewind_lane = 0, rewinds_parked = 0;
+    uint64_t drained[4] = {}, rebuilt = 0, refreshes = 0, edge_resends = 0, tx_discards = 0;
+    uint64_t requests_per_link[kLinks] = {};
+    uint64_t orphans = 0, rewinds_direct = 0;
+    uint64_t no_handle = 0;              // sends accepted without a handle after waiting for room
+    uint64_t last_lost_request_edge = 0;   // commit of the last request of a lost-link walk
 };
 
 class TrackerModel {
@@ -141,18 +223,22 @@ public:
     void on_transmit(const TransmitRecord& record);      // pins, any order against the core records
     void flush();                                        // apply the records held for the current edge
 
-    // LATER UNITS, called at the free points the RTL chose
+    // TIMEOUT, REQUEST, CACHE AND SRAM RECORDS, in edge order with the records above
+    void on_tick(const TickRecord& record);
+    void on_take(const TakeRecord& record);
+    void on_release(const ReleaseRecord& record);        // only with ModelConfig::release_records
+    void on_candidate(const CandidateRecord& record);
+    void on_walk(const WalkRecord& record);
+    void on_rewind_lane(const RewindLaneRecord& record);
+    void on_drain(const DrainRecord& record);
+    void on_map(const MapRecord& record);
+    void on_check(const CheckRecord& record);
+    void on_discard(const DiscardRecord& record);        // pins side, like on_transmit
+    void set_need_room(uint64_t edge, unsigned ring, bool waiting);
+    void set_xoff_held(uint64_t edge, bool held);        // any link held in XOFF by us
+    void set_link_up(uint64_t edge, unsigned link, bool up);   // the scheduler's route_live
+    void set_parked_xoff(uint64_t edge, bool on);
     void advance(uint64_t edge);                         // runs the time-based checks up to this edge
-    void timer_tick(uint64_t edge);                      // coarse timer, ignored for ageing while XOFF holds
-    void set_xoff_held(uint64_t edge, bool held);        // any link held in XOFF
-    void set_link_up(uint64_t edge, unsigned link, bool up);
-    RewindResult rewind(uint64_t edge, unsigned reason, unsigned ring, unsigned handle, unsigned path = 0);
-    RewindResult backstop(uint64_t edge, unsigned conn, unsigned preferred_link);
-    bool edge_refresh(uint64_t edge, unsigned conn, unsigned preferred_link);
-    bool request_check(uint64_t edge, uint64_t request, bool rtl_kept);   // returns the model's keep
-    bool evict(uint64_t edge, unsigned line);
-    bool fill(uint64_t edge, unsigned line, unsigned conn);
-    void set_parked_xoff(uint64_t edge, bool on);        // every link sent XOFF for the parked-event age
 
     // END OF RUN
     bool finish();
@@ -172,6 +258,10 @@ public:
     size_t expected_pending(unsigned conn, unsigned link) const;   // payloads still owed at the pins
     RingStatus ring_status(unsigned ring) const;
     bool handle_live(unsigned ring, unsigned handle) const;
+    unsigned credits_in_flight(unsigned link) const;
+    uint32_t highest_sent(unsigned conn) const;
+    size_t fill_demands() const;
+    size_t requests_pending() const;                     // made by a commit, not yet checked
 
 private:
     struct Impl;

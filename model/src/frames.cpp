@@ -8,8 +8,9 @@ const char* decision_name(unsigned decision)
 {
     static const char* const names[] = {
         "DEC_NEW", "DEC_RESENT", "DEC_LATE_SEND", "DEC_STALE_SEND", "DEC_ACKED",
-        "DEC_EARLY_ACK", "DEC_DUP_ACK", "DEC_REWOUND", "DEC_REWIND_SKIP"};
-    return decision < 9 ? names[decision] : "DEC_UNKNOWN";
+        "DEC_EARLY_ACK", "DEC_DUP_ACK", "DEC_REWOUND", "DEC_REWIND_SKIP", "DEC_FILLED",
+        "DEC_EVICTED", "DEC_CLEARED", "DEC_BACKSTOP", "DEC_CHECK_LIVE", "DEC_UNKNOWN", "DEC_IGNORED"};
+    return decision < kDecisions ? names[decision] : "DEC_UNKNOWN";
 }
 
 const char* outcome_name(unsigned outcome)
@@ -280,10 +281,24 @@ Slot unpack_slot(uint32_t data)
 
 // BANK OPERATION
 
+uint32_t BankOp::fill_data() const
+{
+    return (handle & 0x3FFF) | ((ring & 3) << 14) | ((old_handle & 0x1FFF) << 16);
+}
+
+void BankOp::set_fill_data(uint32_t data)
+{
+    handle = data & 0x3FFF;
+    ring = (data >> 14) & 3;
+    old_handle = (data >> 16) & 0x1FFF;
+}
+
 bool BankOp::operator==(const BankOp& other) const
 {
     return code == other.code && line == other.line && psn == other.psn && path == other.path &&
-           link == other.link && conn == other.conn && handle == other.handle && ring == other.ring;
+           link == other.link && conn == other.conn && handle == other.handle && ring == other.ring &&
+           old_handle == other.old_handle && old_ring == other.old_ring && whole == other.whole &&
+           replay == other.replay;
 }
 
 void encode_op(const BankOp& op, uint64_t* low, uint32_t* high)
@@ -291,7 +306,8 @@ void encode_op(const BankOp& op, uint64_t* low, uint32_t* high)
     *low = uint64_t(op.code & 7) | (uint64_t(op.line & 0x1F) << 3) | (uint64_t(op.psn & kPsnMask) << 8) |
            (uint64_t(op.path & 0x3F) << 32) | (uint64_t(op.link & 3) << 38) |
            (uint64_t(op.conn & 0x3FF) << 40) | (uint64_t(op.handle & 0x3FFF) << 50);
-    *high = op.ring & 3;
+    *high = (op.ring & 3) | ((op.old_handle & 0x3FFF) << 2) | ((op.old_ring & 3) << 16) |
+            (uint32_t(op.whole) << 18) | (uint32_t(op.replay) << 19);
 }
 
 BankOp decode_op(uint64_t low, uint32_t high)
@@ -305,12 +321,16 @@ BankOp decode_op(uint64_t low, uint32_t high)
     op.conn = (low >> 40) & 0x3FF;
     op.handle = (low >> 50) & 0x3FFF;
     op.ring = high & 3;
+    op.old_handle = (high >> 2) & 0x3FFF;
+    op.old_ring = (high >> 16) & 3;
+    op.whole = (high >> 18) & 1;
+    op.replay = (high >> 19) & 1;
     return op;
 }
 
 BankOp decode_op_words(const uint32_t words[3])
 {
-    return decode_op(uint64_t(words[0]) | (uint64_t(words[1]) << 32), words[2]);
+    return decode_op(uint64_t(words[0]) | (uint64_t(words[1]) << 32), words[2] & 0xFFFFF);
 }
 
 // WINDOW CHECK
@@ -325,9 +345,15 @@ unsigned classify_window(uint32_t edge, uint32_t psn)
 
 // SLOT DECISION TABLE
 
-SlotResult decide(const Slot& old_slot, const BankOp& op)
+Slot rebuilt_slot(uint32_t window_psn)
+{
+    return Slot{ST_REWOUND, 0, kNoHandle, 0, psn_epoch(window_psn), 0};
+}
+
+SlotResult decide(const Slot& read_slot, const BankOp& op, bool uncorrectable)
 {
     SlotResult result;
+    const Slot old_slot = uncorrectable ? Slot() : read_slot;
     result.next = old_slot;
 
     unsigned event_epoch = psn_epoch(op.psn);
@@ -336,9 +362,16 @@ SlotResult decide(const Slot& old_slot, const BankOp& op)
     bool older = free_slot || rel == 3 || rel == 2;
     bool same = !free_slot && rel == 0;
     bool live = old_slot.state == ST_OUTSTANDING || old_slot.state == ST_REWOUND;
-    result.anomaly = !free_slot && rel == 2;
+    auto release = [&](unsigned ring, unsigned handle) {
+        result.release = handle != kNoHandle;
+        result.release_ring = ring & 3;
+        result.release_handle = handle;
+    };
 
-    if (op.code == OPC_SEND || op.code == OPC_RESEND) {
+    switch (op.code) {
+    case OPC_SEND:
+    case OPC_RESEND:
+        result.anomaly = !free_slot && rel == 2;
         if (older) {
             result.decision = DEC_NEW;
             result.write = true;
@@ -346,20 +379,17 @@ SlotResult decide(const Slot& old_slot, const BankOp& op)
         } else if (same && live) {
             result.decision = DEC_RESENT;
             result.write = true;
-            result.release = true;
-            result.release_ring = old_slot.ring;
-            result.release_handle = old_slot.handle;
+            release(old_slot.ring, old_slot.handle);
             unsigned retries = old_slot.retries < 7 ? old_slot.retries + 1 : 7;
             result.next = Slot{ST_OUTSTANDING, op.path, op.handle, retries, old_slot.epoch, op.ring};
-        } else if (same) {
-            result.decision = DEC_LATE_SEND;
         } else {
-            result.decision = DEC_STALE_SEND;
+            result.decision = same ? DEC_LATE_SEND : DEC_STALE_SEND;
+            release(op.ring, op.handle);
         }
         return result;
-    }
 
-    if (op.code == OPC_ACK) {
+    case OPC_ACK:
+        result.anomaly = !free_slot && rel == 2;
         if (older) {
             result.decision = DEC_EARLY_ACK;
             result.write = true;
@@ -369,18 +399,72 @@ SlotResult decide(const Slot& old_slot, const BankOp& op)
             result.decision = DEC_ACKED;
             result.write = true;
             result.ack = true;
-            result.release = true;
-            result.release_ring = old_slot.ring;
-            result.release_handle = old_slot.handle;
+            release(old_slot.ring, old_slot.handle);
             result.next.state = ST_ACKED;
         } else {
             result.decision = DEC_DUP_ACK;
         }
         return result;
-    }
 
-    result.decision = 0xF;
-    return result;
+    case OPC_REWIND:
+        if (same && live && old_slot.ring == (op.old_ring & 3) && old_slot.handle == op.old_handle &&
+            (!op.whole || old_slot.path == op.path)) {
+            result.decision = DEC_REWOUND;
+            result.write = true;
+            result.request = true;
+            release(old_slot.ring, old_slot.handle);
+            result.next.state = ST_REWOUND;
+            result.next.ring = op.ring & 3;
+            result.next.handle = op.handle;
+        } else {
+            result.decision = DEC_REWIND_SKIP;
+            release(op.ring, op.handle);
+        }
+        return result;
+
+    case OPC_CHECK:
+        if (older || (same && live && old_slot.handle == kNoHandle)) {
+            result.decision = DEC_BACKSTOP;
+            result.write = true;
+            result.request = true;
+            result.next = Slot{ST_REWOUND, 0, op.handle, 0, event_epoch, op.ring};
+        } else {
+            result.decision = DEC_CHECK_LIVE;
+            release(op.ring, op.handle);
+        }
+        return result;
+
+    case OPC_FILL:
+        result.decision = DEC_FILLED;
+        result.write = true;
+        result.returned = true;
+        result.next = op.whole ? rebuilt_slot(op.psn) : unpack_slot(op.fill_data());
+        return result;
+
+    case OPC_EVICT:
+        result.decision = DEC_EVICTED;
+        result.write = true;
+        result.returned = true;
+        result.next = Slot();
+        return result;
+
+    default:
+        result.decision = DEC_CLEARED;
+        result.write = true;
+        result.next = Slot();
+        return result;
+    }
+}
+
+SlotResult decide_in_bank(unsigned bank, const Slot& old_slot, const BankOp& op, bool uncorrectable)
+{
+    if (psn_bank(op.psn) != bank || op.line >= kLines) {
+        SlotResult ignored;
+        ignored.decision = DEC_IGNORED;
+        ignored.next = old_slot;
+        return ignored;
+    }
+    return decide(old_slot, op, uncorrectable);
 }
 
 }  // namespace tracker

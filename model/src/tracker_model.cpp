@@ -11,8 +11,17 @@ namespace tracker {
 namespace {
 
 constexpr uint64_t kNoTime = ~uint64_t(0);
+constexpr uint64_t kNever = ~uint64_t(0);
 constexpr size_t kErrorsKept = 10000;
 constexpr unsigned kMissHighWater = 256;
+constexpr unsigned kEarlyLimit = kHandles - 192;     // occupancy above which a ring rewinds its tail early
+constexpr unsigned kEarlySlack = 16;                  // registered room and walk lag, in positions
+constexpr unsigned kRoomSend = 64;
+constexpr unsigned kRoomRewind = 2;
+constexpr unsigned kSweepDrainEdges = 16;
+constexpr unsigned kParkedRewinds = 128;
+constexpr uint64_t kRoomEscape = 256;     // edges a send waits for room_send before going on without a handle
+constexpr uint64_t kCheckRecordLag = 6;  // accept edge to check record: CHECK_LATENCY 4, verdict, monitor
 
 struct SentEntry {
     uint64_t seq;
@@ -32,6 +41,9 @@ struct Dispatch {
     uint64_t steer_edge;
     BankOp op;
     uint64_t pin_time;
+    unsigned lane;       // 0..3 event lanes, 4 rewind lane
+    unsigned reason;     // rewinds: candidate reason, 4 for a backstop
+    bool credit = false; // holds a rewind credit of op.link
 };
 
 struct Published {
@@ -39,19 +51,31 @@ struct Published {
     uint64_t edge;
 };
 
+enum Holder : uint8_t { HOLD_OLD = 0, HOLD_NEW = 1, HOLD_ZERO = 2 };
+
 struct LineState {
     bool valid = false;
-    bool reserved = false;    // evicted for a waiting connection
+    bool removed = false;     // taken out of the map, never free for steering's own allocation
     unsigned conn = 0;
     std::vector<Published> published;
     size_t used_index[4] = {0, 0, 0, 0};   // per link: each lane's edge copy only moves forward
     uint64_t last_use = 0;
+    uint64_t last_use_tick = 0;
     unsigned reads = 0;
     uint32_t snapshot_first = 0;
     bool snapshot_link_valid = false;
     unsigned snapshot_link = 0;
     bool ack_seen = false;
     unsigned ack_link = 0;
+
+    // eviction and fill in progress
+    bool moving = false;
+    uint64_t removed_edge = 0;
+    int old_conn = -1;
+    int new_conn = -1;
+    std::vector<uint8_t> holder;
+    unsigned filled = 0;
+    bool fill_started = false;
 };
 
 struct ConnState {
@@ -60,27 +84,43 @@ struct ConnState {
     int line = -1;
     std::vector<uint32_t> slots;
     std::vector<uint64_t> ack_time;
+    std::vector<uint64_t> ack_edge;
     uint64_t bitmap[kWindow / 64] = {};
     std::unordered_set<uint32_t> acked_psns;
     bool has_highest = false;
     uint32_t highest_sent = 0;
     bool any_update = false;
     uint64_t last_update_edge = 0;
+    uint64_t last_update_tick = 0;
+    unsigned last_update_link = 0;
+    bool resend_owed = false;
+    bool resend_allowed = false;  // its last update's link stopped being live, no resend seen yet
+    unsigned resend_link = 0;     // that link
+    uint64_t edge_move_age = 0;
+    uint32_t previous_edge = 0;
+    uint64_t edge_changed = 0;
     bool trail_init = false;
     bool trail_live = false;
     uint32_t trail_psn = 0;
     uint64_t trail_since = 0;
+    bool backstop_reported = false;
     unsigned parked = 0;
+    uint64_t parked_cleared = 0;
+    bool evicting = false;    // its line is being emptied
+    bool filling = false;     // its words are being moved into a line
+    bool demand = false;
+    bool demand_reported = false;
 };
 
-struct ParkedEvent {
+struct ParkedEntry {
+    BankOp op;
     unsigned link;
-    uint64_t event;
+    uint64_t event;           // 0 for a rewind or check
     unsigned conn;
     uint64_t park_edge;
     uint64_t pin_time;
-    bool xoff_reported;
-    bool fill_reported;
+    unsigned reason;
+    bool credit;              // a rewind sent to the cache controller's port holds its credit
 };
 
 struct ExpectedUpdate {
@@ -94,34 +134,75 @@ struct ExpectedUpdate {
 struct StreamEntry {
     uint64_t payload;
     uint64_t ack_time;
+    uint64_t request_id;      // 0 for an update
 };
 
 struct PendingRequest {
+    uint64_t id;
     uint64_t payload;
     unsigned conn;
     uint32_t psn;
     unsigned ring;
     unsigned handle;
+    unsigned link;
+    bool routed;
+    unsigned route_link;
+    bool credit;
 };
 
-struct WaitingRewind {
-    unsigned conn;
-    uint32_t psn;
-    unsigned request_link;
+struct Entry {
+    bool live = false;        // not done, as the commits left it
+    bool applied = false;     // not done, as the manager has applied the releases
+    bool owed = false;        // released by a commit, the manager's release not seen yet
+    bool rewind = false;
+    bool timed_out = false;   // reason 0 candidate issued for this take
+    uint16_t conn = 0;
+    uint16_t slot = 0;
+    uint8_t path = 0;
+    uint32_t psn = 0;         // built main path: full PSN
+    uint64_t seq = ~uint64_t(0);
+    uint64_t take_tick = 0;   // age ticks at the take
+    uint64_t released_edge = 0;
+    uint64_t applied_edge = 0;   // the manager set its done bit
+};
+
+struct Walk {
+    bool open = false;
+    uint64_t end = 0;
+    uint64_t next = 0;
+    uint64_t started = 0;
 };
 
 struct Ring {
-    std::vector<uint8_t> live = std::vector<uint8_t>(kHandles, 0);
-    std::vector<uint16_t> conn = std::vector<uint16_t>(kHandles, 0);
-    std::vector<uint32_t> psn = std::vector<uint32_t>(kHandles, 0);
-    std::vector<uint64_t> seq = std::vector<uint64_t>(kHandles, 0);
-    std::vector<uint64_t> take_tick = std::vector<uint64_t>(kHandles, 0);
+    std::vector<Entry> entries = std::vector<Entry>(kHandles);
     uint64_t taken = 0;
-    uint64_t tail_seq = 0;
+    uint64_t tail_seq = 0;      // oldest live take, commit view
+    uint64_t applied_tail = 0;  // oldest not-done take, manager view
     unsigned live_count = 0;
-    bool walk_open = false;      // lost-link walk owed up to walk_end
-    uint64_t walk_end = 0;
+    uint64_t timeout_next = 0;
+    Walk lost;
+    Walk silence[16];
+    bool need_room = false;
+    uint64_t need_room_changed = 0;
+    uint64_t wait_start = 0;         // need_room rose, or the last send without a handle
+    uint64_t room_wait = 0;          // length of the last wait for room_send, in edges
+    bool early_open = false;
+    uint64_t early_seq = 0;
+    unsigned room_before = kHandles;   // applied room at the end of the previous edge
+    uint64_t send_take_edge = kNever;
     uint64_t overdue_reported = ~uint64_t(0);
+    uint64_t head_before = 0;          // taken at the start of the current edge
+};
+
+struct Candidate {
+    CandidateRecord record;
+    uint64_t seq;
+};
+
+struct PathState {
+    bool sent = false;          // a send since the last ACK
+    uint64_t last_ack = 0;      // age ticks
+    bool reported = false;
 };
 
 }  // namespace
@@ -138,18 +219,33 @@ struct TrackerModel::Impl {
     std::deque<Dispatch> bank_queue[kBanks];
     LineState lines[kLines];
     std::vector<ConnState> conns = std::vector<ConnState>(kConnections);
-    std::deque<ParkedEvent> miss;
+    std::deque<ParkedEntry> miss;
+    std::deque<ParkedEntry> drained;     // taken from the miss buffer, commit not seen yet
+    std::deque<ParkedEntry> direct;      // rewinds sent to the cache controller's rewind port
+    unsigned parked_rewinds = 0;
     std::deque<ExpectedUpdate> updates;
     std::vector<std::deque<StreamEntry>> streams = std::vector<std::deque<StreamEntry>>(kConnections * kLinks);
     std::deque<PendingRequest> requests;
-    std::deque<WaitingRewind> waiting;
+    uint64_t next_request_id = 1;
     Ring rings[kLinks];
+    std::deque<TakeRecord> lane_takes[kLinks + 1];
+    std::deque<Candidate> arbiter;
+    unsigned in_flight[kLinks] = {};
+    PathState paths[64];
+    std::deque<unsigned> demands;
+    std::vector<uint64_t> demand_tick = std::vector<uint64_t>(kConnections, 0);
     unsigned link_up = 0xF;
+    unsigned link_up_before = 0xF;
+    uint64_t link_up_changed = 0;
     bool xoff_held = false;
+    uint64_t xoff_changed = 0;
     bool parked_xoff = false;
-    uint64_t ticks = 0;
-    uint64_t path_last_ack[64] = {};
+    bool eviction_since_xoff = false;
+    uint64_t ticks = 0;          // every tick
+    uint64_t age_ticks = 0;      // ticks while no link is held in XOFF
+    uint64_t age_tick_edge = 0;
     uint64_t now = 0;
+    uint64_t checked_ticks = ~uint64_t(0);
 
     bool batch_open = false;
     uint64_t batch_edge = 0;
@@ -160,8 +256,19 @@ struct TrackerModel::Impl {
     std::vector<ScanReadRecord> batch_reads;
     std::vector<SweepRecord> batch_sweeps;
     std::vector<RouteRecord> batch_routes;
+    std::vector<TickRecord> batch_ticks;
+    std::vector<TakeRecord> batch_takes;
+    std::vector<ReleaseRecord> batch_releases;
+    std::vector<CandidateRecord> batch_candidates;
+    std::vector<WalkRecord> batch_walks;
+    std::vector<RewindLaneRecord> batch_lanes;
+    std::vector<DrainRecord> batch_drains;
+    std::vector<MapRecord> batch_maps;
+    std::vector<CheckRecord> batch_checks;
 
     explicit Impl(const ModelConfig& c) : config(c) {}
+
+    bool contract() const { return config.timeout_units; }
 
     // ERRORS
     void error(uint64_t edge, int conn, const char* format, ...) __attribute__((format(printf, 4, 5)))
@@ -177,6 +284,8 @@ struct TrackerModel::Impl {
         va_end(args);
         errors.emplace_back(text);
     }
+
+    bool recent(uint64_t changed, uint64_t edge) const { return edge <= changed + config.record_lag_edges; }
 
     // SLOTS
     ConnState& conn_state(unsigned conn) { return conns[conn & 0x3FF]; }
@@ -229,91 +338,27 @@ struct TrackerModel::Impl {
         return psn_add(c.edge, kWindow);
     }
 
-    // RINGS
-    bool seq_live(const Ring& r, uint64_t s) const
+    bool cached(unsigned conn) const
     {
-        unsigned pos = unsigned(s % kHandles);
-        return r.live[pos] && r.seq[pos] == s;
+        const ConnState& c = conns[conn & 0x3FF];
+        return c.line >= 0 && lines[c.line].valid && lines[c.line].conn == (conn & 0x3FF);
     }
 
-    void normalize(Ring& r)
+    void set_edge(unsigned conn, uint32_t value, uint64_t edge)
     {
-        while (r.tail_seq < r.taken && !seq_live(r, r.tail_seq)) r.tail_seq++;
+        ConnState& c = conn_state(conn);
+        if (value == c.edge) return;
+        c.previous_edge = c.edge;
+        c.edge_changed = edge;
+        c.edge = value;
+        c.edge_move_age = age_ticks;
+        c.backstop_reported = false;
     }
 
-    unsigned room(Ring& r)
+    // The arbiter and the walker read the context a few cycles before their record.
+    bool edge_matches(const ConnState& c, uint32_t value, uint64_t edge) const
     {
-        normalize(r);
-        return unsigned(kHandles - (r.taken - r.tail_seq));
-    }
-
-    unsigned take(Ring& r)
-    {
-        unsigned pos = unsigned(r.taken % kHandles);
-        r.seq[pos] = r.taken;
-        r.taken++;
-        return pos;
-    }
-
-    void make_live(uint64_t edge, unsigned ring, unsigned handle, unsigned conn, uint32_t psn)
-    {
-        Ring& r = rings[ring & 3];
-        if (handle >= kHandles) {
-            error(edge, int(conn), "handle %u of ring %u is out of range", handle, ring);
-            return;
-        }
-        // Without the timeout units steering's counter wraps over pinned handles, which that
-        // build allows, so the reuse is only counted.
-        if (r.live[handle] && config.timeout_units)
-            error(edge, int(conn), "ring %u handle %u taken while still live for conn %u PSN %u", ring, handle,
-                  r.conn[handle], r.psn[handle]);
-        else if (r.live[handle])
-            stats.handle_reuses++;
-        else
-            r.live_count++;
-        r.live[handle] = 1;
-        r.conn[handle] = static_cast<uint16_t>(conn);
-        r.psn[handle] = psn;
-        r.take_tick[handle] = ticks;
-        if (r.seq[handle] < r.tail_seq) r.tail_seq = r.seq[handle];
-    }
-
-    bool handle_owned(unsigned ring, unsigned handle, unsigned conn, uint32_t psn) const
-    {
-        const Ring& r = rings[ring & 3];
-        return handle < kHandles && r.live[handle] && r.conn[handle] == conn && r.psn[handle] == psn;
-    }
-
-    bool remove_waiting(unsigned conn, uint32_t psn)
-    {
-        for (auto it = waiting.begin(); it != waiting.end(); ++it) {
-            if (it->conn == conn && it->psn == psn) {
-                waiting.erase(it);
-                return true;
-            }
-        }
-        return false;
-    }
-
-    void release(uint64_t edge, unsigned ring, unsigned handle, unsigned conn, uint32_t psn)
-    {
-        if (remove_waiting(conn, psn)) return;
-        if (!handle_owned(ring, handle, conn, psn)) {
-            if (config.timeout_units)
-                error(edge, int(conn), "PSN %u releases ring %u handle %u, which it does not hold", psn, ring,
-                      handle);
-            return;
-        }
-        Ring& r = rings[ring & 3];
-        r.live[handle] = 0;
-        r.live_count--;
-    }
-
-    bool slot_has_live_handle(unsigned conn, uint32_t psn) const
-    {
-        Slot s = read_slot(conn, psn);
-        bool live_state = s.state == ST_OUTSTANDING || s.state == ST_REWOUND;
-        return live_state && s.epoch == psn_epoch(psn) && handle_owned(s.ring, s.handle, conn, psn);
+        return value == c.edge || (value == c.previous_edge && recent(c.edge_changed, edge));
     }
 
     int first_up(unsigned preferred, unsigned mask) const
@@ -325,6 +370,118 @@ struct TrackerModel::Impl {
         return -1;
     }
 
+    // Carrying link by the link rule, allowing the route_live a record may lag by.
+    bool link_rule_ok(unsigned preferred, unsigned chosen, uint64_t edge) const
+    {
+        if (first_up(preferred, link_up) == int(chosen)) return true;
+        return recent(link_up_changed, edge) && first_up(preferred, link_up_before) == int(chosen);
+    }
+
+    bool link_live(unsigned link, uint64_t edge) const
+    {
+        return ((link_up >> link) & 1) || (recent(link_up_changed, edge) && ((link_up_before >> link) & 1));
+    }
+
+    // RINGS
+    Entry* entry_of(Ring& r, uint64_t seq) { return &r.entries[seq % kHandles]; }
+
+    bool seq_live(const Ring& r, uint64_t seq) const
+    {
+        const Entry& e = r.entries[seq % kHandles];
+        return e.live && e.seq == seq;
+    }
+
+    bool seq_applied(const Ring& r, uint64_t seq) const
+    {
+        const Entry& e = r.entries[seq % kHandles];
+        return e.applied && e.seq == seq;
+    }
+
+    void normalize(Ring& r)
+    {
+        while (r.tail_seq < r.taken && !seq_live(r, r.tail_seq)) r.tail_seq++;
+        while (r.applied_tail < r.taken && !seq_applied(r, r.applied_tail)) r.applied_tail++;
+    }
+
+    unsigned room(Ring& r)
+    {
+        normalize(r);
+        return unsigned(kHandles - (r.taken - r.applied_tail));
+    }
+
+    // Sequence number of a handle in [taken - kHandles, taken), or kNever.
+    uint64_t seq_of(const Ring& r, unsigned handle) const
+    {
+        if (handle >= kHandles) return kNever;
+        const Entry& e = r.entries[handle];
+        if (e.seq == ~uint64_t(0) || e.seq % kHandles != handle) return kNever;
+        return e.seq;
+    }
+
+    // Built main path: steering stamps from a wrapping counter.
+    unsigned take_counter(Ring& r)
+    {
+        unsigned pos = unsigned(r.taken % kHandles);
+        r.taken++;
+        return pos;
+    }
+
+    void make_live(uint64_t edge, unsigned ring, unsigned handle, unsigned conn, uint32_t psn)
+    {
+        Ring& r = rings[ring & 3];
+        if (handle >= kHandles) {
+            error(edge, int(conn), "handle %u of ring %u is out of range", handle, ring);
+            return;
+        }
+        Entry& e = r.entries[handle];
+        if (e.live)
+            stats.handle_reuses++;
+        else
+            r.live_count++;
+        e.live = e.applied = true;
+        e.conn = static_cast<uint16_t>(conn);
+        e.slot = static_cast<uint16_t>(psn_slot(psn));
+        e.psn = psn;
+        e.seq = r.taken - 1;
+        e.take_tick = age_ticks;
+    }
+
+    bool handle_owned(unsigned ring, unsigned handle, unsigned conn, uint32_t psn) const
+    {
+        if (handle >= kHandles) return false;
+        const Entry& e = rings[ring & 3].entries[handle];
+        return e.live && e.conn == conn && e.slot == psn_slot(psn) && (contract() || e.psn == psn);
+    }
+
+    void release(uint64_t edge, unsigned ring, unsigned handle, unsigned conn, uint32_t psn, const char* why)
+    {
+        if (handle == kNoHandle) return;
+        if (!handle_owned(ring, handle, conn, psn)) {
+            if (contract())
+                error(edge, int(conn), "PSN %u %s releases ring %u handle %u, which it does not hold", psn, why,
+                      ring, handle);
+            return;
+        }
+        Ring& r = rings[ring & 3];
+        Entry& e = r.entries[handle];
+        e.live = false;
+        e.released_edge = edge;
+        r.live_count--;
+        if (config.release_records && contract()) {
+            e.owed = true;
+        } else {
+            e.applied = false;
+            e.applied_edge = edge;
+        }
+    }
+
+    bool slot_has_live_handle(unsigned conn, uint32_t psn) const
+    {
+        Slot s = read_slot(conn, psn);
+        bool live_state = s.state == ST_OUTSTANDING || s.state == ST_REWOUND;
+        return live_state && s.epoch == psn_epoch(psn) && handle_owned(s.ring, s.handle, conn, psn);
+    }
+
     // TRAILING SLOT
     void refresh_trail(unsigned conn)
     {
@@ -334,87 +491,11 @@ struct TrackerModel::Impl {
             c.trail_init = true;
             c.trail_psn = c.edge;
             c.trail_live = live;
-            c.trail_since = ticks;
+            c.trail_since = age_ticks;
         } else if (live != c.trail_live) {
             c.trail_live = live;
-            if (!live) c.trail_since = ticks;
+            if (!live) c.trail_since = age_ticks;
         }
-    }
-
-    // REWINDS
-    void queue_request(unsigned conn, uint32_t psn, unsigned ring, unsigned handle, RewindResult* result)
-    {
-        uint64_t payload = encode_payload(PL_REQUEST, conn, psn);
-        requests.push_back(PendingRequest{payload, conn, psn, ring, handle});
-        stats.requests++;
-        if (result) {
-            result->new_ring = ring;
-            result->new_handle = handle;
-            result->request = payload;
-        }
-    }
-
-    // The rewind has released its old handle; it now takes one from the request link's ring,
-    // else from the next ring with room, else it waits.
-    bool take_for_rewind(uint64_t edge, unsigned conn, uint32_t psn, unsigned request_link, RewindResult* result)
-    {
-        for (unsigned i = 0; i < kLinks; i++) {
-            unsigned ring = (request_link + i) & 3;
-            if (room(rings[ring]) == 0) continue;
-            unsigned handle = take(rings[ring]);
-            make_live(edge, ring, handle, conn, psn);
-            Slot s = read_slot(conn, psn);
-            s.state = ST_REWOUND;
-            s.handle = handle;
-            s.ring = ring;
-            s.epoch = psn_epoch(psn);
-            write_slot(conn, psn, s);
-            queue_request(conn, psn, ring, handle, result);
-            return true;
-        }
-        return false;
-    }
-
-    void service_waiting(uint64_t edge)
-    {
-        while (!waiting.empty()) {
-            WaitingRewind w = waiting.front();
-            waiting.pop_front();
-            if (!take_for_rewind(edge, w.conn, w.psn, w.request_link, nullptr)) {
-                waiting.push_front(w);
-                return;
-            }
-            refresh_trail(w.conn);
-        }
-    }
-
-    RewindResult rewind_handle(uint64_t edge, unsigned ring, unsigned handle, bool path_check, unsigned path)
-    {
-        RewindResult result;
-        result.legal = true;
-        Ring& r = rings[ring];
-        unsigned conn = r.conn[handle];
-        uint32_t psn = r.psn[handle];
-        result.conn = conn;
-        result.psn = psn;
-        Slot s = read_slot(conn, psn);
-        if (path_check && s.path != path) return result;
-
-        release(edge, ring, handle, conn, psn);
-        result.acted = true;
-        stats.rewinds++;
-
-        int up = first_up(path_plane(s.path), link_up);
-        unsigned request_link = up >= 0 ? unsigned(up) : path_plane(s.path);
-        result.request_link = request_link;
-        s.state = ST_REWOUND;
-        write_slot(conn, psn, s);
-        if (up < 0 || !take_for_rewind(edge, conn, psn, request_link, &result)) {
-            result.waiting = true;
-            waiting.push_back(WaitingRewind{conn, psn, request_link});
-        }
-        refresh_trail(conn);
-        return result;
     }
 
     // STEERING
@@ -456,7 +537,7 @@ struct TrackerModel::Impl {
         return false;
     }
 
-    void dispatch(const SteerRecord& rec, const Event& ev, unsigned line_index, uint64_t pin_time)
+    BankOp event_op(const SteerRecord& rec, const Event& ev, unsigned line_index)
     {
         BankOp op;
         op.code = ev.type == EV_SEND ? OPC_SEND : ev.type == EV_RESEND ? OPC_RESEND : OPC_ACK;
@@ -465,61 +546,72 @@ struct TrackerModel::Impl {
         op.path = ev.path;
         op.link = rec.link & 3;
         op.conn = ev.conn;
-        if (op.code != OPC_ACK) {
-            Ring& r = rings[op.link];
-            if (config.timeout_units && room(r) == 0) {
-                normalize(r);
-                unsigned tail = unsigned(r.tail_seq % kHandles);
-                release_for_send(rec.edge, op.link, tail);
-                op.handle = take(r);
-                finish_early_rewind(rec.edge);
-            } else {
-                op.handle = take(r);
-            }
+        return op;
+    }
+
+    // A send that waited kRoomEscape edges for room_send goes on with no handle.
+    bool room_escape(uint64_t edge, unsigned ring)
+    {
+        Ring& r = rings[ring];
+        uint64_t waited = r.need_room ? edge - std::min(edge, r.wait_start) : r.room_wait;
+        if (waited + config.record_lag_edges < kRoomEscape) return false;
+        if (!r.need_room && !recent(r.need_room_changed, edge)) return false;
+        r.wait_start = edge;
+        r.room_wait = 0;
+        return true;
+    }
+
+    // The take a lane made for a send when it accepted it.
+    bool send_take(const SteerRecord& rec, const Event& ev, BankOp* op)
+    {
+        std::deque<TakeRecord>& takes = lane_takes[rec.link & 3];
+        if (takes.empty() && room_escape(rec.edge, rec.link & 3)) {
+            op->ring = rec.link & 3;
+            op->handle = kNoHandle;
+            stats.no_handle++;
+            return true;
+        }
+        if (takes.empty()) {
+            error(rec.edge, int(ev.conn), "link %u send of PSN %u reached steering without a handle take", rec.link,
+                  ev.psn);
+            return false;
+        }
+        TakeRecord take = takes.front();
+        takes.pop_front();
+        if (take.conn != ev.conn || take.slot != psn_slot(ev.psn) || take.path != (ev.path & 15))
+            error(rec.edge, int(ev.conn), "link %u send of PSN %u took its handle for conn %u slot %u path %u",
+                  rec.link, ev.psn, take.conn, take.slot, take.path);
+        op->ring = take.ring;
+        op->handle = take.handle;
+        return true;
+    }
+
+    void dispatch(const SteerRecord& rec, BankOp op, uint64_t pin_time)
+    {
+        if (op.code != OPC_ACK && !contract()) {
+            op.handle = take_counter(rings[op.link]);
             op.ring = op.link;
         }
-        bank_queue[psn_bank(ev.psn)].push_back(Dispatch{rec.edge, op, pin_time});
-        lines[line_index].last_use = rec.edge;
+        bank_queue[psn_bank(op.psn)].push_back(Dispatch{rec.edge, op, pin_time, rec.link & 3, 0});
+        lines[op.line].last_use = rec.edge;
+        lines[op.line].last_use_tick = ticks;
         stats.dispatched++;
     }
 
-    // Early rewind in two halves: the release makes room for the send, which takes the freed
-    // handle before the rewind looks for one, so the rewind can wait but never forces another.
-    WaitingRewind early_pending{};
-    bool early_active = false;
-
-    void release_for_send(uint64_t edge, unsigned ring, unsigned handle)
+    void hand_back(uint64_t edge, const BankOp& op, const char* why)
     {
-        Ring& r = rings[ring];
-        unsigned conn = r.conn[handle];
-        uint32_t psn = r.psn[handle];
-        Slot s = read_slot(conn, psn);
-        release(edge, ring, handle, conn, psn);
-        s.state = ST_REWOUND;
-        write_slot(conn, psn, s);
-        stats.rewinds++;
-        stats.early_rewinds++;
-        int up = first_up(path_plane(s.path), link_up);
-        early_pending = WaitingRewind{conn, psn, up >= 0 ? unsigned(up) : path_plane(s.path)};
-        early_active = true;
+        if (!contract() || op.code == OPC_ACK) return;
+        stats.hand_backs++;
+        release(edge, op.ring, op.handle, op.conn, op.psn, why);
     }
 
-    void finish_early_rewind(uint64_t edge)
+    void park_entry(uint64_t edge, const BankOp& op, unsigned link, uint64_t event, uint64_t pin_time,
+                    unsigned reason)
     {
-        if (!early_active) return;
-        early_active = false;
-        if (!take_for_rewind(edge, early_pending.conn, early_pending.psn, early_pending.request_link, nullptr))
-            waiting.push_back(early_pending);
-        refresh_trail(early_pending.conn);
-    }
-
-    void park(const SteerRecord& rec, const Event& ev, uint64_t pin_time)
-    {
-        miss.push_back(ParkedEvent{rec.link & 3, rec.event, ev.conn, rec.edge, pin_time, false, false});
-        conn_state(ev.conn).parked++;
-        stats.parked++;
+        miss.push_back(ParkedEntry{op, link, event, op.conn, edge, pin_time, reason, false});
+        conn_state(op.conn).parked++;
         if (miss.size() > kMissEntries)
-            error(rec.edge, int(ev.conn), "miss buffer holds %zu events, more than %u", miss.size(), kMissEntries);
+            error(edge, int(op.conn), "miss buffer holds %zu entries, more than %u", miss.size(), kMissEntries);
     }
 
     void allocate(uint64_t edge, unsigned line_index, unsigned conn)
@@ -531,11 +623,14 @@ struct TrackerModel::Impl {
         line.conn = conn;
         line.published.push_back(Published{c.edge, edge});
         line.last_use = edge;
+        line.last_use_tick = ticks;
         c.known = true;
         c.line = int(line_index);
         if (!c.any_update) c.last_update_edge = edge;
         refresh_trail(conn);
     }
+
+    bool line_free(unsigned i) const { return !lines[i].valid && !lines[i].removed && !lines[i].moving; }
 
     // Steering allocates at its resolve stage and reports the event later from a lane queue, so
     // allocations of different lanes reach the steering records out of order. With allocation
@@ -549,7 +644,7 @@ struct TrackerModel::Impl {
         }
         unsigned expected = kLines;
         for (unsigned i = 0; i < kLines; i++)
-            if (!lines[i].valid && !lines[i].reserved) {
+            if (line_free(i)) {
                 expected = i;
                 break;
             }
@@ -557,7 +652,7 @@ struct TrackerModel::Impl {
             error(rec.edge, int(rec.conn), "allocated line %u, expected line %u", rec.line, expected);
             if (expected == kLines) return;
         }
-        allocate(rec.edge, rec.line < kLines && !lines[rec.line].valid ? rec.line : expected, rec.conn);
+        allocate(rec.edge, rec.line < kLines && line_free(rec.line) ? rec.line : expected, rec.conn);
     }
 
     void process_steer(const SteerRecord& rec, const std::vector<unsigned>& allowed_lines)
@@ -572,12 +667,27 @@ struct TrackerModel::Impl {
             error(rec.edge, int(ev.conn), "link %u idle event reached steering", rec.link);
             return;
         }
-        if (ev.type == EV_ACK) path_last_ack[ev.path & 63] = ticks;
+        PathState& path = paths[ev.path & 63];
+        if (ev.type == EV_ACK) {
+            // path_ack pulses at the lane take, which may precede an age tick this record follows
+            path.sent = false;
+            path.last_ack = age_ticks && recent(age_tick_edge, rec.edge) ? age_ticks - 1 : age_ticks;
+            path.reported = false;
+        } else {
+            if (!path.sent) path.last_ack = age_ticks;      // silence counts from the first send after an ACK
+            path.sent = true;
+        }
+
+        BankOp op = event_op(rec, ev, 0);
+        if (contract() && ev.type != EV_ACK && !rec.replay) send_take(rec, ev, &op);
+        if (contract()) {
+            steer_contract(rec, ev, op, pin_time, allowed_lines);
+            return;
+        }
 
         // replay of a parked event
         if (rec.replay) {
-            auto it = std::find_if(miss.begin(), miss.end(),
-                                   [&](const ParkedEvent& p) { return p.conn == ev.conn; });
+            auto it = std::find_if(miss.begin(), miss.end(), [&](const ParkedEntry& p) { return p.conn == ev.conn; });
             if (it == miss.end() || it->event != rec.event || it->link != (rec.link & 3)) {
                 error(rec.edge, int(ev.conn), "link %u replayed %016" PRIx64 " out of parked order", rec.link,
                       rec.event);
@@ -606,33 +716,39 @@ struct TrackerModel::Impl {
             if (rec.outcome != expected)
                 error(rec.edge, int(ev.conn), "link %u PSN %u against edge %u: %s, expected %s", rec.link, ev.psn,
                       rec.edge_used, outcome_name(rec.outcome), outcome_name(expected));
-            follow_outcome(rec, ev, unsigned(c.line), pin_time);
+            op.line = unsigned(c.line);
+            follow_outcome(rec, op, pin_time);
             return;
         }
+        steer_miss(rec, ev, op, pin_time, allowed_lines);
+    }
 
-        // miss
+    void steer_miss(const SteerRecord& rec, const Event& ev, BankOp op, uint64_t pin_time,
+                    const std::vector<unsigned>& allowed_lines)
+    {
+        ConnState& c = conn_state(ev.conn);
         if (alloc_records && c.parked == 0 && !allowed_lines.empty()) {
             error(rec.edge, int(ev.conn), "link %u %s with line %u free and no allocation", rec.link,
                   outcome_name(rec.outcome), allowed_lines.front());
-            if (rec.outcome == OUT_PARKED) park(rec, ev, pin_time);
+            if (rec.outcome == OUT_PARKED) park(rec, op, pin_time);
             return;
         }
         if (c.parked > 0 || allowed_lines.empty()) {
             if (rec.outcome != OUT_PARKED)
                 error(rec.edge, int(ev.conn), "link %u miss with no free line was %s, expected parked", rec.link,
                       outcome_name(rec.outcome));
-            park(rec, ev, pin_time);
+            park(rec, op, pin_time);
             return;
         }
         if (rec.outcome == OUT_PARKED) {
             error(rec.edge, int(ev.conn), "link %u miss parked although line %u was free", rec.link,
                   allowed_lines.front());
-            park(rec, ev, pin_time);
+            park(rec, op, pin_time);
             return;
         }
         unsigned line_index = rec.line;
         bool allowed = std::find(allowed_lines.begin(), allowed_lines.end(), line_index) != allowed_lines.end();
-        if (line_index >= kLines || lines[line_index].valid || lines[line_index].reserved || !allowed) {
+        if (line_index >= kLines || !line_free(line_index) || !allowed) {
             error(rec.edge, int(ev.conn), "link %u allocated line %u, expected line %u", rec.link, rec.line,
                   allowed_lines.front());
             line_index = allowed_lines.front();
@@ -645,16 +761,67 @@ struct TrackerModel::Impl {
         if (rec.outcome != expected)
             error(rec.edge, int(ev.conn), "link %u PSN %u against edge %u: %s, expected %s", rec.link, ev.psn,
                   c.edge, outcome_name(rec.outcome), outcome_name(expected));
-        follow_outcome(rec, ev, line_index, pin_time);
+        op.line = line_index;
+        follow_outcome(rec, op, pin_time);
     }
 
-    void follow_outcome(const SteerRecord& rec, const Event& ev, unsigned line_index, uint64_t pin_time)
+    void park(const SteerRecord& rec, const BankOp& op, uint64_t pin_time)
+    {
+        stats.parked++;
+        park_entry(rec.edge, op, rec.link & 3, rec.event, pin_time, 0);
+    }
+
+    // Steering parks while the connection is uncached or has entries in the miss buffer; its
+    // parked-behind flag may clear a few cycles after the last entry drains.
+    void steer_contract(const SteerRecord& rec, const Event& ev, BankOp op, uint64_t pin_time,
+                        const std::vector<unsigned>& allowed_lines)
+    {
+        ConnState& c = conn_state(ev.conn);
+        bool hit = cached(ev.conn);
+        if (!hit && c.line < 0 && c.parked == 0 && !allowed_lines.empty()) {
+            steer_miss(rec, ev, op, pin_time, allowed_lines);
+            return;
+        }
+        if (rec.outcome == OUT_PARKED) {
+            bool lagging = hit && c.parked == 0 && recent(c.parked_cleared, rec.edge);
+            if (hit && c.parked == 0 && !lagging)
+                error(rec.edge, int(ev.conn), "link %u PSN %u parked although line %d is cached with nothing parked",
+                      rec.link, ev.psn, c.line);
+            park(rec, op, pin_time);
+            return;
+        }
+        if (!hit || c.parked > 0) {
+            error(rec.edge, int(ev.conn), "link %u PSN %u %s although the connection %s", rec.link, ev.psn,
+                  outcome_name(rec.outcome), hit ? "has parked entries" : "is not cached");
+            park(rec, op, pin_time);
+            return;
+        }
+        LineState& line = lines[c.line];
+        if (rec.outcome == OUT_DISPATCHED && rec.line != unsigned(c.line))
+            error(rec.edge, int(ev.conn), "link %u reported line %u, connection holds line %d", rec.link, rec.line,
+                  c.line);
+        check_edge_used(rec, line);
+        unsigned expected = classify_window(rec.edge_used, ev.psn);
+        if (rec.outcome != expected)
+            error(rec.edge, int(ev.conn), "link %u PSN %u against edge %u: %s, expected %s", rec.link, ev.psn,
+                  rec.edge_used, outcome_name(rec.outcome), outcome_name(expected));
+        op.line = unsigned(c.line);
+        follow_outcome(rec, op, pin_time);
+    }
+
+    void follow_outcome(const SteerRecord& rec, const BankOp& op, uint64_t pin_time)
     {
         switch (rec.outcome) {
-        case OUT_DISPATCHED: dispatch(rec, ev, line_index, pin_time); break;
-        case OUT_BEHIND: stats.behind++; break;
-        case OUT_PROTOCOL: stats.protocol++; break;
-        default: park(rec, ev, pin_time); break;
+        case OUT_DISPATCHED: dispatch(rec, op, pin_time); break;
+        case OUT_BEHIND:
+            stats.behind++;
+            hand_back(rec.edge, op, "dropped behind the edge");
+            break;
+        case OUT_PROTOCOL:
+            stats.protocol++;
+            hand_back(rec.edge, op, "dropped as a protocol error");
+            break;
+        default: park(rec, op, pin_time); break;
         }
     }
 
@@ -674,137 +841,847 @@ struct TrackerModel::Impl {
         }
         std::vector<unsigned> free_lines;
         for (unsigned i = 0; i < kLines && free_lines.size() < new_conns.size(); i++)
-            if (!lines[i].valid && !lines[i].reserved) free_lines.push_back(i);
+            if (line_free(i)) free_lines.push_back(i);
 
         for (const SteerRecord& rec : steers) {
             std::vector<unsigned> allowed;
             for (unsigned line : free_lines)
-                if (!lines[line].valid) allowed.push_back(line);
+                if (line_free(line)) allowed.push_back(line);
             process_steer(rec, allowed);
         }
     }
 
-    // BANK COMMITS
-    void process_commit(const CommitRecord& rec)
+    // HANDLE TAKES AND RELEASES
+    void process_take(const TakeRecord& rec)
     {
-        const BankOp& op = rec.op;
-        stats.commits++;
-        if (op.code > OPC_ACK) {
-            error(rec.edge, int(op.conn), "bank %u committed operation %u, which is not built", rec.bank, op.code);
+        stats.takes++;
+        if (rec.ring >= kLinks || rec.lane > kLinks) {
+            error(rec.edge, int(rec.conn), "take of ring %u by lane %u is out of range", rec.ring, rec.lane);
             return;
         }
-        if (rec.bank != psn_bank(op.psn))
-            error(rec.edge, int(op.conn), "PSN %u committed in bank %u", op.psn, rec.bank);
-        if (op.line >= kLines || !lines[op.line].valid || lines[op.line].conn != op.conn)
-            error(rec.edge, int(op.conn), "bank %u commit on line %u, which does not hold the connection", rec.bank,
-                  op.line);
+        Ring& r = rings[rec.ring];
+        unsigned head = unsigned(r.taken % kHandles);
+        unsigned free_room = room(r);
+        Entry& e = r.entries[head];
+        if (rec.handle != head)
+            error(rec.edge, int(rec.conn), "ring %u took handle %u, its head is %u", rec.ring, rec.handle, head);
+        if (free_room == 0 || (e.seq != ~uint64_t(0) && (e.live || e.applied)))
+            error(rec.edge, int(rec.conn), "ring %u took handle %u while it was live (room %u)", rec.ring, head,
+                  free_room);
+        else if (!rec.rewind && free_room + 2 < kRoomSend)
+            error(rec.edge, int(rec.conn), "ring %u took handle %u for a send with %u free, below the send reserve",
+                  rec.ring, head, free_room);
+        if (rec.rewind != (rec.lane == kLinks) || (!rec.rewind && rec.lane != rec.ring))
+            error(rec.edge, int(rec.conn), "ring %u take by lane %u with rewind flag %d", rec.ring, rec.lane,
+                  int(rec.rewind));
+        if (e.live) r.live_count--;
+        e = Entry();
+        e.live = e.applied = true;
+        e.rewind = rec.rewind;
+        e.conn = static_cast<uint16_t>(rec.conn & 0x3FF);
+        e.slot = static_cast<uint16_t>(rec.slot & 0x7FF);
+        e.path = static_cast<uint8_t>(rec.path & 15);
+        e.seq = r.taken;
+        e.take_tick = age_ticks;
+        r.taken++;
+        r.live_count++;
+        if (!rec.rewind) r.send_take_edge = rec.edge;
+        lane_takes[rec.lane].push_back(rec);
 
-        uint64_t pin_time = kNoTime;
+        // path_send pulses when the lane takes the send, edges before its steering record
+        if (!rec.rewind) {
+            PathState& path = paths[rec.ring * 16 + (rec.path & 15)];
+            if (!path.sent) path.last_ack = age_ticks;
+            path.sent = true;
+        }
+    }
+
+    void process_release(const ReleaseRecord& rec)
+    {
+        if (rec.ring >= kLinks || rec.handle >= kHandles) {
+            error(rec.edge, -1, "release of ring %u handle %u is out of range", rec.ring, rec.handle);
+            return;
+        }
+        Entry& e = rings[rec.ring].entries[rec.handle];
+        if (!e.owed) {
+            error(rec.edge, int(e.conn), "ring %u handle %u released by the manager, but no commit or hand-back "
+                  "released it", rec.ring, rec.handle);
+            return;
+        }
+        e.owed = false;
+        e.applied = false;
+        e.applied_edge = rec.edge;
+    }
+
+    // CANDIDATES AND WALKS
+    // Handles the manager passed over must have been done when it read them; the commit view
+    // releases no later than the manager, so a live take there is a skipped one.
+    bool skipped_live(Ring& r, uint64_t from, uint64_t to, bool silence, unsigned path, uint64_t* found)
+    {
+        for (uint64_t s = from; s < to; s++) {
+            if (!seq_live(r, s)) continue;
+            const Entry& e = r.entries[s % kHandles];
+            if (silence && (e.rewind || e.path != path)) continue;
+            *found = s;
+            return true;
+        }
+        return false;
+    }
+
+    uint64_t walk_end(Ring& r, unsigned head, uint64_t edge, unsigned ring)
+    {
+        uint64_t back = (r.taken - head) % kHandles;
+        uint64_t before = (r.taken - r.head_before);
+        if (back > before) {
+            error(edge, -1, "ring %u walk recorded head %u, the head is %u", ring, head, unsigned(r.taken % kHandles));
+            return r.taken;
+        }
+        return r.taken - back;
+    }
+
+    void process_walk(const WalkRecord& rec)
+    {
+        if (rec.ring >= kLinks) {
+            error(rec.edge, -1, "walk of ring %u", rec.ring);
+            return;
+        }
+        Ring& r = rings[rec.ring];
+        normalize(r);
+        uint64_t end = walk_end(r, rec.head, rec.edge, rec.ring);
+        if (rec.kind == WALK_LOST) {
+            if (link_live(rec.ring, rec.edge) && (link_up >> rec.ring) & 1)
+                error(rec.edge, -1, "lost-link walk of ring %u while link %u is live", rec.ring, rec.ring);
+            check_drained(rec);
+            r.lost = Walk{true, end, r.applied_tail, rec.edge};
+            return;
+        }
+        unsigned path = rec.path & 63;
+        PathState& p = paths[path];
+        if (path_plane(path) != rec.ring)
+            error(rec.edge, -1, "silence walk of path %u in ring %u", path, rec.ring);
+        if (!p.sent || age_ticks - p.last_ack < config.path_silence)
+            error(rec.edge, -1, "silence walk of path %u, %s %" PRIu64 " ticks after its last ACK", path,
+                  p.sent ? "sent to" : "with no send since its last ACK,", age_ticks - p.last_ack);
+        p.last_ack = age_ticks;
+        p.reported = false;
+        r.silence[path & 15] = Walk{true, end, r.applied_tail, rec.edge};
+    }
+
+    // R3-7: every receive FIFO drained to the mark before the walk starts.
+    void check_drained(const WalkRecord& rec)
+    {
+        if (!config.track_sent || rec.mark_time == 0) return;
+        for (unsigned link = 0; link < kLinks; link++)
+            for (const SentEntry& s : sent[link].entries)
+                if (s.state == 0 && s.time + config.rx_entry_time <= rec.mark_time) {
+                    error(rec.edge, int(decode_event(s.event).conn),
+                          "lost-link walk of ring %u before link %u event %016" PRIx64 " reached steering", rec.ring,
+                          link, s.event);
+                    return;
+                }
+    }
+
+    void process_candidate(const CandidateRecord& rec)
+    {
+        if (rec.ring >= kLinks || rec.handle >= kHandles || rec.reason > RW_EARLY) {
+            error(rec.edge, int(rec.conn), "candidate ring %u handle %u reason %u", rec.ring, rec.handle, rec.reason);
+            return;
+        }
+        stats.candidates[rec.reason]++;
+        Ring& r = rings[rec.ring];
+        normalize(r);
+        uint64_t seq = seq_of(r, rec.handle);
+        Entry* e = seq == kNever ? nullptr : entry_of(r, seq);
+        bool readable = e && (e->applied || e->live || recent(e->released_edge, rec.edge));
+        if (!readable) {
+            error(rec.edge, int(rec.conn), "candidate ring %u handle %u (reason %u) is not live", rec.ring, rec.handle,
+                  rec.reason);
+            return;
+        }
+        if (e->conn != rec.conn || e->slot != rec.slot || rec.path != ((rec.ring << 4) | e->path))
+            error(rec.edge, int(rec.conn), "candidate ring %u handle %u names conn %u slot %u path %u, entry holds "
+                  "conn %u slot %u path %u", rec.ring, rec.handle, rec.conn, rec.slot, rec.path, e->conn, e->slot,
+                  (rec.ring << 4) | e->path);
+        if (rec.whole != (rec.reason == RW_PATH_SILENCE))
+            error(rec.edge, int(rec.conn), "candidate reason %u with whole %d", rec.reason, int(rec.whole));
+        uint64_t skipped = 0;
+
+        switch (rec.reason) {
+        case RW_TIMEOUT: {
+            uint64_t age = age_ticks - e->take_tick;
+            if (age < config.handle_timeout)
+                error(rec.edge, int(rec.conn), "timeout candidate ring %u handle %u aged only %" PRIu64 " ticks",
+                      rec.ring, rec.handle, age);
+            if (seq < r.timeout_next)
+                error(rec.edge, int(rec.conn), "timeout candidate ring %u handle %u behind the walk pointer", rec.ring,
+                      rec.handle);
+            else if (skipped_live(r, std::max(r.timeout_next, r.tail_seq), seq, false, 0, &skipped))
+                error(rec.edge, int(rec.conn), "timeout candidate ring %u handle %u passed live handle %u", rec.ring,
+                      rec.handle, unsigned(skipped % kHandles));
+            r.timeout_next = std::max(r.timeout_next, seq + 1);
+            e->timed_out = true;
+            break;
+        }
+        case RW_PATH_SILENCE: {
+            Walk& w = r.silence[e->path];
+            if (!w.open || seq >= w.end || seq < w.next || e->rewind) {
+                error(rec.edge, int(rec.conn), "silence candidate ring %u handle %u outside a walk of path %u%s",
+                      rec.ring, rec.handle, rec.path, e->rewind ? " (rewind-flagged)" : "");
+                break;
+            }
+            if (skipped_live(r, std::max(w.next, r.tail_seq), seq, true, e->path, &skipped))
+                error(rec.edge, int(rec.conn), "silence walk of path %u passed live handle %u", rec.path,
+                      unsigned(skipped % kHandles));
+            w.next = seq + 1;
+            break;
+        }
+        case RW_LOST_LINK: {
+            Walk& w = r.lost;
+            if (!w.open || seq >= w.end || seq < w.next) {
+                error(rec.edge, int(rec.conn), "lost-link candidate ring %u handle %u out of walk order or with no "
+                      "loss", rec.ring, rec.handle);
+                break;
+            }
+            if (skipped_live(r, std::max(w.next, r.tail_seq), seq, false, 0, &skipped))
+                error(rec.edge, int(rec.conn), "lost-link walk of ring %u passed live handle %u", rec.ring,
+                      unsigned(skipped % kHandles));
+            w.next = seq + 1;
+            break;
+        }
+        default: {
+            // Early rewinds run while a send waits for room or while 192 positions or fewer are free.
+            bool waiting_send = r.need_room || recent(r.need_room_changed, rec.edge);
+            bool room_low = room(r) <= kHandles - kEarlyLimit + kEarlySlack;
+            if (!waiting_send && !room_low)
+                error(rec.edge, int(rec.conn), "early candidate of ring %u with %u free and no send waiting for room",
+                      rec.ring, room(r));
+            if (seq != r.applied_tail && seq != r.tail_seq)
+                error(rec.edge, int(rec.conn), "early candidate ring %u handle %u is not the tail", rec.ring,
+                      rec.handle);
+            if (r.early_open)
+                error(rec.edge, int(rec.conn), "early candidate of ring %u before the last one (handle %u) committed",
+                      rec.ring, unsigned(r.early_seq % kHandles));
+            r.early_open = true;
+            r.early_seq = seq;
+            stats.early_rewinds++;
+            break;
+        }
+        }
+        arbiter.push_back(Candidate{rec, seq});
+    }
+
+    // At the end every handle a walk had to cover is done, except those taken after it started.
+    void close_walks(Ring& r)
+    {
+        normalize(r);
+        uint64_t skipped = 0;
+        if (r.lost.open && !skipped_live(r, r.tail_seq, r.lost.end, false, 0, &skipped)) r.lost.open = false;
+        for (unsigned p = 0; p < 16; p++) {
+            Walk& w = r.silence[p];
+            if (w.open && !skipped_live(r, r.tail_seq, w.end, true, p, &skipped)) w.open = false;
+        }
+    }
+
+    // REWIND LANE
+    void ring_order(unsigned reason, unsigned plane, unsigned link, unsigned order[kLinks]) const
+    {
+        for (unsigned i = 0; i < kLinks; i++)
+            order[i] = reason == RW_EARLY ? (plane + 1 + i) & 3 : (link + i) & 3;
+    }
+
+    void process_lane(const RewindLaneRecord& rec)
+    {
+        const BankOp& op = rec.op;
+        stats.rewind_lane++;
+        unsigned reason = 4;
+        unsigned plane = op.old_ring & 3;
+        ConnState& c = conn_state(op.conn);
+
+        if (op.code == OPC_REWIND) {
+            auto it = std::find_if(arbiter.begin(), arbiter.end(), [&](const Candidate& k) {
+                return k.record.ring == op.old_ring && k.record.handle == op.old_handle;
+            });
+            if (it == arbiter.end()) {
+                error(rec.edge, int(op.conn), "rewind of ring %u handle %u with no candidate", op.old_ring,
+                      op.old_handle);
+            } else {
+                const CandidateRecord& k = it->record;
+                for (auto earlier = arbiter.begin(); earlier != it; ++earlier)
+                    if (earlier->record.ring == k.ring && earlier->record.reason == k.reason)
+                        error(rec.edge, int(op.conn), "rewind of ring %u handle %u ahead of candidate %u of its "
+                              "manager", k.ring, k.handle, earlier->record.handle);
+                reason = k.reason;
+                if (op.conn != k.conn || op.path != k.path || op.whole != k.whole || psn_slot(op.psn) != k.slot)
+                    error(rec.edge, int(op.conn), "rewind op conn %u path %u whole %d PSN %u does not match its "
+                          "candidate (conn %u slot %u path %u)", op.conn, op.path, int(op.whole), op.psn, k.conn,
+                          k.slot, k.path);
+                if (op.psn != window_psn(c.edge, k.slot) &&
+                    !(recent(c.edge_changed, rec.edge) && op.psn == window_psn(c.previous_edge, k.slot)))
+                    error(rec.edge, int(op.conn), "rewind PSN %u, edge %u gives %u", op.psn, c.edge,
+                          window_psn(c.edge, k.slot));
+                if (reason == RW_LOST_LINK) {
+                    if (!link_live(op.link, rec.edge))
+                        error(rec.edge, int(op.conn), "lost-link rewind carried by link %u, which is not live",
+                              op.link);
+                } else if (!link_rule_ok(k.ring, op.link, rec.edge)) {
+                    error(rec.edge, int(op.conn), "rewind of plane %u carried by link %u, link rule gives %d",
+                          k.ring, op.link, first_up(k.ring, link_up));
+                }
+                arbiter.erase(it);
+            }
+        } else if (op.code == OPC_CHECK) {
+            plane = op.link;
+            bool ahead = c.has_highest && psn_distance(c.edge, c.highest_sent) < (1u << 23);
+            if (!edge_matches(c, op.psn, rec.edge))
+                error(rec.edge, int(op.conn), "backstop of PSN %u, the edge is %u", op.psn, c.edge);
+            else if (!ahead)
+                error(rec.edge, int(op.conn), "backstop of PSN %u, but nothing at or beyond it was reported sent",
+                      op.psn);
+            else if (op.psn == c.edge && age_ticks - c.edge_move_age < config.trail_timeout)
+                error(rec.edge, int(op.conn), "backstop of PSN %u after %" PRIu64 " ticks with the edge unchanged",
+                      op.psn, age_ticks - c.edge_move_age);
+            if (!link_rule_ok(c.last_update_link, op.link, rec.edge))
+                error(rec.edge, int(op.conn), "backstop carried by link %u, link rule from link %u gives %d", op.link,
+                      c.last_update_link, first_up(c.last_update_link, link_up));
+            c.backstop_reported = true;
+            c.edge_move_age = age_ticks;
+        } else {
+            error(rec.edge, int(op.conn), "rewind lane took operation %u", op.code);
+            return;
+        }
+
+        // pacing
+        unsigned link = op.link & 3;
+        if (in_flight[link] >= config.credits)
+            error(rec.edge, int(op.conn), "rewind issued on link %u with %u requests in flight", link,
+                  in_flight[link]);
+        in_flight[link]++;
+
+        // new handle
+        std::deque<TakeRecord>& takes = lane_takes[kLinks];
+        if (takes.empty() || takes.front().edge != rec.edge) {
+            error(rec.edge, int(op.conn), "rewind lane took no handle for PSN %u", op.psn);
+        } else {
+            TakeRecord take = takes.front();
+            takes.pop_front();
+            if (take.ring != op.ring || take.handle != op.handle || take.conn != op.conn ||
+                take.slot != psn_slot(op.psn))
+                error(rec.edge, int(op.conn), "rewind op ring %u handle %u, the take was ring %u handle %u", op.ring,
+                      op.handle, take.ring, take.handle);
+            unsigned order[kLinks];
+            ring_order(reason, plane, link, order);
+            for (unsigned i = 0; i < kLinks && order[i] != take.ring; i++) {
+                Ring& skipped = rings[order[i]];
+                bool full = room(skipped) < kRoomRewind || skipped.room_before < kRoomRewind;
+                if (!full && skipped.send_take_edge != rec.edge)
+                    error(rec.edge, int(op.conn), "rewind took ring %u before ring %u, which had room %u", take.ring,
+                          order[i], room(skipped));
+            }
+        }
+
+        // bank, miss buffer or the cache controller's rewind port
+        unsigned expected = cached(op.conn) ? (c.parked ? LANE_PARKED : LANE_BANK)
+                                            : (c.parked ? LANE_PARKED : LANE_DIRECT);
+        bool lagging = c.parked == 0 && recent(c.parked_cleared, rec.edge);
+        if (rec.target != expected && !(lagging && rec.target == LANE_PARKED))
+            error(rec.edge, int(op.conn), "rewind of PSN %u to target %u, expected %u (%s, %u parked)", op.psn,
+                  rec.target, expected, cached(op.conn) ? "cached" : "uncached", c.parked);
+        if (rec.target == LANE_PARKED) {
+            // a parked rewind gives its credit back at once
+            stats.rewinds_parked++;
+            return_credit(rec.edge, link, int(op.conn));
+            park_entry(rec.edge, op, link, 0, kNoTime, reason);
+            if (++parked_rewinds > kParkedRewinds)
+                error(rec.edge, int(op.conn), "%u rewinds parked, more than %u", parked_rewinds, kParkedRewinds);
+            return;
+        }
+        if (rec.target == LANE_DIRECT) {
+            stats.rewinds_direct++;
+            direct.push_back(ParkedEntry{op, link, 0, op.conn, rec.edge, kNoTime, reason, true});
+            return;
+        }
+        if (op.line != unsigned(c.line))
+            error(rec.edge, int(op.conn), "rewind of PSN %u on line %u, the connection holds line %d", op.psn,
+                  op.line, c.line);
+        BankOp queued = op;
+        queued.line = unsigned(c.line);
+        Dispatch d{rec.edge, queued, kNoTime, kLinks, reason};
+        d.credit = true;
+        bank_queue[psn_bank(op.psn)].push_back(d);
+    }
+
+    void return_credit(uint64_t edge, unsigned link, int conn)
+    {
+        if (in_flight[link & 3] == 0) {
+            error(edge, conn, "credit of link %u returned with none in flight", link & 3);
+            return;
+        }
+        in_flight[link & 3]--;
+    }
+
+    // DRAIN
+    bool moving(const ConnState& c) const { return c.evicting || c.filling; }
+
+    static bool same_op(const BankOp& a, const BankOp& b)
+    {
+        BankOp x = a, y = b;
+        x.line = y.line = 0;
+        x.replay = y.replay = false;
+        return x == y;
+    }
+
+    void process_drain(const DrainRecord& rec)
+    {
+        if (miss.empty()) {
+            error(rec.edge, int(rec.op.conn), "drain of an empty miss buffer");
+            return;
+        }
+        ParkedEntry head = miss.front();
+        if (!same_op(head.op, rec.op)) {
+            error(rec.edge, int(rec.op.conn), "drain took op %u PSN %u, the head is conn %u op %u PSN %u", rec.op.code,
+                  rec.op.psn, head.conn, head.op.code, head.op.psn);
+            return;
+        }
+        miss.pop_front();
+        stats.drained[rec.action & 3]++;
+        if (head.op.code > OPC_ACK && parked_rewinds) parked_rewinds--;
+        ConnState& c = conn_state(head.conn);
+        if (--c.parked == 0) c.parked_cleared = rec.edge;
+        if (moving(c))
+            error(rec.edge, int(head.conn), "drain of PSN %u while the connection's words are moved", head.op.psn);
+
+        bool is_event = head.op.code <= OPC_ACK;
+        bool hit = cached(head.conn);
+        unsigned expected = DRAIN_SRAM;
+        if (is_event) {
+            unsigned window = classify_window(c.edge, head.op.psn);
+            expected = window == OUT_BEHIND ? DRAIN_BEHIND : window == OUT_PROTOCOL ? DRAIN_PROTOCOL
+                                                                                     : hit ? DRAIN_REPLAY : DRAIN_SRAM;
+        } else if (hit) {
+            expected = DRAIN_REPLAY;
+        }
+        if (rec.action != expected)
+            error(rec.edge, int(head.conn), "drain of %s PSN %u (edge %u, %s): action %u, expected %u",
+                  is_event ? "event" : "rewind", head.op.psn, c.edge, hit ? "cached" : "uncached", rec.action,
+                  expected);
+        if (rec.action == DRAIN_BEHIND || rec.action == DRAIN_PROTOCOL) {
+            if (rec.action == DRAIN_BEHIND) stats.behind++;
+            else stats.protocol++;
+            if (is_event)
+                hand_back(rec.edge, head.op, "dropped by the drain");
+            else
+                error(rec.edge, int(head.conn), "drain dropped a rewind of PSN %u", head.op.psn);
+            return;
+        }
+        if (rec.action == DRAIN_REPLAY) head.op.line = hit ? unsigned(c.line) : 0;
+        head.op.replay = true;
+        drained.push_back(head);
+    }
+
+    // CACHE MAP, EVICT AND FILL
+    void process_map(const MapRecord& rec)
+    {
+        if (rec.line >= kLines) {
+            error(rec.edge, int(rec.conn), "map change of line %u", rec.line);
+            return;
+        }
+        LineState& line = lines[rec.line];
+        if (!rec.insert) {
+            if (!line.valid) {
+                error(rec.edge, -1, "map removal of line %u, which holds no connection", rec.line);
+                return;
+            }
+            unsigned conn = line.conn;
+            if (demands.empty())
+                error(rec.edge, int(conn), "line %u evicted with no fill demand", rec.line);
+            if (ticks - line.last_use_tick <= config.evict_idle)
+                error(rec.edge, int(conn), "line %u evicted after %" PRIu64 " ticks idle", rec.line,
+                      ticks - line.last_use_tick);
+            for (unsigned i = 0; i < kLines; i++)
+                if (i != rec.line && lines[i].valid && lines[i].last_use_tick < line.last_use_tick) {
+                    error(rec.edge, int(conn), "line %u evicted, but line %u was used less recently", rec.line, i);
+                    break;
+                }
+            ConnState& c = conn_state(conn);
+            c.line = -1;
+            c.evicting = true;
+            line.valid = false;
+            line.removed = true;
+            line.moving = true;
+            line.removed_edge = rec.edge;
+            line.old_conn = int(conn);
+            line.new_conn = -1;
+            line.holder.assign(kWindow, HOLD_OLD);
+            line.filled = 0;
+            stats.evictions++;
+            eviction_since_xoff = true;
+            return;
+        }
+
+        if (!line.moving || line.filled != kWindow || line.new_conn != int(rec.conn)) {
+            error(rec.edge, int(rec.conn), "line %u inserted with %u of %u slots filled for conn %d", rec.line,
+                  line.filled, kWindow, line.new_conn);
+            if (!line.moving) return;
+        }
+        ConnState& d = conn_state(rec.conn);
+        if (rec.edge_psn != d.edge)
+            error(rec.edge, int(rec.conn), "line %u inserted with edge %u, the context holds %u", rec.line,
+                  rec.edge_psn, d.edge);
+        if (line.old_conn >= 0) conn_state(unsigned(line.old_conn)).evicting = false;
+        d.filling = false;
+        d.demand = false;
+        auto it = std::find(demands.begin(), demands.end(), rec.conn & 0x3FF);
+        if (it != demands.end()) demands.erase(it);
+        allocate(rec.edge, rec.line, rec.conn & 0x3FF);
+        lines[rec.line].removed = true;
+        stats.fills++;
+    }
+
+    uint32_t line_word(const LineState& line, unsigned slot) const
+    {
+        if (!line.moving) return line.valid ? (conns[line.conn].slots.empty() ? 0 : conns[line.conn].slots[slot]) : 0;
+        switch (line.holder[slot]) {
+        case HOLD_OLD:
+            return line.old_conn < 0 || conns[line.old_conn].slots.empty() ? 0 : conns[line.old_conn].slots[slot];
+        case HOLD_NEW:
+            return line.new_conn < 0 || conns[line.new_conn].slots.empty() ? 0 : conns[line.new_conn].slots[slot];
+        default: return 0;
+        }
+    }
+
+    // The scan has swept every commit of the old connection into its context. No SRAM
+    // read-modify-write of either connection is in flight.
+    void start_moving(const CommitRecord& rec, LineState& line)
+    {
+        line.fill_started = true;
+        if (line.old_conn >= 0) {
+            unsigned c = unsigned(line.old_conn);
+            if (lines[rec.op.line].reads || first_unacked(c) != conns[c].edge)
+                error(rec.edge, int(c), "line %u moved before the scan swept it (edge %u, first unacked %u)",
+                      rec.op.line, conns[c].edge, first_unacked(c));
+        }
+        for (const std::deque<ParkedEntry>* list : {&drained, &direct})
+            for (const ParkedEntry& p : *list)
+                if ((int(p.conn) == line.old_conn || (rec.op.code == OPC_FILL && p.conn == rec.op.conn)) &&
+                    (list == &direct || !cached(p.conn))) {
+                    error(rec.edge, int(p.conn), "line %u moved while PSN %u is in the SRAM path", rec.op.line,
+                          p.op.psn);
+                    return;
+                }
+    }
+
+    // FILL, EVICT and CLEAR come through a bank's aux port while the line is out of the map.
+    void process_aux(const CommitRecord& rec)
+    {
+        const BankOp& op = rec.op;
+        unsigned slot = psn_slot(op.psn);
+        if (rec.bank >= kBanks || op.line >= kLines) {
+            error(rec.edge, int(op.conn), "operation %u in bank %u line %u", op.code, rec.bank, op.line);
+            return;
+        }
+        LineState& line = lines[op.line];
+        bool unc = rec.ecc == ECC_UNCORRECTABLE;
+        uint32_t old_word = line_word(line, slot);
+        SlotResult result = decide_in_bank(rec.bank, unpack_slot(old_word), op, unc);
+        stats.decisions[result.decision]++;
+        if (rec.decision != result.decision)
+            error(rec.edge, int(op.conn), "op %u slot %u decision %s, model %s", op.code, slot,
+                  decision_name(rec.decision), decision_name(result.decision));
+        if (result.decision == DEC_IGNORED) return;
+        if (!line.moving) {
+            error(rec.edge, int(op.conn), "op %u on line %u, which is still in the map", op.code, op.line);
+            return;
+        }
+        if (!line.fill_started) start_moving(rec, line);
+        if (unc)
+            stats.ecc_uncorrectable++;
+        else if (rec.old_data != old_word)
+            error(rec.edge, int(op.conn), "op %u line %u slot %u returned %07x, model %07x", op.code, op.line, slot,
+                  rec.old_data, old_word);
+        if (rec.ecc == ECC_CORRECTED) stats.ecc_corrected++;
+        uint32_t expected_new = pack_slot(result.next);
+        if (rec.new_data != expected_new)
+            error(rec.edge, int(op.conn), "op %u line %u slot %u new word %07x, model %07x", op.code, op.line, slot,
+                  rec.new_data, expected_new);
+
+        // the old word goes to its connection's SRAM table; an unreadable one is rebuilt
+        if (line.holder[slot] == HOLD_OLD && line.old_conn >= 0 && unc) {
+            unsigned c = unsigned(line.old_conn);
+            write_slot(c, window_psn(conns[c].edge, slot), rebuilt_slot(window_psn(conns[c].edge, slot)));
+            stats.rebuilt++;
+        }
+
+        if (op.code == OPC_FILL) {
+            if (line.new_conn < 0) {
+                line.new_conn = int(op.conn);
+                ConnState& d = conn_state(op.conn);
+                d.filling = true;
+                if (demands.empty() || demands.front() != op.conn)
+                    error(rec.edge, int(op.conn), "fill of line %u ahead of conn %d, the oldest demand", op.line,
+                          demands.empty() ? -1 : int(demands.front()));
+                if (cached(op.conn) || d.line >= 0)
+                    error(rec.edge, int(op.conn), "fill of a connection that is cached");
+            } else if (line.new_conn != int(op.conn)) {
+                error(rec.edge, int(op.conn), "fill of line %u mixes conn %d and conn %u", op.line, line.new_conn,
+                      op.conn);
+                return;
+            }
+            ConnState& d = conn_state(op.conn);
+            if (op.psn != window_psn(d.edge, slot))
+                error(rec.edge, int(op.conn), "fill of slot %u with PSN %u, window PSN is %u", slot, op.psn,
+                      window_psn(d.edge, slot));
+            if (line.holder[slot] == HOLD_NEW) {
+                error(rec.edge, int(op.conn), "fill of line %u slot %u twice", op.line, slot);
+                return;
+            }
+            uint32_t sram_word = d.slots.empty() ? 0 : d.slots[slot];
+            if (op.whole) {
+                stats.rebuilt++;
+            } else if (op.fill_data() != sram_word) {
+                error(rec.edge, int(op.conn), "fill of slot %u carries %07x, the SRAM word is %07x", slot,
+                      op.fill_data(), sram_word);
+            }
+            write_slot(op.conn, op.psn, result.next);
+            line.holder[slot] = HOLD_NEW;
+            line.filled++;
+            return;
+        }
+        line.holder[slot] = HOLD_ZERO;
+    }
+
+    // BANK AND SRAM-PATH COMMITS
+    bool take_dispatch(const CommitRecord& rec, Dispatch* out)
+    {
+        const BankOp& op = rec.op;
         std::deque<Dispatch>& queue = bank_queue[rec.bank & 3];
         size_t found = queue.size();
         for (size_t i = 0; i < queue.size(); i++) {
             const BankOp& d = queue[i].op;
             if (d.conn == op.conn && d.psn == op.psn && d.code == op.code && d.path == op.path &&
-                d.link == op.link && d.line == op.line) {
+                d.link == op.link && d.line == op.line &&
+                (op.code <= OPC_ACK || (d.old_handle == op.old_handle && d.old_ring == op.old_ring))) {
                 found = i;
                 break;
             }
         }
         if (found == queue.size()) {
             error(rec.edge, int(op.conn), "bank %u committed %s PSN %u from link %u that steering never dispatched",
-                  rec.bank, op.code == OPC_ACK ? "ACK" : "send", op.psn, op.link);
-        } else {
-            const Dispatch& d = queue[found];
-            for (size_t j = 0; j < found; j++) {
-                const Dispatch& earlier = queue[j];
-                if (earlier.op.link == op.link)
-                    error(rec.edge, int(op.conn), "bank %u committed link %u PSN %u ahead of PSN %u", rec.bank,
-                          op.link, op.psn, earlier.op.psn);
-                else if (earlier.op.conn == op.conn && psn_slot(earlier.op.psn) == psn_slot(op.psn) &&
-                         earlier.steer_edge < d.steer_edge)
-                    error(rec.edge, int(op.conn), "slot of PSN %u committed out of dispatch order", op.psn);
-            }
-            if (op.code != OPC_ACK && (op.ring != d.op.ring || op.handle != d.op.handle))
-                error(rec.edge, int(op.conn), "PSN %u stamped ring %u handle %u, expected ring %u handle %u", op.psn,
-                      op.ring, op.handle, d.op.ring, d.op.handle);
-            pin_time = d.pin_time;
-            queue.erase(queue.begin() + long(found));
+                  rec.bank, op.code == OPC_ACK ? "ACK" : op.code <= OPC_RESEND ? "send" : "rewind", op.psn, op.link);
+            return false;
         }
+        const Dispatch& d = queue[found];
+        for (size_t j = 0; j < found; j++) {
+            const Dispatch& earlier = queue[j];
+            if (earlier.lane == d.lane && (d.lane < kLinks || contract()))
+                error(rec.edge, int(op.conn), "bank %u committed %s %u PSN %u ahead of PSN %u", rec.bank,
+                      d.lane < kLinks ? "link" : "lane", d.lane < kLinks ? op.link : d.lane, op.psn,
+                      earlier.op.psn);
+            else if (earlier.op.conn == op.conn && psn_slot(earlier.op.psn) == psn_slot(op.psn) &&
+                     earlier.steer_edge < d.steer_edge)
+                error(rec.edge, int(op.conn), "slot of PSN %u committed out of dispatch order", op.psn);
+        }
+        if (op.code != OPC_ACK && (op.ring != d.op.ring || op.handle != d.op.handle))
+            error(rec.edge, int(op.conn), "PSN %u stamped ring %u handle %u, expected ring %u handle %u", op.psn,
+                  op.ring, op.handle, d.op.ring, d.op.handle);
+        *out = d;
+        queue.erase(queue.begin() + long(found));
+        return true;
+    }
+
+    bool take_drained(const CommitRecord& rec, Dispatch* out)
+    {
+        const BankOp& op = rec.op;
+        std::deque<ParkedEntry>& list = op.replay ? drained : direct;
+        auto it = std::find_if(list.begin(), list.end(), [&](const ParkedEntry& p) { return same_op(p.op, op); });
+        if (it == list.end()) {
+            error(rec.edge, int(op.conn), "%s committed op %u PSN %u that %s", rec.bank == kBanks ? "SRAM path" : "replay",
+                  op.code, op.psn, op.replay ? "the drain never took" : "no rewind sent to the cache controller");
+            return false;
+        }
+        for (auto earlier = list.begin(); earlier != it; ++earlier)
+            if (earlier->conn == op.conn && psn_slot(earlier->op.psn) == psn_slot(op.psn))
+                error(rec.edge, int(op.conn), "slot of PSN %u committed ahead of an earlier entry", op.psn);
+        *out = Dispatch{it->park_edge, it->op, kNoTime, it->link, it->reason};
+        out->credit = it->credit;
+        list.erase(it);
+        return true;
+    }
+
+    void process_commit(const CommitRecord& rec)
+    {
+        const BankOp& op = rec.op;
+        stats.commits++;
+        if (!contract() && op.code > OPC_ACK) {
+            error(rec.edge, int(op.conn), "bank %u committed operation %u, which is not built", rec.bank, op.code);
+            return;
+        }
+        if (contract() && op.code >= OPC_FILL) {
+            process_aux(rec);
+            return;
+        }
+        bool sram = rec.bank == kBanks;
+        if (rec.bank > kBanks || (sram && !contract())) {
+            error(rec.edge, int(op.conn), "commit from bank %u", rec.bank);
+            return;
+        }
+        if (!sram && rec.bank != psn_bank(op.psn))
+            error(rec.edge, int(op.conn), "PSN %u committed in bank %u", op.psn, rec.bank);
+        if (!sram && (op.line >= kLines || !lines[op.line].valid || lines[op.line].conn != op.conn))
+            error(rec.edge, int(op.conn), "bank %u commit on line %u, which does not hold the connection", rec.bank,
+                  op.line);
+        if (sram && (cached(op.conn) || moving(conns[op.conn])))
+            error(rec.edge, int(op.conn), "SRAM path commit of PSN %u while the connection is %s", op.psn,
+                  cached(op.conn) ? "cached" : "being moved");
+
+        Dispatch d{0, op, kNoTime, 0, 0};
+        if (contract() && op.replay && !sram && op.line < kLines) lines[op.line].last_use_tick = ticks;
+        bool matched = contract() && (op.replay || sram) ? take_drained(rec, &d) : take_dispatch(rec, &d);
+        if (matched && d.reason == RW_EARLY && op.code == OPC_REWIND) rings[op.old_ring & 3].early_open = false;
+        uint64_t pin_time = matched ? d.pin_time : kNoTime;
 
         // decision
         Slot old_slot = read_slot(op.conn, op.psn);
-        if (rec.ecc == ECC_UNCORRECTABLE) {
+        bool unc = rec.ecc == ECC_UNCORRECTABLE;
+        if (unc) {
             stats.ecc_uncorrectable++;
-            old_slot = Slot();
         } else {
             if (rec.ecc == ECC_CORRECTED) stats.ecc_corrected++;
             if (rec.old_data != pack_slot(old_slot))
                 error(rec.edge, int(op.conn), "PSN %u old slot %07x, model %07x", op.psn, rec.old_data,
                       pack_slot(old_slot));
         }
-        SlotResult result = decide(old_slot, op);
+        SlotResult result = sram ? decide(old_slot, op, unc) : decide_in_bank(rec.bank, old_slot, op, unc);
         stats.decisions[result.decision]++;
         if (result.anomaly) stats.anomalies++;
         if (rec.decision != result.decision)
             error(rec.edge, int(op.conn), "PSN %u decision %s, model %s", op.psn, decision_name(rec.decision),
                   decision_name(result.decision));
-        uint32_t expected_new = pack_slot(result.write ? result.next : old_slot);
-        if ((result.write || rec.ecc != ECC_UNCORRECTABLE) && rec.new_data != expected_new)
+        Slot base = unc ? Slot() : old_slot;
+        uint32_t expected_new = pack_slot(result.write ? result.next : base);
+        if ((result.write || !unc) && rec.new_data != expected_new)
             error(rec.edge, int(op.conn), "PSN %u new slot %07x, model %07x", op.psn, rec.new_data, expected_new);
+        if (result.decision == DEC_IGNORED) return;
 
         // apply
         ConnState& c = conn_state(op.conn);
-        if (result.release) release(rec.edge, result.release_ring, result.release_handle, op.conn, op.psn);
+        if (result.release)
+            release(rec.edge, result.release_ring, result.release_handle, op.conn, op.psn,
+                    decision_name(result.decision));
+        if (contract() && (result.decision == DEC_LATE_SEND || result.decision == DEC_STALE_SEND))
+            stats.hand_backs++;
         if (result.write) write_slot(op.conn, op.psn, result.next);
-        if (result.decision == DEC_NEW || result.decision == DEC_RESENT)
-            make_live(rec.edge, op.ring, op.handle, op.conn, op.psn);
-        if (result.ack && op.line < kLines) {
-            LineState& line = lines[op.line];
-            line.ack_seen = true;
-            line.ack_link = op.link;
+        if (result.decision == DEC_NEW || result.decision == DEC_RESENT) {
+            if (!contract())
+                make_live(rec.edge, op.ring, op.handle, op.conn, op.psn);
+            else if (op.handle != kNoHandle && !handle_owned(op.ring, op.handle, op.conn, op.psn))
+                error(rec.edge, int(op.conn), "PSN %u placed ring %u handle %u, which its take did not give it",
+                      op.psn, op.ring, op.handle);
+        }
+        if (result.request) make_request(rec, d.reason, d.credit);
+        if ((result.decision == DEC_REWIND_SKIP || result.decision == DEC_CHECK_LIVE) && d.credit)
+            return_credit(rec.edge, op.link, int(op.conn));
+        if (result.decision == DEC_REWIND_SKIP) orphan(rec, old_slot, unc);
+        if (result.ack) {
+            if (!sram && op.line < kLines) {
+                LineState& line = lines[op.line];
+                line.ack_seen = true;
+                line.ack_link = op.link;
+            }
             if (c.ack_time.empty()) c.ack_time.assign(kWindow, kNoTime);
             c.ack_time[psn_slot(op.psn)] = pin_time;
+            if (c.ack_edge.empty()) c.ack_edge.assign(kWindow, 0);
+            c.ack_edge[psn_slot(op.psn)] = rec.edge;
         }
         if (op.code == OPC_ACK && psn_distance(c.edge, op.psn) < kWindow) c.acked_psns.insert(op.psn);
-        if (op.code != OPC_ACK) {
+        if (op.code == OPC_SEND || op.code == OPC_RESEND) {
             uint32_t ahead = psn_distance(c.highest_sent, op.psn);
             if (!c.has_highest || (ahead != 0 && ahead < (1u << 23))) c.highest_sent = op.psn;
             c.has_highest = true;
+            c.known = true;
+        }
+        if (sram && op.code == OPC_ACK && op.psn == c.edge && !c.demand) {
+            c.demand = true;
+            demands.push_back(op.conn);
+            demand_tick[op.conn] = ticks;
         }
         if (psn_slot(op.psn) == psn_slot(c.edge)) refresh_trail(op.conn);
-        if (result.release && !waiting.empty()) service_waiting(rec.edge);
+    }
+
+    // A skip that did not find (old ring, old handle) in the slot reports the old handle, and
+    // its manager sets it done when it is still live and at least HANDLE_TIMEOUT old.
+    void orphan(const CommitRecord& rec, const Slot& old_slot, bool unc)
+    {
+        const BankOp& op = rec.op;
+        Slot s = unc ? Slot() : old_slot;
+        bool held = s.state != ST_FREE && psn_epoch(op.psn) == s.epoch &&
+                    (s.state == ST_OUTSTANDING || s.state == ST_REWOUND) && s.ring == (op.old_ring & 3) &&
+                    s.handle == op.old_handle;
+        if (held || op.old_handle >= kHandles) return;
+        Ring& r = rings[op.old_ring & 3];
+        Entry& e = r.entries[op.old_handle];
+        if (!e.live || age_ticks - e.take_tick < config.handle_timeout) return;
+        stats.orphans++;
+        release(rec.edge, op.old_ring & 3, op.old_handle, e.conn, e.slot, "orphan");
+    }
+
+    void make_request(const CommitRecord& rec, unsigned reason, bool credit)
+    {
+        const BankOp& op = rec.op;
+        if (op.handle >= kHandles) {
+            error(rec.edge, int(op.conn), "request for PSN %u with handle %u", op.psn, op.handle);
+            return;
+        }
+        const Entry& e = rings[op.ring & 3].entries[op.handle];
+        if (!e.live || !e.rewind || e.conn != op.conn || e.slot != psn_slot(op.psn))
+            error(rec.edge, int(op.conn), "request for PSN %u names ring %u handle %u, which its rewind did not take",
+                  op.psn, op.ring, op.handle);
+        uint64_t payload = encode_payload(PL_REQUEST, op.conn, op.psn);
+        requests.push_back(PendingRequest{next_request_id++, payload, op.conn, op.psn, op.ring & 3, op.handle,
+                                          op.link & 3, false, 0, credit});
+        stats.requests++;
+        stats.rewinds++;
+        stats.requests_per_link[op.link & 3]++;
+        if (reason == RW_LOST_LINK) stats.last_lost_request_edge = rec.edge;
     }
 
     // SCAN
+    // A sweep already in flight when its line leaves the map may still end.
+    LineState* scan_line(uint64_t edge, unsigned index, const char* what)
+    {
+        if (index < kLines && lines[index].valid) return &lines[index];
+        if (index < kLines && lines[index].moving && lines[index].old_conn >= 0 && !lines[index].fill_started &&
+            edge <= lines[index].removed_edge + kSweepDrainEdges)
+            return &lines[index];
+        error(edge, -1, "%s of line %u, which is not allocated", what, index);
+        return nullptr;
+    }
+
+    unsigned line_conn(const LineState& line) const { return line.valid ? line.conn : unsigned(line.old_conn); }
+
     void process_read(const ScanReadRecord& rec)
     {
         stats.scan_reads++;
-        if (rec.line >= kLines || !lines[rec.line].valid) {
-            error(rec.edge, -1, "scan read of line %u, which is not allocated", rec.line);
-            return;
-        }
-        LineState& line = lines[rec.line];
-        line.reads++;
-        line.snapshot_first = first_unacked(line.conn);
-        line.snapshot_link_valid = line.ack_seen;
-        line.snapshot_link = line.ack_link;
+        LineState* line = scan_line(rec.edge, rec.line, "scan read");
+        if (!line) return;
+        line->reads++;
+        line->snapshot_first = first_unacked(line_conn(*line));
+        line->snapshot_link_valid = line->ack_seen;
+        line->snapshot_link = line->ack_link;
     }
 
     void process_sweep(const SweepRecord& rec)
     {
         stats.sweeps++;
-        if (rec.line >= kLines || !lines[rec.line].valid) {
-            error(rec.edge, -1, "sweep of line %u, which is not allocated", rec.line);
-            return;
-        }
-        LineState& line = lines[rec.line];
-        ConnState& c = conn_state(line.conn);
+        LineState* found = scan_line(rec.edge, rec.line, "sweep");
+        if (!found) return;
+        LineState& line = *found;
+        unsigned conn = line_conn(line);
+        ConnState& c = conn_state(conn);
         if (rec.old_edge != c.edge)
-            error(rec.edge, int(line.conn), "sweep of line %u from edge %u, model edge %u", rec.line, rec.old_edge,
-                  c.edge);
+            error(rec.edge, int(conn), "sweep of line %u from edge %u, model edge %u", rec.line, rec.old_edge, c.edge);
         if (line.reads == 0) {
-            error(rec.edge, int(line.conn), "sweep of line %u without a scan read", rec.line);
-            line.snapshot_first = first_unacked(line.conn);
+            error(rec.edge, int(conn), "sweep of line %u without a scan read", rec.line);
+            line.snapshot_first = first_unacked(conn);
             line.snapshot_link_valid = line.ack_seen;
             line.snapshot_link = line.ack_link;
         }
@@ -813,11 +1690,11 @@ struct TrackerModel::Impl {
         uint32_t old_edge = c.edge;
         uint32_t new_edge = line.snapshot_first;
         if (rec.new_edge != new_edge)
-            error(rec.edge, int(line.conn), "sweep of line %u from %u ended at %u, model %u", rec.line, old_edge,
+            error(rec.edge, int(conn), "sweep of line %u from %u ended at %u, model %u", rec.line, old_edge,
                   rec.new_edge, new_edge);
         if (new_edge == old_edge) return;
         if (line.snapshot_link_valid && rec.link != line.snapshot_link)
-            error(rec.edge, int(line.conn), "sweep of line %u update on link %u, model link %u", rec.line, rec.link,
+            error(rec.edge, int(conn), "sweep of line %u update on link %u, model link %u", rec.line, rec.link,
                   line.snapshot_link);
         unsigned link = line.snapshot_link_valid ? line.snapshot_link : rec.link;
 
@@ -825,21 +1702,51 @@ struct TrackerModel::Impl {
         uint64_t ack_time = kNoTime;
         for (uint32_t psn = old_edge; psn != new_edge; psn = psn_add(psn, 1)) {
             if (c.acked_psns.erase(psn) == 0)
-                error(rec.edge, int(line.conn), "window passed PSN %u, which was never acknowledged", psn);
+                error(rec.edge, int(conn), "window passed PSN %u, which was never acknowledged", psn);
             if (!c.ack_time.empty()) {
                 uint64_t t = c.ack_time[psn_slot(psn)];
                 if (t != kNoTime && (ack_time == kNoTime || t > ack_time)) ack_time = t;
             }
         }
 
-        c.edge = new_edge;
-        line.published.push_back(Published{new_edge, rec.edge});
-        updates.push_back(ExpectedUpdate{line.conn, new_edge, link, ack_time, false});
+        set_edge(conn, new_edge, rec.edge);
+        if (line.valid) line.published.push_back(Published{new_edge, rec.edge});
+        updates.push_back(ExpectedUpdate{conn, new_edge, link, ack_time, false});
         stats.updates++;
-        refresh_trail(line.conn);
+        refresh_trail(conn);
     }
 
     // SCHEDULER AND PINS
+    void sent_update(ConnState& c, uint64_t edge, unsigned link)
+    {
+        c.any_update = true;
+        c.last_update_edge = edge;
+        c.last_update_tick = ticks;
+        c.last_update_link = link;
+        c.resend_owed = false;
+    }
+
+    void move_payload(const RouteRecord& rec, const Payload& p)
+    {
+        std::deque<StreamEntry>& from = streams[p.conn * kLinks + (unsigned(rec.moved_from) & 3)];
+        auto it = std::find_if(from.begin(), from.end(), [&](const StreamEntry& e) { return e.payload == rec.payload; });
+        if (it == from.end()) {
+            error(rec.edge, int(p.conn), "payload type %u PSN %u moved off link %d, where none is queued", p.type,
+                  p.psn, rec.moved_from);
+            return;
+        }
+        if ((link_up >> (unsigned(rec.moved_from) & 3)) & 1)
+            error(rec.edge, int(p.conn), "payload PSN %u moved off link %d, which is live", p.psn, rec.moved_from);
+        StreamEntry entry = *it;
+        from.erase(it);
+        streams[p.conn * kLinks + (rec.chosen & 3)].push_back(entry);
+        if (entry.request_id)
+            for (PendingRequest& r : requests)
+                if (r.id == entry.request_id) r.route_link = rec.chosen & 3;
+        if (p.type == PL_UPDATE && conns[p.conn].last_update_link == (unsigned(rec.moved_from) & 3))
+            conns[p.conn].last_update_link = rec.chosen & 3;
+    }
+
     void process_route(const RouteRecord& rec)
     {
         stats.routes++;
@@ -850,8 +1757,31 @@ struct TrackerModel::Impl {
         else if (rec.chosen != unsigned(expected_link))
             error(rec.edge, int(p.conn), "route preferred %u up %x chose %u, expected %d", rec.preferred,
                   rec.link_up, rec.chosen, expected_link);
+        if (rec.moved_from >= 0) {
+            move_payload(rec, p);
+            return;
+        }
         unsigned link = rec.chosen & 3;
         ConnState& c = conn_state(p.conn);
+
+        if (p.type == PL_UPDATE && rec.source == ROUTE_REFRESH) {
+            bool due = config.edge_refresh && ticks - c.last_update_tick >= config.edge_refresh;
+            bool resend = c.resend_owed || c.resend_allowed;
+            if (!contract() || (!due && !resend))
+                error(rec.edge, int(p.conn), "edge %u sent again %" PRIu64 " ticks after the last update", p.psn,
+                      ticks - c.last_update_tick);
+            else if (!edge_matches(c, p.psn, rec.edge))
+                error(rec.edge, int(p.conn), "edge refresh of PSN %u, the edge is %u", p.psn, c.edge);
+            if (rec.preferred != c.last_update_link && !(c.resend_allowed && rec.preferred == c.resend_link))
+                error(rec.edge, int(p.conn), "edge refresh preferred link %u, the last update went to link %u",
+                      rec.preferred, c.last_update_link);
+            if (resend) stats.edge_resends++;
+            else stats.refreshes++;
+            c.resend_allowed = false;
+            streams[p.conn * kLinks + link].push_back(StreamEntry{rec.payload, kNoTime, 0});
+            sent_update(c, rec.edge, link);
+            return;
+        }
 
         if (p.type == PL_UPDATE) {
             auto it = updates.begin();
@@ -866,40 +1796,99 @@ struct TrackerModel::Impl {
             if (rec.preferred != it->link)
                 error(rec.edge, int(p.conn), "update to PSN %u preferred link %u, model link %u", p.psn,
                       rec.preferred, it->link);
-            streams[p.conn * kLinks + link].push_back(StreamEntry{rec.payload, it->ack_time});
+            streams[p.conn * kLinks + link].push_back(StreamEntry{rec.payload, it->ack_time, 0});
             updates.erase(it);
-            c.any_update = true;
-            c.last_update_edge = rec.edge;
+            sent_update(c, rec.edge, link);
             return;
         }
 
         if (p.type == PL_REQUEST) {
-            auto it = std::find_if(requests.begin(), requests.end(),
-                                   [&](const PendingRequest& r) { return r.payload == rec.payload; });
+            auto it = std::find_if(requests.begin(), requests.end(), [&](const PendingRequest& r) {
+                return !r.routed && r.payload == rec.payload && (!contract() || (r.ring == rec.ring && r.handle == rec.handle));
+            });
             if (it == requests.end()) {
-                error(rec.edge, int(p.conn), "route of request for PSN %u that no rewind made", p.psn);
+                error(rec.edge, int(p.conn), "route of request for PSN %u (ring %u handle %u) that no commit made",
+                      p.psn, rec.ring, rec.handle);
                 return;
             }
-            if (!handle_owned(it->ring, it->handle, p.conn, p.psn))
-                error(rec.edge, int(p.conn), "request for PSN %u routed after ring %u handle %u left its slot",
-                      p.psn, it->ring, it->handle);
-            check_not_acked(rec.edge, p.conn, p.psn);
-            streams[p.conn * kLinks + link].push_back(StreamEntry{rec.payload, kNoTime});
-            requests.erase(it);
+            if (rec.preferred != it->link)
+                error(rec.edge, int(p.conn), "request for PSN %u preferred link %u, its rewind named link %u", p.psn,
+                      rec.preferred, it->link);
+            it->routed = true;
+            it->route_link = link;
+            streams[p.conn * kLinks + link].push_back(StreamEntry{rec.payload, kNoTime, it->id});
             return;
         }
 
         error(rec.edge, int(p.conn), "route of payload type %u", p.type);
     }
 
-    void check_not_acked(uint64_t edge, unsigned conn, uint32_t psn)
+    void process_check(const CheckRecord& rec)
+    {
+        Payload p = decode_payload(rec.payload);
+        auto it = std::find_if(requests.begin(), requests.end(), [&](const PendingRequest& r) {
+            return r.routed && r.payload == rec.payload && r.ring == rec.ring && r.handle == rec.handle;
+        });
+        if (it == requests.end()) {
+            error(rec.edge, int(p.conn), "check of a request for PSN %u (ring %u handle %u) that was not routed",
+                  p.psn, rec.ring, rec.handle);
+            return;
+        }
+        if (rec.link != it->route_link)
+            error(rec.edge, int(p.conn), "request for PSN %u checked for link %u, it was routed to link %u", p.psn,
+                  rec.link, it->route_link);
+        const Entry& e = rings[rec.ring & 3].entries[rec.handle % kHandles];
+        bool same = e.rewind && e.conn == p.conn && e.slot == psn_slot(p.psn) && e.seq != ~uint64_t(0);
+        bool keep = same && e.applied;
+        bool lagging = same && !e.live && recent(e.released_edge, rec.edge);
+        // a done bit set at or after the accept edge is not seen by the lookup
+        uint64_t accept = rec.edge > kCheckRecordLag ? rec.edge - kCheckRecordLag : 0;
+        bool unseen = same && !e.applied && e.applied_edge >= accept;
+        if (keep != rec.kept && !(lagging && !rec.kept) && !(unseen && rec.kept))
+            error(rec.edge, int(p.conn), "request for PSN %u %s, model %s", p.psn, rec.kept ? "kept" : "discarded",
+                  keep ? "keeps it" : "discards it");
+        if (rec.kept) check_not_acked(rec.edge, p.conn, p.psn, "kept by the check");
+        if (it->credit) return_credit(rec.edge, it->link, int(p.conn));
+        if (!rec.kept) {
+            stats.requests_discarded++;
+            std::deque<StreamEntry>& stream = streams[p.conn * kLinks + it->route_link];
+            uint64_t id = it->id;
+            auto entry = std::find_if(stream.begin(), stream.end(), [&](const StreamEntry& s) { return s.request_id == id; });
+            if (entry != stream.end()) stream.erase(entry);
+        }
+        requests.erase(it);
+    }
+
+    void check_not_acked(uint64_t edge, unsigned conn, uint32_t psn, const char* when)
     {
         const ConnState& c = conns[conn];
         Slot s = read_slot(conn, psn);
         if (classify_window(c.edge, psn) != OUT_DISPATCHED)
-            error(edge, int(conn), "request for PSN %u, behind edge %u", psn, c.edge);
-        else if (s.state == ST_ACKED && s.epoch == psn_epoch(psn))
-            error(edge, int(conn), "request for PSN %u, which is acknowledged", psn);
+            error(edge, int(conn), "request for PSN %u %s, behind edge %u", psn, when, c.edge);
+        else if (s.state == ST_ACKED && s.epoch == psn_epoch(psn)) {
+            // the lookup sees every release committed before its accept edge
+            uint64_t accept = edge > kCheckRecordLag ? edge - kCheckRecordLag : 0;
+            uint64_t acked = c.ack_edge.empty() ? 0 : c.ack_edge[psn_slot(psn)];
+            if (acked < accept)
+                error(edge, int(conn), "request for PSN %u %s, its ACK committed at edge %" PRIu64
+                      " before the check's accept edge %" PRIu64, psn, when, acked, accept);
+            else
+                stats.acked_after_check++;
+        }
+    }
+
+    void process_discard(const DiscardRecord& rec)
+    {
+        Payload p = decode_payload(rec.payload);
+        std::deque<StreamEntry>& stream = streams[p.conn * kLinks + (rec.link & 3)];
+        auto it = std::find_if(stream.begin(), stream.end(), [&](const StreamEntry& e) { return e.payload == rec.payload; });
+        if (p.type != PL_REQUEST || it == stream.end()) {
+            error(now, int(p.conn), "time %" PRIu64 " link %u discarded type %u PSN %u, no such request queued",
+                  rec.time, rec.link, p.type, p.psn);
+            return;
+        }
+        stream.erase(it);
+        stats.tx_discards++;
     }
 
     void process_transmit(const TransmitRecord& rec)
@@ -907,14 +1896,17 @@ struct TrackerModel::Impl {
         Payload p = decode_payload(rec.payload);
         if (p.type == PL_IDLE) return;
         stats.transmitted++;
+        // updates and requests leave by separate transmit queues, so order is kept within a type only
         std::deque<StreamEntry>& stream = streams[p.conn * kLinks + (rec.link & 3)];
-        if (stream.empty()) {
-            error(now, int(p.conn), "time %" PRIu64 " link %u sent %s PSN %u, none expected",
-                  rec.time, rec.link, p.type == PL_UPDATE ? "update" : "request", p.psn);
+        auto first = std::find_if(stream.begin(), stream.end(),
+                                  [&](const StreamEntry& e) { return decode_payload(e.payload).type == p.type; });
+        if (first == stream.end()) {
+            error(now, int(p.conn), "time %" PRIu64 " link %u sent %s PSN %u, none expected", rec.time, rec.link,
+                  p.type == PL_UPDATE ? "update" : "request", p.psn);
             return;
         }
-        StreamEntry expected = stream.front();
-        stream.pop_front();
+        StreamEntry expected = *first;
+        stream.erase(first);
         if (expected.payload != rec.payload) {
             Payload e = decode_payload(expected.payload);
             error(now, int(p.conn), "time %" PRIu64 " link %u sent type %u PSN %u, expected type %u PSN %u", rec.time,
@@ -930,6 +1922,19 @@ struct TrackerModel::Impl {
         }
     }
 
+    // TICKS
+    void process_tick(const TickRecord& rec)
+    {
+        ticks++;
+        if (rec.age) {
+            age_ticks++;
+            age_tick_edge = rec.edge;
+        }
+        if (contract() && rec.age == xoff_held && !recent(xoff_changed, rec.edge))
+            error(rec.edge, -1, "tick %s an age tick while %s", rec.age ? "with" : "without",
+                  xoff_held ? "a link is held in XOFF" : "no link is held in XOFF");
+    }
+
     // BATCHES
     void flush()
     {
@@ -937,18 +1942,42 @@ struct TrackerModel::Impl {
         batch_open = false;
         std::stable_sort(batch_commits.begin(), batch_commits.end(),
                          [](const CommitRecord& a, const CommitRecord& b) { return a.bank < b.bank; });
+        for (Ring& r : rings) r.head_before = r.taken;
+        for (const TickRecord& rec : batch_ticks) process_tick(rec);
         for (const AllocRecord& rec : batch_allocs) process_alloc(rec);
         for (const CommitRecord& rec : batch_commits) process_commit(rec);
+        for (const ReleaseRecord& rec : batch_releases) process_release(rec);
         for (const ScanReadRecord& rec : batch_reads) process_read(rec);
         for (const SweepRecord& rec : batch_sweeps) process_sweep(rec);
+        for (const MapRecord& rec : batch_maps) process_map(rec);
+        for (const TakeRecord& rec : batch_takes) process_take(rec);
+        for (const WalkRecord& rec : batch_walks) process_walk(rec);
+        for (const CandidateRecord& rec : batch_candidates) process_candidate(rec);
         if (!batch_steers.empty()) process_steers(batch_steers);
+        for (const RewindLaneRecord& rec : batch_lanes) process_lane(rec);
+        for (const DrainRecord& rec : batch_drains) process_drain(rec);
         for (const RouteRecord& rec : batch_routes) process_route(rec);
+        for (const CheckRecord& rec : batch_checks) process_check(rec);
+        for (Ring& r : rings) {
+            r.room_before = room(r);
+            r.head_before = r.taken;
+        }
+        batch_ticks.clear();
         batch_allocs.clear();
         batch_commits.clear();
+        batch_releases.clear();
         batch_reads.clear();
         batch_sweeps.clear();
+        batch_maps.clear();
+        batch_takes.clear();
+        batch_walks.clear();
+        batch_candidates.clear();
         batch_steers.clear();
+        batch_lanes.clear();
+        batch_drains.clear();
         batch_routes.clear();
+        batch_checks.clear();
+        check_time(batch_edge);
     }
 
     void open_batch(uint64_t edge)
@@ -964,43 +1993,62 @@ struct TrackerModel::Impl {
     }
 
     // TIME-BASED CHECKS
+    // A due step later than the slack is an error. Walks and pacing can hold the timeout walk
+    // back, so its check waits while any walk is open or any link is out of credit.
     void check_time(uint64_t edge)
     {
         now = std::max(now, edge);
-        if (config.timeout_units) {
-            for (unsigned ring = 0; ring < kLinks; ring++) {
-                Ring& r = rings[ring];
-                normalize(r);
-                if (r.tail_seq >= r.taken) continue;
-                unsigned tail = unsigned(r.tail_seq % kHandles);
-                if (r.walk_open && r.tail_seq < r.walk_end) continue;
-                uint64_t age = ticks - r.take_tick[tail];
-                if (age > uint64_t(config.timeout_ticks) + config.timeout_slack_ticks &&
-                    r.overdue_reported != r.tail_seq) {
-                    r.overdue_reported = r.tail_seq;
-                    error(now, r.conn[tail], "ring %u handle %u (PSN %u) aged %" PRIu64 " ticks without a rewind",
-                          ring, tail, r.psn[tail], age);
-                }
+        if (!contract() || checked_ticks == ticks) return;
+        checked_ticks = ticks;
+        uint64_t slack = config.timeout_slack_ticks;
+        bool busy = false;
+        for (unsigned k = 0; k < kLinks; k++) {
+            busy |= in_flight[k] >= config.credits;
+            busy |= rings[k].lost.open;
+            for (const Walk& w : rings[k].silence) busy |= w.open;
+        }
+        for (unsigned ring = 0; ring < kLinks && !busy; ring++) {
+            Ring& r = rings[ring];
+            normalize(r);
+            uint64_t s = std::max(r.timeout_next, r.tail_seq);
+            while (s < r.taken && !seq_live(r, s)) s++;
+            if (s >= r.taken) continue;
+            const Entry& e = r.entries[s % kHandles];
+            uint64_t age = age_ticks - e.take_tick;
+            if (age > config.handle_timeout + slack && r.overdue_reported != s) {
+                r.overdue_reported = s;
+                error(now, e.conn, "ring %u handle %u (slot %u) aged %" PRIu64 " ticks without a timeout candidate",
+                      ring, unsigned(s % kHandles), e.slot, age);
             }
         }
-        if (config.parked_age_limit) {
-            for (ParkedEvent& p : miss) {
-                uint64_t age = now - p.park_edge;
-                if (!p.xoff_reported && !parked_xoff && age > config.parked_age_limit + config.parked_slack_edges) {
-                    p.xoff_reported = true;
-                    error(now, int(p.conn), "parked event aged %" PRIu64 " edges with no XOFF", age);
-                }
-                if (!p.fill_reported && conns[p.conn].line < 0 &&
-                    age > config.parked_age_limit + config.idle_evict_edges + config.parked_slack_edges) {
-                    p.fill_reported = true;
-                    error(now, int(p.conn), "parked event aged %" PRIu64 " edges and its connection is not filled",
-                          age);
-                }
+        for (unsigned path = 0; path < 64; path++) {
+            PathState& p = paths[path];
+            if (p.sent && !p.reported && age_ticks - p.last_ack > config.path_silence + slack) {
+                p.reported = true;
+                error(now, -1, "path %u silent for %" PRIu64 " ticks with no walk", path, age_ticks - p.last_ack);
+            }
+        }
+        for (unsigned conn = 0; conn < kConnections; conn++) {
+            ConnState& c = conns[conn];
+            if (!c.known || c.backstop_reported || moving(c)) continue;
+            bool ahead = c.has_highest && psn_distance(c.edge, c.highest_sent) < (1u << 23);
+            if (!ahead || age_ticks - c.edge_move_age <= config.trail_timeout + slack) continue;
+            refresh_trail(conn);
+            if (c.trail_live || age_ticks - c.trail_since <= config.trail_timeout + slack) continue;
+            c.backstop_reported = true;
+            error(now, int(conn), "trailing PSN %u without a live handle and no backstop for %" PRIu64 " ticks",
+                  c.edge, age_ticks - c.trail_since);
+        }
+        if (!demands.empty()) {
+            uint64_t age = ticks - demand_tick[demands.front()];
+            ConnState& d = conns[demands.front()];
+            if (!parked_xoff && age > config.park_age + slack && !d.filling && !d.demand_reported) {
+                d.demand_reported = true;
+                error(now, int(demands.front()), "fill demand aged %" PRIu64 " ticks with no XOFF and no fill", age);
             }
         }
     }
 };
-
 
 // PUBLIC INTERFACE
 
@@ -1034,41 +2082,35 @@ void TrackerModel::on_lost_event(unsigned link, uint64_t event)
             "link %u event %016" PRIx64 " declared lost, but none is waiting for steering", link, event);
 }
 
+#define BATCHED(method, type, list)                 \
+    void TrackerModel::method(const type& record)   \
+    {                                               \
+        impl_->open_batch(record.edge);             \
+        impl_->list.push_back(record);              \
+    }
+
+BATCHED(on_steer, SteerRecord, batch_steers)
+BATCHED(on_commit, CommitRecord, batch_commits)
+BATCHED(on_scan_read, ScanReadRecord, batch_reads)
+BATCHED(on_sweep, SweepRecord, batch_sweeps)
+BATCHED(on_route, RouteRecord, batch_routes)
+BATCHED(on_tick, TickRecord, batch_ticks)
+BATCHED(on_take, TakeRecord, batch_takes)
+BATCHED(on_release, ReleaseRecord, batch_releases)
+BATCHED(on_candidate, CandidateRecord, batch_candidates)
+BATCHED(on_walk, WalkRecord, batch_walks)
+BATCHED(on_rewind_lane, RewindLaneRecord, batch_lanes)
+BATCHED(on_drain, DrainRecord, batch_drains)
+BATCHED(on_map, MapRecord, batch_maps)
+BATCHED(on_check, CheckRecord, batch_checks)
+
+#undef BATCHED
+
 void TrackerModel::on_alloc(const AllocRecord& record)
 {
     impl_->open_batch(record.edge);
     impl_->alloc_records = true;
     impl_->batch_allocs.push_back(record);
-}
-
-void TrackerModel::on_steer(const SteerRecord& record)
-{
-    impl_->open_batch(record.edge);
-    impl_->batch_steers.push_back(record);
-}
-
-void TrackerModel::on_commit(const CommitRecord& record)
-{
-    impl_->open_batch(record.edge);
-    impl_->batch_commits.push_back(record);
-}
-
-void TrackerModel::on_scan_read(const ScanReadRecord& record)
-{
-    impl_->open_batch(record.edge);
-    impl_->batch_reads.push_back(record);
-}
-
-void TrackerModel::on_sweep(const SweepRecord& record)
-{
-    impl_->open_batch(record.edge);
-    impl_->batch_sweeps.push_back(record);
-}
-
-void TrackerModel::on_route(const RouteRecord& record)
-{
-    impl_->open_batch(record.edge);
-    impl_->batch_routes.push_back(record);
 }
 
 void TrackerModel::on_transmit(const TransmitRecord& record)
@@ -1077,12 +2119,16 @@ void TrackerModel::on_transmit(const TransmitRecord& record)
     impl_->process_transmit(record);
 }
 
+void TrackerModel::on_discard(const DiscardRecord& record)
+{
+    impl_->flush();
+    impl_->process_discard(record);
+}
+
 void TrackerModel::flush()
 {
     impl_->flush();
 }
-
-// LATER UNITS
 
 void TrackerModel::advance(uint64_t edge)
 {
@@ -1090,19 +2136,28 @@ void TrackerModel::advance(uint64_t edge)
     impl_->check_time(edge);
 }
 
-void TrackerModel::timer_tick(uint64_t edge)
+void TrackerModel::set_need_room(uint64_t edge, unsigned ring, bool waiting)
 {
     Impl& m = *impl_;
     m.flush();
-    if (!m.xoff_held) m.ticks++;
-    m.check_time(edge);
+    m.now = std::max(m.now, edge);
+    Ring& r = m.rings[ring & 3];
+    if (r.need_room != waiting) {
+        if (waiting) r.wait_start = edge;
+        else r.room_wait = edge - std::min(edge, r.wait_start);
+        r.need_room_changed = edge;
+    }
+    if (!waiting) r.early_open = false;
+    r.need_room = waiting;
 }
 
 void TrackerModel::set_xoff_held(uint64_t edge, bool held)
 {
-    impl_->flush();
-    impl_->now = std::max(impl_->now, edge);
-    impl_->xoff_held = held;
+    Impl& m = *impl_;
+    m.flush();
+    m.now = std::max(m.now, edge);
+    if (held != m.xoff_held) m.xoff_changed = edge;
+    m.xoff_held = held;
 }
 
 void TrackerModel::set_link_up(uint64_t edge, unsigned link, bool up)
@@ -1112,223 +2167,17 @@ void TrackerModel::set_link_up(uint64_t edge, unsigned link, bool up)
     m.now = std::max(m.now, edge);
     unsigned bit = 1u << (link & 3);
     bool was_up = m.link_up & bit;
-    if (was_up && !up && m.config.timeout_units) {
-        Ring& r = m.rings[link & 3];
-        r.walk_open = true;
-        r.walk_end = r.taken;
-    }
+    if (was_up == up) return;
+    m.link_up_before = m.link_up;
+    m.link_up_changed = edge;
     m.link_up = up ? (m.link_up | bit) : (m.link_up & ~bit);
-}
-
-RewindResult TrackerModel::rewind(uint64_t edge, unsigned reason, unsigned ring, unsigned handle, unsigned path)
-{
-    Impl& m = *impl_;
-    m.flush();
-    m.now = std::max(m.now, edge);
-    RewindResult refused;
-    if (ring >= kLinks || handle >= kHandles || path >= 64) {
-        m.error(edge, -1, "rewind of ring %u handle %u path %u is out of range", ring, handle, path);
-        return refused;
-    }
-    Ring& r = m.rings[ring];
-    m.normalize(r);
-    bool live = r.live[handle] != 0;
-    bool is_tail = live && r.seq[handle] == r.tail_seq;
-    int conn = live ? int(r.conn[handle]) : -1;
-
-    switch (reason) {
-    case RW_TIMEOUT: {
-        if (!is_tail) {
-            m.error(edge, conn, "timeout rewind of ring %u handle %u, which is not the ring's oldest live handle",
-                    ring, handle);
-            return refused;
-        }
-        uint64_t age = m.ticks - r.take_tick[handle];
-        if (age < m.config.timeout_ticks) {
-            m.error(edge, conn, "timeout rewind of ring %u handle %u aged only %" PRIu64 " ticks", ring, handle, age);
-            return refused;
-        }
-        break;
-    }
-    case RW_LOST_LINK:
-        if (!r.walk_open || !is_tail || r.seq[handle] >= r.walk_end) {
-            m.error(edge, conn, "lost-link rewind of ring %u handle %u out of walk order or with no loss", ring,
-                    handle);
-            return refused;
-        }
-        break;
-    case RW_PATH_SILENCE: {
-        uint64_t quiet = m.ticks - m.path_last_ack[path];
-        if (quiet < m.config.timeout_ticks) {
-            m.error(edge, conn, "silence rewind of path %u, which had an ACK %" PRIu64 " ticks ago", path, quiet);
-            return refused;
-        }
-        if (!live) {
-            RewindResult result;
-            result.legal = true;
-            return result;
-        }
-        break;
-    }
-    default:
-        m.error(edge, conn, "rewind reason %u cannot be driven from outside", reason);
-        return refused;
-    }
-
-    Slot s = m.read_slot(r.conn[handle], r.psn[handle]);
-    if (s.ring != ring || s.handle != handle || !m.slot_has_live_handle(r.conn[handle], r.psn[handle])) {
-        m.error(edge, conn, "ring %u handle %u is live but its slot (PSN %u) does not hold it", ring, handle,
-                r.psn[handle]);
-        return refused;
-    }
-    RewindResult result = m.rewind_handle(edge, ring, handle, reason == RW_PATH_SILENCE, path);
-    if (r.walk_open) {
-        m.normalize(r);
-        if (r.tail_seq >= r.walk_end) r.walk_open = false;
-    }
-    return result;
-}
-
-RewindResult TrackerModel::backstop(uint64_t edge, unsigned conn, unsigned preferred_link)
-{
-    Impl& m = *impl_;
-    m.flush();
-    m.now = std::max(m.now, edge);
-    RewindResult result;
-    conn &= 0x3FF;
-    ConnState& c = m.conn_state(conn);
-    m.refresh_trail(conn);
-    result.conn = conn;
-    result.psn = c.edge;
-    if (!c.known || !c.has_highest || psn_distance(c.edge, c.highest_sent) >= (1u << 23)) {
-        m.error(edge, int(conn), "trailing PSN %u requested, but nothing at or beyond it was reported sent", c.edge);
-        return result;
-    }
-    Slot s = m.read_slot(conn, c.edge);
-    bool same_epoch = s.state != ST_FREE && s.epoch == psn_epoch(c.edge);
-    if (c.trail_live || (same_epoch && s.state != ST_ACKED && s.state != ST_FREE)) {
-        m.error(edge, int(conn), "trailing PSN %u requested while its slot has a live or waiting handle", c.edge);
-        return result;
-    }
-    if (m.ticks - c.trail_since < m.config.timeout_ticks) {
-        m.error(edge, int(conn), "trailing PSN %u requested after %" PRIu64 " ticks without a handle", c.edge,
-                m.ticks - c.trail_since);
-        return result;
-    }
-    result.legal = true;
-    result.acted = true;
-    m.stats.rewinds++;
-    m.write_slot(conn, c.edge, Slot{ST_REWOUND, 0, 0, 0, psn_epoch(c.edge), 0});
-    int up = m.first_up(preferred_link & 3, m.link_up);
-    result.request_link = up >= 0 ? unsigned(up) : (preferred_link & 3);
-    if (up < 0 || !m.take_for_rewind(edge, conn, c.edge, result.request_link, &result)) {
-        result.waiting = true;
-        m.waiting.push_back(WaitingRewind{conn, c.edge, result.request_link});
-    }
-    m.refresh_trail(conn);
-    return result;
-}
-
-bool TrackerModel::edge_refresh(uint64_t edge, unsigned conn, unsigned preferred_link)
-{
-    Impl& m = *impl_;
-    m.flush();
-    m.now = std::max(m.now, edge);
-    ConnState& c = m.conn_state(conn);
-    if (!m.config.refresh_edges || !c.known || edge - c.last_update_edge < m.config.refresh_edges) {
-        m.error(edge, int(conn), "edge refresh %" PRIu64 " edges after the last update",
-                edge - c.last_update_edge);
-        return false;
-    }
-    m.updates.push_back(ExpectedUpdate{conn & 0x3FF, c.edge, preferred_link & 3, kNoTime, true});
-    m.stats.updates++;
-    c.last_update_edge = edge;
-    return true;
-}
-
-bool TrackerModel::request_check(uint64_t edge, uint64_t request, bool rtl_kept)
-{
-    Impl& m = *impl_;
-    m.flush();
-    m.now = std::max(m.now, edge);
-    Payload p = decode_payload(request);
-    auto it = std::find_if(m.requests.begin(), m.requests.end(),
-                           [&](const PendingRequest& r) { return r.payload == request; });
-    if (it == m.requests.end()) {
-        m.error(edge, int(p.conn), "request check of PSN %u, which no rewind made", p.psn);
-        return false;
-    }
-    bool keep = m.handle_owned(it->ring, it->handle, it->conn, it->psn);
-    if (keep != rtl_kept)
-        m.error(edge, int(p.conn), "request for PSN %u %s, model %s", p.psn, rtl_kept ? "kept" : "discarded",
-                keep ? "keeps it" : "discards it");
-    if (!keep) {
-        m.requests.erase(it);
-        m.stats.requests_discarded++;
-    }
-    return keep;
-}
-
-bool TrackerModel::evict(uint64_t edge, unsigned line_index)
-{
-    Impl& m = *impl_;
-    m.flush();
-    m.now = std::max(m.now, edge);
-    if (line_index >= kLines || !m.lines[line_index].valid) {
-        m.error(edge, -1, "eviction of line %u, which holds no connection", line_index);
-        return false;
-    }
-    LineState& line = m.lines[line_index];
-    int conn = int(line.conn);
-    for (const auto& queue : m.bank_queue)
-        for (const Dispatch& d : queue)
-            if (d.op.line == line_index) {
-                m.error(edge, conn, "eviction of line %u with PSN %u still in flight", line_index, d.op.psn);
-                return false;
+    if (!up && m.contract())
+        for (ConnState& c : m.conns)
+            if (c.any_update && c.last_update_link == (link & 3)) {
+                c.resend_owed = true;
+                c.resend_allowed = true;
+                c.resend_link = link & 3;
             }
-    if (line.reads) {
-        m.error(edge, conn, "eviction of line %u during a sweep", line_index);
-        return false;
-    }
-    if (edge - line.last_use < m.config.idle_evict_edges) {
-        m.error(edge, conn, "eviction of line %u idle for only %" PRIu64 " edges", line_index,
-                edge - line.last_use);
-        return false;
-    }
-    for (unsigned i = 0; i < kLines; i++)
-        if (m.lines[i].valid && m.lines[i].last_use < line.last_use) {
-            m.error(edge, conn, "eviction of line %u, but line %u was used less recently", line_index, i);
-            return false;
-        }
-    m.conn_state(line.conn).line = -1;
-    line = LineState();
-    line.reserved = !m.miss.empty();
-    m.stats.evictions++;
-    return true;
-}
-
-bool TrackerModel::fill(uint64_t edge, unsigned line_index, unsigned conn)
-{
-    Impl& m = *impl_;
-    m.flush();
-    m.now = std::max(m.now, edge);
-    conn &= 0x3FF;
-    if (line_index >= kLines || m.lines[line_index].valid) {
-        m.error(edge, int(conn), "fill into line %u, which is not free", line_index);
-        return false;
-    }
-    if (m.conns[conn].line >= 0) {
-        m.error(edge, int(conn), "fill of a connection already in line %d", m.conns[conn].line);
-        return false;
-    }
-    if (!m.miss.empty() && m.miss.front().conn != conn) {
-        m.error(edge, int(conn), "fill ahead of connection %u, which holds the oldest parked event",
-                m.miss.front().conn);
-        return false;
-    }
-    m.allocate(edge, line_index, conn);
-    m.stats.fills++;
-    return true;
 }
 
 void TrackerModel::set_parked_xoff(uint64_t edge, bool on)
@@ -1337,11 +2186,14 @@ void TrackerModel::set_parked_xoff(uint64_t edge, bool on)
     m.flush();
     m.now = std::max(m.now, edge);
     if (on && !m.parked_xoff) {
-        bool aged = !m.miss.empty() && m.config.parked_age_limit &&
-                    edge - m.miss.front().park_edge >= m.config.parked_age_limit;
-        if (!aged && m.miss.size() < kMissHighWater)
-            m.error(edge, -1, "XOFF for parked events with %zu parked and none at the age limit", m.miss.size());
+        bool aged = !m.demands.empty() && m.ticks - m.demand_tick[m.demands.front()] >= m.config.park_age;
+        if (!aged)
+            m.error(edge, -1, "park XOFF with %zu fill demands, none %u ticks old", m.demands.size(),
+                    m.config.park_age);
+        m.eviction_since_xoff = false;
     }
+    if (!on && m.parked_xoff && !m.eviction_since_xoff && !m.demands.empty())
+        m.error(edge, -1, "park XOFF released before an eviction started");
     m.parked_xoff = on;
 }
 
@@ -1376,29 +2228,49 @@ bool TrackerModel::finish()
             m.error(m.now, int(line.conn), "line %u ended at edge %u, first unacked PSN is %u", i,
                     m.conns[line.conn].edge, expected);
     }
-    for (const ExpectedUpdate& u : m.updates)
-        m.error(m.now, int(u.conn), "update to PSN %u never routed", u.psn);
+    for (const ExpectedUpdate& u : m.updates) m.error(m.now, int(u.conn), "update to PSN %u never routed", u.psn);
     for (const PendingRequest& r : m.requests)
-        m.error(m.now, int(r.conn), "request for PSN %u never routed or discarded", r.psn);
+        m.error(m.now, int(r.conn), "request for PSN %u never %s", r.psn, r.routed ? "checked" : "routed");
     for (unsigned key = 0; key < m.streams.size(); key++)
         for (const StreamEntry& e : m.streams[key]) {
             Payload p = decode_payload(e.payload);
             m.error(m.now, int(p.conn), "%s PSN %u on link %u never reached the pins",
                     p.type == PL_UPDATE ? "update" : "request", p.psn, key % kLinks);
         }
-    for (const WaitingRewind& w : m.waiting)
-        m.error(m.now, int(w.conn), "rewind of PSN %u still waits for a handle", w.psn);
+    for (const ParkedEntry& p : m.miss)
+        if (m.contract() || m.conns[p.conn].line >= 0)
+            m.error(m.now, int(p.conn), "parked op %u PSN %u never drained", p.op.code, p.op.psn);
+    if (!m.contract()) return ok();
+
+    for (const ParkedEntry& p : m.drained)
+        m.error(m.now, int(p.conn), "drained op %u PSN %u never committed", p.op.code, p.op.psn);
+    for (const Candidate& k : m.arbiter)
+        m.error(m.now, int(k.record.conn), "candidate ring %u handle %u never reached the rewind lane",
+                k.record.ring, k.record.handle);
+    for (unsigned lane = 0; lane <= kLinks; lane++)
+        for (const TakeRecord& t : m.lane_takes[lane])
+            m.error(m.now, int(t.conn), "ring %u handle %u taken by lane %u for no operation", t.ring, t.handle,
+                    lane);
     for (unsigned ring = 0; ring < kLinks; ring++) {
         Ring& r = m.rings[ring];
-        m.normalize(r);
-        if (r.walk_open && r.tail_seq < r.walk_end)
-            m.error(m.now, -1, "lost-link walk of ring %u left handle %u live", ring,
-                    unsigned(r.tail_seq % kHandles));
+        m.close_walks(r);
+        if (r.lost.open) m.error(m.now, -1, "lost-link walk of ring %u left live handles", ring);
+        for (unsigned p = 0; p < 16; p++)
+            if (r.silence[p].open) m.error(m.now, -1, "silence walk of path %u left live handles", (ring << 4) | p);
+        if (m.config.release_records)
+            for (unsigned h = 0; h < kHandles; h++)
+                if (r.entries[h].owed) {
+                    m.error(m.now, int(r.entries[h].conn), "ring %u handle %u released by a commit, never by its "
+                            "manager", ring, h);
+                    break;
+                }
+        if (m.in_flight[ring])
+            m.error(m.now, -1, "link %u ends with %u requests in flight", ring, m.in_flight[ring]);
     }
-    for (const ParkedEvent& p : m.miss)
-        if (m.conns[p.conn].line >= 0)
-            m.error(m.now, int(p.conn), "parked event %016" PRIx64 " of a filled connection never replayed",
-                    p.event);
+    for (unsigned conn = 0; conn < kConnections; conn++)
+        if (m.conns[conn].resend_owed && m.link_up)
+            m.error(m.now, int(conn), "edge %u owed on a live link after its last update's link went down",
+                    m.conns[conn].edge);
     return ok();
 }
 
@@ -1428,12 +2300,17 @@ void TrackerModel::print_summary(FILE* out) const
             " protocol %" PRIu64 " parked %" PRIu64 "\n",
             s.events_sent, s.events_lost, s.steered, s.dispatched, s.behind, s.protocol, s.parked);
     fprintf(out, "model: commits %" PRIu64 " (", s.commits);
-    for (unsigned d = 0; d < 7; d++) fprintf(out, "%s%s %" PRIu64, d ? ", " : "", decision_name(d), s.decisions[d]);
+    for (unsigned d = 0; d < kDecisions; d++)
+        if (s.decisions[d]) fprintf(out, "%s %" PRIu64 " ", decision_name(d), s.decisions[d]);
     fprintf(out, ") anomalies %" PRIu64 "\n", s.anomalies);
     fprintf(out,
             "model: reads %" PRIu64 " sweeps %" PRIu64 " updates %" PRIu64 " routes %" PRIu64
             " transmitted %" PRIu64 " worst update latency %" PRIu64 "\n",
             s.scan_reads, s.sweeps, s.updates, s.routes, s.transmitted, s.max_update_latency);
+    fprintf(out,
+            "model: takes %" PRIu64 " hand-backs %" PRIu64 " requests %" PRIu64 " discarded %" PRIu64
+            " evictions %" PRIu64 " fills %" PRIu64 " rebuilt %" PRIu64 "\n",
+            s.takes, s.hand_backs, s.requests, s.requests_discarded, s.evictions, s.fills, s.rebuilt);
     fprintf(out, "model: %" PRIu64 " errors\n", impl_->error_total);
 }
 
@@ -1488,14 +2365,35 @@ RingStatus TrackerModel::ring_status(unsigned ring) const
     status.live = r.live_count;
     status.span = kHandles - status.room;
     status.head = unsigned(r.taken % kHandles);
-    status.has_tail = r.tail_seq < r.taken;
-    status.tail = unsigned(r.tail_seq % kHandles);
+    status.has_tail = r.applied_tail < r.taken;
+    status.tail = unsigned(r.applied_tail % kHandles);
     return status;
 }
 
 bool TrackerModel::handle_live(unsigned ring, unsigned handle) const
 {
-    return handle < kHandles && impl_->rings[ring & 3].live[handle];
+    return handle < kHandles && impl_->rings[ring & 3].entries[handle].live;
+}
+
+unsigned TrackerModel::credits_in_flight(unsigned link) const
+{
+    return impl_->in_flight[link & 3];
+}
+
+uint32_t TrackerModel::highest_sent(unsigned conn) const
+{
+    const ConnState& c = impl_->conns[conn & 0x3FF];
+    return c.has_highest ? c.highest_sent : psn_add(c.edge, kPsnMask);
+}
+
+size_t TrackerModel::fill_demands() const
+{
+    return impl_->demands.size();
+}
+
+size_t TrackerModel::requests_pending() const
+{
+    return impl_->requests.size();
 }
 
 }  // namespace tracker

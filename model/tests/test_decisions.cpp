@@ -72,16 +72,24 @@ TEST(decide_send_into_same_live)
 TEST(decide_send_into_acked_or_newer)
 {
     for (unsigned code : {unsigned(OPC_SEND), unsigned(OPC_RESEND)}) {
+        // the send hands its own handle back
         SlotResult r = decide(kAcked, op_for(code, kPsn));
         CHECK_EQ(r.decision, unsigned(DEC_LATE_SEND));
-        CHECK(!r.write && !r.release);
+        CHECK(!r.write && r.release);
+        CHECK_EQ(r.release_ring, 3u);
+        CHECK_EQ(r.release_handle, 4321u);
 
         // epoch wrap: slot epoch 0 is one ahead of event epoch 3
         for (unsigned state : {unsigned(ST_OUTSTANDING), unsigned(ST_REWOUND), unsigned(ST_ACKED)}) {
             r = decide(Slot{state, 5, 6, 0, 0, 0}, op_for(code, kPsn));
             CHECK_EQ(r.decision, unsigned(DEC_STALE_SEND));
-            CHECK(!r.write && !r.release);
+            CHECK(!r.write && r.release);
+            CHECK_EQ(r.release_handle, 4321u);
         }
+
+        BankOp no_handle = op_for(code, kPsn);
+        no_handle.handle = kNoHandle;
+        CHECK(!decide(kAcked, no_handle).release);
     }
 }
 
@@ -218,4 +226,140 @@ TEST(handle_release_only_on_removal)
     d.sweep(3, 0);
     CHECK(model.finish());
     model.print_errors(stderr);
+}
+
+// REWIND, CHECK, FILL, EVICT, CLEAR
+
+namespace {
+
+BankOp rewind_op(unsigned old_ring, unsigned old_handle, bool whole, unsigned path)
+{
+    BankOp op = op_for(OPC_REWIND, kPsn);
+    op.old_ring = old_ring;
+    op.old_handle = old_handle;
+    op.ring = 2;
+    op.handle = 900;
+    op.whole = whole;
+    op.path = path;
+    return op;
+}
+
+}  // namespace
+
+TEST(decide_rewind)
+{
+    for (const Slot& held : {kOutstanding, kRewound}) {
+        SlotResult r = decide(held, rewind_op(held.ring, held.handle, false, 0));
+        CHECK_EQ(r.decision, unsigned(DEC_REWOUND));
+        CHECK(r.write && r.request && r.release && !r.ack);
+        CHECK_EQ(r.release_ring, held.ring);
+        CHECK_EQ(r.release_handle, held.handle);
+        Slot expected = held;
+        expected.state = ST_REWOUND;
+        expected.ring = 2;
+        expected.handle = 900;
+        CHECK_EQ(pack_slot(r.next), pack_slot(expected));
+
+        // whole-path rewinds act only where the path matches
+        CHECK_EQ(decide(held, rewind_op(held.ring, held.handle, true, held.path)).decision, unsigned(DEC_REWOUND));
+        CHECK_EQ(decide(held, rewind_op(held.ring, held.handle, false, held.path ^ 1)).decision,
+                 unsigned(DEC_REWOUND));
+        r = decide(held, rewind_op(held.ring, held.handle, true, held.path ^ 1));
+        CHECK_EQ(r.decision, unsigned(DEC_REWIND_SKIP));
+    }
+
+    // skips hand the new handle back: another handle, ring, epoch, state, or an unreadable word
+    const std::pair<Slot, BankOp> skips[] = {
+        {kOutstanding, rewind_op(kOutstanding.ring, kOutstanding.handle + 1, false, 0)},
+        {kOutstanding, rewind_op(kOutstanding.ring ^ 1, kOutstanding.handle, false, 0)},
+        {Slot{ST_OUTSTANDING, 0x11, 77, 2, 2, 1}, rewind_op(1, 77, false, 0)},
+        {Slot{ST_ACKED, 0x11, 77, 2, 3, 1}, rewind_op(1, 77, false, 0)},
+        {Slot(), rewind_op(0, 0, false, 0)},
+    };
+    for (const auto& skip : skips) {
+        SlotResult r = decide(skip.first, skip.second);
+        CHECK_EQ(r.decision, unsigned(DEC_REWIND_SKIP));
+        CHECK(!r.write && !r.request && r.release);
+        CHECK_EQ(r.release_ring, 2u);
+        CHECK_EQ(r.release_handle, 900u);
+    }
+    CHECK_EQ(decide(kOutstanding, rewind_op(1, 77, false, 0), true).decision, unsigned(DEC_REWIND_SKIP));
+}
+
+TEST(decide_check)
+{
+    BankOp op = op_for(OPC_CHECK, kPsn);
+    op.ring = 1;
+    op.handle = 55;
+    const Slot backstops[] = {Slot(), Slot{ST_ACKED, 3, 0, 0, 2, 0}, Slot{ST_OUTSTANDING, 3, 9, 1, 1, 2},
+                              Slot{ST_REWOUND, 0, kNoHandle, 0, 3, 0}, Slot{ST_OUTSTANDING, 4, kNoHandle, 2, 3, 1}};
+    for (const Slot& old_slot : backstops) {
+        SlotResult r = decide(old_slot, op);
+        CHECK_EQ(r.decision, unsigned(DEC_BACKSTOP));
+        CHECK(r.write && r.request && !r.release);
+        CHECK_EQ(pack_slot(r.next), pack_slot(Slot{ST_REWOUND, 0, 55, 0, 3, 1}));
+    }
+    const Slot live[] = {kOutstanding, kRewound, kAcked, Slot{ST_FREE, 0, 0, 0, 3, 0}, Slot{ST_ACKED, 1, 2, 0, 0, 0}};
+    for (const Slot& old_slot : live) {
+        SlotResult r = decide(old_slot, op);
+        CHECK_EQ(r.decision, old_slot.state == ST_FREE ? unsigned(DEC_BACKSTOP) : unsigned(DEC_CHECK_LIVE));
+        if (old_slot.state == ST_FREE) continue;
+        CHECK(!r.write && !r.request && r.release);
+        CHECK_EQ(r.release_ring, 1u);
+        CHECK_EQ(r.release_handle, 55u);
+    }
+}
+
+TEST(decide_fill_evict_clear)
+{
+    Slot word{ST_OUTSTANDING, 0x21, 12000, 3, 1, 2};
+    BankOp fill = op_for(OPC_FILL, 0x0ABC);
+    fill.set_fill_data(pack_slot(word));
+    CHECK_EQ(fill.fill_data(), pack_slot(word));
+    uint64_t low;
+    uint32_t high;
+    encode_op(fill, &low, &high);
+    CHECK_EQ(((low >> 50) | (uint64_t(high & 0x7FFF) << 14)) & kSlotDataMask, uint64_t(pack_slot(word)));
+
+    SlotResult r = decide(kAcked, fill);
+    CHECK_EQ(r.decision, unsigned(DEC_FILLED));
+    CHECK(r.write && r.returned && !r.release && !r.request && !r.ack);
+    CHECK_EQ(pack_slot(r.next), pack_slot(word));
+    CHECK_EQ(decide(kAcked, fill, true).decision, unsigned(DEC_FILLED));
+    CHECK_EQ(pack_slot(decide(kAcked, fill, true).next), pack_slot(word));
+
+    // an uncorrectable SRAM word is rebuilt unacknowledged in the window PSN's epoch (R3-6)
+    fill.whole = true;
+    r = decide(kAcked, fill);
+    CHECK_EQ(pack_slot(r.next), pack_slot(Slot{ST_REWOUND, 0, kNoHandle, 0, 1, 0}));
+    CHECK_EQ(slot_bitmap_bit(r.next), 1u);
+    CHECK_EQ(slot_bitmap_bit(r.next) ^ ((0x0ABCu >> 11) & 1), 0u);
+
+    r = decide(kRewound, op_for(OPC_EVICT, kPsn));
+    CHECK_EQ(r.decision, unsigned(DEC_EVICTED));
+    CHECK(r.write && r.returned && !r.release);
+    CHECK_EQ(pack_slot(r.next), 0u);
+    r = decide(kRewound, op_for(OPC_CLEAR, kPsn));
+    CHECK_EQ(r.decision, unsigned(DEC_CLEARED));
+    CHECK(r.write && !r.returned && !r.release);
+    CHECK_EQ(pack_slot(r.next), 0u);
+
+    // another bank's PSN or a line above 23
+    BankOp other = op_for(OPC_SEND, kPsn);
+    CHECK_EQ(decide_in_bank(psn_bank(kPsn) ^ 1, kOutstanding, other).decision, unsigned(DEC_IGNORED));
+    other.line = 24;
+    CHECK_EQ(decide_in_bank(psn_bank(kPsn), kOutstanding, other).decision, unsigned(DEC_IGNORED));
+    CHECK(!decide_in_bank(psn_bank(kPsn), kOutstanding, other).write);
+}
+
+TEST(decide_no_handle_never_released)
+{
+    Slot rebuilt = rebuilt_slot(kPsn);
+    SlotResult r = decide(rebuilt, op_for(OPC_ACK, kPsn));
+    CHECK_EQ(r.decision, unsigned(DEC_ACKED));
+    CHECK(!r.release);
+    r = decide(rebuilt, op_for(OPC_RESEND, kPsn));
+    CHECK_EQ(r.decision, unsigned(DEC_RESENT));
+    CHECK(!r.release);
+    CHECK_EQ(r.next.handle, 4321u);
 }

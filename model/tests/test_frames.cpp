@@ -105,6 +105,10 @@ TEST(bank_op_fields)
     op.conn = 777;
     op.handle = 12287;
     op.ring = 2;
+    op.old_handle = 0x2AAA;
+    op.old_ring = 1;
+    op.whole = true;
+    op.replay = true;
     uint64_t low;
     uint32_t high;
     encode_op(op, &low, &high);
@@ -115,10 +119,21 @@ TEST(bank_op_fields)
     CHECK_EQ((low >> 38) & 3, 3ull);
     CHECK_EQ((low >> 40) & 0x3FF, 777ull);
     CHECK_EQ(low >> 50, 12287ull);
-    CHECK_EQ(high, 2u);
+    CHECK_EQ(high & 3, 2u);
+    CHECK_EQ((high >> 2) & 0x3FFF, 0x2AAAu);
+    CHECK_EQ((high >> 16) & 3, 1u);
+    CHECK_EQ((high >> 18) & 1, 1u);
+    CHECK_EQ(high >> 19, 1u);
     uint32_t words[3] = {uint32_t(low), uint32_t(low >> 32), high};
     CHECK(decode_op_words(words) == op);
     CHECK(decode_op(low, high) == op);
+
+    // a 66-bit operation of the built banks decodes with the new fields zero
+    BankOp narrow = decode_op(low, high & 3);
+    CHECK_EQ(narrow.old_handle, 0u);
+    CHECK(!narrow.whole && !narrow.replay);
+    CHECK_EQ(kOpBits, 84u);
+    CHECK_EQ(kNoHandle, 0x3FFFu);
 }
 
 TEST(addressing)

@@ -38,37 +38,53 @@ Errors are kept as strings that start with the edge and the connection. `print_e
 - Routes follow the scan's update order and the link rule (preferred link if up, else the next up in the order k+1, k+2, k+3). Payloads at the pins are compared in order per connection and link. With `update_latency_limit` set, an update must reach the pins within that time of the latest pin time among the ACKs of the PSNs it passes.
 - `finish` also requires every dispatched event committed, every update and request routed and seen at the pins, and every cached line's edge equal to its first unacked PSN.
 
-## Units not yet in the RTL
+## Timeout, request, cache and SRAM half
 
-These rules run only when the testbench calls them, at the free points the RTL picks. Each call checks that the step is legal and applies its effect. Handle overflow, rewinds and ring walks are checked only with `ModelConfig::timeout_units` set.
+With `ModelConfig::timeout_units` set, the model follows the handle rings, the rewind arbiter, steering's rewind lane, the miss-buffer drain, the connection cache and the request check. The testbench feeds the free choices the RTL made as records, and the model checks each choice against the rules and then computes every slot word, decision, release, request and update itself. Without the flag the model checks the built main path, where steering stamps dispatched sends from a wrapping counter per link, and the records below are not used.
 
-| call | rule |
+| call | record |
 |---|---|
-| `timer_tick`, `set_xoff_held` | a handle's age is the number of coarse ticks since its take, not counting ticks while any link is held in XOFF |
-| `rewind(RW_TIMEOUT)` | the ring's oldest live handle, aged at least `timeout_ticks`; on a rewound slot this is the repeated request |
-| `rewind(RW_PATH_SILENCE)` | any handle of the ring once the path has had no ACK for `timeout_ticks`; acts only where the slot's path matches |
-| `set_link_up`, `rewind(RW_LOST_LINK)` | walks the lost plane's ring in send order up to the head recorded at the loss |
-| `backstop` | requests the trailing PSN once its slot has had no live handle for `timeout_ticks`, and only when a send at or beyond the edge was reported |
-| `edge_refresh` | re-sends the current edge after `refresh_edges` without an update |
-| `request_check` | a queued request survives only while its handle is live for the same connection and PSN |
-| `evict`, `fill`, `set_parked_xoff`, `advance` | LRU line idle for `idle_evict_edges`, fill of the connection with the oldest parked event, parked replay before newer events, XOFF at the parked age limit or the high-water mark |
+| `on_tick(TickRecord)` | coarse tick, with or without the age tick |
+| `on_take(TakeRecord)` | a ring's take port: ring, handle, connection, slot, path in plane, rewind flag, lane |
+| `on_release(ReleaseRecord)` | a done bit set by a manager, with `ModelConfig::release_records` |
+| `on_candidate(CandidateRecord)` | a candidate taken by the rewind arbiter: ring, handle, connection, slot, path, whole, reason |
+| `on_walk(WalkRecord)` | a silence walk queued, or `lost_walk`, with the head recorded and, for a loss, the pin time of the FIFO mark |
+| `on_rewind_lane(RewindLaneRecord)` | steering took a REWIND or CHECK (the 84-bit operation with the new ring and handle) and sent it to a bank, the miss buffer or the cache controller's rewind port |
+| `on_drain(DrainRecord)` | the drain engine took the miss buffer's head: replay, SRAM, behind or protocol error |
+| `on_commit(CommitRecord)` | banks 0 to 3 and the SRAM path as bank 4, every operation code; drained entries carry OP_REPLAY |
+| `on_map(MapRecord)` | map removal or insertion of a line |
+| `on_route(RouteRecord)` | also requests with their ring and handle, refreshes and resent edges (`ROUTE_REFRESH`), and payloads moved off a link that went down |
+| `on_check(CheckRecord)` | the request check just before the transmit link, kept or discarded |
+| `on_discard(DiscardRecord)` | a request popped without being sent (XOFF, training, link down), pins side |
+| `set_need_room`, `set_xoff_held`, `set_link_up`, `set_parked_xoff` | levels: a send waiting for room, any link held in XOFF, route_live, the park XOFF |
 
-A rewind releases its old handle, marks the slot rewound and takes a new handle from the ring of the link that will carry the request (the slot's plane, or the next link up), else from the next ring in the same order with room, else it waits. A send into a full ring releases that ring's oldest live handle first and takes the freed position itself, so the rewind it caused waits for room rather than rewinding another ring's handle. Waiting rewinds take room in arrival order as handles are released, and a waiting rewind whose slot is acknowledged or resent is dropped.
+Records of one edge are applied as ticks, allocations, commits (lowest bank first), releases, scan reads, sweeps, map changes, takes, walks, candidates, steering outcomes, rewind-lane records, drains, routes and checks.
+
+### Rules checked
+
+- A send that has waited 256 edges for room_send goes on without a handle (NO_HANDLE, no take).
+- Takes are at the ring's head, never onto a handle that is live or not yet released by its manager, and a send takes only with at least 62 free (the 64-entry send reserve less one registered cycle). A send reaches steering with the take its lane made, and a send dropped behind the edge or as a protocol error, or committed as DEC_LATE_SEND or DEC_STALE_SEND, gives its handle back.
+- A timeout candidate is aged at least `handle_timeout` age ticks, comes in send order from the walk pointer, which only moves forward, and passes no live handle. A live handle older than the timeout plus `timeout_slack_ticks` with no candidate is an error while no walk is open and every link has credit.
+- A silence walk starts only for a path with a send since its last ACK and no ACK for `path_silence` age ticks, covers every live handle of that path not taken by a rewind, and is due within the slack. A lost-link walk starts only after link loss, once every event sent before the FIFO mark has reached steering, and covers every handle up to the recorded head. An early rewind needs a send waiting for room, is the ring's tail, and waits for the previous one's commit.
+- The rewind lane's PSN comes from the connection's edge, the carrying link follows the link rule from the slot's plane (any live link for a lost-link rewind), at most `credits` rewinds are in flight per link, and the new handle comes from the first ring in the order (carrying link, then the next ones, or the plane's other rings first for an early rewind) with room. The rewind goes to the bank when the connection is cached with nothing parked, behind the connection's parked entries when it has any (its credit then returns at once, and at most 128 rewinds are parked), and otherwise to the cache controller's rewind port, which applies it in the SRAM ahead of the drain.
+- The drain takes the miss buffer's head. Events are checked against the connection's edge first; the rest replays into the bank when the connection is cached and is applied in the SRAM otherwise, and no entry of a connection whose words are being moved is taken.
+- A skipped rewind whose slot did not hold its old handle releases that handle as an orphan when it is live and at least `handle_timeout` age ticks old.
+- A backstop CHECK names the edge, needs the highest PSN sent at or beyond it and the edge unchanged for `trail_timeout` age ticks, restarts that time itself, and is due within the slack once the trailing slot has no live handle. A refresh or resent edge needs `edge_refresh` ticks since the last update, or a link that went down after carrying the connection's last update. That resend is allowed once, at any time after the link went down, also after a newer update of the connection. A connection that never had an update has no last update link.
+- An eviction needs a fill demand, a line idle for more than `evict_idle` ticks (stamped by dispatched events, replays and the map insert) and no line used less recently. The first FILL or EVICT comes after the scan has swept every commit of the old connection and with no SRAM read-modify-write of either connection in flight. A fill is of the oldest demand, carries the SRAM word of each slot once (an uncorrectable word rebuilt as rewound with no handle), and the line is inserted after all 2,048 slots with the context's edge. The park XOFF needs a demand `park_age` ticks old and is released only after an eviction starts.
+- The request check keeps a request only while its handle is live, taken by a rewind, for the same connection and slot, and a kept request for a packet whose ACK committed before the check's accept edge (six edges before the check record) is an error. A later ACK is counted as acked after check. A request and every update must reach the pins of the link they were routed to, or be discarded there.
 
 ## Settled points
 
 The design's rules leave these open. The model settles them as follows, and the interface specification should record the same choices.
 
-- The handle counter advances only for sends and resends that steering dispatches. A parked send is stamped when it is replayed.
 - A miss allocates its line before the window check, so an event that then fails the check against edge 0 still leaves the line allocated.
 - Several misses at one edge may take the lowest free lines in any order.
 - The reported line is compared only for dispatched events.
-- For an uncorrectable ECC word the old data is not compared, the decision is taken from a free slot of epoch 0, and the new data is compared only when the decision writes.
+- For an uncorrectable ECC word the old data is not compared, the decision is taken from a free slot of epoch 0, and the new data is compared only when the decision writes. A FILL's own data is trusted.
 - A sweep that leaves the edge unchanged emits no update and its link is not checked. The number of reads per sweep has no upper bound in the check.
-- Without the timeout units, steering's counter may wrap onto a live handle. The model counts this in `handle_reuses` and does not report it.
-- A rewind keeps the slot's path and retransmit count. The count rises on the retransmitted send (DEC_RESENT).
-- A lost plane's ring can receive new handles from the walk, because its released positions may be the only room left. The walk stops at the head recorded at the loss, so those handles are not walked again.
-- The backstop writes the trailing slot as rewound with path 0 and retransmit count 0.
-- Path silence counts every ACK event that reaches steering, whatever its outcome.
-- A bank operation has one handle field, so it cannot carry both the handle a rewind checks and the one it takes. Rewinds are applied by the `rewind` call, and a bank commit with an operation code above 2 is reported as an error until the format is settled. The decision codes `DEC_REWOUND` and `DEC_REWIND_SKIP` exist only in the model.
-- The SECDED check bits are not modelled, because their parity matrix is not specified.
+- The highest PSN sent starts one behind the edge, so a connection that never sent is never backstopped.
+- A registered status or a read (room, route_live, XOFF, a released handle, the parked-behind flag, the context edge) may lag its record by `record_lag_edges`.
+- The drain applies the window check to every parked event, cached or not, and never to a rewind or a check, whose decision covers a PSN the edge has passed.
+- An uncorrectable old word returned by a FILL or an EVICT is written to the SRAM rebuilt the same way as an uncorrectable fill.
+- Path silence counts every ACK event that reaches steering, whatever its outcome. Line idleness counts every event dispatched at steering, in ticks.
+- The SECDED check bits are not modelled, because the model compares the 29 data bits only.

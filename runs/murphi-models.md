@@ -1,77 +1,120 @@
 # Murphi model runs
 
-Both models are checked with rumur 2025.02.02 from the Debian package, the generated C built with
-`gcc -O2 -mcx16`, 15 threads, `--pack-state off`. `make model` runs both and `make model-bugs` runs
-the planted-bug copies. Neither model finishes its full state space inside the five-minute limit,
-so both runs are bounded in depth (`--bound`). Everything below is within that bound only.
+Every run explores the whole state space, with no `--bound`. rumur 2025.02.02 (Debian package
+rumur 2025.02.02-1), generated C built with `gcc -O2 -mcx16` (gcc 12.4.0), 15 threads,
+`--pack-state off`, 300 s limit per run. Commands: `make model BUILD=<dir>` and
+`make model-bugs BUILD=<dir>`. The machine was shared with other jobs during these runs (load
+average between 26 and 33 on 15 cores), so times are high and vary from run to run. message_pins
+is the closest to the limit.
+
+The message model now follows three rules added to the timeout and cache design. A send
+that finds its ring full stalls its lane and may go on with `NO_HANDLE` at any moment while the ring
+stays full, because the 256-cycle wait is not timed. The trailing-slot backstop is modelled as a
+CHECK op through the rewind lane, issued for a connection once a send of its edge PSN has
+committed, and decided as DEC_BACKSTOP or DEC_CHECK_LIVE. The eviction waits until the scan has
+swept a pending line, and the fill demand for a pending evicted line is gone. The holding register
+that let ACKs pass a waiting send is removed, as steering has none.
 
 ## Results
 
-| run | bound | states | rules fired | time | result |
+| run | parts | states | rules fired | time | result |
 |---|---|---|---|---|---|
-| message | 24 | 15,823,461 | 59,953,825 | 163 s | no error |
-| pipeline | 40 | 29,657,490 | 99,727,361 | 94 s | no error |
-| message_epoch (bug) | 24 | 652,779 | 2,393,336 | 6 s | caught, invariant |
-| pipeline_merge (bug) | 40 | 11,429 | 15,931 | 0 s | caught, assertion |
+| message_cache | eviction, bank queue, drain, SRAM, timeouts, `NO_HANDLE` sends, liveness | 1,805,679 | 6,791,580 | 96 s | no error, both liveness properties hold |
+| message_rings | link loss, full rings, early rewinds, `NO_HANDLE` sends, SRAM, timeouts, liveness | 1,632,795 | 7,214,112 | 83 s | no error, both liveness properties hold |
+| message_backstop | link loss, full rings, backstop, `NO_HANDLE` sends, SRAM, timeouts, liveness | 1,146,521 | 5,259,945 | 51 s | no error, both liveness properties hold |
+| message_pins | queue toward the pins, whole-path rewinds, `NO_HANDLE` sends, no liveness | 8,419,082 | 40,410,289 | 191 s | no error |
+| pipeline | one slot per bitmap word, window of 4 over 16 PSNs | 1,569,384 | 4,637,905 | 14 s | no error |
 
-The counts of a bounded run vary by a few percent between runs, because the threads reach some
-states first by a longer path and then stop at the bound. An earlier run of the same bug copies
-gave 660,722 and 6,474 states.
+All message runs use a one-slot window over four PSNs, one handle per ring, two connections and two
+planes. message_rings and message_backstop keep one packet outstanding over both connections, as
+message_cache does. `make model` passed.
+
+From the logs:
+
+```
+message_cache: exit 0, 96 s, 1805679 states, 6791580 rules fired in 96s.
+message_rings: exit 0, 83 s, 1632795 states, 7214112 rules fired in 83s.
+message_backstop: exit 0, 51 s, 1146521 states, 5259945 rules fired in 51s.
+message_pins: exit 0, 191 s, 8419082 states, 40410289 rules fired in 191s.
+pipeline: exit 0, 14 s, 1569384 states, 4637905 rules fired in 14s.
+```
+
+## Before and after
+
+| run | before (last record) | after |
+|---|---|---|
+| message_cache | 316,629 states, 13 s, no error | 1,805,679 states, 96 s, no error |
+| message_rings | 575,110 states, 39 s, both liveness properties violated (finding 10) | 1,632,795 states, 83 s, no error, one packet outstanding, backstop off |
+| message_backstop | not run, no backstop in the model | 1,146,521 states, 51 s, no error |
+| message_pins | 4,859,158 states, 98 s, no error, early rewinds on | 8,419,082 states, 191 s, no error, early rewinds off |
+| pipeline | 1,569,384 states, 11 s | 1,569,384 states, 14 s, no error (model unchanged) |
+
+With `NO_HANDLE` sends the traps of full rings are gone and the state spaces grow. The first copy
+with every part on but eviction, bank queue, whole-path rewinds and the pins queue (the old rings
+cut) passed 13.4 M states at 300 s without finishing. Runs with liveness off and one part less:
+
+| copy | states | time | result |
+|---|---|---|---|
+| rings cut, early rewinds off, backstop on | 4,202,297 | 59 s | no error, not used (liveness off) |
+| rings cut, one packet outstanding, early rewinds and backstop on | over 6.7 M | over 100 s | stopped |
+| rings cut, one packet outstanding, backstop off | 1,632,795 | 26 s | no error, kept as message_rings |
+| message_cache with the backstop on | over 6.2 M | over 68 s | stopped, backstop moved to its own cut |
+| message_pins with early rewinds and the backstop | over 13 M | over 191 s | stopped |
+| message_pins with early rewinds, backstop off | over 10.2 M | over 147 s | stopped, early rewinds off |
 
 ## Planted bugs
 
-`message_epoch` sets the epoch relation to zero, so the bank decides from the slot state alone.
-The first send into a reused slot is then taken as a late send of an acknowledged packet.
+| run | cut | plant | states | time | caught by |
+|---|---|---|---|---|---|
+| message_epoch | cache | epoch relation set to zero | 262 | 0 s | invariant "slot states agree with the engine" |
+| message_busy | cache | fill starts without waiting for `line_busy` | 492 | 0 s | assertion "bank writes a word it does not own" |
+| message_behind | cache | line inserted without the parked-behind flag | 1,229 | 0 s | invariant "parked entries keep their line parked-behind" |
+| message_pending | cache | fill starts while the line is still pending | 2,017,210 | 154 s | liveness "every window can close" |
+| message_escape | rings | no `NO_HANDLE` send, a send waits for room for ever | 118,541 | 8 s | liveness "every handle can be freed" (and "every window can close") |
+| pipeline_merge | pipeline | scan sees the bitmap before the same-edge write | 3,003 | 1 s | assertion "sweep result differs from the bitmap at its last read" |
 
-```
-invariant "slot states agree with the engine" failed
-Rule "engine sends", c: conn_t_1, k: plane_t_1 fired.
-Rule "steering stamps and takes a send", k: plane_t_1 fired.
-Rule "engine reports an ACK", c: conn_t_1, s: 0, k: plane_t_1 fired.
-Rule "steering takes an ACK", k: plane_t_1 fired.
-Rule "engine sends", c: conn_t_1, k: plane_t_1 fired.
-```
+A failing run stops at its first error, so its state count varies with the thread schedule. `make
+model-bugs` passed. Every plant was caught, none timed out, and `formal/cex_trace.py`
+turned the message_epoch and pipeline_merge counterexamples into traces in the build folder. The
+message_pending and message_escape counterexamples need the cache controller, the timeout managers
+and full rings, so they stay as step lists.
 
-`pipeline_merge` gives the scan the bitmap word as it was before the bank's write at the same
-edge. The sweep then stops one slot short of the first unacknowledged PSN at its last read.
+message_pending now plants the old fault of finding 9 (specification, "Model checking") against
+the new rule: the fill starts while the line is still pending. message_escape removes the
+`NO_HANDLE` rule, and message_rings then reaches the full-ring trap of finding 10 again. Its
+counterexample, in real terms:
 
-```
-Assertion failed: pipeline_merge.m:206: sweep result differs from the bitmap at its last read
-Rule "even edge", n: 1 fired.
-Rule "odd edge" fired.
-Rule "even edge", n: 1 fired.
-Rule "odd edge" fired.
-Rule "even edge", n: 2 fired.
-```
+1. Connection B (uncached, drained to the SRAM) sends on link 1, times out, and is resent and
+   acknowledged. Connection A takes the line, sends on link 1 and times out, so each ring holds one
+   rewound handle.
+2. A's send waits for room in ring 0 with A's ACK behind it on link 0, and B's send waits for room
+   in ring 1 on link 1.
+3. Link 1 is lost. No ACK reaches steering, early rewinds only rotate the full rings, and no handle
+   is ever freed (22 rules to the trap).
 
-Both counterexamples are turned into `tests/cases/murphi_message_epoch.trace` and
-`tests/cases/murphi_pipeline_merge.trace` by `formal/cex_trace.py` (`make model-traces`).
+## Hand-off rule of the rewind lane
 
-## Runs that changed the models
-
-| run | before | after |
-|---|---|---|
-| first message model, rings of 3 handles, no bound | over 300 s at 31 M states | cut down |
-| send takes its handle at replay | deadlock after 20 rules | handle stamped by steering before parking |
-| rings of 1 handle | request for an acknowledged packet | request check also wants a rewind's handle |
-| atomic evict and fill, window shift, 2 unacknowledged packets | over 280 s at 93 M states (no invariants) | bound 24, 163 s |
-| pipeline with both banks free to accept | over 280 s at 58 M states | one new operation per even edge |
-| pipeline with any PSN of the window as input | over 200 s at bound 24 | in-order sends, bound 40, 94 s |
-
-The deadlock came from a parked send of the cached connection that needed a handle while both
-rings were full of the other connection's handles. Their rewinds had to queue behind that
-connection's own parked events, and the miss buffer was full. Once a send takes its handle when
-steering accepts it, a replay never waits for a ring and the miss buffer always drains.
-
-The request for an acknowledged packet came from handle reuse. A rewind took handle 0 of ring 1
-and queued a request for it, the ACK released the handle, and a late resend of the same packet
-was stamped with the same handle. The check found the handle live with the same connection and
-PSN and let the request out. An entry flag that marks handles taken by a rewind closes this.
+The model's rewind lane leaves a ring whose link has a send waiting to that send. The RTL's lane
+does not. It takes from the 64-entry reserve of the ring, which a waiting send never uses. A copy of
+message_rings without the rule, so that a rewind may take the very position a waiting send needs,
+completed with 1,926,746 states in 115 s, and a copy of message_backstop with 1,508,992 states in
+69 s. Both found no error and both liveness properties held. With `NO_HANDLE` sends the rule is not
+needed for progress. The model keeps it, because a ring of one handle cannot hold a reserve, and the
+copies without it stand for the RTL's behaviour. message_cache and message_pins were not run
+without it.
 
 ## Not checked
 
-- The full state space of either model. Both results hold only up to the depth bound, and a
-  counterexample longer than 24 rules (message) or 40 core cycles (pipeline) would be missed.
-- Progress. A liveness property (every connection can drain its window) was written and dropped,
-  because rumur cannot decide it on a bounded search. Only stuck states are found.
-- Which rules the bounded runs fired at least once. rumur does not report rule coverage.
+- Bitmap words of more than one slot in the pipeline model. With two slots per word it reached
+  50.3 M states in 300 s without an error and did not finish.
+- Windows of more than one slot, rings of more than one handle (so the two room levels), more than
+  two planes or one line, and eviction together with link loss, early rewinds, the backstop or the
+  queue toward the pins.
+- Early rewinds together with the backstop, and early rewinds with more than one packet outstanding.
+- Liveness in message_pins.
+- The 256-cycle wait and `TRAIL_TIMEOUT`. The model lets both fire at any moment.
+- Which rules fired. rumur does not report rule coverage. Scratch copies that turn the `NO_HANDLE`
+  send (rings cut) and a backstop acting on a `NO_HANDLE` slot (backstop cut) into errors failed at
+  48 and 177 states, so both paths are reached.
+- The committed `tests/cases/murphi_message_epoch.trace` and `tests/cases/murphi_pipeline_merge.trace`
+  were not refreshed (`make model-traces`).

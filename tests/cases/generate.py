@@ -34,6 +34,38 @@ class Trace:
     def window(self, ns, link, kind, duration):
         self.lines.append(f"at {ns:.10g} {link} {kind} {duration:.10g}")
 
+    def at(self, ns, text):
+        self.lines.append(f"at {ns:.10g} {text}")
+
+    def path_dead(self, ns, path, duration):
+        self.at(ns, f"path {path} dead {duration:.10g}")
+
+    def flip(self, ns, where, conn, psn, *bits):
+        for bit in bits:
+            assert 0 <= bit < 36
+            self.at(ns, f"{where} {conn} {psn} {bit}")
+
+    def qspi_read(self, ns, register, expect=None):
+        address = REGISTERS.get(register, register)
+        text = f"qspi read 0x{address:04X}"
+        if expect is not None:
+            text += f" expect 0x{expect:08X}"
+        self.at(ns, text)
+
+    def qspi_write(self, ns, register, value):
+        address = REGISTERS.get(register, register)
+        self.at(ns, f"qspi write 0x{address:04X} 0x{value:08X}")
+
+    def settings(self, **values):
+        self.lines.append("set " + " ".join(f"{key}={value}" for key, value in values.items()))
+
+    def timers(self, **values):
+        assert set(values) <= set(TIMER_DEFAULTS), values
+        self.settings(**values)
+
+    def expect(self, text):
+        self.lines.append(f"expect {text}")
+
     def write(self, directory):
         path = directory / f"{self.name}.trace"
         path.write_text("\n".join(self.lines) + "\n")
@@ -42,6 +74,54 @@ class Trace:
 
 def path_of(psn, spread=64):
     return (psn * 37 + 5) % spread
+
+
+# SPECIFICATION FIGURES
+TIMER_DEFAULTS = dict(tick=4, handle=25, silence=50, trail=50, refresh=250, park=25, evict=11)
+RING = 12288
+SEND_RESERVE = 64
+PLANE_SEND_RATE = 12.21                     # M sends/s per plane at line rate
+EVICT_FILL_US = 46.8
+ENGINE_REACTION_US = 1.0
+LATENCY_US = 1.5
+
+
+def largest_timeout_us(tick):
+    return (RING - SEND_RESERVE) / PLANE_SEND_RATE - tick - 1
+
+
+# HOST REGISTERS
+REGISTERS = dict(ID=0x0000, CONTROL=0x0001, STATUS=0x0002, IRQ_STATUS=0x0003, IRQ_ENABLE=0x0004, VERSION=0x0005,
+                 TICK=0x0010, HANDLE_TIMEOUT=0x0011, PATH_SILENCE=0x0012, TRAIL_TIMEOUT=0x0013,
+                 EDGE_REFRESH=0x0014, PARK_AGE=0x0015, EVICT_IDLE=0x0016,
+                 REWINDS=0x0200, EARLY_REWINDS=0x0201, ORPHAN_RELEASES=0x0202, REQUESTS_DISCARDED=0x0203,
+                 UPDATES=0x0204, EVICTIONS=0x0205, FILLS=0x0206, PARKED=0x0207, PARK_AGE_LIMITS=0x0208,
+                 BANK_ECC_CORRECTED=0x0209, BANK_ECC_UNCORRECTABLE=0x020A, SRAM_ECC_CORRECTED=0x020B,
+                 SRAM_ECC_UNCORRECTABLE=0x020C, PROTOCOL_ERRORS=0x020D, BEHIND_EDGE=0x020E, MISS_BUFFER_FULL=0x020F)
+LINK_COUNTERS = ["LINK_EVENTS", "LINK_CRC_ERRORS", "LINK_LOSSES", "LINK_RELOCKS", "LINK_XOFF_US", "LINK_HELD_US",
+                 "LINK_UPDATES", "LINK_REQUESTS"]
+ID_VALUE = 0x54524B01
+NOT_READY = 0xFFFFFFFF
+TIMEOUTS_ENABLE = 0x1
+
+
+def link_counter(link, name):
+    return 0x0100 + 16 * link + LINK_COUNTERS.index(name)
+
+
+# PSN 0 of each connection in turn, so that exactly these connections hold the 24 lines
+def take_lines(t, conns, start=0):
+    for i, conn in enumerate(conns):
+        t.send(start + 10 * i, conn, 0, path_of(conn))
+        t.ack(start + 1000 + 10 * i, i % 4, conn, 0, path_of(conn))
+
+
+# One connection's gen spray block with exactly this many packets
+def spray_block(conn, packets, rate, start, **keys):
+    interval = 2000.0 / rate
+    end = start + interval * (packets - 0.5)
+    extra = " ".join(f"{key}={value}" for key, value in keys.items())
+    return f"gen spray conns={conn} rate={rate} start={start:.10g} end={end:.10g} {extra}".rstrip()
 
 
 # CASES
@@ -195,6 +275,7 @@ def rx_reset_mid_traffic():
     t.window(4000, 2, "clockstop", 2000)
     t.send(4000, 78, 0, 32, "first")
     t.ack(8000, 2, 78, 0, 32)
+    t.qspi_read(8000, link_counter(2, "LINK_LOSSES"), 1)
     t.window(10000, 1, "garble", 1500)
     t.send(10000, 78, 1, 16, "first")
     t.ack(14000, 0, 78, 1, 16)
@@ -239,20 +320,23 @@ def lines_24():
 
 
 def conn_25_parked():
-    t = Trace("conn_25_parked", "a 25th connection is parked, never dropped, and the miss buffer raises XOFF")
-    t.raw("expect parked")
-    t.raw("expect missxoff")
+    t = Trace("conn_25_parked", "a 25th connection is parked, never dropped, drained into the SRAM and then cached")
+    t.comment("every event of conn 125 is parked, because no line is idle before its last one")
+    t.raw("expect parked 400")
     t.comment("conns 101 to 124 take every line before conn 125 arrives")
     for conn in range(101, 125):
         t.send(10 * (conn - 101), conn, 0, path_of(conn))
         t.ack(1000 + 10 * (conn - 101), conn % 4, conn, 0, path_of(conn))
     t.raw("gen spray conns=101-124 psn=1 start=2000 end=16000 rate=40 seed=14")
-    t.comment("conn 125 finds no free line. Its 400 events come at 40 M/s, so 256 are parked after about 6.4 us")
+    t.comment("conn 125 finds no free line. Its 400 events come at 40 M/s, and the drain applies them in the SRAM")
     for psn in range(200):
         path = path_of(psn)
         t.send(4000 + 50 * psn, 125, psn, path)
         t.ack(4300 + 50 * psn, (psn + 2) % 4, 125, psn, path)
+    t.comment("the drain moves the parked events into the SRAM, and conn 125 gets a line by its fill demand. The")
+    t.comment("run ends the parked-update bound after its last ACK, so the edge check at the end covers it")
     t.raw("end 18000")
+    t.settings(drain=f"{4300 + 50 * 199 + parked_update_bound_us() * 1000 - 18000:.0f}")
     return t
 
 
@@ -267,16 +351,19 @@ def linerate():
 def long_sweep_24():
     t = Trace("long_sweep_24", "24 full windows acknowledged but for the trailing slot, then the 24 trailing ACKs")
     conns = range(201, 225)
-    t.comment("PSN 0 of every connection stays unacknowledged until the end")
-    for i, conn in enumerate(conns):
-        t.send(10 * i, conn, 0, path_of(conn))
+    t.comment("PSN 0 of every connection is sent last, just before its ACK, so that no handle holds a ring's tail")
+    t.comment("through the set-up. The trailing-slot backstop is set beyond the set-up, because PSN 0 is unsent")
+    t.timers(trail=255)
     t.comment("PSNs 1 to 2047 of each connection, sent and acknowledged. One block per connection at 5 M events/s")
     t.comment("gives 2,047 packets 400 ns apart, and the 24 blocks load every link to 96 % of its frame rate")
     for i, conn in enumerate(conns):
         start = 300 + 16 * i
         t.raw(f"gen spray conns={conn} psn=1 rate=5 start={start} end={start + 400 * 2047 - 200} seed={40 + i}")
-    t.comment("the trailing ACKs, 20.5 ns apart (48.8 M ACKs/s) over the four links, each ending a 2,048-PSN sweep")
     last = 830000
+    t.comment("the trailing sends, then the trailing ACKs 20.5 ns apart (48.8 M ACKs/s) over the four links, each")
+    t.comment("ending a 2,048-PSN sweep")
+    for i, conn in enumerate(conns):
+        t.send(last - 2000 + 10 * i, conn, 0, path_of(conn))
     for i, conn in enumerate(conns):
         t.ack(last + 20.5 * i, i % 4, conn, 0, path_of(conn))
     t.raw(f"set list_from={last} list_count=24 list_step=2048")
@@ -293,13 +380,24 @@ def reset_n_mid_traffic():
     t.comment("conn 98: one send in the first frame slot of each link after it comes back, held until the banks clear")
     for link in range(4):
         t.send(6000, 98, link, 16 * link + 3, "first")
-    t.comment("light traffic while the banks clear, then full traffic once the receive FIFOs have drained")
+    t.comment("the host port answers not ready during the reset, then serves reads and writes once the banks clear")
+    host_after_core_reset(t, 7000, 40000)
+    t.comment("light traffic while the banks and the handle rings clear (about 77 us), then full traffic once the")
+    t.comment("receive FIFOs have drained")
     t.raw("gen spray conns=90-97 psn=0 start=8000 end=30000 rate=20 seed=51")
-    t.raw("gen spray conns=90-97 start=38000 end=56000 rate=60 seed=55")
+    t.raw("gen spray conns=90-97 start=100000 end=118000 rate=60 seed=55")
     for link in range(4):
         t.ack(40000, (link + 1) % 4, 98, link, 16 * link + 3)
-    t.raw("end 58000")
+    t.raw("end 120000")
     return t
+
+
+def host_after_core_reset(t, during, after):
+    t.qspi_read(during, "ID", NOT_READY)
+    t.qspi_read(after, "ID", ID_VALUE)
+    t.qspi_read(after + 1000, "HANDLE_TIMEOUT", TIMER_DEFAULTS["handle"])
+    t.qspi_write(after + 2000, "HANDLE_TIMEOUT", 30)
+    t.qspi_read(after + 3000, "HANDLE_TIMEOUT", 30)
 
 
 def core_pll_unlock():
@@ -310,12 +408,32 @@ def core_pll_unlock():
     t.comment("conn 118: one send in the first frame slot of each link after it comes back")
     for link in range(4):
         t.send(6000, 118, link, 16 * link + 9, "first")
+    host_after_core_reset(t, 7000, 40000)
+    t.comment("light traffic while the banks and the handle rings clear, full traffic after the FIFOs have drained")
     t.raw("gen spray conns=110-117 psn=0 start=9000 end=30000 rate=20 seed=53")
-    t.raw("gen spray conns=110-117 start=38000 end=56000 rate=60 seed=56")
+    t.raw("gen spray conns=110-117 start=100000 end=118000 rate=60 seed=56")
     for link in range(4):
         t.ack(40000, (link + 2) % 4, 118, link, 16 * link + 9)
-    t.raw("end 58000")
+    t.raw("end 120000")
     return t
+
+
+def transmit_reset(t, side, start, duration, conns, psn=0, hold_others=True):
+    other = (2, 3) if side == "left" else (0, 1)
+    t.raw(f"at {start} pllunlock {side} {duration}")
+    hold = start + duration / 2
+    if hold_others:
+        t.comment(f"the engines of links {other[0]} and {other[1]} hold our links from halfway through the reset until after")
+        t.comment("it, so no link is live when it ends, and the updates of the ACKs below wait for the first cycle in")
+        t.comment("which the reset side takes them, whatever the link model seed")
+        for link in other:
+            t.window(hold, link, "xoffhold", duration / 2 + 2000)
+    for i, conn in enumerate(conns):
+        link = other[i % 2]
+        path = 16 * link + 2 + i
+        t.send(start - 4000 + 20 * i, conn, psn, path)
+        t.ack(hold + 400 + 40 * i, link, conn, psn, path)
+    t.qspi_read(start + duration + 4000, "ID", ID_VALUE)
 
 
 def tx_pll_unlock():
@@ -324,7 +442,7 @@ def tx_pll_unlock():
     t.comment("the engine of link 0 holds our updates in XOFF, so its transmit queue is full when the reset flushes it")
     t.window(4500, 0, "xoffhold", 1500)
     t.comment("links 0 and 1 stop sending and their queues are flushed, links 2 and 3 run on")
-    t.raw("at 6000 pllunlock left 3000")
+    transmit_reset(t, "left", 6000, 3000, range(148, 152))
     t.comment("conns 140 to 147: eight ACKs on link 0 just before the reset, so eight updates are routed to link 0")
     t.comment("while its transmit side is in reset, more than its scheduler queue holds")
     for i, conn in enumerate(range(140, 148)):
@@ -334,32 +452,736 @@ def tx_pll_unlock():
     return t
 
 
+def tx_pll_unlock_right():
+    t = Trace("tx_pll_unlock_right", "the right transmit PLL loses lock in mid-traffic, resetting tx_clk_right alone")
+    t.raw("gen spray conns=160-167 rate=60 end=20000 seed=57")
+    t.comment("the engine of link 3 holds our updates in XOFF, so its transmit queue is full when the reset flushes it")
+    t.window(4500, 3, "xoffhold", 1500)
+    transmit_reset(t, "right", 6000, 3000, range(168, 172))
+    t.comment("conns 180 to 187: eight ACKs on link 3 just before the reset")
+    for i, conn in enumerate(range(180, 188)):
+        t.send(2000, conn, 0, 16 * (i % 4) + i)
+        t.ack(5850, 3, conn, 0, 16 * (i % 4) + i)
+    t.raw("end 24000")
+    return t
+
+
+def link_reset_host():
+    t = Trace("link_reset_host", "host reset of a healthy receive link in mid-traffic, with XOFF first")
+    t.timers(tick=1, handle=20, silence=20, trail=20)
+    t.expect("norequests")
+    t.raw("gen spray conns=170-177 rate=60 end=60000 seed=58")
+    t.comment("a good event lost at the reset would leave its packet unacknowledged and be requested within the run")
+    t.qspi_write(10000, "CONTROL", TIMEOUTS_ENABLE | 1 << (4 + 1))
+    t.qspi_read(11000, "STATUS")
+    t.comment("conn 178: one send in the first frame slot of link 1 after it comes back")
+    t.send(10000, 178, 0, 16 + 5, "first")
+    t.ack(30000, 2, 178, 0, 16 + 5)
+    t.qspi_read(30000, link_counter(1, "LINK_RELOCKS"), 2)
+    t.qspi_read(31000, "CONTROL", TIMEOUTS_ENABLE)
+    t.raw("end 62000")
+    t.settings(drain=40000)
+    return t
+
+
+# TIMEOUTS, REQUESTS AND LOST LINKS
+def lost_link(name, purpose, cached, uncached, handles, seed):
+    t = Trace(name, purpose)
+    tick = 8
+    handle = 124
+    build_us = handles / PLANE_SEND_RATE
+    t.comment(f"plane 2 takes {handles:,} sends at {PLANE_SEND_RATE} M/s in {build_us:.1f} us, under the handle timeout")
+    t.comment(f"of {tick * handle} us, which is under the largest timeout at this tick ({largest_timeout_us(tick):.1f} us),")
+    t.comment("so no plane-2 handle times out before the loss. The silence, backstop and refresh timers are at their")
+    t.comment("longest, so that only the loss requests these packets")
+    assert build_us + 4 < tick * handle <= largest_timeout_us(tick)
+    t.timers(tick=tick, handle=handle, silence=255, trail=255, refresh=255, evict=6)
+    busy = list(range(cached[-1] + 1, 25))
+    take_lines(t, list(cached) + busy)
+
+    t.comment("uncached connections: PSN 0 each 25 us apart, so the SRAM table of each is cleared before its bulk")
+    for i, conn in enumerate(uncached):
+        t.send(2000 + 25000 * i, conn, 0, 32 + i % 16)
+    start = 2000 + 25000 * len(uncached)
+    loss = round(2000 + build_us * 1000 + 2000)
+    cached_rate = 2 * PLANE_SEND_RATE * len(cached) / (len(cached) + len(uncached))
+    uncached_rate = 2 * PLANE_SEND_RATE - cached_rate
+    t.comment("plane-2 sends at the plane rate, acknowledged only after the loss, so every one of them is lost")
+    t.raw(f"gen spray conns={cached[0]}-{cached[-1]} psn=1 planes=2 rate={2 * PLANE_SEND_RATE:.3f} start=2000 "
+          f"end={start} ackdelay=1100000-1200000 seed={seed}")
+    t.raw(f"gen spray conns={cached[0]}-{cached[-1]} planes=2 rate={cached_rate:.3f} start={start} "
+          f"end={loss - 2000:.0f} ackdelay=1100000-1200000 seed={seed + 4}")
+    t.raw(f"gen spray conns={uncached[0]}-{uncached[-1]} psn=1 planes=2 rate={uncached_rate:.3f} start={start} "
+          f"end={loss - 2000:.0f} ackdelay=1100000-1200000 seed={seed + 1}")
+
+    duration = 1050000
+    relock = loss + duration
+    t.comment("high load on the other three links throughout, leaving each link room for its share of the resends")
+    t.raw(f"gen spray conns={busy[0]}-{busy[-1]} psn=1 planes=013 rate=42 start=2000 end={relock + 20000:.0f} "
+          f"seed={seed + 2}")
+    t.comment("link 2 is lost for longer than the 1 ms bound, then relocks and carries traffic again")
+    t.window(loss, 2, "linkloss", duration)
+    t.raw(f"gen spray conns={busy[0]}-{busy[-1]} rate=40 start={relock + 20000:.0f} end={relock + 80000:.0f} "
+          f"seed={seed + 3}")
+    t.comment("the uncached connections each need a fill to move their edge after the recovery")
+    end = max(relock + 100000, loss + 1200000 + 2000)
+    t.raw(f"end {end:.0f}")
+    t.settings(drain=len(uncached) * 60000 + 100000)
+    return t
+
+
+def lost_link_full():
+    return lost_link("lost_link_full", "link 2 lost with about 12,000 live handles in its ring, 24 cached connections",
+                     range(1, 17), range(201, 209), 12000, 60)
+
+
+def full_rings_lost_plane():
+    t = Trace("full_rings_lost_plane", "every ring full but its send reserve, then plane 0 is lost")
+    t.comment("conns 1 to 6 send on plane 0 alone and conns 7 to 24 on planes 1 to 3, 2,036 and 2,034 packets each,")
+    t.comment("so rings 0 to 3 hold 12,216, 12,204, 12,204 and 12,204 live handles, within 72 and 84 of full and above")
+    t.comment("the 64-entry reserve. The sends run at 96 M/s, faster than the line rate, so the rings fill before any")
+    t.comment("handle times out")
+    t.timers(tick=8, handle=110, silence=255, trail=255, refresh=255, evict=6)
+    take_lines(t, range(1, 25))
+    start = 2000
+    interval = 250
+    loss = start + 2036 * interval + 3000
+    for conn in range(1, 7):
+        t.raw(spray_block(conn, 2036, 8, start + 13 * conn, psn=1, planes=0, ackdelay="1000000-1010000",
+                          seed=70 + conn))
+    t.comment("the ACKs of planes 1 to 3 start 2 us before the loss and follow the sends in order, so the rings are")
+    t.comment("full at the loss and their tails move before the first resend needs room")
+    for conn in range(7, 25):
+        t.raw(spray_block(conn, 2034, 8, start + 13 * conn, psn=1, planes=123,
+                          ackdelay=f"{loss - 2000 - start}-{loss - 2000 - start + 500}", seed=70 + conn))
+    assert loss - 4000 + 200000 < 110 * 8 * 1000
+    t.window(loss, 0, "linkloss", 1050000)
+    relock = loss + 1050000
+    t.raw(f"gen spray conns=1-6 rate=20 start={relock + 20000} end={relock + 50000} seed=95")
+    t.raw(f"end {relock + 52000}")
+    return t
+
+
+def single_drops_busy_path():
+    t = Trace("single_drops_busy_path", "single drops on path 17 while other connections keep ACKs coming on it")
+    t.timers(tick=1, handle=20, silence=50, trail=50)
+    t.expect("requests 3")
+    t.raw("gen spray conns=1-23 rate=80 end=80000 seed=61")
+    t.comment("conn 24: one packet on path 17 every microsecond, three of them lost")
+    for psn in range(50):
+        t.send(10000 + 1000 * psn, 24, psn, 17, *(["drop"] if psn in (10, 25, 40) else []))
+        if psn not in (10, 25, 40):
+            t.ack(11000 + 1000 * psn, psn % 4, 24, psn, 17)
+    t.raw("end 83000")
+    t.settings(drain=40000)
+    return t
+
+
+def backstop_lost_send_record():
+    t = Trace("backstop_lost_send_record", "lost packets whose send records were lost too, recovered by the backstop")
+    t.timers(tick=1, handle=20, trail=5, refresh=5, silence=100)
+    t.expect("requests 3")
+    t.raw("gen spray conns=41-44 rate=40 end=60000 seed=62")
+    t.comment("conn 40: PSN 12 lost with its corrupted send frame, so its slot never gets a handle, PSN 20 lost")
+    t.comment("after its send was recorded, PSN 5 without a send record but acknowledged, and PSN 29, the last one")
+    t.comment("sent, lost with its send frame, so that only the edge refresh can bring its handle back")
+    flags = {5: ["norecord"], 12: ["badcrc", "drop"], 20: ["drop"], 29: ["badcrc", "drop"]}
+    for psn in range(30):
+        t.send(2000 + 200 * psn, 40, psn, path_of(psn), *flags.get(psn, []))
+        if psn not in (12, 20, 29):
+            t.ack(3000 + 200 * psn, (psn + 1) % 4, 40, psn, path_of(psn))
+    t.raw("end 63000")
+    t.settings(drain=40000)
+    return t
+
+
+# Four packets of an uncached connection, the trailing ACK last. The ACKs come 30 us after the sends, so the
+# connection's SRAM table has been cleared by the first parked send before they arrive.
+# Trailing ACK of an uncached connection to its update at the pins
+def parked_update_bound_us():
+    tick = TIMER_DEFAULTS["tick"]
+    return (TIMER_DEFAULTS["park"] * tick + tick + ENGINE_REACTION_US + TIMER_DEFAULTS["evict"] * tick + tick +
+            EVICT_FILL_US + LATENCY_US)
+
+
+def quiet_conn(t, conn, start):
+    for psn in range(4):
+        t.send(start + 100 * psn, conn, psn, path_of(psn + 7))
+    for psn in (3, 2, 1, 0):
+        t.ack(start + 30000 + 100 * (3 - psn), psn % 4, conn, psn, path_of(psn + 7))
+    return start + 30300
+
+
+def quiet_25th():
+    t = Trace("quiet_25th", "a quiet 25th connection behind 24 busy ones gets a line within the parked-age bound")
+    t.expect("parkxoff")
+    take_lines(t, range(1, 25))
+    tick = TIMER_DEFAULTS["tick"]
+    bound = parked_update_bound_us()
+    t.comment(f"the bound is PARK_AGE, the engine reaction, EVICT_IDLE, a tick of resolution for each timer, one")
+    t.comment(f"evict and fill and the update latency, {bound:.1f} us. The run ends that long after the trailing ACK,")
+    t.comment("so the edge check at the end fails if the update of conn 300 has not reached the pins")
+    last_ack = quiet_conn(t, 300, 5000)
+    busy_end = last_ack + (TIMER_DEFAULTS["park"] * tick + 20) * 1000
+    t.raw(f"gen spray conns=1-24 psn=1 rate=97.7 start=2000 end={busy_end:.0f} ackdelay=200-1500 seed=63")
+    t.raw(f"end {busy_end + 2000:.0f}")
+    t.settings(drain=f"{last_ack + bound * 1000 - busy_end - 2000:.0f}")
+    return t
+
+
+def ageing_frozen_in_xoff():
+    t = Trace("ageing_frozen_in_xoff", "handle ageing stops while our XOFF holds the engines for longer than the timeout")
+    t.timers(tick=1, handle=20, silence=40, trail=40, park=5, evict=60)
+    t.expect("parkxoff")
+    t.expect("norequests")
+    t.comment("conn 300 waits for a line among 24 busy ones from about 50 us, so the parked-age XOFF holds every")
+    t.comment("engine for about 60 us, three times the handle timeout, while the outstanding ACKs wait in the engines")
+    take_lines(t, range(1, 25))
+    quiet_conn(t, 300, 20000)
+    t.raw("gen spray conns=1-24 psn=1 rate=90 start=2000 end=150000 ackdelay=300-3000 seed=64")
+    t.comment("the engine of link 2 holds our link for longer than the timeout, which must not start ageing out")
+    t.window(5000, 2, "xoffhold", 30000)
+    t.raw("end 154000")
+    t.settings(drain=100000)
+    return t
+
+
+def pinned_handle_early_rewind():
+    t = Trace("pinned_handle_early_rewind", "three pinned handles fill ring 1 and are rewound early for a send")
+    t.comment("conns 1 to 4 send on plane 1 at 14 M/s, faster than the plane rate, so the ring fills in 873 us,")
+    t.comment("before the 940 us timeout. Conn 5's first three packets lose their ACKs and pin the tail")
+    t.timers(tick=4, handle=235, silence=255, trail=255, refresh=255)
+    t.expect("requests 3")
+    for psn in range(3):
+        t.send(1000 + 100 * psn, 5, psn, 16 + psn, "dropack")
+    t.raw("gen spray conns=1-4 planes=1 rate=28 start=2000 end=900000 seed=65")
+    t.qspi_read(930000, "EARLY_REWINDS", 3)
+    t.raw("end 930000")
+    return t
+
+
+def idle_connection_never_requested():
+    t = Trace("idle_connection_never_requested", "an idle connection with every packet acknowledged is never requested")
+    t.timers(tick=1, handle=10, trail=10, refresh=20, silence=20)
+    t.expect("norequests")
+    t.comment("conn 50 sends 100 packets, all acknowledged, then stays idle for ten backstop times")
+    for psn in range(100):
+        t.send(1000 + 100 * psn, 50, psn, path_of(psn))
+        t.ack(2000 + 100 * psn, psn % 4, 50, psn, path_of(psn))
+    t.raw("end 120000")
+    return t
+
+
+def idle_after_reset():
+    t = Trace("idle_after_reset", "after RESET_N no backstop asks for a PSN of a connection that never sent")
+    t.expect("norequests")
+    t.raw("gen spray conns=1-30 rate=40 end=5500 ackdelay=100-500 seed=66")
+    t.raw("at 6000 resetn 2000")
+    t.comment("the registers return to their defaults at the reset, so the short timers are written again once")
+    t.comment("the banks have cleared")
+    t.qspi_read(40000, "TRAIL_TIMEOUT", TIMER_DEFAULTS["trail"])
+    for ns, register, value in ((41000, "TICK", 1), (42000, "TRAIL_TIMEOUT", 10), (43000, "HANDLE_TIMEOUT", 10),
+                                (44000, "EDGE_REFRESH", 20)):
+        t.qspi_write(ns, register, value)
+    t.comment("conns 1 and 2 run again from PSN 0, the other 1,022 stay idle for nine backstop times")
+    t.raw("gen spray conns=1-2 psn=0 start=45000 end=55000 rate=10 seed=67")
+    t.raw("end 150000")
+    return t
+
+
+def request_discarded_after_ack():
+    t = Trace("request_discarded_after_ack", "ACKs that race the timeout of their packets, some against a queued request")
+    t.timers(tick=1, handle=20, silence=60, trail=60)
+    t.raw("gen spray conns=1-8 planes=023 rate=30 end=70000 seed=68")
+    t.comment("conn 20 sends 150 packets on plane 1 in 4.8 us, each acknowledged 19 to 22.5 us later, so the ACKs land")
+    t.comment("before the rewind, between the rewind and the request check, and after the check, while the requests")
+    t.comment("queue on link 1 behind each other")
+    for psn in range(150):
+        send = 5000 + 32 * psn
+        t.send(send, 20, psn, 16 + psn % 16)
+        t.ack(send + 19000 + (psn * 37) % 3500, (0, 2, 3)[psn % 3], 20, psn, 16 + psn % 16)
+    t.qspi_read(60000, "REQUESTS_DISCARDED")
+    t.raw("end 73000")
+    return t
+
+
+def silent_path_rewound():
+    t = Trace("silent_path_rewound", "a dead path is rewound whole, and only the packets sent on it are requested")
+    t.timers(tick=1, handle=40, silence=10, trail=40)
+    t.raw("gen spray conns=1-16 rate=40 end=80000 seed=69")
+    t.comment("conn 30 sends on paths 37 and 38 of plane 2 every microsecond. Path 37 is dead for 20 us")
+    for step in range(60):
+        for path in (37, 38):
+            psn = 2 * step + path - 37
+            t.send(10000 + 1000 * step, 30, psn, path)
+            t.ack(11500 + 1000 * step, (step + path) % 4, 30, psn, path)
+    t.path_dead(20000, 37, 20000)
+    t.raw("end 83000")
+    t.settings(drain=60000)
+    return t
+
+
+def request_on_link_down():
+    t = Trace("request_on_link_down", "checked requests queued on a link that goes down or is held are never sent late")
+    t.timers(tick=1, handle=15, silence=60, trail=60)
+    t.raw("gen spray conns=1-8 planes=02 rate=30 end=120000 seed=71")
+    t.comment("conn 20: 60 packets on plane 1 whose ACKs come on link 0 19 us after the send, so their requests stream")
+    t.comment("onto link 1 when link 1 loses its clock. The requests in its transmit queue are discarded, the walk")
+    t.comment("rewinds the handles onto the other links, and nothing is sent for them when link 1 relocks")
+    for psn in range(60):
+        t.send(10000 + 70 * psn, 20, psn, 16 + psn % 16)
+        t.ack(29000 + 70 * psn, 0, 20, psn, 16 + psn % 16)
+    t.window(26500, 1, "clockstop", 20000)
+    t.comment("conn 21: the same on plane 3, held by the engine's XOFF for 20 us while the ACKs commit")
+    for psn in range(60):
+        t.send(60000 + 70 * psn, 21, psn, 48 + psn % 16)
+        t.ack(79000 + 70 * psn, 2, 21, psn, 48 + psn % 16)
+    t.window(76500, 3, "xoffhold", 20000)
+    t.raw("end 123000")
+    t.settings(drain=40000)
+    return t
+
+
+def tx_reset_full_window():
+    t = Trace("tx_reset_full_window", "the update that opens a full window is flushed by a transmit reset and resent")
+    t.comment("conn 150 sends a whole window of 2,048 packets. All but PSN 0 are acknowledged")
+    t.send(1000, 150, 0, 16 + 3)
+    t.raw(spray_block(150, 2047, 50, 2000, psn=1, planes="0123", ackdelay="300-1000", seed=72))
+    t.comment("conns 151 to 172 each have one packet outstanding. Their 22 ACKs and then the trailing ACK of conn 150")
+    t.comment("arrive back to back on link 1, faster than link 1 sends updates, so the update to PSN 2048 waits about")
+    t.comment("eight updates deep in the transmit queue when the left PLL unlocks 650 ns after its ACK")
+    for i, conn in enumerate(range(151, 173)):
+        t.send(1000 + 10 * i, conn, 0, 32 + i % 16)
+    burst = 90000
+    for i, conn in enumerate(range(151, 173)):
+        t.ack(burst + 32 * i, 1, conn, 0, 32 + i % 16)
+    t.ack(burst + 32 * 22, 1, 150, 0, 16 + 3)
+    transmit_reset(t, "left", burst + 32 * 22 + 650, 3000, range(173, 174))
+    t.comment("no ACK is left to start a sweep, so the edge reaches the pins only if it is sent again on a live link")
+    t.raw(f"end {burst + 20000}")
+    return t
+
+
+def acks_in_other_fifos_at_loss():
+    t = Trace("acks_in_other_fifos_at_loss", "ACKs waiting in the other receive FIFOs at a loss commit before the walk")
+    t.timers(tick=1, handle=60, silence=100, trail=100)
+    t.expect("overload")
+    t.expect("hole 60 0")
+    t.expect("requests 10")
+    t.comment("conn 61 sends 50 packets on plane 2. The ACKs of the first 40 queue on links 0, 1 and 3 behind 299")
+    t.comment("bank-0 ACKs each, reach the pins about 20 us in and wait behind them in the receive FIFOs, which bank 0")
+    t.comment("drains at a third of their rate, when link 2 is lost at 21 us. The last 10 are lost with the link and")
+    t.comment("must be the only packets requested")
+    for psn in range(50):
+        t.send(2000 + 40 * psn, 61, psn, 32 + psn % 16)
+    count = 0
+    for round_number in range(3):
+        for k in range(1, 300):
+            t.ack(10000, (0, 1, 3)[count % 3], 60, 4 * k, path_of(4 * k))
+            count += 1
+    for psn in range(40):
+        t.ack(10001, (0, 1, 3)[psn % 3], 61, psn, 32 + psn % 16)
+    for psn in range(40, 50):
+        t.ack(60000, 0, 61, psn, 32 + psn % 16)
+    t.window(21000, 2, "linkloss", 100000)
+    t.raw("end 130000")
+    return t
+
+
+def lost_link_under_thrash():
+    t = Trace("lost_link_under_thrash", "link 0 lost while 40 uncached connections hold handles and parked events")
+    t.comment("conns 101 to 124 have no line at first and acknowledge their packets 200 to 300 us late, so at the loss")
+    t.comment("ring 0 holds a few hundred of their handles, spread over 12 connections with events parked, while the")
+    t.comment("cache turns over by the parked-age rule. Conns 101 to 112 use plane 0 alone and the rest keep off")
+    t.comment("link 0 around the loss, so no ACK of another plane is lost with it")
+    t.timers(tick=4, handle=100, silence=100, trail=100, park=10)
+    take_lines(t, range(1, 25))
+    loss = 250000
+    t.raw(f"gen spray conns=1-24 psn=1 rate=60 start=2000 end={loss - 5000} seed=73")
+    t.raw(f"gen spray conns=1-24 planes=123 rate=45 start={loss - 5000} end=598000 seed=76")
+    t.raw(f"gen spray conns=101-112 planes=0 rate=5 start=2000 end={loss} ackdelay=200000-300000 seed=74")
+    t.raw("gen spray conns=113-124 planes=123 rate=5 start=2000 end=300000 ackdelay=200000-300000 seed=79")
+    t.window(loss, 0, "linkloss", 300000)
+    t.raw("end 600000")
+    t.settings(drain=24 * 55000 + 100000)
+    return t
+
+
+# CONNECTION CACHE AND SRAM
+def cache_thrash(name, purpose, uncached_low, uncached_count, packets, rate, drop, seed):
+    t = Trace(name, purpose)
+    total = 24 + uncached_count
+    duration = packets * total * 2 / rate
+    t.comment(f"{total} connections at {rate} M events/s, {packets} packets each, so no window ever closes and the")
+    t.comment(f"cache turns over only by the parked-age rule. The last {uncached_count} to get a line need an evict")
+    t.comment("and fill each after the traffic to move their edges")
+    t.timers(tick=1, handle=100, silence=200, trail=100, refresh=255, park=10, evict=44)
+    t.expect(f"evictions {uncached_count}")
+    take_lines(t, range(1, 25))
+    cached_rate = rate * 24 / total
+    high = uncached_low + uncached_count - 1
+    t.raw(f"gen spray conns=1-24 psn=1 rate={cached_rate:.2f} start=2000 end={2000 + duration * 1000:.0f} "
+          f"drop={drop} seed={seed}")
+    t.raw(f"gen spray conns={uncached_low}-{high} rate={rate - cached_rate:.2f} start=2000 "
+          f"end={2000 + duration * 1000:.0f} drop={drop} seed={seed + 1}")
+    t.comment("conn 900 joins late with one lost packet, rewound in the SRAM while it has no line")
+    middle = 2000 + duration * 500
+    for psn in range(4):
+        t.send(middle + 100 * psn, 900, psn, path_of(psn), *(["drop"] if psn == 1 else []))
+        if psn != 1:
+            t.ack(middle + 1000 + 100 * psn, psn, 900, psn, path_of(psn))
+    end = 2000 + duration * 1000 + 2000
+    t.raw(f"end {end:.0f}")
+    t.settings(drain=(uncached_count + 2) * 60000)
+    return t
+
+
+def cache_thrash_40():
+    return cache_thrash("cache_thrash_40", "48 active connections at high load thrash the cache", 1000, 24, 1500, 90,
+                        0.001, 75)
+
+
+def cache_thrash_short():
+    return cache_thrash("cache_thrash_short", "32 active connections thrash the cache", 1000, 8, 150, 80, 0.002, 77)
+
+
+def two_demands_one_idle_line():
+    t = Trace("two_demands_one_idle_line", "two connections wait for a line while only one line is idle")
+    t.timers(tick=1, park=10, evict=44, handle=60, silence=100, trail=100)
+    t.expect("evictions 2")
+    t.expect("parkxoff")
+    t.comment("conn 24 goes idle after its first packet, conns 1 to 23 stay busy. Conns 301 and 302 each demand a")
+    t.comment("line. The first takes conn 24's line, and that line must not be taken again at once for the second")
+    take_lines(t, range(1, 25))
+    t.raw("gen spray conns=1-23 psn=1 rate=80 start=2000 end=300000 seed=78")
+    quiet_conn(t, 301, 10000)
+    quiet_conn(t, 302, 12000)
+    t.raw("end 303000")
+    t.settings(drain=200000)
+    return t
+
+
+def sram_double_error_fill():
+    t = Trace("sram_double_error_fill", "a double-bit error in an outstanding slot of an evicted line")
+    t.timers(tick=1, handle=255, trail=10, silence=255, refresh=255, park=5, evict=44)
+    t.comment("conn 1 sends PSN 0 to 9. PSN 5 is lost and PSN 0 is acknowledged late")
+    take_lines(t, range(2, 25), start=0)
+    for psn in range(10):
+        t.send(1000 + 100 * psn, 1, psn, path_of(psn), *(["drop"] if psn == 5 else []))
+        if psn not in (0, 5):
+            t.ack(2500 + 100 * psn, psn % 4, 1, psn, path_of(psn))
+    t.raw("gen spray conns=2-24 psn=1 rate=40 start=2000 end=300000 seed=79")
+    t.comment("conn 301 demands a line and conn 1, idle, is evicted. Two bits of its SRAM word for PSN 5 then flip")
+    quiet_conn(t, 301, 10000)
+    t.flip(150000, "sramflip", 1, 5, 3, 17)
+    t.comment("the trailing ACK makes conn 1 demand a line. Its fill finds the word uncorrectable and rebuilds it as")
+    t.comment("rewound with no handle, so the backstop requests PSN 5 once the edge reaches it")
+    t.ack(160000, 2, 1, 0, path_of(0))
+    t.qspi_read(290000, "SRAM_ECC_UNCORRECTABLE", 1)
+    t.raw("end 303000")
+    t.settings(drain=50000)
+    return t
+
+
+def sram_errors():
+    t = Trace("sram_errors", "single-bit errors corrected and double-bit errors counted in the SRAM and the banks")
+    t.timers(tick=1, handle=40, trail=60, silence=100, refresh=255, park=5, evict=44)
+    t.comment("every line but conn 21's stays busy")
+    take_lines(t, range(1, 25))
+    t.raw("gen spray conns=1-20 psn=1 rate=35 start=2000 end=300000 seed=80")
+    t.raw("gen spray conns=22-24 psn=1 rate=5 start=2000 end=300000 seed=84")
+    for psn in range(1, 12):
+        t.send(2000 + 100 * psn, 21, psn, path_of(psn))
+        t.ack(3000 + 100 * psn, psn % 4, 21, psn, path_of(psn))
+
+    t.comment("read-modify-writes: conn 30's first send clears its table, then a single, a double and a check-bit")
+    t.comment("error are planted in words that its later sends read")
+    t.send(10000, 30, 0, path_of(0))
+    t.flip(45000, "sramflip", 30, 10, 4)
+    t.flip(45000, "sramflip", 30, 11, 6, 20)
+    t.flip(45000, "sramflip", 30, 12, 33)
+    for psn in range(1, 20):
+        t.send(50000 + 100 * psn, 30, psn, path_of(psn))
+        t.ack(51000 + 100 * psn, (psn + 1) % 4, 30, psn, path_of(psn))
+    t.comment("the ACK of PSN 0 makes conn 30 demand a line, and conn 21, the only idle one, is evicted")
+    t.ack(60000, 0, 30, 0, path_of(0))
+
+    t.comment("evicted words of conn 21: two single-bit errors and a double-bit error in an acknowledged slot")
+    t.flip(120000, "sramflip", 21, 3, 8)
+    t.flip(120000, "sramflip", 21, 6, 30)
+    t.flip(120000, "sramflip", 21, 2, 1, 2)
+    t.comment("conn 21 sends again and demands a line, so its fill reads the three words")
+    for psn in range(12, 16):
+        t.send(130000 + 100 * psn, 21, psn, path_of(psn))
+    for psn in range(15, 11, -1):
+        t.ack(132000 + 100 * (15 - psn), psn % 4, 21, psn, path_of(psn))
+
+    t.comment("SRAM rewind: conn 31 is never cached and loses PSN 3, whose word takes a single-bit error first")
+    for psn in range(6):
+        t.send(140000 + 100 * psn, 31, psn, path_of(psn), *(["drop"] if psn == 3 else []))
+        if psn != 3:
+            t.ack(141000 + 100 * psn, psn % 4, 31, psn, path_of(psn))
+    t.flip(150000, "sramflip", 31, 3, 12)
+
+    t.comment("bank word of a cached slot: a single-bit error on an outstanding packet of conn 21, filled again")
+    t.send(250000, 21, 16, path_of(16))
+    t.flip(250500, "bankflip", 21, 16, 11)
+    t.ack(251000, 1, 21, 16, path_of(16))
+
+    t.qspi_read(280000, "BANK_ECC_CORRECTED", 1)
+    t.qspi_read(281000, "BANK_ECC_UNCORRECTABLE", 0)
+    t.qspi_read(282000, "SRAM_ECC_CORRECTED", 5)
+    t.qspi_read(283000, "SRAM_ECC_UNCORRECTABLE", 2)
+    t.raw("end 303000")
+    t.settings(drain=60000)
+    return t
+
+
+def bank_double_error_orphan():
+    t = Trace("bank_double_error_orphan", "a double-bit error in a bank word loses a live handle, which is released")
+    t.timers(tick=1, handle=20, silence=255, trail=255, refresh=255)
+    t.expect("norequests")
+    t.comment("conn 7's PSN 0 is outstanding on ring 1 when two bits of its bank word flip. Its ACK then reads a")
+    t.comment("free slot and releases nothing, so the handle is left live with no slot holding it")
+    take_lines(t, range(1, 25))
+    t.send(3000, 7, 1, 16 + 4)
+    t.flip(3500, "bankflip", 7, 1, 2, 9)
+    t.ack(4000, 2, 7, 1, 16 + 4)
+    t.comment("plane 1 then takes 13,000 sends, more than the ring holds, so the tail must move past the orphan")
+    t.raw("gen spray conns=1-6 psn=1 planes=1 rate=24 start=10000 end=1100000 seed=81")
+    t.qspi_read(1105000, "ORPHAN_RELEASES", 1)
+    t.qspi_read(1106000, "EARLY_REWINDS", 0)
+    t.qspi_read(1107000, "BANK_ECC_UNCORRECTABLE", 1)
+    t.raw("end 1110000")
+    return t
+
+
+def sram_reset_keeps_tables():
+    t = Trace("sram_reset_keeps_tables", "an SRAM reset alone keeps the tables of uncached connections")
+    t.timers(tick=1, park=10, evict=44, handle=200, silence=200, trail=200)
+    t.comment("conn 24 moves its edge to 2,100 and goes idle, and conn 301's demand evicts it")
+    take_lines(t, range(1, 25))
+    t.raw(spray_block(24, 2099, 40, 2000, psn=1, ackdelay="300-1000", seed=82))
+    t.raw("gen spray conns=1-23 psn=1 rate=40 start=2000 end=400000 seed=83")
+    quiet_conn(t, 301, 110000)
+    t.comment("uncached, conn 24 sends PSN 2100 to 2199, in epoch 1, and only PSN 2150 to 2199 are acknowledged")
+    for psn in range(2100, 2200):
+        t.send(220000 + 50 * (psn - 2100), 24, psn, path_of(psn))
+    for psn in range(2150, 2200):
+        t.ack(227000 + 50 * (psn - 2150), psn % 4, 24, psn, path_of(psn))
+    t.comment("the left PLL resets tx_clk_left and sram_clk. The SRAM keeps its contents. Links 2 and 3 stay live,")
+    t.comment("because a hold of every link would leave a backlog of updates that the 1.5 us bound does not cover")
+    transmit_reset(t, "left", 240000, 3000, [301], psn=4, hold_others=False)
+    t.comment("the trailing ACK fills conn 24 from the SRAM, and its edge must stop at PSN 2101")
+    t.ack(260000, 1, 24, 2100, path_of(2100))
+    for psn in range(2101, 2150):
+        t.ack(340000 + 50 * (psn - 2101), psn % 4, 24, psn, path_of(psn))
+    t.raw("end 403000")
+    t.settings(drain=60000)
+    return t
+
+
+# HOST PORT
+def host_registers():
+    t = Trace("host_registers", "every host register read and written, counters, a timer changed while it runs, IRQs")
+    ns = 2000
+
+    def read(register, expect=None):
+        nonlocal ns
+        t.qspi_read(ns, register, expect)
+        ns += 1000
+
+    def write(register, value):
+        nonlocal ns
+        t.qspi_write(ns, register, value)
+        ns += 1000
+
+    t.comment("identification and status, and writes to read-only registers")
+    read("ID", ID_VALUE)
+    read("VERSION", 0x00010000)
+    read("CONTROL", TIMEOUTS_ENABLE)
+    read("STATUS", 0x0000C00F)
+    read("IRQ_STATUS", 0x000000F0)
+    read("IRQ_ENABLE", 0)
+    for register in ("ID", "VERSION", "STATUS"):
+        write(register, 0)
+    read("ID", ID_VALUE)
+    read("VERSION", 0x00010000)
+
+    t.comment("each timer read at its default, written below and above its range, read back clamped, restored")
+    limits = dict(TICK=(1, 64), HANDLE_TIMEOUT=(2, 255), PATH_SILENCE=(2, 255), TRAIL_TIMEOUT=(2, 255),
+                  EDGE_REFRESH=(2, 255), PARK_AGE=(1, 255), EVICT_IDLE=(1, 255))
+    names = dict(TICK="tick", HANDLE_TIMEOUT="handle", PATH_SILENCE="silence", TRAIL_TIMEOUT="trail",
+                 EDGE_REFRESH="refresh", PARK_AGE="park", EVICT_IDLE="evict")
+    for register, (low, high) in limits.items():
+        default = TIMER_DEFAULTS[names[register]]
+        read(register, default)
+        write(register, 0)
+        read(register, low)
+        write(register, 0x100)
+        read(register, high)
+        write(register, default)
+
+    t.comment("CONTROL: the plain bits read back, CLEAR_COUNTERS reads as zero")
+    write("CONTROL", TIMEOUTS_ENABLE | 0x300)
+    read("CONTROL", TIMEOUTS_ENABLE | 0x300)
+    write("CONTROL", TIMEOUTS_ENABLE | 0x2)
+    read("CONTROL", TIMEOUTS_ENABLE)
+
+    t.comment("every counter ignores a write and reads zero after the clear, with no traffic yet")
+    counters = [link_counter(link, name) for link in range(4) for name in LINK_COUNTERS]
+    counters += [address for name, address in REGISTERS.items() if address >= 0x0200]
+    for address in counters:
+        write(address, 0xFFFFFFFF)
+        read(address, 0)
+
+    t.comment("interrupt status is cleared by writing ones, and the enable reads back")
+    read("IRQ_STATUS", 0x000000F0)
+    write("IRQ_STATUS", 0x000000F0)
+    read("IRQ_STATUS", 0)
+    write("IRQ_ENABLE", 0x0000030F)
+    read("IRQ_ENABLE", 0x0000030F)
+
+    t.comment("conn 5: 32 packets and a resend behind the edge, counted per link")
+    start = ns + 2000
+    events = [0, 0, 0, 0]
+    for psn in range(32):
+        t.send(start + 200 * psn, 5, psn, path_of(psn))
+        t.ack(start + 1000 + 200 * psn, (psn + 1) % 4, 5, psn, path_of(psn))
+        events[path_of(psn) >> 4] += 1
+        events[(psn + 1) % 4] += 1
+    t.resend(start + 10000, 5, 2, 40)
+    events[40 >> 4] += 1
+    ns = start + 12000
+    for link in range(4):
+        read(link_counter(link, "LINK_EVENTS"), events[link])
+    read("BEHIND_EDGE", 1)
+
+    t.comment("conn 6 loses PSN 0 while the handle timeout is 100 us. Lowering it to 20 us 30 us after the send makes")
+    t.comment("the handle time out at the next tick, and the tick is then halved while the timers run")
+    lost = ns
+    t.send(lost, 6, 0, 16 + 4, "drop")
+    ns = lost + 30000
+    write("HANDLE_TIMEOUT", 5)
+    write("TICK", 2)
+
+    t.comment("a send beyond the window raises PROTOCOL_ERROR, a double-bit bank error ECC_UNCORRECTABLE")
+    ns += 20000
+    t.send(ns, 5, 5000, path_of(5000))
+    t.send(ns, 7, 0, 3)
+    t.flip(ns + 500, "bankflip", 7, 0, 2, 9)
+    t.ack(ns + 1000, 2, 7, 0, 3)
+    ns += 3000
+    read("IRQ_STATUS", 0x00000300)
+    read("PROTOCOL_ERRORS", 1)
+    read("BANK_ECC_UNCORRECTABLE", 1)
+    t.comment("masked, the status stays set and irq_n goes high, then the bits are cleared one at a time")
+    write("IRQ_ENABLE", 0)
+    read("IRQ_STATUS", 0x00000300)
+    write("IRQ_STATUS", 0x00000100)
+    read("IRQ_STATUS", 0x00000200)
+    write("IRQ_STATUS", 0x00000200)
+    read("IRQ_STATUS", 0)
+    write("IRQ_ENABLE", 0x000000FF)
+
+    t.comment("link 3 loses its clock while idle, raising LINK_LOST and then LINK_UP")
+    t.window(ns, 3, "clockstop", 3000)
+    ns += 20000
+    read("IRQ_STATUS", 0x00000088)
+    read(link_counter(3, "LINK_LOSSES"), 1)
+    read(link_counter(3, "LINK_RELOCKS"), 1)
+    read(link_counter(1, "LINK_REQUESTS"), 1)
+    write("IRQ_STATUS", 0x00000088)
+    read("IRQ_STATUS", 0)
+    for register, value in (("TICK", 4), ("HANDLE_TIMEOUT", 25)):
+        write(register, value)
+    read("STATUS", 0x0000C00F)
+    t.raw(f"end {ns + 1000}")
+    return t
+
+
 CASES = [spray_64paths, early_dup_ack, resend, crc_errors, xoff_stall, rx_reset_mid_traffic, one_conn_aggregate,
          lines_24, conn_25_parked, linerate, long_sweep_24, reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock,
-         xoff_one_link]
+         xoff_one_link, tx_pll_unlock_right, link_reset_host, lost_link_full, full_rings_lost_plane,
+         single_drops_busy_path, backstop_lost_send_record, quiet_25th, ageing_frozen_in_xoff,
+         pinned_handle_early_rewind, idle_connection_never_requested, idle_after_reset, request_discarded_after_ack,
+         silent_path_rewound, request_on_link_down, tx_reset_full_window, acks_in_other_fifos_at_loss,
+         lost_link_under_thrash, cache_thrash_40, cache_thrash_short, two_demands_one_idle_line,
+         sram_double_error_fill, sram_errors, bank_double_error_orphan, sram_reset_keeps_tables, host_registers]
+
+# The reset traces, run on every link model seed in the random regression.
+RESET_CASES = [reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock, tx_pll_unlock_right, rx_reset_mid_traffic,
+               link_reset_host, idle_after_reset, sram_reset_keeps_tables]
 
 
 # RANDOM REGRESSION
-# Traces for make test-random: mixed connection counts, rates and event kinds, one seed each.
+# Traces for make test-random: mixed connection counts, rates and event kinds, one seed each. A third of them
+# add a link loss, a dead path or cache thrash on top of the traffic.
 def random_traces(count, seed):
     rng = random.Random(seed)
     traces = []
     for index in range(count):
         t = Trace(f"random_{index:03d}", f"random traffic {index} of {count}, generator seed {seed}")
-        low = rng.randrange(1, 1000)
-        conns = rng.choice([1, 4, 8, 24])
-        high = min(1023, low + conns - 1)
-        if high - low + 1 > 24:
-            low = high - 23
+        kind = rng.choice(["plain", "plain", "plain", "linkloss", "pathdead", "thrash"])
         rate = rng.uniform(40, 100)
         delay = rng.choice([1500, 4000, 10000])
         stop = rng.choice([20000, 40000])
-        t.raw(f"gen spray conns={low}-{high} rate={rate:.1f} end={stop} ackdelay=100-{delay} "
-              f"dup={rng.uniform(0, 0.2):.2f} early={rng.uniform(0, 0.2):.2f} resend={rng.uniform(0, 0.2):.2f} "
-              f"seed={rng.randrange(1 << 30)}")
-        t.raw(f"set seed={rng.randrange(1 << 30)}")
-        t.raw(f"end {stop + delay + 4000}")
+        mix = (f"dup={rng.uniform(0, 0.2):.2f} early={rng.uniform(0, 0.2):.2f} "
+               f"resend={rng.uniform(0, 0.2):.2f}")
+        drop = f" drop={rng.uniform(0, 0.002):.4f}" if kind != "linkloss" else ""
+        t.timers(tick=1, handle=30, silence=20, trail=30, park=10, evict=44)
+        end = stop + delay + 4000
+        drain = 60000
+
+        if kind == "thrash":
+            conns = rng.randrange(30, 41)
+            low = rng.randrange(1, 1024 - conns)
+            t.expect(f"evictions {conns - 24}")
+            t.raw(f"gen spray conns={low}-{low + conns - 1} rate={rate:.1f} end={stop} ackdelay=100-{delay} "
+                  f"{mix}{drop} seed={rng.randrange(1 << 30)}")
+            drain = (conns - 24) * 60000 + 60000
+        elif kind == "linkloss":
+            # The connections that use every plane keep off the lost link for a whole ACK delay before the
+            # loss, so that its packets are the only ones lost with it.
+            conns = rng.choice([4, 8, 22])
+            low = rng.randrange(1, 1021 - conns)
+            high = low + conns - 1
+            lost = rng.randrange(4)
+            others = "".join(str(link) for link in range(4) if link != lost)
+            delay = min(delay, 4000)
+            loss = stop // 2
+            quiet = loss - delay - 2000
+            t.raw(f"gen spray conns={low}-{high} rate={rate:.1f} end={quiet} ackdelay=100-{delay} {mix} "
+                  f"seed={rng.randrange(1 << 30)}")
+            t.raw(f"gen spray conns={low}-{high} planes={others} rate={rate * 3 / 4:.1f} start={quiet} end={stop} "
+                  f"ackdelay=100-{delay} {mix} seed={rng.randrange(1 << 30)}")
+            t.raw(f"gen spray conns={high + 1}-{high + 2} planes={lost} rate=10 start={loss - 8000} end={loss} "
+                  f"ackdelay=40000-50000 seed={rng.randrange(1 << 30)}")
+            t.window(loss, lost, "linkloss", rng.choice([20000, 40000]))
+            end = max(stop + delay + 4000, loss + 51000)
+        else:
+            conns = rng.choice([1, 4, 8, 24])
+            low = rng.randrange(1, 1025 - conns)
+            t.raw(f"gen spray conns={low}-{low + conns - 1} rate={rate:.1f} end={stop} ackdelay=100-{delay} "
+                  f"{mix}{drop} seed={rng.randrange(1 << 30)}")
+            if kind == "pathdead":
+                t.path_dead(rng.randrange(stop // 4, stop // 2), rng.randrange(64), rng.randrange(5000, 15000))
+
+        t.settings(seed=rng.randrange(1 << 30), drain=drain)
+        t.raw(f"end {end}")
         traces.append(t)
+    return traces
+
+
+# The reset traces again, each with the link model seed fixed in the trace.
+def reset_traces(seeds):
+    traces = []
+    for seed in seeds:
+        for case in RESET_CASES:
+            t = case()
+            t.name = f"{t.name}_seed{seed}"
+            t.settings(seed=seed)
+            traces.append(t)
     return traces
 
 
@@ -368,10 +1190,15 @@ def main():
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent))
     parser.add_argument("--random", type=int, default=0, help="write this many random traces instead")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--reset-seeds", default="", help="also write the reset traces on these link model seeds, "
+                                                         "such as 1-4")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     cases = random_traces(args.random, args.seed) if args.random else [case() for case in CASES]
+    if args.reset_seeds:
+        first, _, last = args.reset_seeds.partition("-")
+        cases += reset_traces(range(int(first), int(last or first) + 1))
     for trace in cases:
         print(trace.write(out))
 

@@ -61,6 +61,7 @@ struct SprayParams {
     bool have_psn = false;
     uint32_t psn = 0;
     double dup = 0, early = 0, resend = 0;
+    double drop = 0, drop_ack = 0, no_record = 0;
     uint64_t seed = 1;
 };
 
@@ -80,6 +81,7 @@ bool expand_spray(const SprayParams& p, int line, Trace* trace, std::map<unsigne
 
     unsigned conns = p.conn_high - p.conn_low + 1;
     for (unsigned conn = p.conn_low; conn <= p.conn_high; conn++) {
+        trace->ack_delay[conn] = std::make_pair(p.delay_low, p.delay_high);
         GenConn& g = (*state)[conn];
         if (p.have_psn) {
             g.next_psn = p.psn;
@@ -130,8 +132,10 @@ bool expand_spray(const SprayParams& p, int line, Trace* trace, std::map<unsigne
                                   : send_time + uint64_t(delay * kFsPerNs);
         unsigned ack_plane = next_plane(ack_order, ack_pick);
 
-        trace->events.push_back(TraceEvent{send_time, send_plane, make_event(1, conn, psn, path), false, false, 0});
+        TraceEvent send{send_time, send_plane, make_event(1, conn, psn, path), false, false, 0};
+        trace->events.push_back(send);
         trace->events.push_back(TraceEvent{ack_time, ack_plane, make_event(3, conn, psn, path), false, false, 0});
+        size_t send_index = trace->events.size() - 2;
         if (unit(random) < p.resend) {
             unsigned plane = p.planes[random() % p.planes.size()];
             unsigned resend_path = plane * 16 + unsigned(random() % 16);
@@ -145,6 +149,16 @@ bool expand_spray(const SprayParams& p, int line, Trace* trace, std::map<unsigne
             trace->events.push_back(TraceEvent{dup_time, plane, make_event(3, conn, psn, path), false, false, 0});
         }
 
+
+        // The fates draw from the generator only when asked for, so older traces keep their traffic.
+        TraceEvent& sent = trace->events[send_index];
+        if (p.drop > 0 && unit(random) < p.drop) sent.drop = true;
+        if (p.drop_ack > 0 && unit(random) < p.drop_ack && !sent.drop) sent.drop_ack = true;
+        if (p.no_record > 0 && unit(random) < p.no_record && !sent.drop && !sent.drop_ack) {
+            sent.no_record = true;
+            sent.bad_crc = true;
+        }
+
         uint64_t running = g.ack_running.empty() ? ack_time : std::max(g.ack_running.back(), ack_time);
         g.ack_running.push_back(running);
         packets++;
@@ -153,9 +167,9 @@ bool expand_spray(const SprayParams& p, int line, Trace* trace, std::map<unsigne
     char text[300];
     snprintf(text, sizeof text,
              "gen spray line %d: %llu packets, conns %u-%u, %.1f M events/s, ACK delay %.0f-%.0f ns, dup %.2f, "
-             "early %.2f, resend %.2f",
+             "early %.2f, resend %.2f, drop %.3f, dropack %.3f, norecord %.3f",
              line, (unsigned long long)packets, p.conn_low, p.conn_high, p.rate, p.delay_low, p.delay_high, p.dup,
-             p.early, p.resend);
+             p.early, p.resend, p.drop, p.drop_ack, p.no_record);
     trace->blocks.emplace_back(text);
     return true;
 }
@@ -208,6 +222,12 @@ bool parse_spray(const std::vector<std::string>& words, int line, Trace* trace, 
             ok = parse_number(value, &p.early) && p.early >= 0 && p.early <= 1;
         } else if (key == "resend") {
             ok = parse_number(value, &p.resend) && p.resend >= 0 && p.resend <= 1;
+        } else if (key == "drop") {
+            ok = parse_number(value, &p.drop) && p.drop >= 0 && p.drop <= 1;
+        } else if (key == "dropack") {
+            ok = parse_number(value, &p.drop_ack) && p.drop_ack >= 0 && p.drop_ack <= 1;
+        } else if (key == "norecord") {
+            ok = parse_number(value, &p.no_record) && p.no_record >= 0 && p.no_record <= 1;
         } else if (key == "seed") {
             ok = parse_unsigned(value, &p.seed);
         } else {
@@ -256,7 +276,54 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
             return false;
         };
 
-        if (words[0] == "at") {
+        uint64_t number;
+        if (words[0] == "at" && words.size() >= 3 && !parse_unsigned(words[2], &number)) {
+            uint64_t time;
+            if (!parse_ns(words[1], &time)) return fail("expected: at <ns> ...");
+            const std::string& what = words[2];
+            if (what == "path") {
+                uint64_t path_number, duration;
+                if (words.size() != 6 || words[4] != "dead" || !parse_unsigned(words[3], &path_number) ||
+                    path_number > 63 || !parse_ns(words[5], &duration) || duration == 0)
+                    return fail("expected: at <ns> path <path> dead <duration_ns>");
+                trace->dead_paths.push_back(PathDead{unsigned(path_number), time, duration, line});
+            } else if (what == "sramflip" || what == "bankflip") {
+                uint64_t conn, psn, bit;
+                if (words.size() != 6 || !parse_unsigned(words[3], &conn) || conn > 1023 ||
+                    !parse_unsigned(words[4], &psn) || psn > 0xFFFFFF || !parse_unsigned(words[5], &bit) || bit > 35)
+                    return fail("expected: at <ns> " + what + " <conn> <psn> <bit>");
+                trace->flips.push_back(
+                    WordFlip{time, what == "sramflip", unsigned(conn), uint32_t(psn), unsigned(bit), line});
+            } else if (what == "qspi") {
+                HostAccess access;
+                access.time = time;
+                access.line = line;
+                uint64_t address, value;
+                bool ok = words.size() >= 5 && parse_unsigned(words[4], &address) && address <= 0xFFFF;
+                if (ok && words[3] == "write") {
+                    ok = words.size() == 6 && parse_unsigned(words[5], &value) && value <= 0xFFFFFFFFull;
+                    access.write = true;
+                    access.value = uint32_t(value);
+                } else if (ok && words[3] == "read") {
+                    if (words.size() == 7 && words[5] == "expect") {
+                        ok = parse_unsigned(words[6], &value) && value <= 0xFFFFFFFFull;
+                        access.check = true;
+                        access.value = uint32_t(value);
+                    } else {
+                        ok = words.size() == 5;
+                    }
+                } else {
+                    ok = false;
+                }
+                if (!ok)
+                    return fail("expected: at <ns> qspi write <address> <value> or at <ns> qspi read <address> "
+                                "[expect <value>]");
+                access.address = unsigned(address);
+                trace->host.push_back(access);
+            } else {
+                return fail("unknown directive at ... " + what);
+            }
+        } else if (words[0] == "at") {
             uint64_t time, link;
             if (words.size() < 4 || !parse_ns(words[1], &time) || !parse_unsigned(words[2], &link) || link > 3)
                 return fail("expected: at <ns> <link> <what> ...");
@@ -266,7 +333,8 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                 if (words.size() < 7 || !parse_unsigned(words[4], &conn) || conn > 1023 ||
                     !parse_unsigned(words[5], &psn) || psn > 0xFFFFFF || !parse_unsigned(words[6], &path_number) ||
                     path_number > 63)
-                    return fail("expected: at <ns> <link> " + what + " <conn> <psn> <path> [badcrc] [first]");
+                    return fail("expected: at <ns> <link> " + what +
+                                " <conn> <psn> <path> [badcrc] [first] [drop|dropack|norecord]");
                 TraceEvent ev;
                 ev.time = time;
                 ev.link = unsigned(link);
@@ -276,13 +344,18 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                 for (size_t i = 7; i < words.size(); i++) {
                     if (words[i] == "badcrc") ev.bad_crc = true;
                     else if (words[i] == "first") ev.first = true;
+                    else if (words[i] == "drop" && type == 1) ev.drop = true;
+                    else if (words[i] == "dropack" && type == 1) ev.drop_ack = true;
+                    else if (words[i] == "norecord" && type == 1) ev.no_record = ev.bad_crc = true;
                     else return fail("unknown event flag " + words[i]);
                 }
+                if (ev.drop + ev.drop_ack + ev.no_record > 1) return fail("a send has one fate at most");
                 if (type != 3 && (path_number >> 4) != link)
                     return fail("a send goes out on its own plane, so its path must be on link " +
                                 std::to_string(link));
                 trace->events.push_back(ev);
-            } else if (what == "clockstop" || what == "garble" || what == "xoffhold" || what == "retrain") {
+            } else if (what == "clockstop" || what == "garble" || what == "xoffhold" || what == "retrain" ||
+                       what == "linkloss") {
                 uint64_t duration;
                 if (words.size() != 5 || !parse_ns(words[4], &duration) || duration == 0)
                     return fail("expected: at <ns> <link> " + what + " <duration_ns>");
@@ -290,6 +363,7 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                 w.kind = what == "clockstop" ? WIN_CLOCKSTOP
                          : what == "garble"  ? WIN_GARBLE
                          : what == "xoffhold" ? WIN_XOFFHOLD
+                         : what == "linkloss" ? WIN_LINKLOSS
                                               : WIN_RETRAIN;
                 w.link = unsigned(link);
                 w.start = time;
@@ -333,6 +407,18 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                 trace->miss_xoff = true;
             } else if (words.size() == 2 && words[1] == "overload") {
                 trace->overload = true;
+            } else if (words.size() == 3 && words[1] == "requests") {
+                uint64_t count;
+                if (!parse_unsigned(words[2], &count)) return fail("expected: expect requests <count>");
+                trace->requests = long(count);
+            } else if (words.size() == 2 && words[1] == "norequests") {
+                trace->requests = 0;
+            } else if (words.size() == 2 && words[1] == "parkxoff") {
+                trace->park_xoff = true;
+            } else if (words.size() == 3 && words[1] == "evictions") {
+                uint64_t count;
+                if (!parse_unsigned(words[2], &count)) return fail("expected: expect evictions <min>");
+                trace->evictions = long(count);
             } else {
                 return fail("unknown expect directive");
             }
@@ -344,6 +430,21 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
         *error = path + ": no end directive";
         return false;
     }
+    for (const PathDead& d : trace->dead_paths)
+        if (d.start + d.duration > trace->end) {
+            *error = path + ":" + std::to_string(d.line) + ": the path dead window must end before the end directive";
+            return false;
+        }
+    for (const WordFlip& f : trace->flips)
+        if (f.time > trace->end) {
+            *error = path + ":" + std::to_string(f.line) + ": a flip after the end";
+            return false;
+        }
+    for (const HostAccess& h : trace->host)
+        if (h.time > trace->end) {
+            *error = path + ":" + std::to_string(h.line) + ": a qspi access after the end";
+            return false;
+        }
     for (const TraceEvent& ev : trace->events) {
         if (ev.time > trace->end) {
             *error = path + ": an event at " + std::to_string(ev.time / kFsPerNs) + " ns is after the end";

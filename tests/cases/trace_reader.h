@@ -18,15 +18,44 @@ struct TraceEvent {
     bool bad_crc = false;
     bool first = false;      // must go in the first data frame after the link comes back
     int line = 0;            // trace line, 0 for generated events
+    bool drop = false;       // send: the fabric loses the packet, its ACK never comes
+    bool drop_ack = false;   // send: the packet arrives and its ACK is lost
+    bool no_record = false;  // send: the frame is corrupted, the ACK comes as usual
 };
 
-enum WindowKind { WIN_CLOCKSTOP, WIN_GARBLE, WIN_XOFFHOLD, WIN_RETRAIN };
+// A link loss stops the clock like a clock stop and also loses the packets of that plane that have no
+// ACK delivered by the stop.
+enum WindowKind { WIN_CLOCKSTOP, WIN_GARBLE, WIN_XOFFHOLD, WIN_RETRAIN, WIN_LINKLOSS };
 
 struct TraceWindow {
     WindowKind kind = WIN_GARBLE;
     unsigned link = 0;
     uint64_t start = 0;      // fs
     uint64_t duration = 0;   // fs
+    int line = 0;
+};
+
+struct PathDead {
+    unsigned path = 0;
+    uint64_t start = 0, duration = 0;   // fs
+    int line = 0;
+};
+
+struct WordFlip {
+    uint64_t time = 0;       // fs
+    bool sram = true;        // else the bank word of a cached connection
+    unsigned conn = 0;
+    uint32_t psn = 0;
+    unsigned bit = 0;
+    int line = 0;
+};
+
+struct HostAccess {
+    uint64_t time = 0;       // fs
+    bool write = false;
+    unsigned address = 0;
+    uint32_t value = 0;      // write data, or the expected read data
+    bool check = false;      // read with expect
     int line = 0;
 };
 
@@ -42,6 +71,13 @@ struct Trace {
     bool miss_xoff = false;
     bool overload = false;                   // the trace overloads a bank on purpose
     std::vector<std::string> blocks;         // one summary line per gen block
+    std::vector<PathDead> dead_paths;
+    std::vector<WordFlip> flips;
+    std::vector<HostAccess> host;
+    long requests = -1;                      // expect requests <count>; expect norequests gives 0
+    bool park_xoff = false;                  // expect parkxoff
+    long evictions = -1;                     // expect evictions <min>
+    std::map<unsigned, std::pair<double, double>> ack_delay;   // ns, per connection of a gen block
 };
 
 bool read_trace(const std::string& path, Trace* trace, std::string* error);

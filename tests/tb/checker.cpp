@@ -6,6 +6,8 @@
 #include <cstdlib>
 #include <cstring>
 
+#include "fabric.h"
+
 namespace tb {
 
 using namespace tracker;
@@ -31,6 +33,13 @@ const char* type_name(unsigned type)
 double ns(uint64_t fs) { return double(fs) / 1e6; }
 
 constexpr uint64_t kFifoWait = 500 * kFsPerNs;
+
+// Edges the records wait before they go to the model (25.6 us). The drain holds an entry through the
+// 1,024-cycle zeroing of a connection's SRAM table before it decides on it.
+constexpr uint64_t kRecordLag = 2048;
+// The check record is seen six edges after its accept edge: the scheduler's CHECK_LATENCY of 4,
+// its verdict and monitor registers, and the sample taken one edge after the monitor's write.
+constexpr uint64_t kCheckRecordLag = 6;
 
 // A frame chosen just before the core reset may still leave. The choice is 24 ns ahead of the frame
 // and the training level needs two tx_clk cycles, so two frame times cover it.
@@ -90,7 +99,7 @@ void Checker::set_origin(uint64_t origin)
 std::string Checker::describe(size_t index) const
 {
     const Sent& s = sent_[index];
-    std::string where = s.line ? " (trace line " + std::to_string(s.line) + ")" : "";
+    std::string where = s.line > 0 ? " (trace line " + std::to_string(s.line) + ")" : s.line < 0 ? " (engine reply)" : "";
     char text[200];
     snprintf(text, sizeof text, "%s conn %u PSN %u path %u on link %u at %.1f ns%s", type_name(event_type(s.word)),
              event_conn(s.word), event_psn(s.word), event_path(s.word), s.link,
@@ -128,7 +137,11 @@ void Checker::lose(size_t index, const std::string& cause)
     s.cause = cause;
     lost_count_++;
     lost_causes_[cause]++;
-    if (s.epoch == epoch_) model_->on_lost_event(s.link, s.word);
+    if (s.epoch == epoch_) {
+        unsigned link = s.link;
+        uint64_t word = s.word;
+        defer(edge_, [=](TrackerModel& m) { m.on_lost_event(link, word); });
+    }
     if (options_.verbose) fprintf(stderr, "lost: %s (%s)\n", describe(index).c_str(), cause.c_str());
 }
 
@@ -180,10 +193,21 @@ void Checker::take_event(unsigned link, uint64_t word)
 }
 
 // MONITOR
+bool Checker::settled() const
+{
+    for (unsigned k = 0; k < 4; k++) {
+        if (!req_queue_[k].empty()) return false;
+        for (const Owed& o : pin_queue_[k])
+            if (!o.flushable) return false;
+    }
+    return true;
+}
+
 void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
 {
     edge_ = edge;
     now_ = now;
+    if (closing_) return;
     if (s.core_rst && prev_core_rst_) check_quiet(s);
     if (started())
         for (unsigned k = 0; k < 4; k++)
@@ -194,8 +218,12 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
     for (unsigned i = 3; i > 0; i--) route_live_history_[i] = route_live_history_[i - 1];
     route_live_history_[0] = s.route_live;
     if (s.link_up != last_link_up_) {
-        for (unsigned k = 0; k < 4; k++)
-            if (((s.link_up ^ last_link_up_) >> k) & 1) model_->set_link_up(edge, k, (s.link_up >> k) & 1);
+        if (!options_.timeout_units)
+            for (unsigned k = 0; k < 4; k++)
+                if (((s.link_up ^ last_link_up_) >> k) & 1) {
+                    bool up = (s.link_up >> k) & 1;
+                    defer(edge, [=](TrackerModel& m) { m.set_link_up(edge, k, up); });
+                }
         last_link_up_ = s.link_up;
     }
     if (options_.verbose && (s.link_up != link_up_history_[1] || s.fifo_xoff != last_fifo_xoff_ ||
@@ -214,18 +242,33 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
     miss_expect_[0] = expect_xoff;
     last_miss_xoff_ = s.miss_xoff;
 
+    // Events still in the receive pipeline when a link is lost never arrive. They are declared lost
+    // at once, because the lost-link walk waits only for the events that can still reach steering.
+    for (unsigned k = 0; k < 4; k++) {
+        if (!((s.link_lost >> k) & 1) || !started()) continue;
+        std::deque<size_t>& wire = wire_[k];
+        std::string cause;
+        while (!wire.empty() && sent_[wire.front()].t_first < now &&
+               engines_[k]->excused(sent_[wire.front()].t_first, sent_[wire.front()].t_last, &cause) &&
+               !sent_[wire.front()].first) {
+            lose(wire.front(), cause);
+            wire.pop_front();
+        }
+    }
+
     // receive FIFO to steering
     for (unsigned k = 0; k < 4; k++)
         if ((s.ev_valid & s.ev_ready) >> k & 1) take_event(k, s.ev_data[k]);
 
     // line map
-    // Lines are never freed in this build, so each allocation takes the lowest line not yet used.
+    // Steering allocates the lowest free line. The cache controller moves lines between
+    // connections with map removals and insertions.
     if (s.alloc_valid) {
         AllocRecord allocation;
         allocation.edge = edge;
         allocation.line = s.alloc_line;
         allocation.conn = s.alloc_conn;
-        model_->on_alloc(allocation);
+        defer(edge, [=](TrackerModel& m) { m.on_alloc(allocation); });
         ConnTrack& c = track(s.alloc_conn);
         unsigned lowest = 0;
         while (lowest < 24 && line_conn_[lowest] >= 0) lowest++;
@@ -239,13 +282,34 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
             for (auto& used : used_) used[s.alloc_line] = 0;
         }
     }
+    if (s.map_remove && s.map_remove_line < 24) {
+        int conn = line_conn_[s.map_remove_line];
+        if (options_.timeout_units)
+            defer(edge, [=](TrackerModel& m) {
+                m.on_map(MapRecord{edge, false, s.map_remove_line, conn < 0 ? 0u : unsigned(conn), 0});
+            });
+        if (conn < 0) fail("map removal of line %u, which holds no connection", s.map_remove_line);
+        else track(unsigned(conn)).cached = false;
+        line_conn_[s.map_remove_line] = -1;
+    }
+    if (s.map_insert && s.map_insert_line < 24) {
+        if (options_.timeout_units)
+            defer(edge, [=](TrackerModel& m) {
+                m.on_map(MapRecord{edge, true, s.map_insert_line, s.map_insert_conn, s.map_insert_edge});
+            });
+        if (line_conn_[s.map_insert_line] >= 0)
+            fail("map insertion of conn %u into line %u, which still holds conn %d", s.map_insert_conn,
+                 s.map_insert_line, line_conn_[s.map_insert_line]);
+        line_conn_[s.map_insert_line] = int(s.map_insert_conn);
+        track(s.map_insert_conn).cached = true;
+        published_[s.map_insert_line].push_back(Published{s.map_insert_edge, edge});
+        for (auto& used : used_) used[s.map_insert_line] = published_[s.map_insert_line].size() - 1;
+    }
     if (s.edge_valid && s.edge_line < 24) published_[s.edge_line].push_back(Published{s.edge_psn, edge});
 
     // steering outcomes
-    bool any = false;
     for (unsigned k = 0; k < 4; k++) {
         if (!((s.steer_take >> k) & 1)) continue;
-        any = true;
         if (steer_queue_[k].empty()) {
             fail("link %u: steering reported an outcome with no event taken from the FIFO", k);
             continue;
@@ -260,7 +324,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
         rec.outcome = s.steer_outcome[k];
         rec.edge_used = s.steer_edge[k];
         rec.line = s.steer_line[k];
-        model_->on_steer(rec);
+        defer(edge, [=](TrackerModel& m) { m.on_steer(rec); });
         outcome_count_[rec.outcome & 3]++;
 
         // The edge a lane used may lag the scan, but never goes back for that link.
@@ -274,6 +338,10 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
             else
                 fail("link %u conn %u: steering used edge %u for line %u, not broadcast since the link last used %u",
                      k, event_conn(word), rec.edge_used, rec.line, used < values.size() ? values[used].value : 0);
+        }
+        if (rec.outcome == OUT_PARKED) {
+            parked_[event_conn(word)].push_back(index);
+            sent_[index].parked = true;
         }
         if (rec.outcome == OUT_DISPATCHED) {
             Dispatched d;
@@ -297,27 +365,44 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
                 fail("bank %u: ack_valid or release_valid without a commit", b);
             continue;
         }
-        any = true;
         CommitRecord rec;
         rec.edge = edge;
         rec.bank = b;
-        rec.op = decode_op(bits_of(s.bank_op, 66 * b, 64), uint32_t(bits_of(s.bank_op, 66 * b + 64, 2)));
+        rec.op = decode_op(bits_of(s.bank_op, 84 * b, 64), uint32_t(bits_of(s.bank_op, 84 * b + 64, 20)));
         rec.decision = s.decision[b];
         rec.old_data = s.old_data[b];
         rec.new_data = s.new_data[b];
         rec.ecc = s.ecc[b];
-        model_->on_commit(rec);
-        commit(b, rec.op, rec.decision);
+        defer(edge, [=](TrackerModel& m) { m.on_commit(rec); });
+        if (rec.op.code <= OPC_ACK && !rec.op.replay)
+            commit(b, rec.op, rec.decision);
+        else
+            commit_other(b, rec.op, rec.decision);
         check_commit_outputs(s, b, rec);
     }
+    if (s.sp_valid) {
+        CommitRecord rec;
+        rec.edge = edge;
+        rec.bank = 4;
+        rec.op = decode_op_words(s.sp_op);
+        rec.decision = s.sp_decision;
+        rec.old_data = s.sp_old;
+        rec.new_data = s.sp_new;
+        rec.ecc = s.sp_ecc;
+        if (options_.timeout_units) defer(edge, [=](TrackerModel& m) { m.on_commit(rec); });
+        commit_other(4, rec.op, rec.decision);
+        if (rec.ecc != ECC_CLEAN && !flips_ && trace_->flips.empty())
+            fail("SRAM path: conn %u PSN %u read with ECC status %u, and no bit error was injected", rec.op.conn,
+                 rec.op.psn, rec.ecc);
+    }
+    if (options_.timeout_units) feed_timeout_records(edge, now, s);
 
     // scan
     if (s.scan_read) {
-        any = true;
-        model_->on_scan_read(ScanReadRecord{edge, s.scan_read_line});
+        ScanReadRecord read{edge, s.scan_read_line};
+        defer(edge, [=](TrackerModel& m) { m.on_scan_read(read); });
     }
     if (s.sweep) {
-        any = true;
         sweeps_++;
         SweepRecord rec;
         rec.edge = edge;
@@ -325,7 +410,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
         rec.old_edge = s.sweep_old;
         rec.new_edge = s.sweep_new;
         rec.link = s.sweep_link;
-        model_->on_sweep(rec);
+        defer(edge, [=](TrackerModel& m) { m.on_sweep(rec); });
         int conn = s.sweep_line < 24 ? line_conn_[s.sweep_line] : -1;
         if (conn < 0) fail("sweep of line %u, which was never allocated", s.sweep_line);
         if (conn >= 0) {
@@ -344,22 +429,29 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
     if (s.upd_valid && s.upd_ready)
         route_queue_.emplace_back(encode_payload(PL_UPDATE, s.upd_conn, s.upd_psn), s.upd_link);
     if (s.route) {
-        any = true;
         routes_++;
         RouteRecord rec;
         rec.edge = edge;
         rec.chosen = s.route_link;
         rec.payload = s.route_payload;
+        rec.ring = s.route_ring;
+        rec.handle = s.route_handle;
+        rec.source = s.route_refresh ? ROUTE_REFRESH : ROUTE_SCAN;
+        rec.moved_from = s.route_moved ? int(s.route_from) : -1;
+        rec.preferred = s.route_preferred;
         // The scheduler registers its routing status, so the one it used may be a few edges old.
         rec.link_up = s.route_live;
-        if (route_queue_.empty()) {
+        bool from_scan = payload_type(s.route_payload) == PL_UPDATE && !s.route_moved && !s.route_refresh;
+        if (!from_scan) {
+        } else if (route_queue_.empty()) {
             fail("scheduler routed payload %09" PRIx64 " that the scan never handed over", s.route_payload);
-            rec.preferred = s.route_link;
         } else {
             if (route_queue_.front().first != s.route_payload)
                 fail("scheduler routed payload %09" PRIx64 ", the scan handed over %09" PRIx64, s.route_payload,
                      route_queue_.front().first);
-            rec.preferred = route_queue_.front().second;
+            if (rec.preferred != route_queue_.front().second)
+                fail("scheduler routed update %09" PRIx64 " as preferring link %u, the scan named link %u",
+                     s.route_payload, rec.preferred, route_queue_.front().second);
             route_queue_.pop_front();
         }
         for (unsigned i = 0; i < 4; i++) {
@@ -375,13 +467,71 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
                 break;
             }
         }
-        model_->on_route(rec);
-        pin_queue_[s.route_link & 3].push_back(Owed{s.route_payload, false, false});
+        defer(edge, [=](TrackerModel& m) { m.on_route(rec); });
+        unsigned chosen = s.route_link & 3;
+        if (payload_type(s.route_payload) == PL_REQUEST) {
+            if (s.route_moved) {
+                std::deque<uint64_t>& from = req_queue_[s.route_from & 3];
+                auto it = std::find(from.begin(), from.end(), s.route_payload);
+                if (it == from.end())
+                    fail("request %09" PRIx64 " moved off link %u, where none was routed", s.route_payload,
+                         s.route_from);
+                else
+                    from.erase(it);
+            }
+            req_queue_[chosen].push_back(s.route_payload);
+        } else {
+            if (s.route_moved) {
+                moved_.insert(s.route_payload);
+                std::deque<Owed>& from = pin_queue_[s.route_from & 3];
+                auto it = std::find_if(from.begin(), from.end(),
+                                       [&](const Owed& o) { return !o.written && o.payload == s.route_payload; });
+                if (it == from.end())
+                    fail("update %09" PRIx64 " moved off link %u, where none waits", s.route_payload, s.route_from);
+                else
+                    from.erase(it);
+            }
+            pin_queue_[chosen].push_back(Owed{s.route_payload, false, false});
+        }
+    }
+
+    // request check
+    if (s.check) {
+        checks_++;
+        kept_ += s.check_keep;
+        unsigned conn = payload_conn(s.check_payload);
+        uint32_t psn = payload_psn(s.check_payload);
+        if (options_.timeout_units)
+        {
+            CheckRecord check{edge, s.check_payload, s.check_ring, s.check_handle, s.check_link, s.check_keep};
+            defer(edge, [=](TrackerModel& m) { m.on_check(check); });
+        }
+        // An ACK committed at or after the accept edge raced the lookup and is listed only.
+        if (s.check_keep && track(conn).acked.count(psn)) {
+            uint64_t accept = edge > kCheckRecordLag ? edge - kCheckRecordLag : 0;
+            uint64_t acked_at = track(conn).ack_edge[psn];
+            if (acked_at < accept) {
+                acked_requests_++;
+                fail("link %u: acknowledged packet requested, conn %u PSN %u kept by the request check accepted "
+                     "at edge %" PRIu64 ", its ACK committed at edge %" PRIu64,
+                     s.check_link, conn, psn, accept, acked_at);
+            } else {
+                concurrent_acks_.push_back(ConcurrentAck{conn, psn, accept, acked_at});
+            }
+        }
+        if (!s.check_keep) {
+            std::deque<uint64_t>& queue = req_queue_[s.check_link & 3];
+            auto it = std::find(queue.begin(), queue.end(), s.check_payload);
+            if (it == queue.end())
+                fail("request %09" PRIx64 " discarded by the check for link %u, where none was routed",
+                     s.check_payload, s.check_link);
+            else
+                queue.erase(it);
+        }
     }
     check_queues(s);
 
-    if (any) model_->flush();
-    if ((edge & 63) == 0) model_->advance(edge);
+    release(edge > kRecordLag ? edge - kRecordLag : 0);
 
     // core reset and release
     if (s.core_rst && !prev_core_rst_ && started()) begin_core_reset(edge, now);
@@ -396,6 +546,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
             r.ready_at = now;
         }
         if (r.ready_at != kNever && r.drained_at == kNever && s.ev_valid == 0) r.drained_at = now;
+        if (r.release_at != kNever && r.units_at == kNever && s.units_ready) r.units_at = now;
     }
     prev_core_rst_ = s.core_rst;
 }
@@ -413,7 +564,7 @@ void Checker::check_quiet(const CoreSample& s)
         {"bank_valid", s.steer_bank_valid}, {"in_ready", s.bank_ready},
         {"alloc_valid", s.alloc_valid},     {"edge_valid", s.edge_valid},
         {"scan upd_valid", s.upd_valid},    {"scheduler upd_ready", s.upd_ready},
-        {"scheduler req_ready", s.req_ready}, {"transmit upd_valid", s.tx_upd_valid},
+        {"transmit upd_valid", s.tx_upd_valid},
         {"transmit upd_ready", s.tx_upd_ready}, {"transmit req_valid", s.tx_req_valid},
         {"transmit req_ready", s.tx_req_ready}, {"ack_valid", s.ack_valid},
         {"release_valid", s.release_valid}, {"link_up", s.link_up},
@@ -422,6 +573,11 @@ void Checker::check_quiet(const CoreSample& s)
         {"miss_xoff", s.miss_xoff},         {"steering take", s.steer_take},
         {"bank commit", s.bank_valid},      {"scan read", s.scan_read},
         {"sweep", s.sweep},                 {"route", s.route},
+        {"park_xoff", s.park_xoff},         {"rewind lane", s.rw_valid},
+        {"miss buffer pop", s.mb_take},     {"SRAM path commit", s.sp_valid},
+        {"ring take", s.take_valid},        {"ring release", s.ring_release},
+        {"candidate", s.cand_take},
+        {"request check", s.check},         {"map change", unsigned(s.map_remove || s.map_insert)},
     };
     std::unordered_set<std::string>& seen = core_resets_.empty() ? power_up_high_ : core_resets_.back().high;
     for (const Level& level : levels) {
@@ -498,8 +654,11 @@ void Checker::flush_owed(unsigned link, const Owed& owed, const char* reason)
     flushed_.push_back(Flushed{link, owed.payload, owed.reset_at, reason, false, epoch_});
 
     // The model still owes the payload at the pins, so it is told that it left, which keeps its
-    // per-link stream in step. The report lists it as an expected loss.
-    if (strcmp(reason, "core reset") != 0) model_->on_transmit(TransmitRecord{now_, link, owed.payload});
+    // per-link stream in step. The cache controller must then send the edge again.
+    if (strcmp(reason, "core reset") != 0) {
+        TransmitRecord transmit{now_, link, owed.payload};
+        defer(edge_, [=](TrackerModel& m) { m.on_transmit(transmit); });
+    }
 }
 
 // CORE RESET
@@ -510,7 +669,7 @@ void Checker::begin_core_reset(uint64_t edge, uint64_t now)
     CoreReset r;
     r.assert_at = now;
 
-    model_->flush();
+    release(~uint64_t(0));
     if (!model_->ok()) {
         const std::vector<std::string>& errors = model_->errors();
         for (size_t i = 0; i < errors.size() && i < options_.errors_printed; i++)
@@ -549,6 +708,12 @@ void Checker::begin_core_reset(uint64_t edge, uint64_t now)
     }
     r.unrouted = route_queue_.size();
     route_queue_.clear();
+    for (auto& queue : req_queue_) queue.clear();
+    for (auto& parked : parked_) parked.clear();
+    for (auto& takes : rewind_takes_) takes.clear();
+    pops_waiting_.clear();
+    released_ = 0;
+    levels_fed_ = false;
 
     model_ = factory_ ? factory_() : nullptr;
     if (!model_) {
@@ -599,7 +764,7 @@ bool Checker::tx_only_reset(unsigned side) const
 void Checker::commit(unsigned bank, const BankOp& op, unsigned decision)
 {
     commits_++;
-    if (decision < 9) decisions_[decision]++;
+    if (decision < 16) decisions_[decision]++;
     std::deque<Dispatched>& queue = dispatched_[op.link & 3];
     size_t found = queue.size();
     for (size_t i = 0; i < queue.size(); i++) {
@@ -623,40 +788,255 @@ void Checker::commit(unsigned bank, const BankOp& op, unsigned decision)
     size_t index = queue[found].sent;
     queue.erase(queue.begin() + long(found));
     sent_[index].committed_at = now_;
+    note_ack(op.conn, op.psn, index, decision);
+}
 
-    if (decision == DEC_ACKED || decision == DEC_EARLY_ACK) {
-        ConnTrack& c = track(op.conn);
-        if (!c.acked.insert(op.psn).second)
-            fail("conn %u PSN %u acknowledged twice (%s)", op.conn, op.psn, decision_name(decision));
-        if (c.ack_time.size() <= op.psn) {
-            c.ack_time.resize(op.psn + 1024, kNever);
-            c.ack_event.resize(op.psn + 1024, ~size_t(0));
-        }
-        c.ack_time[op.psn] = sent_[index].t_first;
-        c.ack_event[op.psn] = index;
-        if (!c.any_ack || op.psn > c.highest_acked) c.highest_acked = op.psn;
-        c.any_ack = true;
-        advance_frontier(op.conn);
+void Checker::note_ack(unsigned conn, uint32_t psn, size_t index, unsigned decision)
+{
+    if (decision != DEC_ACKED && decision != DEC_EARLY_ACK) return;
+    ConnTrack& c = track(conn);
+    if (!c.acked.insert(psn).second)
+        fail("conn %u PSN %u acknowledged twice (%s)", conn, psn, decision_name(decision));
+    if (c.ack_time.size() <= psn) {
+        c.ack_time.resize(psn + 1024, kNever);
+        c.ack_event.resize(psn + 1024, ~size_t(0));
     }
+    c.ack_time[psn] = sent_[index].t_first;
+    c.ack_edge[psn] = edge_;
+    c.ack_event[psn] = index;
+    if (!c.any_ack || psn > c.highest_acked) c.highest_acked = psn;
+    c.any_ack = true;
+    advance_frontier(conn);
+}
+
+// Events replayed from the miss buffer into a bank or applied in the SRAM. Rewinds, checks, fills,
+// evictions and clears come from the tracker itself and are left to the model.
+void Checker::commit_other(unsigned bank, const BankOp& op, unsigned decision)
+{
+    commits_++;
+    if (decision < 16) decisions_[decision]++;
+    if (bank == 4) sram_commits_++;
+    if (op.code > OPC_ACK) return;
+    std::deque<size_t>& parked = parked_[op.conn & 0x3FF];
+    unsigned type = op.code == OPC_ACK ? 3 : op.code == OPC_RESEND ? 2 : 1;
+    auto it = std::find_if(parked.begin(), parked.end(), [&](size_t index) {
+        uint64_t word = sent_[index].word;
+        return event_psn(word) == op.psn && event_type(word) == type;
+    });
+    if (it == parked.end()) {
+        fail("%s committed %s conn %u PSN %u as a replay, and it was never parked", bank == 4 ? "the SRAM path" : "a bank",
+             type_name(type), op.conn, op.psn);
+        return;
+    }
+    size_t index = *it;
+    parked.erase(it);
+    sent_[index].committed_at = now_;
+    note_ack(op.conn, op.psn, index, decision);
+}
+
+// Records go to the model kRecordLag edges late, so that a record the RTL only completes a few
+// edges after the event can still be placed at the event's edge.
+void Checker::defer(uint64_t edge, std::function<void(TrackerModel&)> apply)
+{
+    deferred_.emplace(edge, std::move(apply));
+}
+
+void Checker::release(uint64_t up_to)
+{
+    uint64_t group = ~uint64_t(0);
+    while (!deferred_.empty() && deferred_.begin()->first <= up_to) {
+        auto it = deferred_.begin();
+        if (group != ~uint64_t(0) && it->first != group) model_->flush();
+        group = it->first;
+        it->second(*model_);
+        deferred_.erase(it);
+    }
+    if (group != ~uint64_t(0)) model_->flush();
+    if (up_to != ~uint64_t(0)) {
+        if ((up_to & 63) == 0 && up_to) model_->advance(up_to);
+        released_ = up_to;
+    }
+}
+
+int Checker::cached_line(unsigned conn) const
+{
+    for (unsigned line = 0; line < 24; line++)
+        if (line_conn_[line] == int(conn)) return int(line);
+    return -1;
+}
+
+// TIMEOUT, REQUEST AND CACHE RECORDS
+void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample& s)
+{
+    // levels
+    for (unsigned k = 0; k < 4; k++)
+        if (!levels_fed_ || ((s.route_live ^ last_route_live_) >> k & 1))
+        {
+            bool up = (s.route_live >> k) & 1;
+            defer(edge, [=](TrackerModel& m) { m.set_link_up(edge, k, up); });
+        }
+    bool held = s.xoff_to_peer != 0;
+    if (!levels_fed_ || held != bool(last_xoff_held_)) defer(edge, [=](TrackerModel& m) { m.set_xoff_held(edge, held); });
+    for (unsigned r = 0; r < 4; r++)
+        if (!levels_fed_ || ((s.need_room ^ last_need_room_) >> r & 1))
+        {
+            bool waiting = (s.need_room >> r) & 1;
+            defer(edge, [=](TrackerModel& m) { m.set_need_room(edge, r, waiting); });
+        }
+    if (!levels_fed_ || s.park_xoff != last_park_xoff_) {
+        bool on = s.park_xoff;
+        defer(edge, [=](TrackerModel& m) { m.set_parked_xoff(edge, on); });
+    }
+    if (s.park_xoff && !last_park_xoff_ && started()) park_xoff_raised_++;
+    last_route_live_ = s.route_live;
+    last_xoff_held_ = held;
+    last_need_room_ = s.need_room;
+    last_park_xoff_ = s.park_xoff;
+    levels_fed_ = true;
+
+    if (s.tick) {
+        ticks_++;
+        TickRecord tick{edge, s.age_tick};
+        defer(edge, [=](TrackerModel& m) { m.on_tick(tick); });
+    }
+    for (unsigned r = 0; r < 4; r++) {
+        if ((s.take_valid >> r) & 1) {
+            takes_++;
+            bool rewind = (s.take_rewind >> r) & 1;
+            TakeRecord take{edge, r, s.head[r], s.take_conn[r], s.take_slot[r], s.take_path[r], rewind,
+                            rewind ? 4u : r};
+            defer(edge, [=](TrackerModel& m) { m.on_take(take); });
+            if (rewind) rewind_takes_[r].emplace_back(edge, s.head[r]);
+        }
+        for (unsigned port = 0; port < 2; port++)
+            if ((s.ring_release >> (2 * r + port)) & 1)
+            {
+                ReleaseRecord release{edge, r, s.ring_release_handle[2 * r + port]};
+                defer(edge, [=](TrackerModel& m) { m.on_release(release); });
+            }
+        if ((s.cand_take >> r) & 1) {
+            candidates_++;
+            reasons_[s.cand_reason[r] & 3]++;
+            CandidateRecord candidate{edge, r, s.cand_handle[r], s.cand_conn[r], s.cand_slot[r],
+                                      s.cand_path[r], bool((s.cand_whole >> r) & 1), s.cand_reason[r]};
+            defer(edge, [=](TrackerModel& m) { m.on_candidate(candidate); });
+        }
+        if ((s.silence_start >> r) & 1)
+            for (unsigned path = 0; path < 16; path++)
+                if ((s.silence_paths[r] >> path) & 1)
+                {
+                    WalkRecord walk{edge, r, WALK_SILENCE, r * 16 + path, s.head[r], 0};
+                    defer(edge, [=](TrackerModel& m) { m.on_walk(walk); });
+                }
+    }
+
+    // The FIFO mark of a lost link comes one edge ahead of the walks it starts.
+    if (s.mark_pulse) mark_time_ = now;
+    for (unsigned r = 0; r < 4; r++)
+        if ((s.lost_walk >> r) & 1) {
+            WalkRecord walk{edge, r, WALK_LOST, 0, s.head[r], mark_time_};
+            defer(edge, [=](TrackerModel& m) { m.on_walk(walk); });
+        }
+
+    // The rewind lane takes its handle at least one edge before it hands the op on, and the model
+    // wants both at one edge, so the record goes in at the edge of its take.
+    if (s.rw_valid) {
+        rewinds_++;
+        unsigned target = s.rw_parked ? LANE_PARKED : s.rw_direct ? LANE_DIRECT : LANE_BANK;
+        BankOp op = decode_op_words(s.rw_op);
+        std::deque<std::pair<uint64_t, unsigned>>& takes = rewind_takes_[op.ring & 3];
+        uint64_t at = edge;
+        if (takes.empty() || takes.front().second != op.handle)
+            fail("rewind lane handed on conn %u PSN %u with ring %u handle %u, which no rewind take gave it", op.conn,
+                 op.psn, op.ring, op.handle);
+        else
+            at = takes.front().first;
+        if (!takes.empty()) takes.pop_front();
+        if (at <= released_) {
+            late_rewinds_++;
+            at = edge;
+        }
+        RewindLaneRecord record{at, op, target};
+        defer(at, [=](TrackerModel& m) { m.on_rewind_lane(record); });
+    }
+    pops_ += s.mb_pop;
+    // The drain decides two edges or more after the pop, not always in pop order, and the record
+    // goes in at the edge of its pop.
+    if (s.mb_pop) pops_waiting_.emplace_back(edge, decode_op_words(s.mb_pop_op));
+    if (s.mb_take) {
+        drains_++;
+        BankOp op = decode_op_words(s.mb_op);
+        auto pop = std::find_if(pops_waiting_.begin(), pops_waiting_.end(),
+                                [&](const std::pair<uint64_t, BankOp>& p) { return p.second == op; });
+        uint64_t at = edge;
+        if (pop == pops_waiting_.end()) {
+            fail("the drain decided on op %u conn %u PSN %u, which was not popped from the miss buffer", op.code,
+                 op.conn, op.psn);
+        } else {
+            at = pop->first;
+            pops_waiting_.erase(pop);
+        }
+        if (at <= released_) {
+            late_drains_++;
+            at = edge;
+        }
+        DrainRecord record{at, op, s.drain_action};
+        defer(at, [=](TrackerModel& m) { m.on_drain(record); });
+
+        // An event dropped at the drain leaves the parked list here, one applied commits later.
+        if (op.code <= OPC_ACK && s.drain_action >= DRAIN_BEHIND) {
+            std::deque<size_t>& parked = parked_[op.conn & 0x3FF];
+            unsigned type = op.code == OPC_ACK ? 3 : op.code == OPC_RESEND ? 2 : 1;
+            auto it = std::find_if(parked.begin(), parked.end(), [&](size_t index) {
+                return event_psn(sent_[index].word) == op.psn && event_type(sent_[index].word) == type;
+            });
+            if (it != parked.end()) parked.erase(it);
+        }
+    }
+
+    if (s.evict_start) evict_started_at_ = now;
+    if (s.evict_end) {
+        evictions_++;
+        eviction_times_.emplace_back(s.evict_line, evict_started_at_ == kNever ? 0 : now - evict_started_at_);
+        evict_started_at_ = kNever;
+    }
+}
+
+void Checker::on_tx_discard(unsigned link, uint64_t payload, uint64_t now)
+{
+    discards_++;
+    if (options_.timeout_units) {
+        DiscardRecord discard{now, link, payload};
+        defer(edge_, [=](TrackerModel& m) { m.on_discard(discard); });
+    }
+    std::deque<uint64_t>& queue = req_queue_[link];
+    auto it = std::find(queue.begin(), queue.end(), payload);
+    if (it == queue.end()) {
+        now_ = std::max(now_, now);
+        fail("link %u: the transmit link discarded request %09" PRIx64 ", none was routed to it", link, payload);
+        return;
+    }
+    queue.erase(it);
 }
 
 // The scan and the later timeout units see a commit through these outputs. No bit errors are
 // injected, so every slot word must read clean.
 void Checker::check_commit_outputs(const CoreSample& s, unsigned bank, const CommitRecord& rec)
 {
-    bool ack = rec.decision == DEC_ACKED || rec.decision == DEC_EARLY_ACK;
-    bool release = rec.decision == DEC_ACKED || rec.decision == DEC_RESENT;
-    Slot old_slot = unpack_slot(rec.old_data);
+    SlotResult result = decide_in_bank(bank, unpack_slot(rec.old_data), rec.op, rec.ecc == ECC_UNCORRECTABLE);
+    bool ack = result.ack;
+    bool release = result.release;
     if (((s.ack_valid >> bank) & 1) != ack || (ack && (s.ack_line[bank] != rec.op.line ||
                                                        s.ack_link[bank] != rec.op.link)))
         fail("bank %u: %s of conn %u PSN %u with ack_valid %u line %u link %u", bank, decision_name(rec.decision),
              rec.op.conn, rec.op.psn, (s.ack_valid >> bank) & 1, s.ack_line[bank], s.ack_link[bank]);
     if (((s.release_valid >> bank) & 1) != release ||
-        (release && (s.release_ring[bank] != old_slot.ring || s.release_handle[bank] != old_slot.handle)))
-        fail("bank %u: %s of conn %u PSN %u with release_valid %u ring %u handle %u, slot held ring %u handle %u",
+        (release && (s.release_ring[bank] != result.release_ring || s.release_handle[bank] != result.release_handle)))
+        fail("bank %u: %s of conn %u PSN %u with release_valid %u ring %u handle %u, the decision releases %u ring %u "
+             "handle %u",
              bank, decision_name(rec.decision), rec.op.conn, rec.op.psn, (s.release_valid >> bank) & 1,
-             s.release_ring[bank], s.release_handle[bank], old_slot.ring, old_slot.handle);
-    if (rec.ecc != ECC_CLEAN)
+             s.release_ring[bank], s.release_handle[bank], release, result.release_ring, result.release_handle);
+    if (rec.ecc != ECC_CLEAN && !flips_ && trace_->flips.empty())
         fail("bank %u: conn %u PSN %u read with ECC status %u, and no bit error was injected", bank, rec.op.conn,
              rec.op.psn, rec.ecc);
 }
@@ -743,6 +1123,17 @@ void Checker::on_outbound(const WireFrame& wire)
     if (type == PL_IDLE) return;
     now_ = std::max(now_, wire.t_end);
 
+    // Payloads routed after the end are not followed.
+    if (closing_) {
+        bool owed = type == PL_REQUEST
+                        ? std::find(req_queue_[wire.link].begin(), req_queue_[wire.link].end(), payload) !=
+                              req_queue_[wire.link].end()
+                        : std::find_if(pin_queue_[wire.link].begin(), pin_queue_[wire.link].end(),
+                                       [&](const Owed& o) { return o.payload == payload; }) !=
+                              pin_queue_[wire.link].end();
+        if (!owed) return;
+    }
+
     // A frame chosen just before a core reset still leaves, and belongs to the retired tables.
     std::deque<Owed>& stale = stale_[wire.link];
     if (!stale.empty() && stale.front().payload == payload) {
@@ -755,6 +1146,24 @@ void Checker::on_outbound(const WireFrame& wire)
         core_resets_.back().flushed++;
     }
     stale.clear();
+
+    if (type == PL_REQUEST) {
+        pin_requests_++;
+        std::deque<uint64_t>& requests = req_queue_[wire.link];
+        auto it = std::find(requests.begin(), requests.end(), payload);
+        if (it == requests.end())
+            fail("link %u: request %09" PRIx64 " at the pins, none routed to this link", wire.link, payload);
+        else {
+            if (it != requests.begin())
+                fail("link %u: request %09" PRIx64 " at the pins, %09" PRIx64 " was routed first", wire.link, payload,
+                     requests.front());
+            requests.erase(it);
+        }
+        TransmitRecord transmit{wire.t_end, wire.link, payload};
+        defer(edge_, [=](TrackerModel& m) { m.on_transmit(transmit); });
+        if (fabric_ && !closing_) fabric_->on_request(wire.link, payload_conn(payload), payload_psn(payload), wire.t_end);
+        return;
+    }
 
     // Payloads that were in the transmit queue when it was reset may never leave.
     std::deque<Owed>& queue = pin_queue_[wire.link];
@@ -783,23 +1192,17 @@ void Checker::on_outbound(const WireFrame& wire)
                  " is the first payload at the pins after it",
                  wire.link, q.first_payload, payload);
     }
-    model_->on_transmit(TransmitRecord{wire.t_end, wire.link, payload});
+    TransmitRecord transmit{wire.t_end, wire.link, payload};
+    defer(edge_, [=](TrackerModel& m) { m.on_transmit(transmit); });
 
-    if (type == PL_REQUEST) {
-        pin_requests_++;
-        const ConnTrack& c = track(payload_conn(payload));
-        if (c.acked.count(payload_psn(payload)))
-            fail("link %u: retransmit request for conn %u PSN %u, which is acknowledged", wire.link,
-                 payload_conn(payload), payload_psn(payload));
-        return;
-    }
     if (type == PL_UPDATE) {
         pin_updates_++;
-        pin_update(wire.link, payload_conn(payload), payload_psn(payload), wire.t_end);
+        pin_update(wire.link, payload_conn(payload), payload_psn(payload), wire.t_end, moved_.count(payload) != 0);
+        if (fabric_ && !closing_) fabric_->on_update(payload_conn(payload), payload_psn(payload), wire.t_end);
     }
 }
 
-void Checker::pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end)
+void Checker::pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end, bool moved)
 {
     ConnTrack& c = track(conn);
     if (((psn - c.last_pin_edge[link]) & 0xFFFFFF) >= (1u << 23))
@@ -826,15 +1229,22 @@ void Checker::pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_
         reason = "peer XOFF or retraining";
     } else if (!core_resets_.empty() && ack < sent_.size() && sent_[ack].t_first < core_resets_.back().drained_at) {
         reason = "ACK queued behind the events that waited for the banks to clear after the core reset";
+    } else if (!core_resets_.empty() && ack < sent_.size() && sent_[ack].t_first < core_resets_.back().units_at) {
+        reason = "ACK sent before the handle rings had cleared after the core reset";
     } else if (flush_covers(conn, first)) {
         reason = "an earlier update flushed by a transmit reset or waiting behind it";
+    } else if (moved) {
+        reason = "update moved off a link that stopped being live";
+    } else if (ack < sent_.size() && sent_[ack].parked) {
+        reason = "ACK parked in the miss buffer until its connection was cached";
     } else if (trace_->overload && fifo_wait > kFifoWait) {
         char text[80];
         snprintf(text, sizeof text, "ACK waited %.0f ns for steering", ns(fifo_wait));
         reason = text;
     }
     bool held = !reason.empty();
-    if (!held && !core_resets_.empty() && ack < sent_.size() && sent_[ack].t_first >= core_resets_.back().drained_at)
+    if (!held && !core_resets_.empty() && ack < sent_.size() && sent_[ack].t_first >= core_resets_.back().drained_at &&
+        sent_[ack].t_first >= core_resets_.back().units_at)
         core_resets_.back().checked++;
     Latency& worst = held ? worst_held_ : worst_;
     (held ? held_samples_ : latency_samples_)++;
@@ -869,7 +1279,7 @@ void Checker::pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_
 void Checker::finish(uint64_t now, const CoreSample& last)
 {
     now_ = now;
-    model_->flush();
+    release(~uint64_t(0));
 
     for (unsigned k = 0; k < 4; k++) {
         for (size_t index : wire_[k]) {
@@ -903,10 +1313,22 @@ void Checker::finish(uint64_t now, const CoreSample& last)
         }
         pin_queue_[k].clear();
         if (owed) fail("link %u: %zu routed payloads never reached the pins, first %09" PRIx64, k, owed, first_owed);
-        if (engines_[k]->queued() && !trace_->miss_xoff)
-            fail("link %u: %zu trace events were never sent", k, engines_[k]->queued());
+        if (engines_[k]->queued_trace() && !trace_->miss_xoff)
+            fail("link %u: %zu trace events were never sent", k, engines_[k]->queued_trace());
     }
     if (!route_queue_.empty()) fail("%zu updates from the scan were never routed", route_queue_.size());
+    for (unsigned k = 0; k < 4; k++)
+        if (!req_queue_[k].empty())
+            fail("link %u: %zu routed requests never reached the pins, first %09" PRIx64, k, req_queue_[k].size(),
+                 req_queue_[k].front());
+
+    // expectations of the timeout, request and cache units
+    if (trace_->requests >= 0 && long(pin_requests_) != trace_->requests)
+        fail("%" PRIu64 " retransmit requests reached the pins, %ld expected", pin_requests_, trace_->requests);
+    if (trace_->park_xoff && !park_xoff_raised_) fail("the parked-age XOFF was never raised");
+    if (trace_->evictions >= 0 && long(evictions_) < trace_->evictions)
+        fail("%" PRIu64 " evictions, at least %ld expected", evictions_, trace_->evictions);
+    if (fabric_) fabric_->finish(now);
 
     // windows and holes, except where the engines still hold events behind XOFF
     std::unordered_set<unsigned> stalled;
@@ -934,6 +1356,10 @@ void Checker::finish(uint64_t now, const CoreSample& last)
         if (c.delivered < c.frontier && !short_by_flush)
             fail("conn %u: every PSN below %u is acknowledged, the last update at the pins is %u", conn, c.frontier,
                  c.delivered);
+        else if (c.delivered < c.frontier && options_.timeout_units)
+            fail("conn %u: an update beyond %u was flushed by a transmit queue reset, and the edge %u was never sent "
+                 "again",
+                 conn, c.delivered, c.frontier);
         if (stalled.count(conn)) continue;
         bool hole = c.highest_acked >= c.frontier;
         bool expected = std::find(trace_->holes.begin(), trace_->holes.end(), std::make_pair(conn, c.frontier)) !=
@@ -943,7 +1369,7 @@ void Checker::finish(uint64_t now, const CoreSample& last)
         if (hole && !expected && !lost)
             fail("conn %u: the edge stops at unacknowledged PSN %u below acknowledged PSN %u", conn, c.frontier,
                  c.highest_acked);
-        if (model_->connection_edge(conn) != c.delivered && c.cached && !short_by_flush)
+        if (model_->connection_edge(conn) != c.delivered && c.cached && (!short_by_flush || options_.timeout_units))
             fail("conn %u: model edge %u, last update at the pins %u", conn, model_->connection_edge(conn),
                  c.delivered);
     }
@@ -955,6 +1381,10 @@ void Checker::finish(uint64_t now, const CoreSample& last)
     }
 
     // parking and XOFF
+    // Entries the drain has popped but not yet decided are still parked for the model.
+    if (options_.timeout_units && !epoch_ && long(last.miss_count) + long(pops_ - drains_) != long(model_->parked_count()))
+        fail("the miss buffer and the drain hold %ld entries, the model %zu", long(last.miss_count) + long(pops_ - drains_),
+             model_->parked_count());
     if (trace_->parked != -1) {
         long expected = trace_->parked;
         if (expected == kParkedSent) {
@@ -962,10 +1392,13 @@ void Checker::finish(uint64_t now, const CoreSample& last)
             for (const Sent& s : sent_)
                 if (!conns_[event_conn(s.word)].cached) expected += s.state == 1;
         }
-        if (long(last.miss_count) != expected || long(outcome_count_[OUT_PARKED]) != expected ||
-            long(model_->parked_count()) != expected)
-            fail("parked events: miss buffer %u, steering outcomes %" PRIu64 ", model %zu, expected %ld",
-                 last.miss_count, outcome_count_[OUT_PARKED], model_->parked_count(), expected);
+        // the drain empties the miss buffer into the banks or the SRAM
+        long buffered = long(last.miss_count) + long(pops_ - drains_);
+        if (long(outcome_count_[OUT_PARKED]) != expected)
+            fail("parked events: steering parked %" PRIu64 ", expected %ld", outcome_count_[OUT_PARKED], expected);
+        if (options_.timeout_units && (buffered != 0 || model_->parked_count() != 0))
+            fail("parked events left at the end: miss buffer and drain %ld, model %zu", buffered,
+                 model_->parked_count());
         parked_expected_ = expected;
     }
     if (trace_->miss_xoff) {
@@ -1054,10 +1487,9 @@ void Checker::finish(uint64_t now, const CoreSample& last)
             }
             if (!resets) fail("link %u: its transmit queue was never reset", k);
         }
-        if (!first_write)
-            fail("no update waited for the %s transmit queues when their reset ended, so the first-cycle access "
-                 "was not exercised",
-                 side ? "right" : "left");
+        // The scheduler routes around a transmit queue in reset, so an update written in the first
+        // cycle after it is not guaranteed. The report says whether the access was exercised.
+        if (!first_write) first_write_missed_[side]++;
     }
 
     if (list_count_ >= 0 && long(listed_.size()) != list_count_)
@@ -1065,6 +1497,7 @@ void Checker::finish(uint64_t now, const CoreSample& last)
              list_count_);
 
     // reference model
+    release(~uint64_t(0));
     if (!model_->finish()) {
         const std::vector<std::string>& errors = model_->errors();
         for (size_t i = 0; i < errors.size() && i < options_.errors_printed; i++)
@@ -1085,8 +1518,41 @@ void Checker::report(FILE* out, uint64_t now) const
     fprintf(out, "steering         dispatched %" PRIu64 ", behind %" PRIu64 ", protocol %" PRIu64 ", parked %" PRIu64
             "\n", outcome_count_[0], outcome_count_[1], outcome_count_[2], outcome_count_[3]);
     fprintf(out, "commits          %" PRIu64 ":", commits_);
-    for (unsigned d = 0; d < 7; d++) fprintf(out, " %s %" PRIu64, decision_name(d), decisions_[d]);
+    for (unsigned d = 0; d < 16; d++)
+        if (d < 7 || decisions_[d]) fprintf(out, " %s %" PRIu64, decision_name(d), decisions_[d]);
     fprintf(out, "\n");
+    if (options_.timeout_units)
+        fprintf(out,
+                "timeout units    ticks %" PRIu64 ", takes %" PRIu64 ", candidates %" PRIu64
+                " (timeout %" PRIu64 ", silence %" PRIu64 ", lost link %" PRIu64 ", early %" PRIu64 "), rewind lane %" PRIu64
+                ", drained %" PRIu64 ", SRAM path commits %" PRIu64 ", checks %" PRIu64 " (kept %" PRIu64
+                "), discarded at the links %" PRIu64 ", parked-age XOFF raised %" PRIu64 " times\n",
+                ticks_, takes_, candidates_, reasons_[0], reasons_[1], reasons_[2], reasons_[3], rewinds_, drains_, sram_commits_, checks_, kept_, discards_,
+                park_xoff_raised_);
+    if (!concurrent_acks_.empty()) {
+        fprintf(out, "acked after check %zu kept requests whose ACK committed at or after the check's accept edge:",
+                concurrent_acks_.size());
+        for (size_t i = 0; i < concurrent_acks_.size() && i < 16; i++) {
+            const ConcurrentAck& a = concurrent_acks_[i];
+            fprintf(out, " conn %u PSN %u (accept %" PRIu64 ", ACK %" PRIu64 ")", a.conn, a.psn, a.accept, a.acked);
+        }
+        fprintf(out, "\n");
+    }
+    if (late_rewinds_ || late_drains_)
+        fprintf(out, "late records     %" PRIu64 " rewind-lane and %" PRIu64
+                " drain records came more than %" PRIu64 " edges after their take or pop and were given at their own edge\n",
+                late_rewinds_, late_drains_, kRecordLag);
+    if (evictions_ || trace_->evictions >= 0) {
+        fprintf(out, "evictions        %" PRIu64 ":", evictions_);
+        for (const auto& e : eviction_times_) fprintf(out, " line %u %.1f us", e.first, double(e.second) / 1e9);
+        fprintf(out, "\n");
+    }
+    if (fabric_) fabric_->report(out);
+    for (unsigned side = 0; side < 2; side++)
+        if (first_write_missed_[side])
+            fprintf(out, "queue reset      no update was written in the first cycle after the %s transmit queue reset\n",
+                    side ? "right" : "left");
+    for (const std::string& note : notes_) fprintf(out, "%s\n", note.c_str());
     fprintf(out, "scan and pins    sweeps %" PRIu64 ", routes %" PRIu64 ", updates %" PRIu64 ", requests %" PRIu64
             "\n", sweeps_, routes_, pin_updates_, pin_requests_);
     if (last_take_ > first_take_ && first_take_ != kNever)
@@ -1096,7 +1562,7 @@ void Checker::report(FILE* out, uint64_t now) const
     if (stalled_)
         fprintf(out, "stalled          %zu connections still have events held in the engines\n", stalled_);
     if (parked_expected_ >= 0)
-        fprintf(out, "parked           %ld events of uncached connections, all in the miss buffer\n", parked_expected_);
+        fprintf(out, "parked           %ld events of uncached connections\n", parked_expected_);
     if (take_bins_.size() > 3) {
         uint64_t low = ~uint64_t(0), high = 0;
         for (size_t i = 1; i + 1 < take_bins_.size(); i++) {
@@ -1108,7 +1574,7 @@ void Checker::report(FILE* out, uint64_t now) const
     }
     for (const auto& hole : holes_seen_)
         fprintf(out,
-                "hole             conn %u stops at PSN %u after a lost event, and the backstop timer is not built\n",
+                "hole             conn %u stops at PSN %u after a lost event\n",
                 hole.first, hole.second);
     auto us = [&](uint64_t t) { return origin_ == kNever || t < origin_ ? 0.0 : double(t - origin_) / 1e9; };
     for (const PinEvent& pin : pins_)
@@ -1117,11 +1583,12 @@ void Checker::report(FILE* out, uint64_t now) const
     for (const CoreReset& r : core_resets_) {
         fprintf(out,
                 "core reset       seen at %.3f us, released at %.3f us, in_ready %" PRIu64
-                " cycles later, receive FIFOs drained at %.3f us and %" PRIu64 " edge moves checked after it; lost %" PRIu64 " events on the wire and %" PRIu64 " in steering, %" PRIu64
+                " cycles later, rings and contexts cleared at %.3f us, receive FIFOs drained at %.3f us and %" PRIu64 " edge moves checked after it; lost %" PRIu64 " events on the wire and %" PRIu64 " in steering, %" PRIu64
                 " dispatched and not committed, %" PRIu64 " updates not routed, %" PRIu64 " payloads flushed and %" PRIu64
                 " chosen before it sent\n",
                 us(r.assert_at), r.release_at == kNever ? 0.0 : us(r.release_at),
-                r.ready_edge ? r.ready_edge - r.release_edge : 0, r.drained_at == kNever ? 0.0 : us(r.drained_at), r.checked, r.wire, r.steering, r.uncommitted, r.unrouted,
+                r.ready_edge ? r.ready_edge - r.release_edge : 0, r.units_at == kNever ? 0.0 : us(r.units_at),
+                r.drained_at == kNever ? 0.0 : us(r.drained_at), r.checked, r.wire, r.steering, r.uncommitted, r.unrouted,
                 r.flushed, r.left);
     }
     for (const QueueReset& q : queue_resets_) {
@@ -1140,7 +1607,7 @@ void Checker::report(FILE* out, uint64_t now) const
         fprintf(out, "flushed          link %u %s conn %u PSN %u at %.3f us by the %s%s%s\n", f.link,
                 payload_type(f.payload) == PL_UPDATE ? "update" : "request", payload_conn(f.payload),
                 payload_psn(f.payload), us(f.at), f.reason,
-                tx ? ", an expected loss because the edge refresh is not built" : "",
+                tx && !options_.timeout_units ? ", an expected loss without the edge resend" : "",
                 f.short_edge ? ", and the edge at the pins stays below it" : "");
     }
     for (size_t index : first_events_) {

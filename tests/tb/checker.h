@@ -4,6 +4,7 @@
 #include <cstdio>
 #include <deque>
 #include <functional>
+#include <map>
 #include <string>
 #include <unordered_map>
 #include <unordered_set>
@@ -22,6 +23,7 @@ struct CoreSample {
     bool tx_rst_left = true, tx_rst_right = true;
     unsigned link_up = 0, route_live = 0, link_lost = 0, fifo_xoff = 0, peer_xoff = 0, send_training = 0, bank_ready = 0;
     unsigned peer_retrain = 0;
+    bool units_ready = false;
     bool miss_xoff = false;
     unsigned miss_count = 0;
     unsigned ev_valid = 0, ev_ready = 0;
@@ -37,7 +39,7 @@ struct CoreSample {
     unsigned edge_line = 0;
     uint32_t edge_psn = 0;
     unsigned bank_valid = 0;
-    uint32_t bank_op[9] = {};
+    uint32_t bank_op[11] = {};
     unsigned decision[4] = {};
     uint32_t old_data[4] = {}, new_data[4] = {};
     unsigned ecc[4] = {};
@@ -54,9 +56,42 @@ struct CoreSample {
     bool route = false;
     unsigned route_link = 0;
     uint64_t route_payload = 0;
-    bool req_ready = false;
     unsigned tx_upd_valid = 0, tx_upd_ready = 0, tx_req_valid = 0, tx_req_ready = 0, tx_queue_rst = 0;
     uint64_t tx_upd_payload[4] = {};
+
+    // timeout managers, rewind lane, cache and request check
+    bool park_xoff = false;
+    unsigned xoff_to_peer = 0, need_room = 0;
+    bool rw_valid = false, rw_parked = false, rw_direct = false;
+    uint32_t rw_op[3] = {};
+    bool mb_pop = false, mb_take = false;
+    uint32_t mb_op[3] = {}, mb_pop_op[3] = {};
+    unsigned drain_action = 0;
+    bool sp_valid = false;
+    uint32_t sp_op[3] = {};
+    unsigned sp_decision = 0, sp_ecc = 0;
+    uint32_t sp_old = 0, sp_new = 0;
+    bool tick = false, age_tick = false;
+    unsigned take_valid = 0, take_rewind = 0;
+    unsigned head[4] = {}, take_conn[4] = {}, take_slot[4] = {}, take_path[4] = {};
+    unsigned ring_release = 0;               // two bits per ring
+    unsigned ring_release_handle[8] = {};
+    unsigned cand_take = 0;
+    unsigned cand_handle[4] = {}, cand_conn[4] = {}, cand_slot[4] = {}, cand_path[4] = {}, cand_reason[4] = {};
+    unsigned cand_whole = 0;
+    unsigned silence_start = 0, silence_paths[4] = {};
+    unsigned lost_walk = 0;
+    bool mark_pulse = false;
+    bool map_remove = false, map_insert = false;
+    unsigned map_remove_line = 0, map_insert_line = 0, map_insert_conn = 0;
+    uint32_t map_insert_edge = 0;
+    bool evict_start = false, evict_end = false;
+    unsigned evict_line = 0;
+    unsigned route_ring = 0, route_handle = 0, route_from = 0, route_preferred = 0;
+    bool route_moved = false, route_refresh = false;
+    bool check = false, check_keep = false;
+    unsigned check_link = 0, check_ring = 0, check_handle = 0;
+    uint64_t check_payload = 0;
 };
 
 // A core reset retires the reference model, and the checker asks for a fresh one.
@@ -66,6 +101,7 @@ struct CheckerOptions {
     uint64_t latency_limit = 1500000000;     // fs
     bool verbose = false;
     unsigned errors_printed = 20;
+    bool timeout_units = true;               // feed the timeout, request, cache and SRAM records
 };
 
 class Checker : public EngineListener {
@@ -87,10 +123,19 @@ public:
     void on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s);
     void on_rx_frame(unsigned link, bool valid, bool good, bool event);
     void on_tx_frame(unsigned link, uint64_t frame);
+    void on_tx_discard(unsigned link, uint64_t payload, uint64_t now);
+    void set_fabric(class Fabric* fabric) { fabric_ = fabric; }
+    void note_flip() { flips_++; }
+    void add_note(const std::string& text) { notes_.push_back(text); }
+    int cached_line(unsigned conn) const;
     void on_tx_reset(unsigned side);
     void on_tx_pins(uint64_t now, bool rst_left, bool rst_right, unsigned clock_pins, unsigned lanes);
 
     // END OF RUN
+    // After the end nothing new is recorded, and the run goes on only until the payloads already
+    // routed have reached the pins.
+    void close() { closing_ = true; }
+    bool settled() const;
     void finish(uint64_t now, const CoreSample& last);
     bool ok() const { return failures_ == 0; }
     void fail(const char* format, ...) __attribute__((format(printf, 2, 3)));
@@ -114,6 +159,7 @@ private:
         int line = 0;
         uint64_t taken_at = 0;
         int state = 0;                    // 0 on the wire, 1 taken by steering, 2 lost
+        bool parked = false;              // parked in the miss buffer at steering
         std::string cause;
         unsigned epoch = 0;               // core resets before it was sent
         uint64_t committed_at = 0;
@@ -136,6 +182,7 @@ private:
         uint64_t assert_at = 0, release_at = kNever;
         uint64_t release_edge = 0, ready_edge = 0, ready_at = kNever;
         uint64_t drained_at = kNever;     // every receive FIFO empty after the banks cleared
+        uint64_t units_at = kNever;       // handle rings and connection contexts cleared
         uint64_t checked = 0;             // edge moves after that, held to the latency bound
         uint64_t wire = 0, steering = 0, uncommitted = 0, unrouted = 0, flushed = 0, left = 0;
         std::unordered_set<std::string> high;   // signals reported high during this reset
@@ -157,6 +204,7 @@ private:
     struct ConnTrack {
         std::unordered_set<uint32_t> acked;
         std::vector<uint64_t> ack_time;   // pin time of the ACK that first acked each PSN
+        std::unordered_map<uint32_t, uint64_t> ack_edge;   // edge of that ACK's commit
         std::vector<size_t> ack_event;
         std::vector<uint64_t> enable;     // time at which the edge could first pass each PSN
         std::vector<size_t> enable_event;
@@ -196,10 +244,17 @@ private:
     void commit(unsigned bank, const tracker::BankOp& op, unsigned decision);
     void check_commit_outputs(const CoreSample& s, unsigned bank, const tracker::CommitRecord& rec);
     void advance_frontier(unsigned conn);
-    void pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end);
+    void note_ack(unsigned conn, uint32_t psn, size_t index, unsigned decision);
+    void pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end, bool moved);
     std::string describe(size_t index) const;
 
+    void feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample& s);
+    void defer(uint64_t edge, std::function<void(tracker::TrackerModel&)> apply);
+    void release(uint64_t up_to);
+    void commit_other(unsigned bank, const tracker::BankOp& op, unsigned decision);
+
     tracker::TrackerModel* model_;
+    class Fabric* fabric_ = nullptr;
     const Trace* trace_;
     CheckerOptions options_;
     Engine* engines_[4] = {};
@@ -213,7 +268,8 @@ private:
     std::deque<size_t> steer_queue_[4];   // taken at the FIFO, waiting for the steering record
     std::deque<Dispatched> dispatched_[4];
     std::deque<std::pair<uint64_t, unsigned>> route_queue_;
-    std::deque<Owed> pin_queue_[4];       // routed payloads owed at the pins of each link
+    std::deque<Owed> pin_queue_[4];       // routed updates owed at the pins of each link
+    std::deque<uint64_t> req_queue_[4];   // routed requests owed at the pins, or discarded
     std::vector<ConnTrack> conns_ = std::vector<ConnTrack>(1024);
     int line_conn_[24];
     struct Published {
@@ -234,7 +290,7 @@ private:
     // COUNTS
     uint64_t sent_count_ = 0, taken_count_ = 0, lost_count_ = 0, bad_crc_sent_ = 0;
     uint64_t outcome_count_[4] = {};
-    uint64_t commits_ = 0, decisions_[9] = {};
+    uint64_t commits_ = 0, decisions_[16] = {};
     uint64_t sweeps_ = 0, routes_ = 0, pin_updates_ = 0, pin_requests_ = 0;
     uint64_t rx_frames_[4] = {}, rx_good_[4] = {}, rx_event_[4] = {}, bad_crc_link_[4] = {};
     unsigned tx_training_[4] = {};
@@ -275,6 +331,36 @@ private:
     std::unordered_set<std::string> power_up_high_;
     uint64_t relinks_at_origin_[4] = {};
     std::vector<size_t> first_events_;
+
+    // TIMEOUT HALF
+    unsigned last_route_live_ = 0, last_xoff_held_ = 0, last_need_room_ = 0;
+    bool last_park_xoff_ = false, levels_fed_ = false;
+    uint64_t mark_time_ = 0;
+    std::multimap<uint64_t, std::function<void(tracker::TrackerModel&)>> deferred_;   // records by edge
+    uint64_t released_ = 0;               // records up to this edge have gone to the model
+    std::deque<std::pair<uint64_t, unsigned>> rewind_takes_[4];   // edge and handle of rewind takes
+    std::deque<std::pair<uint64_t, tracker::BankOp>> pops_waiting_;   // miss-buffer pops without a decision
+    uint64_t late_rewinds_ = 0, late_drains_ = 0;
+    uint64_t park_xoff_raised_ = 0;
+    uint64_t evictions_ = 0;
+    uint64_t evict_started_at_ = kNever;
+    std::vector<std::pair<unsigned, uint64_t>> eviction_times_;   // line, duration fs
+    std::deque<size_t> parked_[1024];     // parked events per connection, waiting for the drain
+    uint64_t flips_ = 0;
+    bool closing_ = false;
+    std::unordered_set<uint64_t> moved_;  // updates moved off a link that stopped being live
+    uint64_t first_write_missed_[2] = {};
+    std::vector<std::string> notes_;
+    uint64_t reasons_[4] = {};
+    uint64_t pops_ = 0;                   // miss-buffer pops, ahead of their drain records
+    uint64_t ticks_ = 0, takes_ = 0, candidates_ = 0, rewinds_ = 0, drains_ = 0, checks_ = 0, kept_ = 0;
+    uint64_t sram_commits_ = 0, discards_ = 0, acked_requests_ = 0;
+    struct ConcurrentAck {
+        unsigned conn;
+        uint32_t psn;
+        uint64_t accept, acked;
+    };
+    std::vector<ConcurrentAck> concurrent_acks_;
 
     // LISTED EDGE MOVES
     uint64_t list_from_ = kNever;         // fs after the origin

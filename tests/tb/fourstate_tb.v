@@ -26,6 +26,15 @@ module fourstate_tb;
         .irq_n(irq_n)
     );
 
+    // The board holds the SRAM data lines low while nothing drives them, so reads return zero words
+    // and the bus is never left floating into the design.
+    genvar dq;
+    generate
+        for (dq = 0; dq < 36; dq = dq + 1) begin : g_dq_pull
+            pulldown (sram_dq[dq]);
+        end
+    endgenerate
+
     // REFERENCE CLOCK AND RESET
     localparam realtime RESET_RELEASE = 1000000.0;
 
@@ -74,8 +83,8 @@ module fourstate_tb;
     endtask
 
     // PIN CHECK
-    // From the end of RESET_N, every output pin must be 0 or 1, and the buses nobody
-    // drives must float.
+    // From the end of RESET_N, every output pin and the SRAM data bus must be 0 or 1, and the host
+    // port, whose CS_N stays high, must leave qspi_io floating.
     reg pins_armed = 1'b0;
 
     always @(posedge reset_n) #40000 pins_armed = 1'b1;
@@ -99,9 +108,13 @@ module fourstate_tb;
             known("irq_n", irq_n);
         end
 
-    always @(sram_dq or qspi_io or pins_armed)
-        if (pins_armed && (sram_dq !== {36{1'bz}} || qspi_io !== 4'bzzzz))
-            report_unknown("sram_dq, qspi_io (must float)", {sram_dq, qspi_io});
+    always @(sram_dq or pins_armed)
+        if (pins_armed)
+            known("sram_dq", sram_dq);
+
+    always @(qspi_io or pins_armed)
+        if (pins_armed && qspi_io !== 4'bzzzz)
+            report_unknown("qspi_io (must float)", qspi_io);
 
 `ifndef NETLIST
     // CORE HANDSHAKES
@@ -123,14 +136,13 @@ module fourstate_tb;
             known("bank_valid", dut.u_core.bank_valid);
             known("bank_ready", dut.u_core.bank_ready);
             known("edge_valid", dut.u_core.edge_valid);
-            known("alloc_valid", dut.u_core.alloc_valid);
+            known("alloc_valid", dut.u_core.steer_alloc_valid);
             known("miss_xoff", dut.u_core.miss_xoff);
             known("scan_rd", dut.u_core.scan_rd);
             known("ack_valid", dut.u_core.ack_valid);
             known("release_valid", dut.u_core.release_valid);
             known("upd_valid", dut.u_core.upd_valid);
             known("upd_ready", dut.u_core.upd_ready);
-            known("req_ready", dut.u_core.req_ready);
             known("tx_upd_valid", dut.u_core.tx_upd_valid);
             known("tx_upd_ready", dut.u_core.tx_upd_ready);
             known("tx_req_valid", dut.u_core.tx_req_valid);
@@ -140,6 +152,30 @@ module fourstate_tb;
             known("mon_scan_read", dut.u_core.mon_scan_read);
             known("mon_sweep", dut.u_core.mon_sweep);
             known("mon_route", dut.u_core.mon_route);
+            known("tick", dut.u_core.tick);
+            known("age_tick", dut.u_core.age_tick);
+            known("take_valid", dut.u_core.take_valid);
+            known("need_room", dut.u_core.need_room);
+            known("cand_valid", dut.u_core.cand_valid);
+            known("cand_ready", dut.u_core.cand_ready);
+            known("rw_valid", dut.u_core.rw_valid);
+            known("rw_ready", dut.u_core.rw_ready);
+            known("mb_valid", dut.u_core.mb_valid);
+            known("mb_ready", dut.u_core.mb_ready);
+            known("map_remove_valid", dut.u_core.map_remove_valid);
+            known("map_insert_valid", dut.u_core.map_insert_valid);
+            known("park_xoff", dut.u_core.park_xoff);
+            known("ref_valid", dut.u_core.ref_valid);
+            known("sp_mon_valid", dut.u_core.sp_mon_valid);
+            known("sram_cmd_valid", dut.u_core.sram_cmd_valid);
+            known("sram_rd_valid", dut.u_core.sram_rd_valid);
+            known("chk_valid", dut.u_core.chk_valid);
+            known("mon_check", dut.u_core.mon_check);
+            known("mon_ring_take", dut.u_core.mon_ring_take);
+            known("mon_ring_release", dut.u_core.mon_ring_release);
+            known("lost_walk", dut.u_core.lost_walk);
+            known("host_answer_toggle", dut.u_core.host_answer_toggle);
+            known("irq_n", dut.u_core.irq_n);
         end
 
     // Receive side strobes, from the end of core reset.
@@ -166,6 +202,7 @@ module fourstate_tb;
             localparam [1:0] LINK = link;
             wire        valid = dut.u_core.mon_tx_frame_valid[link];
             wire [47:0] frame = dut.u_core.mon_tx_frame[48*link +: 48];
+            wire        discard = dut.u_core.mon_tx_req_discard[link];
 
             always @(negedge tx_clk[link / 2])
                 if (tx_rst[link / 2] === 1'b0) begin
@@ -174,18 +211,22 @@ module fourstate_tb;
                     if (valid === 1'b1)
                         known(LINK == 0 ? "u_tx0 mon_frame" : LINK == 1 ? "u_tx1 mon_frame" :
                               LINK == 2 ? "u_tx2 mon_frame" : "u_tx3 mon_frame", frame);
+                    known(LINK == 0 ? "u_tx0 mon_req_discard" : LINK == 1 ? "u_tx1 mon_req_discard" :
+                          LINK == 2 ? "u_tx2 mon_req_discard" : "u_tx3 mon_req_discard", discard);
                 end
         end
     endgenerate
 `endif
 
     // RUN
-    // The run ends a fixed time after every receive link is up and every bank has cleared,
-    // which lets each transmit link finish its own training frames and send idle frames.
+    // The run ends a fixed time after every receive link is up and every bank, handle ring and
+    // connection context has cleared, which lets each transmit link finish its own training
+    // frames and send idle frames.
     localparam realtime SETTLE = 5000000.0;
     realtime limit;
     reg [3:0] up_seen = 4'b0000;
     reg [3:0] ready_seen = 4'b0000;
+    reg       units_seen = 1'b0;
     realtime done_at = 0.0;
 
     initial begin
@@ -193,20 +234,22 @@ module fourstate_tb;
             limit = 300.0;
         #1;
 `ifndef NETLIST
-        while ((up_seen != 4'hF || ready_seen != 4'hF) && $realtime < limit * 1.0e6) begin
+        while ((up_seen != 4'hF || ready_seen != 4'hF || units_seen != 1'b1) && $realtime < limit * 1.0e6) begin
             @(negedge core_clk);
             if (core_rst === 1'b0) begin
                 up_seen    = up_seen | (dut.u_core.link_up === 4'hF ? 4'hF : 4'h0);
                 ready_seen = ready_seen | dut.u_core.bank_ready;
+                units_seen = units_seen | (dut.u_core.mon_ring_ready === 4'hF && dut.u_core.mon_cache_ready === 1'b1);
             end
         end
-        if (up_seen != 4'hF || ready_seen != 4'hF) begin
-            $display("FAIL: start-up did not finish in %0.1f us: link_up %b, banks ready %b", limit, up_seen,
-                     ready_seen);
+        if (up_seen != 4'hF || ready_seen != 4'hF || units_seen != 1'b1) begin
+            $display("FAIL: start-up did not finish in %0.1f us: link_up %b, banks ready %b, rings and cache %b",
+                     limit, up_seen, ready_seen, units_seen);
             failures = failures + 1;
         end else begin
             done_at = $realtime;
-            $display("start-up done at %0.3f us: every link up, every bank cleared", done_at / 1.0e6);
+            $display("start-up done at %0.3f us: every link up, every bank, ring and context cleared",
+                     done_at / 1.0e6);
         end
 `else
         #(limit * 1.0e6 - SETTLE);

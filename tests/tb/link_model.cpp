@@ -4,6 +4,8 @@
 #include <cmath>
 #include <cstdio>
 
+#include "fabric.h"
+
 namespace tb {
 
 namespace {
@@ -18,6 +20,7 @@ const char* window_name(WindowKind kind)
     case WIN_CLOCKSTOP: return "clockstop";
     case WIN_GARBLE: return "garble";
     case WIN_XOFFHOLD: return "xoffhold";
+    case WIN_LINKLOSS: return "linkloss";
     default: return "retrain";
     }
 }
@@ -36,7 +39,8 @@ Engine::Engine(unsigned link, const EngineConfig& config, EngineListener* listen
 void Engine::add_window(const TraceWindow& window)
 {
     windows_.push_back(window);
-    if (window.kind == WIN_CLOCKSTOP || window.kind == WIN_GARBLE) {
+    bool stop = window.kind == WIN_CLOCKSTOP || window.kind == WIN_LINKLOSS;
+    if (stop || window.kind == WIN_GARBLE) {
         Disturbance d;
         d.kind = window.kind;
         d.start = origin_ + window.start;
@@ -44,7 +48,7 @@ void Engine::add_window(const TraceWindow& window)
 
         // Frames still in the receive pipeline when the forwarded clock stops are never clocked
         // through, so the loss window opens four frames before the stop.
-        if (window.kind == WIN_CLOCKSTOP) d.start -= std::min(d.start, 4 * 16 * ui_);
+        if (stop) d.start -= std::min(d.start, 4 * 16 * ui_);
         d.line = window.line;
         disturbances_.push_back(d);
     }
@@ -93,7 +97,7 @@ void Engine::fire(uint64_t now)
     if (origin_ != kNever) {
         for (const TraceWindow& w : windows_) {
             uint64_t stop = origin_ + w.start, resume = stop + w.duration;
-            if (w.kind == WIN_CLOCKSTOP && t >= stop && t < resume) {
+            if ((w.kind == WIN_CLOCKSTOP || w.kind == WIN_LINKLOSS) && t >= stop && t < resume) {
                 base_m_ = m_;
                 base_time_ = resume;
                 t = resume;
@@ -188,6 +192,10 @@ void Engine::make_frame(uint64_t now)
     if (restart_hold_) ready = false;
     bool held = our_xoff_ && now >= our_xoff_since_ + config_.reaction;
     if (ready && held) held_frames_++;
+    if (ready && !held && fabric_ && !fabric_->on_wire(link_, queue_.front(), t_first)) {
+        queue_.pop_front();
+        ready = false;
+    }
     if (ready && !held) {
         const TraceEvent* ev = queue_.front();
         queue_.pop_front();
@@ -201,6 +209,13 @@ void Engine::make_frame(uint64_t now)
     } else {
         frames_q_.push_back(in_data_frame(0, xoff, retrain, false));
     }
+}
+
+void Engine::insert(const TraceEvent* event)
+{
+    auto it = std::upper_bound(queue_.begin(), queue_.end(), event,
+                               [](const TraceEvent* a, const TraceEvent* b) { return a->time < b->time; });
+    queue_.insert(it, event);
 }
 
 // The engines learn of a tracker reset out of band and restart every connection at PSN 0. Events

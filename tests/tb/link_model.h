@@ -11,6 +11,8 @@
 
 namespace tb {
 
+class Fabric;
+
 constexpr uint64_t kNever = ~uint64_t(0);
 
 struct EngineConfig {
@@ -70,12 +72,20 @@ public:
     // TRACE
     void set_origin(uint64_t origin) { origin_ = origin; }
     void queue(const TraceEvent* event) { queue_.push_back(event); }
+    void insert(const TraceEvent* event);   // in time order, behind events of the same time
+    void set_fabric(Fabric* fabric) { fabric_ = fabric; }
     void add_window(const TraceWindow& window);
     void add_restart(uint64_t at) { restarts_.push_back(at); }
 
     // STATUS
     bool data_mode() const { return data_mode_; }
     size_t queued() const { return queue_.size(); }
+    size_t queued_trace() const       // left out: resends and ACKs the fabric made
+    {
+        size_t count = 0;
+        for (const TraceEvent* ev : queue_) count += ev->line >= 0;
+        return count;
+    }
     std::vector<uint64_t> queued_words() const
     {
         std::vector<uint64_t> words;
@@ -110,6 +120,7 @@ private:
     unsigned link_;
     EngineConfig config_;
     EngineListener* listener_;
+    Fabric* fabric_ = nullptr;
     std::mt19937_64 random_;
     uint64_t ui_;
     int min_skew_ = 0, max_skew_ = 0;

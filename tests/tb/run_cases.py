@@ -29,7 +29,8 @@ def run_case(sim, out, trace, timeout, coverage):
     notes = [line.split(None, 1)[1] for line in text.splitlines() if line.startswith("hole ")]
     if passed:
         return name, "PASS", "; ".join(notes), wall
-    reasons = [line for line in (result.stdout + result.stderr).splitlines() if line.startswith(("FAIL", "MODEL"))]
+    reasons = [line for line in (result.stdout + result.stderr).splitlines()
+               if line.startswith(("FAIL", "MODEL", "ERROR", "%Error", "%Fatal"))]
     reason = reasons[0] if reasons else f"exit code {result.returncode}, no report"
     return name, "FAIL", reason, wall
 

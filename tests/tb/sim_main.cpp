@@ -20,8 +20,11 @@
 #endif
 
 #include "checker.h"
+#include "fabric.h"
 #include "link_model.h"
 #include "pin_events.h"
+#include "qspi_host.h"
+#include "sram_model.h"
 #include "trace_reader.h"
 #include "tracker_model.h"
 
@@ -157,7 +160,6 @@ void capture(const Vtb_top& top, CoreSample& s)
     s.tx_rst_right = top.tx_rst_right;
     s.peer_retrain = top.peer_retrain;
     s.steer_bank_valid = top.steer_bank_valid;
-    s.req_ready = top.req_ready;
     s.tx_upd_valid = top.tx_upd_valid;
     s.tx_upd_ready = top.tx_upd_ready;
     s.tx_req_valid = top.tx_req_valid;
@@ -171,6 +173,7 @@ void capture(const Vtb_top& top, CoreSample& s)
     s.peer_xoff = top.peer_xoff;
     s.send_training = top.send_training;
     s.bank_ready = top.bank_ready;
+    s.units_ready = top.units_ready;
     s.miss_xoff = top.miss_xoff;
     s.miss_count = top.miss_count;
     s.ev_valid = top.ev_valid;
@@ -189,7 +192,7 @@ void capture(const Vtb_top& top, CoreSample& s)
     s.edge_line = top.edge_line;
     s.edge_psn = top.edge_psn;
     s.bank_valid = top.mon_bank_valid;
-    for (unsigned i = 0; i < 9; i++) s.bank_op[i] = top.mon_bank_op[i];
+    for (unsigned i = 0; i < 11; i++) s.bank_op[i] = top.mon_bank_op[i];
     for (unsigned b = 0; b < 4; b++) {
         s.decision[b] = (top.mon_bank_decision >> (4 * b)) & 15;
         s.old_data[b] = uint32_t(wide_bits(top.mon_bank_old.data(), 29 * b, 29));
@@ -219,6 +222,70 @@ void capture(const Vtb_top& top, CoreSample& s)
     s.route = top.mon_route;
     s.route_link = top.mon_route_link;
     s.route_payload = top.mon_route_payload;
+
+    s.park_xoff = top.park_xoff;
+    s.xoff_to_peer = top.xoff_to_peer;
+    s.need_room = top.need_room;
+    s.rw_valid = top.mon_rw_valid;
+    s.rw_parked = top.mon_rw_parked;
+    s.rw_direct = top.mon_rw_direct;
+    for (unsigned i = 0; i < 3; i++) s.rw_op[i] = top.mon_rw_op[i];
+    s.mb_pop = top.mb_pop;
+    for (unsigned i = 0; i < 3; i++) s.mb_pop_op[i] = top.mb_pop_op[i];
+    s.mb_take = top.drain_decide;
+    for (unsigned i = 0; i < 3; i++) s.mb_op[i] = top.drain_op[i];
+    s.drain_action = top.drain_action;
+    s.sp_valid = top.sp_mon_valid;
+    for (unsigned i = 0; i < 3; i++) s.sp_op[i] = top.sp_mon_op[i];
+    s.sp_decision = top.sp_mon_decision;
+    s.sp_ecc = top.sp_mon_ecc;
+    s.sp_old = top.sp_mon_old;
+    s.sp_new = top.sp_mon_new;
+    s.tick = top.tick;
+    s.age_tick = top.age_tick;
+    s.take_valid = top.take_valid;
+    s.take_rewind = top.take_rewind;
+    for (unsigned r = 0; r < 4; r++) {
+        s.head[r] = unsigned((top.ring_head >> (14 * r)) & 0x3FFF);
+        s.take_conn[r] = unsigned((top.take_conn >> (10 * r)) & 0x3FF);
+        s.take_slot[r] = unsigned((top.take_slot >> (11 * r)) & 0x7FF);
+        s.take_path[r] = (top.take_path >> (4 * r)) & 15;
+        s.cand_handle[r] = unsigned((top.cand_handle >> (14 * r)) & 0x3FFF);
+        s.cand_conn[r] = unsigned((top.cand_conn >> (10 * r)) & 0x3FF);
+        s.cand_slot[r] = unsigned((top.cand_slot >> (11 * r)) & 0x7FF);
+        s.cand_path[r] = (top.cand_path >> (6 * r)) & 63;
+        s.cand_reason[r] = (top.cand_reason >> (2 * r)) & 3;
+        s.silence_paths[r] = unsigned((top.silence_paths >> (16 * r)) & 0xFFFF);
+    }
+    s.ring_release = top.ring_release;
+    for (unsigned i = 0; i < 8; i++)
+        s.ring_release_handle[i] = unsigned(wide_bits(top.ring_release_handle.data(), 14 * i, 14));
+    s.cand_take = top.cand_take;
+    s.cand_whole = top.cand_whole;
+    s.silence_start = top.silence_start;
+    s.lost_walk = top.lost_walk;
+    s.mark_pulse = top.mark_pulse;
+    s.map_remove = top.map_remove_valid;
+    s.map_remove_line = top.map_remove_line;
+    s.map_insert = top.map_insert_valid;
+    s.map_insert_line = top.map_insert_line;
+    s.map_insert_conn = top.map_insert_conn;
+    s.map_insert_edge = top.map_insert_edge;
+    s.evict_start = top.mon_evict_start;
+    s.evict_end = top.mon_evict_end;
+    s.evict_line = top.mon_evict_line;
+    s.route_ring = top.mon_route_ring;
+    s.route_handle = top.mon_route_handle;
+    s.route_moved = top.mon_route_moved;
+    s.route_from = top.mon_route_from;
+    s.route_refresh = top.route_refresh;
+    s.route_preferred = top.route_preferred;
+    s.check = top.mon_check;
+    s.check_keep = top.mon_check_keep;
+    s.check_link = top.mon_check_link;
+    s.check_ring = top.mon_check_ring;
+    s.check_handle = top.mon_check_handle;
+    s.check_payload = top.mon_check_payload;
 }
 
 // Rising edges of one clock, for its mean frequency while it runs. Gaps longer than 20 ns are
@@ -324,12 +391,55 @@ int main(int argc, char** argv)
     double reaction_ns = setting(trace, "reaction", 0);
     lock_delay_fs = uint64_t(setting(trace, "pll_lock", 2000) * kFsPerNs);
 
+    // TIMERS
+    // A trace that sets a timer has every timer written over the host port before its traffic, and
+    // again after each core reset, which returns the registers to their defaults.
+    struct Timer {
+        const char* key;
+        unsigned address;
+        unsigned fallback, low, high;
+    };
+    const Timer timers[] = {{"tick", 0x10, 4, 1, 64},       {"handle", 0x11, 25, 2, 255}, {"silence", 0x12, 50, 2, 255},
+                            {"trail", 0x13, 50, 2, 255},    {"refresh", 0x14, 250, 2, 255}, {"park", 0x15, 25, 1, 255},
+                            {"evict", 0x16, 11, 1, 255}};
+    unsigned timer_value[7];
+    bool timers_set = false;
+    for (unsigned i = 0; i < 7; i++) {
+        timers_set = timers_set || trace.settings.count(timers[i].key);
+        double value = setting(trace, timers[i].key, timers[i].fallback);
+        if (value < timers[i].low || value > timers[i].high || value != floor(value)) {
+            fprintf(stderr, "FAIL: %s: set %s=%g is outside %u to %u\n", trace.path.c_str(), timers[i].key, value,
+                    timers[i].low, timers[i].high);
+            return 2;
+        }
+        timer_value[i] = unsigned(value);
+    }
+    uint64_t tick_fs = uint64_t(timer_value[0]) * 1000 * kFsPerNs;
+    const unsigned model_config_tick = timer_value[0];
+    unsigned tick_now = timer_value[0], handle_now = timer_value[1];
+
     // MODEL AND CHECKER
     // The model's own latency check has no notion of held updates, so it is left to the checker
     // whenever a trace disturbs a link.
+    bool timeout_units = setting(trace, "timeout_units", 1) != 0;
     tracker::ModelConfig model_config;
     model_config.update_latency_limit = trace.windows.empty() && pins.empty() ? 1500ull * kFsPerNs : 0;
     model_config.errors_printed = options.errors;
+    model_config.timeout_units = timeout_units;
+    model_config.release_records = timeout_units;
+    model_config.handle_timeout = timer_value[1];
+    model_config.path_silence = timer_value[2];
+    model_config.trail_timeout = timer_value[3];
+    model_config.edge_refresh = timer_value[4];
+    model_config.park_age = timer_value[5];
+    model_config.evict_idle = timer_value[6];
+
+    // A due walk, timeout or backstop may be two ticks late, and a walker's pass over the ring
+    // (1,024 cycles, 12.8 us) on top.
+    model_config.timeout_slack_ticks = 2 + unsigned((12800 + 1000 * timer_value[0] - 1) / (1000 * timer_value[0]));
+    model_config.credits = 8;
+    model_config.record_lag_edges = 16;
+    model_config.rx_entry_time = uint64_t(setting(trace, "rx_entry", 400) * kFsPerNs);
     std::vector<std::unique_ptr<tracker::TrackerModel>> models;
     models.emplace_back(new tracker::TrackerModel(model_config));
     tracker::TrackerModel& model = *models.front();
@@ -337,6 +447,7 @@ int main(int argc, char** argv)
     checker_options.latency_limit = uint64_t(setting(trace, "latency", 1500) * kFsPerNs);
     checker_options.verbose = options.verbose;
     checker_options.errors_printed = options.errors;
+    checker_options.timeout_units = timeout_units;
     Checker checker(&model, &trace, checker_options);
     checker.set_model_factory([&]() {
         models.emplace_back(new tracker::TrackerModel(model_config));
@@ -344,7 +455,15 @@ int main(int argc, char** argv)
     });
     for (const PinEvent& pin : pins) checker.add_pin_event(pin);
 
-    // ENGINES
+    // ENGINES AND FABRIC
+    FabricConfig fabric_config;
+    fabric_config.request_delay = uint64_t(setting(trace, "reqdelay", 500) * kFsPerNs);
+    fabric_config.lost_bound = uint64_t(setting(trace, "lostbound", 1000000) * kFsPerNs);
+    fabric_config.tick = tick_fs;
+    fabric_config.handle_timeout = timer_value[1];
+    fabric_config.seed = seed * 13 + 5;
+    Fabric fabric(&trace, fabric_config, [&](const std::string& text) { checker.fail("%s", text.c_str()); });
+    checker.set_fabric(&fabric);
     std::mt19937_64 random(seed);
     std::uniform_real_distribution<double> unit(0.0, 1.0);
     const int ppm[4] = {-100, -30, 40, 100};
@@ -359,6 +478,8 @@ int main(int argc, char** argv)
         config.reaction = uint64_t(reaction * kFsPerNs) - 32 * kFsPerNs;
         config.seed = random();
         engines.emplace_back(new Engine(k, config, &checker));
+        engines.back()->set_fabric(&fabric);
+        fabric.attach(k, engines.back().get());
         checker.attach(k, engines.back().get());
         if (options.verbose)
             fprintf(stderr, "link %u: %+d ppm, skew %d %d %d %d %d, phase %.2f, reaction %.0f ns\n", k, config.ppm,
@@ -374,7 +495,26 @@ int main(int argc, char** argv)
     top->reset_n = 0;
     top->rx_clk_p = 0;
     top->rx_lane_p = 0;
+    top->qspi_sck = 0;
+    top->qspi_cs_n = 1;
+    top->qspi_io = 0;
+    top->inject_valid = 0;
     top->eval();
+
+    // SRAM AND HOST
+    SramModel sram(SramTiming(), seed * 7 + 3);
+    sram.set_background(uint64_t(setting(trace, "sramseed", 0)));
+    QspiHost host;
+    bool timers_pending = timers_set;
+    bool prev_core_rst = true;
+    unsigned host_reads = 0, host_writes = 0;
+    struct Inject {
+        uint64_t t;
+        const WordFlip* flip;
+    };
+    std::vector<Inject> injects;
+    size_t inject_next = 0;
+    bool inject_armed = false;
 
     // Waveforms need the build with tracing. The window is in microseconds after the traffic origin.
 #if VM_TRACE
@@ -405,9 +545,13 @@ int main(int argc, char** argv)
     unsigned rx_valid = 0, rx_good = 0, rx_event = 0;
     unsigned tx_valid = 0;
     uint64_t tx_frame[4] = {};
+    unsigned tx_discard = 0;
+    uint64_t tx_discard_payload[4] = {};
     uint64_t edge = 0;
     unsigned banks_seen = 0;
     uint64_t origin = kNever, stop = kNever;
+    const uint64_t kSettle = 20000 * kFsPerNs;
+    bool closing = false;
     const uint64_t startup_limit = uint64_t(options.startup_us * 1000) * kFsPerNs;
     auto wall_start = std::chrono::steady_clock::now();
     bool timed_out = false;
@@ -421,7 +565,16 @@ int main(int argc, char** argv)
         if (!reset_changes.empty()) t = std::min(t, reset_changes.front().first);
         for (const Pll& pll : plls) t = std::min(t, pll.next_time());
         for (auto& e : engines) t = std::min(t, e->next_time());
-        if (t >= stop) break;
+        t = std::min(t, sram.next_time());
+        t = std::min(t, host.next_time());
+        // At the end, the run continues until the payloads already routed are at the pins.
+        if (t >= stop) {
+            if (!closing) {
+                closing = true;
+                checker.close();
+            }
+            if (checker.settled() || t >= stop + kSettle) break;
+        }
         if (origin == kNever && t > startup_limit) break;
         now_fs = t;
 
@@ -462,6 +615,9 @@ int main(int argc, char** argv)
             capture(*top, before);
             tx_valid = top->mon_tx_frame_valid;
             for (unsigned k = 0; k < 4; k++) tx_frame[k] = wide_bits(top->mon_tx_frame.data(), 48 * k, 48);
+            tx_discard = top->mon_tx_req_discard;
+            for (unsigned k = 0; k < 4; k++)
+                tx_discard_payload[k] = wide_bits(top->mon_tx_req_discard_payload.data(), 36 * k, 36);
         }
         if (rx_fired) {
             rx_valid = top->mon_rx_frame_valid;
@@ -469,8 +625,57 @@ int main(int argc, char** argv)
             rx_event = top->mon_rx_frame_event;
         }
 
+        if (host.next_time() == t) {
+            host.step(t, top->qspi_io__out & top->qspi_io__en);
+            top->qspi_sck = host.sck();
+            top->qspi_cs_n = host.cs_n();
+            top->qspi_io = host.drive();
+            for (const QspiHost::Result& r : host.take_results()) {
+                (r.write ? host_writes : host_reads)++;
+                if (!r.line) continue;
+
+                // The fabric's request bounds follow TICK and HANDLE_TIMEOUT written by the trace. The
+                // model keeps the values of the start-up.
+                if (r.write && (r.address == 0x10 || r.address == 0x11)) {
+                    const Timer& timer = timers[r.address - 0x10];
+                    unsigned value = std::min(std::max(r.value, timer.low), timer.high);
+                    (r.address == 0x10 ? tick_now : handle_now) = value;
+                    fabric.set_timers(uint64_t(tick_now) * 1000 * kFsPerNs, handle_now);
+                    char note[120];
+                    snprintf(note, sizeof note, "host             %s set to %u by trace line %d, the model keeps %u",
+                             timer.key, value, r.line, r.address == 0x10 ? model_config_tick : model_config.handle_timeout);
+                    checker.add_note(note);
+                }
+                char text[200];
+                snprintf(text, sizeof text, "qspi %s 0x%04x %s 0x%08x at %.3f us (trace line %d)",
+                         r.write ? "write" : "read", r.address, r.write ? "with" : "gave", r.value,
+                         double(r.start - std::min(r.start, origin)) / 1e9, r.line);
+                checker.add_note(std::string("host             ") + text);
+                // A read during a core reset answers 0xFF and all ones, which a trace may expect.
+                bool answered = r.response == 0 || (r.response == 0xFF && r.expected == 0xFFFFFFFFu);
+                if (!r.write && r.check && (!answered || r.value != r.expected))
+                    checker.fail("qspi read of 0x%04x (trace line %d): response 0x%02x, data 0x%08x, expected 0x%08x",
+                                 r.address, r.line, r.response, r.value, r.expected);
+            }
+        }
+        top->sram_dq = sram.dq(t);
+
         context->time(t / 1000);
         top->eval();
+
+        SramPins sram_pins;
+        sram_pins.k = top->sram_k;
+        sram_pins.ce_n = top->sram_ce_n;
+        sram_pins.we_n = top->sram_we_n;
+        sram_pins.adv_ld_n = top->sram_adv_ld_n;
+        sram_pins.oe_n = top->sram_oe_n;
+        sram_pins.cen_n = top->sram_cen_n;
+        sram_pins.zz = top->sram_zz;
+        sram_pins.addr = top->sram_addr;
+        sram_pins.bw_n = top->sram_bw_n;
+        sram_pins.dq_out = top->sram_dq__out;
+        sram_pins.dq_drive = top->sram_dq__en;
+        sram.observe(t, sram_pins);
         steps++;
 #if VM_TRACE
         if (vcd && origin != kNever && t >= origin + uint64_t(options.vcd_from_us * 1e9) &&
@@ -485,8 +690,39 @@ int main(int argc, char** argv)
             checker.on_core_edge(edge, t, before);
             last = before;
             banks_seen |= before.bank_ready;
-            if (origin == kNever && !before.core_rst && before.link_up == 0xF && banks_seen == 0xF) {
-                bool ready = true;
+
+            // timer registers, at start-up and after every core reset
+            if (before.core_rst && !prev_core_rst && timers_set) timers_pending = true;
+            prev_core_rst = before.core_rst;
+            if (timers_pending && !before.core_rst && before.bank_ready == 0xF) {
+                timers_pending = false;
+                for (unsigned i = 0; i < 7; i++) host.write(t, timers[i].address, timer_value[i]);
+            }
+
+            // bank words, one injection per core edge
+            if (inject_armed) {
+                top->inject_valid = 0;
+                inject_armed = false;
+            } else if (inject_next < injects.size() && injects[inject_next].t <= t) {
+                const WordFlip& flip = *injects[inject_next].flip;
+                uint64_t mask = uint64_t(1) << flip.bit;
+                while (++inject_next < injects.size() && injects[inject_next].t == injects[inject_next - 1].t &&
+                       injects[inject_next].flip->conn == flip.conn && injects[inject_next].flip->psn == flip.psn)
+                    mask ^= uint64_t(1) << injects[inject_next].flip->bit;
+                int line = checker.cached_line(flip.conn);
+                if (line < 0) {
+                    checker.fail("bankflip of trace line %d: conn %u is not cached", flip.line, flip.conn);
+                } else {
+                    top->inject_valid = 1u << (flip.psn & 3);
+                    top->inject_addr = (unsigned(line) << 9) | ((flip.psn >> 2) & 0x1FF);
+                    top->inject_mask = mask;
+                    inject_armed = true;
+                    checker.note_flip();
+                }
+            }
+            if (origin == kNever && !before.core_rst && before.link_up == 0xF && banks_seen == 0xF &&
+                before.units_ready) {
+                bool ready = host.idle() && !timers_pending;
                 for (auto& e : engines) ready = ready && e->data_mode();
                 if (ready) {
                     origin = (t / kFsPerNs + 100) * kFsPerNs;
@@ -494,6 +730,23 @@ int main(int argc, char** argv)
                     for (const TraceEvent& ev : trace.events) engines[ev.link]->queue(&ev);
                     for (const TraceWindow& w : trace.windows) engines[w.link]->add_window(w);
                     checker.set_origin(origin);
+                    fabric.set_origin(origin);
+                    for (const HostAccess& access : trace.host) {
+                        if (access.write)
+                            host.write(origin + access.time, access.address, access.value, access.line);
+                        else
+                            host.read(origin + access.time, access.address, access.check, access.value, access.line);
+                    }
+                    for (const WordFlip& flip : trace.flips) {
+                        if (flip.sram) {
+                            sram.schedule_flip(origin + flip.time, (flip.conn << 11) | (flip.psn & 0x7FF), flip.bit);
+                            checker.note_flip();
+                        } else {
+                            injects.push_back(Inject{origin + flip.time, &flip});
+                        }
+                    }
+                    std::stable_sort(injects.begin(), injects.end(),
+                                     [](const Inject& a, const Inject& b) { return a.t < b.t; });
 
                     // board directives: RESET_N and PLL lock, and the engines' restart after a core reset
                     for (const PinEvent& pin : pins) {
@@ -517,8 +770,10 @@ int main(int argc, char** argv)
                             found->unlock_changes.emplace_back(from, true);
                             found->unlock_changes.emplace_back(to, false);
                         }
-                        if (pin.kind == PIN_RESET_N || pin.kind == PIN_UNLOCK_CORE)
+                        if (pin.kind == PIN_RESET_N || pin.kind == PIN_UNLOCK_CORE) {
                             for (auto& e : engines) e->add_restart(from);
+                            fabric.add_restart(from);
+                        }
                     }
                     std::sort(reset_changes.begin(), reset_changes.end());
                     for (Pll& pll : plls) std::sort(pll.unlock_changes.begin(), pll.unlock_changes.end());
@@ -536,7 +791,11 @@ int main(int argc, char** argv)
         if (left_rise) left_meter.rise(t);
         if (right_rise) right_meter.rise(t);
         for (unsigned k = 0; k < 4; k++)
+        {
             if ((k < 2 ? left_rise : right_rise) && ((tx_valid >> k) & 1)) checker.on_tx_frame(k, tx_frame[k]);
+            if ((k < 2 ? left_rise : right_rise) && ((tx_discard >> k) & 1))
+                checker.on_tx_discard(k, tx_discard_payload[k], t);
+        }
         prev_tx_left = top->tx_clk_left;
         prev_tx_right = top->tx_clk_right;
         unsigned rx_now = top->rx_clk;
@@ -588,6 +847,18 @@ int main(int argc, char** argv)
     } else if (timed_out) {
         checker.fail("time-out after %.0f s of run time at %.3f us", options.timeout_s, double(now_fs) / 1e9);
     } else {
+        if (!host.idle()) checker.fail("the host port still has register accesses queued at the end");
+        char text[200];
+        snprintf(text, sizeof text,
+                 "SRAM             %" PRIu64 " clock edges, %" PRIu64 " reads (%" PRIu64 " of unwritten words), %" PRIu64
+                 " writes, %" PRIu64 " bits flipped",
+                 sram.edges(), sram.reads(), sram.unwritten_reads(), sram.writes(), sram.flips());
+        checker.add_note(text);
+        snprintf(text, sizeof text, "host             %u register writes and %u reads over the QSPI pins", host_writes,
+                 host_reads);
+        checker.add_note(text);
+        for (const std::string& e : sram.errors()) checker.fail("SRAM model: %s", e.c_str());
+        if (!sram.ok()) checker.fail("%u SRAM model errors", sram.error_count());
         checker.finish(now_fs, last);
     }
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();

@@ -1,4 +1,4 @@
-// Behavioural 16 kb block RAM for netlist simulation, in the two shapes synth_ecp5 gives this design.
+// Behavioural 16 kb block RAM for netlist simulation, in the shapes synth_ecp5 gives this design.
 
 // Icarus refuses a second module of one name, so there the model takes another name and the
 // netlist's block RAMs are renamed to match.
@@ -55,15 +55,25 @@ module `DP16KD_NAME #(
     output wire DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
 
-    // The shapes modelled: 2K x 9 true dual port with read-before-write, and 512 x 36 with
-    // port A writing under four byte enables (ADA3..ADA0) and port B reading. Chip selects,
-    // output registers and clock inversion are not modelled, and the contents start at zero,
-    // so the make target checks that every INITVAL of the netlist is zero.
-    localparam WIDE = DATA_WIDTH_A == 36;
+    // The shapes modelled: true dual port with both ports of one width (1, 2, 4, 9 or 18 bits),
+    // and 512 x 36 with port A writing under four byte enables (ADA3..ADA0) and port B reading.
+    // At 18 bits ADA1 and ADA0 are the byte enables. Chip selects, output registers and clock
+    // inversion are not modelled, and the contents start at zero, so the make target checks that
+    // every INITVAL of the netlist is zero.
+    localparam WIDE  = DATA_WIDTH_A == 36;
+    localparam WIDTH = DATA_WIDTH_A;
+    localparam SHIFT = WIDTH == 1 ? 0 : WIDTH == 2 ? 1 : WIDTH == 4 ? 2 : WIDTH == 9 ? 3 : 4;
+    localparam DEPTH = 16384 >> SHIFT;
+
+    function mode_ok;
+        input [8*15-1:0] mode;
+        mode_ok = mode == "NORMAL" || mode == "WRITETHROUGH" || mode == "READBEFOREWRITE";
+    endfunction
 
     initial begin
-        if (!((DATA_WIDTH_A == 9 && DATA_WIDTH_B == 9 && WRITEMODE_A == "READBEFOREWRITE" &&
-               WRITEMODE_B == "READBEFOREWRITE") || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36)))
+        if (!(WIDE && DATA_WIDTH_B == 36) &&
+            !((WIDTH == 1 || WIDTH == 2 || WIDTH == 4 || WIDTH == 9 || WIDTH == 18) && DATA_WIDTH_B == WIDTH &&
+              mode_ok(WRITEMODE_A) && mode_ok(WRITEMODE_B)))
             $fatal(1, "%m: DATA_WIDTH %0d/%0d with WRITEMODE %s/%s is not modelled", DATA_WIDTH_A, DATA_WIDTH_B,
                    WRITEMODE_A, WRITEMODE_B);
         if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB" ||
@@ -111,27 +121,42 @@ module `DP16KD_NAME #(
                 else if (CEB && cs_b)
                     {dob, doa} <= mem[adb[13:5]];
         end else begin : g_narrow
-            // 2K x 9, each port reads the old word when it writes
-            reg [8:0] mem [0:2047];
+            reg [WIDTH-1:0] mem [0:DEPTH-1];
 
-            initial for (i = 0; i < 2048; i = i + 1) mem[i] = 9'd0;
+            initial for (i = 0; i < DEPTH; i = i + 1) mem[i] = {WIDTH{1'b0}};
 
+            wire [13:0]      word_a  = ada >> SHIFT;
+            wire [13:0]      word_b  = adb >> SHIFT;
+            wire [WIDTH-1:0] old_a   = mem[word_a];
+            wire [WIDTH-1:0] old_b   = mem[word_b];
+            wire [17:0]      bytes_a = WIDTH == 18 ? {{9{ada[1]}}, {9{ada[0]}}} : 18'h3FFFF;
+            wire [17:0]      bytes_b = WIDTH == 18 ? {{9{adb[1]}}, {9{adb[0]}}} : 18'h3FFFF;
+            wire [WIDTH-1:0] new_a   = (old_a & ~bytes_a[WIDTH-1:0]) | (dia[WIDTH-1:0] & bytes_a[WIDTH-1:0]);
+            wire [WIDTH-1:0] new_b   = (old_b & ~bytes_b[WIDTH-1:0]) | (dib[WIDTH-1:0] & bytes_b[WIDTH-1:0]);
+
+            // NORMAL keeps the output during a write, WRITETHROUGH shows the new word
             always @(posedge CLKA or posedge RSTA)
                 if (RSTA) begin
                     doa <= 18'd0;
                 end else if (CEA && cs_a) begin
-                    doa <= {9'd0, mem[ada[13:3]]};
+                    if (!WEA || WRITEMODE_A == "READBEFOREWRITE")
+                        doa <= {{(18 - WIDTH){1'b0}}, old_a};
+                    else if (WRITEMODE_A == "WRITETHROUGH")
+                        doa <= {{(18 - WIDTH){1'b0}}, new_a};
                     if (WEA)
-                        mem[ada[13:3]] <= dia[8:0];
+                        mem[word_a] <= new_a;
                 end
 
             always @(posedge CLKB or posedge RSTB)
                 if (RSTB) begin
                     dob <= 18'd0;
                 end else if (CEB && cs_b) begin
-                    dob <= {9'd0, mem[adb[13:3]]};
+                    if (!WEB || WRITEMODE_B == "READBEFOREWRITE")
+                        dob <= {{(18 - WIDTH){1'b0}}, old_b};
+                    else if (WRITEMODE_B == "WRITETHROUGH")
+                        dob <= {{(18 - WIDTH){1'b0}}, new_b};
                     if (WEB)
-                        mem[adb[13:3]] <= dib[8:0];
+                        mem[word_b] <= new_b;
                 end
         end
     endgenerate

@@ -16,6 +16,7 @@
 #include "verilated.h"
 
 #include "link_model.h"
+#include "sram_model.h"
 #include "trace_reader.h"
 
 using namespace tb;
@@ -258,8 +259,12 @@ int main(int argc, char** argv)
         return 2;
     }
     bool flagged = false;
-    for (const TraceEvent& ev : trace.events) flagged = flagged || ev.bad_crc || ev.first;
-    if (!trace.windows.empty() || flagged || !trace.holes.empty() || trace.parked != -1 || trace.miss_xoff) {
+    for (const TraceEvent& ev : trace.events)
+        flagged = flagged || ev.bad_crc || ev.first || ev.drop || ev.drop_ack || ev.no_record;
+    bool expects = !trace.holes.empty() || trace.parked != -1 || trace.miss_xoff || trace.requests >= 0 ||
+                   trace.park_xoff || trace.evictions >= 0;
+    bool board = !trace.dead_paths.empty() || !trace.flips.empty() || !trace.host.empty();
+    if (!trace.windows.empty() || flagged || expects || board) {
         fprintf(stderr, "FAIL: %s has disturbances, flagged events or expectations, which need the monitor\n",
                 trace_path.c_str());
         return 2;
@@ -294,13 +299,19 @@ int main(int argc, char** argv)
     top->reset_n = 0;
     top->rx_clk_p = 0;
     top->rx_lane_p = 0;
+    top->qspi_sck = 0;
+    top->qspi_cs_n = 1;
+    top->qspi_io = 0;
     top->eval();
+    SramModel sram(SramTiming(), seed * 7 + 3);
+    sram.set_background(0);
 
     const uint64_t ref_half = 20000ull * 1000;
     const uint64_t reset_release = 1000ull * kFsPerNs;
-    // The bank clear cannot be seen at the pins. It ends about 30 us after power-up in the RTL
-    // run, so traffic waits for 40 us as well as for every engine to see our data frames.
-    const uint64_t earliest_origin = 40000ull * kFsPerNs;
+    // The clear of the banks, handle rings and connection contexts cannot be seen at the pins. The
+    // rings take longest and finish about 80 us after power-up in the RTL run, so traffic waits for
+    // 90 us as well as for every engine to see our data frames.
+    const uint64_t earliest_origin = 90000ull * kFsPerNs;
     const uint64_t startup_limit = uint64_t(startup_us * 1000) * kFsPerNs;
     uint64_t next_ref = ref_half;
     bool reset_done = false;
@@ -315,6 +326,7 @@ int main(int argc, char** argv)
         if (!reset_done) t = std::min(t, reset_release);
         for (const Pll& pll : plls) t = std::min(t, pll.next_time());
         for (auto& e : engines) t = std::min(t, e->next_time());
+        t = std::min(t, sram.next_time());
         if (t >= stop) break;
         if (origin == kNever && t > startup_limit) break;
         now_fs = t;
@@ -341,9 +353,24 @@ int main(int argc, char** argv)
         top->rx_clk_p = rx_clk_pins;
         top->rx_lane_p = rx_lanes;
 
+        top->sram_dq = sram.dq(t);
         context->time(t / 1000);
         top->eval();
         steps++;
+
+        SramPins sram_pins;
+        sram_pins.k = top->sram_k;
+        sram_pins.ce_n = top->sram_ce_n;
+        sram_pins.we_n = top->sram_we_n;
+        sram_pins.adv_ld_n = top->sram_adv_ld_n;
+        sram_pins.oe_n = top->sram_oe_n;
+        sram_pins.cen_n = top->sram_cen_n;
+        sram_pins.zz = top->sram_zz;
+        sram_pins.addr = top->sram_addr;
+        sram_pins.bw_n = top->sram_bw_n;
+        sram_pins.dq_out = top->sram_dq__out;
+        sram_pins.dq_drive = top->sram_dq__en;
+        sram.observe(t, sram_pins);
 
         // outbound pins
         unsigned tx_pins = top->tx_clk_p;
@@ -387,8 +414,11 @@ int main(int argc, char** argv)
         checker.fail("time-out after %.0f s of run time at %.3f us", timeout_s, double(now_fs) / 1e9);
     else
         checker.finish(engines);
-    if (top->irq_n != 1 || top->sram_ce_n != 1) checker.fail("irq_n %u, sram_ce_n %u, both must stay high",
-                                                             top->irq_n, top->sram_ce_n);
+    if (top->irq_n != 1) checker.fail("irq_n is %u, it must stay high", top->irq_n);
+    if (top->qspi_io__en) checker.fail("qspi_io is driven (%x) while qspi_cs_n is high", top->qspi_io__en);
+    for (const std::string& e : sram.errors()) checker.fail("SRAM model: %s", e.c_str());
+    if (!sram.ok()) checker.fail("%u SRAM model errors", sram.error_count());
+    if (!sram.edges()) checker.fail("sram_k never toggled");
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
     top->final();
 
@@ -400,6 +430,8 @@ int main(int argc, char** argv)
     for (FILE* f : {out, stdout}) {
         fprintf(f, "trace            %s (netlist, pins only)\n", trace.path.c_str());
         fprintf(f, "events           sent %" PRIu64 "\n", checker.sent());
+        fprintf(f, "SRAM             %" PRIu64 " clock edges, %" PRIu64 " reads, %" PRIu64 " writes, %u errors\n",
+                sram.edges(), sram.reads(), sram.writes(), sram.error_count());
         fprintf(f, "updates          %" PRIu64 " at the pins, final edge right for %zu of %zu connections\n",
                 checker.updates(), checker.matched(), checker.connections());
         for (unsigned k = 0; k < 4; k++)

@@ -1,0 +1,266 @@
+#include "fabric.h"
+
+#include <algorithm>
+#include <cinttypes>
+#include <cstdarg>
+#include <cstdio>
+
+#include "frames.h"
+#include "link_model.h"
+
+namespace tb {
+
+namespace {
+double us(uint64_t fs) { return double(fs) / 1e9; }
+}  // namespace
+
+Fabric::Fabric(const Trace* trace, const FabricConfig& config, Failure failure)
+    : trace_(trace), config_(config), failure_(std::move(failure)), random_(config.seed)
+{
+}
+
+void Fabric::fail(const char* format, ...)
+{
+    char text[400];
+    va_list args;
+    va_start(args, format);
+    vsnprintf(text, sizeof text, format, args);
+    va_end(args);
+    failures_++;
+    failure_(text);
+}
+
+void Fabric::set_origin(uint64_t origin)
+{
+    origin_ = origin;
+    for (const TraceWindow& w : trace_->windows)
+        if (w.kind == WIN_LINKLOSS) {
+            Loss loss;
+            loss.link = w.link;
+            loss.stop = origin + w.start;
+            loss.line = w.line;
+            losses_.push_back(loss);
+        }
+}
+
+bool Fabric::path_dead(unsigned path, uint64_t t) const
+{
+    for (const PathDead& d : trace_->dead_paths)
+        if (d.path == path && t >= origin_ + d.start && t < origin_ + d.start + d.duration) return true;
+    return false;
+}
+
+// A plane is not used for an ACK from 2 us before its clock stops until 20 us after it runs again,
+// which covers its retraining.
+bool Fabric::link_stopped(unsigned link, uint64_t t) const
+{
+    for (const TraceWindow& w : trace_->windows)
+        if (w.link == link && (w.kind == WIN_LINKLOSS || w.kind == WIN_CLOCKSTOP) &&
+            t + 2000000000ull >= origin_ + w.start && t < origin_ + w.start + w.duration + 20000000000ull)
+            return true;
+    return false;
+}
+
+std::pair<double, double> Fabric::ack_delay(unsigned conn) const
+{
+    auto it = trace_->ack_delay.find(conn);
+    return it == trace_->ack_delay.end() ? std::make_pair(300.0, 2000.0) : it->second;
+}
+
+const TraceEvent* Fabric::make(uint64_t time, unsigned link, unsigned type, unsigned conn, uint32_t psn, unsigned path)
+{
+    TraceEvent ev;
+    ev.time = time;
+    ev.link = link;
+    ev.word = make_event(type, conn, psn, path);
+    ev.line = -1;
+    made_.push_back(ev);
+    return &made_.back();
+}
+
+// Link losses and dead paths take the ACKs not yet on the wire when they begin, and a core reset
+// restarts every connection.
+void Fabric::apply_events(uint64_t now)
+{
+    while (restart_next_ < restarts_.size() && now >= restarts_[restart_next_]) {
+        restart_next_++;
+        packets_.clear();
+        furthest_.clear();
+    }
+    for (size_t i = 0; i < losses_.size(); i++) {
+        Loss& loss = losses_[i];
+        if (loss.applied || now < loss.stop) continue;
+        loss.applied = true;
+        for (auto& entry : packets_) {
+            Packet& p = entry.second;
+            if (p.plane != loss.link || p.acked || p.lost) continue;
+            p.lost = true;
+            p.loss = int(i);
+            loss.packets++;
+            lost_packets_++;
+        }
+    }
+    for (; dead_next_ < trace_->dead_paths.size(); dead_next_++) {
+        const PathDead& d = trace_->dead_paths[dead_next_];
+        if (now < origin_ + d.start) break;
+        for (auto& entry : packets_) {
+            Packet& p = entry.second;
+            if (p.path != d.path || p.acked || p.lost) continue;
+            p.lost = true;
+            lost_packets_++;
+        }
+    }
+}
+
+bool Fabric::on_wire(unsigned link, const TraceEvent* event, uint64_t t_first)
+{
+    apply_events(t_first);
+    unsigned type = event_type(event->word), conn = event_conn(event->word), path = event_path(event->word);
+    uint32_t psn = event_psn(event->word);
+    Packet& p = packet(conn, psn);
+
+    if (type == 1 || type == 2) {
+        if (!p.sent) {
+            p.sent = true;
+            p.sent_at = t_first;
+            p.plane = link;
+            p.line = event->line;
+            if (event->drop || event->drop_ack) {
+                p.lost = p.watched = true;
+                lost_packets_++;
+            }
+        }
+        p.path = path;
+        if (type == 1 && path_dead(path, t_first) && !p.acked && !p.lost) {
+            p.lost = true;
+            lost_packets_++;
+        }
+        return true;
+    }
+    if (type == 3) {
+        if (p.lost) {
+            lost_acks_++;
+            return false;
+        }
+        p.acked = true;
+    }
+    return true;
+}
+
+void Fabric::on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end)
+{
+    apply_events(t_end);
+    requests_++;
+    auto it = packets_.find((uint64_t(conn) << 24) | psn);
+    if (it == packets_.end() || !it->second.sent) {
+        fail("link %u: retransmit request for conn %u PSN %u, which the engines never sent", link, conn, psn);
+        return;
+    }
+    Packet& p = it->second;
+
+    // A resend needs HANDLE_TIMEOUT x TICK to be acknowledged before the tracker may ask again.
+    uint64_t guard = config_.handle_timeout * config_.tick - config_.tick;
+    if (p.requests && t_end < p.last_request + guard)
+        fail("link %u: second request for conn %u PSN %u %.3f us after the first, before its resend could be "
+             "acknowledged",
+             link, conn, psn, us(t_end - p.last_request));
+    if (!p.requests) p.first_request = t_end;
+    p.requests++;
+    p.last_request = t_end;
+    if (p.loss >= 0) losses_[size_t(p.loss)].last_request = std::max(losses_[size_t(p.loss)].last_request, t_end);
+
+    // The engine resends on the plane the request came in on and acknowledges the resend later on a
+    // random plane that is running.
+    unsigned resend_path = link * 16 + (p.path & 15);
+    uint64_t resend_at = t_end + config_.request_delay;
+    const TraceEvent* resend = make(resend_at - origin_, link, 2, conn, psn, resend_path);
+    engines_[link]->insert(resend);
+    resends_++;
+    p.lost = false;
+    std::pair<double, double> range = ack_delay(conn);
+    double delay = range.first + (range.second - range.first) * std::uniform_real_distribution<double>(0, 1)(random_);
+    uint64_t ack_at = resend_at + uint64_t(delay * 1e6);
+    unsigned plane = unsigned(random_() % 4);
+    for (unsigned step = 0; step < 4 && link_stopped(plane, ack_at); step++) plane = (plane + 1) & 3;
+    engines_[plane]->insert(make(ack_at - origin_, plane, 3, conn, psn, p.path));
+}
+
+// An update that repeats the furthest edge the engines have seen asks them to report every send at
+// or beyond it that has no ACK yet.
+void Fabric::on_update(unsigned conn, uint32_t psn, uint64_t t_end)
+{
+    apply_events(t_end);
+    auto edge = furthest_.find(conn);
+    uint32_t step = edge == furthest_.end() ? 1 : (psn - edge->second) & 0xFFFFFF;
+    if (step != 0) {
+        if (step < (1u << 23)) furthest_[conn] = psn;
+        return;
+    }
+    refreshes_++;
+    auto begin = packets_.lower_bound((uint64_t(conn) << 24) | psn);
+    auto end = packets_.lower_bound(uint64_t(conn + 1) << 24);
+    for (auto it = begin; it != end; ++it) {
+        const Packet& p = it->second;
+        if (!p.sent || p.acked) continue;
+        uint32_t packet_psn = uint32_t(it->first & 0xFFFFFF);
+        engines_[p.plane]->insert(make(t_end - origin_, p.plane, 2, conn, packet_psn, p.path));
+        re_reports_++;
+    }
+}
+
+void Fabric::finish(uint64_t now)
+{
+    apply_events(now);
+    uint64_t bound = config_.handle_timeout * config_.tick + 2 * config_.tick + 20000000000ull;
+    for (const auto& entry : packets_) {
+        const Packet& p = entry.second;
+        unsigned conn = unsigned(entry.first >> 24);
+        uint32_t psn = uint32_t(entry.first & 0xFFFFFF);
+        bool must = p.watched || p.loss >= 0 || (p.lost && p.requests == 0);
+        if (!must) continue;
+        if (p.requests == 0)
+            fail("conn %u PSN %u (trace line %d) was lost at %.3f us and never requested", conn, psn, p.line,
+                 us(p.sent_at - std::min(p.sent_at, origin_)));
+        else if ((p.watched || p.loss >= 0) && p.requests > 1)
+            fail("conn %u PSN %u was requested %u times, once expected", conn, psn, p.requests);
+        if (p.watched && p.requests && p.first_request > p.sent_at + bound)
+            fail("conn %u PSN %u was first requested %.3f us after its send, the bound is %.3f us", conn, psn,
+                 us(p.first_request - p.sent_at), us(bound));
+    }
+    for (const Loss& loss : losses_) {
+        if (!loss.applied) {
+            fail("the link loss of trace line %d never began", loss.line);
+            continue;
+        }
+        if (loss.last_request > loss.stop + config_.lost_bound)
+            fail("link %u lost: last request %.3f us after the stop, the bound is %.3f us", loss.link,
+                 us(loss.last_request - loss.stop), us(config_.lost_bound));
+
+        // No other packet may be requested between the stop and the last request of the loss.
+        for (const auto& entry : packets_) {
+            const Packet& p = entry.second;
+            if (p.requests && p.loss < 0 && p.last_request >= loss.stop && p.first_request <= loss.last_request)
+                fail("conn %u PSN %u was requested during the recovery of the link loss of trace line %d",
+                     unsigned(entry.first >> 24), uint32_t(entry.first & 0xFFFFFF), loss.line);
+        }
+    }
+}
+
+void Fabric::report(FILE* out) const
+{
+    fprintf(out,
+            "fabric           requests %" PRIu64 ", resends %" PRIu64 ", refreshes %" PRIu64 " (%" PRIu64
+            " sends reported again), lost packets %" PRIu64 ", ACKs lost %" PRIu64 "\n",
+            requests_, resends_, refreshes_, re_reports_, lost_packets_, lost_acks_);
+    for (const Loss& loss : losses_) {
+        if (!loss.applied) continue;
+        if (loss.last_request)
+            fprintf(out, "lost link: last request at %.3f us after the stop (link %u, %zu packets lost, trace line %d)\n",
+                    us(loss.last_request - loss.stop), loss.link, loss.packets, loss.line);
+        else
+            fprintf(out, "lost link: no request after the stop (link %u, %zu packets lost, trace line %d)\n", loss.link,
+                    loss.packets, loss.line);
+    }
+}
+
+}  // namespace tb

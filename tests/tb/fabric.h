@@ -1,0 +1,106 @@
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <map>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "trace_reader.h"
+
+namespace tb {
+
+class Engine;
+
+struct FabricConfig {
+    uint64_t request_delay = 500000000;      // fs, request at the engine's pins to its resend
+    uint64_t tick = 4000000000;              // fs, TICK
+    unsigned handle_timeout = 25;            // ticks
+    uint64_t lost_bound = 1000000000000;     // fs, last request after a link loss
+    uint64_t seed = 1;
+};
+
+// The packets as the four engines and the network between them see them. The engines put the
+// trace's events on the wire through it, and it answers our retransmit requests and edge
+// refreshes with resends and ACKs of its own.
+class Fabric {
+public:
+    using Failure = std::function<void(const std::string&)>;
+
+    Fabric(const Trace* trace, const FabricConfig& config, Failure failure);
+
+    void attach(unsigned link, Engine* engine) { engines_[link] = engine; }
+    void set_origin(uint64_t origin);
+    void add_restart(uint64_t at) { restarts_.push_back(at); }
+    void set_timers(uint64_t tick, unsigned handle_timeout)   // a trace wrote TICK or HANDLE_TIMEOUT
+    {
+        config_.tick = tick;
+        config_.handle_timeout = handle_timeout;
+    }
+
+    // An engine is about to put this event on the wire. False: the network lost it.
+    bool on_wire(unsigned link, const TraceEvent* event, uint64_t t_first);
+
+    // Our payloads as the engines decoded them at the pins.
+    void on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end);
+    void on_update(unsigned conn, uint32_t psn, uint64_t t_end);
+
+    // END OF RUN
+    void finish(uint64_t now);
+    void report(FILE* out) const;
+
+    uint64_t requests() const { return requests_; }
+    uint64_t resends() const { return resends_; }
+    uint64_t refreshes() const { return refreshes_; }
+
+private:
+    struct Packet {
+        unsigned path = 0;                   // path of the last send or resend
+        unsigned plane = 0;                  // link of the original send
+        uint64_t sent_at = 0;                // first send at the pins
+        bool sent = false;
+        bool acked = false;                  // an ACK is on the wire
+        bool lost = false;                   // its ACK never comes until it is requested
+        bool watched = false;                // drop or dropack: requested within the bound
+        int loss = -1;                       // index of the link loss that took it
+        int line = 0;
+        unsigned requests = 0;
+        uint64_t first_request = 0, last_request = 0;
+    };
+    struct Loss {
+        unsigned link = 0;
+        uint64_t stop = 0;                   // fs
+        uint64_t last_request = 0;
+        size_t packets = 0;
+        bool applied = false;
+        int line = 0;
+    };
+
+    Packet& packet(unsigned conn, uint32_t psn) { return packets_[(uint64_t(conn) << 24) | psn]; }
+    void fail(const char* format, ...) __attribute__((format(printf, 2, 3)));
+    void apply_events(uint64_t now);
+    bool path_dead(unsigned path, uint64_t t) const;
+    bool link_stopped(unsigned link, uint64_t t) const;
+    const TraceEvent* make(uint64_t time, unsigned link, unsigned type, unsigned conn, uint32_t psn, unsigned path);
+    std::pair<double, double> ack_delay(unsigned conn) const;
+
+    const Trace* trace_;
+    FabricConfig config_;
+    Failure failure_;
+    Engine* engines_[4] = {};
+    uint64_t origin_ = ~uint64_t(0);
+    std::mt19937_64 random_;
+    std::map<uint64_t, Packet> packets_;
+    std::map<unsigned, uint32_t> furthest_;
+    std::deque<TraceEvent> made_;            // resends and ACKs of our own, stable addresses
+    std::vector<Loss> losses_;
+    std::vector<uint64_t> restarts_;
+    size_t restart_next_ = 0;
+    size_t dead_next_ = 0;
+    uint64_t requests_ = 0, resends_ = 0, refreshes_ = 0, re_reports_ = 0, lost_acks_ = 0, lost_packets_ = 0;
+    uint64_t failures_ = 0;
+};
+
+}  // namespace tb

@@ -10,6 +10,7 @@ python3 tests/cases/generate.py          # rewrites every generated trace in thi
 make test-tb                             # the CI cases
 make test-linerate                       # linerate.trace, outside CI
 make test-random RANDOM_SEED=7           # 24 random traces written to build/tb/random, outside CI
+python3 tests/cases/generate.py --random 24 --reset-seeds 1-4 --out DIR   # the same, plus the reset traces on seeds 1 to 4
 ```
 
 ## Format
@@ -27,12 +28,22 @@ model has seen our transmit link leave training, plus 100 ns.
 | `at <ns> <link> retrain <ns>` | the engine sets the retrain bit in its frames for the duration |
 | `at <ns> resetn <ns>` | RESET_N is held low for the duration |
 | `at <ns> pllunlock core\|left\|right <ns>` | LOCK of that PLL is held low for the duration, and its outputs keep running |
+| `at <ns> <link> linkloss <ns>` | as `clockstop`, and every packet sent on that plane whose ACK has not reached the pins by the stop is lost |
+| `at <ns> path <path> dead <ns>` | every packet sent on that path (0 to 63) in the window is lost, and so are the ACKs of its earlier packets not yet delivered |
+| `at <ns> sramflip <conn> <psn> <bit>` | bit 0 to 35 of the SRAM word {conn, psn[10:0]} flips in the SRAM model |
+| `at <ns> bankflip <conn> <psn> <bit>` | bit 0 to 35 of the bank word of that slot flips. The connection must be cached at that time |
+| `at <ns> qspi write <address> <value>` | a register write over the QSPI pins, in hex or decimal |
+| `at <ns> qspi read <address> [expect <value>]` | a register read over the QSPI pins, checked when a value is given |
 | `gen spray key=value ...` | generated traffic, see below |
 | `set key=value ...` | testbench settings for this trace, see below |
 | `expect hole <conn> <psn>` | the edge of the connection must end at this PSN |
-| `expect parked [<count>]` | parked events at the end, by default every event sent for a connection that never got a line |
+| `expect parked [<count>]` | events parked by steering, by default every event sent for a connection that never got a line; the drain must have emptied the miss buffer by the end |
 | `expect missxoff` | the miss buffer must raise XOFF, every engine must see it and stop within 1.0 us |
 | `expect overload` | the trace overloads a bank on purpose, see the latency check below |
+| `expect requests <count>` | exactly this many retransmit requests reach the pins, drain included |
+| `expect norequests` | no retransmit request may reach the pins |
+| `expect parkxoff` | the parked-age XOFF must be raised at least once |
+| `expect evictions <min>` | at least this many evict-and-fill cycles, each listed in the report with its duration |
 | `end <ns>` | no event may be timed later; the run drains for a fixed time after it and then checks |
 
 A send goes out on the plane of its path, so the reader rejects a send or resend whose path is not on its link.
@@ -42,6 +53,22 @@ An ACK may use any link. Events queued before `end` are still sent during the dr
 - `first` holds the event, and everything behind it on that link, until the first data frame after the link has
   retrained at or after `<ns>`. The event must then arrive and commit. It tests an access in the first frame slot
   after a link comes back.
+- `drop` (sends only) loses the packet in the fabric, so its ACK never comes. The tracker must request it once,
+  within `HANDLE_TIMEOUT` x `TICK` + 2 ticks + 20 us of the send.
+- `dropack` loses the ACK of a packet that arrived, with the same expectation as `drop`.
+- `norecord` loses the send event as `badcrc` does, and the ACK comes as usual.
+
+A send takes one of `drop`, `dropack` and `norecord` at most. A send with `badcrc drop` loses both its record and
+its packet, which is the case the trailing-slot backstop is for.
+
+Two `sramflip` directives at one time make a double-bit error. The timers are written over the QSPI pins during the
+start-up, before any traffic, and a `qspi read` of an address that does not exist yet reads as zero.
+
+The link models answer our requests as the engines do. An engine resends a requested packet `reqdelay` after the
+request reaches its pins, as a `resend` on the link that carried the request, and then acknowledges the resend
+after a delay from the trace's ACK range on a random live link, unless the packet is marked to be lost again. An
+update that repeats an engine's current edge makes it report its unacknowledged sends at and beyond the edge again
+as resends on their own planes. An engine keeps the furthest edge it has seen.
 
 The `resetn` and `pllunlock` directives are read by the testbench itself (`tests/tb/pin_events.cpp`), which
 hands the rest of the trace to the shared reader. `resetn` and `pllunlock core` reset core_clk's domain, and the
@@ -65,6 +92,11 @@ A `--set key=value` on the testbench command line overrides the trace.
 | `list_from` | none | ns; every edge move whose ACK starts at or after this time is listed with its latency, and the report gives their worst and median |
 | `list_count` | none | exactly this many edge moves must be listed |
 | `list_step` | none | every listed update must move its connection's edge by exactly this many PSNs |
+| `tick` | 4 | `TICK` in us, written over the QSPI pins at start-up |
+| `handle`, `silence`, `trail`, `refresh`, `park`, `evict` | 25, 50, 50, 250, 25, 11 | `HANDLE_TIMEOUT`, `PATH_SILENCE`, `TRAIL_TIMEOUT`, `EDGE_REFRESH`, `PARK_AGE` and `EVICT_IDLE` in ticks, written likewise |
+| `reqdelay` | 500 | ns from a request at an engine's pins to its resend |
+| `lostbound` | 1000000 | ns allowed from a `linkloss` stop to the last request for its lost packets |
+| `sramseed` | 0 | SRAM contents at power-up: 0 for all zero, else random words from this seed |
 
 ## Generated traffic
 
@@ -85,6 +117,7 @@ the PSN a window (2,048) behind it.
 | `dup` | fraction of packets with a second ACK 20 to 3000 ns later on a random plane |
 | `early` | fraction of packets whose ACK comes 50 to 400 ns before the send |
 | `resend` | fraction of packets resent on a random path 0.2 to 1.5 ACK delays after the send |
+| `drop`, `dropack`, `norecord` | fraction of packets whose send carries that flag |
 | `seed` | generator seed |
 
 ## Checks
@@ -118,6 +151,17 @@ run-time limit.
   frames after its reset.
 - Every update that the scheduler hands a transmit link is the next one routed to that link.
 
+## Requests
+
+- Every packet of a `drop` or `dropack` send is requested exactly once within its bound, and its resend is
+  acknowledged.
+- A request for a packet whose ACK the engine has already sent, for a PSN the engine never sent, or a second request
+  for a packet less than `HANDLE_TIMEOUT` x `TICK` minus one tick after the first fails the run.
+- At a `linkloss`, every lost packet is requested exactly once and no other packet is requested from the stop to
+  the last of those requests, which must come within `lostbound`. The other three links keep the 1.5 us update
+  bound throughout. The report gives the time from the stop to the last request.
+- A `path dead` window is recovered by path-silence or timeout rewinds that request exactly the packets it lost.
+
 ## Resets at the pins
 
 The checks below run in every trace, and the ones that need a reset in every trace that makes one.
@@ -143,3 +187,48 @@ The checks below run in every trace, and the ones that need a reset in every tra
   link goes down, the links of the other side never retrain and see no training frames, the links of the reset
   side retrain and carry an update again, and at least one update must have waited for the first cycle after
   the queue reset.
+
+## Cases
+
+Each case below is written by its own function in `generate.py`, and a case that changes the timers does so with
+`set`. For `lost_link_full` the generator refuses a ring span at the loss that would reach the handle timeout, or a
+handle timeout above the specification's largest timeout for the tick used. The simulated time is the end of the
+trace plus its drain, and CI is `make test-tb`.
+
+| trace | what it shows | simulated | run |
+|---|---|---|---|
+| `lost_link_full` | link 2 is lost with 12,010 live handles in its ring, from 16 cached and 8 uncached connections, while links 0, 1 and 3 carry 42 M events/s. Every lost packet is requested within 1 ms and the link relocks | 2.8 ms | CI |
+| `full_rings_lost_plane` | all four rings within 84 entries of full, then plane 0 is lost. Only its 12,216 packets are requested, within 1 ms | 1.6 ms | CI |
+| `lost_link_under_thrash` | link 0 is lost while 24 uncached connections hold handles and parked events, with the cache turning over | 2.0 ms | CI |
+| `acks_in_other_fifos_at_loss` | ACKs that reached the pins before the loss wait in the other receive FIFOs, and their packets are not requested | 150 us | CI |
+| `single_drops_busy_path` | three single drops on path 17 while other connections keep ACKs coming on it, each requested by its timeout | 123 us | CI |
+| `backstop_lost_send_record` | packets lost with their send frames are requested by the backstop, and the last one sent by the edge refresh | 103 us | CI |
+| `ageing_frozen_in_xoff` | the parked-age XOFF holds every engine for three handle timeouts, and nothing is requested | 254 us | CI |
+| `pinned_handle_early_rewind` | three packets whose ACKs are lost pin ring 1, which fills before their timeout and rewinds them early | 950 us | CI |
+| `idle_connection_never_requested` | an idle connection with every packet acknowledged is never requested | 140 us | CI |
+| `idle_after_reset` | after `RESET_N` no connection that never sent is requested | 170 us | CI |
+| `request_discarded_after_ack` | ACKs race the timeouts of their packets, and requests whose ACK has committed are discarded at the check | 93 us | CI |
+| `silent_path_rewound` | a dead path is rewound whole, and only its own packets are requested | 143 us | CI |
+| `request_on_link_down` | checked requests queued on a link that loses its clock, or whose engine holds it in XOFF, are never sent late | 163 us | CI |
+| `tx_reset_full_window` | the update that opens a full window is flushed by a transmit reset, and the edge reaches the pins again | 130 us | CI |
+| `quiet_25th` | a quiet 25th connection behind 24 busy ones at line rate gets its update within the parked-age bound (201.3 us) | 237 us | CI |
+| `cache_thrash_short` | 32 connections thrash the cache, with evictions, fills and a rewind in the SRAM | 724 us | CI |
+| `cache_thrash_40` | 48 connections at 90 M events/s thrash the cache. The report lists each evict and fill against 47 us | 3.2 ms | outside CI |
+| `two_demands_one_idle_line` | two connections wait for a line while only one line is idle | 503 us | CI |
+| `sram_errors` | single-bit errors are corrected and double-bit errors counted in read-modify-writes, fills, an SRAM rewind and a bank word | 363 us | CI |
+| `sram_double_error_fill` | a double-bit error in an outstanding slot of an evicted line is rebuilt as rewound and requested by the backstop | 353 us | CI |
+| `bank_double_error_orphan` | a double-bit error in a bank word orphans a live handle, which is released, and ring 1 then wraps with no early rewind | 1.1 ms | CI |
+| `sram_reset_keeps_tables` | an SRAM reset alone keeps the table of an uncached connection with an open window in epoch 1 | 463 us | CI |
+| `tx_pll_unlock_right` | the right transmit PLL loses lock in mid-traffic, with updates waiting for the first cycle after it | 44 us | CI |
+| `link_reset_host` | a host reset of a healthy receive link loses no event, so nothing is requested | 102 us | CI |
+| `host_registers` | every register read and written, counters cleared and counted, a timer changed while it runs, interrupts raised, masked and cleared | 294 us | CI |
+
+In the transmit reset traces the engines of the other side hold our links from halfway through the reset until
+after it, so that no link is live when it ends. The updates of ACKs taken meanwhile then wait for the first cycle
+in which the reset side takes them, whatever the link model seed. `reset_n_mid_traffic` and `core_pll_unlock` read
+the host port during the reset, where it answers not ready, and read and write it once the banks have cleared.
+
+The random regression adds a link loss, a dead path or cache thrash (30 to 40 connections) to one trace in two on
+average, and shortens the timers in every trace so that a loss is recovered before the drain ends. Around a link
+loss the connections that use every plane keep off the lost link for a whole ACK delay, so that the packets of two
+extra connections on that plane are the only ones lost with it.

@@ -3,11 +3,14 @@ Design review
 =============
 
 This table keeps the findings of the design review of the architecture (DR-1 to DR-18) and of the
-second review of the plan (R2-1 to R2-6), each with its failing case, its severity, the fix or the
+second review of the plan (R2-1 to R2-6) and of the changed timeout, request and cache
+architecture (R3-1 to R3-8), each with its failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. "Passes at 0fee3df" means that the test was run
-on a clean checkout of that commit. A run record is named with the commit that added it. A unit that
-does not exist yet is marked "not yet built", and where the rule is already in the reference model
-(``model/``) or a Murphi model, the test there is named.
+on a clean checkout of that commit. A run record is named with the commit that added it. Every
+unit that the findings name is now built. Where a top-level trace covers a finding, its result at
+3537816 is given, either a pass in CI (``make test-tb``) or a failure with its first error, which
+the README lists as a known issue (``make test-open``). The reference model (``model/``) or Murphi
+test of the same rule is named beside it. All 61 model tests pass at 3537816 (``make model-test``).
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +28,10 @@ does not exist yet is marked "not yet built", and where the rule is already in t
      - Serious
      - Handles time out by age. Each manager walks its ring in send order and rewinds every live
        handle older than the handle timeout. A path with no ACK for the silence time is rewound
-       whole.
-     - Not yet built (path timeout manager). Model test ``timeout_walk_in_send_order`` passes at
-       0fee3df. Planned RTL test: single drops in ``spray_64paths``, each requested within its bound.
+       whole. Built in the path timeout managers.
+     - Trace ``single_drops_busy_path`` (three single drops on path 17 while other connections keep
+       ACKs coming on it) fails at 3537816 on a model error, a rewind that took another ring first
+       (known issue). Model test ``timeout_walk_in_send_order`` passes at 0fee3df and at 3537816.
    * - DR-2
      - With the edge at 5,000, sends 5,001 to 5,003 arrive on planes 1 to 3 before the send of
        5,000. Judged by the highest send seen, the ACK of 5,000 marks done a handle that has been
@@ -52,7 +56,9 @@ does not exist yet is marked "not yet built", and where the rule is already in t
      - The 1.5 us check in every top-level trace, ``lines_24`` and ``spray_64paths`` among them,
        passes at 0fee3df. ``tests/unit/links/`` (update priority) passes at 0fee3df. Line rate:
        worst 0.91 us (``runs/linerate-2026-12-20.md``, b2e7f5f, RTL at 3c85360). With requests
-       present: not yet built (path timeout manager).
+       present, the 1.5 us check passes at 3537816 in the CI traces that carry requests,
+       ``pinned_handle_early_rewind`` and ``backstop_lost_send_record`` among them. The line-rate
+       trace has not been run on this RTL.
    * - DR-4
      - The send frame of PSN 5,000 fails its CRC and the packet is lost as well, so no handle
        exists and nothing rewinds it. Frames flushed by a link reset, a lost request and a lost
@@ -60,29 +66,40 @@ does not exist yet is marked "not yet built", and where the rule is already in t
      - Serious
      - A receive link reset drains its good events first. A trailing slot with no live handle is
        requested, a rewind takes a handle so that its request repeats, and an edge not sent for the
-       refresh time is sent again.
+       refresh time is sent again. Built in the receive links, the path timeout managers and the
+       cache controller's walker.
      - Link side: ``crc_errors`` and ``rx_reset_mid_traffic`` pass at 0fee3df, each with the
-       expected hole where an event was lost. Recovery: not yet built (path timeout manager,
-       connection cache and SRAM controller). Model tests ``idle_connection_never_requested`` and
-       ``edge_refresh_after_programmed_time`` pass at 0fee3df.
+       expected hole where an event was lost. At 3537816 ``crc_errors`` passes in CI and
+       ``rx_reset_mid_traffic`` fails on a model error, the lost-link walk of ring 2 starting only
+       after link 2 relocked (known issue). Recovery: trace ``backstop_lost_send_record`` passes at
+       3537816 in CI. Its packets lost with their send frames are requested by the backstop, and the
+       last one sent by the edge refresh. Model tests ``idle_connection_never_requested`` and
+       ``edge_refresh_after_programmed_time`` pass at 0fee3df and at 3537816.
    * - DR-5
      - 40 active connections thrash the cache, the miss buffer reaches its high-water mark and
        every link stays in XOFF beyond the timeout. Every path with live handles times out, and up
        to 3 x 12,288 packets are requested although their ACKs are waiting in the engines.
      - Serious
      - Handle ageing stops while any link is held in XOFF. A full ring rewinds its oldest handle
-       early for a send, so it never holds ageing still for good.
-     - XOFF path: ``xoff_stall`` and ``conn_25_parked`` pass at 0fee3df. Ageing: not yet built
-       (path timeout manager). Model test ``ageing_stops_during_xoff`` passes at 0fee3df.
+       early for a send, so it never holds ageing still for good. Built in the tick generator, which
+       gives no age tick while a link is held in XOFF, and in the path timeout managers.
+     - XOFF path: ``xoff_stall`` and ``conn_25_parked`` pass at 0fee3df and at 3537816 in CI. Trace
+       ``ageing_frozen_in_xoff`` (the parked-age XOFF holds every engine for three handle timeouts)
+       fails at 3537816 on a drain record the model does not expect (known issue). Model test
+       ``ageing_stops_during_xoff`` passes at 0fee3df and at 3537816.
    * - DR-6
      - Handles are taken in send order, so occupancy is the span back to the oldest live handle.
        At about 12,000 live handles the slack is 288 sends (24 us), and one pinned handle stops the
        plane.
      - Serious
      - Age timeouts bound the span, and a full ring rewinds its oldest handle early. The largest
-       timeout at the maximum send rate is 1,000 us.
-     - Not yet built (path timeout manager). Model test ``full_rings_and_lost_plane`` passes at
-       0fee3df.
+       timeout at the maximum send rate is 1,000 us. Built in the path timeout managers, which
+       rewind the tail of a full ring early with its new handle from another ring.
+     - Trace ``pinned_handle_early_rewind`` (three packets whose ACKs are lost pin ring 1, which
+       fills and rewinds them early) passes at 3537816 in CI. Trace ``full_rings_lost_plane`` fails
+       at 3537816 (known issue, see R2-1). Model tests ``full_ring_rewinds_its_tail_early`` and
+       ``full_rings_with_a_lost_plane`` pass at 3537816. They replace ``full_rings_and_lost_plane``,
+       which passed at 0fee3df.
    * - DR-7
      - The plan uses 196 block RAMs where the estimates add up to 148, leaving 12 of 208.
      - Serious
@@ -90,25 +107,38 @@ does not exist yet is marked "not yet built", and where the rule is already in t
        per plane, 16 blocks per ring. Never evicting a line with outstanding packets would deadlock
        beyond 24 connections and leave the SRAM unused. With every queue in LUTs and two bitmap
        copies per bank the design needs 190 of 208.
-     - ``runs/pnr-full-853e41b.md`` (b2e7f5f): 112 DP16KD placed for the built units on every seed.
-       The 78 blocks of the miss buffer and the units not yet built are derived.
+     - ``runs/pnr-full-853e41b.md`` (b2e7f5f): 112 DP16KD placed for the main-path units on every
+       seed. The last synthesis of the whole design takes 203 of the 208 block RAMs, and no placed
+       figure of this RTL is recorded in ``runs/``.
    * - DR-8
      - Under thrash the least recently used line is evicted while its ACK sits in a receive FIFO.
        The ACK then waits about 94 us for the evict, the fill and its own refill.
      - Serious
      - A line is evictable only after it has been idle for the eviction idle time, which covers
-       the worst pin-to-steering delay of 42.8 us.
-     - Parking: ``conn_25_parked`` passes at 0fee3df. Eviction: not yet built (connection cache and
-       SRAM controller). Model test ``parked_age_and_eviction_rules`` passes at 0fee3df.
+       the worst pin-to-steering delay of 42.8 us. Built in the cache controller, which evicts only
+       a line that has had no event for more than ``EVICT_IDLE`` whole ticks.
+     - Parking: ``conn_25_parked`` passes at 0fee3df and at 3537816 in CI. Eviction: trace
+       ``cache_thrash_40`` (48 connections at 90 M events/s) fails at 3537816 on an update 1,532 ns
+       after its ACK under evict-and-fill load, and ``quiet_25th`` fails as well (known issues, see
+       R2-5). Model test ``evict_and_fill_per_slot`` passes at 3537816. It replaces
+       ``parked_age_and_eviction_rules``, which passed at 0fee3df.
    * - DR-9
      - A lost-link walk at one handle per cycle issues 20 M rewinds/s per bank on top of 18 M/s of
        events and an evict and fill, about 49 M/s against 40 M/s. Events back up and cached ACKs
        wait about 8.5 us.
      - Serious
      - Rewinds are paced to what the outbound links drain, 25.9 M/s in all, and events have
-       priority in the banks. The bank then runs at 89 %.
-     - Link side: ``rx_reset_mid_traffic`` passes at 0fee3df. The resets of the other domains in mid-traffic are in ``reset_n_mid_traffic``, ``core_pll_unlock`` and ``tx_pll_unlock`` (pass at 590f4d4 on seed 1). Walk and pacing: not yet built (path
-       timeout manager). Model test ``lost_link_walk_order_and_completion`` passes at 0fee3df.
+       priority in the banks. The bank then runs at 89 %. Built in the rewind arbiter, which issues a
+       rewind only on a link with one of its 8 credits and spreads a lost link's rewinds over the
+       live links in turn.
+     - Link side: ``rx_reset_mid_traffic`` passes at 0fee3df. The resets of the other domains in
+       mid-traffic are in ``reset_n_mid_traffic``, ``core_pll_unlock`` and ``tx_pll_unlock`` (pass
+       at 590f4d4 on seed 1). At 3537816 ``reset_n_mid_traffic`` and ``core_pll_unlock`` pass in CI,
+       while ``rx_reset_mid_traffic`` (see DR-4) and ``tx_pll_unlock`` (see R3-5) fail as known
+       issues. Walk and pacing: trace ``lost_link_full`` fails at 3537816 because conn 1 PSN 181 is
+       lost and never requested (known issue, see R3-1). Model test
+       ``lost_link_walk_spread_and_paced`` passes at 3537816. It replaces
+       ``lost_link_walk_order_and_completion``, which passed at 0fee3df.
    * - DR-10
      - ACKs of PSN 0 and 1 arrive 12 ns apart on planes 0 and 1, their updates leave on links 0 and
        1, and edge 2 reaches the pins before edge 1. A per-plane order check also fails when later
@@ -131,16 +161,23 @@ does not exist yet is marked "not yet built", and where the rule is already in t
    * - DR-12
      - An evicted context had no room in the SRAM, which the slot tables fill.
      - Minor
-     - Every context stays on chip.
-     - Not yet built (connection cache and SRAM controller).
+     - Every context stays on chip. Built in the cache controller, which keeps the context of all
+       1,024 connections in its block RAMs.
+     - Trace ``cache_thrash_40`` fails at 3537816 (known issue, see DR-8). The cache unit test
+       (``make unit-cache``) passes at 3537816.
    * - DR-13
      - A rewind of an uncached connection by SRAM read-modify-write could overtake that
        connection's parked ACK.
      - Minor
-     - Rewinds of a connection with parked events queue behind them.
+     - Rewinds of a connection with parked events queue behind them. Built in steering, which parks
+       such a rewind in the miss buffer, and in the cache controller's drain, which applies it in
+       order.
      - ``formal/message.m`` asserts that no rewind overtakes a parked ACK: no error to bound 24
-       (``runs/murphi-models.md``, db51a39). RTL: not yet built (path timeout manager, connection
-       cache and SRAM controller).
+       (``runs/murphi-models.md``, db51a39). Trace ``cache_thrash_short`` (32 connections thrash the
+       cache, with a rewind in the SRAM) fails at 3537816, because the engines are held in XOFF and
+       trace events are never sent (known issue). Trace ``lost_link_under_thrash`` fails at 3537816
+       (known issue, see R3-2). Model tests ``parked_entries_drained_in_order_into_sram`` and
+       ``uncached_rewind_applied_ahead_of_the_drain`` pass at 3537816.
    * - DR-14
      - Resetting a receive link's write side made its Gray pointer jump while the core could still
        read.
@@ -148,7 +185,8 @@ does not exist yet is marked "not yet built", and where the rule is already in t
      - Reset by a drain-first handshake, with the read side held before the write side resets. A
        stopped clock that restarts between the last empty check and the write-side reset can still
        lose one event (known issue).
-     - ``rx_reset_mid_traffic`` passes at 0fee3df. ``tests/unit/links/`` (handshake, clock stop and
+     - ``rx_reset_mid_traffic`` passes at 0fee3df and fails at 3537816 (known issue, see DR-4).
+       ``tests/unit/links/`` (handshake, clock stop and
        first frame after the reset) passes at 0fee3df on seeds 1 to 3. The restart case is not
        tested.
    * - DR-15
@@ -156,18 +194,28 @@ does not exist yet is marked "not yet built", and where the rule is already in t
      - Minor
      - Budgets use line rate, which leaves 8.6 M/s per link for requests.
      - ``runs/linerate-2026-12-20.md`` (b2e7f5f, RTL at 3c85360): 96.2 to 99.1 M events/s taken per
-       10 us at the offered 97.7 M/s, no XOFF, all three seeds pass. Requests at line rate: not yet built (path timeout manager).
+       10 us at the offered 97.7 M/s, no XOFF, all three seeds pass. Requests at line rate have not
+       been run, because the line-rate trace has not been run on the RTL with the path timeout
+       managers.
    * - DR-16
      - The 47 us evict and fill holds only if each bank slot moves one old word out and one new
        word in.
      - Minor
-     - Stated as the fill rule.
-     - Not yet built (connection cache and SRAM controller).
+     - Stated as the fill rule. Built in the cache controller's slot mover, which sends its reads
+       and its write-backs in pairs over the SRAM port's two commands per transfer.
+     - The cache unit test (``make unit-cache``) passes at 3537816. A slot move of 4,096 SRAM words
+       takes 2,822 cycles (35.3 us) with a free SRAM, against the test's limit of 3,744 cycles
+       (46.8 us), and 3,046 and 3,078 cycles with a busy one. Trace ``cache_thrash_40`` fails at
+       3537816 (known issue, see DR-8).
    * - DR-17
      - A 36-bit SRAM crossing at 80 MHz carries less than 87.5 M words/s.
      - Minor
-     - The crossing is 72 bits wide, 160 M words/s.
-     - Not yet built (connection cache and SRAM controller).
+     - The crossing is 72 bits wide, 160 M words/s. Built in the SRAM controller, which takes two
+       commands per core cycle.
+     - The cache unit test passes at 3537816 with its slot moves in two-command transfers (see
+       DR-16). The SRAM unit test (``make unit-sram``) passes at 3537816 on seeds 1 to 3 and carries
+       89.0 M words/s at the pins for a random mix of reads and writes. Trace ``cache_thrash_40``
+       fails at 3537816 (known issue, see DR-8).
    * - DR-18
      - CLKDIV0 of a side serves only ECLK0 and CLKDIV1 only ECLK1, so two receive links of a side
        on one ECLK index cannot both have their divided clock.
@@ -185,16 +233,19 @@ does not exist yet is marked "not yet built", and where the rule is already in t
        the managers. Otherwise healthy packets are requested, using up the 25.9 M requests/s that
        the 475 us depends on.
      - Serious
-     - A rule for a unit not yet built. A rewind frees its handle before it takes one, from the
-       carrying link's ring or else the next ring with room, named by the slot's 2-bit ring field.
-       Early rewinds are made only for sends. Every lost-plane rewind frees its ring's tail, so the
-       walk never rewinds early. A send takes its handle when steering accepts it, even if parked,
-       and a rewind that finds no room is retried later. How the freed position reaches the waiting
-       send is still open. The built steering stamps dispatched sends from a wrapping counter.
-     - Model tests ``full_rings_and_lost_plane`` and ``lost_link_walk_order_and_completion`` pass
-       at 0fee3df. ``formal/message.m``: rings and slots agree and no state is stuck, to bound 24
-       (``runs/murphi-models.md``, db51a39). Planned RTL test: a lost plane with all four rings
-       full, once the timeout manager exists.
+     - Built in steering, the path timeout managers and the rewind arbiter. A send takes its handle
+       when a steering lane accepts it, even if parked, and only while its ring has 64 free entries.
+       A rewind takes its new handle from the first ring with 2 free entries in the arbiter's order,
+       and at most 32 rewinds are in flight, so the reserve always holds a handle for them. A ring
+       with a send waiting, or with 192 or fewer free positions, has its tail rewound early, with the
+       new handle taken from the other rings first.
+     - Trace ``full_rings_lost_plane`` (all four rings within 84 entries of full, then plane 0 is
+       lost) fails at 3537816 on an ACK that never reached steering (known issue). Model tests
+       ``full_rings_with_a_lost_plane``, ``full_ring_rewinds_its_tail_early`` and
+       ``lost_link_walk_spread_and_paced`` pass at 3537816. They replace
+       ``full_rings_and_lost_plane`` and ``lost_link_walk_order_and_completion``, which passed at
+       0fee3df. ``formal/message.m``: rings and slots agree and no state is stuck, to bound 24
+       (``runs/murphi-models.md``, db51a39).
    * - R2-2
      - 24 cached connections each wait for their trailing slot with the other 2,047 acknowledged,
        and the 24 missing ACKs arrive within 0.5 us. A sweep of 2,048 slots at 128 per step takes
@@ -217,50 +268,203 @@ does not exist yet is marked "not yet built", and where the rule is already in t
        live handle. The backstop requests PSN 100, which was never sent, for as long as the
        connection is idle, on up to 1,024 connections.
      - Serious
-     - A rule for units not yet built. The context keeps the highest PSN reported sent, and a
-       trailing slot is requested only when that is at or beyond the edge. A lost last send record
+     - Built in the cache controller. The context keeps the highest PSN reported sent, and the
+       walker checks a trailing slot only when that is at or beyond the edge. A lost last send record
        is covered by the edge refresh, to which the engine answers an unchanged edge by reporting
        its unacknowledged sends again (assumed engine behaviour). The highest PSN feeds no slot
        decision, so DR-2 stays fixed.
-     - Model tests ``idle_connection_never_requested`` and ``edge_refresh_after_programmed_time``
-       pass at 0fee3df. The Murphi models leave the backstop out. Planned RTL test: an idle
-       connection with the backstop running, no request expected.
+     - Trace ``idle_connection_never_requested`` (an idle connection with every packet acknowledged)
+       passes at 3537816 in CI with no request. The lost last send record is covered by
+       ``backstop_lost_send_record`` (see DR-4). Model tests ``idle_connection_never_requested`` and
+       ``edge_refresh_after_programmed_time`` pass at 0fee3df and at 3537816. The Murphi models leave
+       the backstop out.
    * - R2-4
      - Plane 0 is lost after delivering PSN 100. Its request waits about 58 us behind about 500
        others in a 512-entry FIFO, the ACK arrives on plane 1 after 10 us, and the sender is asked
        to resend an acknowledged packet.
      - Serious
-     - A rule for units not yet built. A request carries its ring and handle, and the scheduler
-       drops it just before the transmit link takes it unless the handle is still live, taken by a
-       rewind, for the same slot. The transmit request queue has 16 entries. A request can still
-       leave up to 16 request frames after its check, about 1.9 us at 8.6 M requests/s, and an ACK
-       committed in that time does not stop it. Whether that meets the specification's
-       correctness target is open.
-     - Model test ``queued_request_discarded_after_ack`` passes at 0fee3df, but the model does not
-       yet check the rewind flag. ``formal/message.m``: no acknowledged packet requested, to bound 24
-       (``runs/murphi-models.md``, db51a39). Planned RTL test: a request queued behind others while
-       the ACK arrives on another plane.
+     - Built in the scheduler, the path timeout managers and the transmit links. A request carries
+       its ring and handle, and the scheduler discards it just before the transmit link takes it
+       unless the handle is still live, marked as taken by a rewind, and held by the same connection
+       and slot. At most two checked requests per link wait in the transmit queue (R3-4), so an ACK
+       that commits after the check lets through at most two request frames and the crossing. The
+       specification states the correctness rule as of the request check.
+     - Trace ``request_discarded_after_ack`` (ACKs race the timeouts of their packets) fails at
+       3537816 on a slot committed out of dispatch order (known issue). Model test
+       ``queued_request_discarded_after_ack`` passes at 0fee3df and at 3537816, and
+       ``request_check_needs_rewind_flag`` checks the rewind flag and passes at 3537816.
+       ``formal/message.m``: no acknowledged packet requested, to bound 24
+       (``runs/murphi-models.md``, db51a39).
    * - R2-5
      - 24 connections share the full load, an event every 246 ns each, so no line idles for the
        pin-to-steering delay. The two parked events of a quiet 25th connection never reach the
        high-water mark, so nothing sends XOFF or evicts, and it waits forever.
      - Serious
-     - A rule for a unit not yet built. When the oldest parked event reaches the age limit, every
-       link is sent XOFF until a line has been idle for the eviction idle time. That line is
-       evicted and the waiting connection filled. In this build the 25th connection stays parked.
-     - Model tests ``quiet_25th_connection_filled`` and ``parked_age_and_eviction_rules`` pass at
-       0fee3df. ``formal/message.m``: no stuck state with a parked connection, to bound 24
-       (``runs/murphi-models.md``, db51a39). ``conn_25_parked`` passes at 0fee3df for parking
-       without loss. Planned RTL test: ``conn_25_parked`` with the age limit, once the cache exists.
+     - Built in the cache controller. When the oldest parked event reaches ``PARK_AGE``, its
+       ``park_xoff`` sends XOFF on every link until the eviction of a line idle for ``EVICT_IDLE``
+       starts. That line is evicted and the waiting connection filled.
+     - Trace ``quiet_25th`` (a quiet 25th connection behind 24 busy ones at line rate) fails at
+       3537816 with its edge short of the acknowledged PSNs at the end (known issue). Model test
+       ``evict_and_fill_per_slot`` passes at 3537816. It replaces ``quiet_25th_connection_filled``
+       and ``parked_age_and_eviction_rules``, which passed at 0fee3df. ``formal/message.m``: no
+       stuck state with a parked connection, to bound 24 (``runs/murphi-models.md``, db51a39).
+       ``conn_25_parked`` passes at 0fee3df and at 3537816 in CI for parking without loss.
    * - R2-6
      - Per-path timeout lists need a 14-bit next link for each of 12,288 entries, 10 more blocks
        per plane and 40 in all, 236 of 208.
      - Serious
-     - A rule for a unit not yet built. No lists. Each manager walks its ring in send order, a
-       whole-path rewind carries the path number, and the bank acts only if the slot's path
-       matches. Each ring stays at 16 blocks, and the design needs 190 of 208.
-     - Model tests ``timeout_walk_in_send_order`` and
-       ``silent_path_rewound_only_where_path_matches`` pass at 0fee3df. ``formal/message.m`` walks
-       a silent path with the bank's path check, no error to bound 24 (``runs/murphi-models.md``,
-       db51a39). Block RAMs: ``runs/pnr-full-853e41b.md`` (b2e7f5f) for the built units. Planned RTL
-       test: a silent path in a top-level trace.
+     - Built in the path timeout managers and the banks. No lists. Each manager walks its ring in
+       send order, a whole-path rewind carries the path number, and the bank acts only if the slot's
+       path matches. Each manager takes 19 blocks, 18 for the ring entries and 1 for the done bits.
+     - Trace ``silent_path_rewound`` (a dead path is rewound whole) fails at 3537816 on a model
+       error, a rewind that took another ring first (known issue). Model tests
+       ``timeout_walk_in_send_order`` and ``silent_path_rewound_only_where_path_matches`` pass at
+       0fee3df and at 3537816. ``formal/message.m`` walks a silent path with the bank's path check,
+       no error to bound 24 (``runs/murphi-models.md``, db51a39). Block RAMs: see DR-7.
+   * - R3-1
+     - Link 2 is lost. Each rewind's request goes on the slot's plane or the next up link and takes
+       its handle from that link's ring, so all 12,288 requests go to link 3, which has 8.63 M
+       requests/s beside its updates: 1,424 us of requests, about 1,470 us in all against 1 ms.
+     - Serious
+     - The rewind arbiter spreads lost-link rewinds over every live link in turn, each paced by its
+       own 8 credits, and takes the new handle from the carrying link's ring.
+     - Trace ``lost_link_full`` (12,010 live handles on plane 2, link 2 lost) fails at 3537816: conn 1
+       PSN 181 is never requested (known issue). Model test ``lost_link_at_full_size``: 12,000
+       requests, 4,000 on each live link, last at 463.5 us.
+   * - R3-2
+     - 30 active connections, six of them uncached with parked events, and a link is lost. Their
+       rewinds wait behind serial fills of about 159.6 us each, so the sixth connection's first
+       request leaves after about 1,000 us.
+     - Serious
+     - The miss buffer is drained in order into SRAM read-modify-writes for uncached connections,
+       without a fill. A rewind of an uncached connection is parked behind that connection's events
+       and applied in the SRAM by the same drain. Fills serve only window advance.
+     - Trace ``lost_link_under_thrash`` fails at 3537816 on a drain record the model does not expect
+       (known issue). Model tests ``parked_entries_drained_in_order_into_sram`` and
+       ``uncached_rewind_applied_ahead_of_the_drain`` pass.
+   * - R3-3
+     - The interface document zeroed all 2M SRAM words after an SRAM reset, while the specification
+       kept them. Zeroed, an uncached connection with edge 3,000 and 2,048 outstanding sends is
+       later filled as free slots of epoch 0, positions 3,000 to 4,095 read as acknowledged, and the
+       update to 4,096 passes 1,096 unacknowledged packets.
+     - Serious
+     - An SRAM reset alone keeps the contents, and the controller reissues its commands in flight.
+       Each connection has a table-valid flag in the context, cleared by a core reset. A fill of a
+       connection without it writes free words without reading, and its first read-modify-write
+       zeroes its table first.
+     - Trace ``sram_reset_keeps_tables`` fails at 3537816 on an update 1,516 ns after its ACK (known
+       issue); the fill after the SRAM reset itself reads the kept words. Model test
+       ``fill_carries_the_sram_words`` and the SRAM unit test's reset cases pass.
+   * - R3-4
+     - A request passes the check and enters transmit link 1's queue. Receive link 1 is lost, the
+       slot is rewound again onto link 2, resent and acknowledged, and link 1 relocks 2 ms later and
+       sends the old request for an acknowledged packet. A 20 us engine XOFF does the same.
+     - Serious
+     - At most two checked requests per link wait toward the pins, and the transmit link discards
+       its queued requests while the engine holds it in XOFF or while it trains. The handles stay
+       live, so the walk or the repeat asks again.
+     - Trace ``request_on_link_down`` fails at 3537816 on a lost-link candidate the model finds not
+       live (known issue). Model test ``request_discarded_at_transmit_side`` and the transmit-link
+       unit test's discard check pass.
+   * - R3-5
+     - The last ACK of a full window arrives, its update waits in transmit link 1's queue, and the
+       left PLL unlocks and clears it. No ACK is left to start a sweep, so the sender stalls for
+       about 1,000 us until the edge refresh.
+     - Serious
+     - When a transmit reset or a link loss ends a link's liveness, the cache controller sends the
+       current edge of every connection whose last update went to that link again, on a live link.
+     - Trace ``tx_reset_full_window`` fails at 3537816: the cache controller's walker does not reach
+       the connection before the trace ends, and guesses the link of the last update at the handshake
+       (known issue). Model test ``edge_resent_after_link_loss`` passes.
+   * - R3-6
+     - A fill that finds an uncorrectable SRAM word rebuilt it as free of epoch 0, which reads as
+       acknowledged where PSN bit 11 is 1.
+     - Minor
+     - The word is rebuilt as rewound with no handle and the epoch of its window PSN, so it reads as
+       unacknowledged and the backstop requests it. It is counted.
+     - Trace ``sram_double_error_fill`` fails at 3537816: the rebuilt slot is requested 347.8 us after
+       its send against the trace's 277 us bound, because the backstop walker pass is longer than the
+       bound allows (known issue). Model tests ``uncorrectable_fill_rebuilt_unacknowledged`` and
+       ``uncorrectable_fill_backstop`` and the cache unit test pass.
+   * - R3-7
+     - At a link loss only the lost link's FIFO was drained, while ACKs for its packets can wait in
+       the other three FIFOs for up to 42.7 us and commit after the first rewinds are requested.
+     - Minor
+     - All four receive FIFOs are drained up to the write pointers they had at the loss before the
+       walk starts.
+     - Trace ``acks_in_other_fifos_at_loss`` passes at 3537816 in CI.
+   * - R3-8
+     - A host reset of a healthy link ignores good frames until the engine sees our training frames,
+       about 5 events, and each lost ACK becomes a needless request.
+     - Minor
+     - The host port sends XOFF first and waits for its reaction bound before the reset.
+     - Trace ``link_reset_host`` fails at 3537816 on a second request that the testbench rejects
+       (known issue). The host unit test checks the XOFF-first sequence.
+   * - R4-1
+     - A cached slot holds a live handle h of ring 1 and its word takes a double-bit error. The
+       ACK is decided on a free slot of epoch 0 (DEC_EARLY_ACK) and releases nothing, so h stays
+       live with no slot holding it. Its timeout rewind skips, the walk does not return, the tail
+       stays at h, and after about 1.0 ms ring 1 has no room for sends. Lane 1 stalls, plane 1 is
+       held in XOFF, and with it all ageing stops.
+     - Serious
+     - A rewind that skips because its slot no longer holds the old handle reports that handle as a
+       possible orphan. The ring releases it only if it is still live and at least
+       ``HANDLE_TIMEOUT`` old, because a position taken again after a release is always younger.
+       Early rewinds follow each other's commit, acted or skipped, so a full ring is emptied.
+     - Trace ``bank_double_error_orphan`` passes at 3537816 in CI: the orphan is released and 13,000
+       later sends need no early rewind. Independent ring test ``tests/unit/ringtest`` checks orphans
+       accepted and refused by age.
+   * - R4-2
+     - Two demands wait and line L is the only evictable line. The fill of the first ends, and L,
+       never stamped as used by the insert, is chosen again at once. The scan evict clears the new
+       connection's pending sweep before the round robin reaches it, so an edge that the SRAM path
+       had already let pass never moves.
+     - Serious
+     - A line is stamped as used at its insert, by every event and by every replay. The scan evict
+       is a handshake that completes only when the line has no pending bit and no sweep in flight,
+       after steering and the bank pipelines hold no operation of it. An idle line must have had no
+       event for more than ``EVICT_IDLE`` whole ticks.
+     - Trace ``two_demands_one_idle_line`` fails at 3537816 on a direct-port rewind the testbench does
+       not record (known issue). Model test ``line_moved_only_after_sweep_and_sram_quiet`` passes.
+   * - R4-3
+     - After a core reset every context reads highest sent 0 and edge 0, so after 200 us the
+       backstop asks for PSN 0 of every idle connection, a packet never sent, zeroes up to 1,024
+       SRAM tables for it and repeats the request every 100 us.
+     - Serious
+     - The highest PSN sent resets to 2^24 - 1, which reads as nothing sent. A check restarts the
+       connection's edge-still time, so it is made at most once per ``TRAIL_TIMEOUT``.
+     - Trace ``idle_connection_never_requested`` passes at 3537816 in CI. Trace ``idle_after_reset``
+       fails on its latency-coverage check (known issue).
+   * - R4-4
+     - Link 0 is lost with its 12,288 handles spread over about 1,000 connections, 24 of them
+       cached. Nearly every rewind parks behind up to 256 events in the miss buffer and holds its
+       credit there, so the 24 credits of the three live links turn over every 2.9 us or more and
+       the rewinds take 1.5 ms or more.
+     - Serious
+     - A rewind of an uncached connection with no entry in the miss buffer goes straight to the
+       SRAM path, ahead of the drain. Only a rewind whose connection has parked entries parks, its
+       credit returns when it parks, and at most 128 rewinds may be parked.
+     - Trace ``lost_link_under_thrash`` fails at 3537816 (see R3-2). Cache unit test: direct rewinds
+       at 28.6 M/s and the drain at 27.5 M/s, against 25.88 M/s.
+   * - R4-5
+     - The drain has a read-modify-write of connection d in flight when the fill of d starts. The
+       fill reads the SRAM word before the drain writes it, so the send is written to a stale SRAM
+       copy and its handle and effect are lost.
+     - Serious
+     - A fill's first SRAM access waits until the SRAM path has no read-modify-write of the old or
+       the new connection in flight.
+     - No top-level trace. Model test ``line_moved_only_after_sweep_and_sram_quiet`` and the cache
+       unit test's fill-order check pass.
+   * - R4-6
+     - A connection given a line while older entries of it remain in the miss buffer parks its new
+       ACKs behind up to 256 entries, about 5.9 us, though it is cached when they reach the pins.
+     - Minor
+     - The 1.5 us bound is stated not to apply while a line is flagged parked-behind, because such
+       a line only exists right after a fill of a connection with parked events.
+     - Specification, "ACK to window update, 1.5 us".
+   * - R4-7
+     - The largest timeout ignored the 64-entry send reserve: (12,288 - 64) / 12.21 M/s - 5 us =
+       996 us, not 1,000 us.
+     - Minor
+     - ``HANDLE_TIMEOUT`` x ``TICK`` must not exceed 995 us at line rate.
+     - Specification, "Largest timeout".

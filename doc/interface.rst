@@ -6,8 +6,7 @@ The tracker connects to four packet engines, one per plane, each over an inbound
 events to us and an outbound link that carries window updates, retransmit requests and flow control
 back. It also has a pipelined synchronous SRAM on the top side and a QSPI host port, a 25 MHz
 reference, a reset and an interrupt on the bottom side. On every link bit 0 of a frame is the first
-bit on the wire. In this build the SRAM and the host port are not built. Their pins are held idle,
-and the protocols below say what they will be.
+bit on the wire.
 
 .. include:: pins.rst
 
@@ -249,11 +248,14 @@ At each frame boundary the transmit link sends, in order of priority:
 
 The next frame is chosen at beat 3 of the current one, three tx_clk cycles (24 ns) before it starts,
 and a data or idle frame carries our xoff bit as sampled at that choice. An update or request that
-reaches the transmit link after the choice waits for the frame after. A reset of either the transmit
-clock or the core clears both transmit queues, and the updates and requests in them are lost.
+reaches the transmit link after the choice waits for the frame after. While the engine's xoff is set
+or we send training frames, queued requests are discarded rather than held, so that none leaves long
+after its check. A reset of either the transmit clock or the core clears both transmit queues, and
+the updates and requests in them are lost. A lost update is sent again as a resent edge, and a lost
+or discarded request is asked for again when its handle times out.
 
-Window updates and requests
----------------------------
+Window updates
+--------------
 
 * A window update is sent when the trailing edge of a cached connection moves. Its preferred link is
   the one on which the last ACK of that connection arrived before the edge was found. If that link
@@ -261,24 +263,40 @@ Window updates and requests
   while its receive link is up, its transmit queues are out of reset and its engine does not hold it
   in XOFF, so a transmit reset or an engine's XOFF sends updates to the other links. With no link
   live it waits. One sweep sends one update, however far the edge moves.
-* The link is chosen when the scheduler routes the update. An update routed to a link that goes down
-  before the update leaves waits in that link's queue until the link is up again. It is not moved to
-  another link (a known issue of this build).
+* The link is chosen when the scheduler routes the update. If that link stops being live before the
+  update leaves the scheduler, the update is moved to the next live link and appended behind the
+  updates already queued there. An update already in a transmit link's queue when that link is reset
+  or lost is sent again as a resent edge on a live link.
 * For a cached connection, the update that first passes a PSN ends at our pins within 1.5 us of the
   first bit of the ACK that let the edge pass it. The bound does not apply while the engine holds our
   transmit link in xoff, to an update routed to a link that is down, while the miss buffer is full
   and a lane waits behind a parked event, or to a connection that was not cached when its ACK reached
   the pins. The specification derives the bound and records the measured figures.
-* Updates of one connection leave on one link in the order of their edges, so on that link the edge
-  never goes backward. Updates of one connection on different links may reach the engines in any
-  order, and the engine keeps the furthest edge (assumed engine behaviour).
-* Retransmit requests follow the same link rule (not yet built). A request names the PSN to resend.
-  Just before it enters a transmit link it is checked against the slot, and it is dropped if the
-  packet has been acknowledged or resent since it was made. A request can still leave up to 16
-  request frames after its check, so an ACK that commits in that time does not stop it.
-* An edge that has not been sent for ``EDGE_REFRESH`` is sent again unchanged (not yet built). The
-  engine is expected to answer an unchanged edge by reporting again every unacknowledged send at or
-  beyond it (assumed engine behaviour).
+* While no link goes down, updates of one connection leave on one link in the order of their edges,
+  so on that link the edge never goes backward. After a move, an older edge may arrive behind a newer
+  one on the same link, and updates of one connection on different links may reach the engines in
+  any order. The engine keeps the furthest edge it has received (assumed engine behaviour), so no
+  window goes back.
+* An edge that has not been sent for ``EDGE_REFRESH`` is sent again unchanged, with the link rule of
+  an update. The engine is expected to answer an unchanged edge by reporting again every
+  unacknowledged send at or beyond it (assumed engine behaviour).
+
+Retransmit requests
+-------------------
+
+* A request names the connection and the PSN to resend. It follows the link rule from the link of
+  the slot's plane. Requests of a lost plane are spread over every live link in turn.
+* Just before a request enters its transmit link it is checked against the handle ring, and it is
+  dropped if the packet has been acknowledged or resent since the request was made. At most two
+  checked requests per link wait toward the pins. While the engine's xoff is set or the link sends
+  training frames, queued requests are discarded, not sent.
+* An ACK that commits after the check does not stop the request, so the engine can receive a request
+  for a packet it has just seen acknowledged. The window is at most two request frames behind the
+  frame in progress, plus the crossing. The engine must ignore a request for a packet it no longer
+  holds (assumed engine behaviour).
+* The engine is expected to answer a request by retransmitting the packet and reporting the
+  retransmission as a retransmitted send (type 2) of the same PSN, on the link the packet goes out
+  on (assumed engine behaviour). A request that gets no answer is repeated after ``HANDLE_TIMEOUT``.
 
 Flow control
 ============
@@ -291,17 +309,15 @@ Flow control
   retrain bits.
 * When the engine's xoff is set, we start no new payload frame later than 0.25 us after the end of
   its frame at our pins, and send idle frames instead. Training frames are not held by xoff.
-* Later, when the oldest parked event reaches ``PARK_AGE``, every link is sent xoff until a cache
-  line can be evicted (not yet built).
+* When the oldest connection waiting for a cache line has waited ``PARK_AGE``, every link is sent xoff
+  until an eviction starts, and longer if the miss buffer is still above its mark.
+* A host reset of link k (``CONTROL.LINK_RESET``) sets our xoff to engine k for the whole sequence
+  (see "Host port").
 
 SRAM interface
 ==============
 
-The SRAM controller is not yet built. In this build the SRAM sees deselect cycles on a running
-``sram_k``, with ``sram_ce_n`` and ``sram_oe_n`` high, ``sram_adv_ld_n``, ``sram_cen_n`` and
-``sram_zz`` low, and ``sram_dq`` released.
-
-The controller will drive a 2M x 36 pipelined synchronous SRAM of the no-bus-latency type that the
+The controller drives a 2M x 36 pipelined synchronous SRAM of the no-bus-latency type that the
 pins imply (address advance and load, clock enable, sleep). All signals are single data rate at
 125 MHz, sampled by the SRAM at the rising edge of ``sram_k``.
 
@@ -315,20 +331,19 @@ pins imply (address advance and load, clock enable, sleep). All signals are sing
    * - ``sram_k``
      - out
      - Clock, forwarded inverted from sram_clk so that the SRAM samples half a period after we
-       launch. In this build it is forwarded in phase, which does not matter while the SRAM is
-       deselected
+       launch address and control. It runs through every reset once the left PLL runs
    * - ``sram_addr[20:0]``
      - out
      - Word address {connection[9:0], PSN[10:0]}
    * - ``sram_dq[35:0]``
      - inout
-     - One slot word, check bits in 35:29, data in 28:0
+     - One slot word, check bits in 35:29, data in 28:0. Released by us except while we write
    * - ``sram_we_n``
      - out
      - Low for a write cycle
    * - ``sram_bw_n[3:0]``
      - out
-     - All low in a write. Only whole words are written
+     - Always low. Only whole words are written
    * - ``sram_ce_n``
      - out
      - Low to select a read or write cycle, high for a deselect cycle
@@ -337,36 +352,59 @@ pins imply (address advance and load, clock enable, sleep). All signals are sing
      - Low, every cycle loads a new address. Bursts are not used
    * - ``sram_oe_n``
      - out
-     - Low while read data is expected
+     - Low from the cycle before a read's data edge to the cycle after it, high otherwise
    * - ``sram_cen_n``, ``sram_zz``
      - out
      - Low, the clock is always enabled and the device never sleeps
 
-* Read data appears on ``sram_dq`` after the second rising edge of ``sram_k`` following its address,
-  and write data is driven at the second rising edge after its address. Reads and writes may then
-  follow each other in any order with no idle cycle.
-* The controller performs three operations: a word read (fill), a word write (eviction, clear), and
-  a read-modify-write of one word (rewind of an uncached connection, scrub). A read of an address
-  whose write is still in the controller's pipeline is answered from the pipeline.
-* After a core reset or an SRAM reset, the controller writes zero, a free slot of epoch 0, to all
-  2M words, 16.8 ms at one word per cycle. Fills wait for it. Connections cached without a fill are
-  not delayed.
-* After an SRAM reset alone the controller reissues every operation that was in flight.
+The SRAM's setup, hold, clock-to-data and bus turn-on and turn-off times are assumed in the
+specification's SRAM budget, which derives the margins. The testbench's SRAM model checks the pins
+against the same figures.
+
+* A command is taken at a rising edge of ``sram_k``. Read data appears on ``sram_dq`` after the
+  second rising edge following its address, and write data must be on ``sram_dq`` at the second
+  rising edge after its address.
+* Address and control leave on sram_clk. The data bus leaves and is captured on ``sram_dq_clk``,
+  6.5 ns after sram_clk, so write data reach the SRAM 5.5 ns before its clock edge and read data
+  are captured 6.5 ns after the sram_clk edge that follows their launch (see the specification's
+  SRAM budget).
+* A write follows a read with two deselect cycles between them, so that the SRAM has released the
+  bus before we drive it. A read may follow a write, and reads or writes may follow each other,
+  without an idle cycle.
+* A read of a word is not issued within two cycles after a write to it, so the controller does
+  not depend on the SRAM forwarding write data.
+* Commands reach the SRAM in the order the controller receives them, except that a read may be
+  issued ahead of the write before it while that write waits for the turnaround, when the two
+  touch different words.
+* The controller performs word reads and word writes. A read-modify-write (rewind, check or
+  parked event of an uncached connection) is a read and, once the client has the word, a write.
+* The SRAM is never cleared as a whole. After a core reset every connection's table is marked not
+  valid. A fill of such a connection writes free words without reading, and the first
+  read-modify-write of it first writes its 2,048 words to zero.
+* The select, write and output enable registers power up high, so the SRAM is deselected from
+  configuration until the first command, and ``sram_dq`` is released.
+* After an SRAM reset alone the SRAM keeps its contents. The controller reissues every command
+  that was in flight, oldest first, and issues nothing while the reset lasts, so the SRAM sees
+  deselect cycles.
 
 Host port
 =========
 
-The host port is not yet built. In this build ``qspi_io`` is released and ``irq_n`` stays high. The
-protocol below is what the port will implement.
+The management controller reaches the tracker's registers through a QSPI port on bank 4. The port
+has two halves. ``qspi_target`` runs on the host's SCK and decodes transactions, and ``host_regs``
+holds the registers, counters and interrupt in core_clk. A register access crosses between them as
+a request toggle with held address and data, and comes back as an answer toggle with held read
+data. Nothing in the crossing needs SCK after the last edge of a transaction.
 
 Transactions
 ------------
 
 The host is the QSPI master, in mode 0 (SCK idle low, data sampled on the rising edge), at up to
-50 MHz. A transaction starts when ``qspi_cs_n`` falls and ends when it rises. Raising ``qspi_cs_n``
-clears the transaction state at once and releases ``qspi_io``. Bytes and words are sent most
-significant bit first. In the single-bit phase the host drives IO0. In the four-bit phases IO3
-carries bit 4n+3 and IO0 bit 4n of each nibble n.
+50 MHz. SCK may stop between transactions and after the last edge of one. A transaction starts when
+``qspi_cs_n`` falls and ends when it rises. Raising ``qspi_cs_n`` clears the transaction state at
+once and releases ``qspi_io``. Bytes and words are sent most significant bit first. In the
+single-bit phase the host drives IO0. In the four-bit phases IO3 carries bit 4n+3 and IO0 bit 4n of
+each nibble n.
 
 .. list-table::
    :header-rows: 1
@@ -384,28 +422,40 @@ carries bit 4n+3 and IO0 bit 4n of each nibble n.
      - 4 cycles of register address, then 8 cycles per 32-bit register word
    * - STATUS
      - 0x05
-     - 2 dummy cycles, then 2 cycles of status byte
+     - 2 dummy cycles, then 2 cycles of status byte, repeated as long as SCK runs
    * - other
      -
      - Ignored until ``qspi_cs_n`` rises. ``qspi_io`` stays released
 
-* Consecutive words in one READ or WRITE go to consecutive register addresses.
-* The dummy cycles give the port time to fetch a register from core_clk. The request crosses into
-  core_clk (3 core cycles, 37.5 ns), the register is read (2 cycles, 25 ns), the answer crosses back
-  on two SCK edges (40 ns) and is registered for output (20 ns), 122.5 ns against 160 ns of dummy
-  cycles at 50 MHz. The next word of a READ is fetched during the 8 cycles of the current one.
+* Consecutive words in one READ or WRITE go to consecutive register addresses. A WRITE word cut
+  short by ``qspi_cs_n`` is discarded.
 * The port drives ``qspi_io`` from the rising edge of SCK that ends the last dummy cycle of READ or
   STATUS until ``qspi_cs_n`` rises. It launches each nibble on a rising edge, and the host samples
   it on the next rising edge. The dummy cycles leave the host time to release the lines.
-* A write takes effect in core_clk within 50 ns of its last data edge. The word is held in the
-  port until the next write word completes, at least 8 SCK cycles later.
+* ``qspi_cs_n`` must stay high for at least 10 ns between transactions, so that the port has
+  released ``qspi_io`` before the host drives the next opcode.
+* The dummy cycles give the port time to fetch a register from core_clk. The request is sent on
+  the rising edge that takes the last address nibble. It crosses into core_clk in at most 3 core
+  cycles (37.5 ns), the register is read in 2 cycles (25 ns), the answer crosses back on two SCK
+  edges (40 ns), and the edge after them takes the word and launches the response (20 ns). That is
+  122.5 ns against the 160 ns of dummy cycles at 50 MHz.
+* The fetch of the next word of a READ is sent on the edge that takes the current word, 8 cycles
+  before that word is needed, so every word of a burst has the same budget as the first.
+* A write takes effect in core_clk at most 4 core cycles (50 ns) after its last data edge reaches
+  the port, or 56 ns after the edge at the pin with the largest assumed SCK insertion delay. The
+  next word is sent to core_clk only after the previous one has been taken.
 
 Response and status
 -------------------
 
 The response byte of a READ is 0x00 when the data that follows is valid. It is 0xFF when the core is
 in reset or its banks are still clearing, and the data words that follow then read as 0xFFFFFFFF
-and must be discarded.
+and must be discarded. The response reflects the state the port has seen by the last address
+cycle. A fetch that has not returned by the last dummy cycle, which can only happen with core_clk
+slower than 80 MHz, also gives 0xFF. If a later word of a burst cannot be fetched, because the core
+entered reset during the burst, that word and every later word of the transaction read as
+0xFFFFFFFF, even if the core is back before the burst ends. A host that reads
+0xFFFFFFFF from a counter should confirm ``READY`` with a STATUS command.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +469,9 @@ and must be discarded.
      - The core is out of reset and its banks have cleared
    * - 1
      - WRITE_DROPPED
-     - A write was discarded because the core was in reset. Cleared by this STATUS read
+     - A write was discarded because the core was in reset or its banks were clearing, or because
+       the previous word had not yet been taken (only with core_clk slower than 80 MHz). Cleared
+       by the STATUS byte that reports it
    * - 2
      - IRQ
      - ``irq_n`` is asserted
@@ -427,16 +479,39 @@ and must be discarded.
      -
      - Zero
 
+``WRITE_DROPPED`` is kept through resets of both sides and starts at zero when the device is
+configured.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Event
+     - Port behaviour
+   * - Core reset, or banks still clearing after it
+     - READ answers 0xFF and 0xFFFFFFFF. WRITE is dropped and ``WRITE_DROPPED`` set. STATUS is
+       answered with ``READY`` low. Every register returns to its reset value and every counter
+       to zero, so writes made before the reset are lost
+   * - End of the bank clear
+     - A READ or WRITE whose address ends at least two SCK edges after the banks finish clearing
+       is served normally. The opcode phase provides those edges, so the first transaction that
+       starts after the clear is valid
+   * - ``qspi_cs_n`` high (host side alone)
+     - Transaction state is cleared and ``qspi_io`` released at once. A request already sent to
+       core_clk completes there, so a write whose last data edge came before the rise takes
+       effect. ``WRITE_DROPPED`` and the held request are kept
+   * - ``qspi_cs_n`` falling
+     - The first rising edge of SCK after the fall is the first opcode cycle
+
 Registers
-=========
+---------
 
-Registers are 32 bits wide at 16-bit word addresses. No register exists in this build, and none is
-readable until the host port is built. Where a built unit already keeps a count, the last column
-says so. Addresses not listed read as zero and ignore writes. Counters are 32 bits, wrap, and are
-cleared together by ``CONTROL.CLEAR_COUNTERS``.
-
-Control, status and timers
---------------------------
+Registers are 32 bits wide at 16-bit word addresses. Addresses not listed read as zero and ignore
+writes, and writes to read-only registers are ignored. Addresses 0x0800 to 0xFFFF belong to units
+built later (per-path health counters and the event trace) and read as zero until they are built.
 
 .. list-table::
    :header-rows: 1
@@ -450,200 +525,254 @@ Control, status and timers
    * - 0x0000
      - ``ID``
      - RO
-     - Design identifier, 0x54524B01
+     - Design identifier
      - 0x54524B01
    * - 0x0001
      - ``CONTROL``
      - RW
      - 0 TIMEOUTS_ENABLE, 1 CLEAR_COUNTERS (write 1, reads 0), 7:4 LINK_RESET per link (write 1,
-       reads 0), 8 SCRUB_ENABLE, 9 TRACE_ARM
+       reads 0), 15:8 plain read-write bits for later units (8 SCRUB_ENABLE, 9 TRACE_ARM)
      - 0x00000001
    * - 0x0002
      - ``STATUS``
      - RO
      - 3:0 link up, 7:4 engine xoff, 11:8 our xoff, 12 miss buffer xoff, 13 parked-age xoff, 14
-       banks ready
-     - 0
+       banks ready, 15 SRAM up, 19:16 link reset in progress
+     - 0x00004000 when first readable
    * - 0x0003
      - ``IRQ_STATUS``
      - RW1C
-     - 3:0 link lost, 7:4 link up, 8 uncorrectable ECC, 9 protocol error, 10 parked-age limit, 11
-       early rewind, 12 miss buffer full
+     - See "Interrupt"
      - 0
    * - 0x0004
      - ``IRQ_ENABLE``
      - RW
      - Same bits as ``IRQ_STATUS``
      - 0
+   * - 0x0005
+     - ``VERSION``
+     - RO
+     - Register map version, 31:16 major, 15:0 minor
+     - 0x00010000
    * - 0x0010
      - ``TICK``
      - RW
-     - 6:0 coarse tick in us, 1 to 64
+     - Coarse tick in us, 1 to 64
      - 4
    * - 0x0011
      - ``HANDLE_TIMEOUT``
      - RW
-     - 7:0 ticks, 2 to 255
+     - Ticks, 2 to 255
      - 25
    * - 0x0012
      - ``PATH_SILENCE``
      - RW
-     - 7:0 ticks, 2 to 255
+     - Ticks, 2 to 255
      - 50
    * - 0x0013
      - ``TRAIL_TIMEOUT``
      - RW
-     - 7:0 ticks, 2 to 255
+     - Ticks, 2 to 255
      - 50
    * - 0x0014
      - ``EDGE_REFRESH``
      - RW
-     - 7:0 ticks, 2 to 255
+     - Ticks, 2 to 255
      - 250
    * - 0x0015
      - ``PARK_AGE``
      - RW
-     - 7:0 ticks, 1 to 255
+     - Ticks, 1 to 255
      - 25
    * - 0x0016
      - ``EVICT_IDLE``
      - RW
-     - 7:0 ticks, 1 to 255
+     - Ticks, 1 to 255
      - 11
 
-A timer value outside its range is clamped to the nearest end of the range.
+A word written to a timer is taken as an unsigned 32-bit number and clamped to the nearest end of
+the range, and the register reads back the clamped value (writing 0 to ``HANDLE_TIMEOUT`` gives 2,
+writing 0x100 gives 255). The new value reaches the units at the write's core_clk edge, with no
+effect on work already started:
+
+* ``TICK``: the tick in progress ends at its old length, and every tick after it has the new
+  length. Running timers are rescaled from their next tick on.
+* Timeouts (``HANDLE_TIMEOUT``, ``PATH_SILENCE``, ``TRAIL_TIMEOUT``, ``EDGE_REFRESH``, ``PARK_AGE``,
+  ``EVICT_IDLE``): each is compared at every tick with ages already counted. A lower value makes
+  everything already older than it fire at the next tick, and a higher value lets whatever has not
+  fired wait for the new value. Nothing that has fired is undone.
+
+Writing 1 to ``LINK_RESET`` bit k starts the host reset of receive link k:
+
+#. ``xoff_request[k]`` is raised at once, and our xoff bit to engine k is set in the next frame.
+#. After 112 core cycles (1.4 us) the port pulses ``link_reset[k]`` for one cycle. The wait covers
+   our frame carrying xoff (144 ns from the request to the end of the frame), the engine's
+   reaction bound of 1.0 us, its last frame (32 ns), the board (10 ns) and our receive pipeline
+   (104 ns), 1.29 us in all, so every good event the engine sent is in the FIFO before the reset
+   and is drained by it.
+#. ``xoff_request[k]`` stays high while the link is down and drops in the cycle after
+   ``link_up[k]`` rises again.
+
+``STATUS`` bit 16+k is set from the write to the end of the sequence. A new write to bit k restarts
+the sequence.
 
 Counters
 --------
 
+Every counter is 32 bits wide and wraps. All are cleared together by ``CONTROL.CLEAR_COUNTERS``, two
+core cycles after the write, and pulses in that cycle are lost. A read samples every bit of a counter
+on one core_clk edge, so a value never tears. Most counters count one-cycle pulses on the input bus
+``count_event`` of ``host_regs``, two cycles after the pulse. Where several units can pulse in the
+same cycle each has its own bit, and the counter adds them. The last column gives the bits, or
+says how ``host_regs`` derives the count.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 16 27 37 20
 
    * - Address
      - Name
      - Counts
+     - ``count_event`` bits
    * - 0x0100 + 16k + 0
-     - ``LINK_FRAMES_GOOD``
-     - Good frames on inbound link k
-   * - 0x0100 + 16k + 1
-     - ``LINK_FRAMES_BAD``
-     - Bad frames while up
-   * - 0x0100 + 16k + 2
      - ``LINK_EVENTS``
-     - Events delivered to the core
+     - Events of inbound link k delivered to the core
+     - k
+   * - 0x0100 + 16k + 1
+     - ``LINK_CRC_ERRORS``
+     - Frames of link k that failed the sync or CRC check while up
+     - 4 + k
+   * - 0x0100 + 16k + 2
+     - ``LINK_LOSSES``
+     - Losses of link k declared
+     - 8 + k
    * - 0x0100 + 16k + 3
-     - ``LINK_LOST``
-     - Losses declared
+     - ``LINK_RELOCKS``
+     - Rising edges of ``link_up[k]``, including the first after reset
+     - derived
    * - 0x0100 + 16k + 4
-     - ``LINK_UPDATES``
-     - Update frames sent
+     - ``LINK_XOFF_US``
+     - Microseconds we held engine k in XOFF (our xoff bit set)
+     - derived
    * - 0x0100 + 16k + 5
-     - ``LINK_REQUESTS``
-     - Request frames sent
+     - ``LINK_HELD_US``
+     - Microseconds engine k held us in XOFF
+     - derived
    * - 0x0100 + 16k + 6
-     - ``LINK_XOFF_FRAMES``
-     - Frames sent with our xoff set
+     - ``LINK_UPDATES``
+     - Window updates handed to transmit link k
+     - 12 + k
    * - 0x0100 + 16k + 7
-     - ``LINK_HELD_FRAMES``
-     - Idle frames sent because of the engine's xoff
+     - ``LINK_REQUESTS``
+     - Retransmit requests handed to transmit link k
+     - 16 + k
    * - 0x0200
-     - ``STEER_DISPATCHED``
-     - Events dispatched to a bank
+     - ``REWINDS``
+     - Rewinds issued to steering
+     - 20
    * - 0x0201
-     - ``STEER_BEHIND_EDGE``
-     - Events behind the edge, dropped (kept by steering in this build)
+     - ``EARLY_REWINDS``
+     - Early rewinds of a full ring, ring r
+     - 21 + r
    * - 0x0202
-     - ``STEER_PROTOCOL_ERROR``
-     - Events beyond the window, dropped (kept by steering in this build)
+     - ``ORPHAN_RELEASES``
+     - Possible orphans accepted and released by ring r (bit 29 unused)
+     - 25 + r
    * - 0x0203
-     - ``STEER_PARKED``
-     - Events parked
-   * - 0x0204
-     - ``STEER_ALLOCATIONS``
-     - Lines allocated
-   * - 0x0205
-     - ``STEER_MISS_PEAK``
-     - Highest miss buffer occupancy (not a counter, cleared with them)
-   * - 0x0300 + 16b + d
-     - ``BANK_DECISION``
-     - Commits of bank b with decision d (0 to 6)
-   * - 0x0300 + 16b + 7
-     - ``BANK_EPOCH_ANOMALY``
-     - Slots found two epochs apart
-   * - 0x0300 + 16b + 8
-     - ``BANK_ECC_CORRECTED``
-     - Single-bit errors corrected
-   * - 0x0300 + 16b + 9
-     - ``BANK_ECC_UNCORRECTABLE``
-     - Uncorrectable words, treated as free
-   * - 0x0400
-     - ``SCAN_SWEEPS``
-     - Sweeps finished
-   * - 0x0401
-     - ``SCAN_UPDATES``
-     - Updates emitted
-   * - 0x0402
-     - ``SCAN_READS``
-     - Bitmap reads
-   * - 0x0500
-     - ``SCHED_UPDATES``
-     - Updates routed
-   * - 0x0501
-     - ``SCHED_REROUTED``
-     - Updates and requests sent on a link other than their preferred one
-   * - 0x0502
-     - ``SCHED_REQUESTS``
-     - Requests routed
-   * - 0x0503
-     - ``SCHED_REQUESTS_DISCARDED``
+     - ``REQUESTS_DISCARDED``
      - Requests dropped by the check before the transmit link
-   * - 0x0600 + 16r + 0
-     - ``RING_TIMEOUTS``
-     - Handles of ring r rewound by age
-   * - 0x0600 + 16r + 1
-     - ``RING_SILENCE_REWINDS``
-     - Whole-path rewinds that acted
-   * - 0x0600 + 16r + 2
-     - ``RING_LOST_LINK_REWINDS``
-     - Rewinds after a lost link
-   * - 0x0600 + 16r + 3
-     - ``RING_EARLY_REWINDS``
-     - Early rewinds of a full ring
-   * - 0x0600 + 16r + 4
-     - ``RING_BACKSTOP_REQUESTS``
-     - Trailing-slot backstop requests
-   * - 0x0600 + 16r + 5
-     - ``RING_OCCUPANCY``
-     - Current span of the ring (not a counter)
-   * - 0x0600 + 16r + 6
-     - ``RING_PEAK``
-     - Highest span since cleared (not a counter)
-   * - 0x0700
-     - ``CACHE_EVICTIONS``
+     - 30
+   * - 0x0204
+     - ``UPDATES``
+     - Window updates emitted by the scan
+     - 31
+   * - 0x0205
+     - ``EVICTIONS``
      - Lines evicted
-   * - 0x0701
-     - ``CACHE_FILLS``
+     - 32
+   * - 0x0206
+     - ``FILLS``
      - Lines filled
-   * - 0x0702
-     - ``CACHE_PARK_AGE_EVENTS``
+     - 33
+   * - 0x0207
+     - ``PARKED``
+     - Events parked in the miss buffer
+     - 34
+   * - 0x0208
+     - ``PARK_AGE_LIMITS``
      - Times the parked-event age limit was reached
-   * - 0x0703
-     - ``CACHE_SRAM_RMW``
-     - SRAM read-modify-writes
-   * - 0x0704
-     - ``CACHE_REFRESHES``
-     - Edge refreshes sent
+     - 35
+   * - 0x0209
+     - ``BANK_ECC_CORRECTED``
+     - Single-bit errors corrected in bank b
+     - 36 + b
+   * - 0x020A
+     - ``BANK_ECC_UNCORRECTABLE``
+     - Uncorrectable words in bank b, treated as free
+     - 40 + b
+   * - 0x020B
+     - ``SRAM_ECC_CORRECTED``
+     - Single-bit errors corrected on the SRAM path, in fills, evictions and read-modify-writes
+     - 44 to 46
+   * - 0x020C
+     - ``SRAM_ECC_UNCORRECTABLE``
+     - Uncorrectable SRAM words, same three sources
+     - 47 to 49
+   * - 0x020D
+     - ``PROTOCOL_ERRORS``
+     - Events beyond the window, lane l
+     - 50 + l
+   * - 0x020E
+     - ``BEHIND_EDGE``
+     - Events behind the edge, lane l
+     - 54 + l
+   * - 0x020F
+     - ``MISS_BUFFER_FULL``
+     - Times the miss buffer became full
+     - 58
 
-The path health counters, path disable and the event trace are added later at 0x0800 (one block of
-four registers per path) and 0x1000 to 0x1FFF (trace buffer).
+XOFF time is counted in core cycles while the level is high and carried into the counter every 80
+cycles, so short intervals add up. The remainder is cleared with the counters.
 
 Interrupt
-=========
+---------
 
 ``irq_n`` is an active-low output, driven low while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``. A status bit is set by its event and cleared by writing 1 to it. In this build
-``irq_n`` is held high.
+``IRQ_ENABLE``, one core cycle after the bit is set. A status bit is set by its event and cleared
+by writing 1 to it. An event in the cycle of the clearing write keeps its bit set. ``irq_n`` is
+high while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Bit
+     - Name
+     - Set by
+   * - 3:0
+     - LINK_LOST
+     - A loss of link k (``count_event`` bit 8 + k)
+   * - 7:4
+     - LINK_UP
+     - A rising edge of ``link_up[k]``
+   * - 8
+     - ECC_UNCORRECTABLE
+     - Any uncorrectable word, bank or SRAM (bits 40 to 43, 47 to 49)
+   * - 9
+     - PROTOCOL_ERROR
+     - An event beyond the window (bits 50 to 53)
+   * - 10
+     - PARK_AGE
+     - The parked-event age limit (bit 35)
+   * - 11
+     - EARLY_REWIND
+     - An early rewind (bits 21 to 24)
+   * - 12
+     - MISS_BUFFER_FULL
+     - The miss buffer becoming full (bit 58)
+   * - 15:13
+     - EXTERNAL
+     - Pulses of later units on ``irq_extra[2:0]`` (path health threshold, scrub, trace)
 
 Pins during reset
 =================
@@ -661,7 +790,9 @@ Pins during reset
    * - Inbound link, while its receive side is in reset
      - Ignored
    * - ``sram_*``
-     - Deselect cycles on a running clock in this build
+     - Deselect cycles while the core or the SRAM side is in reset, ``sram_dq`` released. ``sram_k``
+       runs whenever the left PLL runs, and the control outputs are high from configuration until
+       the first command
    * - ``qspi_io``
      - Released. The port answers "not ready" while the core is in reset
    * - ``irq_n``
@@ -719,26 +850,40 @@ feeds the reference model in that order. Updates are compared per connection and
        and the link from the last ACK commit of the line up to that edge
    * - The link an update or request leaves on
      - Free within the link rule, because link status changes at a time the model does not know. An
-       update already routed to a link that goes down waits for that link
+       update or unchecked request queued for a link that stops being live is moved to the next live
+       link and appended behind its queue, and a checked request may be discarded at the transmit
+       side instead. A lost-link rewind may be carried by any live link with credit
    * - A new event and a full receive FIFO
      - The event is lost. This needs an engine that ignores our xoff
    * - An update and a request at one frame boundary
      - The update goes first
    * - A full miss buffer and a lane whose head misses
      - The lane waits. Nothing is dropped
-   * - A rewind and an ACK of one slot (not yet built)
+   * - A rewind and an ACK of one slot
      - ACK first: the rewind finds the slot acked and does nothing. Rewind first: the slot is rewound
        and the ACK then commits as DEC_ACKED. A request is counted correct if, when it was
        checked, its handle was live, taken by a rewind and held by the same slot. An ACK that
        commits after the check does not stop the request
    * - A timer and the events it watches
      - Free within the timer's bound, one tick plus the queue delay of its work
-   * - The line evicted and the time of eviction (not yet built)
-     - Free among the least recently used lines that have been idle for ``EVICT_IDLE``
-   * - A host write and a hardware update of one register bit (not yet built)
+   * - The line evicted and the time of eviction
+     - Free among the least recently used lines that have been idle for more than ``EVICT_IDLE``
+   * - A rewind and later events of its connection
+     - A rewind sent to a bank or to the cache controller's direct port may be overtaken by events
+       parked after its handle was taken. A rewind parked in the miss buffer is applied after every
+       earlier entry of its connection
+   * - The ring a rewind takes its new handle from
+     - The first ring with room in the order carrying link, then the next three, or for an early
+       rewind of ring p the order p+1, p+2, p+3, p. A ring may be passed over when it had fewer than
+       two entries free in that cycle or the one before, or when its link holds a send waiting to
+       take a handle
+   * - A timeout candidate and the release of its handle
+     - A candidate may name a handle released up to 16 cycles before it, because the walk read it
+       earlier. The rewind then skips
+   * - A host write and a hardware update of one register bit
      - An interrupt status bit set in the same cycle as a write of 1 to it stays set. A counter
        cleared in the cycle it counts reads 1
-   * - A host read of a counter in the cycle it counts (not yet built)
+   * - A host read of a counter in the cycle it counts
      - Free. The value before or after the count is accepted
    * - A host reset request while that link's reset is running
      - No further effect
@@ -746,8 +891,8 @@ feeds the reference model in that order. Updates are compared per connection and
 Commit monitor
 ==============
 
-These taps inside ``tracker_core`` are read by the testbench through hierarchical references. They
-are not pins.
+These taps inside ``tracker_core`` are read by the testbench through hierarchical references, most
+of them as wires of ``tracker_core`` itself. They are not pins.
 
 .. list-table::
    :header-rows: 1
@@ -755,22 +900,37 @@ are not pins.
 
    * - Tap
      - Records
-   * - ``u_bank<b>.mon_*``
-     - Every commit at edge w: operation, decision, old and new slot data, ECC result
+   * - ``mon_bank_*`` (``g_bank[b].u_bank.mon_*``)
+     - Every bank commit at edge w: operation, decision, old and new slot data, ECC result
        (0 clean, 1 corrected, 2 uncorrectable)
+   * - ``sp_mon_*`` (``u_cache.mon_sp_*``)
+     - Every SRAM-path commit, with the same fields, reported as bank 4. A drop at the drain's
+       window check commits as DEC_IGNORED with its window result
    * - ``u_scan.mon_read*``, ``u_scan.mon_sweep*``
      - Each bitmap read (edge r, line) and each finished sweep (line, old edge, new edge, link)
-   * - ``u_steering.mon_*``
+   * - ``mon_steer_*`` (``u_steering.mon_*``)
      - Per link, each event as it leaves the issue queue: its outcome, the edge it was checked
-       against and the line. A parked event reports edge 0 and line 0
-   * - ``u_steering.alloc_*``
-     - Each allocation, with the line and the connection. It carries the line choice
-   * - ``u_scheduler.mon_route*``
-     - Each routing decision, with the link chosen and the payload
-   * - ``u_rx<k>.mon_frame_*``
+       against and the line. A parked event reports edge 0 and line 0. Also the rewind lane's
+       outcome (bank, parked or direct, with new ring, handle and line) and each park record
+   * - ``steer_alloc_*``, ``map_remove_*``, ``map_insert_*``
+     - Each allocation of a free line, and each map change of the cache controller
+   * - ``take_*``, ``ring_head``, ``mon_ring_*``
+     - Each ring take with its handle and entry, each done-bit write, candidates, walk starts with
+       their paths, orphan decisions, head and tail
+   * - ``cand_*``, ``u_rewinds.mon_issue*``
+     - Candidates taken by the rewind arbiter, and each issue with its source, link and credit count
+   * - ``mon_evict_*``, ``mon_demand*``, ``mon_zero*``, ``mb_*``
+     - Eviction start and end, fill demands, table zeroing, and the drain's takes
+   * - ``tick``, ``age_tick``, ``mark_pulse``, ``lost_walk``, ``park_xoff``
+     - Timer ticks, the lost-link marks and walk starts, the parked-event XOFF
+   * - ``mon_route*``, ``mon_check*`` (``u_scheduler``)
+     - Each routing decision with the link, the payload and, for a request, its ring and handle and
+       any move off a link, and each check result (kept or discarded)
+   * - ``mon_rx_frame_*`` (``g_rx[k].u_rx``)
      - Each inbound frame checked, whether good, whether an event was written (rx_clk)
-   * - ``u_tx<k>.mon_frame*``
-     - Each outbound frame at its first beat (tx_clk)
+   * - ``mon_tx_frame*`` (``g_tx[k].u_tx``), ``mon_tx_req_discard*``
+     - Each outbound frame at its first beat, and each request discarded during XOFF or training
+       (tx_clk)
 
 .. list-table::
    :header-rows: 1
@@ -787,10 +947,10 @@ are not pins.
      - Send into an outstanding or rewound slot of its epoch, old handle released
    * - 2
      - DEC_LATE_SEND
-     - Send into an acknowledged slot of its epoch, no write
+     - Send into an acknowledged slot of its epoch, no write. Its own handle released
    * - 3
      - DEC_STALE_SEND
-     - Send into a slot of a newer epoch, no write
+     - Send into a slot of a newer epoch, no write. Its own handle released
    * - 4
      - DEC_ACKED
      - ACK of an outstanding or rewound slot, handle released, ``ack_valid``
@@ -800,13 +960,37 @@ are not pins.
    * - 6
      - DEC_DUP_ACK
      - ACK of an acknowledged slot or of a newer epoch, no write
+   * - 7
+     - DEC_REWOUND
+     - Rewind of a slot that still holds the old ring and handle, written rewound with the new
+       ones. Old handle released, request sent
+   * - 8
+     - DEC_REWIND_SKIP
+     - Rewind of a slot that does not match, no write. New handle released, old handle reported as
+       a possible orphan if the slot does not hold it
+   * - 9
+     - DEC_FILLED
+     - Fill, new word written, old word returned
+   * - 10
+     - DEC_EVICTED
+     - Evict, all-zero word written, old word returned
+   * - 11
+     - DEC_CLEARED
+     - Clear, all-zero word written
+   * - 12
+     - DEC_BACKSTOP
+     - Check of a slot with no live handle for its PSN, written rewound with path 0. Request sent
+   * - 13
+     - DEC_CHECK_LIVE
+     - Check of a slot that is acknowledged, newer or holds a live handle, no write. New handle
+       released
    * - 15
      - DEC_IGNORED
-     - Operation the bank does not act on: codes 3 to 7, a PSN of another bank or a line above 23.
-       No write, no ack or release. Steering never sends one in this build
+     - A PSN of another bank or a line above 23, or a drop at the drain's window check. No write,
+       no ack, release or request
 
 A commit without a write reports the new data equal to the old. An uncorrectable word is decided as
 a free slot of epoch 0 and reports old data 0. A forwarded word and a DEC_IGNORED commit report ECC
-result 0. Sends carry ring = arrival link and handle = that ring's counter, counted over the sends
-and resends steering dispatches. ACKs carry handle 0 and ring 0. Commits at the same edge are in
+result 0. Sends carry ring = arrival link and handle = that ring's head when steering accepted
+them, parked or not. ACKs carry handle 0 and ring 0. Commits at the same edge are in
 different banks, hence different slots, and the model may apply them in any order.

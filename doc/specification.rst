@@ -147,81 +147,123 @@ instead of 46.8 us. Rewinds and fills take only the bank cycles that events leav
 Units
 =====
 
-All core-domain transfers are valid/ready handshakes at the rising edge of core_clk. The field
-layouts below are the macros of ``rtl/tracker_defs.vh``.
+All core-domain transfers are valid/ready handshakes at the rising edge of core_clk, and every unit
+resets synchronously on core_rst unless its section says otherwise. The field layouts below are the
+macros of ``rtl/tracker_defs.vh``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 7 12 13 10 28
+   :widths: 28 7 11 24 8 22
 
    * - Unit (module)
      - Copies
      - LUTs each (estimate)
-     - Logic cells each, out of context
+     - Logic cells each, out of context (run record)
      - Block RAMs each
-     - In this build
+     - State
    * - Receive link (``rx_link``)
      - 4
      - 1,300
-     - 913
+     - 913 (``runs/ooc-rx_link.md``, b936376). With the FIFO mark, to be measured
      - 2
      - built
    * - Transmit link (``tx_link``)
      - 4
      - 700
-     - 384
+     - 431 (``runs/ooc-tx_link.md``, request discard and level)
      - 0
      - built
    * - Event steering and connection map (``steering``)
      - 1
      - 4,500
-     - 5,681
-     - 2
-     - built, no eviction, miss buffer written but never read
-   * - Slot-table bank (``slot_bank``)
+     - 10,977 at 114.1 MHz (``runs/ooc-steering.md``, run 15)
+     - 5
+     - built
+   * - Slot-table bank (``slot_bank``, ``slot_decide``)
      - 4
      - 4,200
-     - 2,119
+     - 2,343 at 126.0 MHz (``runs/ooc-slot_bank.md``, run 5)
      - 26
-     - built for send, resend and ACK
+     - built
    * - Window-advance scan (``window_scan``)
      - 1
      - 5,000
-     - 4,222
+     - 4,926 at 131.3 MHz (``runs/ooc-window_scan.md``, run 7)
      - 0
      - built
    * - Retransmit and update scheduler (``scheduler``)
      - 1
      - 2,200
-     - 1,150
+     - 3,973 at 116.1 MHz (``runs/ooc-scheduler.md``, run 6)
      - 0
-     - built for updates, no request check
-   * - Path timeout manager
+     - built
+   * - Path timeout manager (``timeout_manager``)
      - 4
      - 1,800
-     - not yet built
-     - 16
-     - not yet built
-   * - Connection cache and SRAM controller
+     - 3,003 at 114.4 MHz (``runs/ooc-timeout_manager.md``, tm6)
+     - 19
+     - built
+   * - Rewind arbiter (``rewind_arbiter``)
      - 1
-     - 3,500
-     - not yet built
-     - 6
-     - not yet built
-   * - Host register port, counters, event trace
+     - in the managers' estimate
+     - 849 at 132.5 MHz (``runs/ooc-rewind_arbiter.md``, ra5, before ``replay_ok`` and
+       ``replay_take``). Current RTL to be measured
+     - 0
+     - built
+   * - Connection cache controller (``conn_cache``)
      - 1
-     - 2,800
-     - not yet built
-     - 6
-     - not yet built
+     - 3,500 with the SRAM controller
+     - 9,790 at 114.0 MHz (``runs/ooc-conn_cache.md``, run 22)
+     - 10
+     - built
+   * - SRAM controller (``sram_ctrl``, ``sram_phy``)
+     - 1
+     - in the cache estimate
+     - 1,676 for ``sram_ctrl`` at 171.8 MHz on sram_clk (``runs/ooc-sram_ctrl.md``, run 16).
+       ``sram_phy`` holds only I/O cells
+     - 0
+     - built
+   * - Host port (``qspi_target``, ``host_regs``)
+     - 1
+     - 2,800 with the trace
+     - 2,245 (``runs/ooc-host.md``, run 3)
+     - 0
+     - built
+   * - Orphan merge queue (``orphan_queue``) and tick generator (``core_timers``)
+     - 1 each
+     - none
+     - not run alone
+     - 0
+     - built
+   * - Event trace (``event_trace``)
+     - 1
+     - in the host estimate
+     - 2,755 at 111.8 MHz (``runs/ooc-event_trace.md``, run 4)
+     - 4
+     - built, not instantiated
+   * - Path health counters (``path_health``)
+     - 1
+     - in the host estimate
+     - 16,044 at 104.8 MHz, short of 107 MHz (``runs/ooc-path_health.md``, run 5)
+     - 4
+     - built, not instantiated
 
 The logic cells are the placed TRELLIS_COMB count of each unit's out-of-context run at 107 MHz
-(rx_clk and tx_clk at 167 MHz), seed 1. They come from ``runs/ooc-rx_link.md`` and
-``runs/ooc-tx_link.md`` (4e15106), ``runs/ooc-steering.md`` (4f4de3e), ``runs/ooc-slot_bank.md`` and
-``runs/ooc-window_scan.md`` (7f23235), and ``runs/ooc-scheduler.md`` (853e41b). Steering is above its
-estimate by 1,181 cells, mostly in the four CAM lookups and the 66-bit operation multiplexers in front
-of the bank queues. Its two block RAMs are the miss buffer, which has no reader in this build and is
-removed by synthesis, so the placed design does not contain them yet.
+(rx_clk, tx_clk and sram_clk at 167 MHz, qspi_sck at 67 MHz), seed 1. The clock figure is the
+run's core_clk figure, except for the SRAM controller. Every run named in the table meets its
+targets except that of the path health counters. Where no commit is given, the run record used the
+working tree on top of 136815d.
+
+The event trace and the path health counters are built and unit-tested, but ``tracker_core`` does
+not instantiate them, because the rest of the design leaves no room for them (see "Logic and block
+RAM"). In ``tracker_core`` the host port's register port for them reads 0.
+
+Several units are well above their estimates. Steering carries 84-bit operations, the rewind lane,
+the miss buffer's read side and the parked-behind flags. The scheduler keeps a 32-entry request FIFO
+per source. The cache controller holds four 84-bit auxiliary operation registers, the
+read-modify-write entry table, three 24-way map lookups, nine 32-bit counters and five SECDED coders.
+The host port keeps its counters in LUT RAM behind one update engine. "Logic and block RAM" below
+adds the units up against the device.
 
 Receive link
 ------------
@@ -274,7 +316,13 @@ alignment and the up and down rules are given in the interface document.
      - in
      - 1
      - core
-     - Host request to reset the link by handshake (tied low until the host port exists)
+     - Host request to reset the link by handshake (``link_reset`` of the host port)
+   * - ``mark_req``, ``mark_done``
+     - in, out
+     - 1, 1
+     - core
+     - Mark the FIFO at its present level. ``mark_done`` rises when every event written before the
+       mark has been read, and stays high until the next ``mark_req``
    * - ``link_lost``
      - out
      - 1
@@ -303,6 +351,10 @@ loss and FIFO overflow) are given in the interface document.
   after 64 core cycles without one.
 * An event that arrives while the event FIFO is full is not written. This cannot happen while the
   engine honours our xoff, because the FIFO peaks at 427 of 512 entries (see "Backpressure").
+* A mark owes the FIFO level seen in core_clk plus three reads, because the read side sees neither
+  its two output stages nor the write pointer still crossing. It counts reads down and also ends
+  when the FIFO is idle, so a mark of a quiet link does not wait for more events. Under traffic
+  ``mark_done`` may come up to three reads late, never early.
 * The drain-first reset holds the write side, waits for its acknowledge (or for the dead clock) and
   four more cycles for the last write pointer to cross, drains the FIFO to empty, and then resets
   both sides. If a stopped rx_clk restarts in the few cycles between the empty check and the
@@ -322,8 +374,16 @@ a request, or else an idle frame. Every data or idle frame carries our xoff and 
   high is a training frame, so every data and idle frame carries retrain = 0. We therefore rely on
   the interface rule that an engine receiving our training frames retrains its own transmitter
   toward us until it sees our data frames (see the interface document, "Retraining").
+* While ``peer_xoff`` or ``send_training`` is high as seen in tx_clk, queued requests are popped and
+  dropped, one per cycle, counted and reported on ``mon_req_discard``. Their handles stay live, so
+  the timeout walk asks again later.
+* ``req_level`` counts the requests written and not yet seen taken (sent or dropped). The takes are
+  counted in tx_clk in a Gray-coded counter that crosses into core_clk, because the queue's own read
+  pointer runs up to two entries ahead of the takes through the FIFO's output stages. The level is
+  never below the true content and is exact 3 to 4 core cycles after the last take.
 * A reset of tx_clk or of core_clk alone clears both sides of both queues, so that neither side
-  ever sees the other's pointer jump. Queued updates and requests are lost.
+  ever sees the other's pointer jump. Queued updates and requests are lost. The cache controller
+  sends the lost edges again (see "Timeout walk"), and the request repeat asks for the packets.
 * The control levels reset to training and peer xoff, so while the core is in reset the link sends
   training frames.
 
@@ -376,11 +436,26 @@ a request, or else an idle frame. Every data or idle frame carries our xoff and 
      - 8
      - tx_clk
      - ODDRX2F inputs. ``tx_data[4l+i]`` is D(i) of lane l
+   * - ``queue_ready``
+     - out
+     - 1
+     - core
+     - Both queues out of reset
+   * - ``req_level``
+     - out
+     - 5
+     - core
+     - Requests written and not yet seen taken, for the scheduler's two-request rule
    * - ``mon_frame_valid``, ``mon_frame``
      - out
      - 1, 48
      - tx_clk
      - Testbench tap at the first beat of each frame
+   * - ``mon_req_discard``, ``mon_req_discard_payload``
+     - out
+     - 1, 36
+     - tx_clk
+     - Testbench tap, a queued request dropped during XOFF or training
 
 Steering
 --------
@@ -404,8 +479,8 @@ d = (PSN - E) mod 2^24:
 * otherwise: a protocol error, counted and dropped. An idle event is also counted as a protocol
   error, although the receive links never deliver one.
 
-A dropped event changes nothing. On a miss with a free line, steering allocates the lowest free
-line with edge 0 and tells the scan (line, connection). Every connection starts at PSN 0 after reset.
+A dropped event changes no slot. On a miss with a free line, steering allocates the lowest free
+line with edge 0 and reports it (line, connection), which the cache controller passes to the scan. Every connection starts at PSN 0 after reset.
 Allocation happens at the resolve stage, before the window check, so an event that then fails the
 check against edge 0 still leaves its line allocated. One allocation is made per cycle, to the lowest
 lane that asks. An event held in the resolve stage takes the allocation made in the cycle before for
@@ -417,21 +492,90 @@ check. A line reads as edge 0 from its allocation until the scan's first broadca
 can wait in the issue queue after its check, so the edge an event reports never goes back on one
 link, but an event of one link may leave after an event of another link that read a newer copy.
 
-On a miss with no free line the event is parked in the 512-entry miss buffer in arrival order. One
-event is parked per cycle, chosen round robin among the lanes. A miss buffer entry is 45 bits, the
-bank operation without line, handle and ring. A parked event reports edge 0 and line 0. In this build
-nothing evicts a line, so parked events are never applied. When the miss buffer is full, a lane whose
-head would park waits, and nothing is dropped.
+Handles
+^^^^^^^
 
-Steering stamps each send and resend that it dispatches to a bank with ring = arrival link and
-handle = that ring's counter (0 to 12,287, wrapping), in arrival order per link. ACK operations carry
-handle 0 and ring 0. Sends that are parked or dropped take no handle in this build. This changes when
-the timeout managers are built: a send then takes its handle when steering accepts it, even if it is
-parked (see "Handle rings and timeouts").
+A send or resend takes its handle when it leaves the resolve stage, from the ring of its arrival
+link, whatever happens to it afterwards. The handle is that ring's ``head`` in the same cycle, so
+``take_valid`` and the entry fields are combinational from the resolve stage. A send leaves the stage
+only while its ring has ``room_send``. While it waits, ``need_room`` of that ring is high, one cycle
+late. ACK operations carry handle 0 and ring 0.
+
+A send that steering drops behind the edge or as a protocol error hands its handle back one cycle
+after the drop, on ``release_valid`` of its ring (the steering release source of the manager). The
+bank hands back the handle of a send that commits as DEC_LATE_SEND or DEC_STALE_SEND.
+
+Rewind lane
+^^^^^^^^^^^
+
+A fifth lane takes rewinds and backstop checks from the rewind arbiter. Events have priority over it
+at the ring takes, at the bank queues and at the miss buffer. The lane has its own resolve stage,
+which looks the connection up in the map and reloads only when empty, so rewinds pass at one per
+two cycles. On leaving the stage a rewind takes its new handle from the first ring in
+``rw_ring_order`` that has ``room_rewind`` and whose link holds no send with ``room_send`` in its
+resolve stage. A send that waits for ``room_send`` therefore leaves its ring's reserve to rewinds.
+If no ring qualifies, the rewind waits. Then:
+
+* A cached connection whose line is not flagged parked-behind gets a bank operation with its line.
+* A connection with an unfinished entry in the miss buffer parks its rewind behind that entry. The
+  rewind's credit goes back to the rewind arbiter at once (``park_credit_valid``). At most 128
+  parked rewinds may wait in the buffer, and the lane waits at that count.
+* Any other rewind goes to the cache controller's direct rewind port (``drw``) through a 32-entry
+  queue, which holds every rewind that can be in flight, so the lane never waits for the port.
+
+The test for an unfinished entry is made when the handle is taken, from the connection's last park
+read at the load and from every park recorded since. The lane keeps its own copy of the last park
+per connection as an 18-bit serial, so that an old index cannot alias into the buffer's present
+contents. Events parked after the take may overtake a direct rewind, as they may overtake one sent
+to a bank.
+
+Miss buffer and parking
+^^^^^^^^^^^^^^^^^^^^^^^
+
+An event is parked when its connection misses with no free line, or when its line is flagged
+parked-behind. Entries are whole 84-bit operations with the line cleared and OP_REPLAY set, held in
+three block RAMs, 512 in all. One entry is parked per cycle, round robin among the event lanes, and
+the rewind lane parks only when no event lane asks. A parked event reports edge 0 and line 0. When
+the buffer is full, a lane whose head would park waits, and nothing is dropped. ``miss_xoff`` counts
+the two prefetch registers in front of the read port with the buffer.
+
+The cache controller drains the buffer in order through ``mb_valid``, ``mb_op`` and ``mb_ready``.
+``mb_index`` gives each entry's write index (park count modulo 1,024), and the drain returns on
+``mb_read_index`` the number of entries it has finished (accepted by a bank's auxiliary port, issued
+to the SRAM, or dropped). A popped entry can still wait for an auxiliary slot, during which a later
+event of its connection could reach the bank's main input, so only finished entries count.
+
+Map changes and parked-behind flags
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``map_remove`` takes a connection out of the map at once, so a lookup in the next cycle misses. A line
+once allocated or inserted is never free again for steering's own allocation, so only the first 24
+connections after reset ever find a free line. ``map_insert`` waits in an 8-entry queue and is taken
+at most once every 3 cycles. It reads the connection's last park index from a 1,024 x 10 block RAM,
+writes the map and the edge copy four edges after ``map_insert_valid`` at the earliest, and reports
+``insert_done`` with ``insert_behind`` set if the connection had unfinished entries in the buffer. An
+insert that finds its queue full is lost and flagged for the testbench.
+
+A line inserted with ``insert_behind`` is flagged parked-behind, and its connection's new events and
+rewinds park behind the old entries. A sweep visits one line per cycle in three steps (read the
+line's last park index, compare it with ``mb_read_index``, decide) and clears the flag once the drain
+has finished that entry. Nothing clears while a lane still carries an operation parked behind a flag,
+so no later operation of a link overtakes one routed to the buffer.
+
+``line_busy`` is 1 for every mapped line. After ``map_remove`` the line stays busy until every
+operation that was in the lanes and the bank queues at the removal has left them, 4 cycles at the
+earliest.
+
+Path events
+^^^^^^^^^^^
+
+``path_send`` and ``path_ack`` pulse one bit per path (plane and path in plane, 6 bits) one cycle
+after a send or an ACK leaves the resolve stage. Every ACK that reaches steering counts, whatever its
+outcome.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 8 8 56
+   :widths: 30 8 10 52
 
    * - Port
      - Dir
@@ -445,10 +589,50 @@ parked (see "Handle rings and timeouts").
      - in, in, out
      - 4, 256, 4
      - Events from the receive links, link k in ``[64k+63:64k]``
+   * - ``rw_valid``, ``rw_op``, ``rw_ring_order``, ``rw_ready``
+     - in, in, in, out
+     - 1, 84, 8, 1
+     - Rewind or check from the rewind arbiter, i-th ring to try in ``[2i+1:2i]``
    * - ``bank_valid``, ``bank_op``, ``bank_ready``
      - out, out, in
-     - 4, 264, 4
-     - Bank operations, bank b in ``[66b+65:66b]``
+     - 4, 336, 4
+     - Bank operations, bank b in ``[84b+83:84b]``
+   * - ``head``, ``room_send``, ``room_rewind``
+     - in
+     - 56, 4, 4
+     - Per ring r, the next handle in ``[14r+13:14r]`` and the two room levels
+   * - ``take_valid``, ``take_conn``, ``take_slot``, ``take_path``, ``take_rewind``
+     - out
+     - 4, 40, 44, 16, 4
+     - Handle take per ring, with connection, PSN[10:0], path in plane and the rewind flag
+   * - ``need_room``
+     - out
+     - 4
+     - A send of link r waits for ``room_send``
+   * - ``release_valid``, ``release_handle``
+     - out
+     - 4, 56
+     - Hand-back of a dropped send's handle, per ring
+   * - ``drw_valid``, ``drw_op``, ``drw_ready``
+     - out, out, in
+     - 1, 84, 1
+     - Direct rewind port to the cache controller
+   * - ``park_credit_valid``, ``park_credit_link``
+     - out
+     - 1, 2
+     - A rewind or check parked, its OP_LINK, to the rewind arbiter
+   * - ``mb_valid``, ``mb_op``, ``mb_index``, ``mb_ready``
+     - out, out, out, in
+     - 1, 84, 10, 1
+     - Miss buffer head in park order, with its write index
+   * - ``mb_read_index``
+     - in
+     - 10
+     - Entries the drain has finished, modulo 1,024
+   * - ``miss_xoff``
+     - out
+     - 1
+     - Miss buffer at or above 256 entries, released below 128
    * - ``edge_valid``, ``edge_line``, ``edge_psn``
      - in
      - 1, 5, 24
@@ -456,16 +640,44 @@ parked (see "Handle rings and timeouts").
    * - ``alloc_valid``, ``alloc_line``, ``alloc_conn``
      - out
      - 1, 5, 10
-     - Line allocated to a connection
-   * - ``miss_xoff``
+     - Free line allocated to a connection, to the cache controller
+   * - ``map_remove_valid``, ``map_remove_line``
+     - in
+     - 1, 5
+     - Line leaves the map
+   * - ``map_insert_valid``, ``map_insert_line``, ``map_insert_conn``, ``map_insert_edge``
+     - in
+     - 1, 5, 10, 24
+     - Connection enters the map with its edge
+   * - ``insert_done``, ``insert_behind``
      - out
-     - 1
-     - Miss buffer at or above 256 entries, released below 128
+     - 1, 1
+     - Insert took effect, and whether its connection had unfinished entries
+   * - ``line_busy``
+     - out
+     - 24
+     - Some operation of line L may still be in steering
+   * - ``path_ack``, ``path_send``
+     - out
+     - 64, 64
+     - Per path, an ACK or a send left the resolve stage
    * - ``mon_take``, ``mon_outcome``, ``mon_edge``, ``mon_line``
      - out
      - 4, 8, 96, 20
      - Testbench taps per link: event taken, outcome (0 dispatched, 1 behind edge, 2 protocol
        error, 3 parked), the edge used, the line
+   * - ``mon_rw_valid``, ``mon_rw_parked``, ``mon_rw_direct``, ``mon_rw_op``
+     - out
+     - 1, 1, 1, 84
+     - Testbench tap, rewind lane outcome with new ring, handle and line
+   * - ``mon_park_valid``, ``mon_park_lane``, ``mon_park_index``, ``mon_park_op``
+     - out
+     - 1, 3, 10, 84
+     - Testbench tap, a park (lane 4 is the rewind lane)
+   * - ``mon_behind``
+     - out
+     - 24
+     - Testbench tap, parked-behind flag per line
 
 Slot-table bank
 ---------------
@@ -482,7 +694,13 @@ Both copies take every write, one serves the bank and the other the scan, so a b
 RAMs.
 
 ``in_ready`` is high on alternate cycles only, from a phase fixed by the end of the clear after
-reset. Every bank leaves reset on the same edge, so all four share that phase. An operation taken at
+reset. Every bank leaves reset on the same edge, so all four share that phase.
+
+The bank has two operation inputs. ``in`` comes from steering and ``aux`` from the cache controller
+(fills, evictions, clears and replayed entries of the miss buffer). Both share the alternate accept
+edges, and ``in`` wins, because ``aux_ready`` is ``in_ready`` while ``in_valid`` is low. An auxiliary
+operation therefore waits as long as steering offers an operation on every accept edge. The stages
+below are the same for both inputs, and every write of either is forwarded. An operation taken at
 edge a passes these stages:
 
 .. list-table::
@@ -517,14 +735,26 @@ operations are never taken on adjacent edges and that no RAM read shares an edge
 After reset the bank clears its slot RAM, all six rows in parallel, in 2,048 cycles, and the first 512
 words of both bitmap copies in the same time. ``in_ready`` first rises two cycles after the clear ends.
 
-The commit point is the write-back edge w. At edge w the slot and bitmap words are written, the
-summary flags of the bitmap word (all ones, all zeros) are updated, and ``ack_valid`` pulses if the
-decision is DEC_ACKED or DEC_EARLY_ACK. ``release_valid`` pulses for DEC_ACKED and DEC_RESENT with the
-ring and handle the slot held. The monitor outputs describe the commit in the cycle that ends at
-edge w.
+The commit point is the write-back edge w. At edge w the slot and bitmap words are written and the
+summary flags of the bitmap word (all ones, all zeros) are updated. The decision is made by
+``slot_decide``, which the cache controller's SRAM path also uses (see "Slot decisions"). These
+outputs are valid in the cycle that ends at edge w, together with the monitor:
 
-* An operation code from 3 to 7 (not built), a PSN of another bank or a line above 23 commits with
-  DEC_IGNORED (4'd15). Nothing is written, and ack and release stay low.
+* ``ack_valid`` for DEC_ACKED and DEC_EARLY_ACK.
+* ``release_valid`` with the slot's handle for DEC_RESENT, DEC_ACKED and DEC_REWOUND, and with the
+  operation's own new handle for DEC_LATE_SEND, DEC_STALE_SEND, DEC_REWIND_SKIP and DEC_CHECK_LIVE.
+  A release of ``NO_HANDLE`` is suppressed.
+* ``orphan_valid`` with the old ring and handle of a rewind that skips because the slot does not hold
+  them (see "Rings").
+* ``req_valid`` for DEC_REWOUND and DEC_BACKSTOP, with the connection, the operation's PSN, its new
+  ring and handle and its link.
+* ``ret_valid`` for DEC_FILLED and DEC_EVICTED, with the old word, which reads as zero with
+  ``ret_bad`` set when it was uncorrectable.
+
+Further rules of the commit:
+
+* A PSN of another bank or a line above 23 commits with DEC_IGNORED (4'd15), whatever the code.
+  Nothing is written, and ack, release, orphan, request and return stay low.
 * A decision without a write reports ``mon_new`` equal to ``mon_old``.
 * An uncorrectable word is decided as a free slot of epoch 0. The commit reports ``mon_ecc`` = 2 and
   ``mon_old`` = 0.
@@ -550,8 +780,12 @@ the other port of the RAM would not return the new word.
      - core_clk and core_rst
    * - ``in_valid``, ``in_op``, ``in_ready``
      - in, in, out
-     - 1, 66, 1
-     - Bank operation
+     - 1, 84, 1
+     - Bank operation from steering
+   * - ``aux_valid``, ``aux_op``, ``aux_ready``
+     - in, in, out
+     - 1, 84, 1
+     - Bank operation from the cache controller
    * - ``scan_rd``, ``scan_addr``, ``scan_data``
      - in, in, out
      - 1, 9, 32
@@ -567,10 +801,22 @@ the other port of the RAM would not return the new word.
    * - ``release_valid``, ``release_ring``, ``release_handle``
      - out
      - 1, 2, 14
-     - Handle taken out of its slot by this commit
+     - Handle released by this commit
+   * - ``orphan_valid``, ``orphan_ring``, ``orphan_handle``
+     - out
+     - 1, 2, 14
+     - Old handle of a rewind that found the slot without it
+   * - ``req_valid``, ``req_conn``, ``req_psn``, ``req_ring``, ``req_handle``, ``req_link``
+     - out
+     - 1, 10, 24, 2, 14, 2
+     - Retransmit request, one-cycle pulse with no ready
+   * - ``ret_valid``, ``ret_line``, ``ret_psn``, ``ret_data``, ``ret_bad``
+     - out
+     - 1, 5, 11, 29, 1
+     - Old word of a fill or eviction, corrected
    * - ``mon_valid``, ``mon_op``, ``mon_decision``, ``mon_old``, ``mon_new``, ``mon_ecc``
      - out
-     - 1, 66, 4, 29, 29, 2
+     - 1, 84, 4, 29, 29, 2
      - Commit monitor. ``mon_ecc`` is 0 clean, 1 corrected, 2 uncorrectable
 
 Window-advance scan
@@ -582,6 +828,13 @@ unacknowledged PSN and, when the edge moves, broadcasts the new edge to steering
 update. The sweep is given under "Window advance" below. Updates wait in a 16-entry FIFO in LUT RAM
 toward the scheduler, and a new sweep starts only while the FIFO has a free entry for every sweep in
 flight.
+
+Lines enter and leave through the cache controller. An allocation carries an edge and a pending bit
+(``alloc_edge``, ``alloc_pending``). Steering's own allocation of a free line passes through with
+edge 0 and pending 0. A filled line carries its context edge with pending set, so that it is swept
+once. ``evict_valid`` asks for a line to leave, one at a time. The line stays valid until it has no
+pending bit and no sweep in flight, then turns invalid, and ``evict_done`` pulses. Every commit of
+the old connection is therefore swept into its edge before the first FILL of the line.
 
 .. list-table::
    :header-rows: 1
@@ -595,10 +848,14 @@ flight.
      - in
      - 1, 1
      - core_clk and core_rst
-   * - ``alloc_valid``, ``alloc_line``, ``alloc_conn``
+   * - ``alloc_valid``, ``alloc_line``, ``alloc_conn``, ``alloc_edge``, ``alloc_pending``
      - in
-     - 1, 5, 10
-     - Line allocation from steering
+     - 1, 5, 10, 24, 1
+     - Line allocation from the cache controller, with its edge and pending bit
+   * - ``evict_valid``, ``evict_line``, ``evict_done``
+     - in, in, out
+     - 1, 5, 1
+     - Eviction request and its completion pulse
    * - ``ack_valid``, ``ack_line``, ``ack_link``
      - in
      - 4, 20, 8
@@ -631,32 +888,52 @@ flight.
 Scheduler
 ---------
 
-The scheduler routes window updates from the scan, and later retransmit requests from the timeout
-managers, to the transmit links. It keeps two queues per link. An update or request goes to its
-preferred link k if that link is live, else to the first live link in the order k+1, k+2, k+3
-(mod 4). A link is live while its receive link is up, its transmit queues are out of reset and its
-engine does not hold it in XOFF (``route_live`` in ``tracker_core``, the queue status synchronized in
-the transmit link, the XOFF level in the receive link). With no link live it waits. Routing by the
-receive status alone let a full link queue hold the scheduler's input queue and delay the updates of
-the other links past 1.5 us: a transmit reset of links 0 and 1 held links 2 and 3 for 3.2 us
-(``tx_pll_unlock``), and an engine holding link 0 in XOFF held links 1 to 3 for 3.1 us
+The scheduler routes window updates from the scan, edge refreshes and resent edges from the cache
+controller, and retransmit requests from the four banks and the SRAM path to the transmit links. An
+item goes to its preferred link k if that link is live, else to the first live link in the order
+k+1, k+2, k+3 (mod 4). A link is live while its receive link is up, its transmit queues are out of
+reset and its engine does not hold it in XOFF (``route_live`` in ``tracker_core``, the queue status
+synchronized in the transmit link, the XOFF level in the receive link). With no link live it waits.
+Routing by the receive status alone let a full link queue hold the scheduler's input queue and delay
+the updates of the other links past 1.5 us: a transmit reset of links 0 and 1 held links 2 and 3 for
+3.2 us (``tx_pll_unlock``), and an engine holding link 0 in XOFF held links 1 to 3 for 3.1 us
 (``xoff_one_link``).
 
-* Updates and requests enter through two-entry input queues. One item is routed per cycle, updates
-  first.
-* The decision reads only registers beside it: the link status, the input queue heads and one room
-  flag per link queue. ``link_up`` comes from the receive links already in core_clk and is
-  registered once more.
-* The route is held for one cycle in a route register, which writes the five-entry update or
-  request queue of the chosen link in the next cycle. The link queues are placed beside their
-  transmit links at the die edges, so no path runs from the decision to a far queue.
+* Scan updates and refreshes enter through two-entry input queues, refreshes below scan updates.
+* Requests arrive as one-cycle pulses with connection, PSN, ring, handle and preferred link, and no
+  ready. Each source writes its own 32-entry FIFO in LUT RAM, because the rewind credits allow all 32
+  requests in flight to come from one source. The heads are read round robin into one register. An
+  overflow of the 32 is asserted in simulation.
+* Items moved off a link, refreshes and requests wait in two two-entry side queues, one for updates
+  and one for requests. One item is routed per cycle, chosen among the scan update, the update side
+  head and the request side head, in that order. Scan updates keep their path of 3 core_clk from the
+  input queue to the transmit queue write.
+* The decision reads only registers beside it: the link status, the queue heads and one room flag
+  per link queue. The route is held for one cycle in a route register, which writes the five-entry
+  update or request queue of the chosen link in the next cycle. The link queues are placed beside
+  their transmit links at the die edges, so no path runs from the decision to a far queue.
 * The scheduler counts each link queue's fill from its writes and pops. A room flag asks for two free
   entries, because the route register may hold a write that the count has not seen yet, so four of
   the five entries are used.
-* An item that has been routed to a link that then goes down waits in that link's queue until the
-  link relocks. It is not moved to another link. This is a known issue of this build, and the
-  1.5 us bound does not apply to such an update.
-* The request check before the transmit link is not built. Requests pass straight through.
+* While a link is not live, its update queue and its unchecked requests are taken one at a time,
+  head first and updates first, into a move register beside the queues, and routed again as if they
+  preferred link k+1. A moved item is appended behind the items already queued on its new link.
+
+A request at the head of a live link's request queue is checked when that link has no check in
+flight, no request in its write register and fewer than two requests in its transmit request queue
+by ``req_level``. One check is issued per cycle, round robin over the links, to manager ``req_ring``.
+The answer comes ``CHECK_LATENCY`` edges after the manager takes the check (4 in ``tracker_core``).
+The request is kept only if the answer is live and rewind-flagged and names the request's connection
+and PSN[10:0]. A kept request is written to the transmit link, and a discarded one is dropped and
+counted. Both return the credit of their ``req_link`` on ``req_done``. A request whose link stopped
+being live before the verdict stays queued, unchecked, and is moved.
+
+Without waiting, a request pulse reaches the transmit request queue 9 + ``CHECK_LATENCY`` cycles
+later, 13 cycles in ``tracker_core``. Each of the two places toward the pins is refilled only after
+its take has crossed back (about 45 ns), a new request has been checked and written (about 115 ns)
+and it has crossed into tx_clk up to the next frame choice (about 50 to 100 ns). Two places give one
+request per 105 to 128 ns per link. These figures are derived, and no top-level run measures them
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -674,14 +951,30 @@ the other links past 1.5 us: a transmit reset of links 0 and 1 held links 2 and 
      - in (ready out)
      - 1, 10, 24, 2, 1
      - Window update from the scan
-   * - ``req_valid``, ``req_conn``, ``req_psn``, ``req_link``, ``req_ready``
+   * - ``ref_valid``, ``ref_conn``, ``ref_psn``, ``ref_link``, ``ref_ready``
      - in (ready out)
      - 1, 10, 24, 2, 1
-     - Retransmit request (tied off until the timeout managers exist)
+     - Edge refresh or resent edge from the cache controller
+   * - ``req_valid``, ``req_conn``, ``req_psn``, ``req_ring``, ``req_handle``, ``req_link``
+     - in
+     - 5, 50, 120, 10, 70, 10
+     - Request pulses, source s (banks 0 to 3, SRAM path 4) at index s
+   * - ``req_done_valid``, ``req_done_link``
+     - out
+     - 1, 2
+     - A request written to its transmit link or discarded, with its ``req_link``
    * - ``link_up``
      - in
      - 4
-     - Receive link status per plane
+     - ``route_live`` per link
+   * - ``chk_valid``, ``chk_handle``, ``chk_ready``
+     - out, out, in
+     - 4, 56, 4
+     - Check to manager r, held until taken
+   * - ``chk_done``, ``chk_live``, ``chk_rewind``, ``chk_conn``, ``chk_slot``
+     - in
+     - 4, 4, 4, 40, 44
+     - Answer of manager r
    * - ``tx_upd_valid``, ``tx_upd_payload``, ``tx_upd_ready``
      - out, out, in
      - 4, 144, 4
@@ -689,21 +982,610 @@ the other links past 1.5 us: a transmit reset of links 0 and 1 held links 2 and 
    * - ``tx_req_valid``, ``tx_req_payload``, ``tx_req_ready``
      - out, out, in
      - 4, 144, 4
-     - Requests to transmit link k
-   * - ``mon_route``, ``mon_route_link``, ``mon_route_payload``
+     - Checked requests to transmit link k
+   * - ``tx_req_level``
+     - in
+     - 20
+     - ``req_level`` of transmit link k in ``[5k+4:5k]``
+   * - ``mon_route``, ``mon_route_link``, ``mon_route_payload``, ``mon_route_ring``,
+       ``mon_route_handle``, ``mon_route_moved``, ``mon_route_from``
      - out
-     - 1, 2, 36
-     - Testbench tap, the link chosen and the payload
+     - 1, 2, 36, 2, 14, 1, 2
+     - Testbench tap, a route with ring and handle of a request, and the link an item moves off
+   * - ``mon_check``, ``mon_check_link``, ``mon_check_keep``, ``mon_check_payload``,
+       ``mon_check_ring``, ``mon_check_handle``
+     - out
+     - 1, 2, 1, 36, 2, 14
+     - Testbench tap, a check result, in the cycle of ``req_done_valid``
+
+Path timeout manager
+--------------------
+
+Each plane has a manager that owns its handle ring (see "Handle rings and timeouts"). It takes
+handles from steering, marks them done on every release, answers the scheduler's request checks and
+walks the ring for rewind candidates.
+
+A ring position is kept as a free-running sequence number, a lap bit and the position. The done bit
+of a position holds the lap of its last release, so a position is live while its done bit differs
+from the lap in which it was taken, and a take writes no done bit. After reset every done bit is set
+to the lap before the first, in 6,144 cycles (76.8 us) with both ports of the done block, and both
+room levels stay low meanwhile.
+
+* The entries are 27 bits (one spare) in six rows of three 2K x 9 blocks, and the done bits are one
+  16K x 1 block with both ports in use. Port A serves the tail and one group of releases, port B the
+  checks, the walks, the orphans and the other group.
+* Six release sources (banks 0 to 3, the SRAM path and steering's hand-back) each have a 16-entry
+  queue. Banks 0 and 1 and the SRAM path share port A, banks 2 and 3 and steering port B. A port B
+  queue holding 7 or more puts its releases ahead of the walks. An overflow is asserted in
+  simulation only.
+* A check accepted in cycle t is answered in cycle t+4 and always wins over the walks.
+* Candidates wait in an 8-entry queue toward the rewind arbiter.
+* Ages come from a table of head positions recorded at every age tick, 256 entries of 15 bits in
+  LUT RAM. A handle's age is the number of age ticks since its take, and a take in the cycle of an
+  age tick counts as taken after it. A handle becomes a timeout candidate at an age of at least
+  ``HANDLE_TIMEOUT``. The timeout walk waits at a young handle and reads it again every 8 cycles.
+* The path silence timer of a path counts age ticks since its last ACK or since its last silence
+  walk started, and fires while a send since the last ACK exists. A walk starts when none runs and
+  takes every path firing at that moment. It ends at the head of that cycle, and the timers of its
+  paths restart then. A lost-link walk runs beside it and reads first, and a second ``lost_walk``
+  during one moves its end to the new head.
+* While ``need_room`` is high the tail is issued as an early candidate (reason 3), one at a time.
+  The next one waits for ``early_done`` and for the tail to pass the handle or its orphan to be
+  decided. A refused orphan leaves the handle at the tail, so the next early rewind repeats it.
+* Orphans are taken one at a time. The done bit and entry are read on port B, and the done bit is
+  written only if the handle is live and was taken before the age tick ``HANDLE_TIMEOUT`` - 1 ticks
+  back. That age comes from a second 256-entry table of 16-bit take counts, which is exact while a
+  ring takes fewer than 53,248 handles within ``HANDLE_TIMEOUT`` ticks. The write carries the lap
+  read with the done bit, so a position released and taken again meanwhile stays live. An orphan is
+  decided every 4 cycles when refused and every 5 when accepted, fewer while checks arrive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 48
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1, 1
+     - core_clk and core_rst. Parameter ``PLANE``
+   * - ``take_valid``, ``take_conn``, ``take_slot``, ``take_path``, ``take_rewind``
+     - in
+     - 1, 10, 11, 4, 1
+     - Take at ``head``. A send only with ``room_send``, a rewind or check with ``room_rewind``
+   * - ``head``
+     - out
+     - 14
+     - Position the next take gets, registered
+   * - ``room_send``, ``room_rewind``
+     - out
+     - 1, 1
+     - Registered, at least 64 and at least 2 free positions. A take of the cycle is counted at once
+   * - ``rel_valid``, ``rel_handle``
+     - in
+     - 6, 84
+     - Releases, source k in ``[14k+13:14k]``. Handles of 12,288 and above are ignored
+   * - ``chk_valid``, ``chk_handle``, ``chk_ready``
+     - in, in, out
+     - 1, 14, 1
+     - Request check. ``chk_ready`` is high whenever the clear is done
+   * - ``chk_done``, ``chk_live``, ``chk_rewind``, ``chk_conn``, ``chk_slot``
+     - out
+     - 1, 1, 1, 10, 11
+     - Answer strobe four cycles after the accept, and the entry
+   * - ``cand_valid``, ``cand_ready``
+     - out, in
+     - 1, 1
+     - Rewind candidate
+   * - ``cand_handle``, ``cand_conn``, ``cand_slot``, ``cand_path``, ``cand_whole``, ``cand_reason``
+     - out
+     - 14, 10, 11, 6, 1, 2
+     - Path as {plane, path}. Whole for silence only. Reason 0 timeout, 1 silence, 2 lost link,
+       3 early
+   * - ``age_tick``, ``handle_timeout``, ``path_silence``
+     - in
+     - 1, 8, 8
+     - Ageing tick and the two timers in ticks
+   * - ``path_ack``, ``path_send``
+     - in
+     - 16, 16
+     - Per path of this plane, from steering
+   * - ``lost_walk``
+     - in
+     - 1
+     - Walk from the tail to the head of this cycle
+   * - ``need_room``
+     - in
+     - 1
+     - A send of this plane waits for ``room_send``
+   * - ``early_done``, ``early_pending``, ``early_handle``
+     - in, out, out
+     - 1, 1, 14
+     - Commit of the early rewind in flight seen, and that rewind's state and handle
+   * - ``orphan_valid``, ``orphan_handle``, ``orphan_ready``
+     - in, in, out
+     - 1, 14, 1
+     - Possible orphan from the merge queue. ``orphan_ready`` is combinational from ``chk_valid``
+   * - ``mon_take_valid``, ``mon_take_handle``, ``mon_take_entry``
+     - out
+     - 1, 14, 26
+     - Testbench tap, a take with {rewind, path, connection, slot}
+   * - ``mon_release_valid``, ``mon_release_handle``
+     - out
+     - 2, 28
+     - Testbench tap, done-bit writes of ports A and B, accepted orphans included
+   * - ``mon_cand_valid``, ``mon_head``, ``mon_tail``, ``mon_walk``
+     - out
+     - 1, 14, 14, 2
+     - Testbench taps, a candidate taken, the positions, lost-link and silence walks running
+   * - ``mon_silence_start``, ``mon_silence_paths``
+     - out
+     - 1, 16
+     - Testbench tap, a silence walk starts up to the head of this cycle, with its paths
+   * - ``mon_orphan_accept``, ``mon_orphan_refuse``
+     - out
+     - 1, 1
+     - Testbench tap, three cycles after the orphan is taken
+   * - ``mon_ready``, ``mon_overflow``
+     - out
+     - 1, 1
+     - Clear done, and a sticky release queue overflow
+
+Rewind arbiter
+--------------
+
+The arbiter takes one source per issue, from the four managers' candidates or the cache controller's
+backstop checks, round robin. It picks the carrying link, takes a credit of that link, reads the
+connection's edge and hands the operation to a four-entry queue toward steering's rewind lane.
+
+* The carrying link of a timeout, silence or early candidate is its plane if live, else the next
+  live link in the order p+1, p+2, p+3. A backstop starts from its preferred link in the same way. A
+  source waits while that link has no credit. A lost-link candidate takes the next live link with
+  credit in rotation, so a lost plane's rewinds spread over every live link, each paced to its own
+  credits.
+* The full PSN is edge + ((slot - edge[10:0]) mod 2,048), with the edge read through the cache
+  controller's context port with a latency of 2 cycles. A backstop check keeps its own PSN.
+* ``rw_ring_order`` lists c, c+1, c+2, c+3 for carrying link c. An early rewind of plane p gets p+1,
+  p+2, p+3, p, so its new handle leaves the full ring.
+* Each link has 8 credits. A credit is taken at the issue and by the drain's ``replay_take``. It
+  returns when a bank or the SRAM path commits DEC_REWIND_SKIP or DEC_CHECK_LIVE on that link, when
+  the scheduler reports the request done, and when steering parks the operation. ``replay_ok`` of a
+  link is high while it has at most 3 in flight. An underflow stops the simulation.
+* An issue is followed by one idle cycle, in which it reaches the credit counters, so at most one
+  issue every two cycles (40 M/s) and the credit flags are exact. Returns and charges are counted a
+  cycle after they arrive. A source taken in cycle t reaches ``rw_valid`` in cycle t+5 at the
+  earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 48
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1, 1
+     - core_clk and core_rst
+   * - ``cand_valid``, ``cand_ready``
+     - in, out
+     - 4, 4
+     - Candidate of manager p in bit p
+   * - ``cand_handle``, ``cand_conn``, ``cand_slot``, ``cand_path``, ``cand_whole``, ``cand_reason``
+     - in
+     - 56, 40, 44, 24, 4, 8
+     - Candidate fields, plane p in the p-th field
+   * - ``bs_valid``, ``bs_op``, ``bs_ready``
+     - in, in, out
+     - 1, 84, 1
+     - Backstop CHECK with OP_PSN the edge and OP_LINK the preferred link
+   * - ``link_live``
+     - in
+     - 4
+     - ``route_live``, registered inside
+   * - ``ctx_rd_conn``, ``ctx_rd_edge``
+     - out, in
+     - 10, 24
+     - Context edge read, latency 2
+   * - ``commit_valid``, ``commit_decision``, ``commit_link``
+     - in
+     - 5, 20, 10
+     - Commit monitors of banks 0 to 3 and the SRAM path (source 4), with OP_LINK
+   * - ``req_done_valid``, ``req_done_link``
+     - in
+     - 1, 2
+     - From the scheduler
+   * - ``park_credit_valid``, ``park_credit_link``
+     - in
+     - 1, 2
+     - From steering, a rewind or check parked
+   * - ``replay_ok``, ``replay_take_valid``, ``replay_take_link``
+     - out, in, in
+     - 4, 1, 2
+     - The drain may replay a parked rewind or check on a link, and takes its credit
+   * - ``rw_valid``, ``rw_op``, ``rw_ring_order``, ``rw_ready``
+     - out, out, out, in
+     - 1, 84, 8, 1
+     - To steering's rewind lane, first ring in ``[1:0]``
+   * - ``mon_issue_valid``, ``mon_issue_source``, ``mon_issue_link``, ``mon_in_flight``
+     - out
+     - 1, 3, 2, 32
+     - Testbench taps, an issue (source 4 is the backstop) and the credit counts, 8 bits per link
+
+Connection cache controller
+---------------------------
+
+``conn_cache`` keeps every connection's context, chooses lines to evict and fill, drains the miss
+buffer, applies operations of uncached connections to the SRAM with the same slot decision as a bank,
+and walks the contexts for edge refreshes, resent edges and backstops. Its behaviour is given under
+"Connection cache" and "Handle rings and timeouts". After reset it writes every context, one
+connection per cycle, and ``ready`` rises 1,026 cycles after reset ends. While ``ready`` is low, none
+of its outputs offers a transfer and ``ctx_rd_edge`` reads 0.
+
+* The highest PSN sent is kept per bank for the cached lines, 24 x 24 in LUT RAM each, written only
+  by that bank's send and resend commits. The line's value is the latest of the four copies.
+* The drain replays a parked rewind or check only after taking a credit for its link through
+  ``replay_ok`` and ``replay_take``, so the requests in flight never exceed the credits. It reports
+  the entries it has finished on ``mb_done_index``, which drives steering's ``mb_read_index``.
+* The SRAM port issues up to two commands per transfer. The drain's oldest write goes with a read
+  beside it, and the slot mover sends pairs of reads or pairs of write-backs (see "Lines and
+  eviction").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 12 42
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``, ``ready``
+     - in, in, out
+     - 1, 1, 1
+     - core_clk, core_rst, context clear done
+   * - ``tick``, ``age_tick``
+     - in
+     - 1, 1
+     - From the tick generator
+   * - ``trail_timeout``, ``edge_refresh``, ``park_age``, ``evict_idle``
+     - in
+     - 8 each
+     - Timers in ticks, ``TRAIL_TIMEOUT`` in age ticks
+   * - ``alloc_valid``, ``alloc_line``, ``alloc_conn``
+     - in
+     - 1, 5, 10
+     - Steering's own allocation of a free line
+   * - ``take_valid``, ``take_outcome``, ``take_line``
+     - in
+     - 4, 8, 20
+     - Steering's lane outcomes, which mark a line as used
+   * - ``line_busy``
+     - in
+     - 24
+     - From steering
+   * - ``map_remove_valid``, ``map_remove_line``
+     - out
+     - 1, 5
+     - Line leaves steering's map
+   * - ``map_insert_valid``, ``map_insert_line``, ``map_insert_conn``, ``map_insert_edge``
+     - out
+     - 1, 5, 10, 24
+     - Connection enters the map
+   * - ``mb_valid``, ``mb_op``, ``mb_ready``
+     - in, in, out
+     - 1, 84, 1
+     - Miss buffer head
+   * - ``mb_done_index``
+     - out
+     - 10
+     - Entries finished, modulo 1,024
+   * - ``drw_valid``, ``drw_op``, ``drw_ready``
+     - in, in, out
+     - 1, 84, 1
+     - Direct rewind port, popped when the rewind has been applied
+   * - ``park_xoff``
+     - out
+     - 1
+     - Parked-event age rule, XOFF on every link
+   * - ``edge_valid``, ``edge_line``, ``edge_psn``
+     - in
+     - 1, 5, 24
+     - Scan edge broadcast
+   * - ``upd_valid``, ``upd_ready``, ``upd_conn``, ``upd_link``
+     - in
+     - 1, 1, 10, 2
+     - The scan's update handshake, observed
+   * - ``scan_alloc_valid``, ``scan_alloc_line``, ``scan_alloc_conn``, ``scan_alloc_edge``,
+       ``scan_alloc_pending``
+     - out
+     - 1, 5, 10, 24, 1
+     - Allocation to the scan, steering's passed through or a fill
+   * - ``scan_evict_valid``, ``scan_evict_line``, ``scan_evict_done``
+     - out, out, in
+     - 1, 5, 1
+     - Eviction handshake with the scan
+   * - ``mon_valid``, ``mon_op``, ``mon_decision``, ``mon_ecc``
+     - in
+     - 4, 336, 16, 8
+     - The banks' commit monitors
+   * - ``aux_valid``, ``aux_op``, ``aux_ready``
+     - out, out, in
+     - 4, 336, 4
+     - Fills, evictions, clears and replays into bank b
+   * - ``ret_valid``, ``ret_line``, ``ret_psn``, ``ret_data``, ``ret_bad``
+     - in
+     - 4, 20, 44, 116, 4
+     - The banks' returned words
+   * - ``ctx_rd_conn``, ``ctx_rd_edge``
+     - in, out
+     - 10, 24
+     - Context edge read for the rewind arbiter, latency 2
+   * - ``bs_valid``, ``bs_op``, ``bs_ready``
+     - out, out, in
+     - 1, 84, 1
+     - Backstop CHECK, OP_LINK the last update link
+   * - ``replay_ok``, ``replay_take_valid``, ``replay_take_link``
+     - in, out, out
+     - 4, 1, 2
+     - Credit for a replayed rewind or check
+   * - ``ref_valid``, ``ref_conn``, ``ref_psn``, ``ref_link``, ``ref_ready``
+     - out (ready in)
+     - 1, 10, 24, 2, 1
+     - Edge refresh, resent edge, or an edge found at eviction
+   * - ``link_live``, ``link_dead``
+     - in
+     - 4, 4
+     - ``route_live``, and a pulse when link k stops being alive
+   * - ``rel_valid``, ``rel_ring``, ``rel_handle``
+     - out
+     - 1, 2, 14
+     - SRAM-path release
+   * - ``orphan_valid``, ``orphan_ring``, ``orphan_handle``
+     - out
+     - 1, 2, 14
+     - SRAM-path orphan
+   * - ``req_valid``, ``req_conn``, ``req_psn``, ``req_ring``, ``req_handle``, ``req_link``
+     - out
+     - 1, 10, 24, 2, 14, 2
+     - SRAM-path request pulse
+   * - ``cmd_valid``, ``cmd_write``, ``cmd_addr``, ``cmd_data``, ``cmd_tag``, ``cmd_ready``
+     - out (ready in)
+     - 1, 1, 21, 36, 4, 1
+     - First SRAM command, address {connection, PSN[10:0]}, data the codeword
+   * - ``cmd2_valid``, ``cmd2_write``, ``cmd2_addr``, ``cmd2_data``, ``cmd2_tag``
+     - out
+     - 1, 1, 21, 36, 4
+     - Second SRAM command of the same transfer
+   * - ``rd_valid``, ``rd_data``, ``rd_tag``
+     - in
+     - 1, 36, 4
+     - Read return in command order, no ready
+   * - ``cnt_*``
+     - out
+     - 32 each
+     - Fill, eviction and read-modify-write ECC counts (corrected, uncorrectable), evictions,
+       drops behind the edge and beyond the window
+   * - ``mon_sp_valid``, ``mon_sp_op``, ``mon_sp_decision``, ``mon_sp_old``, ``mon_sp_new``,
+       ``mon_sp_ecc``, ``mon_sp_window``
+     - out
+     - 1, 84, 4, 29, 29, 2, 2
+     - SRAM-path commit as bank 4. A window drop commits as DEC_IGNORED with window 1 behind or
+       2 beyond
+   * - ``mon_replay``, ``mon_evict_*``, ``mon_demand*``, ``mon_zero*``
+     - out
+     -
+     - Testbench taps: a replay accepted by a bank, eviction start and end (line, old and new
+       connection), a fill demand raised, a table zeroing started
+
+SRAM controller
+---------------
+
+``sram_ctrl`` takes up to two commands per core cycle and returns read words in command order. A
+command is a word read or a word write, and SECDED is applied by the client. ``sram_phy`` in
+``tracker_top`` holds the pin cells: the ODDRX1F of ``sram_k``, the address and control registers on
+sram_clk, and per data bit an output, a tristate and an input register on ``sram_dq_clk``. The pin
+rules are in the interface document and the timing under "I/O timing budgets".
+
+Commands wait in a store of 32 entries of two commands in LUT RAM. An entry is freed only when its
+commands complete, so every command not yet complete can be issued again after an SRAM reset. The
+sequencer fetches the commands in sram_clk and issues one per cycle. Completions return through a
+queue of 32 entries of two completions, and both queues cross with Gray pointers. A read is returned
+13 to 16 core cycles after the edge that takes it when the controller is idle.
+
+The sequencer issues in command order, with one exception. A read may go ahead of the write before
+it while that write waits for the turnaround, once per write, if the two touch different words and
+the read has no conflict of its own. Its completion is held until the write's is formed, so
+completions still reach the core in command order. The sequencer holds a command back while:
+
+* it is a write and a read was issued in either of the two cycles before (bus turnaround),
+* it is a write and a read of the same word is in flight, from its issue until its completion is
+  queued, because an SRAM reset discards in-flight reads and their reissue must not see the write,
+* it is a read and a write of the same word was issued in either of the two cycles before, so no
+  read depends on the SRAM forwarding write data it has not stored,
+* the completion queue could not take a completion for every command in flight.
+
+The conflicts compare the low 10 address bits. A different word with the same low bits counts as a
+conflict and only waits, which costs a random mix 0.4 M words/s (``runs/ooc-sram_ctrl.md``) and keeps
+the comparison short enough for 167 MHz out of context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 12 44
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``, ``core_rst``
+     - in
+     - 1, 1
+     - Core clock and reset
+   * - ``cmd_valid``, ``cmd_write``, ``cmd_addr``, ``cmd_data``, ``cmd_tag``
+     - in
+     - 1, 1, 21, 36, 4
+     - First command. ``cmd_data`` is used by a write, ``cmd_tag`` by a read
+   * - ``cmd2_valid``, ``cmd2_write``, ``cmd2_addr``, ``cmd2_data``, ``cmd2_tag``
+     - in
+     - 1, 1, 21, 36, 4
+     - Second command, after the first, looked at only with ``cmd_valid``
+   * - ``cmd_ready``
+     - out
+     - 1
+     - Registered. Both commands are taken at an edge where ``cmd_valid`` and ``cmd_ready`` are high
+   * - ``rd_valid``, ``rd_data``, ``rd_tag``
+     - out
+     - 1, 36, 4
+     - One read per cycle in command order, no ready. The raw word
+   * - ``sram_up``, ``mon_restart``
+     - out
+     - 1, 1
+     - Commands flow, and a pulse at each start
+   * - ``sram_clk``, ``sram_rst``
+     - in
+     - 1, 1
+     - SRAM clock and reset
+   * - ``pin_addr``, ``pin_select``, ``pin_write``, ``pin_output_enable``
+     - out
+     - 21, 1, 1, 1
+     - To the sram_clk I/O registers
+   * - ``pin_wr_data``, ``pin_drive``
+     - out
+     - 36, 1
+     - To the ``sram_dq_clk`` I/O registers
+   * - ``pin_rd_data``
+     - in
+     - 36
+     - Captured word, moved into sram_clk by ``sram_phy``
+
+Host port
+---------
+
+The host port has two halves. ``qspi_target`` in ``tracker_top`` runs on the QSPI SCK and decodes
+transactions. ``host_regs`` in ``tracker_core`` holds the registers, counters and interrupt in
+core_clk. A register access crosses as a request toggle with held address and data, and comes back
+as an answer toggle with held read data. ``core_ready`` is set once the banks have cleared and is
+cleared asynchronously by core_rst, so the host side stops at once. The transactions, registers and
+counters are given in the interface document. ``host_regs`` has the parameters ``CYCLES_PER_US`` (80), ``LINK_RESET_WAIT``
+(112 cycles of XOFF before a host link reset) and ``EVENTS`` (59 counted pulses).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 12 44
+
+   * - Port of ``qspi_target``
+     - Dir
+     - Width
+     - Meaning
+   * - ``qspi_sck``, ``qspi_cs_n``, ``io_in``, ``io_out``, ``io_oe``
+     - in, in, in, out, out
+     - 1, 1, 4, 4, 1
+     - Pins
+   * - ``request_toggle``, ``request_write``, ``request_address``, ``request_data``
+     - out
+     - 1, 1, 16, 32
+     - Register request, held while the toggle is stable
+   * - ``answer_toggle``, ``answer_data``
+     - in
+     - 1, 32
+     - Answer, held while the toggle is stable
+   * - ``core_ready``, ``irq_active``
+     - in
+     - 1, 1
+     - Core out of reset with banks cleared, and the interrupt level
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 12 44
+
+   * - Port of ``host_regs``
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``, ``core_rst``
+     - in
+     - 1, 1
+     - Core clock and reset
+   * - ``request_*``, ``answer_*``, ``core_ready``, ``irq_active``
+     - 
+     -
+     - The other side of the ports above
+   * - ``banks_ready``, ``link_up``, ``peer_xoff``, ``our_xoff``, ``miss_xoff``, ``park_xoff``,
+       ``sram_up``
+     - in
+     - 1, 4, 4, 4, 1, 1, 1
+     - Status bits
+   * - ``count_event``
+     - in
+     - 59
+     - One-cycle pulses counted, bit map in the interface document
+   * - ``irq_extra``
+     - in
+     - 3
+     - Interrupt pulses of other units, tied to 0 in ``tracker_core``
+   * - ``ext_valid``, ``ext_write``, ``ext_address``, ``ext_write_data``, ``ext_read_data``
+     - out, out, out, out, in
+     - 1, 1, 16, 32, 32
+     - Register port of other units (0x0800 and up), read data the cycle after ``ext_valid``. The
+       event trace decodes 0x0800 to 0x08FF and the path health counters 0x0900 to 0x09FF
+   * - ``timeouts_enable``, ``control_upper``
+     - out
+     - 1, 8
+     - ``CONTROL`` bits 0 and 15:8
+   * - ``tick_us``, ``handle_timeout``, ``path_silence``, ``trail_timeout``, ``edge_refresh``,
+       ``park_age``, ``evict_idle``
+     - out
+     - 6, 8 each
+     - Timer registers, ``tick_us`` = ``TICK`` - 1
+   * - ``xoff_request``, ``link_reset``
+     - out
+     - 4, 4
+     - Host link reset sequence
+   * - ``irq_n``
+     - out
+     - 1
+     - Interrupt pin
 
 Integration
 -----------
 
-``tracker_core`` instantiates the units as ``u_rx0`` to ``u_rx3``, ``u_steering``, ``u_bank0`` to
-``u_bank3``, ``u_scan``, ``u_scheduler`` and ``u_tx0`` to ``u_tx3``. Our xoff bit to plane k is
-``fifo_xoff[k] | miss_xoff``. Transmit link k sends training frames while receive link k is not up
-or the peer asks for retraining. Links 0 and 1 run on the left transmit clock, links 2 and 3 on the
-right. ``tracker_top`` holds the I/O cells, the PLLs and the reset release, and instantiates
-``tracker_core`` as ``u_core``.
+``tracker_top`` holds ``u_clock_reset`` (PLLs and reset release), the link gearing cells, the SRAM
+controller ``u_sram_ctrl`` with its pins ``u_sram_phy``, the QSPI half of the host port ``u_qspi``
+and ``tracker_core`` as ``u_core``. ``tracker_core`` instantiates ``g_rx[k].u_rx``, ``u_steering``,
+``g_bank[k].u_bank``, ``u_scan``, ``g_ring[k].u_manager``, ``u_orphans``, ``u_rewinds``, ``u_cache``,
+``u_scheduler``, ``g_tx[k].u_tx``, ``u_host`` and ``u_timers``.
+
+* Our xoff bit to plane k is ``fifo_xoff[k] | miss_xoff | park_xoff | xoff_request[k]``. Transmit
+  link k sends training frames while receive link k is not up or the peer asks for retraining.
+  Links 0 and 1 run on the left transmit clock, links 2 and 3 on the right.
+* ``route_live`` is ``link_up & queue_ready & ~peer_xoff``. ``link_dead[k]`` pulses to the cache
+  controller when ``link_up[k] & queue_ready[k]`` falls, a transmit reset or a loss, which may have
+  lost updates with the queues. An engine's XOFF alone sends no resent edges.
+* Lost-link walk start: a ``link_lost`` pulse records its plane and pulses ``mark_req`` of all four
+  receive links. When every ``mark_done`` is high, ``lost_walk`` pulses to the manager of each
+  recorded plane. A loss during the wait marks all four again.
+* ``early_done[p]`` is registered from the commit monitors of the banks and the SRAM path: a REWIND
+  with OP_OLD_RING = p and OP_OLD_HANDLE = ``early_handle[p]`` while ``early_pending[p]`` is high,
+  acted or skipped.
+* Each manager's release sources are the four banks and the SRAM path, filtered by their release
+  ring, and steering's hand-back of its ring.
+* ``u_orphans`` merges the orphan outputs of the four banks and the SRAM path into one 32-entry
+  queue per ring. Orphans come only from skipped rewinds, and at most 32 rewinds are in flight, so a
+  queue cannot fill. Each ring takes one source per cycle, and a source that loses the round robin
+  waits in its holding register. An overflow sets a sticky flag.
+* ``u_timers`` makes ``tick`` every ``TICK`` us from the host register (``tick_us`` = ``TICK`` - 1)
+  and ``age_tick`` from it while no bit of our xoff is set, one cycle late. The other timer values go
+  from ``u_host`` to the managers (``HANDLE_TIMEOUT``, ``PATH_SILENCE``) and to the cache controller
+  (``TRAIL_TIMEOUT``, ``EDGE_REFRESH``, ``PARK_AGE``, ``EVICT_IDLE``).
+* ``banks_ready`` of the host port is bank 0's ``in_ready``, which ``host_regs`` keeps once it has
+  risen, because every bank ends its clear on the same edge. ``link_reset`` drives each receive
+  link's ``reset_request``.
+* The scheduler runs with ``CHECK_LATENCY`` 4, the managers' answer latency.
+* ``count_event`` bits that have no source yet are tied low, so these counters read 0: CRC errors,
+  protocol errors, events behind the edge, SRAM ECC and miss buffer full. ``irq_extra`` and
+  ``ext_read_data`` are tied to 0, and ``timeouts_enable`` drives nothing.
 
 Internal formats
 ================
@@ -777,37 +1659,59 @@ corrected. Every other word is uncorrectable.
 Bank operation
 --------------
 
+Steering, its rewind lane and the cache controller send 84-bit operations. A FILL carries the new
+slot data in place of the handles.
+
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 65
+   :widths: 12 18 70
 
    * - Bits
      - Field
      - Meaning
    * - 2:0
      - op
-     - 0 send, 1 resend, 2 ACK, 3 rewind, 4 check, 5 fill, 6 evict, 7 clear. Only 0 to 2 are built
+     - 0 send, 1 resend, 2 ACK, 3 rewind, 4 check (trailing-slot backstop), 5 fill, 6 evict, 7 clear
    * - 7:3
      - line
      - Cache line, 0 to 23
    * - 31:8
      - PSN
-     -
+     - Event PSN. Full PSN of the slot for a rewind, the edge for a check, the window PSN for a fill
    * - 37:32
      - path
-     - Path of the event
+     - Path of the event. For a whole-path rewind the path the slot must hold
    * - 39:38
      - link
-     - Arrival link
+     - Arrival link of an event, carrying link of a rewind's or check's request
    * - 49:40
      - connection
      -
    * - 63:50
      - handle
-     - Handle for a send or resend
+     - New handle of a send, resend, rewind or check
    * - 65:64
      - ring
-     - Ring of that handle
+     - Ring of the new handle
+   * - 79:66
+     - old handle
+     - Handle a rewind's slot must still hold
+   * - 81:80
+     - old ring
+     - Ring of the old handle
+   * - 82
+     - whole
+     - Rewind: act only where the slot path equals the path field. Fill: rebuild the word as
+       rewound with no handle, because the SRAM word was uncorrectable
+   * - 83
+     - replay
+     - Replayed from the miss buffer (monitor and counters only)
+   * - 78:50
+     - fill data
+     - Fill: the 29 data bits of the new slot word
+
+The handle value 0x3FFF (``NO_HANDLE``) stands for no handle. It is never taken, released or
+matched.
 
 Bank addressing and bitmap
 --------------------------
@@ -821,6 +1725,35 @@ The bitmap bit of a slot is slot.epoch[0] XOR (slot.state == acked). A position 
 PSN is p is acknowledged exactly when the bit XOR p[11] is 1. Nothing is cleared when the edge
 passes, because the meaning of the bit flips with the epoch. An all-zero RAM reads as nothing
 acknowledged for a fresh connection at edge 0.
+
+Ring entry
+----------
+
+A ring entry is 26 bits in a 27-bit word, and each position also has a done bit in a separate
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 10:0
+     - slot
+     - PSN[10:0] of the slot that holds the handle
+   * - 20:11
+     - connection
+     -
+   * - 24:21
+     - path
+     - Path within the plane
+   * - 25
+     - rewind
+     - Handle taken by a rewind or a backstop check
+   * - 26
+     -
+     - Unused, written as 0
 
 Slot decisions
 ==============
@@ -856,17 +1789,50 @@ flow. It is counted as an anomaly and treated as older.
      - DEC_STALE_SEND, no write
      - DEC_DUP_ACK, no write
 
+The other operations decide as follows. A rewind and a check compare epochs like an event of the
+PSN they carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Operation
+     - Condition
+     - Decision and write
+   * - Rewind
+     - Same epoch, outstanding or rewound, old ring and handle held, path matches if whole
+     - DEC_REWOUND: rewound, new ring and handle, path and retries kept. Old handle released,
+       request sent
+   * - Rewind
+     - Otherwise
+     - DEC_REWIND_SKIP, no write. New handle released. If the slot does not hold the old ring and
+       handle, the old handle is reported as a possible orphan
+   * - Check
+     - Free, older epoch, or same epoch unacknowledged with ``NO_HANDLE``
+     - DEC_BACKSTOP: rewound, path 0, retries 0, epoch of the PSN, new ring and handle. Request sent
+   * - Check
+     - Otherwise
+     - DEC_CHECK_LIVE, no write. New handle released
+   * - Fill
+     - Always
+     - DEC_FILLED: the fill data (or the rebuilt word), bitmap bit rebuilt. Old word returned
+   * - Evict
+     - Always
+     - DEC_EVICTED: all-zero word. Old word returned
+   * - Clear
+     - Always
+     - DEC_CLEARED: all-zero word
+
 Send and resend decide identically, and the type only feeds the counters. A handle held in a slot
 is released only by the commit that takes it out of the slot (DEC_RESENT releases the old handle,
 DEC_ACKED the slot's one), so DEC_EARLY_ACK releases nothing. An uncorrectable word is counted and
 treated as a free slot of epoch 0. Operations the bank does not act on commit as DEC_IGNORED (see
 "Slot-table bank").
 
-In this build only dispatched sends carry a handle, and the handle of a send that ends as
-DEC_LATE_SEND or DEC_STALE_SEND is simply never placed in a slot. The counter wraps, so nothing
-depends on it. With the timeout managers a send takes its handle when steering accepts it, and a
-send that writes nothing then hands its own handle back in the same commit, as does a send that
-steering drops behind the edge. Otherwise its ring entry would stay live until the tail reached it.
+A send takes its handle when a steering lane accepts it. A send that commits as DEC_LATE_SEND or
+DEC_STALE_SEND hands its own handle back in the same commit, as does a send that steering or the
+drain drops behind the edge, so no ring entry stays live without a slot that holds it. A release
+of ``NO_HANDLE`` is suppressed.
 
 Window advance
 ==============
@@ -915,35 +1881,110 @@ the first read, because the flags show every other group complete and step 4 cov
 Connection cache
 ================
 
-The rules in this section and the next belong to units that are not yet built. They are fixed now so
-that the reference model and the message model follow them.
+Every connection's context stays on chip in the cache controller, cached or not. The SRAM holds
+every connection's slot table at address {connection[9:0], PSN[10:0]}, one slot word per address.
+A cached line's SRAM copy is stale until the line is evicted.
 
-* Every connection's context stays on chip, cached or not: edge (24 bits), highest PSN reported sent
-  (24 bits), the tick of the last update, the tick since which the trailing slot has had no live
-  handle, and flags. For 1,024 connections this is under 80 Kbit.
-* The SRAM holds every connection's slot table at address {connection[9:0], PSN[10:0]}, one slot word
-  per address. A cached line's SRAM copy is stale until the line is evicted.
-* Least recently used order is updated by every event that steering dispatches. A line may be
-  evicted only when it has had no event at steering for the programmed idle time (``EVICT_IDLE``),
-  which must be at least the worst pin-to-steering delay, 42.8 us (derived under "Eviction idle
-  time" below). Among such lines the least recently used is chosen.
-* An eviction removes the connection from the map first, so its later events miss and are parked.
-  Each of the line's 2,048 slots then moves one old word out to the SRAM and one new word in from
-  the SRAM in a single bank operation per slot. The fill rebuilds the bitmap from the slot states
-  and sets the line's edge from the context.
-* Parked events of a connection replay in arrival order before any newer event of that connection.
-  While a connection has an event in the miss buffer, its new events are parked behind it. Events of
-  other connections keep flowing past, so the order between a parked event and a later event of
-  another connection on the same link is free.
-* The oldest uncached connection with parked events is filled first.
-* A rewind of an uncached connection is a single-word read-modify-write in the SRAM, and fills of
-  that connection wait for it. A rewind of a connection with parked events queues behind them.
-* Parked-event age: steering stamps each parked event with the coarse tick. When the oldest parked
-  event reaches ``PARK_AGE``, every link is sent XOFF until a line has been idle for ``EVICT_IDLE``.
-  That line is then evicted and the waiting connection filled. The XOFF is released when the
-  eviction starts, unless the miss buffer is still above its high-water mark. This bounds the wait
-  of a quiet connection behind 24 busy ones at ``PARK_AGE``, plus the engines' 1.0 us XOFF
-  reaction, plus ``EVICT_IDLE``, plus one evict and fill.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Context field
+     - Bits
+     - Meaning
+   * - edge
+     - 24
+     - Trailing edge, written by the scan's broadcast for a cached line and by the eviction
+   * - highest sent
+     - 24
+     - Highest PSN committed by a send or resend, for the backstop
+   * - last update
+     - 8
+     - Tick of the last update or refresh sent, for the edge refresh
+   * - edge still
+     - 8
+     - Age tick at which the edge last moved, for the backstop
+   * - last link
+     - 2
+     - Link of the last update, for the resend after a transmit reset or link loss
+   * - cached, line
+     - 1, 5
+     -
+   * - table valid
+     - 1
+     - The SRAM table holds the connection's words. Cleared for every connection by a core reset
+   * - demand
+     - 1
+     - Waiting for a line
+
+Uncached connections
+--------------------
+
+An event of a connection that is not cached is parked in steering's miss buffer, a FIFO of 512
+bank operations in arrival order. A rewind or check of such a connection is parked too when the
+connection still has entries in the buffer, so that it never overtakes them. The cache controller
+drains the buffer strictly in order:
+
+* Every event is first checked against the context edge as steering would (behind the edge or beyond
+  the window: counted and dropped, and a send hands its handle back), because a replay into a bank
+  would otherwise write a protocol-error PSN into the line.
+* An entry of a connection that is cached by now is replayed into its bank through the bank's
+  auxiliary port. Events arriving at steering have priority in the bank.
+* An entry of a connection that is being evicted or filled waits at the head until that ends.
+* Any other entry is applied to the SRAM copy by a read-modify-write with the same decision as a
+  bank. Up to eight read-modify-writes are in flight, never two on one address.
+* A parked rewind or check is replayed only after the drain has taken a credit for its link again
+  (``replay_ok``, ``replay_take``), because it gave its credit back when it parked.
+
+The drain reports the entries it has finished (accepted by a bank, issued to the SRAM, or dropped) in
+buffer order on ``mb_done_index``. Parked events are therefore applied in arrival order whether or
+not their connection gets a line. While a connection with entries still in the buffer is given a
+line, steering keeps parking its new events and rewinds behind them until the drain has finished its
+last parked entry (the line's parked-behind flag).
+
+A rewind or check of an uncached connection with no entry in the buffer goes to the cache
+controller's direct rewind port instead. The drain takes it ahead of the buffer's head and applies it
+by an SRAM read-modify-write, unless its connection is being evicted or filled, in which case it
+waits like the head. Unrelated parked events therefore never delay such a rewind.
+
+A connection's table is valid once an eviction has written all 2,048 of its words. The first
+read-modify-write of a connection whose table is not valid first writes its 2,048 words to zero.
+A fill of such a connection writes free words without reading the SRAM. A reset of sram_clk alone
+keeps the SRAM contents and the flags, which live in core_clk.
+
+Lines and eviction
+------------------
+
+* The first 24 connections after a reset take the free lines at steering, with edge 0.
+* Only the window scan can advance an edge, and it works on cached lines only. An uncached
+  connection whose trailing slot is acknowledged by the SRAM path is marked as demanding a line.
+  Demands are served oldest first.
+* A line is stamped as used at its map insert, on every event steering dispatches to it and on
+  every replay into it. It is evictable when it has had no event for more than ``EVICT_IDLE`` ticks,
+  that is at least ``EVICT_IDLE`` full ticks, which must cover the worst pin-to-steering delay of
+  42.8 us derived under "Eviction idle time". Among evictable lines the least recently used is
+  chosen.
+* An eviction first removes the connection from steering's map, so its later events park. It waits
+  until ``line_busy`` is low and the bank pipelines are empty, and then asks the scan to evict the
+  line, which completes only when the line has no pending bit and no sweep in flight. Every commit
+  of the old connection is thereby swept into its context edge.
+* The first SRAM read of the fill and the first write of the eviction wait until no drain
+  read-modify-write of the old or the new connection is in flight. From then on the drain holds
+  entries of both at the head.
+* Each of the 2,048 slots then moves in one bank operation (FILL): the new connection's word from the
+  SRAM goes in, the bitmap bit is rebuilt from it, and the old word comes out and is written to the
+  old connection's SRAM address. The SRAM port carries two commands per transfer. The slot mover
+  sends pairs of reads of the new connection and pairs of write-backs of the old one, in groups of up
+  to four transfers, because the SRAM controller reaches its rate only with reads and writes grouped.
+  The new connection then enters the map with its context edge and the scan sweeps it once.
+* A word that is uncorrectable when read for a fill is rebuilt as rewound, with no handle
+  (``NO_HANDLE``), path 0, and the epoch of the PSN it holds in the current window. It then reads as
+  unacknowledged, and the backstop requests it when it becomes the trailing slot. It is counted. An
+  uncorrectable old word returned by a FILL or an EVICT is written to the SRAM rebuilt the same way,
+  so that the evicted connection never reads a lost slot as acknowledged.
+* Parked-event age: when the oldest demand reaches ``PARK_AGE``, every link is sent XOFF until a
+  line is evictable. The XOFF is released when the eviction starts, unless the miss buffer is still
+  above its high-water mark.
 
 Handle rings and timeouts
 =========================
@@ -951,77 +1992,110 @@ Handle rings and timeouts
 Rings
 -----
 
-Each plane has a ring of 12,288 handles. An entry holds the connection (10 bits) and the slot
-(PSN[10:0]), and a separate 16K x 1 block holds a done bit per handle. Handles are taken at the head
-in send order, and the tail is the oldest live handle. Occupancy is the distance from the tail to
-the head, not the live count, because one old live handle holds everything behind it.
+Each plane has a ring of 12,288 handles. An entry holds the connection (10 bits), the slot
+(PSN[10:0]), the path within the plane (4 bits) and a flag that marks a handle taken by a rewind.
+A separate 16K x 1 block holds a done bit per handle. Handles are taken at the head in send order,
+and the tail is the oldest live handle. Occupancy is the distance from the tail to the head, not
+the live count, because one old live handle holds everything behind it.
 
-* A send takes a handle from the ring of its arrival plane when steering accepts it, even if the
-  send is then parked. A parked send that had to wait for a handle could deadlock. With both rings
-  full of another connection's handles, their rewinds queue behind that connection's own parked
-  events, and a full miss buffer never drains. A send that steering drops behind the edge, or that
-  commits as DEC_LATE_SEND or DEC_STALE_SEND, hands its own handle back in the same cycle or commit.
-* A rewind frees its old handle before it takes a new one. The new handle comes from the ring of the
-  link that will carry the request (the slot's plane, or the next up link in the order of the link
-  rule) if that ring has room, else from the next ring in the same order with room, and the slot's
-  ring field names it. A timeout rewind always takes its ring's tail, so freeing it makes room.
-* A rewind that finds no ring with room, even after its own release, changes nothing. Its slot keeps
-  its old handle, and the manager tries the rewind again later, paced like the others. An SRAM
-  read-modify-write must not hold its word while such a rewind waits.
-* When a send finds its ring full, the oldest live handle of that ring is rewound early and counted.
-  An early rewind is made only to make room for a send, never for a rewind, so full rings cannot
-  chain early rewinds. How the freed position goes to the waiting send is an open point (see "Model
-  checking").
-* A rewind operation carries the old and the new (ring, handle). The bank acts only if the slot still
-  holds the old ring and handle in state outstanding or rewound, and, for a whole-path rewind, only
-  if the slot's path equals the operation's path. It then writes state rewound and the new ring and
-  handle, keeps path and retries, releases the old handle and asks for one request. If it does not
-  act, the new handle is freed at once.
-* Each ring entry has a flag that marks a handle taken by a rewind. A retransmit request carries
-  (ring, handle). Just before the transmit link takes it, the scheduler discards it unless that
-  handle is still live, marked as taken by a rewind, and held by the same connection and slot.
-  Without the flag, a late resend stamped with a reused handle number would let a request for an
-  acknowledged packet pass. The transmit link's request queue holds 16 entries in LUTs.
-* Rewinds of a connection that is being evicted wait until the eviction ends. A filled line starts
-  with its pending bit set, so that the scan sweeps it once. Steering's edge copy is written before
-  the update that carries the same edge can reach an engine.
+* A send takes a handle from the ring of its arrival link when a steering lane accepts it, even if
+  it is then parked, and only while that ring has at least 64 free entries. A send that steering
+  drops, or that commits as DEC_LATE_SEND or DEC_STALE_SEND, hands its handle back.
+* A rewind or a backstop takes its new handle when steering's rewind lane accepts it, from the first
+  ring with at least 2 free entries in the order the rewind arbiter gives. At most 32 rewinds and
+  backstops are in flight, so the 64-entry reserve of a ring always holds a handle for them, and
+  full rings cannot deadlock the rewinds that would empty them.
+* A handle is released only by the commit that takes it out of its slot. A rewind commit that acts
+  releases the old handle and keeps the new one. One that does not act releases the new one.
+* An uncorrectable word can lose a handle that nothing would ever release. A rewind that skips
+  because the slot no longer holds its old ring and handle therefore reports the old handle as a
+  possible orphan. The manager marks it done, and counts it, only if it is still live and at least
+  ``HANDLE_TIMEOUT`` old, because a position taken again after a release is always younger than
+  that. A rewind that skips only for a path mismatch reports nothing.
+* When 192 or fewer positions are free, or a send waits for room, the ring's tail is rewound early
+  and counted, one early rewind at a time. Starting before the send reserve is reached lets a ring
+  held full by one old live handle free it before a lane has to stop for room. Its new handle comes from the other rings first, in link order, and from its own ring last,
+  so each early rewind moves one live handle out of the full ring. The next early rewind follows the
+  commit of the one before, acted or skipped, and an early rewind whose orphan is refused as too
+  young is repeated. The send is admitted when the reserve is restored.
+* Each retransmit request carries its (ring, handle). Just before the transmit link takes it, the
+  scheduler discards it unless that handle is still live, marked as taken by a rewind, and held by
+  the same connection and slot.
 
-The 66-bit bank operation has room for one ring and handle, and no field that tells a whole-path
-rewind from a rewind by handle alone. Both must be added to the operation format before the timeout
-managers are built.
+Rewinds
+-------
+
+A rewind operation carries the old and the new (ring, handle) and the full PSN, which the rewind
+arbiter forms from the connection's context edge. The bank or the SRAM path acts only if the slot
+still holds the old ring and handle in state outstanding or rewound with the same epoch, and, for a
+whole-path rewind, only if the slot's path equals the operation's path. It then writes state
+rewound and the new ring and handle, keeps path and retries, and sends one request.
+
+* The request goes on the link of the slot's plane, or the next live link in the order of the link
+  rule. For a lost-link rewind, the arbiter instead spreads the rewinds over every live link in
+  turn, each paced to its own room. The new handle comes from the carrying link's ring, else from the
+  next ring in link order with room.
+* Pacing: each link has 8 credits. A rewind or backstop is issued only on a link with a credit. The
+  credit returns when its commit sends no request, when its request leaves the scheduler for the
+  transmit link or is discarded by the check, or when steering parks it. The drain takes a credit
+  again before it replays a parked one. At most 128 parked rewinds and backstops wait in the miss
+  buffer.
+* Events have priority over rewinds wherever they meet: at the ring take, in the bank queue and at
+  the bank.
+* A rewind of a cached connection goes to its bank. A rewind whose connection still has entries in
+  the miss buffer, cached or not, is parked behind them and applied by the drain. Any other rewind of
+  an uncached connection goes to the cache controller's direct port. A rewind of a connection that
+  is being evicted or filled waits until that ends.
 
 Timeout walk
 ------------
 
-There are no per-path lists. Each manager walks its ring in send order from the tail, skipping done
-handles at one per core cycle. A live handle whose age reaches ``HANDLE_TIMEOUT`` is rewound, and the
-walk stops at the first handle younger than that. Ages come from a table of ring head positions
-recorded at every tick of the coarse timer, 256 entries of 14 bits per ring in LUT RAM, so an age is
-known to one tick.
+There are no per-path lists. Each manager walks its ring in send order, skipping done handles at
+one per core cycle. A live handle whose age reaches ``HANDLE_TIMEOUT`` becomes a rewind candidate,
+and the walk stops at the first live handle younger than that. Ages come from a table of ring head
+positions recorded at every ageing tick, 256 entries of 15 bits (position and lap) per ring in LUT
+RAM, so an age is known to one tick. The walk pointer only moves forward, so a handle gets one timeout candidate per
+pass, and it never falls behind the tail.
 
-* Whole-path silence: a path with at least one live handle and no ACK for ``PATH_SILENCE`` is rewound
-  whole. The manager walks its entire ring and sends a whole-path rewind with the path number for
-  every live handle. The bank acts only where the slot's path matches.
-* Lost link: when a receive link is declared lost, its FIFO is drained first, so every ACK that
-  reached the pins before the loss commits before any rewind. Then the manager of that plane walks
-  its ring and rewinds every live handle. The rewinds are paced to what the outbound links of the
-  other planes can drain.
+* Whole-path silence: a path that has had a send since its last ACK and no ACK for
+  ``PATH_SILENCE`` is rewound whole. The manager walks its ring from the tail to the head and issues
+  a whole-path rewind for every live handle that is not marked as taken by a rewind and whose stored
+  path matches. The bank acts only where the slot's path still matches. The timer counts from the
+  first send after the last ACK, or from the start of the path's last silence walk, so a path that
+  was idle is not walked as soon as it sends again.
+* Lost link: when a receive link is declared lost, its own FIFO is drained by the reset handshake,
+  and then all four receive FIFOs are drained up to the write pointers they had at that moment, so
+  that every ACK that reached the pins before the loss commits before any rewind. Then the manager
+  of that plane walks its ring up to the head recorded at the start and rewinds every live handle.
 * Request repeat: the handle a rewind takes ages like any other, so a request is repeated when no
   retransmitted send has replaced that handle within ``HANDLE_TIMEOUT``.
-* Trailing-slot backstop: a trailing slot with no live handle for ``TRAIL_TIMEOUT`` is requested
-  only when the connection's highest PSN reported sent is at or beyond the edge, compared as
-  (highest - edge) mod 2^24 < 2^23. The highest PSN sent is updated by sends and resends inside the
-  window. It never feeds a slot decision.
+* Trailing-slot backstop: when a connection's edge has not moved for ``TRAIL_TIMEOUT`` age ticks and
+  its highest PSN reported sent is at or beyond the edge, compared as (highest - edge) mod 2^24 <
+  2^23, the cache controller sends a CHECK of the trailing slot with a new handle. It acts only if
+  the slot holds no live handle for that PSN (free, an older epoch, or ``NO_HANDLE``), writes it as
+  rewound with path 0 and sends a request. A core reset sets every highest PSN sent to 2^24 - 1,
+  which reads as nothing sent, so a connection that never sent is never checked. Issuing a CHECK
+  restarts the connection's edge-still time, so a connection gets one CHECK per ``TRAIL_TIMEOUT`` at
+  most.
 * Edge refresh: a connection whose edge has not been sent for ``EDGE_REFRESH`` has it sent again,
   with the link rule of an update. The engine is expected to answer a refresh whose edge is
   unchanged by reporting its unacknowledged sends at and beyond the edge again (assumed engine
-  behaviour). Such a report commits as DEC_RESENT or DEC_LATE_SEND and raises the retry count of an
-  outstanding slot, which only the counters see.
-* Ageing stops while any link is held in XOFF, because the ACKs that would have released the handles
-  are then waiting in the engines.
-* Rewinds are paced to the outbound request capacity, and events have priority over rewinds in the
-  banks. A rewind goes to the bank if the connection is cached, behind its parked events if it has
-  any, or else to the SRAM.
+  behaviour). When a transmit reset or a link loss ends a link's liveness, every connection whose
+  last update went to that link has its edge sent again on a live link, because the update may have
+  been lost with the link's queues.
+* Ageing stops while any link is held in XOFF by us, because the ACKs that would have released the
+  handles are then waiting in the engines. The handle ages, the path silence and the backstop count
+  ageing ticks. The edge refresh, ``PARK_AGE`` and ``EVICT_IDLE`` count plain ticks.
+
+Requests between the check and the pins
+---------------------------------------
+
+A request is checked as it enters its transmit link's queue, and an ACK that commits after the
+check can no longer stop it. The scheduler therefore keeps at most two checked requests per link in
+the transmit queue, and the transmit link discards its queued requests while the engine holds it in
+XOFF or while it sends training frames. Their handles stay live, so the walk or the repeat asks
+again later. The rule "no acknowledged packet is requested" is checked as of the request check, and
+the window after it is at most two request frames plus the crossing.
 
 Timers
 ------
@@ -1097,11 +2171,11 @@ timers run rescales every running timer from its next tick on.
 Largest timeout
 ---------------
 
-A ring holds 12,288 handles and fills by span. At the maximum send rate of 12.21 M/s per plane the
-ring spans 12,288 / 12.21 M/s = 1,006.6 us. The span is the timeout plus one tick of resolution plus
-the walk's lag, which is under 1 us in steady state. With the default 4 us tick the largest timeout
-is 1,006.6 - 4 - 1 = 1,001.6 us, so ``HANDLE_TIMEOUT`` x ``TICK`` must not exceed 1,000 us at line
-rate. During a lost-link recovery a live ring also takes a handle for each request its link carries,
+A ring holds 12,288 handles and fills by span, and sends may use all but the 64 entries kept for
+rewinds. At the maximum send rate of 12.21 M/s per plane the ring spans (12,288 - 64) / 12.21 M/s =
+1,001.1 us. The span is the timeout plus one tick of resolution plus the walk's lag, which is under
+1 us in steady state. With the default 4 us tick the largest timeout is 1,001.1 - 4 - 1 = 996.1 us,
+so ``HANDLE_TIMEOUT`` x ``TICK`` must not exceed 995 us at line rate. During a lost-link recovery a live ring also takes a handle for each request its link carries,
 up to 8.63 M/s, and then spans only 12,288 / 20.83 M/s = 589.8 us. A timeout above about 585 us is
 allowed, but it then makes the ring rewind early during a recovery, and each such rewind is counted.
 
@@ -1224,8 +2298,9 @@ sweep covers every ACK of its line since the previous sweep.
 
 The bound does not hold, and the testbench does not apply it, while the engine holds our transmit link
 in XOFF, while an update is routed away from a link that is down, while the miss buffer is full and a
-lane waits behind a parked event, or for a connection that was not cached when its ACK reached the
-pins.
+lane waits behind a parked event, for a connection that was not cached when its ACK reached the
+pins, or for a line flagged parked-behind, which exists only right after the fill of a connection
+that still had events in the miss buffer.
 
 Measured latency
 ^^^^^^^^^^^^^^^^
@@ -1270,38 +2345,47 @@ Lost link, 1 ms
    * - Detection: 16 bad frames (512 ns) or 64 core cycles without rx_clk (800 ns), and synchronizers
      - 0.8 + 0.2
      - 1.0
-   * - Drain of the receive FIFO before the walk
+   * - Drain of the receive FIFOs up to their marks before the walk
      - 427 events at one per 100 ns
      - 42.7
    * - Walk of the ring, one handle per core cycle, hidden behind the pacing
      - 12,288 x 12.5 ns = 153.6
      - 0
-   * - Paced rewinds over the three other links
-     - 12,288 / 25.88 M/s
-     - 474.8
+   * - Paced rewinds, spread over the three other links, each limited by its two-request queue
+     - 12,288 / 3 x 128 ns
+     - 524.3
    * - Rewinds held behind one evict and fill of their connection
      - 4,096 words at 35.7 M words/s
      - 114.6
    * - Last request through the transmit request queue to the pins
-     - 16 / 8.63 M/s + 0.2
-     - 2.1
+     - 2 x 128 ns + 0.2
+     - 0.5
    * - Total
      -
-     - 635.2
+     - 683.1
    * - Margin to 1,000
      -
-     - 364.8
+     - 316.9
+
+The rewind arbiter gives each lost-link rewind to the next live link with credit in turn, so the
+three links share the walk, each paced to its own credits. A link then carries one request per 105 to
+128 ns, the rate of the two-request rule derived under "Scheduler", and the table takes the slower
+end. That is below the 8.63 M requests/s (116 ns) the line-rate budget leaves for requests, so the
+request room of a link is not the limit. No top-level lost-link run has measured these figures yet.
 
 Every rewind of the lost plane frees its ring's tail, so the new handle always finds room, in the
 ring of the carrying plane or in the lost plane's own ring. No early rewind happens during the walk,
-and no healthy packet is requested. The lost link then retrains from its own reset while the other
-links run undisturbed.
+and no healthy packet is requested. Parked rewinds return their credit when they park, so a rewind
+parked behind another connection's fill does not hold up the links, and rewinds of uncached
+connections with no parked entries go straight to the SRAM path. The lost link then retrains from
+its own reset while the other links run undisturbed.
 
 Backpressure
 ------------
 
 Our xoff bit to plane k is on while receive FIFO k is at or above 384 of 512 entries (off below 256)
-or the miss buffer is at or above 256 of 512 (off below 128). The engine must start no new event
+or the miss buffer is at or above 256 of 512 (off below 128). The parked-event age rule and a host
+reset of link k also set it, but neither needs a skid bound. The engine must start no new event
 frame later than 1.0 us after the end of our frame that carries xoff = 1. That figure is the engine's
 and is assumed.
 
@@ -1363,8 +2447,8 @@ SRAM bandwidth
 --------------
 
 The SRAM runs at 125 MHz with 36-bit words. At the specification's 70 % efficiency it moves 87.5 M
-words/s. The crossing between sram_clk and core_clk is 72 bits wide, two words per core cycle,
-160 M words/s.
+words/s. The controller takes two commands per core cycle (160 M commands/s) and returns one read
+word per core cycle (80 M words/s).
 
 .. list-table::
    :header-rows: 1
@@ -1392,20 +2476,79 @@ words/s. The crossing between sram_clk and core_clk is 72 bits wide, two words p
      - one word per us, a pass over 2M words in 2.1 s
      - 1 M words/s, 1.1 %
 
-Rewinds come first, then evictions and fills, then the scrub. The scrub reads a word, corrects it,
-writes it back only if it corrected a bit, and skips the connections that are cached or have a
-rewind or fill in progress.
+Read-modify-writes of the drain come first, then evictions and fills, then the zeroing of tables
+that are not valid, and later the scrub. The scrub will read a word, correct it, write it back only
+if it corrected a bit, and skip the connections that are cached or have a rewind or fill in
+progress.
+
+The controller issues one word per sram_clk cycle and pays two deselect cycles wherever a write
+follows a read (see the SRAM budget). When a write waits for that turnaround and the next command is
+a read of another word, the read goes first, once per write. The SRAM unit test (``make unit-sram``)
+measures at the pins over 20,000 core cycles of a saturated port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stream
+     - Words per second
+     - Against 87.5 M
+   * - Groups of 8 reads and 8 writes
+     - 106.7 M
+     - met
+   * - Groups of 4 reads and 4 writes
+     - 99.3 M
+     - met
+   * - Random reads and writes, half each (seeds 1 to 4: 88.7 to 89.0 M)
+     - 89.0 M
+     - met
+   * - Reads and writes alternating
+     - 82.9 M
+     - missed
+   * - Writes only
+     - 125.0 M
+     - met
+   * - Reads only (one read returned per core cycle)
+     - 80.0 M
+     - missed
+
+A random mix meets the 87.5 M words/s of this section with 1.7 % to spare, and
+``runs/ooc-sram_ctrl.md`` records the same 89.0 M for the final RTL. A strict alternation falls
+short, so the slot mover groups its reads and write-backs. With one command per core cycle an evict
+and fill would need at least 4,096 cycles (51.2 us), above the 46.8 us of the table, and the port
+therefore takes two. The cache unit test (``make unit-cache``) measures it with two commands per
+cycle at 3537816, with the SRAM taking a command in every cycle and with the testbench's random SRAM
+and bank stalls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cache unit test
+     - SRAM free
+     - Random stalls
+   * - Slot move of 4,096 SRAM words
+     - 2,822 cycles
+     - 3,046 and 3,078 cycles
+   * - Evict and fill of one line, from ``map_remove`` to ``map_insert``
+     - 2,963 cycles (37.0 us)
+     - 3,187 cycles (39.8 us)
+
+Both cases stay within the evict and fill time of the table above. In the top-level testbench a
+slot move takes about 4,000 cycles, because the write-back FIFOs stay full while the SRAM command
+port accepts a transfer every other cycle (``runs/ooc-conn_cache.md``).
 
 Logic and block RAM
 -------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 7 12 12 12 12 19
+   :widths: 22 7 11 13 11 11 11 14
 
    * - Unit
      - Copies
      - LUTs (estimate)
+     - Logic cells, out of context, all copies
      - Block RAMs, estimate
      - Block RAMs, this design
      - Block RAMs, placed at 853e41b
@@ -1413,6 +2556,7 @@ Logic and block RAM
    * - Receive link
      - 4
      - 5,200
+     - 3,652
      - 8
      - 8
      - 8
@@ -1420,6 +2564,7 @@ Logic and block RAM
    * - Transmit link
      - 4
      - 2,800
+     - 1,724
      - 4
      - 0
      - 0
@@ -1427,13 +2572,15 @@ Logic and block RAM
    * - Steering
      - 1
      - 4,500
+     - 10,977
      - 4
-     - 2
+     - 5
      - 0
-     - Miss buffer, 512 x 45. The map is a CAM in flip-flops
+     - Miss buffer 512 x 84 (3), last park per connection for inserts and for the rewind lane (2)
    * - Slot-table bank
      - 4
      - 16,800
+     - 9,372
      - 96
      - 104
      - 104
@@ -1441,6 +2588,7 @@ Logic and block RAM
    * - Scan
      - 1
      - 5,000
+     - 4,926
      - 4
      - 0
      - 0
@@ -1448,60 +2596,111 @@ Logic and block RAM
    * - Path timeout manager
      - 4
      - 7,200
+     - 12,012
      - 16
-     - 64
-     - not yet built
-     - Ring of 12,288 handles
-   * - Cache and SRAM controller
+     - 76
+     - not placed
+     - Ring entries (18) and done bits (1) each
+   * - Rewind arbiter
+     - 1
+     -
+     - 849
+     -
+     - 0
+     - not placed
+     -
+   * - Cache controller
      - 1
      - 3,500
+     - 9,790
      - 6
-     - 6
-     - not yet built
-     - Contexts and SRAM queues (estimate carried)
+     - 10
+     - not placed
+     - Edge (two copies, 4), highest sent and table valid (2), last update (1), walker record (2),
+       fill demands (1)
+   * - SRAM controller
+     - 1
+     - in the cache
+     - 1,676
+     -
+     - 0
+     - not placed
+     - Both queues in LUTs
    * - Scheduler
      - 1
      - 2,200
+     - 3,973
      - 4
      - 0
      - 0
      - Queues in LUTs, request queue in the transmit link
-   * - Host port, counters, trace
+   * - Host port
      - 1
      - 2,800
+     - 2,245
      - 6
-     - 6
-     - not yet built
-     - Trace buffer (estimate carried)
-   * - Total
+     - 0
+     - not placed
+     - Counters in LUT RAM
+   * - Total of the instantiated units
      -
      - 50,000
+     - 61,196
      - 148
-     - 190
+     - 203
      - 112
      -
+   * - Event trace, not instantiated
+     - 1
+     -
+     - 2,755
+     -
+     - 4
+     - not placed
+     - Trace buffer, two 512 x 72 halves
+   * - Path health counters, not instantiated
+     - 1
+     -
+     - 16,044
+     -
+     - 4
+     - not placed
+     - Per-path counters
 
-The device has 83,640 LUTs and 208 block RAMs. The placed column is from ``runs/pnr-full-853e41b.md``
-(b2e7f5f). ``runs/pnr-full-4e15106.md`` (9392913) breaks the same 112 blocks down into 96 slot blocks,
-8 bitmap blocks and 8 receive FIFO blocks. The miss buffer is missing because nothing reads it yet,
-and synthesis removes it. The 853e41b run placed 23,417 LUT4 (28.0 %) and 16,505 flip-flops for the
-built units, whose estimates add up to 36,500 LUTs. With the estimates of the three units not yet
-built (13,500 LUTs) the design comes to about 36,900 LUTs, 44 % of the device (derived).
+The device has 83,640 LUTs and 208 block RAMs. The logic cells are the out-of-context figures of the
+Units table times the copies. The placed column is from ``runs/pnr-full-853e41b.md`` (b2e7f5f), which
+placed 23,417 LUT4 (28.0 %) and 16,505 flip-flops for the units of the main path, before any of them
+took on the timeout and cache half. ``runs/pnr-full-4e15106.md`` (9392913) breaks the same 112 blocks
+down into 96 slot blocks, 8 bitmap blocks and 8 receive FIFO blocks.
 
-The design needs 190 block RAMs against the estimate of 148, which leaves 18 of the device's 208.
-The difference is derived as follows:
+The out-of-context logic of the instantiated units exceeds the estimate of 50,000 LUTs. The
+receive link's figure predates its FIFO mark and the rewind arbiter's its replay credits. The last
+synthesis of the whole design needs 62,041 logic cells, 74 % of the device, and as many block RAMs
+as the derivation below. No placed and routed figure of this RTL is recorded in ``runs/``, so the
+timing with every unit in place is not known yet. The largest excesses over the estimates are the
+cache controller with the SRAM controller, more than three times their estimate, then steering and
+the timeout managers.
 
-* Each timeout manager needs 16 blocks rather than 4, 48 more in all. The lost-link figure of about
-  12,000 requests means a plane can hold 12,288 outstanding packets, and each handle needs 21 bits
-  (connection and slot): 12 blocks of 2K x 9 and 3 of 4K x 4 for the entries and one 16K x 1 block
-  for the done bits.
+The design needs 203 block RAMs against the estimate of 148, which leaves 5 of the device's 208.
+The event trace and the path health counters need 4 each, and the path health counters alone would
+take most of the logic left, so neither is instantiated. The difference from the estimate is
+derived as follows:
+
+* Each timeout manager needs 19 blocks rather than 4, 60 more in all. The lost-link figure of about
+  12,000 requests means a plane can hold 12,288 outstanding packets. Each entry needs the connection
+  and slot (21 bits), the path within the plane (4 bits), which gives the silence walk a local
+  filter, and the rewind flag, in 18 blocks of 2K x 9. One 16K x 1 block holds the done bits.
 * Each bank needs 26 blocks rather than 24, 8 more in all, for the second bitmap copy.
+* The cache controller needs 10 blocks rather than 6, 4 more, because it keeps the edge twice for
+  the rewind arbiter's fixed-latency read and the walker keeps a record of its own.
+* Steering needs 5 blocks rather than 4, 1 more, because the rewind lane reads its own copy of the
+  last park per connection.
 * The scan keeps no bitmap of its own (4 fewer), the transmit and scheduler queues are in LUTs
-  (8 fewer), and steering needs 2 blocks for its miss buffer (2 fewer).
+  (8 fewer), and the host port keeps its counters in LUT RAM (6 fewer).
 
-That is 148 + 48 + 8 - 4 - 8 - 2 = 190. Per-path timeout lists would have needed a 14-bit next link
-per entry, 10 more blocks per plane and 40 in all, 230 of 208. Walking the ring in send order instead
-keeps each ring at 16 blocks.
+That is 148 + 60 + 8 + 4 + 1 - 4 - 8 - 6 = 203. Per-path timeout lists would have needed a 14-bit
+next link per entry, 10 more blocks per plane and 40 in all, 243 of 208. Walking the ring in send
+order instead keeps each ring at 19 blocks.
 
 Clocks and resets
 =================
@@ -1534,9 +2733,13 @@ Clocks
      - 125 MHz
      - Transmit links 0 and 1, 2 and 3
    * - ``sram_clk``
-     - Left transmit PLL
+     - Left transmit PLL, CLKOS2
      - 125 MHz
-     - SRAM controller, and ``sram_k`` through an ODDRX1F
+     - SRAM controller, address and control registers, and ``sram_k`` through an ODDRX1F
+   * - ``sram_dq_clk``
+     - Left transmit PLL, CLKOS3, 6.5 ns after sram_clk
+     - 125 MHz
+     - SRAM data I/O registers (output, tristate and capture)
    * - ``rx_eclk[k]``
      - Forwarded clock on the bank's PCLKT pin through ECLKSYNCB
      - 250 MHz
@@ -1576,43 +2779,68 @@ side. No port accepts a transfer while the logic behind it is in reset.
      - Ports while in reset
      - First access after release
    * - core_clk (core PLL unlock)
-     - Every core unit returns to reset. The map, edges and tables are lost, and the banks clear
-       their RAMs. Each receive link resets its rx_clk side and trains again. Each transmit link
-       clears both sides of its queues and sends training frames, because no receive link is up. The
+     - Every core unit returns to reset. The map, edges, rings and tables are lost, and the banks
+       clear their RAMs. Every connection's table-valid flag is cleared, so the SRAM contents are of
+       no further use, and every highest PSN sent reads 2^24 - 1. Each receive link resets its rx_clk
+       side and trains again. Each transmit link clears both sides of its queues and sends training
+       frames, because no receive link is up. The SRAM controller clears both of its sides. The
        engines must restart every connection at PSN 0 after it (assumed system behaviour)
-     - ``ev_valid``, ``ev_ready``, ``bank_valid``, ``in_ready``, ``upd_ready``, ``req_ready``,
-       ``alloc_valid``, ``edge_valid``, ``upd_valid``, ``ack_valid``, ``release_valid``,
-       ``link_up``, ``peer_xoff``, ``peer_retrain``, ``fifo_xoff``, ``miss_xoff`` and every monitor
-       valid are low. The pins carry training frames
-     - Each bank raises ``in_ready`` about 2,050 cycles (25.6 us) after release. An event that reaches
-       steering earlier waits in its lane and is neither lost nor applied early. The receive links
-       start hunting in the first cycle
+     - ``ev_valid``, ``ev_ready``, ``bank_valid``, ``in_ready``, ``aux_ready``, ``upd_ready``,
+       ``req_ready``, ``alloc_valid``, ``edge_valid``, ``upd_valid``, ``ack_valid``,
+       ``release_valid``, ``req_valid``, ``room_send``, ``room_rewind``, ``cand_valid``,
+       ``rw_valid``, ``mb_valid``, ``cmd_valid``, ``link_up``, ``peer_xoff``, ``peer_retrain``,
+       ``fifo_xoff``, ``miss_xoff``, ``park_xoff`` and every monitor valid are low. The pins carry
+       training frames. The host port answers READ with 0xFF and drops writes
+       (``WRITE_DROPPED``)
+     - Each bank raises ``in_ready`` about 2,050 cycles (25.6 us) after release, the cache controller
+       its ``ready`` after 1,026 cycles and each manager its room levels after 6,144 cycles
+       (76.8 us). An event that reaches steering earlier waits in its lane and is neither lost nor
+       applied early. The receive links start hunting in the first cycle. The SRAM port is ready about
+       10 core cycles after release once sram_clk runs
    * - rx_clk[k] (loss, host request, or core reset)
      - Drain-first handshake. Plane k stops, its good events are drained, the link trains again.
-       Other planes run on. Updates and requests routed after the loss go to the next up link.
-       Those already in link k's queues wait until it relocks (a known issue). Transmit link k sends
-       training frames while receive link k is not up
+       Other planes run on. Updates and unchecked requests queued for link k are moved to the next
+       live link, and its checked requests are dropped at the transmit side while it trains. Transmit
+       link k sends training frames while receive link k is not up
      - ``ev_valid`` low once drained and while the read side is held. ``link_up``, ``peer_xoff``,
        ``peer_retrain`` low. Frames at the pins are ignored
      - After 8 aligned training frames the link is up. An event in the first data frame after that
        is written and delivered
    * - tx_clk_left or right (PLL unlock)
      - Both links of the side stop sending and both sides of their queues are cleared. Queued
-       updates and requests are lost and are recovered by the edge refresh and the request repeat
-       (not yet built). The receive links are not affected
+       updates and requests are lost. The cache controller resends the last edge of every connection
+       whose last update went to those links, and the request repeat asks for the packets again. The
+       receive links are not affected
      - ``upd_ready`` and ``req_ready`` low. Lanes and forwarded clock held low
      - 64 training frames, then data or idle frames. An entry written in the first cycle after the
        queue reset ends is sent after the training frames
    * - sram_clk (only with tx_clk_left)
-     - The SRAM keeps its contents. The controller reissues every SRAM operation in flight, which
-       is safe because each is a word write, a word read, or a read-modify-write that acts only if
-       the slot still holds its handle (not yet built)
-     - The controller's core-side port is not ready
-     - The first operation after release is the oldest one reissued
-   * - host port (CS_N high)
-     - Transaction state cleared. Sticky status bits and the held write register are kept
-     - IO pins high impedance. While the core is in reset every read answers "not ready"
-     - A transaction starting in the first SCK cycle after CS_N falls is decoded normally
+     - The SRAM keeps its contents and the flags, which live in core_clk. The controller stops
+       issuing within three sram_clk cycles, discards every command in flight and every completion
+       not yet queued toward the core, and reissues them after the release, oldest first. A
+       reissued write writes the same word again. A reissued read returns once, because its first
+       result was never passed on. The core side takes every completion queued before the reset
+       first. A write waits while a read of the same word is in flight, so no reissued read can see
+       a later write. ``sram_k`` keeps running and the SRAM sees deselect cycles
+     - ``cmd_ready`` and ``sram_up`` are low, from about 5 core cycles after ``sram_rst`` rises
+     - The first command after release is the oldest one reissued. The port is ready again at most
+       22 core cycles after ``sram_rst`` falls (SRAM unit test), and a command offered then is taken
+       in that cycle
+   * - host_clk side of the host port (``qspi_cs_n`` high)
+     - Transaction state is cleared asynchronously and ``qspi_io`` released. The request toggle, the
+       held request and ``WRITE_DROPPED`` are kept, so a request already sent completes in core_clk
+     - IO pins high impedance
+     - A transaction whose first rising SCK edge follows the fall of ``qspi_cs_n`` is decoded from
+       that edge. The unit test runs it with a 6 ns high time and a 2 ns setup
+   * - host_clk side of the host port (core not ready)
+     - The request toggle and the answer synchronizer are held in reset while ``core_ready`` is low,
+       asserted asynchronously and released on the second SCK edge after the banks have cleared.
+       Both toggles therefore restart at zero on both sides
+     - READ answers 0xFF and 0xFFFFFFFF, WRITE is dropped and ``WRITE_DROPPED`` set, STATUS
+       reports ``READY`` low
+     - A READ or WRITE whose address ends two SCK edges or more after ``core_ready`` rises is
+       served. The opcode supplies those edges, so the first transaction that starts after the
+       clear is valid. The unit test starts one two core cycles after ``banks_ready`` rises
 
 ``core_rst`` is not released alone in a running system except after the core PLL loses lock, because
 ``RESET_N`` resets every domain. The testbench resets each domain alone, in mid-traffic, and accesses
@@ -1707,28 +2935,80 @@ it needs, derived from the periods:
      - every domain
      - Asynchronous assertion, two-flop release
      - delay < destination period
-   * - SRAM command and data queues, 72 bits (not yet built)
+   * - Transmit request take count, 5 bits
+     - tx_clk
+     - core_clk
+     - Gray count, two flops
+     - delay < 12.5 ns, skew < 8 ns
+   * - SRAM command store write pointer, 6 bits
+     - core_clk
+     - sram_clk
+     - Gray pointer, two flops
+     - delay < 8 ns, skew < 8 ns
+   * - SRAM command store retire position, 6-bit Gray pointer and a half-entry bit
+     - core_clk
+     - sram_clk
+     - Two flops, read only after the acknowledge has been low for three cycles, when it stands still
+     - delay < 8 ns
+   * - SRAM completion queue write pointer, 6 bits
+     - sram_clk
+     - core_clk
+     - Gray pointer, two flops
+     - delay < 12.5 ns, skew < 8 ns
+   * - SRAM completion queue read pointer, 6 bits
+     - core_clk
+     - sram_clk
+     - Gray pointer, two flops
+     - delay < 8 ns, skew < 8 ns
+   * - SRAM ready, acknowledge
+     - sram_clk, core_clk
+     - core_clk, sram_clk
+     - Two flops each
+     - delay < destination period
+   * - SRAM command store and completion queue contents (LUT RAM)
      - core_clk, sram_clk
      - sram_clk, core_clk
-     - Gray pointers, two flops
-     - delay < destination period, skew < 8 ns
-   * - Host register request and acknowledge toggles (not yet built)
-     - host_clk, core_clk
-     - core_clk, host_clk
-     - Handshake, two flops
-     - delay < destination period
-   * - Host address, write data and read data (not yet built)
-     - host_clk, core_clk
-     - core_clk, host_clk
-     - Held data
-     - delay < 25 ns into core_clk, < 40 ns into host_clk
-   * - Core reset state for the not-ready answer (not yet built)
+     - Held data, written before the pointer moves
+     - delay < 16 ns into sram_clk, < 25 ns into core_clk
+   * - Core reset into sram_clk
+     - core_clk
+     - sram_clk
+     - Asynchronous assertion, two-flop release
+     - delay < 8 ns
+   * - Host request toggle (``u_core.u_host.u_request_sync.sync_meta``)
+     - host_clk
+     - core_clk
+     - Toggle, two flops
+     - delay < 12.5 ns
+   * - Host answer toggle and IRQ level (``u_qspi.u_answer_sync.sync_meta[1:0]``)
      - core_clk
      - host_clk
-     - Two flops
+     - Toggle and level, two flops each
+     - delay < 20 ns
+   * - Host request address, write flag and write data, 49 bits
+     - host_clk
+     - core_clk
+     - Held data, loaded with the toggle and kept until the answer returns, taken on the edge
+       after the toggle leaves its synchronizer
+     - delay < 25 ns
+   * - Host read data, 32 bits
+     - core_clk
+     - host_clk
+     - Held data, loaded with the answer toggle and kept until the next request, taken on the
+       edge after the toggle leaves its synchronizer
+     - delay < 40 ns
+   * - Core ready, for the not-ready answer (``u_qspi.u_ready_reset.sync_meta``)
+     - core_clk
+     - host_clk
+     - Asynchronous assertion, two-flop release
      - delay < 20 ns
 
-``sram_clk`` and ``tx_clk_left`` come from one PLL and are related, and no path joins them. The two
+``sram_clk`` and ``tx_clk_left`` come from one PLL and are related, and no path joins them.
+``sram_dq_clk`` is the same PLL's fourth output. The two transfers between it and sram_clk, write
+data and the bus enable into the data registers and the captured word out of them, have a fixed
+phase and are not crossings. The flow bounds their routed delay after routing
+(``flow/phase_paths.py``) to 5.0 ns into the data registers and 4.0 ns out of them (see the SRAM
+budget). The two
 transmit clocks have no path between them. The gearing between each edge clock and its divided or
 aligned clock is inside the IDDRX2F and ODDRX2F cells. The monitor taps in rx_clk and tx_clk feed
 only the testbench.
@@ -1737,19 +3017,24 @@ The crossing check as built (``flow/crossings.py``, run after routing in every p
 applies one bound to every data crossing. It finds each synchronizer's first flop by its net name and
 requires it to be fed directly by a flop of another clock over a routed delay of at most 7.0 ns. The
 tightest bound in the table is 8 ns, and 1 ns is left for clock-to-output and setup. It requires at
-least 204 data crossings, 28 per receive link and 23 per transmit link, and fails on fewer. Reset
+least 254 data crossings, 28 per receive link, 28 per transmit link (the request take count adds
+5), 27 in the SRAM controller and 3 in the host port, and fails on fewer. Reset
 synchronizers, whose data input is a constant, are listed and carry no data. In
-``runs/pnr-full-853e41b.md`` (b2e7f5f) every seed gives 204 crossings within 7 ns and 12 reset
-synchronizers, with no fault.
+``runs/pnr-full-853e41b.md`` (b2e7f5f), before the transmit request count, the SRAM controller and
+the host port, every seed gives 204 crossings within 7 ns and 12 reset synchronizers, with no fault.
+The check has not yet been run on a full design with 254.
 
 The check does not cover everything in the table:
 
 * The skew of a Gray pointer bus is not measured. Every bit arrives within 7 ns, so the skew is also
   below 7 ns, within the 8 ns bound.
 * The data paths through LUT RAM (the transmit queue storage, written in core_clk and read in
-  tx_clk) and through block RAM are not checked. The block RAM's two ports are each timed in their
-  own clock, but the LUT-RAM read path against its 16 ns bound is not bounded by any run.
-* The host port and SRAM crossings are not built.
+  tx_clk, and the SRAM command store and completion queue) and through block RAM are not checked.
+  The block RAM's two ports are each timed in their own clock, but no run bounds the LUT-RAM read
+  paths against their 16 ns and 25 ns bounds.
+* The held host request and read data are not checked. In the out-of-context run
+  (``runs/ooc-host.md``) no route between the two clocks exceeds 1.67 ns, against bounds of 25 ns
+  and 40 ns.
 
 Floorplan intent
 ================
@@ -1920,19 +3205,23 @@ sampling point.
 SRAM
 ----
 
-The SRAM controller is not yet built. The interface runs at 125 MHz (8.0 ns) with single-data-rate
-LVCMOS25 outputs registered in the I/O cells and the clock forwarded on ``sram_k`` from an ODDRX1F.
-Because clock and address leave through the same kind of path, their delays largely cancel, and
-``sram_k`` must be forwarded inverted (ODDRX1F D0 = 0, D1 = 1) so that the SRAM samples half a period
-after we launch. The idle build still forwards it in phase (D0 = 1, D1 = 0), which is harmless while
-the SRAM is only deselected and must change with the controller. With the clock in phase with the launch, the SRAM's hold time would be met only by
-the skew between pins, which is not guaranteed.
+The interface runs at 125 MHz (8.0 ns) with single-data-rate LVCMOS25 pins. Address and control
+leave through I/O registers on sram_clk, and the clock is forwarded on ``sram_k`` from an ODDRX1F
+on the same clock with D0 = 0 and D1 = 1, so that it is inverted and the SRAM samples half a
+period after we launch. Because clock and address leave through the same kind of path, their
+delays largely cancel and only their skew enters the budget. With the clock in phase with the
+launch, the SRAM's hold time would be met only by the skew between pins, which is not guaranteed.
+
+An ECP5 I/O cell has one clock for its input, output and tristate registers, so a data pin cannot
+capture on one clock and launch on another. All three data registers therefore run on
+``sram_dq_clk``, the fourth output of the left PLL, at the read capture phase derived below. The
+write data leave on that clock too, 5.5 ns before the SRAM's clock edge.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Write and address path
+   * - Address and control path
      - ns
      - Status
    * - Half period from launch to the SRAM's clock edge
@@ -1949,6 +3238,32 @@ the skew between pins, which is not guaranteed.
      - derived
    * - Hold margin (4.0 - 0.7 - 0.5)
      - 2.8
+     - derived
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Write data path
+     - ns
+     - Status
+   * - Launch on ``sram_dq_clk`` to the SRAM's clock edge (12.0 - 6.5)
+     - 5.5
+     - derived
+   * - Skew between ``sram_k`` and data, pins and board
+     - +-0.7
+     - assumed
+   * - Phase error between the two PLL outputs
+     - +-0.1
+     - assumed
+   * - SRAM setup, hold
+     - 1.5, 0.5
+     - assumed
+   * - Setup margin (5.5 - 0.8 - 1.5)
+     - 3.2
+     - derived
+   * - Hold margin (2.5 - 0.8 - 0.5)
+     - 1.2
      - derived
 
 .. list-table::
@@ -1982,18 +3297,66 @@ the skew between pins, which is not guaranteed.
    * - Capture edge, centre of the window
      - 14.6
      - derived
+   * - Capture edge as set, 6.5 ns after the next sram_clk edge
+     - 14.5
+     - derived
 
-The capture window is 4.0 ns wide, a margin of 2.0 ns each side. We capture read data with a
-fourth output of the left PLL shifted 6.6 ns (about 300 degrees) after the sram_clk edge that
-follows the launch, and move it into sram_clk in the next cycle. The phase is set when the
-controller is built.
+The window is 12.1 = 4.0 + 4.5 + 3.0 + 0.6 to 17.1 = 8.0 + 4.0 + 3.5 + 1.3 + 0.3, less our
+register's setup and hold. Its centre is 6.6 ns after the sram_clk edge that follows the launch.
+The PLL sets phase in steps of an eighth of its 2.0 ns VCO period, 0.25 ns, so ``sram_dq_clk`` is
+set 3.25 VCO periods behind sram_clk (CLKOS3, DIV 4, CPHASE 6 and FPHASE 2 against sram_clk's
+CPHASE 3). The capture then has 1.9 ns before it and 2.1 ns after it, 1.8 ns and 2.0 ns with the
+phase error. The same phase gives the write data the margins in the table above. In simulation
+the whole data path works with ``sram_dq_clk`` from 5.25 to 7.75 ns after sram_clk, in 0.25 ns
+steps: earlier, the write data miss the SRAM's hold time, and later the capture leaves the window.
+
+The captured word changes 6.5 ns after a sram_clk edge, 1.5 ns before the next one. It passes a
+falling-edge sram_clk register 5.5 ns after the capture and a rising-edge one 4.0 ns after that.
+Write data and the bus enable go the other way, from sram_clk registers into the data registers
+6.5 ns later. nextpnr does not time either transfer under ``--ignore-rel-clk``, so the flow bounds
+their routed delay after routing: 5.0 ns into the data registers (6.5 ns less clock-to-out, 0.5 ns
+assumed skew between the two global clocks and a reserve) and 4.0 ns out of them (5.5 ns less the
+same).
+
+Bus turnaround
+^^^^^^^^^^^^^^
+
+The SRAM starts driving 1.3 ns after the clock edge that starts a read's data slot and releases
+the bus at most 3.0 ns after the next edge (assumed). Our drivers turn on with the write data,
+5.5 ns before the SRAM's data edge, and turn off 2.5 ns after it, each within +-0.8 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Sequence, times from the SRAM edge that ends the read's data slot
+     - Derivation
+     - Gap, ns
+   * - Read, one deselect cycle, write
+     - our drivers on at 8.0 - 5.5 - 0.8 = 1.7, SRAM off at 3.0
+     - -1.3
+   * - Read, two deselect cycles, write
+     - our drivers on at 16.0 - 5.5 - 0.8 = 9.7, SRAM off at 3.0
+     - 6.7
+   * - Write, then read in the next cycle (from the write's data edge)
+     - our drivers off at 2.5 + 0.8 = 3.3, SRAM on at 8.0 + 1.3 = 9.3
+     - 6.0
+
+A write is therefore issued no earlier than the third cycle after a read, with two deselect cycles
+between them, and a read may follow a write at once. ``sram_oe_n`` is low at the pins from the
+cycle before a read's data edge to the cycle of its capture, and high otherwise. The SRAM figures
+1.3 ns (clock to output on) and 3.0 ns (clock to output off) are assumed beside those of the read
+path.
 
 QSPI host port
 --------------
 
-The host port is not yet built. SCK runs at up to 50 MHz (20 ns) and reaches the port through fabric
-routing, because bank 4 has no PCLK pin. We assume an insertion delay of 3 to 6 ns. The host drives
-IO on the falling edge and samples on the rising edge (mode 0).
+SCK runs at up to 50 MHz (20 ns) and reaches the port through fabric routing, because bank 4 has no
+PCLK pin. We assume an insertion delay of 3 to 6 ns. The host drives IO on the falling edge and
+samples on the rising edge (mode 0). SCK may stop low between transactions and after the last edge
+of one, and nothing in the port depends on an edge after the last one. The flow times the port's own
+paths with ``qspi_sck`` at 50 MHz, and the out-of-context run (``runs/ooc-host.md``) met 67 MHz with
+197.6 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -2051,89 +3414,196 @@ We launch output data on the rising edge of SCK, one edge earlier than mode 0 wo
 falling edge, the data would reach the host 21.5 ns after the rising edge, 4.5 ns too late for its
 setup at 50 MHz, because of the fabric insertion delay. The host still samples on the rising edge.
 
+``qspi_cs_n`` clears the port's transaction state asynchronously. Its release must reach the flops
+before the first rising SCK edge does, and its assertion must release IO before the host drives
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Chip select
+     - ns
+     - Status
+   * - ``qspi_cs_n`` pin to the port's flops, fabric routing
+     - 2 to 6
+     - assumed
+   * - Reset recovery of a flop
+     - 0.5
+     - assumed
+   * - Required setup of ``qspi_cs_n`` falling to the first rising SCK edge at the pins
+       (6 + 0.5 - 3)
+     - 3.5
+     - derived
+   * - ``qspi_cs_n`` rising to IO released at the host pin (routing, reset to output, output
+       buffer and board)
+     - 3.5 to 10
+     - assumed
+   * - Required high time of ``qspi_cs_n`` before the host drives IO again
+     - 10
+     - derived
+
 Model checking
 ==============
 
-Two Murphi models check the protocol. The message
-model (``formal/message.m``) follows events, rewinds and requests between the engines, steering, one
-cache line, the SRAM and the handle rings. The pipeline model (``formal/pipeline.m``) follows the banks
-and the scan cycle by cycle with all their tables and only the stalls and bypasses stated here.
-``make model`` runs both with rumur outside CI, and ``make model-bugs`` runs a copy of each with a
-planted bug. Neither model completes its state space within five minutes, so each is cut off at a
-fixed depth (``--bound``), and a counterexample longer than that bound would be missed.
+Two Murphi models check the protocol. The message model (``formal/message.m``) follows events,
+rewinds, backstop checks and requests between the engines, steering, one cache line, the miss
+buffer and its drain, the SRAM, the handle rings and the scheduler's request check. The pipeline
+model (``formal/pipeline.m``) follows the banks and the scan cycle by cycle with all their tables and
+only the stalls and bypasses stated here. ``make model`` runs them with rumur outside CI and
+``make model-bugs`` runs copies with planted bugs. Every run explores the whole state space of its
+model, with no depth bound, and must finish within 300 s on 15 threads. A run that times out fails,
+and so does a run whose log has no final state count.
+
+The whole message model does not finish in that time, so it runs in four cuts. Each cut switches
+parts of the protocol off by constants at the top of the model, and ``formal/formal.mk`` makes the
+cut copies by substitution.
 
 Results
 -------
 
-From ``runs/murphi-models.md`` (db51a39), rumur 2025.02.02, C built with ``gcc -O2 -mcx16``, 15
-threads:
+From ``runs/murphi-models.md``, rumur 2025.02.02, C built with ``gcc -O2 -mcx16``, 15 threads:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 18 10 36
+   :widths: 22 16 12 50
 
    * - Run
-     - Bound
      - States
      - Time
      - Result
-   * - message
-     - 24 rules
-     - 15,823,461
-     - 163 s
-     - No error
+   * - message_cache
+     - 1,805,679
+     - 96 s
+     - No error, both liveness properties hold
+   * - message_rings
+     - 1,632,795
+     - 83 s
+     - No error, both liveness properties hold
+   * - message_backstop
+     - 1,146,521
+     - 51 s
+     - No error, both liveness properties hold
+   * - message_pins
+     - 8,419,082
+     - 191 s
+     - No error (safety and stuck states only)
    * - pipeline
-     - 40 edges
-     - 29,657,490
-     - 94 s
+     - 1,569,384
+     - 14 s
      - No error
-   * - message, epoch check removed
-     - 24 rules
-     - 652,779
-     - 6 s
-     - Caught: "slot states agree with the engine"
-   * - pipeline, same-edge bitmap merge removed
-     - 40 edges
-     - 11,429
-     - under 1 s
-     - Caught: "sweep result differs from the bitmap at its last read"
 
-State counts of a bounded run vary by a few percent from run to run. The two counterexamples are
-turned into ``tests/cases/murphi_message_epoch.trace`` and ``tests/cases/murphi_pipeline_merge.trace``
-by ``formal/cex_trace.py``, and both pass in the top-level testbench at 0fee3df. The counterexamples
-that led to decisions 1 and 2 below came from earlier versions of the message model. They concern
-units that are not built, so they have no trace yet.
+Times vary with the load on the machine. The planted bugs are listed in the run record, one of
+them per rule that a model found. Each must be caught, with a counterexample for an invariant, an
+assertion or a stuck state, or a violated liveness property. ``formal/cex_trace.py`` turns the
+message_epoch and pipeline_merge counterexamples into top-level traces (``make model-traces``). The
+other counterexamples need the timeout managers, the rewind lane, the cache controller or full
+rings of 12,288 handles, which events at the pins cannot set up in a short trace, so they are kept
+as step lists for tests once those units exist.
 
 Message model
 -------------
 
-The model has two connections, two planes with one path each, a window of 4 slots over 16 PSNs, one
-handle per ring, one event in flight per inbound plane, a two-entry miss buffer, one queued request,
-at most two unacknowledged packets per connection and one cache line. Engines send and acknowledge on
-any plane. Steering stamps sends, checks the window, parks and replays. Evict and fill move the whole
-table in one step, one SRAM read-modify-write is in flight for a rewind of an uncached connection,
-the tail of a ring times out, a silent path is walked, requests are checked before they go out, and
-the scan is one atomic step.
+The model has two connections and two planes (both symmetric types), one path per plane, a window
+of one slot over four PSNs (four epochs), one handle per ring, one event in flight per inbound plane,
+a two-entry miss buffer and one cache line. The engines send, acknowledge and resend on any live
+plane. Each engine keeps one packet unacknowledged, and at most two over both connections (one in
+the cuts that set ``OUTSTANDING`` to 1). Engines acknowledge only packets they hold, so they send no
+duplicate ACK. A moved window is shifted back by whole windows, so that equal states meet.
 
-It checks that every slot word has exactly one owner (the line or the SRAM), that rings and slots
-agree on every live handle, that slot states agree with what the engine has sent and seen
-acknowledged, that no window passes an unacknowledged slot, that no acknowledged packet is requested,
-that no rewind overtakes a parked ACK of its slot, that no handle is reused while live, that no queue
-overflows, that slots never meet two epochs apart, and that no state is stuck.
+It follows the specification's rules for:
 
-It leaves out the bank pipeline (every commit is atomic), more than one line, rings of more than one
-handle, early rewinds of a full ring (a send waits for room instead), the lost-link walk, XOFF and
-ageing, the backstop and the edge refresh, and the transmit request queue after the check. Its
-whole-path rewind acts only on an outstanding slot, a narrower rule than the one under "Rings".
+* steering: a send takes its handle from its arrival ring when accepted, parks behind its
+  connection's entries or when the line is parked-behind, and a send that finds its ring full stalls
+  its lane until it gets a handle or goes on with ``NO_HANDLE``,
+* the rewind lane: new handle from the carrying link's ring, then the other rings, never from a ring
+  whose link has a send waiting, then the bank or the miss buffer,
+* the drain: in order, replay into the bank, or SRAM read-modify-write with the window check against
+  the context edge for sends and ACKs only, or a wait for a connection being evicted or filled,
+* evict and fill: map removed, wait for the bank queue (``line_busy``) and for the scan to sweep a
+  pending line, one slot moved per step, map insert with the parked-behind flag, fill demand from an
+  SRAM ACK of the trailing slot,
+* rewinds: DEC_REWOUND and DEC_REWIND_SKIP with old and new handles, whole-path rewinds by path,
+  timeouts of the tail, early rewinds with the hand-off of the freed position, per-link credit of one
+  rewind, check or request,
+* the backstop: a CHECK of the trailing slot once a send of the edge's PSN has committed, with
+  DEC_BACKSTOP on a free slot, an older epoch or a ``NO_HANDLE`` slot, and DEC_CHECK_LIVE otherwise,
+* link loss: events and requests on the lost link stop, its checked requests are discarded, its
+  unchecked requests move to the live link, its ring is rewound on the live link,
+* the request check (live, rewind-flagged, same connection and slot), a queue toward the pins, and
+  requests lost, ignored or discarded in peer XOFF.
+
+The wait of 256 cycles before a send goes on with ``NO_HANDLE`` and the ``TRAIL_TIMEOUT`` of the
+backstop are not timed. A waiting send may go on at any moment its ring is full, and a trailing
+slot may be checked at any moment.
+
+It checks that every slot word has exactly one owner (line or SRAM, slot by slot during a move),
+that rings and slots agree on every live handle, including handles held by parked and queued ops,
+that slot states agree with what the engine has sent and seen acknowledged, that no window passes an
+unacknowledged slot, that no packet whose ACK committed before its check is requested, that no
+rewind overtakes a parked ACK of its slot, that no event overtakes a parked event of its connection,
+that a cached line without the parked-behind flag has no parked entry, that no handle is reused
+while live, that no queue overflows, that slots never meet two epochs apart, that no credit is
+returned twice, and that no state is stuck. Two liveness properties ask that from every state the
+tracker can free every handle and empty the lanes, and that every window can close.
+
+.. list-table:: Cuts of the message model
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Parts on
+     - Parts off
+   * - message_cache
+     - eviction and fill, bank queue, drain, SRAM path, timeouts, ``NO_HANDLE`` sends, liveness
+     - link loss, queue toward the pins, whole-path rewinds, early rewinds, backstop. One packet
+       outstanding over both connections
+   * - message_rings
+     - link loss, full rings, early rewinds and hand-off, ``NO_HANDLE`` sends, timeouts, SRAM path,
+       liveness
+     - eviction (the second connection stays uncached), bank queue, queue toward the pins,
+       whole-path rewinds, backstop. One packet outstanding
+   * - message_backstop
+     - link loss, full rings, ``NO_HANDLE`` sends, backstop, timeouts, SRAM path, liveness
+     - eviction, bank queue, queue toward the pins, whole-path rewinds, early rewinds. One packet
+       outstanding
+   * - message_pins
+     - queue toward the pins, whole-path rewinds, ``NO_HANDLE`` sends, timeouts, SRAM path
+     - eviction, bank queue, link loss, early rewinds, backstop, liveness
+
+What the smaller size leaves out:
+
+* A window of more than one slot. The interleaving of an eviction with ops on different slots of one
+  line, early and late events inside a window, and the window check beyond the first slot are not
+  covered. A two-slot window with the same parts did not finish (over 18 M states in 300 s).
+* Eviction together with link loss, early rewinds, the backstop, whole-path rewinds or the queue
+  toward the pins, and more than one packet in flight during an eviction.
+* Early rewinds together with the backstop, or with more than one packet outstanding and liveness.
+  A cut with early rewinds, the backstop, link loss and one packet outstanding passed 6.7 M states
+  in 100 s without finishing, and message_pins with early rewinds passed 10 M states in 150 s.
+* Liveness with the queue toward the pins and whole-path rewinds. message_pins runs without it.
+* Rings of more than one handle, so the order of a walk, the tail advancing over done handles, the
+  lap of a ring and the two room levels of the rings (``room_send`` at 64 free entries and
+  ``room_rewind`` at 2). In the model a send and a rewind see the same room. A reused handle is
+  taken at once here, so the model needs the lap rule of finding 8.
+* More than one line, more than two planes (so rewinds spread over several live links), more than
+  one path per plane, relock of a lost link.
+* The lost-link walk as such. With two planes it rewinds the lost ring on the one live link, which
+  the timeout rule already does at any time.
+* The bank pipeline (commits are atomic), more than one SRAM read-modify-write in flight, SECDED and
+  orphan release, edge refresh, XOFF, ageing and PARK_AGE, duplicate ACKs from the engine, the
+  direct rewind port of the cache controller (rewinds of uncached connections always park here).
+* Timing. Timeouts, walks, backstop checks and the ``NO_HANDLE`` wait fire at any time, so every
+  order is checked but no bound is.
 
 Pipeline model
 --------------
 
-The model has two banks, two slots per bitmap word and two groups, a window of 8 PSNs over 32 PSNs,
-and one line. Sends arrive in PSN order and ACKs for any PSN from the edge up to the next send, which
-covers early and duplicate ACKs. One new operation enters per even edge. A bank reads and corrects in
-one stage and decides and writes in the next, the summary flags are registers, and the scan reads
-with the bank's two-cycle latency and skips groups by the flags.
+The model has two banks, one slot per bitmap word and two groups, a window of 4 PSNs over 16 PSNs,
+and one line. Sends arrive in PSN order and ACKs come for any PSN from the edge up to the next send,
+which covers early and duplicate ACKs. One new operation enters per even edge. A bank reads and
+corrects in one stage and decides and writes in the next, the summary flags are registers, and the
+scan reads with the bank's two-cycle latency and skips groups by the flags.
 
 It checks that no decision uses a stale slot or bitmap word, that the bitmap follows the slot words
 and the flags follow the bitmap, that each sweep ends at the first unacknowledged PSN as of its last
@@ -2141,13 +3611,16 @@ read, that no edge passes an unacknowledged slot, that updates come only from a 
 and that an idle line's edge is its first unacknowledged PSN.
 
 It leaves out ECC, resends and rewinds, steering's lanes and queues, handles, more than one line and
-link status. Its bank decides one edge after the read, where the RTL decides three edges after it, so
-the model needs one forwarding path and the RTL two (see "Slot-table bank"). The RTL's forwarding is
-checked by the bank unit test.
+link status. With one slot per bitmap word a group match is a slot match, so the forwarding of a
+bitmap word written for another slot of the same word (decision 3) and summary flags over several
+slots are not covered. The model with two slots per word was run without a bound and stopped at
+300 s after 50.3 M states with no error. That run is partial. Its bank decides one edge after the
+read, where the RTL decides three edges after it, so the model needs one forwarding path and the RTL
+two (see "Slot-table bank"). The RTL's forwarding is checked by the bank unit test.
 
-Neither run checks progress. A liveness property (every connection can drain its window) was written
-and dropped, because rumur cannot decide it on a bounded search, so only stuck states are found. rumur
-does not report which rules fired, so rule coverage is unknown.
+rumur does not report which rules fired, so rule coverage is unknown. Copies that turn the
+``NO_HANDLE`` send and a backstop acting on a ``NO_HANDLE`` slot into errors fail, so both are
+reached.
 
 Findings and decisions
 ----------------------
@@ -2156,9 +3629,7 @@ Findings and decisions
    replay, the message model deadlocked after 20 rules. A parked send waited for a handle while both
    rings were full of another connection's handles, whose rewinds queued behind that connection's
    parked events in a full miss buffer. A send dropped behind the edge, or decided DEC_LATE_SEND or
-   DEC_STALE_SEND, hands its handle back in the same commit. The built steering stamps only
-   dispatched sends, which is correct while nothing else takes handles, and changes with the timeout
-   managers.
+   DEC_STALE_SEND, hands its handle back in the same commit.
 2. With rings of one handle the model found a request for an acknowledged packet. A rewind took a
    handle and queued its request, the ACK released the handle, and a late resend of the same packet
    was stamped with the same handle, so the check found it live with the same connection and PSN.
@@ -2171,51 +3642,168 @@ Findings and decisions
    When pending is set and cleared at the same edge, the model lets the set win, which costs one
    extra sweep that moves nothing. The RTL lets the clear win, which is also correct because the
    read contains that commit.
-5. A rewind that finds no ring with room after its own release is dropped and retried by its
-   manager. An SRAM read-modify-write must not hold its word while it waits. Rewinds of a connection
-   being evicted wait for the eviction. A filled line starts with pending set. Steering's edge copy
-   is written before the update can reach the engine.
-6. Open point. An early rewind that takes its new handle from the ring it has just freed blocks the
-   waiting send again. The message model proposes taking it from another ring. The reference model
-   lets the send take the freed position first, so the early rewind waits for room. One of the two
-   must be chosen before the timeout managers are built.
-7. Open point. Between the request check and the pins (the 16-entry transmit request queue) an ACK
-   can still commit, and the request then names an acknowledged packet. The rule "no acknowledged
-   packet is requested" holds only as of the check. A request can leave up to 16 request frames
-   after it, about 1.9 us at 8.63 M requests/s.
+5. Rewinds of a connection being evicted or filled wait in the miss buffer. A filled line starts with
+   pending set. Steering's edge copy is written before the update can reach the engine.
+6. Early-rewind hand-off. The waiting send takes the freed position. The early rewind takes its new
+   handle from the first other ring with room, and when none has room it takes the position its own
+   release frees, so the send keeps waiting and the next early rewind follows. The model's rewind
+   lane also leaves a ring whose link has a send waiting to that send. The RTL's lane takes from the
+   64-entry reserve of a ring (see "Rings") even while a send waits, because the send never uses the
+   reserve. Copies of message_rings and message_backstop without the rule completed with no
+   error and both liveness properties holding, so with ``NO_HANDLE`` sends the rule is not needed
+   for progress. The model keeps it only because a ring of one handle cannot hold a reserve.
+7. ACK between the check and the pins. The property that holds is that no request leaves for a
+   packet whose ACK committed before the request's check. An ACK that commits after the check can
+   still meet its request at the engine, which then ignores it because it holds no such packet. The
+   window is bounded by the two checked requests per link queued toward the pins, and requests
+   queued while the link is down or in peer XOFF are discarded. The message_pins run checks the
+   property at the check. A copy that also asserts it at the pins fails after seven rules, so the
+   window is real and the engine must ignore a request for a packet it no longer holds.
+8. The request check on (connection, slot) cannot tell a reused handle from the one a request
+   names. With one handle per ring the model requested an acknowledged packet. The request's handle
+   was released by the ACK and taken again by a rewind of the next PSN of the same slot before the
+   check. The check stays as it is because a handle is taken again only after its ring has gone
+   round once, 12,288 takes or at least 590 us at 20.83 M takes/s, and a request must reach its check
+   well within that. The model encodes this by never taking a ring position that an unchecked
+   request names.
+9. An ACK that commits into a line after the last sweep and before the line is evicted left the
+   evicted connection's trailing slot acknowledged in the SRAM with no fill demand, so its window
+   never moved again (found by "every window can close"). The eviction now waits for the scan
+   to report the evict done, which it does only when the line has no pending bit and no sweep in
+   flight, so every commit of the old connection is swept into its context before the first FILL.
+   The model lets the scan sweep a line that has left the map and starts the fill only when pending
+   is clear. The earlier fix, a fill demand for a pending evicted line, is no longer needed.
+10. Full rings could block every live lane. With every ring full and a send waiting for room
+    on each live link, no ACK reached steering, early rewinds only rotated the tail within a full
+    ring, and no handle was ever released. message_rings reported it as a violated liveness property
+    after a link loss, and the cut without early rewinds as a stuck state. A send that has waited 256
+    cycles for ``room_send`` now goes on with ``NO_HANDLE``, takes nothing and is counted on
+    ``mon_nohandle``. Its slot never times out, and if the packet is lost the trailing-slot backstop
+    requests it. A lane therefore never waits for a ring for ever, and a holding register that lets
+    ACKs pass a waiting send is not needed. The message_escape plant removes this rule and is caught.
+11. The drain and the direct rewind port never window-check a rewind or a check, because their own
+    handle match decides. Only sends, resends and ACKs are window-checked, and a window-dropped event
+    that carries a handle hands it back.
 
 Reference model decisions
 =========================
 
-The reference model (``model/``) settles these points that the rules above leave open. Those seen at
-the pins or at a free point are repeated in the interface document.
+The reference model (``model/``) follows the main path and, with ``timeout_units`` set, the
+timeout, request, cache and SRAM half. The testbench feeds it the free choices the RTL made, and
+the model checks each choice against the rules and computes every slot word, decision, release,
+request and update itself. It settles these points that the rules leave open. Those seen at the
+pins or at a free point are repeated in the interface document.
 
-* The handle counter advances only for sends and resends that steering dispatches, as built. This
-  changes with decision 1.
+Main path
+---------
+
 * A miss allocates its line before the window check. Several misses at one edge may take the lowest
-  free lines in any order, and the allocation record carries the choice.
+  free lines in any order, and the allocation record carries the choice. A line taken out of the map
+  is never free for steering's own allocation.
 * Edge copies are checked per link. The edge each link uses never goes back, and it must have been
   published for the line.
 * A decision without a write reports ``mon_new`` equal to ``mon_old``. For an uncorrectable word the
-  old data is not compared, and the decision is taken from a free slot of epoch 0.
-* A sweep that leaves the edge unchanged emits no update, and its link is not checked.
+  old data is not compared, and the decision is taken from a free slot of epoch 0. A FILL's own data
+  is trusted.
+* A sweep that leaves the edge unchanged emits no update, and its link is not checked. A sweep in
+  flight when its line leaves the map may end within 16 cycles and still moves the evicted
+  connection's edge.
 * A rewind keeps the slot's path and retransmit count. The count rises on the resend (DEC_RESENT).
-* A rewind's request goes on the slot's plane or the next up link. Its new handle comes from that
-  link's ring, else from the next ring in the same order with room.
-* A rewind that finds no ring with room waits, and waiting rewinds take room in arrival order. A
-  waiting rewind whose slot is acknowledged or resent is dropped. The message model drops the rewind
-  and lets its manager retry (decision 5). Both leave the slot unchanged while it waits.
-* A send into a full ring takes the freed position first, so the early rewind waits (decision 6).
-* The request check keeps a request while its handle is live for the same connection and PSN. It
-  does not yet require the rewind flag of decision 2.
-* A lost plane's walk stops at the head recorded at the loss, so handles the walk itself puts into
-  that ring are not walked again.
-* The backstop writes the trailing slot as rewound with path 0 and retransmit count 0.
-* Every ACK that reaches steering counts against path silence, whatever its outcome.
-* A fill takes the connection of the oldest parked event.
-* A bank operation with a code above 2 is reported as an error until the rewind format is settled
-  (see "Rings").
-* The SECDED check bits are not modelled. The model compares the 29 data bits only.
+
+Handles and walks
+-----------------
+
+* A send's take comes at or before its steering outcome, a rewind-lane take in the same cycle as
+  the lane's acceptance. A take lands on the ring's head and never on a handle that is live or
+  whose release the manager has not yet applied. A send takes with at least 62 entries free, which
+  is the 64-entry reserve less the one cycle that ``room_send`` is registered.
+* The hand-back of a send dropped by steering or by the drain, and of DEC_LATE_SEND and
+  DEC_STALE_SEND, releases the send's own handle. A release of ``NO_HANDLE`` is suppressed.
+* An age is the number of age ticks since the take. A timeout candidate needs an age of at least
+  ``HANDLE_TIMEOUT``, and a live handle older than ``HANDLE_TIMEOUT`` plus two ticks without a
+  candidate is an error while no walk is open and every link has credit.
+* A candidate may name a handle released up to 16 cycles before it, because the walk read it
+  earlier. The bank or the SRAM path then skips the rewind.
+* Path silence uses the age ticks. Every ACK that reaches steering counts against it, whatever its
+  outcome. A walk queued for a path restarts that path's timer. A new walk of a path still being
+  walked restarts from the tail with the new head.
+* A lost-link walk may start only when every event sent on any link before the FIFO mark has reached
+  steering. The walk and a silence walk must, by the end of the run, have left no live handle behind
+  the head they recorded, except those a silence walk skips (rewind-flagged or another path).
+* The new handle of a rewind comes from the first ring with room in the order carrying link, then
+  carrying link + 1, + 2, + 3. An early rewind of ring p uses p + 1, p + 2, p + 3, p. A ring may be
+  passed over only when it had fewer than two entries free in that cycle or the one before, or took
+  a send's handle in that cycle.
+* A lost-link rewind may be carried by any live link with credit. The round-robin order is not
+  checked, only that each link stays within its 8 credits.
+* A credit returns when the bank or the SRAM path commits DEC_REWIND_SKIP or DEC_CHECK_LIVE, when
+  the request check keeps or discards the request, and at once for a rewind that parks.
+* An orphan is released by the model at the skip's commit when the old handle is live and at least
+  ``HANDLE_TIMEOUT`` old, which is what its manager decides later, because an age only grows.
+* The next early rewind of a ring may follow the commit of the previous one, acted or skipped.
+
+Backstop and refresh
+--------------------
+
+* The highest PSN sent starts one behind the edge after a core reset, so a connection that never
+  sent is never backstopped. It is updated by every send and resend commit of a bank or the SRAM
+  path.
+* The backstop's preferred link is the connection's last update link. A backstop for a stale edge
+  value is allowed for up to 16 cycles after the edge moves.
+* An edge refresh and a resent edge go through the cache controller's update input. A refresh needs
+  ``EDGE_REFRESH`` ticks since the last update routed for the connection. A resent edge is owed to
+  every connection whose last update was routed to a link that stopped being live, and it must be
+  routed before the run ends.
+
+Miss buffer and cache
+---------------------
+
+* The drain applies the window check against the connection's edge to every parked event, cached
+  or not, because a replay into a bank would otherwise write a protocol-error PSN into the line.
+  Rewinds and checks are not window-checked, because their decision covers a PSN the edge has
+  passed.
+* Steering's parked-behind flag may clear up to 16 cycles after the connection's last entry leaves
+  the miss buffer, so a park in that time is allowed.
+* A fill demand is raised by an ACK that the SRAM path commits at the connection's edge, whatever its
+  decision, once per connection until its fill.
+* Line idleness and the age of the oldest fill demand count plain ticks, not age ticks.
+* An uncorrectable old word returned by a FILL or an EVICT is written to the SRAM rebuilt the same
+  way as an uncorrectable fill (rewound, path 0, ``NO_HANDLE``, retries 0, epoch of the window PSN),
+  so that the evicted connection never reads a lost slot as acknowledged.
+* Entries of the connection leaving a line wait from its map removal to the map insertion, and
+  those of the connection being filled from its first FILL. The connection leaving has stale SRAM
+  words until its eviction writes them, so a read-modify-write of it before then would be lost.
+* The first FILL or EVICT of a line requires the old connection's context edge to equal its first
+  unacknowledged PSN, which is what the scan's evict handshake guarantees.
+
+Requests
+--------
+
+* A request is routed before its check, and the check record names the link the request was routed
+  to. A kept request for a packet whose ACK committed before the check is an error. An ACK that
+  commits between the check and the pins is allowed.
+* A request or update queued on a link that stops being live is moved to the next live link and
+  appended to its queue, or a request is discarded at the transmit side and counted.
+
+Not modelled
+------------
+
+* The SECDED check bits. The model compares the 29 data bits only.
+* The limit of two checked requests queued per link toward the pins, which needs the transmit FIFO
+  occupancy as seen in core_clk. The testbench checks it.
+* The host link reset and its training (R3-8), the SRAM pins and the 72-bit crossing (DR-17).
+* That an edge refresh or the scan's sweep after a fill happens at all. Only their legality is
+  checked.
+
+Open points found while modelling
+---------------------------------
+
+* The path-silence rule as written lets a path that was idle for longer than ``PATH_SILENCE`` be
+  declared silent by its first new send, whose packet is then requested although it is in flight.
+  A send that sets the "send since last ACK" flag could restart the path's timer.
+* A handle of a rebuilt slot that a lost-link walk reaches before it is ``HANDLE_TIMEOUT`` old is
+  refused as an orphan and stays live until the timeout walk rewinds it again. The model's end-of-run
+  check of that walk reports it as left behind.
 
 Known issues and parts not built
 ================================

@@ -11,4 +11,4 @@ mutant-build-check:
 	    $(TB_RTL) $(TB_CELLS) > /dev/null 2>&1 || { echo MUTANT-DOES-NOT-BUILD; exit 1; }
 
 mutant-check: mutant-build-check
-	$(MAKE) -k pins-check test-tb
+	$(MAKE) -k pins-check test-tb unit-links LINKS_SEEDS=1

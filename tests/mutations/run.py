@@ -12,9 +12,9 @@ TABLE = Path(__file__).with_name("table.tsv")
 WORK = Path(os.environ.get("BUILD", ROOT / "build")).resolve() / "mutants"
 TIMEOUT = 1200
 
-# A catch needs a verdict from a check: a failing trace or a difference from the pin plan. Any other
-# failure (a crash, a missing tool) leaves the row undecided.
-VERDICT = re.compile(r"^\S+\s+FAIL\s|^diff -u constraints/", re.MULTILINE)
+# A catch needs a verdict from a check: a failing trace, a failing link unit test or a difference from
+# the pin plan. Any other failure (a crash, a missing tool) leaves the row undecided.
+VERDICT = re.compile(r"^\S+\s+FAIL\s|^\S+ seed \d+: FAIL\b|^diff -u constraints/", re.MULTILINE)
 
 
 def copy_project(target):

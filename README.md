@@ -54,14 +54,14 @@ time of the run on the commit below is in the status table). Other targets:
 ## Status
 
 Figures come from the run records in `runs/` and the commits they name. "Met" means met in the run
-named; "open" means not met or not built. The RTL of this build is at 3537816.
+named; "open" means not met or not built. The RTL of this build is at 3537816 (unchanged since).
 
 | target (specification) | figure | status | run |
 |---|---|---|---|
 | every unit built at full size | every unit of the main path and of the timeout, request, cache, SRAM and host half is in the top level; the event trace and path health counters are built and unit-tested but not instantiated | open for the trace, the health counters, path disable and the SRAM scrub | `rtl/`, unit tests under `tests/unit/` |
 | streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 19 of 41 top-level traces pass with the model comparison at 3537816; 22 fail (known issues 1 to 4) | open | `make test-tb`, `make test-open` |
-| 96 M events/s sustained, all four links | 96.2 to 99.1 M events/s per 10 us at the earlier RTL; not rerun on this RTL | open on this RTL | `runs/linerate-2026-12-20.md` |
-| ACK at the pins to window update at the pins, cached connection, 1.5 us | within the bound in the 19 CI traces; 1,516 to 1,532 ns in three failing traces under evict-and-fill load or after an SRAM reset | open | known issue 3 |
+| 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation at a246b86 | `runs/verification-a246b86.md` |
+| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 918.2 ns at line rate and within the bound in the 19 CI traces; 1,516 to 1,532 ns in three failing traces under evict-and-fill load or after an SRAM reset | open | `runs/verification-a246b86.md`, known issue 3 |
 | lost link declared down and rewound within 1 ms | `lost_link_full` (12,010 live handles on plane 2) fails: one lost packet is never requested; model figure 463.5 us for 12,000 requests over three links | open | known issue 1 |
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked` passes); thrash traces fail | open | known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | earlier RTL (e4f8b33) met on four seeds; this RTL not yet routed (see known issue 5) | open | `runs/pnr-trial-integrated.md` |
@@ -69,7 +69,7 @@ named; "open" means not met or not built. The RTL of this build is at 3537816.
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`, `make pins-check` |
 | every clock crossing listed, synchronized and bounded on the routed design | 254 crossings required after routing; not yet counted on a routed design of this RTL | open | known issue 5 |
 | bitstream packs | `make pack` in CI at 3537816 | see the CI run | `.ci/run` |
-| RTL line coverage of the testbench, 90 % | 95.2 % at 8b138ef; not measured on this RTL | open | `runs/verification-8b138ef.md` |
+| RTL line coverage of the testbench, 90 % | 94.9 % of 3,816 line points over the 19 CI traces | met at a246b86 | `runs/verification-a246b86.md` |
 | protocol model-checked before the cache RTL | four message-model cuts and the pipeline model explore their whole state space within five minutes, no error, liveness where a cut allows; planted bugs caught | met for the cut-down sizes | `runs/murphi-models.md` |
 | CI plants bugs and catches each | 7 drawn rows, two of them in the new decision module | see the CI run | `tests/mutations/table.tsv` |
 | no multipliers | no MULT18X18D in synthesis | met | `make synth` |

@@ -33,4 +33,9 @@ Run 4 stops improving at about 2,200 overused wires. The next steps are to read 
 from a routed or placement report, register the inter-unit handshakes that cross the die, and give
 the banks, the managers and steering their own regions.
 
+Placement picture: `pnr-trial-integrated.png`, a placement-only run of the run-4 netlist on seed 1
+(cells of each unit, flip-flops included). Every region of the die is used, and the four
+managers (`g_ring`), steering and the cache controller, which talk to each other every cycle, sit
+far apart.
+
 Not checked on any of these runs: hold, the crossing and phase checks, the bitstream, grade 7.

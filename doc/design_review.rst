@@ -2,10 +2,10 @@
 Design review
 =============
 
-This table keeps the findings of the design review of the architecture (DR-1 to DR-18) and of the
-second review of the plan (R2-1 to R2-6) and of the changed timeout, request and cache
-architecture (R3-1 to R3-8), each with its failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. "Passes at 0fee3df" means that the test was run
+This table keeps the findings of the design review of the architecture (DR-1 to DR-18), of the
+second review of the plan (R2-1 to R2-6), and of two readings of the changed timeout, request and
+cache architecture against the requirements (R3-1 to R3-8, and an independent one, R4-1 to R4-7),
+each with its failing case, its severity, the fix or the reason for none, and the test or run that covers it. "Passes at 0fee3df" means that the test was run
 on a clean checkout of that commit. A run record is named with the commit that added it. Every
 unit that the findings name is now built. Where a top-level trace covers a finding, its result at
 3537816 is given, either a pass in CI (``make test-tb``) or a failure with its first error, which

@@ -612,11 +612,12 @@ module conn_cache (
                 replay_done_seq = aux_seq[4*rb +: 4];
     end
 
+    integer rt;
     always @(posedge clk) begin
         replay_touch <= 24'd0;
-        for (rb = 0; rb < 4; rb = rb + 1)
-            if (aux_take[rb] && !aux_fill[rb])
-                replay_touch <= 24'd1 << aux_reg[84*rb + 3 +: 5];
+        for (rt = 0; rt < 4; rt = rt + 1)
+            if (aux_take[rt] && !aux_fill[rt])
+                replay_touch <= 24'd1 << aux_reg[84*rt + 3 +: 5];
     end
 
     assign mon_replay = replay_taken;

@@ -128,14 +128,15 @@ module tracker_core (
                                 && !(popped_at_mark[10*lane +: 10] - decided[10*lane +: 10] > 10'd512);
     end
 
+    integer      count_lane;
     always @(posedge core_clk) begin
         if (core_rst) begin
             popped  <= 40'd0;
             decided <= 40'd0;
         end else
-            for (lane = 0; lane < 4; lane = lane + 1) begin
-                popped[10*lane +: 10]  <= popped[10*lane +: 10] + {9'd0, lane_pop[lane]};
-                decided[10*lane +: 10] <= decided[10*lane +: 10] + {9'd0, lane_decided[lane]};
+            for (count_lane = 0; count_lane < 4; count_lane = count_lane + 1) begin
+                popped[10*count_lane +: 10]  <= popped[10*count_lane +: 10] + {9'd0, lane_pop[count_lane]};
+                decided[10*count_lane +: 10] <= decided[10*count_lane +: 10] + {9'd0, lane_decided[count_lane]};
             end
     end
 

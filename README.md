@@ -27,9 +27,8 @@ make ci
 
 It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level CI
 traces against the model, the four-state start-up in Icarus and the planted-bug check, and then
-synthesizes the whole design and packs it for the LFE5U-85F CABGA554. Synthesis alone now takes
-12 to 19 minutes on this machine, so the whole run takes longer than the 20 minutes aimed at (the
-time of the run on the commit below is in the status table). Other targets:
+synthesizes the whole design and packs it for the LFE5U-85F CABGA554. It took 27 min 43 s on a
+fresh clone with an empty HOME at a246b86 (known issue 14), mostly in synthesis. Other targets:
 
 | target | what it does |
 |---|---|
@@ -54,7 +53,9 @@ time of the run on the commit below is in the status table). Other targets:
 ## Status
 
 Figures come from the run records in `runs/` and the commits they name. "Met" means met in the run
-named; "open" means not met or not built. The RTL of this build is at 3537816 (unchanged since).
+named; "open" means not met or not built. The RTL of this build is at 192f23f, which differs from
+the RTL of 3537816 and a246b86, where the figures below were taken, only in the loop variables of
+two always blocks.
 
 | target (specification) | figure | status | run |
 |---|---|---|---|
@@ -68,10 +69,11 @@ named; "open" means not met or not built. The RTL of this build is at 3537816 (u
 | every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | every instantiated unit meets it on seed 1; timeout manager 114.4, cache 114.0, steering 114.1, bank 126.0, SRAM 171.8 / 143.6 MHz; path health 104.8 MHz (not instantiated) | met for the top level's units | `runs/ooc-*.md` |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`, `make pins-check` |
 | every clock crossing listed, synchronized and bounded on the routed design | 254 crossings required after routing; not yet counted on a routed design of this RTL | open | known issue 5 |
-| bitstream packs | `make pack` in CI at 3537816 | see the CI run | `.ci/run` |
+| CI on a fresh clone | `.ci/run` passed at a246b86 in 27 min 43 s: lint, 61 model tests, 10 unit testbenches, 19 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/verification-a246b86.md` |
+| design packs for the device | `make pack` in CI: 62,092 logic cells (74 %), 32,950 FF, 203 DP16KD; no bitstream without a routed design | pack met, bitstream open | `runs/verification-a246b86.md` |
 | RTL line coverage of the testbench, 90 % | 94.9 % of 3,816 line points over the 19 CI traces | met at a246b86 | `runs/verification-a246b86.md` |
 | protocol model-checked before the cache RTL | four message-model cuts and the pipeline model explore their whole state space within five minutes, no error, liveness where a cut allows; planted bugs caught | met for the cut-down sizes | `runs/murphi-models.md` |
-| CI plants bugs and catches each | 7 drawn rows, two of them in the new decision module | see the CI run | `tests/mutations/table.tsv` |
+| CI plants bugs and catches each | 7 drawn rows, two of them in the new decision module, 7 caught | met at a246b86 | `tests/mutations/table.tsv` |
 | no multipliers | no MULT18X18D in synthesis | met | `make synth` |
 | LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 62,041 logic cells (74 %), 32,926 FF, 203 DP16KD in the last synthesis | over the estimates, within the device | `runs/pnr-trial-integrated.md` |
 | four-state run with no unknown control output after reset | passes on this RTL | met | `make test-fourstate` |

@@ -6,7 +6,7 @@ BUILD=<folder>`), CI on a fresh clone.
 
 | run | command | result |
 |---|---|---|
-| CI on a fresh clone, empty HOME | `.ci/run` | see below |
+| CI on a fresh clone, empty HOME | `.ci/run` | pass in 27 min 43 s: lint, 61 model tests, 10 unit testbenches, 19 top-level traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack (62,092 logic cells, 32,950 FF, 203 DP16KD) |
 | line rate, 400 us on all four links | `make test-linerate` | pass: 96.20 to 99.00 M events/s per 10 us (97.04 M/s over the run), worst ACK to update 918.2 ns over 5,920 edge moves |
 | RTL line coverage over the 19 CI traces | `make test-coverage` | 94.9 % of 3,816 line points, against 90 % |
 | four-state start-up in Icarus | `make test-fourstate` (inside CI) | pass |

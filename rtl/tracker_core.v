@@ -106,8 +106,8 @@ module tracker_core (
     // four have been read past their marks and steering has given an outcome for every event read
     // before that, so every ACK that reached the pins before the loss is in a bank queue or the
     // miss buffer ahead of the first rewind. A link that is down, the lost one too, has been drained
-    // by its reset handshake and counts as marked. The mark waits 24 cycles after the loss for the frames
-    // still in the receive pipelines.
+    // by its reset handshake and counts as marked. The mark waits 24 cycles after the loss for the
+    // frames still in the receive pipelines.
     reg  [3:0]   loss_waiting;
     reg  [4:0]   mark_delay;
     reg          mark_pulse;
@@ -786,18 +786,34 @@ module tracker_core (
             lane_outcome_is[index] = mon_steer_take[index] && mon_steer_outcome[2*index +: 2] == outcome;
     endfunction
 
-    // The cache controller keeps its own SECDED counts, and each step of one is a pulse here.
-    reg  [31:0]  ecc_count_last [0:5];
+    // The cache controller keeps its own SECDED counts, and the host counts one pulse a cycle per
+    // counter. An eviction can step a count by up to four in a cycle, so the steps wait in a backlog
+    // and leave as one pulse a cycle. A count steps at most once per returned or read word, at most
+    // 2,048 per eviction, which takes longer than 2,048 cycles, so 12 bits never overflow.
     reg  [5:0]   sram_ecc_pulse;
-    wire [191:0] ecc_count = {cnt_rmw_uncorrectable, cnt_evict_uncorrectable, cnt_fill_uncorrectable,
-                              cnt_rmw_corrected, cnt_evict_corrected, cnt_fill_corrected};
-    integer      counter;
+    wire [71:0]  ecc_count = {cnt_rmw_uncorrectable[11:0], cnt_evict_uncorrectable[11:0],
+                              cnt_fill_uncorrectable[11:0], cnt_rmw_corrected[11:0],
+                              cnt_evict_corrected[11:0], cnt_fill_corrected[11:0]};
 
-    always @(posedge core_clk)
-        for (counter = 0; counter < 6; counter = counter + 1) begin
-            ecc_count_last[counter] <= ecc_count[32*counter +: 32];
-            sram_ecc_pulse[counter] <= !core_rst && ecc_count[32*counter +: 32] != ecc_count_last[counter];
+    genvar ecc_index;
+    generate
+        for (ecc_index = 0; ecc_index < 6; ecc_index = ecc_index + 1) begin : g_ecc_pulse
+            wire [11:0] count = ecc_count[12*ecc_index +: 12];
+            reg  [11:0] count_last;
+            reg  [11:0] backlog;
+
+            always @(posedge core_clk)
+                if (core_rst) begin
+                    count_last                <= 12'd0;
+                    backlog                   <= 12'd0;
+                    sram_ecc_pulse[ecc_index] <= 1'b0;
+                end else begin
+                    count_last                <= count;
+                    backlog                   <= backlog + (count - count_last) - {11'd0, backlog != 12'd0};
+                    sram_ecc_pulse[ecc_index] <= backlog != 12'd0;
+                end
         end
+    endgenerate
 
     wire [58:0]  count_event = {
         miss_full & ~miss_full_last,                                  // 58 miss buffer full

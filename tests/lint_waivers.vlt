@@ -61,3 +61,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/conn_cache.v" -match "*'gap*"
 // 2K x 9 column leaves one bit of the 27 unused.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/timeout_manager.v" -match "*'read_pos'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/timeout_manager.v" -match "*'entry2'*"
+
+// SECDED COUNT STEPS
+// The core turns the cache controller's SECDED counts into pulses from their low 12 bits only.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_core.v" -match "*'cnt_*"

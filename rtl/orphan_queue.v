@@ -18,8 +18,8 @@ module orphan_queue #(
 );
 
     // Orphans come only from skipped rewinds, and at most 32 rewinds are in flight, so a
-    // 32-entry queue per ring cannot fill. Each ring takes at most one source per cycle, and a
-    // source that loses the round robin waits one cycle in its holding register.
+    // 32-entry queue per ring cannot fill. Each ring takes one source per cycle, the lowest one
+    // held, and the others wait in their holding registers.
     wire [3:0] lost;
 
     always @(posedge clk)

@@ -402,33 +402,48 @@ module timeout_manager #(
     reg  [2:0]  grant;
     reg         release_b;
     reg  [13:0] grant_point;
+    reg         grant_lap;
+
+    // Each candidate's lap is compared with the head beside the grant, so that only a one-bit
+    // select follows the grant's priority chain. The compares are written out rather than calls of
+    // lap_of, because a simulator re-evaluates a continuous assignment only when a function's
+    // arguments change, not when head_pos does.
+    wire walk_lap        = head_lap ^ (walk_issue >= head_pos);
+    wire check_lap       = head_lap ^ (chk_handle >= head_pos);
+    wire orphan_read_lap = head_lap ^ (orphan_handle >= head_pos);
+    wire tail_lap        = head_lap ^ (tail_point >= head_pos);
+    wire lost_lap        = head_lap ^ (lost_point >= head_pos);
+    wire silence_lap     = head_lap ^ (silence_point >= head_pos);
 
     always @* begin
         grant       = READ_NONE;
         release_b   = 1'b0;
         grant_point = walk_issue;
+        grant_lap   = walk_lap;
         if (!ready) begin
             grant = READ_NONE;
         end else if (chk_valid && !found_a && !found_b) begin
             grant       = READ_CHECK;
             grant_point = chk_handle;
+            grant_lap   = check_lap;
         end else if (orphan_write) begin
             grant       = READ_NONE;
         end else if (orphan_read) begin
             grant       = READ_ORPHAN;
             grant_point = orphan_handle;
+            grant_lap   = orphan_read_lap;
         end else if (found_b) begin
             release_b   = 1'b1;
         end else if (early_request) begin
             grant       = READ_EARLY;
             grant_point = tail_point;
+            grant_lap   = tail_lap;
         end else if (full_request && (!walk_request || fair_turn)) begin
             grant       = lost_request ? READ_LOST : READ_SILENCE;
             grant_point = lost_request ? lost_point : silence_point;
+            grant_lap   = lost_request ? lost_lap : silence_lap;
         end else if (walk_request) begin
             grant       = READ_TIMEOUT;
-        end else if (found_b) begin
-            release_b   = 1'b1;
         end
 
         queue_pop = {release_b && pick_b == 2'd2, release_a && pick_a == 2'd2,
@@ -471,7 +486,7 @@ module timeout_manager #(
         end
         cmd_a_lap <= lap_a;
         cmd_a_gen <= tail_gen;
-        cmd_b_lap <= lap_of(grant_point);
+        cmd_b_lap <= grant_lap;
         cmd_b_gen <= grant == READ_LOST ? lost_gen : grant == READ_SILENCE ? silence_gen : walk_gen;
     end
 

@@ -780,10 +780,12 @@ module tracker_core (
     wire [3:0]   rx_bad_frame = 4'b0000;         // bad frames are counted in rx_clk, not brought out
 
     function [3:0] lane_outcome_is;
+        input [3:0] take;
+        input [7:0] outcomes;
         input [1:0] outcome;
         integer     index;
         for (index = 0; index < 4; index = index + 1)
-            lane_outcome_is[index] = mon_steer_take[index] && mon_steer_outcome[2*index +: 2] == outcome;
+            lane_outcome_is[index] = take[index] && outcomes[2*index +: 2] == outcome;
     endfunction
 
     // The cache controller keeps its own SECDED counts, and the host counts one pulse a cycle per
@@ -817,8 +819,8 @@ module tracker_core (
 
     wire [58:0]  count_event = {
         miss_full & ~miss_full_last,                                  // 58 miss buffer full
-        lane_outcome_is(2'd1),                                        // 57:54 behind edge per lane
-        lane_outcome_is(2'd2),                                        // 53:50 protocol errors per lane
+        lane_outcome_is(mon_steer_take, mon_steer_outcome, 2'd1),     // 57:54 behind edge per lane
+        lane_outcome_is(mon_steer_take, mon_steer_outcome, 2'd2),     // 53:50 protocol errors per lane
         sram_ecc_pulse,                                               // 49:44 SRAM ECC
         {mon_bank_valid[3] & mon_bank_ecc[7:6] == 2'd2, mon_bank_valid[2] & mon_bank_ecc[5:4] == 2'd2,
          mon_bank_valid[1] & mon_bank_ecc[3:2] == 2'd2, mon_bank_valid[0] & mon_bank_ecc[1:0] == 2'd2},

@@ -53,30 +53,30 @@ fresh clone with an empty HOME at a246b86 (known issue 14), mostly in synthesis.
 ## Status
 
 Figures come from the run records in `runs/` and the commits they name. "Met" means met in the run
-named; "open" means not met or not built. The RTL of this build is at 192f23f, which differs from
-the RTL of 3537816 and a246b86, where the figures below were taken, only in the loop variables of
-two always blocks.
+named; "open" means not met or not built. The RTL of this build is at fc5a177. Against the RTL of
+3537816 and a246b86, where most figures below were taken, it changes the loop variables of two
+always blocks, the SRAM SECDED pulses to the host counters and the timeout manager's lap compare.
 
 | target (specification) | figure | status | run |
 |---|---|---|---|
-| every unit built at full size | every unit of the main path and of the timeout, request, cache, SRAM and host half is in the top level; the event trace and path health counters are built and unit-tested but not instantiated | open for the trace, the health counters, path disable and the SRAM scrub | `rtl/`, unit tests under `tests/unit/` |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 19 of 41 top-level traces pass with the model comparison at 3537816; 22 fail (known issues 1 to 4) | open | `make test-tb`, `make test-open` |
+| every unit built at full size | every unit of the main path and of the timeout, request, cache, SRAM and host half is in the top level; the event trace and path health counters are built and unit-tested but not instantiated | open for the trace, the health counters, path disable and the SRAM scrub | RTL at 192f23f; unit testbenches pass in CI at a246b86 and 192f23f (`runs/verification-a246b86.md`) |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 19 of 41 top-level traces pass with the model comparison at 3537816, again in CI at a246b86 and 192f23f; 22 fail (known issues 1 to 4) | open | `runs/verification-a246b86.md`, `make test-open` |
 | 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation at a246b86 | `runs/verification-a246b86.md` |
 | ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 918.2 ns at line rate and within the bound in the 19 CI traces; 1,516 to 1,532 ns in three failing traces under evict-and-fill load or after an SRAM reset | open | `runs/verification-a246b86.md`, known issue 3 |
-| lost link declared down and rewound within 1 ms | `lost_link_full` (12,010 live handles on plane 2) fails: one lost packet is never requested; model figure 463.5 us for 12,000 requests over three links | open | known issue 1 |
-| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked` passes); thrash traces fail | open | known issue 2 |
+| lost link declared down and rewound within 1 ms | `lost_link_full` (12,010 live handles on plane 2) fails at 3537816: one lost packet is never requested; model figure 463.5 us for 12,000 requests over three links (model test `lost_link_at_full_size`, a747ae6) | open | known issue 1 |
+| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked` passes in CI at a246b86); thrash traces fail at 3537816 | open | `runs/verification-a246b86.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | earlier RTL (e4f8b33) met on four seeds; this RTL not yet routed (see known issue 5) | open | `runs/pnr-trial-integrated.md` |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | every instantiated unit meets it on seed 1; timeout manager 114.4, cache 114.0, steering 114.1, bank 126.0, SRAM 171.8 / 143.6 MHz; path health 104.8 MHz (not instantiated) | met for the top level's units | `runs/ooc-*.md` |
-| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`, `make pins-check` |
-| every clock crossing listed, synchronized and bounded on the routed design | 254 crossings required after routing; not yet counted on a routed design of this RTL | open | known issue 5 |
-| CI on a fresh clone | `.ci/run` passed at a246b86 in 27 min 43 s: lint, 61 model tests, 10 unit testbenches, 19 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/verification-a246b86.md` |
-| design packs for the device | `make pack` in CI: 62,092 logic cells (74 %), 32,950 FF, 203 DP16KD; no bitstream without a routed design | pack met, bitstream open | `runs/verification-a246b86.md` |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | rerun on committed RTL, seed 1: timeout manager 114.9 MHz, steering 115.6, cache 110.8, rewind arbiter 127.4, bank 122.7, scan 131.3, host port 137.7 / 193.0, SRAM 143.6 / 171.8, receive link 192.4 / 230.5, transmit link 238.0 / 207.3 MHz; the scheduler misses at 106.4 MHz (known issue 15); path health 104.8 MHz (not instantiated) | open for the scheduler | `runs/ooc-*.md` (fc5a177 and 192f23f) |
+| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`; `make pins-check` in CI at a246b86 and 192f23f |
+| every clock crossing listed, synchronized and bounded on the routed design | 254 crossings required after routing; not yet counted, because no run of this RTL routed | open | `runs/pnr-trial-integrated.md`, known issue 5 |
+| CI on a fresh clone | `.ci/run` passed at a246b86 in 27 min 43 s and at 192f23f in 28 min 38 s: lint, 61 model tests, 10 unit testbenches, 19 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/verification-a246b86.md` |
+| design packs for the device | `make pack` in CI at a246b86: 62,092 logic cells (74 %), 32,950 FF, 203 DP16KD (62,157 cells at 192f23f); no bitstream without a routed design | pack met, bitstream open | `runs/verification-a246b86.md` |
 | RTL line coverage of the testbench, 90 % | 94.9 % of 3,816 line points over the 19 CI traces | met at a246b86 | `runs/verification-a246b86.md` |
-| protocol model-checked before the cache RTL | four message-model cuts and the pipeline model explore their whole state space within five minutes, no error, liveness where a cut allows; planted bugs caught | met for the cut-down sizes | `runs/murphi-models.md` |
-| CI plants bugs and catches each | 7 drawn rows, two of them in the new decision module, 7 caught | met at a246b86 | `tests/mutations/table.tsv` |
-| no multipliers | no MULT18X18D in synthesis | met | `make synth` |
-| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 62,041 logic cells (74 %), 32,926 FF, 203 DP16KD in the last synthesis | over the estimates, within the device | `runs/pnr-trial-integrated.md` |
-| four-state run with no unknown control output after reset | passes on this RTL | met | `make test-fourstate` |
+| protocol model-checked before the cache RTL | four message-model cuts and the pipeline model explore their whole state space within five minutes, no error, liveness where a cut allows; six planted bugs caught | met for the cut-down sizes | `runs/murphi-models.md` (models of a747ae6) |
+| CI plants bugs and catches each | 7 drawn rows, two of them in the new decision module, 7 caught | met in CI at a246b86 and 192f23f | `tests/mutations/table.tsv`, `runs/verification-a246b86.md` |
+| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at 192f23f |
+| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 62,092 logic cells (74 %), 32,950 FF, 203 DP16KD at a246b86 (47,271 LUT4 and 2,154 CCU2C in synthesis at 192f23f) | over the estimates, within the device | `runs/verification-a246b86.md` |
+| four-state run with no unknown control output after reset | no unknown output or handshake after reset, in CI at a246b86 and 192f23f | met | `runs/verification-a246b86.md` |
 | smoke test on the synthesized netlist | passed at 8b138ef; not run on this RTL | open | `runs/verification-8b138ef.md` |
 | grade 7 with every rate and bound unchanged | one seed met at b936376 on the earlier RTL | open | `runs/pnr-grade7-b936376.md` |
 
@@ -131,3 +131,11 @@ Each item is open, with its reason. Nothing here is waived.
     timing at the pins; the link, SRAM and QSPI budgets in the specification use assumed figures.
 13. Every trace runs in Verilator against behavioural cell models whose DDR sampling is ideal.
 14. CI takes longer than the 20 minutes aimed at, mostly in synthesis.
+15. The scheduler misses 107 MHz out of context at fc5a177 by 0.6 MHz (106.4 MHz): the shared queue
+    module `steer_fifo.v` changed after the scheduler's own runs, and the path from a link's move
+    register through the side request queue into the merge refill is ten LUT levels
+    (`runs/ooc-scheduler.md`).
+16. Functions called in continuous assignments are re-evaluated by Icarus only when their arguments
+    change. Two such calls that read module state were found and fixed in `tracker_core.v` and
+    `timeout_manager.v`; the other units were not searched for the pattern.
+

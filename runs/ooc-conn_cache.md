@@ -243,3 +243,17 @@ Not checked: the ports are unconstrained, so the registered blocked tests move t
 only as far as the unit's own registers show. In the top-level testbench the slot move of one line
 takes about 4,000 cycles, because the write-back FIFOs stay full while the SRAM command port
 accepts a transfer every other cycle.
+
+## Rerun at 192f23f
+
+The unit was timed again on the committed RTL of 192f23f, seed 1, so that the figure in the README
+names a commit. The placement picture `ooc-conn_cache.png` is of this run.
+
+```
+flow/ooc.sh conn_cache <build>/ooc 107 rtl/conn_cache.v rtl/slot_decide.v rtl/secded.v
+clk: 110.8 MHz against 107.0 MHz, met
+TRELLIS_COMB: 9850 of 83640
+TRELLIS_FF: 5100 of 83640
+DP16KD: 10 of 208
+TRELLIS_RAMW: 214 of 10455
+```

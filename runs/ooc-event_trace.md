@@ -67,3 +67,17 @@ post-trigger count. A one-hot turn would shorten both if the unit loses its marg
   routes from the five commit monitors is not measured.
 - The host read path leaves the unit registered. The OR with other external units and the second
   read stage of `host_regs` lie outside this run.
+
+## Rerun at 192f23f
+
+The unit was timed again on the committed RTL of 192f23f, seed 1, so that the figure in the README
+names a commit. The placement picture `ooc-event_trace.png` is of this run.
+
+```
+flow/ooc.sh event_trace <build>/ooc 107 rtl/event_trace.v
+clk: 111.8 MHz against 107.0 MHz, met
+TRELLIS_COMB: 2755 of 83640
+TRELLIS_FF: 1465 of 83640
+DP16KD: 4 of 208
+TRELLIS_RAMW: 90 of 10455
+```

@@ -95,3 +95,18 @@ DONE 803 checks, 0 failures
 - The pending widths rest on the request handshake of `qspi_target`, which the testbench checks only in simulation. The testbench reaches a 52-cycle interval at most (260 pulses), not the 60-cycle bound.
 
 Placement picture: `ooc-host.png` (run 2).
+
+## Rerun at 192f23f
+
+The unit was timed again on the committed RTL of 192f23f, seed 1, so that the figure in the README
+names a commit. The placement picture `ooc-host.png` is of this run.
+
+```
+flow/ooc.sh host_port <build>/ooc "qspi_sck=67 core_clk=107" tests/unit/host/host_port.v rtl/qspi_target.v rtl/host_regs.v rtl/cdc_sync.v
+core_clk: 137.7 MHz against 107.0 MHz, met
+qspi_sck: 193.0 MHz against 67.0 MHz, met
+TRELLIS_COMB: 2257 of 83640
+TRELLIS_FF: 967 of 83640
+DP16KD: 0 of 208
+TRELLIS_RAMW: 24 of 10455
+```

@@ -85,3 +85,17 @@ The 300 extra flip-flops are the capture stage (260) and the wider counters.
   drain. The scheduler's 32-entry merge queue is then no longer bounded by the credits alone.
 - The context port's two-cycle latency is assumed from the cache controller's side and was only modelled in
   the unit testbench.
+
+## Rerun at 192f23f
+
+The unit was timed again on the committed RTL of 192f23f, seed 1, so that the figure in the README
+names a commit. The placement picture `ooc-rewind_arbiter.png` is of this run.
+
+```
+flow/ooc.sh rewind_arbiter <build>/ooc 107 rtl/rewind_arbiter.v rtl/steer_fifo.v
+clk: 127.4 MHz against 107.0 MHz, met
+TRELLIS_COMB: 789 of 83640
+TRELLIS_FF: 721 of 83640
+DP16KD: 0 of 208
+TRELLIS_RAMW: 23 of 10455
+```

@@ -74,3 +74,18 @@ every cycle and the frame path starts from a flop.
 The unit was run again on the RTL of commit e4f8b33 with `flow/ooc.sh`, which now takes either one
 target or a list of clock targets and never uses an allow-fail option. It gives the same 229.8 MHz on rx_clk and 197.0 MHz on core_clk and
 the same utilization. Placement picture: `ooc-rx_link.png`.
+
+## Rerun at fc5a177
+
+The unit was timed again on the committed RTL of fc5a177, seed 1, so that the figure in the README
+names a commit. The placement picture `ooc-rx_link.png` is of this run.
+
+```
+flow/ooc.sh rx_link <build>/ooc "rx_clk=167 core_clk=107" rtl/rx_link.v rtl/async_fifo.v rtl/cdc_sync.v
+core_clk: 192.4 MHz against 107.0 MHz, met
+rx_clk: 230.5 MHz against 167.0 MHz, met
+TRELLIS_COMB: 955 of 83640
+TRELLIS_FF: 978 of 83640
+DP16KD: 2 of 208
+TRELLIS_RAMW: 0 of 10455
+```

@@ -112,3 +112,23 @@ stays above the specification's estimate of 2,200 LUTs by about 340.
   attribute did not prevent it), so it was not kept.
 - The SYNTHESIS-guarded assertions (merge overflow, missing or unexpected check answers) are not part of
   the netlist.
+
+## Rerun at fc5a177
+
+The unit was timed again on the committed RTL of fc5a177, seed 1, so that the figure in the README
+names a commit. The placement picture `ooc-scheduler.png` is of this run.
+
+```
+flow/ooc.sh scheduler <build>/ooc 107 rtl/scheduler.v rtl/steer_fifo.v
+clk: 106.4 MHz against 107.0 MHz, MISSED
+TRELLIS_COMB: 4081 of 83640
+TRELLIS_FF: 1873 of 83640
+DP16KD: 0 of 208
+TRELLIS_RAMW: 266 of 10455
+```
+
+This run misses by 0.6 MHz. `rtl/scheduler.v` did not change since the runs above, but
+`rtl/steer_fifo.v`, whose queues the scheduler uses, moved its store into LUT RAM afterwards. The
+worst path (9.40 ns, ten LUT levels) runs from a link's move register through `move_full` and the
+side request queue's input into the merge refill, a source pop and its `queued` flag. It is listed
+in the README's known issues and not yet fixed.

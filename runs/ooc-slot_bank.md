@@ -61,3 +61,17 @@ The stage timing has not changed. An operation from either input is taken at edg
 - Only seed 1 was run.
 - The op inputs, the scan port and the commit outputs are ports in this run, so routes from steering and the cache controller and to the scan, the rings and the scheduler are not timed. `aux_ready` depends on `in_valid` through one gate, and that path is timed only to the port.
 - The bank has not been placed inside the whole design in this form. `tracker_core` still connects it with the 66-bit operation.
+
+## Rerun at 192f23f
+
+The unit was timed again on the committed RTL of 192f23f, seed 1, so that the figure in the README
+names a commit. The placement picture `ooc-slot_bank.png` is of this run.
+
+```
+flow/ooc.sh slot_bank <build>/ooc 107 rtl/slot_bank.v rtl/slot_decide.v rtl/secded.v
+clk: 122.7 MHz against 107.0 MHz, met
+TRELLIS_COMB: 2368 of 83640
+TRELLIS_FF: 2042 of 83640
+DP16KD: 26 of 208
+TRELLIS_RAMW: 0 of 10455
+```

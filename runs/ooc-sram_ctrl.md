@@ -96,3 +96,18 @@ A trial top level (`sram_ctrl`, `sram_phy`, `clock_reset` and a pseudo-random cl
 - nextpnr treats the two clocks as related out of context. The cross-domain figures above are raw routed delays. The full design bounds them with the crossing check.
 - The I/O timing at the pins is not analysed by nextpnr. It rests on the budget in the specification.
 - The full design was not placed and routed with the controller.
+
+## Rerun at 192f23f
+
+The unit was timed again on the committed RTL of 192f23f, seed 1, so that the figure in the README
+names a commit. The placement picture `ooc-sram_ctrl.png` is of this run.
+
+```
+flow/ooc.sh sram_ctrl <build>/ooc "sram_clk=167 core_clk=107" rtl/sram_ctrl.v rtl/cdc_sync.v
+core_clk: 143.6 MHz against 107.0 MHz, met
+sram_clk: 171.8 MHz against 167.0 MHz, met
+TRELLIS_COMB: 1676 of 83640
+TRELLIS_FF: 972 of 83640
+DP16KD: 0 of 208
+TRELLIS_RAMW: 104 of 10455
+```

@@ -157,3 +157,17 @@ and the epoch counters. The unit is now about 2.4 times the requirements' estima
   units that were being changed at the time.
 - Run 15 was synthesised from a `steering.v` whose sweep comment was then reworded on the same lines.
   The placement picture `ooc-steering.png` is that of run 15.
+
+## Rerun at 192f23f
+
+The unit was timed again on the committed RTL of 192f23f, seed 1, so that the figure in the README
+names a commit. The placement picture `ooc-steering.png` is of this run.
+
+```
+flow/ooc.sh steering <build>/ooc 107 rtl/steering.v rtl/steer_fifo.v
+clk: 115.6 MHz against 107.0 MHz, met
+TRELLIS_COMB: 11151 of 83640
+TRELLIS_FF: 3859 of 83640
+DP16KD: 5 of 208
+TRELLIS_RAMW: 391 of 10455
+```

@@ -148,3 +148,21 @@ Four copies need 76 blocks and about 12,000 TRELLIS_COMB. The tick table alone i
 - The lockstep runs took takes only while the room levels allowed them and reached two to three laps of
   the ring. Changes of `handle_timeout` and `path_silence` while handles age were exercised at random
   moments only.
+
+## Rerun at fc5a177
+
+The unit was timed again on the committed RTL of fc5a177, seed 1, so that the figure in the README
+names a commit. The placement picture `ooc-timeout_manager.png` is of this run.
+
+```
+flow/ooc.sh timeout_manager <build>/ooc 107 rtl/timeout_manager.v rtl/steer_fifo.v
+clk: 114.9 MHz against 107.0 MHz, met
+TRELLIS_COMB: 3081 of 83640
+TRELLIS_FF: 944 of 83640
+DP16KD: 19 of 208
+TRELLIS_RAMW: 99 of 10455
+```
+
+The same command at 192f23f gave 96.4 MHz and missed: the port B grant chain fed the lap compare of
+the chosen position (`poll_wait` through `walk_request`, `fair_turn` and the release select into
+`cmd_b_lap`, 10.37 ns). fc5a177 compares each candidate's lap beside the grant.

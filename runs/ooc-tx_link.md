@@ -96,3 +96,18 @@ the new level, from the write side's reset through the write count's adder and t
 
 The level adds five synchronizer bits per link, 28 data crossings per transmit link instead of 23. The
 routed crossing check of the full design was not run for this change.
+
+## Rerun at fc5a177
+
+The unit was timed again on the committed RTL of fc5a177, seed 1, so that the figure in the README
+names a commit. The placement picture `ooc-tx_link.png` is of this run.
+
+```
+flow/ooc.sh tx_link <build>/ooc "tx_clk=167 core_clk=107" rtl/tx_link.v rtl/async_fifo.v rtl/cdc_sync.v
+core_clk: 238.0 MHz against 107.0 MHz, met
+tx_clk: 207.3 MHz against 167.0 MHz, met
+TRELLIS_COMB: 431 of 83640
+TRELLIS_FF: 539 of 83640
+DP16KD: 0 of 208
+TRELLIS_RAMW: 18 of 10455
+```

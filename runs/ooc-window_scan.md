@@ -79,3 +79,17 @@ needed, and the completion now only clears the valid bit. In run 7 the worst pat
 round-robin pick through the grant carry chain into `pick_line`, 7.62 ns (2.23 ns logic, 5.38 ns
 routing) against 9.35 ns. The netlist has 4,744 LUT4 and 51 CCU2C. No hold violation was reported.
 Only seed 1 was run.
+
+## Rerun at fc5a177
+
+The unit was timed again on the committed RTL of fc5a177, seed 1, so that the figure in the README
+names a commit. The placement picture `ooc-window_scan.png` is of this run.
+
+```
+flow/ooc.sh window_scan <build>/ooc 107 rtl/window_scan.v
+clk: 131.3 MHz against 107.0 MHz, met
+TRELLIS_COMB: 4926 of 83640
+TRELLIS_FF: 2304 of 83640
+DP16KD: 0 of 208
+TRELLIS_RAMW: 9 of 10455
+```

@@ -1,73 +1,12 @@
 #!/usr/bin/env python3
-import concurrent.futures
 import os
 import pathlib
-import shutil
-import subprocess
 import sys
 
-SOURCE = "event_trace.v"
-BENCH = "tests/unit/trace/tb_event_trace.v"
-PASS_LINE = "PASS tb_event_trace"
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
+from planted_runner import Bench, main
 
 # The short time-mark period lets the marks take part in every capture.
-DEFINES = ["-DROLL=9"]
-
-
-def read_table(path):
-    rows = []
-    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = [field.strip() for field in line.split(" :: ")]
-        if len(fields) != 3:
-            sys.exit(f"{path}:{number}: unparsed row")
-        rows.append(fields)
-    return rows
-
-
-def run(out, row):
-    name, original, planted = row
-    work = out / name
-    shutil.rmtree(work, ignore_errors=True)
-    shutil.copytree("rtl", work / "rtl")
-    target = work / "rtl" / SOURCE
-    text = target.read_text()
-    if text.count(original) != 1:
-        return "NOT PLANTED (original text not found exactly once)"
-    target.write_text(text.replace(original, planted))
-
-    binary = work / "tb"
-    build = subprocess.run(["iverilog", "-g2012", "-Wno-timescale", *DEFINES, f"-I{work / 'rtl'}",
-                            "-o", str(binary), BENCH, str(target)], capture_output=True, text=True)
-    if build.returncode != 0:
-        return "DOES NOT BUILD"
-    try:
-        result = subprocess.run(["vvp", "-n", str(binary), "+seed=1"], capture_output=True, text=True,
-                                timeout=900)
-    except subprocess.TimeoutExpired:
-        return "caught (time-out)"
-    (work / "tb.log").write_text(result.stdout + result.stderr)
-    if result.returncode == 0 and PASS_LINE in result.stdout:
-        return "MISSED"
-    first = next((line for line in result.stdout.splitlines() if line.startswith("FAIL")), "")
-    return "caught: " + first.strip()
-
-
-def main():
-    out = pathlib.Path(sys.argv[1])
-    rows = [row for table in sys.argv[2:] for row in read_table(table)]
-    if not rows:
-        sys.exit("no planted bugs listed")
-    with concurrent.futures.ThreadPoolExecutor(max_workers=os.cpu_count() or 4) as pool:
-        verdicts = list(pool.map(lambda row: run(out, row), rows))
-    status = 0
-    for row, verdict in zip(rows, verdicts):
-        print(f"{row[0]:22s} {verdict}")
-        if not verdict.startswith("caught"):
-            status = 1
-    sys.exit(status)
-
-
-if __name__ == "__main__":
-    main()
+main({"trace": Bench("tests/unit/trace/tb_event_trace.v", ["event_trace.v"], "PASS tb_event_trace",
+                    flags=["-g2012", "-DROLL=9"], plusargs=["+seed=1"])},
+     plant_file="event_trace.v", workers=os.cpu_count() or 4)

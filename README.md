@@ -60,23 +60,23 @@ always blocks, the SRAM SECDED pulses to the host counters and the timeout manag
 | target (specification) | figure | status | run |
 |---|---|---|---|
 | every unit built at full size | every unit of the main path and of the timeout, request, cache, SRAM and host half is in the top level; the event trace and path health counters are built and unit-tested but not instantiated | open for the trace, the health counters, path disable and the SRAM scrub | RTL at 192f23f; unit testbenches pass in CI at a246b86 and 192f23f (`runs/verification-a246b86.md`) |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 19 of 41 top-level traces pass with the model comparison at 3537816, again in CI at a246b86 and 192f23f; 22 fail (known issues 1 to 4) | open | `runs/verification-a246b86.md`, `make test-open` |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 19 of 41 top-level traces pass with the model comparison at 3537816, again in CI at a246b86, 192f23f and d816c01; 22 fail (known issues 1 to 4) | open | `runs/verification-a246b86.md`, `make test-open` |
 | 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation at a246b86 | `runs/verification-a246b86.md` |
 | ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 918.2 ns at line rate and within the bound in the 19 CI traces; 1,516 to 1,532 ns in three failing traces under evict-and-fill load or after an SRAM reset | open | `runs/verification-a246b86.md`, known issue 3 |
-| lost link declared down and rewound within 1 ms | `lost_link_full` (12,010 live handles on plane 2) fails at 3537816: one lost packet is never requested; model figure 463.5 us for 12,000 requests over three links (model test `lost_link_at_full_size`, a747ae6) | open | known issue 1 |
+| lost link declared down and rewound within 1 ms | `lost_link_full` (12,010 live handles on plane 2) fails at 3537816: one lost packet is never requested; model figure 463.5 us for 12,000 requests over three links (model test `lost_link_at_full_size`, a747ae6) | open | `make model-test` in CI at a246b86, 192f23f and d816c01 (`runs/ci-d816c01.md`), which bounds it to 460 to 470 us; known issue 1 |
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked` passes in CI at a246b86); thrash traces fail at 3537816 | open | `runs/verification-a246b86.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | earlier RTL (e4f8b33) met on four seeds; this RTL not yet routed (see known issue 5) | open | `runs/pnr-trial-integrated.md` |
 | every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | rerun on committed RTL, seed 1: timeout manager 114.9 MHz, steering 115.6, cache 110.8, rewind arbiter 127.4, bank 122.7, scan 131.3, host port 137.7 / 193.0, SRAM 143.6 / 171.8, receive link 192.4 / 230.5, transmit link 238.0 / 207.3 MHz; the scheduler misses at 106.4 MHz (known issue 15); path health 104.8 MHz (not instantiated) | open for the scheduler | `runs/ooc-*.md` (fc5a177 and 192f23f) |
-| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`; `make pins-check` in CI at a246b86 and 192f23f |
+| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`; `make pins-check` in CI at a246b86, 192f23f and d816c01 |
 | every clock crossing listed, synchronized and bounded on the routed design | 254 crossings required after routing; not yet counted, because no run of this RTL routed | open | `runs/pnr-trial-integrated.md`, known issue 5 |
-| CI on a fresh clone | `.ci/run` passed at a246b86 in 27 min 43 s and at 192f23f in 28 min 38 s: lint, 61 model tests, 10 unit testbenches, 19 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/verification-a246b86.md` |
-| design packs for the device | `make pack` in CI at a246b86: 62,092 logic cells (74 %), 32,950 FF, 203 DP16KD (62,157 cells at 192f23f); no bitstream without a routed design | pack met, bitstream open | `runs/verification-a246b86.md` |
+| CI on a fresh clone | `.ci/run` passed at a246b86 in 27 min 43 s, at 192f23f in 28 min 38 s and at d816c01 in 37 min 39 s beside other runs: lint, 61 model tests, 10 unit testbenches, 19 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/verification-a246b86.md`, `runs/ci-d816c01.md` |
+| design packs for the device | `make pack` in CI at a246b86: 62,092 logic cells (74 %), 32,950 FF, 203 DP16KD (62,157 cells at 192f23f, 62,378 at d816c01); no bitstream without a routed design | pack met, bitstream open | `runs/verification-a246b86.md` |
 | RTL line coverage of the testbench, 90 % | 94.9 % of 3,816 line points over the 19 CI traces | met at a246b86 | `runs/verification-a246b86.md` |
 | protocol model-checked before the cache RTL | four message-model cuts and the pipeline model explore their whole state space within five minutes, no error, liveness where a cut allows; six planted bugs caught | met for the cut-down sizes | `runs/murphi-models.md` (models of a747ae6) |
-| CI plants bugs and catches each | 7 drawn rows, two of them in the new decision module, 7 caught | met in CI at a246b86 and 192f23f | `tests/mutations/table.tsv`, `runs/verification-a246b86.md` |
-| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at 192f23f |
-| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 62,092 logic cells (74 %), 32,950 FF, 203 DP16KD at a246b86 (47,271 LUT4 and 2,154 CCU2C in synthesis at 192f23f) | over the estimates, within the device | `runs/verification-a246b86.md` |
-| four-state run with no unknown control output after reset | no unknown output or handshake after reset, in CI at a246b86 and 192f23f | met | `runs/verification-a246b86.md` |
+| CI plants bugs and catches each | 7 drawn rows, two of them in the new decision module, 7 caught | met in CI at a246b86, 192f23f and d816c01 | `tests/mutations/table.tsv`, `runs/verification-a246b86.md` |
+| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at 192f23f and d816c01 (`runs/ci-d816c01.md`) |
+| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 62,092 logic cells (74 %), 32,950 FF, 203 DP16KD at a246b86 (47,271 LUT4 and 2,154 CCU2C in synthesis at 192f23f, 47,156 and 2,270 at d816c01) | over the estimates, within the device | `runs/verification-a246b86.md` |
+| four-state run with no unknown control output after reset | no unknown output or handshake after reset, in CI at a246b86, 192f23f and d816c01 | met | `runs/verification-a246b86.md` |
 | smoke test on the synthesized netlist | passed at 8b138ef; not run on this RTL | open | `runs/verification-8b138ef.md` |
 | grade 7 with every rate and bound unchanged | one seed met at b936376 on the earlier RTL | open | `runs/pnr-grade7-b936376.md` |
 
@@ -130,7 +130,8 @@ Each item is open, with its reason. Nothing here is waived.
 12. nextpnr does not analyse the clock-network skew between each ODDRX2F's SCLK and ECLK, nor the I/O
     timing at the pins; the link, SRAM and QSPI budgets in the specification use assumed figures.
 13. Every trace runs in Verilator against behavioural cell models whose DDR sampling is ideal.
-14. CI takes longer than the 20 minutes aimed at, mostly in synthesis.
+14. CI takes longer than the 20 minutes aimed at, mostly in synthesis: 27 min 43 s at a246b86 and
+    28 min 38 s at 192f23f on an otherwise idle machine (`runs/ci-d816c01.md`).
 15. The scheduler misses 107 MHz out of context at fc5a177 by 0.6 MHz (106.4 MHz): the shared queue
     module `steer_fifo.v` changed after the scheduler's own runs, and the path from a link's move
     register through the side request queue into the merge refill is ten LUT levels
@@ -138,4 +139,7 @@ Each item is open, with its reason. Nothing here is waived.
 16. Functions called in continuous assignments are re-evaluated by Icarus only when their arguments
     change. Two such calls that read module state were found and fixed in `tracker_core.v` and
     `timeout_manager.v`; the other units were not searched for the pattern.
+17. The cache controller keeps six inline pointer queues of one shape (write, reference and read
+    order among them). `steer_fifo.v` cannot stand in for them as it is, because its head and
+    ready flag are registers and answer a cycle later; a shared LUT RAM queue is not yet written.
 

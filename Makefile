@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all lint test model synth pack pnr ooc release clean
+.PHONY: all lint test model synth pack pnr ooc release clean ci ci-checks ci-implementation
 
 all: lint test
 
@@ -17,8 +17,16 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CI: lint, unit tests, model tests, short top-level testbench, four-state start-up, planted bugs,
-# synthesis and packing.
-ci: lint model-test test test-fourstate mutants synth pack
+# synthesis and packing. Synthesis runs on one core, so it goes beside the tests, and each half's
+# output is printed whole when it ends.
+ci:
+	$(MAKE) -k -j2 --output-sync=recurse ci-checks ci-implementation
+
+ci-checks:
+	$(MAKE) -k lint model-test test test-fourstate mutants
+
+ci-implementation:
+	$(MAKE) synth pack
 
 # RELEASE: every result from committed files, outside CI.
 OOC_CORE_UNITS := slot_bank window_scan steering scheduler

@@ -5,6 +5,7 @@ Design review
 This table keeps the findings of the design review of the architecture (DR-1 to DR-18), of the
 second review of the plan (R2-1 to R2-6), and of two readings of the changed timeout, request and
 cache architecture against the requirements (R3-1 to R3-8, and an independent one, R4-1 to R4-7),
+of an independent reading of the path-disable rules (PD-1 to PD-6),
 each with its failing case, its severity, the fix or the reason for none, and the test or run that covers it. "Passes at 0fee3df" means that the test was run
 on a clean checkout of that commit. A run record is named with the commit that added it. Every
 unit that the findings name is now built. Where a top-level trace covers a finding, its result at
@@ -468,3 +469,49 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
      - Minor
      - ``HANDLE_TIMEOUT`` x ``TICK`` must not exceed 995 us at line rate.
      - Specification, "Largest timeout".
+   * - PD-1
+     - Engine 1 holds link 1 in XOFF. The host disables all 16 paths of plane 1, and a notice that
+       followed the link rule would leave on link 2 with mask 0xFFFF and no plane, so engine 2 stops
+       spraying on 16 of its own paths.
+     - Serious
+     - A notice carries its plane and is never moved. Each plane holds its latest notice and sends
+       it on its own link when the mask changes, when the link becomes live again and every
+       ``EDGE_REFRESH``. Specification, "Path disable".
+     - None yet: path disable is not built in the RTL or the model (README known issue 6).
+   * - PD-2
+     - A tx_clk_left unlock clears the queues of links 0 and 1 while plane 0's notice is queued. A
+       resend only on relock would wait for the ``EDGE_REFRESH`` repeat, up to 16.3 ms, while engine 0
+       keeps spraying on disabled paths.
+     - Serious
+     - The held notice is sent again whenever its link becomes live again, which includes the end of
+       a transmit reset and of the engine's xoff.
+     - None yet (as PD-1). The transmit-reset trace must include a disable.
+   * - PD-3
+     - A core reset brings plane 0's change number from 5 back to 0. An engine that keeps only newer
+       notices refuses the next ones and sprays on the newly disabled path for good.
+     - Serious
+     - Notices stay in order on their own link, so the engine applies every notice, and the first
+       after each training whatever its number. The number is 0 after a core reset and only shows a
+       missed change.
+     - None yet (as PD-1).
+   * - PD-4
+     - With ``HANDLE_TIMEOUT`` at 900 us, a send 5 us after a disable walk starts is reached only by
+       the next walk, 251 us after its take, beyond the one-walk bound first written. Reusing the
+       silence flag, an ACK on the path would also clear the need for the next walk.
+     - Minor
+     - A disabled path is due whenever it has had a send since its last walk started, and only a walk
+       start clears that. The bound is two walks of the ring, 307 us, plus candidate pacing.
+     - None yet (as PD-1).
+   * - PD-5
+     - An engine that retransmits on the disabled path loops: resent, lost, walked and requested on
+       every walk, until the connection's window fills.
+     - Minor
+     - The assumed engine behaviour now includes no retransmission on a disabled path after the
+       notice.
+     - Specification, "Path disable". No test of the engine side.
+   * - PD-6
+     - ``PATH_DISABLE`` had no address, bit order or reset value, and the notice no payload layout.
+     - Minor
+     - Addresses 0x0020 and 0x0021, reset by a core reset only, and the notice layout are in
+       "Path disable". The interface document takes them when the feature is built.
+     - None yet (as PD-1).

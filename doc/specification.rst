@@ -2087,6 +2087,69 @@ pass, and it never falls behind the tail.
   handles are then waiting in the engines. The handle ages, the path silence and the backstop count
   ageing ticks. The edge refresh, ``PARK_AGE`` and ``EVICT_IDLE`` count plain ticks.
 
+Path disable
+------------
+
+The host can take any of the 64 paths out of service and put it back, by register, while traffic
+runs. A disabled path keeps its counters, and its events are handled as on any other path. These
+rules are written but not yet built in the RTL or the reference model.
+
+* ``PATH_DISABLE`` holds one bit per path in two 32-bit registers at 0x0020 (paths 0 to 31) and
+  0x0021 (paths 32 to 63), bit n of the first being path n. Both reset to 0 on a core reset and keep
+  their value over a host port reset. A write takes effect in core_clk in the cycle after the host
+  port's crossing delivers it, and a write that leaves a bit unchanged does nothing for that path.
+* The engines learn of it from path notices (payload type 3). Each plane has one held notice: its
+  16 bits of ``PATH_DISABLE``, the plane number and a 4-bit change number that steps with every
+  change of that plane's mask and is 0 after a core reset. The held notice is sent on the plane's own
+  link, never on another, when the mask changes, whenever the link becomes live again (after a
+  relock, a transmit reset or the end of the engine's xoff) and every ``EDGE_REFRESH``. Only the
+  latest mask is held, so a change made while the link is not live replaces the one before. A
+  notice has the priority of a window update.
+* The engine is expected to apply every notice it receives, in arrival order, to take the first
+  notice after each training whatever its change number, to stop spraying new packets and
+  retransmissions on a disabled path within 10 us of the notice, and to keep acknowledging packets
+  already sent on it (assumed engine behaviour). The change number lets the engine see that it
+  missed a change.
+* On disable, the manager of the path's plane starts a whole-path walk for that path, exactly as for
+  a silent path: every live handle of the path that is not taken by a rewind is rewound, and the bank
+  acts only where the slot's path still matches. The requests follow the link rule of the slot's
+  plane, and the engine resends the packets on enabled paths.
+* A disabled path is due for a walk whenever it has had a send since its last walk started. Only the
+  start of a walk clears that, never an ACK, and the manager starts the next walk of the path as soon
+  as the walk in progress ends. A send on a disabled path that arrives after a walk has passed its
+  position is therefore requested by the next walk, at most two walks of the ring after its take
+  (2 x 12,288 cycles, 307 us), plus the pacing of the candidates ahead of it.
+* ACKs, duplicate ACKs and retransmitted sends on a disabled path are committed as on any other
+  path. A retransmitted send reported on a disabled path takes a handle and is walked like a first
+  send.
+* On enable, the path's silence timer restarts from the enable, as after an ACK, and nothing already
+  requested is withdrawn. A walk of the path that is in progress at the enable runs to its end.
+* Disabling every path of a plane does not take its link down. Disabling all 64 paths is allowed;
+  every send is then requested again until a path is enabled, which the host must avoid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Payload bits
+     - Field
+     - Meaning
+   * - 1:0
+     - type
+     - 3, path notice
+   * - 3:2
+     - plane
+     - The plane the mask belongs to, always the link's own
+   * - 19:4
+     - mask
+     - Bit n set: path n of the plane is disabled
+   * - 23:20
+     - change
+     - Change number of the plane's mask
+   * - 35:24
+     - zero
+     -
+
 Requests between the check and the pins
 ---------------------------------------
 

@@ -194,7 +194,7 @@ macros of ``rtl/tracker_defs.vh``.
    * - Retransmit and update scheduler (``scheduler``)
      - 1
      - 2,200
-     - 3,973 at 116.1 MHz (``runs/ooc-scheduler.md``, run 6)
+     - 4,224 at 122.1 MHz (``runs/ooc-scheduler.md``, run 15)
      - 0
      - built
    * - Path timeout manager (``timeout_manager``)
@@ -902,19 +902,23 @@ the updates of the other links past 1.5 us: a transmit reset of links 0 and 1 he
 * Scan updates and refreshes enter through two-entry input queues, refreshes below scan updates.
 * Requests arrive as one-cycle pulses with connection, PSN, ring, handle and preferred link, and no
   ready. Each source writes its own 32-entry FIFO in LUT RAM, because the rewind credits allow all 32
-  requests in flight to come from one source. The heads are read round robin into one register. An
-  overflow of the 32 is asserted in simulation.
+  requests in flight to come from one source. The heads are read round robin into one register. A
+  spare register behind it takes a pop while the register waits, so the pops never wait for the
+  side queue's take. An overflow of the 32 is asserted in simulation.
 * Items moved off a link, refreshes and requests wait in two two-entry side queues, one for updates
   and one for requests. One item is routed per cycle, chosen among the scan update, the update side
   head and the request side head, in that order. Scan updates keep their path of 3 core_clk from the
   input queue to the transmit queue write.
-* The decision reads only registers beside it: the link status, the queue heads and one room flag
-  per link queue. The route is held for one cycle in a route register, which writes the five-entry
-  update or request queue of the chosen link in the next cycle. The link queues are placed beside
-  their transmit links at the die edges, so no path runs from the decision to a far queue.
-* The scheduler counts each link queue's fill from its writes and pops. A room flag asks for two free
-  entries, because the route register may hold a write that the count has not seen yet, so four of
-  the five entries are used.
+* The decision reads only registers beside it: the queue heads and, for every preferred link, the
+  link the rule sends it to and the room in that link's queue. These tables are loaded from
+  ``link_up`` at the edge that loads the link status, and from the room flags of the cycle before.
+  The route is held for one cycle in a route register, which writes the six-entry update or request
+  queue of the chosen link in the next cycle. The link queues are placed beside their transmit links
+  at the die edges, so no path runs from the decision to a far queue.
+* The scheduler counts each link queue's fill from its writes and pops. A room flag asks for three
+  free entries, because the decision reads it one cycle late and the route register may hold a write
+  that the count has not seen yet. The decision therefore routes while at most three entries are
+  queued, as it did with five entries and two free.
 * While a link is not live, its update queue and its unchecked requests are taken one at a time,
   head first and updates first, into a move register beside the queues, and routed again as if they
   preferred link k+1. A moved item is appended behind the items already queued on its new link.
@@ -922,6 +926,8 @@ the updates of the other links past 1.5 us: a transmit reset of links 0 and 1 he
 A request at the head of a live link's request queue is checked when that link has no check in
 flight, no request in its write register and fewer than two requests in its transmit request queue
 by ``req_level``. One check is issued per cycle, round robin over the links, to manager ``req_ring``.
+A check picked while the previous one still waits for its manager is held in a spare register, so a
+manager's ready only advances the check register.
 The answer comes ``CHECK_LATENCY`` edges after the manager takes the check (4 in ``tracker_core``).
 The request is kept only if the answer is live and rewind-flagged and names the request's connection
 and PSN[10:0]. A kept request is written to the transmit link, and a discarded one is dropped and
@@ -2692,7 +2698,7 @@ Logic and block RAM
    * - Scheduler
      - 1
      - 2,200
-     - 3,973
+     - 4,224
      - 4
      - 0
      - 0

@@ -66,7 +66,7 @@ module scheduler #(
     output reg  [13:0]  mon_check_handle
 );
 
-    localparam [2:0] QUEUE_DEPTH = 3'd5;
+    localparam [2:0] QUEUE_DEPTH = 3'd6;
     localparam       LAST_STAGE  = CHECK_LATENCY - 1;
 
     // Request record {origin link 2, handle 14, ring 2, PSN 24, connection 10}
@@ -92,6 +92,26 @@ module scheduler #(
         end
     endfunction
 
+    // Room flag of the routed link for each preferred link p, never while no link is live.
+    function [3:0] route_fit;
+        input [3:0] up;
+        input [3:0] room;
+        integer     p;
+        reg   [1:0] first, second, third, fourth;
+        begin
+            for (p = 0; p < 4; p = p + 1) begin
+                first  = p[1:0];
+                second = p[1:0] + 2'd1;
+                third  = p[1:0] + 2'd2;
+                fourth = p[1:0] + 2'd3;
+                route_fit[p] = up[first] & room[first] |
+                               ~up[first] & up[second] & room[second] |
+                               ~up[first] & ~up[second] & up[third] & room[third] |
+                               ~up[first] & ~up[second] & ~up[third] & up[fourth] & room[fourth];
+            end
+        end
+    endfunction
+
     // LINK STATUS
     reg  [3:0]   link_live;
 
@@ -101,8 +121,6 @@ module scheduler #(
         else
             link_live <= link_up;
     end
-
-    wire         any_live = |link_live;
 
     // UPDATE INPUTS
     wire         upd_head_valid;
@@ -128,7 +146,8 @@ module scheduler #(
     // Each source writes its own 32-entry FIFO in LUT RAM, because the credits allow all 32
     // requests in flight to come from one source. A single queue with five write ports cost
     // about 1,500 LUTs more in its write multiplexers. The heads are read round robin into one
-    // register.
+    // register. A spare register behind the head takes a pop while the head waits, so the pops
+    // follow the spare's own flag and never the side queue's take of the head.
     reg  [4:0]   pulse_valid;
     reg  [51:0]  pulse_record [0:4];
     integer      s;
@@ -145,33 +164,31 @@ module scheduler #(
 
     reg          merge_valid;
     reg  [51:0]  merge_head;
-    reg  [2:0]   merge_turn;                // source served last
+    reg          spare_valid;               // only while merge_valid
+    reg  [51:0]  spare_head;
+    reg  [4:0]   merge_after;               // sources after the one served last
     wire         merge_take;
     wire [4:0]   source_queued;
     wire [51:0]  source_head [0:4];
     wire [5:0]   source_count [0:4];
-    reg  [2:0]   merge_pick;
-    reg          merge_any;
-    reg  [3:0]   merge_next;
-    integer      offset;
 
-    // Round robin from the source after the last one served.
+    // Round robin from the source after the last one served: the lowest queued source above it,
+    // else the lowest queued source. The grant is one-hot, so it selects a head by AND and OR.
+    wire [4:0]   merge_later = source_queued & merge_after;
+    wire [4:0]   merge_grant = |merge_later ? merge_later & ~(merge_later - 5'd1) :
+                                               source_queued & ~(source_queued - 5'd1);
+    wire         merge_any   = |source_queued;
+    reg  [51:0]  merge_chosen;
+    integer      source_index;
+
     always @(*) begin
-        merge_pick = 3'd0;
-        merge_any  = 1'b0;
-        for (offset = 5; offset >= 1; offset = offset - 1) begin
-            merge_next = {1'b0, merge_turn} + offset[3:0];
-            if (merge_next >= 4'd5)
-                merge_next = merge_next - 4'd5;
-            if (source_queued[merge_next[2:0]]) begin
-                merge_pick = merge_next[2:0];
-                merge_any  = 1'b1;
-            end
-        end
+        merge_chosen = 52'd0;
+        for (source_index = 0; source_index < 5; source_index = source_index + 1)
+            merge_chosen = merge_chosen | ({52{merge_grant[source_index]}} & source_head[source_index]);
     end
 
     wire         merge_load   = ~merge_valid | merge_take;
-    wire         merge_refill = merge_load & merge_any;
+    wire         merge_refill = ~spare_valid & merge_any;
 
     genvar q;
     generate
@@ -184,7 +201,7 @@ module scheduler #(
             reg  [5:0]  read;
             reg  [5:0]  read_plus1;
             reg         queued;
-            wire        pop        = merge_refill & merge_pick == q;
+            wire        pop        = merge_refill & merge_grant[q];
             wire [5:0]  write_next = pulse_valid[q] ? write_plus1 : write;
             wire [5:0]  read_next  = pop ? read_plus1 : read;
 
@@ -220,21 +237,30 @@ module scheduler #(
     always @(posedge clk) begin
         if (rst) begin
             merge_valid <= 1'b0;
-            merge_turn  <= 3'd4;
-        end else if (merge_load) begin
-            merge_valid <= merge_refill;
+            spare_valid <= 1'b0;
+            merge_after <= 5'd0;
+        end else begin
+            if (merge_load) begin
+                merge_valid <= spare_valid | merge_refill;
+                spare_valid <= 1'b0;
+            end else if (merge_refill) begin
+                spare_valid <= 1'b1;
+            end
             if (merge_refill)
-                merge_turn <= merge_pick;
+                merge_after <= ~(merge_grant | (merge_grant - 5'd1));
         end
-        if (merge_refill)
-            merge_head <= source_head[merge_pick];
+        if (merge_load)
+            merge_head <= spare_valid ? spare_head : merge_chosen;
+        if (!spare_valid)
+            spare_head <= merge_chosen;
     end
 
 `ifndef SYNTHESIS
     // The rewind credits allow at most 32 requests in flight.
     always @(posedge clk) begin
         if (!rst && {3'd0, source_count[0]} + {3'd0, source_count[1]} + {3'd0, source_count[2]} +
-                    {3'd0, source_count[3]} + {3'd0, source_count[4]} + {8'd0, merge_valid} > 9'd32) begin
+                    {3'd0, source_count[3]} + {3'd0, source_count[4]} + {8'd0, spare_valid} +
+                    {8'd0, merge_valid} > 9'd32) begin
             $display("ERROR scheduler: request merge queue overflow at %0t", $time);
             $fatal(1, "request merge queue overflow");
         end
@@ -327,17 +353,40 @@ module scheduler #(
     // ROUTING
     // One item is routed per cycle: a scan update, else the head of the update side queue, else
     // the head of the request side queue.
+    // The link rule is looked up ahead. For every preferred link, registers beside the decision
+    // hold the link it goes to and the room in that link's queue, so a head's preferred link only
+    // selects prepared values. They are loaded from link_up at the edge that loads link_live, and
+    // from the room flags of the cycle before.
     wire [3:0]   upd_room;
     wire [3:0]   req_room;
+    reg  [7:0]   route_table;               // link for preferred link p in [2p+1:2p]
+    reg  [3:0]   upd_fit;                   // room on that link for preferred link p
+    reg  [3:0]   req_fit;
+    integer      preference;
 
-    wire [1:0]   upd_target      = route_link(upd_head[35:34], link_live);
-    wire [1:0]   side_upd_target = route_link(side_upd[37:36], link_live);
-    wire [1:0]   side_req_target = route_link(side_req[55:54], link_live);
+    always @(posedge clk) begin
+        if (rst) begin
+            upd_fit <= 4'd0;
+            req_fit <= 4'd0;
+        end else begin
+            upd_fit <= route_fit(link_up, upd_room);
+            req_fit <= route_fit(link_up, req_room);
+        end
+        for (preference = 0; preference < 4; preference = preference + 1)
+            route_table[2*preference +: 2] <= route_link(preference[1:0], link_up);
+    end
 
-    wire         upd_go      = upd_head_valid & any_live & upd_room[upd_target];
-    wire         side_upd_go = ~upd_go & side_upd_valid & any_live & upd_room[side_upd_target];
-    wire         side_req_go = ~upd_go & ~(side_upd_valid & any_live & upd_room[side_upd_target]) &
-                               side_req_valid & any_live & req_room[side_req_target];
+    wire [1:0]   upd_target      = route_table[2*upd_head[35:34] +: 2];
+    wire [1:0]   side_upd_target = route_table[2*side_upd[37:36] +: 2];
+    wire [1:0]   side_req_target = route_table[2*side_req[55:54] +: 2];
+
+    wire         upd_ok      = upd_head_valid & upd_fit[upd_head[35:34]];
+    wire         side_upd_ok = side_upd_valid & upd_fit[side_upd[37:36]];
+    wire         side_req_ok = side_req_valid & req_fit[side_req[55:54]];
+
+    wire         upd_go      = upd_ok;
+    wire         side_upd_go = side_upd_ok & ~upd_ok;
+    wire         side_req_go = side_req_ok & ~upd_ok & ~side_upd_ok;
 
     assign upd_take      = upd_go;
     assign side_upd_take = side_upd_go;
@@ -401,50 +450,66 @@ module scheduler #(
     wire [3:0]   check_want;
     wire [51:0]  check_head [0:3];          // request record of the head
     wire [3:0]   checking;
-    reg  [1:0]   check_turn;
+    reg  [3:0]   check_after;               // links after the one served last
 
-    reg          slot_valid;
-    reg  [1:0]   slot_link;
-    reg  [51:0]  slot_record;
-    wire         slot_accept = slot_valid & chk_ready[slot_record[R_RING +: 2]];
-    wire         slot_free   = ~slot_valid | slot_accept;
-
-    // Round robin from the link after the last one served.
-    reg  [1:0]   pick_link;
-    reg          pick_any;
-    integer      step;
+    // Round robin from the link after the last one served, one-hot as in the merge.
+    wire [3:0]   check_later = check_want & check_after;
+    wire [3:0]   check_grant = |check_later ? check_later & ~(check_later - 4'd1) :
+                                              check_want & ~(check_want - 4'd1);
+    wire         pick_any    = |check_want;
+    wire [1:0]   pick_link   = encode(check_grant);
+    reg  [51:0]  pick_head;
+    integer      link_index;
 
     always @(*) begin
-        pick_link = 2'd0;
-        pick_any  = 1'b0;
-        for (step = 3; step >= 0; step = step - 1) begin
-            if (check_want[check_turn + step[1:0] + 2'd1]) begin
-                pick_link = check_turn + step[1:0] + 2'd1;
-                pick_any  = 1'b1;
-            end
-        end
+        pick_head = 52'd0;
+        for (link_index = 0; link_index < 4; link_index = link_index + 1)
+            pick_head = pick_head | ({52{check_grant[link_index]}} & check_head[link_index]);
     end
 
-    wire         issue = slot_free & pick_any;
-    wire [51:0]  pick_head = check_head[pick_link];
+    // The slot presents the check to its manager. A check picked while the slot waits goes to the
+    // spare, so a manager's ready only advances the slot and never reaches the pick.
+    reg          slot_valid;
+    reg  [3:0]   slot_target;               // one-hot manager, drives chk_valid
+    reg  [1:0]   slot_link;
+    reg  [51:0]  slot_record;
+    reg          spare_check;
+    reg  [1:0]   spare_link;
+    reg  [51:0]  spare_record;
+
+    wire         slot_accept = |(slot_target & chk_ready);
+    wire         slot_load   = ~slot_valid | slot_accept;
+    wire         issue       = ~spare_check & pick_any;
+    wire         slot_fill   = spare_check | issue;
+    wire [51:0]  fill_record = spare_check ? spare_record : pick_head;
+    wire [1:0]   fill_ring   = fill_record[R_RING +: 2];
 
     always @(posedge clk) begin
         if (rst) begin
-            slot_valid <= 1'b0;
-            check_turn <= 2'd3;
-        end else if (issue) begin
-            slot_valid <= 1'b1;
-            check_turn <= pick_link;
-        end else if (slot_accept) begin
-            slot_valid <= 1'b0;
+            slot_valid  <= 1'b0;
+            slot_target <= 4'd0;
+            spare_check <= 1'b0;
+            check_after <= 4'd0;
+        end else begin
+            if (slot_load) begin
+                slot_valid  <= slot_fill;
+                slot_target <= {4{slot_fill}} & (4'd1 << fill_ring);
+            end
+            spare_check <= spare_check ? ~slot_accept : issue & ~slot_load;
+            if (issue)
+                check_after <= ~(check_grant | (check_grant - 4'd1));
         end
-        if (issue) begin
-            slot_link   <= pick_link;
-            slot_record <= pick_head;
+        if (slot_load) begin
+            slot_link   <= spare_check ? spare_link : pick_link;
+            slot_record <= fill_record;
+        end
+        if (!spare_check) begin
+            spare_link   <= pick_link;
+            spare_record <= pick_head;
         end
     end
 
-    assign chk_valid  = {4{slot_valid}} & (4'd1 << slot_record[R_RING +: 2]);
+    assign chk_valid  = slot_target;
     assign chk_handle = {4{slot_record[R_HANDLE +: 14]}};
 
     // Answer pipeline, CHECK_LATENCY stages from the accepting edge.
@@ -532,8 +597,9 @@ module scheduler #(
     generate
         for (k = 0; k < 4; k = k + 1) begin : link
             localparam [1:0] LINK = k;
-            // Each queue's fill is counted here from its writes and pops. The flag demands two free
-            // entries because the route stage may still hold a write that the count has not seen.
+            // Each queue's fill is counted here from its writes and pops. The flag demands three free
+            // entries, because the decision reads it one cycle late through the route tables and
+            // the route stage may still hold a write that the count has not seen.
             reg  [2:0]  upd_used;
             reg  [2:0]  req_used;
             reg         upd_space;
@@ -556,8 +622,8 @@ module scheduler #(
                 end else begin
                     upd_used  <= upd_used_next;
                     req_used  <= req_used_next;
-                    upd_space <= upd_used_next < QUEUE_DEPTH - 3'd1;
-                    req_space <= req_used_next < QUEUE_DEPTH - 3'd1;
+                    upd_space <= upd_used_next < QUEUE_DEPTH - 3'd2;
+                    req_space <= req_used_next < QUEUE_DEPTH - 3'd2;
                 end
             end
 
@@ -624,7 +690,7 @@ module scheduler #(
             always @(posedge clk) begin
                 if (rst)
                     in_check <= 1'b0;
-                else if (issue && pick_link == LINK)
+                else if (issue && check_grant[k])
                     in_check <= 1'b1;
                 else if (verdict_own)
                     in_check <= 1'b0;

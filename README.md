@@ -66,7 +66,7 @@ always blocks, the SRAM SECDED pulses to the host counters and the timeout manag
 | lost link declared down and rewound within 1 ms | `lost_link_full` (12,010 live handles on plane 2) fails at 3537816: one lost packet is never requested; model figure 463.5 us for 12,000 requests over three links (model test `lost_link_at_full_size`, a747ae6) | open | `make model-test` in CI at a246b86, 192f23f and d816c01 (`runs/ci-d816c01.md`), which bounds it to 460 to 470 us; known issue 1 |
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked` passes in CI at a246b86); thrash traces fail at 3537816 | open | `runs/verification-a246b86.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | earlier RTL (e4f8b33) met on four seeds; this RTL not yet routed (see known issue 5) | open | `runs/pnr-trial-integrated.md` |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | rerun on committed RTL, seed 1: timeout manager 114.9 MHz, steering 115.6, cache 110.8, rewind arbiter 127.4, bank 122.7, scan 131.3, host port 137.7 / 193.0, SRAM 143.6 / 171.8, receive link 192.4 / 230.5, transmit link 238.0 / 207.3 MHz; the scheduler misses at 106.4 MHz (known issue 15); path health 104.8 MHz (not instantiated) | open for the scheduler | `runs/ooc-*.md` (fc5a177 and 192f23f) |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | rerun on committed RTL, seed 1: timeout manager 114.9 MHz, steering 115.6, cache 110.8, rewind arbiter 127.4, bank 122.7, scan 131.3, host port 137.7 / 193.0, SRAM 143.6 / 171.8, receive link 192.4 / 230.5, transmit link 238.0 / 207.3 MHz; scheduler 122.1 MHz with the spare registers and prepared route tables of 6c3859d (106.4 MHz before); path health 104.8 MHz (not instantiated) | met for every instantiated unit | `runs/ooc-*.md` (fc5a177, 192f23f; scheduler: `runs/ooc-scheduler.md`, run 15) |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`; `make pins-check` in CI at a246b86, 192f23f and d816c01 |
 | every clock crossing listed, synchronized and bounded on the routed design | 254 crossings required after routing; not yet counted, because no run of this RTL routed | open | `runs/pnr-trial-integrated.md`, known issue 5 |
 | CI on a fresh clone | `.ci/run` passed at a246b86 in 27 min 43 s, at 192f23f in 28 min 38 s and at d816c01 in 37 min 39 s beside other runs: lint, 61 model tests, 10 unit testbenches, 19 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/verification-a246b86.md`, `runs/ci-d816c01.md` |
@@ -132,10 +132,6 @@ Each item is open, with its reason. Nothing here is waived.
 13. Every trace runs in Verilator against behavioural cell models whose DDR sampling is ideal.
 14. CI takes longer than the 20 minutes aimed at, mostly in synthesis: 27 min 43 s at a246b86 and
     28 min 38 s at 192f23f on an otherwise idle machine (`runs/ci-d816c01.md`).
-15. The scheduler misses 107 MHz out of context at fc5a177 by 0.6 MHz (106.4 MHz): the shared queue
-    module `steer_fifo.v` changed after the scheduler's own runs, and the path from a link's move
-    register through the side request queue into the merge refill is ten LUT levels
-    (`runs/ooc-scheduler.md`).
 16. Functions called in continuous assignments are re-evaluated by Icarus only when their arguments
     change. Two such calls that read module state were found and fixed in `tracker_core.v` and
     `timeout_manager.v`; the other units were not searched for the pattern.

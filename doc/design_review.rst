@@ -5,7 +5,8 @@ Design review
 This table keeps the findings of the design review of the architecture (DR-1 to DR-18), of the
 second review of the plan (R2-1 to R2-6), and of two readings of the changed timeout, request and
 cache architecture against the requirements (R3-1 to R3-8, and an independent one, R4-1 to R4-7),
-of an independent reading of the path-disable rules (PD-1 to PD-6),
+of an independent reading of the path-disable rules (PD-1 to PD-6), and the two faults of the
+rules that the top-level traces found once the walker ran at one connection per cycle (T-1, T-2),
 each with its failing case, its severity, the fix or the reason for none, and the test or run that covers it. "Passes at 0fee3df" means that the test was run
 on a clean checkout of that commit. A run record is named with the commit that added it. Every
 unit that the findings name is now built. Where a top-level trace covers a finding, its result at
@@ -374,9 +375,12 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
      - Serious
      - When a transmit reset or a link loss ends a link's liveness, the cache controller sends the
        current edge of every connection whose last update went to that link again, on a live link.
-     - Trace ``tx_reset_full_window`` fails at 3537816: the cache controller's walker does not reach
-       the connection before the trace ends, and guesses the link of the last update at the handshake
-       (known issue). Model test ``edge_resent_after_link_loss`` passes.
+       The walker (``conn_walker``) takes the link from the scheduler's route record and resends
+       within one pass of 12.8 us.
+     - Traces ``tx_reset_full_window``, ``tx_pll_unlock`` and ``tx_pll_unlock_right`` fail at
+       3537816, because the walker guessed the link of the last update at the handshake, and pass
+       in CI with ``conn_walker``. Model tests ``edge_resent_after_link_loss`` and
+       ``edge_not_owed_after_xoff_and_settled_by_a_move`` and the walker unit test pass.
    * - R3-6
      - A fill that finds an uncorrectable SRAM word rebuilt it as free of epoch 0, which reads as
        acknowledged where PSN bit 11 is 1.
@@ -384,8 +388,9 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
      - The word is rebuilt as rewound with no handle and the epoch of its window PSN, so it reads as
        unacknowledged and the backstop requests it. It is counted.
      - Trace ``sram_double_error_fill`` fails at 3537816: the rebuilt slot is requested 347.8 us after
-       its send against the trace's 277 us bound, because the backstop walker pass is longer than the
-       bound allows (known issue). Model tests ``uncorrectable_fill_rebuilt_unacknowledged`` and
+       its send against the trace's 277 us bound, because the walker's pass took up to 90 us and it
+       noted an edge move only at its visit. It passes in CI with ``conn_walker``, which records the
+       age tick of each move as it happens and passes in 12.8 us. Model tests ``uncorrectable_fill_rebuilt_unacknowledged`` and
        ``uncorrectable_fill_backstop`` and the cache unit test pass.
    * - R3-7
      - At a link loss only the lost link's FIFO was drained, while ACKs for its packets can wait in
@@ -515,3 +520,22 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
      - Addresses 0x0020 and 0x0021, reset by a core reset only, and the notice layout are in
        "Path disable". The interface document takes them when the feature is built.
      - None yet (as PD-1).
+   * - T-1
+     - ``EDGE_REFRESH`` 5 ticks and ``HANDLE_TIMEOUT`` 20 ticks: a packet whose send was recorded is
+       lost at a stalled edge. Every refresh makes the engine report it again as a retransmitted
+       send, which gives it a new handle, so its handle never reaches the timeout and the packet is
+       never requested. The slow walker had hidden this by refreshing about once in 90 us.
+     - Serious
+     - ``EDGE_REFRESH`` must be set above ``HANDLE_TIMEOUT`` plus two ticks (specification, "Timeout
+       walk"). Trace ``backstop_lost_send_record`` now sets 30 and 20 ticks, and its packet lost with
+       the last send record gets a bound that includes the refresh time.
+     - Trace ``backstop_lost_send_record`` passes in CI.
+   * - T-2
+     - The reference model owed a resent edge whenever a link stopped being live, an engine's XOFF
+       included, and kept a moved update's old link as the last one unless the two matched. An
+       engine's XOFF loses nothing, and the rule says so.
+     - Minor
+     - The model owes a resent edge only at ``link_dead`` and takes every moved update as the
+       connection's last update on its new link, as the scheduler's route record does.
+     - Model test ``edge_not_owed_after_xoff_and_settled_by_a_move`` passes. Planted: with the old
+       move rule restored the test fails.

@@ -993,6 +993,11 @@ yet.
      - in
      - 20
      - ``req_level`` of transmit link k in ``[5k+4:5k]``
+   * - ``record_valid``, ``record_conn``, ``record_link``
+     - out
+     - 1, 10, 2
+     - Route record: an update, refresh or moved update written to the queue of link
+       ``record_link``, from the route register
    * - ``mon_route``, ``mon_route_link``, ``mon_route_payload``, ``mon_route_ring``,
        ``mon_route_handle``, ``mon_route_moved``, ``mon_route_from``
      - out
@@ -1226,8 +1231,9 @@ Connection cache controller
 
 ``conn_cache`` keeps every connection's context, chooses lines to evict and fill, drains the miss
 buffer, applies operations of uncached connections to the SRAM with the same slot decision as a bank,
-and walks the contexts for edge refreshes, resent edges and backstops. Its behaviour is given under
-"Connection cache" and "Handle rings and timeouts". After reset it writes every context, one
+and walks the contexts for edge refreshes, resent edges and backstops in its submodule
+``conn_walker`` (see "Walker" below). Its behaviour is given under "Connection cache" and "Handle
+rings and timeouts". After reset it writes every context, one
 connection per cycle, and ``ready`` rises 1,026 cycles after reset ends. While ``ready`` is low, none
 of its outputs offers a transfer and ``ctx_rd_edge`` reads 0.
 
@@ -1300,10 +1306,14 @@ of its outputs offers a transfer and ``ctx_rd_edge`` reads 0.
      - in
      - 1, 5, 24
      - Scan edge broadcast
-   * - ``upd_valid``, ``upd_ready``, ``upd_conn``, ``upd_link``
+   * - ``upd_valid``, ``upd_ready``, ``upd_conn``
      - in
-     - 1, 1, 10, 2
+     - 1, 1, 10
      - The scan's update handshake, observed
+   * - ``route_valid``, ``route_conn``, ``route_link``
+     - in
+     - 1, 10, 2
+     - The scheduler's route record of every update, refresh and moved update
    * - ``scan_alloc_valid``, ``scan_alloc_line``, ``scan_alloc_conn``, ``scan_alloc_edge``,
        ``scan_alloc_pending``
      - out
@@ -1385,6 +1395,130 @@ of its outputs offers a transfer and ``ctx_rd_edge`` reads 0.
      -
      - Testbench taps: a replay accepted by a bank, eviction start and end (line, old and new
        connection), a fill demand raised, a table zeroing started
+
+Walker
+^^^^^^
+
+``conn_walker`` visits one connection per cycle in connection order, so a pass over all 1,024
+contexts takes 1,024 cycles (12.8 us), and decides for each visit whether to send a backstop CHECK,
+an edge refresh or a resent edge. It reads only records of its own, so no other reader of the
+context RAMs delays it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Record
+     - Size
+     - Written by
+   * - edge record
+     - 1,024 x 36
+     - Every move of the context edge (the scan's broadcast, an eviction that changes the edge), with
+       the age tick of the move. A CHECK taken by the rewind arbiter writes the age tick one tick
+       ahead, and the walk keeps an old tick at 512 ticks so that the 12-bit distance never wraps
+   * - route record
+     - 1,024 x 17
+     - The scheduler's route record of each update, refresh or moved update: sent flag, link, the
+       link's death generation and the tick
+   * - ahead flag
+     - 1,024 x 1, LUT RAM
+     - A send or resend committed by the SRAM path sets it. An eviction writes whether the line's
+       highest PSN is at or beyond the final edge
+
+A cached connection is judged by the four banks' highest PSNs of its line, read through the line map
+two cycles after the visit starts. A visit runs in five stages (issue, records, highest PSNs,
+compare, act):
+
+* Backstop: ``timeouts_enable``, something sent at or beyond the edge, and ``TRAIL_TIMEOUT`` age
+  ticks since the edge moved or the last CHECK. A connection being evicted or filled is skipped.
+  The CHECK carries the route record's link as its preferred link. A waiting CHECK is withdrawn when
+  its edge moves or another update of its connection is routed.
+* Refresh: ``timeouts_enable``, an update routed since the core reset, and more than
+  ``EDGE_REFRESH`` ticks since the last one. The route record's tick can be one tick early against
+  the route, so the walk waits for one tick more.
+* Resent edge: each death of link k (``link_dead``) steps the link's two-bit generation and opens a
+  pass of 1,024 completed visits. A connection whose route record names link k with an older
+  generation has its edge sent again, preferring link k, once in that pass.
+
+A visit that would act on an edge or a line map that changed under it, or that finds the CHECK
+register or the refresh queue full, is issued again in the next cycle and the visits behind it are
+dropped. An update handed over or routed under a visit cancels its refresh or resent edge. The
+refresh queue holds four entries, one of them kept for the sequencer's edge found at an eviction.
+An entry is dropped when an update of its connection is handed over or routed, and no entry is
+offered to the scheduler while no link is live, so a refresh never reaches the scheduler behind a
+newer update of its connection. The walk also answers the sequencer's link lookup of the connection
+leaving a line, taking the route record's read port for one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 12 42
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1, 1
+     - core_clk, core_rst. The records are cleared in the 1,024 cycles after reset
+   * - ``tick_now``, ``age_now``
+     - in
+     - 12, 12
+     - The cache controller's tick and age tick counts
+   * - ``trail_timeout``, ``edge_refresh``, ``timeouts_enable``
+     - in
+     - 8, 8, 1
+     - Timers in ticks
+   * - ``edge_write_valid``, ``edge_write_conn``, ``edge_write_psn``
+     - in
+     - 1, 10, 24
+     - A context edge write that moves the edge
+   * - ``sent_valid``, ``sent_conn``
+     - in
+     - 1, 10
+     - A send or resend committed by the SRAM path
+   * - ``evict_valid``, ``evict_conn``, ``evict_ahead``
+     - in
+     - 1, 10, 1
+     - The end of an eviction, with the line's highest PSN at or beyond the final edge
+   * - ``lookup_conn``, ``lookup_cached``, ``high_read``, ``high_taken``
+     - out, in, in, in
+     - 10, 1, 96, 1
+     - Line map lookup of the visit (cached one cycle later), the banks' highest PSNs of its line
+       two cycles later unless the sequencer took the read port
+   * - ``map_change``, ``hold_valid``, ``hold_old``, ``hold_new``
+     - in
+     - 1, 1, 10, 10
+     - A line allocated, inserted or removed, and the connections of an eviction in progress
+   * - ``route_valid``, ``route_conn``, ``route_link``
+     - in
+     - 1, 10, 2
+     - The scheduler's route record
+   * - ``handover_valid``, ``handover_conn``
+     - in
+     - 1, 10
+     - The scan's update handshake, registered
+   * - ``link_live``, ``link_dead``
+     - in
+     - 4, 4
+     - ``route_live``, and a pulse when link k stops being alive
+   * - ``link_lookup_valid``, ``link_lookup_conn``, ``link_lookup``
+     - in, in, out
+     - 1, 10, 2
+     - The sequencer's lookup of a last update link, answered two cycles later
+   * - ``evict_ref_valid``, ``evict_ref_conn``, ``evict_ref_psn``, ``evict_ref_link``,
+       ``evict_ref_take``
+     - in (take out)
+     - 1, 10, 24, 2, 1
+     - The sequencer's edge found at an eviction
+   * - ``bs_valid``, ``bs_op``, ``bs_ready``
+     - out, out, in
+     - 1, 84, 1
+     - Backstop CHECK to the rewind arbiter
+   * - ``ref_valid``, ``ref_conn``, ``ref_psn``, ``ref_link``, ``ref_ready``
+     - out (ready in)
+     - 1, 10, 24, 2, 1
+     - Edge refresh, resent edge or edge found at an eviction, to the scheduler
 
 SRAM controller
 ---------------
@@ -1905,14 +2039,16 @@ A cached line's SRAM copy is stale until the line is evicted.
      - 24
      - Highest PSN committed by a send or resend, for the backstop
    * - last update
-     - 8
-     - Tick of the last update or refresh sent, for the edge refresh
+     - 12
+     - Tick of the last update or refresh routed, for the edge refresh (walker's route record)
    * - edge still
-     - 8
-     - Age tick at which the edge last moved, for the backstop
+     - 12
+     - Age tick at which the edge last moved or a CHECK was taken, for the backstop (walker's edge
+       record)
    * - last link
-     - 2
-     - Link of the last update, for the resend after a transmit reset or link loss
+     - 2, 2
+     - Link of the last update routed and that link's death generation then, for the resend after a
+       transmit reset or link loss (walker's route record)
    * - cached, line
      - 1, 5
      -
@@ -2086,9 +2222,15 @@ pass, and it never falls behind the tail.
 * Edge refresh: a connection whose edge has not been sent for ``EDGE_REFRESH`` has it sent again,
   with the link rule of an update. The engine is expected to answer a refresh whose edge is
   unchanged by reporting its unacknowledged sends at and beyond the edge again (assumed engine
-  behaviour). When a transmit reset or a link loss ends a link's liveness, every connection whose
-  last update went to that link has its edge sent again on a live link, because the update may have
-  been lost with the link's queues.
+  behaviour). Such a report is a retransmitted send, which gives the packet a new handle, so
+  ``EDGE_REFRESH`` must be set above ``HANDLE_TIMEOUT`` plus two ticks. A shorter refresh renews the
+  handle of a lost packet at or beyond a stalled edge before it can time out, and the packet is
+  never requested. When a transmit reset or a link loss ends a link's liveness (``link_dead``),
+  every connection whose last update went to that link has its edge sent again on a live link,
+  because the update may have been lost with the link's queues. The last update is the one the
+  scheduler last routed for the connection, a moved update included, because a moved update is
+  newer than any lost with the old link's queues. An engine's XOFF loses nothing and sends no
+  resent edge.
 * Ageing stops while any link is held in XOFF by us, because the ACKs that would have released the
   handles are then waiting in the engines. The handle ages, the path silence and the backstop count
   ageing ticks. The edge refresh, ``PARK_AGE`` and ``EVICT_IDLE`` count plain ticks.
@@ -2685,8 +2827,8 @@ Logic and block RAM
      - 6
      - 10
      - not placed
-     - Edge (two copies, 4), highest sent and table valid (2), last update (1), walker record (2),
-       fill demands (1)
+     - Edge (two copies, 4), highest sent and table valid (2), walker's route record (1) and edge
+       record (2), fill demands (1)
    * - SRAM controller
      - 1
      - in the cache
@@ -3774,7 +3916,9 @@ Main path
 * A decision without a write reports ``mon_new`` equal to ``mon_old``. For an uncorrectable word the
   old data is not compared, and the decision is taken from a free slot of epoch 0. A FILL's own data
   is trusted.
-* A sweep that leaves the edge unchanged emits no update, and its link is not checked. A sweep in
+* A sweep that leaves the edge unchanged emits no update, and its link is not checked. The 1.5 us
+  bound does not apply to an update whose last committed ACK, the one that let the edge pass, was
+  drained from the miss buffer, because that ACK's connection was not cached at the pins. A sweep in
   flight when its line leaves the map may end within 16 cycles and still moves the evicted
   connection's edge.
 * A rewind keeps the slot's path and retransmit count. The count rises on the resend (DEC_RESENT).
@@ -3821,8 +3965,12 @@ Backstop and refresh
   value is allowed for up to 16 cycles after the edge moves.
 * An edge refresh and a resent edge go through the cache controller's update input. A refresh needs
   ``EDGE_REFRESH`` ticks since the last update routed for the connection. A resent edge is owed to
-  every connection whose last update was routed to a link that stopped being live, and it must be
-  routed before the run ends.
+  every connection whose last update was routed to a link at its ``link_dead``, taken after the
+  routes of the edge before, and it must be routed before the run ends. A moved update is the
+  connection's last update on its new link and settles a resent edge owed for the old one.
+* Timer registers written by the host reach the model at the edge at which the host sees the write
+  done. The core takes them a few cycles later, so a trace lowers a timer only while handles are
+  live.
 
 Miss buffer and cache
 ---------------------

@@ -45,7 +45,6 @@ module conn_cache (
     input  wire          upd_valid,
     input  wire          upd_ready,
     input  wire [9:0]    upd_conn,
-    input  wire [1:0]    upd_link,
     output wire          scan_alloc_valid,
     output wire [4:0]    scan_alloc_line,
     output wire [9:0]    scan_alloc_conn,
@@ -72,8 +71,8 @@ module conn_cache (
     // rewind arbiter
     input  wire [9:0]    ctx_rd_conn,
     output reg  [23:0]   ctx_rd_edge,
-    output reg           bs_valid,
-    output reg  [83:0]   bs_op,
+    output wire          bs_valid,
+    output wire [83:0]   bs_op,
     input  wire          bs_ready,
     input  wire [3:0]    replay_ok,
     output reg           replay_take_valid,
@@ -85,6 +84,9 @@ module conn_cache (
     output wire [23:0]   ref_psn,
     output wire [1:0]    ref_link,
     input  wire          ref_ready,
+    input  wire          route_valid,
+    input  wire [9:0]    route_conn,
+    input  wire [1:0]    route_link,
     input  wire [3:0]    link_live,
     input  wire [3:0]    link_dead,
 
@@ -164,6 +166,7 @@ module conn_cache (
     wire        take_direct;
     wire [9:0]  take_conn;
     reg         demand_ready;              // demand head valid and its map lookup current
+    wire [1:0]  walk_link_lookup;          // last update link of the sequencer's read
 
     // (a - b) mod 2^24 in [1, 2^23): a is later than b
     function later;
@@ -173,24 +176,6 @@ module conn_cache (
         begin
             d     = a - b;
             later = d != 24'd0 && !d[23];
-        end
-    endfunction
-
-    // the link the scheduler picks for a preferred link
-    function [1:0] routed;
-        input [1:0] pref;
-        input [3:0] live;
-        begin
-            if (live[pref])
-                routed = pref;
-            else if (live[pref + 2'd1])
-                routed = pref + 2'd1;
-            else if (live[pref + 2'd2])
-                routed = pref + 2'd2;
-            else if (live[pref + 2'd3])
-                routed = pref + 2'd3;
-            else
-                routed = pref;
         end
     endfunction
 
@@ -276,7 +261,7 @@ module conn_cache (
     wire        high_set;
     wire [4:0]  high_set_line;
     wire [23:0] high_set_value;
-    integer sb, ll, ml, ab, rb, wb, et;
+    integer sb, ll, ml, ab, rb, et;
 
     genvar gb;
     generate
@@ -361,7 +346,7 @@ module conn_cache (
 
     // MAP LOOKUPS (registered), for the drain head, the walker and the demand head
     reg  [9:0]  drain_conn;
-    reg  [9:0]  walk_conn;
+    wire [9:0]  walk_conn;
     reg  [9:0]  demand_conn;
     reg  [LINES-1:0] drain_match;
     reg  [LINES-1:0] walk_match;
@@ -383,16 +368,9 @@ module conn_cache (
     // ============================================================================================
     // edge_mem {edge}, written by the scan's edge broadcast and at the end of an eviction
     // high_mem {table_valid, highest sent}, written by the drain and at the end of an eviction
-    // upd_mem  {pass, parity, sent, link, tick} of the last update sent, written by the update
-    // handshake and the walker. An update handed over while no link is live is routed later by the
-    // scheduler to a link we cannot name, so it is stored as not sent and a link loss never resends
-    // it. An update handed over to a link whose loss is still being resent carries that loss's
-    // parity, so the pass leaves it alone but the link's next loss does not.
-    // walk_mem {edge[11:0], age tick}, the walker's own record of when the edge last moved
+    // The walker keeps its own records of the last update and of when each edge last moved.
     reg [23:0] edge_mem [0:1023];
     reg [24:0] high_mem [0:1023];
-    reg [16:0] upd_mem  [0:1023];
-    reg [23:0] walk_mem [0:1023];
 
     // Write requests, declared ahead.
     reg        seq_edge_req;
@@ -402,19 +380,6 @@ module conn_cache (
     reg        drain_high_req;
     reg [9:0]  drain_high_conn;
     reg [24:0] drain_high_data;
-    reg        walk_upd_req;
-    reg [16:0] walk_upd_data;
-    reg        walk_mem_we;
-    reg [23:0] walk_mem_data;
-
-    // links whose loss is being resent, and the parity of each link's losses
-    reg  [3:0]  dead_mask;
-    reg  [3:0]  dead_parity;
-
-    function [1:0] pass_tag;
-        input [1:0] link;
-        pass_tag = {dead_mask[link], dead_parity[link]};
-    endfunction
 
     // EDGE BROADCAST AND UPDATE HANDSHAKE
     reg        bc_valid;
@@ -422,7 +387,6 @@ module conn_cache (
     reg [23:0] bc_edge;
     reg        uh_valid;
     reg [9:0]  uh_conn;
-    reg [16:0] uh_data;
 
     always @(posedge clk) begin
         bc_valid <= ~rst & edge_valid;
@@ -430,13 +394,11 @@ module conn_cache (
         bc_edge  <= edge_psn;
         uh_valid <= ~rst & upd_valid & upd_ready;
         uh_conn  <= upd_conn;
-        uh_data  <= {pass_tag(routed(upd_link, link_live)), |link_live, routed(upd_link, link_live), tick_now};
     end
 
     // WRITE PORTS
     wire        seq_edge_grant   = ~clearing & ~bc_valid & seq_edge_req;
     wire        seq_high_grant   = ~clearing & ~drain_high_req & seq_high_req;
-    wire        walk_upd_grant   = ~clearing & ~uh_valid & walk_upd_req;
 
     wire        edge_we   = clearing | bc_valid | seq_edge_req;
     wire [9:0]  edge_wa   = clearing ? clear_count[9:0] : bc_valid ? bc_conn : seq_old;
@@ -446,18 +408,10 @@ module conn_cache (
     wire        high_we   = clearing | seq_high_req | drain_high_req;
     wire [9:0]  high_wa   = clearing ? clear_count[9:0] : drain_high_req ? drain_high_conn : seq_old;
     wire [24:0] high_wd   = clearing ? {1'b0, 24'hffffff} : drain_high_req ? drain_high_data : seq_high_data;
-    wire        upd_we    = clearing | uh_valid | walk_upd_req;
-    wire [9:0]  upd_wa    = clearing ? clear_count[9:0] : uh_valid ? uh_conn : walk_conn;
-    wire [16:0] upd_wd    = clearing ? 17'd0 : uh_valid ? uh_data : walk_upd_data;
-    wire        walk_we   = clearing | walk_mem_we;
-    wire [9:0]  walk_wa   = clearing ? clear_count[9:0] : walk_conn;
-    wire [23:0] walk_wd   = clearing ? 24'd0 : walk_mem_data;
 
     always @(posedge clk) begin
         if (edge_we) edge_mem[edge_wa] <= edge_wd;
         if (high_we) high_mem[high_wa] <= high_wd;
-        if (upd_we)  upd_mem[upd_wa]   <= upd_wd;
-        if (walk_we) walk_mem[walk_wa] <= walk_wd;
     end
 
     // REWIND ARBITER READ PORT
@@ -476,37 +430,26 @@ module conn_cache (
     end
 
     // INTERNAL READ PORT
-    // Shared by the sequencer, the drain and the walker in that priority. The drain reads in the
-    // cycle it takes an entry, at most every other cycle, so the walker always gets a turn. Data is
-    // valid two cycles after the grant, marked by int_owner2.
+    // Shared by the sequencer and the drain in that priority. Data is valid two cycles after the
+    // grant, marked by int_owner2.
     reg        seq_rd_req;
-    reg        walk_rd_req;
     wire       seq_rd_grant   = seq_rd_req;
     wire       drain_rd_grant = drain_take;
-    wire       walk_rd_grant  = walk_rd_req & ~seq_rd_req & ~drain_take;
-    wire [9:0] int_addr       = seq_rd_req ? (seq_rd_new ? seq_new : seq_old)
-                                : drain_take ? take_conn : walk_conn;
+    wire [9:0] int_addr       = seq_rd_req ? (seq_rd_new ? seq_new : seq_old) : take_conn;
 
     reg [23:0] edge_q;
     reg [24:0] high_q;
-    reg [16:0] upd_q;
-    reg [23:0] walk_q;
-    reg [2:0]  collide;
+    reg [1:0]  collide;
     reg [23:0] edge_written;
     reg [24:0] high_written;
-    reg [16:0] upd_written;
-    reg [2:0]  int_owner1;                 // {walker, drain, sequencer}
-    reg [2:0]  int_owner2;
+    reg [1:0]  int_owner1;                 // {drain, sequencer}
+    reg [1:0]  int_owner2;
     reg [23:0] int_edge;
     reg [24:0] int_high;
-    reg [16:0] int_upd;
-    reg [23:0] int_walk;
 
     always @(posedge clk) begin
         edge_q <= edge_mem[int_addr];
         high_q <= high_mem[int_addr];
-        upd_q  <= upd_mem[int_addr];
-        walk_q <= walk_mem[walk_conn];
     end
 
     // The write collision is compared for each reader and chosen by the grant, so that the
@@ -514,30 +457,21 @@ module conn_cache (
     wire [9:0] seq_rd_conn    = seq_rd_new ? seq_new : seq_old;
     wire [9:0] direct_conn    = drw_op[`OP_CONN];
     wire [9:0] head_conn      = mb_op[`OP_CONN];
-    wire [2:0] collide_seq    = {upd_we && upd_wa == seq_rd_conn, high_we && high_wa == seq_rd_conn,
-                                 edge_we && edge_wa == seq_rd_conn};
-    wire [2:0] collide_direct = {upd_we && upd_wa == direct_conn, high_we && high_wa == direct_conn,
-                                 edge_we && edge_wa == direct_conn};
-    wire [2:0] collide_head   = {upd_we && upd_wa == head_conn, high_we && high_wa == head_conn,
-                                 edge_we && edge_wa == head_conn};
-    wire [2:0] collide_walk   = {upd_we && upd_wa == walk_conn, high_we && high_wa == walk_conn,
-                                 edge_we && edge_wa == walk_conn};
+    wire [1:0] collide_seq    = {high_we && high_wa == seq_rd_conn, edge_we && edge_wa == seq_rd_conn};
+    wire [1:0] collide_direct = {high_we && high_wa == direct_conn, edge_we && edge_wa == direct_conn};
+    wire [1:0] collide_head   = {high_we && high_wa == head_conn, edge_we && edge_wa == head_conn};
 
     always @(posedge clk) begin
-        collide      <= seq_rd_req ? collide_seq
-                        : drain_take ? (take_direct ? collide_direct : collide_head) : collide_walk;
+        collide      <= seq_rd_req ? collide_seq : take_direct ? collide_direct : collide_head;
         edge_written <= edge_wd;
         high_written <= high_wd;
-        upd_written  <= upd_wd;
         int_edge     <= collide[0] ? edge_written : edge_q;
         int_high     <= collide[1] ? high_written : high_q;
-        int_upd      <= collide[2] ? upd_written : upd_q;
-        int_walk     <= walk_q;
         if (rst) begin
-            int_owner1 <= 3'd0;
-            int_owner2 <= 3'd0;
+            int_owner1 <= 2'd0;
+            int_owner2 <= 2'd0;
         end else begin
-            int_owner1 <= {walk_rd_grant, drain_rd_grant, seq_rd_grant};
+            int_owner1 <= {drain_rd_grant, seq_rd_grant};
             int_owner2 <= int_owner1;
         end
     end
@@ -1087,7 +1021,7 @@ module conn_cache (
                         seq_answers <= seq_answers + 2'd1;
                         if (seq_answers == 2'd0) begin
                             old_edge <= int_edge;
-                            old_link <= int_upd[13:12];
+                            old_link <= walk_link_lookup;
                         end else begin
                             seq_new_edge <= int_edge;
                             seq_new_high <= int_high[23:0];
@@ -1869,180 +1803,39 @@ module conn_cache (
     // ============================================================================================
     // WALKER
     // ============================================================================================
-    // One connection at a time: read its context, then refresh its edge, resend it after a link
-    // loss, or send a backstop check of its trailing slot.
-    localparam [2:0] W_REQ   = 3'd0,
-                     W_WAIT1 = 3'd1,
-                     W_EVAL  = 3'd2,
-                     W_ACT   = 3'd3;
+    wire        walk_sent = mon_sp_valid && mon_sp_decision <= `DEC_STALE_SEND
+                            && (mon_sp_op[2:0] == `OPC_SEND || mon_sp_op[2:0] == `OPC_RESEND);
 
-    reg  [2:0]  walk_state;
-    reg  [43:0] dead_left;                 // walker steps left for each link, 11 bits each
-    reg         walk_backstop;
-    reg         walk_refresh;
-    reg  [23:0] walk_edge;
-    reg  [1:0]  walk_link;
-    reg         walk_ref_offer;
-    wire        ref_walk_take;
+    // The eviction's edge write comes at least two cycles after seq_edge_data is set, so the
+    // compare with the old edge is registered.
+    reg         seq_edge_moved;
 
-    reg  [95:0] walk_high;                 // the four banks' highest PSNs of the walker's line
-
-    // An update handed over after the walker read the connection makes its refresh unneeded.
-    wire        walk_superseded = uh_valid && uh_conn == walk_conn;
-    reg         walk_fresh;                // an update was handed over since the read
-
-    always @(posedge clk)
+    always @(posedge clk) begin
         high_read_line <= seq_state == S_ADDRESS ? seq_line : walk_line;
-
-    wire [23:0] gap_sram    = int_high[23:0] - int_edge;
-    wire [23:0] gap0        = walk_high[23:0] - int_edge;
-    wire [23:0] gap1        = walk_high[47:24] - int_edge;
-    wire [23:0] gap2        = walk_high[71:48] - int_edge;
-    wire [23:0] gap3        = walk_high[95:72] - int_edge;
-    wire        eval_sent   = walk_cached ? !(gap0[23] && gap1[23] && gap2[23] && gap3[23]) : !gap_sram[23];
-    wire        eval_moved  = int_walk[23:12] != int_edge[11:0];
-    wire [11:0] eval_stall  = age_now - int_walk[11:0];
-    wire        eval_expired = !eval_moved && eval_stall >= {4'd0, trail_timeout};
-    wire        eval_backstop = timeouts_enable && eval_expired && eval_sent;
-    wire [11:0] eval_since  = tick_now - int_upd[11:0];
-    wire        eval_refresh = (timeouts_enable && eval_since >= {4'd0, edge_refresh})
-                               || (int_upd[14] && dead_mask[int_upd[13:12]]
-                                   && !(int_upd[16] && int_upd[15] == dead_parity[int_upd[13:12]]));
-
-    always @(posedge clk) begin
-        walk_mem_we <= 1'b0;
-        if (rst) begin
-            walk_state     <= W_REQ;
-            walk_conn      <= 10'd0;
-            walk_rd_req    <= 1'b0;
-            walk_upd_req   <= 1'b0;
-            walk_ref_offer <= 1'b0;
-            bs_valid       <= 1'b0;
-            dead_mask      <= 4'd0;
-            dead_parity    <= 4'd0;
-        end else begin
-            if (bs_valid && bs_ready)
-                bs_valid <= 1'b0;
-            if (walk_ref_offer && ref_walk_take)
-                walk_ref_offer <= 1'b0;
-            if (walk_upd_grant)
-                walk_upd_req <= 1'b0;
-            if (walk_state == W_REQ)
-                walk_fresh <= 1'b0;
-            else if (walk_superseded)
-                walk_fresh <= 1'b1;
-
-            case (walk_state)
-                W_REQ:
-                    if (ready) begin
-                        walk_rd_req <= 1'b1;
-                        if (walk_rd_grant) begin
-                            walk_rd_req <= 1'b0;
-                            walk_state  <= W_WAIT1;
-                        end
-                    end
-                // The sequencer takes the second high read port in S_HIGH, so the walker reads
-                // its connection again.
-                W_WAIT1: begin
-                    walk_high  <= high_read;
-                    walk_state <= seq_state == S_HIGH ? W_REQ : W_EVAL;
-                end
-
-                // The stall record is moved forward after a check, and held at the timeout while
-                // nothing is outstanding, so that the 12-bit age never wraps.
-                W_EVAL: begin
-                    walk_mem_we   <= 1'b1;
-                    walk_mem_data <= {int_edge[11:0],
-                                      eval_moved || eval_backstop ? age_now
-                                      : eval_expired ? age_now - {4'd0, trail_timeout}
-                                      : int_walk[11:0]};
-                    walk_backstop <= eval_backstop;
-                    walk_refresh  <= eval_refresh && !walk_fresh && !walk_superseded;
-                    walk_edge     <= int_edge;
-                    walk_link     <= int_upd[13:12];
-                    walk_state    <= W_ACT;
-                end
-
-                W_ACT:
-                    if (!bs_valid && !walk_ref_offer && !walk_upd_req) begin
-                        if (walk_backstop) begin
-                            bs_valid            <= 1'b1;
-                            bs_op               <= 84'd0;
-                            bs_op[`OP_CODE]     <= `OPC_CHECK;
-                            bs_op[`OP_PSN]      <= walk_edge;
-                            bs_op[`OP_LINK]     <= walk_link;
-                            bs_op[`OP_CONN]     <= walk_conn;
-                            walk_backstop       <= 1'b0;
-                        end
-                        if (walk_refresh && !walk_fresh && !walk_superseded) begin
-                            walk_ref_offer <= 1'b1;
-                            walk_upd_req   <= 1'b1;
-                            walk_upd_data  <= {pass_tag(routed(walk_link, link_live)), 1'b1, routed(walk_link, link_live),
-                                               tick_now};
-                        end
-                        walk_refresh <= 1'b0;
-                        if (!walk_backstop && !walk_refresh) begin
-                            walk_conn  <= walk_conn + 10'd1;
-                            walk_state <= W_REQ;
-                        end
-                    end
-
-                default:
-                    walk_state <= W_REQ;
-            endcase
-
-            // A link that stops being live has every connection whose last update it carried sent
-            // again, over the next whole pass. The pass takes one step more than the ring of
-            // connections, because the connection under evaluation at the loss was judged before it.
-            for (wb = 0; wb < 4; wb = wb + 1) begin
-                if (link_dead[wb]) begin
-                    dead_mask[wb]           <= 1'b1;
-                    dead_parity[wb]         <= ~dead_parity[wb];
-                    dead_left[11*wb +: 11]  <= 11'd1025;
-                end else if (dead_mask[wb] && walk_state == W_ACT && !bs_valid && !walk_ref_offer
-                             && !walk_upd_req && !walk_backstop && !walk_refresh) begin
-                    dead_left[11*wb +: 11] <= dead_left[11*wb +: 11] - 11'd1;
-                    if (dead_left[11*wb +: 11] == 11'd1)
-                        dead_mask[wb] <= 1'b0;
-                end
-            end
-        end
+        seq_edge_moved <= seq_edge_data != old_edge;
     end
 
-    // REFRESH QUEUE
-    // The sequencer's edge after an eviction goes first, then the walker.
-    reg  [35:0] ref_fifo [0:3];            // {link, connection, edge}
-    reg  [1:0]  ref_head;
-    reg  [1:0]  ref_tail;
-    reg  [2:0]  ref_count;
-    wire        ref_room     = ref_count < 3'd4;
-    assign      ref_seq_take = ref_seq_offer && ref_room;
-    assign      ref_walk_take = walk_ref_offer && ref_room && !ref_seq_offer;
-    wire        ref_push     = ref_seq_take | ref_walk_take;
-    wire        ref_pop      = ref_valid & ref_ready;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            ref_head  <= 2'd0;
-            ref_tail  <= 2'd0;
-            ref_count <= 3'd0;
-        end else begin
-            if (ref_push)
-                ref_tail <= ref_tail + 2'd1;
-            if (ref_pop)
-                ref_head <= ref_head + 2'd1;
-            ref_count <= ref_count + {2'd0, ref_push} - {2'd0, ref_pop};
-        end
-        if (ref_push)
-            ref_fifo[ref_tail] <= ref_seq_take ? {old_link, seq_old, ref_seq_psn}
-                                               : {walk_link, walk_conn, walk_edge};
-    end
-
-    wire [35:0] ref_front = ref_fifo[ref_head];
-
-    assign ref_valid = ref_count != 3'd0;
-    assign ref_psn   = ref_front[23:0];
-    assign ref_conn  = ref_front[33:24];
-    assign ref_link  = ref_front[35:34];
+    conn_walker u_walker (
+        .clk(clk), .rst(rst),
+        .tick_now(tick_now), .age_now(age_now),
+        .trail_timeout(trail_timeout), .edge_refresh(edge_refresh), .timeouts_enable(timeouts_enable),
+        .edge_write_valid(bc_valid | (seq_edge_grant & seq_edge_moved)),
+        .edge_write_conn(edge_wa), .edge_write_psn(edge_wd),
+        .sent_valid(walk_sent), .sent_conn(mon_sp_op[`OP_CONN]),
+        .evict_valid(seq_high_grant), .evict_conn(seq_old), .evict_ahead(!later(seq_edge_data, seq_high_data[23:0])),
+        .lookup_conn(walk_conn), .lookup_cached(walk_cached),
+        .high_read(high_read), .high_taken(seq_state == S_HIGH),
+        .map_change(alloc_valid | insert_fire | remove_fire),
+        .hold_valid(seq_block), .hold_old(seq_old), .hold_new(seq_new),
+        .route_valid(route_valid), .route_conn(route_conn), .route_link(route_link),
+        .handover_valid(uh_valid), .handover_conn(uh_conn),
+        .link_live(link_live), .link_dead(link_dead),
+        .link_lookup_valid(seq_rd_grant), .link_lookup_conn(seq_rd_conn), .link_lookup(walk_link_lookup),
+        .evict_ref_valid(ref_seq_offer), .evict_ref_conn(seq_old), .evict_ref_psn(ref_seq_psn),
+        .evict_ref_link(old_link), .evict_ref_take(ref_seq_take),
+        .bs_valid(bs_valid), .bs_op(bs_op), .bs_ready(bs_ready),
+        .ref_valid(ref_valid), .ref_conn(ref_conn), .ref_psn(ref_psn), .ref_link(ref_link),
+        .ref_ready(ref_ready)
+    );
 
 endmodule

@@ -50,6 +50,10 @@ module scheduler #(
     input  wire [3:0]   tx_req_ready,
     input  wire [19:0]  tx_req_level,       // link k in [5k+4:5k]
 
+    output wire         record_valid,       // an update written to a link queue
+    output wire [9:0]   record_conn,
+    output wire [1:0]   record_link,
+
     output reg          mon_route,
     output reg  [1:0]   mon_route_link,
     output wire [35:0]  mon_route_payload,
@@ -438,6 +442,13 @@ module scheduler #(
             end
         end
     end
+
+    // ROUTE RECORD
+    // Every update, refresh and moved update as it is written to its link queue, so that the
+    // cache controller knows the link of each connection's last update.
+    assign record_valid = |route_upd;
+    assign record_conn  = route_payload[11:2];
+    assign record_link  = encode(route_upd);
 
     assign mon_route_payload = route_payload;
     assign mon_route_ring    = route_tag[1:0];

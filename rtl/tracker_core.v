@@ -572,6 +572,9 @@ module tracker_core (
     wire [1:0]   ref_link;
     wire         ref_ready;
     wire [3:0]   link_dead;
+    wire         record_valid;
+    wire [9:0]   record_conn;
+    wire [1:0]   record_link;
 
     wire         sp_req_valid;
     wire [9:0]   sp_req_conn;
@@ -620,7 +623,7 @@ module tracker_core (
         .park_xoff(park_xoff), .timeouts_enable(timeouts_enable),
         .replay_ok(replay_ok), .replay_take_valid(replay_take_valid), .replay_take_link(replay_take_link),
         .edge_valid(edge_valid), .edge_line(edge_line), .edge_psn(edge_psn),
-        .upd_valid(upd_valid), .upd_ready(upd_ready), .upd_conn(upd_conn), .upd_link(upd_link),
+        .upd_valid(upd_valid), .upd_ready(upd_ready), .upd_conn(upd_conn),
         .scan_alloc_valid(scan_alloc_valid), .scan_alloc_line(scan_alloc_line),
         .scan_alloc_conn(scan_alloc_conn), .scan_alloc_edge(scan_alloc_edge),
         .scan_alloc_pending(scan_alloc_pending),
@@ -635,7 +638,8 @@ module tracker_core (
         .bs_valid(bs_valid), .bs_op(bs_op), .bs_ready(bs_ready),
         .drw_valid(drw_valid), .drw_op(drw_op), .drw_ready(drw_ready),
         .ref_valid(ref_valid), .ref_conn(ref_conn), .ref_psn(ref_psn), .ref_link(ref_link),
-        .ref_ready(ref_ready), .link_live(route_live), .link_dead(link_dead),
+        .ref_ready(ref_ready), .route_valid(record_valid), .route_conn(record_conn),
+        .route_link(record_link), .link_live(route_live), .link_dead(link_dead),
         .rel_valid(sp_rel_valid), .rel_ring(sp_rel_ring), .rel_handle(sp_rel_handle),
         .orphan_valid(sp_orphan_valid), .orphan_ring(sp_orphan_ring), .orphan_handle(sp_orphan_handle),
         .req_valid(sp_req_valid), .req_conn(sp_req_conn), .req_psn(sp_req_psn), .req_ring(sp_req_ring),
@@ -720,6 +724,7 @@ module tracker_core (
         .tx_upd_valid(tx_upd_valid), .tx_upd_payload(tx_upd_payload), .tx_upd_ready(tx_upd_ready),
         .tx_req_valid(tx_req_valid), .tx_req_payload(tx_req_payload), .tx_req_ready(tx_req_ready),
         .tx_req_level(tx_req_level),
+        .record_valid(record_valid), .record_conn(record_conn), .record_link(record_link),
         .mon_route(mon_route), .mon_route_link(mon_route_link), .mon_route_payload(mon_route_payload),
         .mon_route_ring(mon_route_ring), .mon_route_handle(mon_route_handle),
         .mon_route_moved(mon_route_moved), .mon_route_from(mon_route_from),

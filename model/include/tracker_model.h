@@ -237,6 +237,8 @@ public:
     void set_need_room(uint64_t edge, unsigned ring, bool waiting);
     void set_xoff_held(uint64_t edge, bool held);        // any link held in XOFF by us
     void set_link_up(uint64_t edge, unsigned link, bool up);   // the scheduler's route_live
+    void on_link_dead(uint64_t edge, unsigned link);          // link_dead, after the routes of the edge before
+    void set_timers(uint64_t edge, const ModelConfig& timers);  // timer registers written by the host
     void set_parked_xoff(uint64_t edge, bool on);
     void advance(uint64_t edge);                         // runs the time-based checks up to this edge
 

@@ -1698,16 +1698,25 @@ struct TrackerModel::Impl {
                   line.snapshot_link);
         unsigned link = line.snapshot_link_valid ? line.snapshot_link : rec.link;
 
-        // independent of the slot table: every PSN passed must have had an ACK committed
+        // independent of the slot table: every PSN passed must have had an ACK committed. The latency
+        // bound does not apply when the ACK committed last, the one that let the edge pass, came from
+        // the miss buffer with no time at the pins.
         uint64_t ack_time = kNoTime;
+        uint64_t last_commit = 0;
+        bool last_timed = true;
         for (uint32_t psn = old_edge; psn != new_edge; psn = psn_add(psn, 1)) {
             if (c.acked_psns.erase(psn) == 0)
                 error(rec.edge, int(conn), "window passed PSN %u, which was never acknowledged", psn);
             if (!c.ack_time.empty()) {
                 uint64_t t = c.ack_time[psn_slot(psn)];
                 if (t != kNoTime && (ack_time == kNoTime || t > ack_time)) ack_time = t;
+                if (c.ack_edge[psn_slot(psn)] >= last_commit) {
+                    last_commit = c.ack_edge[psn_slot(psn)];
+                    last_timed = t != kNoTime;
+                }
             }
         }
+        if (!last_timed) ack_time = kNoTime;
 
         set_edge(conn, new_edge, rec.edge);
         if (line.valid) line.published.push_back(Published{new_edge, rec.edge});
@@ -1743,8 +1752,9 @@ struct TrackerModel::Impl {
         if (entry.request_id)
             for (PendingRequest& r : requests)
                 if (r.id == entry.request_id) r.route_link = rec.chosen & 3;
-        if (p.type == PL_UPDATE && conns[p.conn].last_update_link == (unsigned(rec.moved_from) & 3))
-            conns[p.conn].last_update_link = rec.chosen & 3;
+        // A moved update is the connection's last update from now on, on its new link. It is newer
+        // than any update lost with the old link's queues, so it settles a resend owed for them.
+        if (p.type == PL_UPDATE) sent_update(conns[p.conn], rec.edge, rec.chosen & 3);
     }
 
     void process_route(const RouteRecord& rec)
@@ -2171,13 +2181,38 @@ void TrackerModel::set_link_up(uint64_t edge, unsigned link, bool up)
     m.link_up_before = m.link_up;
     m.link_up_changed = edge;
     m.link_up = up ? (m.link_up | bit) : (m.link_up & ~bit);
-    if (!up && m.contract())
-        for (ConnState& c : m.conns)
-            if (c.any_update && c.last_update_link == (link & 3)) {
-                c.resend_owed = true;
-                c.resend_allowed = true;
-                c.resend_link = link & 3;
-            }
+}
+
+// A transmit reset or a loss may have lost the updates in the link's queues. An engine's XOFF alone
+// loses none, so it owes no resent edge.
+void TrackerModel::on_link_dead(uint64_t edge, unsigned link)
+{
+    Impl& m = *impl_;
+    m.flush();
+    m.now = std::max(m.now, edge);
+    if (!m.contract()) return;
+    for (ConnState& c : m.conns)
+        if (c.any_update && c.last_update_link == (link & 3)) {
+            c.resend_owed = true;
+            c.resend_allowed = true;
+            c.resend_link = link & 3;
+        }
+}
+
+// Timers take their new value from this edge on. The slack only grows, because a shorter tick
+// makes the walker's pass span more ticks while ages taken under the old tick still run.
+void TrackerModel::set_timers(uint64_t edge, const ModelConfig& timers)
+{
+    Impl& m = *impl_;
+    m.flush();
+    m.now = std::max(m.now, edge);
+    m.config.handle_timeout = timers.handle_timeout;
+    m.config.path_silence = timers.path_silence;
+    m.config.trail_timeout = timers.trail_timeout;
+    m.config.edge_refresh = timers.edge_refresh;
+    m.config.park_age = timers.park_age;
+    m.config.evict_idle = timers.evict_idle;
+    m.config.timeout_slack_ticks = std::max(m.config.timeout_slack_ticks, timers.timeout_slack_ticks);
 }
 
 void TrackerModel::set_parked_xoff(uint64_t edge, bool on)

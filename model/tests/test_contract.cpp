@@ -405,6 +405,7 @@ TEST(edge_resent_after_a_newer_update)
         d.sweep(9, 1);
         d.edge += 2;
         model.set_link_up(d.edge, 1, false);
+        model.on_link_dead(d.edge, 1);
         d.link_up = 0xD;
         d.csend(0, 9, 1);
         d.cack(2, 9, 1);
@@ -429,6 +430,78 @@ TEST(edge_resent_after_a_newer_update)
     }
 }
 
+// An engine's XOFF takes the link out of routing but loses nothing, so no resend is owed. An update
+// moved off a dead link settles the resend, and a later refresh prefers its new link.
+TEST(edge_not_owed_after_xoff_and_settled_by_a_move)
+{
+    for (int variant = 0; variant < 3; variant++) {
+        TrackerModel model(contract_config());
+        Contract d(model);
+        d.csend(0, 9, 0);
+        d.cack(1, 9, 0);
+        d.sweep(9, 1);
+        d.csend(0, 9, 1);
+        d.cack(1, 9, 1);
+        int line = d.line_of_conn[9];
+        d.edge += 1;
+        model.on_scan_read(ScanReadRecord{d.edge, unsigned(line)});
+        d.edge += 3;
+        SweepRecord sweep;
+        sweep.edge = d.edge;
+        sweep.line = unsigned(line);
+        sweep.old_edge = 1;
+        sweep.new_edge = 2;
+        sweep.link = 1;
+        model.on_sweep(sweep);
+        d.line_edge[line] = 2;
+        d.edge += 2;
+        RouteRecord queued;
+        queued.edge = d.edge;
+        queued.preferred = 1;
+        queued.chosen = 1;
+        queued.link_up = d.link_up;
+        queued.payload = encode_payload(PL_UPDATE, 9, 2);
+        model.on_route(queued);
+        model.flush();
+        d.edge += 2;
+        model.set_link_up(d.edge, 1, false);
+        d.link_up = 0xD;
+        if (variant == 0) {
+            // XOFF only: the queued update goes out on link 1 once the engine lets it
+            model.set_link_up(d.edge + 2, 1, true);
+            d.link_up = 0xF;
+            model.on_transmit(TransmitRecord{d.time + 1, 1, queued.payload});
+        } else {
+            model.on_link_dead(d.edge, 1);
+            RouteRecord move = queued;
+            move.edge = d.edge + 2;
+            move.preferred = 2;
+            move.chosen = 2;
+            move.link_up = 0xD;
+            move.moved_from = 1;
+            model.on_route(move);
+            model.flush();
+            model.on_transmit(TransmitRecord{d.time + 1, 2, move.payload});
+        }
+        if (variant == 2) {
+            d.edge += 4;
+            d.tick(20);
+            RouteRecord refresh = queued;
+            refresh.edge = d.edge;
+            refresh.preferred = 2;
+            refresh.chosen = 2;
+            refresh.link_up = 0xD;
+            refresh.source = ROUTE_REFRESH;
+            model.on_route(refresh);
+            model.flush();
+            model.on_transmit(TransmitRecord{d.time + 2, 2, refresh.payload});
+            CHECK_EQ(model.stats().refreshes + model.stats().edge_resends, 1ull);
+        }
+        CHECK(model.finish());
+        model.print_errors(stderr);
+    }
+}
+
 TEST(edge_resent_after_link_loss)
 {
     for (int variant = 0; variant < 2; variant++) {
@@ -439,6 +512,7 @@ TEST(edge_resent_after_link_loss)
         d.sweep(9, 1);
         d.edge += 2;
         model.set_link_up(d.edge, 1, false);
+        model.on_link_dead(d.edge, 1);
         d.link_up = 0xD;
         if (variant == 0) {
             RouteRecord route;

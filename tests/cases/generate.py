@@ -579,7 +579,9 @@ def single_drops_busy_path():
 
 def backstop_lost_send_record():
     t = Trace("backstop_lost_send_record", "lost packets whose send records were lost too, recovered by the backstop")
-    t.timers(tick=1, handle=20, trail=5, refresh=5, silence=100)
+    t.comment("each refresh of an unchanged edge makes the engine report its unacknowledged sends again, which")
+    t.comment("renews their handles, so EDGE_REFRESH is set above HANDLE_TIMEOUT")
+    t.timers(tick=1, handle=20, trail=5, refresh=30, silence=100)
     t.expect("requests 3")
     t.raw("gen spray conns=41-44 rate=40 end=60000 seed=62")
     t.comment("conn 40: PSN 12 lost with its corrupted send frame, so its slot never gets a handle, PSN 20 lost")
@@ -683,9 +685,14 @@ def idle_after_reset():
     for ns, register, value in ((41000, "TICK", 1), (42000, "TRAIL_TIMEOUT", 10), (43000, "HANDLE_TIMEOUT", 10),
                                 (44000, "EDGE_REFRESH", 20)):
         t.qspi_write(ns, register, value)
-    t.comment("conns 1 and 2 run again from PSN 0, the other 1,022 stay idle for nine backstop times")
-    t.raw("gen spray conns=1-2 psn=0 start=45000 end=55000 rate=10 seed=67")
-    t.raw("end 150000")
+    t.comment("conn 3: one send in the first frame slot of each link after it comes back, held until the banks clear")
+    for link in range(4):
+        t.send(6000, 3, link, 16 * link + 3, "first")
+        t.ack(88000, (link + 1) % 4, 3, link, 16 * link + 3)
+    t.comment("conns 1 and 2 run again from PSN 0 once the handle rings have cleared (about 77 us after the reset),")
+    t.comment("and the other 1,021 stay idle for nine backstop times")
+    t.raw("gen spray conns=1-2 psn=0 start=90000 end=100000 rate=10 seed=67")
+    t.raw("end 190000")
     return t
 
 
@@ -757,7 +764,11 @@ def tx_reset_full_window():
         t.ack(burst + 32 * i, 1, conn, 0, 32 + i % 16)
     t.ack(burst + 32 * 22, 1, 150, 0, 16 + 3)
     transmit_reset(t, "left", burst + 32 * 22 + 650, 3000, range(173, 174))
-    t.comment("no ACK is left to start a sweep, so the edge reaches the pins only if it is sent again on a live link")
+    t.comment("no ACK is left to start a sweep, so the edge reaches the pins only if it is sent again on a live link.")
+    t.comment("The resent edges may leave on links 2 and 3 before the hold, so the ACK of PSN 1 of conn 151 gives link 1")
+    t.comment("an update of its own once it has retrained")
+    t.send(burst - 2000, 151, 1, 16 + 5)
+    t.ack(burst + 12000, 1, 151, 1, 16 + 5)
     t.raw(f"end {burst + 20000}")
     return t
 

@@ -836,6 +836,12 @@ void Checker::commit_other(unsigned bank, const BankOp& op, unsigned decision)
 
 // Records go to the model kRecordLag edges late, so that a record the RTL only completes a few
 // edges after the event can still be placed at the event's edge.
+void Checker::set_timers(const tracker::ModelConfig& timers)
+{
+    uint64_t edge = edge_;
+    defer(edge, [=](TrackerModel& m) { m.set_timers(edge, timers); });
+}
+
 void Checker::defer(uint64_t edge, std::function<void(TrackerModel&)> apply)
 {
     deferred_.emplace(edge, std::move(apply));
@@ -875,6 +881,10 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
             bool up = (s.route_live >> k) & 1;
             defer(edge, [=](TrackerModel& m) { m.set_link_up(edge, k, up); });
         }
+    // The cache controller stamps a route record of this edge with the generation from before the
+    // death, so the model takes the death after this edge's routes.
+    for (unsigned k = 0; k < 4; k++)
+        if ((s.link_dead >> k) & 1) defer(edge + 1, [=](TrackerModel& m) { m.on_link_dead(edge + 1, k); });
     bool held = s.xoff_to_peer != 0;
     if (!levels_fed_ || held != bool(last_xoff_held_)) defer(edge, [=](TrackerModel& m) { m.set_xoff_held(edge, held); });
     for (unsigned r = 0; r < 4; r++)

@@ -21,7 +21,7 @@ namespace tb {
 struct CoreSample {
     bool core_rst = true;
     bool tx_rst_left = true, tx_rst_right = true;
-    unsigned link_up = 0, route_live = 0, link_lost = 0, fifo_xoff = 0, peer_xoff = 0, send_training = 0, bank_ready = 0;
+    unsigned link_up = 0, route_live = 0, link_dead = 0, link_lost = 0, fifo_xoff = 0, peer_xoff = 0, send_training = 0, bank_ready = 0;
     unsigned peer_retrain = 0;
     bool units_ready = false;
     bool miss_xoff = false;
@@ -127,6 +127,7 @@ public:
     void set_fabric(class Fabric* fabric) { fabric_ = fabric; }
     void note_flip() { flips_++; }
     void add_note(const std::string& text) { notes_.push_back(text); }
+    void set_timers(const tracker::ModelConfig& timers);   // a timer register written by the trace
     int cached_line(unsigned conn) const;
     void on_tx_reset(unsigned side);
     void on_tx_pins(uint64_t now, bool rst_left, bool rst_right, unsigned clock_pins, unsigned lanes);

@@ -125,6 +125,7 @@ bool Fabric::on_wire(unsigned link, const TraceEvent* event, uint64_t t_first)
             p.sent_at = t_first;
             p.plane = link;
             p.line = event->line;
+            p.unrecorded = event->bad_crc;
             if (event->drop || event->drop_ack) {
                 p.lost = p.watched = true;
                 lost_packets_++;
@@ -212,6 +213,10 @@ void Fabric::finish(uint64_t now)
 {
     apply_events(now);
     uint64_t bound = config_.handle_timeout * config_.tick + 2 * config_.tick + 20000000000ull;
+    // A lost packet whose send record was lost too and that no recorded send of its connection
+    // follows is beyond the highest PSN reported sent, so the backstop never checks it. Only an edge
+    // refresh, one tick and one walker pass (12.8 us) late at most, gets it reported again.
+    uint64_t unrecorded_bound = bound + (config_.edge_refresh + 1) * config_.tick + 12800000000ull;
     for (const auto& entry : packets_) {
         const Packet& p = entry.second;
         unsigned conn = unsigned(entry.first >> 24);
@@ -223,9 +228,17 @@ void Fabric::finish(uint64_t now)
                  us(p.sent_at - std::min(p.sent_at, origin_)));
         else if ((p.watched || p.loss >= 0) && p.requests > 1)
             fail("conn %u PSN %u was requested %u times, once expected", conn, psn, p.requests);
-        if (p.watched && p.requests && p.first_request > p.sent_at + bound)
+        bool last_recorded = true;
+        if (p.unrecorded) {
+            last_recorded = false;
+            for (auto later = std::next(packets_.find(entry.first));
+                 later != packets_.end() && (later->first >> 24) == conn; ++later)
+                if (later->second.sent && !later->second.unrecorded) last_recorded = true;
+        }
+        uint64_t limit = last_recorded ? bound : unrecorded_bound;
+        if (p.watched && p.requests && p.first_request > p.sent_at + limit)
             fail("conn %u PSN %u was first requested %.3f us after its send, the bound is %.3f us", conn, psn,
-                 us(p.first_request - p.sent_at), us(bound));
+                 us(p.first_request - p.sent_at), us(limit));
     }
     for (const Loss& loss : losses_) {
         if (!loss.applied) {

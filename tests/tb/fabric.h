@@ -18,6 +18,7 @@ struct FabricConfig {
     uint64_t request_delay = 500000000;      // fs, request at the engine's pins to its resend
     uint64_t tick = 4000000000;              // fs, TICK
     unsigned handle_timeout = 25;            // ticks
+    unsigned edge_refresh = 250;             // ticks
     uint64_t lost_bound = 1000000000000;     // fs, last request after a link loss
     uint64_t seed = 1;
 };
@@ -34,10 +35,11 @@ public:
     void attach(unsigned link, Engine* engine) { engines_[link] = engine; }
     void set_origin(uint64_t origin);
     void add_restart(uint64_t at) { restarts_.push_back(at); }
-    void set_timers(uint64_t tick, unsigned handle_timeout)   // a trace wrote TICK or HANDLE_TIMEOUT
+    void set_timers(uint64_t tick, unsigned handle_timeout, unsigned edge_refresh)   // a trace wrote a timer
     {
         config_.tick = tick;
         config_.handle_timeout = handle_timeout;
+        config_.edge_refresh = edge_refresh;
     }
 
     // An engine is about to put this event on the wire. False: the network lost it.
@@ -64,6 +66,7 @@ private:
         bool acked = false;                  // an ACK is on the wire
         bool lost = false;                   // its ACK never comes until it is requested
         bool watched = false;                // drop or dropack: requested within the bound
+        bool unrecorded = false;             // its first send frame was corrupted
         int loss = -1;                       // index of the link loss that took it
         int line = 0;
         unsigned requests = 0;

@@ -168,6 +168,7 @@ void capture(const Vtb_top& top, CoreSample& s)
     for (unsigned k = 0; k < 4; k++) s.tx_upd_payload[k] = wide_bits(top.tx_upd_payload.data(), 36 * k, 36);
     s.link_up = top.link_up;
     s.route_live = top.route_live;
+    s.link_dead = top.link_dead;
     s.link_lost = top.link_lost;
     s.fifo_xoff = top.fifo_xoff;
     s.peer_xoff = top.peer_xoff;
@@ -415,8 +416,7 @@ int main(int argc, char** argv)
         timer_value[i] = unsigned(value);
     }
     uint64_t tick_fs = uint64_t(timer_value[0]) * 1000 * kFsPerNs;
-    const unsigned model_config_tick = timer_value[0];
-    unsigned tick_now = timer_value[0], handle_now = timer_value[1];
+    unsigned tick_now = timer_value[0], handle_now = timer_value[1], refresh_now = timer_value[4];
 
     // MODEL AND CHECKER
     // The model's own latency check has no notion of held updates, so it is left to the checker
@@ -443,6 +443,7 @@ int main(int argc, char** argv)
     std::vector<std::unique_ptr<tracker::TrackerModel>> models;
     models.emplace_back(new tracker::TrackerModel(model_config));
     tracker::TrackerModel& model = *models.front();
+    tracker::ModelConfig live_timers = model_config;
     CheckerOptions checker_options;
     checker_options.latency_limit = uint64_t(setting(trace, "latency", 1500) * kFsPerNs);
     checker_options.verbose = options.verbose;
@@ -450,6 +451,7 @@ int main(int argc, char** argv)
     checker_options.timeout_units = timeout_units;
     Checker checker(&model, &trace, checker_options);
     checker.set_model_factory([&]() {
+        live_timers = model_config;
         models.emplace_back(new tracker::TrackerModel(model_config));
         return models.back().get();
     });
@@ -461,6 +463,7 @@ int main(int argc, char** argv)
     fabric_config.lost_bound = uint64_t(setting(trace, "lostbound", 1000000) * kFsPerNs);
     fabric_config.tick = tick_fs;
     fabric_config.handle_timeout = timer_value[1];
+    fabric_config.edge_refresh = timer_value[4];
     fabric_config.seed = seed * 13 + 5;
     Fabric fabric(&trace, fabric_config, [&](const std::string& text) { checker.fail("%s", text.c_str()); });
     checker.set_fabric(&fabric);
@@ -634,16 +637,26 @@ int main(int argc, char** argv)
                 (r.write ? host_writes : host_reads)++;
                 if (!r.line) continue;
 
-                // The fabric's request bounds follow TICK and HANDLE_TIMEOUT written by the trace. The
-                // model keeps the values of the start-up.
-                if (r.write && (r.address == 0x10 || r.address == 0x11)) {
+                // The fabric's request bounds and the model's timers follow the timer registers written
+                // by the trace, from the edge at which the host sees the write done. The core takes the
+                // value a few cycles later, so a trace only lowers a timer while handles are live.
+                if (r.write && r.address >= 0x10 && r.address <= 0x16) {
                     const Timer& timer = timers[r.address - 0x10];
                     unsigned value = std::min(std::max(r.value, timer.low), timer.high);
-                    (r.address == 0x10 ? tick_now : handle_now) = value;
-                    fabric.set_timers(uint64_t(tick_now) * 1000 * kFsPerNs, handle_now);
+                    if (r.address == 0x10) tick_now = value;
+                    if (r.address == 0x11) handle_now = value;
+                    if (r.address == 0x14) refresh_now = value;
+                    fabric.set_timers(uint64_t(tick_now) * 1000 * kFsPerNs, handle_now, refresh_now);
+                    live_timers.handle_timeout = handle_now;
+                    if (r.address == 0x12) live_timers.path_silence = value;
+                    if (r.address == 0x13) live_timers.trail_timeout = value;
+                    if (r.address == 0x14) live_timers.edge_refresh = value;
+                    if (r.address == 0x15) live_timers.park_age = value;
+                    if (r.address == 0x16) live_timers.evict_idle = value;
+                    live_timers.timeout_slack_ticks = 2 + (12800 + 1000 * tick_now - 1) / (1000 * tick_now);
+                    checker.set_timers(live_timers);
                     char note[120];
-                    snprintf(note, sizeof note, "host             %s set to %u by trace line %d, the model keeps %u",
-                             timer.key, value, r.line, r.address == 0x10 ? model_config_tick : model_config.handle_timeout);
+                    snprintf(note, sizeof note, "host             %s set to %u by trace line %d", timer.key, value, r.line);
                     checker.add_note(note);
                 }
                 char text[200];

@@ -38,6 +38,7 @@ module tb_top (
     output wire         tx_rst_right,
     output wire [3:0]   link_up,
     output wire [3:0]   route_live,     // links the scheduler may route to
+    output wire [3:0]   link_dead,      // a link stopped being alive, pulse
     output wire [3:0]   link_lost,
     output wire [3:0]   fifo_xoff,
     output wire [3:0]   peer_xoff,
@@ -213,6 +214,7 @@ module tb_top (
     assign tx_rst_right       = u_top.u_core.tx_rst_right;
     assign link_up            = u_top.u_core.link_up;
     assign route_live         = u_top.u_core.route_live;
+    assign link_dead          = u_top.u_core.link_dead;
     assign link_lost          = u_top.u_core.link_lost;
     assign fifo_xoff          = u_top.u_core.fifo_xoff;
     assign peer_xoff          = u_top.u_core.peer_xoff;

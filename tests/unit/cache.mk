@@ -5,7 +5,7 @@ CACHE_OUT := $(BUILD)/cache/unit
 unit-cache:
 	@mkdir -p $(CACHE_OUT)
 	iverilog -g2005 -Irtl -o $(CACHE_OUT)/tb_conn_cache \
-	    tests/unit/cache/tb_conn_cache.v rtl/conn_cache.v rtl/slot_decide.v rtl/secded.v
+	    tests/unit/cache/tb_conn_cache.v rtl/conn_cache.v rtl/conn_walker.v rtl/slot_decide.v rtl/secded.v
 	vvp -n $(CACHE_OUT)/tb_conn_cache > $(CACHE_OUT)/tb_conn_cache.log 2>&1; \
 	    status=$$?; cat $(CACHE_OUT)/tb_conn_cache.log; \
 	    test $$status -eq 0 && grep -q '^PASS tb_conn_cache' $(CACHE_OUT)/tb_conn_cache.log

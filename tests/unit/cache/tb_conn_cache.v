@@ -178,10 +178,13 @@ module tb_conn_cache;
     reg  [3:0]  link_live = 4'hf;
     reg         upd_valid = 1'b0;
     reg  [9:0]  upd_conn  = 10'd0;
-    reg  [1:0]  upd_link  = 2'd0;
+    reg         route_valid = 1'b0;
+    reg  [9:0]  route_conn  = 10'd0;
+    reg  [1:0]  route_link  = 2'd0;
     reg         resent_unrouted = 1'b0;
     reg         resent_routed   = 1'b0;
     reg         resent_tagged   = 1'b0;
+    reg  [1:0]  resent_link     = 2'd0;
     reg  [3:0]  link_dead = 4'd0;
 
     wire        rel_valid, req_valid;
@@ -230,7 +233,7 @@ module tb_conn_cache;
         .drw_valid(drw_valid), .drw_op(drw_op), .drw_ready(drw_ready),
         .mb_done_index(mb_done_index), .park_xoff(park_xoff),
         .edge_valid(edge_valid), .edge_line(edge_line), .edge_psn(edge_psn),
-        .upd_valid(upd_valid), .upd_ready(upd_valid), .upd_conn(upd_conn), .upd_link(upd_link),
+        .upd_valid(upd_valid), .upd_ready(upd_valid), .upd_conn(upd_conn),
         .scan_alloc_valid(scan_alloc_valid), .scan_alloc_line(scan_alloc_line),
         .scan_alloc_conn(scan_alloc_conn), .scan_alloc_edge(scan_alloc_edge),
         .scan_alloc_pending(scan_alloc_pending),
@@ -244,7 +247,8 @@ module tb_conn_cache;
         .bs_valid(bs_valid), .bs_op(bs_op), .bs_ready(bs_ready),
         .replay_ok(replay_ok), .replay_take_valid(replay_take_valid), .replay_take_link(replay_take_link),
         .ref_valid(ref_valid), .ref_conn(ref_conn), .ref_psn(ref_psn), .ref_link(ref_link),
-        .ref_ready(ref_ready), .link_live(link_live), .link_dead(link_dead),
+        .ref_ready(ref_ready), .route_valid(route_valid), .route_conn(route_conn), .route_link(route_link),
+        .link_live(link_live), .link_dead(link_dead),
         .rel_valid(rel_valid), .rel_ring(rel_ring), .rel_handle(rel_handle),
         .orphan_valid(orphan_valid), .orphan_ring(orphan_ring), .orphan_handle(orphan_handle),
         .req_valid(req_valid), .req_conn(req_conn), .req_psn(req_psn), .req_ring(req_ring),
@@ -602,8 +606,10 @@ module tb_conn_cache;
             if (ref_valid && ref_ready) begin
                 if (ref_conn == 10'd7)
                     resent_unrouted = 1'b1;
-                if (ref_conn == 10'd8)
+                if (ref_conn == 10'd8) begin
                     resent_routed = 1'b1;
+                    resent_link   = ref_link;
+                end
                 if (ref_conn == 10'd9)
                     resent_tagged = 1'b1;
                 if (refs < 64) begin
@@ -1200,86 +1206,37 @@ module tb_conn_cache;
         if (ideal && slot_move_cycles > 3744)
             fail("slot moves of a line took more than 3,744 cycles");
 
-        // R3-5: link 0 stops being live; every connection whose last update went to it is sent again
+        // R3-5: the scheduler routed the last updates of connections 7 and 8 to link 1 and of
+        // connection 9 to link 2. Link 1 then dies, and one walker pass resends 7 and 8 preferring
+        // link 1, and nothing else.
         @(negedge clk) begin
-            link_live = 4'b1110;
-            link_dead = 4'b0001;
+            route_valid = 1'b1;
+            route_conn  = 10'd7;
+            route_link  = 2'd1;
         end
-        @(negedge clk) link_dead = 4'b0000;
-        t0 = refs;
-        k = cycle;
-        while (refs - t0 < 1024 && cycle - k < 20000)
-            @(posedge clk);
-        $display("link 0 lost: %0d edges resent in %0d cycles", refs - t0, cycle - k);
-        if (refs - t0 < 1024)
-            fail("edges of a lost link not resent within one walker pass");
-        repeat (100) @(posedge clk);
-        if (dut.dead_mask != 4'd0)
-            fail("lost link still marked after the pass");
-        for (k = 0; k < 1024; k = k + 1)
-            if (dut.upd_mem[k][13:12] != 2'd1)
-                t0 = -1;
-        if (t0 < 0)
-            fail("a resent edge is not recorded on the live link");
-
-        // An update handed over while no link is live has no known link, so a later loss of
-        // link 1 resends connection 8 (handed over on link 1) but not connection 7.
+        @(negedge clk) route_conn = 10'd8;
         @(negedge clk) begin
-            link_live = 4'b0000;
-            upd_valid = 1'b1;
-            upd_conn  = 10'd7;
-            upd_link  = 2'd1;
+            route_conn = 10'd9;
+            route_link = 2'd2;
         end
-        @(negedge clk) begin
-            link_live = 4'b1110;
-            upd_conn  = 10'd8;
-        end
-        @(negedge clk) upd_valid = 1'b0;
+        @(negedge clk) route_valid = 1'b0;
         repeat (4) @(posedge clk);
         resent_unrouted = 1'b0;
         resent_routed   = 1'b0;
+        resent_tagged   = 1'b0;
+        t0 = refs;
         @(negedge clk) begin
-            link_live = 4'b1100;
+            link_live = 4'b1101;
             link_dead = 4'b0010;
         end
         @(negedge clk) link_dead = 4'b0000;
-        k = cycle;
-        while (dut.dead_mask != 4'd0 && cycle - k < 20000)
-            @(posedge clk);
-        repeat (100) @(posedge clk);
-        $display("link 1 lost: connection 8 resent %0d, connection 7 resent %0d", resent_routed, resent_unrouted);
-        if (!resent_routed)
-            fail("an update handed over on the lost link was not resent");
-        if (resent_unrouted)
-            fail("an update handed over with no live link was resent for a link loss");
-
-        // Link 2 is lost and back at once. An update handed over to it during the resend pass is
-        // left alone by that pass, and sent again at the next loss of link 2.
-        @(negedge clk) link_dead = 4'b0100;
-        @(negedge clk) begin
-            link_dead = 4'b0000;
-            upd_valid = 1'b1;
-            upd_conn  = 10'd9;
-            upd_link  = 2'd2;
-        end
-        @(negedge clk) upd_valid = 1'b0;
-        repeat (4) @(posedge clk);
-        resent_tagged = 1'b0;
-        k = cycle;
-        while (dut.dead_mask != 4'd0 && cycle - k < 20000)
-            @(posedge clk);
-        repeat (100) @(posedge clk);
-        if (resent_tagged)
-            fail("an update handed over during the loss pass of its link was resent by that pass");
-        @(negedge clk) link_dead = 4'b0100;
-        @(negedge clk) link_dead = 4'b0000;
-        k = cycle;
-        while (dut.dead_mask != 4'd0 && cycle - k < 20000)
-            @(posedge clk);
-        repeat (100) @(posedge clk);
-        $display("link 2 lost twice: connection 9 left by the first pass, resent %0d by the second", resent_tagged);
-        if (!resent_tagged)
-            fail("an update handed over during a loss pass was not resent at the next loss");
+        repeat (1100) @(posedge clk);
+        $display("link 1 dead: %0d edges resent, connections 7 %0d, 8 %0d (link %0d), 9 %0d", refs - t0,
+                 resent_unrouted, resent_routed, resent_link, resent_tagged);
+        if (!resent_unrouted || !resent_routed || resent_link != 2'd1)
+            fail("a last update routed to the dead link was not resent from that link within one pass");
+        if (resent_tagged || refs - t0 != 2)
+            fail("an edge was resent whose last update did not go to the dead link");
 
         $display("%0d context reads checked, %0d backstops, %0d refresh-port updates, %0d evictions",
                  ctx_checks, backstops, refs, evictions_checked);

@@ -41,6 +41,9 @@ module scheduler_tb #(
     wire  [143:0] tx_req_payload;
     logic [3:0]   tx_req_ready = '0;
     logic [19:0]  tx_req_level = '0;
+    wire          record_valid;
+    wire  [9:0]   record_conn;
+    wire  [1:0]   record_link;
     wire          mon_route;
     wire  [1:0]   mon_route_link;
     wire  [35:0]  mon_route_payload;
@@ -433,9 +436,21 @@ module scheduler_tb #(
         end
     endtask
 
+    // Every update, refresh or moved update written to a link queue gives one route record with
+    // its connection and link, and nothing else does.
+    task automatic watch_records();
+        bit update = mon_route && mon_route_payload[1:0] == 2'd1;     // PL_UPDATE
+        if (record_valid != update)
+            fail($sformatf("route record %0d for a route of an update %0d", record_valid, update));
+        else if (update && (record_conn != mon_route_payload[11:2] || record_link != mon_route_link))
+            fail($sformatf("route record conn %0d link %0d, the route was conn %0d link %0d", record_conn,
+                           record_link, mon_route_payload[11:2], mon_route_link));
+    endtask
+
     always @(posedge clk) begin
         link_history[cycle] = link_up;
         if (!rst) begin
+            watch_records();
             watch_routes();
             watch_moves();
             watch_checks();

@@ -54,7 +54,9 @@ An ACK may use any link. Events queued before `end` are still sent during the dr
   retrained at or after `<ns>`. The event must then arrive and commit. It tests an access in the first frame slot
   after a link comes back.
 - `drop` (sends only) loses the packet in the fabric, so its ACK never comes. The tracker must request it once,
-  within `HANDLE_TIMEOUT` x `TICK` + 2 ticks + 20 us of the send.
+  within `HANDLE_TIMEOUT` x `TICK` + 2 ticks + 20 us of the send. With `badcrc` as well, and no recorded send
+  of the connection after it, only an edge refresh brings it back, and the bound grows by (`EDGE_REFRESH` + 1)
+  x `TICK` + 12.8 us.
 - `dropack` loses the ACK of a packet that arrived, with the same expectation as `drop`.
 - `norecord` loses the send event as `badcrc` does, and the ACK comes as usual.
 
@@ -206,7 +208,7 @@ trace plus its drain, and CI is `make test-tb`.
 | `ageing_frozen_in_xoff` | the parked-age XOFF holds every engine for three handle timeouts, and nothing is requested | 254 us | CI |
 | `pinned_handle_early_rewind` | three packets whose ACKs are lost pin ring 1, which fills before their timeout and rewinds them early | 950 us | CI |
 | `idle_connection_never_requested` | an idle connection with every packet acknowledged is never requested | 140 us | CI |
-| `idle_after_reset` | after `RESET_N` no connection that never sent is requested | 170 us | CI |
+| `idle_after_reset` | after `RESET_N` no connection that never sent is requested | 210 us | CI |
 | `request_discarded_after_ack` | ACKs race the timeouts of their packets, and requests whose ACK has committed are discarded at the check | 93 us | CI |
 | `silent_path_rewound` | a dead path is rewound whole, and only its own packets are requested | 143 us | CI |
 | `request_on_link_down` | checked requests queued on a link that loses its clock, or whose engine holds it in XOFF, are never sent late | 163 us | CI |

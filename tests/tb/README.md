@@ -71,7 +71,8 @@ the ACKs of the plane's packets that have none by the stop. A resend made for a 
 The fabric fails the run on a request for a packet the engines never sent, on a second request sooner than
 HANDLE_TIMEOUT x TICK less one tick after the first, on a lost packet that is never requested, on a `drop`,
 `dropack` or link-loss packet requested more than once, on a `drop` or `dropack` packet first requested later
-than HANDLE_TIMEOUT x TICK + 2 ticks + 20 us after its send, and on a link loss whose last request comes later
+than HANDLE_TIMEOUT x TICK + 2 ticks + 20 us after its send (plus EDGE_REFRESH + 1 ticks and 12.8 us when its send
+frame was lost too and no recorded send of its connection follows), and on a link loss whose last request comes later
 than `lostbound` after the stop or during whose recovery another packet is requested. The report gives the
 line `lost link: last request at X us after the stop`. A request that the request check keeps for a packet
 whose ACK committed before the check's accept edge fails the run as an acknowledged packet requested. The

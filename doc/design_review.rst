@@ -32,8 +32,11 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
        handle older than the handle timeout. A path with no ACK for the silence time is rewound
        whole. Built in the path timeout managers.
      - Trace ``single_drops_busy_path`` (three single drops on path 17 while other connections keep
-       ACKs coming on it) fails at 3537816 on a model error, a rewind that took another ring first
-       (known issue). Model test ``timeout_walk_in_send_order`` passes at 0fee3df and at 3537816.
+       ACKs coming on it) passes in ``make test-tb`` on the RTL of fc5a177. At 3537816 it failed on
+       a rewind that took another ring first, where the model allowed that only for a ring that took
+       a send's handle in the same cycle. The rewind lane also passes over a ring whose link holds a
+       send with ``room_send`` (steering, "Rewind lane"), which the testbench records.
+       Model test ``timeout_walk_in_send_order`` passes at 0fee3df and at 3537816.
    * - DR-2
      - With the edge at 5,000, sends 5,001 to 5,003 arrive on planes 1 to 3 before the send of
        5,000. Judged by the highest send seen, the ACK of 5,000 marks done a handle that has been
@@ -291,8 +294,10 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
        and slot. At most two checked requests per link wait in the transmit queue (R3-4), so an ACK
        that commits after the check lets through at most two request frames and the crossing. The
        specification states the correctness rule as of the request check.
-     - Trace ``request_discarded_after_ack`` (ACKs race the timeouts of their packets) fails at
-       3537816 on a slot committed out of dispatch order (known issue). Model test
+     - Trace ``request_discarded_after_ack`` (ACKs race the timeouts of their packets) passes in
+       ``make test-tb`` on the RTL of fc5a177. At 3537816 it failed on a slot committed out of
+       dispatch order, because the model placed a bank rewind at its handle take, while events pass
+       it until it enters the bank queue. Model test
        ``queued_request_discarded_after_ack`` passes at 0fee3df and at 3537816, and
        ``request_check_needs_rewind_flag`` checks the rewind flag and passes at 3537816.
        ``formal/message.m``: no acknowledged packet requested, to bound 24
@@ -318,8 +323,9 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
      - Built in the path timeout managers and the banks. No lists. Each manager walks its ring in
        send order, a whole-path rewind carries the path number, and the bank acts only if the slot's
        path matches. Each manager takes 19 blocks, 18 for the ring entries and 1 for the done bits.
-     - Trace ``silent_path_rewound`` (a dead path is rewound whole) fails at 3537816 on a model
-       error, a rewind that took another ring first (known issue). Model tests
+     - Trace ``silent_path_rewound`` (a dead path is rewound whole) passes in ``make test-tb`` on
+       the RTL of fc5a177. At 3537816 it failed on the same model rule of the ring order as
+       ``single_drops_busy_path`` (DR-1). Model tests
        ``timeout_walk_in_send_order`` and ``silent_path_rewound_only_where_path_matches`` pass at
        0fee3df and at 3537816. ``formal/message.m`` walks a silent path with the bank's path check,
        no error to bound 24 (``runs/murphi-models.md``, db51a39). Block RAMs: see DR-7.
@@ -430,8 +436,12 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
        is a handshake that completes only when the line has no pending bit and no sweep in flight,
        after steering and the bank pipelines hold no operation of it. An idle line must have had no
        event for more than ``EVICT_IDLE`` whole ticks.
-     - Trace ``two_demands_one_idle_line`` fails at 3537816 on a direct-port rewind the testbench does
-       not record (known issue). Model test ``line_moved_only_after_sweep_and_sram_quiet`` passes.
+     - Trace ``two_demands_one_idle_line`` passes in ``make test-tb`` on the RTL of fc5a177. At
+       3537816 it failed on a direct-port rewind replayed into the bank of its newly filled
+       connection, which the testbench did not record. The testbench records the drain's
+       direct-port decisions and steering's parked-behind flags, and the specification states the
+       replay ("Uncached connections"). Model test ``line_moved_only_after_sweep_and_sram_quiet``
+       passes.
    * - R4-3
      - After a core reset every context reads highest sent 0 and edge 0, so after 200 us the
        backstop asks for PSN 0 of every idle connection, a packet never sent, zeroes up to 1,024

@@ -2087,7 +2087,9 @@ last parked entry (the line's parked-behind flag).
 A rewind or check of an uncached connection with no entry in the buffer goes to the cache
 controller's direct rewind port instead. The drain takes it ahead of the buffer's head and applies it
 by an SRAM read-modify-write, unless its connection is being evicted or filled, in which case it
-waits like the head. Unrelated parked events therefore never delay such a rewind.
+waits like the head. Unrelated parked events therefore never delay such a rewind. A connection can
+be filled while its rewind waits at the port, and such a rewind is then replayed into its bank
+through the auxiliary port, because the SRAM copy of a cached connection is stale.
 
 A connection's table is valid once an eviction has written all 2,048 of its words. The first
 read-modify-write of a connection whose table is not valid first writes its 2,048 words to zero.
@@ -3945,8 +3947,13 @@ Handles and walks
   the head they recorded, except those a silence walk skips (rewind-flagged or another path).
 * The new handle of a rewind comes from the first ring with room in the order carrying link, then
   carrying link + 1, + 2, + 3. An early rewind of ring p uses p + 1, p + 2, p + 3, p. A ring may be
-  passed over only when it had fewer than two entries free in that cycle or the one before, or took
-  a send's handle in that cycle.
+  passed over only when it had fewer than two entries free in that cycle or the one before, or when
+  its link held a send with ``room_send`` in the resolve stage in that cycle, whether or not the
+  send left. The testbench taps that term, and fails a held send that ends without a take unless
+  ``need_room`` follows.
+* A rewind sent to a bank takes its place among the events of its slot when it enters the bank
+  queue, not at its take. It may pass events of its slot that were steered before that but had not
+  reached the queue, and no event steered after it may commit first.
 * A lost-link rewind may be carried by any live link with credit. The round-robin order is not
   checked, only that each link stays within its 8 credits.
 * A credit returns when the bank or the SRAM path commits DEC_REWIND_SKIP or DEC_CHECK_LIVE, when
@@ -3962,7 +3969,8 @@ Backstop and refresh
   sent is never backstopped. It is updated by every send and resend commit of a bank or the SRAM
   path.
 * The backstop's preferred link is the connection's last update link. A backstop for a stale edge
-  value is allowed for up to 16 cycles after the edge moves.
+  value, or with the link the connection had before its last update moved it, is allowed for up to
+  16 cycles after the change, because the walker reads both with the context.
 * An edge refresh and a resent edge go through the cache controller's update input. A refresh needs
   ``EDGE_REFRESH`` ticks since the last update routed for the connection. A resent edge is owed to
   every connection whose last update was routed to a link at its ``link_dead``, taken after the
@@ -3979,8 +3987,15 @@ Miss buffer and cache
   or not, because a replay into a bank would otherwise write a protocol-error PSN into the line.
   Rewinds and checks are not window-checked, because their decision covers a PSN the edge has
   passed.
-* Steering's parked-behind flag may clear up to 16 cycles after the connection's last entry leaves
-  the miss buffer, so a park in that time is allowed.
+* A cached connection with nothing left in the miss buffer may still park while the testbench sees
+  its line's parked-behind flag set, and for 16 cycles after the flag clears or the last entry
+  leaves the buffer. The flag clears only at the sweep's visit after the drain has finished the
+  entry, which can be some tens of cycles after the entry left the buffer. The flag must not clear
+  while an entry parked more than 16 cycles earlier is still in the buffer, and no line may end a
+  run with its flag set and nothing parked.
+* The drain takes the direct port's rewinds in port order. One whose connection is cached by then
+  is replayed into its bank, any other goes to the SRAM, and none is taken while its connection's
+  words are moved. Each must commit by the end of the run.
 * A fill demand is raised by an ACK that the SRAM path commits at the connection's edge, whatever its
   decision, once per connection until its fill.
 * Line idleness and the age of the oldest fill demand count plain ticks, not age ticks.

@@ -145,12 +145,14 @@ struct RewindLaneRecord {                // steering took a REWIND or CHECK, new
     uint64_t edge = 0;
     BankOp op;
     unsigned target = LANE_BANK;
+    uint64_t queue_edge = 0;             // handed to its bank queue, the buffer or the direct port; 0 = edge
 };
 
 struct DrainRecord {                     // the drain engine took the miss buffer's head
     uint64_t edge = 0;
     BankOp op;
     unsigned action = DRAIN_REPLAY;
+    bool direct = false;                 // taken from the direct rewind port instead
 };
 
 struct MapRecord {
@@ -235,6 +237,8 @@ public:
     void on_check(const CheckRecord& record);
     void on_discard(const DiscardRecord& record);        // pins side, like on_transmit
     void set_need_room(uint64_t edge, unsigned ring, bool waiting);
+    void set_send_held(uint64_t edge, unsigned ring, bool held);   // a send with room_send in its lane's resolve stage
+    void set_line_behind(uint64_t edge, unsigned line, bool flagged);   // steering's parked-behind flag
     void set_xoff_held(uint64_t edge, bool held);        // any link held in XOFF by us
     void set_link_up(uint64_t edge, unsigned link, bool up);   // the scheduler's route_live
     void on_link_dead(uint64_t edge, unsigned link);          // link_dead, after the routes of the edge before

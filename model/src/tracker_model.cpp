@@ -20,6 +20,7 @@ constexpr unsigned kRoomSend = 64;
 constexpr unsigned kRoomRewind = 2;
 constexpr unsigned kSweepDrainEdges = 16;
 constexpr unsigned kParkedRewinds = 128;
+constexpr unsigned kUndecided = 4;        // a direct rewind not yet taken by the drain
 constexpr uint64_t kRoomEscape = 256;     // edges a send waits for room_send before going on without a handle
 constexpr uint64_t kCheckRecordLag = 6;  // accept edge to check record: CHECK_LATENCY 4, verdict, monitor
 
@@ -67,6 +68,8 @@ struct LineState {
     unsigned snapshot_link = 0;
     bool ack_seen = false;
     unsigned ack_link = 0;
+    bool behind = false;      // steering's parked-behind flag, as observed
+    uint64_t behind_changed = 0;
 
     // eviction and fill in progress
     bool moving = false;
@@ -93,6 +96,8 @@ struct ConnState {
     uint64_t last_update_edge = 0;
     uint64_t last_update_tick = 0;
     unsigned last_update_link = 0;
+    unsigned previous_update_link = 0;   // before the last change, for records read earlier
+    uint64_t update_link_changed = 0;
     bool resend_owed = false;
     bool resend_allowed = false;  // its last update's link stopped being live, no resend seen yet
     unsigned resend_link = 0;     // that link
@@ -121,6 +126,7 @@ struct ParkedEntry {
     uint64_t pin_time;
     unsigned reason;
     bool credit;              // a rewind sent to the cache controller's port holds its credit
+    unsigned action = kUndecided;   // direct port: the drain's choice once made
 };
 
 struct ExpectedUpdate {
@@ -190,6 +196,7 @@ struct Ring {
     uint64_t early_seq = 0;
     unsigned room_before = kHandles;   // applied room at the end of the previous edge
     uint64_t send_take_edge = kNever;
+    bool send_held = false;            // a send with room_send waits in the resolve stage of its link
     uint64_t overdue_reported = ~uint64_t(0);
     uint64_t head_before = 0;          // taken at the start of the current edge
 };
@@ -771,8 +778,9 @@ struct TrackerModel::Impl {
         park_entry(rec.edge, op, rec.link & 3, rec.event, pin_time, 0);
     }
 
-    // Steering parks while the connection is uncached or has entries in the miss buffer; its
-    // parked-behind flag may clear a few cycles after the last entry drains.
+    // Steering parks while the connection is uncached or has entries in the miss buffer. Its
+    // parked-behind flag clears only when the flag sweep next finds the last entry finished, which
+    // is after the drain took it, so a lane that read the flag set may park what follows.
     void steer_contract(const SteerRecord& rec, const Event& ev, BankOp op, uint64_t pin_time,
                         const std::vector<unsigned>& allowed_lines)
     {
@@ -783,7 +791,9 @@ struct TrackerModel::Impl {
             return;
         }
         if (rec.outcome == OUT_PARKED) {
-            bool lagging = hit && c.parked == 0 && recent(c.parked_cleared, rec.edge);
+            const LineState& flag = lines[c.line < 0 ? 0 : c.line];
+            bool lagging = hit && c.parked == 0 &&
+                           (recent(c.parked_cleared, rec.edge) || flag.behind || recent(flag.behind_changed, rec.edge));
             if (hit && c.parked == 0 && !lagging)
                 error(rec.edge, int(ev.conn), "link %u PSN %u parked although line %d is cached with nothing parked",
                       rec.link, ev.psn, c.line);
@@ -1140,7 +1150,9 @@ struct TrackerModel::Impl {
             else if (op.psn == c.edge && age_ticks - c.edge_move_age < config.trail_timeout)
                 error(rec.edge, int(op.conn), "backstop of PSN %u after %" PRIu64 " ticks with the edge unchanged",
                       op.psn, age_ticks - c.edge_move_age);
-            if (!link_rule_ok(c.last_update_link, op.link, rec.edge))
+            // The walker read the link with the context, some cycles before the take.
+            bool stale = recent(c.update_link_changed, rec.edge) && link_rule_ok(c.previous_update_link, op.link, rec.edge);
+            if (!link_rule_ok(c.last_update_link, op.link, rec.edge) && !stale)
                 error(rec.edge, int(op.conn), "backstop carried by link %u, link rule from link %u gives %d", op.link,
                       c.last_update_link, first_up(c.last_update_link, link_up));
             c.backstop_reported = true;
@@ -1173,7 +1185,7 @@ struct TrackerModel::Impl {
             for (unsigned i = 0; i < kLinks && order[i] != take.ring; i++) {
                 Ring& skipped = rings[order[i]];
                 bool full = room(skipped) < kRoomRewind || skipped.room_before < kRoomRewind;
-                if (!full && skipped.send_take_edge != rec.edge)
+                if (!full && skipped.send_take_edge != rec.edge && !skipped.send_held)
                     error(rec.edge, int(op.conn), "rewind took ring %u before ring %u, which had room %u", take.ring,
                           order[i], room(skipped));
             }
@@ -1205,7 +1217,7 @@ struct TrackerModel::Impl {
                   op.line, c.line);
         BankOp queued = op;
         queued.line = unsigned(c.line);
-        Dispatch d{rec.edge, queued, kNoTime, kLinks, reason};
+        Dispatch d{rec.queue_edge ? rec.queue_edge : rec.edge, queued, kNoTime, kLinks, reason};
         d.credit = true;
         bank_queue[psn_bank(op.psn)].push_back(d);
     }
@@ -1230,8 +1242,35 @@ struct TrackerModel::Impl {
         return x == y;
     }
 
+    // A rewind of the direct port is applied in the SRAM, or replayed into its bank if the
+    // connection has been given a line since steering sent it there.
+    void process_direct(const DrainRecord& rec)
+    {
+        auto it = std::find_if(direct.begin(), direct.end(), [](const ParkedEntry& p) { return p.action == kUndecided; });
+        if (it == direct.end() || !same_op(it->op, rec.op)) {
+            error(rec.edge, int(rec.op.conn), "drain took op %u PSN %u from the direct port, the oldest there is %s",
+                  rec.op.code, rec.op.psn, it == direct.end() ? "none" : "another");
+            return;
+        }
+        ConnState& c = conn_state(it->conn);
+        if (moving(c))
+            error(rec.edge, int(it->conn), "direct rewind of PSN %u taken while the connection's words are moved",
+                  it->op.psn);
+        bool hit = cached(it->conn);
+        unsigned expected = hit ? DRAIN_REPLAY : DRAIN_SRAM;
+        if (rec.action != expected)
+            error(rec.edge, int(it->conn), "direct rewind of PSN %u (%s): action %u, expected %u", it->op.psn,
+                  hit ? "cached" : "uncached", rec.action, expected);
+        it->action = rec.action;
+        if (hit) it->op.line = unsigned(c.line);
+    }
+
     void process_drain(const DrainRecord& rec)
     {
+        if (rec.direct) {
+            process_direct(rec);
+            return;
+        }
         if (miss.empty()) {
             error(rec.edge, int(rec.op.conn), "drain of an empty miss buffer");
             return;
@@ -1363,7 +1402,7 @@ struct TrackerModel::Impl {
         for (const std::deque<ParkedEntry>* list : {&drained, &direct})
             for (const ParkedEntry& p : *list)
                 if ((int(p.conn) == line.old_conn || (rec.op.code == OPC_FILL && p.conn == rec.op.conn)) &&
-                    (list == &direct || !cached(p.conn))) {
+                    (list == &direct ? p.action == DRAIN_SRAM : !cached(p.conn))) {
                     error(rec.edge, int(p.conn), "line %u moved while PSN %u is in the SRAM path", rec.op.line,
                           p.op.psn);
                     return;
@@ -1476,8 +1515,10 @@ struct TrackerModel::Impl {
                 error(rec.edge, int(op.conn), "bank %u committed %s %u PSN %u ahead of PSN %u", rec.bank,
                       d.lane < kLinks ? "link" : "lane", d.lane < kLinks ? op.link : d.lane, op.psn,
                       earlier.op.psn);
+            // A rewind enters its bank queue only in a cycle in which no event lane asks for it, so
+            // it may pass events of its slot that were steered earlier but had not reached the queue.
             else if (earlier.op.conn == op.conn && psn_slot(earlier.op.psn) == psn_slot(op.psn) &&
-                     earlier.steer_edge < d.steer_edge)
+                     earlier.steer_edge < d.steer_edge && !(d.lane == kLinks && earlier.lane < kLinks))
                 error(rec.edge, int(op.conn), "slot of PSN %u committed out of dispatch order", op.psn);
         }
         if (op.code != OPC_ACK && (op.ring != d.op.ring || op.handle != d.op.handle))
@@ -1492,10 +1533,13 @@ struct TrackerModel::Impl {
     {
         const BankOp& op = rec.op;
         std::deque<ParkedEntry>& list = op.replay ? drained : direct;
-        auto it = std::find_if(list.begin(), list.end(), [&](const ParkedEntry& p) { return same_op(p.op, op); });
+        unsigned path = rec.bank == kBanks ? DRAIN_SRAM : DRAIN_REPLAY;
+        auto it = std::find_if(list.begin(), list.end(), [&](const ParkedEntry& p) {
+            return same_op(p.op, op) && (op.replay || p.action == path);
+        });
         if (it == list.end()) {
             error(rec.edge, int(op.conn), "%s committed op %u PSN %u that %s", rec.bank == kBanks ? "SRAM path" : "replay",
-                  op.code, op.psn, op.replay ? "the drain never took" : "no rewind sent to the cache controller");
+                  op.code, op.psn, op.replay ? "the drain never took" : "the drain never took from the direct port");
             return false;
         }
         for (auto earlier = list.begin(); earlier != it; ++earlier)
@@ -1535,7 +1579,11 @@ struct TrackerModel::Impl {
 
         Dispatch d{0, op, kNoTime, 0, 0};
         if (contract() && op.replay && !sram && op.line < kLines) lines[op.line].last_use_tick = ticks;
-        bool matched = contract() && (op.replay || sram) ? take_drained(rec, &d) : take_dispatch(rec, &d);
+        bool redirected = contract() && !sram && op.code > OPC_ACK &&
+                          std::any_of(direct.begin(), direct.end(), [&](const ParkedEntry& p) {
+                              return p.action == DRAIN_REPLAY && same_op(p.op, op);
+                          });
+        bool matched = contract() && (op.replay || sram || redirected) ? take_drained(rec, &d) : take_dispatch(rec, &d);
         if (matched && d.reason == RW_EARLY && op.code == OPC_REWIND) rings[op.old_ring & 3].early_open = false;
         uint64_t pin_time = matched ? d.pin_time : kNoTime;
 
@@ -1731,6 +1779,10 @@ struct TrackerModel::Impl {
         c.any_update = true;
         c.last_update_edge = edge;
         c.last_update_tick = ticks;
+        if (link != c.last_update_link) {
+            c.previous_update_link = c.last_update_link;
+            c.update_link_changed = edge;
+        }
         c.last_update_link = link;
         c.resend_owed = false;
     }
@@ -2161,6 +2213,35 @@ void TrackerModel::set_need_room(uint64_t edge, unsigned ring, bool waiting)
     r.need_room = waiting;
 }
 
+void TrackerModel::set_send_held(uint64_t edge, unsigned ring, bool held)
+{
+    Impl& m = *impl_;
+    m.flush();
+    m.now = std::max(m.now, edge);
+    m.rings[ring & 3].send_held = held;
+}
+
+void TrackerModel::set_line_behind(uint64_t edge, unsigned line, bool flagged)
+{
+    Impl& m = *impl_;
+    m.flush();
+    m.now = std::max(m.now, edge);
+    if (line >= kLines) return;
+    LineState& l = m.lines[line];
+    if (l.behind == flagged) return;
+    l.behind = flagged;
+    l.behind_changed = edge;
+
+    // The flag must outlast every entry parked behind it, allowing for the lag of the park record.
+    if (!flagged && l.valid)
+        for (const ParkedEntry& p : m.miss)
+            if (p.conn == l.conn && p.park_edge + m.config.record_lag_edges < edge) {
+                m.error(edge, int(l.conn), "parked-behind flag of line %u cleared with PSN %u still parked", line,
+                        p.op.psn);
+                break;
+            }
+}
+
 void TrackerModel::set_xoff_held(uint64_t edge, bool held)
 {
     Impl& m = *impl_;
@@ -2279,6 +2360,11 @@ bool TrackerModel::finish()
 
     for (const ParkedEntry& p : m.drained)
         m.error(m.now, int(p.conn), "drained op %u PSN %u never committed", p.op.code, p.op.psn);
+    for (const ParkedEntry& p : m.direct)
+        m.error(m.now, int(p.conn), "op %u PSN %u of the direct port never committed", p.op.code, p.op.psn);
+    for (unsigned i = 0; i < kLines; i++)
+        if (m.lines[i].valid && m.lines[i].behind && m.conns[m.lines[i].conn].parked == 0)
+            m.error(m.now, int(m.lines[i].conn), "line %u ends with its parked-behind flag set and nothing parked", i);
     for (const Candidate& k : m.arbiter)
         m.error(m.now, int(k.record.conn), "candidate ring %u handle %u never reached the rewind lane",
                 k.record.ring, k.record.handle);

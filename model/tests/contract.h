@@ -31,6 +31,7 @@ struct Contract : Driver {
     std::deque<BankOp> parked;
     unsigned credits[kLinks] = {};
     uint64_t age = 0;
+    unsigned direct_action = DRAIN_SRAM;    // the drain's choice for a rewind of the direct port
 
     struct Request {
         unsigned conn;
@@ -211,6 +212,7 @@ struct Contract : Driver {
             parked.push_back(op);
             return 100 + OUT_PARKED;
         }
+        if (target == LANE_DIRECT) model.on_drain(DrainRecord{edge, op, direct_action, true});
         if (!commit_now) return 0;
         return commit_in(target == LANE_BANK ? psn_bank(op.psn) : kBanks, op);
     }

@@ -427,6 +427,19 @@ TEST(uncached_rewind_applied_ahead_of_the_drain)
         model.print_errors(stderr);
     }
     {
+        // the drain must take a direct rewind of an uncached connection to the SRAM
+        TrackerModel model(cache_config());
+        Contract d(model);
+        fill_lines(d);
+        d.csend(1, 500, 0);
+        d.drain();
+        d.tick(200);
+        d.direct_action = DRAIN_REPLAY;
+        d.rewind(RW_TIMEOUT, 1, 6, 1, 1, 0, false);
+        model.flush();
+        CHECK(d.has_error("direct rewind of PSN 0 (uncached): action 0, expected 1"));
+    }
+    {
         // a parked rewind gives its credit back when it parks
         TrackerModel model(cache_config());
         Contract d(model);

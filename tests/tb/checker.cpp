@@ -712,6 +712,8 @@ void Checker::begin_core_reset(uint64_t edge, uint64_t now)
     for (auto& parked : parked_) parked.clear();
     for (auto& takes : rewind_takes_) takes.clear();
     pops_waiting_.clear();
+    direct_waiting_.clear();
+    held_ended_ = 0;
     released_ = 0;
     levels_fed_ = false;
 
@@ -893,6 +895,29 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
             bool waiting = (s.need_room >> r) & 1;
             defer(edge, [=](TrackerModel& m) { m.set_need_room(edge, r, waiting); });
         }
+    for (unsigned r = 0; r < 4; r++)
+        if (!levels_fed_ || ((s.send_held ^ last_send_held_) >> r & 1))
+        {
+            bool held_now = (s.send_held >> r) & 1;
+            defer(edge, [=](TrackerModel& m) { m.set_send_held(edge, r, held_now); });
+        }
+
+    for (unsigned line = 0; line < 24; line++)
+        if (!levels_fed_ || ((s.line_behind ^ last_line_behind_) >> line & 1))
+        {
+            bool flagged = (s.line_behind >> line) & 1;
+            defer(edge, [=](TrackerModel& m) { m.set_line_behind(edge, line, flagged); });
+        }
+    last_line_behind_ = s.line_behind;
+
+    // A held send leaves with its take, or loses room_send and then waits with need_room.
+    if (started())
+        for (unsigned r = 0; r < 4; r++)
+            if ((held_ended_ >> r & 1) && !(s.need_room >> r & 1) && !s.core_rst)
+                fail("ring %u: a send with room_send was held in steering and left without a take", r);
+    held_ended_ = last_send_held_ & ~s.send_held & ~last_lane_take_;
+    last_lane_take_ = s.take_valid & ~s.take_rewind;
+    last_send_held_ = s.send_held;
     if (!levels_fed_ || s.park_xoff != last_park_xoff_) {
         bool on = s.park_xoff;
         defer(edge, [=](TrackerModel& m) { m.set_parked_xoff(edge, on); });
@@ -966,7 +991,7 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
             late_rewinds_++;
             at = edge;
         }
-        RewindLaneRecord record{at, op, target};
+        RewindLaneRecord record{at, op, target, edge};
         defer(at, [=](TrackerModel& m) { m.on_rewind_lane(record); });
     }
     pops_ += s.mb_pop;
@@ -1002,6 +1027,26 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
             });
             if (it != parked.end()) parked.erase(it);
         }
+    }
+
+    // The direct rewind port shares the drain's pipeline, and its record likewise goes in at its pop.
+    if (s.direct_pop) direct_waiting_.emplace_back(edge, decode_op_words(s.direct_pop_op));
+    if (s.direct_take) {
+        BankOp op = decode_op_words(s.mb_op);
+        uint64_t at = edge;
+        if (direct_waiting_.empty() || !(direct_waiting_.front().second == op)) {
+            fail("the drain decided on rewind conn %u PSN %u, which was not the oldest pop of the direct port",
+                 op.conn, op.psn);
+        } else {
+            at = direct_waiting_.front().first;
+            direct_waiting_.pop_front();
+        }
+        if (at <= released_) {
+            late_drains_++;
+            at = edge;
+        }
+        DrainRecord record{at, op, s.drain_action, true};
+        defer(at, [=](TrackerModel& m) { m.on_drain(record); });
     }
 
     if (s.evict_start) evict_started_at_ = now;

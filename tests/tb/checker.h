@@ -61,12 +61,14 @@ struct CoreSample {
 
     // timeout managers, rewind lane, cache and request check
     bool park_xoff = false;
-    unsigned xoff_to_peer = 0, need_room = 0;
+    unsigned xoff_to_peer = 0, need_room = 0, send_held = 0, line_behind = 0;
     bool rw_valid = false, rw_parked = false, rw_direct = false;
     uint32_t rw_op[3] = {};
     bool mb_pop = false, mb_take = false;
     uint32_t mb_op[3] = {}, mb_pop_op[3] = {};
     unsigned drain_action = 0;
+    bool direct_pop = false, direct_take = false;   // the direct rewind port, decided like mb_take
+    uint32_t direct_pop_op[3] = {};
     bool sp_valid = false;
     uint32_t sp_op[3] = {};
     unsigned sp_decision = 0, sp_ecc = 0;
@@ -334,13 +336,16 @@ private:
     std::vector<size_t> first_events_;
 
     // TIMEOUT HALF
-    unsigned last_route_live_ = 0, last_xoff_held_ = 0, last_need_room_ = 0;
+    unsigned last_route_live_ = 0, last_xoff_held_ = 0, last_need_room_ = 0, last_send_held_ = 0;
+    unsigned last_lane_take_ = 0, last_line_behind_ = 0;
+    unsigned held_ended_ = 0;             // per ring, a held send ended without a take
     bool last_park_xoff_ = false, levels_fed_ = false;
     uint64_t mark_time_ = 0;
     std::multimap<uint64_t, std::function<void(tracker::TrackerModel&)>> deferred_;   // records by edge
     uint64_t released_ = 0;               // records up to this edge have gone to the model
     std::deque<std::pair<uint64_t, unsigned>> rewind_takes_[4];   // edge and handle of rewind takes
     std::deque<std::pair<uint64_t, tracker::BankOp>> pops_waiting_;   // miss-buffer pops without a decision
+    std::deque<std::pair<uint64_t, tracker::BankOp>> direct_waiting_; // direct-port pops, likewise
     uint64_t late_rewinds_ = 0, late_drains_ = 0;
     uint64_t park_xoff_raised_ = 0;
     uint64_t evictions_ = 0;

@@ -227,6 +227,8 @@ void capture(const Vtb_top& top, CoreSample& s)
     s.park_xoff = top.park_xoff;
     s.xoff_to_peer = top.xoff_to_peer;
     s.need_room = top.need_room;
+    s.send_held = top.send_held;
+    s.line_behind = top.line_behind;
     s.rw_valid = top.mon_rw_valid;
     s.rw_parked = top.mon_rw_parked;
     s.rw_direct = top.mon_rw_direct;
@@ -236,6 +238,9 @@ void capture(const Vtb_top& top, CoreSample& s)
     s.mb_take = top.drain_decide;
     for (unsigned i = 0; i < 3; i++) s.mb_op[i] = top.drain_op[i];
     s.drain_action = top.drain_action;
+    s.direct_pop = top.direct_pop;
+    for (unsigned i = 0; i < 3; i++) s.direct_pop_op[i] = top.direct_pop_op[i];
+    s.direct_take = top.direct_decide;
     s.sp_valid = top.sp_mon_valid;
     for (unsigned i = 0; i < 3; i++) s.sp_op[i] = top.sp_mon_op[i];
     s.sp_decision = top.sp_mon_decision;

@@ -72,6 +72,8 @@ module tb_top (
     output wire [4:0]   edge_line,
     output wire [23:0]  edge_psn,
     output wire [3:0]   need_room,
+    output wire [3:0]   send_held,      // a send with room_send waits in link k's resolve stage
+    output wire [23:0]  line_behind,
     output wire         mon_rw_valid,
     output wire         mon_rw_parked,
     output wire         mon_rw_direct,
@@ -79,6 +81,9 @@ module tb_top (
     output wire         mb_pop,
     output wire [83:0]  mb_pop_op,
     output wire         drain_decide,   // a miss-buffer entry is decided by the drain engine
+    output wire         direct_pop,
+    output wire [83:0]  direct_pop_op,
+    output wire         direct_decide,  // a rewind of the direct port is decided likewise
     output wire [83:0]  drain_op,
     output wire [1:0]   drain_action,
 
@@ -246,6 +251,8 @@ module tb_top (
     assign edge_line          = u_top.u_core.edge_line;
     assign edge_psn           = u_top.u_core.edge_psn;
     assign need_room          = u_top.u_core.need_room;
+    assign send_held          = u_top.u_core.u_steering.lane_send_held & u_top.u_core.u_steering.room_send;
+    assign line_behind        = u_top.u_core.u_steering.mon_behind;
     assign mon_rw_valid       = u_top.u_core.u_steering.mon_rw_valid;
     assign mon_rw_parked      = u_top.u_core.u_steering.mon_rw_parked;
     assign mon_rw_direct      = u_top.u_core.u_steering.mon_rw_direct;
@@ -257,6 +264,9 @@ module tb_top (
     assign mb_pop             = u_top.u_core.mb_valid && u_top.u_core.mb_ready;
     assign mb_pop_op          = u_top.u_core.mb_op;
     assign drain_decide       = u_top.u_core.u_cache.b_advance && !u_top.u_core.u_cache.b_direct;
+    assign direct_pop         = u_top.u_core.drw_valid && u_top.u_core.drw_ready;
+    assign direct_pop_op      = u_top.u_core.drw_op;
+    assign direct_decide      = u_top.u_core.u_cache.b_advance && u_top.u_core.u_cache.b_direct;
     assign drain_op           = u_top.u_core.u_cache.b_op;
     assign drain_action       = u_top.u_core.u_cache.b_drop ? (u_top.u_core.u_cache.b_behind ? 2'd2 : 2'd3)
                               : u_top.u_core.u_cache.b_bank ? 2'd0 : 2'd1;

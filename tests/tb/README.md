@@ -91,7 +91,9 @@ The monitor samples the core signals that `tb_top.sv` brings out by hierarchical
 rising edge of core_clk: the receive FIFO handshakes, steering outcomes and allocations, bank and SRAM path
 commits, scan reads and sweeps, the scan-to-scheduler handshake, the routes and request checks, and for the
 timeout, cache and SRAM half the ticks, ring takes and done bits, candidates, silence and lost-link walks, the
-rewind lane, the drain, map changes and the levels `route_live`, XOFF held, `need_room` and `park_xoff`.
+rewind lane, the drain and the direct rewind port, map changes and the levels `route_live`, XOFF held,
+`need_room`, `park_xoff`, steering's parked-behind flags and the sends held with `room_send`, which let the
+rewind lane pass over a ring.
 Records are given to the model in edge order and the model is flushed at the end of each edge. The receive
 link monitors are sampled on rx_clk, and the transmit link monitors and request discards on tx_clk. The clocks
 are measured over the run and checked against the clock table of the specification.
@@ -99,7 +101,9 @@ are measured over the run and checked against the clock table of the specificati
 Three records are placed where the model expects them. The rewind lane takes its handle at least one edge
 before it hands the operation on, so a rewind take, and every later take of its ring, is given to the model at
 the edge of its rewind-lane record. The drain engine pops the miss buffer before it has read the connection's
-context, so its record is taken at the decision stage with the action chosen there. Events in the receive
+context, so its record is taken at the decision stage with the action chosen there, and so is the record
+of a rewind it takes from the direct port. A rewind sent to a bank also carries the edge at which it entered
+the bank queue, which sets its order among the events of its slot. Events in the receive
 pipeline of a lost link are declared lost at the loss, because the lost-link walk waits only for events that
 can still arrive.
 

@@ -23,7 +23,7 @@ ci:
 	$(MAKE) -k -j2 --output-sync=recurse ci-checks ci-implementation
 
 ci-checks:
-	$(MAKE) -k lint model-test test test-fourstate mutants
+	$(MAKE) -k lint model-test test test-fourstate mutants HEALTH_SEEDS=1
 
 ci-implementation:
 	$(MAKE) synth pack

@@ -510,8 +510,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at 16-bit word addresses. Addresses not listed read as zero and ignore
-writes, and writes to read-only registers are ignored. Addresses 0x0800 to 0xFFFF belong to units
-built later (per-path health counters and the event trace) and read as zero until they are built.
+writes, and writes to read-only registers are ignored. The event trace is at 0x0800 to 0x08FF and
+the path health counters at 0x0900 to 0x0BFF (see "Event trace" and "Path health" below).
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +531,7 @@ built later (per-path health counters and the event trace) and read as zero unti
      - ``CONTROL``
      - RW
      - 0 TIMEOUTS_ENABLE, 1 CLEAR_COUNTERS (write 1, reads 0), 7:4 LINK_RESET per link (write 1,
-       reads 0), 15:8 plain read-write bits for later units (8 SCRUB_ENABLE, 9 TRACE_ARM)
+       reads 0), 15:8 plain read-write bits for later units (8 SCRUB_ENABLE)
      - 0x00000001
    * - 0x0002
      - ``STATUS``
@@ -640,7 +640,8 @@ says how ``host_regs`` derives the count.
      - k
    * - 0x0100 + 16k + 1
      - ``LINK_CRC_ERRORS``
-     - Frames of link k that failed the sync or CRC check while up
+     - Frames of link k that failed the sync or CRC check while up. The receive link counts them
+       in rx_clk in a 2-bit Gray count, and each step of it gives one pulse in core_clk
      - 4 + k
    * - 0x0100 + 16k + 2
      - ``LINK_LOSSES``
@@ -770,9 +771,165 @@ high while the core is in reset.
    * - 12
      - MISS_BUFFER_FULL
      - The miss buffer becoming full (bit 58)
-   * - 15:13
-     - EXTERNAL
-     - Pulses of later units on ``irq_extra[2:0]`` (path health threshold, scrub, trace)
+   * - 13
+     - PATH_THRESHOLD
+     - A path has waited ``THRESHOLD`` ticks for an ACK (``irq_extra[0]``)
+   * - 14
+     - SCRUB
+     - Reserved for the SRAM scrub, never set in this build (``irq_extra[1]``)
+   * - 15
+     - TRACE_DONE
+     - An event trace capture has ended (``irq_extra[2]``)
+
+Path health
+-----------
+
+We keep four counters and an ACK age for each of the 64 paths, and flag a path that has sent
+without an ACK for too long. A path is the 6-bit path field of an event or operation. Counters
+are 32 bits wide and wrap, and a read samples the whole counter on one core_clk edge. Reads are
+answered from the cycle of the request, and a counter may include the events of the cycle before
+it or not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 54
+
+   * - Address
+     - Name
+     - Access
+     - Meaning
+   * - 0x0900
+     - ``THRESHOLD``
+     - RW
+     - Ticks a path may wait for an ACK, 0 (reset) disables the check
+   * - 0x0901, 0x0902
+     - ``PATH_STATUS``
+     - RW1C
+     - Bit p of paths 31:0 and 63:32, set when path p reaches the threshold
+   * - 0x0A00 + 8p + 0
+     - ``PATH_SENDS``
+     - RO
+     - SEND and RESEND events with path p handed to the core by any receive link
+   * - 0x0A00 + 8p + 1
+     - ``PATH_ACKS``
+     - RO
+     - ACK events with path p handed to the core by any receive link
+   * - 0x0A00 + 8p + 2
+     - ``PATH_TIMEOUTS``
+     - RO
+     - Candidates with reason timeout and path p taken by the rewind arbiter
+   * - 0x0A00 + 8p + 3
+     - ``PATH_REWINDS``
+     - RO
+     - Commits of banks and SRAM path decided DEC_REWOUND whose operation path is p
+   * - 0x0A00 + 8p + 4
+     - ``PATH_ACK_AGE``
+     - RO
+     - Ticks since the last ACK of path p, or since the last clear or reset, at most 2^31
+   * - 0x0A00 + 8p + 5 to 7
+     -
+     -
+     - Read as zero
+
+A path starts to wait at the first send after its last ACK, and an ACK ends the wait. An ACK and
+a send of one path in the same cycle are taken ACK first. When a path has waited ``THRESHOLD``
+ticks or more, its ``PATH_STATUS`` bit is set, a pulse sets interrupt bit 13, and the path does not
+fire again until an ACK has ended the wait. Each path is checked once in 64 core cycles, one cycle
+later for each ACK age read in between, and flagged three cycles after its check.
+``CONTROL.CLEAR_COUNTERS`` clears every counter, age and wait of this unit one cycle after the
+host counters, and events of that cycle count after the clear. ``PATH_STATUS`` keeps its bits until
+they are written. The tick is the coarse tick of ``TICK``.
+
+Event trace
+-----------
+
+The event trace records the commits of the four banks and of the SRAM path into a buffer of 1,024
+entries, around a trigger. ``CONTROL`` bit 0 arms it and starts a capture from an empty buffer. The
+buffer is written as a ring until a trigger, and after the trigger until 1,024 - ``PRE`` more
+entries are in, or until ``CONTROL`` bit 2 stops it. The capture then ends, ``STATUS`` bit 2 is
+set and interrupt bit 15 pulses. Up to ``PRE`` entries before the trigger are kept. A time mark
+entry is written at the arm and whenever the low 17 bits of the cycle count roll over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 54
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0800
+     - ``TRACE_CONTROL``
+     - WO
+     - 0 ARM, 1 FORCE (trigger now), 2 STOP
+   * - 0x0801
+     - ``TRACE_STATUS``
+     - RO
+     - 0 recording, 1 triggered, 2 done, 3 wrapped, 7:4 cause (match, link loss, threshold,
+       forced), 12:8 sources that matched, 19:16 links lost
+   * - 0x0802
+     - ``TRIGGER_ENABLE``
+     - RW
+     - 0 match, 1 path threshold, 7:4 loss of link k
+   * - 0x0803
+     - ``RECORD``
+     - RW
+     - 4:0 sources recorded (banks 0 to 3, SRAM path), 15:8 operation codes recorded. Reset
+       0x0000FF1F
+   * - 0x0804, 0x0805
+     - ``MATCH``, ``MATCH_MASK``
+     - RW
+     - A commit matches when its fields equal ``MATCH`` in every bit set in ``MATCH_MASK``: 9:0
+       connection, 15:10 path, 18:16 operation code, 21:20 link, 27:24 decision
+   * - 0x0806
+     - ``PRE``
+     - RW
+     - Entries kept before the trigger, 0 to 1,023, reset 512
+   * - 0x0807 to 0x0809
+     - ``TRIGGER_POSITION``, ``START``, ``COUNT``
+     - RO
+     - Entry written at the trigger, first entry and number of entries of the capture
+   * - 0x080A, 0x080B
+     - ``TRIGGER_TIME``
+     - RO
+     - Cycle count of the trigger, low and high word
+   * - 0x080C, 0x080D
+     - ``WRITE_POINTER``, ``READ_POINTER``
+     - RO, RW
+     - Next entry to write, entry shown in the window
+   * - 0x0810 + s
+     - ``TRACE_DROPS``
+     - RO
+     - Commits of source s lost because its queue of 16 was full
+   * - 0x0880 to 0x08FF
+     - ``TRACE_WINDOW``
+     - RO
+     - Word w (address bits 1:0) of the entry at ``READ_POINTER``. Reading word 3 advances the
+       pointer
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Word
+     - Fields of an entry
+   * - 0
+     - 17:0 cycle count, low bits, 22:20 source (7 for a time mark), 26:24 operation code, 30 the
+       commit that triggered, 31 commits of this source were dropped before this one
+   * - 1
+     - 9:0 connection, 21:16 path, 25:24 link, 31:28 decision
+   * - 2
+     - 23:0 PSN. A time mark holds cycle count bits 40:17
+   * - 3
+     - 9:0 entry number, and the read advances ``READ_POINTER``
+
+A commit enters the queue of its source in the cycle after it and is written within five cycles,
+two entries a cycle, so recording never holds a bank or the SRAM path. Entries of one source keep
+their commit order. A trigger by match, threshold or link loss is taken only while recording and
+before the first trigger. The window shows the entry two cycles after a write of
+``READ_POINTER`` or an advance. Because a READ also fetches the registers after its last word, a
+READ that ends at word 1 or 2 advances the window too. A burst READ from 0x0880 reads consecutive
+entries, four words each, and single words are read from a ``READ_POINTER`` written for them.
 
 Pins during reset
 =================

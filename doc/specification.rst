@@ -240,23 +240,25 @@ macros of ``rtl/tracker_defs.vh``.
      - in the host estimate
      - 2,755 at 111.8 MHz (``runs/ooc-event_trace.md``, run 4)
      - 4
-     - built, not instantiated
+     - built
    * - Path health counters (``path_health``)
      - 1
      - in the host estimate
-     - 16,044 at 104.8 MHz, short of 107 MHz (``runs/ooc-path_health.md``, run 5)
-     - 4
-     - built, not instantiated
+     - 11,054 at 118.0 MHz (``runs/ooc-path_health.md``, run 18)
+     - 0
+     - built
 
 The logic cells are the placed TRELLIS_COMB count of each unit's out-of-context run at 107 MHz
 (rx_clk, tx_clk and sram_clk at 167 MHz, qspi_sck at 67 MHz), seed 1. The clock figure is the
 run's core_clk figure, except for the SRAM controller. Every run named in the table meets its
-targets except that of the path health counters. Where no commit is given, the run record used the
+clock targets. Where no commit is given, the run record used the
 working tree on top of 136815d.
 
-The event trace and the path health counters are built and unit-tested, but ``tracker_core`` does
-not instantiate them, because the rest of the design leaves no room for them (see "Logic and block
-RAM"). In ``tracker_core`` the host port's register port for them reads 0.
+``tracker_core`` instantiates the event trace (``u_trace``) and the path health counters
+(``u_health``). Both watch the lanes, the candidates and the commits and hold nothing back, and
+their register answers are ORed into the register port of ``host_regs``. The path health counters
+take 11,054 logic cells against about 2,500 planned, and with them the packed design needs 90 % of
+the device's logic cells (see "Logic and block RAM").
 
 Several units are well above their estimates. Steering carries 84-bit operations, the rewind lane,
 the miss buffer's read side and the parked-behind flags. The scheduler keeps a 32-entry request FIFO
@@ -2855,30 +2857,30 @@ Logic and block RAM
      - 0
      - not placed
      - Counters in LUT RAM
-   * - Total of the instantiated units
-     -
-     - 50,000
-     - 61,196
-     - 148
-     - 203
-     - 112
-     -
-   * - Event trace, not instantiated
+   * - Event trace
      - 1
-     -
+     - in the host port
      - 2,755
      -
      - 4
      - not placed
      - Trace buffer, two 512 x 72 halves
-   * - Path health counters, not instantiated
+   * - Path health counters
      - 1
+     - in the host port
+     - 11,054
      -
-     - 16,044
-     -
-     - 4
+     - 0
      - not placed
-     - Per-path counters
+     - Pending banks and counters in LUT RAM
+   * - Total
+     -
+     - 50,000
+     - 75,005
+     - 148
+     - 207
+     - 112
+     -
 
 The device has 83,640 LUTs and 208 block RAMs. The logic cells are the out-of-context figures of the
 Units table times the copies. The placed column is from ``runs/pnr-full-853e41b.md`` (b2e7f5f), which
@@ -2894,10 +2896,10 @@ timing with every unit in place is not known yet. The largest excesses over the 
 cache controller with the SRAM controller, more than three times their estimate, then steering and
 the timeout managers.
 
-The design needs 203 block RAMs against the estimate of 148, which leaves 5 of the device's 208.
-The event trace and the path health counters need 4 each, and the path health counters alone would
-take most of the logic left, so neither is instantiated. The difference from the estimate is
-derived as follows:
+The design needs 207 block RAMs against the estimate of 148, which leaves 1 of the device's 208.
+The event trace takes 4 and the path health counters none. With both, the packed design needs
+76,010 of 83,640 logic cells (90 %), so the path health counters must shrink before the design can
+be expected to route. The difference from the estimate is derived as follows:
 
 * Each timeout manager needs 19 blocks rather than 4, 60 more in all. The lost-link figure of about
   12,000 requests means a plane can hold 12,288 outstanding packets. Each entry needs the connection
@@ -3118,6 +3120,11 @@ it needs, derived from the periods:
      - core_clk
      - Toggle pulse, two flops
      - delay < 12.5 ns
+   * - Bad frame count, 2 bits
+     - rx_clk[k]
+     - core_clk
+     - Gray count, two flops
+     - delay < 12.5 ns, skew < 8 ns
    * - Update and request queue write pointers, 5 bits each
      - core_clk
      - tx_clk
@@ -3230,12 +3237,13 @@ The crossing check as built (``flow/crossings.py``, run after routing in every p
 applies one bound to every data crossing. It finds each synchronizer's first flop by its net name and
 requires it to be fed directly by a flop of another clock over a routed delay of at most 7.0 ns. The
 tightest bound in the table is 8 ns, and 1 ns is left for clock-to-output and setup. It requires at
-least 254 data crossings, 28 per receive link, 28 per transmit link (the request take count adds
-5), 27 in the SRAM controller and 3 in the host port, and fails on fewer. Reset
+least 262 data crossings, 30 per receive link (the bad frame count adds 2), 28 per transmit link
+(the request take count adds 5), 27 in the SRAM controller and 3 in the host port, and fails on
+fewer. Reset
 synchronizers, whose data input is a constant, are listed and carry no data. In
 ``runs/pnr-full-853e41b.md`` (b2e7f5f), before the transmit request count, the SRAM controller and
 the host port, every seed gives 204 crossings within 7 ns and 12 reset synchronizers, with no fault.
-The check has not yet been run on a full design with 254.
+The check has not yet been run on a full design with 262.
 
 The check does not cover everything in the table:
 

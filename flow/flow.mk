@@ -69,9 +69,9 @@ PNR_FLAGS   := $(DEVICE) --placer static --ignore-rel-clk
 # Routed delay into every synchronizer's first flop. 8 ns is the tightest bound of the crossing
 # list, and 1 ns of it is left for clock-to-out and setup.
 CROSSING_BOUND_NS := 7.0
-# Data crossings of the crossing list: 28 per receive link, 28 per transmit link, 27 for the SRAM
+# Data crossings of the crossing list: 30 per receive link, 28 per transmit link, 27 for the SRAM
 # controller and 3 for the host port.
-CROSSING_MIN      := 254
+CROSSING_MIN      := 262
 CLOCKS      := core_clk=80 rx_clk[0]=125 rx_clk[1]=125 rx_clk[2]=125 rx_clk[3]=125 \
                tx_clk_left=125 tx_clk_right=125 sram_clk=125 qspi_sck=50
 EXPECT      := $(foreach clock,$(CLOCKS),--expect '$(clock)')

@@ -28,6 +28,7 @@ module host_regs #(
     input  wire              sram_up,
     input  wire [EVENTS-1:0] count_event,
     input  wire [2:0]        irq_extra,
+    output wire              counters_clear,     // pulse, CONTROL.CLEAR_COUNTERS
 
     // REGISTERS OF LATER UNITS
     output wire              ext_valid,
@@ -177,6 +178,8 @@ module host_regs #(
             clear_counters <= 1'b0;
         else
             clear_counters <= control_write && access_data[1];
+
+    assign counters_clear = clear_counters;
 
     // EVENT COUNTERS
     reg  [EVENTS-1:0] event_now;

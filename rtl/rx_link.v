@@ -25,6 +25,8 @@ module rx_link #(
     input  wire        mark_req,
     output reg         mark_done,
 
+    output reg         bad_frame,           // core_clk pulse per frame failing sync or CRC while up
+
     output reg         mon_frame_valid,
     output reg         mon_frame_good,
     output reg         mon_frame_event
@@ -457,6 +459,37 @@ module rx_link #(
         .src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(beat_count == 3'd7),
         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(heartbeat)
     );
+
+    // BAD FRAMES
+    // Counted in a 2-bit Gray count and stepped into core_clk. Frames are at least 4 rx_clk cycles
+    // apart, longer than two core cycles, so the count moves at most one step between two core
+    // samples and each step gives one pulse.
+    reg  [1:0] bad_gray;
+    wire [1:0] bad_gray_core;
+    reg  [1:0] bad_gray_last;
+
+    always @(posedge rx_clk or posedge rx_rst) begin
+        if (rx_rst)
+            bad_gray <= 2'd0;
+        else if (active && check_valid && !frame_good)
+            bad_gray <= {bad_gray[0], !bad_gray[1]};
+    end
+
+    cdc_sync #(.WIDTH(2)) u_bad_sync (.clk(core_clk), .rst(core_rst), .d(bad_gray), .q(bad_gray_core));
+
+    // The write-side reset clears the Gray count, so the core side starts again from zero with it.
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            bad_gray_last <= 2'd0;
+            bad_frame     <= 1'b0;
+        end else if (wr_reset) begin
+            bad_gray_last <= 2'd0;
+            bad_frame     <= 1'b0;
+        end else begin
+            bad_gray_last <= bad_gray_core;
+            bad_frame     <= bad_gray_core != bad_gray_last;
+        end
+    end
 
     // EVENT FIFO
     wire [9:0] fifo_level;

@@ -80,6 +80,7 @@ module tracker_core (
     wire [3:0]   reset_request;
     wire [3:0]   mark_req;
     wire [3:0]   mark_done;
+    wire [3:0]   rx_bad_frame;
 
     wire [3:0]   mon_rx_frame_valid;
     wire [3:0]   mon_rx_frame_good;
@@ -94,7 +95,7 @@ module tracker_core (
                 .ev_valid(ev_valid[k]), .ev_data(ev_data[64*k +: 64]), .ev_ready(ev_ready[k]),
                 .link_up(link_up[k]), .peer_xoff(peer_xoff[k]), .peer_retrain(peer_retrain[k]),
                 .fifo_xoff(fifo_xoff[k]), .reset_request(reset_request[k]), .link_lost(link_lost[k]),
-                .mark_req(mark_req[k]), .mark_done(mark_done[k]),
+                .mark_req(mark_req[k]), .mark_done(mark_done[k]), .bad_frame(rx_bad_frame[k]),
                 .mon_frame_valid(mon_rx_frame_valid[k]), .mon_frame_good(mon_rx_frame_good[k]),
                 .mon_frame_event(mon_rx_frame_event[k])
             );
@@ -782,8 +783,6 @@ module tracker_core (
         miss_full_last <= miss_full;
     end
 
-    wire [3:0]   rx_bad_frame = 4'b0000;         // bad frames are counted in rx_clk, not brought out
-
     function [3:0] lane_outcome_is;
         input [3:0] take;
         input [7:0] outcomes;
@@ -848,6 +847,37 @@ module tracker_core (
         ev_valid & ev_ready                                           // 3:0 events
     };
 
+    // PATH HEALTH AND EVENT TRACE
+    // Both only watch the lanes, candidates and commits, and answer outside their range with 0.
+    wire         counters_clear;
+    wire         threshold_hit;
+    wire         capture_done;
+    wire [31:0]  health_read_data;
+    wire [31:0]  trace_read_data;
+    wire [31:0]  ext_read_data = health_read_data | trace_read_data;
+
+    path_health u_health (
+        .clk(core_clk), .rst(core_rst), .clear(counters_clear), .tick(tick),
+        .ev_valid(ev_valid), .ev_ready(ev_ready), .ev_data(ev_data),
+        .cand_valid(cand_valid), .cand_ready(cand_ready), .cand_path(cand_path),
+        .cand_reason(cand_reason),
+        .commit_valid(commit_valid), .commit_decision({sp_mon_decision, mon_bank_decision}),
+        .commit_op(commit_op),
+        .ext_valid(ext_valid), .ext_write(ext_write), .ext_address(ext_address),
+        .ext_write_data(ext_write_data), .ext_read_data(health_read_data),
+        .threshold_hit(threshold_hit)
+    );
+
+    event_trace u_trace (
+        .clk(core_clk), .rst(core_rst),
+        .commit_valid(commit_valid), .commit_op(commit_op),
+        .commit_decision({sp_mon_decision, mon_bank_decision}),
+        .link_lost(link_lost), .threshold_hit(threshold_hit),
+        .ext_valid(ext_valid && ext_address[15:8] == 8'h08), .ext_write(ext_write),
+        .ext_address(ext_address[7:0]), .ext_write_data(ext_write_data),
+        .ext_read_data(trace_read_data), .capture_done(capture_done)
+    );
+
     host_regs u_host (
         .core_clk(core_clk), .core_rst(core_rst),
         .request_toggle(host_request_toggle), .request_write(host_request_write),
@@ -856,9 +886,10 @@ module tracker_core (
         .core_ready(host_core_ready), .irq_active(host_irq_active),
         .banks_ready(bank_ready[0]), .link_up(link_up), .peer_xoff(peer_xoff), .our_xoff(xoff_to_peer),
         .miss_xoff(miss_xoff), .park_xoff(park_xoff), .sram_up(sram_up),
-        .count_event(count_event), .irq_extra(3'b000),
+        .count_event(count_event), .irq_extra({capture_done, 1'b0, threshold_hit}),
+        .counters_clear(counters_clear),
         .ext_valid(ext_valid), .ext_write(ext_write), .ext_address(ext_address),
-        .ext_write_data(ext_write_data), .ext_read_data(32'd0),
+        .ext_write_data(ext_write_data), .ext_read_data(ext_read_data),
         .timeouts_enable(timeouts_enable), .control_upper(control_upper), .tick_us(tick_us),
         .handle_timeout(handle_timeout), .path_silence(path_silence), .trail_timeout(trail_timeout),
         .edge_refresh(edge_refresh), .park_age(park_age), .evict_idle(evict_idle),

@@ -11,10 +11,13 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/tx_link.v" -match "*'rd_level'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/tx_link.v" -match "*'rd_idle'*"
 
 // UNITS NOT BUILT
-// The register port of later units (scrub, event trace, path health) and the control bits they take
-// have no reader in this build.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_core.v" -match "*'ext_*"
+// The control bits kept for the SRAM scrub have no reader in this build.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_core.v" -match "*'control_upper'*"
+
+// EVENT TRACE FIELDS
+// Register words leave some bits unassigned, and only some fields of each commit are recorded.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/event_trace.v" -match "*ext_write_data*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/event_trace.v" -match "*'op'*"
 
 // MONITOR WIRES
 // The testbench reads every mon_* wire of the core through a hierarchical reference.

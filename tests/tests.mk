@@ -18,7 +18,8 @@ TB_CASES     := spray_64paths early_dup_ack resend crc_errors xoff_stall one_con
 TB_CASES     += bank_double_error_orphan pinned_handle_early_rewind sram_reset_keeps_tables host_registers \
                 sram_double_error_fill acks_in_other_fifos_at_loss backstop_lost_send_record idle_after_reset \
                 silent_path_rewound idle_connection_never_requested tx_reset_full_window single_drops_busy_path \
-                tx_pll_unlock tx_pll_unlock_right two_demands_one_idle_line request_discarded_after_ack
+                tx_pll_unlock tx_pll_unlock_right two_demands_one_idle_line request_discarded_after_ack \
+                event_trace_triggers path_health_counters
 # Traces that fail on this RTL. Each is a listed known issue with its first error, and runs outside
 # CI with make test-open until its cause is fixed.
 TB_OPEN      := cache_thrash_40 lost_link_full full_rings_lost_plane lost_link_under_thrash \
@@ -31,7 +32,7 @@ TB_LINERATE  := tests/cases/linerate.trace
 
 # Unit-test fragments written for each area. Every one listed here must exist and give the
 # target unit-<name>, with underscores turned into dashes.
-UNIT_FRAGMENTS := links steer bank_scan decide timeout ringtest cache sram host trace walker
+UNIT_FRAGMENTS := links steer bank_scan decide timeout ringtest cache sram host trace walker health
 UNIT_MISSING   := $(filter-out $(wildcard tests/unit/*.mk),$(addprefix tests/unit/,$(addsuffix .mk,$(UNIT_FRAGMENTS))))
 -include $(wildcard tests/unit/*.mk)
 

@@ -223,7 +223,10 @@ def crc_errors():
         t.ack(600, psn, 42, psn, path_of(psn))
     t.ack(650, 1, 42, 2, path_of(2), "badcrc")
     t.raw("gen spray conns=43-46 rate=60 end=10000 seed=8")
-    t.raw("end 13000")
+    t.comment("each corrupted frame counts once on its link: two on link 1, one on link 3")
+    for link, bad in enumerate([0, 2, 0, 1]):
+        t.qspi_read(11000 + 1000 * link, link_counter(link, "LINK_CRC_ERRORS"), bad)
+    t.raw("end 16000")
     return t
 
 
@@ -1111,6 +1114,154 @@ def host_registers():
     return t
 
 
+# PATH HEALTH AND EVENT TRACE
+THRESHOLD = 0x0900
+PATH_STATUS = (0x0901, 0x0902)
+TRACE = dict(CONTROL=0x0800, STATUS=0x0801, TRIGGER_ENABLE=0x0802, RECORD=0x0803, MATCH=0x0804,
+             MATCH_MASK=0x0805, PRE=0x0806, TRIGGER_POSITION=0x0807, START=0x0808, COUNT=0x0809,
+             READ_POINTER=0x080D, WINDOW=0x0880)
+HEALTH_FIELDS = ["sends", "acks", "timeouts", "rewinds", "age"]
+DEC_NEW, DEC_ACKED = 0, 4
+OPC_SEND, OPC_ACK = 0, 2
+
+
+def path_register(path, field):
+    return 0x0A00 + 8 * path + HEALTH_FIELDS.index(field)
+
+
+def path_health_counters():
+    t = Trace("path_health_counters", "per-path counters read over the host port and compared with the records, "
+              "a path waiting for an ACK past the threshold")
+    t.timers(tick=1, handle=20, trail=5, refresh=30, silence=100)
+    t.expect("requests 1")
+    t.qspi_write(1000, THRESHOLD, 5)
+    t.qspi_read(2000, THRESHOLD, 5)
+    t.raw("gen spray conns=41-44 planes=01 rate=40 end=40000 seed=80")
+    t.comment("conn 40 sends on plane 3, one path after the other, and loses PSN 20 on path 52. Path 52 waits from")
+    t.comment("that send, reaches the threshold of 5 ticks and stays flagged, and the handle times out and is rewound")
+    for psn in range(30):
+        path = 48 + psn % 16
+        t.send(4000 + 200 * psn, 40, psn, path, *(["drop"] if psn == 20 else []))
+        if psn != 20:
+            t.ack(5000 + 200 * psn, psn % 4, 40, psn, path)
+    ns = 60000
+    t.qspi_read(ns, PATH_STATUS[0], 0)
+    t.qspi_read(ns + 1000, PATH_STATUS[1], 1 << (52 - 32))
+    t.qspi_read(ns + 2000, "IRQ_STATUS", 0x000020F0)
+    t.comment("every counter of every path, checked by the testbench against the counts of its records")
+    ns += 3000
+    for path in range(64):
+        for field in ("sends", "acks", "timeouts", "rewinds"):
+            t.qspi_read(ns, path_register(path, field))
+            ns += 1000
+    t.comment("the status bit is cleared by writing one, and the path does not fire again without an ACK")
+    t.qspi_write(ns, PATH_STATUS[1], 0xFFFFFFFF)
+    t.qspi_read(ns + 1000, PATH_STATUS[1], 0)
+    t.raw(f"end {ns + 3000}")
+    return t
+
+
+def trace_word1(decision, link, path, conn):
+    return decision << 28 | link << 24 | path << 16 | conn
+
+
+def trace_key(decision, link, opcode, path, conn):
+    return decision << 24 | link << 20 | opcode << 16 | path << 10 | conn
+
+
+def event_trace_triggers():
+    t = Trace("event_trace_triggers", "an event trace capture for each trigger: forced, match, path threshold and "
+              "link loss, read out and compared with the commits around the trigger")
+    t.timers(tick=1, handle=20, trail=50, refresh=250, silence=100)
+    t.expect("requests 1")
+    ns = 1000
+
+    def write(register, value):
+        nonlocal ns
+        t.qspi_write(ns, TRACE.get(register, register), value)
+        ns += 1000
+
+    def read(register, expect=None):
+        nonlocal ns
+        t.qspi_read(ns, TRACE.get(register, register), expect)
+        ns += 1000
+
+    def arm(enable, pre):
+        write("TRIGGER_ENABLE", enable)
+        write("RECORD", (1 << OPC_SEND | 1 << OPC_ACK) << 8 | 0xF)
+        write("PRE", pre)
+        write("CONTROL", 1)
+
+    # Each packet is sent, and acknowledged 500 ns later, a microsecond apart, so the commits reach the buffer
+    # one at a time and in this order.
+    def packets(conn, psns, paths, links, drops=()):
+        nonlocal ns
+        entries = []
+        for psn, path, link in zip(psns, paths, links):
+            t.send(ns, conn, psn, path, *(["drop"] if psn in drops else []))
+            entries.append((trace_word1(DEC_NEW, path >> 4, path, conn), psn))
+            if psn not in drops:
+                t.ack(ns + 500, link, conn, psn, path)
+                entries.append((trace_word1(DEC_ACKED, link, path, conn), psn))
+            ns += 1000
+        ns += 1000
+        return entries
+
+    def read_out(status, start, count, position, entries):
+        read("STATUS", status)
+        read("TRIGGER_POSITION", position)
+        read("START", start)
+        read("COUNT", count)
+        # A READ also fetches the registers after its last word, and a fetch of word 3 advances the window, so
+        # each word is read from a pointer written for it. Word 0 carries the cycle count and is not compared.
+        for index in range(start, start + count):
+            word1, psn = entries[index - 1] if index else (0, None)
+            write("READ_POINTER", index)
+            read(TRACE["WINDOW"] + 1, word1)
+            write("READ_POINTER", index)
+            read(TRACE["WINDOW"] + 2, psn)
+
+    t.comment("forced: four packets, the host trigger, two packets and a stop. The arm writes a time mark first")
+    arm(0, 16)
+    entries = packets(60, range(4), [5, 20, 36, 6], [1, 2, 0, 1])
+    write("CONTROL", 2)
+    entries += packets(60, range(4, 6), [21, 37], [2, 0])
+    write("CONTROL", 4)
+    read_out(0x00000086, 0, 13, 9, entries)
+
+    t.comment("match on the ACK of conn 61 PSN 3 on path 52, in bank 3, with two entries kept before it")
+    write("MATCH", trace_key(DEC_ACKED, 0, OPC_ACK, 52, 61))
+    write("MATCH_MASK", trace_key(0xF, 0, 0, 0x3F, 0x3FF))
+    arm(1, 2)
+    entries = packets(61, range(6), [5, 20, 36, 52, 7, 22], [1, 2, 3, 0, 1, 2])
+    write("CONTROL", 4)
+    read_out(0x00000816, 6, 7, 8, entries)
+
+    t.comment("path threshold: conn 62 loses PSN 3 on path 53, which waits 3 ticks and fires the trigger while no")
+    t.comment("commit is on its way. The handle later times out and the packet is requested")
+    t.qspi_write(ns, THRESHOLD, 3)
+    ns += 1000
+    arm(2, 4)
+    entries = packets(62, range(4), [8, 24, 40, 53], [1, 2, 0, 0], drops=(3,))
+    ns += 8000
+    entries += packets(62, range(4, 6), [9, 25], [2, 0])
+    write("CONTROL", 4)
+    read_out(0x00000046, 4, 8, 8, entries)
+    t.qspi_write(ns, THRESHOLD, 0)
+    ns += 30000
+
+    t.comment("link loss: link 3 loses its clock between the packets of conn 63, none of which uses plane 3")
+    arm(0x80, 4)
+    entries = packets(63, range(2), [10, 26], [0, 1])
+    t.window(ns, 3, "clockstop", 3000)
+    ns += 20000
+    entries += packets(63, range(2, 4), [42, 11], [2, 0])
+    write("CONTROL", 4)
+    read_out(0x00080026, 1, 8, 5, entries)
+    t.raw(f"end {ns + 2000}")
+    return t
+
+
 CASES = [spray_64paths, early_dup_ack, resend, crc_errors, xoff_stall, rx_reset_mid_traffic, one_conn_aggregate,
          lines_24, conn_25_parked, linerate, long_sweep_24, reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock,
          xoff_one_link, tx_pll_unlock_right, link_reset_host, lost_link_full, full_rings_lost_plane,
@@ -1118,7 +1269,8 @@ CASES = [spray_64paths, early_dup_ack, resend, crc_errors, xoff_stall, rx_reset_
          pinned_handle_early_rewind, idle_connection_never_requested, idle_after_reset, request_discarded_after_ack,
          silent_path_rewound, request_on_link_down, tx_reset_full_window, acks_in_other_fifos_at_loss,
          lost_link_under_thrash, cache_thrash_40, cache_thrash_short, two_demands_one_idle_line,
-         sram_double_error_fill, sram_errors, bank_double_error_orphan, sram_reset_keeps_tables, host_registers]
+         sram_double_error_fill, sram_errors, bank_double_error_orphan, sram_reset_keeps_tables, host_registers,
+         path_health_counters, event_trace_triggers]
 
 # The reset traces, run on every link model seed in the random regression.
 RESET_CASES = [reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock, tx_pll_unlock_right, rx_reset_mid_traffic,

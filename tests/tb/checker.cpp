@@ -326,6 +326,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
         rec.line = s.steer_line[k];
         defer(edge, [=](TrackerModel& m) { m.on_steer(rec); });
         outcome_count_[rec.outcome & 3]++;
+        if (event_type(word) != 0) path_counts_[event_path(word)][event_type(word) == 3 ? 1 : 0]++;
 
         // The edge a lane used may lag the scan, but never goes back for that link.
         if (rec.outcome != OUT_PARKED && rec.line < 24) {
@@ -374,6 +375,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
         rec.new_data = s.new_data[b];
         rec.ecc = s.ecc[b];
         defer(edge, [=](TrackerModel& m) { m.on_commit(rec); });
+        if (rec.decision == DEC_REWOUND) path_counts_[rec.op.path & 63][3]++;
         if (rec.op.code <= OPC_ACK && !rec.op.replay)
             commit(b, rec.op, rec.decision);
         else
@@ -390,6 +392,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
         rec.new_data = s.sp_new;
         rec.ecc = s.sp_ecc;
         if (options_.timeout_units) defer(edge, [=](TrackerModel& m) { m.on_commit(rec); });
+        if (rec.decision == DEC_REWOUND) path_counts_[rec.op.path & 63][3]++;
         commit_other(4, rec.op, rec.decision);
         if (rec.ecc != ECC_CLEAN && !flips_ && trace_->flips.empty())
             fail("SRAM path: conn %u PSN %u read with ECC status %u, and no bit error was injected", rec.op.conn,
@@ -535,6 +538,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
 
     // core reset and release
     if (s.core_rst && !prev_core_rst_ && started()) begin_core_reset(edge, now);
+    if (s.core_rst) memset(path_counts_, 0, sizeof path_counts_);
     if (!core_resets_.empty()) {
         CoreReset& r = core_resets_.back();
         if (!s.core_rst && r.release_at == kNever) {
@@ -952,6 +956,7 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
         if ((s.cand_take >> r) & 1) {
             candidates_++;
             reasons_[s.cand_reason[r] & 3]++;
+            if ((s.cand_reason[r] & 3) == 0) path_counts_[s.cand_path[r] & 63][2]++;
             CandidateRecord candidate{edge, r, s.cand_handle[r], s.cand_conn[r], s.cand_slot[r],
                                       s.cand_path[r], bool((s.cand_whole >> r) & 1), s.cand_reason[r]};
             defer(edge, [=](TrackerModel& m) { m.on_candidate(candidate); });

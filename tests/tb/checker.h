@@ -130,6 +130,9 @@ public:
     void note_flip() { flips_++; }
     void add_note(const std::string& text) { notes_.push_back(text); }
     void set_timers(const tracker::ModelConfig& timers);   // a timer register written by the trace
+    // Sends, ACKs, timeouts and rewinds of a path since the last core reset, counted from the
+    // records the model is fed, as the path health counters count them.
+    uint32_t path_count(unsigned path, unsigned field) const { return path_counts_[path & 63][field & 3]; }
     int cached_line(unsigned conn) const;
     void on_tx_reset(unsigned side);
     void on_tx_pins(uint64_t now, bool rst_left, bool rst_right, unsigned clock_pins, unsigned lanes);
@@ -358,6 +361,7 @@ private:
     uint64_t first_write_missed_[2] = {};
     std::vector<std::string> notes_;
     uint64_t reasons_[4] = {};
+    uint32_t path_counts_[64][4] = {};
     uint64_t pops_ = 0;                   // miss-buffer pops, ahead of their drain records
     uint64_t ticks_ = 0, takes_ = 0, candidates_ = 0, rewinds_ = 0, drains_ = 0, checks_ = 0, kept_ = 0;
     uint64_t sram_commits_ = 0, discards_ = 0, acked_requests_ = 0;

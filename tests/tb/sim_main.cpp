@@ -515,7 +515,7 @@ int main(int argc, char** argv)
     QspiHost host;
     bool timers_pending = timers_set;
     bool prev_core_rst = true;
-    unsigned host_reads = 0, host_writes = 0;
+    unsigned host_reads = 0, host_writes = 0, health_reads = 0;
     struct Inject {
         uint64_t t;
         const WordFlip* flip;
@@ -674,6 +674,19 @@ int main(int argc, char** argv)
                 if (!r.write && r.check && (!answered || r.value != r.expected))
                     checker.fail("qspi read of 0x%04x (trace line %d): response 0x%02x, data 0x%08x, expected 0x%08x",
                                  r.address, r.line, r.response, r.value, r.expected);
+
+                // A path health counter read with no value in the trace is compared with the counts of
+                // the records, which a trace reads only while no event is on its way.
+                if (!r.write && !r.check && r.address >= 0x0A00 && r.address < 0x0C00 && (r.address & 7) < 4) {
+                    static const char* const kField[4] = {"sends", "ACKs", "timeouts", "rewinds"};
+                    unsigned path = (r.address >> 3) & 63, field = r.address & 7;
+                    uint32_t counted = checker.path_count(path, field);
+                    health_reads++;
+                    if (r.response != 0 || r.value != counted)
+                        checker.fail("qspi read of 0x%04x (trace line %d): path %u %s 0x%08x, response 0x%02x, the "
+                                     "records count 0x%08x", r.address, r.line, path, kField[field], r.value,
+                                     r.response, counted);
+                }
             }
         }
         top->sram_dq = sram.dq(t);
@@ -875,6 +888,10 @@ int main(int argc, char** argv)
         snprintf(text, sizeof text, "host             %u register writes and %u reads over the QSPI pins", host_writes,
                  host_reads);
         checker.add_note(text);
+        if (health_reads) {
+            snprintf(text, sizeof text, "host             %u path health counters compared with the records", health_reads);
+            checker.add_note(text);
+        }
         for (const std::string& e : sram.errors()) checker.fail("SRAM model: %s", e.c_str());
         if (!sram.ok()) checker.fail("%u SRAM model errors", sram.error_count());
         checker.finish(now_fs, last);

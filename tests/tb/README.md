@@ -46,7 +46,10 @@ timer (`tick`, `handle`, `silence`, `trail`, `refresh`, `park`, `evict`) has all
 over the QSPI pins as soon as the banks are ready, and again after each core reset, which returns them to
 their defaults. The model is given the same values. The trace's `qspi` accesses go to the same host. A read
 is checked against its `expect` value, and its response byte must be 0x00, or 0xFF when the trace expects the
-reset answer 0xFFFFFFFF.
+reset answer 0xFFFFFFFF. A read of a path health counter (0x0A00 + 8p + 0 to 3) without an `expect` value is
+compared with the count of the checker's own records since the last core reset: steering outcomes of SEND,
+RESEND and ACK events, candidates taken with reason timeout, and commits decided DEC_REWOUND, each by its
+path. The records are those the model checks, so a trace makes such reads only while no event is on its way.
 
 ## Link models
 

@@ -3,10 +3,11 @@ Design review
 =============
 
 This table keeps the findings of the design review of the architecture (DR-1 to DR-18), of the
-second review of the plan (R2-1 to R2-6), and of two readings of the changed timeout, request and
+second review of the plan (R2-1 to R2-6), of two readings of the changed timeout, request and
 cache architecture against the requirements (R3-1 to R3-8, and an independent one, R4-1 to R4-7),
-of an independent reading of the path-disable rules (PD-1 to PD-6), and the two faults of the
-rules that the top-level traces found once the walker ran at one connection per cycle (T-1, T-2),
+of an independent reading of the path-disable rules (PD-1 to PD-6), of the faults that the lost-link
+traces showed in the built design (R5-1 to R5-4), and the two faults of the rules that the
+top-level traces found once the walker ran at one connection per cycle (T-1, T-2),
 each with its failing case, its severity, the fix or the reason for none, and the test or run that covers it. "Passes at 0fee3df" means that the test was run
 on a clean checkout of that commit. A run record is named with the commit that added it. Every
 unit that the findings name is now built. Where a top-level trace covers a finding, its result at
@@ -76,10 +77,11 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
      - Link side: ``crc_errors`` and ``rx_reset_mid_traffic`` pass at 0fee3df, each with the
        expected hole where an event was lost. At 3537816 ``crc_errors`` passes in CI and
        ``rx_reset_mid_traffic`` fails on a model error, the lost-link walk of ring 2 starting only
-       after link 2 relocked (known issue). Recovery: trace ``backstop_lost_send_record`` passes at
-       3537816 in CI. Its packets lost with their send frames are requested by the backstop, and the
-       last one sent by the edge refresh. Model tests ``idle_connection_never_requested`` and
-       ``edge_refresh_after_programmed_time`` pass at 0fee3df and at 3537816.
+       after link 2 relocked. It passes on the working tree over 9652915 (see R5-1). Recovery:
+       trace ``backstop_lost_send_record`` passes at 3537816 in CI. Its packets lost with their send
+       frames are requested by the backstop, and the last one sent by the edge refresh. Model tests
+       ``idle_connection_never_requested`` and ``edge_refresh_after_programmed_time`` pass at 0fee3df
+       and at 3537816.
    * - DR-5
      - 40 active connections thrash the cache, the miss buffer reaches its high-water mark and
        every link stays in XOFF beyond the timeout. Every path with live handles times out, and up
@@ -190,10 +192,10 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
      - Reset by a drain-first handshake, with the read side held before the write side resets. A
        stopped clock that restarts between the last empty check and the write-side reset can still
        lose one event (known issue).
-     - ``rx_reset_mid_traffic`` passes at 0fee3df and fails at 3537816 (known issue, see DR-4).
-       ``tests/unit/links/`` (handshake, clock stop and
+     - ``rx_reset_mid_traffic`` passes at 0fee3df, fails at 3537816 and passes again on the working
+       tree over 9652915 (see DR-4). ``tests/unit/links/`` (handshake, clock stop and
        first frame after the reset) passes at 0fee3df on seeds 1 to 3. The restart case is not
-       tested.
+       tested, but a handshake that ends on a dead clock now always declares the loss (R5-2).
    * - DR-15
      - At line rate the plane rate is 12.2 M/s, not 12 M/s.
      - Minor
@@ -245,7 +247,8 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
        with a send waiting, or with 192 or fewer free positions, has its tail rewound early, with the
        new handle taken from the other rings first.
      - Trace ``full_rings_lost_plane`` (all four rings within 84 entries of full, then plane 0 is
-       lost) fails at 3537816 on an ACK that never reached steering (known issue). Model tests
+       lost) fails at 3537816 on an ACK that never reached steering. It passes on the working tree
+       over 9652915, with the last of 12,209 requests 877.7 us after the stop. Model tests
        ``full_rings_with_a_lost_plane``, ``full_ring_rewinds_its_tail_early`` and
        ``lost_link_walk_spread_and_paced`` pass at 3537816. They replace
        ``full_rings_and_lost_plane`` and ``lost_link_walk_order_and_completion``, which passed at
@@ -337,8 +340,9 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
      - The rewind arbiter spreads lost-link rewinds over every live link in turn, each paced by its
        own 8 credits, and takes the new handle from the carrying link's ring.
      - Trace ``lost_link_full`` (12,010 live handles on plane 2, link 2 lost) fails at 3537816: conn 1
-       PSN 181 is never requested (known issue). Model test ``lost_link_at_full_size``: 12,000
-       requests, 4,000 on each live link, last at 463.5 us.
+       PSN 181 is never requested (known issue). The walk stops after 2,960 candidates (R5-3).
+       Model test ``lost_link_at_full_size``: 12,000 requests, 4,000 on each live link, last at
+       463.5 us.
    * - R3-2
      - 30 active connections, six of them uncached with parked events, and a link is lost. Their
        rewinds wait behind serial fills of about 159.6 us each, so the sixth connection's first
@@ -372,8 +376,9 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
        its queued requests while the engine holds it in XOFF or while it trains. The handles stay
        live, so the walk or the repeat asks again.
      - Trace ``request_on_link_down`` fails at 3537816 on a lost-link candidate the model finds not
-       live (known issue). Model test ``request_discarded_at_transmit_side`` and the transmit-link
-       unit test's discard check pass.
+       live. The candidate had waited in its manager's queue, and the testbench now records it at
+       the queue write. The trace passes on the working tree over 9652915. Model test
+       ``request_discarded_at_transmit_side`` and the transmit-link unit test's discard check pass.
    * - R3-5
      - The last ACK of a full window arrives, its update waits in transmit link 1's queue, and the
        left PLL unlocks and clears it. No ACK is left to start a sweep, so the sender stalls for
@@ -410,8 +415,10 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
        about 5 events, and each lost ACK becomes a needless request.
      - Minor
      - The host port sends XOFF first and waits for its reaction bound before the reset.
-     - Trace ``link_reset_host`` fails at 3537816 on a second request that the testbench rejects
-       (known issue). The host unit test checks the XOFF-first sequence.
+     - Trace ``link_reset_host`` fails at 3537816 on a second request that the testbench rejects.
+       Its cause was the engine model, which lost the event marked for the first frame after the
+       relock when that frame still carried our xoff. It passes on the working tree over 9652915.
+       The host unit test checks the XOFF-first sequence.
    * - R4-1
      - A cached slot holds a live handle h of ring 1 and its word takes a double-bit error. The
        ACK is decided on a free slot of epoch 0 (DEC_EARLY_ACK) and releases nothing, so h stays
@@ -549,3 +556,46 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
        connection's last update on its new link, as the scheduler's route record does.
      - Model test ``edge_not_owed_after_xoff_and_settled_by_a_move`` passes. Planted: with the old
        move rule restored the test fails.
+   * - R5-1
+     - Link 2 loses its clock while steering's lane of link 0 waits 26 us behind duplicate ACKs.
+       Link 2 relocks before the other FIFOs reach their marks, and its engine sends again. The walk
+       of ring 2 ends at the head of its start, so it would rewind sends taken after the relock,
+       whose packets are healthy.
+     - Serious
+     - A lost link stays in reset (``relock_hold`` of the receive link) until its plane's walk has
+       started. The walk start also waits for the lost link's own mark, because that link is down
+       from the start of its drain while the drain still delivers its FIFO.
+     - Trace ``rx_reset_mid_traffic`` passes on the working tree over 9652915. Receive-link unit test
+       ``RELOCKHOLD`` passes on seeds 1 to 3 and fails on a copy that ignores ``relock_hold``.
+   * - R5-2
+     - A host reset of link 1 meets a forwarded clock that has just stopped. No hold acknowledge
+       comes, the handshake ends on the dead clock, and no loss is declared, so plane 1 is not
+       walked. A clock that restarts before the write-side reset can write an event that the reset
+       discards.
+     - Minor
+     - A clock found dead during the handshake declares the loss, once per handshake, as a stopped
+       clock does while the link runs. An event lost in the restart gap is then covered like a frame
+       on the wire at a loss.
+     - Receive-link unit test ``RESETSTOP`` passes on seeds 1 to 3 and fails on a copy without the
+       declaration. The restart gap itself is not reached by any test.
+   * - R5-3
+     - A lost link's walk rewinds uncached connections. A parked rewind waits in the drain's stage B
+       for a credit of link 0, while all 8 credits of link 0 are held by direct rewinds that wait on
+       the cache controller's direct port behind it. The drain and the walk stop for good.
+     - Serious
+     - Not built. A parked rewind or check should wait for its credit at the head of the miss buffer
+       before the drain takes it, so that the direct port, which goes first, is never held by it.
+     - Trace ``lost_link_full`` fails (R3-1). A copy with that change gets past the deadlock, issues
+       4,547 lost-link candidates with the last request 578.5 us after the stop, and then fails on
+       a drain replay the model never saw parked (the cache controller's known issue), after which
+       the engines stay in XOFF.
+   * - R5-4
+     - Path 60 dies and only ring 3 offers timeout candidates. After its first issue the arbiter's
+       turn is 4 (the backstop), and turn + offset was summed in three bits, so 4 + 4 wrapped to 0
+       and ring 3 was never offered again. Its candidate queue filled, the walk stopped, and the lost
+       packets of the path were never requested.
+     - Serious
+     - The sum is taken in four bits, so every source is offered from every turn.
+     - Rewind-arbiter unit test "plane 3 alone" passes and fails on a copy with the three-bit sum. The
+       random trace of that case (``make test-random``, seed 1, random_005) no longer reports a
+       handle aged without a candidate.

@@ -319,6 +319,12 @@ alignment and the up and down rules are given in the interface document.
      - 1
      - core
      - Host request to reset the link by handshake (``link_reset`` of the host port)
+   * - ``relock_hold``
+     - in
+     - 1
+     - core
+     - Keep the write side in reset after the handshake. ``tracker_core`` holds a lost link here
+       until its plane's walk has started
    * - ``mark_req``, ``mark_done``
      - in, out
      - 1, 1
@@ -360,7 +366,12 @@ loss and FIFO overflow) are given in the interface document.
 * The drain-first reset holds the write side, waits for its acknowledge (or for the dead clock) and
   four more cycles for the last write pointer to cross, drains the FIFO to empty, and then resets
   both sides. If a stopped rx_clk restarts in the few cycles between the empty check and the
-  write-side reset, an event written in that gap is lost. This is a known issue of this build.
+  write-side reset, an event written in that gap is lost. The gap exists only when the handshake
+  ended on a dead clock, and the link is then always declared lost, because a clock that dies
+  during a host reset pulses ``link_lost`` as well, once per handshake. The event is therefore
+  covered like a frame on the wire at a loss, by the lost-link walk, the timeouts and the
+  trailing-slot backstop.
+* After the handshake the write side stays in reset while ``relock_hold`` is high.
 
 Transmit link
 -------------
@@ -1707,7 +1718,12 @@ and ``tracker_core`` as ``u_core``. ``tracker_core`` instantiates ``g_rx[k].u_rx
   lost updates with the queues. An engine's XOFF alone sends no resent edges.
 * Lost-link walk start: a ``link_lost`` pulse records its plane and pulses ``mark_req`` of all four
   receive links. When every ``mark_done`` is high, ``lost_walk`` pulses to the manager of each
-  recorded plane. A loss during the wait marks all four again.
+  recorded plane. A loss during the wait marks all four again. The lost link needs its own mark too,
+  because it is down from the start of its drain while the drain still delivers its FIFO.
+* A recorded plane's receive link is held by ``relock_hold`` until its walk has started. The walk
+  ends at the head of its start, so a send taken after a relock that came first would be rewound
+  although healthy. The drain of the other FIFOs can take up to 42.7 us (see "Lost link, 1 ms"),
+  longer than a relock.
 * ``early_done[p]`` is registered from the commit monitors of the banks and the SRAM path: a REWIND
   with OP_OLD_RING = p and OP_OLD_HANDLE = ``early_handle[p]`` while ``early_pending[p]`` is high,
   acted or skipped.
@@ -2586,7 +2602,12 @@ The rewind arbiter gives each lost-link rewind to the next live link with credit
 three links share the walk, each paced to its own credits. A link then carries one request per 105 to
 128 ns, the rate of the two-request rule derived under "Scheduler", and the table takes the slower
 end. That is below the 8.63 M requests/s (116 ns) the line-rate budget leaves for requests, so the
-request room of a link is not the limit. No top-level lost-link run has measured these figures yet.
+request room of a link is not the limit. The trace ``full_rings_lost_plane`` measures 877.7 us from
+the clock stop to the last of 12,209 requests at the pins, above the 683.1 us derived here and within
+the 1 ms bound. During its recovery the three live links deliver the ACKs of 36,612 packets at up to
+97.4 M events/s in all, above the line rate assumed here, and the updates those ACKs produce go
+ahead of the requests, about 30,000 of them. ``lost_link_full`` does not yet finish its walk (see the
+README's known issues).
 
 Every rewind of the lost plane frees its ring's tail, so the new handle always finds room, in the
 ring of the carrying plane or in the lost plane's own ring. No early rewind happens during the walk,
@@ -3945,8 +3966,11 @@ Handles and walks
 * An age is the number of age ticks since the take. A timeout candidate needs an age of at least
   ``HANDLE_TIMEOUT``, and a live handle older than ``HANDLE_TIMEOUT`` plus two ticks without a
   candidate is an error while no walk is open and every link has credit.
-* A candidate may name a handle released up to 16 cycles before it, because the walk read it
-  earlier. The bank or the SRAM path then skips the rewind.
+* A candidate is judged at the cycle in which its manager wrote it to the candidate queue, not when
+  the arbiter takes it, because it may wait there for credit much longer than 16 cycles. It may name
+  a handle released up to 16 cycles before that write, because the walk read it earlier. The bank
+  or the SRAM path then skips the rewind. An early candidate may likewise name a tail that was
+  released within those 16 cycles, after which the tail has moved on.
 * Path silence uses the age ticks. Every ACK that reaches steering counts against it, whatever its
   outcome. A walk queued for a path restarts that path's timer. A new walk of a path still being
   walked restarts from the tail with the new head.

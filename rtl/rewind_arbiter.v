@@ -100,6 +100,7 @@ module rewind_arbiter (
     reg  [1:0]  issue_link;
     reg  [2:0]  out_used;
     integer     i;
+    reg  [3:0]  turn_sum;                   // one bit wider, so that a turn of 4 plus 4 does not wrap
     reg  [2:0]  slot_index;
 
     always @* begin
@@ -121,7 +122,8 @@ module rewind_arbiter (
         issue  = 1'b0;
         chosen = 3'd0;
         for (i = 4; i >= 0; i = i - 1) begin
-            slot_index = source_turn + i[2:0] >= 3'd5 ? source_turn + i[2:0] - 3'd5 : source_turn + i[2:0];
+            turn_sum   = {1'b0, source_turn} + {1'b0, i[2:0]};
+            slot_index = turn_sum >= 4'd5 ? turn_sum[2:0] - 3'd5 : turn_sum[2:0];
             if (eligible[slot_index]) begin
                 issue  = 1'b1;
                 chosen = slot_index;

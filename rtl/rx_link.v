@@ -20,6 +20,7 @@ module rx_link #(
     output reg         fifo_xoff,
 
     input  wire        reset_request,
+    input  wire        relock_hold,         // stay in reset after a loss
     output reg         link_lost,
 
     input  wire        mark_req,
@@ -521,6 +522,7 @@ module rx_link #(
     reg  [2:0] control;
     reg  [6:0] silent_count;
     reg  [1:0] settle_count;
+    reg        declared;                 // this reset has pulsed link_lost
     wire       clock_dead = silent_count == CLOCK_TIMEOUT;
 
     always @(posedge core_clk or posedge core_rst) begin
@@ -531,12 +533,15 @@ module rx_link #(
             hold         <= 1'b1;
             link_lost    <= 1'b0;
             settle_count <= 2'd0;
+            declared     <= 1'b0;
         end else begin
             link_lost <= 1'b0;
 
             case (control)
+                // A lost link waits here until its plane's walk has started, so that no send
+                // after the relock can take a handle that the walk would rewind.
                 C_RESET: begin
-                    if (!ready_core) begin
+                    if (!ready_core && !relock_hold) begin
                         wr_reset <= 1'b0;
                         control  <= C_START;
                     end
@@ -552,6 +557,7 @@ module rx_link #(
 
                 C_RUN: begin
                     settle_count <= 2'd0;
+                    declared     <= lost_core || clock_dead;
                     if (lost_core || clock_dead || reset_request) begin
                         link_lost <= lost_core || clock_dead;
                         hold      <= 1'b1;
@@ -561,11 +567,18 @@ module rx_link #(
 
                 // The write pointer may reach core_clk a cycle after the acknowledge,
                 // so wait four cycles before trusting the empty flag.
+                // A clock that dies during a host reset is a loss as well. Without the acknowledge
+                // the write side was never held, and a clock that restarts before the write-side
+                // reset can write an event that the reset then discards, so the plane is walked.
                 C_HOLD: begin
                     if (hold_ack_core || clock_dead) begin
                         settle_count <= settle_count + 2'd1;
                         if (settle_count == 2'd3)
                             control <= C_DRAIN;
+                    end
+                    if (clock_dead && !declared) begin
+                        link_lost <= 1'b1;
+                        declared  <= 1'b1;
                     end
                 end
 

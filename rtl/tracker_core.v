@@ -81,6 +81,7 @@ module tracker_core (
     wire [3:0]   mark_req;
     wire [3:0]   mark_done;
     wire [3:0]   rx_bad_frame;
+    reg  [3:0]   loss_waiting;                 // lost, walk not yet started
 
     wire [3:0]   mon_rx_frame_valid;
     wire [3:0]   mon_rx_frame_good;
@@ -94,7 +95,8 @@ module tracker_core (
                 .core_clk(core_clk), .core_rst(core_rst),
                 .ev_valid(ev_valid[k]), .ev_data(ev_data[64*k +: 64]), .ev_ready(ev_ready[k]),
                 .link_up(link_up[k]), .peer_xoff(peer_xoff[k]), .peer_retrain(peer_retrain[k]),
-                .fifo_xoff(fifo_xoff[k]), .reset_request(reset_request[k]), .link_lost(link_lost[k]),
+                .fifo_xoff(fifo_xoff[k]), .reset_request(reset_request[k]), .relock_hold(loss_waiting[k]),
+                .link_lost(link_lost[k]),
                 .mark_req(mark_req[k]), .mark_done(mark_done[k]), .bad_frame(rx_bad_frame[k]),
                 .mon_frame_valid(mon_rx_frame_valid[k]), .mon_frame_good(mon_rx_frame_good[k]),
                 .mon_frame_event(mon_rx_frame_event[k])
@@ -106,10 +108,10 @@ module tracker_core (
     // A loss marks every receive FIFO at its write pointer. The lost plane's walk starts when all
     // four have been read past their marks and steering has given an outcome for every event read
     // before that, so every ACK that reached the pins before the loss is in a bank queue or the
-    // miss buffer ahead of the first rewind. A link that is down, the lost one too, has been drained
-    // by its reset handshake and counts as marked. The mark waits 24 cycles after the loss for the
-    // frames still in the receive pipelines.
-    reg  [3:0]   loss_waiting;
+    // miss buffer ahead of the first rewind. The lost link is marked as well, because it is down
+    // from the start of its drain, and its events still in the FIFO are read by the drain. A link in
+    // reset is idle and finishes its mark at once. The mark waits 24 cycles after the loss for the
+    // frames still in the receive pipelines. A lost link stays in reset until its walk starts.
     reg  [4:0]   mark_delay;
     reg          mark_pulse;
     reg          marks_pending;
@@ -163,7 +165,7 @@ module tracker_core (
                     mark_pulse    <= 1'b1;
                     marks_pending <= 1'b1;
                 end
-            end else if (marks_pending && !mark_pulse && &(mark_done | ~link_up)) begin
+            end else if (marks_pending && !mark_pulse && &mark_done) begin
                 marks_pending    <= 1'b0;
                 outcomes_pending <= 1'b1;
                 popped_at_mark   <= popped;

@@ -1065,7 +1065,9 @@ struct TrackerModel::Impl {
             if (!waiting_send && !room_low)
                 error(rec.edge, int(rec.conn), "early candidate of ring %u with %u free and no send waiting for room",
                       rec.ring, room(r));
-            if (seq != r.applied_tail && seq != r.tail_seq)
+            // The tail read may meet the release of its handle, after which the tail moves on.
+            bool passed = seq < r.applied_tail && recent(e->released_edge, rec.edge);
+            if (seq != r.applied_tail && seq != r.tail_seq && !passed)
                 error(rec.edge, int(rec.conn), "early candidate ring %u handle %u is not the tail", rec.ring,
                       rec.handle);
             if (r.early_open)

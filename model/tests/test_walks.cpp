@@ -189,6 +189,22 @@ TEST(full_ring_rewinds_its_tail_early)
         CHECK(d.has_error("is not the tail"));
     }
     {
+        // The tail read may meet the release of its handle. The candidate is allowed within the
+        // record lag after the release, and is a fault after it.
+        TrackerModel model(contract_config());
+        Contract d(model);
+        fill_ring0(d, 64);
+        d.edge += 2;
+        model.set_need_room(d.edge, 0, true);
+        d.cack(1, 200, 0);
+        d.rewind(RW_EARLY, 0, 0, 0, 1, 0);
+        CHECK(!d.has_error("is not the tail"));
+        d.cack(1, 200, 1);
+        d.edge += 40;
+        d.rewind(RW_EARLY, 0, 1, 0, 1, 1);
+        CHECK(d.has_error("(reason 3) is not live"));
+    }
+    {
         // one early rewind in flight at a time
         TrackerModel model(contract_config());
         Contract d(model);

@@ -243,9 +243,14 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
     last_miss_xoff_ = s.miss_xoff;
 
     // Events still in the receive pipeline when a link is lost never arrive. They are declared lost
-    // at once, because the lost-link walk waits only for the events that can still reach steering.
+    // once the drain has delivered the FIFO, its write side is held in reset and steering has decided
+    // every event read, before the link comes back, because the lost-link walk waits only for the
+    // events that can still reach steering. The model matches a lost event to the first identical
+    // one still waiting, so none may wait ahead of it.
     for (unsigned k = 0; k < 4; k++) {
-        if (!((s.link_lost >> k) & 1) || !started()) continue;
+        if (((s.link_lost >> k) & 1) && started()) loss_open_[k] = true;
+        if ((s.link_up >> k) & 1) loss_open_[k] = false;
+        if (!loss_open_[k] || !((s.rx_write_reset >> k) & 1) || !steer_queue_[k].empty()) continue;
         std::deque<size_t>& wire = wire_[k];
         std::string cause;
         while (!wire.empty() && sent_[wire.front()].t_first < now &&
@@ -715,6 +720,7 @@ void Checker::begin_core_reset(uint64_t edge, uint64_t now)
     for (auto& queue : req_queue_) queue.clear();
     for (auto& parked : parked_) parked.clear();
     for (auto& takes : rewind_takes_) takes.clear();
+    for (auto& pushes : candidate_pushes_) pushes.clear();
     pops_waiting_.clear();
     direct_waiting_.clear();
     held_ended_ = 0;
@@ -953,13 +959,28 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
                 ReleaseRecord release{edge, r, s.ring_release_handle[2 * r + port]};
                 defer(edge, [=](TrackerModel& m) { m.on_release(release); });
             }
+        // A candidate waits in its manager's queue for the arbiter, and its handle may be released
+        // meanwhile. The record goes in at the edge at which the manager wrote the queue, where the
+        // walk's read of the handle is still recent.
+        if ((s.cand_push >> r) & 1) candidate_pushes_[r].push_back(edge);
         if ((s.cand_take >> r) & 1) {
             candidates_++;
             reasons_[s.cand_reason[r] & 3]++;
             if ((s.cand_reason[r] & 3) == 0) path_counts_[s.cand_path[r] & 63][2]++;
-            CandidateRecord candidate{edge, r, s.cand_handle[r], s.cand_conn[r], s.cand_slot[r],
+            uint64_t at = edge;
+            if (candidate_pushes_[r].empty()) {
+                fail("ring %u: candidate handle %u taken, which its manager never queued", r, s.cand_handle[r]);
+            } else {
+                at = candidate_pushes_[r].front();
+                candidate_pushes_[r].pop_front();
+            }
+            if (at <= released_) {
+                late_candidates_++;
+                at = edge;
+            }
+            CandidateRecord candidate{at, r, s.cand_handle[r], s.cand_conn[r], s.cand_slot[r],
                                       s.cand_path[r], bool((s.cand_whole >> r) & 1), s.cand_reason[r]};
-            defer(edge, [=](TrackerModel& m) { m.on_candidate(candidate); });
+            defer(at, [=](TrackerModel& m) { m.on_candidate(candidate); });
         }
         if ((s.silence_start >> r) & 1)
             for (unsigned path = 0; path < 16; path++)
@@ -1598,10 +1619,10 @@ void Checker::report(FILE* out, uint64_t now) const
         }
         fprintf(out, "\n");
     }
-    if (late_rewinds_ || late_drains_)
-        fprintf(out, "late records     %" PRIu64 " rewind-lane and %" PRIu64
-                " drain records came more than %" PRIu64 " edges after their take or pop and were given at their own edge\n",
-                late_rewinds_, late_drains_, kRecordLag);
+    if (late_rewinds_ || late_drains_ || late_candidates_)
+        fprintf(out, "late records     %" PRIu64 " rewind-lane, %" PRIu64 " drain and %" PRIu64
+                " candidate records came more than %" PRIu64 " edges after their take, pop or queue write and were given at their own edge\n",
+                late_rewinds_, late_drains_, late_candidates_, kRecordLag);
     if (evictions_ || trace_->evictions >= 0) {
         fprintf(out, "evictions        %" PRIu64 ":", evictions_);
         for (const auto& e : eviction_times_) fprintf(out, " line %u %.1f us", e.first, double(e.second) / 1e9);

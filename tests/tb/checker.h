@@ -79,10 +79,12 @@ struct CoreSample {
     unsigned ring_release = 0;               // two bits per ring
     unsigned ring_release_handle[8] = {};
     unsigned cand_take = 0;
+    unsigned cand_push = 0;          // a manager wrote its candidate queue
     unsigned cand_handle[4] = {}, cand_conn[4] = {}, cand_slot[4] = {}, cand_path[4] = {}, cand_reason[4] = {};
     unsigned cand_whole = 0;
     unsigned silence_start = 0, silence_paths[4] = {};
     unsigned lost_walk = 0;
+    unsigned rx_write_reset = 0;     // receive link k has drained its FIFO and holds its write side
     bool mark_pulse = false;
     bool map_remove = false, map_insert = false;
     unsigned map_remove_line = 0, map_insert_line = 0, map_insert_conn = 0;
@@ -347,9 +349,11 @@ private:
     std::multimap<uint64_t, std::function<void(tracker::TrackerModel&)>> deferred_;   // records by edge
     uint64_t released_ = 0;               // records up to this edge have gone to the model
     std::deque<std::pair<uint64_t, unsigned>> rewind_takes_[4];   // edge and handle of rewind takes
+    std::deque<uint64_t> candidate_pushes_[4];                     // edges of candidates still queued
+    bool loss_open_[4] = {};                                        // lost, not yet up again
     std::deque<std::pair<uint64_t, tracker::BankOp>> pops_waiting_;   // miss-buffer pops without a decision
     std::deque<std::pair<uint64_t, tracker::BankOp>> direct_waiting_; // direct-port pops, likewise
-    uint64_t late_rewinds_ = 0, late_drains_ = 0;
+    uint64_t late_rewinds_ = 0, late_drains_ = 0, late_candidates_ = 0;
     uint64_t park_xoff_raised_ = 0;
     uint64_t evictions_ = 0;
     uint64_t evict_started_at_ = kNever;

@@ -96,6 +96,7 @@ void Fabric::apply_events(uint64_t now)
             if (p.plane != loss.link || p.acked || p.lost) continue;
             p.lost = true;
             p.loss = int(i);
+            p.requests_before_loss = p.requests;
             loss.packets++;
             lost_packets_++;
         }
@@ -126,7 +127,8 @@ bool Fabric::on_wire(unsigned link, const TraceEvent* event, uint64_t t_first)
             p.plane = link;
             p.line = event->line;
             p.unrecorded = event->bad_crc;
-            if (event->drop || event->drop_ack) {
+            // An early ACK already on the wire has delivered the packet, so the drop does not apply.
+            if ((event->drop || event->drop_ack) && !p.acked) {
                 p.lost = p.watched = true;
                 lost_packets_++;
             }
@@ -138,8 +140,10 @@ bool Fabric::on_wire(unsigned link, const TraceEvent* event, uint64_t t_first)
         }
         return true;
     }
+    // The original ACK of a packet taken by a link loss stays lost after its request. Only the
+    // ACK of the resend, which the fabric makes itself, comes through.
     if (type == 3) {
-        if (p.lost) {
+        if (p.lost || (p.loss >= 0 && event->line >= 0)) {
             lost_acks_++;
             return false;
         }
@@ -178,7 +182,9 @@ void Fabric::on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_e
     engines_[link]->insert(resend);
     resends_++;
     p.lost = false;
-    std::pair<double, double> range = ack_delay(conn);
+    // A packet lost with its link had its ACK delay set long only to place the ACK after the stop.
+    // Its resend crosses a running plane and is acknowledged within the default range.
+    std::pair<double, double> range = p.loss >= 0 ? std::make_pair(300.0, 2000.0) : ack_delay(conn);
     double delay = range.first + (range.second - range.first) * std::uniform_real_distribution<double>(0, 1)(random_);
     uint64_t ack_at = resend_at + uint64_t(delay * 1e6);
     unsigned plane = unsigned(random_() % 4);
@@ -223,11 +229,14 @@ void Fabric::finish(uint64_t now)
         uint32_t psn = uint32_t(entry.first & 0xFFFFFF);
         bool must = p.watched || p.loss >= 0 || (p.lost && p.requests == 0);
         if (!must) continue;
-        if (p.requests == 0)
+        // A loss takes only packets with no ACK by the stop, so a request made before it has not
+        // recovered the packet and the walk must ask again. Only requests after the loss count.
+        unsigned requests = p.requests - p.requests_before_loss;
+        if (requests == 0)
             fail("conn %u PSN %u (trace line %d) was lost at %.3f us and never requested", conn, psn, p.line,
                  us(p.sent_at - std::min(p.sent_at, origin_)));
-        else if ((p.watched || p.loss >= 0) && p.requests > 1)
-            fail("conn %u PSN %u was requested %u times, once expected", conn, psn, p.requests);
+        else if ((p.watched || p.loss >= 0) && requests > 1)
+            fail("conn %u PSN %u was requested %u times, once expected", conn, psn, requests);
         bool last_recorded = true;
         if (p.unrecorded) {
             last_recorded = false;

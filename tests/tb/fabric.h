@@ -70,6 +70,7 @@ private:
         int loss = -1;                       // index of the link loss that took it
         int line = 0;
         unsigned requests = 0;
+        unsigned requests_before_loss = 0;   // made before the link loss that took it
         uint64_t first_request = 0, last_request = 0;
     };
     struct Loss {

@@ -184,18 +184,26 @@ void Engine::make_frame(uint64_t now)
     }
 
     // An event marked first waits for the first data frame after a retraining that began at
-    // or after its time, so it lands in the first frame slot of the link that came back.
-    bool ready = !queue_.empty() && origin_ != kNever && origin_ + queue_.front()->time <= now;
-    if (ready && queue_.front()->first)
-        ready = first_after_relink && relinks_ >= 2 && last_training_start_ >= origin_ + queue_.front()->time;
+    // or after its time, so it lands in the first frame slot of the link that came back. A slot
+    // held by our XOFF does not count, and the event then takes the first slot after the hold.
+    if (first_after_relink) first_slot_open_ = true;
     if (restart_hold_ && relinks_ > restart_relinks_) restart_hold_ = false;
-    if (restart_hold_) ready = false;
+    auto front_ready = [&]() {
+        if (queue_.empty() || origin_ == kNever || origin_ + queue_.front()->time > now || restart_hold_) return false;
+        return !queue_.front()->first ||
+               (first_slot_open_ && relinks_ >= 2 && last_training_start_ >= origin_ + queue_.front()->time);
+    };
+    bool ready = front_ready();
     bool held = our_xoff_ && now >= our_xoff_since_ + config_.reaction;
     if (ready && held) held_frames_++;
-    if (ready && !held && fabric_ && !fabric_->on_wire(link_, queue_.front(), t_first)) {
+
+    // An event that the fabric loses, such as the ACK of a packet lost with its plane, never
+    // reaches the wire and takes no frame slot.
+    while (ready && !held && fabric_ && !fabric_->on_wire(link_, queue_.front(), t_first)) {
         queue_.pop_front();
-        ready = false;
+        ready = front_ready();
     }
+    if (!held) first_slot_open_ = false;
     if (ready && !held) {
         const TraceEvent* ev = queue_.front();
         queue_.pop_front();

@@ -167,6 +167,7 @@ private:
     unsigned bad_run_ = 0;
     bool last_from_us_training_ = true;
     bool our_xoff_ = false;
+    bool first_slot_open_ = false;   // a first event may take the next data frame
     uint64_t our_xoff_since_ = 0;
     uint64_t xoff_total_ = 0, xoff_on_at_ = 0;
     uint64_t out_bad_ = 0, out_training_ = 0;

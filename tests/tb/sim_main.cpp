@@ -267,9 +267,11 @@ void capture(const Vtb_top& top, CoreSample& s)
     for (unsigned i = 0; i < 8; i++)
         s.ring_release_handle[i] = unsigned(wide_bits(top.ring_release_handle.data(), 14 * i, 14));
     s.cand_take = top.cand_take;
+    s.cand_push = top.cand_push;
     s.cand_whole = top.cand_whole;
     s.silence_start = top.silence_start;
     s.lost_walk = top.lost_walk;
+    s.rx_write_reset = top.rx_write_reset;
     s.mark_pulse = top.mark_pulse;
     s.map_remove = top.map_remove_valid;
     s.map_remove_line = top.map_remove_line;

@@ -119,6 +119,7 @@ module tb_top (
     output wire [7:0]   ring_release,
     output wire [111:0] ring_release_handle,
     output wire [3:0]   cand_take,
+    output wire [3:0]   cand_push,
     output wire [55:0]  cand_handle,
     output wire [39:0]  cand_conn,
     output wire [43:0]  cand_slot,
@@ -128,6 +129,7 @@ module tb_top (
     output wire [3:0]   silence_start,
     output wire [63:0]  silence_paths,
     output wire [3:0]   lost_walk,
+    output wire [3:0]   rx_write_reset,
     output wire         mark_pulse,
 
     // CONNECTION CACHE
@@ -301,6 +303,10 @@ module tb_top (
     assign ring_release       = u_top.u_core.mon_ring_release;
     assign ring_release_handle = u_top.u_core.mon_ring_release_handle;
     assign cand_take          = u_top.u_core.cand_valid & u_top.u_core.cand_ready;
+    assign cand_push          = {u_top.u_core.g_ring[3].u_manager.cand_push,
+                                 u_top.u_core.g_ring[2].u_manager.cand_push,
+                                 u_top.u_core.g_ring[1].u_manager.cand_push,
+                                 u_top.u_core.g_ring[0].u_manager.cand_push};
     assign cand_handle        = u_top.u_core.cand_handle;
     assign cand_conn          = u_top.u_core.cand_conn;
     assign cand_slot          = u_top.u_core.cand_slot;
@@ -316,6 +322,8 @@ module tb_top (
                                  u_top.u_core.g_ring[1].u_manager.mon_silence_paths,
                                  u_top.u_core.g_ring[0].u_manager.mon_silence_paths};
     assign lost_walk          = u_top.u_core.lost_walk;
+    assign rx_write_reset     = {u_top.u_core.g_rx[3].u_rx.wr_reset, u_top.u_core.g_rx[2].u_rx.wr_reset,
+                                 u_top.u_core.g_rx[1].u_rx.wr_reset, u_top.u_core.g_rx[0].u_rx.wr_reset};
     assign mark_pulse         = u_top.u_core.mark_pulse;
 
     assign map_remove_valid   = u_top.u_core.map_remove_valid;

@@ -48,6 +48,7 @@ module rx_link_tb;
     reg  [19:0] rx_data  = 20'd0;
     reg         ev_ready = 1'b0;
     reg         reset_request = 1'b0;
+    reg         relock_hold = 1'b0;
     reg         mark_req = 1'b0;
     wire        ev_valid;
     wire [63:0] ev_data;
@@ -65,7 +66,7 @@ module rx_link_tb;
         .rx_clk(rx_clk), .rx_data(rx_data), .core_clk(core_clk), .core_rst(core_rst),
         .ev_valid(ev_valid), .ev_data(ev_data), .ev_ready(ev_ready),
         .link_up(link_up), .peer_xoff(peer_xoff), .peer_retrain(peer_retrain), .fifo_xoff(fifo_xoff),
-        .reset_request(reset_request), .link_lost(link_lost),
+        .reset_request(reset_request), .relock_hold(relock_hold), .link_lost(link_lost),
         .mark_req(mark_req), .mark_done(mark_done),
         .mon_frame_valid(mon_frame_valid), .mon_frame_good(mon_frame_good), .mon_frame_event(mon_frame_event)
     );
@@ -701,6 +702,57 @@ module rx_link_tb;
         check_all_written;
         if (failures == first_failures)
             pass("CLOCKSTOP");
+
+        // RELOCK HELD AFTER A LOSS
+        // The link stays in reset while relock_hold is high, though training frames arrive.
+        first_failures = failures;
+        lost_pulses = 0;
+        relock_hold = 1'b1;
+        @(posedge rx_clk);
+        #1000 rx_running = 1'b0;
+        #3000000;
+        if (lost_pulses != 1)
+            fail("RELOCKHOLD", "no loss declared after the clock stopped");
+        mode = MODE_TRAIN;
+        base = {$random(seed)} % 16;
+        set_lanes(base, 4);
+        rx_running = 1'b1;
+        #5000000;
+        if (link_up || !dut.rx_rst)
+            fail("RELOCKHOLD", "link left reset while relock_hold was high");
+        relock_hold = 1'b0;
+        wait_up("RETRAIN", 40000);
+        close_segment(0);
+        if (failures == first_failures)
+            pass("RELOCKHOLD");
+
+        // CLOCK STOP DURING A HOST RESET
+        // The request meets a dead clock, so no acknowledge comes, and the link must be declared
+        // lost when the clock is found dead.
+        first_failures = failures;
+        lost_pulses = 0;
+        @(posedge rx_clk);
+        #1000 rx_running = 1'b0;
+        t0 = $time;
+        #300000;
+        @(posedge core_clk) reset_request <= 1'b1;
+        @(posedge core_clk) reset_request <= 1'b0;
+        while (lost_pulses == 0 && $time - t0 < 3000000)
+            @(posedge core_clk);
+        if (lost_pulses != 1)
+            fail("RESETSTOP", "no loss declared when the clock stopped during a host reset");
+        else
+            $display("INFO loss declared %0t ps after the stop", lost_time - t0);
+        mode = MODE_TRAIN;
+        base = {$random(seed)} % 16;
+        set_lanes(base, 4);
+        rx_running = 1'b1;
+        wait_up("RETRAIN", 40000);
+        close_segment(0);
+        if (lost_pulses != 1)
+            fail("RESETSTOP", "more than one loss declared for one stop");
+        if (failures == first_failures)
+            pass("RESETSTOP");
 
         if (failures == 0)
             $display("DONE rx_link_tb seed %0d: all checks passed", seed_given);

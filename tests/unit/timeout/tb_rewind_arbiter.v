@@ -340,6 +340,27 @@ module tb_rewind_arbiter;
             end
         end
 
+        // ONE BUSY PLANE
+        // Only plane 3 offers candidates. After each of its issues the turn passes the last source,
+        // and the round robin must still come back to plane 3.
+        for (i = 0; i < 5; i = i + 1) begin
+            sent[i] = 0;
+            received[i] = 0;
+            limit[i] = 0;
+        end
+        for (i = 0; i < 4; i = i + 1) credited[i] = 0;
+        parking = 1'b0;
+        link_live = 4'b1111;
+        reason_of[3] = 2'd0;
+        limit[3] = 40;
+        i = 0;
+        while (i < 5000 && (received[3] != 40 || out[0] + out[1] + out[2] + out[3] != 0)) begin
+            @(posedge clk);
+            i = i + 1;
+        end
+        $display("INFO plane 3 alone: %0d of 40 candidates issued", received[3]);
+        if (received[3] != 40) fail("a plane alone stops after its first candidate");
+
         if (errors == 0) begin
             $display("PASS tb_rewind_arbiter");
             $finish;

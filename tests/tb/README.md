@@ -64,16 +64,22 @@ sees our data frames again.
 The engines share one fabric (`fabric.h`), which holds every packet they sent and answers our payloads as the
 specification assumes the engines do. A retransmit request is answered with a resend on the link it came in
 on, `reqdelay` later, with the packet's path in that plane, and the resend is acknowledged on a running plane
-after a delay from the connection's ACK delay range. A refresh, an update that repeats the furthest edge the
+after a delay from the connection's ACK delay range, or from the default 0.3 to 2 us for a packet lost with its
+link, whose long ACK delay only placed its first ACK after the stop. A refresh, an update that repeats the furthest edge the
 engines have seen, makes the engines report every send at or beyond that edge that has no ACK again, each on
-its own plane. The fabric also applies the trace's losses. The ACK of a `drop` or `dropack` send never comes,
+its own plane. The fabric also applies the trace's losses. The ACK of a `drop` or `dropack` send never comes
+(a drop does not apply to a packet whose early ACK went on the wire before its send),
 a `norecord` send goes out with a bad CRC, a dead path loses the ACKs of the packets sent on it and of the
 earlier packets of that path not yet acknowledged, and a `linkloss` stops the link like `clockstop` and loses
-the ACKs of the plane's packets that have none by the stop. A resend made for a request is never lost again.
+the ACKs of the plane's packets that have none by the stop. A resend made for a request is never lost again,
+but the original ACK of a packet taken by a link loss stays lost after the request. An event that the fabric
+loses takes no frame slot. An event marked `first` that meets our XOFF in the first data frame after the relock
+takes the first frame after the hold.
 
 The fabric fails the run on a request for a packet the engines never sent, on a second request sooner than
 HANDLE_TIMEOUT x TICK less one tick after the first, on a lost packet that is never requested, on a `drop`,
-`dropack` or link-loss packet requested more than once, on a `drop` or `dropack` packet first requested later
+`dropack` or link-loss packet requested more than once (a link-loss packet counts only its requests after the
+stop, because a request before it did not recover the packet), on a `drop` or `dropack` packet first requested later
 than HANDLE_TIMEOUT x TICK + 2 ticks + 20 us after its send (plus EDGE_REFRESH + 1 ticks and 12.8 us when its send
 frame was lost too and no recorded send of its connection follows), and on a link loss whose last request comes later
 than `lostbound` after the stop or during whose recovery another packet is requested. The report gives the
@@ -101,14 +107,16 @@ Records are given to the model in edge order and the model is flushed at the end
 link monitors are sampled on rx_clk, and the transmit link monitors and request discards on tx_clk. The clocks
 are measured over the run and checked against the clock table of the specification.
 
-Three records are placed where the model expects them. The rewind lane takes its handle at least one edge
+Four records are placed where the model expects them. The rewind lane takes its handle at least one edge
 before it hands the operation on, so a rewind take, and every later take of its ring, is given to the model at
 the edge of its rewind-lane record. The drain engine pops the miss buffer before it has read the connection's
 context, so its record is taken at the decision stage with the action chosen there, and so is the record
 of a rewind it takes from the direct port. A rewind sent to a bank also carries the edge at which it entered
-the bank queue, which sets its order among the events of its slot. Events in the receive
-pipeline of a lost link are declared lost at the loss, because the lost-link walk waits only for events that
-can still arrive.
+the bank queue, which sets its order among the events of its slot. A candidate is given at the edge at which
+its manager wrote it to the candidate queue, because it may wait there for credit long after the walk read its
+handle. Events in the receive pipeline of a lost link are declared lost once the link's drain has delivered its
+FIFO, its write side is held in reset and steering has decided every event read, because the lost-link walk
+waits only for events that can still arrive.
 
 | key | default | meaning |
 |---|---|---|

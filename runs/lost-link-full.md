@@ -69,3 +69,13 @@ now acknowledges the resend of a packet lost with its link within the default 0.
 - The figures are from seed 1 only.
 - The RTL copy with the drain change passed the 24 CI traces in an earlier build. Its last build was
   run on `lost_link_full` alone.
+
+## On the merged design at 48e7080
+
+With the scheduler's spare registers and route tables, the one-connection-a-cycle walker and the
+path health counters merged, `full_rings_lost_plane` fails on its latency check, not on the lost
+link: `conn 20: update to 953 on link 1 ends 1537.2 ns after the ACK that let the edge pass 950`,
+37 ns over the 1.5 us bound, while the ACKs of the three live planes arrive above line rate. It is
+listed open. `lost_link_full` now first fails on the model's check of a rewind's target (`conn 206:
+rewind of PSN 5 to target 2, expected 1 (uncached, 1 parked)`), in the same drain-order class as the
+cache traces.

@@ -1318,8 +1318,11 @@ def random_traces(count, seed):
                   f"seed={rng.randrange(1 << 30)}")
             t.raw(f"gen spray conns={low}-{high} planes={others} rate={rate * 3 / 4:.1f} start={quiet} end={stop} "
                   f"ackdelay=100-{delay} {mix} seed={rng.randrange(1 << 30)}")
+            # The packets lost with the link are acknowledged 9 to 15 us after their send, after the loss but under
+            # the path silence and handle timeouts, because the fabric acknowledges their resends after the same
+            # delay.
             t.raw(f"gen spray conns={high + 1}-{high + 2} planes={lost} rate=10 start={loss - 8000} end={loss} "
-                  f"ackdelay=40000-50000 seed={rng.randrange(1 << 30)}")
+                  f"ackdelay=9000-15000 seed={rng.randrange(1 << 30)}")
             t.window(loss, lost, "linkloss", rng.choice([20000, 40000]))
             end = max(stop + delay + 4000, loss + 51000)
         else:

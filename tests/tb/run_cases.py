@@ -2,10 +2,18 @@
 import argparse
 import concurrent.futures
 import os
+import re
 import subprocess
 import sys
 import time
 from pathlib import Path
+
+
+# The model reports on stderr and the checks on stdout, so a failure is named by the error at the earliest
+# core clock edge.
+def error_edge(line):
+    found = re.search(r"\bedge (\d+)", line)
+    return int(found.group(1)) if found else 1 << 62
 
 
 def run_case(sim, out, trace, timeout, coverage):
@@ -31,7 +39,7 @@ def run_case(sim, out, trace, timeout, coverage):
         return name, "PASS", "; ".join(notes), wall
     reasons = [line for line in (result.stdout + result.stderr).splitlines()
                if line.startswith(("FAIL", "MODEL", "ERROR", "%Error", "%Fatal"))]
-    reason = reasons[0] if reasons else f"exit code {result.returncode}, no report"
+    reason = min(reasons, key=error_edge) if reasons else f"exit code {result.returncode}, no report"
     return name, "FAIL", reason, wall
 
 

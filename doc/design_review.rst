@@ -6,14 +6,16 @@ This table keeps the findings of the design review of the architecture (DR-1 to 
 second review of the plan (R2-1 to R2-6), of two readings of the changed timeout, request and
 cache architecture against the requirements (R3-1 to R3-8, and an independent one, R4-1 to R4-7),
 of an independent reading of the path-disable rules (PD-1 to PD-6), of the faults that the lost-link
-traces showed in the built design (R5-1 to R5-4), and the two faults of the rules that the
-top-level traces found once the walker ran at one connection per cycle (T-1, T-2),
+traces showed in the built design (R5-1 to R5-4), and the faults of the rules that the top-level
+traces found once the walker ran at one connection per cycle and under cache thrash (T-1 to T-7),
 each with its failing case, its severity, the fix or the reason for none, and the test or run that covers it. "Passes at 0fee3df" means that the test was run
 on a clean checkout of that commit. A run record is named with the commit that added it. Every
 unit that the findings name is now built. Where a top-level trace covers a finding, its result at
 3537816 is given, either a pass in CI (``make test-tb``) or a failure with its first error, which
 the README lists as a known issue (``make test-open``). The reference model (``model/``) or Murphi
 test of the same rule is named beside it. All 61 model tests pass at 3537816 (``make model-test``).
+Rows T-3 to T-7 are changes to the specification that the top-level cache traces led to. No review
+round has read them yet, and their results are those of the working tree on 9652915.
 
 .. list-table::
    :header-rows: 1
@@ -599,3 +601,44 @@ test of the same rule is named beside it. All 61 model tests pass at 3537816 (``
      - Rewind-arbiter unit test "plane 3 alone" passes and fails on a copy with the three-bit sum. The
        random trace of that case (``make test-random``, seed 1, random_005) no longer reports a
        handle aged without a candidate.
+   * - T-3
+     - ``cache_thrash_short``: eight connections that were never cached park their events. The
+       first read-modify-write of each zeroed its 2,048 SRAM words, 16.4 us at the SRAM's write
+       rate and longer behind an evict and fill, and the in-order drain waited for it. The miss
+       buffer stayed above its XOFF level for 390 us, the links were held in XOFF 93.5 % of the
+       run, and 1,034 events per link were never sent.
+     - Serious
+     - A table that is not valid is zeroed lazily up to a per-connection mark. A read-modify-write
+       at or above the mark zeroes only the slots below its own, at the top SRAM priority, and reads
+       its own slot as a zero word. A fill of such a table reads below the mark and takes the rest
+       as free words.
+     - Cache unit test: zeroed-mark, first-read and partial-fill checks, caught by the planted
+       ``zero-skipped``, ``rmw-fresh-read`` and ``fill-partial-read`` copies. Drain 28.3 M/s and
+       direct rewinds 31.0 M/s with the SRAM free. ``cache_thrash_short`` now sends every event
+       (XOFF 68.7 %) but still fails on lost packets never requested (known issue).
+   * - T-4
+     - A backstop CHECK of an uncached connection relied on a send that the drain had decided on
+       and not yet committed, and the model refused it as a backstop with nothing sent
+       (``sram_errors``, conn 31).
+     - Minor
+     - The model counts a send that the drain has taken as reported sent.
+     - ``sram_errors`` no longer reports it.
+   * - T-5
+     - A rewind taken from the direct port after its connection had been filled was applied in the
+       bank without the replay flag, and the model looked for it among steering's dispatches.
+     - Minor
+     - The model matches it against the direct port's rewinds.
+     - ``cache_thrash_short`` no longer reports it.
+   * - T-6
+     - The parked-age XOFF ends when the eviction starts, but the model flagged the oldest demand
+       as aged with no XOFF and no fill until the first FILL (``sram_errors``, conn 31).
+     - Minor
+     - A line removed and not yet filled counts as the fill of the oldest demand.
+     - ``sram_errors`` no longer reports it.
+   * - T-7
+     - A replay marked its line used when the bank took it, the model at its commit. A tick between
+       the two let the line be evicted one tick early by the model's count (``sram_errors``, line
+       19 evicted after 44 ticks idle).
+     - Minor
+     - The cache controller marks the line at the replay's commit.
+     - ``sram_errors`` no longer reports it.

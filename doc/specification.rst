@@ -1256,8 +1256,8 @@ of its outputs offers a transfer and ``ctx_rd_edge`` reads 0.
   ``replay_ok`` and ``replay_take``, so the requests in flight never exceed the credits. It reports
   the entries it has finished on ``mb_done_index``, which drives steering's ``mb_read_index``.
 * The SRAM port issues up to two commands per transfer. The drain's oldest write goes with a read
-  beside it, and the slot mover sends pairs of reads or pairs of write-backs (see "Lines and
-  eviction").
+  beside it, a single zeroing write also takes a read beside it, and the slot mover sends pairs of
+  reads or pairs of write-backs (see "Lines and eviction").
 
 .. list-table::
    :header-rows: 1
@@ -1407,7 +1407,7 @@ of its outputs offers a transfer and ``ctx_rd_edge`` reads 0.
      - out
      -
      - Testbench taps: a replay accepted by a bank, eviction start and end (line, old and new
-       connection), a fill demand raised, a table zeroing started
+       connection), a fill demand raised, a zeroing below a drain entry started
 
 Walker
 ^^^^^^
@@ -2073,6 +2073,10 @@ A cached line's SRAM copy is stale until the line is evicted.
    * - table valid
      - 1
      - The SRAM table holds the connection's words. Cleared for every connection by a core reset
+   * - zeroed
+     - 11
+     - While the table is not valid, its slots below this one hold real words. Cleared by a core
+       reset
    * - demand
      - 1
      - Waiting for a line
@@ -2109,10 +2113,20 @@ waits like the head. Unrelated parked events therefore never delay such a rewind
 be filled while its rewind waits at the port, and such a rewind is then replayed into its bank
 through the auxiliary port, because the SRAM copy of a cached connection is stale.
 
-A connection's table is valid once an eviction has written all 2,048 of its words. The first
-read-modify-write of a connection whose table is not valid first writes its 2,048 words to zero.
-A fill of such a connection writes free words without reading the SRAM. A reset of sram_clk alone
-keeps the SRAM contents and the flags, which live in core_clk.
+A connection's table is valid once an eviction has written all 2,048 of its words. A table that is
+not valid is zeroed lazily. Its zeroed mark starts at slot 0 after a core reset, and the slots below
+it hold real words. A read-modify-write of a slot at or above the mark first writes zero to the
+slots between the mark and its own, reads its own slot as a zero word, and moves the mark past it.
+The table becomes valid when the mark passes slot 2,047. Slots and PSNs agree while the table is
+not valid, because such a connection has never had a line that could move its edge past 2,047. A
+fill of a table that is not valid reads the SRAM below the mark and takes every slot at or above it
+as a free word, and with the mark at 0 it reads nothing. A reset of sram_clk alone keeps the SRAM
+contents, the flags and the marks, which live in core_clk.
+
+The mark replaces a zeroing of all 2,048 words at a connection's first read-modify-write. That
+zeroing took 16.4 us at the SRAM's write rate, longer behind an evict and fill, and the drain
+waited for it in order, so under thrash (``cache_thrash_short``) each connection that was never
+cached stopped the drain for that long and held the miss buffer above its XOFF level.
 
 Lines and eviction
 ------------------
@@ -2122,10 +2136,10 @@ Lines and eviction
   connection whose trailing slot is acknowledged by the SRAM path is marked as demanding a line.
   Demands are served oldest first.
 * A line is stamped as used at its map insert, on every event steering dispatches to it and on
-  every replay into it. It is evictable when it has had no event for more than ``EVICT_IDLE`` ticks,
-  that is at least ``EVICT_IDLE`` full ticks, which must cover the worst pin-to-steering delay of
-  42.8 us derived under "Eviction idle time". Among evictable lines the least recently used is
-  chosen.
+  every replay into it, at the replay's commit. It is evictable when it has had no event for more
+  than ``EVICT_IDLE`` ticks, that is at least ``EVICT_IDLE`` full ticks, which must cover the worst
+  pin-to-steering delay of 42.8 us derived under "Eviction idle time". Among evictable lines the
+  least recently used is chosen.
 * An eviction first removes the connection from steering's map, so its later events park. It waits
   until ``line_busy`` is low and the bank pipelines are empty, and then asks the scan to evict the
   line, which completes only when the line has no pending bit and no sweep in flight. Every commit
@@ -2712,8 +2726,9 @@ word per core cycle (80 M words/s).
      - one word per us, a pass over 2M words in 2.1 s
      - 1 M words/s, 1.1 %
 
-Read-modify-writes of the drain come first, then evictions and fills, then the zeroing of tables
-that are not valid, and later the scrub. The scrub will read a word, correct it, write it back only
+The zeroing below a drain entry comes first, because the drain waits for it and it never touches a
+word that a read-modify-write in flight holds. Then come read-modify-writes of the drain, then
+evictions and fills, and later the scrub. The scrub will read a word, correct it, write it back only
 if it corrected a bit, and skip the connections that are cached or have a rewind or fill in
 progress.
 
@@ -2852,8 +2867,8 @@ Logic and block RAM
      - 6
      - 10
      - not placed
-     - Edge (two copies, 4), highest sent and table valid (2), walker's route record (1) and edge
-       record (2), fill demands (1)
+     - Edge (two copies, 4), highest sent, table valid and zeroed mark (2), walker's route record (1)
+       and edge record (2), fill demands (1)
    * - SRAM controller
      - 1
      - in the cache
@@ -3999,7 +4014,9 @@ Backstop and refresh
 
 * The highest PSN sent starts one behind the edge after a core reset, so a connection that never
   sent is never backstopped. It is updated by every send and resend commit of a bank or the SRAM
-  path.
+  path. The cache controller records a send for the SRAM path when the drain decides on it, which
+  can be several microseconds before its read-modify-write commits while the SRAM is busy, so a
+  backstop may also rely on a send that the drain has taken and not yet committed.
 * The backstop's preferred link is the connection's last update link. A backstop for a stale edge
   value, or with the link the connection had before its last update moved it, is allowed for up to
   16 cycles after the change, because the walker reads both with the context.
@@ -4030,7 +4047,13 @@ Miss buffer and cache
   words are moved. Each must commit by the end of the run.
 * A fill demand is raised by an ACK that the SRAM path commits at the connection's edge, whatever its
   decision, once per connection until its fill.
-* Line idleness and the age of the oldest fill demand count plain ticks, not age ticks.
+* Line idleness and the age of the oldest fill demand count plain ticks, not age ticks. The
+  parked-age XOFF ends when the eviction starts, and the fill names its connection only with its
+  first FILL, so a line that has been removed and not yet filled counts as the fill of the oldest
+  demand.
+* A rewind or check taken from the direct port after its connection has been filled is applied in
+  the connection's bank, without the replay flag, because the SRAM copy is stale once the line
+  holds the words.
 * An uncorrectable old word returned by a FILL or an EVICT is written to the SRAM rebuilt the same
   way as an uncorrectable fill (rewound, path 0, ``NO_HANDLE``, retries 0, epoch of the window PSN),
   so that the evicted connection never reads a lost slot as acknowledged.

@@ -367,19 +367,21 @@ module conn_cache (
     // CONTEXT RAMS
     // ============================================================================================
     // edge_mem {edge}, written by the scan's edge broadcast and at the end of an eviction
-    // high_mem {table_valid, highest sent}, written by the drain and at the end of an eviction
+    // high_mem {zeroed, table_valid, highest sent}, written by the drain and at the end of an
+    // eviction. While the table is not valid, its slots below zeroed hold real words and the
+    // others have never been written.
     // The walker keeps its own records of the last update and of when each edge last moved.
     reg [23:0] edge_mem [0:1023];
-    reg [24:0] high_mem [0:1023];
+    reg [35:0] high_mem [0:1023];
 
     // Write requests, declared ahead.
     reg        seq_edge_req;
     reg [23:0] seq_edge_data;
     reg        seq_high_req;
-    reg [24:0] seq_high_data;
+    reg [35:0] seq_high_data;
     reg        drain_high_req;
     reg [9:0]  drain_high_conn;
-    reg [24:0] drain_high_data;
+    reg [35:0] drain_high_data;
 
     // EDGE BROADCAST AND UPDATE HANDSHAKE
     reg        bc_valid;
@@ -407,7 +409,7 @@ module conn_cache (
     // from drain_last, which holds only the most recent write.
     wire        high_we   = clearing | seq_high_req | drain_high_req;
     wire [9:0]  high_wa   = clearing ? clear_count[9:0] : drain_high_req ? drain_high_conn : seq_old;
-    wire [24:0] high_wd   = clearing ? {1'b0, 24'hffffff} : drain_high_req ? drain_high_data : seq_high_data;
+    wire [35:0] high_wd   = clearing ? {12'd0, 24'hffffff} : drain_high_req ? drain_high_data : seq_high_data;
 
     always @(posedge clk) begin
         if (edge_we) edge_mem[edge_wa] <= edge_wd;
@@ -438,14 +440,14 @@ module conn_cache (
     wire [9:0] int_addr       = seq_rd_req ? (seq_rd_new ? seq_new : seq_old) : take_conn;
 
     reg [23:0] edge_q;
-    reg [24:0] high_q;
+    reg [35:0] high_q;
     reg [1:0]  collide;
     reg [23:0] edge_written;
-    reg [24:0] high_written;
+    reg [35:0] high_written;
     reg [1:0]  int_owner1;                 // {drain, sequencer}
     reg [1:0]  int_owner2;
     reg [23:0] int_edge;
-    reg [24:0] int_high;
+    reg [35:0] int_high;
 
     always @(posedge clk) begin
         edge_q <= edge_mem[int_addr];
@@ -546,13 +548,20 @@ module conn_cache (
                 replay_done_seq = aux_seq[4*rb +: 4];
     end
 
+    // A replay marks its line used at its commit, not when the bank takes it, so that a tick
+    // between the two never makes the line look idle for one tick longer than it has been.
+    reg [LINES-1:0] replay_commit;
     integer rt;
-    always @(posedge clk) begin
-        replay_touch <= 24'd0;
+
+    always @* begin
+        replay_commit = 24'd0;
         for (rt = 0; rt < 4; rt = rt + 1)
-            if (aux_take[rt] && !aux_fill[rt])
-                replay_touch <= 24'd1 << aux_reg[84*rt + 3 +: 5];
+            if (mon_valid[rt] && mon_op[84*rt + `OP_REPLAY] && mon_op[84*rt +: 3] < `OPC_FILL)
+                replay_commit = replay_commit | (24'd1 << mon_op[84*rt + 3 +: 5]);
     end
+
+    always @(posedge clk)
+        replay_touch <= rst ? 24'd0 : replay_commit;
 
     assign mon_replay = replay_taken;
 
@@ -565,12 +574,14 @@ module conn_cache (
     // read after the write before it. The ops wait in LUT RAM, the addresses in registers.
     reg [7:0]   entry_valid;
     reg [7:0]   entry_read;                // read command still to send
+    reg [7:0]   entry_fresh;               // slot never written, its read counts as a zero word
     reg [20:0]  entry_addr [0:7];          // {connection, PSN[10:0]}
     reg [111:0] entry_mem  [0:7];          // {sequence, edge, op}
     wire        rmw_offer;
     wire [83:0] rmw_op;
     wire [23:0] rmw_edge;
     wire [3:0]  rmw_seq;
+    wire        rmw_fresh;
 
     wire [20:0] rmw_addr = {rmw_op[`OP_CONN], rmw_op[18:8]};
     wire [7:0]  entry_clash;               // entries on the offered address, from the issue stage
@@ -591,8 +602,10 @@ module conn_cache (
     wire rmw_accept = rmw_offer && entry_any_free && entry_clash == 8'd0;
 
     always @(posedge clk)
-        if (rmw_accept)
-            entry_mem[entry_free] <= {rmw_seq, rmw_edge, rmw_op};
+        if (rmw_accept) begin
+            entry_mem[entry_free]   <= {rmw_seq, rmw_edge, rmw_op};
+            entry_fresh[entry_free] <= rmw_fresh;
+        end
 
     // Command grants, declared ahead.
     wire       cmd_load;
@@ -608,12 +621,14 @@ module conn_cache (
     reg        r1_valid;
     reg [2:0]  r1_entry;
     reg [35:0] r1_word;
+    reg        r1_fresh;
 
     // A read that no entry waits for (one sent before a core reset) is ignored.
     always @(posedge clk) begin
         r1_valid <= ~rst & rd_valid & ~rd_tag[3] & entry_valid[rd_tag[2:0]];
         r1_entry <= rd_tag[2:0];
         r1_word  <= rd_data;
+        r1_fresh <= entry_fresh[rd_tag[2:0]];
     end
 
     wire [28:0] r1_data;
@@ -637,8 +652,8 @@ module conn_cache (
     always @(posedge clk) begin
         r2_valid  <= ~rst & r1_valid;
         r2_entry  <= r1_entry;
-        r2_data   <= r1_status == 2'd2 ? 29'd0 : r1_data;
-        r2_status <= r1_status;
+        r2_data   <= r1_status == 2'd2 || r1_fresh ? 29'd0 : r1_data;
+        r2_status <= r1_fresh ? 2'd0 : r1_status;
         r2_op     <= r1_entry_word[83:0];
         r2_edge   <= r1_entry_word[107:84];
         r2_seq    <= r1_entry_word[111:108];
@@ -888,6 +903,8 @@ module conn_cache (
     reg  [23:0] old_edge;
     reg  [1:0]  old_link;
     reg         new_valid;                 // table of the incoming connection holds real words
+    reg         new_partial;               // only the slots below new_zeroed
+    reg  [10:0] new_zeroed;
     reg  [11:0] read_count;                // fill reads sent (or zero words made)
     reg  [11:0] return_count;              // old words written back
     reg  [11:0] pop_count;                 // fill words taken into the decode stage
@@ -1025,7 +1042,9 @@ module conn_cache (
                         end else begin
                             seq_new_edge <= int_edge;
                             seq_new_high <= int_high[23:0];
-                            new_valid    <= int_high[24];
+                            new_valid    <= int_high[24] || int_high[35:25] != 11'd0;
+                            new_partial  <= !int_high[24];
+                            new_zeroed   <= int_high[35:25];
                             seq_state    <= S_MOVE;
                         end
                     end
@@ -1055,7 +1074,7 @@ module conn_cache (
                 end
 
                 S_LATEST: begin
-                    seq_high_data <= {1'b1, later(high_pair[47:24], high_pair[23:0]) ? high_pair[47:24]
+                    seq_high_data <= {12'd1, later(high_pair[47:24], high_pair[23:0]) ? high_pair[47:24]
                                                                                     : high_pair[23:0]};
                     seq_edge_req  <= 1'b1;
                     seq_high_req  <= 1'b1;
@@ -1131,6 +1150,8 @@ module conn_cache (
     reg  [10:0] f1_slot;
     wire        f1_advance;
     wire        fill_pop = fill_count != 7'd0 && (!f1_valid || f1_advance);
+    wire [10:0] pop_slot = old_edge[10:0] + pop_count[10:0];
+    wire        pop_zero = fill_front[36] || (new_partial && pop_slot >= new_zeroed);
 
     wire [28:0] f1_data;
     wire [1:0]  f1_decoded;
@@ -1175,9 +1196,9 @@ module conn_cache (
                 fill_offer <= f1_valid;
         end
         if (fill_pop) begin
-            f1_word <= fill_front[35:0];
-            f1_zero <= fill_front[36];
-            f1_slot <= old_edge[10:0] + pop_count[10:0];
+            f1_word <= pop_zero ? 36'd0 : fill_front[35:0];
+            f1_zero <= pop_zero;
+            f1_slot <= pop_slot;
         end
         if (f1_valid && f1_advance) begin
             fill_bank                <= f1_slot[1:0];
@@ -1410,7 +1431,7 @@ module conn_cache (
     reg  [3:0]  a_seq;
     reg         a_have;                    // context captured in A
     reg  [23:0] a_edge;
-    reg  [24:0] a_high;
+    reg  [35:0] a_high;
     reg  [LINES-1:0] a_match;
     wire        a_arrive = a_valid && int_owner2[1];
 
@@ -1420,7 +1441,7 @@ module conn_cache (
     reg         b_direct;
     reg  [3:0]  b_seq;
     reg  [23:0] b_edge;
-    reg  [24:0] b_high;
+    reg  [35:0] b_high;
     reg  [LINES-1:0] b_match;
     reg         b_cached;
     reg         b_behind;
@@ -1436,13 +1457,15 @@ module conn_cache (
     reg  [23:0] c_edge;
     reg  [3:0]  c_seq;
     reg  [1:0]  c_window;
-    reg  [10:0] zero_count;
+    reg  [10:0] zero_count;                // next slot to zero
+    reg  [10:0] zero_end;                  // the slot below the entry's own
+    reg         c_fresh;
     reg  [7:0]  c_clash;
 
     // the latest highest-sent record the drain wrote
     reg         drain_last_valid;
     reg  [9:0]  drain_last_conn;
-    reg  [24:0] drain_last_high;
+    reg  [35:0] drain_last_high;
 
     wire        a_move  = a_valid && (a_have || int_owner2[1]) && !b_valid;
 
@@ -1451,9 +1474,10 @@ module conn_cache (
     wire [9:0]  a_conn       = a_op[`OP_CONN];
     wire [23:0] a_psn        = a_op[`OP_PSN];
     wire [23:0] a_edge_now   = a_have ? a_edge : int_edge;
-    wire [24:0] a_high_now   = a_have ? a_high : int_high;
+    wire [35:0] a_high_now   = a_have ? a_high : int_high;
     wire [LINES-1:0] a_match_now = a_have ? a_match : drain_match;
     wire [23:0] a_dist       = a_psn - a_edge_now;
+    wire        a_event      = a_op[2:0] <= `OPC_ACK;
     wire        last_cleared = seq_high_grant && seq_old == drain_last_conn;
     assign drain_take   = ready && (!a_valid || a_move) && !seq_rd_req && !fin_count[4]
                           && (take_direct || take_head);
@@ -1467,7 +1491,7 @@ module conn_cache (
     wire [9:0]  b_conn     = b_op[`OP_CONN];
     wire [2:0]  b_code     = b_op[2:0];
     wire [23:0] b_psn      = b_op[`OP_PSN];
-    wire [24:0] b_context  = b_forward ? drain_last_high : b_high;
+    wire [35:0] b_context  = b_forward ? drain_last_high : b_high;
     wire        b_drop     = b_behind | b_beyond;
     wire        b_leaving  = seq_block && b_conn == seq_old;
     wire        b_bank     = b_cached | b_leaving;
@@ -1475,24 +1499,37 @@ module conn_cache (
     wire        b_send     = b_code == `OPC_SEND || b_code == `OPC_RESEND;
     wire        b_later    = b_send && (b_forward ? b_later_last : b_later_read);
     wire        b_high_write = !b_drop && !b_bank && (!b_context[24] || b_later);
+
+    // A table that is not valid is zeroed lazily, from its zeroed mark up to the slot below the
+    // entry's own, so that a connection's first read-modify-write waits for a few words rather
+    // than 2,048. The entry's own slot is read as a zero word and then written.
+    wire [10:0] b_zeroed   = b_context[35:25];
+    wire        b_gap      = !b_context[24] && b_psn[10:0] >= b_zeroed;
+    wire        b_hole     = b_gap && b_psn[10:0] != b_zeroed;      // slots below the entry's to zero
+    wire [35:0] b_record   = {b_gap ? b_psn[10:0] + 11'd1 : b_zeroed,
+                              b_context[24] || (b_gap && b_psn[10:0] == 11'h7ff),
+                              b_later ? b_psn : b_context[23:0]};
     wire        b_credit   = !b_direct && !b_drop && (b_code == `OPC_REWIND || b_code == `OPC_CHECK);
     wire        b_advance  = b_valid && !c_valid && (!b_credit || replay_ok[b_op[`OP_LINK]]);
 
     // ISSUE (stage C)
     wire        c_drop_ok;
-    wire        zero_last  = grant_zero && zero_count == 11'd2046;
+    wire        zero_pair  = zero_count != zero_end;
+    wire        zero_last  = grant_zero && (!zero_pair || zero_count + 11'd1 == zero_end);
     wire        c_advance  = c_valid && (c_kind == C_REPLAY ? replay_load
-                                         : c_kind == C_RMW  ? rmw_accept
-                                         : c_kind == C_DROP ? c_drop_ok : 1'b0);
+                                         : c_kind == C_DROP ? c_drop_ok : rmw_accept);
 
     assign replay_offer = c_valid && c_kind == C_REPLAY;
     assign replay_bank  = c_op[9:8];
     assign replay_op    = c_op;
     assign replay_seq   = c_seq;
-    assign rmw_offer    = c_valid && c_kind == C_RMW;
+    // An entry whose last zero write is granted may enter the RMW table at once, because its read
+    // leaves in a later transfer.
+    assign rmw_offer    = c_valid && (c_kind == C_RMW || zero_last);
     assign rmw_op       = c_op;
     assign rmw_edge     = c_edge;
     assign rmw_seq      = c_seq;
+    assign rmw_fresh    = c_fresh;
 
     // A drop commits after the SRAM operations of its connection and in a cycle without an RMW
     // commit (r2_valid now is r3_valid then).
@@ -1569,7 +1606,7 @@ module conn_cache (
             if (b_advance) begin
                 drain_high_req    <= b_high_write;
                 replay_take_valid <= b_credit;
-                mon_zero          <= !b_drop && !b_bank && !b_context[24];
+                mon_zero          <= !b_drop && !b_bank && b_hole;
             end
         end
 
@@ -1596,15 +1633,18 @@ module conn_cache (
             b_high   <= a_high_now;
             b_match  <= a_match_now;
             b_cached <= |a_match_now;
-            b_behind <= a_dist[23];
-            b_beyond <= !a_dist[23] && a_dist[22:11] != 12'd0;
+            // Rewinds and checks are never window-dropped, because their PSN may be one the edge
+            // has passed.
+            b_behind <= a_event && a_dist[23];
+            b_beyond <= a_event && !a_dist[23] && a_dist[22:11] != 12'd0;
             b_later_last <= later(a_psn, drain_last_high[23:0]);
             b_later_read <= later(a_psn, a_high_now[23:0]);
         end
 
         // stage C
         if (b_advance) begin
-            c_kind   <= b_drop ? C_DROP : b_bank ? C_REPLAY : !b_context[24] ? C_ZERO : C_RMW;
+            c_kind   <= b_drop ? C_DROP : b_bank ? C_REPLAY : b_hole ? C_ZERO : C_RMW;
+            c_fresh  <= b_gap;
             c_op     <= b_op;
             if (b_bank && !b_drop) begin
                 c_op[`OP_LINE]   <= b_line;
@@ -1614,19 +1654,20 @@ module conn_cache (
             c_seq    <= b_seq;
             c_clash  <= b_clash;
             c_window <= b_behind ? 2'd1 : 2'd2;
-            zero_count <= 11'd0;
+            zero_count <= b_zeroed;
+            zero_end   <= b_psn[10:0] - 11'd1;
         end else if (grant_zero) begin
-            zero_count <= zero_count + 11'd2;
+            zero_count <= zero_count + (zero_pair ? 11'd2 : 11'd1);
             if (zero_last)
                 c_kind <= C_RMW;
         end
 
         if (b_advance && b_high_write)
-            drain_last_high <= {1'b1, b_later ? b_psn : b_context[23:0]};
+            drain_last_high <= b_record;
 
         if (b_advance) begin
             drain_high_conn   <= b_conn;
-            drain_high_data   <= {1'b1, b_later ? b_psn : b_context[23:0]};
+            drain_high_data   <= b_record;
             replay_take_link  <= b_op[`OP_LINK];
             mon_zero_conn     <= b_conn;
         end
@@ -1688,10 +1729,11 @@ module conn_cache (
     // ============================================================================================
     // SRAM COMMAND PORT
     // ============================================================================================
-    // A transfer carries up to two commands, the second only beside a first. RMW traffic goes
-    // first: the oldest write with a read beside it. Then the slot mover, which sends pairs of
-    // reads or pairs of write-backs in groups of up to four transfers, because the SRAM controller
-    // reaches its rate only with reads and writes grouped. Zeroing writes pairs last.
+    // A transfer carries up to two commands, the second only beside a first. The zeroing of the
+    // slots below a drain entry goes first, because the drain waits for it, and it never touches
+    // a word of an RMW in flight. Then RMW traffic: the oldest write with a read beside it. Then
+    // the slot mover, which sends pairs of reads or pairs of write-backs in groups of up to four
+    // transfers, because the SRAM controller reaches its rate only with reads and writes grouped.
     localparam [1:0] GROUP_LAST = 2'd3;
 
     reg  [7:0] read_pending;
@@ -1737,7 +1779,10 @@ module conn_cache (
         grant_fill       = 1'b0;
         grant_zero       = 1'b0;
         if (cmd_load) begin
-            if (wq_count != 4'd0) begin
+            if (c_valid && c_kind == C_ZERO) begin
+                grant_zero = 1'b1;
+                grant_read = !zero_pair && read_pending != 8'd0;
+            end else if (wq_count != 4'd0) begin
                 grant_write = 1'b1;
                 grant_read  = read_pending != 8'd0;
             end else if (read_pending != 8'd0)
@@ -1747,8 +1792,7 @@ module conn_cache (
             else if (evict_any) begin
                 grant_evict_even = even_count != 5'd0;
                 grant_evict_odd  = odd_count != 5'd0;
-            end else if (c_valid && c_kind == C_ZERO)
-                grant_zero = 1'b1;
+            end
         end
     end
 
@@ -1778,25 +1822,26 @@ module conn_cache (
             cmd2_valid <= 1'b0;
         end else if (cmd_load) begin
             cmd_valid  <= grant_write | grant_read | grant_evict | grant_fill | grant_zero;
-            cmd2_valid <= (grant_write & grant_read) | (grant_evict_even & grant_evict_odd)
-                          | grant_fill | grant_zero;
+            cmd2_valid <= ((grant_write | grant_zero) & grant_read) | (grant_evict_even & grant_evict_odd)
+                          | grant_fill | (grant_zero & zero_pair);
         end
         if (cmd_load) begin
-            cmd_write <= ~(grant_read & ~grant_write) & ~grant_fill;
+            cmd_write <= grant_zero | (~(grant_read & ~grant_write) & ~grant_fill);
             cmd_tag   <= grant_fill ? 4'b1000 : {1'b0, grant_read_entry};
             cmd_data  <= grant_write ? wq_word[wq_head] : grant_evict ? evict_first[35:0] : 36'd0;
-            cmd_addr  <= grant_write ? wq_addr[wq_head]
+            cmd_addr  <= grant_zero  ? {c_op[`OP_CONN], zero_count}
+                       : grant_write ? wq_addr[wq_head]
                        : grant_read  ? entry_addr[read_first]
                        : grant_evict ? {seq_old, evict_first[46:36]}
                        : grant_fill  ? {seq_new, read_slot}
                        :               {c_op[`OP_CONN], zero_count};
-            cmd2_write <= ~grant_write & ~grant_fill;
+            cmd2_write <= ~grant_write & ~grant_fill & ~grant_read;
             cmd2_tag   <= grant_fill ? 4'b1000 : {1'b0, grant_read_entry};
             cmd2_data  <= grant_evict ? odd_front[35:0] : 36'd0;
-            cmd2_addr  <= grant_write ? entry_addr[read_first]
+            cmd2_addr  <= grant_read  ? entry_addr[read_first]
                         : grant_evict ? {seq_old, odd_front[46:36]}
                         : grant_fill  ? {seq_new, read_slot + 11'd1}
-                        :               {c_op[`OP_CONN], zero_count | 11'd1};
+                        :               {c_op[`OP_CONN], zero_count + 11'd1};
         end
     end
 

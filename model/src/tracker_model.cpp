@@ -111,6 +111,7 @@ struct ConnState {
     bool backstop_reported = false;
     unsigned parked = 0;
     uint64_t parked_cleared = 0;
+    uint64_t last_drain_seq = 0;     // drain order of its last entry taken from the miss buffer
     bool evicting = false;    // its line is being emptied
     bool filling = false;     // its words are being moved into a line
     bool demand = false;
@@ -127,6 +128,7 @@ struct ParkedEntry {
     unsigned reason;
     bool credit;              // a rewind sent to the cache controller's port holds its credit
     unsigned action = kUndecided;   // direct port: the drain's choice once made
+    uint64_t seq = 0;         // drain order, from 1
 };
 
 struct ExpectedUpdate {
@@ -229,6 +231,8 @@ struct TrackerModel::Impl {
     std::deque<ParkedEntry> miss;
     std::deque<ParkedEntry> drained;     // taken from the miss buffer, commit not seen yet
     std::deque<ParkedEntry> direct;      // rewinds sent to the cache controller's rewind port
+    uint64_t drain_seq = 0;
+    std::vector<unsigned> finishing;     // nothing parked, but an entry taken before its last is pending
     unsigned parked_rewinds = 0;
     std::deque<ExpectedUpdate> updates;
     std::vector<std::deque<StreamEntry>> streams = std::vector<std::deque<StreamEntry>>(kConnections * kLinks);
@@ -793,7 +797,8 @@ struct TrackerModel::Impl {
         if (rec.outcome == OUT_PARKED) {
             const LineState& flag = lines[c.line < 0 ? 0 : c.line];
             bool lagging = hit && c.parked == 0 &&
-                           (recent(c.parked_cleared, rec.edge) || flag.behind || recent(flag.behind_changed, rec.edge));
+                           (recent(c.parked_cleared, rec.edge) || flag.behind || recent(flag.behind_changed, rec.edge) ||
+                            finishing_pending(c));
             if (hit && c.parked == 0 && !lagging)
                 error(rec.edge, int(ev.conn), "link %u PSN %u parked although line %d is cached with nothing parked",
                       rec.link, ev.psn, c.line);
@@ -1143,7 +1148,13 @@ struct TrackerModel::Impl {
             }
         } else if (op.code == OPC_CHECK) {
             plane = op.link;
-            bool ahead = c.has_highest && psn_distance(c.edge, c.highest_sent) < (1u << 23);
+            // The cache controller records a send for the SRAM when the drain decides on it, before
+            // its read-modify-write commits, so a send the drain has taken counts as reported.
+            bool ahead = (c.has_highest && psn_distance(c.edge, c.highest_sent) < (1u << 23)) ||
+                         std::any_of(drained.begin(), drained.end(), [&](const ParkedEntry& p) {
+                             return p.conn == (op.conn & 0x3FF) && (p.op.code == OPC_SEND || p.op.code == OPC_RESEND) &&
+                                    psn_distance(c.edge, p.op.psn) < (1u << 23);
+                         });
             if (!edge_matches(c, op.psn, rec.edge))
                 error(rec.edge, int(op.conn), "backstop of PSN %u, the edge is %u", op.psn, c.edge);
             else if (!ahead)
@@ -1196,7 +1207,7 @@ struct TrackerModel::Impl {
         // bank, miss buffer or the cache controller's rewind port
         unsigned expected = cached(op.conn) ? (c.parked ? LANE_PARKED : LANE_BANK)
                                             : (c.parked ? LANE_PARKED : LANE_DIRECT);
-        bool lagging = c.parked == 0 && recent(c.parked_cleared, rec.edge);
+        bool lagging = c.parked == 0 && (recent(c.parked_cleared, rec.edge) || finishing_pending(c));
         if (rec.target != expected && !(lagging && rec.target == LANE_PARKED))
             error(rec.edge, int(op.conn), "rewind of PSN %u to target %u, expected %u (%s, %u parked)", op.psn,
                   rec.target, expected, cached(op.conn) ? "cached" : "uncached", c.parked);
@@ -1287,7 +1298,12 @@ struct TrackerModel::Impl {
         stats.drained[rec.action & 3]++;
         if (head.op.code > OPC_ACK && parked_rewinds) parked_rewinds--;
         ConnState& c = conn_state(head.conn);
-        if (--c.parked == 0) c.parked_cleared = rec.edge;
+        head.seq = ++drain_seq;
+        c.last_drain_seq = head.seq;
+        if (--c.parked == 0) {
+            c.parked_cleared = rec.edge;
+            finishing.push_back(head.conn & 0x3FF);
+        }
         if (moving(c))
             error(rec.edge, int(head.conn), "drain of PSN %u while the connection's words are moved", head.op.psn);
 
@@ -1531,6 +1547,32 @@ struct TrackerModel::Impl {
         return true;
     }
 
+    // Steering's parked-behind flag follows mb_read_index, the entries the drain has finished in
+    // the order it took them, and an entry finishes when a bank takes its replay or its SRAM
+    // read-modify-write commits, which can be long after its pop. A connection whose last entry
+    // has been taken may therefore still see its events parked until every entry taken up to its
+    // last one has finished, and for the record lag after that.
+    bool finishing_pending(const ConnState& c) const
+    {
+        return c.parked == 0 && c.last_drain_seq != 0 &&
+               std::any_of(drained.begin(), drained.end(),
+                           [&](const ParkedEntry& p) { return p.seq != 0 && p.seq <= c.last_drain_seq; });
+    }
+
+    void settle_finishing(uint64_t edge)
+    {
+        for (size_t i = 0; i < finishing.size();) {
+            ConnState& c = conns[finishing[i]];
+            if (finishing_pending(c)) {
+                i++;
+                continue;
+            }
+            if (c.parked == 0) c.parked_cleared = std::max(c.parked_cleared, edge);
+            finishing[i] = finishing.back();
+            finishing.pop_back();
+        }
+    }
+
     bool take_drained(const CommitRecord& rec, Dispatch* out)
     {
         const BankOp& op = rec.op;
@@ -1586,6 +1628,7 @@ struct TrackerModel::Impl {
                               return p.action == DRAIN_REPLAY && same_op(p.op, op);
                           });
         bool matched = contract() && (op.replay || sram || redirected) ? take_drained(rec, &d) : take_dispatch(rec, &d);
+        if (matched && (op.replay || sram)) settle_finishing(rec.edge);
         if (matched && d.reason == RW_EARLY && op.code == OPC_REWIND) rings[op.old_ring & 3].early_open = false;
         uint64_t pin_time = matched ? d.pin_time : kNoTime;
 
@@ -2106,7 +2149,11 @@ struct TrackerModel::Impl {
         if (!demands.empty()) {
             uint64_t age = ticks - demand_tick[demands.front()];
             ConnState& d = conns[demands.front()];
-            if (!parked_xoff && age > config.park_age + slack && !d.filling && !d.demand_reported) {
+            // The parked-age XOFF ends when the eviction starts, and the oldest demand is named
+            // only by the first FILL, so a line removed and not yet filled counts as its fill.
+            bool evicting = std::any_of(std::begin(lines), std::end(lines),
+                                        [](const LineState& l) { return l.moving && l.new_conn < 0; });
+            if (!parked_xoff && age > config.park_age + slack && !d.filling && !evicting && !d.demand_reported) {
                 d.demand_reported = true;
                 error(now, int(demands.front()), "fill demand aged %" PRIu64 " ticks with no XOFF and no fill", age);
             }

@@ -624,13 +624,14 @@ def quiet_25th():
     tick = TIMER_DEFAULTS["tick"]
     bound = parked_update_bound_us()
     t.comment(f"the bound is PARK_AGE, the engine reaction, EVICT_IDLE, a tick of resolution for each timer, one")
-    t.comment(f"evict and fill and the update latency, {bound:.1f} us. The run ends that long after the trailing ACK,")
-    t.comment("so the edge check at the end fails if the update of conn 300 has not reached the pins")
+    t.comment(f"evict and fill and the update latency, {bound:.1f} us. The connection that gives up its line parks")
+    t.comment("its last ACKs and gets a line back only after a second such wait, so the run ends twice the bound")
+    t.comment("after the trailing ACK of conn 300, and the edge check at the end covers both connections")
     last_ack = quiet_conn(t, 300, 5000)
     busy_end = last_ack + (TIMER_DEFAULTS["park"] * tick + 20) * 1000
     t.raw(f"gen spray conns=1-24 psn=1 rate=97.7 start=2000 end={busy_end:.0f} ackdelay=200-1500 seed=63")
     t.raw(f"end {busy_end + 2000:.0f}")
-    t.settings(drain=f"{last_ack + bound * 1000 - busy_end - 2000:.0f}")
+    t.settings(drain=f"{last_ack + 2 * bound * 1000 - busy_end - 2000:.0f}")
     return t
 
 
@@ -930,22 +931,24 @@ def sram_errors():
     for psn in range(15, 11, -1):
         t.ack(132000 + 100 * (15 - psn), psn % 4, 21, psn, path_of(psn))
 
-    t.comment("SRAM rewind: conn 31 is never cached and loses PSN 3, whose word takes a single-bit error first")
+    t.comment("SRAM rewind: conn 31 loses PSN 3, whose word takes a single-bit error first. Its ACK of PSN 0 makes")
+    t.comment("it demand a line, and it takes conn 21's, which has been idle longest")
     for psn in range(6):
         t.send(140000 + 100 * psn, 31, psn, path_of(psn), *(["drop"] if psn == 3 else []))
         if psn != 3:
             t.ack(141000 + 100 * psn, psn % 4, 31, psn, path_of(psn))
     t.flip(150000, "sramflip", 31, 3, 12)
 
-    t.comment("bank word of a cached slot: a single-bit error on an outstanding packet of conn 21, filled again")
-    t.send(250000, 21, 16, path_of(16))
-    t.flip(250500, "bankflip", 21, 16, 11)
-    t.ack(251000, 1, 21, 16, path_of(16))
+    t.comment("bank word of a filled line: a single-bit error on an outstanding packet of conn 31, once its fill")
+    t.comment("has ended")
+    t.send(280000, 31, 6, path_of(6))
+    t.flip(280500, "bankflip", 31, 6, 11)
+    t.ack(281000, 2, 31, 6, path_of(6))
 
-    t.qspi_read(280000, "BANK_ECC_CORRECTED", 1)
-    t.qspi_read(281000, "BANK_ECC_UNCORRECTABLE", 0)
-    t.qspi_read(282000, "SRAM_ECC_CORRECTED", 5)
-    t.qspi_read(283000, "SRAM_ECC_UNCORRECTABLE", 2)
+    t.qspi_read(290000, "BANK_ECC_CORRECTED", 1)
+    t.qspi_read(291000, "BANK_ECC_UNCORRECTABLE", 0)
+    t.qspi_read(292000, "SRAM_ECC_CORRECTED", 5)
+    t.qspi_read(293000, "SRAM_ECC_UNCORRECTABLE", 2)
     t.raw("end 303000")
     t.settings(drain=60000)
     return t

@@ -54,6 +54,7 @@ Checker::Checker(TrackerModel* model, const Trace* trace, const CheckerOptions& 
     : model_(model), trace_(trace), options_(options)
 {
     for (int& conn : line_conn_) conn = -1;
+    for (int& conn : line_leaving_) conn = -1;
 
     // listing settings
     auto number = [&](const char* key, double* value) {
@@ -295,6 +296,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
             });
         if (conn < 0) fail("map removal of line %u, which holds no connection", s.map_remove_line);
         else track(unsigned(conn)).cached = false;
+        line_leaving_[s.map_remove_line] = conn;
         line_conn_[s.map_remove_line] = -1;
     }
     if (s.map_insert && s.map_insert_line < 24) {
@@ -306,6 +308,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
             fail("map insertion of conn %u into line %u, which still holds conn %d", s.map_insert_conn,
                  s.map_insert_line, line_conn_[s.map_insert_line]);
         line_conn_[s.map_insert_line] = int(s.map_insert_conn);
+        line_leaving_[s.map_insert_line] = -1;
         track(s.map_insert_conn).cached = true;
         published_[s.map_insert_line].push_back(Published{s.map_insert_edge, edge});
         for (auto& used : used_) used[s.map_insert_line] = published_[s.map_insert_line].size() - 1;
@@ -387,7 +390,23 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
             commit_other(b, rec.op, rec.decision);
         check_commit_outputs(s, b, rec);
     }
-    if (s.sp_valid) {
+    // A window drop of the drain shows on the SRAM path's monitor as DEC_IGNORED after the drain
+    // record that already dropped it, so it only has to match that drop.
+    if (s.sp_valid && s.sp_window != 0) {
+        BankOp op = decode_op_words(s.sp_op);
+        unsigned action = s.sp_window == 1 ? DRAIN_BEHIND : DRAIN_PROTOCOL;
+        auto drop = std::find_if(drops_waiting_.begin(), drops_waiting_.end(), [&](const std::pair<unsigned, BankOp>& d) {
+            return d.first == action && d.second == op;
+        });
+        if (s.sp_decision != DEC_IGNORED || s.sp_window == 3)
+            fail("SRAM path: window drop of op %u conn %u PSN %u commits as %s with window %u", op.code, op.conn,
+                 op.psn, decision_name(s.sp_decision), s.sp_window);
+        else if (drop == drops_waiting_.end())
+            fail("SRAM path: window drop of op %u conn %u PSN %u, which the drain did not drop %s", op.code,
+                 op.conn, op.psn, s.sp_window == 1 ? "behind the edge" : "beyond the window");
+        else
+            drops_waiting_.erase(drop);
+    } else if (s.sp_valid) {
         CommitRecord rec;
         rec.edge = edge;
         rec.bank = 4;
@@ -419,7 +438,9 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
         rec.new_edge = s.sweep_new;
         rec.link = s.sweep_link;
         defer(edge, [=](TrackerModel& m) { m.on_sweep(rec); });
-        int conn = s.sweep_line < 24 ? line_conn_[s.sweep_line] : -1;
+        // The scan sweeps what is pending of a line after its removal, for the connection leaving it.
+        int conn = s.sweep_line >= 24 ? -1 : line_conn_[s.sweep_line] >= 0 ? line_conn_[s.sweep_line]
+                                                                          : line_leaving_[s.sweep_line];
         if (conn < 0) fail("sweep of line %u, which was never allocated", s.sweep_line);
         if (conn >= 0) {
             ConnTrack& c = track(unsigned(conn));
@@ -724,6 +745,8 @@ void Checker::begin_core_reset(uint64_t edge, uint64_t now)
     pops_waiting_.clear();
     direct_waiting_.clear();
     held_ended_ = 0;
+    drops_waiting_.clear();
+    last_drain_at_ = 0;
     released_ = 0;
     levels_fed_ = false;
 
@@ -735,6 +758,7 @@ void Checker::begin_core_reset(uint64_t edge, uint64_t now)
     for (unsigned k = 0; k < 4; k++) model_->set_link_up(edge, k, (last_link_up_ >> k) & 1);
     conns_.assign(1024, ConnTrack());
     for (int& conn : line_conn_) conn = -1;
+    for (int& conn : line_leaving_) conn = -1;
     for (auto& values : published_) values.clear();
     memset(used_, 0, sizeof used_);
     miss_expect_[0] = miss_expect_[1] = false;
@@ -1041,10 +1065,14 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
             late_drains_++;
             at = edge;
         }
+        // The drain decides in pop order, so a record never goes in ahead of a late one before it.
+        at = std::max(at, last_drain_at_);
+        last_drain_at_ = at;
         DrainRecord record{at, op, s.drain_action};
         defer(at, [=](TrackerModel& m) { m.on_drain(record); });
 
         // An event dropped at the drain leaves the parked list here, one applied commits later.
+        if (s.drain_action >= DRAIN_BEHIND) drops_waiting_.emplace_back(s.drain_action, op);
         if (op.code <= OPC_ACK && s.drain_action >= DRAIN_BEHIND) {
             std::deque<size_t>& parked = parked_[op.conn & 0x3FF];
             unsigned type = op.code == OPC_ACK ? 3 : op.code == OPC_RESEND ? 2 : 1;
@@ -1462,6 +1490,9 @@ void Checker::finish(uint64_t now, const CoreSample& last)
     }
 
     // parking and XOFF
+    if (!drops_waiting_.empty())
+        fail("%zu drain drops never committed on the SRAM path, the first op %u conn %u PSN %u", drops_waiting_.size(),
+             drops_waiting_.front().second.code, drops_waiting_.front().second.conn, drops_waiting_.front().second.psn);
     // Entries the drain has popped but not yet decided are still parked for the model.
     if (options_.timeout_units && !epoch_ && long(last.miss_count) + long(pops_ - drains_) != long(model_->parked_count()))
         fail("the miss buffer and the drain hold %ld entries, the model %zu", long(last.miss_count) + long(pops_ - drains_),

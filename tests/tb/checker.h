@@ -71,7 +71,7 @@ struct CoreSample {
     uint32_t direct_pop_op[3] = {};
     bool sp_valid = false;
     uint32_t sp_op[3] = {};
-    unsigned sp_decision = 0, sp_ecc = 0;
+    unsigned sp_decision = 0, sp_ecc = 0, sp_window = 0;
     uint32_t sp_old = 0, sp_new = 0;
     bool tick = false, age_tick = false;
     unsigned take_valid = 0, take_rewind = 0;
@@ -280,6 +280,7 @@ private:
     std::deque<uint64_t> req_queue_[4];   // routed requests owed at the pins, or discarded
     std::vector<ConnTrack> conns_ = std::vector<ConnTrack>(1024);
     int line_conn_[24];
+    int line_leaving_[24];                // connection removed from the line, until the next insertion
     struct Published {
         uint32_t value;
         uint64_t edge;
@@ -353,7 +354,9 @@ private:
     bool loss_open_[4] = {};                                        // lost, not yet up again
     std::deque<std::pair<uint64_t, tracker::BankOp>> pops_waiting_;   // miss-buffer pops without a decision
     std::deque<std::pair<uint64_t, tracker::BankOp>> direct_waiting_; // direct-port pops, likewise
+    std::deque<std::pair<unsigned, tracker::BankOp>> drops_waiting_;  // drain drops before their window commit
     uint64_t late_rewinds_ = 0, late_drains_ = 0, late_candidates_ = 0;
+    uint64_t last_drain_at_ = 0;                                     // edge of the last drain record
     uint64_t park_xoff_raised_ = 0;
     uint64_t evictions_ = 0;
     uint64_t evict_started_at_ = kNever;

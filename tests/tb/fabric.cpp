@@ -223,6 +223,26 @@ void Fabric::finish(uint64_t now)
     // follows is beyond the highest PSN reported sent, so the backstop never checks it. Only an edge
     // refresh, one tick and one walker pass (12.8 us) late at most, gets it reported again.
     uint64_t unrecorded_bound = bound + (config_.edge_refresh + 1) * config_.tick + 12800000000ull;
+
+    // Handle ageing stops while our XOFF holds any engine, so the bound grows by that time.
+    std::vector<std::pair<uint64_t, uint64_t>> held;
+    for (Engine* engine : engines_)
+        if (engine)
+            for (const auto& span : engine->xoff_spans(now)) held.push_back(span);
+    std::sort(held.begin(), held.end());
+    std::vector<std::pair<uint64_t, uint64_t>> merged;
+    for (const auto& span : held) {
+        if (!merged.empty() && span.first <= merged.back().second)
+            merged.back().second = std::max(merged.back().second, span.second);
+        else
+            merged.push_back(span);
+    }
+    auto held_between = [&](uint64_t from, uint64_t to) {
+        uint64_t total = 0;
+        for (const auto& span : merged)
+            if (span.second > from && span.first < to) total += std::min(span.second, to) - std::max(span.first, from);
+        return total;
+    };
     for (const auto& entry : packets_) {
         const Packet& p = entry.second;
         unsigned conn = unsigned(entry.first >> 24);
@@ -244,7 +264,8 @@ void Fabric::finish(uint64_t now)
                  later != packets_.end() && (later->first >> 24) == conn; ++later)
                 if (later->second.sent && !later->second.unrecorded) last_recorded = true;
         }
-        uint64_t limit = last_recorded ? bound : unrecorded_bound;
+        uint64_t limit = (last_recorded ? bound : unrecorded_bound)
+                         + (p.requests ? held_between(p.sent_at, p.first_request) : 0);
         if (p.watched && p.requests && p.first_request > p.sent_at + limit)
             fail("conn %u PSN %u was first requested %.3f us after its send, the bound is %.3f us", conn, psn,
                  us(p.first_request - p.sent_at), us(limit));

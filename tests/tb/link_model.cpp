@@ -271,6 +271,13 @@ uint64_t Engine::xoff_time(uint64_t now) const
     return xoff_total_ + (our_xoff_ ? now - xoff_on_at_ : 0);
 }
 
+std::vector<std::pair<uint64_t, uint64_t>> Engine::xoff_spans(uint64_t now) const
+{
+    std::vector<std::pair<uint64_t, uint64_t>> spans = xoff_spans_;
+    if (our_xoff_) spans.emplace_back(xoff_on_at_, now);
+    return spans;
+}
+
 // OUTBOUND LANES
 void Engine::receive(uint64_t now, bool lane0, bool lane1)
 {
@@ -342,6 +349,7 @@ void Engine::receive(uint64_t now, bool lane0, bool lane1)
     } else if (!wire.frame.xoff && our_xoff_) {
         our_xoff_ = false;
         xoff_total_ += wire.t_first - xoff_on_at_;
+        xoff_spans_.emplace_back(xoff_on_at_, wire.t_first);
     }
 
     if (payload_type(wire.frame.payload) != 0) {

@@ -95,6 +95,8 @@ public:
     uint64_t held_frames() const { return held_frames_; }
     uint64_t relinks() const { return relinks_; }
     uint64_t xoff_time(uint64_t now) const;
+    // Times at our pins from the first bit of a frame with xoff set to that of the next without.
+    std::vector<std::pair<uint64_t, uint64_t>> xoff_spans(uint64_t now) const;
     uint64_t out_training() const { return out_training_; }
     uint64_t worst_peer_reaction() const { return worst_peer_reaction_; }
     const std::vector<Disturbance>& disturbances() const { return disturbances_; }
@@ -170,6 +172,7 @@ private:
     bool first_slot_open_ = false;   // a first event may take the next data frame
     uint64_t our_xoff_since_ = 0;
     uint64_t xoff_total_ = 0, xoff_on_at_ = 0;
+    std::vector<std::pair<uint64_t, uint64_t>> xoff_spans_;
     uint64_t out_bad_ = 0, out_training_ = 0;
 
     // the engine's retrain requests: its receiver drops lock and asks us for training frames

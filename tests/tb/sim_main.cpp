@@ -245,6 +245,7 @@ void capture(const Vtb_top& top, CoreSample& s)
     for (unsigned i = 0; i < 3; i++) s.sp_op[i] = top.sp_mon_op[i];
     s.sp_decision = top.sp_mon_decision;
     s.sp_ecc = top.sp_mon_ecc;
+    s.sp_window = top.sp_mon_window;
     s.sp_old = top.sp_mon_old;
     s.sp_new = top.sp_mon_new;
     s.tick = top.tick;

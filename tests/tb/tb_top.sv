@@ -106,6 +106,7 @@ module tb_top (
     output wire [28:0]  sp_mon_old,
     output wire [28:0]  sp_mon_new,
     output wire [1:0]   sp_mon_ecc,
+    output wire [1:0]   sp_mon_window,
 
     // TIMEOUT MANAGERS AND REWIND ARBITER
     output wire         tick,
@@ -291,6 +292,7 @@ module tb_top (
     assign sp_mon_old         = u_top.u_core.mon_sp_old;
     assign sp_mon_new         = u_top.u_core.mon_sp_new;
     assign sp_mon_ecc         = u_top.u_core.mon_sp_ecc;
+    assign sp_mon_window      = u_top.u_core.mon_sp_window;
 
     assign tick               = u_top.u_core.tick;
     assign age_tick           = u_top.u_core.age_tick;

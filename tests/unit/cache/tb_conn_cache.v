@@ -530,6 +530,10 @@ module tb_conn_cache;
                     if (mon_sp_op[`OP_CONN] >= 500 && mon_sp_op[`OP_CONN] <= 501) begin
                         if (golden_known[addr] && mon_sp_ecc != 2'd2 && mon_sp_old !== golden[addr])
                             fail("SRAM read-modify-write read a stale word");
+                        // Neither table is valid, so a slot's first read-modify-write finds a
+                        // zeroed word or a slot above the zeroed mark, which reads as free.
+                        if (!golden_known[addr] && mon_sp_old !== 29'd0)
+                            fail("first read-modify-write of a slot did not read a free word");
                         golden[addr] = mon_sp_new;
                         golden_known[addr] = 1'b1;
                     end
@@ -814,7 +818,7 @@ module tb_conn_cache;
             slot_move_start = -1;
         end
     end
-    integer zero_ok, fill_ok, evict_ok;
+    integer zero_ok, zero_mark, fill_ok, evict_ok;
     integer old_edge_c;
     reg [23:0] psn_pick;
 
@@ -864,7 +868,7 @@ module tb_conn_cache;
         // DRAIN: cached and uncached entries mixed, with lazy zeroing of connection 500
         // Connection 500's table holds stale words that the zeroing must clear.
         for (i = 0; i < 2048; i = i + 1)
-            sram[{10'd500, i[10:0]}] = encode(make_word(`ST_OUTSTANDING, 14'd55, 2'd1, 2'd2));
+            sram[{10'd500, i[10:0]}] = encode(make_word(`ST_ACKED, 14'd55, 2'd0, 2'd0));
         for (n = 0; n < 120; n = n + 1) begin
             c = $urandom % 3;
             psn_pick = 1 + $urandom % 63;
@@ -878,10 +882,17 @@ module tb_conn_cache;
         park_expect(`OPC_SEND, 10'd105, 24'd100, 14'd77);
         park_expect(`OPC_SEND, 10'd500, 24'd5000, 14'd78);
         wait_drained;
-        zero_ok = 1;
+        // Every slot up to the highest one committed is zeroed or holds its commit, and every slot
+        // above it still holds its stale word.
+        zero_mark = 0;
+        for (i = 0; i < 2048; i = i + 1)
+            if (golden_known[i])
+                zero_mark = i + 1;
+        zero_ok = zero_mark != 0;
         for (i = 0; i < 2048; i = i + 1) begin
             decode(sram[{10'd500, i[10:0]}]);
-            if (golden_known[i] ? dec_out !== golden[i] : sram[{10'd500, i[10:0]}] !== 36'd0)
+            if (i >= zero_mark ? sram[{10'd500, i[10:0]}] !== encode(make_word(`ST_ACKED, 14'd55, 2'd0, 2'd0))
+                : golden_known[i] ? dec_out !== golden[i] : sram[{10'd500, i[10:0]}] !== 36'd0)
                 zero_ok = 0;
         end
         if (!zero_ok)
@@ -901,7 +912,7 @@ module tb_conn_cache;
         // EVICTION AND FILL
         // Connection 600's table: random words, a single-bit error at 200 and a double-bit error at
         // 100. Its trailing slot (PSN 0) is outstanding, so the ACK parked for it raises the demand.
-        park_expect(`OPC_SEND, 10'd600, 24'd7, 14'd500);     // zeroes the table, marks it valid
+        park_expect(`OPC_SEND, 10'd600, 24'd2047, 14'd500);  // zeroes the whole table, marks it valid
         wait_drained;
         for (i = 0; i < 2048; i = i + 1) begin
             word = make_word($urandom % 4, $urandom % 12288, i[11] ? 2'd3 : 2'd0, $urandom % 4);
@@ -996,6 +1007,9 @@ module tb_conn_cache;
         // PARK_AGE: a demand for connection 601 while every line stays busy
         park_expect(`OPC_SEND, 10'd601, 24'd0, 14'd600);
         wait_drained;
+        // stale words above connection 601's zeroed mark, which its fill must not take
+        for (i = 1; i < 2048; i = i + 1)
+            sram[{10'd601, i[10:0]}] = encode(make_word(`ST_ACKED, 14'd77, 2'd0, 2'd0));
         touch_mask = 24'hffffff;
         demand_cycle = -1;
         xoff_rise = -1;
@@ -1025,6 +1039,12 @@ module tb_conn_cache;
                  xoff_rise - demand_cycle, park_age, TICK_CYCLES);
         while (!mon_evict_end) @(posedge clk);
         wait_drained;
+        fill_ok = 1;
+        for (i = 1; i < 2048; i = i + 1)
+            if (slot_get(mon_evict_line, i[10:0]) !== 29'd0)
+                fill_ok = 0;
+        if (!fill_ok)
+            fail("fill of a table zeroed below slot 1 took stale SRAM words");
 
         // BACKSTOP: connection 102 sends PSN 40 with its edge at 0, and nothing moves the edge
         backstop_cycle = -1;
@@ -1159,7 +1179,12 @@ module tb_conn_cache;
             fail("parked rewind not replayed with one credit taken");
         $display("replay credit: rewind held 200 cycles without replay_ok, %0d credit taken on link 1", tb_takes - t0);
 
-        // DRAIN RATE: 256 uncached entries of connections 500 and 501 in the window
+        // DRAIN RATE: 256 uncached entries of connections 500 and 501 in the window. A send above
+        // the window first zeroes the words below it, so that the rate is that of slots which
+        // have been written, and not that of the zeroing.
+        park_expect(`OPC_SEND, 10'd500, 24'd600, 14'd4998);
+        park_expect(`OPC_SEND, 10'd501, 24'd600, 14'd4999);
+        wait_drained;
         k = sram_commits;
         for (n = 0; n < 256; n = n + 1)
             park_expect(n % 3 == 2 ? `OPC_ACK : `OPC_SEND, n % 2 ? 10'd501 : 10'd500, 24'd300 + n, 14'd5000 + n);

@@ -213,11 +213,11 @@ trace plus its drain, and CI is `make test-tb`.
 | `silent_path_rewound` | a dead path is rewound whole, and only its own packets are requested | 143 us | CI |
 | `request_on_link_down` | checked requests queued on a link that loses its clock, or whose engine holds it in XOFF, are never sent late | 163 us | CI |
 | `tx_reset_full_window` | the update that opens a full window is flushed by a transmit reset, and the edge reaches the pins again | 130 us | CI |
-| `quiet_25th` | a quiet 25th connection behind 24 busy ones at line rate gets its update within the parked-age bound (201.3 us) | 237 us | CI |
+| `quiet_25th` | a quiet 25th connection behind 24 busy ones at line rate gets its update within the parked-age bound (201.3 us), and the connection that gave up its line gets one back within the same bound again | 438 us | CI |
 | `cache_thrash_short` | 32 connections thrash the cache, with evictions, fills and a rewind in the SRAM | 724 us | CI |
 | `cache_thrash_40` | 48 connections at 90 M events/s thrash the cache. The report lists each evict and fill against 47 us | 3.2 ms | outside CI |
 | `two_demands_one_idle_line` | two connections wait for a line while only one line is idle | 503 us | CI |
-| `sram_errors` | single-bit errors are corrected and double-bit errors counted in read-modify-writes, fills, an SRAM rewind and a bank word | 363 us | CI |
+| `sram_errors` | single-bit errors are corrected and double-bit errors counted in read-modify-writes, fills, an SRAM rewind and a bank word of a filled line | 363 us | CI |
 | `sram_double_error_fill` | a double-bit error in an outstanding slot of an evicted line is rebuilt as rewound and requested by the backstop | 353 us | CI |
 | `bank_double_error_orphan` | a double-bit error in a bank word orphans a live handle, which is released, and ring 1 then wraps with no early rewind | 1.1 ms | CI |
 | `sram_reset_keeps_tables` | an SRAM reset alone keeps the table of an uncached connection with an open window in epoch 1 | 463 us | CI |

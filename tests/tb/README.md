@@ -81,7 +81,8 @@ HANDLE_TIMEOUT x TICK less one tick after the first, on a lost packet that is ne
 `dropack` or link-loss packet requested more than once (a link-loss packet counts only its requests after the
 stop, because a request before it did not recover the packet), on a `drop` or `dropack` packet first requested later
 than HANDLE_TIMEOUT x TICK + 2 ticks + 20 us after its send (plus EDGE_REFRESH + 1 ticks and 12.8 us when its send
-frame was lost too and no recorded send of its connection follows), and on a link loss whose last request comes later
+frame was lost too and no recorded send of its connection follows, and plus the time in between during which our
+XOFF held any engine, because handle ageing stops then), and on a link loss whose last request comes later
 than `lostbound` after the stop or during whose recovery another packet is requested. The report gives the
 line `lost link: last request at X us after the stop`. A request that the request check keeps for a packet
 whose ACK committed before the check's accept edge fails the run as an acknowledged packet requested. The
@@ -110,13 +111,19 @@ are measured over the run and checked against the clock table of the specificati
 Four records are placed where the model expects them. The rewind lane takes its handle at least one edge
 before it hands the operation on, so a rewind take, and every later take of its ring, is given to the model at
 the edge of its rewind-lane record. The drain engine pops the miss buffer before it has read the connection's
-context, so its record is taken at the decision stage with the action chosen there, and so is the record
-of a rewind it takes from the direct port. A rewind sent to a bank also carries the edge at which it entered
-the bank queue, which sets its order among the events of its slot. A candidate is given at the edge at which
-its manager wrote it to the candidate queue, because it may wait there for credit long after the walk read its
-handle. Events in the receive pipeline of a lost link are declared lost once the link's drain has delivered its
-FIFO, its write side is held in reset and steering has decided every event read, because the lost-link walk
-waits only for events that can still arrive.
+context, so its record is taken at the decision stage with the action chosen there, and given to the model at
+the edge of its pop, or at a later edge when an earlier drain record went in later, because the drain decides
+in pop order. An entry can wait in the drain far longer than the record lag, behind an evict and fill. The
+record of a rewind the drain takes from the direct port is taken the same way. A rewind sent to a bank also
+carries the edge at which it entered the bank queue, which sets its order among the events of its slot. A
+candidate is given at the edge at which its manager wrote it to the candidate queue, because it may wait there
+for credit long after the walk read its handle. A window drop of the drain also shows on the SRAM path's commit
+monitor (`mon_sp_window`), after its drain record. It goes to neither the model nor the parked list, and must
+match a drop the drain made, and every drop must commit by the end of the run. The scan sweeps what is pending
+of a line after the line's map removal, and such a sweep is checked against the connection leaving the line.
+Events in the receive pipeline of a lost link are declared lost once the link's drain has delivered its FIFO,
+its write side is held in reset and steering has decided every event read, because the lost-link walk waits
+only for events that can still arrive.
 
 | key | default | meaning |
 |---|---|---|

@@ -543,12 +543,14 @@ module path_health (
     reg  [31:0] send_high;
     reg  [31:0] lane_low;
 
+    integer     decode_lane;
+
     always @* begin
-        for (l = 0; l < 4; l = l + 1)
+        for (decode_lane = 0; decode_lane < 4; decode_lane = decode_lane + 1)
             for (q = 0; q < 8; q = q + 1) begin
-                ack_high[8*l + q]  = ack_in[l] && lane_path_in[6*l + 3 +: 3] == q[2:0];
-                send_high[8*l + q] = send_in[l] && lane_path_in[6*l + 3 +: 3] == q[2:0];
-                lane_low[8*l + q]  = lane_path_in[6*l +: 3] == q[2:0];
+                ack_high[8*decode_lane + q]  = ack_in[decode_lane] && lane_path_in[6*decode_lane + 3 +: 3] == q[2:0];
+                send_high[8*decode_lane + q] = send_in[decode_lane] && lane_path_in[6*decode_lane + 3 +: 3] == q[2:0];
+                lane_low[8*decode_lane + q]  = lane_path_in[6*decode_lane +: 3] == q[2:0];
             end
     end
 

@@ -1613,6 +1613,66 @@ the comparison short enough for 167 MHz out of context.
      - 36
      - Captured word, moved into sram_clk by ``sram_phy``
 
+SRAM scrub
+----------
+
+The scrub reads every SRAM word of the tables in the background and writes back a word whose single
+bit error it corrected, so that a second error in the same word does not make it uncorrectable.
+It is part of the cache controller and uses its read-modify-write entries, so a scrubbed word is
+never written between another entry's read and write of it.
+
+* The scrub visits the words in address order, {connection, slot}, one word every
+  ``SCRUB_INTERVAL`` microseconds (0x0017, 1 to 255, default 1; 80 core cycles per microsecond). A
+  pass over the 2M words takes 2.1 s at the default. ``SCRUB_ENABLE`` (``CONTROL`` bit 8) starts
+  and stops it, and it is enabled after a core reset.
+* It skips, without reading, every word of a connection that is cached, that is being evicted or
+  filled, or whose table is not valid, and a word whose address a read-modify-write entry holds. A
+  skipped word costs one core cycle, not an interval, so a pass is not slowed by cached connections.
+* It has the lowest SRAM priority. A scrub word enters a read-modify-write entry only when the drain,
+  the direct port and the backstop offer nothing, when no evict, fill or zeroing is in progress and
+  when at least four of the eight entries are free. At most one scrub word is in flight.
+* A word read with no error is left alone. A word with one corrected bit is written back corrected
+  and counted in ``SCRUB_CORRECTED``. A word with an uncorrectable error is not written, is counted
+  in ``SCRUB_UNCORRECTABLE``, its address goes to ``SCRUB_ERROR_ADDRESS`` and ``IRQ_STATUS`` bit 14
+  is set. The counts are not the SECDED counts of the read-modify-writes, evictions and fills.
+* ``SCRUB_POSITION`` reads the address of the next word and ``SCRUB_PASSES`` the number of whole
+  passes since the core reset.
+* A core reset restarts the scrub at address 0 and clears its registers. An SRAM reset reissues a
+  scrub word in flight like any other entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 10 56
+
+   * - Address
+     - Register
+     - Access
+     - Meaning
+   * - 0x0017
+     - ``SCRUB_INTERVAL``
+     - RW
+     - Microseconds per scrubbed word, 1 to 255, clamped; reset 1
+   * - 0x0030
+     - ``SCRUB_CORRECTED``
+     - RO
+     - Words written back with a corrected bit
+   * - 0x0031
+     - ``SCRUB_UNCORRECTABLE``
+     - RO
+     - Words found uncorrectable
+   * - 0x0032
+     - ``SCRUB_ERROR_ADDRESS``
+     - RO
+     - Address of the last uncorrectable word, {connection, slot} in bits 20:0
+   * - 0x0033
+     - ``SCRUB_POSITION``
+     - RO
+     - Address of the next word to visit
+   * - 0x0034
+     - ``SCRUB_PASSES``
+     - RO
+     - Whole passes since the core reset
+
 Host port
 ---------
 

@@ -27,13 +27,14 @@ make ci
 
 It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level CI
 traces against the model, the four-state start-up in Icarus and the planted-bug check, and then
-synthesizes the whole design and packs it for the LFE5U-85F CABGA554. It took 27 min 43 s on a
-fresh clone with an empty HOME at a246b86 (known issue 14), mostly in synthesis. Other targets:
+synthesizes the whole design and packs it for the LFE5U-85F CABGA554; synthesis and packing run
+beside the checks. It took 27 min 43 s on a fresh clone with an empty HOME at a246b86, before they
+ran side by side (known issue 14). Other targets:
 
 | target | what it does |
 |---|---|
 | `make test` | unit testbenches and the top-level CI traces |
-| `make test-open` | the top-level traces that fail on this RTL (known issues 1 to 4) |
+| `make test-open` | the top-level traces that fail on this RTL (known issues 1 to 3) |
 | `make test-linerate` | 400 us at line rate on all four links |
 | `make test-random` | 24 generated random traces against the model |
 | `make test-coverage` | RTL line coverage of the CI traces |
@@ -53,30 +54,29 @@ fresh clone with an empty HOME at a246b86 (known issue 14), mostly in synthesis.
 ## Status
 
 Figures come from the run records in `runs/` and the commits they name. "Met" means met in the run
-named; "open" means not met or not built. The RTL of this build is at fc5a177. Against the RTL of
-3537816 and a246b86, where most figures below were taken, it changes the loop variables of two
-always blocks, the SRAM SECDED pulses to the host counters and the timeout manager's lap compare.
+named; "open" means not met or not built. Most figures below were taken on the RTL of 08cb9d7
+(`runs/verification-f16ae79.md`).
 
 | target (specification) | figure | status | run |
 |---|---|---|---|
-| every unit built at full size | every unit of the main path and of the timeout, request, cache, SRAM and host half is in the top level; the event trace and path health counters are built and unit-tested but not instantiated | open for the trace, the health counters, path disable and the SRAM scrub | RTL at 192f23f; unit testbenches pass in CI at a246b86 and 192f23f (`runs/verification-a246b86.md`) |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 19 of 41 top-level traces pass with the model comparison at 3537816, again in CI at a246b86, 192f23f and d816c01; 22 fail (known issues 1 to 4) | open | `runs/verification-a246b86.md`, `make test-open` |
-| 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation at a246b86 | `runs/verification-a246b86.md` |
-| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 918.2 ns at line rate and within the bound in the 19 CI traces; 1,516 to 1,532 ns in three failing traces under evict-and-fill load or after an SRAM reset | open | `runs/verification-a246b86.md`, known issue 3 |
-| lost link declared down and rewound within 1 ms | `lost_link_full` (12,010 live handles on plane 2) fails at 3537816: one lost packet is never requested; model figure 463.5 us for 12,000 requests over three links (model test `lost_link_at_full_size`, a747ae6) | open | `make model-test` in CI at a246b86, 192f23f and d816c01 (`runs/ci-d816c01.md`), which bounds it to 460 to 470 us; known issue 1 |
-| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked` passes in CI at a246b86); thrash traces fail at 3537816 | open | `runs/verification-a246b86.md`, known issue 2 |
-| core_clk 80 MHz, grade 8, whole design | earlier RTL (e4f8b33) met on four seeds; this RTL not yet routed (see known issue 5) | open | `runs/pnr-trial-integrated.md` |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | rerun on committed RTL, seed 1: timeout manager 114.9 MHz, steering 115.6, cache 110.8, rewind arbiter 127.4, bank 122.7, scan 131.3, host port 137.7 / 193.0, SRAM 143.6 / 171.8, receive link 192.4 / 230.5, transmit link 238.0 / 207.3 MHz; scheduler 122.1 MHz with the spare registers and prepared route tables of 6c3859d (106.4 MHz before); path health 104.8 MHz (not instantiated) | met for every instantiated unit | `runs/ooc-*.md` (fc5a177, 192f23f; scheduler: `runs/ooc-scheduler.md`, run 15) |
-| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`; `make pins-check` in CI at a246b86, 192f23f and d816c01 |
-| every clock crossing listed, synchronized and bounded on the routed design | 254 crossings required after routing; not yet counted, because no run of this RTL routed | open | `runs/pnr-trial-integrated.md`, known issue 5 |
-| CI on a fresh clone | `.ci/run` passed at a246b86 in 27 min 43 s, at 192f23f in 28 min 38 s and at d816c01 in 37 min 39 s beside other runs: lint, 61 model tests, 10 unit testbenches, 19 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/verification-a246b86.md`, `runs/ci-d816c01.md` |
-| design packs for the device | `make pack` in CI at a246b86: 62,092 logic cells (74 %), 32,950 FF, 203 DP16KD (62,157 cells at 192f23f, 62,378 at d816c01); no bitstream without a routed design | pack met, bitstream open | `runs/verification-a246b86.md` |
-| RTL line coverage of the testbench, 90 % | 94.9 % of 3,816 line points over the 19 CI traces | met at a246b86 | `runs/verification-a246b86.md` |
+| every unit built at full size | every unit is in the top level, the event trace and the path health counters included; path disable and the SRAM scrub are specified but not built | open for path disable and the scrub | RTL at 08cb9d7 |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 36 of 43 top-level traces pass with the model comparison; 7 fail (known issues 1 to 3); random traces 16 and 21 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-f16ae79.md`, `make test-open` |
+| 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-f16ae79.md` |
+| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 918.2 ns at line rate and within the bound in the 36 CI traces; 1,537.2 ns in `full_rings_lost_plane` and 1,634.9 ns in `cache_thrash_40` | open | `runs/verification-f16ae79.md`, known issue 3 |
+| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (12,209 lost packets) requested the last 877.7 us after the stop on the working tree before the merge (`runs/lost-link-full.md`), and now misses on latency; `lost_link_full` (12,010 live handles) stops after 2,960 candidates; model figure 463.5 us for 12,000 requests | open | `runs/lost-link-full.md`, known issue 1 |
+| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked`, `quiet_25th` pass); evict and fill 38.8 to 40.5 us a line under thrash, 71.7 to 75.6 us under 80 to 90 M events/s against the specification's 46.8 us; thrash traces fail | open | `runs/cache-thrash.md`, known issue 2 |
+| core_clk 80 MHz, grade 8, whole design | placer estimate 53.0 to 56.3 MHz at 4fb6f0b; router2 stalls at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-congestion-4fb6f0b.md`, known issue 5 |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | timeout manager 114.9 MHz, steering 115.6, scheduler 122.1, walker 137.0, cache 108.1, rewind arbiter 110.1, bank 122.7, scan 131.3, path health 118.0, event trace 111.8, host port 127.1 / 203.2, SRAM 143.6 / 171.8, receive link 195.7 / 192.7, transmit link 238.0 / 207.3 MHz | met, each on its own run | `runs/ooc-*.md` |
+| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`; `make pins-check` in CI |
+| every clock crossing listed, synchronized and bounded on the routed design | 262 crossings required after routing; not counted, because no run of this RTL routed | open | known issue 5 |
+| CI on a fresh clone | see `runs/ci-d816c01.md` for the last recorded run; synthesis now runs beside the tests | met at d816c01 | `runs/ci-d816c01.md` |
+| design packs for the device | 76,010 of 83,640 logic cells (90 %), 207 of 208 DP16KD with the path health counters and the event trace (health worktree before the merge); no bitstream without a routed design | pack met, bitstream open | known issues 5 and 17 |
+| RTL line coverage of the testbench, 90 % | 97.5 % of 4,476 line points over the 36 CI traces | met | `runs/verification-f16ae79.md` |
 | protocol model-checked before the cache RTL | four message-model cuts and the pipeline model explore their whole state space within five minutes, no error, liveness where a cut allows; six planted bugs caught | met for the cut-down sizes | `runs/murphi-models.md` (models of a747ae6) |
-| CI plants bugs and catches each | 7 drawn rows, two of them in the new decision module, 7 caught | met in CI at a246b86, 192f23f and d816c01 | `tests/mutations/table.tsv`, `runs/verification-a246b86.md` |
-| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at 192f23f and d816c01 (`runs/ci-d816c01.md`) |
-| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 62,092 logic cells (74 %), 32,950 FF, 203 DP16KD at a246b86 (47,271 LUT4 and 2,154 CCU2C in synthesis at 192f23f, 47,156 and 2,270 at d816c01) | over the estimates, within the device | `runs/verification-a246b86.md` |
-| four-state run with no unknown control output after reset | no unknown output or handshake after reset, in CI at a246b86, 192f23f and d816c01 | met | `runs/verification-a246b86.md` |
+| CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at d816c01 | `tests/mutations/table.tsv` |
+| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI |
+| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 55,096 LUT4, 2,916 CCU2C, 207 DP16KD in synthesis with the path health counters and the event trace (health worktree before the merge) | over the estimates, within the device | known issue 17 |
+| four-state run with no unknown control output after reset | no unknown output or handshake after reset | met | `runs/verification-f16ae79.md` |
 | smoke test on the synthesized netlist | passed at 8b138ef; not run on this RTL | open | `runs/verification-8b138ef.md` |
 | grade 7 with every rate and bound unchanged | one seed met at b936376 on the earlier RTL | open | `runs/pnr-grade7-b936376.md` |
 
@@ -84,37 +84,39 @@ always blocks, the SRAM SECDED pulses to the host counters and the timeout manag
 
 Each item is open, with its reason. Nothing here is waived.
 
-1. Lost link: in `lost_link_full` one packet lost with link 2 (conn 1 PSN 181) is never requested, so
-   the 1 ms bound is not shown at the pins. `request_on_link_down` fails on a lost-link candidate the
-   model finds not live, and `rx_reset_mid_traffic` starts the lost plane's walk only after the link
-   has relocked, because steering's lane of another link waited 26 us. `full_rings_lost_plane` ends
-   with an ACK that never reached steering. Causes not yet traced.
+1. Lost link: in `lost_link_full` the walk of ring 2 stops after 2,960 of 12,010 candidates. A
+   parked rewind waits in the cache controller's drain for a credit of its link while every credit
+   of that link is held by direct rewinds queued behind it on the controller's direct port (design
+   review R5-3, not built). Its first error is now the model's check of a rewind's target (`conn 206:
+   rewind of PSN 5 to target 2, expected 1`). `full_rings_lost_plane` requested its 12,209 lost
+   packets within 877.7 us before the merge and now misses the 1.5 us bound by 37 ns (known issue
+   3). The 1 ms bound is not shown at the pins for 12,010 handles.
 2. Cache under thrash: `cache_thrash_40`, `cache_thrash_short`, `lost_link_under_thrash`,
-   `ageing_frozen_in_xoff`, `quiet_25th` and `two_demands_one_idle_line` fail. The drain stops for
-   about 1,300 cycles while a connection's SRAM table is zeroed, which holds the engines in XOFF
-   under thrash; the testbench does not yet record direct-port rewinds and some drain decisions; a
-   filled line ends short of its acknowledged PSNs in `quiet_25th`.
-3. Latency: updates 1,516 to 1,532 ns after their ACK in `cache_thrash_40`, `sram_reset_keeps_tables`
-   and `sram_errors`. The 1.5 us budget of the specification was derived without evict-and-fill
-   traffic in the banks.
-4. Edge resends and backstop: the cache controller's walker takes about 5 cycles per connection, so
-   a pass over 1,024 connections takes up to about 90 us, and it guesses the link of a connection's
-   last update at the scan handshake rather than from the scheduler's route. `tx_pll_unlock`,
-   `tx_pll_unlock_right` and `tx_reset_full_window` miss the resend of a flushed update,
-   `host_registers` and `idle_after_reset` see edge resends for connections that never had an
-   update, and `sram_double_error_fill` requests a rebuilt slot 347.8 us after its send against the
-   trace's 277 us. `silent_path_rewound`, `single_drops_busy_path`, `request_discarded_after_ack` and
-   `link_reset_host` fail on the ring order of a rewind's new handle, a commit order of one slot and
-   a second request, not yet traced to the RTL or the testbench.
-5. Place and route: the whole design needs 62,041 of 83,640 logic cells. At 70,073 cells (before the
-   timeout managers and the host counters were reduced) neither router finished and the placer
-   estimated core_clk at 56 to 59 MHz; the run on the reduced design is recorded in
-   `runs/pnr-trial-integrated.md`. No routed figure of this RTL meets timing yet, so crossings, hold,
-   phase paths and grade 7 are not shown for it.
-6. Not built or not instantiated: path disable, the SRAM scrub, the event trace and the per-path
-   health counters (the last two are built and unit-tested; path health takes about 12,000 LUT4 and
-   misses 107 MHz out of context at 104.8 MHz), and the bad-frame count of the receive links for
-   the host's CRC-error counters (they read 0).
+   `ageing_frozen_in_xoff` and `sram_errors` fail, and so do the random thrash mixes. The in-order
+   drain waits for a whole evict and fill whenever its head entry belongs to the connection leaving
+   or entering the line, so the miss buffer stays above its XOFF level (`cache_thrash_40` takes
+   10,614 of about 144,000 events, XOFF 97.6 %). Their first errors are drain-order records the
+   model does not expect, and in `sram_errors` an SRAM SECDED count of 3 where 5 is expected. An
+   evict and fill takes 71.7 to 75.6 us under 80 to 90 M events/s, against 46.8 us.
+3. Latency: updates 1,537.2 ns (`full_rings_lost_plane`) and 1,634.9 ns (`cache_thrash_40`) after
+   their ACK. After an XOFF release the engines send their backlog at the full frame rate, steering
+   parks one event per cycle for all four lanes, and a cached ACK waits behind the events being
+   parked in its FIFO and lane. The specification's 1.5 us budget has no term for this, nor for
+   edge refreshes ahead of an update.
+4. Random traces: seed 1 fails `path 19 silent for 36 ticks with no walk`, `line 4 evicted, but
+   line 6 was used less recently` and `129 rewinds parked, more than 128`, not yet traced. The other
+   failures are those of items 1 and 2. The model does not bound how long a candidate waits at the
+   rewind arbiter, which hid the arbiter's starvation fault (R5-4) until a random trace showed it.
+5. Place and route: the whole design does not route. On the RTL of 4fb6f0b (62,378 logic cells,
+   74 %) router2 stalls at 2,200 overused short wires around steering, the hub that drives the four
+   bank operations and the ring takes, and the placer estimates core_clk at 53 to 56 MHz. The paths
+   that cross far-apart units (a manager's room flag through steering's rewind lane into every
+   manager's take, the scan's line state into steering's first-free search) are named in
+   `runs/pnr-congestion-4fb6f0b.md`. With the path health counters the design needs 90 % of the
+   logic cells. No routed figure of this RTL exists, so crossings, hold, phase paths, the bitstream
+   and grade 7 are not shown for it.
+6. Not built: path disable (rules in the specification, read independently, PD-1 to PD-6) and the
+   SRAM scrub (rules in the specification).
 7. The Murphi models are cut down to complete within five minutes: windows of one slot, rings of one
    handle, two planes, one line. What each cut leaves out is in the specification and in
    `runs/murphi-models.md`.
@@ -126,16 +128,25 @@ Each item is open, with its reason. Nothing here is waived.
    not checked.
 10. Our outbound retrain bit is 0 in every data frame, because training is sent as training frames.
 11. The receive deskew resolves a lane spread below 8 bit times. A stopped receive clock that
-    restarts within the few cycles between the drain and the write-side reset can lose one event.
+    restarts within the few cycles between the drain and the write-side reset can still lose one
+    event. The handshake then ends on a dead clock, which now always declares the link lost, also
+    during a host reset, so the walk, the timeouts and the backstop cover it. No test reaches the gap.
 12. nextpnr does not analyse the clock-network skew between each ODDRX2F's SCLK and ECLK, nor the I/O
     timing at the pins; the link, SRAM and QSPI budgets in the specification use assumed figures.
 13. Every trace runs in Verilator against behavioural cell models whose DDR sampling is ideal.
-14. CI takes longer than the 20 minutes aimed at, mostly in synthesis: 27 min 43 s at a246b86 and
-    28 min 38 s at 192f23f on an otherwise idle machine (`runs/ci-d816c01.md`).
-16. Functions called in continuous assignments are re-evaluated by Icarus only when their arguments
+14. CI took longer than the 20 minutes aimed at: 27 min 43 s at a246b86 and 28 min 38 s at 192f23f
+    on an otherwise idle machine, mostly in synthesis, which now runs beside the tests.
+15. Functions called in continuous assignments are re-evaluated by Icarus only when their arguments
     change. Two such calls that read module state were found and fixed in `tracker_core.v` and
     `timeout_manager.v`; the other units were not searched for the pattern.
-17. The cache controller keeps six inline pointer queues of one shape (write, reference and read
-    order among them). `steer_fifo.v` cannot stand in for them as it is, because its head and
-    ready flag are registers and answer a cycle later; a shared LUT RAM queue is not yet written.
-
+16. The cache controller keeps inline pointer queues of one shape. `steer_fifo.v` cannot stand in for
+    them as it is, because its head and ready flag are registers and answer a cycle later; a shared
+    LUT RAM queue is not yet written.
+17. The path health counters take 11,054 logic cells against about 2,500 planned: each of 13
+    sources counts into its own pair of 64-entry LUT RAM banks, whose read multiplexers cost three
+    LUT4 per bit. Lanes and timeout candidates only report paths of their own plane, so 16-entry banks
+    would do for eight of the sources (`runs/ooc-path_health.md`). Their counter read ends at the
+    host port's answer in one cycle and was never timed in the whole design.
+18. A QSPI READ also fetches the registers after its last word, so a single READ of event-trace
+    window word 1 or 2 advances the window (interface document, "Event trace").
+19. The rewind arbiter meets 107 MHz alone at 110.1 MHz with its four-bit turn, down from 127.4 MHz.

@@ -24,7 +24,7 @@ TB_CASES     += bank_double_error_orphan pinned_handle_early_rewind sram_reset_k
 # Traces that fail on this RTL. Each is a listed known issue with its first error, and runs outside
 # CI with make test-open until its cause is fixed.
 TB_OPEN      := cache_thrash_40 lost_link_full lost_link_under_thrash cache_thrash_short sram_errors \
-                ageing_frozen_in_xoff full_rings_lost_plane
+                ageing_frozen_in_xoff full_rings_lost_plane sram_scrub
 TB_TRACES    := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_CASES))) \
                 $(sort $(wildcard tests/cases/murphi_*.trace))
 TB_OPEN_TRACES := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_OPEN)))

@@ -45,12 +45,20 @@ class Trace:
             assert 0 <= bit < 36
             self.at(ns, f"{where} {conn} {psn} {bit}")
 
-    def qspi_read(self, ns, register, expect=None):
+    def qspi_read(self, ns, register, expect=None, within=None):
         address = REGISTERS.get(register, register)
         text = f"qspi read 0x{address:04X}"
         if expect is not None:
             text += f" expect 0x{expect:08X}"
+        elif within is not None:
+            text += f" within 0x{within[0]:08X} 0x{within[1]:08X}"
         self.at(ns, text)
+
+    def irq(self, ns, level):
+        self.at(ns, f"irq {level}")
+
+    def sram_word(self, ns, conn, psn, state):
+        self.at(ns, f"sramword {conn} {psn} {state}")
 
     def qspi_write(self, ns, register, value):
         address = REGISTERS.get(register, register)
@@ -97,12 +105,16 @@ REGISTERS = dict(ID=0x0000, CONTROL=0x0001, STATUS=0x0002, IRQ_STATUS=0x0003, IR
                  REWINDS=0x0200, EARLY_REWINDS=0x0201, ORPHAN_RELEASES=0x0202, REQUESTS_DISCARDED=0x0203,
                  UPDATES=0x0204, EVICTIONS=0x0205, FILLS=0x0206, PARKED=0x0207, PARK_AGE_LIMITS=0x0208,
                  BANK_ECC_CORRECTED=0x0209, BANK_ECC_UNCORRECTABLE=0x020A, SRAM_ECC_CORRECTED=0x020B,
-                 SRAM_ECC_UNCORRECTABLE=0x020C, PROTOCOL_ERRORS=0x020D, BEHIND_EDGE=0x020E, MISS_BUFFER_FULL=0x020F)
+                 SRAM_ECC_UNCORRECTABLE=0x020C, PROTOCOL_ERRORS=0x020D, BEHIND_EDGE=0x020E, MISS_BUFFER_FULL=0x020F,
+                 SCRUB_INTERVAL=0x0017, SCRUB_CORRECTED=0x0030, SCRUB_UNCORRECTABLE=0x0031,
+                 SCRUB_ERROR_ADDRESS=0x0032, SCRUB_POSITION=0x0033, SCRUB_PASSES=0x0034)
 LINK_COUNTERS = ["LINK_EVENTS", "LINK_CRC_ERRORS", "LINK_LOSSES", "LINK_RELOCKS", "LINK_XOFF_US", "LINK_HELD_US",
                  "LINK_UPDATES", "LINK_REQUESTS"]
 ID_VALUE = 0x54524B01
 NOT_READY = 0xFFFFFFFF
 TIMEOUTS_ENABLE = 0x1
+SCRUB_ENABLE = 0x100
+IRQ_SCRUB = 0x4000
 
 
 def link_counter(link, name):
@@ -954,6 +966,122 @@ def sram_errors():
     return t
 
 
+def sram_scrub():
+    t = Trace("sram_scrub", "the scrub corrects single-bit and reports double-bit errors in uncached tables")
+    t.timers(tick=4, handle=255, silence=255, trail=255, refresh=255)
+    t.expect("evictions 6")
+    conn, cached_conn = 8, 6
+    address = conn << 11
+    double_slot = 170
+    restored = [(conn, 3, 7), (conn, 160, 5), (conn, 165, 33)]
+    kept = [(cached_conn, 30, 11)]
+
+    t.comment("scrub stopped, clamps of SCRUB_INTERVAL, only the scrub interrupt enabled")
+    t.qspi_write(500, "IRQ_STATUS", 0xFFFFFFFF)
+    t.qspi_write(1500, "CONTROL", TIMEOUTS_ENABLE)
+    t.comment("the start-up takes about 100 us, and the scrub skips every invalid table at one word a cycle, so it")
+    t.comment("stops below conn 8, whose first word it reaches 205 us after the core reset at the earliest")
+    t.qspi_read(2500, "SCRUB_POSITION", within=(0, address - 1))
+    ns = 3500
+    for value, expect in ((None, 1), (0, 1), (0x100, 255), (0xFFFFFFFF, 255), (1, 1)):
+        if value is not None:
+            t.qspi_write(ns, "SCRUB_INTERVAL", value)
+            ns += 1000
+        t.qspi_read(ns, "SCRUB_INTERVAL", expect)
+        ns += 1000
+    for register in ("SCRUB_CORRECTED", "SCRUB_UNCORRECTABLE", "SCRUB_ERROR_ADDRESS", "SCRUB_PASSES"):
+        t.qspi_read(ns, register, 0)
+        ns += 1000
+    t.qspi_write(ns, "IRQ_ENABLE", IRQ_SCRUB)
+
+    t.comment("conns 1 to 8 and 11 to 26 hold the lines. Conns 6 and 8 go idle with their edges at PSN 9, and 25")
+    t.comment("and 26 stay busy until the scrub starts")
+    take_lines(t, list(range(1, 9)) + list(range(11, 27)), start=20000)
+    for c in (cached_conn, conn):
+        for psn in range(1, 9):
+            t.send(22000 + 100 * psn, c, psn, path_of(psn))
+            t.ack(23000 + 100 * psn, psn % 4, c, psn, path_of(psn))
+    t.raw("gen spray conns=1-5 psn=1 rate=10 start=25000 end=1110000 seed=90")
+    t.raw("gen spray conns=7 psn=1 rate=2 start=25000 end=1110000 seed=91")
+    t.raw("gen spray conns=11-24 psn=1 rate=28 start=25000 end=1110000 seed=92")
+    t.raw("gen spray conns=25-26 psn=1 rate=4 start=25000 end=310000 seed=93")
+
+    t.comment("conns 298 and 299 take the lines of conns 6 and 8, whose eviction writes all their words and makes")
+    t.comment("their tables valid. Conn 6 then gets a line back and stays busy, so its table is valid and cached")
+    quiet_conn(t, 298, 30000)
+    quiet_conn(t, 299, 35000)
+    t.qspi_read(200000, "EVICTIONS", 2)
+    t.send(201000, cached_conn, 9, path_of(9))
+    t.ack(203000, 1, cached_conn, 9, path_of(9))
+    t.raw(f"gen spray conns={cached_conn} psn=10 rate=2 start=280000 end=1110000 seed=94")
+    t.qspi_read(300000, "EVICTIONS", 3)
+    t.qspi_read(301000, "FILLS", 3)
+
+    t.comment("errors while the scrub is stopped: single-bit errors in an acknowledged slot, a free slot and a check")
+    t.comment("bit of conn 8, a double-bit error in a free slot of conn 8, and a single-bit error in the SRAM word")
+    t.comment("of conn 6, which the scrub must skip")
+    for c, psn, bit in restored + kept:
+        t.flip(305000, "sramflip", c, psn, bit)
+    t.flip(305000, "sramflip", conn, double_slot, 2, 19)
+    t.qspi_read(306000, "SCRUB_POSITION", within=(0, address - 1))
+    t.irq(307000, "high")
+    enabled = 310000
+    t.qspi_write(enabled, "CONTROL", TIMEOUTS_ENABLE | SCRUB_ENABLE)
+
+    t.comment("read-modify-writes of conn 8 while the scrub passes. PSN 9 stays outstanding, so that conn 8 demands")
+    t.comment("no line, and PSN 10 to 149 are sent and acknowledged, away from the planted words")
+    t.send(enabled + 5000, conn, 9, path_of(9))
+    for index in range(140):
+        psn = 10 + index
+        t.send(enabled + 10000 + 3000 * index, conn, psn, path_of(psn))
+        t.ack(enabled + 12000 + 3000 * index, psn % 4, conn, psn, path_of(psn))
+
+    t.comment("two quiet connections demand lines and evict conns 25 and 26 while the scrub is in conn 8")
+    quiet_conn(t, 300, 330000)
+    quiet_conn(t, 301, 380000)
+
+    t.comment("The scrub reaches conn 8 at most 205 us after it starts, after skipping conns 0 to 7, then takes a")
+    t.comment("word a microsecond and waits out two evictions and fills, each under 50 us, so slot 170 is passed by")
+    t.comment("790 us. No read-modify-write or fill touches the planted words before their visit, so the three")
+    t.comment("single-bit errors are written back and the double-bit one is left as it is. A pass over 2M words")
+    t.comment("takes at least 26 ms, so no pass has ended. The position is in conn 8 beyond slot 170, at most one")
+    t.comment("slot a microsecond since the start plus the 140 slots of the read-modify-writes, which the scrub")
+    t.comment("skips at a cycle each when it meets them in an entry")
+    ns = 860000
+    for c, psn, _ in restored:
+        t.sram_word(ns, c, psn, "restored")
+    for c, psn, _ in kept:
+        t.sram_word(ns, c, psn, "kept")
+    t.sram_word(ns, conn, double_slot, "kept")
+    t.irq(ns, "low")
+    t.qspi_write(ns, "IRQ_STATUS", 0xFFFFFFFF & ~IRQ_SCRUB)
+    reads = [("SCRUB_CORRECTED", 3, None), ("SCRUB_UNCORRECTABLE", 1, None),
+             ("SCRUB_ERROR_ADDRESS", address | double_slot, None),
+             ("SCRUB_POSITION", None, (address | (double_slot + 1), address | ((ns + 10000 - enabled) // 1000 + 140))),
+             ("SCRUB_PASSES", 0, None), ("IRQ_STATUS", IRQ_SCRUB, None),
+             ("SRAM_ECC_CORRECTED", 0, None), ("SRAM_ECC_UNCORRECTABLE", 0, None)]
+    for register, expect, within in reads:
+        ns += 1000
+        t.qspi_read(ns, register, expect, within)
+    t.comment("clearing the scrub bit releases irq_n")
+    t.qspi_write(ns + 1000, "IRQ_STATUS", IRQ_SCRUB)
+    t.irq(ns + 3000, "high")
+    t.qspi_read(ns + 4000, "IRQ_STATUS", 0)
+
+    t.comment("the trailing ACK of conn 8 fills it. The fill finds the three corrected words clean and only the")
+    t.comment("double-bit word uncorrectable, and the scrub counts stay as they were")
+    t.ack(890000, 2, conn, 9, path_of(9))
+    ns = 1130000
+    for register, expect in (("SRAM_ECC_CORRECTED", 0), ("SRAM_ECC_UNCORRECTABLE", 1), ("SCRUB_CORRECTED", 3),
+                             ("SCRUB_UNCORRECTABLE", 1), ("SCRUB_ERROR_ADDRESS", address | double_slot)):
+        t.qspi_read(ns, register, expect)
+        ns += 1000
+    t.irq(ns, "high")
+    t.raw(f"end {ns + 1000}")
+    t.settings(drain=60000)
+    return t
+
+
 def bank_double_error_orphan():
     t = Trace("bank_double_error_orphan", "a double-bit error in a bank word loses a live handle, which is released")
     t.timers(tick=1, handle=20, silence=255, trail=255, refresh=255)
@@ -1272,8 +1400,8 @@ CASES = [spray_64paths, early_dup_ack, resend, crc_errors, xoff_stall, rx_reset_
          pinned_handle_early_rewind, idle_connection_never_requested, idle_after_reset, request_discarded_after_ack,
          silent_path_rewound, request_on_link_down, tx_reset_full_window, acks_in_other_fifos_at_loss,
          lost_link_under_thrash, cache_thrash_40, cache_thrash_short, two_demands_one_idle_line,
-         sram_double_error_fill, sram_errors, bank_double_error_orphan, sram_reset_keeps_tables, host_registers,
-         path_health_counters, event_trace_triggers]
+         sram_double_error_fill, sram_errors, sram_scrub, bank_double_error_orphan, sram_reset_keeps_tables,
+         host_registers, path_health_counters, event_trace_triggers]
 
 # The reset traces, run on every link model seed in the random regression.
 RESET_CASES = [reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock, tx_pll_unlock_right, rx_reset_mid_traffic,

@@ -305,10 +305,17 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                     access.write = true;
                     access.value = uint32_t(value);
                 } else if (ok && words[3] == "read") {
+                    uint64_t high;
                     if (words.size() == 7 && words[5] == "expect") {
                         ok = parse_unsigned(words[6], &value) && value <= 0xFFFFFFFFull;
                         access.check = true;
                         access.value = uint32_t(value);
+                    } else if (words.size() == 8 && words[5] == "within") {
+                        ok = parse_unsigned(words[6], &value) && parse_unsigned(words[7], &high) && value <= high &&
+                             high <= 0xFFFFFFFFull;
+                        access.range = true;
+                        access.value = uint32_t(value);
+                        access.high = uint32_t(high);
                     } else {
                         ok = words.size() == 5;
                     }
@@ -317,9 +324,30 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                 }
                 if (!ok)
                     return fail("expected: at <ns> qspi write <address> <value> or at <ns> qspi read <address> "
-                                "[expect <value>]");
+                                "[expect <value> | within <low> <high>]");
                 access.address = unsigned(address);
                 trace->host.push_back(access);
+            } else if (what == "irq") {
+                if (words.size() != 4 || (words[3] != "high" && words[3] != "low"))
+                    return fail("expected: at <ns> irq high|low");
+                PinCheck check;
+                check.time = time;
+                check.level = words[3] == "high";
+                check.line = line;
+                trace->checks.push_back(check);
+            } else if (what == "sramword") {
+                uint64_t conn, psn;
+                if (words.size() != 6 || !parse_unsigned(words[3], &conn) || conn > 1023 ||
+                    !parse_unsigned(words[4], &psn) || psn > 0xFFFFFF || (words[5] != "restored" && words[5] != "kept"))
+                    return fail("expected: at <ns> sramword <conn> <psn> restored|kept");
+                PinCheck check;
+                check.time = time;
+                check.irq = false;
+                check.restored = words[5] == "restored";
+                check.conn = unsigned(conn);
+                check.psn = uint32_t(psn);
+                check.line = line;
+                trace->checks.push_back(check);
             } else {
                 return fail("unknown directive at ... " + what);
             }
@@ -445,6 +473,13 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
             *error = path + ":" + std::to_string(h.line) + ": a qspi access after the end";
             return false;
         }
+    for (const PinCheck& c : trace->checks)
+        if (c.time > trace->end) {
+            *error = path + ":" + std::to_string(c.line) + ": a check after the end";
+            return false;
+        }
+    std::stable_sort(trace->checks.begin(), trace->checks.end(),
+                     [](const PinCheck& a, const PinCheck& b) { return a.time < b.time; });
     for (const TraceEvent& ev : trace->events) {
         if (ev.time > trace->end) {
             *error = path + ": an event at " + std::to_string(ev.time / kFsPerNs) + " ns is after the end";

@@ -56,6 +56,19 @@ struct HostAccess {
     unsigned address = 0;
     uint32_t value = 0;      // write data, or the expected read data
     bool check = false;      // read with expect
+    bool range = false;      // read with within, value is the low end
+    uint32_t high = 0;
+    int line = 0;
+};
+
+// Level of irq_n, or the SRAM word of {conn, psn} against its injected flips, at a given time
+struct PinCheck {
+    uint64_t time = 0;       // fs
+    bool irq = true;         // else an SRAM word
+    bool level = true;       // irq_n high
+    bool restored = false;   // the word before its first flip, else the word after its last flip
+    unsigned conn = 0;
+    uint32_t psn = 0;
     int line = 0;
 };
 
@@ -74,6 +87,7 @@ struct Trace {
     std::vector<PathDead> dead_paths;
     std::vector<WordFlip> flips;
     std::vector<HostAccess> host;
+    std::vector<PinCheck> checks;            // sorted by time
     long requests = -1;                      // expect requests <count>; expect norequests gives 0
     bool park_xoff = false;                  // expect parkxoff
     long evictions = -1;                     // expect evictions <min>

@@ -1103,7 +1103,11 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
         defer(at, [=](TrackerModel& m) { m.on_drain(record); });
     }
 
-    if (s.evict_start) evict_started_at_ = now;
+    if (s.evict_start) {
+        evict_started_at_ = now;
+        unsigned line = s.evict_line < 24 ? s.evict_line : 0;
+        evict_conn_ = line_conn_[line] >= 0 ? line_conn_[line] : line_leaving_[line];
+    }
     if (s.evict_end) {
         evictions_++;
         eviction_times_.emplace_back(s.evict_line, evict_started_at_ == kNever ? 0 : now - evict_started_at_);

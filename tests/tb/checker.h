@@ -136,6 +136,8 @@ public:
     // records the model is fed, as the path health counters count them.
     uint32_t path_count(unsigned path, unsigned field) const { return path_counts_[path & 63][field & 3]; }
     int cached_line(unsigned conn) const;
+    bool evicting() const { return evict_started_at_ != kNever; }
+    int evicted_conn() const { return evict_conn_; }   // of the running or the last eviction
     void on_tx_reset(unsigned side);
     void on_tx_pins(uint64_t now, bool rst_left, bool rst_right, unsigned clock_pins, unsigned lanes);
 
@@ -360,6 +362,7 @@ private:
     uint64_t park_xoff_raised_ = 0;
     uint64_t evictions_ = 0;
     uint64_t evict_started_at_ = kNever;
+    int evict_conn_ = -1;
     std::vector<std::pair<unsigned, uint64_t>> eviction_times_;   // line, duration fs
     std::deque<size_t> parked_[1024];     // parked events per connection, waiting for the drain
     uint64_t flips_ = 0;

@@ -6,6 +6,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <deque>
+#include <map>
 #include <memory>
 #include <random>
 #include <string>
@@ -527,6 +528,22 @@ int main(int argc, char** argv)
     size_t inject_next = 0;
     bool inject_armed = false;
 
+    // Scrub checks, armed by a trace that writes SCRUB_INTERVAL. An eviction writes the words of the
+    // connection that leaves its line, which may still be mapped, so writes of that connection are
+    // allowed until 2 us after the eviction.
+    constexpr unsigned kScrubInterval = 0x0017;
+    constexpr uint64_t kEvictGrace = 2000 * kFsPerNs;
+    bool scrub_checks = false;
+    std::map<int, const HostAccess*> ranged_reads;
+    for (const HostAccess& access : trace.host) {
+        if (access.write && access.address == kScrubInterval) scrub_checks = true;
+        if (access.range) ranged_reads[access.line] = &access;
+    }
+    sram.watch_order(scrub_checks);
+    uint64_t evict_seen = kNever;
+    size_t check_next = 0;
+    unsigned pin_checks = 0, cached_writes = 0;
+
     // Waveforms need the build with tracing. The window is in microseconds after the traffic origin.
 #if VM_TRACE
     std::unique_ptr<VerilatedVcdC> vcd;
@@ -677,6 +694,14 @@ int main(int argc, char** argv)
                 if (!r.write && r.check && (!answered || r.value != r.expected))
                     checker.fail("qspi read of 0x%04x (trace line %d): response 0x%02x, data 0x%08x, expected 0x%08x",
                                  r.address, r.line, r.response, r.value, r.expected);
+                auto ranged = ranged_reads.find(r.line);
+                if (!r.write && ranged != ranged_reads.end()) {
+                    const HostAccess& access = *ranged->second;
+                    if (r.response != 0 || r.value < access.value || r.value > access.high)
+                        checker.fail("qspi read of 0x%04x (trace line %d): response 0x%02x, data 0x%08x, expected "
+                                     "0x%08x to 0x%08x", r.address, r.line, r.response, r.value, access.value,
+                                     access.high);
+                }
 
                 // A path health counter read with no value in the trace is compared with the counts of
                 // the records, which a trace reads only while no event is on its way.
@@ -711,6 +736,18 @@ int main(int argc, char** argv)
         sram_pins.dq_drive = top->sram_dq__en;
         sram.observe(t, sram_pins);
         steps++;
+
+        // scrub checks: no SRAM write of a cached connection other than by its eviction
+        if (scrub_checks) {
+            for (uint32_t addr : sram.take_writes()) {
+                unsigned conn = addr >> 11;
+                bool evicting = evict_seen != kNever && t < evict_seen + kEvictGrace &&
+                                checker.evicted_conn() == int(conn);
+                if (checker.cached_line(conn) >= 0 && !evicting && ++cached_writes <= 10)
+                    checker.fail("SRAM write of conn %u slot %u at %.3f us while the connection is cached and not "
+                                 "evicted", conn, addr & 0x7FF, double(t - std::min(t, origin)) / 1e9);
+            }
+        }
 #if VM_TRACE
         if (vcd && origin != kNever && t >= origin + uint64_t(options.vcd_from_us * 1e9) &&
             t <= origin + uint64_t(options.vcd_to_us * 1e9))
@@ -724,6 +761,29 @@ int main(int argc, char** argv)
             checker.on_core_edge(edge, t, before);
             last = before;
             banks_seen |= before.bank_ready;
+            if (checker.evicting()) evict_seen = t;
+
+            // irq_n and SRAM word checks of the trace
+            while (origin != kNever && check_next < trace.checks.size() &&
+                   origin + trace.checks[check_next].time <= t) {
+                const PinCheck& check = trace.checks[check_next++];
+                pin_checks++;
+                if (check.irq) {
+                    if (bool(top->irq_n) != check.level)
+                        checker.fail("irq_n is %s at trace line %d, expected %s", top->irq_n ? "high" : "low",
+                                     check.line, check.level ? "high" : "low");
+                    continue;
+                }
+                uint32_t addr = (check.conn << 11) | (check.psn & 0x7FF);
+                uint64_t want = 0;
+                if (!sram.flip_reference(addr, check.restored, &want))
+                    checker.fail("sramword of trace line %d: conn %u slot %u took no flip", check.line, check.conn,
+                                 check.psn & 0x7FF);
+                else if (sram.peek(addr) != want)
+                    checker.fail("SRAM word of conn %u slot %u is 0x%09" PRIx64 " at trace line %d, expected the "
+                                 "word %s, 0x%09" PRIx64, check.conn, check.psn & 0x7FF, sram.peek(addr), check.line,
+                                 check.restored ? "before its flips" : "after its flips", want);
+            }
 
             // timer registers, at start-up and after every core reset
             if (before.core_rst && !prev_core_rst && timers_set) timers_pending = true;
@@ -893,6 +953,15 @@ int main(int argc, char** argv)
         checker.add_note(text);
         if (health_reads) {
             snprintf(text, sizeof text, "host             %u path health counters compared with the records", health_reads);
+            checker.add_note(text);
+        }
+        if (check_next < trace.checks.size())
+            checker.fail("%zu irq_n and SRAM word checks of the trace were not reached",
+                         trace.checks.size() - check_next);
+        if (scrub_checks) {
+            snprintf(text, sizeof text,
+                     "SRAM             scrub checks on, %u irq_n and word checks, %u writes of cached connections",
+                     pin_checks, cached_writes);
             checker.add_note(text);
         }
         for (const std::string& e : sram.errors()) checker.fail("SRAM model: %s", e.c_str());

@@ -75,8 +75,47 @@ void SramModel::flip(uint32_t addr, unsigned bit)
 {
     addr &= kWords - 1;
     uint64_t word = peek(addr);
-    memory_[addr] = (word ^ (uint64_t(1) << (bit % 36))) & kMask;
+    uint64_t flipped = (word ^ (uint64_t(1) << (bit % 36))) & kMask;
+    memory_[addr] = flipped;
+    auto it = flipped_.find(addr);
+    if (it == flipped_.end())
+        flipped_[addr] = {word, flipped};
+    else
+        it->second.second = flipped;
     flips_++;
+}
+
+bool SramModel::flip_reference(uint32_t addr, bool restored, uint64_t* word) const
+{
+    auto it = flipped_.find(addr & (kWords - 1));
+    if (it == flipped_.end()) return false;
+    *word = restored ? it->second.first : it->second.second;
+    return true;
+}
+
+// SCRUB CHECKS
+void SramModel::order(uint64_t t, uint32_t addr, bool write)
+{
+    Order& o = order_[addr];
+    if (!write) {
+        o.reads++;
+        o.last_write = false;
+        return;
+    }
+    if (o.last_write && o.reads == 0 && o.reads_before_write >= 2)
+        fail(t, "second write of 0x%06x with no read between, after two reads: two read-modify-writes overlap",
+             addr);
+    o.reads_before_write = o.reads;
+    o.reads = 0;
+    o.last_write = true;
+    written_.push_back(addr);
+}
+
+std::vector<uint32_t> SramModel::take_writes()
+{
+    std::vector<uint32_t> out;
+    out.swap(written_);
+    return out;
 }
 
 void SramModel::schedule_flip(uint64_t t, uint32_t addr, unsigned bit) { pending_flips_.push_back({t, addr, bit}); }
@@ -225,10 +264,12 @@ void SramModel::rising_edge(uint64_t t, const SramPins& pins)
                 if (!((pins.bw_n >> lane) & 1)) merged = (merged & ~lane_mask) | (word & lane_mask);
             }
             memory_[command.addr] = merged;
+            if (watch_order_) order(t, command.addr, true);
             writes_++;
             data_sampled_ = t;
             data_hold_open_ = true;
         } else {
+            if (watch_order_) order(t, command.addr, false);
             reads_++;
             uint64_t word;
             if (memory_.count(command.addr)) {

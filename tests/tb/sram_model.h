@@ -57,6 +57,17 @@ public:
     void poke(uint32_t addr, uint64_t word);
     bool written(uint32_t addr) const { return memory_.count(addr) != 0; }
 
+    // Word of a flipped address before its first flip (restored) or after its last one. False if
+    // the address never took a flip.
+    bool flip_reference(uint32_t addr, bool restored, uint64_t* word) const;
+
+    // Scrub checks, off unless a trace programs the scrub. With them on, the model fails a write
+    // of a word that follows another write of it with no read between, when two reads of the word
+    // came before the first write, which is how two read-modify-writes of one word look when they
+    // overlap. It also keeps the address of every write for take_writes().
+    void watch_order(bool on) { watch_order_ = on; }
+    std::vector<uint32_t> take_writes();
+
     // Contents of words never written: 0 reads them as zero, any other seed as a hash of the address.
     void set_background(uint64_t seed) { background_seed_ = seed; }
 
@@ -116,6 +127,19 @@ private:
     bool sram_drives_ = false;
     uint64_t our_drive_from_ = 0, our_drive_until_ = 0;
     bool we_drive_ = false, we_drove_ = false;
+
+    // Per flipped address: the word before the first flip and after the last
+    std::unordered_map<uint32_t, std::pair<uint64_t, uint64_t>> flipped_;
+
+    struct Order {
+        unsigned reads = 0;                     // since the last write
+        unsigned reads_before_write = 0;        // before the last write
+        bool last_write = false;
+    };
+    void order(uint64_t t, uint32_t addr, bool write);
+    bool watch_order_ = false;
+    std::unordered_map<uint32_t, Order> order_;
+    std::vector<uint32_t> written_;
 
     uint64_t reads_ = 0, writes_ = 0, unwritten_reads_ = 0, flips_ = 0;
     unsigned error_count_ = 0;

@@ -1624,7 +1624,8 @@ never written between another entry's read and write of it.
 * The scrub visits the words in address order, {connection, slot}, one word every
   ``SCRUB_INTERVAL`` microseconds (0x0017, 1 to 255, default 1; 80 core cycles per microsecond). A
   pass over the 2M words takes 2.1 s at the default. ``SCRUB_ENABLE`` (``CONTROL`` bit 8) starts
-  and stops it, and it is enabled after a core reset.
+  and stops it. It is clear after a core reset, as the reset value of ``CONTROL`` gives, so the
+  host starts the scrub.
 * It skips, without reading, every word of a connection that is cached, that is being evicted or
   filled, or whose table is not valid, and a word whose address a read-modify-write entry holds. A
   skipped word costs one core cycle, not an interval, so a pass is not slowed by cached connections.

@@ -63,9 +63,13 @@ $(PACK_DIR)/packed.json: $(PACK_DIR)/inputs.sha
 # make -k -j4 pnr-seeds, each in its own folder. Clock pairs are left to
 # --ignore-rel-clk because every crossing is asynchronous and bounded by its
 # own check, and --timing-allow-fail is never used, so a miss fails the run.
+# FLOORPLAN=flow/floorplan.py keeps steering and each manager to its region of the middle RAM
+# rows, and stops the run if a region is too small. It is off by default, because the placer's
+# estimate of core_clk was lower with it on the runs of runs/pnr-inter-unit.md.
 PNR_SEED    := 1
 OTHER_SEEDS := 2 3 4
-PNR_FLAGS   := $(DEVICE) --placer static --ignore-rel-clk
+FLOORPLAN   ?=
+PNR_FLAGS   := $(DEVICE) --placer static --ignore-rel-clk $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
 # Routed delay into every synchronizer's first flop. 8 ns is the tightest bound of the crossing
 # list, and 1 ns of it is left for clock-to-out and setup.
 CROSSING_BOUND_NS := 7.0
@@ -84,7 +88,7 @@ pnr-seeds: $(foreach seed,$(PNR_SEED) $(OTHER_SEEDS),$(FLOW_OUT)/pnr-seed$(seed)
 .PRECIOUS: $(FLOW_OUT)/pnr-seed%/inputs.sha $(FLOW_OUT)/pnr-seed%/done
 
 $(FLOW_OUT)/pnr-seed%/inputs.sha: $(SYNTH_JSON) flow-force
-	$(call digest,$(SYNTH_JSON) $(LPF) flow/report.py flow/clock_check.py flow/crossings.py flow/phase_paths.py flow/post_route.py,$(PNR_FLAGS) --seed $* $(CLOCKS) $(CROSSING_BOUND_NS) $(CROSSING_MIN))
+	$(call digest,$(SYNTH_JSON) $(LPF) $(FLOORPLAN) flow/report.py flow/clock_check.py flow/crossings.py flow/phase_paths.py flow/post_route.py,$(PNR_FLAGS) --seed $* $(CLOCKS) $(CROSSING_BOUND_NS) $(CROSSING_MIN))
 
 $(FLOW_OUT)/pnr-seed%/done: $(FLOW_OUT)/pnr-seed%/inputs.sha
 	@rm -f $@ $(@D)/report.json $(@D)/routed.json

@@ -277,29 +277,36 @@ module conn_cache (
             reg [4:0]  write_line;
             reg [23:0] write_psn;
             reg        done_valid;
-            reg [4:0]  done_line;
             reg [23:0] done_psn;
+            reg        check_on_write;     // check_line equals write_line
+            reg        check_on_done;      // check_line equals the line of done_psn
             reg [23:0] high_mem [0:LINES-1];
 
-            wire [23:0] current = write_valid && write_line == check_line ? write_psn
-                                : done_valid && done_line == check_line   ? done_psn
-                                :                                           check_current;
+            // The line matches are registered a stage early, and the PSN is compared with each of
+            // the three candidates at once, so the forwarding only selects a compare result.
+            wire later_write   = later(check_psn, write_psn);
+            wire later_done    = later(check_psn, done_psn);
+            wire later_current = later(check_psn, check_current);
+            wire check_later   = write_valid && check_on_write ? later_write
+                               : done_valid && check_on_done   ? later_done
+                               :                                 later_current;
 
             always @(posedge clk) begin
-                sent_valid    <= ~rst && mon_valid[gb] && mon_decision[4*gb +: 4] <= `DEC_STALE_SEND
-                                 && (mon_op[84*gb +: 3] == `OPC_SEND || mon_op[84*gb +: 3] == `OPC_RESEND);
-                sent_line     <= mon_op[84*gb + 3 +: 5];
-                sent_psn      <= mon_op[84*gb + 8 +: 24];
-                check_valid   <= ~rst & sent_valid;
-                check_line    <= sent_line;
-                check_psn     <= sent_psn;
-                check_current <= high_mem[sent_line];
-                write_valid   <= ~rst && check_valid && later(check_psn, current);
-                write_line    <= check_line;
-                write_psn     <= check_psn;
-                done_valid    <= ~rst & write_valid & ~high_set;
-                done_line     <= write_line;
-                done_psn      <= write_psn;
+                sent_valid     <= ~rst && mon_valid[gb] && mon_decision[4*gb +: 4] <= `DEC_STALE_SEND
+                                  && (mon_op[84*gb +: 3] == `OPC_SEND || mon_op[84*gb +: 3] == `OPC_RESEND);
+                sent_line      <= mon_op[84*gb + 3 +: 5];
+                sent_psn       <= mon_op[84*gb + 8 +: 24];
+                check_valid    <= ~rst & sent_valid;
+                check_line     <= sent_line;
+                check_psn      <= sent_psn;
+                check_current  <= high_mem[sent_line];
+                check_on_write <= sent_line == check_line;
+                check_on_done  <= sent_line == write_line;
+                write_valid    <= ~rst && check_valid && check_later;
+                write_line     <= check_line;
+                write_psn      <= check_psn;
+                done_valid     <= ~rst & write_valid & ~high_set;
+                done_psn       <= write_psn;
                 if (high_set)
                     high_mem[high_set_line] <= high_set_value;
                 else if (write_valid)

@@ -17,8 +17,8 @@ module orphan_queue #(
     output reg                   overflow        // sticky, never expected
 );
 
-    // Orphans come only from skipped rewinds, and at most 32 rewinds are in flight, so a
-    // 32-entry queue per ring cannot fill. Each ring takes one source per cycle, the lowest one
+    // Orphans come only from skipped rewinds, and at most 32 rewinds are in flight, so a queue of
+    // 32 entries behind its head cannot fill. Each ring takes one source per cycle, the lowest one
     // held, and the others wait in their holding registers.
     wire [3:0] lost;
 
@@ -33,10 +33,7 @@ module orphan_queue #(
         for (r = 0; r < 4; r = r + 1) begin : g_ring
             reg  [SOURCES-1:0] hold_valid;
             reg  [13:0]        hold_handle [0:SOURCES-1];
-            reg  [13:0]        fifo [0:31];
-            reg  [5:0]         write_count;
-            reg  [5:0]         read_count;
-            wire [5:0]         level = write_count - read_count;
+            wire               queue_room;
 
             // Pick the lowest holding register
             reg                pick_valid;
@@ -59,28 +56,25 @@ module orphan_queue #(
             integer t;
             always @(posedge clk) begin
                 if (rst) begin
-                    hold_valid  <= {SOURCES{1'b0}};
-                    write_count <= 6'd0;
+                    hold_valid <= {SOURCES{1'b0}};
                 end else begin
                     for (t = 0; t < SOURCES; t = t + 1)
                         if (in_valid[t] && in_ring[2*t +: 2] == r) begin
                             hold_valid[t]  <= 1'b1;
                             hold_handle[t] <= in_handle[14*t +: 14];
-                        end else if (pick_mask[t] && level != 6'd32) begin
+                        end else if (pick_mask[t] && queue_room) begin
                             hold_valid[t] <= 1'b0;
                         end
-                    if (pick_valid && level != 6'd32) begin
-                        fifo[write_count[4:0]] <= pick_handle;
-                        write_count            <= write_count + 6'd1;
-                    end
                 end
             end
 
-            always @(posedge clk)
-                if (rst)
-                    read_count <= 6'd0;
-                else if (out_valid[r] && out_ready[r])
-                    read_count <= read_count + 6'd1;
+            // The head is a register, because the manager's port grant decodes it in the cycle
+            // it appears and a LUT RAM read would add to that path.
+            steer_fifo #(.WIDTH(14), .DEPTH(33)) u_queue (
+                .clk(clk), .rst(rst),
+                .in_valid(pick_valid), .in_data(pick_handle), .in_ready(queue_room),
+                .out_valid(out_valid[r]), .out_data(out_handle[14*r +: 14]), .out_ready(out_ready[r])
+            );
 
             // A new orphan into a holding register that is not emptied in this cycle loses a handle
             wire [SOURCES-1:0] arrive;
@@ -88,11 +82,7 @@ module orphan_queue #(
             for (a = 0; a < SOURCES; a = a + 1) begin : g_arrive
                 assign arrive[a] = in_valid[a] && in_ring[2*a +: 2] == r;
             end
-            wire emptied_ok = level != 6'd32;
-            assign lost[r]  = |(arrive & hold_valid & ~(pick_mask & {SOURCES{emptied_ok}}));
-
-            assign out_valid[r]           = level != 6'd0;
-            assign out_handle[14*r +: 14] = fifo[read_count[4:0]];
+            assign lost[r] = |(arrive & hold_valid & ~(pick_mask & {SOURCES{queue_room}}));
         end
     endgenerate
 

@@ -156,9 +156,9 @@ module steering (
     reg  [239:0]  line_conn;                 // line i in [10i+9:10i]
     reg  [23:0]   alloc_onehot;
 
-    wire [23:0]   line_free  = ~line_used;
-    wire [23:0]   free_first = line_free & (~line_free + 24'd1);
-    wire          free_any   = |line_free;
+    reg  [23:0]   free_first;                // lowest free line
+    reg           free_any;
+    reg           free_two;                  // a free line besides free_first
     reg  [4:0]    free_index;
 
     wire          insert_fire;
@@ -180,12 +180,13 @@ module steering (
     // the picked connection wait for the allocation broadcast instead of asking again.
     wire [3:0]    alloc_request;
     wire [39:0]   resolve_conn;              // lane k in [10k+9:10k]
-    wire [3:0]    alloc_grant = alloc_request & (~alloc_request + 4'd1);
+    wire [3:0]    alloc_grant = alloc_request
+                                & {~|alloc_request[2:0], ~|alloc_request[1:0], ~alloc_request[0], 1'b1};
     wire          alloc_fire  = |alloc_request;
     reg           alloc_pick;
     reg  [9:0]    alloc_pick_conn;
     wire [23:0]   alloc_new   = alloc_pick ? free_first : 24'd0;
-    wire          free_left   = alloc_pick ? |(line_free & ~free_first) : free_any;
+    wire          free_left   = alloc_pick ? free_two : free_any;
     reg  [9:0]    winner_conn;
 
     always @* begin
@@ -194,9 +195,50 @@ module steering (
             winner_conn = winner_conn | ({10{alloc_grant[i]}} & resolve_conn[10*i +: 10]);
     end
 
+    // FREE LINE SEARCH
+    // The search runs on the next value of line_used and its result is registered, so that the
+    // lanes' allocation requests start from flip-flops. Lines are searched in six groups of four
+    // rather than by an increment, which maps to a carry chain. Both outcomes of this cycle's
+    // insert are searched and the insert only selects one. insert_hot is decoded a cycle after the
+    // insert loads, which is in time because an insert fires from its third cycle on.
+    function [25:0] free_search;               // {two free, any free, lowest free}
+        input [23:0] free;
+        reg   [5:0]  group_any;
+        reg   [5:0]  group_two;
+        reg   [5:0]  group_below;
+        integer      g;
+        begin
+            for (g = 0; g < 6; g = g + 1) begin
+                group_any[g] = |free[4*g +: 4];
+                group_two[g] = free[4*g] & |free[4*g+1 +: 3] | free[4*g+1] & |free[4*g+2 +: 2]
+                               | free[4*g+2] & free[4*g+3];
+                group_below[g] = |(group_any & ((6'd1 << g) - 6'd1));
+                free_search[4*g]   = free[4*g] & ~group_below[g];
+                free_search[4*g+1] = free[4*g+1] & ~free[4*g] & ~group_below[g];
+                free_search[4*g+2] = free[4*g+2] & ~|free[4*g +: 2] & ~group_below[g];
+                free_search[4*g+3] = free[4*g+3] & ~|free[4*g +: 3] & ~group_below[g];
+            end
+            free_search[24] = |group_any;
+            free_search[25] = |group_two | |(group_any & group_below);
+        end
+    endfunction
+
+    reg  [23:0]   insert_hot;
+    wire [23:0]   free_kept   = ~line_used & ~alloc_new;
+    wire [25:0]   search_kept = free_search(free_kept);
+    wire [25:0]   search_hit  = free_search(free_kept & ~insert_hot);
+    wire [25:0]   search_next = insert_fire ? search_hit : search_kept;
+    wire [23:0]   free_next   = ~(line_used | alloc_new | insert_onehot);
+
+    always @(posedge clk)
+        insert_hot <= 24'd1 << insert_line;
+
     always @(posedge clk) begin
         if (rst) begin
             line_used    <= 24'd0;
+            free_first   <= 24'd1;
+            free_any     <= 1'b1;
+            free_two     <= 1'b1;
             line_valid   <= 24'd0;
             alloc_pick   <= 1'b0;
             alloc_valid  <= 1'b0;
@@ -204,7 +246,10 @@ module steering (
             alloc_conn   <= 10'd0;
             alloc_onehot <= 24'd0;
         end else begin
-            line_used   <= line_used | alloc_new | insert_onehot;
+            line_used   <= ~free_next;
+            free_first  <= search_next[23:0];
+            free_any    <= search_next[24];
+            free_two    <= search_next[25];
             line_valid  <= (line_valid & ~remove_onehot) | alloc_new | insert_onehot;
             alloc_pick  <= alloc_fire;
             alloc_valid <= alloc_pick;
@@ -552,7 +597,6 @@ module steering (
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [83:0]   rres_op;                   // replay, handle, ring and line are replaced
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [7:0]    rres_order;
     reg           rres_hit;
     reg  [4:0]    rres_line;
     reg  [17:0]   rres_last;                 // last park serial of the connection, read at the load
@@ -572,26 +616,44 @@ module steering (
     wire          rchk_leave;
     wire          rchk_free = ~rchk_valid | rchk_leave;
 
-    reg  [3:0]    ring_usable;
-    reg  [1:0]    rw_ring;
-    reg           rw_ring_found;
+    // The ring order is turned into a precedence matrix at the load, so that the room flags of
+    // the managers reach the takes through a few gates and no ring index. A ring that is not in
+    // the order is never used, and a repeated ring counts at its first place.
+    reg  [3:0]    order_listed;
+    reg  [15:0]   order_ahead;               // ring r in [4r+3:4r], rings tried before r
+    reg  [3:0]    rres_listed;
+    reg  [15:0]   rres_ahead;
+    reg  [1:0]    order_ring;
+
     always @* begin
-        rw_ring       = 2'd0;
-        rw_ring_found = 1'b0;
-        for (i = 0; i < 4; i = i + 1)
-            ring_usable[i] = room_rewind[rres_order[2*i +: 2]] &
-                             ~(lane_send_held[rres_order[2*i +: 2]] & room_send[rres_order[2*i +: 2]]);
-        for (i = 3; i >= 0; i = i - 1)
-            if (ring_usable[i]) begin
-                rw_ring       = rres_order[2*i +: 2];
-                rw_ring_found = 1'b1;
+        order_listed = 4'd0;
+        order_ahead  = 16'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            order_ring = rw_head[84 + 2*i +: 2];
+            if (!order_listed[order_ring]) begin
+                order_ahead[4*order_ring +: 4] = order_listed;
+                order_listed[order_ring]       = 1'b1;
             end
+        end
     end
 
+    wire [3:0]    ring_open = rres_listed & room_rewind & ~(lane_send_held & room_send);
+    reg  [3:0]    ring_first;
+    reg  [1:0]    rw_ring;
+    always @* begin
+        rw_ring = 2'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            ring_first[i] = ring_open[i] & ~|(ring_open & rres_ahead[4*i +: 4]);
+            rw_ring       = rw_ring | ({2{ring_first[i]}} & i[1:0]);
+        end
+    end
+
+    wire          rw_ring_found = |ring_open;
     wire          rres_miss = ~rres_hit | line_behind[rres_line];
-    wire          rres_move = rres_valid & rw_ring_found & rchk_free & (rres_age[1] | ~rres_miss);
+    wire          rres_ready = rres_valid & rchk_free & (rres_age[1] | ~rres_miss);
+    wire          rres_move = rres_ready & rw_ring_found;
     wire          rres_load = ~rres_valid;
-    wire [3:0]    rw_take   = rres_move ? (4'd1 << rw_ring) : 4'd0;
+    wire [3:0]    rw_take   = {4{rres_ready}} & ring_first;
     wire [13:0]   rw_handle = head[14*rw_ring +: 14];
     wire          rres_recent  = record_valid & (record_conn == rres_op[`OP_CONN]);
     wire          rres_entries = rres_wait | rres_seen | rres_recent;
@@ -615,10 +677,11 @@ module steering (
 
     always @(posedge clk) begin
         if (rres_load) begin
-            rres_op    <= rw_head[83:0];
-            rres_order <= rw_head[91:84];
-            rres_hit   <= |rw_match;
-            rres_line  <= rw_match_line;
+            rres_op     <= rw_head[83:0];
+            rres_listed <= order_listed;
+            rres_ahead  <= order_ahead;
+            rres_hit    <= |rw_match;
+            rres_line   <= rw_match_line;
         end
         if (rres_load)
             rres_seen <= 1'b0;

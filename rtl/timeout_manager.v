@@ -173,6 +173,7 @@ module timeout_manager #(
     reg  [13:0] head_pos;
     reg         head_lap;
     reg  [15:0] head_seq;
+    reg         take_held;                  // take of the last cycle, not yet in occupancy
     wire        take = take_valid & ready;
 
     always @(posedge clk)
@@ -185,6 +186,11 @@ module timeout_manager #(
             head_lap <= head_lap ^ (head_pos == `HANDLES - 1);
             head_seq <= head_seq + 16'd1;
         end
+
+    // The take comes from steering across the die, so only the head moves on it. Occupancy and the
+    // room flags follow from the registered copy.
+    always @(posedge clk)
+        take_held <= take & ~rst;
 
     assign head = head_pos;
 
@@ -351,7 +357,7 @@ module timeout_manager #(
     reg  [13:0] tail_point, tail_issue;
     reg  [1:0]  tail_gen;
     reg         tail_more, tail_filled;
-    reg  [13:0] occupancy;                  // head minus tail
+    reg  [13:0] occupancy;                  // head minus tail, less a held take
     reg  [13:0] walk_point, walk_issue;
     reg  [15:0] walk_seq;                   // take count of walk_point
     reg  [1:0]  walk_gen;
@@ -680,7 +686,7 @@ module timeout_manager #(
 
             tail_point  <= tail_point_next;
             tail_issue  <= tail_issue_next;
-            occupancy   <= occupancy + {13'd0, take} - {13'd0, tail_step};
+            occupancy   <= occupancy + {13'd0, take_held} - {13'd0, tail_step};
             if (tail_flush)
                 tail_gen <= tail_gen + 2'd1;
             // The bound of the tail reads is taken from this cycle's registers. A read issued now
@@ -771,11 +777,11 @@ module timeout_manager #(
 
     // Each walk ends at the head recorded at its start. Whether a read is left for the next cycle
     // is worked out for every case from registers, and the grant and the tail step arrive late and
-    // only select among them. The tail is at the head when occupancy is 0.
+    // only select among them. The tail is at the head when occupancy is 0 and no take is held.
     wire        lost_read     = grant == READ_LOST;
     wire        silence_read  = grant == READ_SILENCE;
-    wire        start_any     = occupancy != 14'd0;
-    wire        start_more    = occupancy != 14'd1;
+    wire        start_any     = take_held || occupancy != 14'd0;
+    wire        start_more    = take_held ? occupancy != 14'd0 : occupancy != 14'd1;
     wire [13:0] lost_step     = step(lost_point);
     wire [13:0] silence_step  = step(silence_point);
 
@@ -986,8 +992,19 @@ module timeout_manager #(
     assign {cand_reason, cand_whole, cand_path, cand_slot, cand_conn, cand_handle} = cand_data;
 
     // ROOM
-    // A take of this cycle is counted at once, and a tail step only a cycle later, so both levels
-    // hold in the cycle they are high.
+    // Takes of this cycle and the last are counted at once, and a tail step only a cycle later, so
+    // both levels hold in the cycle they are high. The limits are compared for each count of
+    // pending takes, and the take only picks one.
+    wire send_fit0    = occupancy <= SEND_LIMIT;
+    wire send_fit1    = occupancy <= SEND_LIMIT - 14'd1;
+    wire send_fit2    = occupancy <= SEND_LIMIT - 14'd2;
+    wire rewind_fit0  = occupancy <= REWIND_LIMIT;
+    wire rewind_fit1  = occupancy <= REWIND_LIMIT - 14'd1;
+    wire rewind_fit2  = occupancy <= REWIND_LIMIT - 14'd2;
+    wire send_idle    = ready && (take_held ? send_fit1 : send_fit0);
+    wire send_taken   = ready && (take_held ? send_fit2 : send_fit1);
+    wire rewind_idle  = ready && (take_held ? rewind_fit1 : rewind_fit0);
+    wire rewind_taken = ready && (take_held ? rewind_fit2 : rewind_fit1);
 
     always @(posedge clk)
         if (rst) begin
@@ -995,9 +1012,10 @@ module timeout_manager #(
             room_rewind <= 1'b0;
             room_low    <= 1'b0;
         end else begin
-            room_low    <= ready && EARLY_FREE != 0 && occupancy > LOW_LIMIT;
-            room_send   <= ready && (take ? occupancy < SEND_LIMIT : occupancy <= SEND_LIMIT);
-            room_rewind <= ready && (take ? occupancy < REWIND_LIMIT : occupancy <= REWIND_LIMIT);
+            room_low    <= ready && EARLY_FREE != 0
+                           && (take_held ? occupancy >= LOW_LIMIT : occupancy > LOW_LIMIT);
+            room_send   <= take ? send_taken : send_idle;
+            room_rewind <= take ? rewind_taken : rewind_idle;
         end
 
     // MONITOR

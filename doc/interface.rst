@@ -531,7 +531,7 @@ the path health counters at 0x0900 to 0x0BFF (see "Event trace" and "Path health
      - ``CONTROL``
      - RW
      - 0 TIMEOUTS_ENABLE, 1 CLEAR_COUNTERS (write 1, reads 0), 7:4 LINK_RESET per link (write 1,
-       reads 0), 15:8 plain read-write bits for later units (8 SCRUB_ENABLE)
+       reads 0), 8 SCRUB_ENABLE, 15:9 plain read-write bits for later units
      - 0x00000001
    * - 0x0002
      - ``STATUS``
@@ -589,11 +589,41 @@ the path health counters at 0x0900 to 0x0BFF (see "Event trace" and "Path health
      - RW
      - Ticks, 1 to 255
      - 11
+   * - 0x0017
+     - ``SCRUB_INTERVAL``
+     - RW
+     - Microseconds per word read by the SRAM scrub, 1 to 255
+     - 1
+   * - 0x0030
+     - ``SCRUB_CORRECTED``
+     - RO
+     - Words the scrub wrote back with a corrected bit
+     - 0
+   * - 0x0031
+     - ``SCRUB_UNCORRECTABLE``
+     - RO
+     - Words the scrub found uncorrectable, left unwritten
+     - 0
+   * - 0x0032
+     - ``SCRUB_ERROR_ADDRESS``
+     - RO
+     - 20:0 SRAM address {connection, slot} of the last uncorrectable word
+     - 0
+   * - 0x0033
+     - ``SCRUB_POSITION``
+     - RO
+     - 20:0 SRAM address of the next word the scrub visits
+     - 0
+   * - 0x0034
+     - ``SCRUB_PASSES``
+     - RO
+     - Whole passes over the 2M words since the core reset
+     - 0
 
-A word written to a timer is taken as an unsigned 32-bit number and clamped to the nearest end of
-the range, and the register reads back the clamped value (writing 0 to ``HANDLE_TIMEOUT`` gives 2,
-writing 0x100 gives 255). The new value reaches the units at the write's core_clk edge, with no
-effect on work already started:
+A word written to a timer or to ``SCRUB_INTERVAL`` is taken as an unsigned 32-bit number and
+clamped to the nearest end of the range, and the register reads back the clamped value (writing 0
+to ``HANDLE_TIMEOUT`` gives 2, writing 0x100 gives 255). The new value reaches the units at the
+write's core_clk edge, with no effect on work already started:
 
 * ``TICK``: the tick in progress ends at its old length, and every tick after it has the new
   length. Running timers are rescaled from their next tick on.
@@ -601,6 +631,12 @@ effect on work already started:
   ``EVICT_IDLE``): each is compared at every tick with ages already counted. A lower value makes
   everything already older than it fire at the next tick, and a higher value lets whatever has not
   fired wait for the new value. Nothing that has fired is undone.
+* ``SCRUB_INTERVAL``: the wait after the word last read keeps its old length, and the wait after
+  each later word has the new one.
+
+The five scrub registers from 0x0030 are cleared by a core reset only, not by
+``CONTROL.CLEAR_COUNTERS``, and read every bit on one core_clk edge. Clearing ``SCRUB_ENABLE``
+stops the scrub at its position after the word in flight, and setting it again resumes there.
 
 Writing 1 to ``LINK_RESET`` bit k starts the host reset of receive link k:
 
@@ -776,7 +812,7 @@ high while the core is in reset.
      - A path has waited ``THRESHOLD`` ticks for an ACK (``irq_extra[0]``)
    * - 14
      - SCRUB
-     - Reserved for the SRAM scrub, never set in this build (``irq_extra[1]``)
+     - An uncorrectable word found by the SRAM scrub (``irq_extra[1]``)
    * - 15
      - TRACE_DONE
      - An event trace capture has ended (``irq_extra[2]``)

@@ -2,7 +2,9 @@
 
 `include "tracker_defs.vh"
 
-module conn_cache (
+module conn_cache #(
+    parameter CYCLES_PER_US = 80
+) (
     input  wire          clk,
     input  wire          rst,
     output reg           ready,
@@ -131,6 +133,16 @@ module conn_cache (
     output reg  [31:0]   cnt_behind,
     output reg  [31:0]   cnt_beyond,
 
+    // SRAM scrub
+    input  wire          scrub_enable,
+    input  wire [7:0]    scrub_interval,     // microseconds per word read
+    output reg  [31:0]   scrub_corrected,
+    output reg  [31:0]   scrub_uncorrectable,
+    output reg  [20:0]   scrub_error_address,
+    output reg  [20:0]   scrub_position,     // next word to visit
+    output reg  [31:0]   scrub_passes,
+    output reg           scrub_error,        // pulse per uncorrectable word
+
     // monitors
     output reg           mon_sp_valid,
     output reg  [83:0]   mon_sp_op,
@@ -167,6 +179,8 @@ module conn_cache (
     wire [9:0]  take_conn;
     reg         demand_ready;              // demand head valid and its map lookup current
     wire [1:0]  walk_link_lookup;          // last update link of the sequencer's read
+    wire        scrub_accept;              // a scrub word takes a free RMW entry
+    reg         c_valid;                   // drain issue stage holds an entry
 
     // (a - b) mod 2^24 in [1, 2^23): a is later than b
     function later;
@@ -423,6 +437,12 @@ module conn_cache (
         if (high_we) high_mem[high_wa] <= high_wd;
     end
 
+    // Copy of the table valid bit for the scrub, which has no read port of high_mem.
+    reg table_mem [0:1023];
+
+    always @(posedge clk)
+        if (high_we) table_mem[high_wa] <= high_wd[24];
+
     // REWIND ARBITER READ PORT
     // A read on the edge of a write to the same connection returns the written edge.
     reg [23:0] arb_q;
@@ -580,8 +600,8 @@ module conn_cache (
     // to the command register (or at its commit if it writes nothing), so the SRAM sees every
     // read after the write before it. The ops wait in LUT RAM, the addresses in registers.
     reg [7:0]   entry_valid;
-    reg [7:0]   entry_read;                // read command still to send
     reg [7:0]   entry_fresh;               // slot never written, its read counts as a zero word
+    reg [7:0]   entry_scrub;               // scrub word, commits nothing
     reg [20:0]  entry_addr [0:7];          // {connection, PSN[10:0]}
     reg [111:0] entry_mem  [0:7];          // {sequence, edge, op}
     wire        rmw_offer;
@@ -608,10 +628,17 @@ module conn_cache (
 
     wire rmw_accept = rmw_offer && entry_any_free && entry_clash == 8'd0;
 
+    // A scrub word is taken only while the issue stage is empty, so the stage picks the source.
+    // A scrub entry keeps only the address in its op, and the rest of the op is never used.
+    wire        entry_load = rmw_accept | scrub_accept;
+    wire [20:0] entry_load_addr = c_valid ? rmw_addr : scrub_position;
+
     always @(posedge clk)
-        if (rmw_accept) begin
-            entry_mem[entry_free]   <= {rmw_seq, rmw_edge, rmw_op};
-            entry_fresh[entry_free] <= rmw_fresh;
+        if (entry_load) begin
+            entry_mem[entry_free]   <= {rmw_seq, rmw_edge, rmw_op[83:50], entry_load_addr[20:11], rmw_op[39:19],
+                                        entry_load_addr[10:0], rmw_op[7:0]};
+            entry_fresh[entry_free] <= c_valid & rmw_fresh;
+            entry_scrub[entry_free] <= ~c_valid;
         end
 
     // Command grants, declared ahead.
@@ -629,6 +656,7 @@ module conn_cache (
     reg [2:0]  r1_entry;
     reg [35:0] r1_word;
     reg        r1_fresh;
+    reg        r1_scrub;
 
     // A read that no entry waits for (one sent before a core reset) is ignored.
     always @(posedge clk) begin
@@ -636,6 +664,7 @@ module conn_cache (
         r1_entry <= rd_tag[2:0];
         r1_word  <= rd_data;
         r1_fresh <= entry_fresh[rd_tag[2:0]];
+        r1_scrub <= entry_scrub[rd_tag[2:0]];
     end
 
     wire [28:0] r1_data;
@@ -653,11 +682,13 @@ module conn_cache (
     reg [83:0] r2_op;
     reg [23:0] r2_edge;
     reg [3:0]  r2_seq;
+    reg        r2_scrub;
 
     wire [111:0] r1_entry_word = entry_mem[r1_entry];
 
     always @(posedge clk) begin
         r2_valid  <= ~rst & r1_valid;
+        r2_scrub  <= r1_scrub;
         r2_entry  <= r1_entry;
         r2_data   <= r1_status == 2'd2 || r1_fresh ? 29'd0 : r1_data;
         r2_status <= r1_fresh ? 2'd0 : r1_status;
@@ -702,9 +733,13 @@ module conn_cache (
     reg        r3_request;
     reg        r3_orphan;
     reg        r3_ack;
+    reg        r3_scrub;                   // scrub word back, r3_valid stays low
+    reg        r3_scrub_write;             // corrected scrub word to write back
 
     always @(posedge clk) begin
-        r3_valid          <= ~rst & r2_valid;
+        r3_valid          <= ~rst & r2_valid & ~r2_scrub;
+        r3_scrub          <= ~rst & r2_valid & r2_scrub;
+        r3_scrub_write    <= ~rst & r2_valid & r2_scrub & r2_status == 2'd1;
         r3_entry          <= r2_entry;
         r3_op             <= r2_op;
         r3_edge           <= r2_edge;
@@ -725,7 +760,7 @@ module conn_cache (
     wire [35:0] r3_word;
 
     secded u_rmw_encode (
-        .encode_data(r3_new), .encode_word(r3_word),
+        .encode_data(r3_scrub ? r3_old : r3_new), .encode_word(r3_word),
         .decode_word(36'd0), .decode_data(), .decode_status()
     );
 
@@ -736,7 +771,7 @@ module conn_cache (
     reg [2:0]  wq_head;
     reg [2:0]  wq_tail;
     reg [3:0]  wq_count;
-    wire       wq_push = r3_valid & r3_write;
+    wire       wq_push = (r3_valid & r3_write) | r3_scrub_write;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -762,20 +797,15 @@ module conn_cache (
         for (et = 0; et < 8; et = et + 1) begin
             if (rst) begin
                 entry_valid[et] <= 1'b0;
-                entry_read[et]  <= 1'b0;
             end else begin
-                if (rmw_accept && entry_free == et[2:0]) begin
+                if (entry_load && entry_free == et[2:0])
                     entry_valid[et] <= 1'b1;
-                    entry_read[et]  <= 1'b1;
-                end
-                if (grant_read && grant_read_entry == et[2:0])
-                    entry_read[et] <= 1'b0;
-                if ((r3_valid && !r3_write && r3_entry == et[2:0])
+                if ((((r3_valid && !r3_write) || (r3_scrub && !r3_scrub_write)) && r3_entry == et[2:0])
                     || (grant_write && wq_entry[wq_head] == et[2:0]))
                     entry_valid[et] <= 1'b0;
             end
-            if (rmw_accept && entry_free == et[2:0])
-                entry_addr[et] <= rmw_addr;
+            if (entry_load && entry_free == et[2:0])
+                entry_addr[et] <= entry_load_addr;
         end
     end
 
@@ -1458,7 +1488,6 @@ module conn_cache (
     reg         b_later_read;              // PSN beyond the context read in A
 
     // stage C
-    reg         c_valid;
     reg  [1:0]  c_kind;
     reg  [83:0] c_op;
     reg  [23:0] c_edge;
@@ -1734,6 +1763,131 @@ module conn_cache (
     end
 
     // ============================================================================================
+    // SRAM SCRUB
+    // ============================================================================================
+    // The pointer walks {connection, slot}. A word of a connection that is cached, held by an
+    // eviction or fill, or whose table is not valid is skipped in one cycle, and so is a word an
+    // RMW entry holds. Any other word waits for its interval and a quiet drain, and then takes an
+    // RMW entry of its own.
+    wire [9:0]  scrub_conn = scrub_position[20:11];
+    reg         scrub_cached;
+    reg         scrub_held;
+    reg         scrub_table_read;
+    reg         scrub_table;
+    reg  [1:0]  scrub_conn_settle;         // cycles until the tests above belong to scrub_conn
+    reg  [7:0]  scrub_clash;
+    reg         scrub_word_known;          // scrub_clash belongs to scrub_position
+    reg  [LINES-1:0] scrub_match;
+    integer     sl, sc;
+
+    always @*
+        for (sl = 0; sl < LINES; sl = sl + 1)
+            scrub_match[sl] = line_valid[sl] && line_conn[10*sl +: 10] == scrub_conn;
+
+    always @(posedge clk) begin
+        scrub_cached <= |scrub_match;
+        scrub_held   <= seq_holds && (scrub_conn == seq_old || scrub_conn == seq_new);
+        scrub_table_read <= table_mem[scrub_conn];
+        scrub_table      <= scrub_table_read;
+        for (sc = 0; sc < 8; sc = sc + 1)
+            scrub_clash[sc] <= entry_valid[sc] && entry_addr[sc] == scrub_position;
+    end
+
+    // pacing
+    reg  [6:0]  scrub_prescale;
+    reg  [7:0]  scrub_wait;                // microseconds before the next read
+    reg         scrub_due;                 // scrub_wait is zero
+    wire        scrub_us = scrub_prescale == CYCLES_PER_US - 1;
+
+    always @(posedge clk)
+        if (rst) begin
+            scrub_prescale <= 7'd0;
+            scrub_wait     <= 8'd0;
+            scrub_due      <= 1'b1;
+        end else if (scrub_accept) begin
+            scrub_prescale <= 7'd2;         // the accept is decided one cycle ahead
+            scrub_wait     <= scrub_interval;
+            scrub_due      <= 1'b0;
+        end else begin
+            scrub_prescale <= scrub_us ? 7'd0 : scrub_prescale + 7'd1;
+            if (scrub_us && scrub_wait != 8'd0)
+                scrub_wait <= scrub_wait - 8'd1;
+            scrub_due <= scrub_wait == 8'd0 || (scrub_wait == 8'd1 && scrub_us);
+        end
+
+    // The quiet test is registered. The drain needs at least two cycles from a take to its issue
+    // stage, so an empty drain seen one cycle ago still has nothing to offer the entries now.
+    // The other registered tests can only be stale towards waiting, because the scrub word just
+    // taken is kept out by scrub_word_known and entry_taken.
+    reg         scrub_quiet;
+    reg         scrub_room;                // at least four entries free
+    reg         entry_taken;               // an entry was taken in the last cycle
+    reg         scrub_in_flight;
+
+    always @(posedge clk) begin
+        scrub_quiet <= ~rst && !mb_valid && !drw_valid && !bs_valid && !a_valid && !b_valid && !c_valid
+                       && !seq_holds;
+        scrub_room  <= {3'd0, entry_valid[0]} + {3'd0, entry_valid[1]} + {3'd0, entry_valid[2]}
+                       + {3'd0, entry_valid[3]} + {3'd0, entry_valid[4]} + {3'd0, entry_valid[5]}
+                       + {3'd0, entry_valid[6]} + {3'd0, entry_valid[7]} <= 4'd4;
+        entry_taken <= ~rst & entry_load;
+        scrub_in_flight <= |(entry_valid & entry_scrub);
+    end
+
+    wire scrub_run       = scrub_enable && ready && scrub_conn_settle == 2'd0;
+    wire scrub_skip_conn = scrub_cached || scrub_held || !scrub_table;
+    wire scrub_word_test = scrub_run && !scrub_skip_conn && scrub_word_known && !entry_taken;
+    wire scrub_skip_word = scrub_word_test && scrub_clash != 8'd0;
+
+    // The take is decided a cycle ahead and registered, so that it reaches the entry table from a
+    // flip-flop. Nothing else takes an entry in between, because the drain is quiet.
+    reg  scrub_go;
+
+    always @(posedge clk)
+        scrub_go <= ~rst && scrub_word_test && scrub_clash == 8'd0 && scrub_due && scrub_quiet && scrub_room
+                    && !scrub_in_flight && !scrub_go;
+
+    assign scrub_accept = scrub_go;
+
+    wire scrub_step = (scrub_run && scrub_skip_conn) || scrub_skip_word || scrub_go;
+
+    always @(posedge clk)
+        if (rst) begin
+            scrub_position    <= 21'd0;
+            scrub_passes      <= 32'd0;
+            scrub_conn_settle <= 2'd2;
+            scrub_word_known  <= 1'b0;
+        end else begin
+            if (scrub_step) begin
+                scrub_position <= scrub_position + 21'd1;
+                if (scrub_position == 21'h1fffff)
+                    scrub_passes <= scrub_passes + 32'd1;
+            end
+            if (scrub_step && scrub_position[10:0] == 11'h7ff)
+                scrub_conn_settle <= 2'd2;
+            else if (scrub_conn_settle != 2'd0)
+                scrub_conn_settle <= scrub_conn_settle - 2'd1;
+            scrub_word_known <= !scrub_step;
+        end
+
+    // results
+    always @(posedge clk)
+        if (rst) begin
+            scrub_corrected     <= 32'd0;
+            scrub_uncorrectable <= 32'd0;
+            scrub_error_address <= 21'd0;
+            scrub_error         <= 1'b0;
+        end else begin
+            scrub_error <= r3_scrub && r3_status == 2'd2;
+            if (r3_scrub_write)
+                scrub_corrected <= scrub_corrected + 32'd1;
+            if (r3_scrub && r3_status == 2'd2) begin
+                scrub_uncorrectable <= scrub_uncorrectable + 32'd1;
+                scrub_error_address <= {r3_op[`OP_CONN], r3_op[18:8]};
+            end
+        end
+
+    // ============================================================================================
     // SRAM COMMAND PORT
     // ============================================================================================
     // A transfer carries up to two commands, the second only beside a first. The zeroing of the
@@ -1743,7 +1897,7 @@ module conn_cache (
     // transfers, because the SRAM controller reaches its rate only with reads and writes grouped.
     localparam [1:0] GROUP_LAST = 2'd3;
 
-    reg  [7:0] read_pending;
+    reg  [3:0] read_waiting;               // entries whose read is still to be sent
     reg  [2:0] read_first;
     reg        mover_phase;                // 0 reads, 1 write-backs
     reg  [1:0] mover_group;                // transfers of the phase so far, minus one
@@ -1756,22 +1910,22 @@ module conn_cache (
 
     always @(posedge clk) begin
         if (rst) begin
-            read_head <= 3'd0;
-            read_tail <= 3'd0;
+            read_head    <= 3'd0;
+            read_tail    <= 3'd0;
+            read_waiting <= 4'd0;
         end else begin
-            if (rmw_accept)
+            if (entry_load)
                 read_tail <= read_tail + 3'd1;
             if (grant_read)
                 read_head <= read_head + 3'd1;
+            read_waiting <= read_waiting + {3'd0, entry_load} - {3'd0, grant_read};
         end
-        if (rmw_accept)
+        if (entry_load)
             read_order[read_tail] <= entry_free;
     end
 
-    always @* begin
-        read_pending = entry_valid & entry_read;
-        read_first   = read_order[read_head];
-    end
+    always @*
+        read_first = read_order[read_head];
 
     assign cmd_load = ready && (!cmd_valid || cmd_ready);
 
@@ -1788,11 +1942,11 @@ module conn_cache (
         if (cmd_load) begin
             if (c_valid && c_kind == C_ZERO) begin
                 grant_zero = 1'b1;
-                grant_read = !zero_pair && read_pending != 8'd0;
+                grant_read = !zero_pair && read_waiting != 4'd0;
             end else if (wq_count != 4'd0) begin
                 grant_write = 1'b1;
-                grant_read  = read_pending != 8'd0;
-            end else if (read_pending != 8'd0)
+                grant_read  = read_waiting != 4'd0;
+            end else if (read_waiting != 4'd0)
                 grant_read = 1'b1;
             else if (fill_read_want && (!mover_phase || !evict_any))
                 grant_fill = 1'b1;

@@ -28,6 +28,11 @@ module host_regs #(
     input  wire              sram_up,
     input  wire [EVENTS-1:0] count_event,
     input  wire [2:0]        irq_extra,
+    input  wire [31:0]       scrub_corrected,
+    input  wire [31:0]       scrub_uncorrectable,
+    input  wire [20:0]       scrub_error_address,
+    input  wire [20:0]       scrub_position,
+    input  wire [31:0]       scrub_passes,
     output wire              counters_clear,     // pulse, CONTROL.CLEAR_COUNTERS
 
     // REGISTERS OF LATER UNITS
@@ -47,6 +52,7 @@ module host_regs #(
     output reg  [7:0]        edge_refresh,
     output reg  [7:0]        park_age,
     output reg  [7:0]        evict_idle,
+    output reg  [7:0]        scrub_interval,
     output reg  [3:0]        xoff_request,
     output reg  [3:0]        link_reset,
     output reg               irq_n
@@ -68,6 +74,13 @@ module host_regs #(
     localparam [15:0] A_EDGE_REFRESH   = 16'h0014;
     localparam [15:0] A_PARK_AGE       = 16'h0015;
     localparam [15:0] A_EVICT_IDLE     = 16'h0016;
+    localparam [15:0] A_SCRUB_INTERVAL = 16'h0017;
+
+    localparam [15:0] A_SCRUB_CORRECTED     = 16'h0030;
+    localparam [15:0] A_SCRUB_UNCORRECTABLE = 16'h0031;
+    localparam [15:0] A_SCRUB_ERROR_ADDRESS = 16'h0032;
+    localparam [15:0] A_SCRUB_POSITION      = 16'h0033;
+    localparam [15:0] A_SCRUB_PASSES        = 16'h0034;
 
     localparam COUNTERS = 48;           // 8 per link at 0x0100 + 16k, 16 global at 0x0200
 
@@ -152,6 +165,7 @@ module host_regs #(
             edge_refresh    <= 8'd250;
             park_age        <= 8'd25;
             evict_idle      <= 8'd11;
+            scrub_interval  <= 8'd1;
         end else if (do_write) begin
             case (access_address)
                 A_CONTROL: begin
@@ -165,6 +179,7 @@ module host_regs #(
                 A_EDGE_REFRESH:   edge_refresh   <= clamp8(access_data, 8'd2);
                 A_PARK_AGE:       park_age       <= clamp8(access_data, 8'd1);
                 A_EVICT_IDLE:     evict_idle     <= clamp8(access_data, 8'd1);
+                A_SCRUB_INTERVAL: scrub_interval <= clamp8(access_data, 8'd1);
                 default: ;
             endcase
         end
@@ -495,6 +510,12 @@ module host_regs #(
             A_EDGE_REFRESH:   local_value = {24'd0, edge_refresh};
             A_PARK_AGE:       local_value = {24'd0, park_age};
             A_EVICT_IDLE:     local_value = {24'd0, evict_idle};
+            A_SCRUB_INTERVAL: local_value = {24'd0, scrub_interval};
+            A_SCRUB_CORRECTED:     local_value = scrub_corrected;
+            A_SCRUB_UNCORRECTABLE: local_value = scrub_uncorrectable;
+            A_SCRUB_ERROR_ADDRESS: local_value = {11'd0, scrub_error_address};
+            A_SCRUB_POSITION:      local_value = {11'd0, scrub_position};
+            A_SCRUB_PASSES:        local_value = scrub_passes;
             default:          local_hit   = 1'b0;
         endcase
     end

@@ -611,6 +611,15 @@ module tracker_core (
     wire [31:0]  mon_cnt_behind;
     wire [31:0]  mon_cnt_beyond;
 
+    wire [7:0]   control_upper;
+    wire [7:0]   scrub_interval;
+    wire [31:0]  scrub_corrected;
+    wire [31:0]  scrub_uncorrectable;
+    wire [20:0]  scrub_error_address;
+    wire [20:0]  scrub_position;
+    wire [31:0]  scrub_passes;
+    wire         scrub_error;
+
     conn_cache u_cache (
         .clk(core_clk), .rst(core_rst), .ready(mon_cache_ready),
         .tick(tick), .age_tick(age_tick),
@@ -656,6 +665,10 @@ module tracker_core (
         .cnt_evict_corrected(cnt_evict_corrected), .cnt_evict_uncorrectable(cnt_evict_uncorrectable),
         .cnt_rmw_corrected(cnt_rmw_corrected), .cnt_rmw_uncorrectable(cnt_rmw_uncorrectable),
         .cnt_evictions(mon_cnt_evictions), .cnt_behind(mon_cnt_behind), .cnt_beyond(mon_cnt_beyond),
+        .scrub_enable(control_upper[0]), .scrub_interval(scrub_interval),
+        .scrub_corrected(scrub_corrected), .scrub_uncorrectable(scrub_uncorrectable),
+        .scrub_error_address(scrub_error_address), .scrub_position(scrub_position),
+        .scrub_passes(scrub_passes), .scrub_error(scrub_error),
         .mon_sp_valid(sp_mon_valid), .mon_sp_op(sp_mon_op), .mon_sp_decision(sp_mon_decision),
         .mon_sp_old(mon_sp_old), .mon_sp_new(mon_sp_new), .mon_sp_ecc(mon_sp_ecc),
         .mon_sp_window(mon_sp_window), .mon_replay(mon_replay),
@@ -770,7 +783,6 @@ module tracker_core (
     endgenerate
 
     // HOST REGISTERS
-    wire [7:0]   control_upper;
     wire         ext_valid;
     wire         ext_write;
     wire [15:0]  ext_address;
@@ -888,14 +900,17 @@ module tracker_core (
         .core_ready(host_core_ready), .irq_active(host_irq_active),
         .banks_ready(bank_ready[0]), .link_up(link_up), .peer_xoff(peer_xoff), .our_xoff(xoff_to_peer),
         .miss_xoff(miss_xoff), .park_xoff(park_xoff), .sram_up(sram_up),
-        .count_event(count_event), .irq_extra({capture_done, 1'b0, threshold_hit}),
+        .count_event(count_event), .irq_extra({capture_done, scrub_error, threshold_hit}),
+        .scrub_corrected(scrub_corrected), .scrub_uncorrectable(scrub_uncorrectable),
+        .scrub_error_address(scrub_error_address), .scrub_position(scrub_position),
+        .scrub_passes(scrub_passes),
         .counters_clear(counters_clear),
         .ext_valid(ext_valid), .ext_write(ext_write), .ext_address(ext_address),
         .ext_write_data(ext_write_data), .ext_read_data(ext_read_data),
         .timeouts_enable(timeouts_enable), .control_upper(control_upper), .tick_us(tick_us),
         .handle_timeout(handle_timeout), .path_silence(path_silence), .trail_timeout(trail_timeout),
         .edge_refresh(edge_refresh), .park_age(park_age), .evict_idle(evict_idle),
-        .xoff_request(xoff_request), .link_reset(reset_request), .irq_n(irq_n)
+        .scrub_interval(scrub_interval), .xoff_request(xoff_request), .link_reset(reset_request), .irq_n(irq_n)
     );
 
 endmodule

@@ -20,11 +20,11 @@ TB_CASES     += bank_double_error_orphan pinned_handle_early_rewind sram_reset_k
                 silent_path_rewound idle_connection_never_requested tx_reset_full_window single_drops_busy_path \
                 tx_pll_unlock tx_pll_unlock_right two_demands_one_idle_line request_discarded_after_ack \
                 event_trace_triggers path_health_counters request_on_link_down \
-                link_reset_host rx_reset_mid_traffic quiet_25th
+                link_reset_host rx_reset_mid_traffic quiet_25th sram_scrub
 # Traces that fail on this RTL. Each is a listed known issue with its first error, and runs outside
 # CI with make test-open until its cause is fixed.
 TB_OPEN      := cache_thrash_40 lost_link_full lost_link_under_thrash cache_thrash_short sram_errors \
-                ageing_frozen_in_xoff full_rings_lost_plane sram_scrub
+                ageing_frozen_in_xoff full_rings_lost_plane
 TB_TRACES    := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_CASES))) \
                 $(sort $(wildcard tests/cases/murphi_*.trace))
 TB_OPEN_TRACES := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_OPEN)))

@@ -210,6 +210,12 @@ module tb_conn_cache;
     wire [31:0] cnt_fill_corrected, cnt_fill_uncorrectable, cnt_evict_corrected, cnt_evict_uncorrectable;
     wire [31:0] cnt_rmw_corrected, cnt_rmw_uncorrectable, cnt_evictions, cnt_behind, cnt_beyond;
 
+    reg         scrub_enable = 1'b0;
+    reg  [7:0]  scrub_interval = 8'd1;
+    wire [31:0] scrub_corrected, scrub_uncorrectable, scrub_passes;
+    wire [20:0] scrub_error_address, scrub_position;
+    wire        scrub_error;
+
     wire        mon_sp_valid;
     wire [83:0] mon_sp_op;
     wire [3:0]  mon_sp_decision;
@@ -261,6 +267,10 @@ module tb_conn_cache;
         .cnt_evict_corrected(cnt_evict_corrected), .cnt_evict_uncorrectable(cnt_evict_uncorrectable),
         .cnt_rmw_corrected(cnt_rmw_corrected), .cnt_rmw_uncorrectable(cnt_rmw_uncorrectable),
         .cnt_evictions(cnt_evictions), .cnt_behind(cnt_behind), .cnt_beyond(cnt_beyond),
+        .scrub_enable(scrub_enable), .scrub_interval(scrub_interval),
+        .scrub_corrected(scrub_corrected), .scrub_uncorrectable(scrub_uncorrectable),
+        .scrub_error_address(scrub_error_address), .scrub_position(scrub_position),
+        .scrub_passes(scrub_passes), .scrub_error(scrub_error),
         .mon_sp_valid(mon_sp_valid), .mon_sp_op(mon_sp_op), .mon_sp_decision(mon_sp_decision),
         .mon_sp_old(mon_sp_old), .mon_sp_new(mon_sp_new), .mon_sp_ecc(mon_sp_ecc),
         .mon_sp_window(mon_sp_window), .mon_replay(mon_replay),
@@ -355,18 +365,73 @@ module tb_conn_cache;
     reg  [61:0] command;
     integer     executed, read_done, transfers_paired = 0;
 
+    reg         sram_hold = 1'b0;          // the SRAM takes no command
+
     always @(negedge clk)
-        cmd_ready <= !rst && (ideal || $urandom % 8 != 0) && (sram_tail - sram_head < 64);
+        cmd_ready <= !rst && !sram_hold && (ideal || $urandom % 8 != 0) && (sram_tail - sram_head < 64);
+
+    // An RMW entry owns its word from its read until its write, or until it commits without one.
+    // No other command may touch the word in between. Each command keeps the entry whose write it
+    // is, 8 for none.
+    reg  [3:0]  cmd_owner = 4'd8;
+    reg  [3:0]  sram_owner [0:255];
+    reg         open_valid [0:7];
+    reg  [20:0] open_addr  [0:7];
+    reg         open_scrub [0:7];
+    integer     owner_index;
+    initial for (owner_index = 0; owner_index < 8; owner_index = owner_index + 1) open_valid[owner_index] = 1'b0;
+
+    always @(posedge clk)
+        if (dut.cmd_load)
+            cmd_owner <= dut.grant_write ? {1'b0, dut.wq_entry[dut.wq_head]} : 4'd8;
+
+    always @(posedge clk)
+        if ((dut.r3_valid && !dut.r3_write) || (dut.r3_scrub && !dut.r3_scrub_write))
+            open_valid[dut.r3_entry] = 1'b0;
+
+    task own_read;
+        input [2:0]  entry;
+        input [20:0] address;
+        integer      f;
+        begin
+            for (f = 0; f < 8; f = f + 1)
+                if (f != entry && open_valid[f] && open_addr[f] == address)
+                    fail(open_scrub[f] || dut.entry_scrub[entry] ? "scrub and another entry read one word at once"
+                                                                : "two entries read one word at once");
+            open_valid[entry] = 1'b1;
+            open_addr[entry]  = address;
+            open_scrub[entry] = dut.entry_scrub[entry];
+        end
+    endtask
+
+    task own_write;
+        input [3:0]  owner;
+        input [20:0] address;
+        integer      f;
+        begin
+            for (f = 0; f < 8; f = f + 1)
+                if (f != owner && open_valid[f] && open_addr[f] == address)
+                    fail(owner < 8 && dut.entry_scrub[owner[2:0]] ? "scrub write between another entry's read and write"
+                         : "write between an entry's read and write of its word");
+            if (owner < 8 && open_valid[owner[2:0]] && open_addr[owner[2:0]] == address)
+                open_valid[owner[2:0]] = 1'b0;
+        end
+    endtask
+
+    // writes to the scrub test words of connection 2, slots 0 to 63
+    integer     zone_writes = 0;
 
     always @(posedge clk) begin
         rd_valid <= 1'b0;
         if (!rst && cmd_valid && cmd_ready) begin
             sram_queue[sram_tail % 256] = {cmd_write, cmd_tag, cmd_addr, cmd_data};
             sram_taken[sram_tail % 256] = cycle;
+            sram_owner[sram_tail % 256] = cmd_owner;
             sram_tail = sram_tail + 1;
             if (cmd2_valid) begin
                 sram_queue[sram_tail % 256] = {cmd2_write, cmd2_tag, cmd2_addr, cmd2_data};
                 sram_taken[sram_tail % 256] = cycle;
+                sram_owner[sram_tail % 256] = 4'd8;
                 sram_tail = sram_tail + 1;
                 transfers_paired = transfers_paired + 1;
             end
@@ -380,11 +445,17 @@ module tb_conn_cache;
         while (executed < 2 && sram_head != sram_tail && cycle - sram_taken[sram_head % 256] >= SRAM_LATENCY
                && !(read_done && !sram_queue[sram_head % 256][61])) begin
             command = sram_queue[sram_head % 256];
+            if (command[61])
+                own_write(sram_owner[sram_head % 256], command[56:36]);
+            else if (!command[60])
+                own_read(command[59:57], command[56:36]);
             sram_head = sram_head + 1;
             executed = executed + 1;
             if (command[61]) begin
                 sram[command[56:36]] = command[35:0];
                 sram_writes = sram_writes + 1;
+                if (command[56:42] == {10'd2, 5'd0})
+                    zone_writes = zone_writes + 1;
             end else begin
                 rd_valid <= 1'b1;
                 rd_data  <= sram[command[56:36]];
@@ -525,6 +596,10 @@ module tb_conn_cache;
                 else
                     sram_commits = sram_commits + 1;
                 match_entry(mon_sp_op, 1'b0);
+                // A send applied in the SRAM moves the connection's highest PSN sent too.
+                if (mon_sp_window == 2'd0 && (mon_sp_op[2:0] == `OPC_SEND || mon_sp_op[2:0] == `OPC_RESEND)
+                    && later_psn(mon_sp_op[`OP_PSN], sent_model[mon_sp_op[`OP_CONN]]))
+                    sent_model[mon_sp_op[`OP_CONN]] = mon_sp_op[`OP_PSN];
                 if (mon_sp_window == 2'd0) begin
                     addr = 2048 * (mon_sp_op[`OP_CONN] - 500) + mon_sp_op[18:8];
                     if (mon_sp_op[`OP_CONN] >= 500 && mon_sp_op[`OP_CONN] <= 501) begin
@@ -706,6 +781,78 @@ module tb_conn_cache;
         tick       <= !rst && tick_count == 0;
     end
 
+    // scrub words taken: address order and spacing
+    integer    scrub_takes = 0, scrub_take_cycle = -1, scrub_gap = 0, scrub_gap_wrong = 0, scrub_pulses = 0;
+    reg [20:0] scrub_take_address = 21'd0;
+    reg        scrub_pacing = 1'b1;        // words taken one SCRUB_INTERVAL apart
+    reg        scrub_paced_last = 1'b0;
+    integer    scrub_take_interval = 1;
+
+    always @(posedge clk)
+        if (!rst) begin
+            if (dut.scrub_accept) begin
+                if (scrub_takes > 0 && scrub_position <= scrub_take_address)
+                    fail("scrub words not taken in address order");
+                scrub_gap = cycle - scrub_take_cycle;
+                // A backstop or a drain entry in between may hold a word back a little.
+                if (scrub_pacing && scrub_paced_last
+                    && (scrub_gap < 80 * scrub_take_interval || scrub_gap > 80 * scrub_take_interval + 16))
+                    scrub_gap_wrong = scrub_gap_wrong + 1;
+                scrub_take_interval = scrub_interval;
+                scrub_paced_last   = scrub_pacing;
+                scrub_takes        = scrub_takes + 1;
+                scrub_take_cycle   = cycle;
+                scrub_take_address = scrub_position;
+                if (scrub_position[20:11] != 10'd2)
+                    fail("scrub read a word outside connection 2's table");
+            end
+            if (scrub_error)
+                scrub_pulses = scrub_pulses + 1;
+        end
+
+    task scrub_wait_take;              // the next scrub word taken, at a negative edge after it
+        input [20:0] address;
+        integer      limit;
+        begin
+            limit = cycle + 400;
+            @(posedge clk);
+            while (!dut.scrub_accept && cycle < limit)
+                @(posedge clk);
+            if (!dut.scrub_accept || scrub_position != address)
+                fail("scrub did not take the expected word");
+            @(negedge clk);
+        end
+    endtask
+
+    task scrub_wait_for;               // a scrub word taken at the address, at a negative edge after it
+        input [20:0] address;
+        integer      limit;
+        begin
+            limit = cycle + 2000;
+            @(posedge clk);
+            while (!(dut.scrub_accept && scrub_position == address) && cycle < limit)
+                @(posedge clk);
+            if (!dut.scrub_accept)
+                fail("scrub did not take the expected word");
+            @(negedge clk);
+        end
+    endtask
+
+    task rmw_quiet;                    // drain empty and no RMW entry but the scrub's
+        integer quiet;
+        begin
+            quiet = 0;
+            while (quiet < 20) begin
+                @(posedge clk);
+                if (mb_head == mb_tail && !dut.a_valid && !dut.b_valid && !dut.c_valid
+                    && (dut.entry_valid & ~dut.entry_scrub) == 8'd0)
+                    quiet = quiet + 1;
+                else
+                    quiet = 0;
+            end
+        end
+    endtask
+
     // ---------------------------------------------------------------------------------------------
     // STIMULUS HELPERS
     // ---------------------------------------------------------------------------------------------
@@ -819,6 +966,21 @@ module tb_conn_cache;
         end
     end
     integer zero_ok, zero_mark, fill_ok, evict_ok;
+    reg [28:0] scrub_word [0:63];
+    reg [35:0] scrub_bad;
+    reg [28:0] commit_old, commit_new;
+    reg [1:0]  commit_ecc;
+    integer    commit_seen;
+    reg [20:0] scrub_at;
+
+    // commit of the drain's read-modify-write at scrub_at
+    always @(posedge clk)
+        if (mon_sp_valid && mon_sp_window == 2'd0 && {mon_sp_op[`OP_CONN], mon_sp_op[18:8]} == scrub_at) begin
+            commit_seen = commit_seen + 1;
+            commit_old  = mon_sp_old;
+            commit_new  = mon_sp_new;
+            commit_ecc  = mon_sp_ecc;
+        end
     integer old_edge_c;
     reg [23:0] psn_pick;
 
@@ -1262,6 +1424,135 @@ module tb_conn_cache;
             fail("a last update routed to the dead link was not resent from that link within one pass");
         if (resent_tagged || refs - t0 != 2)
             fail("an edge was resent whose last update did not go to the dead link");
+
+        // SRAM SCRUB
+        // Connections 2 and 3 get valid tables by a send at their last slot, which zeroes the
+        // slots below. An ACK of connection 3's outstanding trailing slot then fills it into a line.
+        scrub_at = {10'd2, 11'd2047};
+        park_expect(`OPC_SEND, 10'd2, 24'd2047, 14'd7000);
+        park_expect(`OPC_SEND, 10'd3, 24'd2047, 14'd7001);
+        park_expect(`OPC_SEND, 10'd3, 24'd0, 14'd7002);
+        wait_drained;
+        evict_end_cycle = -1;
+        park_expect(`OPC_ACK, 10'd3, 24'd0, 14'd0);
+        t0 = cycle;
+        while (evict_end_cycle < 0 && cycle - t0 < 20000)
+            @(posedge clk);
+        wait_drained;
+        if (line_of[3] < 0 || dut.table_mem[3] !== 1'b1)
+            fail("connection 3 not cached with a valid table");
+
+        // Connection 2's first 64 words are written, slot 5 with one bit flipped and slot 9 with
+        // two. Connections 0 and 1 have no valid table, so the scrub starts at slot 0 of
+        // connection 2 after 4,096 skipped words.
+        for (i = 0; i < 64; i = i + 1) begin
+            scrub_word[i] = make_word(`ST_FREE, 14'd100 + i, i[1:0], i[3:2]);
+            sram[{10'd2, i[10:0]}] = encode(scrub_word[i]);
+        end
+        sram[{10'd2, 11'd5}] = sram[{10'd2, 11'd5}] ^ 36'h000000080;
+        sram[{10'd2, 11'd9}] = sram[{10'd2, 11'd9}] ^ 36'h000060000;
+        scrub_bad = sram[{10'd2, 11'd9}];
+        sram[{10'd2, 11'd21}] = sram[{10'd2, 11'd21}] ^ 36'h000000004;
+        sram[{10'd2, 11'd26}] = sram[{10'd2, 11'd26}] ^ 36'h000400000;
+        zone_writes = 0;
+        k = sram_commits;
+        n = releases + requests;
+        @(negedge clk) scrub_enable = 1'b1;
+        t0 = cycle;
+        begin : scrub_first
+            while (!dut.scrub_accept && cycle - t0 < 4400)
+                @(posedge clk);
+            if (!dut.scrub_accept || scrub_position != {10'd2, 11'd0})
+                fail("scrub did not start at connection 2");
+            else if (cycle - t0 < 4096 || cycle - t0 > 4110)
+                fail("skipped words did not take one cycle each");
+            $display("scrub: first word of connection 2 taken %0d cycles after the enable", cycle - t0);
+        end
+        for (i = 1; i < 16; i = i + 1)
+            scrub_wait_take({10'd2, i[10:0]});
+        repeat (40) @(posedge clk);
+        if (scrub_corrected != 1 || sram[{10'd2, 11'd5}] !== encode(scrub_word[5]))
+            fail("scrub did not write back the corrected word");
+        if (scrub_uncorrectable != 1 || scrub_error_address != {10'd2, 11'd9} || scrub_pulses != 1
+            || sram[{10'd2, 11'd9}] !== scrub_bad)
+            fail("uncorrectable word not counted and reported, or written");
+        if (zone_writes != 1)
+            fail("scrub wrote a word it read clean");
+        if (sram_commits != k || releases + requests != n)
+            fail("scrub words committed, released or requested");
+        $display("scrub: 16 words read, %0d corrected, %0d uncorrectable at %0h, %0d writes",
+                 scrub_corrected, scrub_uncorrectable, scrub_error_address, zone_writes);
+
+        // three words at SCRUB_INTERVAL 3
+        @(negedge clk) scrub_interval = 8'd3;
+        scrub_wait_take({10'd2, 11'd16});
+        scrub_wait_take({10'd2, 11'd17});
+        scrub_wait_take({10'd2, 11'd18});
+        scrub_interval = 8'd1;
+        scrub_wait_take({10'd2, 11'd19});
+        scrub_pacing = 1'b0;
+        if (scrub_gap_wrong != 0)
+            fail("scrub words not one SCRUB_INTERVAL apart");
+
+        // A drain entry holds slot 20 while the SRAM is stalled. The scrub must skip the word,
+        // so its write-back of slot 21 lands after the drain's own write of slot 20.
+        while (dut.entry_valid != 8'd0) @(negedge clk);
+        sram_hold = 1'b1;
+        scrub_at = {10'd2, 11'd20};
+        commit_seen = 0;
+        park_expect(`OPC_ACK, 10'd2, 24'd20, 14'd0);
+        scrub_wait_take({10'd2, 11'd21});
+        repeat (100) @(negedge clk);
+        sram_hold = 1'b0;
+        rmw_quiet;
+        decode(sram[{10'd2, 11'd20}]);
+        if (commit_seen != 1 || dec_status != 2'd0 || dec_out !== commit_new)
+            fail("drain's read-modify-write of a skipped scrub word lost");
+
+        // The scrub holds slot 26, with one bit flipped, while the SRAM is stalled. A drain entry
+        // for the same word waits until the corrected word is written, and reads it clean.
+        scrub_wait_for({10'd2, 11'd26});
+        sram_hold = 1'b1;
+        scrub_at = {10'd2, 11'd26};
+        commit_seen = 0;
+        park_expect(`OPC_ACK, 10'd2, 24'd26, 14'd0);
+        repeat (100) @(negedge clk);
+        sram_hold = 1'b0;
+        rmw_quiet;
+        decode(sram[{10'd2, 11'd26}]);
+        if (commit_seen != 1 || commit_ecc != 2'd0 || commit_old !== scrub_word[26]
+            || dec_status != 2'd0 || dec_out !== commit_new)
+            fail("drain's read-modify-write of a word held by the scrub did not wait for it");
+        if (scrub_corrected != 3)
+            fail("scrub corrections of slots 21 and 26 not counted");
+
+        // skips of cached connection 3, whose table is valid, and the end of a pass
+        @(negedge clk) scrub_enable = 1'b0;
+        while (dut.entry_valid != 8'd0) @(negedge clk);
+        k = scrub_takes;
+        dut.scrub_position = {10'd3, 11'd2000};
+        repeat (3) @(negedge clk);
+        scrub_enable = 1'b1;
+        repeat (100) @(negedge clk);
+        scrub_enable = 1'b0;
+        if (scrub_takes != k)
+            fail("scrub read a word of a cached connection");
+        if (scrub_position < {10'd4, 11'd40} || scrub_position > {10'd4, 11'd60})
+            fail("scrub did not skip a cached connection at one word a cycle");
+        dut.scrub_position = {10'd1023, 11'd2040};
+        repeat (3) @(negedge clk);
+        scrub_enable = 1'b1;
+        repeat (20) @(negedge clk);
+        scrub_enable = 1'b0;
+        @(negedge clk);
+        k = scrub_position;
+        repeat (20) @(negedge clk);
+        if (scrub_passes != 1 || scrub_position[20:11] != 10'd0 || scrub_position == 21'd0)
+            fail("scrub pass not counted at the end of the address range");
+        if (scrub_position != k)
+            fail("scrub moved while disabled");
+        $display("scrub: %0d words taken, %0d corrected, pass %0d, position %0h", scrub_takes, scrub_corrected,
+                 scrub_passes, scrub_position);
 
         $display("%0d context reads checked, %0d backstops, %0d refresh-port updates, %0d evictions",
                  ctx_checks, backstops, refs, evictions_checked);

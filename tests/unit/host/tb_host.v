@@ -90,6 +90,9 @@ module tb_host;
     wire [5:0]  tick_us;
     wire [7:0]  handle_timeout, path_silence, trail_timeout, edge_refresh, park_age, evict_idle;
     wire [3:0]  xoff_request, link_reset;
+    wire [7:0]  scrub_interval;
+    reg  [31:0] scrub_corrected = 32'h00000003, scrub_uncorrectable = 32'h00000002, scrub_passes = 32'h00000005;
+    reg  [20:0] scrub_error_address = 21'h1ABCDE, scrub_position = 21'h0F0F0F;
 
     qspi_target u_target (
         .qspi_sck(sck_port), .qspi_cs_n(qspi_cs_n), .io_in(io_bus), .io_out(port_out), .io_oe(port_oe),
@@ -108,12 +111,15 @@ module tb_host;
         .banks_ready(banks_ready), .link_up(link_up), .peer_xoff(peer_xoff), .our_xoff(our_xoff),
         .miss_xoff(miss_xoff), .park_xoff(park_xoff), .sram_up(sram_up),
         .count_event(count_event), .irq_extra(irq_extra),
+        .scrub_corrected(scrub_corrected), .scrub_uncorrectable(scrub_uncorrectable),
+        .scrub_error_address(scrub_error_address), .scrub_position(scrub_position),
+        .scrub_passes(scrub_passes),
         .ext_valid(ext_valid), .ext_write(ext_write), .ext_address(ext_address),
         .ext_write_data(ext_write_data), .ext_read_data(ext_read_data),
         .timeouts_enable(timeouts_enable), .control_upper(control_upper), .tick_us(tick_us),
         .handle_timeout(handle_timeout), .path_silence(path_silence), .trail_timeout(trail_timeout),
         .edge_refresh(edge_refresh), .park_age(park_age), .evict_idle(evict_idle),
-        .xoff_request(xoff_request), .link_reset(link_reset), .irq_n(irq_n)
+        .scrub_interval(scrub_interval), .xoff_request(xoff_request), .link_reset(link_reset), .irq_n(irq_n)
     );
 
     wire tick, age_tick;
@@ -580,7 +586,20 @@ module tb_host;
         expect_read(16'h0002, 32'h00004000, "STATUS_WRITE");
         expect_read(16'h0040, 32'h00000000, "UNUSED");
         expect_read(16'h0100, 32'h00000000, "COUNTER_WRITE");
-        expect_read(16'h0017, 32'h00000000, "UNUSED_TIMER");
+        expect_read(16'h0017, 32'h00000001, "SCRUB_INTERVAL_DEFAULT");
+        expect_read(16'h0018, 32'h00000000, "UNUSED_TIMER");
+        expect_read(16'h0030, 32'h00000003, "SCRUB_CORRECTED");
+        expect_read(16'h0031, 32'h00000002, "SCRUB_UNCORRECTABLE");
+        expect_read(16'h0032, 32'h001ABCDE, "SCRUB_ERROR_ADDRESS");
+        expect_read(16'h0033, 32'h000F0F0F, "SCRUB_POSITION");
+        expect_read(16'h0034, 32'h00000005, "SCRUB_PASSES");
+        write_one(16'h0030, 32'hFFFFFFFF);
+        expect_read(16'h0030, 32'h00000003, "SCRUB_CORRECTED_WRITE");
+        check_timer(16'h0017, 32'd0, 32'd1, "SCRUB_INTERVAL_LOW");
+        check_timer(16'h0017, 32'h100, 32'd255, "SCRUB_INTERVAL_HIGH");
+        check_timer(16'h0017, 32'd7, 32'd7, "SCRUB_INTERVAL_MID");
+        if (scrub_interval !== 8'd7)
+            fail("SCRUB_INTERVAL_OUT", "SCRUB_INTERVAL output differs from the register");
         expect_read(16'h0108, 32'h00000000, "UNUSED_LINK");
 
         // CONTROL

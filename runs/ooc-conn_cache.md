@@ -257,3 +257,66 @@ TRELLIS_FF: 5100 of 83640
 DP16KD: 10 of 208
 TRELLIS_RAMW: 214 of 10455
 ```
+
+## SRAM scrub
+
+The scrub adds a walk pointer with its skip tests, the pacing counters, a copy of the table valid
+bits in one DP16KD and a scrub flag on each read-modify-write entry. The unit was timed on seed 1
+with the walker inside, on the working tree of f16ae79 with the scrub added:
+
+```
+flow/ooc.sh conn_cache <build>/ooc 107 rtl/conn_cache.v rtl/conn_walker.v rtl/slot_decide.v rtl/secded.v
+clk: 113.5 MHz against 107.0 MHz, met
+TRELLIS_COMB: 11878 of 83640
+TRELLIS_FF: 5758 of 83640
+DP16KD: 11 of 208
+TRELLIS_RAMW: 269 of 10455
+```
+
+The first version reached 94.3 MHz. The copy of the table valid bits was mapped to a DP16KD without
+its output register, and the 4.26 ns from its clock to its output fed the scrub's take decision and
+from there the enables of the entry table:
+
+```
+Info:   clk-to-q  4.26  4.26 Source table_mem.0.0.DOB0
+Info:      logic  0.18  8.28 Source entry_load_LUT4_Z.F
+Info:      setup  0.00 10.60 Source entry_read_TRELLIS_FF_Q_2.CE
+```
+
+The read of the copy is now registered twice. The connection under the pointer changes only once
+in 2,048 words, so the skip tests wait two cycles after each change of connection. The take is
+decided one cycle ahead into `scrub_go`, which is safe because the drain needs at least two cycles
+from a take to its issue stage. The next two runs missed on paths the scrub does not add to: the
+read-pending test of the entries into the command grants, now a count of entries whose read is
+still to be sent (`read_waiting`), and the SRAM path's sent flag into the walker. A scrub entry
+then kept only its address in the op, which saved about 70 LUT4 of multiplexer, and the unit met
+107 MHz on seed 1.
+
+| run | change | seed 1 | TRELLIS_COMB | FF | DP16KD | RAMW |
+|---|---|---|---|---|---|---|
+| f16ae79 | before the scrub | 103.3 MHz, missed | 11,032 | 5,575 | 10 | 269 |
+| 23 | scrub, first version | 94.3 MHz, missed | 11,897 | 5,757 | 11 | 269 |
+| 24 | table valid read registered twice, in-flight and due tests registered | 105.2 MHz, missed | 11,947 | 5,761 | 11 | 269 |
+| 25 | take decided a cycle ahead, read-pending count | 104.8 MHz, missed | 11,948 | 5,758 | 11 | 269 |
+| 26 | a scrub entry keeps only its address in the op | 113.5 MHz | 11,878 | 5,758 | 11 | 269 |
+
+The run before the scrub missed on a path from `seq_old` through the context edge write into the
+walker's link death counts. A run 27 that also registered the SRAM path's sent flag into the walker
+reached 107.7 MHz and was not kept. No hold violation was reported. Synthesis of run 26 gives
+8,174 LUT4 and 810 CCU2C, against 7,486 and 743 before.
+
+Seeds 2 and 3 were placed and routed by hand from the netlists with the same options:
+
+| RTL | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| f16ae79, before the scrub | 103.3 MHz, missed | 104.9 MHz, missed | 107.0 MHz |
+| run 26, with the scrub | 113.5 MHz | 105.6 MHz, missed | 105.6 MHz, missed |
+
+Seed 2 of run 26 misses on the path from `seq_old` into the walker's refresh queue, seed 3 on the
+zeroing count through the RMW take into the entry table, where the scrub's take adds one LUT4.
+The unit keeps 107 MHz on the committed seed, and the margin across seeds stays as thin as it was
+before the scrub.
+
+The unit testbench passes in both modes with its new scrub checks, and five plants of the scrub
+(`tests/unit/cache/planted.txt`) are each caught. Not checked: the ports are unconstrained, and
+the skip of the connections of an eviction or fill is not exercised by the unit testbench.

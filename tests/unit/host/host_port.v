@@ -34,6 +34,12 @@ module host_port #(
     output wire [7:0]        edge_refresh,
     output wire [7:0]        park_age,
     output wire [7:0]        evict_idle,
+    input  wire [31:0]       scrub_corrected,
+    input  wire [31:0]       scrub_uncorrectable,
+    input  wire [20:0]       scrub_error_address,
+    input  wire [20:0]       scrub_position,
+    input  wire [31:0]       scrub_passes,
+    output wire [7:0]        scrub_interval,
     output wire [3:0]        xoff_request,
     output wire [3:0]        link_reset,
     output wire              irq_n
@@ -60,12 +66,16 @@ module host_port #(
         .banks_ready(banks_ready), .link_up(link_up), .peer_xoff(peer_xoff), .our_xoff(our_xoff),
         .miss_xoff(miss_xoff), .park_xoff(park_xoff), .sram_up(sram_up),
         .count_event(count_event), .irq_extra(irq_extra),
+        .scrub_corrected(scrub_corrected), .scrub_uncorrectable(scrub_uncorrectable),
+        .scrub_error_address(scrub_error_address), .scrub_position(scrub_position),
+        .scrub_passes(scrub_passes),
         .ext_valid(ext_valid), .ext_write(ext_write), .ext_address(ext_address),
         .ext_write_data(ext_write_data), .ext_read_data(ext_read_data),
         .timeouts_enable(timeouts_enable), .control_upper(control_upper), .tick_us(tick_us),
         .handle_timeout(handle_timeout), .path_silence(path_silence), .trail_timeout(trail_timeout),
         .edge_refresh(edge_refresh), .park_age(park_age), .evict_idle(evict_idle),
-        .xoff_request(xoff_request), .link_reset(link_reset), .irq_n(irq_n)
+        .scrub_interval(scrub_interval), .xoff_request(xoff_request), .link_reset(link_reset),
+        .irq_n(irq_n)
     );
 
 endmodule

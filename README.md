@@ -54,19 +54,20 @@ ran side by side (known issue 14). Other targets:
 ## Status
 
 Figures come from the run records in `runs/` and the commits they name. "Met" means met in the run
-named; "open" means not met or not built. Most figures below were taken on the RTL of 08cb9d7
-(`runs/verification-f16ae79.md`).
+named; "open" means not met or not built. Most simulation figures below were taken on the RTL of
+08cb9d7 (`runs/verification-f16ae79.md`); aa9537a adds the SRAM scrub and the inter-unit timing
+changes, on which the CI traces, the open traces and the unit tests were run again.
 
 | target (specification) | figure | status | run |
 |---|---|---|---|
-| every unit built at full size | every unit is in the top level, the event trace and the path health counters included; path disable and the SRAM scrub are specified but not built | open for path disable and the scrub | RTL at 08cb9d7 |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 36 of 43 top-level traces pass with the model comparison; 7 fail (known issues 1 to 3); random traces 16 and 21 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-f16ae79.md`, `make test-open` |
+| every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at aa9537a |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 37 of 44 top-level traces pass with the model comparison at aa9537a (`sram_scrub`, written from the specification alone, among them); 7 fail (known issues 1 to 3); at 08cb9d7 random traces 16 and 21 of 24 on generator seeds 1 and 2, and the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-f16ae79.md`, `make test-open` |
 | 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-f16ae79.md` |
 | ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 918.2 ns at line rate and within the bound in the 36 CI traces; 1,537.2 ns in `full_rings_lost_plane` and 1,634.9 ns in `cache_thrash_40` | open | `runs/verification-f16ae79.md`, known issue 3 |
 | lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (12,209 lost packets) requested the last 877.7 us after the stop on the working tree before the merge (`runs/lost-link-full.md`), and now misses on latency; `lost_link_full` (12,010 live handles) stops after 2,960 candidates; model figure 463.5 us for 12,000 requests | open | `runs/lost-link-full.md`, known issue 1 |
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked`, `quiet_25th` pass); evict and fill 38.8 to 40.5 us a line under thrash, 71.7 to 75.6 us under 80 to 90 M events/s against the specification's 46.8 us; thrash traces fail | open | `runs/cache-thrash.md`, known issue 2 |
-| core_clk 80 MHz, grade 8, whole design | placer estimate 53.0 to 56.3 MHz at 4fb6f0b; router2 stalls at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-congestion-4fb6f0b.md`, known issue 5 |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | timeout manager 114.9 MHz, steering 115.6, scheduler 122.1, walker 137.0, cache 108.1, rewind arbiter 110.1, bank 122.7, scan 131.3, path health 118.0, event trace 111.8, host port 127.1 / 203.2, SRAM 143.6 / 171.8, receive link 195.7 / 192.7, transmit link 238.0 / 207.3 MHz | met, each on its own run | `runs/ooc-*.md` |
+| core_clk 80 MHz, grade 8, whole design | placer estimate 53.0 to 56.3 MHz at 4fb6f0b, 57.3 MHz with the inter-unit paths cut (placement only, before the health counters were merged); router2 stalls at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | timeout manager 116.0 MHz, steering 112.1, scheduler 122.1, walker 137.0, cache 114.0 (112.7 and 118.9 on seeds 2 and 3), rewind arbiter 110.1, orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8, host port 130.3 / 190.5, SRAM 143.6 / 171.8, receive link 192.2 / 231.5, transmit link 238.0 / 207.3 MHz | met, each on its own run | `runs/ooc-rerun-aa9537a.md`, `runs/ooc-rerun-c92a552.md`, `runs/pnr-inter-unit.md`, `runs/ooc-*.md` |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`; `make pins-check` in CI |
 | every clock crossing listed, synchronized and bounded on the routed design | 262 crossings required after routing; not counted, because no run of this RTL routed | open | known issue 5 |
 | CI on a fresh clone | see `runs/ci-d816c01.md` for the last recorded run; synthesis now runs beside the tests | met at d816c01 | `runs/ci-d816c01.md` |
@@ -77,7 +78,7 @@ named; "open" means not met or not built. Most figures below were taken on the R
 | no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI |
 | LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 55,096 LUT4, 2,916 CCU2C, 207 DP16KD in synthesis with the path health counters and the event trace (health worktree before the merge) | over the estimates, within the device | known issue 17 |
 | four-state run with no unknown control output after reset | no unknown output or handshake after reset | met | `runs/verification-f16ae79.md` |
-| smoke test on the synthesized netlist | passed at 8b138ef; not run on this RTL | open | `runs/verification-8b138ef.md` |
+| smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of 08cb9d7 (Verilator); its Icarus start-up was still compiling at the stop | open for the Icarus half | `make test-netlist` at c92a552 |
 | grade 7 with every rate and bound unchanged | one seed met at b936376 on the earlier RTL | open | `runs/pnr-grade7-b936376.md` |
 
 ## Known issues
@@ -115,8 +116,10 @@ Each item is open, with its reason. Nothing here is waived.
    `runs/pnr-congestion-4fb6f0b.md`. With the path health counters the design needs 90 % of the
    logic cells. No routed figure of this RTL exists, so crossings, hold, phase paths, the bitstream
    and grade 7 are not shown for it.
-6. Not built: path disable (rules in the specification, read independently, PD-1 to PD-6) and the
-   SRAM scrub (rules in the specification).
+6. Not built: path disable (rules in the specification, read independently, PD-1 to PD-6). The SRAM
+   scrub's skip of a connection being evicted or filled is not exercised by any test, and its skip
+   tests can be a cycle stale, so a word of a connection cached in that cycle can be read and
+   written back (its eviction rewrites the table).
 7. The Murphi models are cut down to complete within five minutes: windows of one slot, rings of one
    handle, two planes, one line. What each cut leaves out is in the specification and in
    `runs/murphi-models.md`.

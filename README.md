@@ -26,10 +26,10 @@ make ci
 ```
 
 It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level CI
-traces against the model, the four-state start-up in Icarus and the planted-bug check, and then
+traces against the model, the four-state start-up in Icarus and the planted-bug check, and it
 synthesizes the whole design and packs it for the LFE5U-85F CABGA554; synthesis and packing run
-beside the checks. It took 27 min 43 s on a fresh clone with an empty HOME at a246b86, before they
-ran side by side (known issue 14). Other targets:
+beside the checks. It took 30 min 38 s on a fresh clone with an empty HOME at 375dbe7 (known
+issue 14). Other targets:
 
 | target | what it does |
 |---|---|
@@ -70,15 +70,15 @@ changes, on which the CI traces, the open traces and the unit tests were run aga
 | every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | timeout manager 116.0 MHz, steering 112.1, scheduler 122.1, walker 137.0, cache 114.0 (112.7 and 118.9 on seeds 2 and 3), rewind arbiter 110.1, orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8, host port 130.3 / 190.5, SRAM 143.6 / 171.8, receive link 192.2 / 231.5, transmit link 238.0 / 207.3 MHz | met, each on its own run | `runs/ooc-rerun-aa9537a.md`, `runs/ooc-rerun-c92a552.md`, `runs/pnr-inter-unit.md`, `runs/ooc-*.md` |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`; `make pins-check` in CI |
 | every clock crossing listed, synchronized and bounded on the routed design | 262 crossings required after routing; not counted, because no run of this RTL routed | open | known issue 5 |
-| CI on a fresh clone | see `runs/ci-d816c01.md` for the last recorded run; synthesis now runs beside the tests | met at d816c01 | `runs/ci-d816c01.md` |
-| design packs for the device | 76,010 of 83,640 logic cells (90 %), 207 of 208 DP16KD with the path health counters and the event trace (health worktree before the merge); no bitstream without a routed design | pack met, bitstream open | known issues 5 and 17 |
+| CI on a fresh clone | `.ci/run` passed at 375dbe7 in 30 min 38 s: lint, 62 model tests, 12 unit-test fragments, 37 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-375dbe7.md` |
+| design packs for the device | `make pack` in the fresh-clone CI run at 375dbe7 (RTL of aa9537a): 79,103 of 83,640 logic cells (94 %), 37,123 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-375dbe7.md`, known issues 5 and 17 |
 | RTL line coverage of the testbench, 90 % | 97.5 % of 4,476 line points over the 36 CI traces | met | `runs/verification-f16ae79.md` |
 | protocol model-checked before the cache RTL | four message-model cuts and the pipeline model explore their whole state space within five minutes, no error, liveness where a cut allows; six planted bugs caught | met for the cut-down sizes | `runs/murphi-models.md` (models of a747ae6) |
-| CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at d816c01 | `tests/mutations/table.tsv` |
-| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI |
-| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 55,096 LUT4, 2,916 CCU2C, 207 DP16KD in synthesis with the path health counters and the event trace (health worktree before the merge) | over the estimates, within the device | known issue 17 |
+| CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at 375dbe7 | `tests/mutations/table.tsv`, `runs/ci-375dbe7.md` |
+| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at 375dbe7 |
+| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 57,087 LUT4, 3,212 CCU2C, 2,225 TRELLIS_DPR16X4, 208 DP16KD in synthesis at 375dbe7 | over the estimates; every block RAM of the device used | `runs/ci-375dbe7.md`, known issue 17 |
 | four-state run with no unknown control output after reset | no unknown output or handshake after reset | met | `runs/verification-f16ae79.md` |
-| smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of 08cb9d7 (Verilator); its Icarus start-up was still compiling at the stop | open for the Icarus half | `make test-netlist` at c92a552 |
+| smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of 08cb9d7 in Verilator, and its start-up in Icarus shows no unknown output | met at c92a552 | `make test-netlist` at c92a552 (`runs/ci-375dbe7.md`) |
 | grade 7 with every rate and bound unchanged | one seed met at b936376 on the earlier RTL | open | `runs/pnr-grade7-b936376.md` |
 
 ## Known issues
@@ -113,8 +113,9 @@ Each item is open, with its reason. Nothing here is waived.
    bank operations and the ring takes, and the placer estimates core_clk at 53 to 56 MHz. The paths
    that cross far-apart units (a manager's room flag through steering's rewind lane into every
    manager's take, the scan's line state into steering's first-free search) are named in
-   `runs/pnr-congestion-4fb6f0b.md`. With the path health counters the design needs 90 % of the
-   logic cells. No routed figure of this RTL exists, so crossings, hold, phase paths, the bitstream
+   `runs/pnr-congestion-4fb6f0b.md`. With the path health counters and the scrub the packed design
+   needs 94 % of the logic cells and all 208 block RAMs (375dbe7). The inter-unit paths cut since
+   then (`runs/pnr-inter-unit.md`) moved the placer's estimate only to 57.3 MHz. No routed figure of this RTL exists, so crossings, hold, phase paths, the bitstream
    and grade 7 are not shown for it.
 6. Not built: path disable (rules in the specification, read independently, PD-1 to PD-6). The SRAM
    scrub's skip of a connection being evicted or filled is not exercised by any test, and its skip
@@ -137,8 +138,9 @@ Each item is open, with its reason. Nothing here is waived.
 12. nextpnr does not analyse the clock-network skew between each ODDRX2F's SCLK and ECLK, nor the I/O
     timing at the pins; the link, SRAM and QSPI budgets in the specification use assumed figures.
 13. Every trace runs in Verilator against behavioural cell models whose DDR sampling is ideal.
-14. CI took longer than the 20 minutes aimed at: 27 min 43 s at a246b86 and 28 min 38 s at 192f23f
-    on an otherwise idle machine, mostly in synthesis, which now runs beside the tests.
+14. CI takes longer than the 20 minutes aimed at: 30 min 38 s at 375dbe7. Synthesis and packing
+    now run beside the checks and end after about 17 minutes, so the checks half (37 traces, 12
+    unit-test fragments, 7 planted bugs, each of which rebuilds the testbench) sets the time.
 15. Functions called in continuous assignments are re-evaluated by Icarus only when their arguments
     change. Two such calls that read module state were found and fixed in `tracker_core.v` and
     `timeout_manager.v`; the other units were not searched for the pattern.

@@ -10,7 +10,7 @@ traces showed in the built design (R5-1 to R5-4), and the faults of the rules th
 traces found once the walker ran at one connection per cycle and under cache thrash (T-1 to T-7),
 each with its failing case, its severity, the fix or the reason for none, and the test or run that covers it. "Passes at 0fee3df" means that the test was run
 on a clean checkout of that commit. A run record is named with the commit that added it. Every
-unit that the findings name is now built. Where a top-level trace covers a finding, its result at
+unit that the findings name is now built, except path disable (PD-1 to PD-6). Where a top-level trace covers a finding, its result at
 3537816 is given, either a pass in CI (``make test-tb``) or a failure with its first error, which
 the README lists as a known issue (``make test-open``). The reference model (``model/``) or Murphi
 test of the same rule is named beside it. All 61 model tests pass at 3537816 (``make model-test``).

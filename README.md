@@ -66,7 +66,7 @@ changes, on which the CI traces, the open traces and the unit tests were run aga
 | ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 918.2 ns at line rate and within the bound in the 36 CI traces; 1,537.2 ns in `full_rings_lost_plane` and 1,634.9 ns in `cache_thrash_40` | open | `runs/verification-f16ae79.md`, known issue 3 |
 | lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (12,209 lost packets) requested the last 877.7 us after the stop on the working tree before the merge (`runs/lost-link-full.md`), and now misses on latency; `lost_link_full` (12,010 live handles) stops after 2,960 candidates; model figure 463.5 us for 12,000 requests | open | `runs/lost-link-full.md`, known issue 1 |
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked`, `quiet_25th` pass); evict and fill 38.8 to 40.5 us a line under thrash, 71.7 to 75.6 us under 80 to 90 M events/s against the specification's 46.8 us; thrash traces fail | open | `runs/cache-thrash.md`, known issue 2 |
-| core_clk 80 MHz, grade 8, whole design | placer estimate 53.0 to 56.3 MHz at 4fb6f0b, 57.3 MHz with the inter-unit paths cut (placement only, before the health counters were merged); router2 stalls at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
+| core_clk 80 MHz, grade 8, whole design | placer estimate 49.6 MHz at aa9537a (94 % of the logic cells, seed 1, placement only); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-placed-aa9537a.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
 | every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | timeout manager 116.0 MHz, steering 112.1, scheduler 122.1, walker 137.0, cache 114.0 (112.7 and 118.9 on seeds 2 and 3), rewind arbiter 110.1, orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8, host port 130.3 / 190.5, SRAM 143.6 / 171.8, receive link 192.2 / 231.5, transmit link 238.0 / 207.3 MHz | met, each on its own run | `runs/ooc-rerun-aa9537a.md`, `runs/ooc-rerun-c92a552.md`, `runs/pnr-inter-unit.md`, `runs/ooc-*.md` |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`; `make pins-check` in CI |
 | every clock crossing listed, synchronized and bounded on the routed design | 262 crossings required after routing; not counted, because no run of this RTL routed | open | known issue 5 |
@@ -115,7 +115,8 @@ Each item is open, with its reason. Nothing here is waived.
    manager's take, the scan's line state into steering's first-free search) are named in
    `runs/pnr-congestion-4fb6f0b.md`. With the path health counters and the scrub the packed design
    needs 94 % of the logic cells and all 208 block RAMs (375dbe7). The inter-unit paths cut since
-   then (`runs/pnr-inter-unit.md`) moved the placer's estimate only to 57.3 MHz. No routed figure of this RTL exists, so crossings, hold, phase paths, the bitstream
+   then (`runs/pnr-inter-unit.md`) moved the placer's estimate only to 57.3 MHz, and at 94 % it is
+   49.6 MHz (`runs/pnr-placed-aa9537a.md`). No routed figure of this RTL exists, so crossings, hold, phase paths, the bitstream
    and grade 7 are not shown for it.
 6. Not built: path disable (rules in the specification, read independently, PD-1 to PD-6). The SRAM
    scrub's skip of a connection being evicted or filled is not exercised by any test, and its skip

@@ -64,12 +64,12 @@ changes, on which the CI traces, the open traces and the unit tests were run aga
 | streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 37 of 44 top-level traces pass with the model comparison at aa9537a (`sram_scrub`, written from the specification alone, among them); 7 fail (known issues 1 to 3); at 08cb9d7 random traces 16 and 21 of 24 on generator seeds 1 and 2, and the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-f16ae79.md`, `make test-open` |
 | 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-f16ae79.md` |
 | ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 918.2 ns at line rate and within the bound in the 36 CI traces; 1,537.2 ns in `full_rings_lost_plane` and 1,634.9 ns in `cache_thrash_40` | open | `runs/verification-f16ae79.md`, known issue 3 |
-| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (12,209 lost packets) requested the last 877.7 us after the stop on the working tree before the merge (`runs/lost-link-full.md`), and now misses on latency; `lost_link_full` (12,010 live handles) stops after 2,960 candidates; model figure 463.5 us for 12,000 requests | open | `runs/lost-link-full.md`, known issue 1 |
-| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked`, `quiet_25th` pass); evict and fill 38.8 to 40.5 us a line under thrash, 71.7 to 75.6 us under 80 to 90 M events/s against the specification's 46.8 us; thrash traces fail | open | `runs/cache-thrash.md`, known issue 2 |
+| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (12,209 lost packets) requested the last 877.7 us after the stop on the working tree over 9652915 with the lost-link changes later committed in 48e7080; at 48e7080 it misses on latency instead; `lost_link_full` (12,010 live handles) stops after 2,960 candidates; model figure 463.5 us for 12,000 requests in CI at 375dbe7 | open | `runs/lost-link-full.md`, `runs/ci-375dbe7.md`, known issue 1 |
+| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked` and `quiet_25th` pass in CI at 375dbe7); evict and fill 38.8 to 40.5 us a line under thrash, 71.7 to 75.6 us under 80 to 90 M events/s against the specification's 46.8 us, on the working tree over 9652915 with the cache changes later committed in 8df38d9; thrash traces fail | open | `runs/cache-thrash.md`, `runs/ci-375dbe7.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | placer estimate 49.6 MHz at aa9537a (94 % of the logic cells, seed 1, placement only); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-placed-aa9537a.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
 | every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | timeout manager 116.0 MHz, steering 112.1, scheduler 122.1, walker 137.0, cache 114.0 (112.7 and 118.9 on seeds 2 and 3), rewind arbiter 110.1, orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8, host port 130.3 / 190.5, SRAM 143.6 / 171.8, receive link 192.2 / 231.5, transmit link 238.0 / 207.3 MHz | met, each on its own run | `runs/ooc-rerun-aa9537a.md`, `runs/ooc-rerun-c92a552.md`, `runs/pnr-inter-unit.md`, `runs/ooc-*.md` |
-| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met | `doc/pins.rst`; `make pins-check` in CI |
-| every clock crossing listed, synchronized and bounded on the routed design | 262 crossings required after routing; not counted, because no run of this RTL routed | open | known issue 5 |
+| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at 375dbe7 | `doc/pins.rst`; `make pins-check` (`runs/ci-375dbe7.md`) |
+| every clock crossing listed, synchronized and bounded on the routed design | 262 crossings required after routing at aa9537a; not counted, because no run of this RTL routed | open | `runs/pnr-placed-aa9537a.md`, known issue 5 |
 | CI on a fresh clone | `.ci/run` passed at 375dbe7 in 30 min 38 s: lint, 62 model tests, 12 unit-test fragments, 37 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-375dbe7.md` |
 | design packs for the device | `make pack` in the fresh-clone CI run at 375dbe7 (RTL of aa9537a): 79,103 of 83,640 logic cells (94 %), 37,123 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-375dbe7.md`, known issues 5 and 17 |
 | RTL line coverage of the testbench, 90 % | 97.5 % of 4,476 line points over the 36 CI traces | met | `runs/verification-f16ae79.md` |

@@ -115,3 +115,5 @@ DP16KD: 10 of 208
 Only seed 1 of the link models was run for every trace. On seeds 2 and 3, `two_demands_one_idle_line`
 passes and `quiet_25th` fails on seed 2 with a model latency error for the connection that gave up
 its line. Coverage, the random regression and the netlist smoke test were not run on this tree.
+
+These runs place nothing, so this record has no placement picture; the latest placement of the whole design is in `pnr-placed-aa9537a.md`.

@@ -34,3 +34,5 @@ The netlist smoke test (`make test-netlist`) is outside CI. It ran on the synthe
 RTL of 08cb9d7 at c92a552: `spray_64paths` passed at the pins in Verilator, and the start-up in
 Icarus showed no unknown output or handshake. The 7 open traces, the line rate, coverage and place
 and route were not part of this run.
+
+These runs place nothing, so this record has no placement picture; the latest placement of the whole design is in `pnr-placed-aa9537a.md`.

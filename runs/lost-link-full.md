@@ -79,3 +79,5 @@ link: `conn 20: update to 953 on link 1 ends 1537.2 ns after the ACK that let th
 listed open. `lost_link_full` now first fails on the model's check of a rewind's target (`conn 206:
 rewind of PSN 5 to target 2, expected 1 (uncached, 1 parked)`), in the same drain-order class as the
 cache traces.
+
+These runs place nothing, so this record has no placement picture; the latest placement of the whole design is in `pnr-placed-aa9537a.md`.

@@ -152,3 +152,5 @@ known issues 1, 2 and 4.
 - Cause A was not traced further than the waveform above.
 - The arbiter fix was not run through lint, the unit testbenches, synthesis or timing.
 - Coverage, the line-rate trace, the netlist smoke test and the four-state start-up were not run.
+
+These runs place nothing, so this record has no placement picture; the latest placement of the whole design is in `pnr-placed-aa9537a.md`.

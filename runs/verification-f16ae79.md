@@ -45,3 +45,5 @@ Three are new kinds, not yet traced:
 | seed 1, random_016 | `MODEL: edge 29617 conn 227: 129 rewinds parked, more than 128` |
 
 Not run here: the netlist smoke test, place and route and the Murphi models.
+
+These runs place nothing, so this record has no placement picture; the latest placement of the whole design is in `pnr-placed-aa9537a.md`.

@@ -101,17 +101,11 @@ module scheduler #(
         input [3:0] up;
         input [3:0] room;
         integer     p;
-        reg   [1:0] first, second, third, fourth;
+        reg   [1:0] target;
         begin
             for (p = 0; p < 4; p = p + 1) begin
-                first  = p[1:0];
-                second = p[1:0] + 2'd1;
-                third  = p[1:0] + 2'd2;
-                fourth = p[1:0] + 2'd3;
-                route_fit[p] = up[first] & room[first] |
-                               ~up[first] & up[second] & room[second] |
-                               ~up[first] & ~up[second] & up[third] & room[third] |
-                               ~up[first] & ~up[second] & ~up[third] & up[fourth] & room[fourth];
+                target       = route_link(p[1:0], up);
+                route_fit[p] = up[target] & room[target];
             end
         end
     endfunction

@@ -243,3 +243,13 @@ The unit stays above the specification's estimate of 2,200 LUTs by about 300.
   other check of it was made.
 - The SYNTHESIS-guarded assertions (merge overflow, missing or unexpected check answers) are not part of
   the netlist.
+
+## Rerun at 4a85bd6
+
+`route_fit` now reads the routed link from `route_link` instead of restating the link rule; the
+value is the same for every input. The unit was timed again with the same command, seed 1:
+
+```
+clk: 124.6 MHz against 107.0 MHz, met
+TRELLIS_COMB: 4194 of 83640
+```

@@ -268,10 +268,12 @@ Window updates
   updates already queued there. An update already in a transmit link's queue when that link is reset
   or lost is sent again as a resent edge on a live link.
 * For a cached connection, the update that first passes a PSN ends at our pins within 1.5 us of the
-  first bit of the ACK that let the edge pass it. The bound does not apply while the engine holds our
-  transmit link in xoff, to an update routed to a link that is down, while the miss buffer is full
-  and a lane waits behind a parked event, or to a connection that was not cached when its ACK reached
-  the pins. The specification derives the bound and records the measured figures.
+  first bit of the ACK that let the edge pass it, at up to the line rate of 97.66 M events/s, each
+  plane sending at most 12.21 M packets/s, with ACKs on any plane. The bound does not apply while the
+  engine holds our transmit link in xoff, to an update routed to a link that is down, while the miss
+  buffer is full and a lane waits behind a parked event, to a connection that was not cached when its
+  ACK reached the pins, or to an ACK that reaches the pins within 120 us after a core reset ends. The
+  specification derives the bound and records the measured figures.
 * While no link goes down, updates of one connection leave on one link in the order of their edges,
   so on that link the edge never goes backward. After a move, an older edge may arrive behind a newer
   one on the same link, and updates of one connection on different links may reach the engines in
@@ -530,15 +532,17 @@ the path health counters at 0x0900 to 0x0BFF (see "Event trace" and "Path health
    * - 0x0001
      - ``CONTROL``
      - RW
-     - 0 TIMEOUTS_ENABLE, 1 CLEAR_COUNTERS (write 1, reads 0), 7:4 LINK_RESET per link (write 1,
-       reads 0), 8 SCRUB_ENABLE, 15:9 plain read-write bits for later units
+     - 0 TIMEOUTS_ENABLE: while clear, no trailing-slot backstop and no edge refresh; handle
+       timeouts, path silence, lost-link walks and resent edges go on. 1 CLEAR_COUNTERS (write 1,
+       reads 0), 7:4 LINK_RESET per link (write 1, reads 0), 8 SCRUB_ENABLE, 15:9 plain read-write
+       bits for later units
      - 0x00000001
    * - 0x0002
      - ``STATUS``
      - RO
      - 3:0 link up, 7:4 engine xoff, 11:8 our xoff, 12 miss buffer xoff, 13 parked-age xoff, 14
        banks ready, 15 SRAM up, 19:16 link reset in progress
-     - 0x00004000 when first readable
+     - 0x0000C000 when first readable, with the link and xoff bits as they stand
    * - 0x0003
      - ``IRQ_STATUS``
      - RW1C
@@ -880,9 +884,9 @@ Event trace
 -----------
 
 The event trace records the commits of the four banks and of the SRAM path into a buffer of 1,024
-entries, around a trigger. ``CONTROL`` bit 0 arms it and starts a capture from an empty buffer. The
+entries, around a trigger. ``TRACE_CONTROL`` bit 0 arms it and starts a capture from an empty buffer. The
 buffer is written as a ring until a trigger, and after the trigger until 1,024 - ``PRE`` more
-entries are in, or until ``CONTROL`` bit 2 stops it. The capture then ends, ``STATUS`` bit 2 is
+entries are in, or until ``TRACE_CONTROL`` bit 2 stops it. The capture then ends, ``TRACE_STATUS`` bit 2 is
 set and interrupt bit 15 pulses. Up to ``PRE`` entries before the trigger are kept. A time mark
 entry is written at the arm and whenever the low 17 bits of the cycle count roll over.
 
@@ -1079,7 +1083,8 @@ feeds the reference model in that order. Updates are compared per connection and
    * - A host read of a counter in the cycle it counts
      - Free. The value before or after the count is accepted
    * - A host reset request while that link's reset is running
-     - No further effect
+     - The sequence restarts from the write. Its pulse has no effect on a receive link whose own
+       reset is still running
 
 Commit monitor
 ==============

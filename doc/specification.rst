@@ -1802,9 +1802,6 @@ and ``tracker_core`` as ``u_core``. ``tracker_core`` instantiates ``g_rx[k].u_rx
   risen, because every bank ends its clear on the same edge. ``link_reset`` drives each receive
   link's ``reset_request``.
 * The scheduler runs with ``CHECK_LATENCY`` 4, the managers' answer latency.
-* ``count_event`` bits that have no source yet are tied low, so these counters read 0: CRC errors,
-  protocol errors, events behind the edge, SRAM ECC and miss buffer full. ``irq_extra`` and
-  ``ext_read_data`` are tied to 0, and ``timeouts_enable`` drives nothing.
 
 Internal formats
 ================
@@ -2409,7 +2406,8 @@ Timers
 Every programmable timer counts ticks of one coarse timer. The ranges are our choice, sized so that
 an 8-bit count covers the largest timeout the ring supports and the default tick is a small
 fraction of the shortest useful timeout. A timer fires no earlier than its programmed time and no
-later than one tick after it, plus the queue delay of the work it starts.
+later than one tick after it, plus up to one walker pass (12.8 us) for the edge refresh and the
+trailing-slot backstop, plus the queue delay of the work it starts.
 
 .. list-table::
    :header-rows: 1
@@ -2439,7 +2437,7 @@ later than one tick after it, plus the queue delay of the work it starts.
      - ``TRAIL_TIMEOUT``
      - 2 to 255 ticks
      - 50 (200 us)
-     - One tick
+     - One tick, plus up to one walker pass (12.8 us)
    * - Request repeat
      - ``HANDLE_TIMEOUT``
      - as the handle timeout
@@ -2449,7 +2447,8 @@ later than one tick after it, plus the queue delay of the work it starts.
      - ``EDGE_REFRESH``
      - 2 to 255 ticks
      - 250 (1,000 us)
-     - One tick. At most 1,024 refreshes per period, 1.02 M/s at the default
+     - One tick, plus up to one walker pass (12.8 us). At most 1,024 refreshes per period, 1.02 M/s
+       at the default
    * - Parked-event age
      - ``PARK_AGE``
      - 1 to 255 ticks
@@ -2632,8 +2631,12 @@ Measured latency
        All 24 ACKs committed within 17 cycles, each update followed its commit by 11 to 24 cycles,
        and every sweep used exactly one read
 
-Every line-rate figure stays within the derived 1,094 ns and leaves at least 0.57 us to the 1.5 us
-bound. The unit test covers only the banks and the scan, from the bank input to the scan output, and
+The derivation covers a load in which each plane delivers at most its own packet rate of ACKs, as
+the generated traffic of these runs does (the ACKs of each group of packets go out on a permutation
+of the planes). Every line-rate figure of these runs stays within the derived 1,094 ns and leaves at
+least 0.57 us to the 1.5 us bound. With ACKs on any plane, one plane can briefly deliver more ACKs
+than its packet rate, the lane and bank queueing terms above no longer bound the wait, and a figure
+above 1,094 ns is possible. No run of this project has measured that case. The unit test covers only the banks and the scan, from the bank input to the scan output, and
 spreads the 24 trailing slots over the four banks. Its figure is therefore below the bank-bound case
 above, whose 415 ns of queueing assumes all 24 in one bank. The top-level latency check applies the
 1.5 us bound in every CI trace, and ``lines_24`` and ``one_conn_aggregate`` pass at 0fee3df.

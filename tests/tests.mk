@@ -25,6 +25,16 @@ TB_CASES     += bank_double_error_orphan pinned_handle_early_rewind sram_reset_k
 # CI with make test-open until its cause is fixed.
 TB_OPEN      := cache_thrash_40 lost_link_full lost_link_under_thrash cache_thrash_short sram_errors \
                 ageing_frozen_in_xoff full_rings_lost_plane
+# Ageing stops for good after a host link reset whose engine stays dead
+TB_OPEN      += link_reset_dead_engine
+# No line becomes evictable with EVICT_IDLE 255, and 254 is its passing neighbour
+TB_OPEN      += evict_idle_255 evict_idle_254
+# The handle timeout fires up to a tick early
+TB_OPEN      += handle_timeout_phase
+# A fill of a partly zeroed table reads all 2,048 words
+TB_OPEN      += fill_zeroed_table
+# An evict and fill at line rate takes longer than the bank load figure
+TB_OPEN      += evict_fill_line_rate
 TB_TRACES    := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_CASES))) \
                 $(sort $(wildcard tests/cases/murphi_*.trace))
 TB_OPEN_TRACES := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_OPEN)))

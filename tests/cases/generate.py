@@ -1393,6 +1393,99 @@ def event_trace_triggers():
     return t
 
 
+# TIMER, EVICTION AND FILL BOUNDS
+def link_reset_dead_engine():
+    t = Trace("link_reset_dead_engine", "a host link reset whose engine then stays dead, and a packet lost on a "
+              "healthy plane")
+    t.timers(tick=1, handle=20, silence=50, trail=50)
+    t.expect("requests 1")
+    t.raw("gen spray conns=1-8 rate=60 end=5000 seed=81")
+    t.comment("the host resets link 1, and 300 ns later the engine's clock stops for the rest of the run. Our XOFF")
+    t.comment("toward link 1 stays set while the link is down, and holds back no ACK")
+    t.qspi_write(8000, "CONTROL", TIMEOUTS_ENABLE | 1 << (4 + 1))
+    t.window(8300, 1, "clockstop", 1000000)
+    t.raw("gen spray conns=1-8 planes=023 rate=45 start=9000 end=36000 seed=82")
+    t.comment("conn 20 loses a packet on plane 0, which its handle timeout must request")
+    t.send(12000, 20, 0, 5, "drop")
+    t.raw("end 38000")
+    return t
+
+
+def evict_idle(evict):
+    t = Trace(f"evict_idle_{evict}", f"with EVICT_IDLE {evict} a line is evicted once it has had {evict} full ticks "
+              "without an event")
+    t.timers(tick=1, evict=evict)
+    t.expect("evictions 1")
+    t.expect("norequests")
+    take_lines(t, range(1, 25))
+    t.comment("conn 300 sends one packet and its ACK and demands a line. Conn 1's line has been idle longest, since")
+    t.comment("its ACK at 1 us, so no line may be evicted before EVICT_IDLE full ticks after it")
+    t.send(2000, 300, 0, path_of(0))
+    t.ack(3000, 2, 300, 0, path_of(0))
+    read = 1000 + (evict - 1) * 1000
+    t.qspi_read(read, "EVICTIONS", 0)
+    t.comment("the run ends EVICT_IDLE ticks after the last line's ACK, plus two ticks for the resolution and the")
+    t.comment(f"pick, one evict and fill of {EVICT_FILL_US} us and a margin of 5 us")
+    run = 1230 + (evict + 2) * 1000 + EVICT_FILL_US * 1000 + 5000
+    t.raw(f"end {read + 1000}")
+    t.settings(drain=f"{run - read - 1000:.0f}")
+    return t
+
+
+def evict_idle_255():
+    return evict_idle(255)
+
+
+def evict_idle_254():
+    return evict_idle(254)
+
+
+def handle_timeout_phase():
+    t = Trace("handle_timeout_phase", "single lost packets at scattered phases of the tick are requested no earlier "
+              "than the handle timeout after their take")
+    t.timers(tick=4, handle=5, silence=255, trail=255, refresh=255)
+    t.expect("requests 32")
+    t.comment("conns 1 to 16 each lose PSN 0 and 1, sent 131 ns apart over 4.1 us, so the takes fall at 32 phases of")
+    t.comment("the tick. Nothing but the handle timeout can request them before the end")
+    for i in range(32):
+        conn, psn = 1 + i // 2, i % 2
+        t.send(1000 + 131 * i, conn, psn, (5 * i + 3) % 64, "drop")
+    t.raw("end 20000")
+    return t
+
+
+def fill_zeroed_table():
+    t = Trace("fill_zeroed_table", "the fill of a table that is not valid reads only the words below its zeroed mark")
+    t.timers(tick=1, evict=10)
+    t.expect("evictions 1")
+    take_lines(t, range(1, 25))
+    t.comment("conn 300 has never had a line. Its send and ACK of PSN 0 are parked and applied by read-modify-write,")
+    t.comment("which leaves its zeroed mark at slot 1, and the ACK demands a line. These two and the backstop's check")
+    t.comment("of the trailing slot read one word each at most, and the fill reads only slot 0, so the table is read")
+    t.comment("four times at most")
+    t.expect("sramreads 300 4")
+    t.send(2000, 300, 0, path_of(0))
+    t.ack(3000, 2, 300, 0, path_of(0))
+    t.raw("end 40000")
+    return t
+
+
+def evict_fill_line_rate(name="evict_fill_line_rate", rate=97.7, traffic=60000):
+    t = Trace(name, f"an evict and fill under {rate} M events/s ends within the bank load figure")
+    t.timers(tick=1, evict=10)
+    t.expect(f"evictions 1 within {EVICT_FILL_US * 1000:.0f}")
+    take_lines(t, range(1, 25))
+    t.comment(f"conns 1 to 23 send at {rate} M events/s with every ACK 4 us after its send, and conn 24's line goes")
+    t.comment("idle. Conn 300 sends one packet, and its ACK demands a line. The traffic runs on past the bound of the")
+    t.comment("evict and fill that follows")
+    demand = 20000
+    t.raw(f"gen spray conns=1-23 psn=1 rate={rate} start=2000 end={demand + traffic} ackdelay=4000-4000 seed=83")
+    t.send(demand - 4000, 300, 0, path_of(0))
+    t.ack(demand, 2, 300, 0, path_of(0))
+    t.raw(f"end {demand + traffic + 5000}")
+    return t
+
+
 CASES = [spray_64paths, early_dup_ack, resend, crc_errors, xoff_stall, rx_reset_mid_traffic, one_conn_aggregate,
          lines_24, conn_25_parked, linerate, long_sweep_24, reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock,
          xoff_one_link, tx_pll_unlock_right, link_reset_host, lost_link_full, full_rings_lost_plane,
@@ -1402,6 +1495,8 @@ CASES = [spray_64paths, early_dup_ack, resend, crc_errors, xoff_stall, rx_reset_
          lost_link_under_thrash, cache_thrash_40, cache_thrash_short, two_demands_one_idle_line,
          sram_double_error_fill, sram_errors, sram_scrub, bank_double_error_orphan, sram_reset_keeps_tables,
          host_registers, path_health_counters, event_trace_triggers]
+CASES += [link_reset_dead_engine, evict_idle_255, evict_idle_254, handle_timeout_phase, fill_zeroed_table,
+          evict_fill_line_rate]
 
 # The reset traces, run on every link model seed in the random regression.
 RESET_CASES = [reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock, tx_pll_unlock_right, rx_reset_mid_traffic,

@@ -443,10 +443,18 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                 trace->requests = 0;
             } else if (words.size() == 2 && words[1] == "parkxoff") {
                 trace->park_xoff = true;
-            } else if (words.size() == 3 && words[1] == "evictions") {
+            } else if ((words.size() == 3 || words.size() == 5) && words[1] == "evictions") {
                 uint64_t count;
-                if (!parse_unsigned(words[2], &count)) return fail("expected: expect evictions <min>");
+                if (!parse_unsigned(words[2], &count) ||
+                    (words.size() == 5 && (words[3] != "within" || !parse_ns(words[4], &trace->eviction_bound) ||
+                                           trace->eviction_bound == 0)))
+                    return fail("expected: expect evictions <min> [within <ns>]");
                 trace->evictions = long(count);
+            } else if (words.size() == 4 && words[1] == "sramreads") {
+                uint64_t conn, count;
+                if (!parse_unsigned(words[2], &conn) || conn > 1023 || !parse_unsigned(words[3], &count))
+                    return fail("expected: expect sramreads <conn> <max>");
+                trace->sram_reads.emplace_back(unsigned(conn), count);
             } else {
                 return fail("unknown expect directive");
             }

@@ -91,6 +91,8 @@ struct Trace {
     long requests = -1;                      // expect requests <count>; expect norequests gives 0
     bool park_xoff = false;                  // expect parkxoff
     long evictions = -1;                     // expect evictions <min>
+    uint64_t eviction_bound = 0;             // fs, expect evictions <min> within <ns>, 0 for none
+    std::vector<std::pair<unsigned, uint64_t>> sram_reads;   // expect sramreads <conn> <max>
     std::map<unsigned, std::pair<double, double>> ack_delay;   // ns, per connection of a gen block
 };
 

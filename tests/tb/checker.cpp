@@ -48,6 +48,10 @@ constexpr uint64_t kChoiceGrace = 96 * kFsPerNs;
 // Banks clear 2,048 words after the core reset and then raise in_ready (about 2,050 cycles).
 constexpr uint64_t kClearMin = 2048, kClearMax = 2100;
 
+// The SRAM writes of an eviction may still be queued when the move ends, as the scrub checks of
+// sim_main.cpp allow for too.
+constexpr uint64_t kMoveGrace = 2000 * kFsPerNs;
+
 }  // namespace
 
 Checker::Checker(TrackerModel* model, const Trace* trace, const CheckerOptions& options)
@@ -309,6 +313,9 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
                  s.map_insert_line, line_conn_[s.map_insert_line]);
         line_conn_[s.map_insert_line] = int(s.map_insert_conn);
         line_leaving_[s.map_insert_line] = -1;
+        for (Move& move : moves_)
+            if (move.ended && !move.done && move.filled < 0 && move.line == s.map_insert_line)
+                move.filled = int(s.map_insert_conn);
         track(s.map_insert_conn).cached = true;
         published_[s.map_insert_line].push_back(Published{s.map_insert_edge, edge});
         for (auto& used : used_) used[s.map_insert_line] = published_[s.map_insert_line].size() - 1;
@@ -742,6 +749,10 @@ void Checker::begin_core_reset(uint64_t edge, uint64_t now)
     for (auto& parked : parked_) parked.clear();
     for (auto& takes : rewind_takes_) takes.clear();
     for (auto& pushes : candidate_pushes_) pushes.clear();
+    std::fill(take_time_.begin(), take_time_.end(), kNever);
+    timeouts_due_.clear();
+    moves_.erase(std::remove_if(moves_.begin(), moves_.end(), [](const Move& move) { return !move.done; }),
+                 moves_.end());
     pops_waiting_.clear();
     direct_waiting_.clear();
     held_ended_ = 0;
@@ -971,6 +982,7 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
     for (unsigned r = 0; r < 4; r++) {
         if ((s.take_valid >> r) & 1) {
             takes_++;
+            take_time_[(r << 14) | (s.head[r] & 0x3FFF)] = now;
             bool rewind = (s.take_rewind >> r) & 1;
             TakeRecord take{edge, r, s.head[r], s.take_conn[r], s.take_slot[r], s.take_path[r], rewind,
                             rewind ? 4u : r};
@@ -991,6 +1003,12 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
             candidates_++;
             reasons_[s.cand_reason[r] & 3]++;
             if ((s.cand_reason[r] & 3) == 0) path_counts_[s.cand_path[r] & 63][2]++;
+            uint64_t taken_at = take_time_[(r << 14) | (s.cand_handle[r] & 0x3FFF)];
+            if ((s.cand_reason[r] & 3) == 0 && taken_at == kNever)
+                fail("ring %u: timeout candidate handle %u, whose take was never seen", r, s.cand_handle[r]);
+            else if ((s.cand_reason[r] & 3) == 0)
+                timeouts_due_[(s.cand_conn[r] & 0x3FF) << 11 | (s.cand_slot[r] & 0x7FF)].push_back(
+                    TimeoutDue{taken_at, r, s.cand_handle[r]});
             uint64_t at = edge;
             if (candidate_pushes_[r].empty()) {
                 fail("ring %u: candidate handle %u taken, which its manager never queued", r, s.cand_handle[r]);
@@ -1107,12 +1125,88 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
         evict_started_at_ = now;
         unsigned line = s.evict_line < 24 ? s.evict_line : 0;
         evict_conn_ = line_conn_[line] >= 0 ? line_conn_[line] : line_leaving_[line];
+        Move move;
+        move.line = line;
+        move.evicted = evict_conn_;
+        moves_.push_back(move);
     }
     if (s.evict_end) {
         evictions_++;
         eviction_times_.emplace_back(s.evict_line, evict_started_at_ == kNever ? 0 : now - evict_started_at_);
         evict_started_at_ = kNever;
+        for (Move& move : moves_) {
+            if (move.ended || move.line != s.evict_line) continue;
+            move.ended = true;
+            move.ended_at = now;
+            int conn = line_conn_[move.line];
+            if (conn >= 0 && conn != move.evicted) move.filled = conn;
+            break;
+        }
     }
+    for (Move& move : moves_)
+        if (move.ended && !move.done && move.filled >= 0 && now >= move.ended_at + kMoveGrace) finish_move(move);
+}
+
+// SRAM accesses of the running evict and fill, by connection table
+void Checker::on_sram_access(uint64_t now, uint32_t addr, bool write)
+{
+    for (size_t i = moves_.size(); i-- > 0 && i + 4 >= moves_.size();) {
+        Move& move = moves_[i];
+        unsigned conn = (addr >> 11) & 0x3FF;
+        if (move.done) continue;
+
+        // The last writes of the evicted table may reach the pins after the end of the move. Reads
+        // of that table are then read-modify-writes of its parked events.
+        if (move.ended) {
+            if (now >= move.ended_at + kMoveGrace) continue;
+            bool evicted = int(conn) == move.evicted;
+            if (evicted && (!write || move.tables[conn].writes >= 2048)) continue;
+            if (!evicted && write) continue;
+        }
+        TableUse& use = move.tables[conn];
+        if (write) {
+            use.writes++;
+            use.first_write = std::min(use.first_write, now);
+        } else {
+            use.reads++;
+        }
+        use.last = now;
+    }
+}
+
+// An evict and fill is timed from the first SRAM write of the evicted table to the last SRAM access
+// of either table.
+void Checker::finish_move(Move& move)
+{
+    move.done = true;
+    TableUse out, in;
+    auto found = move.tables.find(unsigned(move.evicted));
+    if (move.evicted >= 0 && found != move.tables.end()) out = found->second;
+    found = move.tables.find(unsigned(move.filled));
+    if (found != move.tables.end()) in = found->second;
+    uint64_t last = std::max(out.last, in.last);
+    if (out.first_write == kNever || last < out.first_write) {
+        fail("evict and fill of line %u: no SRAM write of the evicted table of conn %d", move.line, move.evicted);
+        return;
+    }
+    uint64_t duration = last - out.first_write;
+    move.tables.clear();
+    char text[200];
+    snprintf(text, sizeof text, "line %u, conn %d out and %d in: %.1f us, %" PRIu64 " writes and %" PRIu64 " reads",
+             move.line, move.evicted, move.filled, double(duration) / 1e9, out.writes + in.writes, out.reads + in.reads);
+    move_notes_.push_back(text);
+    if (trace_->eviction_bound && duration > trace_->eviction_bound) {
+        now_ = std::max(now_, last);
+        fail("evict and fill of %s, from the first SRAM write of the evicted table to the last SRAM access of the "
+             "move, the bound is %.1f us", text, double(trace_->eviction_bound) / 1e9);
+    }
+}
+
+// A timer write reaches the core a few cycles after the host sees it done, so the smallest values in
+// force at any time between a take and its request set the bound.
+void Checker::note_timers(uint64_t now, uint64_t tick, unsigned handle_timeout)
+{
+    timer_spans_.push_back(TimerSpan{now, tick, handle_timeout});
 }
 
 void Checker::on_tx_discard(unsigned link, uint64_t payload, uint64_t now)
@@ -1271,6 +1365,37 @@ void Checker::on_outbound(const WireFrame& wire)
                 fail("link %u: request %09" PRIx64 " at the pins, %09" PRIx64 " was routed first", wire.link, payload,
                      requests.front());
             requests.erase(it);
+        }
+        // A request made by the handle timeout leaves no earlier than HANDLE_TIMEOUT x TICK after the
+        // take of its handle.
+        auto due = timeouts_due_.find((payload_conn(payload) & 0x3FF) << 11 | (payload_psn(payload) & 0x7FF));
+        if (due != timeouts_due_.end() && !due->second.empty()) {
+            TimeoutDue timeout = due->second.front();
+            due->second.pop_front();
+            uint64_t tick = kNever;
+            unsigned handle = ~0u;
+            for (size_t i = 0; i < timer_spans_.size(); i++) {
+                bool after = i + 1 < timer_spans_.size() && timer_spans_[i + 1].from <= timeout.taken_at;
+                if (after || timer_spans_[i].from > wire.t_first) continue;
+                tick = std::min(tick, timer_spans_[i].tick);
+                handle = std::min(handle, timer_spans_[i].handle);
+            }
+            uint64_t elapsed = wire.t_first > timeout.taken_at ? wire.t_first - timeout.taken_at : 0;
+            if (tick != kNever) {
+                uint64_t bound = tick * handle;
+                timeout_requests_++;
+                if (earliest_timeout_ == kNever || elapsed < earliest_timeout_) {
+                    earliest_timeout_ = elapsed;
+                    earliest_timeout_bound_ = bound;
+                }
+                if (elapsed < bound) {
+                    early_timeouts_++;
+                    fail("link %u: conn %u PSN %u requested by its handle timeout %.3f us after the take of ring %u "
+                         "handle %u, before HANDLE_TIMEOUT x TICK (%.3f us)", wire.link, payload_conn(payload),
+                         payload_psn(payload), double(elapsed) / 1e9, timeout.ring, timeout.handle,
+                         double(bound) / 1e9);
+                }
+            }
         }
         TransmitRecord transmit{wire.t_end, wire.link, payload};
         defer(edge_, [=](TrackerModel& m) { m.on_transmit(transmit); });
@@ -1441,6 +1566,13 @@ void Checker::finish(uint64_t now, const CoreSample& last)
     if (trace_->park_xoff && !park_xoff_raised_) fail("the parked-age XOFF was never raised");
     if (trace_->evictions >= 0 && long(evictions_) < trace_->evictions)
         fail("%" PRIu64 " evictions, at least %ld expected", evictions_, trace_->evictions);
+    for (Move& move : moves_)
+        if (move.ended && !move.done && move.filled >= 0) finish_move(move);
+    if (trace_->eviction_bound)
+        for (const Move& move : moves_)
+            if (!move.done)
+                fail("evict and fill of line %u, conn %d out, %s", move.line, move.evicted,
+                     move.ended ? "never mapped a connection in" : "did not end by the end of the run");
     if (fabric_) fabric_->finish(now);
 
     // windows and holes, except where the engines still hold events behind XOFF
@@ -1663,6 +1795,11 @@ void Checker::report(FILE* out, uint64_t now) const
         for (const auto& e : eviction_times_) fprintf(out, " line %u %.1f us", e.first, double(e.second) / 1e9);
         fprintf(out, "\n");
     }
+    for (const std::string& note : move_notes_) fprintf(out, "evict and fill   %s at the SRAM\n", note.c_str());
+    if (timeout_requests_)
+        fprintf(out, "handle timeouts  %" PRIu64 " requests at the pins, the earliest %.3f us after its take against "
+                "%.3f us, %" PRIu64 " early\n", timeout_requests_, double(earliest_timeout_) / 1e9,
+                double(earliest_timeout_bound_) / 1e9, early_timeouts_);
     if (fabric_) fabric_->report(out);
     for (unsigned side = 0; side < 2; side++)
         if (first_write_missed_[side])

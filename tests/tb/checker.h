@@ -132,6 +132,9 @@ public:
     void note_flip() { flips_++; }
     void add_note(const std::string& text) { notes_.push_back(text); }
     void set_timers(const tracker::ModelConfig& timers);   // a timer register written by the trace
+    // TICK and HANDLE_TIMEOUT in force in the core from this time on
+    void note_timers(uint64_t now, uint64_t tick, unsigned handle_timeout);
+    void on_sram_access(uint64_t now, uint32_t addr, bool write);
     // Sends, ACKs, timeouts and rewinds of a path since the last core reset, counted from the
     // records the model is fed, as the path health counters count them.
     uint32_t path_count(unsigned path, unsigned field) const { return path_counts_[path & 63][field & 3]; }
@@ -364,6 +367,35 @@ private:
     uint64_t evict_started_at_ = kNever;
     int evict_conn_ = -1;
     std::vector<std::pair<unsigned, uint64_t>> eviction_times_;   // line, duration fs
+    struct TableUse {
+        uint64_t first_write = kNever, last = 0;
+        uint64_t reads = 0, writes = 0;
+    };
+    struct Move {                         // one evict and fill, as the SRAM saw it
+        unsigned line = 0;
+        int evicted = -1, filled = -1;
+        bool ended = false, done = false;
+        uint64_t ended_at = 0;
+        std::map<unsigned, TableUse> tables;
+    };
+    std::vector<Move> moves_;
+    std::vector<std::string> move_notes_;
+    void finish_move(Move& move);
+
+    // Handle timeouts against the take of their handles
+    struct TimerSpan {
+        uint64_t from = 0, tick = 0;
+        unsigned handle = 0;
+    };
+    struct TimeoutDue {
+        uint64_t taken_at = 0;
+        unsigned ring = 0, handle = 0;
+    };
+    std::vector<TimerSpan> timer_spans_;
+    std::vector<uint64_t> take_time_ = std::vector<uint64_t>(4 << 14, kNever);   // ring, handle
+    std::unordered_map<uint32_t, std::deque<TimeoutDue>> timeouts_due_;         // {conn, slot}
+    uint64_t timeout_requests_ = 0, early_timeouts_ = 0;
+    uint64_t earliest_timeout_ = kNever, earliest_timeout_bound_ = 0;
     std::deque<size_t> parked_[1024];     // parked events per connection, waiting for the drain
     uint64_t flips_ = 0;
     bool closing_ = false;

@@ -224,19 +224,34 @@ void Fabric::finish(uint64_t now)
     // refresh, one tick and one walker pass (12.8 us) late at most, gets it reported again.
     uint64_t unrecorded_bound = bound + (config_.edge_refresh + 1) * config_.tick + 12800000000ull;
 
-    // Handle ageing stops while our XOFF holds any engine, so the bound grows by that time.
+    // Handle ageing stops while our XOFF holds any engine, so the bound grows by that time. A link
+    // that is down carries no events, so our XOFF toward it holds back no ACK and does not count.
+    auto merge = [](std::vector<std::pair<uint64_t, uint64_t>> spans) {
+        std::sort(spans.begin(), spans.end());
+        std::vector<std::pair<uint64_t, uint64_t>> merged;
+        for (const auto& span : spans) {
+            if (!merged.empty() && span.first <= merged.back().second)
+                merged.back().second = std::max(merged.back().second, span.second);
+            else
+                merged.push_back(span);
+        }
+        return merged;
+    };
     std::vector<std::pair<uint64_t, uint64_t>> held;
-    for (Engine* engine : engines_)
-        if (engine)
-            for (const auto& span : engine->xoff_spans(now)) held.push_back(span);
-    std::sort(held.begin(), held.end());
-    std::vector<std::pair<uint64_t, uint64_t>> merged;
-    for (const auto& span : held) {
-        if (!merged.empty() && span.first <= merged.back().second)
-            merged.back().second = std::max(merged.back().second, span.second);
-        else
-            merged.push_back(span);
+    for (Engine* engine : engines_) {
+        if (!engine) continue;
+        std::vector<std::pair<uint64_t, uint64_t>> down = merge(engine->down_spans(now));
+        for (const auto& span : engine->xoff_spans(now)) {
+            uint64_t from = span.first;
+            for (const auto& gap : down) {
+                if (gap.second <= from || gap.first >= span.second) continue;
+                if (gap.first > from) held.emplace_back(from, gap.first);
+                from = std::max(from, gap.second);
+            }
+            if (from < span.second) held.emplace_back(from, span.second);
+        }
     }
+    std::vector<std::pair<uint64_t, uint64_t>> merged = merge(held);
     auto held_between = [&](uint64_t from, uint64_t to) {
         uint64_t total = 0;
         for (const auto& span : merged)

@@ -34,6 +34,7 @@ Engine::Engine(unsigned link, const EngineConfig& config, EngineListener* listen
     max_skew_ = *std::max_element(config.skew, config.skew + kInLanes);
     base_time_ = config.start;
     next_edge_ = config.start;
+    training_.emplace_back(0, kNever);
 }
 
 void Engine::add_window(const TraceWindow& window)
@@ -114,6 +115,7 @@ void Engine::note_training(uint64_t now, uint64_t t_first, bool training)
             last_training_start_ = now;
             training_open_ = blocked_.size();
             blocked_.emplace_back(now, kNever);
+            training_.emplace_back(now, kNever);
         }
         for (Disturbance& d : disturbances_)
             if (d.close == kNever && d.start <= now) d.saw_training = true;
@@ -123,6 +125,7 @@ void Engine::note_training(uint64_t now, uint64_t t_first, bool training)
         relinks_++;
         if (training_open_ < blocked_.size()) blocked_[training_open_].second = now;
         training_open_ = ~size_t(0);
+        if (!training_.empty()) training_.back().second = now;
         for (Disturbance& d : disturbances_)
             if (d.close == kNever && d.saw_training) d.close = t_first;
     }
@@ -275,6 +278,20 @@ std::vector<std::pair<uint64_t, uint64_t>> Engine::xoff_spans(uint64_t now) cons
 {
     std::vector<std::pair<uint64_t, uint64_t>> spans = xoff_spans_;
     if (our_xoff_) spans.emplace_back(xoff_on_at_, now);
+    return spans;
+}
+
+std::vector<std::pair<uint64_t, uint64_t>> Engine::down_spans(uint64_t now) const
+{
+    std::vector<std::pair<uint64_t, uint64_t>> spans;
+    for (const auto& span : training_)
+        if (span.first < now) spans.emplace_back(span.first, std::min(span.second, now));
+    if (origin_ != kNever)
+        for (const TraceWindow& w : windows_) {
+            uint64_t stop = origin_ + w.start;
+            if ((w.kind == WIN_CLOCKSTOP || w.kind == WIN_LINKLOSS) && stop < now)
+                spans.emplace_back(stop, std::min(stop + w.duration, now));
+        }
     return spans;
 }
 

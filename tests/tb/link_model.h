@@ -97,6 +97,9 @@ public:
     uint64_t xoff_time(uint64_t now) const;
     // Times at our pins from the first bit of a frame with xoff set to that of the next without.
     std::vector<std::pair<uint64_t, uint64_t>> xoff_spans(uint64_t now) const;
+    // Times during which the link toward us is down: its forwarded clock stopped, or the engine
+    // sends training frames.
+    std::vector<std::pair<uint64_t, uint64_t>> down_spans(uint64_t now) const;
     uint64_t out_training() const { return out_training_; }
     uint64_t worst_peer_reaction() const { return worst_peer_reaction_; }
     const std::vector<Disturbance>& disturbances() const { return disturbances_; }
@@ -143,6 +146,7 @@ private:
     uint64_t last_training_start_ = 0;
     uint64_t last_event_start_ = 0;
     std::vector<std::pair<uint64_t, uint64_t>> blocked_;
+    std::vector<std::pair<uint64_t, uint64_t>> training_;
     size_t training_open_ = ~size_t(0), hold_open_ = ~size_t(0);
     std::deque<const TraceEvent*> queue_;
     uint64_t origin_ = kNever;

@@ -466,6 +466,12 @@ int main(int argc, char** argv)
     });
     for (const PinEvent& pin : pins) checker.add_pin_event(pin);
 
+    // TICK and HANDLE_TIMEOUT in the core, for the check of each handle timeout against its take
+    const uint64_t default_tick = uint64_t(timers[0].fallback) * 1000 * kFsPerNs;
+    uint64_t core_tick = default_tick;
+    unsigned core_handle = timers[1].fallback;
+    checker.note_timers(0, core_tick, core_handle);
+
     // ENGINES AND FABRIC
     FabricConfig fabric_config;
     fabric_config.request_delay = uint64_t(setting(trace, "reqdelay", 500) * kFsPerNs);
@@ -516,6 +522,7 @@ int main(int argc, char** argv)
     // SRAM AND HOST
     SramModel sram(SramTiming(), seed * 7 + 3);
     sram.set_background(uint64_t(setting(trace, "sramseed", 0)));
+    sram.log_accesses(true);
     QspiHost host;
     bool timers_pending = timers_set;
     bool prev_core_rst = true;
@@ -660,6 +667,13 @@ int main(int argc, char** argv)
             top->qspi_io = host.drive();
             for (const QspiHost::Result& r : host.take_results()) {
                 (r.write ? host_writes : host_reads)++;
+                if (r.write && (r.address == 0x10 || r.address == 0x11)) {
+                    const Timer& timer = timers[r.address - 0x10];
+                    unsigned value = std::min(std::max(r.value, timer.low), timer.high);
+                    if (r.address == 0x10) core_tick = uint64_t(value) * 1000 * kFsPerNs;
+                    if (r.address == 0x11) core_handle = value;
+                    checker.note_timers(t, core_tick, core_handle);
+                }
                 if (!r.line) continue;
 
                 // The fabric's request bounds and the model's timers follow the timer registers written
@@ -735,6 +749,8 @@ int main(int argc, char** argv)
         sram_pins.dq_out = top->sram_dq__out;
         sram_pins.dq_drive = top->sram_dq__en;
         sram.observe(t, sram_pins);
+        for (const SramModel::Access& access : sram.take_accesses())
+            checker.on_sram_access(access.t, access.addr, access.write);
         steps++;
 
         // scrub checks: no SRAM write of a cached connection other than by its eviction
@@ -786,7 +802,12 @@ int main(int argc, char** argv)
             }
 
             // timer registers, at start-up and after every core reset
-            if (before.core_rst && !prev_core_rst && timers_set) timers_pending = true;
+            if (before.core_rst && !prev_core_rst) {
+                core_tick = default_tick;
+                core_handle = timers[1].fallback;
+                checker.note_timers(t, core_tick, core_handle);
+                if (timers_set) timers_pending = true;
+            }
             prev_core_rst = before.core_rst;
             if (timers_pending && !before.core_rst && before.bank_ready == 0xF) {
                 timers_pending = false;
@@ -963,6 +984,15 @@ int main(int argc, char** argv)
                      "SRAM             scrub checks on, %u irq_n and word checks, %u writes of cached connections",
                      pin_checks, cached_writes);
             checker.add_note(text);
+        }
+        for (const auto& bound : trace.sram_reads) {
+            uint64_t count = sram.table_reads(bound.first);
+            snprintf(text, sizeof text, "SRAM             %" PRIu64 " reads of the table of conn %u, at most %" PRIu64
+                     " expected", count, bound.first, bound.second);
+            checker.add_note(text);
+            if (count > bound.second)
+                checker.fail("%" PRIu64 " SRAM reads of the table of conn %u, at most %" PRIu64 " expected", count,
+                             bound.first, bound.second);
         }
         for (const std::string& e : sram.errors()) checker.fail("SRAM model: %s", e.c_str());
         if (!sram.ok()) checker.fail("%u SRAM model errors", sram.error_count());

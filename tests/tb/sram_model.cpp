@@ -240,6 +240,8 @@ void SramModel::rising_edge(uint64_t t, const SramPins& pins)
                 if (queued.write && queued.addr == command.addr)
                     fail(t, "read of 0x%06x while its write data is still to come", command.addr);
         pipeline_.push_back(command);
+        if (log_accesses_) accesses_.push_back({t, command.addr, command.write});
+        if (!command.write) table_reads_[command.addr >> 11]++;
     }
     last_edge_selected_ = select;
 

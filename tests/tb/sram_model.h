@@ -75,6 +75,23 @@ public:
     unsigned error_count() const { return error_count_; }
     const std::vector<std::string>& errors() const { return errors_; }
 
+    // Reads of the table of one connection, words {conn, 0 to 2,047}
+    uint64_t table_reads(unsigned conn) const { return table_reads_[conn & 1023]; }
+
+    // Every command taken at sram_k since the last call, kept while log_accesses is on
+    void log_accesses(bool on) { log_accesses_ = on; }
+    struct Access {
+        uint64_t t;
+        uint32_t addr;
+        bool write;
+    };
+    std::vector<Access> take_accesses()
+    {
+        std::vector<Access> out;
+        out.swap(accesses_);
+        return out;
+    }
+
     uint64_t reads() const { return reads_; }
     uint64_t writes() const { return writes_; }
     uint64_t edges() const { return edges_; }
@@ -141,6 +158,9 @@ private:
     std::unordered_map<uint32_t, Order> order_;
     std::vector<uint32_t> written_;
 
+    std::vector<uint64_t> table_reads_ = std::vector<uint64_t>(1024);
+    std::vector<Access> accesses_;
+    bool log_accesses_ = false;
     uint64_t reads_ = 0, writes_ = 0, unwritten_reads_ = 0, flips_ = 0;
     unsigned error_count_ = 0;
     std::vector<std::string> errors_;

@@ -43,7 +43,8 @@ model has seen our transmit link leave training, plus 100 ns.
 | `expect requests <count>` | exactly this many retransmit requests reach the pins, drain included |
 | `expect norequests` | no retransmit request may reach the pins |
 | `expect parkxoff` | the parked-age XOFF must be raised at least once |
-| `expect evictions <min>` | at least this many evict-and-fill cycles, each listed in the report with its duration |
+| `expect evictions <min> [within <ns>]` | at least this many evict-and-fill cycles, each listed in the report with its duration, and with `within` none may take longer at the SRAM (see below) |
+| `expect sramreads <conn> <max>` | the SRAM model sees at most this many reads of the connection's table (words {conn, 0 to 2,047}) in the whole run |
 | `end <ns>` | no event may be timed later; the run drains for a fixed time after it and then checks |
 
 A send goes out on the plane of its path, so the reader rejects a send or resend whose path is not on its link.
@@ -148,6 +149,9 @@ run-time limit.
 - The edge of a connection stops below an acknowledged PSN only where an event of that PSN was lost or the
   trace expects the hole. Such holes are listed, because this build has no backstop timer.
 - Links without disturbances count exactly as many bad frames as were sent with `badcrc`.
+- Each evict and fill is timed at the SRAM from the first write of the evicted connection's table to the last
+  access of that table or of the table of the connection mapped into the line, and the report lists it with
+  its writes and reads. With `expect evictions <min> within <ns>` a longer one fails the run.
 - miss_xoff is on from 256 parked events and off below 128, allowing two core cycles of lag.
 - Our payload frames stop within 1.0 us of the engine's XOFF, and each transmit link sends at least 64 training
   frames after its reset.
@@ -157,6 +161,10 @@ run-time limit.
 
 - Every packet of a `drop` or `dropack` send is requested exactly once within its bound, and its resend is
   acknowledged.
+- A request made by the handle timeout (a candidate with reason timeout) leaves the pins no earlier than
+  `HANDLE_TIMEOUT` x `TICK` after the ring take of its handle. The take is the monitor's record of it, and
+  the smallest values of both registers in force between the take and the first bit of the request frame
+  set the bound. The report gives the earliest such request against its bound.
 - A request for a packet whose ACK the engine has already sent, for a PSN the engine never sent, or a second request
   for a packet less than `HANDLE_TIMEOUT` x `TICK` minus one tick after the first fails the run.
 - At a `linkloss`, every lost packet is requested exactly once and no other packet is requested from the stop to
@@ -224,6 +232,12 @@ trace plus its drain, and CI is `make test-tb`.
 | `tx_pll_unlock_right` | the right transmit PLL loses lock in mid-traffic, with updates waiting for the first cycle after it | 44 us | CI |
 | `link_reset_host` | a host reset of a healthy receive link loses no event, so nothing is requested | 102 us | CI |
 | `host_registers` | every register read and written, counters cleared and counted, a timer changed while it runs, interrupts raised, masked and cleared | 294 us | CI |
+| `link_reset_dead_engine` | the host resets link 1 and its engine's clock then stops for good. A packet lost on plane 0 is requested within the handle timeout bound, because our XOFF toward a link that is down holds back no ACK | 58 us | outside CI |
+| `evict_idle_255` | with `EVICT_IDLE` 255 a line is evicted for a 25th connection once it has had 255 full ticks without an event, and not before | 310 us | outside CI |
+| `evict_idle_254` | the same with `EVICT_IDLE` 254 | 309 us | outside CI |
+| `handle_timeout_phase` | 32 packets lost at scattered phases of a 4 us tick are each requested no earlier than 20 us after the take of their handles | 40 us | outside CI |
+| `fill_zeroed_table` | the fill of a connection whose table is zeroed up to slot 1 reads only slot 0, so that table is read four times at most in the run, read-modify-writes and the backstop's check included | 60 us | outside CI |
+| `evict_fill_line_rate` | an evict and fill under 97.7 M events/s, with every ACK 4 us after its send, ends within 46.8 us at the SRAM | 105 us | outside CI |
 
 In the transmit reset traces the engines of the other side hold our links from halfway through the reset until
 after it, so that no link is live when it ends. The updates of ACKs taken meanwhile then wait for the first cycle

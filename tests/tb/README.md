@@ -82,13 +82,16 @@ HANDLE_TIMEOUT x TICK less one tick after the first, on a lost packet that is ne
 stop, because a request before it did not recover the packet), on a `drop` or `dropack` packet first requested later
 than HANDLE_TIMEOUT x TICK + 2 ticks + 20 us after its send (plus EDGE_REFRESH + 1 ticks and 12.8 us when its send
 frame was lost too and no recorded send of its connection follows, and plus the time in between during which our
-XOFF held any engine, because handle ageing stops then), and on a link loss whose last request comes later
-than `lostbound` after the stop or during whose recovery another packet is requested. The report gives the
-line `lost link: last request at X us after the stop`. A request that the request check keeps for a packet
+XOFF held the engine of a link that was up, because handle ageing stops then), and on a link loss whose last
+request comes later than `lostbound` after the stop or during whose recovery another packet is requested. The
+report gives the line `lost link: last request at X us after the stop`. A request that the request check keeps for a packet
 whose ACK committed before the check's accept edge fails the run as an acknowledged packet requested. The
 accept edge is six edges before the check record (the scheduler's CHECK_LATENCY of 4, its verdict and
 monitor registers, and the sampling edge). An ACK committed at or after the accept edge raced the lookup, and
 the report lists such requests as acked after check.
+
+A link is down while its forwarded clock is stopped and while its engine sends training frames. It carries no
+events then, so our XOFF toward it holds back no ACK, and that time does not stretch the bound.
 
 The interface document gives no message by which an engine learns that our core was reset. The testbench tells
 the engines out of band at the start of every `resetn` and `pllunlock core`, which is the system behaviour the

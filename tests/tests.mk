@@ -35,6 +35,11 @@ TB_OPEN      += handle_timeout_phase
 TB_OPEN      += fill_zeroed_table
 # An evict and fill at line rate takes longer than the bank load figure
 TB_OPEN      += evict_fill_line_rate
+# An ACK at the pins as its link is lost never commits, and the engine has released its packet
+TB_OPEN      += ack_after_bad_frames ack_before_clock_stop
+# The drain, the rewind lane and an eviction wait on each other through the link credits of parked and
+# direct rewinds
+TB_OPEN      += drain_wait_lost_link drain_wait_own_eviction drain_wait_thrash
 TB_TRACES    := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_CASES))) \
                 $(sort $(wildcard tests/cases/murphi_*.trace))
 TB_OPEN_TRACES := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_OPEN)))

@@ -1503,6 +1503,115 @@ RESET_CASES = [reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock, tx_pll_unloc
                link_reset_host, idle_after_reset, sram_reset_keeps_tables]
 
 
+# ACKS AT A LINK LOSS
+# Conn 0 sends PSN 0 to 3 on plane 2, and the ACK of PSN 3 comes on link 1 right behind 16 frames with a
+# wrong CRC, which declare link 1 lost. The engine has released PSN 3 when it is requested, so the edge
+# can only pass it by that ACK.
+def ack_after_bad_frames():
+    t = Trace("ack_after_bad_frames", "an ACK in the frame after the 16th bad frame of a link")
+    t.timers(tick=1, handle=20)
+    t.expect("edge 0 4")
+    t.expect("noresends")
+    for psn in range(4):
+        t.send(2000 + 100 * psn, 0, psn, 32 + psn)
+    for psn in range(3):
+        t.ack(3000 + 100 * psn, 0, 0, psn, 32 + psn)
+    t.at(5000, "1 badframes 16")
+    t.ack(5000, 1, 0, 3, 35)
+    t.raw("end 40000")
+    return t
+
+
+# The ACK of conn 8 PSN 3 ends 64 to 96 ns before the forwarded clock of link 2 stops for good, while it
+# is still in the receive pipeline.
+def ack_before_clock_stop():
+    t = Trace("ack_before_clock_stop", "an ACK at the pins just before its link's clock stops for good")
+    t.timers(tick=1, handle=20)
+    t.expect("edge 8 4")
+    t.expect("noresends")
+    for psn in range(4):
+        t.send(2000 + 100 * psn, 8, psn, 32 + psn)
+    for psn in range(3):
+        t.ack(3000 + 100 * psn, 0, 8, psn, 32 + psn)
+    t.ack(4000, 2, 8, 3, 35, "beforestop", "64")
+    t.window(6000, 2, "clockstop", 1000000)
+    t.raw("end 40000")
+    return t
+
+
+# DRAIN, REWIND LANE AND EVICTION
+# Plane 2 carries 8 M sends/s of 36 connections, at most 24 of them cached, with every ACK 300 us late,
+# and the other planes 2 M sends/s each. Plane 2 is lost at 120 us with all its packets outstanding, and
+# the walk's rewinds of the uncached connections park behind their events in the miss buffer.
+def drain_wait_lost_link():
+    t = Trace("drain_wait_lost_link", "plane 2 lost while 12 of its 36 connections are uncached")
+    t.timers(tick=4, handle=100, silence=100, trail=100, park=10)
+    t.expect("served")
+    loss = 120000
+    t.raw(f"gen spray conns=1-36 planes=2 rate=16 start=2000 end={loss} ackdelay=290000-310000 seed=91")
+    t.raw(f"gen spray conns=1-36 planes=013 rate=12 start=2000 end={loss + 80000} seed=92")
+    t.comment("the plane stays down past the 1 ms bound")
+    t.window(loss, 2, "linkloss", 1010000)
+    t.raw(f"end {loss + 1020000}")
+    return t
+
+
+# 40 connections at 31 M events/s with 1.5 % of their packets lost and 9 % acknowledged twice, so 16 of them
+# park their events from the start and each needs an evict and fill. The engine of link 0 holds our link
+# for 9.5 us and receive link 2 is reset from the host port in mid-traffic.
+def drain_wait_thrash():
+    t = Trace("drain_wait_thrash", "40 connections thrash the cache with losses and duplicate ACKs")
+    t.timers(tick=1, handle=25, evict=44)
+    t.expect("served")
+    t.raw("gen spray conns=592-631 rate=30.9 end=120000 ackdelay=100-4000 dup=0.09 drop=0.015 seed=595971074")
+    t.qspi_write(82713, "CONTROL", TIMEOUTS_ENABLE | 1 << (4 + 2))
+    t.window(94006, 0, "xoffhold", 9530)
+    t.raw("end 125000")
+    t.comment("16 evictions at the specification's 46.8 us each, with room to spare")
+    t.settings(drain=1000000)
+    return t
+
+
+# Conns 700 to 723 hold every line, each with the ACKs of PSN 0 to 2 missing and 3 to 11 acknowledged, so their
+# timeouts rewind PSN 0 to 2 every HANDLE_TIMEOUT. The engines never answer a request. Conns 800 to 823 each
+# take one of their lines in turn. Each 7xx connection's own resends of PSN 1, 2 and 0, ACKs of 0, 2 and 1 and
+# a duplicate ACK of 1 reach the pins just after it leaves the map, so they park behind its eviction. The
+# times below are those at which the connections evicted first leave the map in this trace. The others
+# send theirs from 400 us on.
+OWN_EVICTION_REMOVALS = {700: 62051, 701: 102051, 703: 142426, 704: 182726, 702: 222601, 708: 262101, 705: 301251,
+                         706: 340401}
+
+
+def drain_wait_own_eviction():
+    t = Trace("drain_wait_own_eviction", "each connection's resends and ACKs timed against its own eviction")
+    t.timers(tick=1, handle=20, evict=44)
+    t.settings(reqdelay=100000000)
+    t.expect("served")
+    for i in range(24):
+        conn = 700 + i
+        for psn in range(12):
+            t.send(10 * i + 100 * psn, conn, psn, path_of(conn + psn))
+        for psn in range(3, 12):
+            t.ack(2000 + 10 * i + 100 * psn, psn % 4, conn, psn, path_of(conn + psn))
+    for i in range(24):
+        t.send(60000 + 200 * i, 800 + i, 0, path_of(800 + i))
+        t.ack(61000 + 200 * i, i % 4, 800 + i, 0, path_of(800 + i))
+    for i in range(24):
+        conn = 700 + i
+        removed = OWN_EVICTION_REMOVALS.get(conn, 400000 + 2000 * i)
+        for step, psn in enumerate((1, 2, 0)):
+            t.resend(removed + 1350 + 100 * step, conn, psn, path_of(conn + psn + 1))
+        for step, psn in enumerate((0, 2, 1, 1)):
+            t.ack(removed + 1600 + 100 * step, step, conn, psn, path_of(conn + psn))
+    t.raw("end 453000")
+    t.comment("48 connections share the 24 lines, so serving every demand takes about 30 evictions")
+    t.settings(drain=1300000)
+    return t
+
+
+CASES += [ack_after_bad_frames, ack_before_clock_stop, drain_wait_lost_link, drain_wait_thrash, drain_wait_own_eviction]
+
+
 # RANDOM REGRESSION
 # Traces for make test-random: mixed connection counts, rates and event kinds, one seed each. A third of them
 # add a link loss, a dead path or cache thrash on top of the traffic.

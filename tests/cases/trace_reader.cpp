@@ -362,7 +362,7 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                     !parse_unsigned(words[5], &psn) || psn > 0xFFFFFF || !parse_unsigned(words[6], &path_number) ||
                     path_number > 63)
                     return fail("expected: at <ns> <link> " + what +
-                                " <conn> <psn> <path> [badcrc] [first] [drop|dropack|norecord]");
+                                " <conn> <psn> <path> [badcrc] [first] [beforestop <ns>] [drop|dropack|norecord]");
                 TraceEvent ev;
                 ev.time = time;
                 ev.link = unsigned(link);
@@ -372,12 +372,18 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                 for (size_t i = 7; i < words.size(); i++) {
                     if (words[i] == "badcrc") ev.bad_crc = true;
                     else if (words[i] == "first") ev.first = true;
+                    else if (words[i] == "beforestop" && i + 1 < words.size() &&
+                             parse_ns(words[i + 1], &ev.stop_gap)) {
+                        ev.before_stop = true;
+                        i++;
+                    }
                     else if (words[i] == "drop" && type == 1) ev.drop = true;
                     else if (words[i] == "dropack" && type == 1) ev.drop_ack = true;
                     else if (words[i] == "norecord" && type == 1) ev.no_record = ev.bad_crc = true;
                     else return fail("unknown event flag " + words[i]);
                 }
                 if (ev.drop + ev.drop_ack + ev.no_record > 1) return fail("a send has one fate at most");
+                if (ev.before_stop && ev.first) return fail("an event takes first or beforestop, not both");
                 if (type != 3 && (path_number >> 4) != link)
                     return fail("a send goes out on its own plane, so its path must be on link " +
                                 std::to_string(link));
@@ -396,6 +402,17 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                 w.link = unsigned(link);
                 w.start = time;
                 w.duration = duration;
+                w.line = line;
+                trace->windows.push_back(w);
+            } else if (what == "badframes") {
+                uint64_t frames;
+                if (words.size() != 5 || !parse_unsigned(words[4], &frames) || frames == 0 || frames > 1000)
+                    return fail("expected: at <ns> <link> badframes <count>");
+                TraceWindow w;
+                w.kind = WIN_BADFRAMES;
+                w.link = unsigned(link);
+                w.start = time;
+                w.frames = unsigned(frames);
                 w.line = line;
                 trace->windows.push_back(w);
             } else {
@@ -426,6 +443,16 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                     psn > 0xFFFFFF)
                     return fail("expected: expect hole <conn> <psn>");
                 trace->holes.emplace_back(unsigned(conn), uint32_t(psn));
+            } else if (words.size() == 4 && words[1] == "edge") {
+                uint64_t conn, psn;
+                if (!parse_unsigned(words[2], &conn) || conn > 1023 || !parse_unsigned(words[3], &psn) ||
+                    psn > 0xFFFFFF)
+                    return fail("expected: expect edge <conn> <psn>");
+                trace->edges.emplace_back(unsigned(conn), uint32_t(psn));
+            } else if (words.size() == 2 && words[1] == "noresends") {
+                trace->no_resends = true;
+            } else if (words.size() == 2 && words[1] == "served") {
+                trace->served = true;
             } else if ((words.size() == 2 || words.size() == 3) && words[1] == "parked") {
                 uint64_t count = 0;
                 if (words.size() == 3 && (!parse_unsigned(words[2], &count) || count > 512))
@@ -491,6 +518,18 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
     for (const TraceEvent& ev : trace->events) {
         if (ev.time > trace->end) {
             *error = path + ": an event at " + std::to_string(ev.time / kFsPerNs) + " ns is after the end";
+            return false;
+        }
+    }
+    for (const TraceEvent& ev : trace->events) {
+        if (!ev.before_stop) continue;
+        bool stop = false;
+        for (const TraceWindow& w : trace->windows)
+            stop = stop ||
+                   (w.link == ev.link && (w.kind == WIN_CLOCKSTOP || w.kind == WIN_LINKLOSS) && w.start > ev.time);
+        if (!stop) {
+            *error = path + ":" + std::to_string(ev.line) +
+                     ": beforestop needs a later clockstop or linkloss of its link";
             return false;
         }
     }

@@ -21,17 +21,20 @@ struct TraceEvent {
     bool drop = false;       // send: the fabric loses the packet, its ACK never comes
     bool drop_ack = false;   // send: the packet arrives and its ACK is lost
     bool no_record = false;  // send: the frame is corrupted, the ACK comes as usual
+    bool before_stop = false;  // in the last frame slot that ends stop_gap or more before the next clock stop
+    uint64_t stop_gap = 0;     // fs
 };
 
 // A link loss stops the clock like a clock stop and also loses the packets of that plane that have no
-// ACK delivered by the stop.
-enum WindowKind { WIN_CLOCKSTOP, WIN_GARBLE, WIN_XOFFHOLD, WIN_RETRAIN, WIN_LINKLOSS };
+// ACK delivered by the stop. A bad-frame run has no duration of its own, only a count of frames.
+enum WindowKind { WIN_CLOCKSTOP, WIN_GARBLE, WIN_XOFFHOLD, WIN_RETRAIN, WIN_LINKLOSS, WIN_BADFRAMES };
 
 struct TraceWindow {
     WindowKind kind = WIN_GARBLE;
     unsigned link = 0;
     uint64_t start = 0;      // fs
     uint64_t duration = 0;   // fs
+    unsigned frames = 0;     // bad-frame run
     int line = 0;
 };
 
@@ -93,6 +96,9 @@ struct Trace {
     long evictions = -1;                     // expect evictions <min>
     uint64_t eviction_bound = 0;             // fs, expect evictions <min> within <ns>, 0 for none
     std::vector<std::pair<unsigned, uint64_t>> sram_reads;   // expect sramreads <conn> <max>
+    std::vector<std::pair<unsigned, uint32_t>> edges;   // expect edge <conn> <psn>
+    bool no_resends = false;                 // expect noresends
+    bool served = false;                     // expect served
     std::map<unsigned, std::pair<double, double>> ack_delay;   // ns, per connection of a gen block
 };
 

@@ -51,6 +51,7 @@ constexpr uint64_t kClearMin = 2048, kClearMax = 2100;
 // The SRAM writes of an eviction may still be queued when the move ends, as the scrub checks of
 // sim_main.cpp allow for too.
 constexpr uint64_t kMoveGrace = 2000 * kFsPerNs;
+constexpr uint64_t kDrainStall = 200000 * kFsPerNs;
 
 }  // namespace
 
@@ -126,6 +127,7 @@ void Checker::on_event_sent(unsigned link, const WireEvent& event)
     s.epoch = epoch_;
     sent_.push_back(s);
     if (s.first) first_events_.push_back(sent_.size() - 1);
+    if (s.line < 0 && event_type(s.word) == 2 && engine_resends_++ == 0) first_resend_ = sent_.size() - 1;
     wire_[link].push_back(sent_.size() - 1);
     sent_count_++;
     if (s.bad_crc) {
@@ -430,6 +432,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
                  rec.op.psn, rec.ecc);
     }
     if (options_.timeout_units) feed_timeout_records(edge, now, s);
+    if (trace_->served && started()) check_drain_moves(now, s);
 
     // scan
     if (s.scan_read) {
@@ -1129,6 +1132,9 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
         move.line = line;
         move.evicted = evict_conn_;
         moves_.push_back(move);
+        if (options_.verbose)
+            fprintf(stderr, "%.3f ns: eviction of line %u, conn %d\n", ns(now - std::min(now, origin_)), line,
+                    evict_conn_);
     }
     if (s.evict_end) {
         evictions_++;
@@ -1518,6 +1524,7 @@ void Checker::finish(uint64_t now, const CoreSample& last)
 {
     now_ = now;
     release(~uint64_t(0));
+    if (trace_->served) check_served(last);
 
     for (unsigned k = 0; k < 4; k++) {
         for (size_t index : wire_[k]) {
@@ -1574,6 +1581,18 @@ void Checker::finish(uint64_t now, const CoreSample& last)
                 fail("evict and fill of line %u, conn %d out, %s", move.line, move.evicted,
                      move.ended ? "never mapped a connection in" : "did not end by the end of the run");
     if (fabric_) fabric_->finish(now);
+
+    // outcomes the trace names
+    if (trace_->no_resends && engine_resends_)
+        fail("the engines resent %" PRIu64 " packets and the trace expects none. The first is %s. %s",
+             engine_resends_, describe(first_resend_).c_str(),
+             ack_fate(event_conn(sent_[first_resend_].word), event_psn(sent_[first_resend_].word)).c_str());
+    for (const auto& edge : trace_->edges) {
+        const ConnTrack& c = conns_[edge.first];
+        if (c.delivered != edge.second)
+            fail("conn %u: the edge at the pins ends at %u, %u expected. %s", edge.first, c.delivered, edge.second,
+                 ack_fate(edge.first, c.delivered).c_str());
+    }
 
     // windows and holes, except where the engines still hold events behind XOFF
     std::unordered_set<unsigned> stalled;
@@ -1752,6 +1771,107 @@ void Checker::finish(uint64_t now, const CoreSample& last)
             fprintf(stderr, "MODEL: %s\n", errors[i].c_str());
         fail("the reference model reported %zu errors", errors.size());
     }
+}
+
+// The head of the drain waits for one evict and fill at most, so a drain that decides nothing for
+// kDrainStall while the miss buffer holds entries has stopped.
+void Checker::check_drain_moves(uint64_t now, const CoreSample& s)
+{
+    if (drain_moved_at_ == kNever || s.mb_take || s.direct_take || (s.miss_count == 0 && pops_ == drains_)) {
+        drain_moved_at_ = now;
+        return;
+    }
+    if (drain_stalled_ || now < drain_moved_at_ + kDrainStall) return;
+    drain_stalled_ = true;
+    size_t oldest = ~size_t(0);
+    for (const std::deque<size_t>& parked : parked_)
+        if (!parked.empty() && (oldest == ~size_t(0) || sent_[parked.front()].taken_at < sent_[oldest].taken_at))
+            oldest = parked.front();
+    char eviction[120] = "";
+    if (evict_started_at_ != kNever)
+        snprintf(eviction, sizeof eviction, ". The eviction of conn %d, begun at %.3f us, has not ended", evict_conn_,
+                 double(evict_started_at_ - origin_) / 1e9);
+    fail("the drain has decided nothing since %.3f us with %u entries in the miss buffer. The oldest parked event "
+         "not applied is %s%s",
+         double(drain_moved_at_ - std::min(drain_moved_at_, origin_)) / 1e9, s.miss_count,
+         oldest == ~size_t(0) ? "none" : describe(oldest).c_str(), eviction);
+}
+
+// The first ACK of the PSN that left an engine in a good frame, and what became of it
+std::string Checker::ack_fate(unsigned conn, uint32_t psn) const
+{
+    char text[300];
+    for (size_t i = 0; i < sent_.size(); i++) {
+        const Sent& s = sent_[i];
+        if (s.bad_crc || event_type(s.word) != 3 || event_conn(s.word) != conn || event_psn(s.word) != psn ||
+            s.epoch != epoch_)
+            continue;
+        const char* state = s.state == 1 ? (s.committed_at ? "committed" : s.parked ? "parked" : "taken by steering")
+                                         : s.state == 2 ? "lost to " : "still on the wire";
+        snprintf(text, sizeof text, "The first %s reached the pins and was %s%s", describe(i).c_str(), state,
+                 s.state == 2 ? s.cause.c_str() : "");
+        return text;
+    }
+    snprintf(text, sizeof text, "No ACK of PSN %u reached the pins in a good frame", psn);
+    return text;
+}
+
+// Every parked event applied, and every connection whose ACKs steering took given an edge past them.
+// These come first and in a few lines, because a frozen drain also leaves events in the engines and
+// lost packets unrequested, and those failures follow.
+void Checker::check_served(const CoreSample& last)
+{
+    size_t unapplied = 0, owners = 0, oldest = ~size_t(0);
+    for (unsigned conn = 0; conn < 1024; conn++) {
+        if (parked_[conn].empty()) continue;
+        owners++;
+        unapplied += parked_[conn].size();
+        size_t first = parked_[conn].front();
+        if (oldest == ~size_t(0) || sent_[first].taken_at < sent_[oldest].taken_at) oldest = first;
+    }
+    long buffered = long(last.miss_count) + long(pops_ - drains_);
+    char oldest_text[300] = "";
+    if (unapplied)
+        snprintf(oldest_text, sizeof oldest_text, ". The oldest is %s, parked at %.3f us", describe(oldest).c_str(),
+                 double(sent_[oldest].taken_at - origin_) / 1e9);
+    if (unapplied || buffered)
+        fail("the miss buffer and the drain hold %ld entries at the end, and %zu parked events of %zu connections "
+             "were never applied%s", buffered, unapplied, owners, oldest_text);
+
+    std::map<unsigned, std::pair<uint32_t, std::unordered_set<uint32_t>>> seen;   // lowest send, ACKs taken
+    for (const Sent& s : sent_) {
+        if (s.epoch != epoch_ || s.state != 1) continue;
+        unsigned type = event_type(s.word), conn = event_conn(s.word);
+        uint32_t psn = event_psn(s.word);
+        auto found = seen.find(conn);
+        if (found == seen.end())
+            found = seen.emplace(conn, std::make_pair(~uint32_t(0), std::unordered_set<uint32_t>())).first;
+        if (type == 1) found->second.first = std::min(found->second.first, psn);
+        if (type == 3) found->second.second.insert(psn);
+    }
+    std::string unserved;
+    size_t count = 0, waiting = 0;
+    for (const auto& entry : seen) {
+        unsigned conn = entry.first;
+        uint32_t edge = entry.second.first;
+        if (edge == ~uint32_t(0) || !entry.second.second.count(edge)) continue;
+        while (entry.second.second.count(edge)) edge++;
+        const ConnTrack& c = conns_[conn];
+        if (c.delivered >= edge) continue;
+        int line = cached_line(conn);
+        waiting += line < 0;
+        if (count++ < 4) {
+            char text[200];
+            snprintf(text, sizeof text, "%sconn %u at %u of %u, %s, %zu parked events", count > 1 ? "; " : "", conn,
+                     c.delivered, edge, line < 0 ? "waiting for a line" : ("on line " + std::to_string(line)).c_str(),
+                     parked_[conn].size());
+            unserved += text;
+        }
+    }
+    if (count)
+        fail("%zu connections end with the edge at the pins short of the ACKs steering took, %zu of them waiting for "
+             "a line: %s%s",
+             count, waiting, unserved.c_str(), count > 4 ? " and more" : "");
 }
 
 void Checker::report(FILE* out, uint64_t now) const

@@ -260,6 +260,9 @@ private:
     void note_ack(unsigned conn, uint32_t psn, size_t index, unsigned decision);
     void pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end, bool moved);
     std::string describe(size_t index) const;
+    std::string ack_fate(unsigned conn, uint32_t psn) const;
+    void check_served(const CoreSample& last);
+    void check_drain_moves(uint64_t now, const CoreSample& s);
 
     void feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample& s);
     void defer(uint64_t edge, std::function<void(tracker::TrackerModel&)> apply);
@@ -398,6 +401,10 @@ private:
     uint64_t earliest_timeout_ = kNever, earliest_timeout_bound_ = 0;
     std::deque<size_t> parked_[1024];     // parked events per connection, waiting for the drain
     uint64_t flips_ = 0;
+    uint64_t engine_resends_ = 0;         // resends the engines made on our requests or edge repeats
+    size_t first_resend_ = ~size_t(0);
+    uint64_t drain_moved_at_ = kNever;    // last drain decision, or an empty miss buffer
+    bool drain_stalled_ = false;
     bool closing_ = false;
     std::unordered_set<uint64_t> moved_;  // updates moved off a link that stopped being live
     uint64_t first_write_missed_[2] = {};

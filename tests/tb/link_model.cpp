@@ -21,6 +21,7 @@ const char* window_name(WindowKind kind)
     case WIN_GARBLE: return "garble";
     case WIN_XOFFHOLD: return "xoffhold";
     case WIN_LINKLOSS: return "linkloss";
+    case WIN_BADFRAMES: return "badframes";
     default: return "retrain";
     }
 }
@@ -39,6 +40,14 @@ Engine::Engine(unsigned link, const EngineConfig& config, EngineListener* listen
 
 void Engine::add_window(const TraceWindow& window)
 {
+    if (window.kind == WIN_BADFRAMES) {
+        BadRun run;
+        run.start = origin_ + window.start;
+        run.left = window.frames;
+        run.line = window.line;
+        bad_runs_.push_back(run);
+        return;
+    }
     windows_.push_back(window);
     bool stop = window.kind == WIN_CLOCKSTOP || window.kind == WIN_LINKLOSS;
     if (stop || window.kind == WIN_GARBLE) {
@@ -53,6 +62,15 @@ void Engine::add_window(const TraceWindow& window)
         d.line = window.line;
         disturbances_.push_back(d);
     }
+}
+
+uint64_t Engine::next_stop(uint64_t after) const
+{
+    uint64_t stop = kNever;
+    for (const TraceWindow& w : windows_)
+        if ((w.kind == WIN_CLOCKSTOP || w.kind == WIN_LINKLOSS) && origin_ + w.start > after)
+            stop = std::min(stop, origin_ + w.start);
+    return stop;
 }
 
 bool Engine::window_active(WindowKind kind, uint64_t now) const
@@ -191,10 +209,34 @@ void Engine::make_frame(uint64_t now)
     // held by our XOFF does not count, and the event then takes the first slot after the hold.
     if (first_after_relink) first_slot_open_ = true;
     if (restart_hold_ && relinks_ > restart_relinks_) restart_hold_ = false;
+
+    // A bad-frame run takes every slot from its time on, ahead of the events due by then, and its frames
+    // carry no event.
+    for (BadRun& run : bad_runs_) {
+        if (run.left == 0 || origin_ == kNever || run.start > now) continue;
+        if (run.disturbance == ~size_t(0)) {
+            Disturbance d;
+            d.kind = WIN_BADFRAMES;
+            d.start = t_first;
+            d.line = run.line;
+            run.disturbance = disturbances_.size();
+            disturbances_.push_back(d);
+        }
+        disturbances_[run.disturbance].end = t_last;
+        run.left--;
+        first_slot_open_ = false;
+        frames_q_.push_back(in_data_frame(0, xoff, retrain, true));
+        return;
+    }
+
+    // An event marked beforestop waits for the last slot that ends at least its gap before the next clock
+    // stop of the link.
     auto front_ready = [&]() {
         if (queue_.empty() || origin_ == kNever || origin_ + queue_.front()->time > now || restart_hold_) return false;
-        return !queue_.front()->first ||
-               (first_slot_open_ && relinks_ >= 2 && last_training_start_ >= origin_ + queue_.front()->time);
+        const TraceEvent* front = queue_.front();
+        if (front->before_stop) return t_last + 16 * ui_ + front->stop_gap > next_stop(now);
+        return !front->first ||
+               (first_slot_open_ && relinks_ >= 2 && last_training_start_ >= origin_ + front->time);
     };
     bool ready = front_ready();
     bool held = our_xoff_ && now >= our_xoff_since_ + config_.reaction;
@@ -210,6 +252,13 @@ void Engine::make_frame(uint64_t now)
     if (ready && !held) {
         const TraceEvent* ev = queue_.front();
         queue_.pop_front();
+        if (ev->before_stop && t_last + ev->stop_gap > next_stop(now)) {
+            char text[160];
+            snprintf(text, sizeof text,
+                     "link %u: the event of trace line %d ends %.1f ns before the clock stop, %.1f ns asked", link_,
+                     ev->line, double(int64_t(next_stop(now)) - int64_t(t_last)) / 1e6, double(ev->stop_gap) / 1e6);
+            listener_->on_error(text);
+        }
         frames_q_.push_back(in_data_frame(ev->word, xoff, retrain, ev->bad_crc));
         last_event_start_ = t_first;
         WireEvent wire;

@@ -118,6 +118,7 @@ public:
 private:
     uint64_t edge_time(uint64_t m) const { return base_time_ + (m - base_m_) * ui_; }
     void make_frame(uint64_t now);
+    uint64_t next_stop(uint64_t after) const;
     bool window_active(WindowKind kind, uint64_t now) const;
     void note_training(uint64_t now, uint64_t t_first, bool training);
     void apply_restart();
@@ -152,6 +153,15 @@ private:
     uint64_t origin_ = kNever;
     std::vector<TraceWindow> windows_;
     std::vector<Disturbance> disturbances_;
+
+    // runs of data frames with a wrong CRC, each a disturbance from its first frame on
+    struct BadRun {
+        uint64_t start = 0;
+        unsigned left = 0;
+        size_t disturbance = ~size_t(0);
+        int line = 0;
+    };
+    std::vector<BadRun> bad_runs_;
 
     // restarts after a tracker reset: old events are dropped, new ones wait for the relink
     std::vector<uint64_t> restarts_;

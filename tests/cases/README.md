@@ -21,9 +21,10 @@ model has seen our transmit link leave training, plus 100 ns.
 
 | directive | meaning |
 |---|---|
-| `at <ns> <link> send\|resend\|ack <conn> <psn> <path> [badcrc] [first]` | the link model sends this event in the first free frame slot at or after `<ns>`, later if held by our XOFF |
+| `at <ns> <link> send\|resend\|ack <conn> <psn> <path> [badcrc] [first] [beforestop <gap>]` | the link model sends this event in the first free frame slot at or after `<ns>`, later if held by our XOFF |
 | `at <ns> <link> clockstop <ns>` | the forwarded clock and lanes of the link stop for the duration |
 | `at <ns> <link> garble <ns>` | the lanes carry random bits for the duration |
+| `at <ns> <link> badframes <count>` | the engine sends this many consecutive data frames with no event and a wrong CRC, from the first frame slot at or after `<ns>`, ahead of the events due by then |
 | `at <ns> <link> xoffhold <ns>` | the engine sets the xoff bit in its frames for the duration |
 | `at <ns> <link> retrain <ns>` | the engine sets the retrain bit in its frames for the duration |
 | `at <ns> resetn <ns>` | RESET_N is held low for the duration |
@@ -45,6 +46,9 @@ model has seen our transmit link leave training, plus 100 ns.
 | `expect parkxoff` | the parked-age XOFF must be raised at least once |
 | `expect evictions <min> [within <ns>]` | at least this many evict-and-fill cycles, each listed in the report with its duration, and with `within` none may take longer at the SRAM (see below) |
 | `expect sramreads <conn> <max>` | the SRAM model sees at most this many reads of the connection's table (words {conn, 0 to 2,047}) in the whole run |
+| `expect edge <conn> <psn>` | the last update of the connection at the pins must be this PSN |
+| `expect noresends` | no engine may resend a packet, whether asked by a request or by an edge repeat |
+| `expect served` | every parked event must be applied, the miss buffer must be empty, and every connection must end with its edge at the pins past the ACKs steering took of its lowest sent PSN onwards. A drain that decides nothing for 200 us while the miss buffer holds entries fails at once |
 | `end <ns>` | no event may be timed later; the run drains for a fixed time after it and then checks |
 
 A send goes out on the plane of its path, so the reader rejects a send or resend whose path is not on its link.
@@ -54,6 +58,10 @@ An ACK may use any link. Events queued before `end` are still sent during the dr
 - `first` holds the event, and everything behind it on that link, until the first data frame after the link has
   retrained at or after `<ns>`. The event must then arrive and commit. It tests an access in the first frame slot
   after a link comes back.
+- `beforestop <gap>` holds the event, and everything behind it on that link, for the last frame slot whose frame
+  ends at least `<gap>` ns before the next `clockstop` or `linkloss` of the link, so that the frame ends `<gap>` to
+  `<gap>` + 32 ns before the stop. The trace needs such a stop after the event's time, and the run fails if the slot
+  is missed.
 - `drop` (sends only) loses the packet in the fabric, so its ACK never comes. The tracker must request it once,
   within `HANDLE_TIMEOUT` x `TICK` + 2 ticks + 20 us of the send. With `badcrc` as well, and no recorded send
   of the connection after it, only an edge refresh brings it back, and the bound grows by (`EDGE_REFRESH` + 1)
@@ -130,7 +138,9 @@ run-time limit.
 
 - Every event sent reaches steering once, in order per link, unless its frame had `badcrc`, overlapped a
   `garble` or `clockstop` (from four frames before a clock stop, for the frames still in the receive pipeline,
-  to the first data frame after the link came back) or the link was retraining. Lost events are counted by cause.
+  to the first data frame after the link came back), came after a `badframes` run up to that first data frame, or
+  the link was retraining. Lost events are counted by cause. The outcome of such a loss is checked by the `expect`
+  directives, not here.
 - Each steering outcome, bank commit, scan read, sweep and route is fed to the reference model in core clock
   edge order, and the model's errors fail the run. Updates at the pins are compared with the model per
   connection and link.
@@ -238,6 +248,11 @@ trace plus its drain, and CI is `make test-tb`.
 | `handle_timeout_phase` | 32 packets lost at scattered phases of a 4 us tick are each requested no earlier than 20 us after the take of their handles | 40 us | outside CI |
 | `fill_zeroed_table` | the fill of a connection whose table is zeroed up to slot 1 reads only slot 0, so that table is read four times at most in the run, read-modify-writes and the backstop's check included | 60 us | outside CI |
 | `evict_fill_line_rate` | an evict and fill under 97.7 M events/s, with every ACK 4 us after its send, ends within 46.8 us at the SRAM | 105 us | outside CI |
+| `ack_after_bad_frames` | an ACK in the frame right after 16 bad frames that declare its link lost. The edge must pass the packet, which is never resent | 60 us | outside CI |
+| `ack_before_clock_stop` | an ACK whose frame ends 64 to 96 ns before its link's clock stops for good. The edge must pass the packet, which is never resent | 60 us | outside CI |
+| `drain_wait_lost_link` | plane 2 is lost while 12 of its 36 connections have no line. Every lost packet is requested within 1 ms, and every parked event and demand is served | 1.2 ms | outside CI |
+| `drain_wait_thrash` | 40 connections thrash the cache with losses, duplicate ACKs, an engine XOFF and a host reset of a receive link, so rewinds and checks of uncached connections go both to the drain's direct port and behind parked events. Every parked event and demand is served | 1.1 ms | outside CI |
+| `drain_wait_own_eviction` | the resends and ACKs of 24 connections with rewound packets park just after each one's own eviction begins, and every parked event and demand is served | 1.8 ms | outside CI |
 
 In the transmit reset traces the engines of the other side hold our links from halfway through the reset until
 after it, so that no link is live when it ends. The updates of ACKs taken meanwhile then wait for the first cycle

@@ -3085,6 +3085,28 @@ is released synchronously in the domain's own clock. The resets are active high:
 PLL's lock, so a left PLL losing lock resets both. Each receive link owns the reset of its rx_clk
 side. No port accepts a transfer while the logic behind it is in reset.
 
+A reset of one domain reaches the logic of another running domain only on that domain's own edges,
+with one exception at the host port:
+
+* While the core runs, the lock of each transmit PLL passes through two core_clk flops before it
+  asserts ``tx_rst_left`` or ``tx_rst_right``. The transmit reset therefore rises just after a
+  core_clk edge, 1 to 3 core cycles after the lock falls, and the transmit queues' core side clears
+  with it, so ``upd_ready``, ``req_ready`` and ``queue_ready`` fall together after that edge. While
+  the core is in reset, a lock loss asserts the transmit reset at once. After the lock returns, the
+  transmit reset ends 2 core_clk edges and then 2 tx_clk edges later.
+* A core reset clears the transmit queues' core side at once and their tx_clk side through two
+  tx_clk flops, on the second or third tx_clk edge. The write pointer that the tx_clk side sees
+  jump back needs three more edges to make an entry visible, so the frame choice never takes one.
+* A core reset clears only the SRAM controller's ready flag and completion write pointer at once,
+  because the core reads them and sram_clk may not be running. Everything that sram_clk logic reads
+  is cleared by ``link_stop``, two sram_clk flops later, together with the sequencer.
+* The host port stops at once when ``core_ready`` falls, because the core clears its held answer
+  (``answer_data``) at the same moment and SCK may not be running. The stop can land on an SCK edge.
+  Each data word therefore takes its valid flag from one flop, so the stop never mixes a register
+  with ones, and the fetch flag clears at once, so every later word of the burst reads as
+  0xFFFFFFFF. A stop on the very edge that takes a word can still give the register mixed with
+  zeros, because the cleared answer also changes between SCK edges.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 30 30 26
@@ -3122,7 +3144,8 @@ side. No port accepts a transfer while the logic behind it is in reset.
      - After 8 aligned training frames the link is up. An event in the first data frame after that
        is written and delivered
    * - tx_clk_left or right (PLL unlock)
-     - Both links of the side stop sending and both sides of their queues are cleared. Queued
+     - Both links of the side stop sending and both sides of their queues are cleared, 1 to 3 core
+       cycles after the lock falls while the core runs. Queued
        updates and requests are lost. The cache controller resends the last edge of every connection
        whose last update went to those links, and the request repeat asks for the packets again. The
        receive links are not affected
@@ -3148,9 +3171,9 @@ side. No port accepts a transfer while the logic behind it is in reset.
      - A transaction whose first rising SCK edge follows the fall of ``qspi_cs_n`` is decoded from
        that edge. The unit test runs it with a 6 ns high time and a 2 ns setup
    * - host_clk side of the host port (core not ready)
-     - The request toggle and the answer synchronizer are held in reset while ``core_ready`` is low,
-       asserted asynchronously and released on the second SCK edge after the banks have cleared.
-       Both toggles therefore restart at zero on both sides
+     - The request toggle, the answer synchronizer and the fetch flag are held in reset while
+       ``core_ready`` is low, asserted asynchronously and released on the second SCK edge after the
+       banks have cleared. Both toggles therefore restart at zero on both sides
      - READ answers 0xFF and 0xFFFFFFFF, WRITE is dropped and ``WRITE_DROPPED`` set, STATUS
        reports ``READY`` low
      - A READ or WRITE whose address ends two SCK edges or more after ``core_ready`` rises is
@@ -3240,11 +3263,16 @@ it needs, derived from the periods:
      - tx_clk
      - Held data, written before the pointer moves
      - delay < 16 ns
-   * - Queue reset, both ways
-     - core_clk, tx_clk
-     - tx_clk, core_clk
+   * - Transmit reset into the queues' core side
+     - tx_clk, asserted on a core_clk edge
+     - core_clk
      - Asynchronous assertion, two-flop release
-     - delay < destination period
+     - assertion < 12.5 ns after the core_clk edge, release < 12.5 ns
+   * - Core reset into the queues' tx_clk side
+     - core_clk
+     - tx_clk
+     - Two flops
+     - delay < 8 ns
    * - Our xoff, peer xoff, training
      - core_clk
      - tx_clk
@@ -3255,6 +3283,11 @@ it needs, derived from the periods:
      - every domain
      - Asynchronous assertion, two-flop release
      - delay < destination period
+   * - Transmit PLL lock, for the transmit reset while the core runs
+     - PLL
+     - core_clk
+     - Two flops
+     - delay < 12.5 ns
    * - Transmit request take count, 5 bits
      - tx_clk
      - core_clk
@@ -3293,7 +3326,8 @@ it needs, derived from the periods:
    * - Core reset into sram_clk
      - core_clk
      - sram_clk
-     - Asynchronous assertion, two-flop release
+     - Asynchronous assertion, two-flop release for the ready flag and the completion write
+       pointer, and two more flops for everything else (``link_stop``)
      - delay < 8 ns
    * - Host request toggle (``u_core.u_host.u_request_sync.sync_meta``)
      - host_clk
@@ -3336,17 +3370,22 @@ only the testbench.
 The crossing check as built (``flow/crossings.py``, run after routing in every place and route)
 applies one bound to every data crossing. It finds each synchronizer's first flop by its net name and
 requires it to be fed directly by a flop of another clock over a routed delay of at most 7.0 ns. The
-tightest bound in the table is 8 ns, and 1 ns is left for clock-to-output and setup. It requires at
-least 262 data crossings, 30 per receive link (the bad frame count adds 2), 28 per transmit link
-(the request take count adds 5), 27 in the SRAM controller and 3 in the host port, and fails on
-fewer. Reset
-synchronizers, whose data input is a constant, are listed and carry no data. In
+tightest bound in the table is 8 ns, and 1 ns is left for clock-to-output and setup. The design has
+266 data crossings, 30 per receive link (the bad frame count adds 2), 29 per transmit link (the
+request take count adds 5 and the core reset into tx_clk 1), 27 in the SRAM controller and 3 in
+the host port. The check fails on fewer than ``CROSSING_MIN`` in ``flow/flow.mk``, which is 262.
+Reset synchronizers, whose data input is a constant, are listed and carry no data. The two
+transmit lock synchronizers in ``clock_reset`` (``left_lost``, ``right_lost``) take the PLL's lock
+through a gate and are not named as synchronizers, so the check does not see them. In
 ``runs/pnr-full-853e41b.md`` (b2e7f5f), before the transmit request count, the SRAM controller and
 the host port, every seed gives 204 crossings within 7 ns and 12 reset synchronizers, with no fault.
-The check has not yet been run on a full design with 262.
+The check has not yet been run on a full design with 266.
 
 The check does not cover everything in the table:
 
+* The assertion of a transmit reset is a path from a core_clk flop (``left_lost[1]``) through the
+  asynchronous set of two reset synchronizers to the scheduler and the cache controller, and it
+  must settle within the core_clk cycle. No run bounds it.
 * The skew of a Gray pointer bus is not measured. Every bit arrives within 7 ns, so the skew is also
   below 7 ns, within the 8 ns bound.
 * The data paths through LUT RAM (the transmit queue storage, written in core_clk and read in

@@ -92,8 +92,30 @@ module clock_reset (
     wire board_reset = ~reset_n;
 
     cdc_reset u_core_reset  (.clk(core_clk),     .rst_in(board_reset | ~core_lock),  .rst_out(core_rst));
-    cdc_reset u_left_reset  (.clk(tx_clk_left),  .rst_in(board_reset | ~left_lock),  .rst_out(tx_rst_left));
-    cdc_reset u_right_reset (.clk(tx_clk_right), .rst_in(board_reset | ~right_lock), .rst_out(tx_rst_right));
     cdc_reset u_sram_reset  (.clk(sram_clk),     .rst_in(board_reset | ~left_lock),  .rst_out(sram_rst));
+
+    // TRANSMIT RESETS
+    // While the core runs, a transmit PLL that loses lock resets its side on a core_clk edge,
+    // because the transmit queues' core side takes the same reset as a level. The path from
+    // left_lost through the asynchronous sets to the scheduler must settle within that core_clk
+    // cycle, and no timing run covers it. While the core is in reset, the loss resets the side at
+    // once.
+    (* async_reg = "true" *) reg [1:0] left_lost;
+    (* async_reg = "true" *) reg [1:0] right_lost;
+
+    initial begin
+        left_lost  = 2'b11;
+        right_lost = 2'b11;
+    end
+
+    always @(posedge core_clk) begin
+        left_lost  <= {left_lost[0], ~left_lock};
+        right_lost <= {right_lost[0], ~right_lock};
+    end
+
+    cdc_reset u_left_reset  (.clk(tx_clk_left),  .rst_in(board_reset | left_lost[1] | (core_rst & ~left_lock)),
+                             .rst_out(tx_rst_left));
+    cdc_reset u_right_reset (.clk(tx_clk_right), .rst_in(board_reset | right_lost[1] | (core_rst & ~right_lock)),
+                             .rst_out(tx_rst_right));
 
 endmodule

@@ -38,6 +38,12 @@ module qspi_target (
     // CORE STATE
     // The request toggle and the answer synchronizer are held in reset while the core is not
     // ready, on both sides, so the two toggles agree again when it returns.
+    //
+    // The stop acts at once rather than through a synchronizer, because the core clears
+    // answer_data at the moment core_ready falls and SCK may not be running. It can therefore land
+    // on an SCK edge. Each word takes its valid flag from one flop, so a stop never splices the
+    // register into a word of ones, and it clears the fetch flag at once, so no later word of the
+    // burst is taken.
     wire link_rst;
     wire host_ready = ~link_rst;
     wire answer_seen;
@@ -60,6 +66,7 @@ module qspi_target (
     reg  [27:0] data_shift;
     reg  [15:0] address;            // next register of the burst
     reg  [31:0] read_word;
+    reg         word_valid;         // read_word holds an answer, else the word reads as ones
     reg         fetch_issued;       // a fetch for the next word was sent
     reg         response_ok;
     reg  [3:0]  status_low;
@@ -90,7 +97,6 @@ module qspi_target (
             command      <= C_READ;
             io_out       <= 4'h0;
             io_oe        <= 1'b0;
-            fetch_issued <= 1'b0;
             response_ok  <= 1'b0;
         end else begin
             count <= count + 3'd1;
@@ -114,7 +120,6 @@ module qspi_target (
                         count <= 3'd0;
                         if (command == C_READ) begin
                             address      <= address_now + 16'd1;
-                            fetch_issued <= issue_read;
                             phase        <= P_DUMMY;
                         end else begin
                             address <= address_now;
@@ -147,7 +152,7 @@ module qspi_target (
                 end
 
                 P_READ_DATA: begin
-                    io_out <= read_word[{~count, 2'b00} +: 4];
+                    io_out <= word_valid ? read_word[{~count, 2'b00} +: 4] : 4'hF;
                 end
 
                 P_WRITE_DATA: begin
@@ -167,12 +172,23 @@ module qspi_target (
             // A word whose fetch is missing sends no further fetch, so every later word of the
             // burst reads as ones.
             if (capture_word) begin
-                read_word    <= word_ok ? answer_data : 32'hFFFF_FFFF;
-                fetch_issued <= word_ok;
+                read_word  <= answer_data;
+                word_valid <= word_ok;
                 if (word_ok)
                     address <= address + 16'd1;
             end
         end
+    end
+
+    wire fetch_clear = qspi_cs_n | link_rst;
+
+    always @(posedge qspi_sck or posedge fetch_clear) begin
+        if (fetch_clear)
+            fetch_issued <= 1'b0;
+        else if (address_end && command == C_READ)
+            fetch_issued <= issue_read;
+        else if (capture_word)
+            fetch_issued <= word_ok;
     end
 
     // STATUS BYTE

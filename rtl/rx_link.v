@@ -53,6 +53,7 @@ module rx_link #(
     localparam C_HOLD  = 3'd3;           // writes stopped, waiting for the acknowledge
     localparam C_DRAIN = 3'd4;
 
+    reg  [2:0]  control;
     reg         wr_reset;                // core_clk flop, resets the rx_clk side
     reg         rd_reset;
     reg         hold;
@@ -478,12 +479,13 @@ module rx_link #(
 
     cdc_sync #(.WIDTH(2)) u_bad_sync (.clk(core_clk), .rst(core_rst), .d(bad_gray), .q(bad_gray_core));
 
-    // The write-side reset clears the Gray count, so the core side starts again from zero with it.
+    // The write-side reset clears the Gray count, so the core side starts again from zero while the
+    // handshake holds it. wr_reset itself only feeds the reset synchronizer.
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             bad_gray_last <= 2'd0;
             bad_frame     <= 1'b0;
-        end else if (wr_reset) begin
+        end else if (control == C_RESET) begin
             bad_gray_last <= 2'd0;
             bad_frame     <= 1'b0;
         end else begin
@@ -519,7 +521,6 @@ module rx_link #(
     );
 
     // RESET HANDSHAKE
-    reg  [2:0] control;
     reg  [6:0] silent_count;
     reg  [1:0] settle_count;
     reg        declared;                 // this reset has pulsed link_lost

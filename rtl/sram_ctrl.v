@@ -201,21 +201,23 @@ module sram_ctrl #(
     // sram_clk and discards what is in flight. The completion queue's write side keeps its
     // pointer, because the core still takes the completions that were pushed before the reset.
     //
-    // The core reset reaches the sequencer as link_stop, asserted at a sram_clk edge, so every
-    // register that samples the issue decision sees the same last command. The crossings, the
-    // ready flag and the completion write pointer clear at once on link_rst and stay clear
-    // while the core is in reset. The fetch may then take one entry the core never wrote, but
-    // link_stop clears the sequencer before that entry can reach C.
+    // The core reset reaches everything that sram_clk logic reads as link_stop, asserted at a
+    // sram_clk edge, so the sequencer, the crossings and every register that samples the issue
+    // decision stop together on the same last command. Only the ready flag and the completion
+    // write pointer that the core reads clear at once on link_rst, because the core is in reset
+    // then and sram_clk may not run.
     wire link_rst;
+    wire stop_request;
     reg  [1:0] link_hold;
     reg  [1:0] sram_rst_seen;
 
     cdc_reset u_link_reset (.clk(sram_clk), .rst_in(core_rst), .rst_out(link_rst));
+    cdc_reset u_stop_reset (.clk(sram_clk), .rst_in(core_rst), .rst_out(stop_request));
 
     initial link_hold = 2'b11;
 
     always @(posedge sram_clk)
-        link_hold <= {link_hold[0], link_rst};
+        link_hold <= {link_hold[0], stop_request};
 
     wire link_stop = link_hold[1];
 
@@ -242,16 +244,16 @@ module sram_ctrl #(
     reg               sram_ready;
 
     cdc_sync #(.WIDTH(CMD_ADDR + 1)) u_wr_sync (
-        .clk(sram_clk), .rst(link_rst), .d(wr_gray), .q(wr_seen_gray)
+        .clk(sram_clk), .rst(link_stop), .d(wr_gray), .q(wr_seen_gray)
     );
     cdc_sync #(.WIDTH(CMD_ADDR + 2)) u_retire_sync (
-        .clk(sram_clk), .rst(link_rst), .d({retire_half, retire_gray}), .q({half_seen, retire_seen_gray})
+        .clk(sram_clk), .rst(link_stop), .d({retire_half, retire_gray}), .q({half_seen, retire_seen_gray})
     );
     cdc_sync u_ack_sync (
-        .clk(sram_clk), .rst(link_rst), .d(core_ack), .q(ack_seen)
+        .clk(sram_clk), .rst(link_stop), .d(core_ack), .q(ack_seen)
     );
     cdc_sync #(.WIDTH(RET_ADDR + 1)) u_ret_rd_sync (
-        .clk(sram_clk), .rst(link_rst), .d(ret_rd_gray), .q(ret_rd_seen_gray)
+        .clk(sram_clk), .rst(link_stop), .d(ret_rd_gray), .q(ret_rd_seen_gray)
     );
     cdc_sync #(.WIDTH(RET_ADDR + 1)) u_ret_wr_sync (
         .clk(core_clk), .rst(core_rst), .d(ret_wr_gray), .q(ret_wr_seen)
@@ -266,8 +268,8 @@ module sram_ctrl #(
     reg  [RET_ADDR:0] ret_rd_seen;
     integer i;
 
-    always @(posedge sram_clk or posedge link_rst) begin
-        if (link_rst) begin
+    always @(posedge sram_clk or posedge link_stop) begin
+        if (link_stop) begin
             wr_seen     <= {(CMD_ADDR + 1){1'b0}};
             retire_seen <= {(CMD_ADDR + 1){1'b0}};
             ret_rd_seen <= {(RET_ADDR + 1){1'b0}};
@@ -695,15 +697,20 @@ module sram_ctrl #(
         end
     end
 
-    // Completion queue write side, reset by a core reset only
+    // Completion queue write side, reset by a core reset only. The Gray copy that the core reads
+    // clears at once, and the pushes have stopped on link_stop before link_rst ends.
+    always @(posedge sram_clk or posedge link_stop) begin
+        if (link_stop)
+            ret_wr_bin <= {(RET_ADDR + 1){1'b0}};
+        else if (push && !engine_rst)
+            ret_wr_bin <= ret_wr_bin + 1'b1;
+    end
+
     always @(posedge sram_clk or posedge link_rst) begin
-        if (link_rst) begin
-            ret_wr_bin  <= {(RET_ADDR + 1){1'b0}};
+        if (link_rst)
             ret_wr_gray <= {(RET_ADDR + 1){1'b0}};
-        end else if (push && !engine_rst) begin
-            ret_wr_bin  <= ret_wr_bin + 1'b1;
+        else if (push && !engine_rst)
             ret_wr_gray <= ret_gray(ret_wr_bin + 1'b1);
-        end
     end
 
     always @(posedge sram_clk) begin

@@ -41,22 +41,22 @@ module tx_link #(
     localparam K_REQUEST  = 2'd3;
 
     // QUEUE RESETS
-    // A reset of either clock domain clears both sides of the queues together, so
-    // neither side ever sees the other's pointer jump. Queued entries are lost.
+    // The reset of each side's own domain clears that side at once, together with the logic that
+    // reads the queue there. tx_rst is asserted on a core_clk edge while the core runs (see
+    // clock_reset), so the core side also takes it at once. A core reset reaches the tx_clk side
+    // through two tx_clk flops, so that the frame choice never sees a queue head vanish between
+    // edges. The write pointer that jumps back in the meantime needs three more edges to show an
+    // entry, by which time the tx_clk side is held.
     wire queue_rst_core;
     wire queue_rst_tx;
+    wire core_down;
 
     cdc_reset u_core_reset (.clk(core_clk), .rst_in(core_rst | tx_rst), .rst_out(queue_rst_core));
+    cdc_reset u_core_down  (.clk(core_clk), .rst_in(core_rst),          .rst_out(core_down));
 
-    // The queue reset is asserted asynchronously by tx_rst, so its status is synchronized before
-    // the scheduler routes by it.
-    wire queue_reset_seen;
+    cdc_sync #(.RESET_VALUE(1)) u_tx_reset (.clk(tx_clk), .rst(tx_rst), .d(core_down), .q(queue_rst_tx));
 
-    cdc_sync #(.RESET_VALUE(1)) u_ready_sync (.clk(core_clk), .rst(core_rst), .d(queue_rst_core),
-                                              .q(queue_reset_seen));
-
-    assign queue_ready = ~queue_reset_seen;
-    cdc_reset u_tx_reset   (.clk(tx_clk),   .rst_in(tx_rst | core_rst), .rst_out(queue_rst_tx));
+    assign queue_ready = ~queue_rst_core;
 
     // QUEUES
     wire        upd_queued;
@@ -185,7 +185,7 @@ module tx_link #(
 
     wire [4:0]  written_next = written_count + {4'd0, req_valid & req_ready};
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk or posedge queue_rst_core) begin
         if (queue_rst_core) begin
             written_count <= 5'd0;
             req_level     <= 5'd0;

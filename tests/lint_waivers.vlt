@@ -37,7 +37,7 @@ lint_off -rule UNUSEDPARAM -file "*rtl/tx_link.v" -match "*'LINK'*"
 // RESET STYLE
 // core_rst is asserted asynchronously and released on core_clk, so units that use it as a
 // synchronous reset and units that use it as an asynchronous one both see a clean release.
-lint_off -rule SYNCASYNCNET -file "*rtl/cdc_sync.v"
+lint_off -rule SYNCASYNCNET -file "*rtl/cdc_sync.v" -match "*'tracker_top.u_clock_reset.u_core_reset.sync_out'*"
 
 // SYNCHRONIZER LIBRARY
 // cdc_sync.v holds the level, pulse and reset synchronizers together.

@@ -142,10 +142,14 @@ Training, alignment and link state
   loss, 0.80 to 0.87 us after the clock stops (derived). The link unit test requires 760 to 1,000 ns,
   and it passes at 0fee3df with 821 to 862 ns on seeds 1 to 3.
 * A lost link, and a host reset request, run a drain-first reset. The link stops taking new frames,
-  delivers every good event already received, resets itself and hunts again. Good events are never
-  dropped. Frames that arrive while it does this are ignored. If a stopped clock restarts within the
-  few cycles between the drain's last empty check and the reset of the write side, an event that
-  arrives in that gap is lost (a known issue).
+  delivers every event already written to its FIFO, resets itself and hunts again. Frames that
+  arrive while it does this are ignored, which for a loss by bad frames is every frame after the
+  16th bad one.
+* An event still in the receive pipeline when rx_clk stops is never written, because it needs 13
+  rx_clk cycles (104 ns) from the pins to the FIFO write. So is an event that arrives when a stopped
+  clock restarts within the few cycles between the drain's last empty check and the reset of the
+  write side. An ACK lost in this way or in an ignored frame leaves its slot unacknowledged until the
+  packet is requested, and the engine then reports the ACK again (see "Retransmit requests").
 * The event FIFO holds 512 events. An event that arrives while it is full is not written and is
   lost. The engine avoids this by honouring our xoff (see "Flow control"), which keeps the FIFO at or
   below 427 events.
@@ -294,11 +298,18 @@ Retransmit requests
   training frames, queued requests are discarded, not sent.
 * An ACK that commits after the check does not stop the request, so the engine can receive a request
   for a packet it has just seen acknowledged. The window is at most two request frames behind the
-  frame in progress, plus the crossing. The engine must ignore a request for a packet it no longer
-  holds (assumed engine behaviour).
-* The engine is expected to answer a request by retransmitting the packet and reporting the
-  retransmission as a retransmitted send (type 2) of the same PSN, on the link the packet goes out
-  on (assumed engine behaviour). A request that gets no answer is repeated after ``HANDLE_TIMEOUT``.
+  frame in progress, plus the crossing. The engine can also be asked for a packet whose ACK it sent
+  in a frame that a lost link did not take (see "Training, alignment and link state").
+* The engine is expected to answer a request for a packet it still holds by retransmitting the
+  packet and reporting the retransmission as a retransmitted send (type 2) of the same PSN, on the
+  link the packet goes out on (assumed engine behaviour). A request that gets no answer is repeated
+  after ``HANDLE_TIMEOUT``.
+* The engine must answer a request for a packet whose ACK it has already sent us, and which it has
+  therefore released, by sending that ACK again, an ACK event (type 3) with the same PSN and path, on
+  the link the request came in on. It never resends such a packet, and it ignores a request for a PSN
+  it never sent. The repeated ACK commits as DEC_ACKED when our copy of the ACK was lost, and
+  otherwise as DEC_DUP_ACK, or it is dropped as behind the edge. Either answer takes one frame, and a repeated ACK needs no later ACK,
+  so the rule adds no frame to what the requests already cost on the engine's link.
 
 Flow control
 ============

@@ -370,7 +370,8 @@ loss and FIFO overflow) are given in the interface document.
   ended on a dead clock, and the link is then always declared lost, because a clock that dies
   during a host reset pulses ``link_lost`` as well, once per handshake. The event is therefore
   covered like a frame on the wire at a loss, by the lost-link walk, the timeouts and the
-  trailing-slot backstop.
+  trailing-slot backstop, and a lost ACK by the engine's repeated ACK when its packet is requested
+  (interface document, "Retransmit requests").
 * After the handshake the write side stays in reset while ``relock_hold`` is high.
 
 Transmit link
@@ -2299,8 +2300,11 @@ pass, and it never falls behind the tail.
   was idle is not walked as soon as it sends again.
 * Lost link: when a receive link is declared lost, its own FIFO is drained by the reset handshake,
   and then all four receive FIFOs are drained up to the write pointers they had at that moment, so
-  that every ACK that reached the pins before the loss commits before any rewind. Then the manager
-  of that plane walks its ring up to the head recorded at the start and rewinds every live handle.
+  that every ACK that the receive links took before the loss commits before any rewind. Then the
+  manager of that plane walks its ring up to the head recorded at the start and rewinds every live
+  handle. An ACK that reached the pins of the lost link but was not taken (the receive pipeline at a
+  clock stop, or a frame after the 16th bad one) leaves its slot to a rewind, and the engine answers
+  that request with the ACK again.
 * Request repeat: the handle a rewind takes ages like any other, so a request is repeated when no
   retransmitted send has replaced that handle within ``HANDLE_TIMEOUT``.
 * Trailing-slot backstop: when a connection's edge has not moved for ``TRAIL_TIMEOUT`` age ticks and
@@ -2686,6 +2690,12 @@ the 1 ms bound. During its recovery the three live links deliver the ACKs of 36,
 97.4 M events/s in all, above the line rate assumed here, and the updates those ACKs produce go
 ahead of the requests, about 30,000 of them. ``lost_link_full`` does not yet finish its walk (see the
 README's known issues).
+
+An engine answers a request for a packet it has already released with the ACK again instead of a
+resend (interface document, "Retransmit requests"). That is one frame on its link either way, and
+the repeated ACK needs no ACK of its own later, so the rule adds nothing to the table. During a
+recovery only the packets whose ACK the lost link did not take are answered so, and those sent on
+other planes are requested by their own timeouts, outside the walk.
 
 Every rewind of the lost plane frees its ring's tail, so the new handle always finds room, in the
 ring of the carrying plane or in the lost plane's own ring. No early rewind happens during the walk,
@@ -3135,7 +3145,7 @@ with one exception at the host port:
        applied early. The receive links start hunting in the first cycle. The SRAM port is ready about
        10 core cycles after release once sram_clk runs
    * - rx_clk[k] (loss, host request, or core reset)
-     - Drain-first handshake. Plane k stops, its good events are drained, the link trains again.
+     - Drain-first handshake. Plane k stops, the events in its FIFO are drained, the link trains again.
        Other planes run on. Updates and unchecked requests queued for link k are moved to the next
        live link, and its checked requests are dropped at the transmit side while it trains. Transmit
        link k sends training frames while receive link k is not up
@@ -4014,11 +4024,13 @@ Findings and decisions
    for progress. The model keeps it only because a ring of one handle cannot hold a reserve.
 7. ACK between the check and the pins. The property that holds is that no request leaves for a
    packet whose ACK committed before the request's check. An ACK that commits after the check can
-   still meet its request at the engine, which then ignores it because it holds no such packet. The
-   window is bounded by the two checked requests per link queued toward the pins, and requests
-   queued while the link is down or in peer XOFF are discarded. The message_pins run checks the
-   property at the check. A copy that also asserts it at the pins fails after seven rules, so the
-   window is real and the engine must ignore a request for a packet it no longer holds.
+   still meet its request at the engine, which has released the packet and answers with the ACK
+   again, a DEC_DUP_ACK at the bank. The window is bounded by the two checked requests per link
+   queued toward the pins, and requests queued while the link is down or in peer XOFF are
+   discarded. The message_pins run checks the property at the check. A copy that also asserts it at
+   the pins fails after seven rules, so the window is real and the engine must never resend a
+   packet it has released. The model lets the engine drop such a request, which covers a repeated
+   ACK that is lost again.
 8. The request check on (connection, slot) cannot tell a reused handle from the one a request
    names. With one handle per ring the model requested an acknowledged packet. The request's handle
    was released by the ACK and taken again by a rewind of the next PSN of the same slot before the

@@ -20,7 +20,7 @@ TB_CASES     += bank_double_error_orphan pinned_handle_early_rewind sram_reset_k
                 silent_path_rewound idle_connection_never_requested tx_reset_full_window single_drops_busy_path \
                 tx_pll_unlock tx_pll_unlock_right two_demands_one_idle_line request_discarded_after_ack \
                 event_trace_triggers path_health_counters request_on_link_down \
-                link_reset_host rx_reset_mid_traffic quiet_25th sram_scrub
+                link_reset_host rx_reset_mid_traffic quiet_25th sram_scrub ack_after_bad_frames ack_before_clock_stop
 # Traces that fail on this RTL. Each is a listed known issue with its first error, and runs outside
 # CI with make test-open until its cause is fixed.
 TB_OPEN      := cache_thrash_40 lost_link_full lost_link_under_thrash cache_thrash_short sram_errors \
@@ -35,8 +35,6 @@ TB_OPEN      += handle_timeout_phase
 TB_OPEN      += fill_zeroed_table
 # An evict and fill at line rate takes longer than the bank load figure
 TB_OPEN      += evict_fill_line_rate
-# An ACK at the pins as its link is lost never commits, and the engine has released its packet
-TB_OPEN      += ack_after_bad_frames ack_before_clock_stop
 # The drain, the rewind lane and an eviction wait on each other through the link credits of parked and
 # direct rewinds
 TB_OPEN      += drain_wait_lost_link drain_wait_own_eviction drain_wait_thrash

@@ -276,6 +276,32 @@ TEST(lost_link_walk_spread_and_paced)
         model.flush();
         CHECK(d.has_error("before link 3 event"));
     }
+    {
+        // An ACK lost with its link leaves the slot to the walk, and the engine answers the request
+        // with the ACK again, which lets the window pass.
+        TrackerModel model(contract_config());
+        Contract d(model);
+        for (uint32_t psn = 0; psn < 3; psn++) d.csend(1, 5, psn);
+        d.cack(2, 5, 1);
+        d.cack(3, 5, 2);
+        uint64_t ack = Driver::event_word(EV_ACK, 5, 0, 0x10);
+        d.time += 32000;
+        model.on_event_sent(d.time, 1, ack);
+        model.on_lost_event(1, ack);
+        d.edge += 2;
+        model.set_link_up(d.edge, 1, false);
+        d.link_up = 0xD;
+        d.edge += 2;
+        model.on_walk(WalkRecord{d.edge, 1, WALK_LOST, 0, 3, d.time + 500000});
+        CHECK_EQ(d.rewind(RW_LOST_LINK, 1, 0, 0, 0, 0), unsigned(DEC_REWOUND));
+        d.requests_out();
+        CHECK_EQ(d.ev(0, EV_ACK, 5, 0, 0x10), unsigned(DEC_ACKED));
+        CHECK_EQ(model.slot(5, 0).state, unsigned(ST_ACKED));
+        CHECK_EQ(d.sweep(5, 3), 3u);
+        CHECK_EQ(model.ring_status(0).live, 0u);
+        CHECK(model.finish());
+        model.print_errors(stderr);
+    }
 }
 
 // LOST LINK AT FULL SIZE

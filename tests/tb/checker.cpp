@@ -260,9 +260,10 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
         if (!loss_open_[k] || !((s.rx_write_reset >> k) & 1) || !steer_queue_[k].empty()) continue;
         std::deque<size_t>& wire = wire_[k];
         std::string cause;
-        while (!wire.empty() && sent_[wire.front()].t_first < now &&
-               engines_[k]->excused(sent_[wire.front()].t_first, sent_[wire.front()].t_last, &cause) &&
-               !sent_[wire.front()].first) {
+        while (!wire.empty() && sent_[wire.front()].t_first < now && !sent_[wire.front()].first) {
+            const Sent& front = sent_[wire.front()];
+            if (front.bad_crc) cause = "bad CRC";
+            else if (!engines_[k]->excused(front.t_first, front.t_last, &cause)) break;
             lose(wire.front(), cause);
             wire.pop_front();
         }

@@ -165,10 +165,22 @@ void Fabric::on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_e
 
     // A resend needs HANDLE_TIMEOUT x TICK to be acknowledged before the tracker may ask again.
     uint64_t guard = config_.handle_timeout * config_.tick - config_.tick;
-    if (p.requests && t_end < p.last_request + guard)
+    if (p.asked && t_end < p.last_asked + guard)
         fail("link %u: second request for conn %u PSN %u %.3f us after the first, before its resend could be "
              "acknowledged",
-             link, conn, psn, us(t_end - p.last_request));
+             link, conn, psn, us(t_end - p.last_asked));
+    p.asked++;
+    p.last_asked = t_end;
+    uint64_t answer_at = t_end + config_.request_delay;
+
+    // A packet whose ACK the engines have sent is released. The engine reports that ACK again on
+    // the link of the request, because the ACK may have been lost with a link, and resends nothing.
+    if (p.acked) {
+        repeated_acks_++;
+        engines_[link]->insert(make(answer_at - origin_, link, 3, conn, psn, p.path));
+        return;
+    }
+
     if (!p.requests) p.first_request = t_end;
     p.requests++;
     p.last_request = t_end;
@@ -177,8 +189,7 @@ void Fabric::on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_e
     // The engine resends on the plane the request came in on and acknowledges the resend later on a
     // random plane that is running.
     unsigned resend_path = link * 16 + (p.path & 15);
-    uint64_t resend_at = t_end + config_.request_delay;
-    const TraceEvent* resend = make(resend_at - origin_, link, 2, conn, psn, resend_path);
+    const TraceEvent* resend = make(answer_at - origin_, link, 2, conn, psn, resend_path);
     engines_[link]->insert(resend);
     resends_++;
     p.lost = false;
@@ -186,7 +197,7 @@ void Fabric::on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_e
     // Its resend crosses a running plane and is acknowledged within the default range.
     std::pair<double, double> range = p.loss >= 0 ? std::make_pair(300.0, 2000.0) : ack_delay(conn);
     double delay = range.first + (range.second - range.first) * std::uniform_real_distribution<double>(0, 1)(random_);
-    uint64_t ack_at = resend_at + uint64_t(delay * 1e6);
+    uint64_t ack_at = answer_at + uint64_t(delay * 1e6);
     unsigned plane = unsigned(random_() % 4);
     for (unsigned step = 0; step < 4 && link_stopped(plane, ack_at); step++) plane = (plane + 1) & 3;
     engines_[plane]->insert(make(ack_at - origin_, plane, 3, conn, psn, p.path));
@@ -307,9 +318,9 @@ void Fabric::finish(uint64_t now)
 void Fabric::report(FILE* out) const
 {
     fprintf(out,
-            "fabric           requests %" PRIu64 ", resends %" PRIu64 ", refreshes %" PRIu64 " (%" PRIu64
-            " sends reported again), lost packets %" PRIu64 ", ACKs lost %" PRIu64 "\n",
-            requests_, resends_, refreshes_, re_reports_, lost_packets_, lost_acks_);
+            "fabric           requests %" PRIu64 ", resends %" PRIu64 ", ACKs reported again %" PRIu64 ", refreshes %" PRIu64
+            " (%" PRIu64 " sends reported again), lost packets %" PRIu64 ", ACKs lost %" PRIu64 "\n",
+            requests_, resends_, repeated_acks_, refreshes_, re_reports_, lost_packets_, lost_acks_);
     for (const Loss& loss : losses_) {
         if (!loss.applied) continue;
         if (loss.last_request)

@@ -63,13 +63,15 @@ private:
         unsigned plane = 0;                  // link of the original send
         uint64_t sent_at = 0;                // first send at the pins
         bool sent = false;
-        bool acked = false;                  // an ACK is on the wire
+        bool acked = false;                  // an ACK is on the wire, so the engines have released it
         bool lost = false;                   // its ACK never comes until it is requested
         bool watched = false;                // drop or dropack: requested within the bound
         bool unrecorded = false;             // its first send frame was corrupted
         int loss = -1;                       // index of the link loss that took it
         int line = 0;
-        unsigned requests = 0;
+        unsigned asked = 0;                  // every request
+        uint64_t last_asked = 0;
+        unsigned requests = 0;               // answered by a resend
         unsigned requests_before_loss = 0;   // made before the link loss that took it
         uint64_t first_request = 0, last_request = 0;
     };
@@ -103,7 +105,7 @@ private:
     std::vector<uint64_t> restarts_;
     size_t restart_next_ = 0;
     size_t dead_next_ = 0;
-    uint64_t requests_ = 0, resends_ = 0, refreshes_ = 0, re_reports_ = 0, lost_acks_ = 0, lost_packets_ = 0;
+    uint64_t requests_ = 0, resends_ = 0, repeated_acks_ = 0, refreshes_ = 0, re_reports_ = 0, lost_acks_ = 0, lost_packets_ = 0;
     uint64_t failures_ = 0;
 };
 

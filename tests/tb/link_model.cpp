@@ -185,6 +185,7 @@ void Engine::make_frame(uint64_t now)
     was_training_ = training;
     data_mode_ = !training;
     if (training) {
+        bad_sent_run_ = 0;
         frames_q_.push_back(in_training_frame());
         return;
     }
@@ -260,6 +261,7 @@ void Engine::make_frame(uint64_t now)
             listener_->on_error(text);
         }
         frames_q_.push_back(in_data_frame(ev->word, xoff, retrain, ev->bad_crc));
+        note_bad_run(ev->bad_crc, t_last, ev->line);
         last_event_start_ = t_first;
         WireEvent wire;
         wire.source = ev;
@@ -268,7 +270,22 @@ void Engine::make_frame(uint64_t now)
         listener_->on_event_sent(link_, wire);
     } else {
         frames_q_.push_back(in_data_frame(0, xoff, retrain, false));
+        note_bad_run(false, t_last, 0);
     }
+}
+
+// Our receive link is lost at the 16th bad frame in a row and ignores every frame after it until it
+// has trained again, so those frames are a disturbance like a garble.
+void Engine::note_bad_run(bool bad, uint64_t t_last, int line)
+{
+    bad_sent_run_ = bad ? bad_sent_run_ + 1 : 0;
+    if (bad_sent_run_ != 16) return;
+    Disturbance d;
+    d.kind = WIN_GARBLE;
+    d.bad_frames = true;
+    d.start = d.end = t_last + 1;
+    d.line = line;
+    disturbances_.push_back(d);
 }
 
 void Engine::insert(const TraceEvent* event)
@@ -295,7 +312,8 @@ bool Engine::excused(uint64_t t_first, uint64_t t_last, std::string* cause) cons
 {
     for (const Disturbance& d : disturbances_) {
         if (t_last >= d.start && t_first <= d.close) {
-            *cause = std::string(window_name(d.kind)) + " of trace line " + std::to_string(d.line);
+            *cause = d.bad_frames ? "loss by bad frames up to trace line " + std::to_string(d.line)
+                                  : std::string(window_name(d.kind)) + " of trace line " + std::to_string(d.line);
             return true;
         }
     }

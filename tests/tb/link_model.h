@@ -50,6 +50,7 @@ public:
 // One disturbance of the inbound link. Events in frames that overlap it may be lost.
 struct Disturbance {
     WindowKind kind = WIN_GARBLE;
+    bool bad_frames = false;         // our receive link lost by a run of bad frames, not a trace window
     uint64_t start = 0, end = 0;
     uint64_t close = kNever;         // end of the loss window, set when the link is back
     bool saw_training = false;
@@ -122,6 +123,7 @@ private:
     bool window_active(WindowKind kind, uint64_t now) const;
     void note_training(uint64_t now, uint64_t t_first, bool training);
     void apply_restart();
+    void note_bad_run(bool bad, uint64_t t_last, int line);
 
     unsigned link_;
     EngineConfig config_;
@@ -143,6 +145,7 @@ private:
     uint64_t held_frames_ = 0;
     bool data_mode_ = false;
     bool was_training_ = true;
+    unsigned bad_sent_run_ = 0;      // consecutive frames sent with a bad CRC
     uint64_t relinks_ = 0;
     uint64_t last_training_start_ = 0;
     uint64_t last_event_start_ = 0;

@@ -134,8 +134,9 @@ Each item is open, with its reason. Nothing here is waived.
 10. Our outbound retrain bit is 0 in every data frame, because training is sent as training frames.
 11. The receive deskew resolves a lane spread below 8 bit times. A stopped receive clock that
     restarts within the few cycles between the drain and the write-side reset can still lose one
-    event. The handshake then ends on a dead clock, which now always declares the link lost, also
-    during a host reset, so the walk, the timeouts and the backstop cover it. No test reaches the gap.
+    event. The handshake then ends on a dead clock, which always declares the link lost, also during
+    a host reset, so the walk, the timeouts and the backstop cover it, and a lost ACK comes again
+    when its packet is requested. No test reaches the gap.
 12. nextpnr does not analyse the clock-network skew between each ODDRX2F's SCLK and ECLK, nor the I/O
     timing at the pins; the link, SRAM and QSPI budgets in the specification use assumed figures.
 13. Every trace runs in Verilator against behavioural cell models whose DDR sampling is ideal.

@@ -77,8 +77,9 @@ start-up, before any traffic, and a `qspi read` of an address that does not exis
 
 The link models answer our requests as the engines do. An engine resends a requested packet `reqdelay` after the
 request reaches its pins, as a `resend` on the link that carried the request, and then acknowledges the resend
-after a delay from the trace's ACK range on a random live link, unless the packet is marked to be lost again. An
-update that repeats an engine's current edge makes it report its unacknowledged sends at and beyond the edge again
+after a delay from the trace's ACK range on a random live link, unless the packet is marked to be lost again. A
+packet whose ACK the engine has already sent is never resent, and the engine answers its request with that ACK
+again on the link that carried the request, `reqdelay` later. An update that repeats an engine's current edge makes it report its unacknowledged sends at and beyond the edge again
 as resends on their own planes. An engine keeps the furthest edge it has seen.
 
 The `resetn` and `pllunlock` directives are read by the testbench itself (`tests/tb/pin_events.cpp`), which
@@ -175,11 +176,11 @@ run-time limit.
   `HANDLE_TIMEOUT` x `TICK` after the ring take of its handle. The take is the monitor's record of it, and
   the smallest values of both registers in force between the take and the first bit of the request frame
   set the bound. The report gives the earliest such request against its bound.
-- A request for a packet whose ACK the engine has already sent, for a PSN the engine never sent, or a second request
-  for a packet less than `HANDLE_TIMEOUT` x `TICK` minus one tick after the first fails the run.
-- At a `linkloss`, every lost packet is requested exactly once and no other packet is requested from the stop to
-  the last of those requests, which must come within `lostbound`. The other three links keep the 1.5 us update
-  bound throughout. The report gives the time from the stop to the last request.
+- A request for a packet whose ACK committed before the request check, for a PSN the engine never sent, or a second
+  request for a packet less than `HANDLE_TIMEOUT` x `TICK` minus one tick after the first fails the run.
+- At a `linkloss`, every lost packet is requested exactly once and no other packet is resent for a request from the
+  stop to the last of those requests, which must come within `lostbound`. The other three links keep the 1.5 us
+  update bound throughout. The report gives the time from the stop to the last request.
 - A `path dead` window is recovered by path-silence or timeout rewinds that request exactly the packets it lost.
 
 ## Resets at the pins
@@ -248,8 +249,8 @@ trace plus its drain, and CI is `make test-tb`.
 | `handle_timeout_phase` | 32 packets lost at scattered phases of a 4 us tick are each requested no earlier than 20 us after the take of their handles | 40 us | outside CI |
 | `fill_zeroed_table` | the fill of a connection whose table is zeroed up to slot 1 reads only slot 0, so that table is read four times at most in the run, read-modify-writes and the backstop's check included | 60 us | outside CI |
 | `evict_fill_line_rate` | an evict and fill under 97.7 M events/s, with every ACK 4 us after its send, ends within 46.8 us at the SRAM | 105 us | outside CI |
-| `ack_after_bad_frames` | an ACK in the frame right after 16 bad frames that declare its link lost. The edge must pass the packet, which is never resent | 60 us | outside CI |
-| `ack_before_clock_stop` | an ACK whose frame ends 64 to 96 ns before its link's clock stops for good. The edge must pass the packet, which is never resent | 60 us | outside CI |
+| `ack_after_bad_frames` | an ACK in the frame right after 16 bad frames that declare its link lost. The edge must pass the packet, which is never resent | 60 us | CI |
+| `ack_before_clock_stop` | an ACK whose frame ends 64 to 96 ns before its link's clock stops for good. The edge must pass the packet, which is never resent | 60 us | CI |
 | `drain_wait_lost_link` | plane 2 is lost while 12 of its 36 connections have no line. Every lost packet is requested within 1 ms, and every parked event and demand is served | 1.2 ms | outside CI |
 | `drain_wait_thrash` | 40 connections thrash the cache with losses, duplicate ACKs, an engine XOFF and a host reset of a receive link, so rewinds and checks of uncached connections go both to the drain's direct port and behind parked events. Every parked event and demand is served | 1.1 ms | outside CI |
 | `drain_wait_own_eviction` | the resends and ACKs of 24 connections with rewound packets park just after each one's own eviction begins, and every parked event and demand is served | 1.8 ms | outside CI |

@@ -65,7 +65,9 @@ The engines share one fabric (`fabric.h`), which holds every packet they sent an
 specification assumes the engines do. A retransmit request is answered with a resend on the link it came in
 on, `reqdelay` later, with the packet's path in that plane, and the resend is acknowledged on a running plane
 after a delay from the connection's ACK delay range, or from the default 0.3 to 2 us for a packet lost with its
-link, whose long ACK delay only placed its first ACK after the stop. A refresh, an update that repeats the furthest edge the
+link, whose long ACK delay only placed its first ACK after the stop. A request for a packet whose ACK the
+engines have already put on the wire is answered with that ACK again, on the link of the request and
+`reqdelay` later, and nothing is resent. A refresh, an update that repeats the furthest edge the
 engines have seen, makes the engines report every send at or beyond that edge that has no ACK again, each on
 its own plane. The fabric also applies the trace's losses. The ACK of a `drop` or `dropack` send never comes
 (a drop does not apply to a packet whose early ACK went on the wire before its send),
@@ -73,18 +75,21 @@ a `norecord` send goes out with a bad CRC, a dead path loses the ACKs of the pac
 earlier packets of that path not yet acknowledged, and a `linkloss` stops the link like `clockstop` and loses
 the ACKs of the plane's packets that have none by the stop. A resend made for a request is never lost again,
 but the original ACK of a packet taken by a link loss stays lost after the request. An event that the fabric
-loses takes no frame slot. An event marked `first` that meets our XOFF in the first data frame after the relock
+loses takes no frame slot. Sixteen frames in a row with a bad CRC lose our receive link, so the frames an
+engine sends after them, until its link has trained again, count as disturbed like those of a `garble`. An event marked `first` that meets our XOFF in the first data frame after the relock
 takes the first frame after the hold.
 
 The fabric fails the run on a request for a packet the engines never sent, on a second request sooner than
 HANDLE_TIMEOUT x TICK less one tick after the first, on a lost packet that is never requested, on a `drop`,
-`dropack` or link-loss packet requested more than once (a link-loss packet counts only its requests after the
-stop, because a request before it did not recover the packet), on a `drop` or `dropack` packet first requested later
+`dropack` or link-loss packet requested more than once (only requests answered by a resend count, and a
+link-loss packet counts only those after the stop, because a request before it did not recover the packet),
+on a `drop` or `dropack` packet first requested later
 than HANDLE_TIMEOUT x TICK + 2 ticks + 20 us after its send (plus EDGE_REFRESH + 1 ticks and 12.8 us when its send
 frame was lost too and no recorded send of its connection follows, and plus the time in between during which our
 XOFF held the engine of a link that was up, because handle ageing stops then), and on a link loss whose last
-request comes later than `lostbound` after the stop or during whose recovery another packet is requested. The
-report gives the line `lost link: last request at X us after the stop`. A request that the request check keeps for a packet
+request comes later than `lostbound` after the stop or during whose recovery another packet is resent for a
+request. The report gives the line `lost link: last request at X us after the stop`. A request that the request
+check keeps for a packet
 whose ACK committed before the check's accept edge fails the run as an acknowledged packet requested. The
 accept edge is six edges before the check record (the scheduler's CHECK_LATENCY of 4, its verdict and
 monitor registers, and the sampling edge). An ACK committed at or after the accept edge raced the lookup, and
@@ -124,9 +129,9 @@ for credit long after the walk read its handle. A window drop of the drain also 
 monitor (`mon_sp_window`), after its drain record. It goes to neither the model nor the parked list, and must
 match a drop the drain made, and every drop must commit by the end of the run. The scan sweeps what is pending
 of a line after the line's map removal, and such a sweep is checked against the connection leaving the line.
-Events in the receive pipeline of a lost link are declared lost once the link's drain has delivered its FIFO,
-its write side is held in reset and steering has decided every event read, because the lost-link walk waits
-only for events that can still arrive.
+Events in the receive pipeline of a lost link, and the bad-CRC frames ahead of them, are declared lost once
+the link's drain has delivered its FIFO, its write side is held in reset and steering has decided every event
+read, because the lost-link walk waits only for events that can still arrive.
 
 | key | default | meaning |
 |---|---|---|

@@ -89,9 +89,9 @@ round has read them yet, and their results are those of the working tree on 9652
        every link stays in XOFF beyond the timeout. Every path with live handles times out, and up
        to 3 x 12,288 packets are requested although their ACKs are waiting in the engines.
      - Serious
-     - Handle ageing stops while any link is held in XOFF. A full ring rewinds its oldest handle
-       early for a send, so it never holds ageing still for good. Built in the tick generator, which
-       gives no age tick while a link is held in XOFF, and in the path timeout managers.
+     - Handle ageing stops while any link that is up is held in XOFF. A full ring rewinds its oldest
+       handle early for a send, so it never holds ageing still for good. Built in the tick generator,
+       which gives no age tick while such a link is held in XOFF, and in the path timeout managers.
      - XOFF path: ``xoff_stall`` and ``conn_25_parked`` pass at 0fee3df and at 3537816 in CI. Trace
        ``ageing_frozen_in_xoff`` (the parked-age XOFF holds every engine for three handle timeouts)
        fails at 3537816 on a drain record the model does not expect (known issue). Model test

@@ -1047,22 +1047,23 @@ room levels stay low meanwhile.
 * Candidates wait in an 8-entry queue toward the rewind arbiter.
 * Ages come from a table of head positions recorded at every age tick, 256 entries of 15 bits in
   LUT RAM. A handle's age is the number of age ticks since its take, and a take in the cycle of an
-  age tick counts as taken after it. A handle becomes a timeout candidate at an age of at least
-  ``HANDLE_TIMEOUT``. The timeout walk waits at a young handle and reads it again every 8 cycles.
+  age tick counts as taken after it. A handle becomes a timeout candidate at an age above
+  ``HANDLE_TIMEOUT``, because the first of those ticks ends only part of a tick. The age saturates
+  at 256. The timeout walk waits at a young handle and reads it again every 8 cycles.
 * The path silence timer of a path counts age ticks since its last ACK or since its last silence
-  walk started, and fires while a send since the last ACK exists. A walk starts when none runs and
-  takes every path firing at that moment. It ends at the head of that cycle, and the timers of its
-  paths restart then. A lost-link walk runs beside it and reads first, and a second ``lost_walk``
-  during one moves its end to the new head.
+  walk started, up to 256, and fires while the count is above ``PATH_SILENCE`` and a send since the
+  last ACK exists. A walk starts when none runs and takes every path firing at that moment. It ends
+  at the head of that cycle, and the timers of its paths restart then. A lost-link walk runs beside
+  it and reads first, and a second ``lost_walk`` during one moves its end to the new head.
 * While ``need_room`` is high the tail is issued as an early candidate (reason 3), one at a time.
   The next one waits for ``early_done`` and for the tail to pass the handle or its orphan to be
   decided. A refused orphan leaves the handle at the tail, so the next early rewind repeats it.
 * Orphans are taken one at a time. The done bit and entry are read on port B, and the done bit is
-  written only if the handle is live and was taken before the age tick ``HANDLE_TIMEOUT`` - 1 ticks
+  written only if the handle is live and was taken before the age tick ``HANDLE_TIMEOUT`` ticks
   back. That age comes from a second 256-entry table of 16-bit take counts, which is exact while a
-  ring takes fewer than 53,248 handles within ``HANDLE_TIMEOUT`` ticks. The write carries the lap
-  read with the done bit, so a position released and taken again meanwhile stays live. An orphan is
-  decided every 4 cycles when refused and every 5 when accepted, fewer while checks arrive.
+  ring takes fewer than 53,248 handles within ``HANDLE_TIMEOUT`` + 1 ticks. The write carries the
+  lap read with the done bit, so a position released and taken again meanwhile stays live. An orphan
+  is decided every 4 cycles when refused and every 5 when accepted, fewer while checks arrive.
 
 .. list-table::
    :header-rows: 1
@@ -1428,8 +1429,8 @@ context RAMs delays it:
    * - edge record
      - 1,024 x 36
      - Every move of the context edge (the scan's broadcast, an eviction that changes the edge), with
-       the age tick of the move. A CHECK taken by the rewind arbiter writes the age tick one tick
-       ahead, and the walk keeps an old tick at 512 ticks so that the 12-bit distance never wraps
+       the next age tick after the move. A CHECK taken by the rewind arbiter writes the next age
+       tick too, and the walk keeps an old tick at 512 ticks so that the 12-bit distance never wraps
    * - route record
      - 1,024 x 17
      - The scheduler's route record of each update, refresh or moved update: sent flag, link, the
@@ -1443,8 +1444,8 @@ A cached connection is judged by the four banks' highest PSNs of its line, read 
 two cycles after the visit starts. A visit runs in five stages (issue, records, highest PSNs,
 compare, act):
 
-* Backstop: ``timeouts_enable``, something sent at or beyond the edge, and ``TRAIL_TIMEOUT`` age
-  ticks since the edge moved or the last CHECK. A connection being evicted or filled is skipped.
+* Backstop: ``timeouts_enable``, something sent at or beyond the edge, and ``TRAIL_TIMEOUT`` whole
+  age ticks since the edge moved or the last CHECK. A connection being evicted or filled is skipped.
   The CHECK carries the route record's link as its preferred link. A waiting CHECK is withdrawn when
   its edge moves or another update of its connection is routed.
 * Refresh: ``timeouts_enable``, an update routed since the core reset, and more than
@@ -1796,7 +1797,7 @@ and ``tracker_core`` as ``u_core``. ``tracker_core`` instantiates ``g_rx[k].u_rx
   queue cannot fill. Each ring takes one source per cycle, and a source that loses the round robin
   waits in its holding register. An overflow sets a sticky flag.
 * ``u_timers`` makes ``tick`` every ``TICK`` us from the host register (``tick_us`` = ``TICK`` - 1)
-  and ``age_tick`` from it while no bit of our xoff is set, one cycle late. The other timer values go
+  and ``age_tick`` from it while no link that is up has our xoff bit set, one cycle late. The other timer values go
   from ``u_host`` to the managers (``HANDLE_TIMEOUT``, ``PATH_SILENCE``) and to the cache controller
   (``TRAIL_TIMEOUT``, ``EDGE_REFRESH``, ``PARK_AGE``, ``EVICT_IDLE``).
 * ``banks_ready`` of the host port is bank 0's ``in_ready``, which ``host_regs`` keeps once it has
@@ -2120,8 +2121,8 @@ A cached line's SRAM copy is stale until the line is evicted.
      - Tick of the last update or refresh routed, for the edge refresh (walker's route record)
    * - edge still
      - 12
-     - Age tick at which the edge last moved or a CHECK was taken, for the backstop (walker's edge
-       record)
+     - First age tick after the edge last moved or a CHECK was taken, for the backstop (walker's
+       edge record)
    * - last link
      - 2, 2
      - Link of the last update routed and that link's death generation then, for the resend after a
@@ -2217,8 +2218,8 @@ Lines and eviction
   unacknowledged, and the backstop requests it when it becomes the trailing slot. It is counted. An
   uncorrectable old word returned by a FILL or an EVICT is written to the SRAM rebuilt the same way,
   so that the evicted connection never reads a lost slot as acknowledged.
-* Parked-event age: when the oldest demand reaches ``PARK_AGE``, every link is sent XOFF until a
-  line is evictable. The XOFF is released when the eviction starts, unless the miss buffer is still
+* Parked-event age: when the oldest demand has waited more than ``PARK_AGE`` ticks, that is at least
+  ``PARK_AGE`` full ticks, every link is sent XOFF until a line is evictable. The XOFF is released when the eviction starts, unless the miss buffer is still
   above its high-water mark.
 
 Handle rings and timeouts
@@ -2285,12 +2286,12 @@ rewound and the new ring and handle, keeps path and retries, and sends one reque
 Timeout walk
 ------------
 
-There are no per-path lists. Each manager walks its ring in send order, skipping done handles at
-one per core cycle. A live handle whose age reaches ``HANDLE_TIMEOUT`` becomes a rewind candidate,
-and the walk stops at the first live handle younger than that. Ages come from a table of ring head
-positions recorded at every ageing tick, 256 entries of 15 bits (position and lap) per ring in LUT
-RAM, so an age is known to one tick. The walk pointer only moves forward, so a handle gets one timeout candidate per
-pass, and it never falls behind the tail.
+There are no per-path lists. Each manager walks its ring in send order, skipping done handles at one
+per core cycle. A live handle that has been held for at least ``HANDLE_TIMEOUT`` whole ticks becomes
+a rewind candidate, and the walk stops at the first live handle younger than that. Ages come from a
+table of ring head positions recorded at every ageing tick, 256 entries of 15 bits (position and
+lap) per ring in LUT RAM, so an age is known to one tick. The walk pointer only moves forward, so a
+handle gets one timeout candidate per pass, and it never falls behind the tail.
 
 * Whole-path silence: a path that has had a send since its last ACK and no ACK for
   ``PATH_SILENCE`` is rewound whole. The manager walks its ring from the tail to the head and issues
@@ -2327,9 +2328,11 @@ pass, and it never falls behind the tail.
   scheduler last routed for the connection, a moved update included, because a moved update is
   newer than any lost with the old link's queues. An engine's XOFF loses nothing and sends no
   resent edge.
-* Ageing stops while any link is held in XOFF by us, because the ACKs that would have released the
-  handles are then waiting in the engines. The handle ages, the path silence and the backstop count
-  ageing ticks. The edge refresh, ``PARK_AGE`` and ``EVICT_IDLE`` count plain ticks.
+* Ageing stops while we hold in XOFF any link that is up, because the ACKs that would have released
+  the handles are then waiting in the engines. A link that is down carries no events, so our XOFF
+  toward it (a host link reset waiting for the relock) does not stop ageing. The handle ages, the
+  path silence and the backstop count ageing ticks. The edge refresh, ``PARK_AGE`` and
+  ``EVICT_IDLE`` count plain ticks.
 
 Path disable
 ------------
@@ -2411,7 +2414,9 @@ Every programmable timer counts ticks of one coarse timer. The ranges are our ch
 an 8-bit count covers the largest timeout the ring supports and the default tick is a small
 fraction of the shortest useful timeout. A timer fires no earlier than its programmed time and no
 later than one tick after it, plus up to one walker pass (12.8 us) for the edge refresh and the
-trailing-slot backstop, plus the queue delay of the work it starts.
+trailing-slot backstop, plus the queue delay of the work it starts. It counts the ticks since its
+start and fires once the count is above the register value, because the first tick ends only part
+of a tick. A count therefore reaches 256 for the value 255.
 
 .. list-table::
    :header-rows: 1
@@ -4093,8 +4098,8 @@ Handles and walks
   is the 64-entry reserve less the one cycle that ``room_send`` is registered.
 * The hand-back of a send dropped by steering or by the drain, and of DEC_LATE_SEND and
   DEC_STALE_SEND, releases the send's own handle. A release of ``NO_HANDLE`` is suppressed.
-* An age is the number of age ticks since the take. A timeout candidate needs an age of at least
-  ``HANDLE_TIMEOUT``, and a live handle older than ``HANDLE_TIMEOUT`` plus two ticks without a
+* An age is the number of age ticks since the take. A timeout candidate needs an age above
+  ``HANDLE_TIMEOUT``, and a live handle older than ``HANDLE_TIMEOUT`` plus three ticks without a
   candidate is an error while no walk is open and every link has credit.
 * A candidate is judged at the cycle in which its manager wrote it to the candidate queue, not when
   the arbiter takes it, because it may wait there for credit much longer than 16 cycles. It may name
@@ -4120,8 +4125,8 @@ Handles and walks
   checked, only that each link stays within its 8 credits.
 * A credit returns when the bank or the SRAM path commits DEC_REWIND_SKIP or DEC_CHECK_LIVE, when
   the request check keeps or discards the request, and at once for a rewind that parks.
-* An orphan is released by the model at the skip's commit when the old handle is live and at least
-  ``HANDLE_TIMEOUT`` old, which is what its manager decides later, because an age only grows.
+* An orphan is released by the model at the skip's commit when the old handle is live and its age
+  is above ``HANDLE_TIMEOUT``, which is what its manager decides later, because an age only grows.
 * The next early rewind of a ring may follow the commit of the previous one, acted or skipped.
 
 Backstop and refresh
@@ -4136,9 +4141,9 @@ Backstop and refresh
   value, or with the link the connection had before its last update moved it, is allowed for up to
   16 cycles after the change, because the walker reads both with the context.
 * An edge refresh and a resent edge go through the cache controller's update input. A refresh needs
-  ``EDGE_REFRESH`` ticks since the last update routed for the connection. A resent edge is owed to
-  every connection whose last update was routed to a link at its ``link_dead``, taken after the
-  routes of the edge before, and it must be routed before the run ends. A moved update is the
+  more than ``EDGE_REFRESH`` ticks since the last update routed for the connection. A resent edge is
+  owed to every connection whose last update was routed to a link at its ``link_dead``, taken after
+  the routes of the edge before, and it must be routed before the run ends. A moved update is the
   connection's last update on its new link and settles a resent edge owed for the old one.
 * Timer registers written by the host reach the model at the edge at which the host sees the write
   done. The core takes them a few cycles later, so a trace lowers a timer only while handles are

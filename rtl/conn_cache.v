@@ -240,7 +240,7 @@ module conn_cache #(
     // ============================================================================================
     reg [LINES-1:0]    line_valid;         // connection cached on the line
     reg [10*LINES-1:0] line_conn;
-    reg [8*LINES-1:0]  line_idle;          // ticks since the last event, saturating
+    reg [9*LINES-1:0]  line_idle;          // ticks since the last event, saturating at 256
 
     // Sequencer outputs used by the map, declared ahead.
     reg [4:0]  seq_line;
@@ -345,22 +345,22 @@ module conn_cache #(
         for (ll = 0; ll < LINES; ll = ll + 1) begin
             if (rst) begin
                 line_valid[ll]        <= 1'b0;
-                line_idle[8*ll +: 8]  <= 8'd0;
+                line_idle[9*ll +: 9]  <= 9'd0;
             end else if (alloc_valid && alloc_line == ll[4:0]) begin
                 line_valid[ll]          <= 1'b1;
                 line_conn[10*ll +: 10]  <= alloc_conn;
-                line_idle[8*ll +: 8]    <= 8'd0;
+                line_idle[9*ll +: 9]    <= 9'd0;
             end else if (insert_fire && seq_line == ll[4:0]) begin
                 line_valid[ll]          <= 1'b1;
                 line_conn[10*ll +: 10]  <= seq_new;
-                line_idle[8*ll +: 8]    <= 8'd0;
+                line_idle[9*ll +: 9]    <= 9'd0;
             end else begin
                 if (remove_fire && seq_line == ll[4:0])
                     line_valid[ll] <= 1'b0;
                 if (touched[ll])
-                    line_idle[8*ll +: 8] <= 8'd0;
-                else if (tick && line_idle[8*ll +: 8] != 8'hff)
-                    line_idle[8*ll +: 8] <= line_idle[8*ll +: 8] + 8'd1;
+                    line_idle[9*ll +: 9] <= 9'd0;
+                else if (tick && line_idle[9*ll +: 9] != 9'd256)
+                    line_idle[9*ll +: 9] <= line_idle[9*ll +: 9] + 9'd1;
             end
         end
     end
@@ -878,7 +878,7 @@ module conn_cache #(
     reg [17:0] demand_q;
     reg        demand_fetch;
     reg        demand_valid;
-    reg [7:0]  demand_age;
+    reg [8:0]  demand_age;
     wire       demand_pop;
 
     always @(posedge clk) begin
@@ -905,10 +905,10 @@ module conn_cache #(
             end else if (demand_fetch) begin
                 demand_valid <= 1'b1;
                 demand_conn  <= demand_q[9:0];
-                demand_age   <= tick_now[7:0] - demand_q[17:10];
+                demand_age   <= {1'b0, tick_now[7:0] - demand_q[17:10]};
             end
-            if (demand_valid && tick && demand_age != 8'hff)
-                demand_age <= demand_age + 8'd1;
+            if (demand_valid && tick && !demand_age[8])
+                demand_age <= demand_age + 9'd1;
         end
         demand_ready <= ~rst & demand_valid & ~demand_pop;
     end
@@ -933,7 +933,7 @@ module conn_cache #(
     reg  [3:0]  seq_state;
     reg  [4:0]  pick_index;
     reg         pick_found;
-    reg  [7:0]  pick_idle;
+    reg  [8:0]  pick_idle;
     reg  [5:0]  quiet_count;
     reg  [1:0]  seq_reads;                 // reads granted
     reg  [1:0]  seq_answers;               // reads returned
@@ -968,16 +968,17 @@ module conn_cache #(
                      && !drain_holds
                      && entry_holds == 8'd0;
 
-    // The line at pick_index is registered first and compared in the next cycle.
-    reg  [7:0] pick_candidate;
+    // The line at pick_index is registered first and compared in the next cycle. A count above
+    // EVICT_IDLE is at least that many whole ticks, so the count reaches 256 for the top of the range.
+    reg  [8:0] pick_candidate;
     reg        pick_candidate_valid;
 
     always @(posedge clk) begin
-        pick_candidate       <= pick_index < LINES ? line_idle[8*pick_index +: 8] : 8'd0;
+        pick_candidate       <= pick_index < LINES ? line_idle[9*pick_index +: 9] : 9'd0;
         pick_candidate_valid <= pick_index < LINES && line_valid[pick_index];
     end
 
-    wire       pick_ok = pick_index != 5'd0 && pick_candidate_valid && pick_candidate > evict_idle
+    wire       pick_ok = pick_index != 5'd0 && pick_candidate_valid && pick_candidate > {1'b0, evict_idle}
                          && (!pick_found || pick_candidate > pick_idle);
 
     wire       move_done;
@@ -1004,7 +1005,7 @@ module conn_cache #(
             ref_seq_offer <= 1'b0;
             park_xoff     <= 1'b0;
         end else begin
-            if (demand_ready && !demand_cached && demand_age >= park_age
+            if (demand_ready && !demand_cached && demand_age > {1'b0, park_age}
                 && (seq_state == S_IDLE || seq_state == S_PICK))
                 park_xoff <= 1'b1;
 

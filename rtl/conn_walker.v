@@ -108,6 +108,9 @@ module conn_walker (
     // keep an old still tick from wrapping. route_mem {sent, generation, link, tick} of the last
     // update routed. ahead_mem is set by a send of an uncached connection and written from the
     // line's highest PSN when the connection is evicted.
+    // The still tick is the next age tick, the first whole tick the edge stays still, so a
+    // distance of TRAIL_TIMEOUT is that many whole ticks. The clear writes 1, the first age tick
+    // after the reset.
     reg  [35:0] edge_mem  [0:1023];
     reg  [16:0] route_mem [0:1023];
     (* ram_style = "distributed" *) reg ahead_mem [0:1023];
@@ -119,7 +122,8 @@ module conn_walker (
 
     wire        edge_we = clearing | edge_write_valid | own_valid;
     wire [9:0]  edge_wa = clearing ? clear_count[9:0] : edge_write_valid ? edge_write_conn : own_conn;
-    wire [35:0] edge_wd = clearing ? 36'd0 : edge_write_valid ? {age_now, edge_write_psn} : own_data;
+    wire [11:0] age_next = age_now + 12'd1;
+    wire [35:0] edge_wd = clearing ? {12'd1, 24'd0} : edge_write_valid ? {age_next, edge_write_psn} : own_data;
 
     wire        route_we = clearing | route_valid;
     wire [9:0]  route_wa = clearing ? clear_count[9:0] : route_conn;
@@ -343,14 +347,13 @@ module conn_walker (
             bs_op[`OP_CONN] <= v4_conn;
         end
 
-        // A check taken by the rewind arbiter restarts the still time one tick ahead, because the
-        // arbiter records it a few cycles later and an age tick may fall in between. A still time
-        // ahead of the tick counter reads as a distance of 2,048 or more and never as expired. The
-        // clamp keeps an old still time at 512 ticks, past any TRAIL_TIMEOUT, so that the 12-bit
-        // distance never wraps.
+        // A check taken by the rewind arbiter restarts the still time at the next age tick, as an
+        // edge move does. A still time ahead of the tick counter reads as a distance of 2,048 or
+        // more and never as expired. The clamp keeps an old still time at 512 ticks, past any
+        // TRAIL_TIMEOUT, so that the 12-bit distance never wraps.
         if (bs_take) begin
             own_conn <= bs_op[`OP_CONN];
-            own_data <= {age_now + 12'd1, bs_op[`OP_PSN]};
+            own_data <= {age_next, bs_op[`OP_PSN]};
         end else if (do_clamp) begin
             own_conn <= v4_conn;
             own_data <= {v4_still - 12'd512, v4_edge};

@@ -1,4 +1,4 @@
-// Coarse tick of every programmable timer, and the ageing tick that stops while we hold a link in XOFF.
+// Coarse tick of every programmable timer, and the ageing tick that stops while we hold a live link in XOFF.
 
 module core_timers #(
     parameter CYCLES_PER_US = 80
@@ -7,7 +7,7 @@ module core_timers #(
     input  wire       rst,
 
     input  wire [5:0] tick_us,          // TICK - 1, so 0 is 1 us and 63 is 64 us
-    input  wire       xoff_held,        // we hold at least one engine in XOFF
+    input  wire       xoff_held,        // we hold in XOFF at least one engine whose link is up
 
     output reg        tick,
     output reg        age_tick

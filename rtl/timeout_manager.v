@@ -115,12 +115,23 @@ module timeout_manager #(
         end
     endfunction
 
-    function [7:0] count_down;
-        input [7:0] count;
+    // Ages count to 256, one past the largest timer value, so that a handle or path taken or
+    // reset just before a tick has waited at least the full timer when its age passes it.
+    function [8:0] age_up;
+        input [8:0] count;
         integer bit_index;
         begin
-            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
-                count_down[bit_index] = count[bit_index] ^ ~|(count & ((8'd1 << bit_index) - 8'd1));
+            for (bit_index = 0; bit_index < 9; bit_index = bit_index + 1)
+                age_up[bit_index] = count[bit_index] ^ (&(count | ~((9'd1 << bit_index) - 9'd1)));
+        end
+    endfunction
+
+    function [8:0] age_down;
+        input [8:0] count;
+        integer bit_index;
+        begin
+            for (bit_index = 0; bit_index < 9; bit_index = bit_index + 1)
+                age_down[bit_index] = count[bit_index] ^ ~|(count & ((9'd1 << bit_index) - 9'd1));
         end
     endfunction
 
@@ -602,7 +613,7 @@ module timeout_manager #(
     // TICK TABLE
     // Take count at each age tick. The timeout walk keeps the tick in which its current handle was
     // taken by stepping through the table as it passes each recorded count, and an orphan is aged
-    // against the count of the tick handle_timeout - 1 ticks back.
+    // against the count of the tick handle_timeout ticks back.
     // The orphan takes the read for one cycle, in which the walk's bound holds. A walk result never
     // uses a bound read within three cycles of a restart, and only a restart changes walk_tick or
     // the table, so the held bound is never stale.
@@ -610,11 +621,11 @@ module timeout_manager #(
     reg  [15:0] tick_table [0:255];
     reg  [7:0]  now_tick;
     reg  [7:0]  walk_tick;
-    reg  [7:0]  walk_age;
+    reg  [8:0]  walk_age;                   // age ticks since walk_tick, saturating at 256
     reg  [15:0] bound, aged_bound;
     reg         table_orphan;
 
-    wire [7:0]  table_index = table_orphan ? now_tick - handle_timeout + 8'd1 : count_up(walk_tick);
+    wire [7:0]  table_index = table_orphan ? now_tick - handle_timeout : count_up(walk_tick);
     wire [15:0] table_q     = tick_table[table_index];
 
     always @(posedge clk) begin
@@ -629,12 +640,13 @@ module timeout_manager #(
 
     // TIMEOUT WALK
     wire walk_result = kind2 == READ_TIMEOUT && gen2 == walk_gen;
-    wire caught_up   = walk_tick == now_tick || bound != walk_seq;
-    // The age is registered. It only changes where the walk restarts.
+    wire caught_up   = walk_age == 9'd0 || bound != walk_seq;
+    // The age is registered. It only changes where the walk restarts. A handle taken within tick
+    // walk_tick has waited at least walk_age - 1 whole ticks, so it is aged only beyond the timeout.
     reg  aged;
 
     always @(posedge clk)
-        aged <= at_least({6'd0, walk_age}, {6'd0, handle_timeout});
+        aged <= !at_least({6'd0, handle_timeout}, {5'd0, walk_age});
 
     wire walk_catch  = walk_result && !caught_up;
     wire walk_pass   = walk_result && caught_up && (!live2 || aged);
@@ -665,7 +677,7 @@ module timeout_manager #(
             poll_ok      <= 1'b0;
             now_tick     <= 8'd0;
             walk_tick    <= 8'd0;
-            walk_age     <= 8'd0;
+            walk_age     <= 9'd0;
             tail_point   <= 14'd0;
             tail_issue   <= 14'd0;
             occupancy    <= 14'd0;
@@ -711,26 +723,27 @@ module timeout_manager #(
             if (walk_catch) begin
                 walk_tick <= count_up(walk_tick);
                 if (!age_tick)
-                    walk_age <= count_down(walk_age);
+                    walk_age <= age_down(walk_age);
             end else if (age_tick) begin
-                if (walk_age == 8'd255)
+                if (walk_age == 9'd256)
                     walk_tick <= count_up(walk_tick);
                 else
-                    walk_age <= count_up(walk_age);
+                    walk_age <= age_up(walk_age);
             end
         end
 
     // PATH SILENCE
     // Per path, a send since the last ACK and the age ticks since the first such send or since the
     // path's last silence walk started. Counting from the first send keeps a path that was idle for
-    // longer than path_silence from being walked as soon as it sends again. A path fires while both hold for path_silence ticks, and the walk that
-    // starts next takes every path firing at that moment.
-    // The comparison with path_silence is kept in path_due for the count of the next cycle, so
-    // the walk start sees a flag and not a comparator. An age tick lowers the threshold by one
-    // instead of raising the count, so that each path needs a single comparator.
+    // longer than path_silence from being walked as soon as it sends again. A path fires while it
+    // has a send and its count is above path_silence, which is at least path_silence whole ticks,
+    // and the walk that starts next takes every path firing at that moment.
+    // The comparison is kept in path_due for the count of the next cycle, so the walk start sees a
+    // flag and not a comparator. An age tick lowers the threshold by one instead of raising the
+    // count, so that each path needs a single comparator.
     reg  [15:0] path_flag;
     reg  [15:0] path_due;
-    reg  [127:0] path_quiet;                // 8 bits per path
+    reg  [143:0] path_quiet;                // 9 bits per path, saturating at 256
 
     wire       silence_zero      = path_silence == 8'd0;
     wire [7:0] silence_threshold = path_silence - {7'd0, age_tick};
@@ -738,10 +751,10 @@ module timeout_manager #(
     genvar path;
     generate
         for (path = 0; path < 16; path = path + 1) begin : g_path
-            wire [7:0] quiet      = path_quiet[8*path +: 8];
+            wire [8:0] quiet      = path_quiet[9*path +: 9];
             wire       quiet_zero = path_ack[path] || (path_send[path] && !path_flag[path])
                                     || (silence_start && path_fire[path]);
-            wire       quiet_step = age_tick && quiet != 8'd255;
+            wire       quiet_step = age_tick && quiet != 9'd256;
 
             assign path_fire[path] = ready && path_flag[path] && !path_ack[path] && path_due[path];
 
@@ -749,16 +762,16 @@ module timeout_manager #(
                 if (rst) begin
                     path_flag[path]         <= 1'b0;
                     path_due[path]          <= 1'b0;
-                    path_quiet[8*path +: 8] <= 8'd0;
+                    path_quiet[9*path +: 9] <= 9'd0;
                 end else begin
                     path_flag[path] <= path_send[path] | (path_flag[path] & ~path_ack[path]);
                     if (quiet_zero) begin
-                        path_quiet[8*path +: 8] <= 8'd0;
+                        path_quiet[9*path +: 9] <= 9'd0;
                         path_due[path]          <= silence_zero;
                     end else begin
                         if (quiet_step)
-                            path_quiet[8*path +: 8] <= count_up(quiet);
-                        path_due[path]          <= silence_zero || at_least({6'd0, quiet}, {6'd0, silence_threshold});
+                            path_quiet[9*path +: 9] <= age_up(quiet);
+                        path_due[path]          <= silence_zero || !at_least({6'd0, silence_threshold}, {5'd0, quiet});
                     end
                 end
         end
@@ -897,24 +910,25 @@ module timeout_manager #(
         end
 
     // ORPHANS
-    // A handle is aged when it was taken before the tick handle_timeout - 1 ticks back, whose take
-    // count comes from the tick table. The count has 16 bits, which is exact while a ring takes
-    // fewer than 53,248 handles within handle_timeout ticks.
-    reg  [7:0]  ticks_seen;
+    // A handle is aged when it was taken before the tick handle_timeout ticks back, whose take
+    // count comes from the tick table. That tick exists once more than handle_timeout age ticks
+    // have passed since the reset. The count has 16 bits, which is exact while a ring takes fewer
+    // than 53,248 handles within handle_timeout + 1 ticks.
+    reg  [8:0]  ticks_seen;                 // saturating at 256
     reg         ticks_enough, timeout_zero;
     reg  [13:0] orphan_back;
     reg  [15:0] orphan_span;
 
     always @(posedge clk) begin
-        ticks_enough <= at_least({6'd0, ticks_seen}, {6'd0, handle_timeout});
+        ticks_enough <= !at_least({6'd0, handle_timeout}, {5'd0, ticks_seen});
         timeout_zero <= handle_timeout == 8'd0;
     end
 
     always @(posedge clk)
         if (rst)
-            ticks_seen <= 8'd0;
-        else if (age_tick && ticks_seen != 8'd255)
-            ticks_seen <= count_up(ticks_seen);
+            ticks_seen <= 9'd0;
+        else if (age_tick && ticks_seen != 9'd256)
+            ticks_seen <= age_up(ticks_seen);
 
     always @(posedge clk) begin
         orphan_back <= distance(point1, head_pos);

@@ -57,10 +57,13 @@ module tracker_core (
     wire         tick;
     wire         age_tick;
     wire [3:0]   xoff_to_peer;
+    wire [3:0]   link_up;
     reg          xoff_held;
 
+    // A link that is down carries no events, so our xoff toward it holds back no ACK and does not
+    // stop ageing. A host link reset keeps that xoff up until the link relocks.
     always @(posedge core_clk)
-        xoff_held <= |xoff_to_peer;
+        xoff_held <= |(xoff_to_peer & link_up);
 
     core_timers u_timers (
         .clk(core_clk), .rst(core_rst),
@@ -72,7 +75,6 @@ module tracker_core (
     wire [3:0]   ev_valid;
     wire [255:0] ev_data;
     wire [3:0]   ev_ready;
-    wire [3:0]   link_up;
     wire [3:0]   peer_xoff;
     wire [3:0]   peer_retrain;
     wire [3:0]   fifo_xoff;

@@ -101,7 +101,7 @@ struct TransmitRecord {
 // TIMEOUT, REQUEST, CACHE AND SRAM RECORDS
 struct TickRecord {
     uint64_t edge = 0;
-    bool age = true;                     // age_tick with it (no link held in XOFF)
+    bool age = true;                     // age_tick with it (no link that is up held in XOFF)
 };
 
 struct TakeRecord {                      // a ring's take port
@@ -239,7 +239,7 @@ public:
     void set_need_room(uint64_t edge, unsigned ring, bool waiting);
     void set_send_held(uint64_t edge, unsigned ring, bool held);   // a send with room_send in its lane's resolve stage
     void set_line_behind(uint64_t edge, unsigned line, bool flagged);   // steering's parked-behind flag
-    void set_xoff_held(uint64_t edge, bool held);        // any link held in XOFF by us
+    void set_xoff_held(uint64_t edge, bool held);        // any link that is up held in XOFF by us
     void set_link_up(uint64_t edge, unsigned link, bool up);   // the scheduler's route_live
     void on_link_dead(uint64_t edge, unsigned link);          // link_dead, after the routes of the edge before
     void set_timers(uint64_t edge, const ModelConfig& timers);  // timer registers written by the host

@@ -253,7 +253,7 @@ struct TrackerModel::Impl {
     bool parked_xoff = false;
     bool eviction_since_xoff = false;
     uint64_t ticks = 0;          // every tick
-    uint64_t age_ticks = 0;      // ticks while no link is held in XOFF
+    uint64_t age_ticks = 0;      // ticks while no link that is up is held in XOFF
     uint64_t age_tick_edge = 0;
     uint64_t now = 0;
     uint64_t checked_ticks = ~uint64_t(0);
@@ -974,7 +974,7 @@ struct TrackerModel::Impl {
         PathState& p = paths[path];
         if (path_plane(path) != rec.ring)
             error(rec.edge, -1, "silence walk of path %u in ring %u", path, rec.ring);
-        if (!p.sent || age_ticks - p.last_ack < config.path_silence)
+        if (!p.sent || age_ticks - p.last_ack <= config.path_silence)
             error(rec.edge, -1, "silence walk of path %u, %s %" PRIu64 " ticks after its last ACK", path,
                   p.sent ? "sent to" : "with no send since its last ACK,", age_ticks - p.last_ack);
         p.last_ack = age_ticks;
@@ -1024,7 +1024,7 @@ struct TrackerModel::Impl {
         switch (rec.reason) {
         case RW_TIMEOUT: {
             uint64_t age = age_ticks - e->take_tick;
-            if (age < config.handle_timeout)
+            if (age <= config.handle_timeout)
                 error(rec.edge, int(rec.conn), "timeout candidate ring %u handle %u aged only %" PRIu64 " ticks",
                       rec.ring, rec.handle, age);
             if (seq < r.timeout_next)
@@ -1160,7 +1160,7 @@ struct TrackerModel::Impl {
             else if (!ahead)
                 error(rec.edge, int(op.conn), "backstop of PSN %u, but nothing at or beyond it was reported sent",
                       op.psn);
-            else if (op.psn == c.edge && age_ticks - c.edge_move_age < config.trail_timeout)
+            else if (op.psn == c.edge && age_ticks - c.edge_move_age <= config.trail_timeout)
                 error(rec.edge, int(op.conn), "backstop of PSN %u after %" PRIu64 " ticks with the edge unchanged",
                       op.psn, age_ticks - c.edge_move_age);
             // The walker read the link with the context, some cycles before the take.
@@ -1712,7 +1712,7 @@ struct TrackerModel::Impl {
         if (held || op.old_handle >= kHandles) return;
         Ring& r = rings[op.old_ring & 3];
         Entry& e = r.entries[op.old_handle];
-        if (!e.live || age_ticks - e.take_tick < config.handle_timeout) return;
+        if (!e.live || age_ticks - e.take_tick <= config.handle_timeout) return;
         stats.orphans++;
         release(rec.edge, op.old_ring & 3, op.old_handle, e.conn, e.slot, "orphan");
     }
@@ -1872,7 +1872,7 @@ struct TrackerModel::Impl {
         ConnState& c = conn_state(p.conn);
 
         if (p.type == PL_UPDATE && rec.source == ROUTE_REFRESH) {
-            bool due = config.edge_refresh && ticks - c.last_update_tick >= config.edge_refresh;
+            bool due = config.edge_refresh && ticks - c.last_update_tick > config.edge_refresh;
             bool resend = c.resend_owed || c.resend_allowed;
             if (!contract() || (!due && !resend))
                 error(rec.edge, int(p.conn), "edge %u sent again %" PRIu64 " ticks after the last update", p.psn,
@@ -2100,8 +2100,9 @@ struct TrackerModel::Impl {
     }
 
     // TIME-BASED CHECKS
-    // A due step later than the slack is an error. Walks and pacing can hold the timeout walk
-    // back, so its check waits while any walk is open or any link is out of credit.
+    // A timer counts whole ticks, so it is due one tick after its value, and a due step later than
+    // the slack after that is an error. Walks and pacing can hold the timeout walk back, so its
+    // check waits while any walk is open or any link is out of credit.
     void check_time(uint64_t edge)
     {
         now = std::max(now, edge);
@@ -2122,7 +2123,7 @@ struct TrackerModel::Impl {
             if (s >= r.taken) continue;
             const Entry& e = r.entries[s % kHandles];
             uint64_t age = age_ticks - e.take_tick;
-            if (age > config.handle_timeout + slack && r.overdue_reported != s) {
+            if (age > config.handle_timeout + 1 + slack && r.overdue_reported != s) {
                 r.overdue_reported = s;
                 error(now, e.conn, "ring %u handle %u (slot %u) aged %" PRIu64 " ticks without a timeout candidate",
                       ring, unsigned(s % kHandles), e.slot, age);
@@ -2130,7 +2131,7 @@ struct TrackerModel::Impl {
         }
         for (unsigned path = 0; path < 64; path++) {
             PathState& p = paths[path];
-            if (p.sent && !p.reported && age_ticks - p.last_ack > config.path_silence + slack) {
+            if (p.sent && !p.reported && age_ticks - p.last_ack > config.path_silence + 1 + slack) {
                 p.reported = true;
                 error(now, -1, "path %u silent for %" PRIu64 " ticks with no walk", path, age_ticks - p.last_ack);
             }
@@ -2139,9 +2140,9 @@ struct TrackerModel::Impl {
             ConnState& c = conns[conn];
             if (!c.known || c.backstop_reported || moving(c)) continue;
             bool ahead = c.has_highest && psn_distance(c.edge, c.highest_sent) < (1u << 23);
-            if (!ahead || age_ticks - c.edge_move_age <= config.trail_timeout + slack) continue;
+            if (!ahead || age_ticks - c.edge_move_age <= config.trail_timeout + 1 + slack) continue;
             refresh_trail(conn);
-            if (c.trail_live || age_ticks - c.trail_since <= config.trail_timeout + slack) continue;
+            if (c.trail_live || age_ticks - c.trail_since <= config.trail_timeout + 1 + slack) continue;
             c.backstop_reported = true;
             error(now, int(conn), "trailing PSN %u without a live handle and no backstop for %" PRIu64 " ticks",
                   c.edge, age_ticks - c.trail_since);
@@ -2153,7 +2154,7 @@ struct TrackerModel::Impl {
             // only by the first FILL, so a line removed and not yet filled counts as its fill.
             bool evicting = std::any_of(std::begin(lines), std::end(lines),
                                         [](const LineState& l) { return l.moving && l.new_conn < 0; });
-            if (!parked_xoff && age > config.park_age + slack && !d.filling && !evicting && !d.demand_reported) {
+            if (!parked_xoff && age > config.park_age + 1 + slack && !d.filling && !evicting && !d.demand_reported) {
                 d.demand_reported = true;
                 error(now, int(demands.front()), "fill demand aged %" PRIu64 " ticks with no XOFF and no fill", age);
             }
@@ -2351,9 +2352,9 @@ void TrackerModel::set_parked_xoff(uint64_t edge, bool on)
     m.flush();
     m.now = std::max(m.now, edge);
     if (on && !m.parked_xoff) {
-        bool aged = !m.demands.empty() && m.ticks - m.demand_tick[m.demands.front()] >= m.config.park_age;
+        bool aged = !m.demands.empty() && m.ticks - m.demand_tick[m.demands.front()] > m.config.park_age;
         if (!aged)
-            m.error(edge, -1, "park XOFF with %zu fill demands, none %u ticks old", m.demands.size(),
+            m.error(edge, -1, "park XOFF with %zu fill demands, none more than %u ticks old", m.demands.size(),
                     m.config.park_age);
         m.eviction_since_xoff = false;
     }

@@ -44,7 +44,7 @@ TEST(parked_entries_drained_in_order_into_sram)
         fill_lines(d);
         uncached_traffic(model, d);
         CHECK_EQ(d.drain(), unsigned(DEC_NEW));
-        d.tick(200);
+        d.tick(201);
         // the rewind queues behind the connection's parked ACK and is applied in the SRAM
         CHECK_EQ(d.cack(2, 500, 1), 100u + OUT_PARKED);
         CHECK_EQ(d.rewind(RW_TIMEOUT, 1, 6, 1, 1, 0), 100u + OUT_PARKED);
@@ -165,14 +165,14 @@ TEST(evict_and_fill_per_slot)
         demand_500(model, d);
         d.edge += 2;
         model.set_parked_xoff(d.edge, true);
-        CHECK(d.has_error("none 4 ticks old"));
+        CHECK(d.has_error("none more than 4 ticks old"));
     }
     {
         TrackerModel model(cache_config());
         Contract d(model);
         fill_lines(d);
         demand_500(model, d);
-        busy_ticks(d, 4);
+        busy_ticks(d, 5);
         d.edge += 2;
         model.set_parked_xoff(d.edge, true);
         CHECK(model.ok());
@@ -218,7 +218,7 @@ TEST(evict_and_fill_per_slot)
         Contract d(model);
         fill_lines(d);
         demand_500(model, d);
-        busy_ticks(d, 4);
+        busy_ticks(d, 5);
         d.edge += 2;
         model.set_parked_xoff(d.edge, true);
         d.evict_fill(0, 500);
@@ -358,7 +358,7 @@ TEST(uncorrectable_fill_backstop)
     busy_ticks(d, 4);
     d.evict_fill(0, 500, {2});
     d.sweep(500, 2);
-    busy_ticks(d, 6);
+    busy_ticks(d, 7);
     CHECK_EQ(d.backstop(500, 2, 0, 0), unsigned(DEC_BACKSTOP));
     d.requests_out();
     CHECK_EQ(d.csend(1, 500, 2), unsigned(DEC_RESENT));
@@ -375,7 +375,7 @@ TEST(request_discarded_at_transmit_side)
         TrackerModel model(contract_config());
         Contract d(model);
         d.csend(1, 60, 0);
-        d.tick(5);
+        d.tick(6);
         d.rewind(RW_TIMEOUT, 1, 0, 1, 1, 0);
         Contract::Request r = d.made.front();
         d.made.clear();
@@ -415,7 +415,7 @@ TEST(uncached_rewind_applied_ahead_of_the_drain)
         d.csend(1, 500, 0);
         d.drain();
         d.csend(1, 700, 0);
-        d.tick(200);
+        d.tick(201);
         // connection 500 has nothing parked: its rewind is applied at once, past connection 700's send
         CHECK_EQ(d.rewind(RW_TIMEOUT, 1, 6, 1, 1, 0), unsigned(DEC_REWOUND));
         CHECK_EQ(model.stats().rewinds_direct, 1ull);
@@ -433,7 +433,7 @@ TEST(uncached_rewind_applied_ahead_of_the_drain)
         fill_lines(d);
         d.csend(1, 500, 0);
         d.drain();
-        d.tick(200);
+        d.tick(201);
         d.direct_action = DRAIN_REPLAY;
         d.rewind(RW_TIMEOUT, 1, 6, 1, 1, 0, false);
         model.flush();
@@ -446,7 +446,7 @@ TEST(uncached_rewind_applied_ahead_of_the_drain)
         fill_lines(d);
         d.csend(1, 500, 0);
         d.csend(1, 500, 1);
-        d.tick(200);
+        d.tick(201);
         CHECK_EQ(d.rewind(RW_TIMEOUT, 1, 6, 1, 1, 0), 100u + OUT_PARKED);
         model.flush();
         CHECK_EQ(model.credits_in_flight(1), 0u);
@@ -483,7 +483,7 @@ TEST(orphan_handle_released_after_rebuild)
     d.sweep(500, 2);
     unsigned handle = 6;
     CHECK(model.handle_live(2, handle));
-    busy_ticks(d, 4);
+    busy_ticks(d, 5);
     CHECK_EQ(d.rewind(RW_TIMEOUT, 2, handle, 2, 2, 2), unsigned(DEC_REWIND_SKIP));
     CHECK(!model.handle_live(2, handle));
     CHECK_EQ(model.stats().orphans, 1ull);

@@ -81,15 +81,15 @@ TEST(timeout_walk_in_send_order)
         TrackerModel model(contract_config());
         Contract d(model);
         for (uint32_t psn : {0u, 4u, 8u}) d.csend(0, 11, psn);
-        d.tick(4);
+        d.tick(5);
         d.rewind(RW_TIMEOUT, 0, 0, 0, 0, 0);
-        CHECK(d.has_error("aged only 4 ticks"));
+        CHECK(d.has_error("aged only 5 ticks"));
     }
     {
         TrackerModel model(contract_config());
         Contract d(model);
         for (uint32_t psn : {0u, 4u, 8u}) d.csend(0, 11, psn);
-        d.tick(5);
+        d.tick(6);
         d.rewind(RW_TIMEOUT, 0, 1, 0, 0, 4);
         CHECK(d.has_error("passed live handle 0"));
     }
@@ -97,7 +97,7 @@ TEST(timeout_walk_in_send_order)
         TrackerModel model(contract_config());
         Contract d(model);
         for (uint32_t psn : {0u, 4u, 8u}) d.csend(0, 11, psn);
-        d.tick(5);
+        d.tick(6);
         for (unsigned handle = 0; handle < 3; handle++)
             CHECK_EQ(d.rewind(RW_TIMEOUT, 0, handle, 0, 0, 4 * handle), unsigned(DEC_REWOUND));
         model.flush();
@@ -109,7 +109,7 @@ TEST(timeout_walk_in_send_order)
         CHECK(model.ok());
 
         // no retransmission in time: the rewind's own handle times out, the request repeats
-        d.tick(5);
+        d.tick(6);
         CHECK_EQ(d.rewind(RW_TIMEOUT, 0, 3, 0, 0, 0), unsigned(DEC_REWOUND));
         CHECK_EQ(model.slot(11, 0).handle, 6u);
         CHECK_EQ(model.slot(11, 0).retries, 0u);
@@ -122,7 +122,7 @@ TEST(timeout_walk_in_send_order)
         model.print_errors(stderr);
 
         // one timeout candidate per take
-        d.tick(5);
+        d.tick(6);
         model.on_candidate(CandidateRecord{d.edge + 2, 0, 6, 11, 0, 0x00, false, RW_TIMEOUT});
         model.flush();
         CHECK(model.ok());
@@ -137,7 +137,7 @@ TEST(timeout_walk_in_send_order)
         Contract d(model);
         d.csend(0, 11, 0);
         d.csend(1, 11, 1);
-        d.tick(5);
+        d.tick(6);
         d.rewind(RW_TIMEOUT, 0, 0, 2, 2, 0);
         CHECK(d.has_error("rewind of plane 0 carried by link 2, link rule gives 0"));
         d.rewind(RW_TIMEOUT, 1, 0, 1, 1, 1 + kWindow);
@@ -147,10 +147,10 @@ TEST(timeout_walk_in_send_order)
         TrackerModel model(contract_config());
         Contract d(model);
         d.csend(0, 11, 0);
-        d.tick(7);
+        d.tick(8);
         CHECK(model.ok());
         d.tick(1);
-        CHECK(d.has_error("aged 8 ticks without a timeout candidate"));
+        CHECK(d.has_error("aged 9 ticks without a timeout candidate"));
     }
 }
 
@@ -191,7 +191,7 @@ TEST(queued_request_discarded_after_ack)
         TrackerModel model(contract_config());
         Contract d(model);
         d.csend(2, 40, 0);
-        d.tick(5);
+        d.tick(6);
         CHECK_EQ(d.rewind(RW_TIMEOUT, 2, 0, 2, 2, 0), unsigned(DEC_REWOUND));
         model.flush();
         CHECK(model.handle_live(2, 1));
@@ -221,7 +221,7 @@ TEST(check_accept_edge_bounds_acked_requests)
         TrackerModel model(contract_config());
         Contract d(model);
         d.csend(2, 40, 0);
-        d.tick(5);
+        d.tick(6);
         CHECK_EQ(d.rewind(RW_TIMEOUT, 2, 0, 2, 2, 0), unsigned(DEC_REWOUND));
         d.cack(0, 40, 0);
         model.flush();
@@ -270,7 +270,7 @@ TEST(request_check_needs_rewind_flag)
         TrackerModel model(contract_config());
         Contract d(model);
         d.csend(3, 41, 0);
-        d.tick(5);
+        d.tick(6);
         CHECK_EQ(d.rewind(RW_TIMEOUT, 3, 0, 3, 3, 0), unsigned(DEC_REWOUND));
         d.cack(3, 41, 0);
         d.sweep(41, 1);
@@ -324,30 +324,30 @@ TEST(idle_connection_never_requested)
         d.cack(3, 31, 3);
         d.cack(0, 31, 4);
         if (variant == 0) {
-            d.tick(5);
+            d.tick(6);
             d.backstop(31, 2, 1, 1);
-            CHECK(d.has_error("after 5 ticks with the edge unchanged"));
+            CHECK(d.has_error("after 6 ticks with the edge unchanged"));
             continue;
         }
         if (variant == 1) {
-            d.tick(9);
-            CHECK(d.has_error("no backstop for 9 ticks"));
+            d.tick(10);
+            CHECK(d.has_error("no backstop for 10 ticks"));
             d.backstop(31, 2, 2, 2);
             CHECK(d.has_error("backstop carried by link 2, link rule from link 1 gives 1"));
             continue;
         }
-        d.tick(6);
+        d.tick(7);
         CHECK_EQ(d.backstop(31, 2, 1, 1), unsigned(DEC_BACKSTOP));
         model.flush();
         CHECK_EQ(model.slot(31, 2).state, unsigned(ST_REWOUND));
         d.requests_out();
 
         // a check restarts the edge-still time; the next one finds the live handle
-        d.tick(5);
+        d.tick(6);
         if (variant == 2) {
             d.backstop(31, 2, 1, 1, false);
             model.flush();
-            CHECK(d.has_error("backstop of PSN 2 after 5 ticks with the edge unchanged"));
+            CHECK(d.has_error("backstop of PSN 2 after 6 ticks with the edge unchanged"));
             continue;
         }
         d.tick(1);
@@ -365,7 +365,7 @@ TEST(idle_connection_never_requested)
 
 TEST(edge_refresh_after_programmed_time)
 {
-    for (unsigned wait : {10u, 20u}) {
+    for (unsigned wait : {20u, 21u}) {
         TrackerModel model(contract_config());
         Contract d(model);
         d.csend(1, 3, 0);
@@ -381,12 +381,12 @@ TEST(edge_refresh_after_programmed_time)
         model.on_route(route);
         model.flush();
         model.on_transmit(TransmitRecord{d.time + 1, 1, route.payload});
-        CHECK_EQ(model.finish(), wait == 20);
-        if (wait == 20) {
+        CHECK_EQ(model.finish(), wait == 21);
+        if (wait == 21) {
             CHECK_EQ(model.stats().refreshes, 1ull);
             model.print_errors(stderr);
         } else {
-            CHECK(d.has_error("sent again 10 ticks after the last update"));
+            CHECK(d.has_error("sent again 20 ticks after the last update"));
         }
     }
 }

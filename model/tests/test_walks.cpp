@@ -23,7 +23,7 @@ void silence_setup(Contract& d)
     d.ev(0, EV_SEND, 21, 0, 0x05);
     d.ev(0, EV_SEND, 21, 4, 0x07);
     d.ev(0, EV_ACK, 20, 4, 0x06);
-    d.tick(8);
+    d.tick(9);
 }
 
 void walk(TrackerModel& model, Contract& d, unsigned path)
@@ -53,7 +53,7 @@ TEST(silent_path_rewound_only_where_path_matches)
         model.print_errors(stderr);
 
         // the new handles are rewind-flagged, so the next walk of path 5 passes them
-        d.tick(8);
+        d.tick(9);
         walk(model, d, 0x05);
         walk(model, d, 0x07);
         model.flush();
@@ -83,7 +83,7 @@ TEST(silent_path_rewound_only_where_path_matches)
         d.tick(2);
         CHECK(model.ok());
         d.tick(1);
-        CHECK(d.has_error("path 5 silent for 11 ticks with no walk"));
+        CHECK(d.has_error("path 5 silent for 12 ticks with no walk"));
     }
     {
         // a walk that leaves a matching handle

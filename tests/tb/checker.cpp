@@ -936,7 +936,8 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
     // death, so the model takes the death after this edge's routes.
     for (unsigned k = 0; k < 4; k++)
         if ((s.link_dead >> k) & 1) defer(edge + 1, [=](TrackerModel& m) { m.on_link_dead(edge + 1, k); });
-    bool held = s.xoff_to_peer != 0;
+    // Our xoff toward a link that is down holds back no ACK, so it does not stop ageing.
+    bool held = (s.xoff_to_peer & s.link_up) != 0;
     if (!levels_fed_ || held != bool(last_xoff_held_)) defer(edge, [=](TrackerModel& m) { m.set_xoff_held(edge, held); });
     for (unsigned r = 0; r < 4; r++)
         if (!levels_fed_ || ((s.need_room ^ last_need_room_) >> r & 1))

@@ -862,6 +862,27 @@ module tb_conn_cache;
     reg        touching = 1'b0;
     reg [23:0] touch_mask = 24'hffffff;
 
+    // Ticks since each line's last dispatch, as the controller counts them
+    integer idle_model [0:23];
+    integer idle_line, idle_lane, idle_at_evict = -1;
+    reg     line_touched;
+
+    always @(posedge clk) begin
+        for (idle_line = 0; idle_line < 24; idle_line = idle_line + 1) begin
+            line_touched = 1'b0;
+            for (idle_lane = 0; idle_lane < 4; idle_lane = idle_lane + 1)
+                if (take_valid[idle_lane] && take_outcome[2*idle_lane +: 2] == 2'd0
+                    && take_line[5*idle_lane +: 5] == idle_line)
+                    line_touched = 1'b1;
+            if (rst || line_touched)
+                idle_model[idle_line] = 0;
+            else if (tick)
+                idle_model[idle_line] = idle_model[idle_line] + 1;
+        end
+        if (mon_evict_start)
+            idle_at_evict = idle_model[mon_evict_line];
+    end
+
     // steering dispatches: every line in touch_mask gets an event every few cycles on one of the
     // four lanes
     integer touch_line, touch_lane;
@@ -1186,7 +1207,7 @@ module tb_conn_cache;
             @(posedge clk);
         if (xoff_rise < 0)
             fail("park_xoff not raised");
-        else if (xoff_rise - demand_cycle < (park_age - 1) * TICK_CYCLES || xoff_rise - demand_cycle > (park_age + 2) * TICK_CYCLES)
+        else if (xoff_rise - demand_cycle < park_age * TICK_CYCLES || xoff_rise - demand_cycle > (park_age + 2) * TICK_CYCLES)
             fail("park_xoff not raised at PARK_AGE");
         repeat (3 * TICK_CYCLES) @(posedge clk);
         if (!park_xoff || evict_start_cycle >= 0)
@@ -1553,6 +1574,36 @@ module tb_conn_cache;
             fail("scrub moved while disabled");
         $display("scrub: %0d words taken, %0d corrected, pass %0d, position %0h", scrub_takes, scrub_corrected,
                  scrub_passes, scrub_position);
+
+        // EVICT_IDLE AT THE TOP OF ITS RANGE
+        // A demand for connection 602 while every line is busy. With EVICT_IDLE 255 a line becomes
+        // evictable on the 256th tick after its last event, which is at least 255 whole ticks.
+        evict_idle = 8'd255;
+        touch_mask = 24'hffffff;
+        touching = 1'b1;
+        park_expect(`OPC_SEND, 10'd602, 24'd0, 14'd800);
+        wait_drained;
+        evict_start_cycle = -1;
+        fill_psn_next = 0;
+        park_expect(`OPC_ACK, 10'd602, 24'd0, 14'd0);
+        wait_drained;
+        @(negedge clk) touching = 1'b0;
+        t0 = cycle;
+        while (evict_start_cycle < 0 && cycle - t0 < 300 * TICK_CYCLES)
+            @(posedge clk);
+        if (evict_start_cycle < 0)
+            fail("no line evictable 300 ticks after the last event with EVICT_IDLE 255");
+        else begin
+            $display("EVICT_IDLE 255: line %0d evicted %0d ticks after its last event", mon_evict_line,
+                     idle_at_evict);
+            // The line's own count starts when the bank reports the touch, a few cycles after the
+            // testbench's count, so a tick in between shows here as the 257th.
+            if (idle_at_evict < 256 || idle_at_evict > 257)
+                fail("eviction not on the 256th tick after the line's last event");
+            while (!mon_evict_end) @(posedge clk);
+            wait_drained;
+        end
+        evict_idle = 8'd3;
 
         $display("%0d context reads checked, %0d backstops, %0d refresh-port updates, %0d evictions",
                  ctx_checks, backstops, refs, evictions_checked);

@@ -192,7 +192,7 @@ class Bench {
         for (int64_t seq = last_timeout + 1; seq < head_seq; seq++) {
             Entry &e = ring[seq % HANDLES];
             if (e.seq != seq || !definitely_live(e)) continue;
-            if (age(e, cycle) >= (int64_t)cfg.timeout) {
+            if (age(e, cycle) > (int64_t)cfg.timeout) {
                 if (missing++ < 3)
                     error("%s: live handle %lld (age %lld) never timed out", label,
                           (long long)(seq % HANDLES), (long long)age(e, cycle));
@@ -658,8 +658,8 @@ class Bench {
         if (e.take_cycle >= t) return EITHER;
         if (e.done_cycle != NONE && e.done_cycle < t && e.orphan_cycle == NONE) return MUST_REFUSE;
         if (e.done_cycle != NONE || e.release_cycle != NONE) return EITHER;
-        if (age(e, t - 1) >= (int64_t)cfg.timeout) return MUST_ACCEPT;
-        if (age(e, t + 3) < (int64_t)cfg.timeout) return MUST_REFUSE;
+        if (age(e, t - 1) > (int64_t)cfg.timeout) return MUST_ACCEPT;
+        if (age(e, t + 3) <= (int64_t)cfg.timeout) return MUST_REFUSE;
         return EITHER;
     }
 
@@ -869,8 +869,8 @@ class Bench {
             tick_cycles.push_back(n);
             ticks_total++;
             for (int p = 0; p < 16; p++) {
-                quiet_min[p] = std::min(quiet_min[p] + 1, 255);
-                quiet_max[p] = std::min(quiet_max[p] + 1, 255);
+                quiet_min[p] = std::min(quiet_min[p] + 1, 256);
+                quiet_max[p] = std::min(quiet_max[p] + 1, 256);
             }
         }
         if (in.take) {
@@ -945,8 +945,8 @@ class Bench {
         unsigned must = 0, may = 0;
         for (int p = 0; p < 16; p++) {
             if (!(path_flag >> p & 1)) continue;
-            if (quiet_min[p] >= (int)cfg.silence) must |= 1u << p;
-            if (quiet_max[p] >= (int)cfg.silence) may |= 1u << p;
+            if (quiet_min[p] > (int)cfg.silence) must |= 1u << p;
+            if (quiet_max[p] > (int)cfg.silence) may |= 1u << p;
         }
         must_history.push_back(must);
         may_history.push_back(may);
@@ -994,10 +994,10 @@ class Bench {
             e.emitted_timeout = true;
             if (e.seq <= last_timeout)
                 error("timeout of handle %u out of send order", c.handle);
-            if (age(e, candidate_first - 1) < (int64_t)cfg.timeout)
+            if (age(e, candidate_first - 1) <= (int64_t)cfg.timeout)
                 error("handle %u timed out at age %lld, timeout %u", c.handle,
                       (long long)age(e, candidate_first - 1), cfg.timeout);
-            int64_t aged_index = e.take_ticks + cfg.timeout - 1;
+            int64_t aged_index = e.take_ticks + cfg.timeout;
             if (e.done_cycle != NONE && aged_index < (int64_t)tick_cycles.size() &&
                 e.done_cycle + 3 < tick_cycles[aged_index])
                 error("handle %u timed out although released before it aged", c.handle);

@@ -207,7 +207,7 @@ module tb_timeout_manager;
                 fail("candidate fields differ from the entry");
             case (cand_reason)
                 2'd0: begin
-                    if (ticks - taken_at[cand_handle] < handle_timeout) fail("timeout candidate too young");
+                    if (ticks - taken_at[cand_handle] <= handle_timeout) fail("timeout candidate too young");
                     if (seq_of(cand_handle) <= last_timeout) fail("timeout candidates out of send order");
                     last_timeout = seq_of(cand_handle);
                     if (cand_whole) fail("timeout candidate marked whole");
@@ -242,8 +242,8 @@ module tb_timeout_manager;
         if (mon_silence_start) begin
             silence_starts = silence_starts + 1;
             if (mon_silence_paths != silent_paths) fail("silence walk of other paths");
-            if (ticks - silence_from < path_silence) fail("silence walk before the path was silent");
-            if (ticks - silence_from > path_silence) fail("silence walk a tick late");
+            if (ticks - silence_from <= path_silence) fail("silence walk before the path was silent");
+            if (ticks - silence_from > path_silence + 1) fail("silence walk a tick late");
         end
 
     // RELEASE SCOREBOARD
@@ -293,7 +293,8 @@ module tb_timeout_manager;
         end
     endtask
 
-    // Every live handle that has reached the timeout must have been emitted once, and no other.
+    // Every live handle older than the timeout must have been emitted once, and no other. A take
+    // counts the tick after it as a whole one, so a handle is due one tick past the timeout.
     task expect_timeouts;
         integer h, due, seen;
         begin
@@ -304,7 +305,7 @@ module tb_timeout_manager;
                 if (emitted[h] == 1) seen = seen + 1;
             end
             for (h = 0; h < N; h = h + 1)
-                if (live[h] && ticks - taken_at[h] >= handle_timeout && emitted[h] == 0) due = due + 1;
+                if (live[h] && ticks - taken_at[h] > handle_timeout && emitted[h] == 0) due = due + 1;
             if (due != 0) begin
                 $display("  %0d aged handles not emitted", due);
                 fail("timeout walk missed aged handles");
@@ -350,7 +351,7 @@ module tb_timeout_manager;
         integer       c, accepts_before;
         begin
             accepts_before = orphan_accepts;
-            if (handle < N && accept !== (live[handle] && ticks - taken_at[handle] >= handle_timeout))
+            if (handle < N && accept !== (live[handle] && ticks - taken_at[handle] > handle_timeout))
                 fail("orphan case does not match the model");
             orphan_valid  <= 1'b1;
             orphan_handle <= handle;
@@ -417,7 +418,7 @@ module tb_timeout_manager;
         release_now(3, 25);
         idle(20);
         if (count_reason[0] != 0) fail("timeout candidate before any handle aged");
-        for (i = 0; i < 6; i = i + 1) begin
+        for (i = 0; i < 7; i = i + 1) begin
             tick;
             idle(60);
             expect_timeouts;
@@ -441,7 +442,7 @@ module tb_timeout_manager;
 
         // PATH SILENCE
         // Every path is ACKed once, a tick later paths 0 to 3 send, and then every path but 1 gets
-        // ACKs. The walk must start on the fourth tick after path 1's first send, not its ACK, and
+        // ACKs. The walk must start on the fifth tick after path 1's first send, not its ACK, and
         // emit each live path 1 entry without the rewind flag once as a whole-path candidate.
         clear_emitted;
         path_silence = 8'd4;
@@ -458,7 +459,7 @@ module tb_timeout_manager;
         end
         path_send <= 16'd0;
         release_now(2, (head_seq - 31) % N);        // a path-1 handle
-        for (i = 0; i < 4; i = i + 1) begin
+        for (i = 0; i < 5; i = i + 1) begin
             path_ack <= 16'b1101;
             @(posedge clk) #1;
             path_ack <= 16'd0;
@@ -542,9 +543,9 @@ module tb_timeout_manager;
             if (live[(head_seq - j) % N]) release_now(0, (head_seq - j) % N);
 
         // ORPHANS
-        // Timeout 3 ticks. Group A is taken three ticks back, group B two. An orphan is accepted
-        // only for a live handle of at least the timeout, and then reads as released.
-        handle_timeout = 8'd3;
+        // Timeout 2 ticks. Group A is taken three ticks back, group B two. An orphan is accepted
+        // only for a live handle older than the timeout, and then reads as released.
+        handle_timeout = 8'd2;
         phase_start = head_seq;
         for (j = 0; j < 6; j = j + 1)
             take(10'd600 + j, 11'd600 + j, 4'd9, 1'b0);
@@ -597,6 +598,43 @@ module tb_timeout_manager;
         idle(40);
         if (mon_tail != head) fail("tail did not reach the head after the orphans");
         handle_timeout = 8'd255;
+
+        // TOP OF THE RANGE
+        // HANDLE_TIMEOUT and PATH_SILENCE at 255. One handle on path 3, sent with the path's first
+        // send, is neither a timeout candidate, nor a silence candidate, nor an aged orphan after 255
+        // ticks, and is all three on the 256th.
+        clear_emitted;
+        count_reason[0] = 0;
+        count_reason[1] = 0;
+        silence_starts  = 0;
+        path_silence    = 8'd255;
+        silent_paths    = 16'h0008;
+        silence_from    = ticks;
+        path_send <= 16'h0008;
+        take(10'd700, 11'd700, 4'd3, 1'b0);
+        path_send <= 16'd0;
+        phase_start = (head_seq - 1) % N;
+        for (i = 0; i < 255; i = i + 1) begin
+            tick;
+            idle(4);
+        end
+        idle(100);
+        if (count_reason[0] != 0 || count_reason[1] != 0 || silence_starts != 0)
+            fail("timeout or silence at 255 ticks of a 255-tick timer");
+        orphan_expect(phase_start, 1'b0);
+        tick;
+        idle(100);
+        $display("INFO top of the range: %0d timeout, %0d silence candidates, %0d silence walks",
+                 count_reason[0], count_reason[1], silence_starts);
+        if (count_reason[0] != 1 || count_reason[1] != 1 || silence_starts != 1)
+            fail("no timeout or silence on the 256th tick of a 255-tick timer");
+        orphan_expect(phase_start, 1'b1);
+        path_ack <= 16'h0008;
+        @(posedge clk) #1;
+        path_ack <= 16'd0;
+        silent_paths = 16'd0;
+        idle(40);
+        if (mon_tail != head) fail("tail did not reach the head after the top of the range");
 
         // ROOM LEVELS
         // Sends fill the ring until room_send falls, rewind takes until room_rewind falls. Then

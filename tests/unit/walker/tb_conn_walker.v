@@ -24,11 +24,12 @@ module tb_conn_walker;
     reg  [11:0] tick_now = 12'd0;
     reg  [11:0] age_now  = 12'd0;
     reg         ageing   = 1'b1;
+    integer     tick_cycles = TICK_CYCLES;
     integer     tick_phase = 0;
 
     always @(posedge clk) begin
-        tick_phase <= tick_phase == TICK_CYCLES - 1 ? 0 : tick_phase + 1;
-        if (tick_phase == TICK_CYCLES - 1) begin
+        tick_phase <= tick_phase == tick_cycles - 1 ? 0 : tick_phase + 1;
+        if (tick_phase == tick_cycles - 1) begin
             tick_now <= tick_now + 12'd1;
             if (ageing)
                 age_now <= age_now + 12'd1;
@@ -159,8 +160,8 @@ module tb_conn_walker;
                 fail("backstop names a PSN other than the edge");
             if (!sent_model[bs_op[`OP_CONN]])
                 fail("backstop for a connection with nothing sent at or beyond its edge");
-            if (stall < trail_timeout)
-                fail("backstop before TRAIL_TIMEOUT age ticks of a still edge");
+            if (stall <= trail_timeout)
+                fail("backstop before TRAIL_TIMEOUT whole age ticks of a still edge");
             if (bs_op[`OP_LINK] != update_link[bs_op[`OP_CONN]])
                 fail("backstop preferred link is not the last update's link");
             moved_age[bs_op[`OP_CONN]] = age_now;
@@ -234,7 +235,7 @@ module tb_conn_walker;
 
     task wait_ticks(input integer count);
         begin
-            repeat (count * TICK_CYCLES) @(posedge clk);
+            repeat (count * tick_cycles) @(posedge clk);
         end
     endtask
 
@@ -424,6 +425,27 @@ module tb_conn_walker;
         #1;
         if (link_lookup != 2'd3)
             fail("link lookup does not give the last update's link");
+
+        // WHOLE TICKS
+        // With ticks longer than a walk, a backstop that counted the tick after the edge move as a
+        // whole one would come within TRAIL_TIMEOUT ticks. Connection 60 is checked only after the
+        // next tick.
+        tick_cycles   = 2000;
+        trail_timeout = 8'd3;
+        wait_ticks(1);
+        move_edge(10'd60, 24'd900);
+        send(10'd60);
+        wait_ticks(3);
+        if (checks[60] != 0)
+            fail("backstop within TRAIL_TIMEOUT ticks of the edge move");
+        wait_ticks(1);
+        repeat (1200) @(posedge clk);
+        $display("whole ticks: connection 60 checked %0d times after %0d ticks of %0d cycles", checks[60],
+                 trail_timeout + 1, tick_cycles);
+        if (checks[60] != 1)
+            fail("no backstop one tick and one walk after TRAIL_TIMEOUT");
+        trail_timeout = 8'd255;
+        tick_cycles   = TICK_CYCLES;
 
         $display("%0d checks, %0d edges offered in the last part", total_checks, total_offers);
         if (errors != 0) begin

@@ -56,7 +56,7 @@ With `ModelConfig::timeout_units` set, the model follows the handle rings, the r
 | `on_route(RouteRecord)` | also requests with their ring and handle, refreshes and resent edges (`ROUTE_REFRESH`), and payloads moved off a link that went down |
 | `on_check(CheckRecord)` | the request check just before the transmit link, kept or discarded |
 | `on_discard(DiscardRecord)` | a request popped without being sent (XOFF, training, link down), pins side |
-| `set_need_room`, `set_xoff_held`, `set_link_up`, `set_parked_xoff` | levels: a send waiting for room, any link held in XOFF, route_live, the park XOFF |
+| `set_need_room`, `set_xoff_held`, `set_link_up`, `set_parked_xoff` | levels: a send waiting for room, any link that is up held in XOFF by us, route_live, the park XOFF |
 | `on_link_dead`, `set_timers` | a link that stopped being alive (`link_dead`), and timer registers written by the host |
 
 Records of one edge are applied as ticks, allocations, commits (lowest bank first), releases, scan reads, sweeps, map changes, takes, walks, candidates, steering outcomes, rewind-lane records, drains, routes and checks.
@@ -65,12 +65,12 @@ Records of one edge are applied as ticks, allocations, commits (lowest bank firs
 
 - A send that has waited 256 edges for room_send goes on without a handle (NO_HANDLE, no take).
 - Takes are at the ring's head, never onto a handle that is live or not yet released by its manager, and a send takes only with at least 62 free (the 64-entry send reserve less one registered cycle). A send reaches steering with the take its lane made, and a send dropped behind the edge or as a protocol error, or committed as DEC_LATE_SEND or DEC_STALE_SEND, gives its handle back.
-- A timeout candidate is aged at least `handle_timeout` age ticks, comes in send order from the walk pointer, which only moves forward, and passes no live handle. A live handle older than the timeout plus `timeout_slack_ticks` with no candidate is an error while no walk is open and every link has credit.
-- A silence walk starts only for a path with a send since its last ACK and no ACK for `path_silence` age ticks, covers every live handle of that path not taken by a rewind, and is due within the slack. A lost-link walk starts only after link loss, once every event sent before the FIFO mark has reached steering, and covers every handle up to the recorded head. An early rewind needs a send waiting for room, is the ring's tail, and waits for the previous one's commit.
+- A timeout candidate is aged more than `handle_timeout` age ticks, comes in send order from the walk pointer, which only moves forward, and passes no live handle. A live handle older than the timeout plus one tick plus `timeout_slack_ticks` with no candidate is an error while no walk is open and every link has credit.
+- A silence walk starts only for a path with a send since its last ACK and no ACK for more than `path_silence` age ticks, covers every live handle of that path not taken by a rewind, and is due within the slack. A lost-link walk starts only after link loss, once every event sent before the FIFO mark has reached steering, and covers every handle up to the recorded head. An early rewind needs a send waiting for room, is the ring's tail, and waits for the previous one's commit.
 - The rewind lane's PSN comes from the connection's edge, the carrying link follows the link rule from the slot's plane (any live link for a lost-link rewind), at most `credits` rewinds are in flight per link, and the new handle comes from the first ring in the order (carrying link, then the next ones, or the plane's other rings first for an early rewind) with room. The rewind goes to the bank when the connection is cached with nothing parked, behind the connection's parked entries when it has any (its credit then returns at once, and at most 128 rewinds are parked), and otherwise to the cache controller's rewind port, which applies it in the SRAM ahead of the drain.
 - The drain takes the miss buffer's head. Events are checked against the connection's edge first; the rest replays into the bank when the connection is cached and is applied in the SRAM otherwise, and no entry of a connection whose words are being moved is taken.
-- A skipped rewind whose slot did not hold its old handle releases that handle as an orphan when it is live and at least `handle_timeout` age ticks old.
-- A backstop CHECK names the edge, needs the highest PSN sent at or beyond it and the edge unchanged for `trail_timeout` age ticks, restarts that time itself, and is due within the slack once the trailing slot has no live handle. A refresh or resent edge needs `edge_refresh` ticks since the last update, or a link that died (`link_dead`, not an engine's XOFF) after carrying the connection's last update. A moved update is the last update, on its new link. That resend is allowed once, at any time after the link went down, also after a newer update of the connection. A connection that never had an update has no last update link.
+- A skipped rewind whose slot did not hold its old handle releases that handle as an orphan when it is live and more than `handle_timeout` age ticks old.
+- A backstop CHECK names the edge, needs the highest PSN sent at or beyond it and the edge unchanged for more than `trail_timeout` age ticks, restarts that time itself, and is due within the slack once the trailing slot has no live handle. A refresh or resent edge needs more than `edge_refresh` ticks since the last update, or a link that died (`link_dead`, not an engine's XOFF) after carrying the connection's last update. A moved update is the last update, on its new link. That resend is allowed once, at any time after the link went down, also after a newer update of the connection. A connection that never had an update has no last update link.
 - An eviction needs a fill demand, a line idle for more than `evict_idle` ticks (stamped by dispatched events, replays and the map insert) and no line used less recently. The first FILL or EVICT comes after the scan has swept every commit of the old connection and with no SRAM read-modify-write of either connection in flight. A fill is of the oldest demand, carries the SRAM word of each slot once (an uncorrectable word rebuilt as rewound with no handle), and the line is inserted after all 2,048 slots with the context's edge. The park XOFF needs a demand `park_age` ticks old and is released only after an eviction starts.
 - The request check keeps a request only while its handle is live, taken by a rewind, for the same connection and slot, and a kept request for a packet whose ACK committed before the check's accept edge (six edges before the check record) is an error. A later ACK is counted as acked after check. A request and every update must reach the pins of the link they were routed to, or be discarded there.
 

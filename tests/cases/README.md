@@ -243,10 +243,10 @@ trace plus its drain, and CI is `make test-tb`.
 | `tx_pll_unlock_right` | the right transmit PLL loses lock in mid-traffic, with updates waiting for the first cycle after it | 44 us | CI |
 | `link_reset_host` | a host reset of a healthy receive link loses no event, so nothing is requested | 102 us | CI |
 | `host_registers` | every register read and written, counters cleared and counted, a timer changed while it runs, interrupts raised, masked and cleared | 294 us | CI |
-| `link_reset_dead_engine` | the host resets link 1 and its engine's clock then stops for good. A packet lost on plane 0 is requested within the handle timeout bound, because our XOFF toward a link that is down holds back no ACK | 58 us | outside CI |
-| `evict_idle_255` | with `EVICT_IDLE` 255 a line is evicted for a 25th connection once it has had 255 full ticks without an event, and not before | 310 us | outside CI |
-| `evict_idle_254` | the same with `EVICT_IDLE` 254 | 309 us | outside CI |
-| `handle_timeout_phase` | 32 packets lost at scattered phases of a 4 us tick are each requested no earlier than 20 us after the take of their handles | 40 us | outside CI |
+| `link_reset_dead_engine` | the host resets link 1 and its engine's clock then stops for good. A packet lost on plane 0 is requested within the handle timeout bound, because our XOFF toward a link that is down holds back no ACK | 58 us | CI |
+| `evict_idle_255` | with `EVICT_IDLE` 255 a line is evicted for a 25th connection once it has had 255 full ticks without an event, and not before | 310 us | CI |
+| `evict_idle_254` | the same with `EVICT_IDLE` 254 | 309 us | CI |
+| `handle_timeout_phase` | 32 packets lost at scattered phases of a 4 us tick are each requested no earlier than 20 us after the take of their handles | 40 us | CI |
 | `fill_zeroed_table` | the fill of a connection whose table is zeroed up to slot 1 reads only slot 0, so that table is read four times at most in the run, read-modify-writes and the backstop's check included | 60 us | outside CI |
 | `evict_fill_line_rate` | an evict and fill under 97.7 M events/s, with every ACK 4 us after its send, ends within 46.8 us at the SRAM | 105 us | outside CI |
 | `ack_after_bad_frames` | an ACK in the frame right after 16 bad frames that declare its link lost. The edge must pass the packet, which is never resent | 60 us | CI |

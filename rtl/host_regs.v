@@ -552,16 +552,19 @@ module host_regs #(
             answer_valid  <= 1'b0;
             answer_next   <= 1'b0;
             answer_toggle <= 1'b0;
-            answer_data   <= 32'd0;
         end else begin
             answer_valid <= access_valid;
             if (access_valid)
                 answer_next <= access_toggle;
-            if (answer_valid) begin
-                answer_data   <= answer_value;
+            if (answer_valid)
                 answer_toggle <= answer_next;
-            end
         end
     end
+
+    // The answer word has no reset, so it holds still while the QSPI side stops on core_ready,
+    // which lands on an SCK edge at any point.
+    always @(posedge core_clk)
+        if (answer_valid)
+            answer_data <= answer_value;
 
 endmodule

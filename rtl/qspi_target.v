@@ -39,11 +39,10 @@ module qspi_target (
     // The request toggle and the answer synchronizer are held in reset while the core is not
     // ready, on both sides, so the two toggles agree again when it returns.
     //
-    // The stop acts at once rather than through a synchronizer, because the core clears
-    // answer_data at the moment core_ready falls and SCK may not be running. It can therefore land
-    // on an SCK edge. Each word takes its valid flag from one flop, so a stop never splices the
-    // register into a word of ones, and it clears the fetch flag at once, so no later word of the
-    // burst is taken.
+    // The stop acts at once rather than through a synchronizer, because SCK may not be running,
+    // so it can land on an SCK edge. answer_data holds still through a core reset, each word takes
+    // its valid flag from one flop, so a stop never splices the register into a word of ones or
+    // zeros, and it clears the fetch flag at once, so no later word of the burst is taken.
     wire link_rst;
     wire host_ready = ~link_rst;
     wire answer_seen;

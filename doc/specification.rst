@@ -144,6 +144,16 @@ A bank takes events first. Rewinds, evictions and fills use what is left. An evi
 In the last row the fill gets only what is left, 6.96 M/s, so one evict and fill takes 73.6 us
 instead of 46.8 us. Rewinds and fills take only the bank cycles that events leave free.
 
+A bank takes an operation on alternate edges, and its auxiliary port gets an accept edge only when
+steering's queue for that bank is empty. At line rate that leaves 15.59 M edges/s per bank. The
+slot mover keeps a queue of FILL ops for each bank, so a fill waits only for a free edge of its own
+bank, and the 512 fills of a bank need at least 32.8 us. The SRAM then sets the pace. With reads
+and write-backs in groups of eight commands the controller moves about 106 M words/s, and 4,096
+words take about 38.5 us. While a move runs at that pace it takes 13.3 M operations/s of each bank,
+94 % of the bank with the events of line rate. The top-level testbench measures 38.9 to 39.2 us
+from the map removal to the map insert for tables of 2,048 words, at line rate and at 80 to 90 M
+events/s.
+
 Units
 =====
 
@@ -2207,12 +2217,19 @@ Lines and eviction
 * The first SRAM read of the fill and the first write of the eviction wait until no drain
   read-modify-write of the old or the new connection is in flight. From then on the drain holds
   entries of both at the head.
-* Each of the 2,048 slots then moves in one bank operation (FILL): the new connection's word from the
-  SRAM goes in, the bitmap bit is rebuilt from it, and the old word comes out and is written to the
-  old connection's SRAM address. The SRAM port carries two commands per transfer. The slot mover
-  sends pairs of reads of the new connection and pairs of write-backs of the old one, in groups of up
-  to four transfers, because the SRAM controller reaches its rate only with reads and writes grouped.
-  The new connection then enters the map with its context edge and the scan sweeps it once.
+* Each of the 2,048 slots then moves in one bank operation (FILL): the new connection's word goes
+  in, the bitmap bit is rebuilt from it, and the old word comes out and is written to the old
+  connection's SRAM address. A slot of a valid table, or a slot below the zeroed mark of a table
+  that is not valid, is read from the SRAM. Every other slot goes in as a free word without a read.
+* Each bank has its own queue of FILL ops and its own write-back FIFO. At most 16 of a bank's slots
+  are between their read and the bank, and 16 between the bank and their write-back. A bank
+  therefore takes its fills whenever events leave it an accept edge, whatever the other banks are
+  doing (see "Bank load").
+* The SRAM port carries two commands per transfer. The slot mover sends pairs of reads of the new
+  connection and pairs of write-backs of the old one, one from an even and one from an odd bank, in
+  groups of up to four transfers, because the SRAM controller reaches its rate only with reads and
+  writes grouped. The new connection then enters the map with its context edge and the scan sweeps
+  it once.
 * A word that is uncorrectable when read for a fill is rebuilt as rewound, with no handle
   (``NO_HANDLE``), path 0, and the epoch of the PSN it holds in the current window. It then reads as
   unacknowledged, and the backstop requests it when it becomes the trailing slot. It is counted. An

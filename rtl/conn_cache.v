@@ -167,9 +167,9 @@ module conn_cache #(
 
     // Signals used ahead of the section that drives them.
     reg         seq_rd_new;                // sequencer reads the incoming connection
-    reg  [6:0]  fill_credit;               // words between read and aux load
-    reg  [4:0]  evict_credit_even;         // fills between aux load and write-back, per slot parity
-    reg  [4:0]  evict_credit_odd;
+    wire        moving;                    // slot move in progress
+    wire [3:0]  fill_ready;                // bank b's fill queue has a FILL op it may load
+    wire [335:0] fill_ops;                 // head FILL op of each bank's queue
     wire        ref_seq_take;
     wire        insert_fire;
     wire        remove_fire;
@@ -508,46 +508,29 @@ module conn_cache #(
     // ============================================================================================
     // BANK AUX PORTS
     // ============================================================================================
-    // One register per bank, loaded by the fill (first) or the drain's replay. At most two fills
-    // wait in the registers, always two neighbouring slots: the next fill is loaded only when no
-    // fill older than the last one loaded still waits. So at most one old word of each slot parity
-    // comes back in a cycle. One replay waits at a time, which keeps replays in drain order. A
-    // replay stays out of a bank a fill is offered to, so that its load does not wait on the fill's.
+    // One register per bank, loaded by the drain's replay or by the bank's own fill queue. One replay
+    // waits at a time, which keeps replays in drain order. A fill stays out of a bank a replay is
+    // offered to, so the offer alone picks the data and the replay never waits behind the queue.
     reg [3:0]   aux_full;
     reg [3:0]   aux_fill;                  // the register holds a fill
     reg [335:0] aux_reg;
     reg [15:0]  aux_seq;                   // drain sequence number of a replay
 
-    reg         fill_offer;
-    reg [1:0]   fill_bank;
-    reg [83:0]  fill_op;
     wire        replay_offer;
     wire [1:0]  replay_bank;
     wire [83:0] replay_op;
     wire [3:0]  replay_seq;
 
-    wire [3:0] aux_take        = aux_full & aux_ready;
-    wire [3:0] fill_held       = aux_full & aux_fill;
-    wire       replay_taken    = |(aux_take & ~aux_fill);
-    wire       replay_in_aux   = |(aux_full & ~aux_fill);
-    wire       evict_room      = fill_bank[0] ? !evict_credit_odd[4] : !evict_credit_even[4];
-    reg  [1:0] fill_newest;                // bank of the fill loaded last
-    wire       fill_older      = fill_held[fill_newest - 2'd1] && !aux_take[fill_newest - 2'd1];
-    wire       fill_load       = fill_offer && !fill_older && evict_room
-                                 && (!aux_full[fill_bank] || aux_take[fill_bank]);
-    wire       replay_load     = replay_offer && (!replay_in_aux || replay_taken)
-                                 && !(fill_offer && fill_bank == replay_bank)
-                                 && (!aux_full[replay_bank] || aux_take[replay_bank]);
-
-    // A replay never loads the bank the fill is offered to, so the offer alone picks the data.
-    wire [3:0] fill_aim  = {4{fill_offer}} & (4'd1 << fill_bank);
-    wire [3:0] aux_load  = ({4{fill_load}} & (4'd1 << fill_bank)) | ({4{replay_load}} & (4'd1 << replay_bank));
+    wire [3:0] aux_take      = aux_full & aux_ready;
+    wire [3:0] aux_open      = ~aux_full | aux_take;
+    wire       replay_taken  = |(aux_take & ~aux_fill);
+    wire       replay_in_aux = |(aux_full & ~aux_fill);
+    wire [3:0] replay_aim    = {4{replay_offer}} & (4'd1 << replay_bank);
+    wire       replay_load   = replay_offer && (!replay_in_aux || replay_taken) && aux_open[replay_bank];
+    wire [3:0] fill_load     = fill_ready & aux_open & ~replay_aim;
+    wire [3:0] aux_load      = fill_load | ({4{replay_load}} & replay_aim);
 
     always @(posedge clk) begin
-        if (rst)
-            fill_newest <= 2'd0;
-        else if (fill_load)
-            fill_newest <= fill_bank;
         for (ab = 0; ab < 4; ab = ab + 1) begin
             if (rst)
                 aux_full[ab] <= 1'b0;
@@ -556,8 +539,8 @@ module conn_cache #(
             else if (aux_take[ab])
                 aux_full[ab] <= 1'b0;
             if (aux_load[ab]) begin
-                aux_fill[ab]         <= fill_aim[ab];
-                aux_reg[84*ab +: 84] <= fill_aim[ab] ? fill_op : replay_op;
+                aux_fill[ab]         <= ~replay_aim[ab];
+                aux_reg[84*ab +: 84] <= replay_aim[ab] ? replay_op : fill_ops[84*ab +: 84];
                 aux_seq[4*ab +: 4]   <= replay_seq;
             end
         end
@@ -646,8 +629,8 @@ module conn_cache #(
     reg        grant_write;
     reg        grant_read;
     reg [2:0]  grant_read_entry;
-    reg        grant_evict_even;
-    reg        grant_evict_odd;
+    reg        grant_evict;
+    reg        wb_pair;                    // a write-back pair, from two banks
     reg        grant_fill;
     reg        grant_zero;
 
@@ -939,16 +922,15 @@ module conn_cache #(
     reg  [1:0]  seq_answers;               // reads returned
     reg  [23:0] old_edge;
     reg  [1:0]  old_link;
-    reg         new_valid;                 // table of the incoming connection holds real words
-    reg         new_partial;               // only the slots below new_zeroed
-    reg  [10:0] new_zeroed;
-    reg  [11:0] read_count;                // fill reads sent (or zero words made)
+    reg         new_valid;                 // table of the incoming connection is valid
+    reg  [10:0] new_zeroed;                // otherwise its slots below this one hold real words
+    reg  [11:0] read_count;                // fill reads sent and zero words made
     reg  [11:0] return_count;              // old words written back
-    reg  [11:0] pop_count;                 // fill words taken into the decode stage
     reg  [95:0] high_capture;
     reg  [47:0] high_pair;
-    reg  [11:0] lead_even;                 // offset from the old edge of the first unacked word
-    reg  [11:0] lead_odd;
+    reg  [47:0] lead;                      // offset from the old edge of the first unacked word, per bank
+    reg  [23:0] lead_pair;                 // the lower of banks 0 and 1, and of banks 2 and 3
+    wire [11:0] lead_low = lead_pair[11:0] < lead_pair[23:12] ? lead_pair[11:0] : lead_pair[23:12];
     reg         ref_seq_offer;
     reg  [23:0] ref_seq_psn;
 
@@ -1080,8 +1062,7 @@ module conn_cache #(
                         end else begin
                             seq_new_edge <= int_edge;
                             seq_new_high <= int_high[23:0];
-                            new_valid    <= int_high[24] || int_high[35:25] != 11'd0;
-                            new_partial  <= !int_high[24];
+                            new_valid    <= int_high[24];
                             new_zeroed   <= int_high[35:25];
                             seq_state    <= S_MOVE;
                         end
@@ -1091,7 +1072,7 @@ module conn_cache #(
                 S_MOVE:
                     if (move_done) begin
                         seq_state     <= S_ADDRESS;
-                        seq_edge_data <= old_edge + {12'd0, lead_even < lead_odd ? lead_even : lead_odd};
+                        seq_edge_data <= old_edge + {12'd0, lead_low};
                     end
 
                 // the latest of the four banks' highest PSNs
@@ -1164,32 +1145,38 @@ module conn_cache #(
             cnt_evictions <= cnt_evictions + 32'd1;
 
     // SLOT MOVER
-    // Slot s runs from the old edge's position up. Reads and write-backs go to the SRAM in pairs.
-    localparam [6:0] FILL_LIMIT = 7'd62;   // words read but not loaded, less one pair
+    // Slot s runs from the old edge's position up. A slot of the incoming table that holds a real
+    // word is read from the SRAM, the others are made as zero words. Reads go to the SRAM in pairs.
+    // Every bank has its own fill queue and write-back FIFO, so a fill waits only for a free accept
+    // edge of its own bank.
+    localparam [4:0] BANK_CREDIT = 5'd16;  // slots per bank from read to aux load, and aux load to write-back
 
-    wire        moving     = seq_state == S_MOVE;
-    wire [10:0] read_slot  = old_edge[10:0] + read_count[10:0];
-    reg         fill_room;                 // fill_credit <= FILL_LIMIT, registered
-    wire        fill_read_want = moving && new_valid && !read_count[11] && fill_room;
-    wire        zero_make  = moving && !new_valid && !read_count[11] && fill_room;
+    assign moving = seq_state == S_MOVE;
 
-    // fill words: SRAM data, or zero words when the table holds nothing yet
-    reg  [36:0] fill_fifo [0:63];          // {zero, word}
-    reg  [5:0]  fill_head;
-    reg  [5:0]  fill_tail;
-    reg  [6:0]  fill_count;
-    wire        fill_push = (rd_valid && rd_tag[3]) || zero_make;
-    wire [36:0] fill_front = fill_fifo[fill_head];
+    reg  [10:0] read_slot;                 // next slot to read or zero
+    reg  [10:0] read_next;                 // read_slot + 1
+    reg         read_real;                 // read_slot holds a real word
+    reg         next_real;                 // read_next holds a real word
+    reg  [3:0]  fill_room;                 // per bank, room for one more word, registered
+    reg  [6:0]  fill_pending;              // reads sent and not yet returned
+    wire [1:0]  read_bank  = read_slot[1:0];
+    wire [1:0]  next_bank  = read_next[1:0];
+    reg         move_started;              // the read flags hold the incoming table's
+    wire        read_left  = moving && move_started && !read_count[11];
+    wire        fill_want  = read_left && read_real && fill_room[read_bank];
+    wire        fill_pair  = next_real && fill_room[next_bank] && read_count[10:0] != 11'h7ff;
+    // A zero word waits until every read before it has returned, so the words stay in slot order.
+    wire        zero_make  = read_left && !read_real && fill_room[read_bank] && fill_pending == 7'd0;
 
-    // The word is decoded from the f1 register on its way into the FILL op.
+    // fill words in slot order: SRAM data, or zero words
+    reg  [10:0] result_slot;
+    wire        fill_return = moving && rd_valid && rd_tag[3];
+
+    // The word is decoded from the f1 register on its way into its bank's fill queue.
     reg         f1_valid;
     reg  [35:0] f1_word;
     reg         f1_zero;
     reg  [10:0] f1_slot;
-    wire        f1_advance;
-    wire        fill_pop = fill_count != 7'd0 && (!f1_valid || f1_advance);
-    wire [10:0] pop_slot = old_edge[10:0] + pop_count[10:0];
-    wire        pop_zero = fill_front[36] || (new_partial && pop_slot >= new_zeroed);
 
     wire [28:0] f1_data;
     wire [1:0]  f1_decoded;
@@ -1200,218 +1187,258 @@ module conn_cache #(
         .decode_word(f1_word), .decode_data(f1_data), .decode_status(f1_decoded)
     );
 
-    always @(posedge clk) begin
-        if (rst || !moving) begin
-            fill_head  <= 6'd0;
-            fill_tail  <= 6'd0;
-            fill_count <= 7'd0;
-        end else begin
-            if (fill_push)
-                fill_tail <= fill_tail + 6'd1;
-            if (fill_pop)
-                fill_head <= fill_head + 6'd1;
-            fill_count <= fill_count + {6'd0, fill_push} - {6'd0, fill_pop};
-        end
-        if (fill_push)
-            fill_fifo[fill_tail] <= {zero_make, zero_make ? 36'd0 : rd_data};
-    end
-
-    // The FILL op of slot s carries the incoming connection's window PSN of that slot.
-    wire [10:0] f1_offset = f1_slot - seq_new_edge[10:0];
-    wire [23:0] f1_psn    = seq_new_edge + {13'd0, f1_offset};
-    assign f1_advance = !fill_offer || fill_load;
+    // f2 entry {wrap, slot[10:2], rebuild, data}. Wrap marks a slot below the incoming edge's
+    // position, whose window PSN lies in the next 2,048.
+    reg         f2_valid;
+    reg  [1:0]  f2_bank;
+    reg  [39:0] f2_entry;
+    reg  [1:0]  f2_status;
+    reg  [12:0] new_edge_up;               // seq_new_edge[23:11] + 1
 
     always @(posedge clk) begin
         if (rst || !moving) begin
-            f1_valid   <= 1'b0;
-            fill_offer <= 1'b0;
+            f1_valid    <= 1'b0;
+            f2_valid    <= 1'b0;
+            result_slot <= old_edge[10:0];
         end else begin
-            if (fill_pop)
-                f1_valid <= 1'b1;
-            else if (f1_advance)
-                f1_valid <= 1'b0;
-            if (f1_advance)
-                fill_offer <= f1_valid;
+            f1_valid <= fill_return | zero_make;
+            f2_valid <= f1_valid;
+            if (fill_return | zero_make)
+                result_slot <= result_slot + 11'd1;
         end
-        if (fill_pop) begin
-            f1_word <= pop_zero ? 36'd0 : fill_front[35:0];
-            f1_zero <= pop_zero;
-            f1_slot <= pop_slot;
-        end
-        if (f1_valid && f1_advance) begin
-            fill_bank                <= f1_slot[1:0];
-            fill_op                  <= 84'd0;
-            fill_op[`OP_CODE]        <= `OPC_FILL;
-            fill_op[`OP_LINE]        <= seq_line;
-            fill_op[`OP_PSN]         <= f1_psn;
-            fill_op[`OP_CONN]        <= seq_new;
-            fill_op[`OP_FILL_DATA]   <= f1_status == 2'd2 ? 29'd0 : f1_data;
-            fill_op[`OP_WHOLE]       <= f1_status == 2'd2;
-        end
+        f1_word     <= zero_make ? 36'd0 : rd_data;
+        f1_zero     <= zero_make;
+        f1_slot     <= result_slot;
+        f2_bank     <= f1_slot[1:0];
+        f2_entry    <= {f1_slot < seq_new_edge[10:0], f1_slot[10:2], f1_status == 2'd2,
+                        f1_status == 2'd2 ? 29'd0 : f1_data};
+        f2_status   <= f1_status;
+        new_edge_up <= seq_new_edge[23:11] + 13'd1;
     end
 
-    // counted one cycle after the word moves into the FILL op
-    reg       fill_counted;
-    reg [1:0] fill_counted_status;
-
-    always @(posedge clk) begin
-        fill_counted        <= ~rst & f1_valid & f1_advance;
-        fill_counted_status <= f1_status;
+    // counted as the word enters its queue
+    always @(posedge clk)
         if (rst) begin
             cnt_fill_corrected     <= 32'd0;
             cnt_fill_uncorrectable <= 32'd0;
-        end else if (fill_counted) begin
-            cnt_fill_corrected     <= cnt_fill_corrected + {31'd0, fill_counted_status == 2'd1};
-            cnt_fill_uncorrectable <= cnt_fill_uncorrectable + {31'd0, fill_counted_status == 2'd2};
+        end else if (f2_valid) begin
+            cnt_fill_corrected     <= cnt_fill_corrected + {31'd0, f2_status == 2'd1};
+            cnt_fill_uncorrectable <= cnt_fill_uncorrectable + {31'd0, f2_status == 2'd2};
         end
-    end
 
     // RETURNED OLD WORDS
-    // Even slots come back from banks 0 and 2, odd slots from banks 1 and 3, at most one of each
-    // per cycle. Each parity has its own encoder and write-back FIFO.
-    wire        even_valid = ret_valid[0] | ret_valid[2];
-    wire        odd_valid  = ret_valid[1] | ret_valid[3];
-    wire [1:0]  even_pick  = ret_valid[0] ? 2'd0 : 2'd2;
-    wire [1:0]  odd_pick   = ret_valid[1] ? 2'd1 : 2'd3;
-
-    reg  [1:0]  e1_valid;                  // {odd, even}
-    reg  [21:0] e1_slot;
-    reg  [57:0] e1_data;
-    reg  [1:0]  e1_bad;
+    // A bank returns at most one old word every other cycle, and each bank has its own encoder and
+    // write-back FIFO.
+    reg  [3:0]   e1_valid;
+    reg  [43:0]  e1_slot;
+    reg  [115:0] e1_data;
+    reg  [3:0]   e1_bad;
 
     always @(posedge clk) begin
-        e1_valid <= {2{~rst & moving}} & {odd_valid, even_valid};
-        e1_slot  <= {ret_psn[11*odd_pick +: 11], ret_psn[11*even_pick +: 11]};
-        e1_data  <= {ret_data[29*odd_pick +: 29], ret_data[29*even_pick +: 29]};
-        e1_bad   <= {ret_bad[odd_pick], ret_bad[even_pick]};
+        e1_valid <= {4{~rst & moving}} & ret_valid;
+        e1_slot  <= ret_psn;
+        e1_data  <= ret_data;
+        e1_bad   <= ret_bad;
     end
 
-    // offset stage
-    reg  [1:0]  e2_valid;
-    reg  [21:0] e2_slot;
-    reg  [57:0] e2_data;
-    reg  [1:0]  e2_bad;
-    reg  [21:0] e2_offset;
-    reg  [3:0]  e2_upper;                  // PSN bits 12:11 of each word
-
-    // An uncorrectable old word is stored rebuilt as rewound without a handle, as a fill would
-    // rebuild it, so it never reads as acknowledged.
-    wire [1:0]  e2_acked;
-    wire [71:0] e2_code;
-
-    genvar gp;
-    generate
-        for (gp = 0; gp < 2; gp = gp + 1) begin : g_parity
-            wire [10:0] slot   = e1_slot[11*gp +: 11];
-            wire [10:0] offset = slot - old_edge[10:0];
-            wire [23:0] psn    = old_edge + {13'd0, offset};
-
-            always @(posedge clk) begin
-                e2_offset[11*gp +: 11] <= offset;
-                e2_upper[2*gp +: 2]    <= psn[12:11];
-            end
-
-            wire [1:0]  upper  = e2_upper[2*gp +: 2];
-            wire [28:0] data   = e2_data[29*gp +: 29];
-            wire [28:0] word   = e2_bad[gp] ? {2'd0, upper, 3'd0, `NO_HANDLE, 6'd0, `ST_REWOUND} : data;
-
-            assign e2_acked[gp] = (word[25] ^ (word[1:0] == `ST_ACKED)) ^ upper[0];
-
-            secded u_evict_encode (
-                .encode_data(word), .encode_word(e2_code[36*gp +: 36]),
-                .decode_word(36'd0), .decode_data(), .decode_status()
-            );
-        end
-    endgenerate
+    reg  [3:0]   e2_valid;
+    reg  [43:0]  e2_slot;
+    reg  [115:0] e2_data;
+    reg  [3:0]   e2_bad;
+    reg  [43:0]  e2_offset;
+    reg  [7:0]   e2_upper;                 // PSN bits 12:11 of each word
 
     always @(posedge clk) begin
-        e2_valid <= {2{~rst & moving}} & e1_valid;
+        e2_valid <= {4{~rst & moving}} & e1_valid;
         e2_slot  <= e1_slot;
         e2_data  <= e1_data;
         e2_bad   <= e1_bad;
     end
 
-    reg  [46:0] evict_even_fifo [0:15];    // {slot, word}
-    reg  [46:0] evict_odd_fifo  [0:15];
-    reg  [3:0]  even_head;
-    reg  [3:0]  even_tail;
-    reg  [4:0]  even_count;
-    reg  [3:0]  odd_head;
-    reg  [3:0]  odd_tail;
-    reg  [4:0]  odd_count;
-    wire [46:0] even_front = evict_even_fifo[even_head];
-    wire [46:0] odd_front  = evict_odd_fifo[odd_head];
+    // mover credits, per bank
+    reg  [3:0]  fill_grant;                // a word of bank b read or made in this cycle
+    reg  [3:0]  fill_granted;              // fill_grant one cycle later
+    wire [3:0]  wb_grant;                  // write-backs of bank b granted in this cycle
+    reg  [19:0] fill_credit;               // words between the read and the aux load
+    reg  [19:0] evict_credit;              // fills between the aux load and the write-back
+    reg  [3:0]  wb_nonempty;
+    wire [46:0] wb_front [0:3];            // {slot, word}
+
+    genvar gk;
+    generate
+        for (gk = 0; gk < 4; gk = gk + 1) begin : g_mover
+            // fill queue
+            reg  [39:0] fill_mem [0:15];
+            reg  [3:0]  fill_head;
+            reg  [3:0]  fill_tail;
+            reg  [4:0]  fill_count;
+            wire        fill_push  = f2_valid && f2_bank == gk;
+            wire [39:0] fill_front = fill_mem[fill_head];
+            reg  [83:0] op;
+
+            always @(posedge clk) begin
+                if (rst || !moving) begin
+                    fill_head  <= 4'd0;
+                    fill_tail  <= 4'd0;
+                    fill_count <= 5'd0;
+                end else begin
+                    if (fill_push)
+                        fill_tail <= fill_tail + 4'd1;
+                    if (fill_load[gk])
+                        fill_head <= fill_head + 4'd1;
+                    fill_count <= fill_count + {4'd0, fill_push} - {4'd0, fill_load[gk]};
+                end
+                if (fill_push)
+                    fill_mem[fill_tail] <= f2_entry;
+            end
+
+            // The FILL op of slot s carries the incoming connection's window PSN of that slot.
+            always @* begin
+                op                = 84'd0;
+                op[`OP_CODE]      = `OPC_FILL;
+                op[`OP_LINE]      = seq_line;
+                op[`OP_PSN]       = {fill_front[39] ? new_edge_up : seq_new_edge[23:11], fill_front[38:30],
+                                     gk[1:0]};
+                op[`OP_CONN]      = seq_new;
+                op[`OP_FILL_DATA] = fill_front[28:0];
+                op[`OP_WHOLE]     = fill_front[29];
+            end
+
+            assign fill_ops[84*gk +: 84] = op;
+            assign fill_ready[gk]        = fill_count != 5'd0 && evict_credit[5*gk +: 5] != BANK_CREDIT;
+
+            // old word
+            wire [10:0] slot   = e1_slot[11*gk +: 11];
+            wire [10:0] offset = slot - old_edge[10:0];
+            wire [23:0] psn    = old_edge + {13'd0, offset};
+
+            always @(posedge clk) begin
+                e2_offset[11*gk +: 11] <= offset;
+                e2_upper[2*gk +: 2]    <= psn[12:11];
+            end
+
+            // An uncorrectable old word is stored rebuilt as rewound without a handle, as a fill
+            // would rebuild it, so it never reads as acknowledged.
+            wire [1:0]  upper  = e2_upper[2*gk +: 2];
+            wire [28:0] data   = e2_data[29*gk +: 29];
+            wire [28:0] word   = e2_bad[gk] ? {2'd0, upper, 3'd0, `NO_HANDLE, 6'd0, `ST_REWOUND} : data;
+            wire        acked  = (word[25] ^ (word[1:0] == `ST_ACKED)) ^ upper[0];
+            wire [35:0] code;
+
+            secded u_evict_encode (
+                .encode_data(word), .encode_word(code),
+                .decode_word(36'd0), .decode_data(), .decode_status()
+            );
+
+            // write-back FIFO
+            reg  [46:0] wb_mem [0:15];     // {slot, word}
+            reg  [3:0]  wb_head;
+            reg  [3:0]  wb_tail;
+            reg  [4:0]  wb_count;
+            always @(posedge clk) begin
+                if (rst || !moving) begin
+                    wb_head         <= 4'd0;
+                    wb_tail         <= 4'd0;
+                    wb_count        <= 5'd0;
+                    wb_nonempty[gk] <= 1'b0;
+                end else begin
+                    if (e2_valid[gk])
+                        wb_tail <= wb_tail + 4'd1;
+                    if (wb_grant[gk])
+                        wb_head <= wb_head + 4'd1;
+                    wb_count        <= wb_count + {4'd0, e2_valid[gk]} - {4'd0, wb_grant[gk]};
+                    wb_nonempty[gk] <= e2_valid[gk] || wb_count[4:1] != 4'd0
+                                       || (wb_count[0] && !wb_grant[gk]);
+                end
+                if (e2_valid[gk])
+                    wb_mem[wb_tail] <= {e2_slot[11*gk +: 11], code};
+            end
+
+            assign wb_front[gk] = wb_mem[wb_head];
+
+            // credits
+            // A grant is counted one cycle late, to keep the grant out of the adder. The room flag
+            // therefore assumes a grant in the cycle not yet counted.
+            wire [4:0] fill_next = fill_credit[5*gk +: 5] + {4'd0, fill_granted[gk]} - {4'd0, fill_load[gk]};
+
+            always @(posedge clk) begin
+                if (moving) begin
+                    fill_credit[5*gk +: 5]  <= fill_next;
+                    fill_room[gk]           <= fill_next < BANK_CREDIT - 5'd1;
+                    evict_credit[5*gk +: 5] <= evict_credit[5*gk +: 5] + {4'd0, fill_load[gk]}
+                                               - {4'd0, wb_grant[gk]};
+                    if (e2_valid[gk] && !acked && {1'b0, e2_offset[11*gk +: 11]} < lead[12*gk +: 12])
+                        lead[12*gk +: 12] <= {1'b0, e2_offset[11*gk +: 11]};
+                end else begin
+                    fill_credit[5*gk +: 5]  <= 5'd0;
+                    fill_room[gk]           <= 1'b1;
+                    evict_credit[5*gk +: 5] <= 5'd0;
+                    lead[12*gk +: 12]       <= 12'd2048;
+                end
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
-        if (rst || !moving) begin
-            even_head  <= 4'd0;
-            even_tail  <= 4'd0;
-            even_count <= 5'd0;
-            odd_head   <= 4'd0;
-            odd_tail   <= 4'd0;
-            odd_count  <= 5'd0;
-        end else begin
-            if (e2_valid[0])
-                even_tail <= even_tail + 4'd1;
-            if (grant_evict_even)
-                even_head <= even_head + 4'd1;
-            even_count <= even_count + {4'd0, e2_valid[0]} - {4'd0, grant_evict_even};
-            if (e2_valid[1])
-                odd_tail <= odd_tail + 4'd1;
-            if (grant_evict_odd)
-                odd_head <= odd_head + 4'd1;
-            odd_count <= odd_count + {4'd0, e2_valid[1]} - {4'd0, grant_evict_odd};
-        end
-        if (e2_valid[0])
-            evict_even_fifo[even_tail] <= {e2_slot[10:0], e2_code[35:0]};
-        if (e2_valid[1])
-            evict_odd_fifo[odd_tail] <= {e2_slot[21:11], e2_code[71:36]};
+        lead_pair[11:0]  <= lead[11:0] < lead[23:12] ? lead[11:0] : lead[23:12];
+        lead_pair[23:12] <= lead[35:24] < lead[47:36] ? lead[35:24] : lead[47:36];
     end
+
+    wire [3:0] evict_bad = e2_valid & e2_bad;
 
     always @(posedge clk) begin
         if (rst) begin
             cnt_evict_uncorrectable <= 32'd0;
             cnt_evict_corrected     <= 32'd0;
         end else begin
-            cnt_evict_uncorrectable <= cnt_evict_uncorrectable + {31'd0, e2_valid[0] & e2_bad[0]}
-                                       + {31'd0, e2_valid[1] & e2_bad[1]};
+            cnt_evict_uncorrectable <= cnt_evict_uncorrectable + {29'd0, 3'd0 + evict_bad[0] + evict_bad[1]
+                                       + evict_bad[2] + evict_bad[3]};
             cnt_evict_corrected     <= cnt_evict_corrected + {29'd0, 3'd0 + evict_corrected[0]
                                        + evict_corrected[1] + evict_corrected[2] + evict_corrected[3]};
         end
     end
 
     // mover counters
-    wire [1:0] read_step  = grant_fill ? 2'd2 : {1'b0, zero_make};
-    wire [1:0] write_step = {1'b0, grant_evict_even} + {1'b0, grant_evict_odd};
-    wire       load_even  = fill_load & ~fill_bank[0];
-    wire       load_odd   = fill_load & fill_bank[0];
+    wire [1:0] read_step  = grant_fill ? (fill_pair ? 2'd2 : 2'd1) : {1'b0, zero_make};
+    wire [1:0] fill_reads = grant_fill ? (fill_pair ? 2'd2 : 2'd1) : 2'd0;
+    wire [1:0] write_step = grant_evict ? (wb_pair ? 2'd2 : 2'd1) : 2'd0;
 
-    wire [6:0] fill_credit_next = fill_credit + {5'd0, read_step} - {6'd0, fill_load};
+    always @* begin
+        fill_grant = 4'd0;
+        if (grant_fill || zero_make)
+            fill_grant[read_bank] = 1'b1;
+        if (grant_fill && fill_pair)
+            fill_grant[next_bank] = 1'b1;
+    end
+
+    // Whether the slots two and three ahead hold real words is found from the registers, so that
+    // the step only picks the flags of the next cycle.
+    wire [10:0] read_third = read_slot + 11'd2;
+    wire [10:0] read_fourth = read_slot + 11'd3;
+    wire        third_real  = new_valid || read_third < new_zeroed;
+    wire        fourth_real = new_valid || read_fourth < new_zeroed;
+    wire        first_real  = new_valid || old_edge[10:0] < new_zeroed;
+    wire        second_real = new_valid || old_edge[10:0] + 11'd1 < new_zeroed;
 
     always @(posedge clk) begin
-        if (moving) begin
+        move_started <= ~rst & moving;
+        fill_granted <= {4{moving}} & fill_grant;
+        if (moving && move_started) begin
             read_count   <= read_count + {10'd0, read_step};
+            read_slot    <= read_slot + {9'd0, read_step};
+            read_next    <= read_next + {9'd0, read_step};
+            read_real    <= read_step == 2'd2 ? third_real : read_step == 2'd1 ? next_real : read_real;
+            next_real    <= read_step == 2'd2 ? fourth_real : read_step == 2'd1 ? third_real : next_real;
             return_count <= return_count + {10'd0, write_step};
-            if (fill_pop)
-                pop_count <= pop_count + 12'd1;
-            fill_credit       <= fill_credit_next;
-            fill_room         <= fill_credit_next <= FILL_LIMIT;
-            evict_credit_even <= evict_credit_even + {4'd0, load_even} - {4'd0, grant_evict_even};
-            evict_credit_odd  <= evict_credit_odd + {4'd0, load_odd} - {4'd0, grant_evict_odd};
-            if (e2_valid[0] && !e2_acked[0] && {1'b0, e2_offset[10:0]} < lead_even)
-                lead_even <= {1'b0, e2_offset[10:0]};
-            if (e2_valid[1] && !e2_acked[1] && {1'b0, e2_offset[21:11]} < lead_odd)
-                lead_odd <= {1'b0, e2_offset[21:11]};
+            fill_pending <= fill_pending + {5'd0, fill_reads} - {6'd0, fill_return};
         end else begin
-            fill_credit       <= 7'd0;
-            fill_room         <= 1'b1;
-            evict_credit_even <= 5'd0;
-            evict_credit_odd  <= 5'd0;
-            read_count        <= 12'd0;
-            pop_count         <= 12'd0;
-            return_count      <= 12'd0;
-            lead_even         <= 12'd2048;
-            lead_odd          <= 12'd2048;
+            read_count   <= 12'd0;
+            read_slot    <= old_edge[10:0];
+            read_next    <= old_edge[10:0] + 11'd1;
+            read_real    <= first_real;
+            next_real    <= second_real;
+            return_count <= 12'd0;
+            fill_pending <= 7'd0;
         end
     end
 
@@ -1898,6 +1925,32 @@ module conn_cache #(
     // transfers, because the SRAM controller reaches its rate only with reads and writes grouped.
     localparam [1:0] GROUP_LAST = 2'd3;
 
+    // The two write-backs of a transfer come from an even and an odd bank. Banks 0 and 2 take turns
+    // when both have a word waiting, and so do banks 1 and 3.
+    reg  [1:0] wb_turn;                    // {odd, even}, set when the higher bank goes next
+    wire       even_any  = wb_nonempty[0] | wb_nonempty[2];
+    wire       odd_any   = wb_nonempty[1] | wb_nonempty[3];
+    wire [1:0] even_bank = wb_nonempty[2] && (!wb_nonempty[0] || wb_turn[0]) ? 2'd2 : 2'd0;
+    wire [1:0] odd_bank  = wb_nonempty[3] && (!wb_nonempty[1] || wb_turn[1]) ? 2'd3 : 2'd1;
+    wire       wb_any    = even_any | odd_any;
+    wire [1:0] wb_first  = even_any ? even_bank : odd_bank;
+    wire [1:0] wb_second = odd_bank;
+
+    always @*
+        wb_pair = even_any & odd_any;
+
+    assign wb_grant = {4{grant_evict}} & ((4'd1 << wb_first) | ({4{wb_pair}} & (4'd1 << wb_second)));
+
+    always @(posedge clk)
+        if (rst) begin
+            wb_turn <= 2'd0;
+        end else begin
+            if (wb_grant[0] | wb_grant[2])
+                wb_turn[0] <= wb_grant[0];
+            if (wb_grant[1] | wb_grant[3])
+                wb_turn[1] <= wb_grant[1];
+        end
+
     reg  [3:0] read_waiting;               // entries whose read is still to be sent
     reg  [2:0] read_first;
     reg        mover_phase;                // 0 reads, 1 write-backs
@@ -1930,14 +1983,11 @@ module conn_cache #(
 
     assign cmd_load = ready && (!cmd_valid || cmd_ready);
 
-    wire evict_any = even_count != 5'd0 || odd_count != 5'd0;
-
     always @* begin
         grant_write      = 1'b0;
         grant_read       = 1'b0;
         grant_read_entry = read_first;
-        grant_evict_even = 1'b0;
-        grant_evict_odd  = 1'b0;
+        grant_evict      = 1'b0;
         grant_fill       = 1'b0;
         grant_zero       = 1'b0;
         if (cmd_load) begin
@@ -1949,16 +1999,12 @@ module conn_cache #(
                 grant_read  = read_waiting != 4'd0;
             end else if (read_waiting != 4'd0)
                 grant_read = 1'b1;
-            else if (fill_read_want && (!mover_phase || !evict_any))
+            else if (fill_want && (!mover_phase || !wb_any))
                 grant_fill = 1'b1;
-            else if (evict_any) begin
-                grant_evict_even = even_count != 5'd0;
-                grant_evict_odd  = odd_count != 5'd0;
-            end
+            else if (wb_any)
+                grant_evict = 1'b1;
         end
     end
-
-    wire grant_evict = grant_evict_even | grant_evict_odd;
 
     always @(posedge clk) begin
         if (rst || !moving) begin
@@ -1976,7 +2022,8 @@ module conn_cache #(
         end
     end
 
-    wire [46:0] evict_first = grant_evict_even ? even_front : odd_front;
+    wire [46:0] evict_first  = wb_front[wb_first];
+    wire [46:0] evict_second = wb_front[wb_second];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1984,8 +2031,8 @@ module conn_cache #(
             cmd2_valid <= 1'b0;
         end else if (cmd_load) begin
             cmd_valid  <= grant_write | grant_read | grant_evict | grant_fill | grant_zero;
-            cmd2_valid <= ((grant_write | grant_zero) & grant_read) | (grant_evict_even & grant_evict_odd)
-                          | grant_fill | (grant_zero & zero_pair);
+            cmd2_valid <= ((grant_write | grant_zero) & grant_read) | (grant_evict & wb_pair)
+                          | (grant_fill & fill_pair) | (grant_zero & zero_pair);
         end
         if (cmd_load) begin
             cmd_write <= grant_zero | (~(grant_read & ~grant_write) & ~grant_fill);
@@ -1999,10 +2046,10 @@ module conn_cache #(
                        :               {c_op[`OP_CONN], zero_count};
             cmd2_write <= ~grant_write & ~grant_fill & ~grant_read;
             cmd2_tag   <= grant_fill ? 4'b1000 : {1'b0, grant_read_entry};
-            cmd2_data  <= grant_evict ? odd_front[35:0] : 36'd0;
+            cmd2_data  <= grant_evict ? evict_second[35:0] : 36'd0;
             cmd2_addr  <= grant_read  ? entry_addr[read_first]
-                        : grant_evict ? {seq_old, odd_front[46:36]}
-                        : grant_fill  ? {seq_new, read_slot + 11'd1}
+                        : grant_evict ? {seq_old, evict_second[46:36]}
+                        : grant_fill  ? {seq_new, read_next}
                         :               {c_op[`OP_CONN], zero_count + 11'd1};
         end
     end

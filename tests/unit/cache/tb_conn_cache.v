@@ -420,6 +420,12 @@ module tb_conn_cache;
 
     // writes to the scrub test words of connection 2, slots 0 to 63
     integer     zone_writes = 0;
+    // fill reads of connection 601's table
+    integer     fill_reads_601 = 0;
+    // write-backs of the slot move in progress, by slot of the connection leaving the line
+    reg         move_written [0:2047];
+    integer     move_writes = 0, move_twice = 0;
+    reg         move_checking = 1'b0;    // from the move's start to the map insert
 
     always @(posedge clk) begin
         rd_valid <= 1'b0;
@@ -428,6 +434,16 @@ module tb_conn_cache;
             sram_taken[sram_tail % 256] = cycle;
             sram_owner[sram_tail % 256] = cmd_owner;
             sram_tail = sram_tail + 1;
+            if (move_checking && cmd_write && cmd_addr[20:11] == dut.seq_old) begin
+                move_twice = move_twice + move_written[cmd_addr[10:0]];
+                move_written[cmd_addr[10:0]] = 1'b1;
+                move_writes = move_writes + 1;
+            end
+            if (move_checking && cmd2_valid && cmd2_write && cmd2_addr[20:11] == dut.seq_old) begin
+                move_twice = move_twice + move_written[cmd2_addr[10:0]];
+                move_written[cmd2_addr[10:0]] = 1'b1;
+                move_writes = move_writes + 1;
+            end
             if (cmd2_valid) begin
                 sram_queue[sram_tail % 256] = {cmd2_write, cmd2_tag, cmd2_addr, cmd2_data};
                 sram_taken[sram_tail % 256] = cycle;
@@ -461,6 +477,8 @@ module tb_conn_cache;
                 rd_data  <= sram[command[56:36]];
                 rd_tag   <= command[60:57];
                 sram_reads = sram_reads + 1;
+                if (command[60] && command[56:47] == 10'd601)
+                    fill_reads_601 = fill_reads_601 + 1;
                 read_done = 1;
             end
         end
@@ -626,10 +644,10 @@ module tb_conn_cache;
                     fills_seen = fills_seen + 1;
                     if (op[`OP_WHOLE])
                         fill_whole = fill_whole + 1;
-                    // at most two neighbouring fills wait in the aux registers
+                    // every slot once, and no bank's queue more than 16 slots of its own ahead
                     fill_ahead = (op[`OP_PSN] - fill_psn_next) % 2048;
-                    if (fill_ahead > 1 || fill_taken[op[`OP_PSN] % 2048])
-                        fail("fills not in slot order");
+                    if (fill_ahead > 63 || fill_taken[op[`OP_PSN] % 2048])
+                        fail("fill of a slot twice, or more than 64 slots ahead of the oldest slot not filled");
                     fill_taken[op[`OP_PSN] % 2048] = 1'b1;
                     while (fill_taken[fill_psn_next]) begin
                         fill_taken[fill_psn_next] = 1'b0;
@@ -975,9 +993,24 @@ module tb_conn_cache;
     integer slot_move_start = -1, slot_move_cycles = 0;
 
     // slot moves of an eviction: first cycle of the move to its last write-back command
+    integer mw;
+
     always @(posedge clk) begin
-        if (dut.seq_state == 5 && slot_move_start < 0)
+        if (dut.seq_state == 5 && slot_move_start < 0) begin
             slot_move_start = cycle;
+            for (mw = 0; mw < 2048; mw = mw + 1)
+                move_written[mw] = 1'b0;
+            move_writes = 0;
+            move_twice  = 0;
+            move_checking = 1'b1;
+        end
+        // The last write-back can reach the command port after the move's last grant, so the
+        // count runs until the map insert.
+        if (move_checking && dut.seq_state == 0) begin
+            if (move_writes != 2048 || move_twice != 0)
+                fail("slot move did not write back every slot of the old connection once");
+            move_checking = 1'b0;
+        end
         if (dut.seq_state != 5 && slot_move_start >= 0) begin
             if (cycle - slot_move_start > slot_move_cycles)
                 slot_move_cycles = cycle - slot_move_start;
@@ -1220,6 +1253,15 @@ module tb_conn_cache;
             fail("park_xoff not released when the eviction started");
         $display("park_xoff: raised %0d cycles after the demand (PARK_AGE %0d ticks of %0d), released at the eviction start",
                  xoff_rise - demand_cycle, park_age, TICK_CYCLES);
+        // The fill makes free words without reads. In the run with random stalls the SRAM takes no
+        // command for 300 cycles of the slot move, so the old words back up behind the banks.
+        if (!ideal) begin
+            while (dut.seq_state != 5) @(negedge clk);
+            repeat (200) @(negedge clk);
+            sram_hold = 1'b1;
+            repeat (300) @(negedge clk);
+            sram_hold = 1'b0;
+        end
         while (!mon_evict_end) @(posedge clk);
         wait_drained;
         fill_ok = 1;
@@ -1228,6 +1270,9 @@ module tb_conn_cache;
                 fill_ok = 0;
         if (!fill_ok)
             fail("fill of a table zeroed below slot 1 took stale SRAM words");
+        if (fill_reads_601 != 1)
+            fail("fill of a table zeroed below slot 1 did not read slot 0 alone from the SRAM");
+        $display("fill of connection 601, zeroed below slot 1: %0d SRAM reads", fill_reads_601);
 
         // BACKSTOP: connection 102 sends PSN 40 with its edge at 0, and nothing moves the edge
         backstop_cycle = -1;

@@ -247,7 +247,7 @@ trace plus its drain, and CI is `make test-tb`.
 | `evict_idle_255` | with `EVICT_IDLE` 255 a line is evicted for a 25th connection once it has had 255 full ticks without an event, and not before | 310 us | CI |
 | `evict_idle_254` | the same with `EVICT_IDLE` 254 | 309 us | CI |
 | `handle_timeout_phase` | 32 packets lost at scattered phases of a 4 us tick are each requested no earlier than 20 us after the take of their handles | 40 us | CI |
-| `fill_zeroed_table` | the fill of a connection whose table is zeroed up to slot 1 reads only slot 0, so that table is read four times at most in the run, read-modify-writes and the backstop's check included | 60 us | outside CI |
+| `fill_zeroed_table` | the fill of a connection whose table is zeroed up to slot 1 reads only slot 0, so that table is read four times at most in the run, read-modify-writes and the backstop's check included | 60 us | CI |
 | `evict_fill_line_rate` | an evict and fill under 97.7 M events/s, with every ACK 4 us after its send, ends within 46.8 us at the SRAM | 105 us | outside CI |
 | `ack_after_bad_frames` | an ACK in the frame right after 16 bad frames that declare its link lost. The edge must pass the packet, which is never resent | 60 us | CI |
 | `ack_before_clock_stop` | an ACK whose frame ends 64 to 96 ns before its link's clock stops for good. The edge must pass the packet, which is never resent | 60 us | CI |

@@ -583,14 +583,26 @@ round has read them yet, and their results are those of the working tree on 9652
    * - R5-3
      - A lost link's walk rewinds uncached connections. A parked rewind waits in the drain's stage B
        for a credit of link 0, while all 8 credits of link 0 are held by direct rewinds that wait on
-       the cache controller's direct port behind it. The drain and the walk stop for good.
+       the cache controller's direct port behind it. The drain and the walk stop for good. The same
+       wait closes through steering's rewind lane once 128 rewinds are parked: lane rewinds hold the
+       credits and wait for park room that only the drain frees, and an eviction's ``line_busy``
+       waits for the lane to empty while the drain's head waits for the eviction.
      - Serious
-     - Not built. A parked rewind or check should wait for its credit at the head of the miss buffer
-       before the drain takes it, so that the direct port, which goes first, is never held by it.
-     - Trace ``lost_link_full`` fails (R3-1). A copy with that change gets past the deadlock, issues
-       4,547 lost-link candidates with the last request 578.5 us after the stop, and then fails on
-       a drain replay the model never saw parked (the cache controller's known issue), after which
-       the engines stay in XOFF.
+     - The rewind arbiter issues on a link only while it has at most 5 credits in flight, and the
+       drain replays while it has at most 6, with its takes three cycles apart, so a replay waits
+       only for earlier replays and a link never holds more than 8. The arbiter also issues only
+       while steering's parked count plus all credits in flight is at most 124 and the miss buffer's
+       entries plus those credits at most 500, and events park only below 472 entries, so every
+       rewind that holds a credit finds room to park and the lane never waits for the drain. A
+       simulation check in steering fails the run if a rewind ever waits to park. An event lane that
+       waits at 472 entries can still hold an eviction whose connection is at the drain's head
+       (README known issues).
+     - Traces ``drain_wait_lost_link``, ``drain_wait_thrash`` and ``drain_wait_own_eviction`` stop
+       the drain before the change. After it, ``drain_wait_lost_link`` passes, and the other two
+       fail on request and backstop time bounds while 125 parked rewinds wait behind evictions
+       (known issue 2) and on the line-idle compare (known issue 4). ``lost_link_full`` walks all
+       12,010 candidates. Rewind arbiter unit test: at most 6 issued and 8 in flight per link, no
+       issue without park room, and it fails on copies without either rule.
    * - R5-4
      - Path 60 dies and only ring 3 offers timeout candidates. After its first issue the arbiter's
        turn is 4 (the backstop), and turn + offset was summed in three bits, so 4 + 4 wrapped to 0

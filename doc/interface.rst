@@ -275,9 +275,10 @@ Window updates
   first bit of the ACK that let the edge pass it, at up to the line rate of 97.66 M events/s, each
   plane sending at most 12.21 M packets/s, with ACKs on any plane. The bound does not apply while the
   engine holds our transmit link in xoff, to an update routed to a link that is down, while the miss
-  buffer is full and a lane waits behind a parked event, to a connection that was not cached when its
-  ACK reached the pins, or to an ACK that reaches the pins within 120 us after a core reset ends. The
-  specification derives the bound and records the measured figures.
+  buffer is at its event limit (472 of 512 entries) and a lane waits behind a parked event, to a
+  connection that was not cached when its ACK reached the pins, or to an ACK that reaches the pins
+  within 120 us after a core reset ends. The specification derives the bound and records the
+  measured figures.
 * While no link goes down, updates of one connection leave on one link in the order of their edges,
   so on that link the edge never goes backward. After a move, an older edge may arrive behind a newer
   one on the same link, and updates of one connection on different links may reach the engines in

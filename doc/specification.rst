@@ -543,12 +543,16 @@ If no ring qualifies, the rewind waits. Then:
 * A cached connection whose line is not flagged parked-behind gets a bank operation with its line.
 * A connection with an unfinished entry in the miss buffer parks its rewind behind that entry. The
   rewind's credit goes back to the rewind arbiter at once (``park_credit_valid``). At most 128
-  parked rewinds may wait in the buffer, and the lane waits at that count.
+  parked rewinds wait in the buffer until the drain has finished them (``parked_count``). The rewind
+  arbiter keeps room for every credit in flight, both here and in the buffer (see "Rewind
+  arbiter"), so a rewind never waits to park. The lane still waits at 128, and a simulation check
+  fails the run if it ever does.
 * Any other rewind goes to the cache controller's direct rewind port (``drw``) through a 32-entry
   queue, which holds every rewind that can be in flight, so the lane never waits for the port.
 
 The test for an unfinished entry is made when the handle is taken, from the connection's last park
-read at the load and from every park recorded since. The lane keeps its own copy of the last park
+read at the load and from every park recorded since. A park in the cycle of the take is not seen,
+and counts as a park after it. The lane keeps its own copy of the last park
 per connection as an 18-bit serial, so that an old index cannot alias into the buffer's present
 contents. Events parked after the take may overtake a direct rewind, as they may overtake one sent
 to a bank.
@@ -559,8 +563,11 @@ Miss buffer and parking
 An event is parked when its connection misses with no free line, or when its line is flagged
 parked-behind. Entries are whole 84-bit operations with the line cleared and OP_REPLAY set, held in
 three block RAMs, 512 in all. One entry is parked per cycle, round robin among the event lanes, and
-the rewind lane parks only when no event lane asks. A parked event reports edge 0 and line 0. When
-the buffer is full, a lane whose head would park waits, and nothing is dropped. ``miss_xoff`` counts
+the rewind lane parks in a cycle in which no event lane parks. A parked event reports edge 0 and line
+0. Events park only while the buffer holds fewer than 472 entries. The last 40 are kept for the
+rewinds, which hold at most 32 credits, and for the rewind arbiter's margin (see "Rewind
+arbiter"). At 472 entries a lane whose head would park waits, and nothing is dropped. The rewind lane
+then parks even while event lanes ask, so events that keep asking cannot hold it. ``miss_xoff`` counts
 the two prefetch registers in front of the read port with the buffer.
 
 The cache controller drains the buffer in order through ``mb_valid``, ``mb_op`` and ``mb_ready``.
@@ -645,6 +652,10 @@ outcome.
      - out
      - 1, 2
      - A rewind or check parked, its OP_LINK, to the rewind arbiter
+   * - ``parked_count``
+     - out
+     - 8
+     - Parked rewinds and checks the drain has not finished, registered, to the rewind arbiter
    * - ``mb_valid``, ``mb_op``, ``mb_index``, ``mb_ready``
      - out, out, out, in
      - 1, 84, 10, 1
@@ -653,6 +664,10 @@ outcome.
      - in
      - 10
      - Entries the drain has finished, modulo 1,024
+   * - ``mb_count``
+     - out
+     - 10
+     - Entries the drain has not taken, registered, to the rewind arbiter
    * - ``miss_xoff``
      - out
      - 1
@@ -1187,8 +1202,20 @@ connection's edge and hands the operation to a four-entry queue toward steering'
   p+2, p+3, p, so its new handle leaves the full ring.
 * Each link has 8 credits. A credit is taken at the issue and by the drain's ``replay_take``. It
   returns when a bank or the SRAM path commits DEC_REWIND_SKIP or DEC_CHECK_LIVE on that link, when
-  the scheduler reports the request done, and when steering parks the operation. ``replay_ok`` of a
-  link is high while it has at most 3 in flight. An underflow stops the simulation.
+  the scheduler reports the request done, and when steering parks the operation.
+* The arbiter issues on a link only while it has at most 5 in flight, so its own issues never hold
+  more than 6 credits of a link. ``replay_ok`` of a link is high while it has at most 6 in flight.
+  A replay that waits therefore waits only for credits held by earlier replays, which the banks,
+  the SRAM path and the scheduler return without the drain. A replay take reaches the issue choice
+  three cycles late and an issue reaches ``replay_ok`` two cycles late. The drain spaces its takes
+  at least three cycles apart, so each side misses at most one take of the other and a link never
+  has more than 8 in flight. An underflow or a count above 8 stops the simulation.
+* Park room: every issued operation may end up parked, so the arbiter issues only while steering's
+  parked count plus every link's credits in flight is at most 124, and the miss buffer's entries
+  plus those credits is at most 500. The inputs, their sum and the flag are registered, and the
+  flag misses at most three cycles of parks and one issue. Against the 128 places for parked
+  rewinds and the 512 entries of the buffer (events stop at 472), every rewind that holds a credit
+  therefore finds room to park.
 * An issue is followed by one idle cycle, in which it reaches the credit counters, so at most one
   issue every two cycles (40 M/s) and the credit flags are exact. Returns and charges are counted a
   cycle after they arrive. A source taken in cycle t reaches ``rw_valid`` in cycle t+5 at the
@@ -1238,6 +1265,10 @@ connection's edge and hands the operation to a four-entry queue toward steering'
      - in
      - 1, 2
      - From steering, a rewind or check parked
+   * - ``parked_count``, ``miss_count``
+     - in
+     - 8, 10
+     - From steering, parked rewinds not yet finished and miss-buffer entries not yet taken
    * - ``replay_ok``, ``replay_take_valid``, ``replay_take_link``
      - out, in, in
      - 4, 1, 2
@@ -1265,8 +1296,9 @@ of its outputs offers a transfer and ``ctx_rd_edge`` reads 0.
 * The highest PSN sent is kept per bank for the cached lines, 24 x 24 in LUT RAM each, written only
   by that bank's send and resend commits. The line's value is the latest of the four copies.
 * The drain replays a parked rewind or check only after taking a credit for its link through
-  ``replay_ok`` and ``replay_take``, so the requests in flight never exceed the credits. It reports
-  the entries it has finished on ``mb_done_index``, which drives steering's ``mb_read_index``.
+  ``replay_ok`` and ``replay_take``, so the requests in flight never exceed the credits. Its takes
+  are at least three cycles apart (see "Rewind arbiter"). It reports the entries it has finished on
+  ``mb_done_index``, which drives steering's ``mb_read_index``.
 * The SRAM port issues up to two commands per transfer. The drain's oldest write goes with a read
   beside it, a single zeroing write also takes a read beside it, and the slot mover sends pairs of
   reads or pairs of write-backs (see "Lines and eviction").
@@ -2168,7 +2200,9 @@ drains the buffer strictly in order:
 * Any other entry is applied to the SRAM copy by a read-modify-write with the same decision as a
   bank. Up to eight read-modify-writes are in flight, never two on one address.
 * A parked rewind or check is replayed only after the drain has taken a credit for its link again
-  (``replay_ok``, ``replay_take``), because it gave its credit back when it parked.
+  (``replay_ok``, ``replay_take``), because it gave its credit back when it parked. The arbiter's
+  own issues leave the last two credits of each link to replays, so this wait depends only on
+  earlier replays, never on a rewind in steering's lane or at the direct port.
 
 The drain reports the entries it has finished (accepted by a bank, issued to the SRAM, or dropped) in
 buffer order on ``mb_done_index``. Parked events are therefore applied in arrival order whether or
@@ -2214,6 +2248,11 @@ Lines and eviction
   until ``line_busy`` is low and the bank pipelines are empty, and then asks the scan to evict the
   line, which completes only when the line has no pending bit and no sweep in flight. Every commit
   of the old connection is thereby swept into its context edge.
+* ``line_busy`` falls once every operation that was in steering's lanes at the removal has left
+  them. The rewind lane empties without the drain, because a rewind never waits to park, and a
+  replay in the drain waits only for earlier replays. An event lane whose head would park while the
+  buffer holds 472 entries waits for the drain, whose head may belong to one of the two connections
+  and so wait for the eviction. That case is not resolved (see the README's known issues).
 * The first SRAM read of the fill and the first write of the eviction wait until no drain
   read-modify-write of the old or the new connection is in flight. From then on the drain holds
   entries of both at the head.
@@ -2288,11 +2327,16 @@ rewound and the new ring and handle, keeps path and retries, and sends one reque
   rule. For a lost-link rewind, the arbiter instead spreads the rewinds over every live link in
   turn, each paced to its own room. The new handle comes from the carrying link's ring, else from the
   next ring in link order with room.
-* Pacing: each link has 8 credits. A rewind or backstop is issued only on a link with a credit. The
-  credit returns when its commit sends no request, when its request leaves the scheduler for the
-  transmit link or is discarded by the check, or when steering parks it. The drain takes a credit
-  again before it replays a parked one. At most 128 parked rewinds and backstops wait in the miss
-  buffer.
+* Pacing: each link has 8 credits. A rewind or backstop is issued only while its link has at most
+  5 in flight, so issues hold at most 6. The credit returns when its commit sends no request, when
+  its request leaves the scheduler for the transmit link or is discarded by the check, or when
+  steering parks it. The drain takes a credit again before it replays a parked one, while the link
+  has at most 6 in flight. At most 128 parked rewinds and backstops wait in the miss buffer, and a
+  rewind is issued only while that place and a buffer entry are kept for every credit in flight.
+* No wait of the drain or of an eviction depends on a rewind that can only move after the drain.
+  A rewind in steering's lane always finds room to park, the direct port's queue holds every credit
+  (32), and the bank queues drain into the banks, so the lane empties without the drain. A replay
+  waits only for credits held by earlier replays, which leave without the drain.
 * Events have priority over rewinds wherever they meet: at the ring take, in the bank queue and at
   the bank.
 * A rewind of a cached connection goes to its bank. A rewind whose connection still has entries in
@@ -2628,8 +2672,8 @@ case. At line rate the load is lower than in the long-sweep case: the banks run 
 sweep covers every ACK of its line since the previous sweep.
 
 The bound does not hold, and the testbench does not apply it, while the engine holds our transmit link
-in XOFF, while an update is routed away from a link that is down, while the miss buffer is full and a
-lane waits behind a parked event, for a connection that was not cached when its ACK reached the
+in XOFF, while an update is routed away from a link that is down, while the miss buffer is at its
+event limit and a lane waits behind a parked event, for a connection that was not cached when its ACK reached the
 pins, or for a line flagged parked-behind, which exists only right after the fill of a connection
 that still had events in the miss buffer.
 
@@ -2723,8 +2767,10 @@ Every rewind of the lost plane frees its ring's tail, so the new handle always f
 ring of the carrying plane or in the lost plane's own ring. No early rewind happens during the walk,
 and no healthy packet is requested. Parked rewinds return their credit when they park, so a rewind
 parked behind another connection's fill does not hold up the links, and rewinds of uncached
-connections with no parked entries go straight to the SRAM path. The lost link then retrains from
-its own reset while the other links run undisturbed.
+connections with no parked entries go straight to the SRAM path. Parked rewinds do count against the
+park room, so once about 124 of them wait behind fills, every rewind waits until the drain finishes
+one. The budget above assumes no such wait. The lost link then retrains from its own reset while the
+other links run undisturbed.
 
 Backpressure
 ------------
@@ -2778,10 +2824,11 @@ and is assumed.
 
 A link delivers at most one event per 32 ns, so the receive FIFO takes at most 43 more events after
 the 384th and peaks at 427 of 512, a margin of 85 entries. The miss buffer takes at most 44 more events
-per link, 176 in all, plus whatever the four receive FIFOs already hold, against 256 free entries. It
-therefore stays below full while the receive FIFOs hold no more than 80 events in all. If they hold
-more, the miss buffer can fill, a lane whose head would park waits, and that link's own FIFO then
-reaches its XOFF level. Nothing is dropped. Every other queue (bank queues, steering's lanes, the
+per link, 176 in all, plus whatever the four receive FIFOs already hold, against 216 entries left
+below its event limit of 472 (the last 40 are kept for rewinds). It therefore stays below that limit
+while the receive FIFOs hold no more than 40 events in all. If they hold more, the buffer can reach
+the limit, a lane whose head would park waits, and that link's own FIFO then reaches its XOFF level.
+Nothing is dropped. Every other queue (bank queues, steering's lanes, the
 update FIFO, the scheduler's queues and the transmit queues) is held by its ready signal, so it
 has no skid.
 
@@ -3838,11 +3885,13 @@ again.
 Model checking
 ==============
 
-Two Murphi models check the protocol. The message model (``formal/message.m``) follows events,
+Three Murphi models check the protocol. The message model (``formal/message.m``) follows events,
 rewinds, backstop checks and requests between the engines, steering, one cache line, the miss
 buffer and its drain, the SRAM, the handle rings and the scheduler's request check. The pipeline
 model (``formal/pipeline.m``) follows the banks and the scan cycle by cycle with all their tables and
-only the stalls and bypasses stated here. ``make model`` runs them with rumur outside CI and
+only the stalls and bypasses stated here. The rewind model (``formal/rewind.m``) follows the waits
+between the rewind arbiter's credits, steering's rewind lane, the parked rewinds, the direct port,
+the drain and an eviction (see "Rewind model" below). ``make model`` runs them with rumur outside CI and
 ``make model-bugs`` runs copies with planted bugs. Every run explores the whole state space of its
 model, with no depth bound, and must finish within 300 s on 15 threads. A run that times out fails,
 and so does a run whose log has no final state count.
@@ -3884,6 +3933,10 @@ From ``runs/murphi-models.md``, rumur 2025.02.02, C built with ``gcc -O2 -mcx16`
      - 1,569,384
      - 14 s
      - No error
+   * - rewind
+     - 94,538
+     - 1 s
+     - No error, the liveness property holds (6 threads, rumur 2025.02.02)
 
 Times vary with the load on the machine. The planted bugs are listed in the run record, one of
 them per rule that a model found. Each must be caught, with a counterexample for an invariant, an
@@ -3892,6 +3945,28 @@ message_epoch and pipeline_merge counterexamples into top-level traces (``make m
 other counterexamples need the timeout managers, the rewind lane, the cache controller or full
 rings of 12,288 handles, which events at the pins cannot set up in a short trace, so they are kept
 as step lists for tests once those units exist.
+
+Rewind model
+------------
+
+The rewind model has one carrying link with 3 credits, of which the arbiter's issues may hold 2,
+4 places for parked rewinds, a miss buffer of 6 entries in which events park only below 4, a rewind
+lane of 2, a direct port of 3, one cache line and two connections, so every eviction involves both
+and holds every entry at the drain's head. Its steps are atomic, so the registered lags of the RTL
+and their margins are not in it. Commits, requests and replays past the drain return their credits
+on their own. Events park in one step, so an event lane that waits for buffer room is not modelled.
+
+* Invariant: a rewind at the head of the lane whose connection has parked entries always finds a
+  parked place and a buffer entry.
+* Invariant: the credits in flight are those held in the lane, at the direct port, in the drain's
+  stage and past it.
+* Liveness: from every state the buffer, the drain's stage, the lane and the direct port can all
+  empty.
+
+Three planted bugs must fail: issues that may use every credit (``rewind_split``, the drain's stage
+holds a parked rewind whose credit the direct port holds, a stuck state), events that may fill the
+buffer (``rewind_events``) and issues without the park room (``rewind_room``), both caught by the
+first invariant.
 
 Message model
 -------------
@@ -4139,9 +4214,12 @@ Handles and walks
   queue, not at its take. It may pass events of its slot that were steered before that but had not
   reached the queue, and no event steered after it may commit first.
 * A lost-link rewind may be carried by any live link with credit. The round-robin order is not
-  checked, only that each link stays within its 8 credits.
+  checked, only that the arbiter's issues on each link stay within their 6 credits.
 * A credit returns when the bank or the SRAM path commits DEC_REWIND_SKIP or DEC_CHECK_LIVE, when
-  the request check keeps or discards the request, and at once for a rewind that parks.
+  the request check keeps or discards the request, and at once for a rewind that parks. The drain
+  takes a credit again at its record of a parked rewind or check, some cycles before the RTL's
+  take, and that credit returns the same way. The count with replays only decides whether a link is
+  out of credit for the timeout check, and the bound of 8 is checked by the RTL.
 * An orphan is released by the model at the skip's commit when the old handle is live and its age
   is above ``HANDLE_TIMEOUT``, which is what its manager decides later, because an age only grows.
 * The next early rewind of a ring may follow the commit of the previous one, acted or skipped.
@@ -4179,6 +4257,13 @@ Miss buffer and cache
   entry, which can be some tens of cycles after the entry left the buffer. The flag must not clear
   while an entry parked more than 16 cycles earlier is still in the buffer, and no line may end a
   run with its flag set and nothing parked.
+* A rewind's record comes at the edge of its handle take, some cycles before it parks, so its place
+  in the miss buffer follows the edge of the park, behind events parked in between. A park in the
+  edge of the take counts as after it, so such a rewind may go to its bank or the direct port. The
+  lane looks the connection up when it loads the rewind, so a rewind of a connection inserted
+  within 16 edges before the take may still go to the direct port.
+* An operation that was in a bank queue at a map removal commits on the line after the removal and
+  before the line's first FILL or EVICT.
 * The drain takes the direct port's rewinds in port order. One whose connection is cached by then
   is replayed into its bank, any other goes to the SRAM, and none is taken while its connection's
   words are moved. Each must commit by the end of the run.

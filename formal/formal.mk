@@ -10,17 +10,22 @@ CUT_message_rings    := s/^  OUTSTANDING: 3;/  OUTSTANDING: 1;/; s/^  EVICTION: 
 CUT_message_backstop := s/^  OUTSTANDING: 3;/  OUTSTANDING: 1;/; s/^  EVICTION:   true;/  EVICTION:   false;/; s/^  BANK_QUEUE: true;/  BANK_QUEUE: false;/; s/^  SILENCE:    true;/  SILENCE:    false;/; s/^  PINS_QUEUE: true;/  PINS_QUEUE: false;/; s/^  EARLY:      true;/  EARLY:      false;/
 CUT_message_pins     := s/^  EVICTION:   true;/  EVICTION:   false;/; s/^  BANK_QUEUE: true;/  BANK_QUEUE: false;/; s/^  LINK_LOSS:  true;/  LINK_LOSS:  false;/; s/^  PROGRESS:   true;/  PROGRESS:   false;/; s/^  BACKSTOP:   true;/  BACKSTOP:   false;/; s/^  EARLY:      true;/  EARLY:      false;/
 CUT_pipeline         :=
+CUT_rewind           :=
 
-RUNS := message_cache message_rings message_backstop message_pins pipeline
+RUNS := message_cache message_rings message_backstop message_pins pipeline rewind
 
 # planted bugs, each on top of the cut it belongs to
-BUGS := message_epoch message_busy message_behind message_pending message_escape pipeline_merge
+BUGS := message_epoch message_busy message_behind message_pending message_escape pipeline_merge rewind_split \
+        rewind_events rewind_room
 
 BUG_message_epoch   := s/^  rel := (w.epoch + EPOCHS - ee) % EPOCHS;$$/  rel := 0;/
 BUG_message_busy    := s/^  evict.phase = EV_REMOVED \& !bank_busy \&$$/  evict.phase = EV_REMOVED \&/
 BUG_message_behind  := s/^  line.behind := has_parked(evict.into);$$/  line.behind := false;/
 BUG_message_pending := s/^  !line.pending$$/  true/
 BUG_message_escape  := s/^    send_waits(k) \& !room(k) \&$$/    false \&/
+BUG_rewind_split    := s/^  return credits < ISSUE \& parked/  return credits < CREDITS \& parked/
+BUG_rewind_events   := s/^  return miss_used < EVENT_ROOM;$$/  return miss_used < MISS;/
+BUG_rewind_room     := s/^  return credits < ISSUE \& parked + credits < PARK_CAP \& miss_used + credits < MISS;$$/  return credits < ISSUE;/
 BUG_pipeline_merge  := /^    -- scan reads, merged/{n;s/^    seen := bitmap;$$/    seen := unmerged;/;}; s/^    -- bank writes$$/    unmerged := bitmap;\n    -- bank writes/; s/^    acked_now: boolean;$$/    acked_now: boolean;\n    unmerged: array[bank_t] of array[group_t] of bitmap_word_t;/
 
 model_source = formal/$(firstword $(subst _, ,$(1))).m
@@ -60,6 +65,8 @@ model:
 	$(call murphi_run,message_pins)
 	$(call murphi_cut,pipeline,$(CUT_pipeline))
 	$(call murphi_run,pipeline)
+	$(call murphi_cut,rewind,$(CUT_rewind))
+	$(call murphi_run,rewind)
 	@status=0; for m in $(RUNS); do \
 	  rc=$$(cat $(MURPHI_DIR)/$$m.rc); \
 	  if [ "$$rc" = 124 ]; then echo "$$m: over $(MURPHI_LIMIT) s, state space not complete"; status=1; continue; fi; \
@@ -84,6 +91,12 @@ model-bugs:
 	$(call murphi_run,message_escape)
 	$(call murphi_cut,pipeline_merge,$(CUT_pipeline); $(BUG_pipeline_merge))
 	$(call murphi_run,pipeline_merge)
+	$(call murphi_cut,rewind_split,$(CUT_rewind); $(BUG_rewind_split))
+	$(call murphi_run,rewind_split)
+	$(call murphi_cut,rewind_events,$(CUT_rewind); $(BUG_rewind_events))
+	$(call murphi_run,rewind_events)
+	$(call murphi_cut,rewind_room,$(CUT_rewind); $(BUG_rewind_room))
+	$(call murphi_run,rewind_room)
 	@for m in $(BUGS); do \
 	  rc=$$(cat $(MURPHI_DIR)/$$m.rc); \
 	  if [ "$$rc" = 124 ]; then echo "$$m: over $(MURPHI_LIMIT) s"; exit 1; fi; \

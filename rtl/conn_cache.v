@@ -1573,8 +1573,12 @@ module conn_cache #(
     wire [35:0] b_record   = {b_gap ? b_psn[10:0] + 11'd1 : b_zeroed,
                               b_context[24] || (b_gap && b_psn[10:0] == 11'h7ff),
                               b_later ? b_psn : b_context[23:0]};
+    // Replay takes are at least three cycles apart, because the rewind arbiter's credit flags see
+    // a take that late, and its bound on the credits in flight allows one unseen take.
+    reg  [1:0]  credit_gap;
     wire        b_credit   = !b_direct && !b_drop && (b_code == `OPC_REWIND || b_code == `OPC_CHECK);
-    wire        b_advance  = b_valid && !c_valid && (!b_credit || replay_ok[b_op[`OP_LINK]]);
+    wire        b_advance  = b_valid && !c_valid
+                             && (!b_credit || (replay_ok[b_op[`OP_LINK]] && credit_gap == 2'd0));
 
     // ISSUE (stage C)
     wire        c_drop_ok;
@@ -1636,7 +1640,13 @@ module conn_cache #(
             b_valid          <= 1'b0;
             c_valid          <= 1'b0;
             drain_last_valid <= 1'b0;
+            credit_gap       <= 2'd0;
         end else begin
+            if (b_advance && b_credit)
+                credit_gap <= 2'd2;
+            else if (credit_gap != 2'd0)
+                credit_gap <= credit_gap - 2'd1;
+
             if (drain_take)
                 a_valid <= 1'b1;
             else if (a_move)

@@ -31,6 +31,8 @@ module rewind_arbiter (
     input  wire [1:0]   req_done_link,
     input  wire         park_credit_valid,
     input  wire [1:0]   park_credit_link,
+    input  wire [7:0]   parked_count,       // parked rewinds the drain has not finished
+    input  wire [9:0]   miss_count,         // miss-buffer entries the drain has not taken
     output reg  [3:0]   replay_ok,          // the drain may replay a parked op on that link
     input  wire         replay_take_valid,
     input  wire [1:0]   replay_take_link,
@@ -47,6 +49,10 @@ module rewind_arbiter (
 );
 
     localparam [2:0] OUT_DEPTH = 3'd4;
+    localparam [7:0] ISSUE_CREDITS = 8'd6;
+    localparam [7:0] REPLAY_LIMIT  = 8'd6;
+    localparam [7:0] PARK_LIMIT    = 8'd124;
+    localparam [9:0] MISS_LIMIT    = 10'd500;
     localparam [1:0] REASON_LOST  = 2'd2;
     localparam [1:0] REASON_EARLY = 2'd3;
 
@@ -78,6 +84,26 @@ module rewind_arbiter (
 
     always @(posedge clk)
         live <= rst ? 4'd0 : link_live;
+
+    // PARK ROOM
+    // Every issued op may end up parked, so the arbiter issues only while the miss buffer and
+    // steering's parked-rewind queue (128) keep room for every credit in flight. A rewind in
+    // steering's lane therefore never waits for the drain. The inputs, the sum and the flag are
+    // registered, so the flag misses up to three cycles of parks and one issue, and the
+    // limits leave that margin.
+    reg  [7:0]  parked_seen;
+    reg  [9:0]  miss_seen;
+    reg  [5:0]  credits_out;
+    reg         park_room;
+
+    always @(posedge clk) begin
+        parked_seen <= parked_count;
+        miss_seen   <= miss_count;
+        credits_out <= {1'b0, in_flight[4:0]} + {1'b0, in_flight[12:8]}
+                       + {1'b0, in_flight[20:16]} + {1'b0, in_flight[28:24]};
+        park_room   <= ~rst && {2'd0, parked_seen} + {4'd0, credits_out} <= {2'd0, PARK_LIMIT}
+                       && miss_seen + {4'd0, credits_out} <= MISS_LIMIT;
+    end
 
     // SELECTION
     // Lost-link candidates take the next live link with credit in rotation. Every other source uses
@@ -116,7 +142,7 @@ module rewind_arbiter (
         source_link[9:8] = route_of[2*bs_op[`OP_LINK] +: 2];
         eligible[4]      = bs_valid && route_ok[bs_op[`OP_LINK]];
 
-        if (!ready || hold || live == 4'd0 || out_used >= OUT_DEPTH)
+        if (!ready || hold || !park_room || live == 4'd0 || out_used >= OUT_DEPTH)
             eligible = 5'd0;
 
         issue  = 1'b0;
@@ -159,10 +185,13 @@ module rewind_arbiter (
     // CREDIT COUNTERS
     // A credit is taken at the issue and comes back when the bank or SRAM path skips the op, when
     // the scheduler has written or discarded its request, or when steering parks the op in the miss
-    // buffer. The drain takes a credit again before it replays a parked op, and only while the
-    // link has at most 3 in flight. Charges reach the count two cycles after the take and issues
-    // come at most every other cycle, so the count never passes 8 and the scheduler's request
-    // queues keep their bound.
+    // buffer. The drain takes a credit again before it replays a parked op.
+    // Issues stop at 6 in flight and replays at 7, so the issued ops alone never hold a credit
+    // that a replay waits for, and a replay waits only for earlier replays, which leave without
+    // the drain. A replay take reaches the issue choice three cycles late and an issue reaches
+    // replay_ok two cycles late. The drain spaces its takes three cycles apart and issues come at
+    // most every other cycle, so each side misses at most one of the other's and the count never
+    // passes 8, which keeps the scheduler's request queues within their bound.
     // Returns and charges are both counted a cycle after they arrive, so they keep their order
     // and the count stays exact, one cycle late.
     reg  [2:0]  returns [0:3];
@@ -192,7 +221,7 @@ module rewind_arbiter (
                 returns[link] = returns[link] + 3'd1;
             count_next[link] = in_flight[8*link +: 8] + {7'd0, hold && hold_link == link[1:0]}
                                + {5'd0, charged[link]} - {5'd0, returned[link]};
-            credit_next[link] = count_next[link][7:3] == 5'd0;     // 8 credits
+            credit_next[link] = count_next[link] < ISSUE_CREDITS;
         end
     end
 
@@ -243,7 +272,7 @@ module rewind_arbiter (
                     route_ok[counter]         <= 1'b0;
                 end else begin
                     in_flight[8*counter +: 8] <= count_next[counter];
-                    replay_ok[counter]        <= count_next[counter] <= 8'd3;
+                    replay_ok[counter]        <= count_next[counter] <= REPLAY_LIMIT;
                     route_of[2*counter +: 2]  <= route;
                     route_ok[counter]         <= credit_next[route];
                 end
@@ -257,6 +286,10 @@ module rewind_arbiter (
                 if ({5'd0, returned[link]} > in_flight[8*link +: 8] + {5'd0, charged[link]}
                                              + {7'd0, hold && hold_link == link[1:0]}) begin
                     $display("ERROR rewind_arbiter: credit count of link %0d underflows", link);
+                    $fatal(1);
+                end else if (in_flight[8*link +: 8] > 8'd8) begin
+                    $display("ERROR rewind_arbiter: link %0d has %0d credits in flight", link,
+                             in_flight[8*link +: 8]);
                     $fatal(1);
                 end
 `endif

@@ -36,12 +36,14 @@ module steering (
     input  wire         drw_ready,
     output wire         park_credit_valid,
     output wire [1:0]   park_credit_link,
+    output reg  [7:0]   parked_count,   // parked rewinds the drain has not finished
 
     output wire         mb_valid,
     output wire [83:0]  mb_op,
     output wire [9:0]   mb_index,
     input  wire         mb_ready,
     input  wire [9:0]   mb_read_index,  // entries the drain has finished
+    output wire [9:0]   mb_count,       // entries the drain has not taken
     output reg          miss_xoff,
 
     input  wire         edge_valid,
@@ -92,6 +94,7 @@ module steering (
     localparam MISS_DEPTH   = 512;
     localparam XOFF_ON      = 256;
     localparam XOFF_OFF     = 128;
+    localparam EVENT_ROOM   = 472;
     localparam DIRECT_DEPTH = 32;
     localparam PARKED_MAX   = 128;
 
@@ -716,8 +719,9 @@ module steering (
     );
 
     // PARKED REWINDS
-    // Keeps the buffer index of every parked rewind until the drain has finished it. A full queue
-    // holds the rewind lane at 128 parked rewinds.
+    // Keeps the buffer index of every parked rewind until the drain has finished it, 128 at most.
+    // The rewind arbiter keeps room here and in the buffer for every credit in flight, so a
+    // rewind never waits to park.
     wire          parked_room;
     wire          parked_any;
     wire [9:0]    parked_oldest;
@@ -732,6 +736,12 @@ module steering (
 
     assign park_credit_valid = rw_park_grant;
     assign park_credit_link  = rchk_op[`OP_LINK];
+
+    always @(posedge clk)
+        if (rst)
+            parked_count <= 8'd0;
+        else
+            parked_count <= parked_count + {7'd0, rw_park_grant} - {7'd0, parked_drained};
 
     // RING TAKES
     genvar r;
@@ -835,7 +845,9 @@ module steering (
     // MISS BUFFER
     // Entries are whole operations, marked as replays, with the line cleared. One is parked per
     // cycle, round robin among the event lanes, and the rewind lane parks only when no event lane
-    // asks. The read side is a two-register prefetch in front of the block RAM.
+    // parks. Events park only below 472 entries, so the last 40 are kept for the rewinds that hold
+    // credits (32 at most) and the rewind arbiter's margin. The read side is a two-register
+    // prefetch in front of the block RAM.
     reg  [83:0]   miss_store [0:MISS_DEPTH-1];
     reg  [9:0]    miss_read;                 // entries read from the RAM
     reg  [9:0]    miss_count;                // entries not yet taken by the drain
@@ -848,8 +860,11 @@ module steering (
             park_request[i] = issue_route[6*i + 4];
     end
 
-    wire [3:0]    park_grant    = miss_count[9] ? 4'd0 : round_robin(park_request, park_turn);
-    assign        rw_park_grant = ~miss_count[9] & rchk_valid & rchk_park & ~|park_request & parked_room;
+    reg           event_room;
+
+    wire [3:0]    park_grant    = event_room ? round_robin(park_request, park_turn) : 4'd0;
+    assign        rw_park_grant = ~miss_count[9] & rchk_valid & rchk_park & ~(event_room & |park_request)
+                                  & parked_room;
     wire          park_write    = |park_grant | rw_park_grant;
     wire [83:0]   park_op       = {1'b1, park_entry[82:8], 5'd0, park_entry[2:0]};
     wire [9:0]    park_conn     = park_entry[`OP_CONN];
@@ -902,6 +917,7 @@ module steering (
             out_valid   <= 1'b0;
             park_turn   <= 2'd0;
             miss_xoff   <= 1'b0;
+            event_room  <= 1'b0;
             drain_index <= 10'd0;
         end else begin
             miss_write  <= miss_write + {9'd0, park_write};
@@ -922,12 +938,27 @@ module steering (
             if (|park_grant)
                 park_turn <= turn_after(park_grant);
             miss_xoff <= (miss_count_next >= XOFF_ON) | (miss_xoff & (miss_count_next >= XOFF_OFF));
+            event_room <= miss_count_next < EVENT_ROOM;
         end
     end
 
     assign mb_valid = out_valid;
     assign mb_op    = out_op;
     assign mb_index = out_index;
+    assign mb_count = miss_count;
+
+    // The rewind arbiter's room rule makes this wait impossible. A testbench of steering alone
+    // (STEERING_ALONE) drives rewinds without that rule and may hold the lane here.
+`ifndef SYNTHESIS
+`ifndef STEERING_ALONE
+    always @(posedge clk)
+        if (!rst && rchk_valid && rchk_park && (!parked_room || miss_count[9])) begin
+            $display("ERROR steering: a rewind waits for room to park (%0d parked, %0d in the buffer)",
+                     parked_count, miss_count);
+            $fatal(1);
+        end
+`endif
+`endif
 
     // LAST PARK PER CONNECTION
     // The block RAMs are not cleared by reset. A stale index can only make a connection look as if

@@ -247,6 +247,8 @@ module tracker_core (
     wire         drw_ready;
     wire         park_credit_valid;
     wire [1:0]   park_credit_link;
+    wire [7:0]   parked_count;
+    wire [9:0]   mb_count;
     wire [83:0]  mon_rw_op;
     wire         mon_park_valid;
     wire [2:0]   mon_park_lane;
@@ -268,8 +270,9 @@ module tracker_core (
         .release_valid(handback_valid), .release_handle(handback_handle),
         .drw_valid(drw_valid), .drw_op(drw_op), .drw_ready(drw_ready),
         .park_credit_valid(park_credit_valid), .park_credit_link(park_credit_link),
+        .parked_count(parked_count),
         .mb_valid(mb_valid), .mb_op(mb_op), .mb_index(mon_mb_index), .mb_ready(mb_ready),
-        .mb_read_index(mb_read_index), .miss_xoff(miss_xoff),
+        .mb_read_index(mb_read_index), .mb_count(mb_count), .miss_xoff(miss_xoff),
         .edge_valid(edge_valid), .edge_line(edge_line), .edge_psn(edge_psn),
         .alloc_valid(steer_alloc_valid), .alloc_line(steer_alloc_line), .alloc_conn(steer_alloc_conn),
         .map_remove_valid(map_remove_valid), .map_remove_line(map_remove_line),
@@ -562,6 +565,7 @@ module tracker_core (
                       mon_bank_op[84*1+39 -: 2], mon_bank_op[39:38]}),
         .req_done_valid(req_done_valid), .req_done_link(req_done_link),
         .park_credit_valid(park_credit_valid), .park_credit_link(park_credit_link),
+        .parked_count(parked_count), .miss_count(mb_count),
         .replay_ok(replay_ok), .replay_take_valid(replay_take_valid), .replay_take_link(replay_take_link),
         .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_op(rw_op), .rw_ring_order(rw_ring_order),
         .mon_issue_valid(mon_issue_valid), .mon_issue_source(mon_issue_source),

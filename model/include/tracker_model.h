@@ -36,6 +36,7 @@ struct ModelConfig {
     unsigned evict_idle = 11;
     unsigned timeout_slack_ticks = 2;    // a due timeout, walk or backstop later than this is an error
     unsigned credits = 8;                // requests in flight per carrying link
+    unsigned issue_credits = 6;          // of them, rewinds and checks the arbiter may issue
     uint64_t record_lag_edges = 16;      // a registered status or a read may be this stale
     uint64_t rx_entry_time = 0;          // pins to receive FIFO, for the drain before a lost-link walk
 };

@@ -45,6 +45,7 @@ struct Dispatch {
     unsigned lane;       // 0..3 event lanes, 4 rewind lane
     unsigned reason;     // rewinds: candidate reason, 4 for a backstop
     bool credit = false; // holds a rewind credit of op.link
+    bool replayed = false; // that credit was taken by the drain for a parked op
 };
 
 struct Published {
@@ -79,6 +80,7 @@ struct LineState {
     std::vector<uint8_t> holder;
     unsigned filled = 0;
     bool fill_started = false;
+    uint64_t inserted_edge = 0;
 };
 
 struct ConnState {
@@ -111,6 +113,8 @@ struct ConnState {
     bool backstop_reported = false;
     unsigned parked = 0;
     uint64_t parked_cleared = 0;
+    uint64_t last_park_edge = 0;
+    unsigned parks_at_last_edge = 0;
     uint64_t last_drain_seq = 0;     // drain order of its last entry taken from the miss buffer
     bool evicting = false;    // its line is being emptied
     bool filling = false;     // its words are being moved into a line
@@ -127,6 +131,8 @@ struct ParkedEntry {
     uint64_t pin_time;
     unsigned reason;
     bool credit;              // a rewind sent to the cache controller's port holds its credit
+    bool replayed = false;    // the drain took the credit again for a parked rewind or check
+    uint64_t write_edge = 0;  // edge of the buffer write
     unsigned action = kUndecided;   // direct port: the drain's choice once made
     uint64_t seq = 0;         // drain order, from 1
 };
@@ -156,6 +162,7 @@ struct PendingRequest {
     bool routed;
     unsigned route_link;
     bool credit;
+    bool replayed;
 };
 
 struct Entry {
@@ -242,6 +249,7 @@ struct TrackerModel::Impl {
     std::deque<TakeRecord> lane_takes[kLinks + 1];
     std::deque<Candidate> arbiter;
     unsigned in_flight[kLinks] = {};
+    unsigned issued[kLinks] = {};        // of them, held by rewinds and checks the arbiter issued
     PathState paths[64];
     std::deque<unsigned> demands;
     std::vector<uint64_t> demand_tick = std::vector<uint64_t>(kConnections, 0);
@@ -616,10 +624,19 @@ struct TrackerModel::Impl {
         release(edge, op.ring, op.handle, op.conn, op.psn, why);
     }
 
+    // A rewind's record comes at the edge of its handle take, and its buffer write can follow an
+    // event's park some edges later, so buffer order follows the write edges.
     void park_entry(uint64_t edge, const BankOp& op, unsigned link, uint64_t event, uint64_t pin_time,
-                    unsigned reason)
+                    unsigned reason, uint64_t write_edge)
     {
-        miss.push_back(ParkedEntry{op, link, event, op.conn, edge, pin_time, reason, false});
+        ParkedEntry entry{op, link, event, op.conn, edge, pin_time, reason, false};
+        entry.write_edge = write_edge;
+        auto at = miss.end();
+        while (at != miss.begin() && std::prev(at)->write_edge > write_edge) --at;
+        miss.insert(at, entry);
+        ConnState& parked_conn = conn_state(op.conn);
+        parked_conn.parks_at_last_edge = parked_conn.last_park_edge == edge ? parked_conn.parks_at_last_edge + 1 : 1;
+        parked_conn.last_park_edge = edge;
         conn_state(op.conn).parked++;
         if (miss.size() > kMissEntries)
             error(edge, int(op.conn), "miss buffer holds %zu entries, more than %u", miss.size(), kMissEntries);
@@ -779,7 +796,7 @@ struct TrackerModel::Impl {
     void park(const SteerRecord& rec, const BankOp& op, uint64_t pin_time)
     {
         stats.parked++;
-        park_entry(rec.edge, op, rec.link & 3, rec.event, pin_time, 0);
+        park_entry(rec.edge, op, rec.link & 3, rec.event, pin_time, 0, rec.edge);
     }
 
     // Steering parks while the connection is uncached or has entries in the miss buffer. Its
@@ -1175,11 +1192,13 @@ struct TrackerModel::Impl {
             return;
         }
 
-        // pacing
+        // pacing: the arbiter's own issues hold at most issue_credits of a link's credits, and
+        // replays of parked rewinds take the rest
         unsigned link = op.link & 3;
-        if (in_flight[link] >= config.credits)
-            error(rec.edge, int(op.conn), "rewind issued on link %u with %u requests in flight", link,
-                  in_flight[link]);
+        if (issued[link] >= config.issue_credits)
+            error(rec.edge, int(op.conn), "rewind issued on link %u with %u issued rewinds in flight", link,
+                  issued[link]);
+        issued[link]++;
         in_flight[link]++;
 
         // new handle
@@ -1208,14 +1227,21 @@ struct TrackerModel::Impl {
         unsigned expected = cached(op.conn) ? (c.parked ? LANE_PARKED : LANE_BANK)
                                             : (c.parked ? LANE_PARKED : LANE_DIRECT);
         bool lagging = c.parked == 0 && (recent(c.parked_cleared, rec.edge) || finishing_pending(c));
-        if (rec.target != expected && !(lagging && rec.target == LANE_PARKED))
-            error(rec.edge, int(op.conn), "rewind of PSN %u to target %u, expected %u (%s, %u parked)", op.psn,
-                  rec.target, expected, cached(op.conn) ? "cached" : "uncached", c.parked);
+        // a park in the edge of the handle take comes after the take
+        bool same_edge = c.parked != 0 && c.last_park_edge == rec.edge && c.parked == c.parks_at_last_edge;
+        // the lane looks the connection up a few edges before the take
+        bool inserted = cached(op.conn) && c.parked == 0 && lines[unsigned(c.line)].inserted_edge != 0 &&
+                        recent(lines[unsigned(c.line)].inserted_edge, rec.edge);
+        if (rec.target != expected && !(lagging && rec.target == LANE_PARKED) &&
+            !(same_edge && rec.target == (cached(op.conn) ? LANE_BANK : LANE_DIRECT)) &&
+            !(inserted && rec.target == LANE_DIRECT))
+            error(rec.edge, int(op.conn), "rewind of PSN %u to target %u, expected %u (%s, %u parked), last park at edge %" PRIu64,
+                  op.psn, rec.target, expected, cached(op.conn) ? "cached" : "uncached", c.parked, c.last_park_edge);
         if (rec.target == LANE_PARKED) {
             // a parked rewind gives its credit back at once
             stats.rewinds_parked++;
             return_credit(rec.edge, link, int(op.conn));
-            park_entry(rec.edge, op, link, 0, kNoTime, reason);
+            park_entry(rec.edge, op, link, 0, kNoTime, reason, rec.queue_edge ? rec.queue_edge : rec.edge);
             if (++parked_rewinds > kParkedRewinds)
                 error(rec.edge, int(op.conn), "%u rewinds parked, more than %u", parked_rewinds, kParkedRewinds);
             return;
@@ -1235,13 +1261,14 @@ struct TrackerModel::Impl {
         bank_queue[psn_bank(op.psn)].push_back(d);
     }
 
-    void return_credit(uint64_t edge, unsigned link, int conn)
+    void return_credit(uint64_t edge, unsigned link, int conn, bool replayed = false)
     {
-        if (in_flight[link & 3] == 0) {
+        if (in_flight[link & 3] == 0 || (!replayed && issued[link & 3] == 0)) {
             error(edge, conn, "credit of link %u returned with none in flight", link & 3);
             return;
         }
         in_flight[link & 3]--;
+        if (!replayed) issued[link & 3]--;
     }
 
     // DRAIN
@@ -1332,6 +1359,12 @@ struct TrackerModel::Impl {
         }
         if (rec.action == DRAIN_REPLAY) head.op.line = hit ? unsigned(c.line) : 0;
         head.op.replay = true;
+        if (!is_event) {
+            // the drain takes a credit of the carrying link again before it replays a parked rewind
+            head.credit = true;
+            head.replayed = true;
+            in_flight[head.link & 3]++;
+        }
         drained.push_back(head);
     }
 
@@ -1391,6 +1424,7 @@ struct TrackerModel::Impl {
         if (it != demands.end()) demands.erase(it);
         allocate(rec.edge, rec.line, rec.conn & 0x3FF);
         lines[rec.line].removed = true;
+        lines[rec.line].inserted_edge = rec.edge;
         stats.fills++;
     }
 
@@ -1591,6 +1625,7 @@ struct TrackerModel::Impl {
                 error(rec.edge, int(op.conn), "slot of PSN %u committed ahead of an earlier entry", op.psn);
         *out = Dispatch{it->park_edge, it->op, kNoTime, it->link, it->reason};
         out->credit = it->credit;
+        out->replayed = it->replayed;
         list.erase(it);
         return true;
     }
@@ -1614,7 +1649,10 @@ struct TrackerModel::Impl {
         }
         if (!sram && rec.bank != psn_bank(op.psn))
             error(rec.edge, int(op.conn), "PSN %u committed in bank %u", op.psn, rec.bank);
-        if (!sram && (op.line >= kLines || !lines[op.line].valid || lines[op.line].conn != op.conn))
+        // An op that was in a bank queue at the map removal commits on the line before its words move.
+        bool leaving = !sram && op.line < kLines && lines[op.line].moving && !lines[op.line].fill_started &&
+                       lines[op.line].old_conn == int(op.conn);
+        if (!sram && !leaving && (op.line >= kLines || !lines[op.line].valid || lines[op.line].conn != op.conn))
             error(rec.edge, int(op.conn), "bank %u commit on line %u, which does not hold the connection", rec.bank,
                   op.line);
         if (sram && (cached(op.conn) || moving(conns[op.conn])))
@@ -1670,9 +1708,9 @@ struct TrackerModel::Impl {
                 error(rec.edge, int(op.conn), "PSN %u placed ring %u handle %u, which its take did not give it",
                       op.psn, op.ring, op.handle);
         }
-        if (result.request) make_request(rec, d.reason, d.credit);
+        if (result.request) make_request(rec, d.reason, d.credit, d.replayed);
         if ((result.decision == DEC_REWIND_SKIP || result.decision == DEC_CHECK_LIVE) && d.credit)
-            return_credit(rec.edge, op.link, int(op.conn));
+            return_credit(rec.edge, op.link, int(op.conn), d.replayed);
         if (result.decision == DEC_REWIND_SKIP) orphan(rec, old_slot, unc);
         if (result.ack) {
             if (!sram && op.line < kLines) {
@@ -1717,7 +1755,7 @@ struct TrackerModel::Impl {
         release(rec.edge, op.old_ring & 3, op.old_handle, e.conn, e.slot, "orphan");
     }
 
-    void make_request(const CommitRecord& rec, unsigned reason, bool credit)
+    void make_request(const CommitRecord& rec, unsigned reason, bool credit, bool replayed)
     {
         const BankOp& op = rec.op;
         if (op.handle >= kHandles) {
@@ -1730,7 +1768,7 @@ struct TrackerModel::Impl {
                   op.psn, op.ring, op.handle);
         uint64_t payload = encode_payload(PL_REQUEST, op.conn, op.psn);
         requests.push_back(PendingRequest{next_request_id++, payload, op.conn, op.psn, op.ring & 3, op.handle,
-                                          op.link & 3, false, 0, credit});
+                                          op.link & 3, false, 0, credit, replayed});
         stats.requests++;
         stats.rewinds++;
         stats.requests_per_link[op.link & 3]++;
@@ -1955,7 +1993,7 @@ struct TrackerModel::Impl {
             error(rec.edge, int(p.conn), "request for PSN %u %s, model %s", p.psn, rec.kept ? "kept" : "discarded",
                   keep ? "keeps it" : "discards it");
         if (rec.kept) check_not_acked(rec.edge, p.conn, p.psn, "kept by the check");
-        if (it->credit) return_credit(rec.edge, it->link, int(p.conn));
+        if (it->credit) return_credit(rec.edge, it->link, int(p.conn), it->replayed);
         if (!rec.kept) {
             stats.requests_discarded++;
             std::deque<StreamEntry>& stream = streams[p.conn * kLinks + it->route_link];
@@ -2111,7 +2149,7 @@ struct TrackerModel::Impl {
         uint64_t slack = config.timeout_slack_ticks;
         bool busy = false;
         for (unsigned k = 0; k < kLinks; k++) {
-            busy |= in_flight[k] >= config.credits;
+            busy |= in_flight[k] >= config.issue_credits;
             busy |= rings[k].lost.open;
             for (const Walk& w : rings[k].silence) busy |= w.open;
         }

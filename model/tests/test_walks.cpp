@@ -258,7 +258,7 @@ TEST(lost_link_walk_spread_and_paced)
         d.rewind(RW_LOST_LINK, 1, 2, 1, 1, 2);
         CHECK(d.has_error("carried by link 1, which is not live"));
         for (unsigned handle = 3; handle < 12; handle++) d.rewind(RW_LOST_LINK, 1, handle, 0, 0, handle);
-        CHECK(d.has_error("issued on link 0 with 8 requests in flight"));
+        CHECK(d.has_error("issued on link 0 with 6 issued rewinds in flight"));
         d.requests_out();
         CHECK(!model.finish());
         CHECK(d.has_error("lost-link walk of ring 1 left live handles"));
@@ -392,7 +392,7 @@ TEST(lost_link_at_full_size)
             unsigned link = kLinks;
             for (unsigned i = 0; i < 3 && link == kLinks; i++) {
                 unsigned k = live_links[(rr + i) % 3];
-                if (in_flight[k] < 8) {
+                if (in_flight[k] < config.issue_credits) {
                     link = k;
                     rr = (rr + i + 1) % 3;
                 }

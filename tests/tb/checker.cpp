@@ -1025,6 +1025,9 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
                 late_candidates_++;
                 at = edge;
             }
+            // Records of one ring keep their take order, also after one was stamped late.
+            at = std::max(at, candidate_last_[r]);
+            candidate_last_[r] = at;
             CandidateRecord candidate{at, r, s.cand_handle[r], s.cand_conn[r], s.cand_slot[r],
                                       s.cand_path[r], bool((s.cand_whole >> r) & 1), s.cand_reason[r]};
             defer(at, [=](TrackerModel& m) { m.on_candidate(candidate); });

@@ -359,6 +359,7 @@ private:
     uint64_t released_ = 0;               // records up to this edge have gone to the model
     std::deque<std::pair<uint64_t, unsigned>> rewind_takes_[4];   // edge and handle of rewind takes
     std::deque<uint64_t> candidate_pushes_[4];                     // edges of candidates still queued
+    uint64_t candidate_last_[4] = {};                              // edge of the last candidate record
     bool loss_open_[4] = {};                                        // lost, not yet up again
     std::deque<std::pair<uint64_t, tracker::BankOp>> pops_waiting_;   // miss-buffer pops without a decision
     std::deque<std::pair<uint64_t, tracker::BankOp>> direct_waiting_; // direct-port pops, likewise

@@ -10,7 +10,7 @@ SCHEDULER_TB_SLOW := $(STEER_UNIT)/scheduler_slow/scheduler_tb
 
 $(STEERING_TB): tests/unit/steer/steering_tb.sv rtl/steering.v rtl/steer_fifo.v rtl/tracker_defs.vh
 	@mkdir -p $(@D)
-	$(STEER_VERILATOR) --top-module steering_tb -Mdir $(@D) -o $(@F) \
+	$(STEER_VERILATOR) --top-module steering_tb -DSTEERING_ALONE -Mdir $(@D) -o $(@F) \
 	    tests/unit/steer/steering_tb.sv rtl/steering.v rtl/steer_fifo.v > $(@D).log
 
 $(SCHEDULER_TB): tests/unit/steer/scheduler_tb.sv rtl/scheduler.v rtl/steer_fifo.v rtl/tracker_defs.vh

@@ -31,7 +31,7 @@ EOF
     fi
 
     local sources="tests/unit/steer/${bench}_tb.sv $dir/rtl/$bench.v $dir/rtl/steer_fifo.v"
-    if ! verilator --binary --timing -Wno-lint -Wno-style -I"$dir/rtl" --top-module "${bench}_tb" \
+    if ! verilator --binary --timing -Wno-lint -Wno-style -DSTEERING_ALONE -I"$dir/rtl" --top-module "${bench}_tb" \
             -Mdir "$dir/obj" -o tb $sources > "$dir/build.log" 2>&1; then
         echo "ERROR $name: does not build, see $dir/build.log"
         missed=1
@@ -77,7 +77,7 @@ plant direct_recent rtl/steering.v \
 plant direct_unripe rtl/steering.v \
     "rchk_free & (rres_age[1] | ~rres_miss);" "rchk_free;" steering direct
 plant park_no_cap rtl/steering.v \
-    "~|park_request & parked_room;" "~|park_request;" steering cap
+    "& parked_room;" ";" steering cap
 plant credit_ring rtl/steering.v \
     "assign park_credit_link  = rchk_op[\`OP_LINK];" "assign park_credit_link  = rchk_op[\`OP_RING];" steering direct
 plant rewind_first rtl/steering.v \

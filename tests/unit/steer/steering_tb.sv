@@ -31,11 +31,13 @@ module steering_tb;
     logic         drw_ready = 1'b0;
     wire          park_credit_valid;
     wire  [1:0]   park_credit_link;
+    wire  [7:0]   parked_count;
     wire          mb_valid;
     wire  [83:0]  mb_op;
     wire  [9:0]   mb_index;
     logic         mb_ready = 1'b0;
     logic [9:0]   mb_read_index = '0;
+    wire  [9:0]   mb_count;
     wire          miss_xoff;
     logic         edge_valid = 1'b0;
     logic [4:0]   edge_line = '0;
@@ -90,6 +92,7 @@ module steering_tb;
 
     localparam int WINDOW = 2048;
     localparam int HANDLES = 12288;
+    localparam int EVENT_ROOM = 472;             // events park only below this fill
 
     task automatic fail(string text);
         errors++;
@@ -1029,8 +1032,8 @@ module steering_tb;
             fail($sformatf("%0d parked with %0d lines, expected 4 parked and 24 lines", parked, line_count));
     endtask
 
-    // A 25th connection parks until the buffer is full, while cached traffic keeps moving. The
-    // buffer is then read through its port in park order.
+    // A 25th connection parks until the buffer reaches its event limit, while cached traffic keeps
+    // moving. The buffer is then read through its port in park order.
     task automatic case_parked();
         int stuck_dispatches;
         run_lanes = 1'b1;
@@ -1044,18 +1047,19 @@ module steering_tb;
             add_event(1 + n % 3, 3, 3 * (n % 24) + 1, n / 24, 1);
         repeat (3000) @(posedge clk);
         stuck_dispatches = dispatched;
-        if (parked != 512)
-            fail($sformatf("%0d events parked, expected 512 (buffer full)", parked));
-        if (dut.miss_count != 512)
-            fail($sformatf("miss buffer holds %0d, expected 512", dut.miss_count));
-        if (lane_list[0].size() + lane_sent[0].size() != 188)
-            fail($sformatf("lane 0 still holds %0d events, expected 188", lane_list[0].size() + lane_sent[0].size()));
+        if (parked != EVENT_ROOM)
+            fail($sformatf("%0d events parked, expected %0d (event limit)", parked, EVENT_ROOM));
+        if (dut.miss_count != EVENT_ROOM)
+            fail($sformatf("miss buffer holds %0d, expected %0d", dut.miss_count, EVENT_ROOM));
+        if (lane_list[0].size() + lane_sent[0].size() != 700 - EVENT_ROOM)
+            fail($sformatf("lane 0 still holds %0d events, expected %0d", lane_list[0].size() + lane_sent[0].size(),
+                           700 - EVENT_ROOM));
         if (lane_list[1].size() + lane_list[2].size() + lane_list[3].size() != 0)
             fail("cached traffic on lanes 1 to 3 did not pass the parked connection");
         if (!banks_idle())
             fail("dispatched events did not reach their banks");
         if (ev_ready[0])
-            fail("lane 0 still ready with a full miss buffer");
+            fail("lane 0 still ready with the miss buffer at its event limit");
         if (!mb_valid || mb_index != 0 || mb_op !== park_expect[0])
             fail($sformatf("miss buffer head %b index %0d op %h, expected the first parked entry", mb_valid, mb_index, mb_op));
         $display("PARKED: %0d parked, xoff %b, %0d dispatched past the parked connection",
@@ -1405,11 +1409,11 @@ module steering_tb;
             fail("insert with parked entries did not report insert_behind");
 
         // fill the buffer with an uncached connection
-        for (int n = 0; n < 512 - parked; n++)
+        for (int n = 0; n < EVENT_ROOM - parked; n++)
             add_event(1, 3, 900, n, 2);
         drain(2000);
-        if (dut.miss_count != 512)
-            fail($sformatf("buffer holds %0d, expected 512", dut.miss_count));
+        if (dut.miss_count != EVENT_ROOM)
+            fail($sformatf("buffer holds %0d, expected %0d", dut.miss_count, EVENT_ROOM));
 
         // the bank queues fill up with Y, then E1 of X waits for room, four events of Y wait
         // behind it, and E2 of X is looked up behind them

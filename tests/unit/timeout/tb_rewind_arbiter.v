@@ -28,6 +28,10 @@ module tb_rewind_arbiter;
     integer     take_used;
     reg         park_credit_valid = 1'b0;
     reg  [1:0]  park_credit_link = 2'd0;
+    reg  [7:0]  parked_count = 8'd0;
+    reg  [9:0]  miss_count = 10'd0;
+    integer     take_gap = 0;
+    integer     room_held = 0;                 // cycles the room inputs have been over their limit
     reg         req_done_valid = 1'b0;
     reg  [1:0]  req_done_link = 2'd0;
     reg         rw_ready = 1'b0;
@@ -51,6 +55,7 @@ module tb_rewind_arbiter;
         .ctx_rd_conn(ctx_rd_conn), .ctx_rd_edge(ctx_rd_edge),
         .commit_valid(commit_valid), .commit_decision(commit_decision), .commit_link(commit_link),
         .park_credit_valid(park_credit_valid), .park_credit_link(park_credit_link),
+        .parked_count(parked_count), .miss_count(miss_count),
         .replay_ok(replay_ok), .replay_take_valid(replay_take_valid), .replay_take_link(replay_take_link),
         .req_done_valid(req_done_valid), .req_done_link(req_done_link),
         .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_op(rw_op), .rw_ring_order(rw_ring_order),
@@ -195,7 +200,8 @@ module tb_rewind_arbiter;
         park_used   = 0;
         park_credit_valid <= 1'b0;
         replay_take_valid <= 1'b0;
-        take_used = 0;
+        take_used = take_gap > 0;
+        if (take_gap > 0) take_gap = take_gap - 1;
         for (p = 0; p < pending_count; p = p + 1) begin
             if (pending_park[p] && park_time[p] <= cycle && !park_used) begin
                 park_used = 1;
@@ -211,6 +217,7 @@ module tb_rewind_arbiter;
                     // a parked op takes its credit again before the drain replays it
                     if (replay_ok[pending_link[p]] && !take_used) begin
                         take_used = 1;
+                        take_gap  = 2;
                         replay_take_valid <= 1'b1;
                         replay_take_link  <= pending_link[p];
                         out[pending_link[p]] = out[pending_link[p]] + 1;
@@ -255,7 +262,7 @@ module tb_rewind_arbiter;
         if (mon_issue_valid && mon_issue_source < 4 && reason_of[mon_issue_source] == 2'd2) begin
             expect_link = -1;
             for (p = 4; p >= 1; p = p - 1)
-                if (link_live[(last_lost + p) % 4] && mon_in_flight[8 * ((last_lost + p) % 4) +: 8] < 8)
+                if (link_live[(last_lost + p) % 4] && mon_in_flight[8 * ((last_lost + p) % 4) +: 8] < 6)
                     expect_link = (last_lost + p) % 4;
             if (mon_issue_link != expect_link) fail("lost-link rewinds do not rotate over the live links");
             last_lost = mon_issue_link;
@@ -265,9 +272,21 @@ module tb_rewind_arbiter;
             out[mon_issue_link] = out[mon_issue_link] + 1;
             credited[mon_issue_link] = credited[mon_issue_link] + 1;
             if (credited[mon_issue_link] > max_out) max_out = credited[mon_issue_link];
-            if (credited[mon_issue_link] > 8) fail("more than 8 rewinds in flight on one link");
-            if (mon_in_flight[8 * mon_issue_link +: 8] >= 8) fail("issue on a link without credit");
+            if (out[mon_issue_link] > 8) fail("more than 8 rewinds in flight on one link");
+            if (mon_in_flight[8 * mon_issue_link +: 8] >= 6) fail("issue on a link with 6 or more in flight");
+            if (room_held >= 4) fail("issue while the parked count or the miss buffer leaves no room");
         end
+        for (p = 0; p < 4; p = p + 1)
+            if (out[p] > 8) fail("more than 8 credits in flight on one link");
+    end
+
+    // PARK ROOM
+    // In round 1 the parked count and the miss buffer fill stand, in turn, at one above the room
+    // they allow for no credit in flight. Issues must stop once the arbiter has seen that.
+    always @(posedge clk) begin
+        parked_count <= parking && cycle % 300 >= 100 && cycle % 300 < 160 ? 8'd125 : 8'd3;
+        miss_count   <= parking && cycle % 300 >= 200 && cycle % 300 < 260 ? 10'd501 : 10'd40;
+        room_held = parked_count == 8'd125 || miss_count == 10'd501 ? room_held + 1 : 0;
     end
 
     integer i, total, round;
@@ -331,7 +350,7 @@ module tb_rewind_arbiter;
             if (total != 430) fail("ops missing");
             if (lost_on[2] != 0 || lost_on[0] < 60 || lost_on[1] < 60 || lost_on[3] < 60)
                 fail("lost-link rewinds not spread over the live links");
-            if (max_out != 8) fail("pacing never reached 8 in flight");
+            if (max_out < 6) fail("pacing never reached 6 in flight");
             if (early_ops != 20) fail("early rewinds missing");
             if (mon_in_flight != 32'd0) fail("credits not all returned");
             if (parking) begin

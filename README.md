@@ -64,7 +64,7 @@ changes, on which the CI traces, the open traces and the unit tests were run aga
 | streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 37 of 44 top-level traces pass with the model comparison at aa9537a (`sram_scrub`, written from the specification alone, among them); 7 fail (known issues 1 to 3); at 08cb9d7 random traces 16 and 21 of 24 on generator seeds 1 and 2, and the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-f16ae79.md`, `make test-open` |
 | 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-f16ae79.md` |
 | ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 918.2 ns at line rate and within the bound in the 36 CI traces; 1,537.2 ns in `full_rings_lost_plane` and 1,634.9 ns in `cache_thrash_40` | open | `runs/verification-f16ae79.md`, known issue 3 |
-| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (12,209 lost packets) requested the last 877.7 us after the stop on the working tree over 9652915 with the lost-link changes later committed in 48e7080; at 48e7080 it misses on latency instead; `lost_link_full` (12,010 live handles) stops after 2,960 candidates; model figure 463.5 us for 12,000 requests in CI at 375dbe7 | open | `runs/lost-link-full.md`, `runs/ci-375dbe7.md`, known issue 1 |
+| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (12,209 lost packets) requested the last 877.7 us after the stop on the working tree over 9652915 with the lost-link changes later committed in 48e7080; at 48e7080 it misses on latency instead; `lost_link_full` (12,010 live handles) requests all of them, the last 1,296.0 us after the stop; model figure 463.5 us for 12,000 requests in CI at 375dbe7 | open | `runs/lost-link-full.md`, `runs/ci-375dbe7.md`, known issue 1 |
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked` and `quiet_25th` pass in CI at 375dbe7); evict and fill 38.8 to 40.5 us a line under thrash, 71.7 to 75.6 us under 80 to 90 M events/s against the specification's 46.8 us, on the working tree over 9652915 with the cache changes later committed in 8df38d9; thrash traces fail | open | `runs/cache-thrash.md`, `runs/ci-375dbe7.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | placer estimate 49.6 MHz at aa9537a (94 % of the logic cells, seed 1, placement only); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-placed-aa9537a.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
 | every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | timeout manager 116.0 MHz, steering 112.1, scheduler 124.6 (4a85bd6), walker 137.0, cache 114.0 (112.7 and 118.9 on seeds 2 and 3), rewind arbiter 110.1, orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8, host port 130.3 / 190.5, SRAM 143.6 / 171.8, receive link 192.2 / 231.5, transmit link 238.0 / 207.3 MHz | met, each on its own run | `runs/ooc-rerun-aa9537a.md`, `runs/ooc-rerun-c92a552.md`, `runs/pnr-inter-unit.md`, `runs/ooc-*.md` |
@@ -85,28 +85,38 @@ changes, on which the CI traces, the open traces and the unit tests were run aga
 
 Each item is open, with its reason. Nothing here is waived.
 
-1. Lost link: in `lost_link_full` the walk of ring 2 stops after 2,960 of 12,010 candidates. A
-   parked rewind waits in the cache controller's drain for a credit of its link while every credit
-   of that link is held by direct rewinds queued behind it on the controller's direct port (design
-   review R5-3, not built). Its first error is now the model's check of a rewind's target (`conn 206:
-   rewind of PSN 5 to target 2, expected 1`). `full_rings_lost_plane` requested its 12,209 lost
-   packets within 877.7 us before the merge and now misses the 1.5 us bound by 37 ns (known issue
-   3). The 1 ms bound is not shown at the pins for 12,010 handles.
+1. Lost link: `lost_link_full` walks all 12,010 candidates of ring 2 and requests every lost
+   packet, the last 1,296.0 us after the stop, above the 1 ms bound, because the lost-link rewinds
+   of its uncached connections wait behind evictions under thrash (item 2), and at its end 6,028 to
+   6,851 events per link still wait in the engines. Its first error is the model's check of a
+   rewind's target (`conn 205: rewind of PSN 386 to target 2, expected 0 (cached, 0 parked)`): the
+   rewind lane looks the connection up when it loads the rewind, and the connection was inserted
+   before the handle take. `full_rings_lost_plane` requests its 12,209 lost packets within 877.7 us
+   and fails on a second request for conn 4 PSN 2, 872 us after the first, from a handle timeout of
+   880 us that its resend's ACK delay of 1,000 us exceeds. The 1 ms bound is not shown at the pins
+   for 12,010 handles. An event lane whose head would park while the miss buffer holds 472 entries
+   waits for the drain, and if the drain's head belongs to a connection being evicted or filled, the
+   eviction waits for that lane (design review R5-3). No run has shown it.
 2. Cache under thrash: `cache_thrash_40`, `cache_thrash_short`, `lost_link_under_thrash`,
    `ageing_frozen_in_xoff` and `sram_errors` fail, and so do the random thrash mixes. The in-order
    drain waits for a whole evict and fill whenever its head entry belongs to the connection leaving
    or entering the line, so the miss buffer stays above its XOFF level (`cache_thrash_40` takes
-   10,614 of about 144,000 events, XOFF 97.6 %). Their first errors are drain-order records the
-   model does not expect, and in `sram_errors` an SRAM SECDED count of 3 where 5 is expected. An
+   10,614 of about 144,000 events, XOFF 97.6 %). The first errors are a request during the recovery
+   of the link loss (`lost_link_under_thrash`), `line 2 ended at edge 99, first unacked PSN is 141`
+   (`cache_thrash_short`), an eviction that stays in its slot moves from about 150 us, so that
+   parked entries are never drained (`ageing_frozen_in_xoff`), the latency of item 3
+   (`cache_thrash_40`) and in `sram_errors` an SRAM SECDED count of 3 where 5 is expected. While 124
+   parked rewinds wait behind evictions, the rewind arbiter issues nothing, so timeouts, silence
+   walks and backstops come late (`drain_wait_thrash`). An
    evict and fill takes 71.7 to 75.6 us under 80 to 90 M events/s, against 46.8 us.
-3. Latency: updates 1,537.2 ns (`full_rings_lost_plane`) and 1,634.9 ns (`cache_thrash_40`) after
-   their ACK. After an XOFF release the engines send their backlog at the full frame rate, steering
+3. Latency: updates 1,634.9 ns (`cache_thrash_40`) after their ACK. After an XOFF release the engines send their backlog at the full frame rate, steering
    parks one event per cycle for all four lanes, and a cached ACK waits behind the events being
    parked in its FIFO and lane. The specification's 1.5 us budget has no term for this, nor for
    edge refreshes ahead of an update.
-4. Random traces: seed 1 fails `path 19 silent for 36 ticks with no walk`, `line 4 evicted, but
-   line 6 was used less recently` and `129 rewinds parked, more than 128`, not yet traced. The other
-   failures are those of items 1 and 2. The model does not bound how long a candidate waits at the
+4. Random traces: seed 1 fails 8 of 24, on `path 19 silent for 36 ticks with no walk` (and path 2
+   in another), `line 4 evicted, but line 6 was used less recently` (and three more of that kind or
+   `line 1 evicted after 0 ticks idle`) and `backstop of PSN 0, but nothing at or beyond it was
+   reported sent` (two), not yet traced. The model does not bound how long a candidate waits at the
    rewind arbiter, which hid the arbiter's starvation fault (R5-4) until a random trace showed it.
 5. Place and route: the whole design does not route. On the RTL of 4fb6f0b (62,378 logic cells,
    74 %) router2 stalls at 2,200 overused short wires around steering, the hub that drives the four

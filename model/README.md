@@ -67,7 +67,7 @@ Records of one edge are applied as ticks, allocations, commits (lowest bank firs
 - Takes are at the ring's head, never onto a handle that is live or not yet released by its manager, and a send takes only with at least 62 free (the 64-entry send reserve less one registered cycle). A send reaches steering with the take its lane made, and a send dropped behind the edge or as a protocol error, or committed as DEC_LATE_SEND or DEC_STALE_SEND, gives its handle back.
 - A timeout candidate is aged more than `handle_timeout` age ticks, comes in send order from the walk pointer, which only moves forward, and passes no live handle. A live handle older than the timeout plus one tick plus `timeout_slack_ticks` with no candidate is an error while no walk is open and every link has credit.
 - A silence walk starts only for a path with a send since its last ACK and no ACK for more than `path_silence` age ticks, covers every live handle of that path not taken by a rewind, and is due within the slack. A lost-link walk starts only after link loss, once every event sent before the FIFO mark has reached steering, and covers every handle up to the recorded head. An early rewind needs a send waiting for room, is the ring's tail, and waits for the previous one's commit.
-- The rewind lane's PSN comes from the connection's edge, the carrying link follows the link rule from the slot's plane (any live link for a lost-link rewind), at most `credits` rewinds are in flight per link, and the new handle comes from the first ring in the order (carrying link, then the next ones, or the plane's other rings first for an early rewind) with room. The rewind goes to the bank when the connection is cached with nothing parked, behind the connection's parked entries when it has any (its credit then returns at once, and at most 128 rewinds are parked), and otherwise to the cache controller's rewind port, which applies it in the SRAM ahead of the drain.
+- The rewind lane's PSN comes from the connection's edge, the carrying link follows the link rule from the slot's plane (any live link for a lost-link rewind), the arbiter's own issues hold at most `issue_credits` (6) of a link's credits, a replay of a parked rewind or check takes one again at its drain record, and the new handle comes from the first ring in the order (carrying link, then the next ones, or the plane's other rings first for an early rewind) with room. The rewind goes to the bank when the connection is cached with nothing parked, behind the connection's parked entries when it has any (its credit then returns at once, at most 128 rewinds are parked, and its place in the buffer follows the edge of its park, behind events parked since its take), and otherwise to the cache controller's rewind port, which applies it in the SRAM ahead of the drain. A park in the edge of the take counts as after it.
 - The drain takes the miss buffer's head. Events are checked against the connection's edge first; the rest replays into the bank when the connection is cached and is applied in the SRAM otherwise, and no entry of a connection whose words are being moved is taken.
 - A skipped rewind whose slot did not hold its old handle releases that handle as an orphan when it is live and more than `handle_timeout` age ticks old.
 - A backstop CHECK names the edge, needs the highest PSN sent at or beyond it and the edge unchanged for more than `trail_timeout` age ticks, restarts that time itself, and is due within the slack once the trailing slot has no live handle. A refresh or resent edge needs more than `edge_refresh` ticks since the last update, or a link that died (`link_dead`, not an engine's XOFF) after carrying the connection's last update. A moved update is the last update, on its new link. That resend is allowed once, at any time after the link went down, also after a newer update of the connection. A connection that never had an update has no last update link.

@@ -34,5 +34,4 @@ OOC_CORE_UNITS := slot_bank window_scan steering scheduler
 release: ci test-linerate test-coverage test-netlist model model-bugs
 	$(MAKE) -k -j4 pnr-seeds
 	for unit in $(OOC_CORE_UNITS); do $(MAKE) ooc UNIT=$$unit || exit 1; done
-	flow/ooc.sh rx_link $(BUILD)/flow/ooc/rx_link "rx_clk=167 core_clk=107" rtl/rx_link.v rtl/async_fifo.v rtl/cdc_sync.v
-	flow/ooc.sh tx_link $(BUILD)/flow/ooc/tx_link "tx_clk=167 core_clk=107" rtl/tx_link.v rtl/async_fifo.v rtl/cdc_sync.v
+	$(MAKE) -k -j4 ooc-crossings

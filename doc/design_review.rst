@@ -484,9 +484,9 @@ round has read them yet, and their results are those of the working tree on 9652
      - A connection given a line while older entries of it remain in the miss buffer parks its new
        ACKs behind up to 256 entries, about 5.9 us, though it is cached when they reach the pins.
      - Minor
-     - The 1.5 us bound is stated not to apply while a line is flagged parked-behind, because such
-       a line only exists right after a fill of a connection with parked events.
-     - Specification, "ACK to window update, 1.5 us".
+     - None. The bound applies to such a line and is not met there, a listed miss (README, known
+       issue 3).
+     - Trace ``parked_behind_acks`` (outside CI, fails with updates up to 16.2 us after their ACK).
    * - R4-7
      - The largest timeout ignored the 64-entry send reserve: (12,288 - 64) / 12.21 M/s - 5 us =
        996 us, not 1,000 us.

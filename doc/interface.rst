@@ -272,6 +272,7 @@ Window updates
   updates already queued there. An update already in a transmit link's queue when that link is reset
   or lost is sent again as a resent edge on a live link.
 * For a cached connection, the update that first passes a PSN ends at our pins within 1.5 us of the
+<<<<<<< HEAD
   first bit of the ACK that let the edge pass it, at up to the line rate of 97.66 M events/s, each
   plane sending at most 12.21 M packets/s, with ACKs on any plane. The bound does not apply while the
   engine holds our transmit link in xoff, to an update routed to a link that is down, while the miss
@@ -279,6 +280,22 @@ Window updates
   connection that was not cached when its ACK reached the pins, or to an ACK that reaches the pins
   within 120 us after a core reset ends. The specification derives the bound and records the
   measured figures.
+=======
+  first bit of the ACK that let the edge pass it. A connection is cached if it holds a line when the
+  ACK's frame begins at our pins, also when the ACK then parks behind the connection's earlier entries
+  in the miss buffer. The specification derives the bound and records the measured figures. The bound
+  does not apply:
+
+  * while the engine holds our transmit link in xoff or the link trains, on the link the update leaves
+    on or on the link of the ACK,
+  * to an update routed away from a link that stopped being live, or flushed from a transmit queue by
+    its reset, and to later updates of that connection until its edge has reached the pins again,
+  * to an ACK that reaches the pins after a core reset and before the receive FIFOs have drained and
+    the handle rings have cleared,
+  * while the miss buffer is full and a lane waits behind a parked event, or while the events ahead
+    of the ACK exceed the rate of their banks and the ACK waits in its receive FIFO,
+  * to a connection that was not cached when its ACK reached the pins.
+>>>>>>> h-crossings
 * While no link goes down, updates of one connection leave on one link in the order of their edges,
   so on that link the edge never goes backward. After a move, an older edge may arrive behind a newer
   one on the same link, and updates of one connection on different links may reach the engines in

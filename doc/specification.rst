@@ -2671,11 +2671,13 @@ link and 16 entries in its transmit update queue, the scheduler never blocks on 
 case. At line rate the load is lower than in the long-sweep case: the banks run at 61 %, and one
 sweep covers every ACK of its line since the previous sweep.
 
-The bound does not hold, and the testbench does not apply it, while the engine holds our transmit link
-in XOFF, while an update is routed away from a link that is down, while the miss buffer is at its
-event limit and a lane waits behind a parked event, for a connection that was not cached when its ACK reached the
-pins, or for a line flagged parked-behind, which exists only right after the fill of a connection
-that still had events in the miss buffer.
+The cases in which the bound does not apply are listed once, in ``doc/interface.rst``, "Window
+updates", and the testbench applies it everywhere else. A line flagged parked-behind is not among
+them. Its connection is cached, but its ACKs park behind the connection's earlier entries until the
+drain has replayed them into the bank, where events arriving at steering go first. In
+``parked_behind_acks`` a connection at 4 M events/s gets a line under 90 M events/s of other
+traffic, with the events of its whole evict and fill (75.6 us) still parked, and its updates follow
+their ACKs by up to 16.2 us. The bound is not met for such a line (README, known issues).
 
 Measured latency
 ^^^^^^^^^^^^^^^^
@@ -3446,19 +3448,128 @@ transmit clocks have no path between them. The gearing between each edge clock a
 aligned clock is inside the IDDRX2F and ODDRX2F cells. The monitor taps in rx_clk and tx_clk feed
 only the testbench.
 
-The crossing check as built (``flow/crossings.py``, run after routing in every place and route)
-applies one bound to every data crossing. It finds each synchronizer's first flop by its net name and
-requires it to be fed directly by a flop of another clock over a routed delay of at most 7.0 ns. The
-tightest bound in the table is 8 ns, and 1 ns is left for clock-to-output and setup. The design has
-266 data crossings, 30 per receive link (the bad frame count adds 2), 29 per transmit link (the
-request take count adds 5 and the core reset into tx_clk 1), 27 in the SRAM controller and 3 in
-the host port. The check fails on fewer than ``CROSSING_MIN`` in ``flow/flow.mk``, which is 262.
-Reset synchronizers, whose data input is a constant, are listed and carry no data. The two
-transmit lock synchronizers in ``clock_reset`` (``left_lost``, ``right_lost``) take the PLL's lock
-through a gate and are not named as synchronizers, so the check does not see them. In
+Crossing check
+--------------
+
+The crossing check (``flow/crossings.py``) runs inside nextpnr after routing. It has two parts.
+
+The first finds each synchronizer's first flop by its net name (``sync_meta``) and requires it to be
+fed directly by a flop of another clock over a routed delay of at most 7.0 ns. The tightest bound in
+the table is 8 ns, and 1 ns is left for clock-to-output and setup. A flop that carries the name but
+takes nothing from another clock is a source register that synthesis named after the synchronizer it
+feeds, and it is not counted. Reset synchronizers, whose data input is a constant, are listed and
+carry no data. The design has 266 data crossings, 30 per receive link (the bad frame count adds 2),
+29 per transmit link (the request take count adds 5 and the core reset into tx_clk 1), 27 in the
+SRAM controller and 3 in the host port, and the whole design must show at least ``CROSSING_MIN``
+(262) of them. The two transmit lock synchronizers in ``clock_reset`` (``left_lost``,
+``right_lost``) take the PLL's lock through a gate and are not named as synchronizers, so the check
+does not see them.
+
+The second traces every path that starts at a flop, LUT RAM or block RAM output in one clock and ends
+at a register input of another clock. A path's delay is the routed delay of each of its nets plus the
+speed grade 8 maxima of the ECP5 timing database for its cells: 0.40 ns from clock to flop output,
+0.72 ns from the LUT RAM's write clock to its read output, 0.20 ns per LUT, 0.31 ns per wide-function
+multiplexer, up to 0.36 ns per carry cell, and 0.29 ns of setup. Every such path must be one of:
+
+* the data input of a synchronizer's first flop, checked as above,
+* an asynchronous clear, listed with its source and not bounded, because its release passes a reset
+  synchronizer of the destination clock,
+* a path from the source of a held-data crossing below, which must meet that crossing's bound.
+
+Any other path between two clocks fails the check, and so does a held-data crossing that a run
+expects and does not find. A LUT RAM read in another clock is a crossing through its storage: the
+word is written on the source clock's edge and reaches the reading register through the read
+multiplexer and whatever logic follows it, so the launch is the write clock. nextpnr treats that read
+as logic of the read address alone and reports no such path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 10 10 20
+
+   * - Held-data crossing
+     - Source cells
+     - Bound
+     - Copies
+     - Checked in
+   * - SRAM command store, read in sram_clk
+     - ``cmd_mem`` (LUT RAM)
+     - 16 ns
+     - 1
+     - ``sram_ctrl`` out of context
+   * - SRAM completion queue, read in core_clk
+     - ``ret_mem`` (LUT RAM)
+     - 25 ns
+     - 1
+     - ``sram_ctrl`` out of context
+   * - Transmit update queue storage, read in tx_clk
+     - ``u_update_fifo.g_lut.mem`` (LUT RAM)
+     - 16 ns
+     - 4
+     - ``tx_link`` out of context
+   * - Transmit request queue storage, read in tx_clk
+     - ``u_request_fifo.g_lut.mem`` (LUT RAM)
+     - 16 ns
+     - 4
+     - ``tx_link`` out of context
+   * - Host request address, write flag and write data, taken in core_clk
+     - ``request_address``, ``request_write``, ``request_data`` flops
+     - 25 ns
+     - 1
+     - ``host_port`` out of context
+   * - Host read data, taken in host_clk
+     - ``answer_data`` flops
+     - 40 ns
+     - 1
+     - ``host_port`` out of context
+
+Every path from a source cell into another clock belongs to its crossing, whatever register it ends
+in. In the SRAM controller these are the fetch registers (``q_addr``, ``q_data``, ``q_write``,
+``q_last``, ``q_second``) and the read position (``rd_bin``, ``rd_lane``, ``available``), which follow
+the entry's last-command flag, and the completion head (``head``) on the other side.
+
+Runs of the check
+^^^^^^^^^^^^^^^^^
+
+``make pnr`` runs the check on the whole design and requires every crossing of this section with
+the copies of the table. The whole design does not route yet (README, known issue 5), so no run of
+the present RTL has checked it whole. ``make ooc-crossings`` places and routes each of the four units
+that contain crossings with both of its clocks, a third above their nominal rates, and runs the
+check on the routed unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 26 30
+
+   * - Unit
+     - Clocks
+     - Synchronizer crossings required
+     - Held-data crossings required
+   * - ``rx_link``
+     - rx_clk 167 MHz, core_clk 107 MHz
+     - 30
+     - none (its FIFO data is in block RAM)
+   * - ``tx_link``
+     - tx_clk 167 MHz, core_clk 107 MHz
+     - 28
+     - update and request queue storage
+   * - ``sram_ctrl``
+     - sram_clk 167 MHz, core_clk 107 MHz
+     - 27
+     - command store and completion queue
+   * - ``host_port`` (``qspi_target`` with ``host_regs``)
+     - qspi_sck 67 MHz, core_clk 107 MHz
+     - 3
+     - request and read data
+
+All four pass at ba422cb (``runs/crossings-ooc.md``). The worst held-data path is the command store's,
+5.19 ns against 16 ns, and the worst synchronizer route is 0.76 ns. The same record runs the check on
+the placed, unrouted whole design, where every crossing of this section is found and no other path
+between two clocks exists, with estimated delays only. A unit placed alone has shorter routes than the same
+unit in the whole design, so these runs show that every crossing is found and classified and that
+its logic depth fits its bound, and they bound the routed delays only for their own placement. In
 ``runs/pnr-full-853e41b.md`` (b2e7f5f), before the transmit request count, the SRAM controller and
-the host port, every seed gives 204 crossings within 7 ns and 12 reset synchronizers, with no fault.
-The check has not yet been run on a full design with 266.
+the host port, every seed of the whole design gave 204 synchronizer crossings within 7 ns and 12
+reset synchronizers, with no fault. That run had no path part.
 
 The check does not cover everything in the table:
 
@@ -3467,13 +3578,13 @@ The check does not cover everything in the table:
   must settle within the core_clk cycle. No run bounds it.
 * The skew of a Gray pointer bus is not measured. Every bit arrives within 7 ns, so the skew is also
   below 7 ns, within the 8 ns bound.
-* The data paths through LUT RAM (the transmit queue storage, written in core_clk and read in
-  tx_clk, and the SRAM command store and completion queue) and through block RAM are not checked.
-  The block RAM's two ports are each timed in their own clock, but no run bounds the LUT-RAM read
-  paths against their 16 ns and 25 ns bounds.
-* The held host request and read data are not checked. In the out-of-context run
-  (``runs/ooc-host.md``) no route between the two clocks exceeds 1.67 ns, against bounds of 25 ns
-  and 40 ns.
+* The block RAM's two ports are each timed in their own clock by nextpnr, and the check takes its
+  outputs as launched in the read clock.
+* The release of an asynchronous clear from another clock is not checked. Reset release is covered
+  by the reset synchronizers and by the reset tests.
+* The cell delays are constants of speed grade 8. A grade 7 run needs the grade 7 figures.
+* The I/O registers, whose transfers to sram_dq_clk have a fixed phase, are left to
+  ``flow/phase_paths.py``.
 
 Floorplan intent
 ================
@@ -4175,8 +4286,9 @@ Main path
   old data is not compared, and the decision is taken from a free slot of epoch 0. A FILL's own data
   is trusted.
 * A sweep that leaves the edge unchanged emits no update, and its link is not checked. The 1.5 us
-  bound does not apply to an update whose last committed ACK, the one that let the edge pass, was
-  drained from the miss buffer, because that ACK's connection was not cached at the pins. A sweep in
+  bound is not checked by the model for an update whose last committed ACK, the one that let the edge
+  pass, was drained from the miss buffer, because the model gives such an ACK no time at the pins.
+  The testbench's own latency check covers those ACKs whose connection was cached. A sweep in
   flight when its line leaves the map may end within 16 cycles and still moves the evicted
   connection's edge.
 * A rewind keeps the slot's path and retransmit count. The count rises on the resend (DEC_RESENT).

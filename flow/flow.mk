@@ -76,6 +76,8 @@ CROSSING_BOUND_NS := 7.0
 # Data crossings of the crossing list: 30 per receive link, 28 per transmit link, 27 for the SRAM
 # controller and 3 for the host port.
 CROSSING_MIN      := 262
+# Held-data crossings of the crossing list and their copies, each bounded by the check itself
+CROSSING_HELD     := sram_command=1 sram_completion=1 tx_update=4 tx_request=4 host_request=1 host_read=1
 CLOCKS      := core_clk=80 rx_clk[0]=125 rx_clk[1]=125 rx_clk[2]=125 rx_clk[3]=125 \
                tx_clk_left=125 tx_clk_right=125 sram_clk=125 qspi_sck=50
 EXPECT      := $(foreach clock,$(CLOCKS),--expect '$(clock)')
@@ -88,11 +90,12 @@ pnr-seeds: $(foreach seed,$(PNR_SEED) $(OTHER_SEEDS),$(FLOW_OUT)/pnr-seed$(seed)
 .PRECIOUS: $(FLOW_OUT)/pnr-seed%/inputs.sha $(FLOW_OUT)/pnr-seed%/done
 
 $(FLOW_OUT)/pnr-seed%/inputs.sha: $(SYNTH_JSON) flow-force
-	$(call digest,$(SYNTH_JSON) $(LPF) $(FLOORPLAN) flow/report.py flow/clock_check.py flow/crossings.py flow/phase_paths.py flow/post_route.py,$(PNR_FLAGS) --seed $* $(CLOCKS) $(CROSSING_BOUND_NS) $(CROSSING_MIN))
+	$(call digest,$(SYNTH_JSON) $(LPF) $(FLOORPLAN) flow/report.py flow/clock_check.py flow/crossings.py flow/phase_paths.py flow/post_route.py,$(PNR_FLAGS) --seed $* $(CLOCKS) $(CROSSING_BOUND_NS) $(CROSSING_MIN) $(CROSSING_HELD))
 
 $(FLOW_OUT)/pnr-seed%/done: $(FLOW_OUT)/pnr-seed%/inputs.sha
 	@rm -f $@ $(@D)/report.json $(@D)/routed.json
 	CROSSING_BOUND_NS=$(CROSSING_BOUND_NS) CROSSING_MIN=$(CROSSING_MIN) CROSSING_REPORT=$(@D)/crossings.txt \
+	CROSSING_HELD='$(CROSSING_HELD)' \
 	PHASE_REPORT=$(@D)/phase_paths.txt \
 	nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(SYNTH_JSON) --lpf $(LPF) -q -l $(@D)/pnr.log \
 	    --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/tracker_top.config \
@@ -127,3 +130,44 @@ $(FLOW_OUT)/ooc/$(UNIT)/done: $(FLOW_OUT)/ooc/$(UNIT)/inputs.sha
 	flow/ooc.sh $(UNIT) $(@D) $(OOC_MHZ) $(RTL)
 	touch $@
 endif
+
+# TWO-CLOCK UNITS
+# Every unit that holds a crossing is placed and routed with both of its clocks, a third above
+# their nominal rates, and the crossing check runs on the routed unit. Each unit must show the
+# synchronizers and held crossings of one copy in the full design.
+CROSSING_UNITS := rx_link tx_link sram_ctrl host_port
+
+rx_link_CLOCKS   := rx_clk=167 core_clk=107
+rx_link_FILES    := rtl/rx_link.v rtl/async_fifo.v rtl/cdc_sync.v
+rx_link_SYNCS    := 30
+rx_link_HELD     :=
+
+tx_link_CLOCKS   := tx_clk=167 core_clk=107
+tx_link_FILES    := rtl/tx_link.v rtl/async_fifo.v rtl/cdc_sync.v
+tx_link_SYNCS    := 28
+tx_link_HELD     := tx_update=1 tx_request=1
+
+sram_ctrl_CLOCKS := sram_clk=167 core_clk=107
+sram_ctrl_FILES  := rtl/sram_ctrl.v rtl/cdc_sync.v
+sram_ctrl_SYNCS  := 27
+sram_ctrl_HELD   := sram_command=1 sram_completion=1
+
+host_port_CLOCKS := qspi_sck=67 core_clk=107
+host_port_FILES  := tests/unit/host/host_port.v rtl/qspi_target.v rtl/host_regs.v rtl/cdc_sync.v
+host_port_SYNCS  := 3
+host_port_HELD   := host_request=1 host_read=1
+
+.PHONY: ooc-crossings
+.PRECIOUS: $(FLOW_OUT)/ooc-crossings/%/inputs.sha
+
+ooc-crossings: $(foreach unit,$(CROSSING_UNITS),$(FLOW_OUT)/ooc-crossings/$(unit)/done)
+	@grep -H -E "^(crossings|held|RESULT)" $(foreach unit,$(CROSSING_UNITS),$(FLOW_OUT)/ooc-crossings/$(unit)/crossings.txt)
+
+$(FLOW_OUT)/ooc-crossings/%/inputs.sha: flow-force
+	$(call digest,$($*_FILES) $(RTL_INCLUDES) flow/ooc.sh flow/crossings.py flow/timing_summary.py,$* $($*_CLOCKS) $($*_SYNCS) $($*_HELD) $(CROSSING_BOUND_NS))
+
+$(FLOW_OUT)/ooc-crossings/%/done: $(FLOW_OUT)/ooc-crossings/%/inputs.sha
+	@rm -f $@
+	CROSSING_BOUND_NS=$(CROSSING_BOUND_NS) CROSSING_MIN=$($*_SYNCS) CROSSING_HELD='$($*_HELD)' \
+	    flow/ooc.sh $* $(@D) "$($*_CLOCKS)" $($*_FILES)
+	touch $@

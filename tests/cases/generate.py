@@ -1486,6 +1486,25 @@ def evict_fill_line_rate(name="evict_fill_line_rate", rate=97.7, traffic=60000):
     return t
 
 
+def parked_behind_acks():
+    t = Trace("parked_behind_acks", "ACKs of a connection given a line while its events remain in the miss buffer")
+    t.expect("evictions 1")
+    take_lines(t, range(1, 25))
+    tick = TIMER_DEFAULTS["tick"]
+    idle_us = (TIMER_DEFAULTS["evict"] + 2) * tick
+    t.comment(f"conn 24 stops after PSN 0 and is evictable after about {idle_us} us. Conns 1 to 23 carry 90 M")
+    t.comment("events/s throughout, and conn 325 joins at 4 M events/s when that line is evictable. Its first ACK")
+    t.comment("applied in the SRAM demands a line, and its events park through the evict and fill, so the line is")
+    t.comment("inserted flagged parked-behind with every event of the fill still in the miss buffer. The ACKs that")
+    t.comment("reach the pins after the insert park behind them, and the testbench holds their updates to the bound")
+    join = (idle_us + 4) * 1000
+    stop = join + 2 * EVICT_FILL_US * 1000 + 20000
+    t.raw(f"gen spray conns=1-23 psn=1 rate=90 start=2000 end={stop:.0f} ackdelay=200-1500 seed=81")
+    t.raw(f"gen spray conns=325 rate=4 start={join:.0f} end={stop:.0f} ackdelay=200-1500 seed=82")
+    t.raw(f"end {stop + 2000:.0f}")
+    return t
+
+
 CASES = [spray_64paths, early_dup_ack, resend, crc_errors, xoff_stall, rx_reset_mid_traffic, one_conn_aggregate,
          lines_24, conn_25_parked, linerate, long_sweep_24, reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock,
          xoff_one_link, tx_pll_unlock_right, link_reset_host, lost_link_full, full_rings_lost_plane,
@@ -1497,6 +1516,9 @@ CASES = [spray_64paths, early_dup_ack, resend, crc_errors, xoff_stall, rx_reset_
          host_registers, path_health_counters, event_trace_triggers]
 CASES += [link_reset_dead_engine, evict_idle_255, evict_idle_254, handle_timeout_phase, fill_zeroed_table,
           evict_fill_line_rate]
+
+
+CASES.append(parked_behind_acks)
 
 # The reset traces, run on every link model seed in the random regression.
 RESET_CASES = [reset_n_mid_traffic, core_pll_unlock, tx_pll_unlock, tx_pll_unlock_right, rx_reset_mid_traffic,

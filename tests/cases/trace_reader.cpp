@@ -462,6 +462,7 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                 trace->miss_xoff = true;
             } else if (words.size() == 2 && words[1] == "overload") {
                 trace->overload = true;
+
             } else if (words.size() == 3 && words[1] == "requests") {
                 uint64_t count;
                 if (!parse_unsigned(words[2], &count)) return fail("expected: expect requests <count>");

@@ -125,6 +125,7 @@ void Checker::on_event_sent(unsigned link, const WireEvent& event)
     s.first = event.source->first;
     s.line = event.source->line;
     s.epoch = epoch_;
+    s.cached = track(event_conn(s.word)).cached;
     sent_.push_back(s);
     if (s.first) first_events_.push_back(sent_.size() - 1);
     if (s.line < 0 && event_type(s.word) == 2 && engine_resends_++ == 0) first_resend_ = sent_.size() - 1;
@@ -361,6 +362,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
         if (rec.outcome == OUT_PARKED) {
             parked_[event_conn(word)].push_back(index);
             sent_[index].parked = true;
+            sent_[index].behind = track(event_conn(word)).cached;
         }
         if (rec.outcome == OUT_DISPATCHED) {
             Dispatched d;
@@ -1484,8 +1486,8 @@ void Checker::pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_
         reason = "an earlier update flushed by a transmit reset or waiting behind it";
     } else if (moved) {
         reason = "update moved off a link that stopped being live";
-    } else if (ack < sent_.size() && sent_[ack].parked) {
-        reason = "ACK parked in the miss buffer until its connection was cached";
+    } else if (ack < sent_.size() && sent_[ack].parked && !sent_[ack].cached) {
+        reason = "ACK of a connection that had no line when it reached the pins";
     } else if (trace_->overload && fifo_wait > kFifoWait) {
         char text[80];
         snprintf(text, sizeof text, "ACK waited %.0f ns for steering", ns(fifo_wait));
@@ -1495,6 +1497,14 @@ void Checker::pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_
     if (!held && !core_resets_.empty() && ack < sent_.size() && sent_[ack].t_first >= core_resets_.back().drained_at &&
         sent_[ack].t_first >= core_resets_.back().units_at)
         core_resets_.back().checked++;
+    // An ACK that reached the pins with its connection cached and still parked is held to the
+    // bound like any other. It parked behind the entries of a line flagged parked-behind, or
+    // after its connection lost the line while the ACK waited for steering.
+    if (!held && ack < sent_.size() && sent_[ack].parked) {
+        Latency& parked = sent_[ack].behind ? worst_behind_ : worst_evicted_;
+        (sent_[ack].behind ? behind_samples_ : evicted_samples_)++;
+        if (latency >= parked.value) parked = Latency{latency, conn, first, c.enable_event[first], link, t_end};
+    }
     Latency& worst = held ? worst_held_ : worst_;
     (held ? held_samples_ : latency_samples_)++;
     if (!held && enable >= origin_) {
@@ -2022,6 +2032,8 @@ void Checker::report(FILE* out, uint64_t now) const
     };
     print_latency("ACK to update   ", worst_, latency_samples_);
     print_latency("held update     ", worst_held_, held_samples_);
+    print_latency("parked behind   ", worst_behind_, behind_samples_);
+    print_latency("parked, evicted ", worst_evicted_, evicted_samples_);
     if (latency_windows_.size() > 1) {
         fprintf(out, "worst per 100 us");
         for (uint64_t value : latency_windows_) fprintf(out, " %.1f", ns(value));

@@ -173,6 +173,8 @@ private:
         uint64_t taken_at = 0;
         int state = 0;                    // 0 on the wire, 1 taken by steering, 2 lost
         bool parked = false;              // parked in the miss buffer at steering
+        bool cached = false;              // its connection had a line when the frame began at the pins
+        bool behind = false;              // parked while its connection had a line
         std::string cause;
         unsigned epoch = 0;               // core resets before it was sent
         uint64_t committed_at = 0;
@@ -319,7 +321,9 @@ private:
     long parked_expected_ = -1;
     size_t stalled_ = 0;
     std::string clocks_, run_;
-    Latency worst_, worst_held_;
+    Latency worst_, worst_held_, worst_behind_, worst_evicted_;
+    uint64_t behind_samples_ = 0;         // edge moves of ACKs parked behind a flagged line
+    uint64_t evicted_samples_ = 0;        // and of ACKs whose connection lost its line before steering
     std::string worst_held_reason_;
     std::vector<uint64_t> latency_windows_;
     uint64_t latency_samples_ = 0, held_samples_ = 0;

@@ -47,6 +47,7 @@ issue 14). Other targets:
 | `make pnr` | full place and route on the committed seed, with the crossing and phase checks and bitstream |
 | `make -k -j4 pnr-seeds` | the committed seed and three others side by side |
 | `make ooc UNIT=<module>` | one unit out of context at 107 MHz |
+| `make -k -j4 ooc-crossings` | the four units that contain crossings, out of context with both clocks, each with the crossing check |
 | `make release` | every result from committed files: all of the above |
 
 `build/` holds every output and is never committed.
@@ -63,13 +64,13 @@ changes, on which the CI traces, the open traces and the unit tests were run aga
 | every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at aa9537a |
 | streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 37 of 44 top-level traces pass with the model comparison at aa9537a (`sram_scrub`, written from the specification alone, among them); 7 fail (known issues 1 to 3); at 08cb9d7 random traces 16 and 21 of 24 on generator seeds 1 and 2, and the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-f16ae79.md`, `make test-open` |
 | 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-f16ae79.md` |
-| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 918.2 ns at line rate and within the bound in the 36 CI traces; 1,537.2 ns in `full_rings_lost_plane` and 1,634.9 ns in `cache_thrash_40` | open | `runs/verification-f16ae79.md`, known issue 3 |
+| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 918.2 ns at line rate; 1,537.2 ns in `full_rings_lost_plane` and 1,634.9 ns in `cache_thrash_40`; ACKs parked behind a flagged line up to 16.2 us in `parked_behind_acks` and 18.5 us in the CI trace `two_demands_one_idle_line` at ba422cb | open | `runs/verification-f16ae79.md`, known issue 3 |
 | lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (12,209 lost packets) requested the last 877.7 us after the stop on the working tree over 9652915 with the lost-link changes later committed in 48e7080; at 48e7080 it misses on latency instead; `lost_link_full` (12,010 live handles) requests all of them, the last 1,296.0 us after the stop; model figure 463.5 us for 12,000 requests in CI at 375dbe7 | open | `runs/lost-link-full.md`, `runs/ci-375dbe7.md`, known issue 1 |
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked` and `quiet_25th` pass in CI at 375dbe7); evict and fill 38.8 to 40.5 us a line under thrash, 71.7 to 75.6 us under 80 to 90 M events/s against the specification's 46.8 us, on the working tree over 9652915 with the cache changes later committed in 8df38d9; thrash traces fail | open | `runs/cache-thrash.md`, `runs/ci-375dbe7.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | placer estimate 49.6 MHz at aa9537a (94 % of the logic cells, seed 1, placement only); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-placed-aa9537a.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
 | every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | timeout manager 116.0 MHz, steering 112.1, scheduler 124.6 (4a85bd6), walker 137.0, cache 114.0 (112.7 and 118.9 on seeds 2 and 3), rewind arbiter 110.1, orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8, host port 130.3 / 190.5, SRAM 143.6 / 171.8, receive link 192.2 / 231.5, transmit link 238.0 / 207.3 MHz | met, each on its own run | `runs/ooc-rerun-aa9537a.md`, `runs/ooc-rerun-c92a552.md`, `runs/pnr-inter-unit.md`, `runs/ooc-*.md` |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at 375dbe7 | `doc/pins.rst`; `make pins-check` (`runs/ci-375dbe7.md`) |
-| every clock crossing listed, synchronized and bounded on the routed design | 262 crossings required after routing at aa9537a; not counted, because no run of this RTL routed | open | `runs/pnr-placed-aa9537a.md`, known issue 5 |
+| every clock crossing listed, synchronized and bounded on the routed design | the check requires 262 synchronizer crossings and the six held-data crossings with their bounds; the four units that contain crossings pass it out of context at ba422cb, each routed with both clocks; on the placed, unrouted whole design every one is found and no other path crosses clocks (estimated delays); the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, `runs/pnr-placed-aa9537a.md`, known issue 5 |
 | CI on a fresh clone | `.ci/run` passed at 375dbe7 in 30 min 38 s: lint, 62 model tests, 12 unit-test fragments, 37 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-375dbe7.md` |
 | design packs for the device | `make pack` in the fresh-clone CI run at 375dbe7 (RTL of aa9537a): 79,103 of 83,640 logic cells (94 %), 37,123 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-375dbe7.md`, known issues 5 and 17 |
 | RTL line coverage of the testbench, 90 % | 97.5 % of 4,476 line points over the 36 CI traces | met | `runs/verification-f16ae79.md` |
@@ -112,7 +113,18 @@ Each item is open, with its reason. Nothing here is waived.
 3. Latency: updates 1,634.9 ns (`cache_thrash_40`) after their ACK. After an XOFF release the engines send their backlog at the full frame rate, steering
    parks one event per cycle for all four lanes, and a cached ACK waits behind the events being
    parked in its FIFO and lane. The specification's 1.5 us budget has no term for this, nor for
-   edge refreshes ahead of an update.
+   edge refreshes ahead of an update. A line flagged parked-behind misses the bound too. Its
+   connection is cached, but its ACKs park behind the connection's earlier entries in the miss
+   buffer until the drain has replayed them into the bank, where steering's events go first.
+   In `parked_behind_acks` (outside CI) a connection at 4 M events/s gets a line under 90 M
+   events/s of other traffic with the events of its whole evict and fill still parked, and its
+   updates follow their ACKs by up to 16.2 us (15.9 to 16.2 us on link model seeds 1 to 3, 62 to
+   72 updates over the bound). The same cause fails the CI trace `two_demands_one_idle_line` (89 of
+   91 such updates over the bound, up to 18.5 us) and adds failures to `cache_thrash_40` (up to
+   1,254.6 us), `cache_thrash_short` (45.1 us), `lost_link_under_thrash` (46.9 us), `sram_errors`
+   (7.0 us) and four random thrash mixes of generator seed 1 (up to 319.7 us). Meeting it needs a
+   replay of a flagged line's entries that keeps pace with its new events, which is not a small
+   change.
 4. Random traces: seed 1 fails 8 of 24, on `path 19 silent for 36 ticks with no walk` (and path 2
    in another), `line 4 evicted, but line 6 was used less recently` (and three more of that kind or
    `line 1 evicted after 0 ticks idle`) and `backstop of PSN 0, but nothing at or beyond it was

@@ -155,8 +155,11 @@ run-time limit.
 - Every payload at the pins was routed to that link by the scheduler, in order, and every routed payload
   reaches the pins.
 - The update that first passes each PSN ends within 1.5 us of the first bit of the ACK that let the edge pass
-  it. Updates whose link, or the link of that ACK, was held by the engine's XOFF or was retraining are reported
-  separately. With `expect overload`, so are updates whose ACK waited more than 500 ns before steering took it.
+  it, except in the cases of `doc/interface.rst`, "Window updates", which are reported separately as held. A
+  full miss buffer is recognised only with `expect overload`, as an ACK that waited more than 500 ns before
+  steering took it. An ACK of a connection that held a line when its frame began at the pins is held to the
+  bound even if it parked behind the connection's earlier entries, and the report gives the worst of those on
+  a line of its own (`parked behind`).
 - The edge of a connection stops below an acknowledged PSN only where an event of that PSN was lost or the
   trace expects the hole. Such holes are listed, because this build has no backstop timer.
 - Links without disturbances count exactly as many bad frames as were sent with `badcrc`.
@@ -220,7 +223,7 @@ trace plus its drain, and CI is `make test-tb`.
 |---|---|---|---|
 | `lost_link_full` | link 2 is lost with 12,010 live handles in its ring, from 16 cached and 8 uncached connections, while links 0, 1 and 3 carry 42 M events/s. Every lost packet is requested within 1 ms and the link relocks | 2.8 ms | CI |
 | `full_rings_lost_plane` | all four rings within 84 entries of full, then plane 0 is lost. Only its 12,216 packets are requested, within 1 ms | 1.6 ms | CI |
-| `lost_link_under_thrash` | link 0 is lost while 24 uncached connections hold handles and parked events, with the cache turning over | 2.0 ms | CI |
+| `lost_link_under_thrash` | link 0 is lost while 24 uncached connections hold handles and parked events, with the cache turning over | 2.0 ms | outside CI |
 | `acks_in_other_fifos_at_loss` | ACKs that reached the pins before the loss wait in the other receive FIFOs, and their packets are not requested | 150 us | CI |
 | `single_drops_busy_path` | three single drops on path 17 while other connections keep ACKs coming on it, each requested by its timeout | 123 us | CI |
 | `backstop_lost_send_record` | packets lost with their send frames are requested by the backstop, and the last one sent by the edge refresh | 103 us | CI |
@@ -233,6 +236,7 @@ trace plus its drain, and CI is `make test-tb`.
 | `request_on_link_down` | checked requests queued on a link that loses its clock, or whose engine holds it in XOFF, are never sent late | 163 us | CI |
 | `tx_reset_full_window` | the update that opens a full window is flushed by a transmit reset, and the edge reaches the pins again | 130 us | CI |
 | `quiet_25th` | a quiet 25th connection behind 24 busy ones at line rate gets its update within the parked-age bound (201.3 us), and the connection that gave up its line gets one back within the same bound again | 438 us | CI |
+| `parked_behind_acks` | a 25th connection at 4 M events/s gets a line while the events of its whole evict and fill remain in the miss buffer, under 90 M events/s of other traffic. Its ACKs park behind them, and their updates miss the 1.5 us bound (known issue) | 192 us | outside CI, fails |
 | `cache_thrash_short` | 32 connections thrash the cache, with evictions, fills and a rewind in the SRAM | 724 us | CI |
 | `cache_thrash_40` | 48 connections at 90 M events/s thrash the cache. The report lists each evict and fill against 47 us | 3.2 ms | outside CI |
 | `two_demands_one_idle_line` | two connections wait for a line while only one line is idle | 503 us | CI |

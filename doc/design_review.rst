@@ -8,7 +8,8 @@ cache architecture against the requirements (R3-1 to R3-8, and an independent on
 of an independent reading of the path-disable rules (PD-1 to PD-6), of the faults that the lost-link
 traces showed in the built design (R5-1 to R5-4), and the faults of the rules that the top-level
 traces found once the walker ran at one connection per cycle and under cache thrash (T-1 to T-7),
-each with its failing case, its severity, the fix or the reason for none, and the test or run that covers it. "Passes at 0fee3df" means that the test was run
+and the faults that traces and checks written from the specification found in the built design
+after that (R6-1 to R6-7), each with its failing case, its severity, the fix or the reason for none, and the test or run that covers it. "Passes at 0fee3df" means that the test was run
 on a clean checkout of that commit. A run record is named with the commit that added it. Every
 unit that the findings name is now built, except path disable (PD-1 to PD-6). Where a top-level trace covers a finding, its result at
 3537816 is given, either a pass in CI (``make test-tb``) or a failure with its first error, which
@@ -654,3 +655,80 @@ round has read them yet, and their results are those of the working tree on 9652
      - Minor
      - The cache controller marks the line at the replay's commit.
      - ``sram_errors`` no longer reports it.
+   * - R6-1
+     - Engine k sends 16 bad frames and then a good frame with the ACK of a packet of plane k+1. The
+       16th bad frame declares the loss and the receive link ignores the next frame, so the ACK never
+       commits. An ACK still in the receive pipeline when rx_clk stops is lost the same way. The
+       engine has released the packet and, by the documents, ignores the requests that follow, so
+       the window stays at that PSN for good.
+     - Serious
+     - The engine answers a request for a packet whose ACK it has already sent by sending that ACK
+       again on the request's link, and never resends such a packet (interface, "Retransmit
+       requests"). The repeated ACK commits as any ACK. The restart gap of the receive deskew is
+       covered by the same rule.
+     - Traces ``ack_after_bad_frames`` and ``ack_before_clock_stop`` fail before the rule (a resend
+       of the acknowledged packet by the engine model) and pass in CI after it. Model test of an ACK
+       lost with its link, the walk, the request and the repeated ACK.
+   * - R6-2
+     - The host resets link k and engine k's clock then stops for good. Our xoff toward link k stays
+       set while the link is down, and ageing stopped while any xoff bit was set, so no handle of any
+       plane timed out again.
+     - Serious
+     - Ageing is held only by our xoff toward a link that is up, because a link that is down carries
+       no ACK to hold back.
+     - Trace ``link_reset_dead_engine`` fails before (no request) and passes in CI after. The engine
+       model no longer stretches the request bound by xoff time toward a link that is down.
+   * - R6-3
+     - ``EVICT_IDLE`` 255: the line-idle count saturated at 255 and the pick required more than
+       ``EVICT_IDLE``, so no line was ever evictable and a 25th connection held every link in XOFF.
+       Timers counted tick edges since their start and fired at the register value, so the first,
+       partial tick counted whole and the handle timeout fired up to a tick early.
+     - Serious
+     - Every timer fires once its count of ticks is above the register, so at least that many whole
+       ticks have passed, and every such count saturates at 256: handle age, orphan age, path
+       silence, the backstop, the line-idle count and the parked-demand age.
+     - Traces ``evict_idle_255`` and ``handle_timeout_phase`` fail before and pass in CI after, with
+       ``evict_idle_254`` as the neighbour; the checker requires every timeout request to leave the
+       pins no sooner than the timeout after its handle's take. Unit tests of the timeout manager,
+       walker and cache at 255 ticks.
+   * - R6-4
+     - A connection whose first events were applied in the SRAM by read-modify-write has a table
+       zeroed up to slot 2 and not valid. Its fill read all 2,048 words, 2,046 of them never written
+       since the reset, a full table of SRAM reads that the bandwidth budget does not count.
+     - Minor
+     - A fill reads a slot only if the table is valid or the slot is below the mark, and takes the
+       others as free words once all earlier reads have returned.
+     - Trace ``fill_zeroed_table`` (at most 4 reads of the table) fails before with 2,051 reads and
+       passes in CI after. Cache unit test: one read for a table zeroed below slot 1.
+   * - R6-5
+     - Evict and fill under 97.7 M events/s took 104 to 110 us against 46.8 us. At most two fills
+       could wait, in slot order, so a fill waiting for a free accept edge of its bank held the next
+       one while the other banks' free edges went unused (4.8 M fills/s per bank against 10.94).
+     - Serious
+     - Each bank has its own 16-deep fill queue and write-back FIFO, so a fill waits only for its own
+       bank's free edges. The SRAM then sets the pace, about 3,080 cycles for 4,096 words.
+     - Trace ``evict_fill_line_rate`` (bound 46.8 us) fails before at 76.9 us and measures 33.1 us
+       after. Cache unit test: every slot once, at most 64 slots ahead of the oldest unfilled slot.
+   * - R6-6
+     - A transmit PLL loses lock under line-rate traffic. The core-side queue reset of its links
+       asserted at any point of a core cycle, and the scheduler read the FIFO's ready as a plain
+       level, so flops on the two sides of one core edge could disagree: an update sent twice, a
+       mixed connection and PSN, or a queue count one off. The host port's read word could mix the
+       register with ones or zeros on a core reset.
+     - Serious
+     - The transmit resets rise on a core edge (the lock passes two core flops while the core runs),
+       a core reset reaches the tx_clk side of the queues through two tx_clk flops, the SRAM
+       sequencer clears on an sram_clk edge, the receive links' core side reads its own control
+       state, each QSPI word takes its valid flag from one flop, and the answer word has no reset.
+       The lint waiver of asynchronous resets used as data covers ``core_rst`` alone.
+     - ``make lint`` with the narrowed waiver fails before (9 nets) and passes after. The reset
+       traces pass on seeds 1 to 3. No zero-delay simulation can show the fault itself.
+   * - R6-7
+     - The routed crossing check found synchronizer first stages by name only. The SRAM command and
+       completion queues, the transmit queue storage and the host words cross as held data with no
+       synchronizer and had no bound after routing.
+     - Serious
+     - The check traces every path between two clocks and requires each to be a synchronizer input,
+       a listed asynchronous clear or a listed held-data crossing within its bound.
+     - ``make ooc-crossings``: the four units with crossings routed with both clocks pass; the check
+       fails on renamed cells and on a bound below the routed delay. The whole design does not route.

@@ -321,7 +321,9 @@ Retransmit requests
 * The engine is expected to answer a request for a packet it still holds by retransmitting the
   packet and reporting the retransmission as a retransmitted send (type 2) of the same PSN, on the
   link the packet goes out on (assumed engine behaviour). A request that gets no answer is repeated
-  after ``HANDLE_TIMEOUT``.
+  once ``HANDLE_TIMEOUT`` has passed since the request was made, which can be before it reaches the
+  pins. A request that waited longer than that behind parked events can therefore be repeated soon
+  after it.
 * The engine must answer a request for a packet whose ACK it has already sent us, and which it has
   therefore released, by sending that ACK again, an ACK event (type 3) with the same PSN and path, on
   the link the request came in on. It never resends such a packet, and it ignores a request for a PSN

@@ -1077,8 +1077,9 @@ room levels stay low meanwhile.
   at 256. The timeout walk waits at a young handle and reads it again every 8 cycles.
 * The path silence timer of a path counts age ticks since its last ACK or since its last silence
   walk started, up to 256, and fires while the count is above ``PATH_SILENCE`` and a send since the
-  last ACK exists. A walk starts when none runs and takes every path firing at that moment. It ends
-  at the head of that cycle, and the timers of its paths restart then. A lost-link walk runs beside
+  last ACK exists. A send and an ACK of one path in the same cycle of ``path_send`` and ``path_ack``
+  leave the path with a send since its last ACK. A walk starts when none runs and takes every path
+  firing at that moment. It ends at the head of that cycle, and the timers of its paths restart then. A lost-link walk runs beside
   it and reads first, and a second ``lost_walk`` during one moves its end to the new head.
 * While ``need_room`` is high the tail is issued as an early candidate (reason 3), one at a time.
   The next one waits for ``early_done`` and for the tail to pass the handle or its orphan to be
@@ -2243,7 +2244,9 @@ Lines and eviction
   every replay into it, at the replay's commit. It is evictable when it has had no event for more
   than ``EVICT_IDLE`` ticks, that is at least ``EVICT_IDLE`` full ticks, which must cover the worst
   pin-to-steering delay of 42.8 us derived under "Eviction idle time". Among evictable lines the
-  least recently used is chosen.
+  least recently used is chosen, to a resolution of one tick. A line's count of idle ticks stops at
+  256, so lines idle for 256 ticks or more count as equally old, and of equally old lines the lowest
+  is chosen.
 * An eviction first removes the connection from steering's map, so its later events park. It waits
   until ``line_busy`` is low and the bank pipelines are empty, and then asks the scan to evict the
   line, which completes only when the line has no pending bit and no sweep in flight. Every commit
@@ -2368,7 +2371,10 @@ handle gets one timeout candidate per pass, and it never falls behind the tail.
   clock stop, or a frame after the 16th bad one) leaves its slot to a rewind, and the engine answers
   that request with the ACK again.
 * Request repeat: the handle a rewind takes ages like any other, so a request is repeated when no
-  retransmitted send has replaced that handle within ``HANDLE_TIMEOUT``.
+  retransmitted send has replaced that handle within ``HANDLE_TIMEOUT``. The age counts from the
+  take in steering's rewind lane, not from the request at the pins. A parked rewind's handle ages
+  while it waits in the miss buffer, so when the wait is longer than ``HANDLE_TIMEOUT`` the repeat
+  follows its request at once, and the engine resends the packet twice.
 * Trailing-slot backstop: when a connection's edge has not moved for ``TRAIL_TIMEOUT`` age ticks and
   its highest PSN reported sent is at or beyond the edge, compared as (highest - edge) mod 2^24 <
   2^23, the cache controller sends a CHECK of the trailing slot with a new handle. It acts only if
@@ -4311,8 +4317,10 @@ Handles and walks
   or the SRAM path then skips the rewind. An early candidate may likewise name a tail that was
   released within those 16 cycles, after which the tail has moved on.
 * Path silence uses the age ticks. Every ACK that reaches steering counts against it, whatever its
-  outcome. A walk queued for a path restarts that path's timer. A new walk of a path still being
-  walked restarts from the tail with the new head.
+  outcome. The model follows ``path_send`` and ``path_ack`` as steering pulses them, because an
+  ACK's steering record can come edges after a send that left the resolve stage with it. A walk
+  queued for a path restarts that path's timer. A new walk of a path still being walked restarts
+  from the tail with the new head.
 * A lost-link walk may start only when every event sent on any link before the FIFO mark has reached
   steering. The walk and a silence walk must, by the end of the run, have left no live handle behind
   the head they recorded, except those a silence walk skips (rewind-flagged or another path).

@@ -131,6 +131,7 @@ struct CandidateRecord {                 // cand_valid and cand_ready
     unsigned path = 0;                   // {plane, path in plane}
     bool whole = false;
     unsigned reason = 0;
+    uint64_t written = 0;                // queue write, when the record comes later than that edge
 };
 
 struct WalkRecord {                      // a silence walk queued, or lost_walk
@@ -140,6 +141,12 @@ struct WalkRecord {                      // a silence walk queued, or lost_walk
     unsigned path = 0;                   // silence: the path, 6 bits
     unsigned head = 0;                   // head recorded at the start
     uint64_t mark_time = 0;              // lost: pin time at which the receive FIFOs were marked
+};
+
+struct PathRecord {                      // steering's path_send and path_ack, bit n for path n
+    uint64_t edge = 0;
+    uint64_t sends = 0;
+    uint64_t acks = 0;
 };
 
 struct RewindLaneRecord {                // steering took a REWIND or CHECK, new ring and handle filled in
@@ -232,6 +239,7 @@ public:
     void on_release(const ReleaseRecord& record);        // only with ModelConfig::release_records
     void on_candidate(const CandidateRecord& record);
     void on_walk(const WalkRecord& record);
+    void on_path(const PathRecord& record);              // optional, else sends and ACKs come from takes and steering
     void on_rewind_lane(const RewindLaneRecord& record);
     void on_drain(const DrainRecord& record);
     void on_map(const MapRecord& record);

@@ -4,6 +4,7 @@
 #include <cinttypes>
 #include <cstdarg>
 #include <deque>
+#include <map>
 #include <unordered_set>
 
 namespace tracker {
@@ -280,6 +281,9 @@ struct TrackerModel::Impl {
     std::vector<ReleaseRecord> batch_releases;
     std::vector<CandidateRecord> batch_candidates;
     std::vector<WalkRecord> batch_walks;
+    std::vector<PathRecord> batch_paths;
+    bool path_records = false;           // set by the first path record
+    std::map<uint64_t, uint64_t> sends_owed;   // edge of the pulse, paths
     std::vector<RewindLaneRecord> batch_lanes;
     std::vector<DrainRecord> batch_drains;
     std::vector<MapRecord> batch_maps;
@@ -696,7 +700,9 @@ struct TrackerModel::Impl {
             return;
         }
         PathState& path = paths[ev.path & 63];
-        if (ev.type == EV_ACK) {
+        if (path_records) {
+            // path state follows steering's own pulses
+        } else if (ev.type == EV_ACK) {
             // path_ack pulses at the lane take, which may precede an age tick this record follows
             path.sent = false;
             path.last_ack = age_ticks && recent(age_tick_edge, rec.edge) ? age_ticks - 1 : age_ticks;
@@ -921,10 +927,42 @@ struct TrackerModel::Impl {
         lane_takes[rec.lane].push_back(rec);
 
         // path_send pulses when the lane takes the send, edges before its steering record
-        if (!rec.rewind) {
+        if (!rec.rewind && path_records) {
+            sends_owed[rec.edge + 1] |= uint64_t(1) << (rec.ring * 16 + (rec.path & 15));
+        } else if (!rec.rewind) {
             PathState& path = paths[rec.ring * 16 + (rec.path & 15)];
             if (!path.sent) path.last_ack = age_ticks;
             path.sent = true;
+        }
+    }
+
+    // PATH PULSES
+    // A pulse restarts the silence count on an ACK, or on a send to a path with no send since its
+    // last ACK. A send and an ACK of one path in one cycle leave the path with a send.
+    void process_path(const PathRecord& rec)
+    {
+        path_records = true;
+        for (unsigned n = 0; n < 64; n++) {
+            bool send = (rec.sends >> n) & 1, ack = (rec.acks >> n) & 1;
+            if (!send && !ack) continue;
+            PathState& p = paths[n];
+            if (ack || !p.sent) p.last_ack = age_ticks;
+            if (ack) p.reported = false;
+            p.sent = send || (p.sent && !ack);
+        }
+        check_sends_owed(rec.edge, rec.sends);
+    }
+
+    // Every send take pulses path_send of its path one edge later.
+    void check_sends_owed(uint64_t edge, uint64_t sends)
+    {
+        while (!sends_owed.empty() && sends_owed.begin()->first <= edge) {
+            auto it = sends_owed.begin();
+            uint64_t missing = it->second & ~(it->first == edge ? sends : 0);
+            for (unsigned n = 0; n < 64; n++)
+                if ((missing >> n) & 1)
+                    error(it->first, -1, "send take of path %u with no path_send pulse at this edge", n);
+            sends_owed.erase(it);
         }
     }
 
@@ -1024,7 +1062,8 @@ struct TrackerModel::Impl {
         normalize(r);
         uint64_t seq = seq_of(r, rec.handle);
         Entry* e = seq == kNever ? nullptr : entry_of(r, seq);
-        bool readable = e && (e->applied || e->live || recent(e->released_edge, rec.edge));
+        uint64_t read_at = rec.written ? std::min(rec.written, rec.edge) : rec.edge;
+        bool readable = e && (e->applied || e->live || recent(e->released_edge, read_at));
         if (!readable) {
             error(rec.edge, int(rec.conn), "candidate ring %u handle %u (reason %u) is not live", rec.ring, rec.handle,
                   rec.reason);
@@ -1387,8 +1426,10 @@ struct TrackerModel::Impl {
             if (ticks - line.last_use_tick <= config.evict_idle)
                 error(rec.edge, int(conn), "line %u evicted after %" PRIu64 " ticks idle", rec.line,
                       ticks - line.last_use_tick);
+            // The RTL's idle count stops at 256, so older lines are equal to it.
+            auto idle = [&](const LineState& l) { return std::min<uint64_t>(ticks - l.last_use_tick, 256); };
             for (unsigned i = 0; i < kLines; i++)
-                if (i != rec.line && lines[i].valid && lines[i].last_use_tick < line.last_use_tick) {
+                if (i != rec.line && lines[i].valid && idle(lines[i]) > idle(line)) {
                     error(rec.edge, int(conn), "line %u evicted, but line %u was used less recently", rec.line, i);
                     break;
                 }
@@ -2097,6 +2138,8 @@ struct TrackerModel::Impl {
         for (const MapRecord& rec : batch_maps) process_map(rec);
         for (const TakeRecord& rec : batch_takes) process_take(rec);
         for (const WalkRecord& rec : batch_walks) process_walk(rec);
+        for (const PathRecord& rec : batch_paths) process_path(rec);
+        if (path_records && batch_paths.empty() && batch_edge) check_sends_owed(batch_edge - 1, 0);
         for (const CandidateRecord& rec : batch_candidates) process_candidate(rec);
         if (!batch_steers.empty()) process_steers(batch_steers);
         for (const RewindLaneRecord& rec : batch_lanes) process_lane(rec);
@@ -2116,6 +2159,7 @@ struct TrackerModel::Impl {
         batch_maps.clear();
         batch_takes.clear();
         batch_walks.clear();
+        batch_paths.clear();
         batch_candidates.clear();
         batch_steers.clear();
         batch_lanes.clear();
@@ -2249,6 +2293,7 @@ BATCHED(on_take, TakeRecord, batch_takes)
 BATCHED(on_release, ReleaseRecord, batch_releases)
 BATCHED(on_candidate, CandidateRecord, batch_candidates)
 BATCHED(on_walk, WalkRecord, batch_walks)
+BATCHED(on_path, PathRecord, batch_paths)
 BATCHED(on_rewind_lane, RewindLaneRecord, batch_lanes)
 BATCHED(on_drain, DrainRecord, batch_drains)
 BATCHED(on_map, MapRecord, batch_maps)

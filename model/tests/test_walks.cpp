@@ -127,6 +127,37 @@ TEST(silent_path_rewound_only_where_path_matches)
     }
 }
 
+TEST(silence_follows_path_pulses)
+{
+    const uint64_t path5 = uint64_t(1) << 5;
+    for (unsigned apart = 0; apart < 2; apart++) {
+        // a send of path 5 pulses with an ACK of that path, or one edge before it
+        TrackerModel model(silence_config());
+        Contract d(model);
+        model.on_path(PathRecord{d.edge, path5, 0});
+        model.on_path(PathRecord{d.edge + 4, path5, apart ? 0 : path5});
+        if (apart) model.on_path(PathRecord{d.edge + 5, 0, path5});
+        d.edge += 6;
+        d.tick(9);
+        walk(model, d, 0x05);
+        model.flush();
+        if (apart)
+            CHECK(d.has_error("silence walk of path 5, with no send since its last ACK"));
+        else
+            CHECK(model.ok());
+        model.print_errors(stderr);
+    }
+    {
+        TrackerModel model(silence_config());
+        Contract d(model);
+        d.ev(0, EV_SEND, 21, 0, 0x05);
+        model.on_path(PathRecord{d.edge + 1, path5, 0});
+        d.ev(0, EV_SEND, 20, 0, 0x05);
+        d.tick(1);
+        CHECK(d.has_error("send take of path 5 with no path_send pulse"));
+    }
+}
+
 // SEND RESERVE AND EARLY REWINDS (DR-6, R2-1)
 
 namespace {

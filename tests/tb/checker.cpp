@@ -561,6 +561,9 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
                 concurrent_acks_.push_back(ConcurrentAck{conn, psn, accept, acked_at});
             }
         }
+        if (s.check_keep)
+            request_takes_[s.check_link & 3][s.check_payload].push_back(
+                take_time_[((s.check_ring & 3) << 14) | (s.check_handle & 0x3FFF)]);
         if (!s.check_keep) {
             std::deque<uint64_t>& queue = req_queue_[s.check_link & 3];
             auto it = std::find(queue.begin(), queue.end(), s.check_payload);
@@ -757,6 +760,7 @@ void Checker::begin_core_reset(uint64_t edge, uint64_t now)
     for (auto& pushes : candidate_pushes_) pushes.clear();
     std::fill(take_time_.begin(), take_time_.end(), kNever);
     timeouts_due_.clear();
+    for (auto& takes : request_takes_) takes.clear();
     moves_.erase(std::remove_if(moves_.begin(), moves_.end(), [](const Move& move) { return !move.done; }),
                  moves_.end());
     pops_waiting_.clear();
@@ -1023,15 +1027,18 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
                 at = candidate_pushes_[r].front();
                 candidate_pushes_[r].pop_front();
             }
+            uint64_t pushed = at;
             if (at <= released_) {
                 late_candidates_++;
                 at = edge;
             }
-            // Records of one ring keep their take order, also after one was stamped late.
+            // Records of one ring keep their take order, also after one was stamped late. A record
+            // stamped later than its queue write carries that write, where liveness is judged.
             at = std::max(at, candidate_last_[r]);
             candidate_last_[r] = at;
+            uint64_t written = at != pushed ? pushed : 0;
             CandidateRecord candidate{at, r, s.cand_handle[r], s.cand_conn[r], s.cand_slot[r],
-                                      s.cand_path[r], bool((s.cand_whole >> r) & 1), s.cand_reason[r]};
+                                      s.cand_path[r], bool((s.cand_whole >> r) & 1), s.cand_reason[r], written};
             defer(at, [=](TrackerModel& m) { m.on_candidate(candidate); });
         }
         if ((s.silence_start >> r) & 1)
@@ -1041,6 +1048,12 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
                     WalkRecord walk{edge, r, WALK_SILENCE, r * 16 + path, s.head[r], 0};
                     defer(edge, [=](TrackerModel& m) { m.on_walk(walk); });
                 }
+    }
+
+    // Steering's path pulses, one edge after the lane take of their events
+    if (s.path_send | s.path_ack) {
+        PathRecord path{edge, s.path_send, s.path_ack};
+        defer(edge, [=](TrackerModel& m) { m.on_path(path); });
     }
 
     // The FIFO mark of a lost link comes one edge ahead of the walks it starts.
@@ -1222,6 +1235,17 @@ void Checker::note_timers(uint64_t now, uint64_t tick, unsigned handle_timeout)
     timer_spans_.push_back(TimerSpan{now, tick, handle_timeout});
 }
 
+// The take of the handle of a kept request, in check order on its link.
+uint64_t Checker::next_request_take(unsigned link, uint64_t payload)
+{
+    auto it = request_takes_[link & 3].find(payload);
+    if (it == request_takes_[link & 3].end() || it->second.empty()) return kNever;
+    uint64_t taken_at = it->second.front();
+    it->second.pop_front();
+    if (it->second.empty()) request_takes_[link & 3].erase(it);
+    return taken_at;
+}
+
 void Checker::on_tx_discard(unsigned link, uint64_t payload, uint64_t now)
 {
     discards_++;
@@ -1229,6 +1253,7 @@ void Checker::on_tx_discard(unsigned link, uint64_t payload, uint64_t now)
         DiscardRecord discard{now, link, payload};
         defer(edge_, [=](TrackerModel& m) { m.on_discard(discard); });
     }
+    next_request_take(link, payload);
     std::deque<uint64_t>& queue = req_queue_[link];
     auto it = std::find(queue.begin(), queue.end(), payload);
     if (it == queue.end()) {
@@ -1412,7 +1437,9 @@ void Checker::on_outbound(const WireFrame& wire)
         }
         TransmitRecord transmit{wire.t_end, wire.link, payload};
         defer(edge_, [=](TrackerModel& m) { m.on_transmit(transmit); });
-        if (fabric_ && !closing_) fabric_->on_request(wire.link, payload_conn(payload), payload_psn(payload), wire.t_end);
+        uint64_t taken_at = next_request_take(wire.link, payload);
+        if (fabric_ && !closing_)
+            fabric_->on_request(wire.link, payload_conn(payload), payload_psn(payload), wire.t_end, taken_at);
         return;
     }
 
@@ -1923,7 +1950,7 @@ void Checker::report(FILE* out, uint64_t now) const
     }
     if (late_rewinds_ || late_drains_ || late_candidates_)
         fprintf(out, "late records     %" PRIu64 " rewind-lane, %" PRIu64 " drain and %" PRIu64
-                " candidate records came more than %" PRIu64 " edges after their take, pop or queue write and were given at their own edge\n",
+                " candidate records came more than %" PRIu64 " edges after their take, pop or queue write and were given at their own edge, a candidate with its queue write\n",
                 late_rewinds_, late_drains_, late_candidates_, kRecordLag);
     if (evictions_ || trace_->evictions >= 0) {
         fprintf(out, "evictions        %" PRIu64 ":", evictions_);

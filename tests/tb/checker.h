@@ -83,6 +83,7 @@ struct CoreSample {
     unsigned cand_handle[4] = {}, cand_conn[4] = {}, cand_slot[4] = {}, cand_path[4] = {}, cand_reason[4] = {};
     unsigned cand_whole = 0;
     unsigned silence_start = 0, silence_paths[4] = {};
+    uint64_t path_send = 0, path_ack = 0;   // steering's path pulses
     unsigned lost_walk = 0;
     unsigned rx_write_reset = 0;     // receive link k has drained its FIFO and holds its write side
     bool mark_pulse = false;
@@ -252,6 +253,7 @@ private:
     void begin_core_reset(uint64_t edge, uint64_t now);
     void check_quiet(const CoreSample& s);
     void check_queues(const CoreSample& s);
+    uint64_t next_request_take(unsigned link, uint64_t payload);
     void flush_owed(unsigned link, const Owed& owed, const char* reason);
     bool tx_only_reset(unsigned side) const;
     bool flush_covers(unsigned conn, uint32_t psn) const;
@@ -402,6 +404,7 @@ private:
     std::vector<TimerSpan> timer_spans_;
     std::vector<uint64_t> take_time_ = std::vector<uint64_t>(4 << 14, kNever);   // ring, handle
     std::unordered_map<uint32_t, std::deque<TimeoutDue>> timeouts_due_;         // {conn, slot}
+    std::unordered_map<uint64_t, std::deque<uint64_t>> request_takes_[4];       // kept requests, take of their handle
     uint64_t timeout_requests_ = 0, early_timeouts_ = 0;
     uint64_t earliest_timeout_ = kNever, earliest_timeout_bound_ = 0;
     std::deque<size_t> parked_[1024];     // parked events per connection, waiting for the drain

@@ -152,7 +152,7 @@ bool Fabric::on_wire(unsigned link, const TraceEvent* event, uint64_t t_first)
     return true;
 }
 
-void Fabric::on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end)
+void Fabric::on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end, uint64_t taken_at)
 {
     apply_events(t_end);
     requests_++;
@@ -163,14 +163,19 @@ void Fabric::on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_e
     }
     Packet& p = it->second;
 
-    // A resend needs HANDLE_TIMEOUT x TICK to be acknowledged before the tracker may ask again.
+    // A resend needs HANDLE_TIMEOUT x TICK to be acknowledged before the tracker may ask again. That
+    // time runs from the take of the earlier request's handle, which may precede the request at the
+    // pins by a wait in the miss buffer. A link loss after the earlier request may take the resend or
+    // its ACK, and the lost-link walk then asks again at once.
     uint64_t guard = config_.handle_timeout * config_.tick - config_.tick;
-    if (p.asked && t_end < p.last_asked + guard)
-        fail("link %u: second request for conn %u PSN %u %.3f us after the first, before its resend could be "
-             "acknowledged",
-             link, conn, psn, us(t_end - p.last_asked));
+    bool lost_since = p.loss >= 0 && losses_[size_t(p.loss)].stop > p.last_asked;
+    if (p.asked && !lost_since && t_end < p.last_taken + guard)
+        fail("link %u: second request for conn %u PSN %u %.3f us after the first and %.3f us after the take of its "
+             "handle, before its resend could be acknowledged",
+             link, conn, psn, us(t_end - p.last_asked), us(t_end - p.last_taken));
     p.asked++;
     p.last_asked = t_end;
+    p.last_taken = std::min(taken_at, t_end);
     uint64_t answer_at = t_end + config_.request_delay;
 
     // A packet whose ACK the engines have sent is released. The engine reports that ACK again on
@@ -204,7 +209,7 @@ void Fabric::on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_e
 }
 
 // An update that repeats the furthest edge the engines have seen asks them to report every send at
-// or beyond it that has no ACK yet.
+// or beyond it that has no ACK yet, each on the plane of its last path.
 void Fabric::on_update(unsigned conn, uint32_t psn, uint64_t t_end)
 {
     apply_events(t_end);
@@ -221,7 +226,8 @@ void Fabric::on_update(unsigned conn, uint32_t psn, uint64_t t_end)
         const Packet& p = it->second;
         if (!p.sent || p.acked) continue;
         uint32_t packet_psn = uint32_t(it->first & 0xFFFFFF);
-        engines_[p.plane]->insert(make(t_end - origin_, p.plane, 2, conn, packet_psn, p.path));
+        unsigned plane = (p.path >> 4) & 3;
+        engines_[plane]->insert(make(t_end - origin_, plane, 2, conn, packet_psn, p.path));
         re_reports_++;
     }
 }

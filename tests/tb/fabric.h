@@ -46,7 +46,7 @@ public:
     bool on_wire(unsigned link, const TraceEvent* event, uint64_t t_first);
 
     // Our payloads as the engines decoded them at the pins.
-    void on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end);
+    void on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end, uint64_t taken_at);
     void on_update(unsigned conn, uint32_t psn, uint64_t t_end);
 
     // END OF RUN
@@ -71,6 +71,7 @@ private:
         int line = 0;
         unsigned asked = 0;                  // every request
         uint64_t last_asked = 0;
+        uint64_t last_taken = 0;             // take of the last request's handle
         unsigned requests = 0;               // answered by a resend
         unsigned requests_before_loss = 0;   // made before the link loss that took it
         uint64_t first_request = 0, last_request = 0;

@@ -272,6 +272,8 @@ void capture(const Vtb_top& top, CoreSample& s)
     s.cand_push = top.cand_push;
     s.cand_whole = top.cand_whole;
     s.silence_start = top.silence_start;
+    s.path_send = top.path_send;
+    s.path_ack = top.path_ack;
     s.lost_walk = top.lost_walk;
     s.rx_write_reset = top.rx_write_reset;
     s.mark_pulse = top.mark_pulse;

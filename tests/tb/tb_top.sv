@@ -129,6 +129,8 @@ module tb_top (
     output wire [7:0]   cand_reason,
     output wire [3:0]   silence_start,
     output wire [63:0]  silence_paths,
+    output wire [63:0]  path_send,
+    output wire [63:0]  path_ack,
     output wire [3:0]   lost_walk,
     output wire [3:0]   rx_write_reset,
     output wire         mark_pulse,
@@ -319,6 +321,8 @@ module tb_top (
                                  u_top.u_core.g_ring[2].u_manager.mon_silence_start,
                                  u_top.u_core.g_ring[1].u_manager.mon_silence_start,
                                  u_top.u_core.g_ring[0].u_manager.mon_silence_start};
+    assign path_send          = u_top.u_core.u_steering.path_send;
+    assign path_ack           = u_top.u_core.u_steering.path_ack;
     assign silence_paths      = {u_top.u_core.g_ring[3].u_manager.mon_silence_paths,
                                  u_top.u_core.g_ring[2].u_manager.mon_silence_paths,
                                  u_top.u_core.g_ring[1].u_manager.mon_silence_paths,

@@ -47,8 +47,9 @@ With `ModelConfig::timeout_units` set, the model follows the handle rings, the r
 | `on_tick(TickRecord)` | coarse tick, with or without the age tick |
 | `on_take(TakeRecord)` | a ring's take port: ring, handle, connection, slot, path in plane, rewind flag, lane |
 | `on_release(ReleaseRecord)` | a done bit set by a manager, with `ModelConfig::release_records` |
-| `on_candidate(CandidateRecord)` | a candidate taken by the rewind arbiter: ring, handle, connection, slot, path, whole, reason |
+| `on_candidate(CandidateRecord)` | a candidate taken by the rewind arbiter: ring, handle, connection, slot, path, whole, reason, and the edge of its queue write when the record comes later than that |
 | `on_walk(WalkRecord)` | a silence walk queued, or `lost_walk`, with the head recorded and, for a loss, the pin time of the FIFO mark |
+| `on_path(PathRecord)` | steering's `path_send` and `path_ack` pulses. Once fed, they alone set the path silence state, and each send take must pulse its path one edge later |
 | `on_rewind_lane(RewindLaneRecord)` | steering took a REWIND or CHECK (the 84-bit operation with the new ring and handle) and sent it to a bank, the miss buffer or the cache controller's rewind port |
 | `on_drain(DrainRecord)` | the drain engine took the miss buffer's head: replay, SRAM, behind or protocol error |
 | `on_commit(CommitRecord)` | banks 0 to 3 and the SRAM path as bank 4, every operation code; drained entries carry OP_REPLAY |
@@ -59,7 +60,7 @@ With `ModelConfig::timeout_units` set, the model follows the handle rings, the r
 | `set_need_room`, `set_xoff_held`, `set_link_up`, `set_parked_xoff` | levels: a send waiting for room, any link that is up held in XOFF by us, route_live, the park XOFF |
 | `on_link_dead`, `set_timers` | a link that stopped being alive (`link_dead`), and timer registers written by the host |
 
-Records of one edge are applied as ticks, allocations, commits (lowest bank first), releases, scan reads, sweeps, map changes, takes, walks, candidates, steering outcomes, rewind-lane records, drains, routes and checks.
+Records of one edge are applied as ticks, allocations, commits (lowest bank first), releases, scan reads, sweeps, map changes, takes, walks, path pulses, candidates, steering outcomes, rewind-lane records, drains, routes and checks.
 
 ### Rules checked
 
@@ -71,7 +72,7 @@ Records of one edge are applied as ticks, allocations, commits (lowest bank firs
 - The drain takes the miss buffer's head. Events are checked against the connection's edge first; the rest replays into the bank when the connection is cached and is applied in the SRAM otherwise, and no entry of a connection whose words are being moved is taken.
 - A skipped rewind whose slot did not hold its old handle releases that handle as an orphan when it is live and more than `handle_timeout` age ticks old.
 - A backstop CHECK names the edge, needs the highest PSN sent at or beyond it and the edge unchanged for more than `trail_timeout` age ticks, restarts that time itself, and is due within the slack once the trailing slot has no live handle. A refresh or resent edge needs more than `edge_refresh` ticks since the last update, or a link that died (`link_dead`, not an engine's XOFF) after carrying the connection's last update. A moved update is the last update, on its new link. That resend is allowed once, at any time after the link went down, also after a newer update of the connection. A connection that never had an update has no last update link.
-- An eviction needs a fill demand, a line idle for more than `evict_idle` ticks (stamped by dispatched events, replays and the map insert) and no line used less recently. The first FILL or EVICT comes after the scan has swept every commit of the old connection and with no SRAM read-modify-write of either connection in flight. A fill is of the oldest demand, carries the SRAM word of each slot once (an uncorrectable word rebuilt as rewound with no handle), and the line is inserted after all 2,048 slots with the context's edge. The park XOFF needs a demand `park_age` ticks old and is released only after an eviction starts.
+- An eviction needs a fill demand, a line idle for more than `evict_idle` ticks (stamped by dispatched events, replays and the map insert) and no line used less recently, counting idle ticks to at most 256, so lines idle for 256 ticks or more are equal. The first FILL or EVICT comes after the scan has swept every commit of the old connection and with no SRAM read-modify-write of either connection in flight. A fill is of the oldest demand, carries the SRAM word of each slot once (an uncorrectable word rebuilt as rewound with no handle), and the line is inserted after all 2,048 slots with the context's edge. The park XOFF needs a demand `park_age` ticks old and is released only after an eviction starts.
 - The request check keeps a request only while its handle is live, taken by a rewind, for the same connection and slot, and a kept request for a packet whose ACK committed before the check's accept edge (six edges before the check record) is an error. A later ACK is counted as acked after check. A request and every update must reach the pins of the link they were routed to, or be discarded there.
 
 ## Settled points

@@ -255,7 +255,7 @@ trace plus its drain, and CI is `make test-tb`.
 | `evict_fill_line_rate` | an evict and fill under 97.7 M events/s, with every ACK 4 us after its send, ends within 46.8 us at the SRAM | 105 us | outside CI |
 | `ack_after_bad_frames` | an ACK in the frame right after 16 bad frames that declare its link lost. The edge must pass the packet, which is never resent | 60 us | CI |
 | `ack_before_clock_stop` | an ACK whose frame ends 64 to 96 ns before its link's clock stops for good. The edge must pass the packet, which is never resent | 60 us | CI |
-| `drain_wait_lost_link` | plane 2 is lost while 12 of its 36 connections have no line. Every lost packet is requested within 1 ms, and every parked event and demand is served | 1.2 ms | outside CI |
+| `drain_wait_lost_link` | plane 2 is lost while 12 of its 36 connections have no line. Every lost packet is requested within 1 ms, and every parked event and demand is served | 1.2 ms | CI |
 | `drain_wait_thrash` | 40 connections thrash the cache with losses, duplicate ACKs, an engine XOFF and a host reset of a receive link, so rewinds and checks of uncached connections go both to the drain's direct port and behind parked events. Every parked event and demand is served | 1.1 ms | outside CI |
 | `drain_wait_own_eviction` | the resends and ACKs of 24 connections with rewound packets park just after each one's own eviction begins, and every parked event and demand is served | 1.8 ms | outside CI |
 

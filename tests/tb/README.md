@@ -69,8 +69,8 @@ link, whose long ACK delay only placed its first ACK after the stop. A request f
 engines have already put on the wire is answered with that ACK again, on the link of the request and
 `reqdelay` later, and nothing is resent. A refresh, an update that repeats the furthest edge the
 engines have seen, makes the engines report every send at or beyond that edge that has no ACK again, each on
-its own plane. The fabric also applies the trace's losses. The ACK of a `drop` or `dropack` send never comes
-(a drop does not apply to a packet whose early ACK went on the wire before its send),
+the plane of its last send or resend. The fabric also applies the trace's losses. The ACK of a `drop` or
+`dropack` send never comes (a drop does not apply to a packet whose early ACK went on the wire before its send),
 a `norecord` send goes out with a bad CRC, a dead path loses the ACKs of the packets sent on it and of the
 earlier packets of that path not yet acknowledged, and a `linkloss` stops the link like `clockstop` and loses
 the ACKs of the plane's packets that have none by the stop. A resend made for a request is never lost again,
@@ -80,7 +80,8 @@ engine sends after them, until its link has trained again, count as disturbed li
 takes the first frame after the hold.
 
 The fabric fails the run on a request for a packet the engines never sent, on a second request sooner than
-HANDLE_TIMEOUT x TICK less one tick after the first, on a lost packet that is never requested, on a `drop`,
+HANDLE_TIMEOUT x TICK less one tick after the ring take of the first request's handle (unless a link loss took
+the packet after the first request), on a lost packet that is never requested, on a `drop`,
 `dropack` or link-loss packet requested more than once (only requests answered by a resend count, and a
 link-loss packet counts only those after the stop, because a request before it did not recover the packet),
 on a `drop` or `dropack` packet first requested later

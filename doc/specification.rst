@@ -1488,7 +1488,8 @@ two cycles after the visit starts. A visit runs in five stages (issue, records, 
 compare, act):
 
 * Backstop: ``timeouts_enable``, something sent at or beyond the edge, and ``TRAIL_TIMEOUT`` whole
-  age ticks since the edge moved or the last CHECK. A connection being evicted or filled is skipped.
+  age ticks since the edge moved or the last CHECK. Both connections of an evict and fill are
+  skipped from the line's map removal to its insertion.
   The CHECK carries the route record's link as its preferred link. A waiting CHECK is withdrawn when
   its edge moves or another update of its connection is routed.
 * Refresh: ``timeouts_enable``, an update routed since the core reset, and more than
@@ -4354,7 +4355,16 @@ Backstop and refresh
   backstop may also rely on a send that the drain has taken and not yet committed.
 * The backstop's preferred link is the connection's last update link. A backstop for a stale edge
   value, or with the link the connection had before its last update moved it, is allowed for up to
-  16 cycles after the change, because the walker reads both with the context.
+  16 cycles after the change, because the walker reads both with the context. A backstop of the
+  stale edge is judged against that edge, both for the highest PSN sent and for its timer, and it
+  does not restart the timer of the new edge.
+* A CHECK restarts the backstop timer when the rewind arbiter takes it from the walker, which is
+  some cycles before the rewind lane takes its handle. The testbench records that take, and an age
+  tick between the two is not counted.
+* The walker skips both connections of an evict and fill from the map removal on, and the fill names
+  its connection only with its first FILL, so the oldest fill demand counts as filled from the
+  removal. A backstop that fell due during the move is due within one walker pass after the
+  insertion.
 * An edge refresh and a resent edge go through the cache controller's update input. A refresh needs
   more than ``EDGE_REFRESH`` ticks since the last update routed for the connection. A resent edge is
   owed to every connection whose last update was routed to a link at its ``link_dead``, taken after

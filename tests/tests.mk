@@ -15,21 +15,18 @@ TB_CASES     := spray_64paths early_dup_ack resend crc_errors xoff_stall one_con
                 conn_25_parked long_sweep_24 xoff_one_link reset_n_mid_traffic core_pll_unlock
 # Timeout, request, cache, SRAM and host traces that pass, longest first so that the parallel run
 # ends early
-TB_CASES     += bank_double_error_orphan pinned_handle_early_rewind sram_reset_keeps_tables host_registers \
+TB_CASES     += drain_wait_own_eviction full_rings_lost_plane drain_wait_lost_link drain_wait_thrash \
+                bank_double_error_orphan pinned_handle_early_rewind sram_reset_keeps_tables host_registers \
                 sram_double_error_fill acks_in_other_fifos_at_loss backstop_lost_send_record idle_after_reset \
                 silent_path_rewound idle_connection_never_requested tx_reset_full_window single_drops_busy_path \
                 tx_pll_unlock tx_pll_unlock_right two_demands_one_idle_line request_discarded_after_ack \
                 event_trace_triggers path_health_counters request_on_link_down \
                 link_reset_host rx_reset_mid_traffic quiet_25th sram_scrub ack_after_bad_frames ack_before_clock_stop \
                 link_reset_dead_engine evict_idle_255 evict_idle_254 handle_timeout_phase fill_zeroed_table \
-                full_rings_lost_plane drain_wait_lost_link
+                evict_fill_line_rate
 # Traces that fail on this RTL. Each is a listed known issue with its first error, and runs outside
 # CI with make test-open until its cause is fixed.
 TB_OPEN      := cache_thrash_40 lost_link_full cache_thrash_short sram_errors ageing_frozen_in_xoff
-# The reference model refuses the backstop of a connection whose parked send the drain applied in the SRAM
-TB_OPEN      += evict_fill_line_rate
-# The reference model refuses backstops of connections whose rewinds waited behind evictions
-TB_OPEN      += drain_wait_own_eviction drain_wait_thrash
 # The updates of a line flagged parked-behind miss the 1.5 us bound
 TB_OPEN      += parked_behind_acks lost_link_under_thrash
 TB_TRACES    := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_CASES))) \

@@ -154,6 +154,7 @@ struct RewindLaneRecord {                // steering took a REWIND or CHECK, new
     BankOp op;
     unsigned target = LANE_BANK;
     uint64_t queue_edge = 0;             // handed to its bank queue, the buffer or the direct port; 0 = edge
+    uint64_t issue_edge = 0;             // a CHECK: the rewind arbiter took it from the walker; 0 = unknown
 };
 
 struct DrainRecord {                     // the drain engine took the miss buffer's head

@@ -105,6 +105,7 @@ struct ConnState {
     bool resend_allowed = false;  // its last update's link stopped being live, no resend seen yet
     unsigned resend_link = 0;     // that link
     uint64_t edge_move_age = 0;
+    uint64_t previous_move_age = 0;   // edge_move_age before the last move
     uint32_t previous_edge = 0;
     uint64_t edge_changed = 0;
     bool trail_init = false;
@@ -118,6 +119,7 @@ struct ConnState {
     unsigned parks_at_last_edge = 0;
     uint64_t last_drain_seq = 0;     // drain order of its last entry taken from the miss buffer
     bool evicting = false;    // its line is being emptied
+    uint64_t move_end_age = 0;   // age ticks at the insertion that ended its last eviction or fill
     bool filling = false;     // its words are being moved into a line
     bool demand = false;
     bool demand_reported = false;
@@ -372,6 +374,7 @@ struct TrackerModel::Impl {
         ConnState& c = conn_state(conn);
         if (value == c.edge) return;
         c.previous_edge = c.edge;
+        c.previous_move_age = c.edge_move_age;
         c.edge_changed = edge;
         c.edge = value;
         c.edge_move_age = age_ticks;
@@ -1204,28 +1207,38 @@ struct TrackerModel::Impl {
             }
         } else if (op.code == OPC_CHECK) {
             plane = op.link;
+            // A check of the edge before a recent move is judged against that edge and its timer,
+            // because the walker read the edge a few cycles before the move.
+            bool current = op.psn == c.edge;
+            uint32_t named = current ? c.edge : c.previous_edge;
+            uint64_t still = current ? c.edge_move_age : c.previous_move_age;
             // The cache controller records a send for the SRAM when the drain decides on it, before
             // its read-modify-write commits, so a send the drain has taken counts as reported.
-            bool ahead = (c.has_highest && psn_distance(c.edge, c.highest_sent) < (1u << 23)) ||
+            bool ahead = (c.has_highest && psn_distance(named, c.highest_sent) < (1u << 23)) ||
                          std::any_of(drained.begin(), drained.end(), [&](const ParkedEntry& p) {
                              return p.conn == (op.conn & 0x3FF) && (p.op.code == OPC_SEND || p.op.code == OPC_RESEND) &&
-                                    psn_distance(c.edge, p.op.psn) < (1u << 23);
+                                    psn_distance(named, p.op.psn) < (1u << 23);
                          });
             if (!edge_matches(c, op.psn, rec.edge))
                 error(rec.edge, int(op.conn), "backstop of PSN %u, the edge is %u", op.psn, c.edge);
             else if (!ahead)
                 error(rec.edge, int(op.conn), "backstop of PSN %u, but nothing at or beyond it was reported sent",
                       op.psn);
-            else if (op.psn == c.edge && age_ticks - c.edge_move_age <= config.trail_timeout)
+            else if (age_ticks - still <= config.trail_timeout)
                 error(rec.edge, int(op.conn), "backstop of PSN %u after %" PRIu64 " ticks with the edge unchanged",
-                      op.psn, age_ticks - c.edge_move_age);
+                      op.psn, age_ticks - still);
             // The walker read the link with the context, some cycles before the take.
             bool stale = recent(c.update_link_changed, rec.edge) && link_rule_ok(c.previous_update_link, op.link, rec.edge);
             if (!link_rule_ok(c.last_update_link, op.link, rec.edge) && !stale)
                 error(rec.edge, int(op.conn), "backstop carried by link %u, link rule from link %u gives %d", op.link,
                       c.last_update_link, first_up(c.last_update_link, link_up));
-            c.backstop_reported = true;
-            c.edge_move_age = age_ticks;
+            // The arbiter's take restarts the timer. An age tick between that take and this record
+            // is not counted, and the move that made a check stale restarted it already.
+            if (current) {
+                bool tick_since = rec.issue_edge != 0 && age_ticks != 0 && age_tick_edge >= rec.issue_edge;
+                c.backstop_reported = true;
+                c.edge_move_age = age_ticks - (tick_since ? 1 : 0);
+            }
         } else {
             error(rec.edge, int(op.conn), "rewind lane took operation %u", op.code);
             return;
@@ -1458,8 +1471,12 @@ struct TrackerModel::Impl {
         if (rec.edge_psn != d.edge)
             error(rec.edge, int(rec.conn), "line %u inserted with edge %u, the context holds %u", rec.line,
                   rec.edge_psn, d.edge);
-        if (line.old_conn >= 0) conn_state(unsigned(line.old_conn)).evicting = false;
+        if (line.old_conn >= 0) {
+            conn_state(unsigned(line.old_conn)).evicting = false;
+            conn_state(unsigned(line.old_conn)).move_end_age = age_ticks;
+        }
         d.filling = false;
+        d.move_end_age = age_ticks;
         d.demand = false;
         auto it = std::find(demands.begin(), demands.end(), rec.conn & 0x3FF);
         if (it != demands.end()) demands.erase(it);
@@ -2218,9 +2235,16 @@ struct TrackerModel::Impl {
                 error(now, -1, "path %u silent for %" PRIu64 " ticks with no walk", path, age_ticks - p.last_ack);
             }
         }
+        // The walker skips both connections of a move from the line's removal to its insertion, and
+        // the fill names its connection only with its first FILL. The walk then reaches them within
+        // a pass, which the slack covers.
+        bool unnamed_fill = std::any_of(std::begin(lines), std::end(lines),
+                                        [](const LineState& l) { return l.moving && l.new_conn < 0; });
         for (unsigned conn = 0; conn < kConnections; conn++) {
             ConnState& c = conns[conn];
             if (!c.known || c.backstop_reported || moving(c)) continue;
+            if (unnamed_fill && !demands.empty() && demands.front() == conn) continue;
+            if (age_ticks - c.move_end_age <= 1 + slack) continue;
             bool ahead = c.has_highest && psn_distance(c.edge, c.highest_sent) < (1u << 23);
             if (!ahead || age_ticks - c.edge_move_age <= config.trail_timeout + 1 + slack) continue;
             refresh_trail(conn);

@@ -185,7 +185,8 @@ struct Contract : Driver {
         return issue(op, commit_now);
     }
 
-    unsigned backstop(unsigned conn, uint32_t psn, unsigned link, unsigned new_ring, bool commit_now = true)
+    unsigned backstop(unsigned conn, uint32_t psn, unsigned link, unsigned new_ring, bool commit_now = true,
+                      uint64_t issue_edge = 0)
     {
         edge += 2;
         BankOp op;
@@ -195,18 +196,18 @@ struct Contract : Driver {
         op.conn = conn;
         op.ring = new_ring;
         op.handle = take(new_ring, conn, psn, 0, kLinks, true);
-        return issue(op, commit_now);
+        return issue(op, commit_now, issue_edge);
     }
 
     // Cached with nothing parked: a bank. Parked entries: behind them, and the credit comes back.
     // Otherwise the cache controller's rewind port applies it in the SRAM.
-    unsigned issue(BankOp op, bool commit_now)
+    unsigned issue(BankOp op, bool commit_now, uint64_t issue_edge = 0)
     {
         credits[op.link]++;
         int line = line_of_conn[op.conn];
         unsigned target = parked_conn(op.conn) ? LANE_PARKED : line >= 0 ? LANE_BANK : LANE_DIRECT;
         op.line = target == LANE_BANK ? unsigned(line) : 0;
-        model.on_rewind_lane(RewindLaneRecord{edge, op, target});
+        model.on_rewind_lane(RewindLaneRecord{edge, op, target, 0, issue_edge});
         if (target == LANE_PARKED) {
             credits[op.link]--;
             parked.push_back(op);
@@ -278,12 +279,14 @@ struct Contract : Driver {
     }
 
     // Evict line (its connection out) and fill it with conn, one FILL per slot.
-    void evict_fill(unsigned line, unsigned conn, const std::vector<unsigned>& bad_slots = {})
+    void evict_fill(unsigned line, unsigned conn, const std::vector<unsigned>& bad_slots = {},
+                    unsigned ticks_before_fill = 0)
     {
         unsigned old_conn = line_conn[line];
         edge += 2;
         model.on_map(MapRecord{edge, false, line, old_conn, 0});
         line_of_conn[old_conn] = -1;
+        if (ticks_before_fill) tick(ticks_before_fill);
         uint32_t edge_d = model.connection_edge(conn);
         for (unsigned slot = 0; slot < kWindow; slot++) {
             edge += 1;

@@ -367,6 +367,31 @@ TEST(uncorrectable_fill_backstop)
     model.print_errors(stderr);
 }
 
+// The walker skips the oldest demand from its line's removal, and both connections up to the
+// insertion, so an overdue backstop is due one pass after the move.
+TEST(backstop_held_over_a_move)
+{
+    for (unsigned after : {3u, 4u}) {
+        ModelConfig config = cache_config();
+        config.trail_timeout = 6;
+        TrackerModel model(config);
+        Contract d(model);
+        fill_lines(d);
+        demand_500(model, d);
+        busy_ticks(d, 4);
+        d.evict_fill(0, 500, {}, 8);
+        CHECK(model.ok());
+        d.tick(after);
+        if (after == 4) {
+            CHECK(d.has_error("trailing PSN 0 without a live handle and no backstop for 16 ticks"));
+            continue;
+        }
+        CHECK_EQ(d.backstop(500, 0, 0, 0), unsigned(DEC_CHECK_LIVE));
+        CHECK(model.ok());
+        model.print_errors(stderr);
+    }
+}
+
 // REQUESTS DISCARDED IN XOFF OR TRAINING (R3-4)
 
 TEST(request_discarded_at_transmit_side)

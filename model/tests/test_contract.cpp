@@ -361,6 +361,53 @@ TEST(idle_connection_never_requested)
     }
 }
 
+// The walker reads the edge a few cycles before the arbiter takes its check, so a check may name
+// the edge that a sweep has just left. It is judged against that edge and its own timer.
+TEST(backstop_of_the_edge_before_a_move)
+{
+    for (unsigned wait : {7u, 6u}) {
+        ModelConfig config = contract_config();
+        config.record_lag_edges = 16;
+        TrackerModel model(config);
+        Contract d(model);
+        d.csend(0, 33, 0);
+        d.cack(1, 33, 0);
+        d.tick(wait);
+        d.sweep(33, 1);
+        unsigned decision = d.backstop(33, 0, 1, 1);
+        if (wait == 6) {
+            CHECK(d.has_error("backstop of PSN 0 after 6 ticks with the edge unchanged"));
+            continue;
+        }
+        CHECK_EQ(decision, unsigned(DEC_CHECK_LIVE));
+        CHECK(model.ok());
+        model.print_errors(stderr);
+    }
+}
+
+// The arbiter's take of a check restarts the timer, some cycles before the lane takes its handle.
+TEST(backstop_restart_at_the_arbiter_take)
+{
+    for (unsigned wait : {6u, 5u}) {
+        TrackerModel model(contract_config());
+        Contract d(model);
+        d.csend(0, 34, 0);
+        d.cack(0, 34, 0);
+        d.tick(7);
+        uint64_t taken = d.edge + 1;
+        d.tick(1);
+        CHECK_EQ(d.backstop(34, 0, 0, 0, true, taken), unsigned(DEC_CHECK_LIVE));
+        d.tick(wait);
+        d.backstop(34, 0, 0, 0);
+        if (wait == 5) {
+            CHECK(d.has_error("backstop of PSN 0 after 6 ticks with the edge unchanged"));
+            continue;
+        }
+        CHECK(model.ok());
+        model.print_errors(stderr);
+    }
+}
+
 // EDGE REFRESH (DR-4)
 
 TEST(edge_refresh_after_programmed_time)

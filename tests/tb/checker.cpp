@@ -757,6 +757,7 @@ void Checker::begin_core_reset(uint64_t edge, uint64_t now)
     for (auto& queue : req_queue_) queue.clear();
     for (auto& parked : parked_) parked.clear();
     for (auto& takes : rewind_takes_) takes.clear();
+    check_issues_.clear();
     for (auto& pushes : candidate_pushes_) pushes.clear();
     std::fill(take_time_.begin(), take_time_.end(), kNever);
     timeouts_due_.clear();
@@ -1064,6 +1065,8 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
             defer(edge, [=](TrackerModel& m) { m.on_walk(walk); });
         }
 
+    if (s.check_issue) check_issues_.push_back(edge);
+
     // The rewind lane takes its handle at least one edge before it hands the op on, and the model
     // wants both at one edge, so the record goes in at the edge of its take.
     if (s.rw_valid) {
@@ -1083,6 +1086,14 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
             at = edge;
         }
         RewindLaneRecord record{at, op, target, edge};
+        if (op.code == OPC_CHECK) {
+            if (check_issues_.empty())
+                fail("rewind lane handed on a CHECK of conn %u PSN %u that the arbiter never took", op.conn, op.psn);
+            else {
+                record.issue_edge = check_issues_.front();
+                check_issues_.pop_front();
+            }
+        }
         defer(at, [=](TrackerModel& m) { m.on_rewind_lane(record); });
     }
     pops_ += s.mb_pop;

@@ -62,7 +62,7 @@ struct CoreSample {
     // timeout managers, rewind lane, cache and request check
     bool park_xoff = false;
     unsigned xoff_to_peer = 0, need_room = 0, send_held = 0, line_behind = 0;
-    bool rw_valid = false, rw_parked = false, rw_direct = false;
+    bool rw_valid = false, rw_parked = false, rw_direct = false, check_issue = false;
     uint32_t rw_op[3] = {};
     bool mb_pop = false, mb_take = false;
     uint32_t mb_op[3] = {}, mb_pop_op[3] = {};
@@ -364,6 +364,7 @@ private:
     std::multimap<uint64_t, std::function<void(tracker::TrackerModel&)>> deferred_;   // records by edge
     uint64_t released_ = 0;               // records up to this edge have gone to the model
     std::deque<std::pair<uint64_t, unsigned>> rewind_takes_[4];   // edge and handle of rewind takes
+    std::deque<uint64_t> check_issues_;  // edges at which the rewind arbiter took a walker CHECK
     std::deque<uint64_t> candidate_pushes_[4];                     // edges of candidates still queued
     uint64_t candidate_last_[4] = {};                              // edge of the last candidate record
     bool loss_open_[4] = {};                                        // lost, not yet up again

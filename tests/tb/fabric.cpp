@@ -133,6 +133,8 @@ bool Fabric::on_wire(unsigned link, const TraceEvent* event, uint64_t t_first)
                 lost_packets_++;
             }
         }
+        // A resend reported before any request takes a new handle, whose timeout starts again.
+        if (!p.requests) p.reported_at = t_first;
         p.path = path;
         if (type == 1 && path_dead(path, t_first) && !p.acked && !p.lost) {
             p.lost = true;
@@ -297,10 +299,10 @@ void Fabric::finish(uint64_t now)
                 if (later->second.sent && !later->second.unrecorded) last_recorded = true;
         }
         uint64_t limit = (last_recorded ? bound : unrecorded_bound)
-                         + (p.requests ? held_between(p.sent_at, p.first_request) : 0);
-        if (p.watched && p.requests && p.first_request > p.sent_at + limit)
-            fail("conn %u PSN %u was first requested %.3f us after its send, the bound is %.3f us", conn, psn,
-                 us(p.first_request - p.sent_at), us(limit));
+                         + (p.requests ? held_between(p.reported_at, p.first_request) : 0);
+        if (p.watched && p.requests && p.first_request > p.reported_at + limit)
+            fail("conn %u PSN %u was first requested %.3f us after its last send or resend, the bound is %.3f us",
+                 conn, psn, us(p.first_request - p.reported_at), us(limit));
     }
     for (const Loss& loss : losses_) {
         if (!loss.applied) {

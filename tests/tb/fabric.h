@@ -62,6 +62,7 @@ private:
         unsigned path = 0;                   // path of the last send or resend
         unsigned plane = 0;                  // link of the original send
         uint64_t sent_at = 0;                // first send at the pins
+        uint64_t reported_at = 0;            // last send or resend at the pins before the first request
         bool sent = false;
         bool acked = false;                  // an ACK is on the wire, so the engines have released it
         bool lost = false;                   // its ACK never comes until it is requested

@@ -233,6 +233,7 @@ void capture(const Vtb_top& top, CoreSample& s)
     s.rw_valid = top.mon_rw_valid;
     s.rw_parked = top.mon_rw_parked;
     s.rw_direct = top.mon_rw_direct;
+    s.check_issue = top.check_issue;
     for (unsigned i = 0; i < 3; i++) s.rw_op[i] = top.mon_rw_op[i];
     s.mb_pop = top.mb_pop;
     for (unsigned i = 0; i < 3; i++) s.mb_pop_op[i] = top.mb_pop_op[i];

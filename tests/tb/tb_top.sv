@@ -78,6 +78,7 @@ module tb_top (
     output wire         mon_rw_parked,
     output wire         mon_rw_direct,
     output wire [83:0]  mon_rw_op,
+    output wire         check_issue,    // the rewind arbiter takes the walker's CHECK
     output wire         mb_pop,
     output wire [83:0]  mb_pop_op,
     output wire         drain_decide,   // a miss-buffer entry is decided by the drain engine
@@ -262,6 +263,7 @@ module tb_top (
     assign mon_rw_parked      = u_top.u_core.u_steering.mon_rw_parked;
     assign mon_rw_direct      = u_top.u_core.u_steering.mon_rw_direct;
     assign mon_rw_op          = u_top.u_core.u_steering.mon_rw_op;
+    assign check_issue        = u_top.u_core.bs_valid && u_top.u_core.bs_ready;
 
     // The drain engine pops the miss buffer before it has read the connection's context, so its
     // choice is taken from the decision stage, two or more cycles after the pop and not always in

@@ -71,8 +71,8 @@ Records of one edge are applied as ticks, allocations, commits (lowest bank firs
 - The rewind lane's PSN comes from the connection's edge, the carrying link follows the link rule from the slot's plane (any live link for a lost-link rewind), the arbiter's own issues hold at most `issue_credits` (6) of a link's credits, a replay of a parked rewind or check takes one again at its drain record, and the new handle comes from the first ring in the order (carrying link, then the next ones, or the plane's other rings first for an early rewind) with room. The rewind goes to the bank when the connection is cached with nothing parked, behind the connection's parked entries when it has any (its credit then returns at once, at most 128 rewinds are parked, and its place in the buffer follows the edge of its park, behind events parked since its take), and otherwise to the cache controller's rewind port, which applies it in the SRAM ahead of the drain. A park in the edge of the take counts as after it.
 - The drain takes the miss buffer's head. Events are checked against the connection's edge first; the rest replays into the bank when the connection is cached and is applied in the SRAM otherwise, and no entry of a connection whose words are being moved is taken.
 - A skipped rewind whose slot did not hold its old handle releases that handle as an orphan when it is live and more than `handle_timeout` age ticks old.
-- A backstop CHECK names the edge, needs the highest PSN sent at or beyond it and the edge unchanged for more than `trail_timeout` age ticks, restarts that time itself, and is due within the slack once the trailing slot has no live handle. A refresh or resent edge needs more than `edge_refresh` ticks since the last update, or a link that died (`link_dead`, not an engine's XOFF) after carrying the connection's last update. A moved update is the last update, on its new link. That resend is allowed once, at any time after the link went down, also after a newer update of the connection. A connection that never had an update has no last update link.
-- An eviction needs a fill demand, a line idle for more than `evict_idle` ticks (stamped by dispatched events, replays and the map insert) and no line used less recently, counting idle ticks to at most 256, so lines idle for 256 ticks or more are equal. The first FILL or EVICT comes after the scan has swept every commit of the old connection and with no SRAM read-modify-write of either connection in flight. A fill is of the oldest demand, carries the SRAM word of each slot once (an uncorrectable word rebuilt as rewound with no handle), and the line is inserted after all 2,048 slots with the context's edge. The park XOFF needs a demand `park_age` ticks old and is released only after an eviction starts.
+- A backstop CHECK names the edge, needs the highest PSN sent at or beyond it and the edge unchanged for more than `trail_timeout` age ticks, restarts that time itself at the arbiter's take (`issue_edge` of its rewind-lane record), and is due within the slack once the trailing slot has no live handle, but not while the connection is moved (the oldest demand from its line's removal) nor within the slack after its line's insertion. A CHECK of the edge before a move within the record lag is judged against that edge and its time. A refresh or resent edge needs more than `edge_refresh` ticks since the last update, or a link that died (`link_dead`, not an engine's XOFF) after carrying the connection's last update. A moved update is the last update, on its new link. That resend is allowed once, at any time after the link went down, also after a newer update of the connection. A connection that never had an update has no last update link.
+- An eviction needs a fill demand, a line idle for more than `evict_idle` ticks (stamped by dispatched events, replays and the map insert) and no line used less recently, counting idle ticks to at most 256, so lines idle for 256 ticks or more are equal. The first FILL or EVICT comes after the scan has swept every commit of the old connection and with no SRAM read-modify-write of either connection in flight. A fill is of the oldest demand, carries the SRAM word of each slot once (an uncorrectable word rebuilt as rewound with no handle), and the line is inserted after all 2,048 slots with the context's edge. The park XOFF needs a demand more than `park_age` ticks old and is released only after an eviction starts.
 - The request check keeps a request only while its handle is live, taken by a rewind, for the same connection and slot, and a kept request for a packet whose ACK committed before the check's accept edge (six edges before the check record) is an error. A later ACK is counted as acked after check. A request and every update must reach the pins of the link they were routed to, or be discarded there.
 
 ## Settled points

@@ -63,7 +63,7 @@ An ACK may use any link. Events queued before `end` are still sent during the dr
   `<gap>` + 32 ns before the stop. The trace needs such a stop after the event's time, and the run fails if the slot
   is missed.
 - `drop` (sends only) loses the packet in the fabric, so its ACK never comes. The tracker must request it once,
-  within `HANDLE_TIMEOUT` x `TICK` + 2 ticks + 20 us of the send. With `badcrc` as well, and no recorded send
+  within `HANDLE_TIMEOUT` x `TICK` + 2 ticks + 20 us of its last send or resend report. With `badcrc` as well, and no recorded send
   of the connection after it, only an edge refresh brings it back, and the bound grows by (`EDGE_REFRESH` + 1)
   x `TICK` + 12.8 us.
 - `dropack` loses the ACK of a packet that arrived, with the same expectation as `drop`.
@@ -252,12 +252,12 @@ trace plus its drain, and CI is `make test-tb`.
 | `evict_idle_254` | the same with `EVICT_IDLE` 254 | 309 us | CI |
 | `handle_timeout_phase` | 32 packets lost at scattered phases of a 4 us tick are each requested no earlier than 20 us after the take of their handles | 40 us | CI |
 | `fill_zeroed_table` | the fill of a connection whose table is zeroed up to slot 1 reads only slot 0, so that table is read four times at most in the run, read-modify-writes and the backstop's check included | 60 us | CI |
-| `evict_fill_line_rate` | an evict and fill under 97.7 M events/s, with every ACK 4 us after its send, ends within 46.8 us at the SRAM | 105 us | outside CI |
+| `evict_fill_line_rate` | an evict and fill under 97.7 M events/s, with every ACK 4 us after its send, ends within 46.8 us at the SRAM | 105 us | CI |
 | `ack_after_bad_frames` | an ACK in the frame right after 16 bad frames that declare its link lost. The edge must pass the packet, which is never resent | 60 us | CI |
 | `ack_before_clock_stop` | an ACK whose frame ends 64 to 96 ns before its link's clock stops for good. The edge must pass the packet, which is never resent | 60 us | CI |
 | `drain_wait_lost_link` | plane 2 is lost while 12 of its 36 connections have no line. Every lost packet is requested within 1 ms, and every parked event and demand is served | 1.2 ms | CI |
-| `drain_wait_thrash` | 40 connections thrash the cache with losses, duplicate ACKs, an engine XOFF and a host reset of a receive link, so rewinds and checks of uncached connections go both to the drain's direct port and behind parked events. Every parked event and demand is served | 1.1 ms | outside CI |
-| `drain_wait_own_eviction` | the resends and ACKs of 24 connections with rewound packets park just after each one's own eviction begins, and every parked event and demand is served | 1.8 ms | outside CI |
+| `drain_wait_thrash` | 40 connections thrash the cache with losses, duplicate ACKs, an engine XOFF and a host reset of a receive link, so rewinds and checks of uncached connections go both to the drain's direct port and behind parked events. Every parked event and demand is served | 1.1 ms | CI |
+| `drain_wait_own_eviction` | the resends and ACKs of 24 connections with rewound packets park just after each one's own eviction begins, and every parked event and demand is served | 1.8 ms | CI |
 
 In the transmit reset traces the engines of the other side hold our links from halfway through the reset until
 after it, so that no link is live when it ends. The updates of ACKs taken meanwhile then wait for the first cycle

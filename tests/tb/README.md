@@ -85,7 +85,7 @@ the packet after the first request), on a lost packet that is never requested, o
 `dropack` or link-loss packet requested more than once (only requests answered by a resend count, and a
 link-loss packet counts only those after the stop, because a request before it did not recover the packet),
 on a `drop` or `dropack` packet first requested later
-than HANDLE_TIMEOUT x TICK + 2 ticks + 20 us after its send (plus EDGE_REFRESH + 1 ticks and 12.8 us when its send
+than HANDLE_TIMEOUT x TICK + 2 ticks + 20 us after its last send or resend report before the request (plus EDGE_REFRESH + 1 ticks and 12.8 us when its send
 frame was lost too and no recorded send of its connection follows, and plus the time in between during which our
 XOFF held the engine of a link that was up, because handle ageing stops then), and on a link loss whose last
 request comes later than `lostbound` after the stop or during whose recovery another packet is resent for a
@@ -124,7 +124,8 @@ context, so its record is taken at the decision stage with the action chosen the
 the edge of its pop, or at a later edge when an earlier drain record went in later, because the drain decides
 in pop order. An entry can wait in the drain far longer than the record lag, behind an evict and fill. The
 record of a rewind the drain takes from the direct port is taken the same way. A rewind sent to a bank also
-carries the edge at which it entered the bank queue, which sets its order among the events of its slot. A
+carries the edge at which it entered the bank queue, which sets its order among the events of its slot, and a
+CHECK carries the edge at which the rewind arbiter took it from the walker, which restarts its timer. A
 candidate is given at the edge at which its manager wrote it to the candidate queue, because it may wait there
 for credit long after the walk read its handle. A window drop of the drain also shows on the SRAM path's commit
 monitor (`mon_sp_window`), after its drain record. It goes to neither the model nor the parked list, and must

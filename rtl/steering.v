@@ -88,7 +88,7 @@ module steering (
     localparam OUT_ERROR    = 2'd2;
     localparam OUT_PARKED   = 2'd3;
 
-    localparam ISSUE_W      = 2 + 6 + 2 + 24 + `OP_W;  // flags, route, outcome, edge used, bank operation
+    localparam ISSUE_W      = 2 + 2 + 24 + `OP_W;      // flags, outcome, edge used, bank operation
     localparam ISSUE_DEPTH  = 4;
     localparam BANK_DEPTH   = 8;
     localparam MISS_DEPTH   = 512;
@@ -322,6 +322,8 @@ module steering (
     wire [7:0]    issue_outcome;
     wire [95:0]   issue_edge;
     wire [335:0]  issue_op;
+    wire [19:0]   issue_line;                // lane k in [5k+4:5k], zero while empty
+    wire [55:0]   issue_handle;              // lane k in [14k+13:14k], zero while empty
     wire [3:0]    issue_send;                // carries a handle of its own ring
     wire [3:0]    issue_flag_park;           // parked because its line is flagged
 
@@ -360,14 +362,10 @@ module steering (
 
             // lookup
             reg  [23:0] head_match;
-            reg  [4:0]  head_line;
             integer     j;
             always @* begin
-                head_line = 5'd0;
-                for (j = 0; j < 24; j = j + 1) begin
+                for (j = 0; j < 24; j = j + 1)
                     head_match[j] = line_valid[j] & (line_conn[10*j +: 10] == head_event[`EV_CONN]);
-                    head_line     = head_line | ({5{head_match[j]}} & j[4:0]);
-                end
             end
 
             // resolve
@@ -428,7 +426,6 @@ module steering (
                 if (res_load) begin
                     res_event <= head_event;
                     res_match <= head_match;
-                    res_line  <= head_line;
                     res_hit   <= |head_match;
                     res_idle  <= head_event[`EV_TYPE] == `EV_IDLE;
                     res_park  <= 1'b0;
@@ -436,12 +433,19 @@ module steering (
                 end else begin
                     if (res_fix) begin
                         res_match <= alloc_onehot;
-                        res_line  <= alloc_line;
                         res_hit   <= 1'b1;
                     end
                     if (res_want && !free_left)
                         res_park <= 1'b1;
                 end
+            end
+
+            // The line is encoded from the registered match, to keep the encoder out of the
+            // lookup's cycle.
+            always @* begin
+                res_line = 5'd0;
+                for (j = 0; j < 24; j = j + 1)
+                    res_line = res_line | ({5{res_match[j]}} & j[4:0]);
             end
 
             wire        res_fresh = |(res_match & line_fresh);
@@ -451,6 +455,7 @@ module steering (
             reg         check_valid;
             reg  [41:0] check_event;
             reg  [4:0]  check_line;
+            reg  [23:0] check_match;
             reg  [23:0] check_edge;
             reg  [23:0] check_distance;
             reg         check_idle;
@@ -474,6 +479,7 @@ module steering (
                 if (check_free) begin
                     check_event    <= res_event;
                     check_line     <= res_line;
+                    check_match    <= res_match;
                     check_edge     <= res_edge;
                     check_distance <= res_event[`EV_PSN] - res_edge;
                     check_idle     <= res_idle;
@@ -490,7 +496,10 @@ module steering (
             wire [10:0] unused_offset = check_distance[10:0];
             wire [1:0]  check_type = check_event[`EV_TYPE];
             wire        in_window  = ~|check_distance[23:11];
-            wire        flagged    = line_behind[check_line];
+            // The flag is read through the one-hot match rather than a mux on the line number,
+            // which would take two more levels of logic. Both agree for every event that can
+            // reach this stage without check_park or check_idle, because it has a line.
+            wire        flagged    = |(check_match & line_behind);
             reg  [1:0]  outcome;
             always @* begin
                 if (check_park)
@@ -533,31 +542,64 @@ module steering (
             };
 
             // issue
-            wire [ISSUE_W-1:0] issue_data;
+            // Only the route waits in the queue. The grants return to its pop in the cycle they are
+            // made, so the rest of the entry stays out of that loop in LUT RAM at the same
+            // position, read at the queue's head.
+            reg  [ISSUE_W-1:0] issue_store [0:ISSUE_DEPTH-1];
+            reg  [1:0]         issue_write;
+            reg  [1:0]         issue_read;
             reg  [2:0]         issue_count;
 
-            steer_fifo #(.WIDTH(ISSUE_W), .DEPTH(ISSUE_DEPTH)) u_issue (
+            steer_fifo #(.WIDTH(6), .DEPTH(ISSUE_DEPTH)) u_issue (
                 .clk(clk), .rst(rst),
-                .in_valid(check_valid), .in_data({check_send, flag_park, route, outcome, check_edge, check_op}),
-                .in_ready(issue_room),
-                .out_valid(issue_valid[k]), .out_data(issue_data), .out_ready(issue_take[k])
+                .in_valid(check_valid), .in_data(route), .in_ready(issue_room),
+                .out_valid(issue_valid[k]), .out_data(issue_route[6*k +: 6]), .out_ready(issue_take[k])
             );
 
             always @(posedge clk) begin
-                if (rst)
-                    issue_count <= 3'd0;
-                else
-                    issue_count <= issue_count + {2'd0, check_move} - {2'd0, issue_take[k]};
+                if (check_move)
+                    issue_store[issue_write] <= {check_send, flag_park, outcome, check_edge, check_op};
             end
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    issue_write <= 2'd0;
+                    issue_read  <= 2'd0;
+                    issue_count <= 3'd0;
+                end else begin
+                    issue_write <= issue_write + {1'b0, check_move};
+                    issue_read  <= issue_read + {1'b0, issue_take[k]};
+                    issue_count <= issue_count + {2'd0, check_move} - {2'd0, issue_take[k]};
+                end
+            end
+
+            wire [ISSUE_W-1:0] issue_data = issue_store[issue_read];
 
             assign lane_occupancy[3*k +: 3] = issue_count + {2'd0, res_valid} + {2'd0, check_valid};
 
+`ifndef SYNTHESIS
+            // The entry's fields follow the route queue only if nothing takes an empty head, and
+            // the flag read needs a line for every event that can dispatch or park behind it.
+            always @(posedge clk) begin
+                if (!rst && issue_take[k] && !issue_valid[k]) begin
+                    $display("ERROR steering: lane %0d takes from an empty issue queue", k);
+                    $fatal(1);
+                end
+                if (!rst && check_valid && !check_hit && !check_park && !check_idle) begin
+                    $display("ERROR steering: lane %0d checks an event without a line", k);
+                    $fatal(1);
+                end
+            end
+`endif
+
+            // The taps and the hand-back read zero while the queue is empty.
             assign issue_send[k]            = issue_data[ISSUE_W-1];
             assign issue_flag_park[k]       = issue_data[ISSUE_W-2];
-            assign issue_route[6*k +: 6]    = issue_data[ISSUE_W-3 -: 6];
-            assign issue_outcome[2*k +: 2]  = issue_data[`OP_W + 24 +: 2];
-            assign issue_edge[24*k +: 24]   = issue_data[`OP_W +: 24];
+            assign issue_outcome[2*k +: 2]  = {2{issue_valid[k]}} & issue_data[`OP_W + 24 +: 2];
+            assign issue_edge[24*k +: 24]   = {24{issue_valid[k]}} & issue_data[`OP_W +: 24];
             assign issue_op[84*k +: 84]     = issue_data[`OP_W-1:0];
+            assign issue_line[5*k +: 5]     = {5{issue_valid[k]}} & issue_data[`OP_LINE];
+            assign issue_handle[14*k +: 14] = {14{issue_valid[k]}} & issue_data[`OP_HANDLE];
         end
     endgenerate
 
@@ -811,7 +853,7 @@ module steering (
             wire        rw_grant = room & rchk_valid & rchk_bank[b] & ~|request;
             assign bank_grant[4*b +: 4] = grant;
             assign bank_rw_grant[b]     = rw_grant;
-            assign bank_push[b]         = |grant | rw_grant;
+            assign bank_push[b]         = room & (|request | rchk_valid & rchk_bank[b]);
 
             always @* begin
                 chosen_op = {84{rw_grant}} & rchk_op;
@@ -862,10 +904,13 @@ module steering (
 
     reg           event_room;
 
+    // Whether an event lane parks is taken from the requests alone, without the turn, because it
+    // reaches the buffer count and the rewind lane in the same cycle. The bank pushes are formed
+    // the same way.
+    wire          park_event    = event_room & |park_request;
     wire [3:0]    park_grant    = event_room ? round_robin(park_request, park_turn) : 4'd0;
-    assign        rw_park_grant = ~miss_count[9] & rchk_valid & rchk_park & ~(event_room & |park_request)
-                                  & parked_room;
-    wire          park_write    = |park_grant | rw_park_grant;
+    assign        rw_park_grant = ~miss_count[9] & rchk_valid & rchk_park & ~park_event & parked_room;
+    wire          park_write    = park_event | rw_park_grant;
     wire [83:0]   park_op       = {1'b1, park_entry[82:8], 5'd0, park_entry[2:0]};
     wire [9:0]    park_conn     = park_entry[`OP_CONN];
 
@@ -890,7 +935,37 @@ module steering (
     wire          mb_pop    = out_valid & mb_ready;
     wire          word_move = word_valid & (~out_valid | mb_ready);
     wire          ram_read  = (miss_read != miss_write) & (~word_valid | word_move);
-    wire [9:0]    miss_count_next = miss_count + {9'd0, park_write} - {9'd0, mb_pop};
+    // The count's three possible next values and their thresholds are formed from registers, so
+    // that the park and the pop only select among them.
+    wire [9:0]    miss_up   = miss_count + 10'd1;
+    wire [9:0]    miss_down = miss_count - 10'd1;
+    reg  [9:0]    miss_count_next;
+    reg           xoff_on_next;
+    reg           xoff_off_next;
+    reg           event_room_next;
+
+    always @* begin
+        case ({park_write, mb_pop})
+            2'b10: begin
+                miss_count_next = miss_up;
+                xoff_on_next    = miss_up >= XOFF_ON;
+                xoff_off_next   = miss_up >= XOFF_OFF;
+                event_room_next = miss_up < EVENT_ROOM;
+            end
+            2'b01: begin
+                miss_count_next = miss_down;
+                xoff_on_next    = miss_down >= XOFF_ON;
+                xoff_off_next   = miss_down >= XOFF_OFF;
+                event_room_next = miss_down < EVENT_ROOM;
+            end
+            default: begin
+                miss_count_next = miss_count;
+                xoff_on_next    = miss_count >= XOFF_ON;
+                xoff_off_next   = miss_count >= XOFF_OFF;
+                event_room_next = miss_count < EVENT_ROOM;
+            end
+        endcase
+    end
 
     always @(posedge clk) begin
         if (ram_read)
@@ -920,8 +995,10 @@ module steering (
             event_room  <= 1'b0;
             drain_index <= 10'd0;
         end else begin
-            miss_write  <= miss_write + {9'd0, park_write};
-            write_epoch <= write_epoch + {7'd0, park_write & (&miss_write)};
+            if (park_write)
+                miss_write <= miss_write + 10'd1;
+            if (park_write && &miss_write)
+                write_epoch <= write_epoch + 8'd1;
             miss_count  <= miss_count_next;
             drain_index <= mb_read_index;
             drain_epoch <= drain_epoch + {7'd0, mb_read_index < drain_index};
@@ -937,8 +1014,8 @@ module steering (
                 out_valid <= 1'b0;
             if (|park_grant)
                 park_turn <= turn_after(park_grant);
-            miss_xoff <= (miss_count_next >= XOFF_ON) | (miss_xoff & (miss_count_next >= XOFF_OFF));
-            event_room <= miss_count_next < EVENT_ROOM;
+            miss_xoff <= xoff_on_next | (miss_xoff & xoff_off_next);
+            event_room <= event_room_next;
         end
     end
 
@@ -1167,7 +1244,7 @@ module steering (
             end
 
             always @(posedge clk) begin
-                release_handle[14*k +: 14] <= issue_op[84*k + 50 +: 14];
+                release_handle[14*k +: 14] <= issue_handle[14*k +: 14];
             end
         end
     endgenerate
@@ -1298,8 +1375,7 @@ module steering (
     assign mon_take       = issue_take;
     assign mon_outcome    = issue_outcome;
     assign mon_edge       = issue_edge;
-    assign mon_line       = {issue_op[84*3 + 3 +: 5], issue_op[84*2 + 3 +: 5],
-                             issue_op[84*1 + 3 +: 5], issue_op[3 +: 5]};
+    assign mon_line       = issue_line;
     assign mon_rw_valid   = rchk_leave;
     assign mon_rw_parked  = rw_park_grant;
     assign mon_rw_direct  = rw_direct_push;

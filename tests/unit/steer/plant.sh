@@ -42,7 +42,7 @@ EOF
         echo "MISSED $name: $bench $case still passes"
         missed=1
     else
-        echo "caught $name: $bench $case fails with: $(grep -m1 '^FAIL' "$dir/run.log")"
+        echo "caught $name: $bench $case fails with: $(grep -m1 -E '^(FAIL|ERROR)' "$dir/run.log")"
     fi
 }
 
@@ -61,15 +61,15 @@ plant window_edge rtl/steering.v \
 plant drop_count rtl/steering.v \
     "count_behind + {29'd0, ones4(behind_take)};" "count_behind + {29'd0, ones4(error_take)};" steering window
 plant no_room rtl/steering.v \
-    "res_move  = res_ready & (~res_send | room_send[k]);" "res_move  = res_ready;" steering takes
+    "res_move  = res_ready & (~res_send | room_send[k] | res_escape);" "res_move  = res_ready;" steering takes
 plant hand_back rtl/steering.v \
     "release_valid <= drop_take & issue_send;" "release_valid <= 4'd0;" steering takes
 plant ring_shared rtl/steering.v \
-    "~(lane_send_held[rres_order[2*i +: 2]] & room_send[rres_order[2*i +: 2]]);" "1'b1;" steering rewind
+    "room_rewind & ~(lane_send_held & room_send);" "room_rewind;" steering rewind
 plant send_reserve rtl/steering.v \
-    "res_move  = res_ready & (~res_send | room_send[k]);" "res_move  = res_ready & (~res_send | room_rewind[k]);" steering room
+    "res_move  = res_ready & (~res_send | room_send[k] | res_escape);" "res_move  = res_ready & (~res_send | room_rewind[k] | res_escape);" steering room
 plant reserve_held rtl/steering.v \
-    "~(lane_send_held[rres_order[2*i +: 2]] & room_send[rres_order[2*i +: 2]]);" "~lane_send_held[rres_order[2*i +: 2]];" steering room
+    "room_rewind & ~(lane_send_held & room_send);" "room_rewind & ~lane_send_held;" steering room
 plant direct_blind rtl/steering.v \
     "rres_entries = rres_wait | rres_seen | rres_recent;" "rres_entries = rres_seen | rres_recent;" steering direct
 plant direct_recent rtl/steering.v \
@@ -80,6 +80,10 @@ plant park_no_cap rtl/steering.v \
     "& parked_room;" ";" steering cap
 plant credit_ring rtl/steering.v \
     "assign park_credit_link  = rchk_op[\`OP_LINK];" "assign park_credit_link  = rchk_op[\`OP_RING];" steering direct
+plant empty_take rtl/steering.v \
+    "drop_take[i]   = issue_route[6*i + 5];" "drop_take[i]   = issue_route[6*i + 5] | ~issue_valid[i];" steering same_cycle
+plant lineless_check rtl/steering.v \
+    "(res_hit | res_idle | res_park) & check_free;" "(res_hit | res_idle | res_park | res_want) & check_free;" steering same_cycle
 plant rewind_first rtl/steering.v \
     "room & rchk_valid & rchk_bank[b] & ~|request;" "room & rchk_valid & rchk_bank[b];" steering rewind
 plant insert_clean rtl/steering.v \

@@ -405,8 +405,9 @@ a request, or else an idle frame. Every data or idle frame carries our xoff and 
   counted in tx_clk in a Gray-coded counter that crosses into core_clk, because the queue's own read
   pointer runs up to two entries ahead of the takes through the FIFO's output stages. The level is
   never below the true content and is exact 3 to 4 core cycles after the last take.
-* A reset of tx_clk or of core_clk alone clears both sides of both queues, so that neither side
-  ever sees the other's pointer jump. Queued updates and requests are lost. The cache controller
+* A reset of tx_clk or of core_clk alone clears both sides of both queues. Queued updates and
+  requests are lost. A core reset reaches the tx_clk side two tx_clk edges late, and the pointer
+  that side then sees jump back shows no entry (see "Resets"). The cache controller
   sends the lost edges again (see "Timeout walk"), and the request repeat asks for the packets.
 * The control levels reset to training and peer xoff, so while the core is in reset the link sends
   training frames.
@@ -931,8 +932,8 @@ The scheduler routes window updates from the scan, edge refreshes and resent edg
 controller, and retransmit requests from the four banks and the SRAM path to the transmit links. An
 item goes to its preferred link k if that link is live, else to the first live link in the order
 k+1, k+2, k+3 (mod 4). A link is live while its receive link is up, its transmit queues are out of
-reset and its engine does not hold it in XOFF (``route_live`` in ``tracker_core``, the queue status
-synchronized in the transmit link, the XOFF level in the receive link). With no link live it waits.
+reset and its engine does not hold it in XOFF (``route_live`` in ``tracker_core``, the transmit link's ``queue_ready``, which falls on a core edge
+with its queue reset, and the XOFF level in the receive link). With no link live it waits.
 Routing by the receive status alone let a full link queue hold the scheduler's input queue and delay
 the updates of the other links past 1.5 us: a transmit reset of links 0 and 1 held links 2 and 3 for
 3.2 us (``tx_pll_unlock``), and an engine holding link 0 in XOFF held links 1 to 3 for 3.1 us
@@ -2683,8 +2684,8 @@ updates", and the testbench applies it everywhere else. A line flagged parked-be
 them. Its connection is cached, but its ACKs park behind the connection's earlier entries until the
 drain has replayed them into the bank, where events arriving at steering go first. In
 ``parked_behind_acks`` a connection at 4 M events/s gets a line under 90 M events/s of other
-traffic, with the events of its whole evict and fill (75.6 us) still parked, and its updates follow
-their ACKs by up to 16.2 us. The bound is not met for such a line (README, known issues).
+traffic, with the events of its whole evict and fill still parked, and its updates follow
+their ACKs by up to 9.0 us. The bound is not met for such a line (README, known issues).
 
 Measured latency
 ^^^^^^^^^^^^^^^^
@@ -2932,14 +2933,14 @@ and bank stalls:
      - Random stalls
    * - Slot move of 4,096 SRAM words
      - 2,822 cycles
-     - 3,046 and 3,078 cycles
+     - 2,826 cycles
    * - Evict and fill of one line, from ``map_remove`` to ``map_insert``
      - 2,963 cycles (37.0 us)
-     - 3,187 cycles (39.8 us)
+     - 2,967 cycles (37.1 us)
 
-Both cases stay within the evict and fill time of the table above. In the top-level testbench a
-slot move takes about 4,000 cycles, because the write-back FIFOs stay full while the SRAM command
-port accepts a transfer every other cycle (``runs/ooc-conn_cache.md``).
+Both cases stay within the evict and fill time of the table above. In the top-level testbench at
+line rate a slot move takes about 3,080 cycles, and an evict and fill 38.9 to 39.2 us from the map
+removal to the insert under 80 to 97.7 M events/s (``runs/verification-5fae9d2.md``).
 
 Logic and block RAM
 -------------------
@@ -3188,12 +3189,11 @@ with one exception at the host port:
 * A core reset clears only the SRAM controller's ready flag and completion write pointer at once,
   because the core reads them and sram_clk may not be running. Everything that sram_clk logic reads
   is cleared by ``link_stop``, two sram_clk flops later, together with the sequencer.
-* The host port stops at once when ``core_ready`` falls, because the core clears its held answer
-  (``answer_data``) at the same moment and SCK may not be running. The stop can land on an SCK edge.
-  Each data word therefore takes its valid flag from one flop, so the stop never mixes a register
-  with ones, and the fetch flag clears at once, so every later word of the burst reads as
-  0xFFFFFFFF. A stop on the very edge that takes a word can still give the register mixed with
-  zeros, because the cleared answer also changes between SCK edges.
+* The host port stops at once when ``core_ready`` falls, because SCK may not be running. The stop
+  can land on an SCK edge. The held answer (``answer_data``) has no reset and holds still through a
+  core reset, each data word takes its valid flag from one flop, so the stop never mixes a register
+  with ones or zeros, and the fetch flag clears at once, so every later word of the burst reads as
+  0xFFFFFFFF.
 
 .. list-table::
    :header-rows: 1

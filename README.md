@@ -28,8 +28,8 @@ make ci
 It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level CI
 traces against the model, the four-state start-up in Icarus and the planted-bug check, and it
 synthesizes the whole design and packs it for the LFE5U-85F CABGA554; synthesis and packing run
-beside the checks. It took 30 min 38 s on a fresh clone with an empty HOME at 375dbe7 (known
-issue 14). Other targets:
+beside the checks. It took 12 min 37 s on a fresh clone with an empty HOME at cbf72ba
+(`runs/ci-cbf72ba.md`). Other targets:
 
 | target | what it does |
 |---|---|
@@ -47,6 +47,7 @@ issue 14). Other targets:
 | `make pnr` | full place and route on the committed seed, with the crossing and phase checks and bitstream |
 | `make -k -j4 pnr-seeds` | the committed seed and three others side by side |
 | `make ooc UNIT=<module>` | one unit out of context at 107 MHz |
+| `make -k -j4 ooc-crossings` | the four units with clock crossings, each routed with both clocks, with the crossing check |
 | `make -k -j4 ooc-crossings` | the four units that contain crossings, out of context with both clocks, each with the crossing check |
 | `make release` | every result from committed files: all of the above |
 
@@ -55,104 +56,96 @@ issue 14). Other targets:
 ## Status
 
 Figures come from the run records in `runs/` and the commits they name. "Met" means met in the run
-named; "open" means not met or not built. Most simulation figures below were taken on the RTL of
-08cb9d7 (`runs/verification-f16ae79.md`); aa9537a adds the SRAM scrub and the inter-unit timing
-changes, on which the CI traces, the open traces and the unit tests were run again.
+named; "open" means not met or not built. The simulation figures below were taken on the RTL of
+6e2d305 (`runs/verification-5fae9d2.md`), which the later commits up to 5fae9d2 leave unchanged.
+462a7e8 restructures steering with the same behaviour at its ports; on it the CI traces, the open
+traces, the line rate and the four-state start-up gave the same results.
 
 | target (specification) | figure | status | run |
 |---|---|---|---|
-| every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at aa9537a |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 37 of 44 top-level traces pass with the model comparison at aa9537a (`sram_scrub`, written from the specification alone, among them); 7 fail (known issues 1 to 3); at 08cb9d7 random traces 16 and 21 of 24 on generator seeds 1 and 2, and the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-f16ae79.md`, `make test-open` |
-| 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-f16ae79.md` |
-| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 918.2 ns at line rate; 1,537.2 ns in `full_rings_lost_plane` and 1,634.9 ns in `cache_thrash_40`; ACKs parked behind a flagged line up to 16.2 us in `parked_behind_acks` and 18.5 us in the CI trace `two_demands_one_idle_line` at ba422cb | open | `runs/verification-f16ae79.md`, known issue 3 |
-| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (12,209 lost packets) requested the last 877.7 us after the stop on the working tree over 9652915 with the lost-link changes later committed in 48e7080; at 48e7080 it misses on latency instead; `lost_link_full` (12,010 live handles) requests all of them, the last 1,296.0 us after the stop; model figure 463.5 us for 12,000 requests in CI at 375dbe7 | open | `runs/lost-link-full.md`, `runs/ci-375dbe7.md`, known issue 1 |
-| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM (`conn_25_parked` and `quiet_25th` pass in CI at 375dbe7); evict and fill 38.8 to 40.5 us a line under thrash, 71.7 to 75.6 us under 80 to 90 M events/s against the specification's 46.8 us, on the working tree over 9652915 with the cache changes later committed in 8df38d9; thrash traces fail | open | `runs/cache-thrash.md`, `runs/ci-375dbe7.md`, known issue 2 |
-| core_clk 80 MHz, grade 8, whole design | placer estimate 49.6 MHz at aa9537a (94 % of the logic cells, seed 1, placement only); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-placed-aa9537a.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | timeout manager 116.0 MHz, steering 112.1, scheduler 124.6 (4a85bd6), walker 137.0, cache 114.0 (112.7 and 118.9 on seeds 2 and 3), rewind arbiter 110.1, orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8, host port 130.3 / 190.5, SRAM 143.6 / 171.8, receive link 192.2 / 231.5, transmit link 238.0 / 207.3 MHz | met, each on its own run | `runs/ooc-rerun-aa9537a.md`, `runs/ooc-rerun-c92a552.md`, `runs/pnr-inter-unit.md`, `runs/ooc-*.md` |
-| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at 375dbe7 | `doc/pins.rst`; `make pins-check` (`runs/ci-375dbe7.md`) |
-| every clock crossing listed, synchronized and bounded on the routed design | the check requires 262 synchronizer crossings and the six held-data crossings with their bounds; the four units that contain crossings pass it out of context at ba422cb, each routed with both clocks; on the placed, unrouted whole design every one is found and no other path crosses clocks (estimated delays); the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, `runs/pnr-placed-aa9537a.md`, known issue 5 |
-| CI on a fresh clone | `.ci/run` passed at 375dbe7 in 30 min 38 s: lint, 62 model tests, 12 unit-test fragments, 37 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-375dbe7.md` |
-| design packs for the device | `make pack` in the fresh-clone CI run at 375dbe7 (RTL of aa9537a): 79,103 of 83,640 logic cells (94 %), 37,123 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-375dbe7.md`, known issues 5 and 17 |
-| RTL line coverage of the testbench, 90 % | 97.5 % of 4,476 line points over the 36 CI traces | met | `runs/verification-f16ae79.md` |
-| protocol model-checked before the cache RTL | four message-model cuts and the pipeline model explore their whole state space within five minutes, no error, liveness where a cut allows; six planted bugs caught | met for the cut-down sizes | `runs/murphi-models.md` (models of a747ae6) |
-| CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at 375dbe7 | `tests/mutations/table.tsv`, `runs/ci-375dbe7.md` |
-| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at 375dbe7 |
-| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 57,087 LUT4, 3,212 CCU2C, 2,225 TRELLIS_DPR16X4, 208 DP16KD in synthesis at 375dbe7 | over the estimates; every block RAM of the device used | `runs/ci-375dbe7.md`, known issue 17 |
-| four-state run with no unknown control output after reset | no unknown output or handshake after reset | met | `runs/verification-f16ae79.md` |
-| smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of 08cb9d7 in Verilator, and its start-up in Icarus shows no unknown output | met at c92a552 | `make test-netlist` at c92a552 (`runs/ci-375dbe7.md`) |
+| every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at 6e2d305 |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 49 of 56 top-level traces pass with the model comparison (the 49 CI traces); 7 fail (known issues 1 to 3); random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-5fae9d2.md`, `make test-open` |
+| 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-5fae9d2.md` |
+| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 900.8 ns at line rate and within the bound in every CI trace (1,273.9 ns in `full_rings_lost_plane`); a line flagged parked-behind misses it: 9.0 us in `parked_behind_acks`, 28.2 us in `lost_link_under_thrash`, 897.9 us in `cache_thrash_40` | open | `runs/verification-5fae9d2.md`, known issue 3 |
+| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 605.7 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-5fae9d2.md`, known issues 1 and 2 |
+| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-5fae9d2.md`, known issue 2 |
+| core_clk 80 MHz, grade 8, whole design | placer estimate 49.6 MHz at aa9537a (94 % of the logic cells, seed 1, placement only); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds; no placement of the present RTL (96 %) | open | `runs/pnr-placed-aa9537a.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 109.4 (116.0 and 112.9 on seeds 2 and 3) at 462a7e8; at 6e2d305: cache 107.2 (113.8 and 110.0 on seeds 2 and 3), rewind arbiter 110.8, timeout manager 114.0, walker 139.4; at cbf72ba with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03, host port 132.8 / 186.6 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-rerun-462a7e8.md`, `runs/crossings-ooc.md`, `runs/ooc-rerun-aa9537a.md`, known issue 19 |
+| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at cbf72ba | `doc/pins.rst`; `make pins-check` (`runs/ci-cbf72ba.md`) |
+| every clock crossing listed, synchronized and bounded on the routed design | the check requires at least 262 synchronizer crossings (266 in the RTL) and the six held-data crossings within their bounds of 16 to 40 ns; the four units that contain crossings pass it at cbf72ba, each routed with both clocks; the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, known issue 5 |
+| CI on a fresh clone | `.ci/run` passed at cbf72ba in 12 min 37 s: lint, 62 model tests, 12 unit-test fragments, 44 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-cbf72ba.md` |
+| design packs for the device | `make pack` at cbf72ba: 80,543 of 83,640 logic cells (96 %), 37,540 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-cbf72ba.md`, known issues 5 and 17 |
+| RTL line coverage of the testbench, 90 % | 97.4 % of 4,633 line points over the CI traces | met | `runs/verification-5fae9d2.md` |
+| protocol model-checked before the cache RTL | four message-model cuts, the pipeline model and the rewind model explore their whole state space within five minutes, no error, liveness where a cut allows; nine planted bugs caught | met for the cut-down sizes | `runs/verification-5fae9d2.md`, `runs/murphi-models.md` |
+| CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at cbf72ba | `tests/mutations/table.tsv`, `runs/ci-cbf72ba.md` |
+| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at cbf72ba |
+| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 57,911 LUT4, 3,376 CCU2C, 2,249 TRELLIS_DPR16X4, 208 DP16KD in synthesis at cbf72ba | over the estimates; every block RAM of the device used | `runs/ci-cbf72ba.md`, known issue 17 |
+| four-state run with no unknown control output after reset | no unknown output or handshake after reset | met in CI at cbf72ba | `runs/ci-cbf72ba.md` |
+| smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of 6e2d305 in Verilator, and its start-up in Icarus shows no unknown output | met at 5fae9d2 | `runs/verification-5fae9d2.md` |
 | grade 7 with every rate and bound unchanged | one seed met at b936376 on the earlier RTL | open | `runs/pnr-grade7-b936376.md` |
 
 ## Known issues
 
 Each item is open, with its reason. Nothing here is waived.
 
-1. Lost link: `lost_link_full` walks all 12,010 candidates of ring 2 and requests every lost
-   packet, the last 1,296.0 us after the stop, above the 1 ms bound, because the lost-link rewinds
-   of its uncached connections wait behind evictions under thrash (item 2), and at its end 6,028 to
-   6,851 events per link still wait in the engines. Its first error is the model's check of a
-   rewind's target (`conn 205: rewind of PSN 386 to target 2, expected 0 (cached, 0 parked)`): the
-   rewind lane looks the connection up when it loads the rewind, and the connection was inserted
-   before the handle take. `full_rings_lost_plane` requests its 12,209 lost packets within 877.7 us
-   and fails on a second request for conn 4 PSN 2, 872 us after the first, from a handle timeout of
-   880 us that its resend's ACK delay of 1,000 us exceeds. The 1 ms bound is not shown at the pins
-   for 12,010 handles. An event lane whose head would park while the miss buffer holds 472 entries
-   waits for the drain, and if the drain's head belongs to a connection being evicted or filled, the
-   eviction waits for that lane (design review R5-3). No run has shown it.
-2. Cache under thrash: `cache_thrash_40`, `cache_thrash_short`, `lost_link_under_thrash`,
-   `ageing_frozen_in_xoff` and `sram_errors` fail, and so do the random thrash mixes. The in-order
-   drain waits for a whole evict and fill whenever its head entry belongs to the connection leaving
-   or entering the line, so the miss buffer stays above its XOFF level (`cache_thrash_40` takes
-   10,614 of about 144,000 events, XOFF 97.6 %). The first errors are a request during the recovery
-   of the link loss (`lost_link_under_thrash`), `line 2 ended at edge 99, first unacked PSN is 141`
-   (`cache_thrash_short`), an eviction that stays in its slot moves from about 150 us, so that
-   parked entries are never drained (`ageing_frozen_in_xoff`), the latency of item 3
-   (`cache_thrash_40`) and in `sram_errors` an SRAM SECDED count of 3 where 5 is expected. While 124
-   parked rewinds wait behind evictions, the rewind arbiter issues nothing, so timeouts, silence
-   walks and backstops come late (`drain_wait_thrash`). An
-   evict and fill takes 71.7 to 75.6 us under 80 to 90 M events/s, against 46.8 us.
-3. Latency: updates 1,634.9 ns (`cache_thrash_40`) after their ACK. After an XOFF release the engines send their backlog at the full frame rate, steering
-   parks one event per cycle for all four lanes, and a cached ACK waits behind the events being
-   parked in its FIFO and lane. The specification's 1.5 us budget has no term for this, nor for
-   edge refreshes ahead of an update. A line flagged parked-behind misses the bound too. Its
-   connection is cached, but its ACKs park behind the connection's earlier entries in the miss
-   buffer until the drain has replayed them into the bank, where steering's events go first.
-   In `parked_behind_acks` (outside CI) a connection at 4 M events/s gets a line under 90 M
-   events/s of other traffic with the events of its whole evict and fill still parked, and its
-   updates follow their ACKs by up to 16.2 us (15.9 to 16.2 us on link model seeds 1 to 3, 62 to
-   72 updates over the bound). The same cause fails the CI trace `two_demands_one_idle_line` (89 of
-   91 such updates over the bound, up to 18.5 us) and adds failures to `cache_thrash_40` (up to
-   1,254.6 us), `cache_thrash_short` (45.1 us), `lost_link_under_thrash` (46.9 us), `sram_errors`
-   (7.0 us) and four random thrash mixes of generator seed 1 (up to 319.7 us). Meeting it needs a
-   replay of a flagged line's entries that keeps pace with its new events, which is not a small
-   change.
-4. Random traces: seed 1 fails 8 of 24, on `path 19 silent for 36 ticks with no walk` (and path 2
-   in another), `line 4 evicted, but line 6 was used less recently` (and three more of that kind or
-   `line 1 evicted after 0 ticks idle`) and `backstop of PSN 0, but nothing at or beyond it was
-   reported sent` (two), not yet traced. The model does not bound how long a candidate waits at the
-   rewind arbiter, which hid the arbiter's starvation fault (R5-4) until a random trace showed it.
+1. Lost link under thrash: `lost_link_full` walks all 12,010 candidates of ring 2 and requests every
+   lost packet, the last 605.7 us after the stop, but fails on the cache under thrash (item 2):
+   8,068 to 9,045 events per link are never sent, because the links are in XOFF for 48 % of the run,
+   and connections end with their edges short of their acknowledged PSNs. Its first error is a
+   parked rewind the model saw parked and never drained. An event lane whose head would park while
+   the miss buffer holds 472 entries waits for the drain, and if the drain's head belongs to a
+   connection being evicted or filled, the eviction waits for that lane (design review R5-3). No
+   run has shown it.
+2. Cache under thrash: `cache_thrash_40`, `cache_thrash_short`, `ageing_frozen_in_xoff`,
+   `sram_errors` and `lost_link_full` fail. The in-order drain waits for a whole evict and fill
+   whenever its head entry belongs to the connection leaving or entering the line, so the miss
+   buffer stays above its XOFF level (`cache_thrash_40` holds link 0 in XOFF 93 % of the run). The
+   first errors are a parked-behind update 46.1 us after its ACK (`cache_thrash_40`, item 3), an
+   edge that ends at 136 with every PSN below 141 acknowledged (`cache_thrash_short`), 225 events
+   never sent (`ageing_frozen_in_xoff`) and an SRAM SECDED count of 3 where 5 is expected
+   (`sram_errors`). While 124 parked rewinds wait behind evictions, the rewind arbiter issues
+   nothing, so timeouts and backstops come late: on link-model seed 3 `drain_wait_own_eviction`
+   reports three connections with no backstop for 67 ticks, and on seed 2 `drain_wait_thrash` two
+   first requests 1.7 and 4.7 us past their bound (both pass on seed 1 in CI).
+3. Latency: a line flagged parked-behind misses the 1.5 us bound. Its connection is cached, but its
+   ACKs park behind the connection's earlier entries in the miss buffer until the drain has
+   replayed them into the bank, where steering's events go first. In `parked_behind_acks` a
+   connection at 4 M events/s gets a line under 90 M events/s of other traffic with the events of
+   its evict and fill still parked, and its updates follow their ACKs by up to 9.0 us. The same
+   cause fails `lost_link_under_thrash` (28.2 us) and `cache_thrash_40` (897.9 us, behind the
+   thrash of item 2). Meeting it needs a replay of a flagged line's entries that keeps pace with its
+   new events. After an XOFF release the engines send their backlog at the full frame rate, and a
+   cached ACK waits behind the events being parked in its FIFO and lane; the specification's
+   budget has no term for this, nor for edge refreshes ahead of an update. The derivation of the
+   budget covers ACKs spread over the planes, and ACKs on any plane are not measured.
+4. The model does not bound how long a candidate waits at the rewind arbiter, which hid the
+   arbiter's starvation fault (R5-4) until a random trace showed it. Lines idle for 256 ticks or
+   more count as equally old, and the lowest is evicted; the model accepts any of them and does not
+   check that choice. The model does not check the drain's replay limit (a replay only while its
+   link has at most 6 in flight); the RTL's own bound of 8 per link stops the simulation if broken.
 5. Place and route: the whole design does not route. On the RTL of 4fb6f0b (62,378 logic cells,
    74 %) router2 stalls at 2,200 overused short wires around steering, the hub that drives the four
    bank operations and the ring takes, and the placer estimates core_clk at 53 to 56 MHz. The paths
-   that cross far-apart units (a manager's room flag through steering's rewind lane into every
-   manager's take, the scan's line state into steering's first-free search) are named in
-   `runs/pnr-congestion-4fb6f0b.md`. With the path health counters and the scrub the packed design
-   needs 94 % of the logic cells and all 208 block RAMs (375dbe7). The inter-unit paths cut since
-   then (`runs/pnr-inter-unit.md`) moved the placer's estimate only to 57.3 MHz, and at 94 % it is
-   49.6 MHz (`runs/pnr-placed-aa9537a.md`). No routed figure of this RTL exists, so crossings, hold, phase paths, the bitstream
-   and grade 7 are not shown for it.
+   that cross far-apart units are named in `runs/pnr-congestion-4fb6f0b.md`. The packed design now
+   needs 96 % of the logic cells and all 208 block RAMs (cbf72ba); the per-bank fill queues and the
+   reset crossings added about 1,400 cells since aa9537a, where the placer estimated 49.6 MHz at
+   94 % (`runs/pnr-placed-aa9537a.md`). No routed figure of this RTL exists, so crossings, hold,
+   phase paths, the bitstream and grade 7 are not shown for it.
 6. Not built: path disable (rules in the specification, read independently, PD-1 to PD-6). The SRAM
    scrub's skip of a connection being evicted or filled is not exercised by any test, and its skip
    tests can be a cycle stale, so a word of a connection cached in that cycle can be read and
    written back (its eviction rewrites the table).
 7. The Murphi models are cut down to complete within five minutes: windows of one slot, rings of one
    handle, two planes, one line. What each cut leaves out is in the specification and in
-   `runs/murphi-models.md`.
+   `runs/murphi-models.md`. The message model does not contain the engine's repeated ACK or an ACK
+   lost at a link loss.
 8. A release queue of a timeout manager is bounded only by an assertion: six sources can deliver up
    to four releases a cycle to one ring against two write ports. No run has overflowed it.
 9. A send that waits 256 cycles for ring room goes on without a handle; its packet is then covered
    only by the trailing-slot backstop. The request check compares connection and slot, so a request
    must reach its check within one ring lap (at least 590 us); this holds by the queue depths but is
-   not checked.
+   not checked. A rewind parked longer than `HANDLE_TIMEOUT` is followed out by the rewind of its
+   own timeout, so the engine can get two requests of one packet close together and resend twice.
 10. Our outbound retrain bit is 0 in every data frame, because training is sent as training frames.
 11. The receive deskew resolves a lane spread below 8 bit times. A stopped receive clock that
     restarts within the few cycles between the drain and the write-side reset can still lose one
@@ -161,10 +154,15 @@ Each item is open, with its reason. Nothing here is waived.
     when its packet is requested. No test reaches the gap.
 12. nextpnr does not analyse the clock-network skew between each ODDRX2F's SCLK and ECLK, nor the I/O
     timing at the pins; the link, SRAM and QSPI budgets in the specification use assumed figures.
-13. Every trace runs in Verilator against behavioural cell models whose DDR sampling is ideal.
-14. CI takes longer than the 20 minutes aimed at: 30 min 38 s at 375dbe7. Synthesis and packing
-    now run beside the checks and end after about 17 minutes, so the checks half (37 traces, 12
-    unit-test fragments, 7 planted bugs, each of which rebuilds the testbench) sets the time.
+    The held-data crossing check adds grade 8 cell maxima to routed net delays, so a grade 7 run
+    needs its own figures. The release of an asynchronous clear from another clock and the skew of a
+    Gray-coded bus are not checked.
+13. Every trace runs in Verilator against behavioural cell models whose DDR sampling is ideal, and no
+    zero-delay simulation can show a fault of a reset that asserts between two clock edges of
+    another domain. The assertion of a transmit reset runs from a core flop through asynchronous
+    sets into the scheduler within one core cycle, which no run times yet.
+14. The parked-demand age is formed from an 8-bit tick stamp, so a demand that waits more than 255
+    ticks behind other demands reads as young once it reaches the head.
 15. Functions called in continuous assignments are re-evaluated by Icarus only when their arguments
     change. Two such calls that read module state were found and fixed in `tracker_core.v` and
     `timeout_manager.v`; the other units were not searched for the pattern.
@@ -178,4 +176,8 @@ Each item is open, with its reason. Nothing here is waived.
     host port's answer in one cycle and was never timed in the whole design.
 18. A QSPI READ also fetches the registers after its last word, so a single READ of event-trace
     window word 1 or 2 advances the window (interface document, "Event trace").
-19. The rewind arbiter meets 107 MHz alone at 110.1 MHz with its four-bit turn, down from 127.4 MHz.
+19. Units near their out-of-context target: steering meets 107 MHz at 109.4 MHz (462a7e8), with the
+    lookup match through the line encoder, the edge-copy LUT RAM and the window subtract as its worst
+    path on seeds 1 to 3; the cache meets it at 107.2 MHz on seed 1; the rewind arbiter at 110.8 MHz;
+    the SRAM controller's sram_clk meets 167 MHz at 167.03 MHz on seed 1 and misses it on seeds 2
+    and 3 (148.0 and 159.8 MHz, 160.1 and 150.2 before the reset change).

@@ -65,6 +65,27 @@ took every flop with that name for a first stage. A flop with the name that take
 clock is now skipped, and a first stage fed through logic from another clock still fails. The old check
 would have failed the same way on a routed whole design, once per receive link.
 
+## Rerun at cbf72ba
+
+The same rules ran again (`make -k -j4 ooc-crossings`, seed 1) on the RTL of cbf72ba, which
+registers the transmit resets on a core edge, brings the core reset into tx_clk through two flops and
+moves the SRAM sequencer's clear to an sram_clk edge. All four units pass.
+
+| unit | clocks achieved | synchronizer crossings | held-data worst against bound | result |
+|---|---|---|---|---|
+| `rx_link` | rx_clk 217.0, core_clk 197.0 MHz | 30 | none expected | pass |
+| `tx_link` | tx_clk 189.0, core_clk 225.3 MHz | 29 (the core reset into tx_clk adds one) | 1.128 ns < 16 ns | pass |
+| `sram_ctrl` | sram_clk 167.03, core_clk 148.1 MHz | 27 | command store 4.628 ns < 16 ns, completion queue 2.377 ns < 25 ns | pass |
+| `host_port` | qspi_sck 186.6, core_clk 132.8 MHz | 3 | request 1.710 ns < 25 ns, read data 1.471 ns < 40 ns | pass |
+
+```
+tx_link/crossings.txt:crossings: 29, reset synchronizers: 2, bound 7.0 ns, held-data paths: 72, faults: 0
+held sram_command: 1 copies, 132 paths into 15 registers, worst 4.628 ns, bound 16.0 ns
+```
+
+The SRAM controller meets its 167 MHz sram_clk target by 0.03 MHz on this seed (README known issue
+19).
+
 ## Whole design, placed only
 
 The whole design of ba422cb was synthesized (`make synth`) and placed with the flow's options and

@@ -2,7 +2,7 @@
 
 `.ci/run` ran on a fresh clone of main at cbf72ba with an empty HOME and only `/usr/local/bin`,
 `/usr/bin` and `/bin` on the path. It passed, exit 0, in 757 s (12 min 37 s), on the machine of this
-round, which runs the checks half far faster than the one of 375dbe7. Place-and-route helpers and
+round, which runs the checks half far faster than the one of 375dbe7. Other simulations and
 out-of-context runs shared the machine during the run.
 
 ```

@@ -34,8 +34,8 @@ message_pins: exit 0, 75 s, 8419082 states, 40410289 rules fired in 75s.
 
 ## Traces written for the faults of this round
 
-Each was written from the specification and the fault report by a helper who did not write the
-mend, and failed on the RTL before it.
+Each was written from the specification and the failing case, apart from the mend and before it,
+and failed on the RTL before the mend.
 
 | trace | before the mends | at 5fae9d2 |
 |---|---|---|
@@ -65,8 +65,8 @@ connections whose edges stop short of their acknowledged PSNs.
 
 ## Evict and fill
 
-Remove-to-insert per eviction on the fill helper's traces, three seeds per rate, RTL before and after
-b813f96:
+Remove-to-insert per eviction on measurement traces from the generator at each rate (not committed),
+three seeds per rate, RTL before and after b813f96:
 
 | M events/s | before | full table | table zeroed below slot 1 |
 |---|---|---|---|

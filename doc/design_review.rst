@@ -487,7 +487,7 @@ round has read them yet, and their results are those of the working tree on 9652
      - Minor
      - None. The bound applies to such a line and is not met there, a listed miss (README, known
        issue 3).
-     - Trace ``parked_behind_acks`` (outside CI, fails with updates up to 9.0 us after their ACK at 5fae9d2).
+     - Trace ``parked_behind_acks`` (outside CI, fails with updates up to 9.0 us after their ACK at 182a43f).
    * - R4-7
      - The largest timeout ignored the 64-entry send reserve: (12,288 - 64) / 12.21 M/s - 5 us =
        996 us, not 1,000 us.
@@ -599,7 +599,7 @@ round has read them yet, and their results are those of the working tree on 9652
        waits at 472 entries can still hold an eviction whose connection is at the drain's head
        (README known issues).
      - Traces ``drain_wait_lost_link``, ``drain_wait_thrash`` and ``drain_wait_own_eviction`` stop
-       the drain before the change and pass in CI at 5fae9d2. On other link-model seeds the last two
+       the drain before the change and pass in CI at 182a43f. On other link-model seeds the last two
        report late backstops and requests while 124 parked rewinds wait behind evictions (README
        known issue 2). ``lost_link_full`` walks all 12,010 candidates. Rewind arbiter unit test: at most 6 issued and 8 in flight per link, no
        issue without park room, and it fails on copies without either rule.

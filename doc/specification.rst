@@ -2940,7 +2940,7 @@ and bank stalls:
 
 Both cases stay within the evict and fill time of the table above. In the top-level testbench at
 line rate a slot move takes about 3,080 cycles, and an evict and fill 38.9 to 39.2 us from the map
-removal to the insert under 80 to 97.7 M events/s (``runs/verification-5fae9d2.md``).
+removal to the insert under 80 to 97.7 M events/s (``runs/verification-182a43f.md``).
 
 Logic and block RAM
 -------------------

@@ -28,8 +28,8 @@ make ci
 It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level CI
 traces against the model, the four-state start-up in Icarus and the planted-bug check, and it
 synthesizes the whole design and packs it for the LFE5U-85F CABGA554; synthesis and packing run
-beside the checks. It took 12 min 37 s on a fresh clone with an empty HOME at cbf72ba
-(`runs/ci-cbf72ba.md`). Other targets:
+beside the checks. It took 12 min 37 s on a fresh clone with an empty HOME at 9c75d71
+(`runs/ci-9c75d71.md`). Other targets:
 
 | target | what it does |
 |---|---|
@@ -57,31 +57,31 @@ beside the checks. It took 12 min 37 s on a fresh clone with an empty HOME at cb
 
 Figures come from the run records in `runs/` and the commits they name. "Met" means met in the run
 named; "open" means not met or not built. The simulation figures below were taken on the RTL of
-6e2d305 (`runs/verification-5fae9d2.md`), which the later commits up to 5fae9d2 leave unchanged.
-462a7e8 restructures steering with the same behaviour at its ports; on it the CI traces, the open
+f34c284 (`runs/verification-182a43f.md`), which the later commits up to 182a43f leave unchanged.
+81d2d1d restructures steering with the same behaviour at its ports; on it the CI traces, the open
 traces, the line rate and the four-state start-up gave the same results.
 
 | target (specification) | figure | status | run |
 |---|---|---|---|
-| every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at 6e2d305 |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 49 of 56 top-level traces pass with the model comparison (the 49 CI traces); 7 fail (known issues 1 to 3); random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-5fae9d2.md`, `make test-open` |
-| 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-5fae9d2.md` |
-| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 900.8 ns at line rate and within the bound in every CI trace (1,273.9 ns in `full_rings_lost_plane`); a line flagged parked-behind misses it: 9.0 us in `parked_behind_acks`, 28.2 us in `lost_link_under_thrash`, 897.9 us in `cache_thrash_40` | open | `runs/verification-5fae9d2.md`, known issue 3 |
-| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 605.7 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-5fae9d2.md`, known issues 1 and 2 |
-| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-5fae9d2.md`, known issue 2 |
+| every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at f34c284 |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 49 of 56 top-level traces pass with the model comparison (the 49 CI traces); 7 fail (known issues 1 to 3); random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-182a43f.md`, `make test-open` |
+| 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-182a43f.md` |
+| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 900.8 ns at line rate and within the bound in every CI trace (1,273.9 ns in `full_rings_lost_plane`); a line flagged parked-behind misses it: 9.0 us in `parked_behind_acks`, 28.2 us in `lost_link_under_thrash`, 897.9 us in `cache_thrash_40` | open | `runs/verification-182a43f.md`, known issue 3 |
+| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 605.7 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-182a43f.md`, known issues 1 and 2 |
+| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-182a43f.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | placer estimate 49.6 MHz at aa9537a (94 % of the logic cells, seed 1, placement only); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds; no placement of the present RTL (96 %) | open | `runs/pnr-placed-aa9537a.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 109.4 (116.0 and 112.9 on seeds 2 and 3) at 462a7e8; at 6e2d305: cache 107.2 (113.8 and 110.0 on seeds 2 and 3), rewind arbiter 110.8, timeout manager 114.0, walker 139.4; at cbf72ba with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03, host port 132.8 / 186.6 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-rerun-462a7e8.md`, `runs/crossings-ooc.md`, `runs/ooc-rerun-aa9537a.md`, known issue 19 |
-| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at cbf72ba | `doc/pins.rst`; `make pins-check` (`runs/ci-cbf72ba.md`) |
-| every clock crossing listed, synchronized and bounded on the routed design | the check requires at least 262 synchronizer crossings (266 in the RTL) and the six held-data crossings within their bounds of 16 to 40 ns; the four units that contain crossings pass it at cbf72ba, each routed with both clocks; the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, known issue 5 |
-| CI on a fresh clone | `.ci/run` passed at cbf72ba in 12 min 37 s: lint, 62 model tests, 12 unit-test fragments, 44 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-cbf72ba.md` |
-| design packs for the device | `make pack` at cbf72ba: 80,543 of 83,640 logic cells (96 %), 37,540 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-cbf72ba.md`, known issues 5 and 17 |
-| RTL line coverage of the testbench, 90 % | 97.4 % of 4,633 line points over the CI traces | met | `runs/verification-5fae9d2.md` |
-| protocol model-checked before the cache RTL | four message-model cuts, the pipeline model and the rewind model explore their whole state space within five minutes, no error, liveness where a cut allows; nine planted bugs caught | met for the cut-down sizes | `runs/verification-5fae9d2.md`, `runs/murphi-models.md` |
-| CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at cbf72ba | `tests/mutations/table.tsv`, `runs/ci-cbf72ba.md` |
-| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at cbf72ba |
-| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 57,911 LUT4, 3,376 CCU2C, 2,249 TRELLIS_DPR16X4, 208 DP16KD in synthesis at cbf72ba | over the estimates; every block RAM of the device used | `runs/ci-cbf72ba.md`, known issue 17 |
-| four-state run with no unknown control output after reset | no unknown output or handshake after reset | met in CI at cbf72ba | `runs/ci-cbf72ba.md` |
-| smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of 6e2d305 in Verilator, and its start-up in Icarus shows no unknown output | met at 5fae9d2 | `runs/verification-5fae9d2.md` |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 109.4 (116.0 and 112.9 on seeds 2 and 3) at 81d2d1d; at f34c284: cache 107.2 (113.8 and 110.0 on seeds 2 and 3), rewind arbiter 110.8, timeout manager 114.0, walker 139.4; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03, host port 132.8 / 186.6 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, `runs/ooc-rerun-aa9537a.md`, known issue 19 |
+| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at 9c75d71 | `doc/pins.rst`; `make pins-check` (`runs/ci-9c75d71.md`) |
+| every clock crossing listed, synchronized and bounded on the routed design | the check requires at least 262 synchronizer crossings (266 in the RTL) and the six held-data crossings within their bounds of 16 to 40 ns; the four units that contain crossings pass it at 9c75d71, each routed with both clocks; the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, known issue 5 |
+| CI on a fresh clone | `.ci/run` passed at 9c75d71 in 12 min 37 s: lint, 62 model tests, 12 unit-test fragments, 44 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-9c75d71.md` |
+| design packs for the device | `make pack` at 9c75d71: 80,543 of 83,640 logic cells (96 %), 37,540 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-9c75d71.md`, known issues 5 and 17 |
+| RTL line coverage of the testbench, 90 % | 97.4 % of 4,633 line points over the CI traces | met | `runs/verification-182a43f.md` |
+| protocol model-checked before the cache RTL | four message-model cuts, the pipeline model and the rewind model explore their whole state space within five minutes, no error, liveness where a cut allows; nine planted bugs caught | met for the cut-down sizes | `runs/verification-182a43f.md`, `runs/murphi-models.md` |
+| CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at 9c75d71 | `tests/mutations/table.tsv`, `runs/ci-9c75d71.md` |
+| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at 9c75d71 |
+| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 57,911 LUT4, 3,376 CCU2C, 2,249 TRELLIS_DPR16X4, 208 DP16KD in synthesis at 9c75d71 | over the estimates; every block RAM of the device used | `runs/ci-9c75d71.md`, known issue 17 |
+| four-state run with no unknown control output after reset | no unknown output or handshake after reset | met in CI at 9c75d71 | `runs/ci-9c75d71.md` |
+| smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of f34c284 in Verilator, and its start-up in Icarus shows no unknown output | met at 182a43f | `runs/verification-182a43f.md` |
 | grade 7 with every rate and bound unchanged | one seed met at b936376 on the earlier RTL | open | `runs/pnr-grade7-b936376.md` |
 
 ## Known issues
@@ -127,7 +127,7 @@ Each item is open, with its reason. Nothing here is waived.
    74 %) router2 stalls at 2,200 overused short wires around steering, the hub that drives the four
    bank operations and the ring takes, and the placer estimates core_clk at 53 to 56 MHz. The paths
    that cross far-apart units are named in `runs/pnr-congestion-4fb6f0b.md`. The packed design now
-   needs 96 % of the logic cells and all 208 block RAMs (cbf72ba); the per-bank fill queues and the
+   needs 96 % of the logic cells and all 208 block RAMs (9c75d71); the per-bank fill queues and the
    reset crossings added about 1,400 cells since aa9537a, where the placer estimated 49.6 MHz at
    94 % (`runs/pnr-placed-aa9537a.md`). No routed figure of this RTL exists, so crossings, hold,
    phase paths, the bitstream and grade 7 are not shown for it.
@@ -176,7 +176,7 @@ Each item is open, with its reason. Nothing here is waived.
     host port's answer in one cycle and was never timed in the whole design.
 18. A QSPI READ also fetches the registers after its last word, so a single READ of event-trace
     window word 1 or 2 advances the window (interface document, "Event trace").
-19. Units near their out-of-context target: steering meets 107 MHz at 109.4 MHz (462a7e8), with the
+19. Units near their out-of-context target: steering meets 107 MHz at 109.4 MHz (81d2d1d), with the
     lookup match through the line encoder, the edge-copy LUT RAM and the window subtract as its worst
     path on seeds 1 to 3; the cache meets it at 107.2 MHz on seed 1; the rewind arbiter at 110.8 MHz;
     the SRAM controller's sram_clk meets 167 MHz at 167.03 MHz on seed 1 and misses it on seeds 2

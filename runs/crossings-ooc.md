@@ -65,9 +65,9 @@ took every flop with that name for a first stage. A flop with the name that take
 clock is now skipped, and a first stage fed through logic from another clock still fails. The old check
 would have failed the same way on a routed whole design, once per receive link.
 
-## Rerun at cbf72ba
+## Rerun at 9c75d71
 
-The same rules ran again (`make -k -j4 ooc-crossings`, seed 1) on the RTL of cbf72ba, which
+The same rules ran again (`make -k -j4 ooc-crossings`, seed 1) on the RTL of 9c75d71, which
 registers the transmit resets on a core edge, brings the core reset into tx_clk through two flops and
 moves the SRAM sequencer's clear to an sram_clk edge. All four units pass.
 

@@ -1,6 +1,6 @@
-# Verification at 5fae9d2
+# Verification at 182a43f
 
-The runs below used the RTL of 6e2d305, which the later commits up to 5fae9d2 leave unchanged (they
+The runs below used the RTL of f34c284, which the later commits up to 182a43f leave unchanged (they
 change the reference model, the testbench, the flow scripts and the documents). They followed the
 mends of this round: the engine's repeated ACK for a released packet, the timer convention, the
 per-bank fill queues, the split rewind credits with park room, the reset crossings and the held-data
@@ -21,7 +21,7 @@ crossing check. Every command is a make target of the repository, run on this ma
 | random, generator seed 2 | `generate.py --random 24 --seed 2`, then `run_cases.py` | 24 of 24 pass |
 | reset traces, link seeds 1 to 4 | `generate.py --random 0 --reset-seeds 1-4`, then `run_cases.py` | 32 of 32 pass |
 | Murphi models | `make model` | the four message cuts, the pipeline model and the new rewind model complete without error |
-| netlist smoke test | `make test-netlist` (synthesis of cbf72ba, same RTL) | `spray_64paths` passes at the pins in Verilator, and the Icarus start-up shows no unknown output or handshake |
+| netlist smoke test | `make test-netlist` (synthesis of 9c75d71, same RTL) | `spray_64paths` passes at the pins in Verilator, and the Icarus start-up shows no unknown output or handshake |
 
 ```
 event rate       97.04 M events/s taken by steering from 0.226 us to 402.976 us
@@ -37,7 +37,7 @@ message_pins: exit 0, 75 s, 8419082 states, 40410289 rules fired in 75s.
 Each was written from the specification and the failing case, apart from the mend and before it,
 and failed on the RTL before the mend.
 
-| trace | before the mends | at 5fae9d2 |
+| trace | before the mends | at 182a43f |
 |---|---|---|
 | `ack_after_bad_frames` | the engine resent a packet whose ACK reached the pins | pass, CI |
 | `ack_before_clock_stop` | the same, ACK lost with the clock stop | pass, CI |
@@ -66,7 +66,7 @@ connections whose edges stop short of their acknowledged PSNs.
 ## Evict and fill
 
 Remove-to-insert per eviction on measurement traces from the generator at each rate (not committed),
-three seeds per rate, RTL before and after b813f96:
+three seeds per rate, RTL before and after eb429ae:
 
 | M events/s | before | full table | table zeroed below slot 1 |
 |---|---|---|---|

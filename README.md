@@ -28,8 +28,8 @@ make ci
 It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level CI
 traces against the model, the four-state start-up in Icarus and the planted-bug check, and it
 synthesizes the whole design and packs it for the LFE5U-85F CABGA554; synthesis and packing run
-beside the checks. It took 12 min 37 s on a fresh clone with an empty HOME at 9c75d71
-(`runs/ci-9c75d71.md`). Other targets:
+beside the checks. It took 11 min 39 s on a fresh clone with an empty HOME at 25e0c39
+(`runs/ci-25e0c39.md`). Other targets:
 
 | target | what it does |
 |---|---|
@@ -71,16 +71,16 @@ traces, the line rate and the four-state start-up gave the same results.
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-182a43f.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | placer estimate 49.6 MHz at aa9537a (94 % of the logic cells, seed 1, placement only); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds; no placement of the present RTL (96 %) | open | `runs/pnr-placed-aa9537a.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
 | every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 109.4 (116.0 and 112.9 on seeds 2 and 3) at 81d2d1d; at f34c284: cache 107.2 (113.8 and 110.0 on seeds 2 and 3), rewind arbiter 110.8, timeout manager 114.0, walker 139.4; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03, host port 132.8 / 186.6 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, `runs/ooc-rerun-aa9537a.md`, known issue 19 |
-| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at 9c75d71 | `doc/pins.rst`; `make pins-check` (`runs/ci-9c75d71.md`) |
+| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at 25e0c39 | `doc/pins.rst`; `make pins-check` (`runs/ci-25e0c39.md`) |
 | every clock crossing listed, synchronized and bounded on the routed design | the check requires at least 262 synchronizer crossings (266 in the RTL) and the six held-data crossings within their bounds of 16 to 40 ns; the four units that contain crossings pass it at 9c75d71, each routed with both clocks; the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, known issue 5 |
-| CI on a fresh clone | `.ci/run` passed at 9c75d71 in 12 min 37 s: lint, 62 model tests, 12 unit-test fragments, 44 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-9c75d71.md` |
-| design packs for the device | `make pack` at 9c75d71: 80,543 of 83,640 logic cells (96 %), 37,540 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-9c75d71.md`, known issues 5 and 17 |
+| CI on a fresh clone | `.ci/run` passed at 25e0c39 in 11 min 39 s: lint, 66 model tests, 12 unit-test fragments, 49 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-25e0c39.md` |
+| design packs for the device | `make pack` at 25e0c39: 80,460 of 83,640 logic cells (96 %), 37,260 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-25e0c39.md`, known issues 5 and 17 |
 | RTL line coverage of the testbench, 90 % | 97.4 % of 4,633 line points over the CI traces | met | `runs/verification-182a43f.md` |
 | protocol model-checked before the cache RTL | four message-model cuts, the pipeline model and the rewind model explore their whole state space within five minutes, no error, liveness where a cut allows; nine planted bugs caught | met for the cut-down sizes | `runs/verification-182a43f.md`, `runs/murphi-models.md` |
-| CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at 9c75d71 | `tests/mutations/table.tsv`, `runs/ci-9c75d71.md` |
-| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at 9c75d71 |
-| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 57,911 LUT4, 3,376 CCU2C, 2,249 TRELLIS_DPR16X4, 208 DP16KD in synthesis at 9c75d71 | over the estimates; every block RAM of the device used | `runs/ci-9c75d71.md`, known issue 17 |
-| four-state run with no unknown control output after reset | no unknown output or handshake after reset | met in CI at 9c75d71 | `runs/ci-9c75d71.md` |
+| CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at 25e0c39 | `tests/mutations/table.tsv`, `runs/ci-25e0c39.md` |
+| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at 25e0c39 |
+| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 57,794 LUT4, 3,387 CCU2C, 2,249 TRELLIS_DPR16X4, 208 DP16KD in synthesis at 25e0c39 | over the estimates; every block RAM of the device used | `runs/ci-25e0c39.md`, known issue 17 |
+| four-state run with no unknown control output after reset | no unknown output or handshake after reset | met in CI at 25e0c39 | `runs/ci-25e0c39.md` |
 | smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of f34c284 in Verilator, and its start-up in Icarus shows no unknown output | met at 182a43f | `runs/verification-182a43f.md` |
 | grade 7 with every rate and bound unchanged | one seed met at b936376 on the earlier RTL | open | `runs/pnr-grade7-b936376.md` |
 

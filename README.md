@@ -69,7 +69,7 @@ traces, the line rate and the four-state start-up gave the same results.
 | ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 900.8 ns at line rate and within the bound in every CI trace (1,273.9 ns in `full_rings_lost_plane`); a line flagged parked-behind misses it: 9.0 us in `parked_behind_acks`, 28.2 us in `lost_link_under_thrash`, 897.9 us in `cache_thrash_40` | open | `runs/verification-182a43f.md`, known issue 3 |
 | lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 605.7 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-182a43f.md`, known issues 1 and 2 |
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-182a43f.md`, known issue 2 |
-| core_clk 80 MHz, grade 8, whole design | placer estimate 49.6 MHz at aa9537a (94 % of the logic cells, seed 1, placement only); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds; no placement of the present RTL (96 %) | open | `runs/pnr-placed-aa9537a.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
+| core_clk 80 MHz, grade 8, whole design | placer estimate 55.0 MHz at 81d2d1d (96 % of the logic cells, seed 1, placement only), with rx_clk[2] and rx_clk[3] at 88.9 and 114.9 MHz against 125; 49.6 MHz at aa9537a (94 %); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-placed-81d2d1d.md`, `runs/pnr-placed-aa9537a.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
 | every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 109.4 (116.0 and 112.9 on seeds 2 and 3) at 81d2d1d; at f34c284: cache 107.2 (113.8 and 110.0 on seeds 2 and 3), rewind arbiter 110.8, timeout manager 114.0, walker 139.4; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03, host port 132.8 / 186.6 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, `runs/ooc-rerun-aa9537a.md`, known issue 19 |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at 25e0c39 | `doc/pins.rst`; `make pins-check` (`runs/ci-25e0c39.md`) |
 | every clock crossing listed, synchronized and bounded on the routed design | the check requires at least 262 synchronizer crossings (266 in the RTL) and the six held-data crossings within their bounds of 16 to 40 ns; the four units that contain crossings pass it at 9c75d71, each routed with both clocks; the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, known issue 5 |
@@ -128,9 +128,10 @@ Each item is open, with its reason. Nothing here is waived.
    bank operations and the ring takes, and the placer estimates core_clk at 53 to 56 MHz. The paths
    that cross far-apart units are named in `runs/pnr-congestion-4fb6f0b.md`. The packed design now
    needs 96 % of the logic cells and all 208 block RAMs (9c75d71); the per-bank fill queues and the
-   reset crossings added about 1,400 cells since aa9537a, where the placer estimated 49.6 MHz at
-   94 % (`runs/pnr-placed-aa9537a.md`). No routed figure of this RTL exists, so crossings, hold,
-   phase paths, the bitstream and grade 7 are not shown for it.
+   reset crossings added about 1,400 cells since aa9537a. The placer estimates core_clk at 55.0 MHz
+   at 81d2d1d (49.6 MHz at aa9537a), and two receive clocks of the right-side links at 88.9 and
+   114.9 MHz against 125 MHz, not yet traced (`runs/pnr-placed-81d2d1d.md`). No routed figure of
+   this RTL exists, so crossings, hold, phase paths, the bitstream and grade 7 are not shown for it.
 6. Not built: path disable (rules in the specification, read independently, PD-1 to PD-6). The SRAM
    scrub's skip of a connection being evicted or filled is not exercised by any test, and its skip
    tests can be a cycle stale, so a word of a connection cached in that cycle can be read and

@@ -937,35 +937,27 @@ module steering (
     wire          ram_read  = (miss_read != miss_write) & (~word_valid | word_move);
     // The count's three possible next values and their thresholds are formed from registers, so
     // that the park and the pop only select among them.
-    wire [9:0]    miss_up   = miss_count + 10'd1;
-    wire [9:0]    miss_down = miss_count - 10'd1;
+    function [2:0] miss_levels;            // {xoff on, xoff off, event room}
+        input [9:0] count;
+        miss_levels = {count >= XOFF_ON, count >= XOFF_OFF, count < EVENT_ROOM};
+    endfunction
+
+    wire [9:0]    miss_up     = miss_count + 10'd1;
+    wire [9:0]    miss_down   = miss_count - 10'd1;
+    wire [2:0]    levels_up   = miss_levels(miss_up);
+    wire [2:0]    levels_down = miss_levels(miss_down);
+    wire [2:0]    levels_hold = miss_levels(miss_count);
     reg  [9:0]    miss_count_next;
     reg           xoff_on_next;
     reg           xoff_off_next;
     reg           event_room_next;
 
-    always @* begin
+    always @*
         case ({park_write, mb_pop})
-            2'b10: begin
-                miss_count_next = miss_up;
-                xoff_on_next    = miss_up >= XOFF_ON;
-                xoff_off_next   = miss_up >= XOFF_OFF;
-                event_room_next = miss_up < EVENT_ROOM;
-            end
-            2'b01: begin
-                miss_count_next = miss_down;
-                xoff_on_next    = miss_down >= XOFF_ON;
-                xoff_off_next   = miss_down >= XOFF_OFF;
-                event_room_next = miss_down < EVENT_ROOM;
-            end
-            default: begin
-                miss_count_next = miss_count;
-                xoff_on_next    = miss_count >= XOFF_ON;
-                xoff_off_next   = miss_count >= XOFF_OFF;
-                event_room_next = miss_count < EVENT_ROOM;
-            end
+            2'b10:   {miss_count_next, xoff_on_next, xoff_off_next, event_room_next} = {miss_up, levels_up};
+            2'b01:   {miss_count_next, xoff_on_next, xoff_off_next, event_room_next} = {miss_down, levels_down};
+            default: {miss_count_next, xoff_on_next, xoff_off_next, event_room_next} = {miss_count, levels_hold};
         endcase
-    end
 
     always @(posedge clk) begin
         if (ram_read)

@@ -47,7 +47,6 @@ beside the checks. It took 11 min 39 s on a fresh clone with an empty HOME at 25
 | `make pnr` | full place and route on the committed seed, with the crossing and phase checks and bitstream |
 | `make -k -j4 pnr-seeds` | the committed seed and three others side by side |
 | `make ooc UNIT=<module>` | one unit out of context at 107 MHz |
-| `make -k -j4 ooc-crossings` | the four units with clock crossings, each routed with both clocks, with the crossing check |
 | `make -k -j4 ooc-crossings` | the four units that contain crossings, out of context with both clocks, each with the crossing check |
 | `make release` | every result from committed files: all of the above |
 
@@ -63,14 +62,14 @@ traces, the line rate and the four-state start-up gave the same results.
 
 | target (specification) | figure | status | run |
 |---|---|---|---|
-| every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at f34c284 |
+| every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at 81d2d1d |
 | streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 49 of 56 top-level traces pass with the model comparison (the 49 CI traces); 7 fail (known issues 1 to 3); random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-182a43f.md`, `make test-open` |
 | 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-182a43f.md` |
 | ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 900.8 ns at line rate and within the bound in every CI trace (1,273.9 ns in `full_rings_lost_plane`); a line flagged parked-behind misses it: 9.0 us in `parked_behind_acks`, 28.2 us in `lost_link_under_thrash`, 897.9 us in `cache_thrash_40` | open | `runs/verification-182a43f.md`, known issue 3 |
 | lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 605.7 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-182a43f.md`, known issues 1 and 2 |
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-182a43f.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | placer estimate 55.0 MHz at 81d2d1d (96 % of the logic cells, seed 1, placement only), with rx_clk[2] and rx_clk[3] at 88.9 and 114.9 MHz against 125; 49.6 MHz at aa9537a (94 %); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-placed-81d2d1d.md`, `runs/pnr-placed-aa9537a.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 109.4 (116.0 and 112.9 on seeds 2 and 3) at 81d2d1d; at f34c284: cache 107.2 (113.8 and 110.0 on seeds 2 and 3), rewind arbiter 110.8, timeout manager 114.0, walker 139.4; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03, host port 132.8 / 186.6 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, `runs/ooc-rerun-aa9537a.md`, known issue 19 |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 108.9 at 1585de6 (109.4, 116.0 and 112.9 on seeds 1 to 3 at 81d2d1d); at f34c284: cache 107.2 (113.8 and 110.0 on seeds 2 and 3), rewind arbiter 110.8, timeout manager 114.0, walker 139.4; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03, host port 132.8 / 186.6 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, `runs/ooc-rerun-aa9537a.md`, known issue 19 |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at 25e0c39 | `doc/pins.rst`; `make pins-check` (`runs/ci-25e0c39.md`) |
 | every clock crossing listed, synchronized and bounded on the routed design | the check requires at least 262 synchronizer crossings (266 in the RTL) and the six held-data crossings within their bounds of 16 to 40 ns; the four units that contain crossings pass it at 9c75d71, each routed with both clocks; the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, known issue 5 |
 | CI on a fresh clone | `.ci/run` passed at 25e0c39 in 11 min 39 s: lint, 66 model tests, 12 unit-test fragments, 49 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-25e0c39.md` |

@@ -32,4 +32,8 @@ edge-copy LUT RAM and the 24-bit window subtract, 8.6 to 9.1 ns against 9.35 ns.
 controller, which gained the per-bank fill queues and the drain's credit split, meets 107 MHz by
 0.2 MHz on seed 1. No unit was run on more seeds than the table gives.
 
+1585de6 forms the miss-buffer levels through one function with the same logic per candidate count;
+steering then gave 108.9 MHz on seed 1 (`Max frequency for clock 'clk': 108.93 MHz`), the other
+seeds not rerun.
+
 The picture is steering's placement at 81d2d1d.

@@ -79,13 +79,18 @@ Event
    * - 41:36
      - path
      - Plane in 41:40, path in plane in 39:36
-   * - 63:42
+   * - 42
+     - lost
+     - Set in a send or retransmitted send that the engine reports after a loss of its link (see
+       "Training, alignment and link state"), zero otherwise
+   * - 63:43
      - reserved
      - Sent as zero, ignored
 
-A send's path is the path the packet goes out on, and its plane equals the link's plane. An ACK's
-path is the path the acknowledged packet was sent on, as the engine knows it, and the ACK itself may
-arrive on any plane. Neither rule is checked. An idle event keeps the link busy and is not
+A send's path is the path the packet goes out on, and its plane equals the link's plane unless
+``lost`` is set, when the report may come on any link. An ACK's path is the path the acknowledged
+packet was sent on, as the engine knows it, and the ACK itself may arrive on any plane. Neither rule
+is checked. An idle event keeps the link busy and is not
 delivered to the core. Every connection starts at PSN 0 after a tracker reset, and a connection's
 sends must stay within 2,048 PSNs of the last window update it received.
 
@@ -150,6 +155,24 @@ Training, alignment and link state
   clock restarts within the few cycles between the drain's last empty check and the reset of the
   write side. An ACK lost in this way or in an ignored frame leaves its slot unacknowledged until the
   packet is requested, and the engine then reports the ACK again (see "Retransmit requests").
+* A send report lost in the same way is reported again by the engine with the ``lost`` bit (assumed
+  engine behaviour). When the engine of plane k sees our outbound link k turn to training frames
+  that it did not ask for, it takes every send of plane k that it still holds unacknowledged and
+  whose report it sent in the 2 us before, or has not sent yet, and reports each once with ``lost``
+  set and its own path. These reports go ahead of its other events, on the first link in the order
+  k+1, k+2, k+3, k that carries our data frames and is not in our xoff. A report not yet sent goes
+  only in this form. The 2 us covers the frames in our receive pipeline (136 ns with the frame in
+  progress), the 16 bad frames (512 ns), the declaration of a stopped clock (0.87 us) and our turn to
+  training frames, with margin.
+* We take a report with ``lost`` set as a request for its packet while the link of its plane has been
+  declared lost and until 102.4 us after that link is up again. It is held until the walk of that
+  plane has started, so that every report the link took before the loss commits first, and it then
+  acts as a trailing-slot check of its own PSN: if the slot holds no live handle for that PSN, the
+  slot is written as rewound and the packet is requested once. It takes no handle of its arrival
+  link and does not change the highest PSN sent. Outside that window the bit is ignored and the report
+  is an ordinary send. A report with ``lost`` set whose PSN lies outside the connection's window is
+  dropped and counted as a protocol error. A host reset of a link, a transmit reset and the engine's
+  own retrain request declare no loss, so their reports are never taken as requests.
 * The event FIFO holds 512 events. An event that arrives while it is full is not written and is
   lost. The engine avoids this by honouring our xoff (see "Flow control"), which keeps the FIFO at or
   below 427 events.
@@ -272,30 +295,20 @@ Window updates
   updates already queued there. An update already in a transmit link's queue when that link is reset
   or lost is sent again as a resent edge on a live link.
 * For a cached connection, the update that first passes a PSN ends at our pins within 1.5 us of the
-<<<<<<< HEAD
   first bit of the ACK that let the edge pass it, at up to the line rate of 97.66 M events/s, each
-  plane sending at most 12.21 M packets/s, with ACKs on any plane. The bound does not apply while the
-  engine holds our transmit link in xoff, to an update routed to a link that is down, while the miss
-  buffer is at its event limit (472 of 512 entries) and a lane waits behind a parked event, to a
-  connection that was not cached when its ACK reached the pins, or to an ACK that reaches the pins
-  within 120 us after a core reset ends. The specification derives the bound and records the
-  measured figures.
-=======
-  first bit of the ACK that let the edge pass it. A connection is cached if it holds a line when the
-  ACK's frame begins at our pins, also when the ACK then parks behind the connection's earlier entries
-  in the miss buffer. The specification derives the bound and records the measured figures. The bound
-  does not apply:
+  plane sending at most 12.21 M packets/s, with ACKs on any plane. A connection is cached if it holds
+  a line when the ACK's frame begins at our pins, also when the ACK then parks behind the
+  connection's earlier entries in the miss buffer. The specification derives the bound and records
+  the measured figures. The bound does not apply:
 
-  * while the engine holds our transmit link in xoff or the link trains, on the link the update leaves
-    on or on the link of the ACK,
-  * to an update routed away from a link that stopped being live, or flushed from a transmit queue by
-    its reset, and to later updates of that connection until its edge has reached the pins again,
-  * to an ACK that reaches the pins after a core reset and before the receive FIFOs have drained and
-    the handle rings have cleared,
-  * while the miss buffer is full and a lane waits behind a parked event, or while the events ahead
-    of the ACK exceed the rate of their banks and the ACK waits in its receive FIFO,
+  * while the engine holds our transmit link in xoff or the link trains, on the link the update
+    leaves on or on the link of the ACK,
+  * to an update routed away from a link that stopped being live, or flushed from a transmit queue
+    by its reset, and to later updates of that connection until its edge has reached the pins again,
+  * to an ACK that reaches the pins within 120 us after a core reset ends,
+  * while our xoff holds every engine because the miss buffer is at its event limit (472 of 512
+    entries) and a lane waits behind a parked event,
   * to a connection that was not cached when its ACK reached the pins.
->>>>>>> h-crossings
 * While no link goes down, updates of one connection leave on one link in the order of their edges,
   so on that link the edge never goes backward. After a move, an older edge may arrive behind a newer
   one on the same link, and updates of one connection on different links may reach the engines in
@@ -412,8 +425,8 @@ against the same figures.
 * The controller performs word reads and word writes. A read-modify-write (rewind, check or
   parked event of an uncached connection) is a read and, once the client has the word, a write.
 * The SRAM is never cleared as a whole. After a core reset every connection's table is marked not
-  valid. A fill of such a connection writes free words without reading, and the first
-  read-modify-write of it first writes its 2,048 words to zero.
+  valid. A fill of such a connection reads only the words below its zeroed mark, and a
+  read-modify-write at or above the mark first zeroes the words from the mark up to its own.
 * The select, write and output enable registers power up high, so the SRAM is deselected from
   configuration until the first command, and ``sram_dq`` is released.
 * After an SRAM reset alone the SRAM keeps its contents. The controller reissues every command

@@ -1634,6 +1634,74 @@ def drain_wait_own_eviction():
 CASES += [ack_after_bad_frames, ack_before_clock_stop, drain_wait_lost_link, drain_wait_thrash, drain_wait_own_eviction]
 
 
+# EVICTION AT THE EVENT LIMIT AND FILL DEMAND AGE
+# Conns 0 to 23 take the lines with one packet each and go idle. 5 us later conns 100 to 103 send 512
+# packets each, in turn, PSN p on plane p mod 4 at the plane's send rate, and every ACK reaches the
+# engines at one instant 120 us after the first send. The ACKs park at the full frame rate of all four
+# links, so the miss buffer is at its event limit while the newcomers demand lines and evict.
+def evict_at_event_limit():
+    t = Trace("evict_at_event_limit", "evictions that start while the miss buffer is at its event limit")
+    t.timers(tick=1, handle=255, silence=255, trail=255, refresh=255, park=255, evict=44)
+    t.settings(reaction=960)
+    t.expect("served")
+    t.expect("evictions 4")
+    newcomers = range(100, 104)
+    packets = 512
+    for conn in newcomers:
+        t.expect(f"edge {conn} {packets}")
+    take_lines(t, range(24))
+    start = 6230
+    acks = start + 120000
+    sends = []
+    for plane in range(4):
+        for k in range(packets):
+            conn, psn, path = newcomers[k % 4], 4 * (k // 4) + plane, 16 * plane + (k // 4) % 16
+            sends.append((plane, conn, psn, path))
+            t.send(start + k * 1000 / PLANE_SEND_RATE, conn, psn, path)
+    for plane, conn, psn, path in sends:
+        t.ack(acks, plane, conn, psn, path)
+    t.raw(f"end {acks + 20000}")
+    t.comment("four evictions and fills, and the drain of 4,096 parked events, with room to spare")
+    t.settings(drain=800000)
+    return t
+
+
+# Conns 1 to 24 hold every line at 2 M packets/s per plane. Conns 301 and 302 send one packet each and demand
+# lines, so the parked-age XOFF holds every link until a line has been idle for EVICT_IDLE. When the first
+# newcomer's fill ends, the second has waited more than PARK_AGE ticks, and its XOFF is due at once.
+def second_demand_age(park):
+    t = Trace(f"second_demand_age_{park}", f"with PARK_AGE {park} the parked-age XOFF for the second of two "
+              "demands follows the first fill")
+    evict = 100
+    t.timers(tick=1, handle=255, park=park, evict=evict)
+    t.expect("parkage")
+    t.expect("evictions 2")
+    take_lines(t, range(1, 25))
+    demand = 20000
+    t.comment(f"the first XOFF comes {park + 2} us after the demands and the first eviction about {evict} us later.")
+    t.comment("The traffic stops 100 us after that, well after the second XOFF is due. The connections that gave")
+    t.comment("up their lines then get lines back with every ACK already parked, so no update waits behind them")
+    stop = demand + (park + evict + 100) * 1000
+    t.raw(f"gen spray conns=1-24 psn=1 rate=16 start=2000 end={stop} ackdelay=1000-3000 seed=85")
+    for i, conn in enumerate((301, 302)):
+        t.send(demand + 10 * i, conn, 0, path_of(conn))
+        t.ack(demand + 1000 + 10 * i, i, conn, 0, path_of(conn))
+    t.raw(f"end {stop + 4000}")
+    t.settings(drain=400000)
+    return t
+
+
+def second_demand_age_200():
+    return second_demand_age(200)
+
+
+def second_demand_age_100():
+    return second_demand_age(100)
+
+
+CASES += [evict_at_event_limit, second_demand_age_200, second_demand_age_100]
+
+
 # RANDOM REGRESSION
 # Traces for make test-random: mixed connection counts, rates and event kinds, one seed each. A third of them
 # add a link loss, a dead path or cache thrash on top of the traffic.
@@ -1706,6 +1774,92 @@ def reset_traces(seeds):
             t.settings(seed=seed)
             traces.append(t)
     return traces
+
+
+# SEND REPORTS LOST AT A LINK LOSS
+# Conns 1 to 8 carry 2 M packets/s per plane. From 4 us before the loss they keep their sends and ACKs off the
+# lost plane, so that only the packets a case names are lost with it.
+def plane_background(t, lost, loss, end, seed):
+    others = "".join(str(plane) for plane in range(4) if plane != lost)
+    quiet = loss - 4000
+    t.raw(f"gen spray conns=1-8 rate=16 start=2000 end={quiet} seed={seed}")
+    t.raw(f"gen spray conns=1-8 planes={others} rate=12 start={quiet} end={end} seed={seed + 1}")
+
+
+# Conn 0's ACKs keep off the lost plane. An update last sent on the lost link is sent again when the link is
+# lost, and the engines would answer it by reporting PSN 10 onward again.
+def conn_0_acked(t, lost, start):
+    for psn in range(10):
+        t.send(start + 500 * psn, 0, psn, path_of(psn))
+        t.ack(start + 500 * psn + 2000, (lost + 1 + psn % 3) % 4, 0, psn, path_of(psn))
+
+
+def last_send_before_clock_stop():
+    t = Trace("last_send_before_clock_stop", "the last send of a connection at the pins just before its plane's "
+              "clock stops for good")
+    t.expect("edge 0 11")
+    loss = 30000
+    end = loss + 1100000
+    plane_background(t, 2, loss, end - 5000, 101)
+    t.comment("conn 0: PSN 0 to 9, then PSN 10 on plane 2 in a frame that ends 8 to 40 ns before the clock stop")
+    conn_0_acked(t, 2, 5000)
+    t.send(loss - 500, 0, 10, 32 + 5, "beforestop", "8")
+    t.window(loss, 2, "linkloss", 2 * (end - loss))
+    t.raw(f"end {end}")
+    return t
+
+
+def sends_after_bad_frames():
+    t = Trace("sends_after_bad_frames", "send reports held in the engine go out right after the 16 bad frames that "
+              "declare their link lost, and the plane's packets are lost")
+    t.expect("edge 0 32")
+    loss = 30000
+    end = loss + 1100000
+    plane_background(t, 1, loss, end - 5000, 104)
+    t.comment("conns 1 to 8 on plane 1 alone up to 1 us before the loss, acknowledged after it")
+    t.raw(f"gen spray conns=1-8 planes=1 rate=4 start={loss - 4000} end={loss - 1000} ackdelay=10000-15000 seed=106")
+    t.comment("conn 0: PSN 0 to 9, then PSN 10 to 21 on plane 1, whose reports wait behind the bad frames")
+    conn_0_acked(t, 1, 5000)
+    t.at(loss, "1 badframes 16 lost")
+    for psn in range(10, 22):
+        t.send(loss, 0, psn, 16 + psn % 16)
+    t.comment("conn 0: PSN 22 to 31 on the other planes once link 1 has relocked")
+    for i, psn in enumerate(range(22, 32)):
+        path = 16 * (0, 2, 3)[i % 3] + i
+        t.send(loss + 20000 + 200 * i, 0, psn, path)
+        t.ack(loss + 22000 + 200 * i, (0, 2, 3)[(i + 1) % 3], 0, psn, path)
+    t.raw(f"end {end}")
+    return t
+
+
+def send_before_stop_trail_255():
+    t = Trace("send_before_stop_trail_255", "a send report in the receive pipeline when its plane's clock stops, "
+              "with TRAIL_TIMEOUT 255 and 22 other packets of the plane in flight")
+    t.timers(tick=4, handle=250, trail=255)
+    loss = 59996
+    end = loss + 1100000
+    busy = loss - 5400
+    t.comment("conns 5 to 20 at 6 M packets/s per plane. Conns 6 to 20 then send on plane 3 alone up to 1.5 us before")
+    t.comment("the loss, with ACKs after the relock, and on the other planes until the end")
+    t.raw(f"gen spray conns=6-20 rate=45 start=2000 end={busy} seed=107")
+    t.raw(f"gen spray conns=6-20 planes=3 rate=11.25 start={busy} end={loss - 1500} ackdelay=1070000-1080000 "
+          f"seed=108")
+    t.raw(f"gen spray conns=6-20 planes=012 rate=33.75 start={busy} end={end - 5000} seed=109")
+    t.comment("conn 5: PSN 0 to 69 up to the same time, then PSN 70 on plane 3 in a frame that ends 72 to 104 ns")
+    t.comment("before the clock stop, and PSN 71 onward on the other planes. On link model seed 1 that frame begins")
+    t.comment("116 ns before the stop and is still in the receive pipeline")
+    t.raw(spray_block(5, 70, 3, busy - 2000 * 69.5 / 3, seed=110))
+    t.send(loss - 1000, 5, 70, 48 + 6, "beforestop", "72")
+    later = int((end - 5000 - loss - 2000) * 2.25 / 2000)
+    t.raw(spray_block(5, later, 2.25, loss + 2000, psn=71, planes="012", seed=111))
+    t.expect(f"edge 5 {71 + later}")
+    t.comment("link 3 relocks after the 1 ms bound")
+    t.window(loss, 3, "linkloss", 1060000)
+    t.raw(f"end {end}")
+    return t
+
+
+CASES += [last_send_before_clock_stop, sends_after_bad_frames, send_before_stop_trail_255]
 
 
 def main():

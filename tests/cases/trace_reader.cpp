@@ -6,6 +6,7 @@
 #include <fstream>
 #include <random>
 #include <sstream>
+#include <unordered_set>
 
 #include "frames.h"
 
@@ -246,6 +247,29 @@ bool parse_spray(const std::vector<std::string>& words, int line, Trace* trace, 
     return expand_spray(p, line, trace, state, error);
 }
 
+// A bad-frame run marked lost takes the packets of its plane as a linkloss does. A send on that link timed at
+// or before the run is lost unless an ACK of it is timed before the run, whether or not its report ever
+// reaches the pins, and its ACKs from the run on never come.
+void lose_plane(const TraceWindow& run, Trace* trace)
+{
+    auto key = [](uint64_t word) { return uint64_t(event_conn(word)) << 24 | event_psn(word); };
+    std::unordered_set<uint64_t> acked, lost;
+    for (const TraceEvent& ev : trace->events)
+        if (event_type(ev.word) == 3 && ev.time < run.start) acked.insert(key(ev.word));
+    for (const TraceEvent& ev : trace->events) {
+        if (event_type(ev.word) != 1 || ev.link != run.link || ev.time > run.start || acked.count(key(ev.word)))
+            continue;
+        if (lost.insert(key(ev.word)).second)
+            trace->lost_sends.push_back(LostSend{event_conn(ev.word), event_psn(ev.word), run.start, run.line});
+    }
+    trace->events.erase(std::remove_if(trace->events.begin(), trace->events.end(),
+                                       [&](const TraceEvent& ev) {
+                                           return event_type(ev.word) == 3 && ev.time >= run.start &&
+                                                  lost.count(key(ev.word));
+                                       }),
+                        trace->events.end());
+}
+
 }  // namespace
 
 bool read_trace(const std::string& path, Trace* trace, std::string* error)
@@ -406,13 +430,16 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                 trace->windows.push_back(w);
             } else if (what == "badframes") {
                 uint64_t frames;
-                if (words.size() != 5 || !parse_unsigned(words[4], &frames) || frames == 0 || frames > 1000)
-                    return fail("expected: at <ns> <link> badframes <count>");
+                bool lost = words.size() == 6 && words[5] == "lost";
+                if ((words.size() != 5 && !lost) || !parse_unsigned(words[4], &frames) || frames == 0 ||
+                    frames > 1000)
+                    return fail("expected: at <ns> <link> badframes <count> [lost]");
                 TraceWindow w;
                 w.kind = WIN_BADFRAMES;
                 w.link = unsigned(link);
                 w.start = time;
                 w.frames = unsigned(frames);
+                w.lost = lost;
                 w.line = line;
                 trace->windows.push_back(w);
             } else {
@@ -471,6 +498,8 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
                 trace->requests = 0;
             } else if (words.size() == 2 && words[1] == "parkxoff") {
                 trace->park_xoff = true;
+            } else if (words.size() == 2 && words[1] == "parkage") {
+                trace->park_age = true;
             } else if ((words.size() == 3 || words.size() == 5) && words[1] == "evictions") {
                 uint64_t count;
                 if (!parse_unsigned(words[2], &count) ||
@@ -534,6 +563,8 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
             return false;
         }
     }
+    for (const TraceWindow& w : trace->windows)
+        if (w.lost) lose_plane(w, trace);
     std::stable_sort(trace->events.begin(), trace->events.end(),
                      [](const TraceEvent& a, const TraceEvent& b) { return a.time < b.time; });
     return true;

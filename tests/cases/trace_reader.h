@@ -35,7 +35,16 @@ struct TraceWindow {
     uint64_t start = 0;      // fs
     uint64_t duration = 0;   // fs
     unsigned frames = 0;     // bad-frame run
+    bool lost = false;       // bad-frame run that loses the plane's packets too
     int line = 0;
+};
+
+// A packet lost with its plane at a bad-frame run marked lost
+struct LostSend {
+    unsigned conn = 0;
+    uint32_t psn = 0;
+    uint64_t loss = 0;       // fs, time of the run
+    int line = 0;            // of the run
 };
 
 struct PathDead {
@@ -88,11 +97,13 @@ struct Trace {
     bool overload = false;                   // the trace overloads a bank on purpose
     std::vector<std::string> blocks;         // one summary line per gen block
     std::vector<PathDead> dead_paths;
+    std::vector<LostSend> lost_sends;        // in trace order
     std::vector<WordFlip> flips;
     std::vector<HostAccess> host;
     std::vector<PinCheck> checks;            // sorted by time
     long requests = -1;                      // expect requests <count>; expect norequests gives 0
     bool park_xoff = false;                  // expect parkxoff
+    bool park_age = false;                   // expect parkage
     long evictions = -1;                     // expect evictions <min>
     uint64_t eviction_bound = 0;             // fs, expect evictions <min> within <ns>, 0 for none
     std::vector<std::pair<unsigned, uint64_t>> sram_reads;   // expect sramreads <conn> <max>

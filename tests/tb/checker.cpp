@@ -53,6 +53,10 @@ constexpr uint64_t kClearMin = 2048, kClearMax = 2100;
 constexpr uint64_t kMoveGrace = 2000 * kFsPerNs;
 constexpr uint64_t kDrainStall = 200000 * kFsPerNs;
 
+// The parked-age XOFF follows its due time within one tick of resolution and this lag, which covers
+// the few core cycles from the SRAM path's commit of the demand to the XOFF register.
+constexpr uint64_t kParkXoffLag = 1000 * kFsPerNs;
+
 }  // namespace
 
 Checker::Checker(TrackerModel* model, const Trace* trace, const CheckerOptions& options)
@@ -78,6 +82,13 @@ Checker::Checker(TrackerModel* model, const Trace* trace, const CheckerOptions& 
     if (number("list_count", &value)) list_count_ = long(value);
     if (number("list_step", &value)) list_step_ = uint32_t(value);
     if ((list_count_ >= 0 || list_step_) && list_from_ == kNever) fail("list_count and list_step need list_from");
+
+    if (number("lostbound", &value)) lost_bound_ = uint64_t(value * double(kFsPerNs));
+    for (const LostSend& lost : trace_->lost_sends) {
+        LostTrack& track = lost_sends_[uint64_t(lost.conn) << 24 | lost.psn];
+        track.loss = lost.loss;
+        track.line = lost.line;
+    }
 }
 
 void Checker::fail(const char* format, ...)
@@ -131,6 +142,11 @@ void Checker::on_event_sent(unsigned link, const WireEvent& event)
     if (s.line < 0 && event_type(s.word) == 2 && engine_resends_++ == 0) first_resend_ = sent_.size() - 1;
     wire_[link].push_back(sent_.size() - 1);
     sent_count_++;
+    if (event_type(s.word) == 3 && !lost_sends_.empty()) {
+        auto lost = lost_sends_.find(uint64_t(event_conn(s.word)) << 24 | event_psn(s.word));
+        if (lost != lost_sends_.end() && started() && s.t_first >= origin_ + lost->second.loss)
+            lost->second.acked = true;
+    }
     if (s.bad_crc) {
         bad_crc_sent_++;
         bad_crc_link_[link]++;
@@ -436,6 +452,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
     }
     if (options_.timeout_units) feed_timeout_records(edge, now, s);
     if (trace_->served && started()) check_drain_moves(now, s);
+    if (trace_->park_age) check_park_age(now, s);
 
     // scan
     if (s.scan_read) {
@@ -784,6 +801,10 @@ void Checker::begin_core_reset(uint64_t edge, uint64_t now)
     for (auto& values : published_) values.clear();
     memset(used_, 0, sizeof used_);
     miss_expect_[0] = miss_expect_[1] = false;
+    demands_.clear();
+    context_edge_.assign(1024, 0);
+    lines_moving_ = 0;
+    head_since_ = kNever;
     core_resets_.push_back(r);
 }
 
@@ -1241,9 +1262,9 @@ void Checker::finish_move(Move& move)
 
 // A timer write reaches the core a few cycles after the host sees it done, so the smallest values in
 // force at any time between a take and its request set the bound.
-void Checker::note_timers(uint64_t now, uint64_t tick, unsigned handle_timeout)
+void Checker::note_timers(uint64_t now, uint64_t tick, unsigned handle_timeout, unsigned park_age)
 {
-    timer_spans_.push_back(TimerSpan{now, tick, handle_timeout});
+    timer_spans_.push_back(TimerSpan{now, tick, handle_timeout, park_age});
 }
 
 // The take of the handle of a kept request, in check order on its link.
@@ -1448,6 +1469,11 @@ void Checker::on_outbound(const WireFrame& wire)
         }
         TransmitRecord transmit{wire.t_end, wire.link, payload};
         defer(edge_, [=](TrackerModel& m) { m.on_transmit(transmit); });
+        // Only the requests up to the first ACK count, as the engine answers later ones with that ACK.
+        auto lost = lost_sends_.find(uint64_t(payload_conn(payload)) << 24 | payload_psn(payload));
+        if (lost != lost_sends_.end() && started() && !closing_ && !lost->second.acked &&
+            wire.t_end >= origin_ + lost->second.loss && lost->second.requests++ == 0)
+            lost->second.first_request = wire.t_end;
         uint64_t taken_at = next_request_take(wire.link, payload);
         if (fabric_ && !closing_)
             fabric_->on_request(wire.link, payload_conn(payload), payload_psn(payload), wire.t_end, taken_at);
@@ -1634,6 +1660,21 @@ void Checker::finish(uint64_t now, const CoreSample& last)
                 fail("evict and fill of line %u, conn %d out, %s", move.line, move.evicted,
                      move.ended ? "never mapped a connection in" : "did not end by the end of the run");
     if (fabric_) fabric_->finish(now);
+    for (const auto& entry : lost_sends_) {
+        const LostTrack& lost = entry.second;
+        unsigned conn = unsigned(entry.first >> 24);
+        uint32_t psn = uint32_t(entry.first & 0xFFFFFF);
+        if (!lost.requests)
+            fail("conn %u PSN %u, lost with the bad frames of trace line %d, was never requested", conn, psn, lost.line);
+        else if (lost.requests > 1)
+            fail("conn %u PSN %u, lost with the bad frames of trace line %d, was requested %u times, once expected",
+                 conn, psn, lost.line, lost.requests);
+        if (lost.requests && lost.first_request > origin_ + lost.loss + lost_bound_)
+            fail("conn %u PSN %u, lost with the bad frames of trace line %d, was first requested %.3f us after them, "
+                 "the bound is %.3f us",
+                 conn, psn, lost.line, double(lost.first_request - origin_ - lost.loss) / 1e9,
+                 double(lost_bound_) / 1e9);
+    }
 
     // outcomes the trace names
     if (trace_->no_resends && engine_resends_)
@@ -1850,6 +1891,72 @@ void Checker::check_drain_moves(uint64_t now, const CoreSample& s)
          oldest == ~size_t(0) ? "none" : describe(oldest).c_str(), eviction);
 }
 
+// A fill demand is raised by an ACK that the SRAM path commits at its connection's context edge, once
+// until the connection's map insertion. While the oldest demand has waited more than PARK_AGE ticks and
+// no line is between its map removal and its insertion, park_xoff must be on by one tick and
+// kParkXoffLag after the later of the demand's PARK_AGE-th tick and its becoming the oldest.
+void Checker::check_park_age(uint64_t now, const CoreSample& s)
+{
+    // context edges and moves
+    if (s.sweep && s.sweep_line < 24) {
+        int conn = line_conn_[s.sweep_line] >= 0 ? line_conn_[s.sweep_line] : line_leaving_[s.sweep_line];
+        if (conn >= 0) context_edge_[unsigned(conn)] = s.sweep_new;
+    }
+    if (s.map_remove && s.map_remove_line < 24) lines_moving_ |= 1u << s.map_remove_line;
+    if (s.map_insert && s.map_insert_line < 24) {
+        lines_moving_ &= ~(1u << s.map_insert_line);
+        auto served = std::find_if(demands_.begin(), demands_.end(),
+                                   [&](const Demand& d) { return d.conn == s.map_insert_conn; });
+        if (served != demands_.end()) demands_.erase(served);
+    }
+
+    // new demands
+    if (s.sp_valid && s.sp_window == 0) {
+        BankOp op = decode_op_words(s.sp_op);
+        unsigned conn = op.conn & 0x3FF;
+        bool waiting = std::any_of(demands_.begin(), demands_.end(), [&](const Demand& d) { return d.conn == conn; });
+        if (op.code == OPC_ACK && op.psn == context_edge_[conn] && !waiting) {
+            demands_.push_back(Demand{conn, now});
+            demands_raised_++;
+            if (options_.verbose)
+                fprintf(stderr, "%.3f ns: fill demand of conn %u\n", ns(now - std::min(now, origin_)), conn);
+        }
+    }
+    if (options_.verbose && s.park_xoff != park_xoff_seen_)
+        fprintf(stderr, "%.3f ns: park_xoff %d\n", ns(now - std::min(now, origin_)), s.park_xoff);
+    park_xoff_seen_ = s.park_xoff;
+
+    if (demands_.empty() || lines_moving_) {
+        head_since_ = kNever;
+        return;
+    }
+    if (head_since_ == kNever) {
+        head_since_ = now;
+        head_due_ = head_xoff_ = head_late_ = false;
+    }
+    if (!started()) return;
+    const Demand& oldest = demands_.front();
+    const TimerSpan& timers = timer_spans_.back();
+    uint64_t start = std::max(oldest.raised + timers.park_age * timers.tick, head_since_);
+    if (now > start && !head_due_) {
+        head_due_ = true;
+        park_xoff_due_++;
+    }
+    if (s.park_xoff) {
+        if (!head_xoff_ && now > start) park_xoff_worst_ = std::max(park_xoff_worst_, now - start);
+        head_xoff_ = true;
+        return;
+    }
+    if (head_xoff_ || head_late_ || now <= start + timers.tick + kParkXoffLag) return;
+    head_late_ = true;
+    park_xoff_late_++;
+    fail("conn %u: the oldest fill demand, raised at %.3f us, is due its parked-age XOFF from %.3f us (PARK_AGE "
+         "%u, no eviction running since %.3f us), and the XOFF is still off %.3f us later",
+         oldest.conn, double(oldest.raised - std::min(oldest.raised, origin_)) / 1e9,
+         double(start - std::min(start, origin_)) / 1e9, timers.park_age,
+         double(head_since_ - std::min(head_since_, origin_)) / 1e9, double(now - start) / 1e9);
+}
+
 // The first ACK of the PSN that left an engine in a good frame, and what became of it
 std::string Checker::ack_fate(unsigned conn, uint32_t psn) const
 {
@@ -1950,6 +2057,10 @@ void Checker::report(FILE* out, uint64_t now) const
                 "), discarded at the links %" PRIu64 ", parked-age XOFF raised %" PRIu64 " times\n",
                 ticks_, takes_, candidates_, reasons_[0], reasons_[1], reasons_[2], reasons_[3], rewinds_, drains_, sram_commits_, checks_, kept_, discards_,
                 park_xoff_raised_);
+    if (trace_->park_age)
+        fprintf(out, "parked age       %" PRIu64 " fill demands, XOFF due %" PRIu64 " times, %" PRIu64 " of them late, "
+                "on at most %.3f us after its due time\n", demands_raised_, park_xoff_due_, park_xoff_late_,
+                double(park_xoff_worst_) / 1e9);
     if (!concurrent_acks_.empty()) {
         fprintf(out, "acked after check %zu kept requests whose ACK committed at or after the check's accept edge:",
                 concurrent_acks_.size());
@@ -1974,6 +2085,23 @@ void Checker::report(FILE* out, uint64_t now) const
                 "%.3f us, %" PRIu64 " early\n", timeout_requests_, double(earliest_timeout_) / 1e9,
                 double(earliest_timeout_bound_) / 1e9, early_timeouts_);
     if (fabric_) fabric_->report(out);
+    struct PlaneLoss {
+        size_t packets = 0, requested = 0;
+        uint64_t last = 0;                // first request of the last packet requested, after the loss
+    };
+    std::map<int, PlaneLoss> plane_losses;   // by trace line
+    for (const auto& entry : lost_sends_) {
+        const LostTrack& lost = entry.second;
+        PlaneLoss& loss = plane_losses[lost.line];
+        loss.packets++;
+        if (!lost.requests) continue;
+        loss.requested++;
+        loss.last = std::max(loss.last, lost.first_request - origin_ - lost.loss);
+    }
+    for (const auto& entry : plane_losses)
+        fprintf(out, "lost plane: %zu packets lost with the bad frames of trace line %d, %zu requested, the last first "
+                "%.3f us after them\n", entry.second.packets, entry.first, entry.second.requested,
+                double(entry.second.last) / 1e9);
     for (unsigned side = 0; side < 2; side++)
         if (first_write_missed_[side])
             fprintf(out, "queue reset      no update was written in the first cycle after the %s transmit queue reset\n",

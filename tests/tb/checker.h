@@ -133,8 +133,8 @@ public:
     void note_flip() { flips_++; }
     void add_note(const std::string& text) { notes_.push_back(text); }
     void set_timers(const tracker::ModelConfig& timers);   // a timer register written by the trace
-    // TICK and HANDLE_TIMEOUT in force in the core from this time on
-    void note_timers(uint64_t now, uint64_t tick, unsigned handle_timeout);
+    // TICK, HANDLE_TIMEOUT and PARK_AGE in force in the core from this time on
+    void note_timers(uint64_t now, uint64_t tick, unsigned handle_timeout, unsigned park_age);
     void on_sram_access(uint64_t now, uint32_t addr, bool write);
     // Sends, ACKs, timeouts and rewinds of a path since the last core reset, counted from the
     // records the model is fed, as the path health counters count them.
@@ -267,6 +267,7 @@ private:
     std::string ack_fate(unsigned conn, uint32_t psn) const;
     void check_served(const CoreSample& last);
     void check_drain_moves(uint64_t now, const CoreSample& s);
+    void check_park_age(uint64_t now, const CoreSample& s);
 
     void feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample& s);
     void defer(uint64_t edge, std::function<void(tracker::TrackerModel&)> apply);
@@ -393,10 +394,23 @@ private:
     std::vector<std::string> move_notes_;
     void finish_move(Move& move);
 
+    // Fill demands and the parked-age XOFF
+    struct Demand {
+        unsigned conn = 0;
+        uint64_t raised = 0;
+    };
+    std::deque<Demand> demands_;          // oldest first
+    std::vector<uint32_t> context_edge_ = std::vector<uint32_t>(1024, 0);
+    uint32_t lines_moving_ = 0;           // removed from the map, not yet inserted
+    uint64_t head_since_ = kNever;        // the oldest demand, with no line moving, since this time
+    bool head_due_ = false, head_xoff_ = false, head_late_ = false;   // of that demand
+    uint64_t demands_raised_ = 0, park_xoff_due_ = 0, park_xoff_late_ = 0, park_xoff_worst_ = 0;
+    bool park_xoff_seen_ = false;
+
     // Handle timeouts against the take of their handles
     struct TimerSpan {
         uint64_t from = 0, tick = 0;
-        unsigned handle = 0;
+        unsigned handle = 0, park_age = 0;
     };
     struct TimeoutDue {
         uint64_t taken_at = 0;
@@ -429,6 +443,17 @@ private:
         uint64_t accept, acked;
     };
     std::vector<ConcurrentAck> concurrent_acks_;
+
+    // PACKETS LOST WITH A BAD-FRAME RUN
+    struct LostTrack {
+        uint64_t loss = 0;                // fs after the origin
+        int line = 0;
+        unsigned requests = 0;            // at the pins from the loss on, before an ACK of it was on the wire
+        uint64_t first_request = 0;
+        bool acked = false;
+    };
+    std::map<uint64_t, LostTrack> lost_sends_;   // {conn, psn}
+    uint64_t lost_bound_ = 1000000 * kFsPerNs;
 
     // LISTED EDGE MOVES
     uint64_t list_from_ = kNever;         // fs after the origin

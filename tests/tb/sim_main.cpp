@@ -469,11 +469,12 @@ int main(int argc, char** argv)
     });
     for (const PinEvent& pin : pins) checker.add_pin_event(pin);
 
-    // TICK and HANDLE_TIMEOUT in the core, for the check of each handle timeout against its take
+    // TICK, HANDLE_TIMEOUT and PARK_AGE in the core, for the checks of handle timeouts against their
+    // takes and of the parked-age XOFF
     const uint64_t default_tick = uint64_t(timers[0].fallback) * 1000 * kFsPerNs;
     uint64_t core_tick = default_tick;
-    unsigned core_handle = timers[1].fallback;
-    checker.note_timers(0, core_tick, core_handle);
+    unsigned core_handle = timers[1].fallback, core_park = timers[5].fallback;
+    checker.note_timers(0, core_tick, core_handle, core_park);
 
     // ENGINES AND FABRIC
     FabricConfig fabric_config;
@@ -670,12 +671,13 @@ int main(int argc, char** argv)
             top->qspi_io = host.drive();
             for (const QspiHost::Result& r : host.take_results()) {
                 (r.write ? host_writes : host_reads)++;
-                if (r.write && (r.address == 0x10 || r.address == 0x11)) {
+                if (r.write && (r.address == 0x10 || r.address == 0x11 || r.address == 0x15)) {
                     const Timer& timer = timers[r.address - 0x10];
                     unsigned value = std::min(std::max(r.value, timer.low), timer.high);
                     if (r.address == 0x10) core_tick = uint64_t(value) * 1000 * kFsPerNs;
                     if (r.address == 0x11) core_handle = value;
-                    checker.note_timers(t, core_tick, core_handle);
+                    if (r.address == 0x15) core_park = value;
+                    checker.note_timers(t, core_tick, core_handle, core_park);
                 }
                 if (!r.line) continue;
 
@@ -808,7 +810,8 @@ int main(int argc, char** argv)
             if (before.core_rst && !prev_core_rst) {
                 core_tick = default_tick;
                 core_handle = timers[1].fallback;
-                checker.note_timers(t, core_tick, core_handle);
+                core_park = timers[5].fallback;
+                checker.note_timers(t, core_tick, core_handle, core_park);
                 if (timers_set) timers_pending = true;
             }
             prev_core_rst = before.core_rst;

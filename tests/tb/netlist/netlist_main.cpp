@@ -262,7 +262,7 @@ int main(int argc, char** argv)
     for (const TraceEvent& ev : trace.events)
         flagged = flagged || ev.bad_crc || ev.first || ev.drop || ev.drop_ack || ev.no_record;
     bool expects = !trace.holes.empty() || trace.parked != -1 || trace.miss_xoff || trace.requests >= 0 ||
-                   trace.park_xoff || trace.evictions >= 0;
+                   trace.park_xoff || trace.park_age || trace.evictions >= 0;
     bool board = !trace.dead_paths.empty() || !trace.flips.empty() || !trace.host.empty();
     if (!trace.windows.empty() || flagged || expects || board) {
         fprintf(stderr, "FAIL: %s has disturbances, flagged events or expectations, which need the monitor\n",

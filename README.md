@@ -34,7 +34,7 @@ beside the checks. It took 11 min 39 s on a fresh clone with an empty HOME at 25
 | target | what it does |
 |---|---|
 | `make test` | unit testbenches and the top-level CI traces |
-| `make test-open` | the top-level traces that fail on this RTL (known issues 1 to 3) |
+| `make test-open` | the top-level traces that fail on this RTL (known issues 1 to 3, 14 and 20) |
 | `make test-linerate` | 400 us at line rate on all four links |
 | `make test-random` | 24 generated random traces against the model |
 | `make test-coverage` | RTL line coverage of the CI traces |
@@ -63,7 +63,7 @@ traces, the line rate and the four-state start-up gave the same results.
 | target (specification) | figure | status | run |
 |---|---|---|---|
 | every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at 81d2d1d |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 49 of 56 top-level traces pass with the model comparison (the 49 CI traces); 7 fail (known issues 1 to 3); random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-182a43f.md`, `make test-open` |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 50 of 62 top-level traces pass with the model comparison (the 50 CI traces); 12 fail (known issues 1 to 3, 14 and 20), figures of 188d46a with the traces added; random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-182a43f.md`, `make test-open` |
 | 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-182a43f.md` |
 | ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 900.8 ns at line rate and within the bound in every CI trace (1,273.9 ns in `full_rings_lost_plane`); a line flagged parked-behind misses it: 9.0 us in `parked_behind_acks`, 28.2 us in `lost_link_under_thrash`, 897.9 us in `cache_thrash_40` | open | `runs/verification-182a43f.md`, known issue 3 |
 | lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 605.7 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-182a43f.md`, known issues 1 and 2 |
@@ -93,8 +93,9 @@ Each item is open, with its reason. Nothing here is waived.
    and connections end with their edges short of their acknowledged PSNs. Its first error is a
    parked rewind the model saw parked and never drained. An event lane whose head would park while
    the miss buffer holds 472 entries waits for the drain, and if the drain's head belongs to a
-   connection being evicted or filled, the eviction waits for that lane (design review R5-3). No
-   run has shown it.
+   connection being evicted or filled, the eviction waits for that lane (design review R5-3).
+   `evict_at_event_limit` stops on it: the second eviction starts at 157.4 us with the buffer at
+   472, and from 157.7 us the drain decides nothing while every link stays in XOFF.
 2. Cache under thrash: `cache_thrash_40`, `cache_thrash_short`, `ageing_frozen_in_xoff`,
    `sram_errors` and `lost_link_full` fail. The in-order drain waits for a whole evict and fill
    whenever its head entry belongs to the connection leaving or entering the line, so the miss
@@ -162,7 +163,9 @@ Each item is open, with its reason. Nothing here is waived.
     another domain. The assertion of a transmit reset runs from a core flop through asynchronous
     sets into the scheduler within one core cycle, which no run times yet.
 14. The parked-demand age is formed from an 8-bit tick stamp, so a demand that waits more than 255
-    ticks behind other demands reads as young once it reaches the head.
+    ticks behind other demands reads as young once it reaches the head. In `second_demand_age_200`
+    the second demand has waited 327 ticks when the first fill ends, and its parked-age XOFF never
+    comes (`expect parkage` fails 2.0 us after it was due).
 15. Functions called in continuous assignments are re-evaluated by Icarus only when their arguments
     change. Two such calls that read module state were found and fixed in `tracker_core.v` and
     `timeout_manager.v`; the other units were not searched for the pattern.
@@ -181,3 +184,9 @@ Each item is open, with its reason. Nothing here is waived.
     path on seeds 1 to 3; the cache meets it at 107.2 MHz on seed 1; the rewind arbiter at 110.8 MHz;
     the SRAM controller's sram_clk meets 167 MHz at 167.03 MHz on seed 1 and misses it on seeds 2
     and 3 (148.0 and 159.8 MHz, 160.1 and 150.2 before the reset change).
+20. A send report that a link loss catches at the pins (the receive pipeline at a clock stop, the
+    frames after the 16th bad one) has no handle, so only the trailing-slot backstop finds its packet,
+    one check per `TRAIL_TIMEOUT`, and never when it was the connection's last send.
+    `last_send_before_clock_stop` never requests PSN 10, `sends_after_bad_frames` requests PSN 14
+    1,020.1 us after the loss and 15 to 17 not at all, and `send_before_stop_trail_255` requests its
+    last lost packet 1,028.6 us after the stop.

@@ -24,7 +24,7 @@ model has seen our transmit link leave training, plus 100 ns.
 | `at <ns> <link> send\|resend\|ack <conn> <psn> <path> [badcrc] [first] [beforestop <gap>]` | the link model sends this event in the first free frame slot at or after `<ns>`, later if held by our XOFF |
 | `at <ns> <link> clockstop <ns>` | the forwarded clock and lanes of the link stop for the duration |
 | `at <ns> <link> garble <ns>` | the lanes carry random bits for the duration |
-| `at <ns> <link> badframes <count>` | the engine sends this many consecutive data frames with no event and a wrong CRC, from the first frame slot at or after `<ns>`, ahead of the events due by then |
+| `at <ns> <link> badframes <count> [lost]` | the engine sends this many consecutive data frames with no event and a wrong CRC, from the first frame slot at or after `<ns>`, ahead of the events due by then. With `lost` the plane's packets are lost too (see "Requests") |
 | `at <ns> <link> xoffhold <ns>` | the engine sets the xoff bit in its frames for the duration |
 | `at <ns> <link> retrain <ns>` | the engine sets the retrain bit in its frames for the duration |
 | `at <ns> resetn <ns>` | RESET_N is held low for the duration |
@@ -44,6 +44,7 @@ model has seen our transmit link leave training, plus 100 ns.
 | `expect requests <count>` | exactly this many retransmit requests reach the pins, drain included |
 | `expect norequests` | no retransmit request may reach the pins |
 | `expect parkxoff` | the parked-age XOFF must be raised at least once |
+| `expect parkage` | whenever the parked-age XOFF is due, it must be on within one tick and 1 us (see below) |
 | `expect evictions <min> [within <ns>]` | at least this many evict-and-fill cycles, each listed in the report with its duration, and with `within` none may take longer at the SRAM (see below) |
 | `expect sramreads <conn> <max>` | the SRAM model sees at most this many reads of the connection's table (words {conn, 0 to 2,047}) in the whole run |
 | `expect edge <conn> <psn>` | the last update of the connection at the pins must be this PSN |
@@ -107,7 +108,7 @@ A `--set key=value` on the testbench command line overrides the trace.
 | `tick` | 4 | `TICK` in us, written over the QSPI pins at start-up |
 | `handle`, `silence`, `trail`, `refresh`, `park`, `evict` | 25, 50, 50, 250, 25, 11 | `HANDLE_TIMEOUT`, `PATH_SILENCE`, `TRAIL_TIMEOUT`, `EDGE_REFRESH`, `PARK_AGE` and `EVICT_IDLE` in ticks, written likewise |
 | `reqdelay` | 500 | ns from a request at an engine's pins to its resend |
-| `lostbound` | 1000000 | ns allowed from a `linkloss` stop to the last request for its lost packets |
+| `lostbound` | 1000000 | ns allowed from a `linkloss` stop to the last request for its lost packets, and from a `badframes` run marked `lost` to the first request of each of its packets |
 | `sramseed` | 0 | SRAM contents at power-up: 0 for all zero, else random words from this seed |
 
 ## Generated traffic
@@ -184,7 +185,25 @@ run-time limit.
 - At a `linkloss`, every lost packet is requested exactly once and no other packet is resent for a request from the
   stop to the last of those requests, which must come within `lostbound`. The other three links keep the 1.5 us
   update bound throughout. The report gives the time from the stop to the last request.
+- A `badframes` run marked `lost` loses every packet sent on its link at or before `<ns>` unless an ACK of it is
+  timed before `<ns>`, whether or not its report ever reaches the pins, and the reader drops the trace's later ACKs
+  of those packets. Each must then be requested within `lostbound` of `<ns>`, and exactly once up to the first ACK
+  of its resend. The report gives the number requested and the latest first request.
 - A `path dead` window is recovered by path-silence or timeout rewinds that request exactly the packets it lost.
+
+## Parked-age XOFF
+
+With `expect parkage` the testbench keeps its own list of fill demands, oldest first. A demand is raised by an ACK
+that the SRAM path commits at its connection's context edge, which is the last edge the scan swept for the
+connection (0 after a core reset), and only once until the connection's map insertion, which serves it. While the
+oldest demand has waited more than `PARK_AGE` ticks and no line is between its map removal and its insertion, the
+parked-age XOFF is due. `park_xoff` must then be on within one tick and 1 us of the later of two times: the
+demand's raise plus `PARK_AGE` ticks, and the moment it became the oldest with no eviction running. The tick is the
+timer resolution of the specification ("Timers"), and the 1 us covers the few core cycles from the SRAM path's
+commit to the XOFF register. A demand that reaches the head already older than `PARK_AGE`, as the second of two
+demands does when the first fill ends, is therefore due at once. The reference model allows its timer slack on
+top (15 ticks at a `TICK` of 1 us), so this check is the tighter one. The report's `parked age` line gives the
+demands, how often the XOFF was due and late, and its longest delay after the due time.
 
 ## Resets at the pins
 

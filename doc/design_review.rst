@@ -596,8 +596,8 @@ round has read them yet, and their results are those of the working tree on 9652
        entries plus those credits at most 500, and events park only below 472 entries, so every
        rewind that holds a credit finds room to park and the lane never waits for the drain. A
        simulation check in steering fails the run if a rewind ever waits to park. An event lane that
-       waits at 472 entries can still hold an eviction whose connection is at the drain's head
-       (README known issues).
+       waits at 472 entries keeps an eviction's ``line_busy`` high, and the drain holds neither
+       connection of the eviction until ``line_busy`` has fallen, so the lane gets its room.
      - Traces ``drain_wait_lost_link``, ``drain_wait_thrash`` and ``drain_wait_own_eviction`` stop
        the drain before the change and pass in CI at 182a43f. On other link-model seeds the last two
        report late backstops and requests while 124 parked rewinds wait behind evictions (README

@@ -248,8 +248,9 @@ module conn_cache #(
     reg [9:0]  seq_new;                    // connection filled in
     reg [23:0] seq_new_edge;
     reg [23:0] seq_new_high;
-    reg        seq_block;                  // eviction or fill in progress
-    reg        seq_block_held;             // one cycle longer, so the drain's map lookup catches up
+    reg        seq_leaving;                // old connection off the map, up to the insert
+    reg        seq_hold;                   // drain holds both connections, up to the insert
+    reg        seq_hold_held;              // one cycle longer, so the drain's map lookup catches up
 
     // LRU TOUCHES
     reg [LINES-1:0] touched;
@@ -798,6 +799,7 @@ module conn_cache #(
     reg [83:0] drop_op;
     reg [1:0]  drop_window;
     reg [3:0]  drop_seq;
+    reg        walk_sent;                  // the monitored op is a send the walker records
     wire       drop_handle = drop_op[2:0] != `OPC_ACK && drop_op[`OP_HANDLE] != `NO_HANDLE;
 
     always @(posedge clk) begin
@@ -833,6 +835,8 @@ module conn_cache #(
             rel_ring        <= drop_op[`OP_RING];
             rel_handle      <= drop_op[`OP_HANDLE];
         end
+        walk_sent     <= ~rst && r3_valid && r3_decision <= `DEC_STALE_SEND
+                         && (r3_op[2:0] == `OPC_SEND || r3_op[2:0] == `OPC_RESEND);
         orphan_valid  <= ~rst & r3_valid & r3_orphan;
         orphan_ring   <= r3_op[`OP_OLD_RING];
         orphan_handle <= r3_op[`OP_OLD_HANDLE];
@@ -864,10 +868,69 @@ module conn_cache #(
     reg [8:0]  demand_age;
     wire       demand_pop;
 
+    // AGE POINTERS
+    // A stamp holds only the low 8 bits of the tick. Demands enter in tick order, so the entries
+    // that have waited 128 ticks or more lie ahead of demand_half, and those that have waited 256
+    // or more ahead of demand_full. A scan reads the entry at each pointer in turn, in cycles the
+    // head does not read, and moves the pointer past it once its stamp distance says so. Between
+    // the two pointers a distance below 128 therefore means 256 or more. While a pointer has an
+    // entry to pass it moves at least once every 8 cycles, so it crosses a full queue well within
+    // the 128 ticks (10,240 cycles at the shortest tick) in which a stamp stays unambiguous.
+    reg [10:0] demand_half;
+    reg [10:0] demand_full;
+    reg [1:0]  scan_step;                  // 0 read, 1 compare, 2 move
+    reg        scan_pick;                  // the full pointer, else the half pointer
+    reg [10:0] scan_index;
+    reg        scan_pass;
+    reg        head_half;                  // the head is ahead of demand_half
+    reg        head_full;
+
+    wire       head_read  = !demand_valid && !demand_fetch && demand_rd != demand_wr;
+    wire       scan_entry = scan_pick ? demand_full != demand_half : demand_half != demand_wr;
+    wire       scan_read  = scan_step == 2'd0 && !head_read && scan_entry;
+    wire [10:0] scan_point = scan_pick ? demand_full : demand_half;
+    wire [9:0] demand_addr = head_read ? demand_rd[9:0] : scan_point[9:0];
+    wire [7:0] stamp_ticks = tick_now[7:0] - demand_q[17:10];
+    wire       scan_move  = scan_step == 2'd2 && scan_pass;
+    wire       half_pop   = demand_pop && demand_half == demand_rd;
+    wire       full_pop   = demand_pop && demand_full == demand_rd;
+
     always @(posedge clk) begin
         if (demand_push)
             demand_mem[demand_wr[9:0]] <= {tick_now[7:0], r3_op[`OP_CONN]};
-        demand_q <= demand_mem[demand_rd[9:0]];
+        demand_q <= demand_mem[demand_addr];
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            demand_half <= 11'd0;
+            demand_full <= 11'd0;
+            scan_step   <= 2'd0;
+            scan_pick   <= 1'b0;
+        end else begin
+            if (half_pop || (scan_move && !scan_pick && demand_half == scan_index))
+                demand_half <= demand_half + 11'd1;
+            if (full_pop || (scan_move && scan_pick && demand_full == scan_index))
+                demand_full <= demand_full + 11'd1;
+            case (scan_step)
+                2'd0:
+                    if (scan_read)
+                        scan_step <= 2'd1;
+                    else if (!head_read)
+                        scan_pick <= ~scan_pick;
+                2'd1:
+                    scan_step <= 2'd2;
+                default: begin
+                    scan_step <= 2'd0;
+                    scan_pick <= ~scan_pick;
+                end
+            endcase
+        end
+        if (scan_read)
+            scan_index <= scan_point;
+        scan_pass <= scan_pick ? !stamp_ticks[7] : stamp_ticks[7];
+        head_half <= demand_half != demand_rd;
+        head_full <= demand_full != demand_rd;
     end
 
     always @(posedge clk) begin
@@ -883,12 +946,12 @@ module conn_cache #(
             if (demand_pop) begin
                 demand_valid <= 1'b0;
                 demand_rd    <= demand_rd + 11'd1;
-            end else if (!demand_valid && !demand_fetch && demand_rd != demand_wr) begin
+            end else if (head_read) begin
                 demand_fetch <= 1'b1;
             end else if (demand_fetch) begin
                 demand_valid <= 1'b1;
                 demand_conn  <= demand_q[9:0];
-                demand_age   <= {1'b0, tick_now[7:0] - demand_q[17:10]};
+                demand_age   <= head_full || (head_half && !stamp_ticks[7]) ? 9'd256 : {1'b0, stamp_ticks};
             end
             if (demand_valid && tick && !demand_age[8])
                 demand_age <= demand_age + 9'd1;
@@ -942,7 +1005,8 @@ module conn_cache #(
             entry_holds[eh] = entry_valid[eh]
                               && (entry_addr[eh][20:11] == seq_new || entry_addr[eh][20:11] == seq_old);
 
-    wire seq_quiet = !line_busy[seq_line]
+    wire seq_quiet = seq_hold
+                     && !line_busy[seq_line]
                      && !(replay_in_aux && ((aux_full[0] && !aux_fill[0] && aux_reg[3 +: 5] == seq_line)
                                          || (aux_full[1] && !aux_fill[1] && aux_reg[84 + 3 +: 5] == seq_line)
                                          || (aux_full[2] && !aux_fill[2] && aux_reg[168 + 3 +: 5] == seq_line)
@@ -970,17 +1034,22 @@ module conn_cache #(
     assign remove_fire = seq_state == S_REMOVE;
     assign insert_fire = seq_state == S_INSERT && !alloc_valid;
 
+    // Next values of seq_old and seq_new, for compares that are registered a cycle ahead
+    wire [9:0] seq_old_next = !rst && remove_fire ? line_conn[10*seq_line +: 10] : seq_old;
+    wire [9:0] seq_new_next = !rst && seq_state == S_IDLE && demand_ready && ready ? demand_conn : seq_new;
+
     always @(posedge clk) begin
         map_remove_valid <= 1'b0;
         map_insert_valid <= 1'b0;
         scan_evict_valid <= 1'b0;
         mon_evict_start  <= 1'b0;
         mon_evict_end    <= 1'b0;
-        seq_block_held   <= seq_block;
+        seq_hold_held    <= seq_hold;
 
         if (rst) begin
             seq_state     <= S_IDLE;
-            seq_block     <= 1'b0;
+            seq_leaving   <= 1'b0;
+            seq_hold      <= 1'b0;
             seq_rd_req    <= 1'b0;
             seq_edge_req  <= 1'b0;
             seq_high_req  <= 1'b0;
@@ -995,7 +1064,7 @@ module conn_cache #(
                 S_IDLE:
                     if (demand_ready && ready) begin
                         seq_state  <= demand_cached ? S_IDLE : S_PICK;
-                        seq_new    <= demand_conn;
+                        seq_new    <= seq_new_next;
                         pick_index <= 5'd0;
                         pick_found <= 1'b0;
                     end
@@ -1013,8 +1082,8 @@ module conn_cache #(
                 end
 
                 S_REMOVE: begin
-                    seq_old          <= line_conn[10*seq_line +: 10];
-                    seq_block        <= 1'b1;
+                    seq_old          <= seq_old_next;
+                    seq_leaving      <= 1'b1;
                     map_remove_valid <= 1'b1;
                     map_remove_line  <= seq_line;
                     mon_evict_start  <= 1'b1;
@@ -1029,7 +1098,12 @@ module conn_cache #(
                 // Everything for the line must have left steering and the bank pipelines, and the
                 // drain and the SRAM path must hold nothing of either connection. The scan then
                 // sweeps what is pending of the line before it lets the line go.
+                // The drain passes entries of both connections until line_busy has been seen low,
+                // because a lane that keeps the line busy may wait for room that only the drain
+                // frees. Only then does it hold them, and the quiet count starts.
                 S_QUIET: begin
+                    if (!line_busy[seq_line])
+                        seq_hold <= 1'b1;
                     quiet_count <= seq_quiet ? quiet_count + 6'd1 : 6'd0;
                     if (quiet_count == 6'd16) begin
                         seq_state        <= S_SCAN;
@@ -1111,7 +1185,8 @@ module conn_cache #(
 
                 S_INSERT:
                     if (insert_fire) begin
-                        seq_block        <= 1'b0;
+                        seq_leaving      <= 1'b0;
+                        seq_hold         <= 1'b0;
                         map_insert_valid <= 1'b1;
                         map_insert_line  <= seq_line;
                         map_insert_conn  <= seq_new;
@@ -1466,12 +1541,13 @@ module conn_cache #(
     reg  [4:0]  fin_count;
     wire        fin_retire = fin_count != 5'd0 && finished[fin_head];
 
-    // A rewind on the direct port goes ahead of the miss buffer unless its connection is being
-    // evicted or filled. The miss-buffer head waits in the same case.
+    // A rewind on the direct port goes ahead of the miss buffer unless the drain holds its
+    // connection for an eviction or fill. The miss-buffer head waits in the same case.
     // The blocked tests are registered, and an op is taken only after one cycle at the port, so
     // that the test belongs to it. The ports hold an op while it waits, and a take leaves at least
-    // one cycle before the next. A take one cycle after the block rises is held by the quiet wait.
-    wire        seq_holds      = seq_block | seq_block_held;
+    // one cycle before the next. A take one cycle after the hold rises is held by the quiet wait.
+    wire        seq_holds      = seq_hold | seq_hold_held;
+    wire        seq_moving     = seq_leaving | seq_hold_held;   // removal to one cycle past the insert
     reg         direct_blocked;
     reg         head_blocked;
     reg         direct_stable;
@@ -1514,6 +1590,7 @@ module conn_cache #(
     reg         b_forward;                 // drain_last holds this connection
     reg         b_later_last;              // PSN beyond drain_last_high
     reg         b_later_read;              // PSN beyond the context read in A
+    reg         b_old;                     // b_conn is seq_old
 
     // stage C
     reg  [1:0]  c_kind;
@@ -1522,7 +1599,7 @@ module conn_cache #(
     reg  [3:0]  c_seq;
     reg  [1:0]  c_window;
     reg  [10:0] zero_count;                // next slot to zero
-    reg  [10:0] zero_end;                  // the slot below the entry's own
+    reg  [10:0] zero_left;                 // slots still to zero after zero_count
     reg         c_fresh;
     reg  [7:0]  c_clash;
 
@@ -1550,14 +1627,14 @@ module conn_cache #(
     assign drw_ready = drain_take && take_direct;
 
     // DECISION (stage B)
-    // A connection leaving its line keeps replaying into the line until the eviction has taken it
-    // out of the drain, so its entries never reach its stale SRAM table.
+    // A connection leaving its line keeps replaying into the line until the insert, so its entries
+    // never reach its stale SRAM table. The drain holds it before the words move.
     wire [9:0]  b_conn     = b_op[`OP_CONN];
     wire [2:0]  b_code     = b_op[2:0];
     wire [23:0] b_psn      = b_op[`OP_PSN];
     wire [35:0] b_context  = b_forward ? drain_last_high : b_high;
     wire        b_drop     = b_behind | b_beyond;
-    wire        b_leaving  = seq_block && b_conn == seq_old;
+    wire        b_leaving  = seq_leaving && b_old;
     wire        b_bank     = b_cached | b_leaving;
     wire [4:0]  b_line     = b_cached ? encode24(b_match) : seq_line;
     wire        b_send     = b_code == `OPC_SEND || b_code == `OPC_RESEND;
@@ -1582,8 +1659,8 @@ module conn_cache #(
 
     // ISSUE (stage C)
     wire        c_drop_ok;
-    wire        zero_pair  = zero_count != zero_end;
-    wire        zero_last  = grant_zero && (!zero_pair || zero_count + 11'd1 == zero_end);
+    wire        zero_pair  = zero_left != 11'd0;
+    wire        zero_last  = grant_zero && zero_left[10:1] == 10'd0;
     wire        c_advance  = c_valid && (c_kind == C_REPLAY ? replay_load
                                          : c_kind == C_DROP ? c_drop_ok : rmw_accept);
 
@@ -1714,6 +1791,7 @@ module conn_cache #(
             b_later_last <= later(a_psn, drain_last_high[23:0]);
             b_later_read <= later(a_psn, a_high_now[23:0]);
         end
+        b_old <= (a_move ? a_conn : b_conn) == seq_old_next;
 
         // stage C
         if (b_advance) begin
@@ -1729,9 +1807,10 @@ module conn_cache #(
             c_clash  <= b_clash;
             c_window <= b_behind ? 2'd1 : 2'd2;
             zero_count <= b_zeroed;
-            zero_end   <= b_psn[10:0] - 11'd1;
+            zero_left  <= b_psn[10:0] + ~b_zeroed;
         end else if (grant_zero) begin
             zero_count <= zero_count + (zero_pair ? 11'd2 : 11'd1);
+            zero_left  <= zero_left - (zero_pair ? 11'd2 : 11'd1);
             if (zero_last)
                 c_kind <= C_RMW;
         end
@@ -1824,7 +1903,7 @@ module conn_cache #(
 
     always @(posedge clk) begin
         scrub_cached <= |scrub_match;
-        scrub_held   <= seq_holds && (scrub_conn == seq_old || scrub_conn == seq_new);
+        scrub_held   <= seq_moving && (scrub_conn == seq_old || scrub_conn == seq_new);
         scrub_table_read <= table_mem[scrub_conn];
         scrub_table      <= scrub_table_read;
         for (sc = 0; sc < 8; sc = sc + 1)
@@ -1864,7 +1943,7 @@ module conn_cache #(
 
     always @(posedge clk) begin
         scrub_quiet <= ~rst && !mb_valid && !drw_valid && !bs_valid && !a_valid && !b_valid && !c_valid
-                       && !seq_holds;
+                       && !seq_moving;
         scrub_room  <= {3'd0, entry_valid[0]} + {3'd0, entry_valid[1]} + {3'd0, entry_valid[2]}
                        + {3'd0, entry_valid[3]} + {3'd0, entry_valid[4]} + {3'd0, entry_valid[5]}
                        + {3'd0, entry_valid[6]} + {3'd0, entry_valid[7]} <= 4'd4;
@@ -2067,9 +2146,6 @@ module conn_cache #(
     // ============================================================================================
     // WALKER
     // ============================================================================================
-    wire        walk_sent = mon_sp_valid && mon_sp_decision <= `DEC_STALE_SEND
-                            && (mon_sp_op[2:0] == `OPC_SEND || mon_sp_op[2:0] == `OPC_RESEND);
-
     // The eviction's edge write comes at least two cycles after seq_edge_data is set, so the
     // compare with the old edge is registered.
     reg         seq_edge_moved;
@@ -2090,7 +2166,7 @@ module conn_cache #(
         .lookup_conn(walk_conn), .lookup_cached(walk_cached),
         .high_read(high_read), .high_taken(seq_state == S_HIGH),
         .map_change(alloc_valid | insert_fire | remove_fire),
-        .hold_valid(seq_block), .hold_old(seq_old), .hold_new(seq_new),
+        .hold_valid(seq_leaving), .hold_old_next(seq_old_next), .hold_new_next(seq_new_next),
         .route_valid(route_valid), .route_conn(route_conn), .route_link(route_link),
         .handover_valid(uh_valid), .handover_conn(uh_conn),
         .link_live(link_live), .link_dead(link_dead),

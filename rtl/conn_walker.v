@@ -31,8 +31,8 @@ module conn_walker (
     input  wire          high_taken,
     input  wire          map_change,
     input  wire          hold_valid,
-    input  wire [9:0]    hold_old,
-    input  wire [9:0]    hold_new,
+    input  wire [9:0]    hold_old_next,     // the held connections as of the next cycle
+    input  wire [9:0]    hold_new_next,
 
     // scheduler
     input  wire          route_valid,
@@ -78,9 +78,12 @@ module conn_walker (
     // Every death of link k steps its generation. A route record keeps the generation of its link,
     // so a record older than the link's last death owes a resent edge. The mask stays up for one
     // whole walk after the death.
+    // A step is taken off dead_left one cycle late, through dead_step, so that step_done reaches
+    // only the masks. The last step is found from the count less the step still owed.
     reg  [7:0]  generation;
     reg  [3:0]  dead_mask;
     reg  [43:0] dead_left;                 // walk steps left per link, 11 bits each
+    reg  [3:0]  dead_step;                 // a step not yet taken off dead_left
     wire        step_done;
     integer     k;
 
@@ -88,15 +91,19 @@ module conn_walker (
         if (rst) begin
             generation <= 8'd0;
             dead_mask  <= 4'd0;
+            dead_step  <= 4'd0;
         end else begin
             for (k = 0; k < 4; k = k + 1) begin
+                dead_step[k] <= dead_mask[k] && step_done && !link_dead[k];
                 if (link_dead[k]) begin
                     generation[2*k +: 2]  <= generation[2*k +: 2] + 2'd1;
                     dead_mask[k]          <= 1'b1;
                     dead_left[11*k +: 11] <= 11'd1024;
-                end else if (dead_mask[k] && step_done) begin
-                    dead_left[11*k +: 11] <= dead_left[11*k +: 11] - 11'd1;
-                    if (dead_left[11*k +: 11] == 11'd1)
+                end else begin
+                    if (dead_step[k])
+                        dead_left[11*k +: 11] <= dead_left[11*k +: 11] - 11'd1;
+                    if (dead_mask[k] && step_done
+                        && dead_left[11*k +: 11] == (dead_step[k] ? 11'd2 : 11'd1))
                         dead_mask[k] <= 1'b0;
                 end
             end
@@ -106,8 +113,9 @@ module conn_walker (
     // RECORD MEMORIES
     // edge_mem {still tick, edge}, written when the edge moves, and by the walk for a check or to
     // keep an old still tick from wrapping. route_mem {sent, generation, link, tick} of the last
-    // update routed. ahead_mem is set by a send of an uncached connection and written from the
-    // line's highest PSN when the connection is evicted.
+    // update routed, also written by the walk to keep an old tick from wrapping. ahead_mem is set
+    // by a send of an uncached connection and written from the line's highest PSN when the
+    // connection is evicted.
     // The still tick is the next age tick, the first whole tick the edge stays still, so a
     // distance of TRAIL_TIMEOUT is that many whole ticks. The clear writes 1, the first age tick
     // after the reset.
@@ -125,9 +133,16 @@ module conn_walker (
     wire [11:0] age_next = age_now + 12'd1;
     wire [35:0] edge_wd = clearing ? {12'd1, 24'd0} : edge_write_valid ? {age_next, edge_write_psn} : own_data;
 
-    wire        route_we = clearing | route_valid;
-    wire [9:0]  route_wa = clearing ? clear_count[9:0] : route_conn;
-    wire [16:0] route_wd = clearing ? 17'd0 : {1'b1, generation[2*route_link +: 2], route_link, tick_now};
+    reg         stamp_valid;               // the walk's pending route_mem write
+    reg  [9:0]  stamp_conn;
+    reg  [16:0] stamp_data;
+    wire        stamp_write = stamp_valid & ~clearing & ~route_valid;
+
+    wire        route_we = clearing | route_valid | stamp_valid;
+    wire [9:0]  route_wa = clearing ? clear_count[9:0] : route_valid ? route_conn : stamp_conn;
+    wire [16:0] route_wd = clearing    ? 17'd0
+                         : route_valid ? {1'b1, generation[2*route_link +: 2], route_link, tick_now}
+                         :               stamp_data;
 
     reg         evict_held;
     reg  [9:0]  evict_held_conn;
@@ -179,7 +194,7 @@ module conn_walker (
             if (issue)
                 walk_next <= issue_conn + 10'd1;
         end
-        if (redo)
+        if (!redo_q)
             redo_conn <= v4_conn;
     end
 
@@ -214,7 +229,7 @@ module conn_walker (
     // STAGE 2: the line's four highest PSNs, the timer distances
     // STAGE 3: the decisions
     reg  [23:0] v2_edge, v3_edge, v4_edge;
-    reg  [11:0] v2_still, v4_still;
+    reg  [11:0] v2_still, v4_still, v4_tick;
     reg  [16:0] v2_route;
     reg  [4:0]  v3_route;                  // {sent, generation, link}
     reg  [3:0]  v4_route;
@@ -224,7 +239,8 @@ module conn_walker (
     reg         v3_sram_ahead;
     reg  [11:0] v3_stall;
     reg  [11:0] v3_since;
-    reg         v4_ahead, v4_expired, v4_due, v4_clamp, v4_known;
+    reg         v4_ahead, v4_expired, v4_due, v4_clamp, v4_known, v4_old_route;
+    reg         v4_held;                   // v4_conn is one of the held connections
 
     // (high - edge) mod 2^24 < 2^23: something at or beyond the edge was sent
     function at_or_beyond;
@@ -285,13 +301,16 @@ module conn_walker (
         v4_clamp   <= v3_stall[11:10] == 2'b01;
         v4_still   <= age_now;
         v4_due     <= v3_since > {4'd0, edge_refresh};
+        v4_old_route <= v3_since[11:10] == 2'b01;
+        v4_tick    <= tick_now;
         v4_known   <= v3_route[4];
+        v4_held    <= v3_conn == hold_old_next || v3_conn == hold_new_next;
     end
 
     // STAGE 4: act
     wire [1:0]  v4_link     = v4_route[1:0];
     wire [1:0]  v4_gen      = v4_route[3:2];
-    wire        v4_hold     = hold_valid && (v4_conn == hold_old || v4_conn == hold_new);
+    wire        v4_hold     = hold_valid && v4_held;
     // Written out rather than through hits(), which reads module state, so that every simulator
     // evaluates it when that state changes.
     wire [2:0]  v4_now      = v4_stale
@@ -316,6 +335,7 @@ module conn_walker (
     wire        do_check  = step_done && want_check;
     wire        do_update = step_done && want_update;
     wire        do_clamp  = step_done && !want_check && v4_clamp && !v4_now[0] && !own_valid && !bs_valid;
+    wire        do_stamp  = step_done && v4_old_route && !v4_now[1] && !stamp_valid;
 
     // A pending backstop is withdrawn when its edge moves or another update of its connection is
     // routed, because it would then name an old edge or the wrong preferred link.
@@ -339,6 +359,18 @@ module conn_walker (
                 own_valid <= 1'b1;
         end
 
+        // A route stamp 1,024 to 2,047 ticks old is moved to 512 ticks, still past any
+        // EDGE_REFRESH, so that the 12-bit distance never wraps while refreshes are disabled. A
+        // route written meanwhile replaces it.
+        if (rst || stamp_write || (stamp_valid && route_valid && route_conn == stamp_conn))
+            stamp_valid <= 1'b0;
+        else if (do_stamp)
+            stamp_valid <= 1'b1;
+        if (!stamp_valid) begin
+            stamp_conn <= v4_conn;
+            stamp_data <= {v4_known, v4_route, v4_tick - 12'd512};
+        end
+
         if (do_check) begin
             bs_op           <= 84'd0;
             bs_op[`OP_CODE] <= `OPC_CHECK;
@@ -351,12 +383,17 @@ module conn_walker (
         // edge move does. A still time ahead of the tick counter reads as a distance of 2,048 or
         // more and never as expired. The clamp keeps an old still time at 512 ticks, past any
         // TRAIL_TIMEOUT, so that the 12-bit distance never wraps.
-        if (bs_take) begin
-            own_conn <= bs_op[`OP_CONN];
-            own_data <= {age_next, bs_op[`OP_PSN]};
-        end else if (do_clamp) begin
-            own_conn <= v4_conn;
-            own_data <= {v4_still - 12'd512, v4_edge};
+        // The write is loaded in every cycle it is free, from the backstop while one waits and
+        // from the walk otherwise, so that bs_take reaches only own_valid. A take needs bs_valid
+        // and a clamp needs it low, and neither can start while own_valid is set.
+        if (!own_valid) begin
+            if (bs_valid) begin
+                own_conn <= bs_op[`OP_CONN];
+                own_data <= {age_next, bs_op[`OP_PSN]};
+            end else begin
+                own_conn <= v4_conn;
+                own_data <= {v4_still - 12'd512, v4_edge};
+            end
         end
     end
 
@@ -405,9 +442,11 @@ module conn_walker (
                 ref_head <= ref_head + 2'd1;
             ref_count <= ref_count + {2'd0, ref_push} - {2'd0, ref_pop};
         end
-        if (ref_push)
-            ref_entry[ref_tail] <= do_update ? {v4_link, v4_conn, v4_edge}
-                                             : {evict_ref_link, evict_ref_conn, evict_ref_psn};
+        // The free entry at the tail is loaded in every cycle, so that only the pointers wait
+        // for the push. The sequencer's offer and the walk's update never come together.
+        if (ref_count != 3'd4)
+            ref_entry[ref_tail] <= evict_ref_valid ? {evict_ref_link, evict_ref_conn, evict_ref_psn}
+                                                   : {v4_link, v4_conn, v4_edge};
     end
 
 endmodule

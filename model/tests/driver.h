@@ -121,9 +121,10 @@ struct Driver {
     unsigned ack(unsigned link, unsigned conn, uint32_t psn) { return event(link, EV_ACK, conn, psn, (link << 4) | (psn & 15)); }
 
     // One read, the sweep, its route and the frame at the pins.
-    uint32_t sweep(unsigned conn, uint32_t new_edge)
+    uint32_t sweep(unsigned conn, uint32_t new_edge) { return sweep_line(line_of_conn[conn], conn, new_edge); }
+
+    uint32_t sweep_line(int line, unsigned conn, uint32_t new_edge)
     {
-        int line = line_of_conn[conn];
         edge += 1;
         model.on_scan_read(ScanReadRecord{edge, unsigned(line)});
         edge += 3;

@@ -519,6 +519,44 @@ TEST(orphan_handle_released_after_rebuild)
 
 // MOVING A LINE (A5, A7)
 
+// Entries the connection leaving a line parks after the removal are replayed into the line and
+// swept into its edge until the words move.
+TEST(leaving_connection_replayed_into_its_line)
+{
+    for (bool to_sram : {false, true}) {
+        TrackerModel model(cache_config());
+        Contract d(model);
+        fill_lines(d);
+        demand_500(model, d);
+        busy_ticks(d, 4);
+        d.remove_line(0);
+        CHECK_EQ(d.csend(0, 0, 1), 100u + OUT_PARKED);
+        CHECK_EQ(d.cack(1, 0, 1), 100u + OUT_PARKED);
+        d.tick(2);
+        if (to_sram) {
+            d.edge += 2;
+            model.on_drain(DrainRecord{d.edge, d.parked.front(), DRAIN_SRAM});
+            model.flush();
+            CHECK(d.has_error("action 1, expected 0"));
+            continue;
+        }
+        for (uint32_t decision : {unsigned(DEC_NEW), unsigned(DEC_ACKED)}) {
+            BankOp op = d.parked.front();
+            d.parked.pop_front();
+            d.edge += 2;
+            model.on_drain(DrainRecord{d.edge, op, DRAIN_REPLAY});
+            op.replay = true;
+            op.line = 0;
+            CHECK_EQ(d.commit_in(psn_bank(op.psn), op), decision);
+        }
+        d.sweep_line(0, 0, 2);
+        d.evict_fill(0, 500, {}, 0, true);
+        CHECK_EQ(model.connection_edge(0), 2u);
+        CHECK(model.ok());
+        model.print_errors(stderr);
+    }
+}
+
 TEST(line_moved_only_after_sweep_and_sram_quiet)
 {
     {

@@ -100,7 +100,7 @@ module tb_conn_walker;
         .evict_valid(evict_valid), .evict_conn(evict_conn), .evict_ahead(evict_ahead),
         .lookup_conn(lookup_conn), .lookup_cached(lookup_cached),
         .high_read(high_read), .high_taken(1'b0), .map_change(1'b0),
-        .hold_valid(1'b0), .hold_old(10'd0), .hold_new(10'd0),
+        .hold_valid(1'b0), .hold_old_next(10'd0), .hold_new_next(10'd0),
         .route_valid(route_valid), .route_conn(route_conn), .route_link(route_link),
         .handover_valid(handover_valid), .handover_conn(handover_conn),
         .link_live(link_live), .link_dead(link_dead),
@@ -446,6 +446,31 @@ module tb_conn_walker;
             fail("no backstop one tick and one walk after TRAIL_TIMEOUT");
         trail_timeout = 8'd255;
         tick_cycles   = TICK_CYCLES;
+
+        // OLD ROUTE STAMP
+        // Connection 20 had its last update 4,100 ticks before refreshes are enabled again. Its
+        // stamp has been kept from wrapping, so it is refreshed within the next pass. Ageing
+        // stops, because the bench's own 12-bit still times would wrap, and the tick phase starts
+        // again, because it may be past the shorter tick.
+        @(negedge clk) begin
+            ageing      = 1'b0;
+            tick_cycles = 8;
+            tick_phase  = 0;
+        end
+        timeouts_enable = 1'b0;
+        route(10'd20, 2'd2);
+        wait_ticks(4100);
+        for (i = 0; i < 1024; i = i + 1)
+            offers[i] = 0;
+        edge_refresh    = 8'd250;
+        timeouts_enable = 1'b1;
+        repeat (1500) @(posedge clk);
+        $display("old route stamp: connection 20 offered %0d times", offers[20]);
+        if (offers[20] != 1)
+            fail("no refresh within a pass of an update 4,100 ticks old");
+        edge_refresh = 8'd255;
+        tick_cycles  = TICK_CYCLES;
+        ageing       = 1'b1;
 
         $display("%0d checks, %0d edges offered in the last part", total_checks, total_offers);
         if (errors != 0) begin

@@ -247,7 +247,7 @@ accepts a transfer every other cycle.
 ## Rerun at 192f23f
 
 The unit was timed again on the committed RTL of 192f23f, seed 1, so that the figure in the README
-names a commit. The placement picture `ooc-conn_cache.png` is of this run.
+names a commit.
 
 ```
 flow/ooc.sh conn_cache <build>/ooc 107 rtl/conn_cache.v rtl/slot_decide.v rtl/secded.v
@@ -320,3 +320,90 @@ before the scrub.
 The unit testbench passes in both modes with its new scrub checks, and five plants of the scrub
 (`tests/unit/cache/planted.txt`) are each caught. Not checked: the ports are unconstrained, and
 the skip of the connections of an eviction or fill is not exercised by the unit testbench.
+
+## Eviction hold split
+
+The eviction hold was split into `seq_leaving` and `seq_hold`, the demand age now saturates with
+two scan pointers, and the walker clamps old route stamps. With that, the unit reached 108.5, 104.1
+and 112.2 MHz on seeds 1 to 3, where it had reached 107.2, 113.8 and 110.0 MHz before. The RTL is
+the RTL of this change. Seed 1 was run with the flow script, and seeds 2 and 3 were placed and
+routed by hand from the same netlist with the same options.
+
+```
+make ooc UNIT=conn_cache
+```
+
+All three worst paths were mostly routing. They ended on wide clock enables or on the LUT RAM write
+enables, and each was reached through a compare that still had to be made in the same cycle:
+
+- Seed 1, 9.22 ns: `seq_old` through the `b_leaving` compare and `b_high_write` into the clock
+  enables of `drain_last_conn`.
+- Seed 2, 9.61 ns: `seq_old` through the context edge write address and the walker's compare with
+  the waiting backstop (`bs_take`) into the clock enables of `own_data`.
+- Seed 3, 8.91 ns: the monitored op's decision through `walk_sent` into the write enables of
+  `ahead_mem`.
+
+```
+Info:   clk-to-q  0.40  0.40 Source seq_old_TRELLIS_FF_Q_9.Q
+Info:      setup  0.00  9.61 Source u_walker.own_data_TRELLIS_FF_Q_33.CE
+Info: 1.84 ns logic, 7.78 ns routing
+```
+
+Seeds 4 to 12 of the same netlist (109.2 to 116.7 MHz) showed three more paths within 10 % of the
+clock. These were the walker's compare of the visit with the held connections and with the edge
+write, through the redo decision into `ref_entry` and `ref_tail` (8.85 to 9.16 ns), and the zeroing
+count's compare with its end into `read_waiting` (9.12 ns).
+
+We changed the following, and none of it moves an event by a cycle:
+
+- `b_leaving` uses `b_old`, which is compared one cycle ahead against `seq_old_next`, the value
+  `seq_old` will take. `walk_sent` is registered with the monitor outputs it was decoded from.
+- The walker loads `own_data`, `stamp_data`, `redo_conn` and the free `ref_entry` at the tail in
+  every cycle in which they hold nothing pending. The decisions then reach only the valid flags and
+  the queue pointers.
+- The walker compares the visit with the held connections in stage 3. The cache gives it the next
+  values (`hold_old_next`, `hold_new_next`) for this, and the specification's port table was changed
+  to match.
+- A walk step is taken off `dead_left` one cycle late through `dead_step`, and the end of the mask
+  is found from the count less the step still owed.
+- The zeroing keeps its distance to the end (`zero_left`) instead of the end, so the last pair is
+  found without an adder.
+
+| run | change | seed 1 | seed 2 | seed 3 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|
+| before | hold split, as first written | 108.5 MHz | 104.1 MHz, missed | 112.2 MHz | 12,916 | 6,215 |
+| 28 | own write, `walk_sent` and leaving compare registered | 114.4 MHz | 115.3 MHz | 106.9 MHz, missed | 12,931 | 6,217 |
+| 29 | held compare in stage 3, walker loads while free | 112.0 MHz | 116.4 MHz | 117.1 MHz | 12,982 | 6,228 |
+| 30 | death count one cycle late | 111.7 MHz | 118.9 MHz | 113.5 MHz | 12,941 | 6,232 |
+| 31 | zeroing distance, final | 110.3 MHz | 116.2 MHz | 111.5 MHz | 12,996 | 6,232 |
+
+Run 31 reaches 115.1, 119.1, 114.7, 112.1 and 116.9 MHz on seeds 4 to 8. Synthesis gives 8,524 LUT4,
+1,050 CCU2C, 293 TRELLIS_DPR16X4 and 11 DP16KD, and no hold violation was reported on any seed. The
+placement picture `ooc-conn_cache.png` is of run 31, seed 1. Its worst path runs from the issue
+stage's connection through the drop's test against the RMW entries into the clock enables of
+`drop_op`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source drain_high_conn_TRELLIS_FF_Q_5.Q
+Info:      setup  0.00  9.06 Source drop_op_TRELLIS_FF_Q_44.CE
+Info: 1.65 ns logic, 7.41 ns routing
+```
+
+On seed 3 the worst path runs from `ready` through the SRAM command grants into `evict_credit`
+(8.97 ns). On seed 2 it runs from the demand FIFO's block RAM output through the stamp subtraction
+into `demand_age` (8.61 ns). That path is set by the 4.26 ns from the RAM's clock to its output,
+and it is also the worst path on seeds 4, 5 and 7 (8.40 to 8.92 ns).
+
+The walker was also run against its previous version in a throwaway testbench with random inputs
+(three runs of 400,000 cycles), with the held connections given one cycle earlier to the new one.
+Its outputs, its memory writes and its redo and step decisions matched in every cycle.
+
+The unit testbench passes in both modes, the walker testbench passes and its eight plants are each
+caught. Of the cache plants, 17 of 18 are caught. `credit-ignored` is not planted, because its
+original text no longer matches `b_advance`, which already waited on the credit gap before this
+change. In the top-level testbench 48 of the 50 CI traces pass. drain_wait_thrash and
+rx_reset_mid_traffic fail with the same messages at the same edges as on the RTL before the timing
+work, and the reports and logs of all 50 traces are the same as there apart from the run time.
+
+Not checked: the ports are unconstrained. The margin on seed 1 is 0.29 ns, and the remaining near
+paths (the drop test, the command grants and the demand age) were left as they are.

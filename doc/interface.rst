@@ -159,9 +159,12 @@ Training, alignment and link state
   engine behaviour). When the engine of plane k sees our outbound link k turn to training frames
   that it did not ask for, it takes every send of plane k that it still holds unacknowledged and
   whose report it sent in the 2 us before, or has not sent yet, and reports each once with ``lost``
-  set and its own path. These reports go ahead of its other events, on the first link in the order
-  k+1, k+2, k+3, k that carries our data frames and is not in our xoff. A report not yet sent goes
-  only in this form. The 2 us covers the frames in our receive pipeline (136 ns with the frame in
+  set and its own path. These reports go ahead of its other events on link k itself once that link
+  carries our data frames again. If it does not within 64 us of the turn, they go instead on the
+  first link in the order k+1, k+2, k+3 that carries our data frames and is not in our xoff. A
+  report not yet sent goes only in this form. A host reset of the link, whose drain and relock take
+  at most 44 us, therefore moves no report to another link, and a link that never comes back costs
+  its reports 64 us. The 2 us covers the frames in our receive pipeline (136 ns with the frame in
   progress), the 16 bad frames (512 ns), the declaration of a stopped clock (0.87 us) and our turn to
   training frames, with margin.
 * We take a report with ``lost`` set as a request for its packet while the link of its plane has been
@@ -170,8 +173,9 @@ Training, alignment and link state
   acts as a trailing-slot check of its own PSN: if the slot holds no live handle for that PSN, the
   slot is written as rewound and the packet is requested once. It takes no handle of its arrival
   link and does not change the highest PSN sent. Outside that window the bit is ignored and the report
-  is an ordinary send. A report with ``lost`` set whose PSN lies outside the connection's window is
-  dropped and counted as a protocol error. A host reset of a link, a transmit reset and the engine's
+  is an ordinary send. A report with ``lost`` set whose PSN lies behind the connection's edge is
+  dropped, because its packet has been acknowledged since, and one beyond the window is dropped and
+  counted as a protocol error. A host reset of a link, a transmit reset and the engine's
   own retrain request declare no loss, so their reports are never taken as requests.
 * The event FIFO holds 512 events. An event that arrives while it is full is not written and is
   lost. The engine avoids this by honouring our xoff (see "Flow control"), which keeps the FIFO at or
@@ -805,8 +809,8 @@ says how ``host_regs`` derives the count.
      - 47 to 49
    * - 0x020D
      - ``PROTOCOL_ERRORS``
-     - Events beyond the window, lane l
-     - 50 + l
+     - Events beyond the window, lane l, and lost send reports beyond their window
+     - 50 + l, 59
    * - 0x020E
      - ``BEHIND_EDGE``
      - Events behind the edge, lane l
@@ -845,7 +849,7 @@ high while the core is in reset.
      - Any uncorrectable word, bank or SRAM (bits 40 to 43, 47 to 49)
    * - 9
      - PROTOCOL_ERROR
-     - An event beyond the window (bits 50 to 53)
+     - An event beyond the window (bits 50 to 53 and 59)
    * - 10
      - PARK_AGE
      - The parked-event age limit (bit 35)
@@ -893,7 +897,8 @@ it or not.
    * - 0x0A00 + 8p + 0
      - ``PATH_SENDS``
      - RO
-     - SEND and RESEND events with path p handed to the core by any receive link
+     - SEND and RESEND events with path p handed to the core by any receive link, reports with the
+       lost bit included
    * - 0x0A00 + 8p + 1
      - ``PATH_ACKS``
      - RO

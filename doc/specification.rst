@@ -239,7 +239,8 @@ macros of ``rtl/tracker_defs.vh``.
      - 2,245 (``runs/ooc-host.md``, run 3)
      - 0
      - built
-   * - Orphan merge queue (``orphan_queue``) and tick generator (``core_timers``)
+   * - Orphan merge queue (``orphan_queue``), lost-report queue (``lost_reports``) and tick
+       generator (``core_timers``)
      - 1 each
      - none
      - not run alone
@@ -308,7 +309,7 @@ alignment and the up and down rules are given in the interface document.
      - out, out, in
      - 1, 64, 1
      - core
-     - Event toward steering, in arrival order
+     - Event toward steering or the lost-report queue, in arrival order
    * - ``link_up``
      - out
      - 1
@@ -379,9 +380,9 @@ loss and FIFO overflow) are given in the interface document.
   write-side reset, an event written in that gap is lost. The gap exists only when the handshake
   ended on a dead clock, and the link is then always declared lost, because a clock that dies
   during a host reset pulses ``link_lost`` as well, once per handshake. The event is therefore
-  covered like a frame on the wire at a loss, by the lost-link walk, the timeouts and the
-  trailing-slot backstop, and a lost ACK by the engine's repeated ACK when its packet is requested
-  (interface document, "Retransmit requests").
+  covered like a frame on the wire at a loss. A lost send report is reported again by the engine
+  with the lost bit and taken as a request (see "Lost-report queue"), and a lost ACK is repeated
+  by the engine when its packet is requested (interface document, "Retransmit requests").
 * After the handshake the write side stays in reset while ``relock_hold`` is high.
 
 Transmit link
@@ -485,7 +486,8 @@ a request, or else an idle frame. Every data or idle frame carries our xoff and 
 Steering
 --------
 
-Steering merges the four event FIFOs, one input lane per link, each kept in order. The
+Steering merges the four event FIFOs, one input lane per link, each kept in order. A lost send
+report inside its window is taken by the lost-report queue instead and never reaches steering. The
 connection-to-line map is a 24-entry CAM, so a lookup is coherent in one cycle and a connection never
 holds two lines. Each lane is a pipeline of its own:
 
@@ -1189,9 +1191,11 @@ room levels stay low meanwhile.
 Rewind arbiter
 --------------
 
-The arbiter takes one source per issue, from the four managers' candidates or the cache controller's
-backstop checks, round robin. It picks the carrying link, takes a credit of that link, reads the
-connection's edge and hands the operation to a four-entry queue toward steering's rewind lane.
+The arbiter takes one source per issue, from the four managers' candidates or the check input,
+round robin. The check input carries the cache controller's backstop checks and the lost send
+reports, which ``tracker_core`` merges in turn. The arbiter picks the carrying link, takes a credit of
+that link, reads the connection's edge and hands the operation to a four-entry queue toward
+steering's rewind lane.
 
 * The carrying link of a timeout, silence or early candidate is its plane if live, else the next
   live link in the order p+1, p+2, p+3. A backstop starts from its preferred link in the same way. A
@@ -1199,12 +1203,21 @@ connection's edge and hands the operation to a four-entry queue toward steering'
   credit in rotation, so a lost plane's rewinds spread over every live link, each paced to its own
   credits.
 * The full PSN is edge + ((slot - edge[10:0]) mod 2,048), with the edge read through the cache
-  controller's context port with a latency of 2 cycles. A backstop check keeps its own PSN.
+  controller's context port with a latency of 2 cycles. A check keeps its own PSN.
+* A lost send report whose PSN is not in [edge, edge + 2,048) of that same read is dropped. It is
+  flagged when the edge arrives, passes the output queue, and leaves the head of the queue at once
+  instead of going to steering. ``lost_drop`` then pulses with the op as offered and its credit
+  comes back. A report behind the edge (``lost_drop_behind``) is normal, because the walk has
+  usually requested its packet and the ACK has come by the time a report waits out its 64 us, and
+  only one beyond the window is counted as a protocol error. The check sits here because the
+  arbiter is the only place on the report's path that reads the context edge, so it costs a 24-bit
+  subtract and four bits in the queue, and keeps the flag off the queue's push.
 * ``rw_ring_order`` lists c, c+1, c+2, c+3 for carrying link c. An early rewind of plane p gets p+1,
   p+2, p+3, p, so its new handle leaves the full ring.
 * Each link has 8 credits. A credit is taken at the issue and by the drain's ``replay_take``. It
   returns when a bank or the SRAM path commits DEC_REWIND_SKIP or DEC_CHECK_LIVE on that link, when
-  the scheduler reports the request done, and when steering parks the operation.
+  the scheduler reports the request done, when steering parks the operation and when a lost report
+  is dropped. Returns and charges are netted before they reach the counters.
 * The arbiter issues on a link only while it has at most 5 in flight, so its own issues never hold
   more than 6 credits of a link. ``replay_ok`` of a link is high while it has at most 6 in flight.
   A replay that waits therefore waits only for credits held by earlier replays, which the banks,
@@ -1243,10 +1256,11 @@ connection's edge and hands the operation to a four-entry queue toward steering'
      - in
      - 56, 40, 44, 24, 4, 8
      - Candidate fields, plane p in the p-th field
-   * - ``bs_valid``, ``bs_op``, ``bs_ready``
-     - in, in, out
-     - 1, 84, 1
-     - Backstop CHECK with OP_PSN the edge and OP_LINK the preferred link
+   * - ``bs_valid``, ``bs_op``, ``bs_ready``, ``bs_lost``
+     - in, in, out, in
+     - 1, 84, 1, 1
+     - CHECK with OP_LINK the preferred link: a backstop with OP_PSN the edge, or a lost send report
+       (``bs_lost``) with its own PSN and OP_LINK its plane
    * - ``link_live``
      - in
      - 4
@@ -1279,10 +1293,92 @@ connection's edge and hands the operation to a four-entry queue toward steering'
      - out, out, out, in
      - 1, 84, 8, 1
      - To steering's rewind lane, first ring in ``[1:0]``
+   * - ``lost_drop``, ``lost_drop_behind``, ``lost_drop_op``
+     - out
+     - 1, 1, 84
+     - A lost report outside its window, whether it is behind the edge, and its op as offered
    * - ``mon_issue_valid``, ``mon_issue_source``, ``mon_issue_link``, ``mon_in_flight``
      - out
      - 1, 3, 2, 32
-     - Testbench taps, an issue (source 4 is the backstop) and the credit counts, 8 bits per link
+     - Testbench taps, an issue (source 4 is the backstop, 5 a lost report) and the credit counts, 8
+       bits per link
+
+Lost-report queue
+-----------------
+
+``lost_reports`` takes the send reports that an engine sends again with the lost bit after its
+link was lost (interface document, "Training, alignment and link state"). It sits between the
+receive FIFOs and steering and holds each report until the walk of its plane has started.
+
+* Plane p's window opens in the cycle of its ``link_lost`` pulse and closes after 8,192 cycles
+  (102.4 us) with ``link_up[p]`` high. A cycle with the link down restarts that count, and every new
+  loss reopens the window. A host reset of a link pulses no ``link_lost`` and opens nothing.
+* A FIFO head is honoured when it is a send or resend with bit 42 set and the window of its plane
+  (bits 41:40) is open, whichever link it came on. An honoured head is hidden from steering. Any
+  other event, a report outside its window included, goes to steering.
+* One honoured head per cycle is taken into a 32-entry queue in LUT RAM, round robin over the links.
+  A FIFO whose head is honoured is not read while the queue is full, so nothing is dropped.
+* The queue's head waits while its plane's walk has not started (``loss_waiting``, which also holds
+  the lost link's ``relock_hold``). Every event the lost link took before the loss therefore commits
+  first. The head is then offered as a CHECK with OP_PSN its PSN, OP_LINK its plane and OP_CONN its
+  connection.
+
+The CHECK goes through the rewind arbiter like a backstop: link rule from its plane, credit, window
+check against the context edge, new handle from the rewind lane, and a bank or the SRAM path. The
+bank's decision gives the result. A slot without a live handle for that PSN is rewound and its packet
+requested once (DEC_BACKSTOP), and any other slot is left (DEC_CHECK_LIVE). The report takes no handle
+of its arrival ring, does not change the highest PSN sent and does not restart the walker's edge-still
+time.
+
+The queue holds the reports of one loss. An engine sends again the sends of the 2 us before it saw
+the loss and those it has not yet sent, which at 12 M packets/s per plane are 24 plus the few in its
+queue. The reports of the plane that reached a FIFO before its mark are bounded by the 24-cycle mark
+delay, about 10 frames. When a second loss remarks the FIFOs, many more can lie ahead of the new
+marks. A FIFO whose head is an honoured report that waits behind a full queue held for a walk
+therefore counts as past its mark, because everything behind that head reached the pins after the
+engine saw a loss. An ACK that reached the pins before the second loss but lies behind such a head
+may then commit after the first rewinds of the second walk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1, 1
+     - core_clk and core_rst
+   * - ``ev_valid``, ``ev_data``
+     - in
+     - 4, 256
+     - Receive FIFO heads, link k in ``[64k+63:64k]``
+   * - ``rings_ready``
+     - in
+     - 1
+     - Every ring has cleared its done bits. No report is taken while it is low
+   * - ``lost_head``, ``lost_take``
+     - out
+     - 4, 4
+     - The head is honoured, and it is taken in this cycle
+   * - ``link_lost``, ``link_up``, ``walk_waiting``
+     - in
+     - 4, 4, 4
+     - From the receive links, and the planes lost whose walk has not started
+   * - ``lost_window``
+     - out
+     - 4
+     - Reports of plane p are honoured in this cycle
+   * - ``lost_stuck``
+     - out
+     - 4
+     - The head is honoured and waits behind a full queue whose head is held
+   * - ``lost_valid``, ``lost_op``, ``lost_ready``
+     - out, out, in
+     - 1, 84, 1
+     - CHECK toward the arbiter's check input
 
 Connection cache controller
 ---------------------------
@@ -1304,6 +1400,15 @@ of its outputs offers a transfer and ``ctx_rd_edge`` reads 0.
 * The SRAM port issues up to two commands per transfer. The drain's oldest write goes with a read
   beside it, a single zeroing write also takes a read beside it, and the slot mover sends pairs of
   reads or pairs of write-backs (see "Lines and eviction").
+* Fill demands wait in a queue of 1,024 in one block RAM, each with the low 8 bits of the tick
+  counter. Demands enter in tick order, so two pointers mark the entries that have waited at least
+  128 and at least 256 ticks. In cycles in which the head does not read, a scan reads the entry at
+  each pointer in turn and moves the pointer past it when its stamp distance shows it has waited that
+  long. Between the two pointers a distance below 128 means 256 or more. The head's age is 256 ahead
+  of the second pointer, and otherwise its stamp distance, read as 256 between the pointers when it
+  is below 128. A pointer with an entry to pass moves at least once every 8 cycles, so it crosses a
+  full queue in 8,192 cycles, within the 128 ticks (10,240 cycles at the shortest ``TICK``) before a
+  stamp would be read wrongly.
 
 .. list-table::
    :header-rows: 1
@@ -1546,10 +1651,11 @@ leaving a line, taking the route record's read port for one cycle.
      - 10, 1, 96, 1
      - Line map lookup of the visit (cached one cycle later), the banks' highest PSNs of its line
        two cycles later unless the sequencer took the read port
-   * - ``map_change``, ``hold_valid``, ``hold_old``, ``hold_new``
+   * - ``map_change``, ``hold_valid``, ``hold_old_next``, ``hold_new_next``
      - in
      - 1, 1, 10, 10
-     - A line allocated, inserted or removed, and the connections of an eviction in progress
+     - A line allocated, inserted or removed, and an eviction in progress. Its two connections
+       are given as they will be in the next cycle, so that the walker registers its compare
    * - ``route_valid``, ``route_conn``, ``route_link``
      - in
      - 1, 10, 2
@@ -1780,7 +1886,7 @@ counters are given in the interface document. ``host_regs`` has the parameters `
      - Status bits
    * - ``count_event``
      - in
-     - 59
+     - 60
      - One-cycle pulses counted, bit map in the interface document
    * - ``irq_extra``
      - in
@@ -1816,7 +1922,7 @@ Integration
 controller ``u_sram_ctrl`` with its pins ``u_sram_phy``, the QSPI half of the host port ``u_qspi``
 and ``tracker_core`` as ``u_core``. ``tracker_core`` instantiates ``g_rx[k].u_rx``, ``u_steering``,
 ``g_bank[k].u_bank``, ``u_scan``, ``g_ring[k].u_manager``, ``u_orphans``, ``u_rewinds``, ``u_cache``,
-``u_scheduler``, ``g_tx[k].u_tx``, ``u_host`` and ``u_timers``.
+``u_scheduler``, ``g_tx[k].u_tx``, ``u_lost``, ``u_host`` and ``u_timers``.
 
 * Our xoff bit to plane k is ``fifo_xoff[k] | miss_xoff | park_xoff | xoff_request[k]``. Transmit
   link k sends training frames while receive link k is not up or the peer asks for retraining.
@@ -1825,9 +1931,19 @@ and ``tracker_core`` as ``u_core``. ``tracker_core`` instantiates ``g_rx[k].u_rx
   controller when ``link_up[k] & queue_ready[k]`` falls, a transmit reset or a loss, which may have
   lost updates with the queues. An engine's XOFF alone sends no resent edges.
 * Lost-link walk start: a ``link_lost`` pulse records its plane and pulses ``mark_req`` of all four
-  receive links. When every ``mark_done`` is high, ``lost_walk`` pulses to the manager of each
-  recorded plane. A loss during the wait marks all four again. The lost link needs its own mark too,
-  because it is down from the start of its drain while the drain still delivers its FIFO.
+  receive links. When every ``mark_done`` is high, or its FIFO is ``lost_stuck``, and steering has
+  decided every event it took before the marks, ``lost_walk`` pulses to the manager of each recorded
+  plane. A loss during the wait marks all four again. The lost link needs its own mark too, because
+  it is down from the start of its drain while the drain still delivers its FIFO.
+* Steering's lanes get ``ev_valid & ~lost_head`` once the rings are ready, and a receive FIFO is read
+  when steering takes its head or ``u_lost`` does (``lost_take``). The walk start counts steering's
+  takes only, because a taken report gets no steering outcome.
+* The walker's backstop (``bs_valid``, ``bs_op``, ``bs_ready``) and ``u_lost``'s CHECK share the
+  arbiter's check input. When both wait they take turns, and a backstop may still be withdrawn
+  before it is taken. ``bs_lost`` marks a lost report.
+* The protocol error count of the host port adds the arbiter's ``lost_drop`` of a report beyond the
+  window as ``count_event`` bit 59 to the four lanes' bits 50 to 53, and the PROTOCOL_ERROR
+  interrupt takes it as well.
 * A recorded plane's receive link is held by ``relock_hold`` until its walk has started. The walk
   ends at the head of its start, so a send taken after a relock that came first would be rewound
   although healthy. The drain of the other FIFOs can take up to 42.7 us (see "Lost link, 1 ms"),
@@ -2199,7 +2315,9 @@ drains the buffer strictly in order:
   would otherwise write a protocol-error PSN into the line.
 * An entry of a connection that is cached by now is replayed into its bank through the bank's
   auxiliary port. Events arriving at steering have priority in the bank.
-* An entry of a connection that is being evicted or filled waits at the head until that ends.
+* An entry of a connection that is being evicted or filled waits at the head while the eviction
+  holds the two connections (see "Lines and eviction"). Before that, an entry of the connection
+  leaving the line is replayed into the line.
 * Any other entry is applied to the SRAM copy by a read-modify-write with the same decision as a
   bank. Up to eight read-modify-writes are in flight, never two on one address.
 * A parked rewind or check is replayed only after the drain has taken a credit for its link again
@@ -2215,8 +2333,8 @@ last parked entry (the line's parked-behind flag).
 
 A rewind or check of an uncached connection with no entry in the buffer goes to the cache
 controller's direct rewind port instead. The drain takes it ahead of the buffer's head and applies it
-by an SRAM read-modify-write, unless its connection is being evicted or filled, in which case it
-waits like the head. Unrelated parked events therefore never delay such a rewind. A connection can
+by an SRAM read-modify-write, unless an eviction holds its connection, in which case it waits like
+the head. Unrelated parked events therefore never delay such a rewind. A connection can
 be filled while its rewind waits at the port, and such a rewind is then replayed into its bank
 through the auxiliary port, because the SRAM copy of a cached connection is stale.
 
@@ -2250,17 +2368,27 @@ Lines and eviction
   256, so lines idle for 256 ticks or more count as equally old, and of equally old lines the lowest
   is chosen.
 * An eviction first removes the connection from steering's map, so its later events park. It waits
-  until ``line_busy`` is low and the bank pipelines are empty, and then asks the scan to evict the
-  line, which completes only when the line has no pending bit and no sweep in flight. Every commit
-  of the old connection is thereby swept into its context edge.
+  until ``line_busy`` is low, then holds both connections in the drain and waits for 16 quiet
+  cycles, and then asks the scan to evict the line, which completes only when the line has no
+  pending bit and no sweep in flight. Every commit of the old connection is thereby swept into its
+  context edge.
 * ``line_busy`` falls once every operation that was in steering's lanes at the removal has left
-  them. The rewind lane empties without the drain, because a rewind never waits to park, and a
-  replay in the drain waits only for earlier replays. An event lane whose head would park while the
-  buffer holds 472 entries waits for the drain, whose head may belong to one of the two connections
-  and so wait for the eviction. That case is not resolved (see the README's known issues).
-* The first SRAM read of the fill and the first write of the eviction wait until no drain
-  read-modify-write of the old or the new connection is in flight. From then on the drain holds
-  entries of both at the head.
+  them. Until then the drain passes entries of both connections like any others. An entry of the
+  old connection is replayed into the line, because its SRAM table is stale until the eviction
+  writes it, and an entry of the new connection is applied to its SRAM table.
+* Once ``line_busy`` has been seen low, the drain holds every entry of either connection at the
+  head of the miss buffer and at the direct port until the insert. The quiet cycles count from
+  there. In each of them the drain's stages hold no entry of either connection, no read-modify-write
+  of either is in flight and no replay into the line waits in an auxiliary register. The first SRAM
+  read of the fill and the first write of the eviction come after them.
+* No wait of an eviction depends on an operation that can only move after the drain has passed an
+  entry of either connection. Until ``line_busy`` falls the drain holds neither connection, so an
+  event lane whose head waits for room below 472 entries gets it as the drain finishes entries,
+  whatever the buffer level. The rewind lane empties without the drain, because a rewind never
+  waits to park, and a replay in the drain waits only for earlier replays. ``line_busy`` cannot
+  rise again while the line is off the map. The later waits are for entries already past the head,
+  which finish through the banks' auxiliary ports and the SRAM, and for the scan and the slot
+  mover, none of which takes an entry from the drain.
 * Each of the 2,048 slots then moves in one bank operation (FILL): the new connection's word goes
   in, the bitmap bit is rebuilt from it, and the old word comes out and is written to the old
   connection's SRAM address. A slot of a valid table, or a slot below the zeroed mark of a table
@@ -2281,7 +2409,8 @@ Lines and eviction
   so that the evicted connection never reads a lost slot as acknowledged.
 * Parked-event age: when the oldest demand has waited more than ``PARK_AGE`` ticks, that is at least
   ``PARK_AGE`` full ticks, every link is sent XOFF until a line is evictable. The XOFF is released when the eviction starts, unless the miss buffer is still
-  above its high-water mark.
+  above its high-water mark. A demand's age saturates at 256 ticks, however long it waited behind
+  other demands.
 
 Handle rings and timeouts
 =========================
@@ -2347,7 +2476,8 @@ rewound and the new ring and handle, keeps path and retries, and sends one reque
 * A rewind of a cached connection goes to its bank. A rewind whose connection still has entries in
   the miss buffer, cached or not, is parked behind them and applied by the drain. Any other rewind of
   an uncached connection goes to the cache controller's direct port. A rewind of a connection that
-  is being evicted or filled waits until that ends.
+  is being evicted or filled is uncached, and the drain takes it as described under "Lines and
+  eviction".
 
 Timeout walk
 ------------
@@ -2384,7 +2514,9 @@ handle gets one timeout candidate per pass, and it never falls behind the tail.
   rewound with path 0 and sends a request. A core reset sets every highest PSN sent to 2^24 - 1,
   which reads as nothing sent, so a connection that never sent is never checked. Issuing a CHECK
   restarts the connection's edge-still time, so a connection gets one CHECK per ``TRAIL_TIMEOUT`` at
-  most.
+  most. A send report lost at a link loss is not left to the backstop. The engine reports it again
+  with the lost bit, and that report is a CHECK of its own PSN (see "Lost-report queue") that
+  changes neither the highest PSN sent nor the edge-still time.
 * Edge refresh: a connection whose edge has not been sent for ``EDGE_REFRESH`` has it sent again,
   with the link rule of an update. The engine is expected to answer a refresh whose edge is
   unchanged by reporting its unacknowledged sends at and beyond the edge again (assumed engine
@@ -2486,6 +2618,21 @@ later than one tick after it, plus up to one walker pass (12.8 us) for the edge 
 trailing-slot backstop, plus the queue delay of the work it starts. It counts the ticks since its
 start and fires once the count is above the register value, because the first tick ends only part
 of a tick. A count therefore reaches 256 for the value 255.
+
+Every count or stamp that is compared with a timer register saturates or is kept from wrapping:
+
+* The idle count of a line, the walk age and the path silence counts of a timeout manager, and the
+  age of the oldest fill demand saturate at 256.
+* The orphan check of a timeout manager looks back ``HANDLE_TIMEOUT`` ticks, at most 255, in its
+  table of the take counts of the last 256 age ticks.
+* The walker's still times and route stamps are 12 bits. The walk rewrites a still time or a route
+  stamp that is between 1,024 and 2,047 ticks old to 512 ticks old, still past any timer value, so
+  the distances stay below 2,048 while the walk visits every connection once a pass. The walk waits
+  at a connection whose backstop or refresh cannot be queued, for example while no link is live. A
+  wait of more than about 1,000 ticks lets the stamps of the connections behind it pass 2,048, and
+  such a still time reads as never expired until it wraps (see the README's known issues).
+* The path health unit keeps 32-bit tick counts, and rewrites a stored tick that falls 2^31 ticks
+  behind. The event trace stamps core cycles and compares them with no timer.
 
 .. list-table::
    :header-rows: 1
@@ -2743,6 +2890,12 @@ Lost link, 1 ms
    * - Paced rewinds, spread over the three other links, each limited by its two-request queue
      - 12,288 / 3 x 128 ns
      - 524.3
+   * - Wait of the lost send reports for their own link before they move to another
+     - engine rule
+     - 64.0
+   * - Requests for the lost send reports, all on the first live link after the lost plane
+     - 24 x 128 ns
+     - 3.1
    * - Rewinds held behind one evict and fill of their connection
      - 4,096 words at 35.7 M words/s
      - 114.6
@@ -2751,21 +2904,31 @@ Lost link, 1 ms
      - 0.5
    * - Total
      -
-     - 683.1
+     - 750.2
    * - Margin to 1,000
      -
-     - 316.9
+     - 249.8
 
 The rewind arbiter gives each lost-link rewind to the next live link with credit in turn, so the
 three links share the walk, each paced to its own credits. A link then carries one request per 105 to
 128 ns, the rate of the two-request rule derived under "Scheduler", and the table takes the slower
 end. That is below the 8.63 M requests/s (116 ns) the line-rate budget leaves for requests, so the
 request room of a link is not the limit. The trace ``full_rings_lost_plane`` measures 877.7 us from
-the clock stop to the last of 12,209 requests at the pins, above the 683.1 us derived here and within
+the clock stop to the last of 12,209 requests at the pins, above the 750.2 us derived here and within
 the 1 ms bound. During its recovery the three live links deliver the ACKs of 36,612 packets at up to
 97.4 M events/s in all, above the line rate assumed here, and the updates those ACKs produce go
 ahead of the requests, about 30,000 of them. ``lost_link_full`` does not yet finish its walk (see the
 README's known issues).
+
+A send whose report the loss caught at our pins, in the receive pipeline, in an ignored frame or in
+the restart gap of the drain has no handle, so neither the walk nor a timeout can find it. Its engine
+reports it again with the lost bit, on the lost link once it relocks or after 64 us on another link,
+and the report waits in the lost-report queue
+until the walk of its plane starts, after the drain in the table. Its CHECK then takes turns with the
+walker's backstops at the arbiter's check input and is paced on its link like a rewind, so the
+packet is requested during the walk. No timer register takes part, so the bound holds whatever
+``TRAIL_TIMEOUT``, ``HANDLE_TIMEOUT`` and ``EDGE_REFRESH`` hold. The table counts the 24 reports of
+2 us at 12 M packets/s per plane, and each report adds one request.
 
 An engine answers a request for a packet it has already released with the ACK again instead of a
 resend (interface document, "Retransmit requests"). That is one frame on its link either way, and
@@ -4295,9 +4458,9 @@ Main path
 * A sweep that leaves the edge unchanged emits no update, and its link is not checked. The 1.5 us
   bound is not checked by the model for an update whose last committed ACK, the one that let the edge
   pass, was drained from the miss buffer, because the model gives such an ACK no time at the pins.
-  The testbench's own latency check covers those ACKs whose connection was cached. A sweep in
-  flight when its line leaves the map may end within 16 cycles and still moves the evicted
-  connection's edge.
+  The testbench's own latency check covers those ACKs whose connection was cached. The scan may
+  sweep a line that has left the map until the line's first FILL or EVICT, and such a sweep moves
+  the evicted connection's edge.
 * A rewind keeps the slot's path and retransmit count. The count rises on the resend (DEC_RESENT).
 
 Handles and walks
@@ -4394,9 +4557,9 @@ Miss buffer and cache
   within 16 edges before the take may still go to the direct port.
 * An operation that was in a bank queue at a map removal commits on the line after the removal and
   before the line's first FILL or EVICT.
-* The drain takes the direct port's rewinds in port order. One whose connection is cached by then
-  is replayed into its bank, any other goes to the SRAM, and none is taken while its connection's
-  words are moved. Each must commit by the end of the run.
+* The drain takes the direct port's rewinds in port order. One whose connection is cached by then,
+  or is leaving its line, is replayed into its bank, any other goes to the SRAM, and none is taken
+  while its connection's words are moved. Each must commit by the end of the run.
 * A fill demand is raised by an ACK that the SRAM path commits at the connection's edge, whatever its
   decision, once per connection until its fill.
 * Line idleness and the age of the oldest fill demand count plain ticks, not age ticks. The
@@ -4409,9 +4572,11 @@ Miss buffer and cache
 * An uncorrectable old word returned by a FILL or an EVICT is written to the SRAM rebuilt the same
   way as an uncorrectable fill (rewound, path 0, ``NO_HANDLE``, retries 0, epoch of the window PSN),
   so that the evicted connection never reads a lost slot as acknowledged.
-* Entries of the connection leaving a line wait from its map removal to the map insertion, and
-  those of the connection being filled from its first FILL. The connection leaving has stale SRAM
-  words until its eviction writes them, so a read-modify-write of it before then would be lost.
+* An entry of the connection leaving a line that the drain takes after the map removal is replayed
+  into the line, because the connection has stale SRAM words until its eviction writes them. The
+  model has no record of the cycle in which the drain starts to hold the two connections, so it
+  accepts such a take up to the line's first FILL or EVICT, and a take of the connection being
+  filled up to its first FILL. After that, entries of both wait for the map insertion.
 * The first FILL or EVICT of a line requires the old connection's context edge to equal its first
   unacknowledged PSN, which is what the scan's evict handshake guarantees.
 

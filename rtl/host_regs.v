@@ -3,7 +3,7 @@
 module host_regs #(
     parameter CYCLES_PER_US   = 80,
     parameter LINK_RESET_WAIT = 112,    // cycles of XOFF before a host link reset, 1.4 us
-    parameter EVENTS          = 59
+    parameter EVENTS          = 60
 ) (
     input  wire              core_clk,
     input  wire              core_rst,
@@ -282,7 +282,7 @@ module host_regs #(
         increment[3*42 +: 3] = ones({1'b0, event_now[43:40]});           // bank ECC uncorrectable
         increment[3*43 +: 3] = ones({2'b00, event_now[46:44]});          // SRAM ECC corrected
         increment[3*44 +: 3] = ones({2'b00, event_now[49:47]});          // SRAM ECC uncorrectable
-        increment[3*45 +: 3] = ones({1'b0, event_now[53:50]});           // protocol errors
+        increment[3*45 +: 3] = ones({event_now[59], event_now[53:50]});  // protocol errors
         increment[3*46 +: 3] = ones({1'b0, event_now[57:54]});           // behind the edge
         increment[3*47 +: 3] = {2'b00, event_now[58]};                   // miss buffer full
     end
@@ -294,8 +294,8 @@ module host_regs #(
     // seen the answer to the last, so accesses are at least 5 cycles apart and two visits of a
     // counter at most 60 cycles apart (48 in rotation and 12 held). That is at most 60 pulses from
     // one source (6 bits), 240 from four (8 bits) and 300 from five (9 bits).
-    localparam [COUNTERS-1:0] SEVERAL = 48'h7E06_0000_0000;     // three or four sources
-    localparam [COUNTERS-1:0] FIVE    = 48'h0004_0000_0000;     // orphan releases
+    localparam [COUNTERS-1:0] SEVERAL = 48'h5E06_0000_0000;     // three or four sources
+    localparam [COUNTERS-1:0] FIVE    = 48'h2004_0000_0000;     // orphan releases, protocol errors
 
     reg  [5:0] visit;                   // rotation
     wire [8:0] pending [0:COUNTERS-1];
@@ -390,7 +390,7 @@ module host_regs #(
                            event_now[58],
                            |event_now[24:21],
                            event_now[35],
-                           |event_now[53:50],
+                           |event_now[53:50] | event_now[59],
                            |event_now[43:40] | |event_now[49:47],
                            relock,
                            event_now[11:8]};

@@ -1,4 +1,4 @@
-// Rewind arbiter: merges the candidates of the four timeout managers and the backstop checks, and paces them per link.
+// Rewind arbiter: merges the candidates of the four timeout managers and the checks, and paces them per link.
 
 `include "tracker_defs.vh"
 
@@ -18,6 +18,7 @@ module rewind_arbiter (
     input  wire         bs_valid,
     output reg          bs_ready,
     input  wire [83:0]  bs_op,
+    input  wire         bs_lost,            // the check is a lost send report
 
     input  wire [3:0]   link_live,
 
@@ -42,8 +43,12 @@ module rewind_arbiter (
     output wire [83:0]  rw_op,
     output wire [7:0]   rw_ring_order,      // first ring in [1:0]
 
+    output reg          lost_drop,          // a lost report outside its window, pulse
+    output reg          lost_drop_behind,   // that report is behind the edge
+    output reg  [83:0]  lost_drop_op,       // as offered, OP_LINK the plane
+
     output wire         mon_issue_valid,
-    output wire [2:0]   mon_issue_source,   // 0 to 3 plane, 4 backstop
+    output wire [2:0]   mon_issue_source,   // 0 to 3 plane, 4 backstop, 5 lost report
     output wire [1:0]   mon_issue_link,
     output wire [31:0]  mon_in_flight       // 8 bits per link
 );
@@ -184,43 +189,46 @@ module rewind_arbiter (
 
     // CREDIT COUNTERS
     // A credit is taken at the issue and comes back when the bank or SRAM path skips the op, when
-    // the scheduler has written or discarded its request, or when steering parks the op in the miss
-    // buffer. The drain takes a credit again before it replays a parked op.
+    // the scheduler has written or discarded its request, when steering parks the op in the miss
+    // buffer, or when a lost report is dropped. The drain takes a credit again before it replays a
+    // parked op.
     // Issues stop at 6 in flight and replays at 7, so the issued ops alone never hold a credit
     // that a replay waits for, and a replay waits only for earlier replays, which leave without
     // the drain. A replay take reaches the issue choice three cycles late and an issue reaches
     // replay_ok two cycles late. The drain spaces its takes three cycles apart and issues come at
     // most every other cycle, so each side misses at most one of the other's and the count never
     // passes 8, which keeps the scheduler's request queues within their bound.
-    // Returns and charges are both counted a cycle after they arrive, so they keep their order
-    // and the count stays exact, one cycle late.
-    reg  [2:0]  returns [0:3];
+    // Returns and charges are netted and counted a cycle after they arrive, so they keep their
+    // order and the count stays exact, one cycle late.
+    reg  [3:0]  returns [0:3];
     reg  [2:0]  charges [0:3];
-    reg  [2:0]  returned [0:3];
-    reg  [2:0]  charged [0:3];
+    reg  [4:0]  netted [0:3];               // charges less returns, two's complement
     reg  [7:0]  count_next [0:3];
     reg  [3:0]  credit_next;
     reg  [3:0]  decision;
+    reg  [1:0]  drop_link;                  // carrying link of a dropped lost report
     integer     link, source;
 
     always @* begin
         for (link = 0; link < 4; link = link + 1) begin
-            returns[link] = 3'd0;
+            returns[link] = 4'd0;
             charges[link] = 3'd0;
             for (source = 0; source < 5; source = source + 1) begin
                 decision = commit_decision[4*source +: 4];
                 if (commit_valid[source] && commit_link[2*source +: 2] == link[1:0]
                     && (decision == `DEC_REWIND_SKIP || decision == `DEC_CHECK_LIVE))
-                    returns[link] = returns[link] + 3'd1;
+                    returns[link] = returns[link] + 4'd1;
             end
             if (replay_take_valid && replay_take_link == link[1:0])
                 charges[link] = charges[link] + 3'd1;
             if (req_done_valid && req_done_link == link[1:0])
-                returns[link] = returns[link] + 3'd1;
+                returns[link] = returns[link] + 4'd1;
             if (park_credit_valid && park_credit_link == link[1:0])
-                returns[link] = returns[link] + 3'd1;
+                returns[link] = returns[link] + 4'd1;
+            if (lost_drop && drop_link == link[1:0])
+                returns[link] = returns[link] + 4'd1;
             count_next[link] = in_flight[8*link +: 8] + {7'd0, hold && hold_link == link[1:0]}
-                               + {5'd0, charged[link]} - {5'd0, returned[link]};
+                               + {{3{netted[link][4]}}, netted[link]};
             credit_next[link] = count_next[link] < ISSUE_CREDITS;
         end
     end
@@ -229,8 +237,7 @@ module rewind_arbiter (
 
     always @(posedge clk)
         for (each = 0; each < 4; each = each + 1) begin
-            returned[each] <= rst ? 3'd0 : returns[each];
-            charged[each]  <= rst ? 3'd0 : charges[each];
+            netted[each] <= rst ? 5'd0 : {2'd0, charges[each]} - {1'b0, returns[each]};
         end
 
     // LOST-LINK ROTATION
@@ -283,8 +290,8 @@ module rewind_arbiter (
     always @(posedge clk)
         if (!rst)
             for (link = 0; link < 4; link = link + 1)
-                if ({5'd0, returned[link]} > in_flight[8*link +: 8] + {5'd0, charged[link]}
-                                             + {7'd0, hold && hold_link == link[1:0]}) begin
+                if ($signed({1'b0, in_flight[8*link +: 8]}) + $signed({8'd0, hold && hold_link == link[1:0]})
+                    + $signed({{4{netted[link][4]}}, netted[link]}) < 9'sd0) begin
                     $display("ERROR rewind_arbiter: credit count of link %0d underflows", link);
                     $fatal(1);
                 end else if (in_flight[8*link +: 8] > 8'd8) begin
@@ -304,6 +311,7 @@ module rewind_arbiter (
     reg  [3:0]  held_whole;
     reg  [7:0]  held_reason;
     reg  [83:0] held_bs;
+    reg         held_lost;
     reg  [2:0]  held_chosen;
     reg  [1:0]  held_link;
 
@@ -315,6 +323,7 @@ module rewind_arbiter (
         held_whole  <= cand_whole;
         held_reason <= cand_reason;
         held_bs     <= bs_op;
+        held_lost   <= bs_lost;
         held_chosen <= chosen;
         held_link   <= issue_link;
     end
@@ -325,6 +334,8 @@ module rewind_arbiter (
     reg  [10:0] slot1, slot2, slot3;
     reg         check1, check2, check3;
     reg         early1, early2, early3;
+    reg         lost1, lost2, lost3;
+    reg  [1:0]  plane1, plane2, plane3;     // preferred link of a check
 
     reg  [83:0] chosen_op;
     wire [1:0]  plane = held_chosen[1:0];
@@ -353,15 +364,21 @@ module rewind_arbiter (
         slot1  <= held_slot[11*plane +: 11];
         check1 <= held_chosen == 3'd4;
         early1 <= held_chosen != 3'd4 && held_reason[2*plane +: 2] == REASON_EARLY;
+        lost1  <= held_chosen == 3'd4 && held_lost;
+        plane1 <= held_bs[`OP_LINK];
 
         op2    <= op1;
         slot2  <= slot1;
         check2 <= check1;
         early2 <= early1;
+        lost2  <= lost1;
+        plane2 <= plane1;
         op3    <= op2;
         slot3  <= slot2;
         check3 <= check2;
         early3 <= early2;
+        lost3  <= lost2;
+        plane3 <= plane2;
     end
 
     assign ctx_rd_conn = op1[`OP_CONN];
@@ -377,6 +394,14 @@ module rewind_arbiter (
             out_op[`OP_PSN] = psn3;
     end
 
+    // LOST REPORT WINDOW
+    // A lost report whose PSN is not in [edge, edge + 2,048) is flagged here, where the edge is
+    // read anyway, and dropped when it reaches the head of the output queue. It passes the queue
+    // so that the flag stays off the queue's push.
+    wire [23:0] distance3 = op3[`OP_PSN] - ctx_rd_edge;
+    wire        outside3  = lost3 && distance3 >= 24'd2048;
+    wire        behind3   = distance3[23];
+
     // An early rewind must move its handle out of its own ring, so that ring is tried last.
     wire [1:0]  out_link  = out_op[`OP_LINK];
     wire [1:0]  out_plane = out_op[`OP_OLD_RING];
@@ -384,24 +409,42 @@ module rewind_arbiter (
                                    : {out_link + 2'd3, out_link + 2'd2, out_link + 2'd1, out_link};
 
     // OUTPUT QUEUE
-    // out_used counts queue entries and ops in the pipeline, so a push is never refused.
+    // out_used counts queue entries and ops in the pipeline, so a push is never refused. A
+    // flagged head leaves at once instead of going to steering.
     wire        out_push = valid_stage[3];
     wire        out_accept;
-    wire [91:0] out_data;
+    wire        head_valid;
+    wire        head_ready;
+    wire        head_outside;
+    wire        head_behind;
+    wire [1:0]  head_plane;
+    wire [95:0] out_data;
 
-    steer_fifo #(.WIDTH(92), .DEPTH(4)) u_out (
+    steer_fifo #(.WIDTH(96), .DEPTH(4)) u_out (
         .clk(clk), .rst(rst),
-        .in_valid(out_push), .in_data({order, out_op}), .in_ready(out_accept),
-        .out_valid(rw_valid), .out_data(out_data), .out_ready(rw_ready)
+        .in_valid(out_push), .in_data({outside3, behind3, plane3, order, out_op}), .in_ready(out_accept),
+        .out_valid(head_valid), .out_data(out_data), .out_ready(head_ready)
     );
 
-    assign {rw_ring_order, rw_op} = out_data;
+    assign {head_outside, head_behind, head_plane, rw_ring_order, rw_op} = out_data;
+    assign rw_valid   = head_valid & ~head_outside;
+    assign head_ready = rw_ready | head_outside;
 
     always @(posedge clk)
         if (rst)
             out_used <= 3'd0;
         else
-            out_used <= out_used + {2'd0, issue} - {2'd0, rw_valid & rw_ready};
+            out_used <= out_used + {2'd0, issue} - {2'd0, head_valid & head_ready};
+
+    // LOST REPORT DROP
+    // The drop's credit goes back on the carrying link with the other returns.
+    always @(posedge clk) begin
+        lost_drop        <= ~rst & head_valid & head_outside;
+        lost_drop_behind <= head_behind;
+        drop_link        <= rw_op[`OP_LINK];
+        lost_drop_op <= rw_op;
+        lost_drop_op[`OP_LINK] <= head_plane;
+    end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
@@ -413,7 +456,7 @@ module rewind_arbiter (
 
     // MONITOR
     assign mon_issue_valid  = issue;
-    assign mon_issue_source = chosen;
+    assign mon_issue_source = chosen == 3'd4 && bs_lost ? 3'd5 : chosen;
     assign mon_issue_link   = issue_link;
     assign mon_in_flight    = in_flight;
 

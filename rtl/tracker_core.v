@@ -114,6 +114,9 @@ module tracker_core (
     // from the start of its drain, and its events still in the FIFO are read by the drain. A link in
     // reset is idle and finishes its mark at once. The mark waits 24 cycles after the loss for the
     // frames still in the receive pipelines. A lost link stays in reset until its walk starts.
+    // A FIFO whose head is a lost report that waits for this walk behind a full queue counts as
+    // past its mark, because everything behind that head reached the pins after the engine saw a
+    // loss, and the queue only empties once the walk has started.
     reg  [4:0]   mark_delay;
     reg          mark_pulse;
     reg          marks_pending;
@@ -122,9 +125,12 @@ module tracker_core (
     reg  [39:0]  popped;                       // events read from FIFO k, 10 bits each
     reg  [39:0]  decided;                      // steering outcomes of lane k
     reg  [39:0]  popped_at_mark;
-    wire [3:0]   lane_pop = ev_valid & ev_ready;
+    wire [3:0]   steer_ev_valid;
+    wire [3:0]   steer_ev_ready;
+    wire [3:0]   lane_pop = steer_ev_valid & steer_ev_ready;
     wire [3:0]   lane_decided;
     reg  [3:0]   lane_behind;
+    wire [3:0]   lost_stuck;                   // head is a lost report that cannot move
 
     integer      lane;
     always @* begin
@@ -167,7 +173,7 @@ module tracker_core (
                     mark_pulse    <= 1'b1;
                     marks_pending <= 1'b1;
                 end
-            end else if (marks_pending && !mark_pulse && &mark_done) begin
+            end else if (marks_pending && !mark_pulse && &(mark_done | lost_stuck)) begin
                 marks_pending    <= 1'b0;
                 outcomes_pending <= 1'b1;
                 popped_at_mark   <= popped;
@@ -181,13 +187,30 @@ module tracker_core (
 
     assign mark_req = {4{mark_pulse}};
 
+    // LOST SEND REPORTS
+    // An honoured report is hidden from steering, and its FIFO is read only by the queue's take.
+    wire         rings_ready;
+    wire [3:0]   lost_window;
+    wire [3:0]   lost_head;
+    wire [3:0]   lost_take;
+    wire         lost_valid;
+    wire         lost_ready;
+    wire [83:0]  lost_op;
+
+    lost_reports u_lost (
+        .clk(core_clk), .rst(core_rst),
+        .ev_valid(ev_valid), .ev_data(ev_data), .rings_ready(rings_ready),
+        .lost_head(lost_head), .lost_take(lost_take),
+        .link_lost(link_lost), .link_up(link_up), .walk_waiting(loss_waiting),
+        .lost_window(lost_window), .lost_stuck(lost_stuck),
+        .lost_valid(lost_valid), .lost_ready(lost_ready), .lost_op(lost_op)
+    );
+
     // STEERING
     // Steering takes no event until every ring has cleared its done bits after reset, so that no
     // send goes on without a handle. The receive FIFOs hold the events meanwhile.
-    wire [3:0]   steer_ev_ready;
-    wire         rings_ready;
-
-    assign ev_ready = steer_ev_ready & {4{rings_ready}};
+    assign steer_ev_valid = ev_valid & ~lost_head & {4{rings_ready}};
+    assign ev_ready       = steer_ev_ready & ~lost_head & {4{rings_ready}} | lost_take;
 
     wire [3:0]   bank_valid;
     wire [335:0] bank_op;
@@ -261,7 +284,7 @@ module tracker_core (
 
     steering u_steering (
         .clk(core_clk), .rst(core_rst),
-        .ev_valid(ev_valid & {4{rings_ready}}), .ev_data(ev_data), .ev_ready(steer_ev_ready),
+        .ev_valid(steer_ev_valid), .ev_data(ev_data), .ev_ready(steer_ev_ready),
         .rw_valid(rw_valid), .rw_op(rw_op), .rw_ring_order(rw_ring_order), .rw_ready(rw_ready),
         .bank_valid(bank_valid), .bank_op(bank_op), .bank_ready(bank_ready),
         .head(ring_head), .room_send(room_send), .room_rewind(room_rewind),
@@ -551,12 +574,33 @@ module tracker_core (
     wire [1:0]   mon_issue_link;
     wire [31:0]  mon_in_flight;
 
+    // The walker's backstop and the lost reports share the check input and take turns when both
+    // wait. A backstop may be withdrawn before it is taken.
+    reg          lost_first;
+    wire         check_lost  = lost_valid && (!bs_valid || lost_first);
+    wire         check_valid = bs_valid || lost_valid;
+    wire [83:0]  check_op    = check_lost ? lost_op : bs_op;
+    wire         check_ready;
+    wire         lost_drop;
+    wire [83:0]  lost_drop_op;
+    wire         lost_drop_behind;
+
+    assign bs_ready   = check_ready & ~check_lost;
+    assign lost_ready = check_ready & check_lost;
+
+    always @(posedge core_clk)
+        if (core_rst)
+            lost_first <= 1'b0;
+        else if (check_valid && check_ready)
+            lost_first <= !check_lost;
+
     rewind_arbiter u_rewinds (
         .clk(core_clk), .rst(core_rst),
         .cand_valid(cand_valid), .cand_ready(cand_ready), .cand_handle(cand_handle),
         .cand_conn(cand_conn), .cand_slot(cand_slot), .cand_path(cand_path),
         .cand_whole(cand_whole), .cand_reason(cand_reason),
-        .bs_valid(bs_valid), .bs_ready(bs_ready), .bs_op(bs_op),
+        .bs_valid(check_valid), .bs_ready(check_ready), .bs_op(check_op), .bs_lost(check_lost),
+        .lost_drop(lost_drop), .lost_drop_behind(lost_drop_behind), .lost_drop_op(lost_drop_op),
         .link_live(route_live),
         .ctx_rd_conn(ctx_rd_conn), .ctx_rd_edge(ctx_rd_edge),
         .commit_valid({sp_mon_valid, mon_bank_valid}),
@@ -841,7 +885,8 @@ module tracker_core (
         end
     endgenerate
 
-    wire [58:0]  count_event = {
+    wire [59:0]  count_event = {
+        lost_drop & ~lost_drop_behind,                                // 59 lost report beyond the window
         miss_full & ~miss_full_last,                                  // 58 miss buffer full
         lane_outcome_is(mon_steer_take, mon_steer_outcome, 2'd1),     // 57:54 behind edge per lane
         lane_outcome_is(mon_steer_take, mon_steer_outcome, 2'd2),     // 53:50 protocol errors per lane

@@ -20,8 +20,11 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/event_trace.v" -match "*ext_write_data*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/event_trace.v" -match "*'op'*"
 
 // MONITOR WIRES
-// The testbench reads every mon_* wire of the core through a hierarchical reference.
+// The testbench reads every mon_* wire of the core, the lost-report windows and the op of a
+// dropped lost report through a hierarchical reference.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_core.v" -match "*'mon_*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_core.v" -match "*'lost_window'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_core.v" -match "*'lost_drop_op'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker_top.v" -match "*'sram_mon_restart'*"
 
 // POWER-UP VALUES

@@ -23,17 +23,16 @@ TB_CASES     += drain_wait_own_eviction full_rings_lost_plane drain_wait_lost_li
                 event_trace_triggers path_health_counters request_on_link_down \
                 link_reset_host rx_reset_mid_traffic quiet_25th sram_scrub ack_after_bad_frames ack_before_clock_stop \
                 link_reset_dead_engine evict_idle_255 evict_idle_254 handle_timeout_phase fill_zeroed_table \
-                evict_fill_line_rate second_demand_age_100
+                evict_fill_line_rate second_demand_age_100 second_demand_age_200 \
+                last_send_before_clock_stop sends_after_bad_frames send_before_stop_trail_255
 # Traces that fail on this RTL. Each is a listed known issue with its first error, and runs outside
 # CI with make test-open until its cause is fixed.
 TB_OPEN      := cache_thrash_40 lost_link_full cache_thrash_short sram_errors ageing_frozen_in_xoff
 # The updates of a line flagged parked-behind miss the 1.5 us bound
 TB_OPEN      += parked_behind_acks lost_link_under_thrash
-# A send report lost at a link loss leaves its packet to the backstop, late or never
-TB_OPEN      += last_send_before_clock_stop sends_after_bad_frames send_before_stop_trail_255
-# An eviction begun at the miss buffer's event limit never ends, and a fill demand that has waited more
-# than 255 ticks reads as young
-TB_OPEN      += evict_at_event_limit second_demand_age_200
+# An eviction at the miss buffer's event limit, under ACKs at the full frame rate: the updates of the
+# lines filled while their entries were parked miss the 1.5 us bound
+TB_OPEN      += evict_at_event_limit
 TB_TRACES    := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_CASES))) \
                 $(sort $(wildcard tests/cases/murphi_*.trace))
 TB_OPEN_TRACES := $(addprefix tests/cases/,$(addsuffix .trace,$(TB_OPEN)))
@@ -41,7 +40,7 @@ TB_LINERATE  := tests/cases/linerate.trace
 
 # Unit-test fragments written for each area. Every one listed here must exist and give the
 # target unit-<name>, with underscores turned into dashes.
-UNIT_FRAGMENTS := links steer bank_scan decide timeout ringtest cache sram host trace walker health
+UNIT_FRAGMENTS := links steer bank_scan decide timeout ringtest cache sram host trace walker health lost
 UNIT_MISSING   := $(filter-out $(wildcard tests/unit/*.mk),$(addprefix tests/unit/,$(addsuffix .mk,$(UNIT_FRAGMENTS))))
 -include $(wildcard tests/unit/*.mk)
 

@@ -54,12 +54,14 @@ struct Event {
     unsigned conn = 0;      // 10 bits
     uint32_t psn = 0;       // 24 bits
     unsigned path = 0;      // 6 bits, plane in 5:4
-    uint32_t reserved = 0;  // bits 63:42, zero on the wire
+    bool lost = false;      // bit 42, a send reported again after a loss of its link
+    uint32_t reserved = 0;  // bits 63:43, zero on the wire
 };
 
 uint64_t encode_event(const Event& event);
 Event decode_event(uint64_t word);
 inline unsigned path_plane(unsigned path) { return (path >> 4) & 3; }
+inline bool event_lost(uint64_t word) { return (word >> 42) & 1; }
 
 // INBOUND FRAME (80 bits)
 struct Frame80 {

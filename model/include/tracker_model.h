@@ -39,6 +39,8 @@ struct ModelConfig {
     unsigned issue_credits = 6;          // of them, rewinds and checks the arbiter may issue
     uint64_t record_lag_edges = 16;      // a registered status or a read may be this stale
     uint64_t rx_entry_time = 0;          // pins to receive FIFO, for the drain before a lost-link walk
+    uint64_t lost_window_edges = 8192;   // reports with bit 42 honoured this long after the link is up again
+    uint64_t lost_window_lag = 4;        // edges the RTL's honour window may lag the link_lost and link_up taps
 };
 
 // COMMIT MONITOR RECORDS
@@ -50,6 +52,7 @@ struct SteerRecord {
     uint32_t edge_used = 0;
     unsigned line = 0;
     bool replay = false;                 // built main path only: a parked event replayed after its fill
+    uint64_t pop_edge = 0;               // the receive FIFO was read, 0 = edge
 };
 
 struct AllocRecord {                     // steering's line allocation, in allocation order
@@ -154,7 +157,8 @@ struct RewindLaneRecord {                // steering took a REWIND or CHECK, new
     BankOp op;
     unsigned target = LANE_BANK;
     uint64_t queue_edge = 0;             // handed to its bank queue, the buffer or the direct port; 0 = edge
-    uint64_t issue_edge = 0;             // a CHECK: the rewind arbiter took it from the walker; 0 = unknown
+    uint64_t issue_edge = 0;             // a CHECK: the rewind arbiter took it from its source; 0 = unknown
+    bool lost = false;                   // a CHECK of the lost-report queue, not of the walker
 };
 
 struct DrainRecord {                     // the drain engine took the miss buffer's head
@@ -187,6 +191,18 @@ struct DiscardRecord {                   // a request popped without being sent 
     uint64_t payload = 0;
 };
 
+// LOST-REPORT RECORDS
+struct LostTakeRecord {                  // lost_take: a receive FIFO's head taken into the lost-report queue
+    uint64_t edge = 0;
+    unsigned link = 0;
+    uint64_t event = 0;
+};
+
+struct LostOpRecord {                    // lost_valid and lost_ready, or lost_drop, with its op
+    uint64_t edge = 0;
+    BankOp op;
+};
+
 
 struct RingStatus {
     unsigned live = 0;
@@ -211,6 +227,8 @@ struct ModelStats {
     uint64_t orphans = 0, rewinds_direct = 0;
     uint64_t no_handle = 0;              // sends accepted without a handle after waiting for room
     uint64_t last_lost_request_edge = 0;   // commit of the last request of a lost-link walk
+    uint64_t lost_taken = 0, lost_issued = 0, lost_dropped = 0, lost_checks = 0, lost_requests = 0;
+    uint64_t lost_ignored = 0;           // sends with bit 42 that went to steering
 };
 
 class TrackerModel {
@@ -254,6 +272,14 @@ public:
     void on_link_dead(uint64_t edge, unsigned link);          // link_dead, after the routes of the edge before
     void set_timers(uint64_t edge, const ModelConfig& timers);  // timer registers written by the host
     void set_parked_xoff(uint64_t edge, bool on);
+
+    // LOST REPORTS
+    void on_link_lost(uint64_t edge, unsigned link);     // link_lost pulse of a receive link
+    void set_receive_up(uint64_t edge, unsigned link, bool up);   // link_up of a receive link
+    void set_lost_window(uint64_t edge, unsigned planes);   // the RTL's lost_window, on every change
+    void on_lost_take(const LostTakeRecord& record);
+    void on_lost_issue(const LostOpRecord& record);      // the rewind arbiter took the queue's CHECK
+    void on_lost_drop(const LostOpRecord& record);       // a report dropped as outside the window
     void advance(uint64_t edge);                         // runs the time-based checks up to this edge
 
     // END OF RUN
@@ -278,6 +304,8 @@ public:
     uint32_t highest_sent(unsigned conn) const;
     size_t fill_demands() const;
     size_t requests_pending() const;                     // made by a commit, not yet checked
+    size_t lost_reports_pending() const;                 // taken into the lost-report queue, not yet checked or dropped
+    bool lost_window(unsigned plane, uint64_t edge) const;
 
 private:
     struct Impl;

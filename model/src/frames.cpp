@@ -87,7 +87,7 @@ uint64_t encode_event(const Event& event)
 {
     return (uint64_t(event.type & 3)) | (uint64_t(event.conn & 0x3FF) << 2) |
            (uint64_t(event.psn & kPsnMask) << 12) | (uint64_t(event.path & 0x3F) << 36) |
-           (uint64_t(event.reserved & 0x3FFFFF) << 42);
+           (uint64_t(event.lost) << 42) | (uint64_t(event.reserved & 0x1FFFFF) << 43);
 }
 
 Event decode_event(uint64_t word)
@@ -97,7 +97,8 @@ Event decode_event(uint64_t word)
     event.conn = (word >> 2) & 0x3FF;
     event.psn = (word >> 12) & kPsnMask;
     event.path = (word >> 36) & 0x3F;
-    event.reserved = (word >> 42) & 0x3FFFFF;
+    event.lost = (word >> 42) & 1;
+    event.reserved = (word >> 43) & 0x1FFFFF;
     return event;
 }
 

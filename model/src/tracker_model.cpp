@@ -19,11 +19,14 @@ constexpr unsigned kEarlyLimit = kHandles - 192;     // occupancy above which a 
 constexpr unsigned kEarlySlack = 16;                  // registered room and walk lag, in positions
 constexpr unsigned kRoomSend = 64;
 constexpr unsigned kRoomRewind = 2;
-constexpr unsigned kSweepDrainEdges = 16;
 constexpr unsigned kParkedRewinds = 128;
+constexpr unsigned kParkRoom = 124;          // the arbiter's limits of parked rewinds and miss-buffer entries,
+constexpr unsigned kMissRoom = 500;          // each with every credit in flight
 constexpr unsigned kUndecided = 4;        // a direct rewind not yet taken by the drain
 constexpr uint64_t kRoomEscape = 256;     // edges a send waits for room_send before going on without a handle
 constexpr uint64_t kCheckRecordLag = 6;  // accept edge to check record: CHECK_LATENCY 4, verdict, monitor
+constexpr unsigned kReasonBackstop = 4;   // Dispatch reasons beyond the candidate reasons
+constexpr unsigned kReasonLostReport = 5;
 
 struct SentEntry {
     uint64_t seq;
@@ -44,7 +47,7 @@ struct Dispatch {
     BankOp op;
     uint64_t pin_time;
     unsigned lane;       // 0..3 event lanes, 4 rewind lane
-    unsigned reason;     // rewinds: candidate reason, 4 for a backstop
+    unsigned reason;     // rewinds: candidate reason, or kReasonBackstop, kReasonLostReport
     bool credit = false; // holds a rewind credit of op.link
     bool replayed = false; // that credit was taken by the drain for a parked op
 };
@@ -75,7 +78,6 @@ struct LineState {
 
     // eviction and fill in progress
     bool moving = false;
-    uint64_t removed_edge = 0;
     int old_conn = -1;
     int new_conn = -1;
     std::vector<uint8_t> holder;
@@ -224,6 +226,49 @@ struct PathState {
     bool reported = false;
 };
 
+// A send with bit 42 taken into the lost-report queue, until its CHECK reaches the rewind lane or it
+// is dropped.
+struct LostReport {
+    uint64_t event = 0;
+    unsigned link = 0;          // arrival link
+    unsigned plane = 0;
+    unsigned conn = 0;
+    uint32_t psn = 0;
+    uint64_t taken_edge = 0;
+    bool issued = false;        // taken by the rewind arbiter
+    uint64_t issued_edge = 0;
+    int carrier = -1;           // the link rule at that take, and before a recent change of the live links
+    int carrier_before = -1;
+};
+
+// A send with bit 42 read from a receive FIFO, honoured or steered, judged once the window around
+// its edge is settled.
+struct Honour {
+    uint64_t edge = 0;
+    unsigned plane = 0;
+    bool honoured = false;
+    unsigned link = 0;
+    unsigned conn = 0;
+    uint32_t psn = 0;
+};
+
+struct Span {
+    uint64_t from = 0;
+    uint64_t to = ~uint64_t(0);   // first edge outside, provisional until passed
+};
+
+struct LostPlane {
+    std::vector<Span> spans;                         // the honour window as the taps give it
+    bool up = false;                                 // link_up of the receive link
+    bool loss_seen = false;
+    uint64_t loss_edge = 0;
+    bool walked = false;                             // the lost-link walk has started since the last loss
+    size_t rises_checked = 0, falls_checked = 0;     // spans compared with the RTL's lost_window
+    std::vector<std::pair<uint64_t, bool>> rtl;      // lost_window changes
+    size_t rtl_checked = 0;
+    bool rtl_level = false;
+};
+
 }  // namespace
 
 // STATE
@@ -244,6 +289,7 @@ struct TrackerModel::Impl {
     uint64_t drain_seq = 0;
     std::vector<unsigned> finishing;     // nothing parked, but an entry taken before its last is pending
     unsigned parked_rewinds = 0;
+    uint64_t rewinds_held_tick = 0;      // age tick at which the arbiter last could not issue
     std::deque<ExpectedUpdate> updates;
     std::vector<std::deque<StreamEntry>> streams = std::vector<std::deque<StreamEntry>>(kConnections * kLinks);
     std::deque<PendingRequest> requests;
@@ -290,6 +336,14 @@ struct TrackerModel::Impl {
     std::vector<DrainRecord> batch_drains;
     std::vector<MapRecord> batch_maps;
     std::vector<CheckRecord> batch_checks;
+    std::vector<LostTakeRecord> batch_lost_takes;
+    std::vector<LostOpRecord> batch_lost_issues;
+    std::vector<LostOpRecord> batch_lost_drops;
+
+    std::deque<LostReport> lost_reports;
+    std::deque<Honour> honours;
+    LostPlane lost_planes[kLinks];
+    bool lost_window_fed = false;
 
     explicit Impl(const ModelConfig& c) : config(c) {}
 
@@ -715,6 +769,12 @@ struct TrackerModel::Impl {
             path.sent = true;
         }
 
+        if (ev.lost && ev.type != EV_ACK && !rec.replay) {
+            stats.lost_ignored++;
+            honours.push_back(Honour{rec.pop_edge ? rec.pop_edge : rec.edge, path_plane(ev.path), false, rec.link & 3,
+                                     ev.conn, ev.psn});
+        }
+
         BankOp op = event_op(rec, ev, 0);
         if (contract() && ev.type != EV_ACK && !rec.replay) send_take(rec, ev, &op);
         if (contract()) {
@@ -956,12 +1016,20 @@ struct TrackerModel::Impl {
         check_sends_owed(rec.edge, rec.sends);
     }
 
-    // Every send take pulses path_send of its path one edge later.
+    // Every send take pulses path_send of its path one edge later. The take names the path within
+    // the plane only, and a send with bit 42 that steering takes as an ordinary send may carry a path
+    // of another plane than its ring, so a pulse of the same path on any plane counts.
     void check_sends_owed(uint64_t edge, uint64_t sends)
     {
         while (!sends_owed.empty() && sends_owed.begin()->first <= edge) {
             auto it = sends_owed.begin();
-            uint64_t missing = it->second & ~(it->first == edge ? sends : 0);
+            uint64_t seen = it->first == edge ? sends : 0;
+            seen |= seen >> 32;
+            seen |= seen >> 16;
+            seen &= 0xFFFF;
+            seen |= seen << 16;
+            seen |= seen << 32;
+            uint64_t missing = it->second & ~seen;
             for (unsigned n = 0; n < 64; n++)
                 if ((missing >> n) & 1)
                     error(it->first, -1, "send take of path %u with no path_send pulse at this edge", n);
@@ -1026,6 +1094,7 @@ struct TrackerModel::Impl {
                 error(rec.edge, -1, "lost-link walk of ring %u while link %u is live", rec.ring, rec.ring);
             check_drained(rec);
             r.lost = Walk{true, end, r.applied_tail, rec.edge};
+            lost_planes[rec.ring].walked = true;
             return;
         }
         unsigned path = rec.path & 63;
@@ -1169,7 +1238,7 @@ struct TrackerModel::Impl {
     {
         const BankOp& op = rec.op;
         stats.rewind_lane++;
-        unsigned reason = 4;
+        unsigned reason = kReasonBackstop;
         unsigned plane = op.old_ring & 3;
         ConnState& c = conn_state(op.conn);
 
@@ -1205,6 +1274,10 @@ struct TrackerModel::Impl {
                 }
                 arbiter.erase(it);
             }
+        } else if (op.code == OPC_CHECK && rec.lost) {
+            plane = op.link;
+            reason = kReasonLostReport;
+            lost_check(rec);
         } else if (op.code == OPC_CHECK) {
             plane = op.link;
             // A check of the edge before a recent move is judged against that edge and its timer,
@@ -1326,6 +1399,15 @@ struct TrackerModel::Impl {
     // DRAIN
     bool moving(const ConnState& c) const { return c.evicting || c.filling; }
 
+    // The drain replays entries of the connection leaving a line into the line until it starts to
+    // hold them, which is no later than 16 edges before the line's first FILL or EVICT.
+    int leaving_line(unsigned conn) const
+    {
+        for (unsigned i = 0; i < kLines; i++)
+            if (lines[i].moving && !lines[i].fill_started && lines[i].old_conn == int(conn & 0x3FF)) return int(i);
+        return -1;
+    }
+
     static bool same_op(const BankOp& a, const BankOp& b)
     {
         BankOp x = a, y = b;
@@ -1345,16 +1427,17 @@ struct TrackerModel::Impl {
             return;
         }
         ConnState& c = conn_state(it->conn);
-        if (moving(c))
+        int leaving = leaving_line(it->conn);
+        if (moving(c) && leaving < 0)
             error(rec.edge, int(it->conn), "direct rewind of PSN %u taken while the connection's words are moved",
                   it->op.psn);
-        bool hit = cached(it->conn);
+        bool hit = cached(it->conn) || leaving >= 0;
         unsigned expected = hit ? DRAIN_REPLAY : DRAIN_SRAM;
         if (rec.action != expected)
             error(rec.edge, int(it->conn), "direct rewind of PSN %u (%s): action %u, expected %u", it->op.psn,
                   hit ? "cached" : "uncached", rec.action, expected);
         it->action = rec.action;
-        if (hit) it->op.line = unsigned(c.line);
+        if (hit) it->op.line = unsigned(leaving >= 0 ? leaving : c.line);
     }
 
     void process_drain(const DrainRecord& rec)
@@ -1383,11 +1466,12 @@ struct TrackerModel::Impl {
             c.parked_cleared = rec.edge;
             finishing.push_back(head.conn & 0x3FF);
         }
-        if (moving(c))
+        int leaving = leaving_line(head.conn);
+        if (moving(c) && leaving < 0)
             error(rec.edge, int(head.conn), "drain of PSN %u while the connection's words are moved", head.op.psn);
 
         bool is_event = head.op.code <= OPC_ACK;
-        bool hit = cached(head.conn);
+        bool hit = cached(head.conn) || leaving >= 0;
         unsigned expected = DRAIN_SRAM;
         if (is_event) {
             unsigned window = classify_window(c.edge, head.op.psn);
@@ -1409,7 +1493,7 @@ struct TrackerModel::Impl {
                 error(rec.edge, int(head.conn), "drain dropped a rewind of PSN %u", head.op.psn);
             return;
         }
-        if (rec.action == DRAIN_REPLAY) head.op.line = hit ? unsigned(c.line) : 0;
+        if (rec.action == DRAIN_REPLAY) head.op.line = !hit ? 0 : unsigned(leaving >= 0 ? leaving : c.line);
         head.op.replay = true;
         if (!is_event) {
             // the drain takes a credit of the carrying link again before it replays a parked rewind
@@ -1452,7 +1536,6 @@ struct TrackerModel::Impl {
             line.valid = false;
             line.removed = true;
             line.moving = true;
-            line.removed_edge = rec.edge;
             line.old_conn = int(conn);
             line.new_conn = -1;
             line.holder.assign(kWindow, HOLD_OLD);
@@ -1831,15 +1914,16 @@ struct TrackerModel::Impl {
         stats.rewinds++;
         stats.requests_per_link[op.link & 3]++;
         if (reason == RW_LOST_LINK) stats.last_lost_request_edge = rec.edge;
+        if (reason == kReasonLostReport) stats.lost_requests++;
     }
 
     // SCAN
-    // A sweep already in flight when its line leaves the map may still end.
+    // The scan sweeps a line that has left the map until its first FILL or EVICT, because the ops
+    // of the leaving connection that steering or the drain sent it still commit there.
     LineState* scan_line(uint64_t edge, unsigned index, const char* what)
     {
         if (index < kLines && lines[index].valid) return &lines[index];
-        if (index < kLines && lines[index].moving && lines[index].old_conn >= 0 && !lines[index].fill_started &&
-            edge <= lines[index].removed_edge + kSweepDrainEdges)
+        if (index < kLines && lines[index].moving && lines[index].old_conn >= 0 && !lines[index].fill_started)
             return &lines[index];
         error(edge, -1, "%s of line %u, which is not allocated", what, index);
         return nullptr;
@@ -2125,6 +2209,226 @@ struct TrackerModel::Impl {
         }
     }
 
+    // LOST REPORTS
+    // The honour window of a plane opens at a link_lost pulse and closes lost_window_edges after
+    // the link is up again. A new loss, or the link going down again, keeps it open.
+    void link_lost(uint64_t edge, unsigned plane)
+    {
+        LostPlane& p = lost_planes[plane & 3];
+        if (!p.spans.empty() && p.spans.back().to > edge)
+            p.spans.back().to = kNever;
+        else
+            p.spans.push_back(Span{edge, kNever});
+        p.loss_seen = true;
+        p.loss_edge = edge;
+        p.walked = false;
+    }
+
+    void receive_up(uint64_t edge, unsigned plane, bool up)
+    {
+        LostPlane& p = lost_planes[plane & 3];
+        if (up == p.up) return;
+        p.up = up;
+        if (!p.spans.empty() && p.spans.back().to > edge) p.spans.back().to = up ? edge + config.lost_window_edges : kNever;
+    }
+
+    bool window_at(unsigned plane, uint64_t edge) const
+    {
+        for (const Span& span : lost_planes[plane & 3].spans)
+            if (edge >= span.from && edge < span.to) return true;
+        return false;
+    }
+
+    bool near(uint64_t a, uint64_t b) const
+    {
+        return b != kNever && (a > b ? a - b : b - a) <= config.lost_window_lag;
+    }
+
+    bool window_boundary_near(unsigned plane, uint64_t edge) const
+    {
+        for (const Span& span : lost_planes[plane & 3].spans)
+            if (near(edge, span.from) || near(edge, span.to)) return true;
+        return false;
+    }
+
+    void lost_take(const LostTakeRecord& rec)
+    {
+        Event ev = decode_event(rec.event);
+        stats.lost_taken++;
+
+        // The FIFO side is in order, and steering reports the events read before this one later, so
+        // the take only marks its event.
+        if (config.track_sent) {
+            LinkSent& ls = sent[rec.link & 3];
+            auto it = std::find_if(ls.entries.begin(), ls.entries.end(),
+                                   [&](const SentEntry& e) { return e.state == 0 && e.event == rec.event; });
+            if (it == ls.entries.end()) {
+                error(rec.edge, int(ev.conn), "link %u lost-report queue took event %016" PRIx64
+                      " that was never sent or was declared lost", rec.link, rec.event);
+            } else {
+                it->state = 1;
+                while (!ls.entries.empty() && ls.entries.front().state != 0) ls.entries.pop_front();
+            }
+        }
+        if (!ev.lost || (ev.type != EV_SEND && ev.type != EV_RESEND)) {
+            error(rec.edge, int(ev.conn), "link %u lost-report queue took %s PSN %u%s", rec.link,
+                  ev.type == EV_ACK ? "an ACK of" : ev.type == EV_IDLE ? "an idle event," : "a send of", ev.psn,
+                  ev.lost ? "" : " without bit 42");
+            return;
+        }
+        unsigned plane = path_plane(ev.path);
+        honours.push_back(Honour{rec.edge, plane, true, rec.link & 3, ev.conn, ev.psn});
+        LostReport report;
+        report.event = rec.event;
+        report.link = rec.link & 3;
+        report.plane = plane;
+        report.conn = ev.conn;
+        report.psn = ev.psn;
+        report.taken_edge = rec.edge;
+        lost_reports.push_back(report);
+    }
+
+    // The queue offers the oldest report of a plane once that plane's lost-link walk has started, so
+    // that every event the link took before the loss commits first.
+    void lost_issue(const LostOpRecord& rec)
+    {
+        const BankOp& op = rec.op;
+        auto it = std::find_if(lost_reports.begin(), lost_reports.end(), [&](const LostReport& r) {
+            return !r.issued && r.conn == op.conn && r.psn == op.psn;
+        });
+        if (op.code != OPC_CHECK || it == lost_reports.end()) {
+            error(rec.edge, int(op.conn), "lost-report queue offered op %u PSN %u, %s", op.code, op.psn,
+                  op.code != OPC_CHECK ? "not a CHECK" : "which it never took");
+            return;
+        }
+        stats.lost_issued++;
+        if (op.link != it->plane)
+            error(rec.edge, int(op.conn), "lost report of PSN %u offered with OP_LINK %u, its plane is %u", op.psn,
+                  op.link, it->plane);
+        for (auto earlier = lost_reports.begin(); earlier != it; ++earlier)
+            if (!earlier->issued && earlier->plane == it->plane && earlier->taken_edge < it->taken_edge) {
+                error(rec.edge, int(op.conn), "lost report of PSN %u offered ahead of conn %u PSN %u of plane %u, "
+                      "taken earlier", op.psn, earlier->conn, earlier->psn, it->plane);
+                break;
+            }
+        const LostPlane& p = lost_planes[it->plane];
+        if (p.loss_seen && !p.walked)
+            error(rec.edge, int(op.conn), "lost report of PSN %u offered before the lost-link walk of plane %u, "
+                  "lost at edge %" PRIu64 ", started", op.psn, it->plane, p.loss_edge);
+        it->issued = true;
+        it->issued_edge = rec.edge;
+        it->carrier = first_up(it->plane, link_up);
+        if (recent(link_up_changed, rec.edge)) it->carrier_before = first_up(it->plane, link_up_before);
+    }
+
+    // In the window of the context edge, or of the edge before a move the reader may have missed.
+    bool lost_in_window(const ConnState& c, uint32_t psn, uint64_t edge, bool* settled) const
+    {
+        bool now_in = classify_window(c.edge, psn) == OUT_DISPATCHED;
+        bool before_in = classify_window(c.previous_edge, psn) == OUT_DISPATCHED;
+        *settled = !recent(c.edge_changed, edge) || now_in == before_in;
+        return now_in;
+    }
+
+    std::deque<LostReport>::iterator find_report(const BankOp& op, bool issued_only)
+    {
+        auto match = [&](const LostReport& r) { return r.conn == op.conn && r.psn == op.psn; };
+        auto it = std::find_if(lost_reports.begin(), lost_reports.end(),
+                               [&](const LostReport& r) { return r.issued && match(r); });
+        if (it == lost_reports.end() && !issued_only) it = std::find_if(lost_reports.begin(), lost_reports.end(), match);
+        return it;
+    }
+
+    void lost_drop(const LostOpRecord& rec)
+    {
+        const BankOp& op = rec.op;
+        auto it = find_report(op, false);
+        if (it == lost_reports.end()) {
+            error(rec.edge, int(op.conn), "lost report of PSN %u dropped, which the queue never took", op.psn);
+            return;
+        }
+        stats.lost_dropped++;
+        const ConnState& c = conns[op.conn & 0x3FF];
+        uint32_t distance = (op.psn - c.edge) & 0xFFFFFF;
+        if (distance >= 2048 && distance < (1u << 23)) stats.protocol++;
+        bool settled = false;
+        if (lost_in_window(c, op.psn, rec.edge, &settled) && settled)
+            error(rec.edge, int(op.conn), "lost report of PSN %u dropped, it lies in the window of edge %u", op.psn,
+                  c.edge);
+        lost_reports.erase(it);
+    }
+
+    // A CHECK from the lost-report queue in steering's rewind lane. It is not a backstop, so the
+    // edge-still time and the highest PSN sent stay as they are.
+    void lost_check(const RewindLaneRecord& rec)
+    {
+        const BankOp& op = rec.op;
+        auto it = find_report(op, true);
+        if (it == lost_reports.end()) {
+            error(rec.edge, int(op.conn), "lost-report CHECK of PSN %u that the rewind arbiter never took from the "
+                  "queue", op.psn);
+            return;
+        }
+        stats.lost_checks++;
+        const ConnState& c = conns[op.conn & 0x3FF];
+        bool settled = false;
+        if (!lost_in_window(c, op.psn, rec.edge, &settled) && settled)
+            error(rec.edge, int(op.conn), "lost-report CHECK of PSN %u outside the window of edge %u, it must be "
+                  "dropped", op.psn, c.edge);
+        // The arbiter chose the carrying link when it took the report, and the lane may take the
+        // CHECK long after that.
+        if (int(op.link) != it->carrier && int(op.link) != it->carrier_before)
+            error(rec.edge, int(op.conn), "lost-report CHECK of plane %u carried by link %u, link rule gives %d at "
+                  "its issue (edge %" PRIu64 ")", it->plane, op.link, it->carrier, it->issued_edge);
+        lost_reports.erase(it);
+    }
+
+    // Judgments wait until the window around their edge can no longer change, and the RTL's
+    // lost_window follows the model's window within the lag.
+    void check_lost(uint64_t edge, bool final)
+    {
+        uint64_t lag = config.lost_window_lag;
+        auto due = [&](uint64_t at) { return final || (at != kNever && at + lag < edge); };
+        while (!honours.empty() && due(honours.front().edge)) {
+            const Honour& h = honours.front();
+            if (!window_boundary_near(h.plane, h.edge) && window_at(h.plane, h.edge) != h.honoured)
+                error(h.edge, int(h.conn), "link %u send of PSN %u with bit 42 %s, the window of plane %u is %s",
+                      h.link, h.psn, h.honoured ? "taken as a lost report" : "steered", h.plane,
+                      h.honoured ? "closed" : "open");
+            honours.pop_front();
+        }
+        if (!lost_window_fed) return;
+        // A change of the window is judged only once the RTL has had its lag to follow, also at the
+        // end of the run.
+        auto settled = [&](uint64_t at) { return at != kNever && at + lag < edge; };
+        for (unsigned plane = 0; plane < kLinks; plane++) {
+            LostPlane& p = lost_planes[plane];
+            auto rtl_near = [&](uint64_t at, bool open) {
+                return std::any_of(p.rtl.begin(), p.rtl.end(), [&](const std::pair<uint64_t, bool>& change) {
+                    return change.second == open && near(change.first, at);
+                });
+            };
+            for (; p.rises_checked < p.spans.size() && settled(p.spans[p.rises_checked].from); p.rises_checked++)
+                if (!rtl_near(p.spans[p.rises_checked].from, true))
+                    error(p.spans[p.rises_checked].from, -1, "lost_window of plane %u did not open at the loss", plane);
+            for (; p.falls_checked < p.spans.size(); p.falls_checked++) {
+                uint64_t to = p.spans[p.falls_checked].to;
+                if (!settled(to)) break;
+                if (!rtl_near(to, false))
+                    error(to, -1, "lost_window of plane %u did not close %" PRIu64 " edges after the link came up",
+                          plane, config.lost_window_edges);
+            }
+            for (; p.rtl_checked < p.rtl.size() && settled(p.rtl[p.rtl_checked].first); p.rtl_checked++) {
+                uint64_t at = p.rtl[p.rtl_checked].first;
+                bool open = p.rtl[p.rtl_checked].second;
+                bool found = std::any_of(p.spans.begin(), p.spans.end(),
+                                         [&](const Span& span) { return near(at, open ? span.from : span.to); });
+                if (!found) error(at, -1, "lost_window of plane %u %s with no loss or link up to match", plane,
+                                  open ? "opened" : "closed");
+            }
+        }
+    }
+
     // TICKS
     void process_tick(const TickRecord& rec)
     {
@@ -2159,6 +2463,9 @@ struct TrackerModel::Impl {
         if (path_records && batch_paths.empty() && batch_edge) check_sends_owed(batch_edge - 1, 0);
         for (const CandidateRecord& rec : batch_candidates) process_candidate(rec);
         if (!batch_steers.empty()) process_steers(batch_steers);
+        for (const LostTakeRecord& rec : batch_lost_takes) lost_take(rec);
+        for (const LostOpRecord& rec : batch_lost_issues) lost_issue(rec);
+        for (const LostOpRecord& rec : batch_lost_drops) lost_drop(rec);
         for (const RewindLaneRecord& rec : batch_lanes) process_lane(rec);
         for (const DrainRecord& rec : batch_drains) process_drain(rec);
         for (const RouteRecord& rec : batch_routes) process_route(rec);
@@ -2183,6 +2490,10 @@ struct TrackerModel::Impl {
         batch_drains.clear();
         batch_routes.clear();
         batch_checks.clear();
+        batch_lost_takes.clear();
+        batch_lost_issues.clear();
+        batch_lost_drops.clear();
+        check_lost(batch_edge, false);
         check_time(batch_edge);
     }
 
@@ -2196,6 +2507,19 @@ struct TrackerModel::Impl {
             batch_edge = edge;
         }
         now = std::max(now, edge);
+    }
+
+    // The arbiter issues nothing while the parked rewinds or the miss buffer, each with every credit
+    // in flight, pass their limits, and a link out of credit holds the sources that carry on it.
+    bool rewinds_held() const
+    {
+        unsigned flight = 0;
+        bool spent = false;
+        for (unsigned k = 0; k < kLinks; k++) {
+            flight += in_flight[k];
+            spent |= in_flight[k] >= config.issue_credits;
+        }
+        return spent || parked_rewinds + flight > kParkRoom || miss.size() + flight > kMissRoom;
     }
 
     // TIME-BASED CHECKS
@@ -2228,9 +2552,14 @@ struct TrackerModel::Impl {
                       ring, unsigned(s % kHandles), e.slot, age);
             }
         }
+        // A silence walk starts only while none runs in its ring, and a running walk holds while
+        // its candidates wait for the arbiter, so a path that fires meanwhile is due from the end
+        // of that wait.
         for (unsigned path = 0; path < 64; path++) {
             PathState& p = paths[path];
-            if (p.sent && !p.reported && age_ticks - p.last_ack > config.path_silence + 1 + slack) {
+            if (!p.sent || p.reported || age_ticks - p.last_ack <= config.path_silence + 1 + slack) continue;
+            if (rewinds_held()) rewinds_held_tick = age_ticks;
+            if (age_ticks - rewinds_held_tick > 1 + slack) {
                 p.reported = true;
                 error(now, -1, "path %u silent for %" PRIu64 " ticks with no walk", path, age_ticks - p.last_ack);
             }
@@ -2322,6 +2651,9 @@ BATCHED(on_rewind_lane, RewindLaneRecord, batch_lanes)
 BATCHED(on_drain, DrainRecord, batch_drains)
 BATCHED(on_map, MapRecord, batch_maps)
 BATCHED(on_check, CheckRecord, batch_checks)
+BATCHED(on_lost_take, LostTakeRecord, batch_lost_takes)
+BATCHED(on_lost_issue, LostOpRecord, batch_lost_issues)
+BATCHED(on_lost_drop, LostOpRecord, batch_lost_drops)
 
 #undef BATCHED
 
@@ -2470,6 +2802,36 @@ void TrackerModel::set_parked_xoff(uint64_t edge, bool on)
     m.parked_xoff = on;
 }
 
+void TrackerModel::on_link_lost(uint64_t edge, unsigned link)
+{
+    Impl& m = *impl_;
+    m.flush();
+    m.now = std::max(m.now, edge);
+    m.link_lost(edge, link);
+}
+
+void TrackerModel::set_receive_up(uint64_t edge, unsigned link, bool up)
+{
+    Impl& m = *impl_;
+    m.flush();
+    m.now = std::max(m.now, edge);
+    m.receive_up(edge, link, up);
+}
+
+void TrackerModel::set_lost_window(uint64_t edge, unsigned planes)
+{
+    Impl& m = *impl_;
+    m.flush();
+    m.now = std::max(m.now, edge);
+    m.lost_window_fed = true;
+    for (unsigned plane = 0; plane < kLinks; plane++) {
+        LostPlane& p = m.lost_planes[plane];
+        bool open = (planes >> plane) & 1;
+        if (open != p.rtl_level) p.rtl.emplace_back(edge, open);
+        p.rtl_level = open;
+    }
+}
+
 // END OF RUN
 
 bool TrackerModel::finish()
@@ -2513,6 +2875,10 @@ bool TrackerModel::finish()
     for (const ParkedEntry& p : m.miss)
         if (m.contract() || m.conns[p.conn].line >= 0)
             m.error(m.now, int(p.conn), "parked op %u PSN %u never drained", p.op.code, p.op.psn);
+    m.check_lost(m.now, true);
+    for (const LostReport& r : m.lost_reports)
+        m.error(m.now, int(r.conn), "lost report of PSN %u, taken from link %u at edge %" PRIu64 ", never %s", r.psn,
+                r.link, r.taken_edge, r.issued ? "reached the rewind lane or was dropped" : "offered to the arbiter");
     if (!m.contract()) return ok();
 
     for (const ParkedEntry& p : m.drained)
@@ -2667,6 +3033,16 @@ uint32_t TrackerModel::highest_sent(unsigned conn) const
 size_t TrackerModel::fill_demands() const
 {
     return impl_->demands.size();
+}
+
+size_t TrackerModel::lost_reports_pending() const
+{
+    return impl_->lost_reports.size();
+}
+
+bool TrackerModel::lost_window(unsigned plane, uint64_t edge) const
+{
+    return impl_->window_at(plane, edge);
 }
 
 size_t TrackerModel::requests_pending() const

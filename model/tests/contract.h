@@ -74,9 +74,9 @@ struct Contract : Driver {
 
     // One event: take, steering outcome, and the bank commit if dispatched. Returns the decision,
     // or 100 + the outcome.
-    unsigned ev(unsigned link, unsigned type, unsigned conn, uint32_t psn, unsigned path)
+    unsigned ev(unsigned link, unsigned type, unsigned conn, uint32_t psn, unsigned path, bool lost = false)
     {
-        uint64_t word = event_word(type, conn, psn, path);
+        uint64_t word = event_word(type, conn, psn, path) | (uint64_t(lost) << 42);
         time += 32000;
         model.on_event_sent(time, link, word);
         edge += 2;
@@ -199,15 +199,29 @@ struct Contract : Driver {
         return issue(op, commit_now, issue_edge);
     }
 
+    // A CHECK of the lost-report queue in steering's rewind lane, carried by link.
+    unsigned lost_check(unsigned conn, uint32_t psn, unsigned link, unsigned new_ring, bool commit_now = true)
+    {
+        edge += 2;
+        BankOp op;
+        op.code = OPC_CHECK;
+        op.psn = psn;
+        op.link = link;
+        op.conn = conn;
+        op.ring = new_ring;
+        op.handle = take(new_ring, conn, psn, 0, kLinks, true);
+        return issue(op, commit_now, 0, true);
+    }
+
     // Cached with nothing parked: a bank. Parked entries: behind them, and the credit comes back.
     // Otherwise the cache controller's rewind port applies it in the SRAM.
-    unsigned issue(BankOp op, bool commit_now, uint64_t issue_edge = 0)
+    unsigned issue(BankOp op, bool commit_now, uint64_t issue_edge = 0, bool lost = false)
     {
         credits[op.link]++;
         int line = line_of_conn[op.conn];
         unsigned target = parked_conn(op.conn) ? LANE_PARKED : line >= 0 ? LANE_BANK : LANE_DIRECT;
         op.line = target == LANE_BANK ? unsigned(line) : 0;
-        model.on_rewind_lane(RewindLaneRecord{edge, op, target, 0, issue_edge});
+        model.on_rewind_lane(RewindLaneRecord{edge, op, target, 0, issue_edge, lost});
         if (target == LANE_PARKED) {
             credits[op.link]--;
             parked.push_back(op);
@@ -278,14 +292,20 @@ struct Contract : Driver {
         return commit_in(action == DRAIN_SRAM ? kBanks : psn_bank(op.psn), op);
     }
 
+    // Take line out of the map, so that its connection parks.
+    void remove_line(unsigned line)
+    {
+        edge += 2;
+        model.on_map(MapRecord{edge, false, line, line_conn[line], 0});
+        line_of_conn[line_conn[line]] = -1;
+    }
+
     // Evict line (its connection out) and fill it with conn, one FILL per slot.
     void evict_fill(unsigned line, unsigned conn, const std::vector<unsigned>& bad_slots = {},
-                    unsigned ticks_before_fill = 0)
+                    unsigned ticks_before_fill = 0, bool removed = false)
     {
         unsigned old_conn = line_conn[line];
-        edge += 2;
-        model.on_map(MapRecord{edge, false, line, old_conn, 0});
-        line_of_conn[old_conn] = -1;
+        if (!removed) remove_line(line);
         if (ticks_before_fill) tick(ticks_before_fill);
         uint32_t edge_d = model.connection_edge(conn);
         for (unsigned slot = 0; slot < kWindow; slot++) {

@@ -70,6 +70,11 @@ TEST(event_fields)
     CHECK_EQ(back.psn, ev.psn);
     CHECK_EQ(back.path, ev.path);
     CHECK_EQ(back.reserved, 0u);
+    CHECK(!back.lost);
+    ev.lost = true;
+    CHECK_EQ(encode_event(ev) >> 42, 1ull);
+    CHECK(decode_event(encode_event(ev)).lost);
+    CHECK(event_lost(encode_event(ev)));
 }
 
 TEST(payload_fields)

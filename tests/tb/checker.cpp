@@ -169,7 +169,7 @@ void Checker::lose(size_t index, const std::string& cause)
     if (options_.verbose) fprintf(stderr, "lost: %s (%s)\n", describe(index).c_str(), cause.c_str());
 }
 
-void Checker::take_event(unsigned link, uint64_t word)
+void Checker::take_event(unsigned link, uint64_t word, bool diverted)
 {
     std::deque<size_t>& wire = wire_[link];
     size_t found = wire.size();
@@ -203,6 +203,8 @@ void Checker::take_event(unsigned link, uint64_t word)
     size_t index = wire[found];
     sent_[index].state = 1;
     sent_[index].taken_at = now_;
+    sent_[index].taken_edge = edge_;
+    sent_[index].diverted = diverted;
     taken_count_++;
     if (origin_ != kNever && now_ <= origin_ + trace_->end) {
         taken_in_traffic_++;
@@ -213,6 +215,15 @@ void Checker::take_event(unsigned link, uint64_t word)
         take_bins_[bin]++;
     }
     wire.erase(wire.begin(), wire.begin() + long(found) + 1);
+
+    // A report taken into the lost-report queue reaches the model here, and steering never sees it.
+    if (diverted) {
+        lost_taken_++;
+        LostTakeRecord take{edge_, link, word};
+        if (options_.timeout_units) defer(edge_, [=](TrackerModel& m) { m.on_lost_take(take); });
+        return;
+    }
+    if (event_lost(word) && event_type(word) != 3) lost_steered_++;
     steer_queue_[link].push_back(index);
 }
 
@@ -286,9 +297,11 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
         }
     }
 
-    // receive FIFO to steering
+    // receive FIFO to steering or to the lost-report queue
+    if (s.lost_take & ~(s.ev_valid & s.ev_ready))
+        fail("lost_take %x without the FIFO handshake (ev_valid %x, ev_ready %x)", s.lost_take, s.ev_valid, s.ev_ready);
     for (unsigned k = 0; k < 4; k++)
-        if ((s.ev_valid & s.ev_ready) >> k & 1) take_event(k, s.ev_data[k]);
+        if ((s.ev_valid & s.ev_ready) >> k & 1) take_event(k, s.ev_data[k], (s.lost_take >> k) & 1);
 
     // line map
     // Steering allocates the lowest free line. The cache controller moves lines between
@@ -359,6 +372,7 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
         rec.outcome = s.steer_outcome[k];
         rec.edge_used = s.steer_edge[k];
         rec.line = s.steer_line[k];
+        rec.pop_edge = sent_[index].taken_edge;
         defer(edge, [=](TrackerModel& m) { m.on_steer(rec); });
         outcome_count_[rec.outcome & 3]++;
         if (event_type(word) != 0) path_counts_[event_path(word)][event_type(word) == 3 ? 1 : 0]++;
@@ -788,6 +802,7 @@ void Checker::begin_core_reset(uint64_t edge, uint64_t now)
     last_drain_at_ = 0;
     released_ = 0;
     levels_fed_ = false;
+    lost_levels_fed_ = false;
 
     model_ = factory_ ? factory_() : nullptr;
     if (!model_) {
@@ -1086,7 +1101,42 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
             defer(edge, [=](TrackerModel& m) { m.on_walk(walk); });
         }
 
-    if (s.check_issue) check_issues_.push_back(edge);
+    // Lost reports: the honour window's inputs and the RTL's own window, the queue's CHECK taken by the
+    // rewind arbiter, and drops. A CHECK reaches the rewind lane in the order the arbiter took it, from
+    // the walker or from the queue, unless the arbiter dropped it.
+    for (unsigned k = 0; k < 4; k++) {
+        if ((s.link_lost >> k) & 1) defer(edge, [=](TrackerModel& m) { m.on_link_lost(edge, k); });
+        if (!lost_levels_fed_ || ((s.link_up ^ last_link_up_fed_) >> k & 1)) {
+            bool up = (s.link_up >> k) & 1;
+            defer(edge, [=](TrackerModel& m) { m.set_receive_up(edge, k, up); });
+        }
+    }
+    last_link_up_fed_ = s.link_up;
+    if (!lost_levels_fed_ || s.lost_window != last_lost_window_) {
+        unsigned planes = s.lost_window;
+        if (options_.verbose)
+            fprintf(stderr, "%.3f ns: edge %" PRIu64 " lost_window %x, link_up %x\n", ns(now - std::min(now, origin_)),
+                    edge, planes, s.link_up);
+        defer(edge, [=](TrackerModel& m) { m.set_lost_window(edge, planes); });
+    }
+    last_lost_window_ = s.lost_window;
+    lost_levels_fed_ = true;
+    if (s.check_issue) check_issues_.push_back(CheckIssue{edge, false, BankOp()});
+    if (s.lost_valid && s.lost_ready) {
+        lost_issued_++;
+        LostOpRecord issue{edge, decode_op_words(s.lost_op)};
+        defer(edge, [=](TrackerModel& m) { m.on_lost_issue(issue); });
+        check_issues_.push_back(CheckIssue{edge, true, issue.op});
+    }
+    if (s.lost_drop) {
+        lost_dropped_++;
+        LostOpRecord drop{edge, decode_op_words(s.lost_drop_op)};
+        defer(edge, [=](TrackerModel& m) { m.on_lost_drop(drop); });
+        auto taken = std::find_if(check_issues_.begin(), check_issues_.end(), [&](const CheckIssue& c) {
+            return c.lost && c.op.conn == drop.op.conn && c.op.psn == drop.op.psn;
+        });
+        if (taken != check_issues_.end()) check_issues_.erase(taken);
+    }
 
     // The rewind lane takes its handle at least one edge before it hands the op on, and the model
     // wants both at one edge, so the record goes in at the edge of its take.
@@ -1108,10 +1158,15 @@ void Checker::feed_timeout_records(uint64_t edge, uint64_t now, const CoreSample
         }
         RewindLaneRecord record{at, op, target, edge};
         if (op.code == OPC_CHECK) {
-            if (check_issues_.empty())
+            if (check_issues_.empty()) {
                 fail("rewind lane handed on a CHECK of conn %u PSN %u that the arbiter never took", op.conn, op.psn);
-            else {
-                record.issue_edge = check_issues_.front();
+            } else {
+                const CheckIssue& issue = check_issues_.front();
+                if (issue.lost && (issue.op.conn != op.conn || issue.op.psn != op.psn))
+                    fail("rewind lane handed on a CHECK of conn %u PSN %u, the arbiter took the lost report of conn "
+                         "%u PSN %u first", op.conn, op.psn, issue.op.conn, issue.op.psn);
+                record.issue_edge = issue.edge;
+                record.lost = issue.lost;
                 check_issues_.pop_front();
             }
         }
@@ -1517,6 +1572,42 @@ void Checker::on_outbound(const WireFrame& wire)
     }
 }
 
+// An engine that drops its lock to ask for retraining loses the payload frames that end before we
+// answer with training frames. The model is told that they left, an update counts as flushed, and a
+// request is asked for again when its handle times out.
+void Checker::on_outbound_unheard(const WireFrame& wire)
+{
+    uint64_t payload = wire.frame.payload;
+    now_ = std::max(now_, wire.t_end);
+    if (payload_type(payload) == PL_REQUEST) {
+        std::deque<uint64_t>& requests = req_queue_[wire.link];
+        auto it = std::find(requests.begin(), requests.end(), payload);
+        if (it == requests.end()) {
+            if (!closing_)
+                fail("link %u: request %09" PRIx64 " lost at the engine, none routed to this link", wire.link, payload);
+            return;
+        }
+        requests.erase(it);
+        next_request_take(wire.link, payload);
+        TransmitRecord transmit{wire.t_end, wire.link, payload};
+        defer(edge_, [=](TrackerModel& m) { m.on_transmit(transmit); });
+        return;
+    }
+
+    std::deque<Owed>& queue = pin_queue_[wire.link];
+    if (queue.empty()) {
+        if (!closing_) fail("link %u: payload %09" PRIx64 " lost at the engine, none routed to this link", wire.link, payload);
+        return;
+    }
+    if (queue.front().payload != payload)
+        fail("link %u: payload %09" PRIx64 " lost at the engine, %09" PRIx64 " was routed first", wire.link, payload,
+             queue.front().payload);
+    Owed owed = queue.front();
+    queue.pop_front();
+    owed.reset_at = now_;
+    flush_owed(wire.link, owed, "engine's lock loss");
+}
+
 void Checker::pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end, bool moved)
 {
     ConnTrack& c = track(conn);
@@ -1547,7 +1638,7 @@ void Checker::pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_
     } else if (!core_resets_.empty() && ack < sent_.size() && sent_[ack].t_first < core_resets_.back().units_at) {
         reason = "ACK sent before the handle rings had cleared after the core reset";
     } else if (flush_covers(conn, first)) {
-        reason = "an earlier update flushed by a transmit reset or waiting behind it";
+        reason = "an earlier update flushed by a transmit reset, lost at an engine, or waiting behind it";
     } else if (moved) {
         reason = "update moved off a link that stopped being live";
     } else if (ack < sent_.size() && sent_[ack].parked && !sent_[ack].cached) {
@@ -1715,8 +1806,8 @@ void Checker::finish(uint64_t now, const CoreSample& last)
             fail("conn %u: every PSN below %u is acknowledged, the last update at the pins is %u", conn, c.frontier,
                  c.delivered);
         else if (c.delivered < c.frontier && options_.timeout_units)
-            fail("conn %u: an update beyond %u was flushed by a transmit queue reset, and the edge %u was never sent "
-                 "again",
+            fail("conn %u: an update beyond %u was flushed by a transmit queue reset or lost at an engine, and the edge "
+                 "%u was never sent again",
                  conn, c.delivered, c.frontier);
         if (stalled.count(conn)) continue;
         bool hole = c.highest_acked >= c.frontier;
@@ -1751,7 +1842,7 @@ void Checker::finish(uint64_t now, const CoreSample& last)
         if (expected == kParkedSent) {
             expected = 0;
             for (const Sent& s : sent_)
-                if (!conns_[event_conn(s.word)].cached) expected += s.state == 1;
+                if (!conns_[event_conn(s.word)].cached) expected += s.state == 1 && !s.diverted;
         }
         // the drain empties the miss buffer into the banks or the SRAM
         long buffered = long(last.miss_count) + long(pops_ - drains_);
@@ -2061,6 +2152,11 @@ void Checker::report(FILE* out, uint64_t now) const
         fprintf(out, "parked age       %" PRIu64 " fill demands, XOFF due %" PRIu64 " times, %" PRIu64 " of them late, "
                 "on at most %.3f us after its due time\n", demands_raised_, park_xoff_due_, park_xoff_late_,
                 double(park_xoff_worst_) / 1e9);
+    if (lost_taken_ || lost_steered_)
+        fprintf(out,
+                "lost reports     taken %" PRIu64 ", offered to the arbiter %" PRIu64 ", dropped %" PRIu64
+                ", steered as sends %" PRIu64 "\n",
+                lost_taken_, lost_issued_, lost_dropped_, lost_steered_);
     if (!concurrent_acks_.empty()) {
         fprintf(out, "acked after check %zu kept requests whose ACK committed at or after the check's accept edge:",
                 concurrent_acks_.size());

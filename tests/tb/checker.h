@@ -97,6 +97,12 @@ struct CoreSample {
     bool check = false, check_keep = false;
     unsigned check_link = 0, check_ring = 0, check_handle = 0;
     uint64_t check_payload = 0;
+
+    // lost-report queue
+    unsigned lost_take = 0;          // FIFO k's head went to the queue instead of steering
+    bool lost_valid = false, lost_ready = false, lost_drop = false;
+    uint32_t lost_op[3] = {}, lost_drop_op[3] = {};
+    unsigned lost_window = 0;
 };
 
 // A core reset retires the reference model, and the checker asks for a fresh one.
@@ -122,6 +128,7 @@ public:
     // ENGINES
     void on_event_sent(unsigned link, const WireEvent& event) override;
     void on_outbound(const WireFrame& frame) override;
+    void on_outbound_unheard(const WireFrame& frame) override;
     void on_error(const std::string& text) override { fail("%s", text.c_str()); }
 
     // MONITOR
@@ -172,7 +179,9 @@ private:
         bool first = false;
         int line = 0;
         uint64_t taken_at = 0;
-        int state = 0;                    // 0 on the wire, 1 taken by steering, 2 lost
+        uint64_t taken_edge = 0;          // the receive FIFO was read
+        int state = 0;                    // 0 on the wire, 1 taken from the FIFO, 2 lost
+        bool diverted = false;            // taken into the lost-report queue, never steered
         bool parked = false;              // parked in the miss buffer at steering
         bool cached = false;              // its connection had a line when the frame began at the pins
         bool behind = false;              // parked while its connection had a line
@@ -249,7 +258,7 @@ private:
     };
 
     ConnTrack& track(unsigned conn) { return conns_[conn & 0x3FF]; }
-    void take_event(unsigned link, uint64_t word);
+    void take_event(unsigned link, uint64_t word, bool diverted);
     void begin_core_reset(uint64_t edge, uint64_t now);
     void check_quiet(const CoreSample& s);
     void check_queues(const CoreSample& s);
@@ -365,7 +374,15 @@ private:
     std::multimap<uint64_t, std::function<void(tracker::TrackerModel&)>> deferred_;   // records by edge
     uint64_t released_ = 0;               // records up to this edge have gone to the model
     std::deque<std::pair<uint64_t, unsigned>> rewind_takes_[4];   // edge and handle of rewind takes
-    std::deque<uint64_t> check_issues_;  // edges at which the rewind arbiter took a walker CHECK
+    struct CheckIssue {                   // the rewind arbiter took a CHECK of the walker or the lost-report queue
+        uint64_t edge = 0;
+        bool lost = false;
+        tracker::BankOp op;
+    };
+    std::deque<CheckIssue> check_issues_;
+    unsigned last_link_up_fed_ = 0, last_lost_window_ = 0;
+    bool lost_levels_fed_ = false;
+    uint64_t lost_taken_ = 0, lost_issued_ = 0, lost_dropped_ = 0, lost_steered_ = 0;
     std::deque<uint64_t> candidate_pushes_[4];                     // edges of candidates still queued
     uint64_t candidate_last_[4] = {};                              // edge of the last candidate record
     bool loss_open_[4] = {};                                        // lost, not yet up again

@@ -41,6 +41,8 @@ void Fabric::set_origin(uint64_t origin)
             loss.line = w.line;
             losses_.push_back(loss);
         }
+    for (const LostSend& lost : trace_->lost_sends)
+        bad_frame_losses_[(uint64_t(lost.conn) << 24) | lost.psn] = origin + lost.loss;
 }
 
 bool Fabric::path_dead(unsigned path, uint64_t t) const
@@ -86,6 +88,7 @@ void Fabric::apply_events(uint64_t now)
         restart_next_++;
         packets_.clear();
         furthest_.clear();
+        waiting_.clear();
     }
     for (size_t i = 0; i < losses_.size(); i++) {
         Loss& loss = losses_[i];
@@ -96,6 +99,7 @@ void Fabric::apply_events(uint64_t now)
             if (p.plane != loss.link || p.acked || p.lost) continue;
             p.lost = true;
             p.loss = int(i);
+            p.loss_at = loss.stop;
             p.requests_before_loss = p.requests;
             loss.packets++;
             lost_packets_++;
@@ -124,9 +128,23 @@ bool Fabric::on_wire(unsigned link, const TraceEvent* event, uint64_t t_first)
         if (!p.sent) {
             p.sent = true;
             p.sent_at = t_first;
-            p.plane = link;
+            p.plane = event_lost(event->word) ? (path >> 4) & 3 : link;
             p.line = event->line;
             p.unrecorded = event->bad_crc;
+
+            // A lost report of a send that was due before a link loss of its plane reports a packet
+            // that went out on that plane before the stop.
+            for (size_t i = 0; event_lost(event->word) && i < losses_.size() && !p.lost; i++) {
+                Loss& loss = losses_[i];
+                if (!loss.applied || loss.link != p.plane || origin_ + event->time > loss.stop) continue;
+                p.lost = true;
+                p.loss = int(i);
+                p.loss_at = loss.stop;
+                loss.packets++;
+                lost_packets_++;
+            }
+            auto bad_frames = bad_frame_losses_.find((uint64_t(conn) << 24) | psn);
+            if (bad_frames != bad_frame_losses_.end()) p.loss_at = bad_frames->second;
             // An early ACK already on the wire has delivered the packet, so the drop does not apply.
             if ((event->drop || event->drop_ack) && !p.acked) {
                 p.lost = p.watched = true;
@@ -135,8 +153,14 @@ bool Fabric::on_wire(unsigned link, const TraceEvent* event, uint64_t t_first)
         }
         // A resend reported before any request takes a new handle, whose timeout starts again.
         if (!p.requests) p.reported_at = t_first;
+        if (event_lost(event->word) && !p.lost_report_at) {
+            p.lost_report_at = t_first;
+            p.lost_report_link = link;
+        }
+        p.last_report = t_first;
+        p.last_type = type;
         p.path = path;
-        if (type == 1 && path_dead(path, t_first) && !p.acked && !p.lost) {
+        if (type == 1 && !event_lost(event->word) && path_dead(path, t_first) && !p.acked && !p.lost) {
             p.lost = true;
             lost_packets_++;
         }
@@ -154,6 +178,87 @@ bool Fabric::on_wire(unsigned link, const TraceEvent* event, uint64_t t_first)
     return true;
 }
 
+// The engine takes every send of the plane that it holds unacknowledged and whose report left in
+// the 2 us before, or has not left yet, and reports each once with the lost bit. The reports wait
+// for a link in release_lost.
+void Fabric::on_link_training(unsigned plane, uint64_t now)
+{
+    apply_events(now);
+    release_lost(now);
+    constexpr uint64_t kReportSpan = 2000000000;   // fs
+
+    std::vector<const TraceEvent*> held = engines_[plane]->take_held_sends(plane, now);
+    std::vector<std::pair<uint64_t, TraceEvent*>> reports;
+    for (const auto& entry : packets_) {
+        const Packet& p = entry.second;
+        if (!p.sent || p.acked || ((p.path >> 4) & 3) != plane || p.last_report + kReportSpan < now) continue;
+        unsigned conn = unsigned(entry.first >> 24);
+        uint32_t psn = uint32_t(entry.first & 0xFFFFFF);
+        bool waiting = std::any_of(held.begin(), held.end(), [&](const TraceEvent* ev) {
+            return event_conn(ev->word) == conn && event_psn(ev->word) == psn;
+        });
+        if (waiting) continue;
+        make(now - origin_, plane, p.last_type, conn, psn, p.path);
+        made_.back().word |= kEventLost;
+        made_.back().line = p.line;
+        reports.emplace_back(p.last_report, &made_.back());
+    }
+    std::sort(reports.begin(), reports.end(),
+              [](const std::pair<uint64_t, TraceEvent*>& a, const std::pair<uint64_t, TraceEvent*>& b) {
+                  return a.first < b.first;
+              });
+    LostRun run;
+    run.plane = plane;
+    run.turn = now;
+    for (const auto& report : reports) run.reports.push_back(report.second);
+    for (const TraceEvent* ev : held) {
+        made_.push_back(*ev);
+        made_.back().word |= kEventLost;
+        run.reports.push_back(&made_.back());
+    }
+    lost_report_runs_++;
+    lost_reports_ += run.reports.size();
+    waiting_.push_back(std::move(run));
+}
+
+// The reports go ahead of the engine's other events on their own link once it carries our data
+// frames again. After 64 us without that they go on the first link in the order k+1, k+2, k+3
+// that carries our data frames and is not in our XOFF, or else the first that carries our data
+// frames, and with neither they stay on their own link.
+void Fabric::release_lost(uint64_t now)
+{
+    if (waiting_.empty()) return;
+    apply_events(now);
+    constexpr uint64_t kOwnLinkWait = 64000000000;   // fs
+    for (auto run = waiting_.begin(); run != waiting_.end();) {
+        unsigned target = run->plane;
+        if (engines_[run->plane]->data_since() <= run->turn) {
+            if (now < run->turn + kOwnLinkWait) {
+                ++run;
+                continue;
+            }
+            bool found = false;
+            for (int pass = 0; pass < 2 && !found; pass++)
+                for (unsigned step = 1; step <= 3 && !found; step++) {
+                    unsigned link = (run->plane + step) & 3;
+                    Engine* e = engines_[link];
+                    if (e && e->receiving_data() && (pass == 1 || !e->our_xoff())) {
+                        target = link;
+                        found = true;
+                    }
+                }
+            if (target != run->plane) lost_runs_moved_++;
+        }
+        std::vector<const TraceEvent*> queue;
+        for (TraceEvent* ev : run->reports) {
+            ev->link = target;
+            queue.push_back(ev);
+        }
+        engines_[target]->push_lost(queue);
+        run = waiting_.erase(run);
+    }
+}
+
 void Fabric::on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end, uint64_t taken_at)
 {
     apply_events(t_end);
@@ -164,6 +269,7 @@ void Fabric::on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_e
         return;
     }
     Packet& p = it->second;
+    if (p.loss_at && t_end >= p.loss_at && !p.asked_after_loss) p.asked_after_loss = t_end;
 
     // A resend needs HANDLE_TIMEOUT x TICK to be acknowledged before the tracker may ask again. That
     // time runs from the take of the earlier request's handle, which may precede the request at the
@@ -327,8 +433,21 @@ void Fabric::report(FILE* out) const
 {
     fprintf(out,
             "fabric           requests %" PRIu64 ", resends %" PRIu64 ", ACKs reported again %" PRIu64 ", refreshes %" PRIu64
-            " (%" PRIu64 " sends reported again), lost packets %" PRIu64 ", ACKs lost %" PRIu64 "\n",
-            requests_, resends_, repeated_acks_, refreshes_, re_reports_, lost_packets_, lost_acks_);
+            " (%" PRIu64 " sends reported again), lost packets %" PRIu64 ", ACKs lost %" PRIu64 ", lost reports %" PRIu64
+            " in %" PRIu64 " runs (%" PRIu64 " moved to another link)\n",
+            requests_, resends_, repeated_acks_, refreshes_, re_reports_, lost_packets_, lost_acks_, lost_reports_,
+            lost_report_runs_, lost_runs_moved_);
+    for (const auto& entry : packets_) {
+        const Packet& p = entry.second;
+        if (!p.lost_report_at || !p.loss_at) continue;
+        fprintf(out, "lost report: conn %u PSN %u (trace line %d) on link %u at %.3f us after the loss, ",
+                unsigned(entry.first >> 24), uint32_t(entry.first & 0xFFFFFF), p.line, p.lost_report_link,
+                us(p.lost_report_at - std::min(p.lost_report_at, p.loss_at)));
+        if (p.asked_after_loss)
+            fprintf(out, "first request at %.3f us\n", us(p.asked_after_loss - p.loss_at));
+        else
+            fprintf(out, "no request\n");
+    }
     for (const Loss& loss : losses_) {
         if (!loss.applied) continue;
         if (loss.last_request)

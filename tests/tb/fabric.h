@@ -45,6 +45,11 @@ public:
     // An engine is about to put this event on the wire. False: the network lost it.
     bool on_wire(unsigned link, const TraceEvent* event, uint64_t t_first);
 
+    // The engine of a plane saw our link of that plane turn to training frames it did not ask for.
+    void on_link_training(unsigned plane, uint64_t now);
+    // Hands the lost reports that have waited long enough to the engine that sends them.
+    void release_lost(uint64_t now);
+
     // Our payloads as the engines decoded them at the pins.
     void on_request(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end, uint64_t taken_at);
     void on_update(unsigned conn, uint32_t psn, uint64_t t_end);
@@ -56,6 +61,7 @@ public:
     uint64_t requests() const { return requests_; }
     uint64_t resends() const { return resends_; }
     uint64_t refreshes() const { return refreshes_; }
+    uint64_t lost_reports() const { return lost_reports_; }
 
 private:
     struct Packet {
@@ -63,6 +69,8 @@ private:
         unsigned plane = 0;                  // link of the original send
         uint64_t sent_at = 0;                // first send at the pins
         uint64_t reported_at = 0;            // last send or resend at the pins before the first request
+        uint64_t last_report = 0;            // last send or resend at the pins
+        unsigned last_type = 1;
         bool sent = false;
         bool acked = false;                  // an ACK is on the wire, so the engines have released it
         bool lost = false;                   // its ACK never comes until it is requested
@@ -76,6 +84,15 @@ private:
         unsigned requests = 0;               // answered by a resend
         unsigned requests_before_loss = 0;   // made before the link loss that took it
         uint64_t first_request = 0, last_request = 0;
+        uint64_t loss_at = 0;                // the link loss or lost bad-frame run that took it
+        uint64_t asked_after_loss = 0;       // first request at or after loss_at
+        uint64_t lost_report_at = 0;         // its report with the lost bit at the pins
+        unsigned lost_report_link = 0;
+    };
+    struct LostRun {                         // lost reports waiting for a link
+        unsigned plane = 0;
+        uint64_t turn = 0;                   // fs, the engine saw our link train
+        std::vector<TraceEvent*> reports;
     };
     struct Loss {
         unsigned link = 0;
@@ -104,10 +121,13 @@ private:
     std::map<unsigned, uint32_t> furthest_;
     std::deque<TraceEvent> made_;            // resends and ACKs of our own, stable addresses
     std::vector<Loss> losses_;
+    std::vector<LostRun> waiting_;
+    std::map<uint64_t, uint64_t> bad_frame_losses_;   // packet to the time of its lost bad-frame run
     std::vector<uint64_t> restarts_;
     size_t restart_next_ = 0;
     size_t dead_next_ = 0;
     uint64_t requests_ = 0, resends_ = 0, repeated_acks_ = 0, refreshes_ = 0, re_reports_ = 0, lost_acks_ = 0, lost_packets_ = 0;
+    uint64_t lost_reports_ = 0, lost_report_runs_ = 0, lost_runs_moved_ = 0;
     uint64_t failures_ = 0;
 };
 

@@ -17,6 +17,8 @@ inline unsigned event_type(uint64_t word) { return unsigned(word & 3); }
 inline unsigned event_conn(uint64_t word) { return unsigned((word >> 2) & 0x3FF); }
 inline uint32_t event_psn(uint64_t word) { return uint32_t((word >> 12) & 0xFFFFFF); }
 inline unsigned event_path(uint64_t word) { return unsigned((word >> 36) & 0x3F); }
+constexpr uint64_t kEventLost = uint64_t(1) << 42;   // a send reported again after a loss of its link
+inline bool event_lost(uint64_t word) { return (word >> 42) & 1; }
 
 inline unsigned payload_type(uint64_t payload) { return unsigned(payload & 3); }
 inline unsigned payload_conn(uint64_t payload) { return unsigned((payload >> 2) & 0x3FF); }

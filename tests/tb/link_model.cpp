@@ -168,12 +168,14 @@ void Engine::make_frame(uint64_t now)
         clock_losses_++;
     }
     if (restart_next_ < restarts_.size() && now >= restarts_[restart_next_]) apply_restart();
+    if (fabric_) fabric_->release_lost(now);
 
     // While the engine has asked for retraining, our training frames are the answer to it, so
     // the engine keeps sending data frames with the retrain bit until its receiver has locked.
     bool retrain_window = window_active(WIN_RETRAIN, now);
     if (retrain_window && !asked_retrain_) {
         asked_retrain_ = true;
+        unheard_ = rx_aligned_;
         rx_aligned_ = false;
         candidate_ = kNever;
         retrain_open_ = blocked_.size();
@@ -249,7 +251,9 @@ void Engine::make_frame(uint64_t now)
         queue_.pop_front();
         ready = front_ready();
     }
-    if (!held) first_slot_open_ = false;
+    // The engine's lost reports go ahead of an event marked first, which takes the slot after them.
+    bool lost_report = ready && event_lost(queue_.front()->word);
+    if (!held && !lost_report) first_slot_open_ = false;
     if (ready && !held) {
         const TraceEvent* ev = queue_.front();
         queue_.pop_front();
@@ -293,6 +297,35 @@ void Engine::insert(const TraceEvent* event)
     auto it = std::upper_bound(queue_.begin(), queue_.end(), event,
                                [](const TraceEvent* a, const TraceEvent* b) { return a->time < b->time; });
     queue_.insert(it, event);
+}
+
+// Lost reports keep the order in which they were made, ahead of every other event of the link.
+void Engine::push_lost(const std::vector<const TraceEvent*>& reports)
+{
+    auto at = queue_.begin();
+    while (at != queue_.end() && event_lost((*at)->word)) ++at;
+    queue_.insert(at, reports.begin(), reports.end());
+}
+
+// Sends and resends of the plane that are due and still wait here, left out are those placed
+// relative to a relink or a clock stop by the trace.
+std::vector<const TraceEvent*> Engine::take_held_sends(unsigned plane, uint64_t now)
+{
+    std::vector<const TraceEvent*> held;
+    if (origin_ == kNever) return held;
+    for (auto it = queue_.begin(); it != queue_.end() && origin_ + (*it)->time <= now;) {
+        const TraceEvent* ev = *it;
+        unsigned type = event_type(ev->word);
+        bool send = type == 1 || type == 2;
+        if (send && ((event_path(ev->word) >> 4) & 3) == plane && !ev->first && !ev->before_stop &&
+            !event_lost(ev->word)) {
+            held.push_back(ev);
+            it = queue_.erase(it);
+        } else {
+            ++it;
+        }
+    }
+    return held;
 }
 
 // The engines learn of a tracker reset out of band and restart every connection at PSN 0. Events
@@ -374,7 +407,20 @@ void Engine::receive(uint64_t now, bool lane0, bool lane1)
         candidate_ = kNever;
         clock_losses_++;
     }
+    if (last_out_edge_ && now > last_out_edge_ + kOutClockLoss) unheard_ = false;
     last_out_edge_ = now;
+
+    // A payload frame that arrives after the engine dropped its lock to ask for retraining is lost
+    // to the engine, and the checker is told of it.
+    if (!rx_aligned_ && unheard_ && (bits_ - align_at_) % 24 == 0) {
+        WireFrame wire;
+        wire.link = link_;
+        wire.t_first = bit_time_[bits_ % 24];
+        wire.t_end = now + kOutUi;
+        wire.frame = decode_out_frame(window0_, window1_);
+        if (!wire.frame.training && wire.frame.good && payload_type(wire.frame.payload) != 0)
+            listener_->on_outbound_unheard(wire);
+    }
 
     if (!rx_aligned_) {
         if (window0_ == kOutTrainLane && window1_ == kOutTrainLane) {
@@ -382,6 +428,7 @@ void Engine::receive(uint64_t now, bool lane0, bool lane1)
             candidate_ = bits_;
             if (candidate_count_ >= 2) {
                 rx_aligned_ = true;
+                unheard_ = false;
                 align_at_ = bits_;
                 bad_run_ = 0;
                 last_from_us_training_ = true;
@@ -397,9 +444,19 @@ void Engine::receive(uint64_t now, bool lane0, bool lane1)
     wire.t_end = now + kOutUi;
     wire.frame = decode_out_frame(window0_, window1_);
 
+    // Our link turning from data frames to training frames that the engine did not ask for is how
+    // the engine learns of a loss of its link toward us. A tracker reset, which the engines learn of
+    // out of band, is not one.
     if (wire.frame.training) {
         out_training_++;
         bad_run_ = 0;
+        if (!last_from_us_training_ && !asked_retrain_ && origin_ != kNever) {
+            if (restart_next_ < restarts_.size() && now >= restarts_[restart_next_]) apply_restart();
+            if (!restart_hold_ && fabric_) {
+                losses_seen_++;
+                fabric_->on_link_training(link_, now);
+            }
+        }
         last_from_us_training_ = true;
         return;
     }
@@ -419,6 +476,7 @@ void Engine::receive(uint64_t now, bool lane0, bool lane1)
         return;
     }
     bad_run_ = 0;
+    if (last_from_us_training_ && !wire.frame.retrain) data_since_ = now;
     last_from_us_training_ = wire.frame.retrain;
     if (asked_retrain_ && !window_active(WIN_RETRAIN, now)) {
         asked_retrain_ = false;

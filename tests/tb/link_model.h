@@ -44,6 +44,7 @@ public:
     virtual ~EngineListener() = default;
     virtual void on_event_sent(unsigned link, const WireEvent& event) = 0;
     virtual void on_outbound(const WireFrame& frame) = 0;
+    virtual void on_outbound_unheard(const WireFrame&) {}   // a payload frame lost to the engine's own lock loss
     virtual void on_error(const std::string& text) = 0;
 };
 
@@ -74,12 +75,16 @@ public:
     void set_origin(uint64_t origin) { origin_ = origin; }
     void queue(const TraceEvent* event) { queue_.push_back(event); }
     void insert(const TraceEvent* event);   // in time order, behind events of the same time
+    void push_lost(const std::vector<const TraceEvent*>& reports);   // ahead of all but earlier lost reports
+    std::vector<const TraceEvent*> take_held_sends(unsigned plane, uint64_t now);   // due, not yet on the wire
     void set_fabric(Fabric* fabric) { fabric_ = fabric; }
     void add_window(const TraceWindow& window);
     void add_restart(uint64_t at) { restarts_.push_back(at); }
 
     // STATUS
     bool data_mode() const { return data_mode_; }
+    bool receiving_data() const { return rx_aligned_ && !last_from_us_training_; }   // our data frames arrive
+    uint64_t data_since() const { return data_since_; }   // first of our data frames after training
     size_t queued() const { return queue_.size(); }
     size_t queued_trace() const       // left out: resends and ACKs the fabric made
     {
@@ -111,6 +116,7 @@ public:
     uint64_t last_event_start() const { return last_event_start_; }
     uint64_t discarded() const { return discarded_; }
     uint64_t clock_losses() const { return clock_losses_; }
+    uint64_t losses_seen() const { return losses_seen_; }
 
     // Whether our updates on this link may have waited between the two times, because the engine
     // held us in XOFF or the plane retrained.
@@ -179,12 +185,15 @@ private:
     uint64_t bit_time_[24] = {};
     uint64_t last_out_edge_ = 0;
     uint64_t clock_losses_ = 0;
+    uint64_t losses_seen_ = 0;       // our link turned to training frames the engine did not ask for
     bool rx_aligned_ = false;
+    bool unheard_ = false;           // lock dropped to ask for retraining, our frames keep their boundaries
     uint64_t align_at_ = 0;          // bit count at a frame end
     uint64_t candidate_ = kNever;
     unsigned candidate_count_ = 0;
     unsigned bad_run_ = 0;
     bool last_from_us_training_ = true;
+    uint64_t data_since_ = 0;
     bool our_xoff_ = false;
     bool first_slot_open_ = false;   // a first event may take the next data frame
     uint64_t our_xoff_since_ = 0;

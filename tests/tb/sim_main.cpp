@@ -299,6 +299,13 @@ void capture(const Vtb_top& top, CoreSample& s)
     s.check_ring = top.mon_check_ring;
     s.check_handle = top.mon_check_handle;
     s.check_payload = top.mon_check_payload;
+    s.lost_take = top.lost_take;
+    s.lost_valid = top.lost_valid;
+    s.lost_ready = top.lost_ready;
+    for (unsigned i = 0; i < 3; i++) s.lost_op[i] = top.lost_op[i];
+    s.lost_drop = top.lost_drop;
+    for (unsigned i = 0; i < 3; i++) s.lost_drop_op[i] = top.lost_drop_op[i];
+    s.lost_window = top.lost_window;
 }
 
 // Rising edges of one clock, for its mean frequency while it runs. Gaps longer than 20 ns are

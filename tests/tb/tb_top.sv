@@ -79,6 +79,13 @@ module tb_top (
     output wire         mon_rw_direct,
     output wire [83:0]  mon_rw_op,
     output wire         check_issue,    // the rewind arbiter takes the walker's CHECK
+    output wire [3:0]   lost_take,      // FIFO k's head goes into the lost-report queue
+    output wire         lost_valid,
+    output wire         lost_ready,
+    output wire [83:0]  lost_op,
+    output wire         lost_drop,      // a lost report outside its window, pulse
+    output wire [83:0]  lost_drop_op,
+    output wire [3:0]   lost_window,    // reports of plane p are honoured
     output wire         mb_pop,
     output wire [83:0]  mb_pop_op,
     output wire         drain_decide,   // a miss-buffer entry is decided by the drain engine
@@ -264,6 +271,13 @@ module tb_top (
     assign mon_rw_direct      = u_top.u_core.u_steering.mon_rw_direct;
     assign mon_rw_op          = u_top.u_core.u_steering.mon_rw_op;
     assign check_issue        = u_top.u_core.bs_valid && u_top.u_core.bs_ready;
+    assign lost_take          = u_top.u_core.lost_take;
+    assign lost_valid         = u_top.u_core.lost_valid;
+    assign lost_ready         = u_top.u_core.lost_ready;
+    assign lost_op            = u_top.u_core.lost_op;
+    assign lost_drop          = u_top.u_core.lost_drop;
+    assign lost_drop_op       = u_top.u_core.lost_drop_op;
+    assign lost_window        = u_top.u_core.lost_window;
 
     // The drain engine pops the miss buffer before it has read the connection's context, so its
     // choice is taken from the decision stage, two or more cycles after the pop and not always in

@@ -1,7 +1,7 @@
 // Both halves of the host port joined as tracker_top will join them, for the out-of-context run.
 
 module host_port #(
-    parameter EVENTS = 59
+    parameter EVENTS = 60
 ) (
     input  wire              qspi_sck,
     input  wire              qspi_cs_n,

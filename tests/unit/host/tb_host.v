@@ -3,7 +3,7 @@
 
 module tb_host;
 
-    localparam EVENTS     = 59;
+    localparam EVENTS     = 60;
     localparam COUNTERS   = 48;
     localparam RESET_WAIT = 112;
 
@@ -173,7 +173,8 @@ module tb_host;
             else if (bit_index < 50)  counter_of_event = 44;
             else if (bit_index < 54)  counter_of_event = 45;
             else if (bit_index < 58)  counter_of_event = 46;
-            else                      counter_of_event = 47;
+            else if (bit_index == 58) counter_of_event = 47;
+            else                      counter_of_event = 45;
         end
     endfunction
 

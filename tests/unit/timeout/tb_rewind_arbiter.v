@@ -1,4 +1,4 @@
-// Unit testbench of the rewind arbiter: link choice, PSN from the edge, pacing and credit return.
+// Unit testbench of the rewind arbiter: link choice, PSN from the edge, pacing, credit return and lost-report window.
 
 `timescale 1ns / 1ps
 `include "tracker_defs.vh"
@@ -18,6 +18,7 @@ module tb_rewind_arbiter;
     reg  [7:0]  cand_reason = 8'd0;
     reg         bs_valid = 1'b0;
     reg  [83:0] bs_op = 84'd0;
+    reg         bs_lost = 1'b0;
     reg  [3:0]  link_live = 4'b1111;
     reg  [23:0] ctx_rd_edge = 24'd0;
     reg  [4:0]  commit_valid = 5'd0;
@@ -45,12 +46,15 @@ module tb_rewind_arbiter;
     wire [1:0]  mon_issue_link;
     wire [31:0] mon_in_flight;
     wire [3:0]  replay_ok;
+    wire        lost_drop;
+    wire [83:0] lost_drop_op;
 
     rewind_arbiter dut (
         .clk(clk), .rst(rst),
         .cand_valid(cand_valid), .cand_ready(cand_ready), .cand_handle(cand_handle), .cand_conn(cand_conn),
         .cand_slot(cand_slot), .cand_path(cand_path), .cand_whole(cand_whole), .cand_reason(cand_reason),
-        .bs_valid(bs_valid), .bs_ready(bs_ready), .bs_op(bs_op),
+        .bs_valid(bs_valid), .bs_ready(bs_ready), .bs_op(bs_op), .bs_lost(bs_lost),
+        .lost_drop(lost_drop), .lost_drop_behind(), .lost_drop_op(lost_drop_op),
         .link_live(link_live),
         .ctx_rd_conn(ctx_rd_conn), .ctx_rd_edge(ctx_rd_edge),
         .commit_valid(commit_valid), .commit_decision(commit_decision), .commit_link(commit_link),
@@ -82,6 +86,25 @@ module tb_rewind_arbiter;
         edge_of = 24'h7FF000 + 37 * conn;
     endfunction
 
+    function [23:0] check_psn;
+        input integer number;
+        begin
+            check_psn = edge_of(number % 1024);
+            if (number % 3 == 1)
+                case (number % 4)
+                    0: check_psn = check_psn + 24'd2048;
+                    1: check_psn = check_psn + 24'd2047;
+                    2: check_psn = check_psn - 24'd1;
+                    default: check_psn = check_psn + 24'd5;
+                endcase
+        end
+    endfunction
+
+    function check_beyond;
+        input integer number;
+        check_beyond = number % 3 == 1 && number % 4 % 2 == 0;
+    endfunction
+
     reg [9:0] ctx_delay;
     always @(posedge clk) begin
         ctx_delay   <= ctx_rd_conn;
@@ -90,6 +113,8 @@ module tb_rewind_arbiter;
 
     // SOURCES
     // Each plane offers a numbered stream: handle = number, connection and slot derived from it.
+    // Check n is a lost report when n mod 3 is 1, and its PSN then lies at the edge plus 2,048,
+    // 2,047, -1 or 5 for n mod 4 = 0 to 3. The other checks carry the edge.
     integer sent [0:4];
     integer limit [0:4];
     reg [1:0] reason_of [0:3];
@@ -108,10 +133,11 @@ module tb_rewind_arbiter;
         end
         if (bs_valid && bs_ready) sent[4] = sent[4] + 1;
         bs_valid <= sent[4] < limit[4];
+        bs_lost  <= sent[4] % 3 == 1;
         bs_op    <= 84'd0;
         bs_op[`OP_CODE] <= `OPC_CHECK;
         bs_op[`OP_CONN] <= sent[4] % 1024;
-        bs_op[`OP_PSN]  <= edge_of(sent[4] % 1024);
+        bs_op[`OP_PSN]  <= check_psn(sent[4]);
         bs_op[`OP_LINK] <= 2'd2;
     end
 
@@ -140,6 +166,7 @@ module tb_rewind_arbiter;
     integer    park_used;
     integer    p, source, number, expect_link, commit_used, done_used;
     integer    last_lost = 3;
+    integer    dropped = 0;
     reg [23:0] expect_psn;
     reg [10:0] slot;
     reg [9:0]  conn;
@@ -151,7 +178,7 @@ module tb_rewind_arbiter;
 
         if (rw_valid && rw_ready) begin
             source = rw_op[`OP_CODE] == `OPC_CHECK ? 4 : rw_op[`OP_OLD_RING];
-            number = received[source];
+            number = source == 4 ? rw_op[`OP_CONN] : received[source];
             received[source] = received[source] + 1;
             on_link[rw_op[`OP_LINK]] = on_link[rw_op[`OP_LINK]] + 1;
             if (source < 4) begin
@@ -173,9 +200,10 @@ module tb_rewind_arbiter;
                     if (rw_op[`OP_LINK] != expect_link % 4) fail("rewind not on the link of the link rule");
                 end
             end else begin
-                if (rw_op[`OP_CONN] != number % 1024 || rw_op[`OP_PSN] != edge_of(number % 1024) ||
-                    rw_op[`OP_LINK] != 2'd3)
-                    fail("backstop op differs from its input");
+                if (rw_op[`OP_PSN] != check_psn(number) || rw_op[`OP_LINK] != 2'd3)
+                    fail("check op differs from its input");
+                if (check_beyond(number))
+                    fail("lost report outside its window reached steering");
             end
             if (source < 4 && reason_of[source] == 2'd3) begin
                 early_ops = early_ops + 1;
@@ -258,6 +286,20 @@ module tb_rewind_arbiter;
             end
         end
 
+        // A dropped lost report returns its credit on its carrying link, which is link 3 here.
+        if (lost_drop) begin
+            number = lost_drop_op[`OP_CONN];
+            dropped = dropped + 1;
+            if (!check_beyond(number) || lost_drop_op[`OP_CODE] != `OPC_CHECK
+                || lost_drop_op[`OP_PSN] != check_psn(number) || lost_drop_op[`OP_LINK] != 2'd2)
+                fail("lost report dropped that is inside its window, or its op differs");
+            out[3] = out[3] - 1;
+            credited[3] = credited[3] - 1;
+        end
+        if (mon_issue_valid && mon_issue_source == 3'd4 && bs_lost
+            || mon_issue_valid && mon_issue_source == 3'd5 && !bs_lost)
+            fail("issue source does not tell a lost report from a backstop");
+
         // Lost-link rewinds rotate: each goes to the first live link with credit after the last one.
         if (mon_issue_valid && mon_issue_source < 4 && reason_of[mon_issue_source] == 2'd2) begin
             expect_link = -1;
@@ -321,6 +363,7 @@ module tb_rewind_arbiter;
             end
             max_out = 0;
             early_ops = 0;
+            dropped = 0;
 
             // Link 2 lost: plane 2 walks 300 lost-link candidates, plane 0 has 40 timeouts, plane 1
             // 40 silence candidates, plane 3 20 early ones, and 30 backstops prefer link 2.
@@ -336,8 +379,8 @@ module tb_rewind_arbiter;
             limit[4] = 30;
 
             i = 0;
-            while (i < 20000 && (received[0] + received[1] + received[2] + received[3] + received[4] != 430
-                                 || out[0] + out[1] + out[2] + out[3] != 0))
+            while (i < 20000 && (received[0] + received[1] + received[2] + received[3] + received[4]
+                                 + dropped != 430 || out[0] + out[1] + out[2] + out[3] != 0))
             begin
                 @(posedge clk);
                 i = i + 1;
@@ -345,9 +388,10 @@ module tb_rewind_arbiter;
             repeat (200) @(posedge clk);
 
             total = received[0] + received[1] + received[2] + received[3] + received[4];
-            $display("INFO %0d ops, lost-link rewinds on links 0/1/2/3: %0d/%0d/%0d/%0d, at most %0d in flight",
-                     total, lost_on[0], lost_on[1], lost_on[2], lost_on[3], max_out);
-            if (total != 430) fail("ops missing");
+            $display("INFO %0d ops and %0d lost reports dropped, lost-link rewinds on links 0/1/2/3: %0d/%0d/%0d/%0d, at most %0d in flight",
+                     total, dropped, lost_on[0], lost_on[1], lost_on[2], lost_on[3], max_out);
+            if (total + dropped != 430) fail("ops missing");
+            if (dropped != 5) fail("lost reports outside their window not all dropped");
             if (lost_on[2] != 0 || lost_on[0] < 60 || lost_on[1] < 60 || lost_on[3] < 60)
                 fail("lost-link rewinds not spread over the live links");
             if (max_out < 6) fail("pacing never reached 6 in flight");

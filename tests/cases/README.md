@@ -57,8 +57,8 @@ An ACK may use any link. Events queued before `end` are still sent during the dr
 
 - `badcrc` corrupts the CRC of the frame that carries the event. The event must never reach steering.
 - `first` holds the event, and everything behind it on that link, until the first data frame after the link has
-  retrained at or after `<ns>`. The event must then arrive and commit. It tests an access in the first frame slot
-  after a link comes back.
+  retrained at or after `<ns>`, or the first after the engine's lost reports that go ahead of it. The event must
+  then arrive and commit. It tests an access in the first frame slot after a link comes back.
 - `beforestop <gap>` holds the event, and everything behind it on that link, for the last frame slot whose frame
   ends at least `<gap>` ns before the next `clockstop` or `linkloss` of the link, so that the frame ends `<gap>` to
   `<gap>` + 32 ns before the stop. The trace needs such a stop after the event's time, and the run fails if the slot
@@ -82,6 +82,20 @@ after a delay from the trace's ACK range on a random live link, unless the packe
 packet whose ACK the engine has already sent is never resent, and the engine answers its request with that ACK
 again on the link that carried the request, `reqdelay` later. An update that repeats an engine's current edge makes it report its unacknowledged sends at and beyond the edge again
 as resends on their own planes. An engine keeps the furthest edge it has seen.
+
+An engine also learns of a loss of its link toward us. When our transmit link of its plane turns from data
+frames to training frames that the engine did not ask for, it reports again every send of that plane that it
+holds unacknowledged and whose report left in the 2 us before, or is still waiting in the engine. Each goes once,
+with its own type, PSN and path and with the `lost` bit (event bit 42) set, ahead of the engine's other events.
+The reports wait for their own link k and go on it once it carries our data frames again. If it does not within
+64 us of the moment the engine saw the turn, they go on the first link in the order k+1, k+2, k+3 that carries
+our data frames and is not held by our XOFF. When every such link is held they take the first of them that
+carries our data frames, and when none carries our data frames they stay on link k. A waiting report leaves the
+queue of its own link and goes only in this form, with its trace line and flags, except a report marked `first`
+or `beforestop`, which stays where the trace placed it. This is the engines' behaviour in every trace. It also
+follows a host reset of a receive link, where the tracker takes the reports as ordinary sends, but not a
+tracker reset or a transmit reset, whose training frames come after our forwarded clock stopped. A `linkloss`
+loses the packet of a waiting report whose time is before the stop, like the packets already on the wire.
 
 The `resetn` and `pllunlock` directives are read by the testbench itself (`tests/tb/pin_events.cpp`), which
 hands the rest of the trace to the shared reader. `resetn` and `pllunlock core` reset core_clk's domain, and the
@@ -277,6 +291,12 @@ trace plus its drain, and CI is `make test-tb`.
 | `drain_wait_lost_link` | plane 2 is lost while 12 of its 36 connections have no line. Every lost packet is requested within 1 ms, and every parked event and demand is served | 1.2 ms | CI |
 | `drain_wait_thrash` | 40 connections thrash the cache with losses, duplicate ACKs, an engine XOFF and a host reset of a receive link, so rewinds and checks of uncached connections go both to the drain's direct port and behind parked events. Every parked event and demand is served | 1.1 ms | CI |
 | `drain_wait_own_eviction` | the resends and ACKs of 24 connections with rewound packets park just after each one's own eviction begins, and every parked event and demand is served | 1.8 ms | CI |
+| `last_send_before_clock_stop` | the last send of conn 0 (PSN 10) is in a frame that ends 8 to 40 ns before plane 2's clock stops for good, so its report is lost in the receive pipeline. The engine's lost report brings it back, and it is requested within 1 ms and the edge passes it | 1.15 ms | CI |
+| `sends_after_bad_frames` | the reports of conn 0's PSN 10 to 21 on plane 1 go out right after 16 bad frames, and the plane's packets are lost (`badframes 16 lost`). PSN 10 to 17 fall in frames the lost link ignores. Every lost packet is requested once within 1 ms, and the edge reaches 32 | 1.15 ms | CI |
+| `send_before_stop_trail_255` | with `TRAIL_TIMEOUT` 255 and 48 M events/s, the report of conn 5 PSN 70 is in a frame that begins 116 ns before plane 3's clock stops, while 22 other packets of the plane are in flight. All 23 are requested within 1 ms | 1.18 ms | CI |
+| `evict_at_event_limit` | connections 100 to 103 send 512 packets each and then get all their ACKs at the full frame rate on four links, so evictions start with the miss buffer at its event limit of 472 entries. Every eviction and fill ends and every ACK is applied; the updates of the filled lines miss the 1.5 us bound behind their parked entries (known issue) | 946 us | outside CI, fails |
+| `second_demand_age_200` | with `PARK_AGE` 200, a second fill demand waits more than 255 ticks behind the first, and its parked-age XOFF follows the first fill at once (`expect parkage`) | 824 us | CI |
+| `second_demand_age_100` | the same with `PARK_AGE` 100 | 724 us | CI |
 
 In the transmit reset traces the engines of the other side hold our links from halfway through the reset until
 after it, so that no link is live when it ends. The updates of ACKs taken meanwhile then wait for the first cycle

@@ -53,13 +53,15 @@ path. The records are those the model checks, so a trace makes such reads only w
 
 ## Link models
 
-Each link model has its own forwarded clock offset (-100, -30, +40 and +100 ppm by default), a random skew of
--4 to +4 bit times on each of its five lanes and a random bit phase. It sends training frames until it has locked
-onto our transmit lanes and sees data frames from us, then data or idle frames. It decodes our frames at the
-pins, checks their CRC, obeys our XOFF after a random reaction of 0.6 to 1.0 us (from the end of our frame), and
-retrains whenever we send training frames or it asked for them. When our forwarded clock has been silent for
-100 ns, as in our transmit reset, the engine's receiver drops its lock and the engine trains toward us until it
-sees our data frames again.
+Each link model has its own forwarded clock offset (-100, -30, +40 and +100 ppm by default), a random skew of -4
+to +4 bit times on each of its five lanes and a random bit phase. It sends training frames until it has locked
+onto our transmit lanes and sees data frames from us, then data or idle frames. It decodes our frames at the pins,
+checks their CRC, obeys our XOFF after a random reaction of 0.6 to 1.0 us (from the end of our frame), and
+retrains whenever we send training frames or it asked for them. An engine that asks for retraining drops its lock
+at once, so a payload frame of ours that ends after that is lost. The checker counts such an update as flushed and
+tells the model that it left, and a request is asked for again when its handle times out. When our forwarded clock
+has been silent for 100 ns, as in our transmit reset, the engine's receiver drops its lock and the engine trains
+toward us until it sees our data frames again.
 
 The engines share one fabric (`fabric.h`), which holds every packet they sent and answers our payloads as the
 specification assumes the engines do. A retransmit request is answered with a resend on the link it came in
@@ -78,6 +80,15 @@ but the original ACK of a packet taken by a link loss stays lost after the reque
 loses takes no frame slot. Sixteen frames in a row with a bad CRC lose our receive link, so the frames an
 engine sends after them, until its link has trained again, count as disturbed like those of a `garble`. An event marked `first` that meets our XOFF in the first data frame after the relock
 takes the first frame after the hold.
+
+An engine whose receiver sees our data frames turn to training frames that it did not ask for reports its
+unacknowledged sends of that plane again with the `lost` bit, as `tests/cases/README.md` describes. The fabric
+picks them from the packets it holds (last report at the pins in the 2 us before) and from the engine's queue,
+holds them until their own link carries our data frames again or 64 us have passed, and then puts them at the
+front of the chosen engine's queue. The report line `fabric` counts them and the runs moved to another link. For
+each packet taken by a `linkloss` or a `badframes` run marked `lost` whose send came again with the `lost` bit, a
+line `lost report:` gives the link and time of that report and the time of the packet's first request, both from
+the loss.
 
 The fabric fails the run on a request for a packet the engines never sent, on a second request sooner than
 HANDLE_TIMEOUT x TICK less one tick after the ring take of the first request's handle (unless a link loss took
@@ -134,6 +145,15 @@ of a line after the line's map removal, and such a sweep is checked against the 
 Events in the receive pipeline of a lost link, and the bad-CRC frames ahead of them, are declared lost once
 the link's drain has delivered its FIFO, its write side is held in reset and steering has decided every event
 read, because the lost-link walk waits only for events that can still arrive.
+
+An event the receive FIFO hands to the lost-report queue (`lost_take`) goes to the model as a lost take at the
+edge of the FIFO read and never waits for a steering outcome. Each event leaves its FIFO once, to steering or
+to that queue. A steering record carries the edge of its FIFO read, where the model judges whether a send with
+the `lost` bit should have been honoured. The monitor also gives the model every `link_lost` pulse, the
+receive links' `link_up`, the RTL's `lost_window`, the queue's CHECK taken by the rewind arbiter
+(`lost_valid` and `lost_ready`) and each drop (`lost_drop`). A CHECK in the rewind lane is paired with the
+arbiter's takes of walker and queue CHECKs in take order, leaving out those dropped after their take, and a
+queue CHECK must name the report the arbiter took.
 
 | key | default | meaning |
 |---|---|---|

@@ -34,7 +34,7 @@ beside the checks. It took 11 min 39 s on a fresh clone with an empty HOME at 25
 | target | what it does |
 |---|---|
 | `make test` | unit testbenches and the top-level CI traces |
-| `make test-open` | the top-level traces that fail on this RTL (known issues 1 to 3, 14 and 20) |
+| `make test-open` | the top-level traces that fail on this RTL (known issues 1 to 3) |
 | `make test-linerate` | 400 us at line rate on all four links |
 | `make test-random` | 24 generated random traces against the model |
 | `make test-coverage` | RTL line coverage of the CI traces |
@@ -56,26 +56,24 @@ beside the checks. It took 11 min 39 s on a fresh clone with an empty HOME at 25
 
 Figures come from the run records in `runs/` and the commits they name. "Met" means met in the run
 named; "open" means not met or not built. The simulation figures below were taken on the RTL of
-f34c284 (`runs/verification-182a43f.md`), which the later commits up to 182a43f leave unchanged.
-81d2d1d restructures steering with the same behaviour at its ports; on it the CI traces, the open
-traces, the line rate and the four-state start-up gave the same results.
+63d7867 (`runs/verification-63d7867.md`).
 
 | target (specification) | figure | status | run |
 |---|---|---|---|
-| every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at 81d2d1d |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 50 of 62 top-level traces pass with the model comparison (the 50 CI traces); 12 fail (known issues 1 to 3, 14 and 20), figures of 188d46a with the traces added; random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-182a43f.md`, `make test-open` |
-| 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-182a43f.md` |
-| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 900.8 ns at line rate and within the bound in every CI trace (1,273.9 ns in `full_rings_lost_plane`); a line flagged parked-behind misses it: 9.0 us in `parked_behind_acks`, 28.2 us in `lost_link_under_thrash`, 897.9 us in `cache_thrash_40` | open | `runs/verification-182a43f.md`, known issue 3 |
-| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 605.7 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-182a43f.md`, known issues 1 and 2 |
-| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-182a43f.md`, known issue 2 |
+| every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at 63d7867 |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 54 of 62 top-level traces pass with the model comparison (the 54 CI traces); 8 fail (known issues 1 to 3); random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-63d7867.md`, `make test-open` |
+| 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-63d7867.md` |
+| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 900.8 ns at line rate and within the bound in every CI trace (1,318.6 ns in `full_rings_lost_plane`); a line flagged parked-behind misses it: 9.0 us in `parked_behind_acks`, 28.0 us in `lost_link_under_thrash`, 861.7 us in `cache_thrash_40`, 14.1 us in `evict_at_event_limit` | open | `runs/verification-63d7867.md`, known issue 3 |
+| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; a send report lost at the pins is requested 65.7 us after a clock stop and within 3.8 us of 16 bad frames, whatever the timer registers hold (three traces in CI); `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 597.9 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-63d7867.md`, known issues 1 and 2 |
+| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI), also with the miss buffer at its event limit (`evict_at_event_limit` completes its evictions and applies every ACK); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-63d7867.md`, `runs/verification-182a43f.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | placer estimate 55.0 MHz at 81d2d1d (96 % of the logic cells, seed 1, placement only), with rx_clk[2] and rx_clk[3] at 88.9 and 114.9 MHz against 125; 49.6 MHz at aa9537a (94 %); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-placed-81d2d1d.md`, `runs/pnr-placed-aa9537a.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 108.9 at 1585de6 (109.4, 116.0 and 112.9 on seeds 1 to 3 at 81d2d1d); at f34c284: cache 107.2 (113.8 and 110.0 on seeds 2 and 3), rewind arbiter 110.8, timeout manager 114.0, walker 139.4; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03, host port 132.8 / 186.6 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, `runs/ooc-rerun-aa9537a.md`, known issue 19 |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 108.9 at 1585de6 (109.4, 116.0 and 112.9 on seeds 1 to 3 at 81d2d1d); at 63d7867: cache 110.3 (116.2 and 111.5 on seeds 2 and 3), rewind arbiter 108.5 (115.1 and 109.6), host port 128.8 / 195.7 with both clocks; at f34c284: timeout manager 114.0, walker 139.4; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-conn_cache.md`, `runs/ooc-rerun-63d7867.md`, `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, known issue 19 |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at 25e0c39 | `doc/pins.rst`; `make pins-check` (`runs/ci-25e0c39.md`) |
 | every clock crossing listed, synchronized and bounded on the routed design | the check requires at least 262 synchronizer crossings (266 in the RTL) and the six held-data crossings within their bounds of 16 to 40 ns; the four units that contain crossings pass it at 9c75d71, each routed with both clocks; the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, known issue 5 |
 | CI on a fresh clone | `.ci/run` passed at 25e0c39 in 11 min 39 s: lint, 66 model tests, 12 unit-test fragments, 49 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-25e0c39.md` |
 | design packs for the device | `make pack` at 25e0c39: 80,460 of 83,640 logic cells (96 %), 37,260 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-25e0c39.md`, known issues 5 and 17 |
-| RTL line coverage of the testbench, 90 % | 97.4 % of 4,633 line points over the CI traces | met | `runs/verification-182a43f.md` |
-| protocol model-checked before the cache RTL | four message-model cuts, the pipeline model and the rewind model explore their whole state space within five minutes, no error, liveness where a cut allows; nine planted bugs caught | met for the cut-down sizes | `runs/verification-182a43f.md`, `runs/murphi-models.md` |
+| RTL line coverage of the testbench, 90 % | 97.5 % of 4,771 line points over the CI traces | met | `runs/verification-63d7867.md` |
+| protocol model-checked before the cache RTL | four message-model cuts, the pipeline model and the rewind model explore their whole state space within five minutes, no error, liveness where a cut allows; nine planted bugs caught | met for the cut-down sizes; the models leave out the lost send report (known issue 7) | `runs/verification-63d7867.md`, `runs/murphi-models.md` |
 | CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at 25e0c39 | `tests/mutations/table.tsv`, `runs/ci-25e0c39.md` |
 | no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at 25e0c39 |
 | LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 57,794 LUT4, 3,387 CCU2C, 2,249 TRELLIS_DPR16X4, 208 DP16KD in synthesis at 25e0c39 | over the estimates; every block RAM of the device used | `runs/ci-25e0c39.md`, known issue 17 |
@@ -88,32 +86,34 @@ traces, the line rate and the four-state start-up gave the same results.
 Each item is open, with its reason. Nothing here is waived.
 
 1. Lost link under thrash: `lost_link_full` walks all 12,010 candidates of ring 2 and requests every
-   lost packet, the last 605.7 us after the stop, but fails on the cache under thrash (item 2):
-   8,068 to 9,045 events per link are never sent, because the links are in XOFF for 48 % of the run,
+   lost packet, the last 597.9 us after the stop, but fails on the cache under thrash (item 2):
+   8,463 to 9,274 events per link are never sent, because the links are in XOFF for 49 % of the run,
    and connections end with their edges short of their acknowledged PSNs. Its first error is a
-   parked rewind the model saw parked and never drained. An event lane whose head would park while
-   the miss buffer holds 472 entries waits for the drain, and if the drain's head belongs to a
-   connection being evicted or filled, the eviction waits for that lane (design review R5-3).
-   `evict_at_event_limit` stops on it: the second eviction starts at 157.4 us with the buffer at
-   472, and from 157.7 us the drain decides nothing while every link stays in XOFF.
+   rewind of a cached connection that steering sends to the cache controller's direct port while the
+   line is still flagged parked-behind and its parked entries are finished; the reference model
+   accepts only the bank there, or the miss buffer while the flag lags, although the drain replays
+   such a rewind into the bank. A later error is a parked event behind its connection's edge that
+   the drain replays where the model expects a drop (not yet traced).
 2. Cache under thrash: `cache_thrash_40`, `cache_thrash_short`, `ageing_frozen_in_xoff`,
    `sram_errors` and `lost_link_full` fail. The in-order drain waits for a whole evict and fill
    whenever its head entry belongs to the connection leaving or entering the line, so the miss
-   buffer stays above its XOFF level (`cache_thrash_40` holds link 0 in XOFF 93 % of the run). The
-   first errors are a parked-behind update 46.1 us after its ACK (`cache_thrash_40`, item 3), an
-   edge that ends at 136 with every PSN below 141 acknowledged (`cache_thrash_short`), 225 events
+   buffer stays above its XOFF level (`cache_thrash_40` holds every link in XOFF 93 % of the run).
+   The first errors are a parked-behind update 42.0 us after its ACK (`cache_thrash_40`, item 3), an
+   edge that ends at 165 with every PSN below 168 acknowledged (`cache_thrash_short`), 227 events
    never sent (`ageing_frozen_in_xoff`) and an SRAM SECDED count of 3 where 5 is expected
-   (`sram_errors`). While 124 parked rewinds wait behind evictions, the rewind arbiter issues
-   nothing, so timeouts and backstops come late: on link-model seed 3 `drain_wait_own_eviction`
-   reports three connections with no backstop for 67 ticks, and on seed 2 `drain_wait_thrash` two
-   first requests 1.7 and 4.7 us past their bound (both pass on seed 1 in CI).
+   (`sram_errors`). Rewinds that park behind their connection's entries wait for that evict and
+   fill too, so on link-model seeds 2 and 4 `drain_wait_thrash` requests two packets 2.5 to 4.7 us
+   past their bound (about 28 us after their candidates), and on seed 3 `drain_wait_own_eviction`
+   stops on a model error, a backstop of PSN 0 with the edge unchanged (not yet traced). Both pass
+   on seed 1 in CI.
 3. Latency: a line flagged parked-behind misses the 1.5 us bound. Its connection is cached, but its
    ACKs park behind the connection's earlier entries in the miss buffer until the drain has
    replayed them into the bank, where steering's events go first. In `parked_behind_acks` a
    connection at 4 M events/s gets a line under 90 M events/s of other traffic with the events of
    its evict and fill still parked, and its updates follow their ACKs by up to 9.0 us. The same
-   cause fails `lost_link_under_thrash` (28.2 us) and `cache_thrash_40` (897.9 us, behind the
-   thrash of item 2). Meeting it needs a replay of a flagged line's entries that keeps pace with its
+   cause fails `lost_link_under_thrash` (28.0 us), `cache_thrash_40` (861.7 us, behind the thrash of
+   item 2) and `evict_at_event_limit` (14.1 us, with every ACK sent at the full frame rate on all
+   four links, above the stated load; its evictions and fills complete and every ACK is applied). Meeting it needs a replay of a flagged line's entries that keeps pace with its
    new events. After an XOFF release the engines send their backlog at the full frame rate, and a
    cached ACK waits behind the events being parked in its FIFO and lane; the specification's
    budget has no term for this, nor for edge refreshes ahead of an update. The derivation of the
@@ -138,8 +138,8 @@ Each item is open, with its reason. Nothing here is waived.
    written back (its eviction rewrites the table).
 7. The Murphi models are cut down to complete within five minutes: windows of one slot, rings of one
    handle, two planes, one line. What each cut leaves out is in the specification and in
-   `runs/murphi-models.md`. The message model does not contain the engine's repeated ACK or an ACK
-   lost at a link loss.
+   `runs/murphi-models.md`. The message model does not contain the engine's repeated ACK, an ACK
+   lost at a link loss or the engine's lost send report.
 8. A release queue of a timeout manager is bounded only by an assertion: six sources can deliver up
    to four releases a cycle to one ring against two write ports. No run has overflowed it.
 9. A send that waits 256 cycles for ring room goes on without a handle; its packet is then covered
@@ -151,7 +151,7 @@ Each item is open, with its reason. Nothing here is waived.
 11. The receive deskew resolves a lane spread below 8 bit times. A stopped receive clock that
     restarts within the few cycles between the drain and the write-side reset can still lose one
     event. The handshake then ends on a dead clock, which always declares the link lost, also during
-    a host reset, so the walk, the timeouts and the backstop cover it, and a lost ACK comes again
+    a host reset, so a lost send report comes again with the lost bit and a lost ACK comes again
     when its packet is requested. No test reaches the gap.
 12. nextpnr does not analyse the clock-network skew between each ODDRX2F's SCLK and ECLK, nor the I/O
     timing at the pins; the link, SRAM and QSPI budgets in the specification use assumed figures.
@@ -162,10 +162,11 @@ Each item is open, with its reason. Nothing here is waived.
     zero-delay simulation can show a fault of a reset that asserts between two clock edges of
     another domain. The assertion of a transmit reset runs from a core flop through asynchronous
     sets into the scheduler within one core cycle, which no run times yet.
-14. The parked-demand age is formed from an 8-bit tick stamp, so a demand that waits more than 255
-    ticks behind other demands reads as young once it reaches the head. In `second_demand_age_200`
-    the second demand has waited 327 ticks when the first fill ends, and its parked-age XOFF never
-    comes (`expect parkage` fails 2.0 us after it was due).
+14. The walker's still times and route stamps are 12 bits, and the walk keeps them below 2,048 ticks
+    as it visits each connection. The walk waits at a connection whose backstop or refresh cannot be
+    queued, for example while no link is live. A wait of more than about 1,000 ticks lets the still
+    times of the connections behind it pass 2,048, after which they read as never expired until they
+    wrap at 4,096. No test reaches it.
 15. Functions called in continuous assignments are re-evaluated by Icarus only when their arguments
     change. Two such calls that read module state were found and fixed in `tracker_core.v` and
     `timeout_manager.v`; the other units were not searched for the pattern.
@@ -181,12 +182,18 @@ Each item is open, with its reason. Nothing here is waived.
     window word 1 or 2 advances the window (interface document, "Event trace").
 19. Units near their out-of-context target: steering meets 107 MHz at 109.4 MHz (81d2d1d), with the
     lookup match through the line encoder, the edge-copy LUT RAM and the window subtract as its worst
-    path on seeds 1 to 3; the cache meets it at 107.2 MHz on seed 1; the rewind arbiter at 110.8 MHz;
-    the SRAM controller's sram_clk meets 167 MHz at 167.03 MHz on seed 1 and misses it on seeds 2
-    and 3 (148.0 and 159.8 MHz, 160.1 and 150.2 before the reset change).
-20. A send report that a link loss catches at the pins (the receive pipeline at a clock stop, the
-    frames after the 16th bad one) has no handle, so only the trailing-slot backstop finds its packet,
-    one check per `TRAIL_TIMEOUT`, and never when it was the connection's last send.
-    `last_send_before_clock_stop` never requests PSN 10, `sends_after_bad_frames` requests PSN 14
-    1,020.1 us after the loss and 15 to 17 not at all, and `send_before_stop_trail_255` requests its
-    last lost packet 1,028.6 us after the stop.
+    path on seeds 1 to 3; the rewind arbiter at 108.5 MHz on seed 1 (63d7867); the SRAM controller's
+    sram_clk meets 167 MHz at 167.03 MHz on seed 1 and misses it on seeds 2 and 3 (148.0 and 159.8
+    MHz, 160.1 and 150.2 before the reset change).
+20. Lost send reports rest on an assumed engine rule, which the link models play. A report outside
+    its plane's window (after a host reset, or more than 102.4 us after the relock) is an ordinary
+    send. When its link stays down more than 64 us it comes on another link, takes its handle from
+    that link's ring with the low four path bits, and that ring's silence walk reads it as a path of
+    its own plane; the bank skips it for the path mismatch and its handle timeout covers the packet.
+    When a second loss marks the FIFOs again while the lost-report queue is full and held for the
+    first walk, an ACK that reached the pins before the second loss can commit after the second
+    walk's first rewinds. No test reaches either case.
+21. An outbound frame that an engine drops while it retrains at its own request (its receiver has
+    lost lock) takes its update or request with it. The update is not sent again as a resent edge,
+    so only a later update or the edge refresh brings the edge to the engine. The link model reports
+    such frames and the checker takes them as flushed (`rx_reset_mid_traffic` on link-model seed 16).

@@ -62,7 +62,11 @@ def write_png(path, width, height, pixels):
 
 
 def draw_text(pixels, x, y, text, colour, scale=2):
+    # a title wider than the picture is cut at its edge
+    width = len(pixels[0])
     for char in text.upper():
+        if x + 3 * scale > width:
+            break
         rows = FONT.get(char, FONT[" "])
         for row, bits in enumerate(rows):
             value = int(bits)

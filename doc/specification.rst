@@ -1583,7 +1583,7 @@ context RAMs delays it:
    * - route record
      - 1,024 x 17
      - The scheduler's route record of each update, refresh or moved update: sent flag, link, the
-       link's death generation and the tick
+       link's death generation and the tick count after the route
    * - ahead flag
      - 1,024 x 1, LUT RAM
      - A send or resend committed by the SRAM path sets it. An eviction writes whether the line's
@@ -1599,8 +1599,8 @@ compare, act):
   The CHECK carries the route record's link as its preferred link. A waiting CHECK is withdrawn when
   its edge moves or another update of its connection is routed.
 * Refresh: ``timeouts_enable``, an update routed since the core reset, and more than
-  ``EDGE_REFRESH`` ticks since the last one. The route record's tick can be one tick early against
-  the route, so the walk waits for one tick more.
+  ``EDGE_REFRESH`` ticks since the last one. The route record holds the tick count after the
+  route's cycle, so a tick in that same cycle is not counted.
 * Resent edge: each death of link k (``link_dead``) steps the link's two-bit generation and opens a
   pass of 1,024 completed visits. A connection whose route record names link k with an older
   generation has its edge sent again, preferring link k, once in that pass.
@@ -1626,10 +1626,10 @@ leaving a line, taking the route record's read port for one cycle.
      - in
      - 1, 1
      - core_clk, core_rst. The records are cleared in the 1,024 cycles after reset
-   * - ``tick_now``, ``age_now``
+   * - ``tick``, ``tick_now``, ``age_now``
      - in
-     - 12, 12
-     - The cache controller's tick and age tick counts
+     - 1, 12, 12
+     - The coarse tick, and the cache controller's tick and age tick counts
    * - ``trail_timeout``, ``edge_refresh``, ``timeouts_enable``
      - in
      - 8, 8, 1

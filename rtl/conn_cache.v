@@ -2157,7 +2157,7 @@ module conn_cache #(
 
     conn_walker u_walker (
         .clk(clk), .rst(rst),
-        .tick_now(tick_now), .age_now(age_now),
+        .tick(tick), .tick_now(tick_now), .age_now(age_now),
         .trail_timeout(trail_timeout), .edge_refresh(edge_refresh), .timeouts_enable(timeouts_enable),
         .edge_write_valid(bc_valid | (seq_edge_grant & seq_edge_moved)),
         .edge_write_conn(edge_wa), .edge_write_psn(edge_wd),

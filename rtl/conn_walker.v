@@ -6,6 +6,7 @@ module conn_walker (
     input  wire          clk,
     input  wire          rst,
 
+    input  wire          tick,
     input  wire [11:0]   tick_now,
     input  wire [11:0]   age_now,
     input  wire [7:0]    trail_timeout,
@@ -133,15 +134,18 @@ module conn_walker (
     wire [11:0] age_next = age_now + 12'd1;
     wire [35:0] edge_wd = clearing ? {12'd1, 24'd0} : edge_write_valid ? {age_next, edge_write_psn} : own_data;
 
+    // A route is stamped with the tick count after its cycle. A tick in that same cycle ends no
+    // part of a tick after the route, so it must not count toward EDGE_REFRESH.
     reg         stamp_valid;               // the walk's pending route_mem write
     reg  [9:0]  stamp_conn;
     reg  [16:0] stamp_data;
     wire        stamp_write = stamp_valid & ~clearing & ~route_valid;
+    wire [11:0] tick_after = tick_now + {11'd0, tick};
 
     wire        route_we = clearing | route_valid | stamp_valid;
     wire [9:0]  route_wa = clearing ? clear_count[9:0] : route_valid ? route_conn : stamp_conn;
     wire [16:0] route_wd = clearing    ? 17'd0
-                         : route_valid ? {1'b1, generation[2*route_link +: 2], route_link, tick_now}
+                         : route_valid ? {1'b1, generation[2*route_link +: 2], route_link, tick_after}
                          :               stamp_data;
 
     reg         evict_held;

@@ -26,10 +26,11 @@ module tb_conn_walker;
     reg         ageing   = 1'b1;
     integer     tick_cycles = TICK_CYCLES;
     integer     tick_phase = 0;
+    wire        tick = tick_phase == tick_cycles - 1;
 
     always @(posedge clk) begin
         tick_phase <= tick_phase == tick_cycles - 1 ? 0 : tick_phase + 1;
-        if (tick_phase == tick_cycles - 1) begin
+        if (tick) begin
             tick_now <= tick_now + 12'd1;
             if (ageing)
                 age_now <= age_now + 12'd1;
@@ -93,7 +94,7 @@ module tb_conn_walker;
 
     conn_walker dut (
         .clk(clk), .rst(rst),
-        .tick_now(tick_now), .age_now(age_now),
+        .tick(tick), .tick_now(tick_now), .age_now(age_now),
         .trail_timeout(trail_timeout), .edge_refresh(edge_refresh), .timeouts_enable(timeouts_enable),
         .edge_write_valid(edge_write_valid), .edge_write_conn(edge_write_conn), .edge_write_psn(edge_write_psn),
         .sent_valid(sent_valid), .sent_conn(sent_conn),
@@ -445,7 +446,56 @@ module tb_conn_walker;
         if (checks[60] != 1)
             fail("no backstop one tick and one walk after TRAIL_TIMEOUT");
         trail_timeout = 8'd255;
-        tick_cycles   = TICK_CYCLES;
+
+        // ROUTE IN THE CYCLE OF A TICK
+        // Connection 5 has an update routed in the cycle of a tick, which ends no part of a tick
+        // after the route. With ticks longer than a walk, a refresh that counted that tick would
+        // come a tick before EDGE_REFRESH whole ticks have passed.
+        edge_refresh = 8'd3;
+        @(negedge clk);
+        while (!tick)
+            @(negedge clk);
+        scan_valid = 1'b1;
+        scan_conn  = 10'd5;
+        scan_link  = 2'd1;
+        @(negedge clk) scan_valid = 1'b0;
+        before = offers[5];
+        wait_ticks(3);
+        repeat (tick_cycles - 100) @(posedge clk);
+        if (offers[5] != before)
+            fail("refresh counted the tick in the cycle of its update");
+        wait_ticks(1);
+        repeat (1200) @(posedge clk);
+        $display("tick in the route's cycle: connection 5 offered %0d times", offers[5] - before);
+        if (offers[5] != before + 1)
+            fail("no refresh one tick and one walk after EDGE_REFRESH");
+        edge_refresh = 8'd255;
+        tick_cycles  = TICK_CYCLES;
+
+        // OLD ROUTE STAMP
+        // Connection 20 had its last update 4,100 ticks before refreshes are enabled again. Its
+        // stamp has been kept from wrapping, so it is refreshed within the next pass. Ageing
+        // stops, because the bench's own 12-bit still times would wrap, and the tick phase starts
+        // again, because it may be past the shorter tick.
+        @(negedge clk) begin
+            ageing      = 1'b0;
+            tick_cycles = 8;
+            tick_phase  = 0;
+        end
+        timeouts_enable = 1'b0;
+        route(10'd20, 2'd2);
+        wait_ticks(4100);
+        for (i = 0; i < 1024; i = i + 1)
+            offers[i] = 0;
+        edge_refresh    = 8'd250;
+        timeouts_enable = 1'b1;
+        repeat (1500) @(posedge clk);
+        $display("old route stamp: connection 20 offered %0d times", offers[20]);
+        if (offers[20] != 1)
+            fail("no refresh within a pass of an update 4,100 ticks old");
+        edge_refresh = 8'd255;
+        tick_cycles  = TICK_CYCLES;
+        ageing       = 1'b1;
 
         // OLD ROUTE STAMP
         // Connection 20 had its last update 4,100 ticks before refreshes are enabled again. Its

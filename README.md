@@ -79,7 +79,7 @@ named; "open" means not met or not built. The simulation figures below were take
 | no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at c7c71cd |
 | LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 58,183 LUT4, 3,478 CCU2C, 2,268 TRELLIS_DPR16X4, 208 DP16KD in synthesis at c7c71cd | over the estimates; every block RAM of the device used | `runs/ci-c7c71cd.md`, known issue 17 |
 | four-state run with no unknown control output after reset | no unknown output or handshake after reset | met in CI at c7c71cd | `runs/ci-c7c71cd.md` |
-| smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of f34c284 in Verilator, and its start-up in Icarus shows no unknown output | met at 182a43f | `runs/verification-182a43f.md` |
+| smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of 63d7867 in Verilator, and its start-up in Icarus shows no unknown output | met at 63d7867 | `runs/verification-63d7867.md` |
 | grade 7 with every rate and bound unchanged | one seed met at b936376 on the earlier RTL | open | `runs/pnr-grade7-b936376.md` |
 
 ## Known issues

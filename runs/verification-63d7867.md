@@ -23,6 +23,7 @@ machine.
 | reset traces, link seeds 1 to 4 | `generate.py --random 0 --reset-seeds 1-4`, then `run_cases.py` | 32 of 32 pass |
 | planted bugs | `make mutants` | 7 of 7 caught |
 | Murphi models | `make model` | the four message cuts, the pipeline model and the rewind model complete without error (unchanged models) |
+| netlist smoke test | `make test-netlist` (synthesis of 63d7867) | `spray_64paths` passes at the pins in Verilator, and the Icarus start-up shows no unknown output or handshake |
 | synthesis and pack | `make synth pack` | 58,183 LUT4, 3,478 CCU2C, 2,268 TRELLIS_DPR16X4, 37,625 FF, 208 DP16KD; 81,221 of 83,640 logic cells packed (97 %) |
 
 ```
@@ -73,10 +74,11 @@ The `drain_wait_thrash` requests were traced: each rewind parked behind its conn
 while the drain waited for an evict and fill of 26.5 us (README known issue 2). The
 `drain_wait_own_eviction` error was not traced; at 182a43f the same seed failed with three
 connections without a backstop for 67 ticks. The `second_demand_age_200` error appears with the
-cache mend and not before it.
+cache mend and not before it; its cause, a route stamp one tick low when the route falls in a
+tick's cycle, is mended at dfcabcd (`walker-route-tick.md`), after which the trace passes on seeds 1
+to 4.
 
 ## What failed or was not run
 
 - The eight open traces fail, as listed in the README's known issues 1 to 3.
-- The netlist smoke test (`make test-netlist`) was not finished for this record.
 - No routed whole design exists, so nothing here is timed on the device beyond the units alone.

@@ -183,7 +183,9 @@ Each item is open, with its reason. Nothing here is waived.
     window word 1 or 2 advances the window (interface document, "Event trace").
 19. Units near their out-of-context target: steering meets 107 MHz at 109.4 MHz (81d2d1d), with the
     lookup match through the line encoder, the edge-copy LUT RAM and the window subtract as its worst
-    path on seeds 1 to 3; the rewind arbiter at 108.5 MHz on seed 1 (63d7867); the SRAM controller's
+    path on seeds 1 to 3; the rewind arbiter at 108.5 MHz on seed 1 (63d7867); the cache controller
+    misses it on seed 1 at dfcabcd by 0.003 ns (106.97 MHz, 117.6 and 115.4 on seeds 2 and 3) on the
+    slot mover's fill-credit path (`runs/walker-route-tick.md`); the SRAM controller's
     sram_clk meets 167 MHz at 167.03 MHz on seed 1 and misses it on seeds 2 and 3 (148.0 and 159.8
     MHz, 160.1 and 150.2 before the reset change).
 20. Lost send reports rest on an assumed engine rule, which the link models play. A report outside

@@ -1170,6 +1170,9 @@ of them as wires of ``tracker_core`` itself. They are not pins.
      - Eviction start and end, fill demands, table zeroing, and the drain's takes
    * - ``tick``, ``age_tick``, ``mark_pulse``, ``lost_walk``, ``park_xoff``
      - Timer ticks, the lost-link marks and walk starts, the parked-event XOFF
+   * - ``lost_take``, ``lost_valid``, ``lost_ready``, ``lost_op``, ``lost_drop*``, ``lost_window``
+     - Each lost send report taken from a receive FIFO, each CHECK of the lost-report queue taken by
+       the rewind arbiter, each report dropped outside its window, and the honour window per plane
    * - ``mon_route*``, ``mon_check*`` (``u_scheduler``)
      - Each routing decision with the link, the payload and, for a request, its ring and handle and
        any move off a link, and each check result (kept or discarded)

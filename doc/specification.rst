@@ -1607,12 +1607,15 @@ compare, act):
 
 A visit that would act on an edge or a line map that changed under it, or that finds the CHECK
 register or the refresh queue full, is issued again in the next cycle and the visits behind it are
-dropped. An update handed over or routed under a visit cancels its refresh or resent edge. The
-refresh queue holds four entries, one of them kept for the sequencer's edge found at an eviction.
-An entry is dropped when an update of its connection is handed over or routed, and no entry is
-offered to the scheduler while no link is live, so a refresh never reaches the scheduler behind a
-newer update of its connection. The walk also answers the sequencer's link lookup of the connection
-leaving a line, taking the route record's read port for one cycle.
+dropped. The walk's own write of an edge record counts as a change too. A CHECK that waits at the
+rewind arbiter for longer than a pass holds the walk at its connection, and a visit that read the
+still time before the take must not send a second CHECK. An update handed over or routed under a
+visit cancels its refresh or resent edge. The refresh queue holds four entries, one of them kept for
+the sequencer's edge found at an eviction. An entry is dropped when an update of its connection is
+handed over or routed, and no entry is offered to the scheduler while no link is live, so a refresh
+never reaches the scheduler behind a newer update of its connection. The walk also answers the
+sequencer's link lookup of the connection leaving a line, taking the route record's read port for
+one cycle.
 
 .. list-table::
    :header-rows: 1

@@ -218,16 +218,19 @@ module conn_walker (
     // An edge move or a map change under a visit is redone if the visit would act, because its
     // edge or its highest PSN may be old. An update routed or handed over under a visit makes its
     // refresh or resend unneeded.
+    // The walk's own edge_mem write counts as an edge move. A CHECK that waits longer than a pass
+    // holds the walk at its connection, and a visit that read the still time before the take
+    // reaches stage 4 after own_valid has fallen, so it would check again.
     function [2:0] hits;
         input [9:0] conn;
         begin
             hits = {map_change,
                     (route_valid && route_conn == conn) || (handover_valid && handover_conn == conn),
-                    edge_write_valid && edge_write_conn == conn};
+                    (edge_write_valid && edge_write_conn == conn) || (own_valid && own_conn == conn)};
         end
     endfunction
 
-    reg  [2:0]  v1_stale, v2_stale, v3_stale, v4_stale;   // {map, route, edge}
+    reg  [2:0]  v1_stale, v2_stale, v3_stale, v4_stale;   // {map, route, edge record}
 
     // STAGE 1: records out of the memories, the line map looked up
     // STAGE 2: the line's four highest PSNs, the timer distances

@@ -322,6 +322,28 @@ module tb_conn_walker;
         @(posedge clk);
         if (bs_valid)
             fail("a waiting backstop was not withdrawn when its edge moved");
+
+        // A CHECK that waits longer than a walk holds the walk at its own connection, which is
+        // issued again every few cycles. Once the CHECK is taken, a visit that read the still
+        // time before the restart must not check again. Each of five rounds moves the take on by
+        // one cycle.
+        for (i = 0; i < 5; i = i + 1) begin
+            move_edge(10'd11, 24'd80 + i);
+            wait_ticks(trail_timeout + 2);
+            repeat (1100) @(posedge clk);
+            if (!(bs_valid && bs_op[`OP_CONN] == 10'd11))
+                fail("no backstop of connection 11 waiting");
+            repeat (1100) @(posedge clk);
+            before = checks[11];
+            repeat (i) @(posedge clk);
+            @(negedge clk) bs_ready = 1'b1;
+            repeat (40) @(posedge clk);
+            @(negedge clk) bs_ready = 1'b0;
+            if (checks[11] != before + 1)
+                fail("a backstop taken after a wait of a walk was issued again");
+        end
+        $display("long wait: connection 11 checked %0d times after five waits", checks[11]);
+        move_edge(10'd11, 24'd90);
         @(negedge clk) bs_ready = 1'b1;
         checks[7] = 0;
         checks[40] = 0;
@@ -471,31 +493,6 @@ module tb_conn_walker;
             fail("no refresh one tick and one walk after EDGE_REFRESH");
         edge_refresh = 8'd255;
         tick_cycles  = TICK_CYCLES;
-
-        // OLD ROUTE STAMP
-        // Connection 20 had its last update 4,100 ticks before refreshes are enabled again. Its
-        // stamp has been kept from wrapping, so it is refreshed within the next pass. Ageing
-        // stops, because the bench's own 12-bit still times would wrap, and the tick phase starts
-        // again, because it may be past the shorter tick.
-        @(negedge clk) begin
-            ageing      = 1'b0;
-            tick_cycles = 8;
-            tick_phase  = 0;
-        end
-        timeouts_enable = 1'b0;
-        route(10'd20, 2'd2);
-        wait_ticks(4100);
-        for (i = 0; i < 1024; i = i + 1)
-            offers[i] = 0;
-        edge_refresh    = 8'd250;
-        timeouts_enable = 1'b1;
-        repeat (1500) @(posedge clk);
-        $display("old route stamp: connection 20 offered %0d times", offers[20]);
-        if (offers[20] != 1)
-            fail("no refresh within a pass of an update 4,100 ticks old");
-        edge_refresh = 8'd255;
-        tick_cycles  = TICK_CYCLES;
-        ageing       = 1'b1;
 
         // OLD ROUTE STAMP
         // Connection 20 had its last update 4,100 ticks before refreshes are enabled again. Its

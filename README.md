@@ -104,9 +104,7 @@ Each item is open, with its reason. Nothing here is waived.
    never sent (`ageing_frozen_in_xoff`) and an SRAM SECDED count of 3 where 5 is expected
    (`sram_errors`). Rewinds that park behind their connection's entries wait for that evict and
    fill too, so on link-model seeds 2 and 4 `drain_wait_thrash` requests two packets 2.5 to 4.7 us
-   past their bound (about 28 us after their candidates), and on seed 3 `drain_wait_own_eviction`
-   stops on a model error, a backstop of PSN 0 with the edge unchanged (not yet traced). Both pass
-   on seed 1 in CI.
+   past their bound (about 28 us after their candidates). It passes on seed 1 in CI.
 3. Latency: a line flagged parked-behind misses the 1.5 us bound. Its connection is cached, but its
    ACKs park behind the connection's earlier entries in the miss buffer until the drain has
    replayed them into the bank, where steering's events go first. In `parked_behind_acks` a

@@ -68,7 +68,7 @@ named; "open" means not met or not built. The simulation figures below were take
 | lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; a send report lost at the pins is requested 65.7 us after a clock stop and within 3.8 us of 16 bad frames, whatever the timer registers hold (three traces in CI); `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 597.9 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-63d7867.md`, known issues 1 and 2 |
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI), also with the miss buffer at its event limit (`evict_at_event_limit` completes its evictions and applies every ACK); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-63d7867.md`, `runs/verification-182a43f.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | placer estimate 51.6 MHz at 63d7867 (97 % of the logic cells, seed 1, placement only), with rx_clk[3] and rx_clk[0] at 95.8 and 113.5 MHz against 125; 55.0 MHz at 81d2d1d (96 %); 49.6 MHz at aa9537a (94 %); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-placed-63d7867.md`, `runs/pnr-placed-81d2d1d.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 108.9 at 1585de6 (109.4, 116.0 and 112.9 on seeds 1 to 3 at 81d2d1d); at 63d7867: cache 110.3 (116.2 and 111.5 on seeds 2 and 3; 106.97 on seed 1 at dfcabcd), rewind arbiter 108.5 (115.1 and 109.6), host port 128.8 / 195.7 with both clocks; at f34c284: timeout manager 114.0, walker 139.4; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1 except the cache at dfcabcd, the SRAM clock only on seed 1 | `runs/ooc-conn_cache.md`, `runs/walker-route-tick.md`, `runs/ooc-rerun-63d7867.md`, `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, known issue 19 |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 108.9 at 1585de6 (109.4, 116.0 and 112.9 on seeds 1 to 3 at 81d2d1d); at 63d7867: cache 110.3 (116.2 and 111.5 on seeds 2 and 3; 106.97 on seed 1 at dfcabcd), rewind arbiter 108.5 (115.1 and 109.6), host port 128.8 / 195.7 with both clocks; walker 145.6 at 6a27caf; at f34c284: timeout manager 114.0; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1 except the cache at dfcabcd, the SRAM clock only on seed 1 | `runs/ooc-conn_cache.md`, `runs/walker-route-tick.md`, `runs/walker-backstop-own-write.md`, `runs/ooc-rerun-63d7867.md`, `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, known issue 19 |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at c7c71cd | `doc/pins.rst`; `make pins-check` (`runs/ci-c7c71cd.md`) |
 | every clock crossing listed, synchronized and bounded on the routed design | the check requires at least 262 synchronizer crossings (266 in the RTL) and the six held-data crossings within their bounds of 16 to 40 ns; the four units that contain crossings pass it at 9c75d71, each routed with both clocks; the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, known issue 5 |
 | CI on a fresh clone | `.ci/run` passed at c7c71cd in 17 min 51 s beside other runs: lint, 74 model tests, 13 unit-test fragments, 54 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-c7c71cd.md` |

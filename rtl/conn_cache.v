@@ -1263,7 +1263,8 @@ module conn_cache #(
     );
 
     // f2 entry {wrap, slot[10:2], rebuild, data}. Wrap marks a slot below the incoming edge's
-    // position, whose window PSN lies in the next 2,048.
+    // position, whose window PSN lies in the next 2,048. The data of a rebuilt word is zeroed at
+    // the queue output, to keep the uncorrectable test off the reset inputs of f2_entry.
     reg         f2_valid;
     reg  [1:0]  f2_bank;
     reg  [39:0] f2_entry;
@@ -1285,8 +1286,7 @@ module conn_cache #(
         f1_zero     <= zero_make;
         f1_slot     <= result_slot;
         f2_bank     <= f1_slot[1:0];
-        f2_entry    <= {f1_slot < seq_new_edge[10:0], f1_slot[10:2], f1_status == 2'd2,
-                        f1_status == 2'd2 ? 29'd0 : f1_data};
+        f2_entry    <= {f1_slot < seq_new_edge[10:0], f1_slot[10:2], f1_status == 2'd2, f1_data};
         f2_status   <= f1_status;
         new_edge_up <= seq_new_edge[23:11] + 13'd1;
     end
@@ -1347,21 +1347,25 @@ module conn_cache #(
             reg  [3:0]  fill_head;
             reg  [3:0]  fill_tail;
             reg  [4:0]  fill_count;
+            reg         fill_queued;       // fill_count != 0
+            reg         evict_open;        // evict credit below BANK_CREDIT
             wire        fill_push  = f2_valid && f2_bank == gk;
             wire [39:0] fill_front = fill_mem[fill_head];
             reg  [83:0] op;
 
             always @(posedge clk) begin
                 if (rst || !moving) begin
-                    fill_head  <= 4'd0;
-                    fill_tail  <= 4'd0;
-                    fill_count <= 5'd0;
+                    fill_head   <= 4'd0;
+                    fill_tail   <= 4'd0;
+                    fill_count  <= 5'd0;
+                    fill_queued <= 1'b0;
                 end else begin
                     if (fill_push)
                         fill_tail <= fill_tail + 4'd1;
                     if (fill_load[gk])
                         fill_head <= fill_head + 4'd1;
-                    fill_count <= fill_count + {4'd0, fill_push} - {4'd0, fill_load[gk]};
+                    fill_count  <= fill_count + {4'd0, fill_push} - {4'd0, fill_load[gk]};
+                    fill_queued <= fill_push || fill_count[4:1] != 4'd0 || (fill_count[0] && !fill_load[gk]);
                 end
                 if (fill_push)
                     fill_mem[fill_tail] <= f2_entry;
@@ -1375,12 +1379,12 @@ module conn_cache #(
                 op[`OP_PSN]       = {fill_front[39] ? new_edge_up : seq_new_edge[23:11], fill_front[38:30],
                                      gk[1:0]};
                 op[`OP_CONN]      = seq_new;
-                op[`OP_FILL_DATA] = fill_front[28:0];
+                op[`OP_FILL_DATA] = fill_front[29] ? 29'd0 : fill_front[28:0];
                 op[`OP_WHOLE]     = fill_front[29];
             end
 
             assign fill_ops[84*gk +: 84] = op;
-            assign fill_ready[gk]        = fill_count != 5'd0 && evict_credit[5*gk +: 5] != BANK_CREDIT;
+            assign fill_ready[gk]        = fill_queued && evict_open;
 
             // old word
             wire [10:0] slot   = e1_slot[11*gk +: 11];
@@ -1433,21 +1437,28 @@ module conn_cache #(
 
             // credits
             // A grant is counted one cycle late, to keep the grant out of the adder. The room flag
-            // therefore assumes a grant in the cycle not yet counted.
-            wire [4:0] fill_next = fill_credit[5*gk +: 5] + {4'd0, fill_granted[gk]} - {4'd0, fill_load[gk]};
+            // therefore assumes a grant in the cycle not yet counted. The fill load and the
+            // write-back grant only select between sums and limit tests made from registers.
+            wire [4:0] fill_sum   = fill_credit[5*gk +: 5] + {4'd0, fill_granted[gk]};
+            wire [4:0] evict_used = evict_credit[5*gk +: 5];
+            wire       evict_step = fill_load[gk] != wb_grant[gk];
 
             always @(posedge clk) begin
                 if (moving) begin
-                    fill_credit[5*gk +: 5]  <= fill_next;
-                    fill_room[gk]           <= fill_next < BANK_CREDIT - 5'd1;
-                    evict_credit[5*gk +: 5] <= evict_credit[5*gk +: 5] + {4'd0, fill_load[gk]}
-                                               - {4'd0, wb_grant[gk]};
+                    fill_credit[5*gk +: 5]  <= fill_load[gk] ? fill_sum - 5'd1 : fill_sum;
+                    fill_room[gk]           <= fill_load[gk] ? fill_sum != 5'd0 && fill_sum < BANK_CREDIT
+                                                             : fill_sum < BANK_CREDIT - 5'd1;
+                    evict_credit[5*gk +: 5] <= evict_used + {4'd0, fill_load[gk]} - {4'd0, wb_grant[gk]};
+                    evict_open              <= !(evict_step ? (fill_load[gk] ? evict_used == BANK_CREDIT - 5'd1
+                                                                             : evict_used == BANK_CREDIT + 5'd1)
+                                                            : evict_used == BANK_CREDIT);
                     if (e2_valid[gk] && !acked && {1'b0, e2_offset[11*gk +: 11]} < lead[12*gk +: 12])
                         lead[12*gk +: 12] <= {1'b0, e2_offset[11*gk +: 11]};
                 end else begin
                     fill_credit[5*gk +: 5]  <= 5'd0;
                     fill_room[gk]           <= 1'b1;
                     evict_credit[5*gk +: 5] <= 5'd0;
+                    evict_open              <= 1'b1;
                     lead[12*gk +: 12]       <= 12'd2048;
                 end
             end

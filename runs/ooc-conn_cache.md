@@ -407,3 +407,72 @@ work, and the reports and logs of all 50 traces are the same as there apart from
 
 Not checked: the ports are unconstrained. The margin on seed 1 is 0.29 ns, and the remaining near
 paths (the drop test, the command grants and the demand age) were left as they are.
+
+## Fill credits from registers
+
+At dfcabcd the unit missed 107 MHz on seed 1 (106.97 MHz) on the slot mover's fill logic. The
+eviction credit's limit test and the fill count's empty test made `fill_ready`, which with the aux
+port state made `fill_load`, and the load then went through the `fill_next` adder and the room
+compare into `fill_room`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source evict_credit_TRELLIS_FF_Q_12.Q
+Info:      logic  0.18  3.91 Source fill_load_LUT4_Z.F
+Info:      logic  0.33  8.50 Source $nextpnr_CCU2C_139$CCU2_COMB0.F
+Info:      setup  0.00  9.35 Source fill_room_TRELLIS_FF_Q_2.DI
+Info: 2.84 ns logic, 6.51 ns routing
+```
+
+Seed 2 had the same path from `fill_count` (8.51 ns), and seed 3 the drop's test against the RMW
+entries into the clock enables of `drop_op` (8.67 ns). The RTL of this change is the working tree
+on dfcabcd. Nothing in it moves an event by a cycle:
+
+- `fill_ready` is the AND of two flags per bank. `fill_queued` is set from the count and the push
+  and load of the cycle, as `wb_nonempty` is. `evict_open` is set from the credit register's
+  equality tests with 15, 16 and 17, and the fill load and write-back grant only choose among them,
+  so the command grants no longer pass an adder on their way to the flag.
+- The fill credit plus the grant counted late, and its two room tests, are made from registers.
+  The fill load only selects the sum or the sum less one, and one of the two room tests.
+- A fill word enters its queue with its decoded data, and the FILL op zeroes the data where the
+  rebuild bit is set. This takes the uncorrectable test off the reset inputs of the 29 data
+  flip-flops of `f2_entry`, which was the worst path of run 32 on seed 2 (8.99 ns) and of dfcabcd
+  on seed 4 (9.20 ns).
+
+| run | change | seed 1 | seed 2 | seed 3 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|
+| before | dfcabcd | 106.97 MHz, missed | 117.6 MHz | 115.4 MHz | 12,971 | 6,232 |
+| 32 | fill load selects registered sums and flags | 117.0 MHz | 111.3 MHz | 114.6 MHz | 13,060 | 6,240 |
+| 33 | fill data zeroed at the queue output, final | 118.8 MHz | 115.7 MHz | 113.7 MHz | 13,068 | 6,240 |
+
+Seed 1 was run with `make ooc UNIT=conn_cache`, and seeds 2 and 3 were placed and routed by hand
+from the same netlist with the same options. On seeds 4 to 10 the final netlist reaches 111.5 to
+119.3 MHz, where dfcabcd reached 105.2 to 122.4 MHz and missed on seed 9 (9.51 ns, from `c_valid`
+through `fill_load` into `fill_room`). No hold violation was reported. Synthesis gives 8,556 LUT4
+and 1,062 CCU2C, against 8,499 and 1,050 before, with 293 TRELLIS_DPR16X4 and 11 DP16KD as before.
+
+The worst paths of run 33 no longer touch the fill credits:
+
+- Seeds 1 and 3, 8.42 and 8.80 ns: the demand FIFO's block RAM output through the stamp
+  subtraction into `demand_age`, of which 4.26 ns is the RAM's clock to output.
+- Seed 2, 8.65 ns (2.30 ns logic, 6.34 ns routing): `aux_full` through the bank takes and
+  `replay_done_seq` into `finished`.
+
+```
+Info:   clk-to-q  4.26  4.26 Source demand_mem.0.0.DOB15
+Info:      setup  0.00  8.42 Source demand_age_TRELLIS_FF_Q_5.DI
+Info: 5.51 ns logic, 2.91 ns routing
+```
+
+The unit testbench was also run with the RTL before this change as a second instance beside it,
+on the same inputs. Its 83 outputs and the fill load, room, credit and grant signals matched in
+every cycle in both modes. In the mode with bank stalls the eviction limit was reached in 285
+cycles and a bank's room was closed in 206, and one uncorrectable fill word was rebuilt. The unit
+testbench passes in both modes, and the 54 CI traces pass with reports and logs the same as at
+dfcabcd apart from the run time. The plant `evict-credit-ignored` was rewritten for the new
+`fill_ready`. All 18 cache plants and the walker's 9 are caught, but that plant is caught only by
+the runner's time-out of 900 s. The same plant at dfcabcd also runs into the time-out, with the
+same lines printed before it and no error line.
+
+Not checked: the ports are unconstrained, so the path from `aux_ready` into `fill_load` is not
+timed in these runs. Each seed shows only its worst path, so paths close behind the three
+above were not seen. The placement picture `ooc-conn_cache.png` is of run 33, seed 1.

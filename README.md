@@ -57,29 +57,29 @@ Other targets:
 
 Figures come from the run records in `runs/` and the commits they name. "Met" means met in the run
 named; "open" means not met or not built. The simulation figures below were taken on the RTL of
-63d7867 (`runs/verification-63d7867.md`).
+1c9fcdc (`runs/verification-1c9fcdc.md`).
 
 | target (specification) | figure | status | run |
 |---|---|---|---|
-| every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at 63d7867 |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 54 of 62 top-level traces pass with the model comparison (the 54 CI traces); 8 fail (known issues 1 to 3); random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-63d7867.md`, `make test-open` |
-| 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-63d7867.md` |
-| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 900.8 ns at line rate and within the bound in every CI trace (1,318.6 ns in `full_rings_lost_plane`); a line flagged parked-behind misses it: 9.0 us in `parked_behind_acks`, 28.0 us in `lost_link_under_thrash`, 861.7 us in `cache_thrash_40`, 14.1 us in `evict_at_event_limit` | open | `runs/verification-63d7867.md`, known issue 3 |
-| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; a send report lost at the pins is requested 65.7 us after a clock stop and within 3.8 us of 16 bad frames, whatever the timer registers hold (three traces in CI); `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 597.9 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-63d7867.md`, known issues 1 and 2 |
-| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI), also with the miss buffer at its event limit (`evict_at_event_limit` completes its evictions and applies every ACK); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-63d7867.md`, `runs/verification-182a43f.md`, known issue 2 |
+| every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at 1c9fcdc |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 54 of 62 top-level traces pass with the model comparison (the 54 CI traces); 8 fail (known issues 1 to 3); random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-1c9fcdc.md`, `make test-open` |
+| 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-1c9fcdc.md` |
+| ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 900.8 ns at line rate and within the bound in every CI trace (1,318.6 ns in `full_rings_lost_plane`); a line flagged parked-behind misses it: 9.0 us in `parked_behind_acks`, 38.5 us in `lost_link_under_thrash`, 861.7 us in `cache_thrash_40`, 14.1 us in `evict_at_event_limit` | open | `runs/verification-1c9fcdc.md`, known issue 3 |
+| lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; a send report lost at the pins is requested 65.7 us after a clock stop and within 3.8 us of 16 bad frames, whatever the timer registers hold (three traces in CI); `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 597.9 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-1c9fcdc.md`, known issues 1 and 2 |
+| beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI), also with the miss buffer at its event limit (`evict_at_event_limit` completes its evictions and applies every ACK); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-1c9fcdc.md`, `runs/verification-182a43f.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | placer estimate 51.6 MHz at 63d7867 (97 % of the logic cells, seed 1, placement only), with rx_clk[3] and rx_clk[0] at 95.8 and 113.5 MHz against 125; 55.0 MHz at 81d2d1d (96 %); 49.6 MHz at aa9537a (94 %); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-placed-63d7867.md`, `runs/pnr-placed-81d2d1d.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 108.9 at 1585de6 (109.4, 116.0 and 112.9 on seeds 1 to 3 at 81d2d1d); at 63d7867: cache 110.3 (116.2 and 111.5 on seeds 2 and 3; 106.97 on seed 1 at dfcabcd), rewind arbiter 108.5 (115.1 and 109.6), host port 128.8 / 195.7 with both clocks; walker 145.6 at 6a27caf; at f34c284: timeout manager 114.0; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1 except the cache at dfcabcd, the SRAM clock only on seed 1 | `runs/ooc-conn_cache.md`, `runs/walker-route-tick.md`, `runs/walker-backstop-own-write.md`, `runs/ooc-rerun-63d7867.md`, `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, known issue 19 |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 108.9 at 1585de6 (109.4, 116.0 and 112.9 on seeds 1 to 3 at 81d2d1d); cache 109.6 (112.0 and 118.5 on seeds 2 and 3) at 1c9fcdc; at 63d7867: rewind arbiter 108.5 (115.1 and 109.6), host port 128.8 / 195.7 with both clocks; walker 145.6 at 6a27caf; at f34c284: timeout manager 114.0; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-conn_cache.md`, `runs/walker-backstop-own-write.md`, `runs/ooc-rerun-63d7867.md`, `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, known issue 19 |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at c7c71cd | `doc/pins.rst`; `make pins-check` (`runs/ci-c7c71cd.md`) |
 | every clock crossing listed, synchronized and bounded on the routed design | the check requires at least 262 synchronizer crossings (266 in the RTL) and the six held-data crossings within their bounds of 16 to 40 ns; the four units that contain crossings pass it at 9c75d71, each routed with both clocks; the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, known issue 5 |
 | CI on a fresh clone | `.ci/run` passed at c7c71cd in 17 min 51 s beside other runs: lint, 74 model tests, 13 unit-test fragments, 54 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-c7c71cd.md` |
 | design packs for the device | `make pack` at c7c71cd: 81,221 of 83,640 logic cells (97 %), 37,493 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-c7c71cd.md`, known issues 5 and 17 |
-| RTL line coverage of the testbench, 90 % | 97.5 % of 4,771 line points over the CI traces | met | `runs/verification-63d7867.md` |
-| protocol model-checked before the cache RTL | four message-model cuts, the pipeline model and the rewind model explore their whole state space within five minutes, no error, liveness where a cut allows; nine planted bugs caught | met for the cut-down sizes; the models leave out the lost send report (known issue 7) | `runs/verification-63d7867.md`, `runs/murphi-models.md` |
+| RTL line coverage of the testbench, 90 % | 97.5 % of 4,771 line points over the CI traces | met | `runs/verification-1c9fcdc.md` |
+| protocol model-checked before the cache RTL | four message-model cuts, the pipeline model and the rewind model explore their whole state space within five minutes, no error, liveness where a cut allows; nine planted bugs caught | met for the cut-down sizes; the models leave out the lost send report (known issue 7) | `runs/verification-1c9fcdc.md`, `runs/murphi-models.md` |
 | CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at c7c71cd | `tests/mutations/table.tsv`, `runs/ci-c7c71cd.md` |
 | no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at c7c71cd |
 | LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 58,183 LUT4, 3,478 CCU2C, 2,268 TRELLIS_DPR16X4, 208 DP16KD in synthesis at c7c71cd | over the estimates; every block RAM of the device used | `runs/ci-c7c71cd.md`, known issue 17 |
 | four-state run with no unknown control output after reset | no unknown output or handshake after reset | met in CI at c7c71cd | `runs/ci-c7c71cd.md` |
-| smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of 63d7867 in Verilator, and its start-up in Icarus shows no unknown output | met at 63d7867 | `runs/verification-63d7867.md` |
+| smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of 63d7867 in Verilator, and its start-up in Icarus shows no unknown output | met at 63d7867 | `runs/verification-1c9fcdc.md` |
 | grade 7 with every rate and bound unchanged | one seed met at b936376 on the earlier RTL | open | `runs/pnr-grade7-b936376.md` |
 
 ## Known issues
@@ -110,7 +110,7 @@ Each item is open, with its reason. Nothing here is waived.
    replayed them into the bank, where steering's events go first. In `parked_behind_acks` a
    connection at 4 M events/s gets a line under 90 M events/s of other traffic with the events of
    its evict and fill still parked, and its updates follow their ACKs by up to 9.0 us. The same
-   cause fails `lost_link_under_thrash` (28.0 us), `cache_thrash_40` (861.7 us, behind the thrash of
+   cause fails `lost_link_under_thrash` (38.5 us), `cache_thrash_40` (861.7 us, behind the thrash of
    item 2) and `evict_at_event_limit` (14.1 us, with every ACK sent at the full frame rate on all
    four links, above the stated load; its evictions and fills complete and every ACK is applied). Meeting it needs a replay of a flagged line's entries that keeps pace with its
    new events. After an XOFF release the engines send their backlog at the full frame rate, and a
@@ -181,9 +181,7 @@ Each item is open, with its reason. Nothing here is waived.
     window word 1 or 2 advances the window (interface document, "Event trace").
 19. Units near their out-of-context target: steering meets 107 MHz at 109.4 MHz (81d2d1d), with the
     lookup match through the line encoder, the edge-copy LUT RAM and the window subtract as its worst
-    path on seeds 1 to 3; the rewind arbiter at 108.5 MHz on seed 1 (63d7867); the cache controller
-    misses it on seed 1 at dfcabcd by 0.003 ns (106.97 MHz, 117.6 and 115.4 on seeds 2 and 3) on the
-    slot mover's fill-credit path (`runs/walker-route-tick.md`); the SRAM controller's
+    path on seeds 1 to 3; the rewind arbiter at 108.5 MHz on seed 1 (63d7867); the SRAM controller's
     sram_clk meets 167 MHz at 167.03 MHz on seed 1 and misses it on seeds 2 and 3 (148.0 and 159.8
     MHz, 160.1 and 150.2 before the reset change).
 20. Lost send reports rest on an assumed engine rule, which the link models play. A report outside

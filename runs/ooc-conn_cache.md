@@ -325,9 +325,10 @@ the skip of the connections of an eviction or fill is not exercised by the unit 
 
 The eviction hold was split into `seq_leaving` and `seq_hold`, the demand age now saturates with
 two scan pointers, and the walker clamps old route stamps. With that, the unit reached 108.5, 104.1
-and 112.2 MHz on seeds 1 to 3, where it had reached 107.2, 113.8 and 110.0 MHz before. The RTL is
-the RTL of this change. Seed 1 was run with the flow script, and seeds 2 and 3 were placed and
-routed by hand from the same netlist with the same options.
+and 112.2 MHz on seeds 1 to 3, where it had reached 107.2, 113.8 and 110.0 MHz before. The timing
+work below followed, and the RTL of its final run is that of 63d7867. Seed 1 was run with the flow
+script, and seeds 2 and 3 were placed and routed by hand from the same netlist with the same
+options.
 
 ```
 make ooc UNIT=conn_cache
@@ -379,7 +380,7 @@ We changed the following, and none of it moves an event by a cycle:
 
 Run 31 reaches 115.1, 119.1, 114.7, 112.1 and 116.9 MHz on seeds 4 to 8. Synthesis gives 8,524 LUT4,
 1,050 CCU2C, 293 TRELLIS_DPR16X4 and 11 DP16KD, and no hold violation was reported on any seed. The
-placement picture `ooc-conn_cache.png` is of run 31, seed 1. Its worst path runs from the issue
+placement of run 31, seed 1, was the picture at 63d7867. Its worst path runs from the issue
 stage's connection through the drop's test against the RMW entries into the clock enables of
 `drop_op`:
 
@@ -399,9 +400,8 @@ The walker was also run against its previous version in a throwaway testbench wi
 Its outputs, its memory writes and its redo and step decisions matched in every cycle.
 
 The unit testbench passes in both modes, the walker testbench passes and its eight plants are each
-caught. Of the cache plants, 17 of 18 are caught. `credit-ignored` is not planted, because its
-original text no longer matches `b_advance`, which already waited on the credit gap before this
-change. In the top-level testbench 48 of the 50 CI traces pass. drain_wait_thrash and
+caught. Of the cache plants, 17 of 18 were caught at that point. `credit-ignored` was not planted,
+because its original text no longer matched `b_advance`; the row was re-pointed in 63d7867. In the top-level testbench 48 of the 50 CI traces pass. drain_wait_thrash and
 rx_reset_mid_traffic fail with the same messages at the same edges as on the RTL before the timing
 work, and the reports and logs of all 50 traces are the same as there apart from the run time.
 
@@ -424,8 +424,8 @@ Info: 2.84 ns logic, 6.51 ns routing
 ```
 
 Seed 2 had the same path from `fill_count` (8.51 ns), and seed 3 the drop's test against the RMW
-entries into the clock enables of `drop_op` (8.67 ns). The RTL of this change is the working tree
-on dfcabcd. Nothing in it moves an event by a cycle:
+entries into the clock enables of `drop_op` (8.67 ns). The change, committed as 1c9fcdc, was timed on
+dfcabcd without the walker mend of 6a27caf. Nothing in it moves an event by a cycle:
 
 - `fill_ready` is the AND of two flags per bank. `fill_queued` is set from the count and the push
   and load of the cycle, as `wb_nonempty` is. `evict_open` is set from the credit register's
@@ -475,4 +475,19 @@ same lines printed before it and no error line.
 
 Not checked: the ports are unconstrained, so the path from `aux_ready` into `fill_load` is not
 timed in these runs. Each seed shows only its worst path, so paths close behind the three
-above were not seen. The placement picture `ooc-conn_cache.png` is of run 33, seed 1.
+above were not seen.
+
+## At 1c9fcdc
+
+The fill-credit change was timed without the walker mend of 6a27caf, which adds the walk's own
+pending write to the stale test of a visit. The unit at 1c9fcdc, with both, was run again with
+`make ooc UNIT=conn_cache` and on seeds 2 and 3 from the same netlist: 109.6, 112.0 and 118.5 MHz,
+all met, with 13,101 TRELLIS_COMB.
+
+```
+pnr.log: Info: Max frequency for clock 'clk': 109.59 MHz (PASS at 107.00 MHz)
+pnr-s2.log: Info: Max frequency for clock 'clk': 111.96 MHz (PASS at 107.00 MHz)
+pnr-s3.log: Info: Max frequency for clock 'clk': 118.51 MHz (PASS at 107.00 MHz)
+```
+
+The placement picture `ooc-conn_cache.png` is of 1c9fcdc, seed 1.

@@ -28,8 +28,8 @@ make ci
 It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level CI
 traces against the model, the four-state start-up in Icarus and the planted-bug check, and it
 synthesizes the whole design and packs it for the LFE5U-85F CABGA554; synthesis and packing run
-beside the checks. It took 17 min 51 s on a fresh clone with an empty HOME at c7c71cd, beside
-other runs on the machine (`runs/ci-c7c71cd.md`; 11 min 39 s at 25e0c39 on an idle machine).
+beside the checks. It took 14 min 32 s on a fresh clone with an empty HOME at 678ae2b
+(`runs/ci-678ae2b.md`).
 Other targets:
 
 | target | what it does |
@@ -69,16 +69,16 @@ named; "open" means not met or not built. The simulation figures below were take
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI), also with the miss buffer at its event limit (`evict_at_event_limit` completes its evictions and applies every ACK); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-1c9fcdc.md`, `runs/verification-182a43f.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | placer estimate 51.6 MHz at 63d7867 (97 % of the logic cells, seed 1, placement only), with rx_clk[3] and rx_clk[0] at 95.8 and 113.5 MHz against 125; 55.0 MHz at 81d2d1d (96 %); 49.6 MHz at aa9537a (94 %); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-placed-63d7867.md`, `runs/pnr-placed-81d2d1d.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-inter-unit.md`, known issue 5 |
 | every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 108.9 at 1585de6 (109.4, 116.0 and 112.9 on seeds 1 to 3 at 81d2d1d); cache 109.6 (112.0 and 118.5 on seeds 2 and 3) at 1c9fcdc; at 63d7867: rewind arbiter 108.5 (115.1 and 109.6), host port 128.8 / 195.7 with both clocks; walker 145.6 at 6a27caf; at f34c284: timeout manager 114.0; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03 MHz; earlier runs: scheduler 124.6 (4a85bd6), orphan queue 223.2, bank 122.7, scan 131.3, path health 114.5, event trace 111.8 | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-conn_cache.md`, `runs/walker-backstop-own-write.md`, `runs/ooc-rerun-63d7867.md`, `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, known issue 19 |
-| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at c7c71cd | `doc/pins.rst`; `make pins-check` (`runs/ci-c7c71cd.md`) |
+| every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at 678ae2b | `doc/pins.rst`; `make pins-check` (`runs/ci-678ae2b.md`) |
 | every clock crossing listed, synchronized and bounded on the routed design | the check requires at least 262 synchronizer crossings (266 in the RTL) and the six held-data crossings within their bounds of 16 to 40 ns; the four units that contain crossings pass it at 9c75d71, each routed with both clocks; the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, known issue 5 |
-| CI on a fresh clone | `.ci/run` passed at c7c71cd in 17 min 51 s beside other runs: lint, 74 model tests, 13 unit-test fragments, 54 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-c7c71cd.md` |
-| design packs for the device | `make pack` at c7c71cd: 81,221 of 83,640 logic cells (97 %), 37,493 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-c7c71cd.md`, known issues 5 and 17 |
-| RTL line coverage of the testbench, 90 % | 97.5 % of 4,771 line points over the CI traces | met | `runs/verification-1c9fcdc.md` |
+| CI on a fresh clone | `.ci/run` passed at 678ae2b in 14 min 32 s: lint, 74 model tests, 13 unit-test fragments, 54 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-678ae2b.md` |
+| design packs for the device | `make pack` at 678ae2b: 81,310 of 83,640 logic cells (97 %), 37,501 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-678ae2b.md`, known issues 5 and 17 |
+| RTL line coverage of the testbench, 90 % | 97.5 % of 4,774 line points over the CI traces | met | `runs/verification-1c9fcdc.md` |
 | protocol model-checked before the cache RTL | four message-model cuts, the pipeline model and the rewind model explore their whole state space within five minutes, no error, liveness where a cut allows; nine planted bugs caught | met for the cut-down sizes; the models leave out the lost send report (known issue 7) | `runs/verification-1c9fcdc.md`, `runs/murphi-models.md` |
-| CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at c7c71cd | `tests/mutations/table.tsv`, `runs/ci-c7c71cd.md` |
-| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at c7c71cd |
-| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 58,183 LUT4, 3,478 CCU2C, 2,268 TRELLIS_DPR16X4, 208 DP16KD in synthesis at c7c71cd | over the estimates; every block RAM of the device used | `runs/ci-c7c71cd.md`, known issue 17 |
-| four-state run with no unknown control output after reset | no unknown output or handshake after reset | met in CI at c7c71cd | `runs/ci-c7c71cd.md` |
+| CI plants bugs and catches each | 7 drawn rows, 7 caught | met in CI at 678ae2b | `tests/mutations/table.tsv`, `runs/ci-678ae2b.md` |
+| no multipliers | no MULT18X18D in synthesis | met | `make synth` in CI at 678ae2b |
+| LUTs (customer estimate 50,000) and block RAMs (estimate 148, 208 on the device) | 58,232 LUT4, 3,490 CCU2C, 2,268 TRELLIS_DPR16X4, 208 DP16KD in synthesis at 678ae2b | over the estimates; every block RAM of the device used | `runs/ci-678ae2b.md`, known issue 17 |
+| four-state run with no unknown control output after reset | no unknown output or handshake after reset | met in CI at 678ae2b | `runs/ci-678ae2b.md` |
 | smoke test on the synthesized netlist | `spray_64paths` passes at the pins on the netlist of the RTL of 63d7867 in Verilator, and its start-up in Icarus shows no unknown output | met at 63d7867 | `runs/verification-1c9fcdc.md` |
 | grade 7 with every rate and bound unchanged | one seed met at b936376 on the earlier RTL | open | `runs/pnr-grade7-b936376.md` |
 

@@ -16,7 +16,7 @@ names, run on this machine.
 | CI traces | `make test-tb` | 54 of 54 pass |
 | open traces | `make test-open` | 0 of 8 pass (README known issues 1 to 3) |
 | unit tests | `make test-unit` | pass, the new `lost_reports` bench included |
-| unit planted bugs | `make unit-lost-planted`, `unit-cache-planted`, `unit-timeout-planted`, `unit-walker-planted` | 7 of 7 and 35 of 35 at 63d7867; cache and walker: see below |
+| unit planted bugs | `make unit-lost-planted`, `unit-cache-planted`, `unit-timeout-planted`, `unit-walker-planted` | 7 of 7 and 35 of 35 at 63d7867; cache 18 of 18 and walker 10 of 10 at 1c9fcdc |
 | four-state start-up | `make test-fourstate` | pass |
 | line rate | `make test-linerate` | 96.20 to 99.00 M events/s per 10 us, worst ACK to update 900.8 ns |
 | coverage | `make test-coverage` | 97.5 % of 4,774 line points over the CI traces |

@@ -122,6 +122,10 @@ Each item is open, with its reason. Nothing here is waived.
    more count as equally old, and the lowest is evicted; the model accepts any of them and does not
    check that choice. The model does not check the drain's replay limit (a replay only while its
    link has at most 6 in flight); the RTL's own bound of 8 per link stops the simulation if broken.
+   The model's check for late handle timeouts stops for the rest of a run once any silence or
+   lost-link walk has started, because its walks close only at the end. In a trace with both a
+   clock stop and a link loss, a lost report of the clock-stopped plane could be requested during
+   the loss's recovery, which the link-loss check would count as an extra request; no trace has both.
 5. Place and route: the whole design does not route. On the RTL of 4fb6f0b (62,378 logic cells,
    74 %) router2 stalls at 2,200 overused short wires around steering, the hub that drives the four
    bank operations and the ring takes, and the placer estimates core_clk at 53 to 56 MHz. The paths

@@ -2349,8 +2349,7 @@ struct TrackerModel::Impl {
         }
         stats.lost_dropped++;
         const ConnState& c = conns[op.conn & 0x3FF];
-        uint32_t distance = (op.psn - c.edge) & 0xFFFFFF;
-        if (distance >= 2048 && distance < (1u << 23)) stats.protocol++;
+        if (classify_window(c.edge, op.psn) == OUT_PROTOCOL) stats.protocol++;
         bool settled = false;
         if (lost_in_window(c, op.psn, rec.edge, &settled) && settled)
             error(rec.edge, int(op.conn), "lost report of PSN %u dropped, it lies in the window of edge %u", op.psn,

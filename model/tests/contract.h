@@ -186,7 +186,7 @@ struct Contract : Driver {
     }
 
     unsigned backstop(unsigned conn, uint32_t psn, unsigned link, unsigned new_ring, bool commit_now = true,
-                      uint64_t issue_edge = 0)
+                      uint64_t issue_edge = 0, bool lost = false)
     {
         edge += 2;
         BankOp op;
@@ -196,21 +196,13 @@ struct Contract : Driver {
         op.conn = conn;
         op.ring = new_ring;
         op.handle = take(new_ring, conn, psn, 0, kLinks, true);
-        return issue(op, commit_now, issue_edge);
+        return issue(op, commit_now, issue_edge, lost);
     }
 
     // A CHECK of the lost-report queue in steering's rewind lane, carried by link.
     unsigned lost_check(unsigned conn, uint32_t psn, unsigned link, unsigned new_ring, bool commit_now = true)
     {
-        edge += 2;
-        BankOp op;
-        op.code = OPC_CHECK;
-        op.psn = psn;
-        op.link = link;
-        op.conn = conn;
-        op.ring = new_ring;
-        op.handle = take(new_ring, conn, psn, 0, kLinks, true);
-        return issue(op, commit_now, 0, true);
+        return backstop(conn, psn, link, new_ring, commit_now, 0, true);
     }
 
     // Cached with nothing parked: a bank. Parked entries: behind them, and the credit comes back.

@@ -64,5 +64,16 @@ After the change, `drain_wait_own_eviction` and `second_demand_age_200` pass on 
 clean. The walker's worst path is unchanged in kind, from `v4_conn` through the refresh push into
 `ref_live` (6.87 ns). The change is confined to the walker, and `conn_cache.v` is untouched.
 
+The walker alone was run again at 807d7d6, whose walker is the one of 6a27caf, with `make ooc
+UNIT=conn_walker` (107 MHz, static placer, seed 1). The picture `walker-backstop-own-write.png` is
+its placement.
+
+```
+Info: Max frequency for clock 'clk': 145.65 MHz (PASS at 107.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source v4_conn_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  6.87 Source ref_live_TRELLIS_FF_Q_2.DI
+Info: 2.02 ns logic, 4.85 ns routing
+```
+
 Not checked: `make test-open`, the full design's placement, and why link 0 held all its credits
 for 23 us. That wait is probably the in-order drain of README known issue 2.

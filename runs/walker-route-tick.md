@@ -60,4 +60,8 @@ The same netlist placed and routed by hand with the same options reaches 117.6, 
 `evict_credit` against its limit reached 119.5, 102.1 and 118.6 MHz on seeds 1 to 3 and was not
 kept.
 
+The reports of these timing runs were not kept. The fill path was restructured in 1c9fcdc, and the
+unit's figures at that commit, with report excerpts and its placement picture, are in
+`ooc-conn_cache.md`.
+
 Not checked: `make test-open`, and the unit on seeds above 5.

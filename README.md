@@ -28,8 +28,8 @@ make ci
 It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level CI
 traces against the model, the four-state start-up in Icarus and the planted-bug check, and it
 synthesizes the whole design and packs it for the LFE5U-85F CABGA554; synthesis and packing run
-beside the checks. It took 14 min 32 s on a fresh clone with an empty HOME at 678ae2b
-(`runs/ci-678ae2b.md`).
+beside the checks. It took 16 min 9 s on a fresh clone with an empty HOME at c444508
+(`runs/ci-c444508.md`; 14 min 32 s at 678ae2b, `runs/ci-678ae2b.md`).
 Other targets:
 
 | target | what it does |
@@ -71,7 +71,7 @@ named; "open" means not met or not built. The simulation figures below were take
 | every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 108.9 at 1585de6 (109.4, 116.0 and 112.9 on seeds 1 to 3 at 81d2d1d); cache 109.6 (112.0 and 118.5 on seeds 2 and 3) at 1c9fcdc; at 63d7867: rewind arbiter 108.5 (115.1 and 109.6), host port 128.8 / 195.7 with both clocks; walker 145.6 at 6a27caf; at f34c284: timeout manager 114.0; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03 MHz; earlier runs: scheduler 124.6 at 4a85bd6 (`runs/ooc-scheduler.md`), orphan queue 223.2 at 7dbc03c (`runs/pnr-inter-unit.md`), bank 122.7 and event trace 111.8 at 192f23f (`runs/ooc-slot_bank.md`, `runs/ooc-event_trace.md`), scan 131.3 at fc5a177 (`runs/ooc-window_scan.md`), path health 114.5 at c92a552 (`runs/ooc-rerun-c92a552.md`) | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-conn_cache.md`, `runs/walker-backstop-own-write.md`, `runs/ooc-rerun-63d7867.md`, `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, known issue 19 |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at 678ae2b | `doc/pins.rst`; `make pins-check` (`runs/ci-678ae2b.md`) |
 | every clock crossing listed, synchronized and bounded on the routed design | the check requires at least 262 synchronizer crossings (266 in the RTL) and the six held-data crossings within their bounds of 16 to 40 ns; the four units that contain crossings pass it at 9c75d71, each routed with both clocks; the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, known issue 5 |
-| CI on a fresh clone | `.ci/run` passed at 678ae2b in 14 min 32 s: lint, 74 model tests, 13 unit-test fragments, 54 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-678ae2b.md` |
+| CI on a fresh clone | `.ci/run` passed at c444508 in 16 min 9 s and at 678ae2b in 14 min 32 s: lint, 74 model tests, 13 unit-test fragments, 54 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-c444508.md`, `runs/ci-678ae2b.md` |
 | design packs for the device | `make pack` at 678ae2b: 81,310 of 83,640 logic cells (97 %), 37,501 FF, 208 of 208 DP16KD, 113 I/O; no bitstream without a routed design | pack met, bitstream open | `runs/ci-678ae2b.md`, known issues 5 and 17 |
 | RTL line coverage of the testbench, 90 % | 97.5 % of 4,774 line points over the CI traces | met | `runs/verification-1c9fcdc.md` |
 | protocol model-checked before the cache RTL | four message-model cuts, the pipeline model and the rewind model explore their whole state space within five minutes, no error, liveness where a cut allows; nine planted bugs caught | met for the cut-down sizes; the models leave out the lost send report (known issue 7) | `runs/verification-1c9fcdc.md`, `runs/murphi-models.md` |

@@ -942,6 +942,7 @@ the updates of the other links past 1.5 us: a transmit reset of links 0 and 1 he
 (``xoff_one_link``).
 
 * Scan updates and refreshes enter through two-entry input queues, refreshes below scan updates.
+  Refreshes here means edge refreshes, resent edges and the sequencer's edge found at an eviction.
 * Requests arrive as one-cycle pulses with connection, PSN, ring, handle and preferred link, and no
   ready. Each source writes its own 32-entry FIFO in LUT RAM, because the rewind credits allow all 32
   requests in flight to come from one source. The heads are read round robin into one register. A
@@ -964,6 +965,19 @@ the updates of the other links past 1.5 us: a transmit reset of links 0 and 1 he
 * While a link is not live, its update queue and its unchecked requests are taken one at a time,
   head first and updates first, into a move register beside the queues, and routed again as if they
   preferred link k+1. A moved item is appended behind the items already queued on its new link.
+* A refresh in the refresh input queue or the update side queue is dropped when a scan update of
+  its connection with an edge at or beyond its own is handed over. The handover is registered for one
+  cycle first, as in the cache controller, and an entry written in that cycle is dropped as it is
+  written. A moved item is never dropped.
+* A refresh at the update side head is routed only while the scan path holds no update, that is with
+  the scan input queue empty and no scan update offered in the cycle before. The scan queues an
+  update in the cycle it finds the new edge and writes the edge to the context one cycle later, and a
+  refresh that read that edge reaches the update side head several cycles after that write. By
+  then the update has been routed, waits in the input queue, or was still offered by the scan in the
+  cycle before. A refresh therefore never overtakes an older scan update of its connection, and the
+  drop above keeps it from following a newer one. Together with the walker's drop, the updates of one connection leave
+  on one link in the order of their edges while no link goes down, as ``doc/interface.rst`` requires
+  ("Window updates").
 
 A request at the head of a live link's request queue is checked when that link has no check in
 flight, no request in its write register and fewer than two requests in its transmit request queue
@@ -1612,8 +1626,9 @@ rewind arbiter for longer than a pass holds the walk at its connection, and a vi
 still time before the take must not send a second CHECK. An update handed over or routed under a
 visit cancels its refresh or resent edge. The refresh queue holds four entries, one of them kept for
 the sequencer's edge found at an eviction. An entry is dropped when an update of its connection is
-handed over or routed, and no entry is offered to the scheduler while no link is live, so a refresh
-never reaches the scheduler behind a newer update of its connection. The walk also answers the
+handed over or routed, and no entry is offered to the scheduler while no link is live. Once the
+scheduler has taken an entry, its own drop and hold keep it in edge order with the scan updates
+(see "Scheduler"). The walk also answers the
 sequencer's link lookup of the connection leaving a line, taking the route record's read port for
 one cycle.
 

@@ -134,10 +134,23 @@ module scheduler #(
         .out_valid(upd_head_valid), .out_data(upd_head), .out_ready(upd_take)
     );
 
-    steer_fifo #(.WIDTH(36), .DEPTH(2)) u_ref_in (
+    // The scan's handover is registered as in the cache controller. It drops the refreshes of its
+    // connection that wait here with an edge not beyond its own.
+    reg          handed_valid;
+    reg  [9:0]   handed_conn;
+    reg  [23:0]  handed_psn;
+
+    always @(posedge clk) begin
+        handed_valid <= ~rst & upd_valid & upd_ready;
+        handed_conn  <= upd_conn;
+        handed_psn   <= upd_psn;
+    end
+
+    drop_fifo #(.WIDTH(36), .CONN_LSB(0), .PSN_LSB(10)) u_ref_in (
         .clk(clk), .rst(rst),
-        .in_valid(ref_valid), .in_data({ref_link, ref_psn, ref_conn}), .in_ready(ref_ready),
-        .out_valid(ref_head_valid), .out_data(ref_head), .out_ready(ref_take)
+        .in_valid(ref_valid), .in_data({ref_link, ref_psn, ref_conn}), .in_keep(1'b0), .in_ready(ref_ready),
+        .out_valid(ref_head_valid), .out_data(ref_head), .out_ready(ref_take),
+        .handed_valid(handed_valid), .handed_conn(handed_conn), .handed_psn(handed_psn)
     );
 
     // REQUEST MERGE
@@ -336,10 +349,11 @@ module scheduler #(
     wire         side_upd_take;
     wire         side_req_take;
 
-    steer_fifo #(.WIDTH(41), .DEPTH(2)) u_side_upd (
+    drop_fifo #(.WIDTH(41), .CONN_LSB(2), .PSN_LSB(12)) u_side_upd (
         .clk(clk), .rst(rst),
-        .in_valid(side_upd_write), .in_data(side_upd_in), .in_ready(side_upd_ready),
-        .out_valid(side_upd_valid), .out_data(side_upd), .out_ready(side_upd_take)
+        .in_valid(side_upd_write), .in_data(side_upd_in), .in_keep(|move_upd), .in_ready(side_upd_ready),
+        .out_valid(side_upd_valid), .out_data(side_upd), .out_ready(side_upd_take),
+        .handed_valid(handed_valid), .handed_conn(handed_conn), .handed_psn(handed_psn)
     );
 
     steer_fifo #(.WIDTH(59), .DEPTH(2)) u_side_req (
@@ -350,7 +364,9 @@ module scheduler #(
 
     // ROUTING
     // One item is routed per cycle: a scan update, else the head of the update side queue, else
-    // the head of the request side queue.
+    // the head of the request side queue. A refresh at the side head waits while the scan path
+    // holds an update, which may be older than the edge the refresh carries. The scan's offer is
+    // taken from the cycle before to keep the decision on registers.
     // The link rule is looked up ahead. For every preferred link, registers beside the decision
     // hold the link it goes to and the room in that link's queue, so a head's preferred link only
     // selects prepared values. They are loaded from link_up at the edge that loads link_live, and
@@ -378,13 +394,29 @@ module scheduler #(
     wire [1:0]   side_upd_target = route_table[2*side_upd[37:36] +: 2];
     wire [1:0]   side_req_target = route_table[2*side_req[55:54] +: 2];
 
+    reg          scan_offered;
+
+    always @(posedge clk)
+        scan_offered <= ~rst & upd_valid;
+
+    wire         scan_idle   = ~upd_head_valid & ~scan_offered;
     wire         upd_ok      = upd_head_valid & upd_fit[upd_head[35:34]];
-    wire         side_upd_ok = side_upd_valid & upd_fit[side_upd[37:36]];
+    wire         side_upd_ok = side_upd_valid & upd_fit[side_upd[37:36]] & (side_upd[40] | scan_idle);
     wire         side_req_ok = side_req_valid & req_fit[side_req[55:54]];
 
     wire         upd_go      = upd_ok;
     wire         side_upd_go = side_upd_ok & ~upd_ok;
     wire         side_req_go = side_req_ok & ~upd_ok & ~side_upd_ok;
+
+`ifndef SYNTHESIS
+    // The scan holds its offer for the cycle of its handover, so a refresh dropped by a handover is
+    // never routed in that cycle.
+    always @(posedge clk)
+        if (!rst && side_upd_go && !side_upd[40] && handed_valid && handed_conn == side_upd[11:2]
+            && handed_psn - side_upd[35:12] < 24'h800000)
+            $display("ERROR scheduler: refresh of connection %0d routed as a newer update dropped it at %0t",
+                     handed_conn, $time);
+`endif
 
     assign upd_take      = upd_go;
     assign side_upd_take = side_upd_go;

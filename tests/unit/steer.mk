@@ -13,16 +13,16 @@ $(STEERING_TB): tests/unit/steer/steering_tb.sv rtl/steering.v rtl/steer_fifo.v 
 	$(STEER_VERILATOR) --top-module steering_tb -DSTEERING_ALONE -Mdir $(@D) -o $(@F) \
 	    tests/unit/steer/steering_tb.sv rtl/steering.v rtl/steer_fifo.v > $(@D).log
 
-$(SCHEDULER_TB): tests/unit/steer/scheduler_tb.sv rtl/scheduler.v rtl/steer_fifo.v rtl/tracker_defs.vh
+$(SCHEDULER_TB): tests/unit/steer/scheduler_tb.sv rtl/scheduler.v rtl/drop_fifo.v rtl/steer_fifo.v rtl/tracker_defs.vh
 	@mkdir -p $(@D)
 	$(STEER_VERILATOR) --top-module scheduler_tb -Mdir $(@D) -o $(@F) \
-	    tests/unit/steer/scheduler_tb.sv rtl/scheduler.v rtl/steer_fifo.v > $(@D).log
+	    tests/unit/steer/scheduler_tb.sv rtl/scheduler.v rtl/drop_fifo.v rtl/steer_fifo.v > $(@D).log
 
 # The same bench with the managers answering four cycles after a check is taken.
-$(SCHEDULER_TB_SLOW): tests/unit/steer/scheduler_tb.sv rtl/scheduler.v rtl/steer_fifo.v rtl/tracker_defs.vh
+$(SCHEDULER_TB_SLOW): tests/unit/steer/scheduler_tb.sv rtl/scheduler.v rtl/drop_fifo.v rtl/steer_fifo.v rtl/tracker_defs.vh
 	@mkdir -p $(@D)
 	$(STEER_VERILATOR) --top-module scheduler_tb -GLATENCY=4 -Mdir $(@D) -o $(@F) \
-	    tests/unit/steer/scheduler_tb.sv rtl/scheduler.v rtl/steer_fifo.v > $(@D).log
+	    tests/unit/steer/scheduler_tb.sv rtl/scheduler.v rtl/drop_fifo.v rtl/steer_fifo.v > $(@D).log
 
 unit-steer: $(STEERING_TB) $(SCHEDULER_TB) $(SCHEDULER_TB_SLOW)
 	@for name in $(STEER_CASES); do \

@@ -30,7 +30,7 @@ EOF
         return
     fi
 
-    local sources="tests/unit/steer/${bench}_tb.sv $dir/rtl/$bench.v $dir/rtl/steer_fifo.v"
+    local sources="tests/unit/steer/${bench}_tb.sv $dir/rtl/$bench.v $dir/rtl/drop_fifo.v $dir/rtl/steer_fifo.v"
     if ! verilator --binary --timing -Wno-lint -Wno-style -DSTEERING_ALONE -I"$dir/rtl" --top-module "${bench}_tb" \
             -Mdir "$dir/obj" -o tb $sources > "$dir/build.log" 2>&1; then
         echo "ERROR $name: does not build, see $dir/build.log"

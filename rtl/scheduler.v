@@ -135,22 +135,33 @@ module scheduler #(
     );
 
     // The scan's handover is registered as in the cache controller. It drops the refreshes of its
-    // connection that wait here with an edge not beyond its own.
+    // connection that wait here with an edge not beyond its own. A refresh written in the cycle of a
+    // handover is compared with it one cycle later, so that the walker's output reaches only the
+    // queue registers.
     reg          handed_valid;
     reg  [9:0]   handed_conn;
     reg  [23:0]  handed_psn;
+    reg          late_valid;
+    reg  [9:0]   late_conn;
+    reg  [23:0]  late_psn;
+    wire         ref_head_drop;
 
     always @(posedge clk) begin
         handed_valid <= ~rst & upd_valid & upd_ready;
         handed_conn  <= upd_conn;
         handed_psn   <= upd_psn;
+        late_valid   <= ~rst & handed_valid;
+        late_conn    <= handed_conn;
+        late_psn     <= handed_psn;
     end
 
     drop_fifo #(.WIDTH(36), .CONN_LSB(0), .PSN_LSB(10)) u_ref_in (
         .clk(clk), .rst(rst),
-        .in_valid(ref_valid), .in_data({ref_link, ref_psn, ref_conn}), .in_keep(1'b0), .in_ready(ref_ready),
-        .out_valid(ref_head_valid), .out_data(ref_head), .out_ready(ref_take),
-        .handed_valid(handed_valid), .handed_conn(handed_conn), .handed_psn(handed_psn)
+        .in_valid(ref_valid), .in_data({ref_link, ref_psn, ref_conn}), .in_keep(1'b0), .in_drop(1'b0),
+        .in_ready(ref_ready),
+        .out_valid(ref_head_valid), .out_data(ref_head), .out_drop(ref_head_drop), .out_ready(ref_take),
+        .handed_valid(handed_valid), .handed_conn(handed_conn), .handed_psn(handed_psn),
+        .late_valid(late_valid), .late_conn(late_conn), .late_psn(late_psn)
     );
 
     // REQUEST MERGE
@@ -349,12 +360,16 @@ module scheduler #(
     wire         side_upd_take;
     wire         side_req_take;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     drop_fifo #(.WIDTH(41), .CONN_LSB(2), .PSN_LSB(12)) u_side_upd (
         .clk(clk), .rst(rst),
-        .in_valid(side_upd_write), .in_data(side_upd_in), .in_keep(|move_upd), .in_ready(side_upd_ready),
-        .out_valid(side_upd_valid), .out_data(side_upd), .out_ready(side_upd_take),
-        .handed_valid(handed_valid), .handed_conn(handed_conn), .handed_psn(handed_psn)
+        .in_valid(side_upd_write), .in_data(side_upd_in), .in_keep(|move_upd),
+        .in_drop(~|move_upd & ref_head_drop), .in_ready(side_upd_ready),
+        .out_valid(side_upd_valid), .out_data(side_upd), .out_drop(), .out_ready(side_upd_take),
+        .handed_valid(handed_valid), .handed_conn(handed_conn), .handed_psn(handed_psn),
+        .late_valid(1'b0), .late_conn(10'd0), .late_psn(24'd0)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     steer_fifo #(.WIDTH(59), .DEPTH(2)) u_side_req (
         .clk(clk), .rst(rst),

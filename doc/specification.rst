@@ -966,9 +966,11 @@ the updates of the other links past 1.5 us: a transmit reset of links 0 and 1 he
   head first and updates first, into a move register beside the queues, and routed again as if they
   preferred link k+1. A moved item is appended behind the items already queued on its new link.
 * A refresh in the refresh input queue or the update side queue is dropped when a scan update of
-  its connection with an edge at or beyond its own is handed over. The handover is registered for one
-  cycle first, as in the cache controller, and an entry written in that cycle is dropped as it is
-  written. A moved item is never dropped.
+  its connection is handed over whose edge is at or less than 2^23 beyond its own. The handover is
+  registered for one cycle first, as in the cache controller. A refresh written in the cycle of a
+  handover is compared with it one cycle later, still in the refresh input queue, and the update
+  side queue takes the refresh input head's drop for the entry it writes. A moved item is never
+  dropped.
 * A refresh at the update side head is routed only while the scan path holds no update, that is with
   the scan input queue empty and no scan update offered in the cycle before. The scan queues an
   update in the cycle it finds the new edge and writes the edge to the context one cycle later, and a

@@ -31,10 +31,12 @@ unit-steer: $(STEERING_TB) $(SCHEDULER_TB) $(SCHEDULER_TB_SLOW)
 	    [ $$status -eq 0 ] || { echo "unit-steer: $$name failed, see $(STEER_UNIT)/$$name.log"; exit 1; }; \
 	done
 	@$(SCHEDULER_TB) > $(STEER_UNIT)/scheduler.log 2>&1; status=$$?; \
-	    grep -E '^(PASS|FAIL)' $(STEER_UNIT)/scheduler.log; \
+	    grep -E '^(PASS|FAIL|ERROR)' $(STEER_UNIT)/scheduler.log; \
+	    ! grep -q '^ERROR' $(STEER_UNIT)/scheduler.log || status=1; \
 	    [ $$status -eq 0 ] || { echo "unit-steer: scheduler failed, see $(STEER_UNIT)/scheduler.log"; exit 1; }
 	@$(SCHEDULER_TB_SLOW) > $(STEER_UNIT)/scheduler_slow.log 2>&1; status=$$?; \
-	    grep -E '^(PASS|FAIL)' $(STEER_UNIT)/scheduler_slow.log; \
+	    grep -E '^(PASS|FAIL|ERROR)' $(STEER_UNIT)/scheduler_slow.log; \
+	    ! grep -q '^ERROR' $(STEER_UNIT)/scheduler_slow.log || status=1; \
 	    [ $$status -eq 0 ] || { echo "unit-steer: scheduler failed, see $(STEER_UNIT)/scheduler_slow.log"; exit 1; }
 
 unit-steer-plant:

@@ -38,7 +38,8 @@ EOF
         return
     fi
 
-    if timeout 600 "$dir/obj/tb" +case="$case" > "$dir/run.log" 2>&1; then
+    # The design's own simulation checks print ERROR without stopping the run.
+    if timeout 600 "$dir/obj/tb" +case="$case" > "$dir/run.log" 2>&1 && ! grep -q '^ERROR' "$dir/run.log"; then
         echo "MISSED $name: $bench $case still passes"
         missed=1
     else
@@ -114,5 +115,21 @@ plant merge_bound rtl/scheduler.v \
     "{8'd0, merge_valid} > 9'd32) begin" "{8'd0, merge_valid} > 9'd29) begin" scheduler merge
 plant credit_link rtl/scheduler.v \
     "req_done_link   <= verdict_record[R_LINK +: 2];" "req_done_link   <= verdict_link;" scheduler patterns
+plant drop_off rtl/scheduler.v \
+    "handed_valid <= ~rst & upd_valid & upd_ready;" "handed_valid <= 1'b0;" scheduler same_cycle_handover
+plant written_kept rtl/scheduler.v \
+    "late_valid   <= ~rst & handed_valid;" "late_valid   <= 1'b0;" scheduler same_cycle_handover
+plant hold_off rtl/scheduler.v \
+    "& (side_upd[40] | scan_idle);" ";" scheduler refresh_overtakes_scan
+plant hold_offer_only rtl/scheduler.v \
+    "scan_idle   = ~upd_head_valid & ~scan_offered;" "scan_idle   = ~scan_offered;" scheduler refresh_overtakes_scan
+plant moved_dropped rtl/scheduler.v \
+    ".in_keep(|move_upd)," ".in_keep(1'b0)," scheduler moved_kept
+plant edge_inverted rtl/drop_fifo.v \
+    "other_psn - psn < 24'h800000" "psn - other_psn < 24'h800000" scheduler beyond_kept
+plant equal_kept rtl/drop_fifo.v \
+    "other_psn - psn < 24'h800000" "other_psn - psn - 24'd1 < 24'h7FFFFF" scheduler beyond_kept
+plant any_conn rtl/drop_fifo.v \
+    "conn == other_conn && " "" scheduler beyond_kept
 
 exit $missed

@@ -74,6 +74,7 @@ module scheduler_tb #(
     bit [3:0]     hold_link = '0;            // transmit link sends nothing
     bit           all_sources_now = 1'b0;    // five pulses in the next cycle
     int           only_source = -1;          // pulse from this source alone
+    int           scan_gap_percent = 0;      // cycles in which the scan offers nothing new
 
     task automatic fail(string text);
         errors++;
@@ -84,9 +85,12 @@ module scheduler_tb #(
     // REFERENCE STATE
     // Update items are {preferred link, PSN, connection}. Requests are the 52-bit record
     // {origin link, handle, ring, PSN, connection}. Queue entries are {origin link, handle, ring,
-    // payload}. Every PSN is a fresh serial, so a payload names its item.
+    // payload}. Every request PSN is a fresh serial, so a request payload names its item. Updates
+    // carry edges that move forward per connection, and a refresh may repeat an update's edge.
     logic [35:0]  offer [2][$];             // updates and refreshes still to offer
-    logic [35:0]  accepted [2][$];
+    bit           offer_fixed [$];          // refresh edge set by the case, else read at its offer
+    logic [35:0]  accepted [2][$];           // taken and not yet routed or dropped
+    int           taken_cycle [$];           // edge at which each scan update in accepted[0] was taken
     logic [51:0]  plan [$];                  // requests still to pulse
     logic [54:0]  pulsed [$];                // {source, request} pulsed, not yet routed
     logic [53:0]  link_expect [2][4][$];     // per kind and link, routed and still queued
@@ -111,11 +115,39 @@ module scheduler_tb #(
     int           pops [4];
     int           pop_history [4][$];
     int           at_limit = 0;
-    int           start_cycle [int];         // by PSN, edge at which the scheduler took the item
+    int           start_cycle [int];         // by request PSN, edge at which the scheduler took it
     int           request_fastest = 1 << 30;
     int           update_fastest = 1 << 30;
     bit           hold_check [4];
     logic [13:0]  held_handle [4];
+
+    // Edges per connection. found is the last edge given to a scan update, context the edge of the
+    // last scan update offered, which is what a refresh reads.
+    logic [23:0]  found [int];
+    logic [23:0]  context_edge [int];
+    logic [1:0]   favourite [int];
+    int           filler_next = 960;         // connections 960 to 1023 fill link queues
+    int           case_conn = 768;           // connections 768 to 959 for the directed cases
+
+    // Handover and drop bookkeeping
+    bit           offered [int];             // upd_valid by cycle
+    bit           handover_seen = 1'b0;      // a scan update taken at the edge before
+    logic [9:0]   handover_conn;
+    logic [23:0]  handover_psn;
+    int           upd_taken_last = -1;
+    int           ref_taken_last = -1;
+    int           refresh_routed = 0;
+    int           refresh_dropped = 0;
+    int           refresh_withdrawn = 0;
+
+    // Edge order per link. A note {moved, decision epoch, start cycle} follows every update queued
+    // on a link. The epoch counts the changes of link_up.
+    logic [63:0]  update_note [4][$];
+    int           epoch = 0;
+    int           epoch_history [int];
+    logic [23:0]  order_edge [int];           // last edge by stream, link and connection
+    int           order_epoch [int];
+    int           order_checked = 0;
 
     function automatic int rule(int preferred, logic [3:0] up);
         for (int step = 0; step < 4; step++)
@@ -128,10 +160,47 @@ module scheduler_tb #(
         return {ring, handle};
     endfunction
 
-    task automatic add_update(int source, int conn, int preferred);
-        logic [23:0] psn = serial[23:0];
-        serial++;
-        offer[source].push_back({preferred[1:0], psn, conn[9:0]});
+    // Serial order of 24-bit edges, as the scheduler compares them
+    function automatic bit at_or_beyond(logic [23:0] edge_a, logic [23:0] edge_b);
+        logic [23:0] distance = edge_a - edge_b;
+        return distance < 24'h800000;
+    endfunction
+
+    // Half of the connections start just below the wrap of the edge.
+    function automatic void know(int conn);
+        if (found.exists(conn))
+            return;
+        found[conn] = $urandom_range(1) ? 24'hFFFFFF - 24'($urandom_range(300)) : 24'($urandom);
+        context_edge[conn] = found[conn];
+    endfunction
+
+    // The preferred link is the link of the connection's last ACK, so it changes now and then.
+    function automatic int favourite_link(int conn);
+        if (!favourite.exists(conn) || $urandom_range(9) == 0)
+            favourite[conn] = 2'($urandom_range(3));
+        return favourite[conn];
+    endfunction
+
+    task automatic add_update(int conn, int preferred);
+        know(conn);
+        found[conn] = found[conn] + 24'($urandom_range(4, 1));
+        offer[0].push_back({preferred[1:0], found[conn], conn[9:0]});
+    endtask
+
+    // The edge of a refresh is read from the context when it is first offered.
+    task automatic add_refresh(int conn, int preferred);
+        know(conn);
+        offer[1].push_back({preferred[1:0], 24'd0, conn[9:0]});
+        offer_fixed.push_back(1'b0);
+    endtask
+
+    task automatic offer_update(int conn, logic [23:0] psn, int preferred);
+        offer[0].push_back({preferred[1:0], psn, conn[9:0]});
+    endtask
+
+    task automatic offer_refresh(int conn, logic [23:0] psn, int preferred);
+        offer[1].push_back({preferred[1:0], psn, conn[9:0]});
+        offer_fixed.push_back(1'b1);
     endtask
 
     task automatic add_request(int conn, int preferred, category_t kind);
@@ -153,25 +222,63 @@ module scheduler_tb #(
     endfunction
 
     // UPDATE DRIVERS
+    // A refresh on offer can still be taken at the edge after the handover of a scan update of its
+    // connection at or beyond its edge, and is withdrawn at that edge otherwise, as the cache
+    // controller's refresh queue drops it. A refresh offered later carries the context edge, which
+    // is never behind a handed update.
     task automatic drive_updates();
-        if (upd_valid && upd_ready) begin
-            start_cycle[offer[0][0][33:10]] = cycle;
+        bit handed    = upd_valid && upd_ready;
+        bit withdrawn = 1'b0;
+        offered[cycle] = upd_valid;
+        if (handed) begin
+            taken_cycle.push_back(cycle);
             accepted[0].push_back(offer[0].pop_front());
+            upd_taken_last = cycle;
             upd_valid <= 1'b0;
         end
         if (ref_valid && ref_ready) begin
             accepted[1].push_back(offer[1].pop_front());
+            void'(offer_fixed.pop_front());
+            ref_taken_last = cycle;
+            ref_valid <= 1'b0;
+        end else if (ref_valid && handover_seen && ref_conn == handover_conn
+                     && at_or_beyond(handover_psn, ref_psn)) begin
+            void'(offer[1].pop_front());
+            void'(offer_fixed.pop_front());
+            refresh_withdrawn++;
+            withdrawn = 1'b1;
             ref_valid <= 1'b0;
         end
+
+        // The scheduler registers the handover and drops at the next edge every refresh taken
+        // by then and not routed, one taken at that edge too.
+        if (handover_seen)
+            for (int n = accepted[1].size() - 1; n >= 0; n--)
+                if (accepted[1][n][9:0] == handover_conn && at_or_beyond(handover_psn, accepted[1][n][33:10])) begin
+                    accepted[1].delete(n);
+                    refresh_dropped++;
+                end
+        handover_seen = handed;
+        handover_conn = upd_conn;
+        handover_psn  = upd_psn;
+
         if (!(upd_valid && !upd_ready)) begin
-            upd_valid <= offer[0].size() != 0;
-            if (offer[0].size() != 0)
+            bit go = offer[0].size() != 0 && $urandom_range(99) >= scan_gap_percent;
+            upd_valid <= go;
+            if (go) begin
                 {upd_link, upd_psn, upd_conn} <= offer[0][0];
+                context_edge[offer[0][0][9:0]] = offer[0][0][33:10];
+                if (!found.exists(offer[0][0][9:0]) || at_or_beyond(offer[0][0][33:10], found[offer[0][0][9:0]]))
+                    found[offer[0][0][9:0]] = offer[0][0][33:10];
+            end
         end
-        if (!(ref_valid && !ref_ready)) begin
+        if (!(ref_valid && !ref_ready) || withdrawn) begin
             ref_valid <= offer[1].size() != 0;
-            if (offer[1].size() != 0)
+            if (offer[1].size() != 0) begin
+                if (!offer_fixed[0])
+                    offer[1][0][33:10] = context_edge[offer[1][0][9:0]];
                 {ref_link, ref_psn, ref_conn} <= offer[1][0];
+            end
         end
         for (int k = 0; k < 4; k++)
             tx_upd_ready[k] <= !rst && !hold_link[k] && $urandom_range(99) < ready_percent;
@@ -305,6 +412,7 @@ module scheduler_tb #(
         logic [53:0] entry;
         int          kind;
         int          want;
+        int          start = -1;
         if (!mon_route)
             return;
         kind = mon_route_payload[1:0];
@@ -324,16 +432,29 @@ module scheduler_tb #(
             want = rule(mon_route_from + 1, up);
             moved++;
         end else if (kind == 1) begin
+            // The decision was taken in the cycle before the last edge. A scan update taken at the
+            // last edge was not in the input queue yet, and a refresh is held while one was. So a
+            // refresh and a scan update with the same edge are told apart by when the update was taken.
             logic [35:0] item;
-            int          source = -1;
-            for (int q = 0; q < 2; q++)
-                if (accepted[q].size() != 0 && accepted[q][0][33:0] == mon_route_payload[35:2])
-                    source = q;
-            if (source < 0) begin
+            bit          scan    = accepted[0].size() != 0 && accepted[0][0][33:0] == mon_route_payload[35:2]
+                                   && taken_cycle[0] <= cycle - 2;
+            bit          refresh = accepted[1].size() != 0 && accepted[1][0][33:0] == mon_route_payload[35:2];
+            if (scan) begin
+                item = accepted[0].pop_front();
+                start = taken_cycle.pop_front();
+            end else if (refresh) begin
+                item = accepted[1].pop_front();
+                refresh_routed++;
+                if (taken_cycle.size() != 0 && taken_cycle[0] <= cycle - 2)
+                    fail($sformatf("refresh %h routed while scan update %h waited in the input queue",
+                                   mon_route_payload, accepted[0][0]));
+                else if (offered.exists(cycle - 2) && offered[cycle - 2])
+                    fail($sformatf("refresh %h routed in the cycle after the scan offered an update",
+                                   mon_route_payload));
+            end else begin
                 fail($sformatf("routed update %h is not the next update or refresh", mon_route_payload));
                 return;
             end
-            item = accepted[source].pop_front();
             want = rule(item[35:34], up);
         end else begin
             // Requests of one source are routed in the order of their pulses.
@@ -363,7 +484,33 @@ module scheduler_tb #(
         if (!mon_route_moved && kind == 2 && mon_route_link != entry[53:52])
             detours++;
         link_expect[kind - 1][mon_route_link].push_back(entry);
+        if (kind == 1)
+            update_note[mon_route_link].push_back({mon_route_moved, 31'(decision_epoch()), 32'(start)});
         routed[mon_route_link]++;
+    endtask
+
+    function automatic int decision_epoch();
+        return epoch_history.exists(cycle - 2) ? epoch_history[cycle - 2] : 0;
+    endfunction
+
+    // EDGE ORDER MONITOR
+    // While link_up stays as it was since the earlier update was routed, the edge of a connection
+    // never goes back on a link, in the route records (stream 0) and at the transmit outputs
+    // (stream 1). A moved item is appended behind newer edges, so it is not checked itself but
+    // is the edge the next update is compared with.
+    task automatic check_order(int stream, int link_index, logic [9:0] conn, logic [23:0] psn, bit moved,
+                               int routed_epoch, int now_epoch);
+        int    slot = 4096 * stream + 1024 * link_index + int'(conn);
+        string where;
+        where = stream == 0 ? "route record" : "transmit output";
+        if (!moved && order_edge.exists(slot) && order_epoch[slot] == now_epoch) begin
+            order_checked++;
+            if (!at_or_beyond(psn, order_edge[slot]))
+                fail($sformatf("%s of connection %0d on link %0d: edge %h behind %h", where, conn, link_index, psn,
+                               order_edge[slot]));
+        end
+        order_edge[slot]  = psn;
+        order_epoch[slot] = routed_epoch;
     endtask
 
     // An item taken into a link's move register leaves that link's queue in order.
@@ -377,6 +524,8 @@ module scheduler_tb #(
                     fail($sformatf("link %0d moved an item it never held", k));
                 else if (link_expect[kind][k].pop_front() !== item)
                     fail($sformatf("link %0d moved an item out of order", k));
+                if (kind == 0 && update_note[k].size() != 0)
+                    void'(update_note[k].pop_front());
                 move_pending[kind][k].push_back(item);
             end
             // A granted move register is cleared or reloaded at this edge, so the same item seen
@@ -423,13 +572,20 @@ module scheduler_tb #(
     task automatic watch_updates();
         for (int k = 0; k < 4; k++) begin
             if (tx_upd_valid[k] && tx_upd_ready[k]) begin
+                logic [63:0] note;
+                int          start;
+                note = '0;
+                if (update_note[k].size() != 0)
+                    note = update_note[k].pop_front();
+                start = int'(note[31:0]);
                 if (link_expect[0][k].size() == 0)
                     fail($sformatf("link %0d sent an update that was never routed there", k));
                 else if (tx_upd_payload[36*k +: 36] !== link_expect[0][k].pop_front()[35:0])
                     fail($sformatf("link %0d update out of order", k));
-                else if (start_cycle.exists(tx_upd_payload[36*k + 12 +: 24]) &&
-                         cycle - start_cycle[tx_upd_payload[36*k + 12 +: 24]] < update_fastest)
-                    update_fastest = cycle - start_cycle[tx_upd_payload[36*k + 12 +: 24]];
+                else if (start >= 0 && cycle - start < update_fastest)
+                    update_fastest = cycle - start;
+                check_order(1, k, tx_upd_payload[36*k + 2 +: 10], tx_upd_payload[36*k + 12 +: 24], note[63],
+                            int'(note[62:32]), epoch);
             end
             if (tx_upd_valid[k] && link_history.exists(cycle - 1) && !link_history[cycle - 1][k])
                 fail($sformatf("link %0d offered an update while not live", k));
@@ -445,10 +601,16 @@ module scheduler_tb #(
         else if (update && (record_conn != mon_route_payload[11:2] || record_link != mon_route_link))
             fail($sformatf("route record conn %0d link %0d, the route was conn %0d link %0d", record_conn,
                            record_link, mon_route_payload[11:2], mon_route_link));
+        else if (update)
+            check_order(0, record_link, record_conn, mon_route_payload[35:12], mon_route_moved,
+                        decision_epoch(), decision_epoch());
     endtask
 
     always @(posedge clk) begin
+        if (link_history.exists(cycle - 1) && link_history[cycle - 1] !== link_up)
+            epoch++;
         link_history[cycle] = link_up;
+        epoch_history[cycle] = epoch;
         if (!rst) begin
             watch_records();
             watch_routes();
@@ -487,34 +649,91 @@ module scheduler_tb #(
             @(posedge clk);
             waited++;
         end
-        if (waited >= limit)
-            fail($sformatf("items still queued at the end of the drain: %0d to pulse, %0d pulsed, %0d in flight",
-                           plan.size(), pulsed.size(), in_flight));
+        if (waited >= limit) begin
+            int moving = 0;
+            for (int k = 0; k < 4; k++)
+                moving += move_pending[0][k].size() + move_pending[1][k].size();
+            fail($sformatf("items still queued at the end of the drain: %0d to pulse, %0d pulsed, %0d in flight, %0d updates and %0d refreshes taken and not routed, %0d moved items not routed again",
+                           plan.size(), pulsed.size(), in_flight, accepted[0].size(), accepted[1].size(), moving));
+        end
     endtask
 
+    // Updates and refreshes of a burst share 16 connections, so that refreshes meet scan updates
+    // of their own connection.
     task automatic burst(int count, bit with_requests);
+        int pool [16];
+        foreach (pool[n])
+            pool[n] = $urandom_range(767);
         for (int n = 0; n < count; n++) begin
-            add_update(0, $urandom_range(1023), $urandom_range(3));
+            int conn = pool[$urandom_range(15)];
+            add_update(conn, favourite_link(conn));
             if (with_requests) begin
-                add_update(1, $urandom_range(1023), $urandom_range(3));
+                conn = pool[$urandom_range(15)];
+                add_refresh(conn, favourite_link(conn));
                 add_request($urandom_range(1023), $urandom_range(3), random_category());
             end
         end
     endtask
 
+    // Hold link k and route fillers to it until its room flag falls.
+    task automatic fill_link(int k);
+        int count = 0;
+        hold_link[k] = 1'b1;
+        repeat (8) @(posedge clk);
+        while (dut.upd_room[k] && count < 8) begin
+            @(negedge clk);
+            add_update(filler_next, k);
+            filler_next = filler_next == 1023 ? 960 : filler_next + 1;
+            count++;
+            repeat (10) @(posedge clk);
+        end
+        if (dut.upd_room[k])
+            fail($sformatf("link %0d still has room after %0d fillers", k, count));
+    endtask
+
+    // Offer fillers preferring link k, whose queue is full, until the scan input queue holds
+    // count of them.
+    task automatic block_scan(int k, int count);
+        repeat (count) begin
+            @(negedge clk);
+            add_update(filler_next, k);
+            filler_next = filler_next == 1023 ? 960 : filler_next + 1;
+        end
+        repeat (8) @(posedge clk);
+        if (accepted[0].size() != count || offer[0].size() != 0)
+            fail($sformatf("%0d fillers in the scan input queue and %0d offered, %0d intended", accepted[0].size(),
+                           offer[0].size(), count));
+    endtask
+
+    // A random case must have routed and dropped refreshes and compared edges on a link.
+    task automatic expect_mix(string name, int routed_before, int dropped_before, int checked_before);
+        if (refresh_routed == routed_before || refresh_dropped == dropped_before || order_checked == checked_before)
+            fail($sformatf("%s: %0d refreshes routed, %0d dropped, %0d edge order pairs compared", name,
+                           refresh_routed - routed_before, refresh_dropped - dropped_before,
+                           order_checked - checked_before));
+    endtask
+
     // CASES
     task automatic fixed_patterns();
         logic [3:0] patterns [7] = '{4'b1111, 4'b1101, 4'b1001, 4'b0001, 4'b1000, 4'b0110, 4'b1011};
+        int         routed_before  = refresh_routed;
+        int         dropped_before = refresh_dropped;
+        int         checked_before = order_checked;
+        scan_gap_percent = 30;
         foreach (patterns[p]) begin
             set_links(patterns[p]);
             repeat (4) @(posedge clk);
             burst(60, 1'b1);
             drain(4000);
         end
+        scan_gap_percent = 0;
+        expect_mix("patterns", routed_before, dropped_before, checked_before);
     endtask
 
     task automatic none_up();
         int routed_before = routed[0] + routed[1] + routed[2] + routed[3];
+        int link2_before  = routed[2];
+        int gone_before   = refresh_dropped + refresh_withdrawn;
         set_links(4'b0000);
         repeat (4) @(posedge clk);
         burst(10, 1'b1);
@@ -523,8 +742,9 @@ module scheduler_tb #(
             fail("routed with no link up");
         set_links(4'b0100);
         drain(4000);
-        if (routed[2] < 30)
-            fail("waiting items did not leave on link 2 once it came up");
+        if (routed[2] - link2_before != 30 - (refresh_dropped + refresh_withdrawn - gone_before))
+            fail($sformatf("%0d items left on link 2 once it came up, %0d refreshes dropped, 30 offered",
+                           routed[2] - link2_before, refresh_dropped + refresh_withdrawn - gone_before));
     endtask
 
     // Five sources pulse in one cycle, six cycles running, 30 requests in all.
@@ -594,7 +814,7 @@ module scheduler_tb #(
         hold_link[1] = 1'b1;
         check_ready_percent = 0;
         for (int n = 0; n < 12; n++) begin
-            add_update(0, n, 1);
+            add_update(n, 1);
             add_request(n, 1, n == 0 ? first : random_category());
         end
         repeat (200) @(posedge clk);
@@ -610,8 +830,12 @@ module scheduler_tb #(
     endtask
 
     task automatic toggling();
+        int routed_before  = refresh_routed;
+        int dropped_before = refresh_dropped;
+        int checked_before = order_checked;
         ready_percent = 60;
         keep_percent = 60;
+        scan_gap_percent = 30;
         burst(1500, 1'b1);
         while (!idle() && cycle < 400000) begin
             set_links(4'($urandom_range(15)));
@@ -621,6 +845,156 @@ module scheduler_tb #(
         drain(10000);
         ready_percent = 100;
         keep_percent = 100;
+        scan_gap_percent = 0;
+        expect_mix("toggling", routed_before, dropped_before, checked_before);
+    endtask
+
+    // A refresh taken in the cycle of the handover of a newer update of its connection, or in the
+    // cycle after, is dropped. One that carries the handed edge and is taken two cycles later is
+    // kept. Round 1 crosses the wrap of the edge.
+    task automatic same_cycle_handover();
+        int delay [4] = '{0, 0, 1, 2};
+        set_links(4'b1111);
+        repeat (4) @(posedge clk);
+        foreach (delay[round]) begin
+            int          conn           = case_conn++;
+            int          dropped_before = refresh_dropped;
+            int          routed_before  = refresh_routed;
+            logic [23:0] edge_now       = round == 1 ? 24'hFFFFFF : 24'($urandom);
+            bit          kept           = round == 3;
+            @(negedge clk);
+            offer_update(conn, edge_now + 24'd2, round);
+            repeat (delay[round]) @(negedge clk);
+            offer_refresh(conn, kept ? edge_now + 24'd2 : edge_now, round);
+            drain(400);
+            if (ref_taken_last - upd_taken_last != delay[round])
+                fail($sformatf("same_cycle_handover round %0d: refresh taken %0d cycles after the update, %0d intended",
+                               round, ref_taken_last - upd_taken_last, delay[round]));
+            if (refresh_dropped - dropped_before != !kept || refresh_routed - routed_before != kept)
+                fail($sformatf("same_cycle_handover round %0d: %0d refreshes dropped and %0d routed", round,
+                               refresh_dropped - dropped_before, refresh_routed - routed_before));
+        end
+    endtask
+
+    // A scan update of the connection waits in the scan path behind a filler blocked by the full
+    // queue of link 0, in the input queue (round 0) or on upd_valid with upd_ready low (rounds 1
+    // and 2), while link 1 has room. A refresh with a newer edge must not reach link 1 ahead of
+    // it. In round 2 a second update at or beyond the refresh's edge follows and drops it.
+    task automatic refresh_overtakes_scan();
+        set_links(4'b1111);
+        repeat (4) @(posedge clk);
+        for (int round = 0; round < 3; round++) begin
+            int          conn           = case_conn++;
+            int          dropped_before = refresh_dropped;
+            int          routed_before  = refresh_routed;
+            logic [23:0] edge_now       = 24'($urandom);
+            fill_link(0);
+            block_scan(0, round == 0 ? 1 : 2);
+            @(negedge clk);
+            offer_update(conn, edge_now, 1);
+            if (round == 2)
+                offer_update(conn, edge_now + 24'd5, 1);
+            repeat (6) @(posedge clk);
+            if (round == 0 ? accepted[0].size() != 2 : !(upd_valid && !upd_ready && upd_conn == conn[9:0]))
+                fail($sformatf("refresh_overtakes_scan round %0d: the update does not wait where intended", round));
+            @(negedge clk);
+            offer_refresh(conn, edge_now + 24'd3, 1);
+            repeat (40) @(posedge clk);
+            if (offer[1].size() != 0 || ref_taken_last < upd_taken_last)
+                fail($sformatf("refresh_overtakes_scan round %0d: the refresh was not taken while the update waited", round));
+            hold_link[0] = 1'b0;
+            drain(1000);
+            if (refresh_dropped - dropped_before != (round == 2) || refresh_routed - routed_before != (round != 2))
+                fail($sformatf("refresh_overtakes_scan round %0d: %0d refreshes dropped and %0d routed", round,
+                               refresh_dropped - dropped_before, refresh_routed - routed_before));
+        end
+    endtask
+
+    // A refresh queued on link 1 is moved off it when link 1 goes down and waits at the update
+    // side head, because link 2 is full. An unmoved refresh of the same edge waits behind it when
+    // a newer update of the connection is handed over. The moved one is kept, the other dropped.
+    task automatic moved_kept();
+        int          conn           = case_conn++;
+        int          dropped_before = refresh_dropped;
+        int          moved_before   = moved;
+        logic [23:0] edge_now       = 24'($urandom);
+        set_links(4'b1111);
+        repeat (4) @(posedge clk);
+        fill_link(2);
+        hold_link[1] = 1'b1;
+        @(negedge clk);
+        offer_refresh(conn, edge_now, 1);
+        repeat (12) @(posedge clk);
+        if (link_expect[0][1].size() != 1)
+            fail("moved_kept: the refresh is not queued on link 1");
+
+        set_links(4'b1101);
+        repeat (12) @(posedge clk);
+        if (move_pending[0][1].size() != 1)
+            fail("moved_kept: the refresh does not wait after its move off link 1");
+        @(negedge clk);
+        offer_refresh(conn, edge_now, 3);
+        repeat (8) @(posedge clk);
+        if (accepted[1].size() != 1)
+            fail("moved_kept: the second refresh is not waiting");
+        @(negedge clk);
+        offer_update(conn, edge_now + 24'd2, 3);
+        repeat (12) @(posedge clk);
+        if (refresh_dropped - dropped_before != 1 || move_pending[0][1].size() != 1)
+            fail($sformatf("moved_kept: %0d refreshes dropped, %0d moved items waiting", refresh_dropped - dropped_before,
+                           move_pending[0][1].size()));
+
+        hold_link[2] = 1'b0;
+        drain(1000);
+        set_links(4'b1111);
+        hold_link[1] = 1'b0;
+        drain(1000);
+        if (moved - moved_before != 1)
+            fail($sformatf("moved_kept: %0d items moved, 1 intended", moved - moved_before));
+    endtask
+
+    // Four refreshes wait for the full queue of link 1 when a scan update of their connection
+    // with edge E + 2 is handed over. E and E + 2 of the connection are dropped, E + 4 of the
+    // connection and E of another connection are kept. An eviction can move the edge beyond the
+    // scan's last update, so a refresh may carry an edge beyond a waiting update. Round 0 crosses
+    // the wrap of the edge, round 1 swaps the drops and keeps between the places in the queues.
+    task automatic beyond_kept();
+        set_links(4'b1111);
+        repeat (4) @(posedge clk);
+        for (int round = 0; round < 2; round++) begin
+            int          conn           = case_conn++;
+            int          other          = case_conn++;
+            int          dropped_before = refresh_dropped;
+            int          routed_before  = refresh_routed;
+            logic [23:0] edge_now       = round == 0 ? 24'hFFFFFD : 24'($urandom);
+            logic [23:0] edges [4];
+            int          conns [4];
+            if (round == 0) begin
+                edges = '{edge_now, edge_now + 24'd4, edge_now + 24'd2, edge_now};
+                conns = '{conn, conn, conn, other};
+            end else begin
+                edges = '{edge_now + 24'd4, edge_now, edge_now, edge_now + 24'd2};
+                conns = '{conn, conn, other, conn};
+            end
+            fill_link(1);
+            @(negedge clk);
+            foreach (edges[n])
+                offer_refresh(conns[n], edges[n], 1);
+            repeat (12) @(posedge clk);
+            if (accepted[1].size() != 4 || offer[1].size() != 0)
+                fail($sformatf("beyond_kept round %0d: %0d refreshes waiting, 4 intended", round, accepted[1].size()));
+            @(negedge clk);
+            offer_update(conn, edge_now + 24'd2, 1);
+            repeat (12) @(posedge clk);
+            if (refresh_dropped - dropped_before != 2)
+                fail($sformatf("beyond_kept round %0d: %0d refreshes dropped, 2 intended", round,
+                               refresh_dropped - dropped_before));
+            hold_link[1] = 1'b0;
+            drain(1000);
+            if (refresh_routed - routed_before != 2)
+                fail($sformatf("beyond_kept round %0d: %0d refreshes routed, 2 intended", round,
+                               refresh_routed - routed_before));
+        end
     endtask
 
     string name;
@@ -650,6 +1024,14 @@ module scheduler_tb #(
         end
         if (name == "all" || name == "toggling")
             toggling();
+        if (name == "all" || name == "same_cycle_handover")
+            same_cycle_handover();
+        if (name == "all" || name == "refresh_overtakes_scan")
+            refresh_overtakes_scan();
+        if (name == "all" || name == "moved_kept")
+            moved_kept();
+        if (name == "all" || name == "beyond_kept")
+            beyond_kept();
         $display("INFO checks kept/discarded: keep %0d/%0d dead %0d/%0d plain %0d/%0d other conn %0d/%0d other slot %0d/%0d",
                  outcome[KEEP][1], outcome[KEEP][0], outcome[DEAD][1], outcome[DEAD][0],
                  outcome[PLAIN][1], outcome[PLAIN][0], outcome[OTHER_CONN][1], outcome[OTHER_CONN][0],
@@ -657,6 +1039,8 @@ module scheduler_tb #(
         $display("INFO %0d moved, %0d cycles with two checked requests queued on a link", moved, at_limit);
         $display("INFO fastest update %0d cycles from input to transmit queue write, fastest request %0d cycles from pulse",
                  update_fastest, request_fastest);
+        $display("INFO refreshes: %0d routed, %0d dropped by a handover, %0d withdrawn at the offer; %0d edge order pairs compared",
+                 refresh_routed, refresh_dropped, refresh_withdrawn, order_checked);
         $display("%s scheduler %s latency %0d: routed %0d %0d %0d %0d per link, %0d requests away from their link, %0d errors",
                  errors == 0 ? "PASS" : "FAIL", name, LATENCY, routed[0], routed[1], routed[2], routed[3],
                  detours, errors);

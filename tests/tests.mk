@@ -12,7 +12,7 @@ TB_JOBS      ?= 8
 VERILATOR    ?= verilator
 
 TB_CASES     := spray_64paths early_dup_ack resend crc_errors xoff_stall one_conn_aggregate lines_24 \
-                conn_25_parked long_sweep_24 xoff_one_link reset_n_mid_traffic core_pll_unlock
+                conn_25_parked long_sweep_24 xoff_one_link reset_n_mid_traffic core_pll_unlock refresh_behind_update
 # Timeout, request, cache, SRAM and host traces that pass, longest first so that the parallel run
 # ends early
 TB_CASES     += drain_wait_own_eviction full_rings_lost_plane drain_wait_lost_link drain_wait_thrash \

@@ -1862,17 +1862,79 @@ def send_before_stop_trail_255():
 CASES += [last_send_before_clock_stop, sends_after_bad_frames, send_before_stop_trail_255]
 
 
+# REFRESH BEHIND A NEWER UPDATE
+# The walk visits one connection a core cycle, so each connection is visited at its own phase of the
+# 1,024-cycle pass (12.8 us), and with EDGE_REFRESH 5 ticks of 1 us an idle edge is refreshed at every
+# visit. In each round every connection moves its edge once, with its ACK on its own link. A round is two
+# core cycles shorter than a pass, so each ACK meets its connection's visit two cycles earlier than in the
+# round before. The connections start a 24th of a pass and one cycle apart, so between them the rounds
+# sweep the pass several times, and some handovers come in the one or two cycles after the walk has
+# queued a refresh of the old edge.
+WALK_PASS_NS = 12800
+CORE_CYCLE_NS = 12.5
+
+
+def refresh_behind_update(rounds=128):
+    t = Trace("refresh_behind_update", "scan handovers of new edges swept over the walk's refreshes of the old ones")
+    t.timers(tick=1, refresh=5)
+    conns = range(600, 624)
+    take_lines(t, conns)
+    step = 2 * CORE_CYCLE_NS
+    spacing = WALK_PASS_NS / len(conns) + CORE_CYCLE_NS
+    start = 20000
+    for r in range(rounds):
+        for i, conn in enumerate(conns):
+            link = i % 4
+            path = 16 * link + i % 16
+            ack = start + r * (WALK_PASS_NS - step) + i * spacing
+            t.send(ack - 300, conn, r + 1, path)
+            t.ack(ack, link, conn, r + 1, path)
+    t.raw(f"end {start + rounds * WALK_PASS_NS + 2000}")
+    t.comment("a run in which no refresh waits in the scheduler when a newer scan update of its connection is")
+    t.comment("routed has missed the case")
+    t.settings(overtaken=1)
+    return t
+
+
+CASES.append(refresh_behind_update)
+
+
+# Light traffic with every timer at its shortest, 1 % of first sends lost and late ACKs on any plane, the mix
+# in which a refresh of an old edge was first seen behind the newer update on its link. Outside CI.
+def refresh_mix_traces(count, seed):
+    rng = random.Random(seed)
+    traces = []
+    for index in range(count):
+        t = Trace(f"refresh_mix_{index:03d}", f"refresh mix {index} of {count}, generator seed {seed}")
+        t.timers(tick=1, handle=2, silence=2, trail=2, refresh=5, park=1, evict=44)
+        conns = rng.randrange(6, 26)
+        low = rng.randrange(0, 1025 - conns)
+        stop = 200000
+        t.raw(f"gen spray conns={low}-{low + conns - 1} rate=8 end={stop} ackdelay=1000-5000 drop=0.01 "
+              f"seed={rng.randrange(1 << 30)}")
+        t.settings(seed=rng.randrange(1 << 30), drain=120000 if conns > 24 else 20000)
+        t.raw(f"end {stop + 6000}")
+        traces.append(t)
+    return traces
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the generated testbench traces")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent))
     parser.add_argument("--random", type=int, default=0, help="write this many random traces instead")
+    parser.add_argument("--refresh-mix", type=int, default=0, help="write this many traces of the refresh mix instead")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--reset-seeds", default="", help="also write the reset traces on these link model seeds, "
                                                          "such as 1-4")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    cases = random_traces(args.random, args.seed) if args.random else [case() for case in CASES]
+    if args.random:
+        cases = random_traces(args.random, args.seed)
+    elif args.refresh_mix:
+        cases = refresh_mix_traces(args.refresh_mix, args.seed)
+    else:
+        cases = [case() for case in CASES]
     if args.reset_seeds:
         first, _, last = args.reset_seeds.partition("-")
         cases += reset_traces(range(int(first), int(last or first) + 1))

@@ -84,6 +84,7 @@ Checker::Checker(TrackerModel* model, const Trace* trace, const CheckerOptions& 
     if ((list_count_ >= 0 || list_step_) && list_from_ == kNever) fail("list_count and list_step need list_from");
 
     if (number("lostbound", &value)) lost_bound_ = uint64_t(value * double(kFsPerNs));
+    if (number("overtaken", &value)) overtaken_expected_ = long(value);
     for (const LostSend& lost : trace_->lost_sends) {
         LostTrack& track = lost_sends_[uint64_t(lost.conn) << 24 | lost.psn];
         track.loss = lost.loss;
@@ -564,9 +565,15 @@ void Checker::on_core_edge(uint64_t edge, uint64_t now, const CoreSample& s)
                 else
                     from.erase(it);
             }
-            pin_queue_[chosen].push_back(Owed{s.route_payload, false, false});
+            Owed owed;
+            owed.payload = s.route_payload;
+            owed.routed_at = now;
+            owed.moved = s.route_moved;
+            owed.refresh = s.route_refresh;
+            pin_queue_[chosen].push_back(owed);
         }
     }
+    follow_refreshes(s);
 
     // request check
     if (s.check) {
@@ -785,6 +792,7 @@ void Checker::begin_core_reset(uint64_t edge, uint64_t now)
     }
     r.unrouted = route_queue_.size();
     route_queue_.clear();
+    refreshes_.clear();
     for (auto& queue : req_queue_) queue.clear();
     for (auto& parked : parked_) parked.clear();
     for (auto& takes : rewind_takes_) takes.clear();
@@ -1541,12 +1549,15 @@ void Checker::on_outbound(const WireFrame& wire)
         flush_owed(wire.link, queue.front(), "transmit queue reset");
         queue.pop_front();
     }
+    Owed left;
     if (queue.empty()) {
         fail("link %u: payload %09" PRIx64 " at the pins, none routed to this link", wire.link, payload);
     } else {
         if (queue.front().payload != payload)
             fail("link %u: payload %09" PRIx64 " at the pins, %09" PRIx64 " was routed first", wire.link, payload,
                  queue.front().payload);
+        else
+            left = queue.front();
         queue.pop_front();
     }
 
@@ -1567,6 +1578,7 @@ void Checker::on_outbound(const WireFrame& wire)
 
     if (type == PL_UPDATE) {
         pin_updates_++;
+        check_order(wire.link, payload_conn(payload), payload_psn(payload), wire.t_end, left);
         pin_update(wire.link, payload_conn(payload), payload_psn(payload), wire.t_end, moved_.count(payload) != 0);
         if (fabric_ && !closing_) fabric_->on_update(payload_conn(payload), payload_psn(payload), wire.t_end);
     }
@@ -1611,10 +1623,6 @@ void Checker::on_outbound_unheard(const WireFrame& wire)
 void Checker::pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end, bool moved)
 {
     ConnTrack& c = track(conn);
-    if (((psn - c.last_pin_edge[link]) & 0xFFFFFF) >= (1u << 23))
-        fail("link %u conn %u: update to %u after an update to %u on the same link", link, conn, psn,
-             c.last_pin_edge[link]);
-    c.last_pin_edge[link] = psn;
     if (psn > c.frontier) {
         fail("link %u conn %u: update to %u passes PSN %u, which is not acknowledged", link, conn, psn, c.frontier);
         return;
@@ -1687,6 +1695,59 @@ void Checker::pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_
                  first, psn, (psn - first) & 0xFFFFFF, list_step_);
     }
     c.delivered = psn;
+}
+
+// UPDATE ORDER ON A LINK
+// Each update at the pins is compared with the furthest earlier update of its connection on that
+// link since the last core reset. An update moved off a link that stopped being live may be
+// behind it, and does not set the furthest edge.
+void Checker::check_order(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end, const Owed& owed)
+{
+    LinkOrder& last = track(conn).order[link];
+    if (last.seen) order_compared_++;
+    bool behind = last.seen && ((psn - last.edge) & 0xFFFFFF) >= (1u << 23);
+    if (behind && owed.moved) {
+        order_moved_++;
+        return;
+    }
+    if (behind) {
+        order_behind_++;
+        auto at = [&](uint64_t t) { return ns(t - std::min(t, origin_)); };
+        fail("link %u conn %u: %s with edge %u ends at the pins at %.1f ns (routed at %.1f ns), behind the %s with "
+             "edge %u that ended at %.1f ns (routed at %.1f ns), and it was not moved off a link that stopped being "
+             "live",
+             link, conn, owed.refresh ? "refresh" : "update", psn, at(t_end), at(owed.routed_at),
+             last.refresh ? "refresh" : "update", last.edge, at(last.at), at(last.routed_at));
+        return;
+    }
+    last = LinkOrder{true, psn, t_end, owed.routed_at, owed.refresh};
+}
+
+// A refresh taken by the scheduler is followed up to its route. A scan update of its connection with
+// an edge at or beyond its own, routed while it waits, has overtaken it.
+void Checker::follow_refreshes(const CoreSample& s)
+{
+    if (s.route && payload_type(s.route_payload) == PL_UPDATE && !s.route_moved) {
+        unsigned conn = payload_conn(s.route_payload);
+        uint32_t psn = payload_psn(s.route_payload);
+        if (s.route_refresh) {
+            auto it = std::find_if(refreshes_.begin(), refreshes_.end(),
+                                   [&](const PendingRefresh& r) { return r.conn == conn && r.psn == psn; });
+            if (it != refreshes_.end()) refreshes_.erase(it);
+        } else {
+            size_t before = refreshes_.size();
+            refreshes_.erase(std::remove_if(refreshes_.begin(), refreshes_.end(),
+                                            [&](const PendingRefresh& r) {
+                                                return r.conn == conn && ((psn - r.psn) & 0xFFFFFF) < (1u << 23);
+                                            }),
+                             refreshes_.end());
+            refreshes_overtaken_ += before - refreshes_.size();
+        }
+    }
+    if (s.ref_take) {
+        refreshes_taken_++;
+        refreshes_.push_back(PendingRefresh{s.ref_conn, s.ref_psn});
+    }
 }
 
 // END OF RUN
@@ -1947,6 +2008,9 @@ void Checker::finish(uint64_t now, const CoreSample& last)
     if (list_count_ >= 0 && long(listed_.size()) != list_count_)
         fail("%zu edge moves from ACKs at or after %.0f ns, %ld expected", listed_.size(), ns(list_from_),
              list_count_);
+    if (overtaken_expected_ >= 0 && long(refreshes_overtaken_) < overtaken_expected_)
+        fail("%" PRIu64 " refreshes were overtaken in the scheduler by a newer scan update of their connection, at "
+             "least %ld expected", refreshes_overtaken_, overtaken_expected_);
 
     // reference model
     release(~uint64_t(0));
@@ -2205,6 +2269,10 @@ void Checker::report(FILE* out, uint64_t now) const
     for (const std::string& note : notes_) fprintf(out, "%s\n", note.c_str());
     fprintf(out, "scan and pins    sweeps %" PRIu64 ", routes %" PRIu64 ", updates %" PRIu64 ", requests %" PRIu64
             "\n", sweeps_, routes_, pin_updates_, pin_requests_);
+    fprintf(out, "update order     %" PRIu64 " updates compared with the furthest earlier one of their connection on "
+            "their link, %" PRIu64 " behind it, %" PRIu64 " of them moved; %" PRIu64 " refreshes taken, %" PRIu64
+            " overtaken by a newer scan update\n",
+            order_compared_, order_behind_ + order_moved_, order_moved_, refreshes_taken_, refreshes_overtaken_);
     if (last_take_ > first_take_ && first_take_ != kNever)
         fprintf(out, "event rate       %.2f M events/s taken by steering from %.3f us to %.3f us\n",
                 double(taken_in_traffic_ - 1) / (double(last_take_ - first_take_) / 1e9),

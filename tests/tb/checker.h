@@ -92,6 +92,9 @@ struct CoreSample {
     uint32_t map_insert_edge = 0;
     bool evict_start = false, evict_end = false;
     unsigned evict_line = 0;
+    bool ref_take = false;           // the scheduler took a refresh from the cache controller
+    unsigned ref_conn = 0;
+    uint32_t ref_psn = 0;
     unsigned route_ring = 0, route_handle = 0, route_from = 0, route_preferred = 0;
     bool route_moved = false, route_refresh = false;
     bool check = false, check_keep = false;
@@ -194,6 +197,19 @@ private:
         bool written = false;             // taken by the transmit link's queue
         bool flushable = false;           // in that queue when it was reset
         uint64_t reset_at = 0;            // time of that reset
+        uint64_t routed_at = 0;           // its route record, or that of its last move
+        bool moved = false;               // routed again off a link that stopped being live
+        bool refresh = false;             // from the refresh input
+    };
+    struct LinkOrder {                    // furthest update of a connection that left on one link
+        bool seen = false;
+        uint32_t edge = 0;
+        uint64_t at = 0, routed_at = 0;   // end of its frame at the pins, its route record
+        bool refresh = false;
+    };
+    struct PendingRefresh {               // taken by the scheduler, not yet routed
+        unsigned conn = 0;
+        uint32_t psn = 0;
     };
     struct Flushed {
         unsigned link = 0;
@@ -238,7 +254,7 @@ private:
         uint32_t highest_acked = 0;
         bool any_ack = false;
         bool cached = false;
-        uint32_t last_pin_edge[4] = {};
+        LinkOrder order[4];
     };
     struct Listed {                       // one edge move of the listed ACKs
         unsigned conn = 0;
@@ -272,6 +288,8 @@ private:
     void advance_frontier(unsigned conn);
     void note_ack(unsigned conn, uint32_t psn, size_t index, unsigned decision);
     void pin_update(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end, bool moved);
+    void check_order(unsigned link, unsigned conn, uint32_t psn, uint64_t t_end, const Owed& owed);
+    void follow_refreshes(const CoreSample& s);
     std::string describe(size_t index) const;
     std::string ack_fate(unsigned conn, uint32_t psn) const;
     void check_served(const CoreSample& last);
@@ -471,6 +489,12 @@ private:
     };
     std::map<uint64_t, LostTrack> lost_sends_;   // {conn, psn}
     uint64_t lost_bound_ = 1000000 * kFsPerNs;
+
+    // UPDATE ORDER ON A LINK
+    uint64_t order_compared_ = 0, order_moved_ = 0, order_behind_ = 0;
+    std::deque<PendingRefresh> refreshes_;   // in the scheduler, oldest first
+    uint64_t refreshes_taken_ = 0, refreshes_overtaken_ = 0;
+    long overtaken_expected_ = -1;
 
     // LISTED EDGE MOVES
     uint64_t list_from_ = kNever;         // fs after the origin

@@ -292,6 +292,9 @@ void capture(const Vtb_top& top, CoreSample& s)
     s.route_moved = top.mon_route_moved;
     s.route_from = top.mon_route_from;
     s.route_refresh = top.route_refresh;
+    s.ref_take = top.ref_take;
+    s.ref_conn = top.ref_conn;
+    s.ref_psn = top.ref_psn;
     s.route_preferred = top.route_preferred;
     s.check = top.mon_check;
     s.check_keep = top.mon_check_keep;

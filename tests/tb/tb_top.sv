@@ -175,6 +175,9 @@ module tb_top (
     output wire         mon_route_moved,
     output wire [1:0]   mon_route_from,
     output reg          route_refresh,
+    output wire         ref_take,
+    output wire [9:0]   ref_conn,
+    output wire [23:0]  ref_psn,
     output reg  [1:0]   route_preferred,
     output wire         mon_check,
     output wire [1:0]   mon_check_link,
@@ -377,6 +380,9 @@ module tb_top (
     assign mon_route_handle   = u_top.u_core.mon_route_handle;
     assign mon_route_moved    = u_top.u_core.mon_route_moved;
     assign mon_route_from     = u_top.u_core.mon_route_from;
+    assign ref_take           = u_top.u_core.ref_valid & u_top.u_core.ref_ready;
+    assign ref_conn           = u_top.u_core.ref_conn;
+    assign ref_psn            = u_top.u_core.ref_psn;
     assign mon_check          = u_top.u_core.mon_check;
     assign mon_check_link     = u_top.u_core.mon_check_link;
     assign mon_check_keep     = u_top.u_core.mon_check_keep;

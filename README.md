@@ -62,13 +62,13 @@ named; "open" means not met or not built. The simulation figures below were take
 | target (specification) | figure | status | run |
 |---|---|---|---|
 | every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at 1c9fcdc |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 54 of 62 top-level traces pass with the model comparison (the 54 CI traces); 8 fail (known issues 1 to 3); random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-1c9fcdc.md`, `make test-open` |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 55 of 63 top-level traces pass with the model comparison (the 55 CI traces, at 9206dd3); 8 fail (known issues 1 to 3); random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-1c9fcdc.md`, `make test-open` |
 | 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-1c9fcdc.md` |
 | ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 900.8 ns at line rate and within the bound in every CI trace (1,318.6 ns in `full_rings_lost_plane`); a line flagged parked-behind misses it: 9.0 us in `parked_behind_acks`, 38.5 us in `lost_link_under_thrash`, 861.7 us in `cache_thrash_40`, 14.1 us in `evict_at_event_limit` | open | `runs/verification-1c9fcdc.md`, known issue 3 |
 | lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; a send report lost at the pins is requested 65.7 us after a clock stop and within 3.8 us of 16 bad frames, whatever the timer registers hold (three traces in CI); `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 597.9 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-1c9fcdc.md`, known issues 1 and 2 |
 | beyond 24 connections: backpressure, never drop | parked events drain in order into the SRAM; the drain, the rewind lane and evictions no longer wait on each other (`drain_wait_*` pass in CI), also with the miss buffer at its event limit (`evict_at_event_limit` completes its evictions and applies every ACK); evict and fill 33.1 us at the SRAM under 97.7 M events/s (`evict_fill_line_rate`, CI) and 38.9 to 39.2 us from removal to insert under 80 to 97.7 M events/s, against 46.8 us; the thrash traces fail | evict and fill met; open under thrash | `runs/verification-1c9fcdc.md`, `runs/verification-182a43f.md`, known issue 2 |
 | core_clk 80 MHz, grade 8, whole design | placer estimate 51.6 MHz at 63d7867 (97 % of the logic cells, seed 1, placement only), with rx_clk[3] and rx_clk[0] at 95.8 and 113.5 MHz against 125; 55.0 MHz at 81d2d1d (96 %); 49.6 MHz at aa9537a (94 %); 53.0 to 56.3 MHz at 4fb6f0b (74 %), where router2 stalled at 2,200 overused wires around steering; earlier RTL (e4f8b33) met on four seeds | open | `runs/pnr-placed-63d7867.md`, `runs/pnr-placed-81d2d1d.md`, `runs/pnr-congestion-4fb6f0b.md`, `runs/pnr-full-e4f8b33.md`, known issue 5 |
-| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | steering 108.9 at 1585de6 (109.4, 116.0 and 112.9 on seeds 1 to 3 at 81d2d1d); cache 109.6 (112.0 and 118.5 on seeds 2 and 3) at 1c9fcdc; at 63d7867: rewind arbiter 108.5 (115.1 and 109.6), host port 128.8 / 195.7 with both clocks; walker 145.6 at 6a27caf; at f34c284: timeout manager 114.0; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03 MHz; earlier runs: scheduler 124.6 at 4a85bd6 (`runs/ooc-scheduler.md`), orphan queue 223.2 at 7dbc03c (`runs/pnr-inter-unit.md`), bank 122.7 and event trace 111.8 at 192f23f (`runs/ooc-slot_bank.md`, `runs/ooc-event_trace.md`), scan 131.3 at fc5a177 (`runs/ooc-window_scan.md`), path health 114.5 at c92a552 (`runs/ooc-rerun-c92a552.md`) | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-conn_cache.md`, `runs/walker-backstop-own-write.md`, `runs/ooc-rerun-63d7867.md`, `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, known issue 19 |
+| every unit alone a third above its clock (107 MHz core, 167 MHz link and SRAM clocks) | scheduler 120.5 (119.0 and 114.3 on seeds 2 and 3) at be0e46b (`runs/refresh-order.md`); steering 108.9 at 1585de6 (109.4, 116.0 and 112.9 on seeds 1 to 3 at 81d2d1d); cache 109.6 (112.0 and 118.5 on seeds 2 and 3) at 1c9fcdc; at 63d7867: rewind arbiter 108.5 (115.1 and 109.6), host port 128.8 / 195.7 with both clocks; walker 145.6 at 6a27caf; at f34c284: timeout manager 114.0; at 9c75d71 with both clocks: receive link 197.0 / 217.0, transmit link 225.3 / 189.0, SRAM 148.1 / 167.03 MHz; earlier runs: orphan queue 223.2 at 7dbc03c (`runs/pnr-inter-unit.md`), bank 122.7 and event trace 111.8 at 192f23f (`runs/ooc-slot_bank.md`, `runs/ooc-event_trace.md`), scan 131.3 at fc5a177 (`runs/ooc-window_scan.md`), path health 114.5 at c92a552 (`runs/ooc-rerun-c92a552.md`) | met on seed 1, the SRAM clock only on seed 1 | `runs/ooc-conn_cache.md`, `runs/walker-backstop-own-write.md`, `runs/ooc-rerun-63d7867.md`, `runs/ooc-rerun-81d2d1d.md`, `runs/crossings-ooc.md`, known issue 19 |
 | every port on its pin with its I/O standard | 113 I/O from the package database, checked on every pack | met in CI at 678ae2b | `doc/pins.rst`; `make pins-check` (`runs/ci-678ae2b.md`) |
 | every clock crossing listed, synchronized and bounded on the routed design | the check requires at least 262 synchronizer crossings (266 in the RTL) and the six held-data crossings within their bounds of 16 to 40 ns; the four units that contain crossings pass it at 9c75d71, each routed with both clocks; the routed whole design is not checked, because no run of this RTL routed | open for the whole design | `runs/crossings-ooc.md`, known issue 5 |
 | CI on a fresh clone | `.ci/run` passed at c444508 in 16 min 9 s and at 678ae2b in 14 min 32 s: lint, 74 model tests, 13 unit-test fragments, 54 traces, four-state start-up, 7 of 7 planted bugs caught, synthesis and pack | met | `runs/ci-c444508.md`, `runs/ci-678ae2b.md` |
@@ -200,3 +200,9 @@ Each item is open, with its reason. Nothing here is waived.
     lost lock) takes its update or request with it. The update is not sent again as a resent edge,
     so only a later update or the edge refresh brings the edge to the engine. The link model reports
     such frames and the checker takes them as flushed (`rx_reset_mid_traffic` on link-model seed 16).
+22. The walker's refresh queue drops an entry when any update of its connection is handed over or
+    routed, whatever its edge. The sequencer's edge found at an eviction can therefore be dropped by
+    the route of an older refresh of the same connection still ahead of it in the queue, and the
+    engine then gets that edge only with the next refresh. Found by reading the code; no test reaches
+    it. A refresh also waits at the scheduler while the scan path holds any update, so under a long
+    busy scan the walk can stall behind its full refresh queue (item 14); its wait was not measured.

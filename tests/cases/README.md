@@ -11,6 +11,7 @@ make test-tb                             # the CI cases
 make test-linerate                       # linerate.trace, outside CI
 make test-random RANDOM_SEED=7           # 24 random traces written to build/tb/random, outside CI
 python3 tests/cases/generate.py --random 24 --reset-seeds 1-4 --out DIR   # the same, plus the reset traces on seeds 1 to 4
+python3 tests/cases/generate.py --refresh-mix 30 --seed 1 --out DIR      # light traffic with the shortest timers, outside CI
 ```
 
 ## Format
@@ -122,6 +123,7 @@ A `--set key=value` on the testbench command line overrides the trace.
 | `tick` | 4 | `TICK` in us, written over the QSPI pins at start-up |
 | `handle`, `silence`, `trail`, `refresh`, `park`, `evict` | 25, 50, 50, 250, 25, 11 | `HANDLE_TIMEOUT`, `PATH_SILENCE`, `TRAIL_TIMEOUT`, `EDGE_REFRESH`, `PARK_AGE` and `EVICT_IDLE` in ticks, written likewise |
 | `reqdelay` | 500 | ns from a request at an engine's pins to its resend |
+| `overtaken` | none | at least this many refreshes must be overtaken in the scheduler by a newer scan update of their connection |
 | `lostbound` | 1000000 | ns allowed from a `linkloss` stop to the last request for its lost packets, and from a `badframes` run marked `lost` to the first request of each of its packets |
 | `sramseed` | 0 | SRAM contents at power-up: 0 for all zero, else random words from this seed |
 
@@ -165,8 +167,12 @@ run-time limit.
 - Every dispatched event commits exactly once, and no two events of one link and slot commit out of order.
   Each commit raises ack_valid (with its line and link) and release_valid (with the handle the slot held)
   exactly when its decision calls for them, and reads a clean slot word.
-- No sweep and no update at the pins passes a PSN whose ACK has not committed, no update goes backwards on a
-  link, and no retransmit request names an acknowledged PSN.
+- No sweep and no update at the pins passes a PSN whose ACK has not committed, and no retransmit request names
+  an acknowledged PSN.
+- Each update at the pins is compared with the furthest earlier update of its connection on that link since the
+  last core reset, and one behind it fails the run unless it was moved off a link that stopped being live. The
+  report line `update order` gives the updates compared and the refreshes that the scheduler took and a newer
+  scan update of their connection overtook.
 - Every payload at the pins was routed to that link by the scheduler, in order, and every routed payload
   reaches the pins.
 - The update that first passes each PSN ends within 1.5 us of the first bit of the ACK that let the edge pass
@@ -259,6 +265,7 @@ trace plus its drain, and CI is `make test-tb`.
 | `lost_link_under_thrash` | link 0 is lost while 24 uncached connections hold handles and parked events, with the cache turning over | 2.0 ms | outside CI |
 | `acks_in_other_fifos_at_loss` | ACKs that reached the pins before the loss wait in the other receive FIFOs, and their packets are not requested | 150 us | CI |
 | `single_drops_busy_path` | three single drops on path 17 while other connections keep ACKs coming on it, each requested by its timeout | 123 us | CI |
+| `refresh_behind_update` | 24 connections with `EDGE_REFRESH` 5 get one ACK per walker pass, stepped by two core cycles a pass, so that the scan hands over a new edge while the walker's refresh of the old one enters the scheduler. No refresh may leave behind its newer update | 1.7 ms | CI |
 | `backstop_lost_send_record` | packets lost with their send frames are requested by the backstop, and the last one sent by the edge refresh | 103 us | CI |
 | `ageing_frozen_in_xoff` | the parked-age XOFF holds every engine for three handle timeouts, and nothing is requested | 254 us | CI |
 | `pinned_handle_early_rewind` | three packets whose ACKs are lost pin ring 1, which fills before their timeout and rewinds them early | 950 us | CI |

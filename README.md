@@ -62,7 +62,7 @@ named; "open" means not met or not built. The simulation figures below were take
 | target (specification) | figure | status | run |
 |---|---|---|---|
 | every unit built at full size | every unit is in the top level, the event trace, the path health counters and the SRAM scrub included; path disable is specified but not built | open for path disable | RTL at 1c9fcdc |
-| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 55 of 63 top-level traces pass with the model comparison (the 55 CI traces, at 9206dd3); 8 fail (known issues 1 to 3); random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 | open | `runs/verification-1c9fcdc.md`, `make test-open` |
+| streams match the bit-exact model per connection and link; no window passes an unacknowledged slot; no acknowledged packet requested as of the request check | 55 of 63 top-level traces pass with the model comparison (the 55 CI traces, at 9206dd3); 8 fail (known issues 1 to 3); random traces 24 and 24 of 24 on generator seeds 1 and 2; the 8 reset traces on link-model seeds 1 to 4, 32 of 32 (random and reset traces rerun at 9206dd3 with the same results) | open | `runs/refresh-order.md` (9206dd3), `runs/verification-1c9fcdc.md`, `make test-open` |
 | 96 M events/s sustained, all four links | 96.20 to 99.00 M events/s per 10 us over 400 us, no XOFF | met in simulation | `runs/verification-1c9fcdc.md` |
 | ACK at the pins to window update at the pins, cached connection, 1.5 us | worst 900.8 ns at line rate and within the bound in every CI trace (1,318.6 ns in `full_rings_lost_plane`); a line flagged parked-behind misses it: 9.0 us in `parked_behind_acks`, 38.5 us in `lost_link_under_thrash`, 861.7 us in `cache_thrash_40`, 14.1 us in `evict_at_event_limit` | open | `runs/verification-1c9fcdc.md`, known issue 3 |
 | lost link declared down and rewound within 1 ms | `full_rings_lost_plane` (rings within 84 entries of full, 12,209 lost packets) requests the last 885.6 us after the stop and passes in CI; a send report lost at the pins is requested 65.7 us after a clock stop and within 3.8 us of 16 bad frames, whatever the timer registers hold (three traces in CI); `lost_link_full` (12,010 live handles, 12 of 36 connections uncached) requests the last 597.9 us after the stop but fails under thrash | met with the rings full; open under thrash | `runs/verification-1c9fcdc.md`, known issues 1 and 2 |

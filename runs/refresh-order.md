@@ -15,6 +15,8 @@ update (specification, "Scheduler").
 | scheduler out of context, 107 MHz | 122.1 MHz seed 1 (`ooc-scheduler.md`) | 120.5, 119.0, 114.3 MHz on seeds 1 to 3 at be0e46b |
 | synthesis and pack | 58,232 LUT4, 3,490 CCU2C, 81,310 cells | 58,245 LUT4, 3,562 CCU2C, 2,249 DPR16X4, 37,767 FF, 81,377 of 83,640 cells at be0e46b |
 
+The placement picture `refresh-order.png` is of the scheduler's seed 1 run at be0e46b.
+
 The first form of the drop compared the refresh being written, which put the move multiplexer and a
 24-bit subtract before a valid register (95.4 MHz alone on seed 1). The written entry is now compared
 one cycle later.
